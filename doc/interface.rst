@@ -1,0 +1,302 @@
+Whitehorse-RPU interface
+========================
+
+This is what is seen at the ports and registers of ``rpu``. It is complete
+enough to verify the block from. The formats of depth, pose, texels and pixels
+are in the specification (``doc/plan.rst``, section Number formats).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 941 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``depth_tvalid``, ``depth_tready``
+     - in, out
+     - 1
+     - core
+     - depth stream handshake
+   * - ``depth_tdata``
+     - in
+     - 64
+     - core
+     - four 16-bit inverse-depth samples
+   * - ``depth_tlast``, ``depth_tuser``
+     - in
+     - 1
+     - core
+     - last beat of a tile row; first beat of a frame
+   * - ``tex_arvalid``, ``tex_arready``
+     - out, in
+     - 1
+     - core
+     - texel read address handshake
+   * - ``tex_araddr``
+     - out
+     - 32
+     - core
+     - byte address of a 32-byte block row
+   * - ``tex_arlen``, ``tex_arsize``, ``tex_arburst``
+     - out
+     - 8, 3, 2
+     - core
+     - always 1, 4 and INCR (1)
+   * - ``tex_rvalid``, ``tex_rready``
+     - in, out
+     - 1
+     - core
+     - texel read data handshake
+   * - ``tex_rdata``
+     - in
+     - 128
+     - core
+     - four texels
+   * - ``tex_rresp``, ``tex_rlast``
+     - in
+     - 2, 1
+     - core
+     - response; last beat of the burst
+   * - ``pix_tvalid``, ``pix_tready``
+     - out, in
+     - 1
+     - core
+     - pixel stream handshake
+   * - ``pix_tdata``
+     - out
+     - 32
+     - core
+     - RGB 10:10:10 pixel
+   * - ``pix_tlast``, ``pix_tuser``
+     - out
+     - 1
+     - core
+     - last pixel of a tile row; first pixel of a frame
+   * - ``pose_valid``, ``pose_ready``
+     - in, out
+     - 1
+     - core
+     - pose handshake
+   * - ``pose_data``
+     - in
+     - 32
+     - core
+     - pose word
+   * - ``pose_last``, ``pose_user``
+     - in
+     - 1
+     - core
+     - twelfth word of a packet; first word of row 0's packet
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     -
+     - fabric clock (2.5 ns) and its reset, active low
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hwdata``, ``hready``
+     - in
+     - 1, 12, 2, 1, 3, 3, 4, 32, 1
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata``, ``hresp``
+     - out
+     - 1, 32, 1
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - static
+     - scan shift enable; scan mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - core, hclk
+     - chain 15 is on ``hclk``, chains 0 to 14 on ``core_clk``
+
+Every input but the clocks and resets is captured by a register at the pin, and
+every output is driven by a register. Streams have skid buffers, so ``ready``
+is registered too.
+
+Depth stream
+------------
+
+A frame is ``tiles_y`` rows of ``tiles_x`` tiles, sent row by row, each tile as
+16 beats in the order of the specification. ``depth_tuser`` is 1 on the first
+beat of a frame and ``depth_tlast`` on the last beat of each tile row. Row ends
+are taken from ``depth_tlast``. The grid registers give the size of the source
+image, and a source must send the number of tiles that they state.
+
+A beat with ``depth_tuser`` is accepted only when ``CTRL.ENABLE`` is 1 and the
+previous frame's configuration snapshot has been taken by the solve engine.
+Until then ``depth_tready`` stays low on that beat. After a core reset every
+beat is accepted and dropped until one with ``depth_tuser`` arrives.
+
+Pose stream
+-----------
+
+A packet is twelve words: ``R`` by rows (Q1.30), then ``t`` (metres times
+``2^24``), with ``pose_last`` on the twelfth. ``pose_user`` is on the first word
+of the packet for tile row 0. The unit takes one packet per tile row and holds
+one packet ahead; ``pose_ready`` is low when it has no room. How packets are
+matched to rows, dropped or realigned, and how the flag ``POSE_ERR`` is set, is
+in the specification, section Pose port. A packet for row ``y`` of a frame must
+not be sent before that frame's first depth beat; in normal operation the pose
+of row ``y`` is sent late, after the depth of row ``y`` has started.
+
+Pixel stream
+------------
+
+Pixels leave in tile order: the tiles of a row left to right, each tile's 64
+pixels row by row, rows top to bottom. ``pix_tuser`` is 1 on the first pixel of
+a frame and ``pix_tlast`` on the last pixel of each tile row. ``pix_tvalid``
+stays high until ``pix_tready``. The compositor reorders the pixels.
+
+Texel read master
+-----------------
+
+Each burst reads one 32-byte block row: ``tex_araddr = SRC_BASE + y
+SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 16 bursts are
+outstanding, and data returns in order. ``tex_rready`` is high except during a
+core reset. A beat whose ``tex_rresp`` is SLVERR or DECERR is stored as zero
+texels and sets ``AXI_ERR``. ``tex_rlast`` is not checked. Reads in flight
+can't be abandoned, since AXI has no abort, so the texel fabric must be reset
+together with ``core_rst_n``. For a reset under software control, clear
+``CTRL.ENABLE`` and wait for ``STATUS.BUSY`` to read 0 first.
+
+Configuration registers
+-----------------------
+
+The slave decodes ``haddr[11:2]``. Only word registers exist; a byte or halfword
+write changes only the bytes it addresses, and a read returns the whole word.
+Unmapped addresses read 0 and ignore writes. ``hresp`` is always OKAY. Writes
+complete with no wait state; reads take one wait state. ``hburst`` and ``hprot``
+are ignored, and BUSY transfers are treated as IDLE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - 31:0 RO
+     - 0x52505531
+     - identifies the block
+   * - 0x004
+     - ``CTRL``
+     - 0 ``ENABLE``
+     - 0
+     - frames may start
+   * - 0x008
+     - ``STATUS``
+     - 0 ``POSE_ERR`` W1C, 1 ``AXI_ERR`` W1C, 2 ``BUSY`` RO
+     - 0
+     - sticky error flags; a frame or texel read in progress
+   * - 0x00C
+     - ``GRID``
+     - 7:0 ``TILES_X_M1``, 23:16 ``TILES_Y_M1``
+     - 255, 255
+     - tiles per row and rows per frame, less one
+   * - 0x010
+     - ``SEAM``
+     - 2:0 ``WIDTH``
+     - 2
+     - seam band in pixels; a write above 4 stores 4
+   * - 0x014
+     - ``FX``
+     - 23:0
+     - 0x05DC00
+     - focal length in x, pixels times 256 (1,500)
+   * - 0x018
+     - ``FY``
+     - 23:0
+     - 0x05DC00
+     - focal length in y
+   * - 0x01C
+     - ``CX``
+     - 23:0 signed
+     - 0x040000
+     - principal point x, pixels times 256 (1,024)
+   * - 0x020
+     - ``CY``
+     - 23:0 signed
+     - 0x040000
+     - principal point y
+   * - 0x024
+     - ``SRC_BASE``
+     - 31:5
+     - 0
+     - byte address of texel (0, 0)
+   * - 0x028
+     - ``SRC_STRIDE``
+     - 15:5
+     - 0x2000 >> 5
+     - bytes from one texel row to the next
+   * - 0x02C
+     - ``FRAMES``
+     - 15:0 RO
+     - 0
+     - frames whose last pixel has left, counting on from 0
+
+Writes that meet
+~~~~~~~~~~~~~~~~
+
+The core takes a snapshot of every register but ``STATUS`` and ``FRAMES`` at
+each frame's first depth beat. While the snapshot is taken, the registers are
+held: a write that arrives then is stalled (``hreadyout`` low) until the
+snapshot is complete, so the snapshot has the old value and the register the
+new one. Reads are not stalled. A write of 1 to a ``STATUS`` flag in the same
+cycle as the core sets it leaves the flag set.
+
+Resets
+------
+
+Each reset must be held for at least 32 ``core_clk`` cycles and 8 ``hclk``
+cycles, with both clocks running. That covers both synchronizers in both
+domains and every handshake between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``core_rst_n`` alone
+     - Ends the frame. The moment FIFO, the solve engine, both row buffers,
+       the cache tags and the warp are cleared; pixels in flight are lost.
+       ``depth_tready``, ``pose_ready``, ``pix_tvalid``, ``tex_arvalid`` and
+       ``tex_rready`` are 0 from the first edge after the synchronizer sees the
+       reset until it releases. The depth input then drops beats until
+       ``depth_tuser`` and the pose input realigns as the specification says. A
+       snapshot handshake in progress is abandoned on both sides. Registers keep
+       their values.
+   * - ``hresetn`` alone
+     - Returns the registers to their reset values, which clears ``ENABLE``,
+       so the core finishes its frame and waits. A snapshot handshake in
+       progress is abandoned, and a snapshot loaded within 8 core cycles before
+       the core sees the fabric reset is not committed; the previous one stays.
+   * - both
+     - Both of the above.
+
+An AHB transfer whose address phase comes in the first cycle after
+``hresetn`` rises, while the slave is still in reset inside, is captured, and
+its data phase is held (``hreadyout`` low) until the slave leaves reset; it then
+completes normally. This relies on AHB's rule that masters drive IDLE during
+reset.

@@ -1,0 +1,631 @@
+Whitehorse-RPU specification
+============================
+
+Whitehorse-RPU is the per-tile plane-fit reprojection unit of an optical
+see-through AR display processor. Each eye has one. It takes the depth of the
+rendered frame in 8 x 8 pixel tiles, fits a plane to each tile's inverse depth,
+turns the plane into a homography under the late head pose, and warps the
+rendered image through that homography one output pixel per cycle. It is
+hardened on ASAP7 as one flat block, ``rpu``, of about 52,000 placed cells and
+ten 256x64 SRAM macros, at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+
+What is seen at the ports and registers is in the interface document
+(``doc/interface.rst``). This document says how the unit works inside, and it
+fixes every format, so that the reference model in ``model/`` and the RTL give
+the same bits.
+
+Rates
+-----
+
+A panel is 2,048 x 2,048 pixels at 120 Hz, so a frame is 256 x 256 tiles and a
+tile row is 16,384 pixels. A row time is 32.55 us, or 34,586 core cycles. The
+warp lane makes one pixel a cycle, so a tile takes 64 cycles and a row 16,384
+cycles, about half the row time. The unit is idle for the rest, which lets the
+pose for a row be latched late.
+
+The solve engine sets the rate. Its loop takes one tile every ``II`` cycles,
+with ``II`` at most 60, and it spends the other 4 cycles of each tile's budget
+(1,024 cycles a row at full size) on row turns. The warp keeps one pixel a
+cycle while the texel cache hits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+     - Estimate (cells)
+   * - Moment accumulator
+     - ``u_acc``
+     - Depth port, per-tile least-squares moments, moment FIFO of 4 tiles
+     - 5,000
+   * - Solve engine
+     - ``u_solve``
+     - Pose port, register file, multiply-add pipes, reciprocal unit,
+       microcoded schedule
+     - 24,000
+   * - Homography buffer
+     - ``u_hbuf``
+     - Six SRAMs as two row buffers of three, row descriptors
+     - in glue
+   * - Footprint stage
+     - ``u_foot``
+     - Reads tiles ahead from the homography buffer, requests their blocks,
+       hands tile descriptors to the warp
+     - in glue
+   * - Texel cache and fill
+     - ``u_cache``
+     - Four SRAM banks, tags and pins, per-bank fill queues, AXI4 read master
+     - 4,000 with configuration and glue
+   * - Warp lane
+     - ``u_warp``
+     - Two mappers, seam blend, texel addressing, bilinear filter, pixel
+       pack, pixel port
+     - 19,000
+   * - Configuration
+     - ``u_cfg``
+     - AHB-Lite slave on ``hclk``, snapshot and status crossings
+     - in glue
+
+The estimates are placed cells. Port registers and hold buffers at a macro
+count with the unit that owns the macro.
+
+Number formats
+--------------
+
+Every value is a two's complement or unsigned integer with an implied scale.
+Where a value is narrowed, it is rounded to nearest with ties to even and then
+saturated to its width. We write ``rne(x, s)`` for ``x / 2^s`` rounded so, for
+an integer ``x`` and ``s >= 0``, and ``sat_n(x)`` for ``x`` clamped to the
+range of an ``n``-bit signed integer. ``rne(x, 0) = x``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Value
+   * - Inverse depth sample ``d``
+     - 16 unsigned
+     - ``d / 2^12`` per metre; 0 is a hole
+   * - Rotation entry (pose word)
+     - 32 signed
+     - ``w / 2^30``
+   * - Translation entry (pose word)
+     - 32 signed
+     - ``w / 2^24`` metres
+   * - Focal length ``fx``, ``fy`` (register)
+     - 24 unsigned
+     - ``f / 2^8`` pixels
+   * - Principal point ``cx``, ``cy`` (register)
+     - 24 signed
+     - ``c / 2^8`` pixels
+   * - Register file word
+     - 24 signed
+     - scale chosen per value by the schedule
+   * - Homography ``h0 h1 h3 h4``
+     - 24 signed
+     - ``h / 2^20``
+   * - Homography ``h2 h5``
+     - 24 signed
+     - ``h / 2^10`` pixels
+   * - Homography ``h6 h7``
+     - 24 signed
+     - ``h / 2^30`` per pixel
+   * - Source coordinate ``xs``, ``ys``
+     - 22 signed
+     - ``x / 2^5`` texels
+   * - Texel
+     - 32
+     - bytes R, G, B, A from bit 0 up
+   * - Output pixel
+     - 32
+     - ``{2'b00, R[9:0], G[9:0], B[9:0]}``
+
+Moment accumulator
+------------------
+
+A tile arrives as 16 beats of four samples. Beat ``j`` holds row ``j >> 1`` and
+columns ``4 (j & 1)`` to ``4 (j & 1) + 3``, the lowest column in
+``tdata[15:0]``. We use centred odd coordinates ``u = 2 c - 7`` and
+``v = 2 r - 7`` for column ``c`` and row ``r``, so both run from -7 to 7. A
+sample of 0 is a hole and adds nothing. The accumulator sums, over the tile's
+valid samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Moment
+     - Sum
+     - Range
+     - Field
+   * - ``n``
+     - 1
+     - 0 to 64
+     - 7 unsigned
+   * - ``su``, ``sv``
+     - ``u``, ``v``
+     - -448 to 448
+     - 10 signed
+   * - ``suu``, ``svv``
+     - ``u^2``, ``v^2``
+     - 0 to 3,136
+     - 12 unsigned
+   * - ``suv``
+     - ``u v``
+     - -3,136 to 3,136
+     - 13 signed
+   * - ``sd``
+     - ``d``
+     - 0 to 4,194,240
+     - 24 signed
+   * - ``sud``, ``svd``
+     - ``u d``, ``v d``
+     - -8,388,480 to 8,388,480
+     - 24 signed
+
+Every sum is exact, so no narrowing happens here. The record also carries
+``first_of_frame`` (the tile began with ``depth_tuser``) and ``last_of_row``
+(its last beat carried ``depth_tlast``). Records wait in a FIFO of four tiles,
+and ``depth_tready`` falls when it is full.
+
+Solve engine
+------------
+
+Mathematics
+~~~~~~~~~~~
+
+The plane of a tile, in its own centred coordinates, is
+``rho = alpha + beta u + gamma v``, the least-squares solution of
+``M p = r`` with ``M = [[n, su, sv], [su, suu, suv], [sv, suv, svv]]`` and
+``r = [sd, sud, svd]``. In source pixel coordinates ``(x, y)``, with the tile at
+``(8 tx, 8 ty)``, this is ``rho = m . [x, y, 1]`` with
+``m = [2 beta, 2 gamma, alpha - beta (16 tx + 7) - gamma (16 ty + 7)]``.
+
+A pose is the rigid motion from the display camera at scan-out to the camera
+that rendered the frame, ``X_src = R X_disp + t``. With ``K`` the intrinsic
+matrix ``[[fx, 0, cx], [0, fy, cy], [0, 0, 1]]``, the engine forms once a row
+``A = K R K^-1`` and ``b = K t``. A display pixel ``p`` then maps to the source
+pixel of the tile's plane through
+
+``H ~ ((1 - m . b) I + b m^T) A T``
+
+where ``T = [[1, 0, 8 tx], [0, 1, 8 ty], [0, 0, 1]]`` makes ``H`` act on the
+pixel's position ``(c, r)`` inside its tile. ``H`` is scaled so that its last
+entry is 1, and its other eight entries are emitted in the homography formats
+above. Scaling ``H`` does not change the mapping, so the engine never divides
+by the determinant of ``M`` except to form ``m``.
+
+Two cases have no plane. If ``n = 0`` the tile is empty and ``m = 0``, which
+maps by rotation alone (the content is at infinity). If ``n > 0`` and the
+determinant of ``M`` as computed by the schedule is 0 (samples in one row, one
+column or one point), the plane is flat at the mean inverse depth,
+``m = [0, 0, sd / n]`` in the same scale. Both are bit-exact outcomes of the
+schedule, not exceptions.
+
+The bit-exact definition is the operation list in ``model/``, which the
+schedule generator turns into the microcode. It is written out with every
+operation's scale in ``doc/solve_schedule.rst``, a generated file.
+
+Register file and pipes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file has 32 entries of 24 bits, four read ports and two write
+ports, built from standard cells. Each entry has its own clock gate on its
+write enable. ``PIPE_COUNT`` multiply-add pipes (1 to 3, default 2) and one
+reciprocal unit sit around it.
+
+A multiply-add takes operands ``a`` and ``b`` from a read port or the bypass and
+an addend ``c`` that is zero, a bypass value, or the pipe's own last result. It
+computes
+
+``r = sat_24(c + s * rne(a * b, k'))``
+
+where ``s`` is +1 or -1, ``k' = max(0, k - e)`` for the static shift ``k``
+(0 to 63) and, when the operation asks for it, ``e`` the exponent of one of
+the reciprocal results, and ``e = 0`` otherwise. A predicate can suppress the
+product, so that ``r = c``.
+
+An operation is issued in cycle ``t``, in which the register file is read and
+the bypass selected. Its result is on the bypass in cycle ``t + 6`` only, and
+can be read from the file from cycle ``t + 7`` if a write port wrote it in
+cycle ``t + 6``. A pipe's own last result is the most recent result that the
+pipe completed before the current cycle. The reciprocal unit has the same
+latency. The bypass sources are the result of each pipe and of the reciprocal
+unit completing in the current cycle.
+
+Reciprocal
+~~~~~~~~~~
+
+For an operand ``x``:
+
+- if ``x = 0``, the result is 0, the exponent is 0 and the zero flag is 1;
+- otherwise the zero flag is 0. Let ``q = |x|`` and ``z`` the shift (0 to 23)
+  that puts ``q << z`` in ``[2^23, 2^24)``; ``qn = q << z``.
+- The seed is ``y0 = T[i]`` with ``i = qn[22:16]`` and
+  ``T[i] = rne(2^31 / (257 + 2 i))`` for ``i`` from 0 to 127, rounded as a
+  rational.
+- ``dd = rne(2^47 - qn * y0, 23)`` and ``y1 = min(rne(y0 * dd, 23), 2^23 - 1)``.
+- The result is ``y1`` with the sign of ``x``, and the exponent is ``z``.
+
+So ``1 / x`` is close to ``result * 2^(z - 46)``, and an operation that
+multiplies by the result with dynamic shift ``k - z`` divides by ``x``. Each
+reciprocal writes its exponent and zero flag into one of four slots, which
+operations name to use the exponent or to predicate on the flag.
+
+Microcode
+~~~~~~~~~
+
+The schedule is a table with one word for each cycle: the loop body of ``II``
+words, then the row setup program. The generator in ``model/`` writes it as
+``rtl/rpu_solve_ucode.sv``, a generated file. A word has these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Each
+     - Meaning
+   * - ``rd_en``, ``rd_addr[4:0]``
+     - read port 0 to 3
+     - read the file
+   * - ``mac_en``
+     - pipe
+     - issue a multiply-add
+   * - ``a_sel[2:0]``, ``b_sel[2:0]``
+     - pipe
+     - 0 to 3 read port, 4 to 6 bypass of pipe 0 to 2, 7 bypass of the
+       reciprocal
+   * - ``c_sel[2:0]``
+     - pipe
+     - 0 zero, 1 own last result, 4 to 7 bypass as above
+   * - ``neg``, ``shift[5:0]``, ``dyn``
+     - pipe
+     - sign, static shift ``k``, subtract the slot's exponent
+   * - ``pred[1:0]``, ``slot[1:0]``
+     - pipe
+     - 0 always, 1 when the slot's zero flag is 0, 2 when it is 1
+   * - ``rcp_en``, ``rcp_src[2:0]``, ``rcp_slot[1:0]``, ``rcp_stage[1:0]``
+     - once
+     - issue a reciprocal of a read port or bypass value; its exponent and
+       flag go to the slot six cycles later if its stage is valid
+   * - ``wr_en``, ``wr_addr[4:0]``, ``wr_src[2:0]``, ``wr_in[4:0]``,
+       ``wr_stage[1:0]``
+     - write port 0 and 1
+     - write a pipe result (0 to 2), the reciprocal result (3) or input word
+       ``wr_in`` (4) when stage ``wr_stage`` is valid
+   * - ``out_en``, ``out_idx[2:0]``, ``out_src[2:0]``, ``out_stage[1:0]``
+     - once
+     - capture a bypass value (4 to 7 as above) as homography entry
+       ``out_idx`` of the tile in stage ``out_stage``
+
+Input words are the tile's moments (0 ``n``, 1 ``su``, 2 ``sv``, 3 ``suu``,
+4 ``svv``, 5 ``suv``, 6 ``sd``, 7 ``sud``, 8 ``svd``, sign-extended), its
+position (10 ``tx``, 11 ``ty``), the pose (12 to 23: ``R`` by rows, then
+``t``, each narrowed on arrival to ``sat_24(rne(w, 8))``), the intrinsics
+(24 ``fx``, 25 ``fy``, 26 ``cx``, 27 ``cy``) and constants (28 to 31) that the
+generator chooses. Moments and position are those of the tile in stage 0;
+pose and intrinsics are valid in the row setup program only.
+
+Loop and stages
+~~~~~~~~~~~~~~~
+
+The loop is software-pipelined: a tile's operations span ``STAGES``
+consecutive iterations of ``II`` cycles, and in each iteration stage ``s`` works
+on the tile that started ``s`` iterations earlier. The generator chooses
+``II`` (at most 60) and ``STAGES`` and writes both into the generated file. A
+stage is valid when it holds a tile. Writes, flags and captures of an invalid
+stage are suppressed, so an empty stage changes nothing.
+
+An iteration starts when a stage would be valid: a new tile enters stage 0 if
+its moments are at the FIFO head, it belongs to the current row, and the output
+queue has room for every tile in flight. When the next tile starts a new row,
+the engine first drains (runs iterations until every stage is empty), then
+waits for the row's pose (and, for a frame's first tile, the frame's
+configuration snapshot), runs the row setup program, and goes on. The setup
+program computes ``A`` and ``b`` into registers that the loop reads.
+
+The generator counts, for one tile, the read, write and bypass slots and the
+multiply-adds of each pipe, and the total per row (drain and setup included).
+These go into ``doc/solve_schedule.rst``. A tile must take at most 60 cycles and
+a row at most ``64 tiles_x`` cycles at every grid width from 16 tiles up.
+
+Pose port
+~~~~~~~~~
+
+The engine takes one pose packet (twelve words) per tile row. Its row number
+is 0 for a packet that starts with ``pose_user`` and one more than the last
+packet's otherwise. When the engine needs the pose of row ``y``, it compares
+the head packet's row number ``p``:
+
+- ``p = y``: the packet is used.
+- ``p < y``: the packet is dropped and the status flag ``POSE_ERR`` is set.
+- ``p > y`` (a packet was lost): the packet is used for row ``y``, its row
+  number becomes ``y`` so that later packets count on from it, and
+  ``POSE_ERR`` is set.
+
+After a core reset the accumulator drops depth until ``depth_tuser``. While it
+does, pose packets are accepted and dropped. Once ``depth_tuser`` has been
+accepted, packets are dropped until one starts with ``pose_user``. A frame
+after a reset therefore never takes a pose packet that was sent before its
+first depth beat.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+The configuration unit takes a snapshot when the accumulator accepts a beat
+with ``depth_tuser``, and commits it only if no fabric reset is seen within 8
+core cycles after loading. The snapshot is held as pending. The engine copies
+it into its own configuration when it starts the frame's first tile, that is
+when that tile reaches the engine and the previous frame's last tile has
+entered the loop. The accumulator does not accept a frame's first beat while a
+pending snapshot has not been copied, so a snapshot is never overwritten
+before use. Each tile record to the homography buffer carries the warp's part
+of the engine's configuration, and the buffer keeps it with the row, so the
+warp uses the configuration of the frame that the row belongs to.
+
+Homography buffer
+-----------------
+
+Six SRAMs form two row buffers of three. A homography is 192 bits, three
+64-bit words at the tile's ``tx``, so one tile is written or read in one cycle.
+Row buffers alternate by row. Each has a descriptor: tile count, ``ty``,
+``first_of_frame``, frame parity and the warp configuration. The engine's
+output waits while the row buffer that it would write is still read by the
+footprint stage. The buffer holds at most the row being read and the row
+being written.
+
+Footprint stage and texel cache
+-------------------------------
+
+Cache organisation
+~~~~~~~~~~~~~~~~~~
+
+A block is 8 x 8 texels at block column ``bx = x >> 3`` and block row
+``by = y >> 3``. The cache holds 32 blocks, direct-mapped on
+``{by[1:0], bx[2:0]}``, so a window of 64 x 32 texels never conflicts. A tag is
+``{frame parity, by, bx}`` and a valid bit. Texel ``(x, y)`` lies in bank
+``{y[0], x[1]}``, at word ``{by[1:0], bx[2:0], y[2:1], x[2]}``, in the half
+selected by ``x[0]`` (bits 31:0 for even ``x``). Any 2 x 2 footprint reads each
+bank at most once.
+
+Fill
+~~~~
+
+A block row is 32 bytes at ``base + y stride + 32 bx``, read as one burst of two
+16-byte beats (``arlen`` 1, ``arsize`` 4, ``arburst`` INCR). Beat 0 holds texels
+0 to 3 and beat 1 texels 4 to 7 of the row, so each beat carries one 64-bit
+word for bank ``{y[0], 0}`` and one for bank ``{y[0], 1}``. A block is eight
+bursts. Each bank has its own queue of 64-bit fill words, written in cycles in
+which the warp does not read that bank. A block is marked valid only when all
+its 32 words are written. A beat with an error response is written as zero
+texels and sets the status flag ``AXI_ERR``. All reads use ID 0 and return in
+order, and at most 16 bursts are outstanding.
+
+Prefetch and pins
+~~~~~~~~~~~~~~~~~
+
+The footprint stage runs tiles ahead of the warp. For each tile it maps the
+tile's corners through its homography, and the corners of each seam band
+through the neighbour's homography too, without the perspective divide,
+widens the box by one block, and requests every block of the box that is not
+present. A block requested for a tile is pinned until that tile leaves the
+warp. The footprint stage never replaces a pinned block.
+
+The warp's own request is the authority. When any of the blocks of its 2 x 2
+footprint is missing, the warp stalls, and the cache fetches the missing
+blocks at once, replacing whatever holds their entries, pinned or not. The
+blocks of one 2 x 2 footprint never share an entry, so this always ends. A
+tile whose own footprint is larger than the conflict-free window therefore
+stalls the warp while blocks are fetched again, but it never deadlocks and
+never reads a wrong texel. The largest footprint at which the rate holds is
+the conflict-free window less the prefetch's one-block margin: 48 x 16 texels
+for a tile and its seam bands.
+
+Warp lane
+---------
+
+Mapping
+~~~~~~~
+
+For pixel ``(c, r)`` of a tile, with ``c`` and ``r`` from 0 to 7, and a
+homography ``h`` evaluated at column ``c'`` (``c' = c`` for the tile's own
+homography, ``c + 8`` for the left neighbour's, ``c - 8`` for the right
+neighbour's):
+
+- ``X = (h2 << 10) + h0 c' + h1 r`` and ``Y = (h5 << 10) + h3 c' + h4 r``
+  (scale ``2^-20``), narrowed to ``X' = rne(X, 8)`` and ``Y' = rne(Y, 8)``;
+- ``W = 2^30 + h6 c' + h7 r``, which lies within ``2^30 +- 2^28``;
+- the per-pixel reciprocal: ``i = (W - 3 * 2^28) >> 22`` (0 to 127),
+  ``y0 = Tw[i]`` with ``Tw[i] = rne(2^53 / (3 * 2^28 + (i + 1/2) 2^22))``,
+  ``dd = rne(2^54 - W y0, 30)``, ``y1 = rne(y0 dd, 23)``;
+- ``xs = rne(X' y1, 30)`` and ``ys = rne(Y' y1, 30)``, in 1/32 texel.
+
+The warp computes ``X``, ``Y`` and ``W`` by forward differences, which give the
+same integers.
+
+Seam blend
+~~~~~~~~~~
+
+Seam width ``S`` is 0 to 4. Column ``c`` is in the left band if ``c < S`` and
+the tile has a left neighbour in its row, at distance ``d = c``; it is in the
+right band if ``7 - c < S`` and the tile has a right neighbour, at distance
+``d = 7 - c``. In a band the source coordinate is
+
+``xb = xs + rne(a (xs_n - xs), 5)`` (and likewise ``yb``)
+
+where ``xs_n`` comes from the neighbour's homography and ``a`` is from the
+table below. Elsewhere ``xb = xs``.
+
+======  ====  ====  ====  ====
+``S``   d=0   d=1   d=2   d=3
+======  ====  ====  ====  ====
+1       16
+2       16    8
+3       16    11    5
+4       16    12    8     4
+======  ====  ====  ====  ====
+
+Sampling
+~~~~~~~~
+
+``ix = xb >> 5`` (floor) and ``fx = xb & 31``, and likewise ``iy`` and ``fy``.
+The four taps are at columns ``ix`` and ``ix + 1`` and rows ``iy`` and
+``iy + 1``, each clamped to the source image, which is ``8 (tiles_x)`` by
+``8 (tiles_y)`` texels. For each of R, G and B:
+
+- ``top = t00 (32 - fx) + t10 fx`` and ``bottom = t01 (32 - fx) + t11 fx``;
+- ``v = top (32 - fy) + bottom fy``;
+- the 10-bit channel is ``rne(1027 v, 18)``, which maps 255 to 1,023.
+
+Alpha is not used. Pixels leave in tile order, each tile row-major.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - ``core_clk``
+     - 0.941 ns
+     - 28 / 8 ps
+     - everything but the AHB-Lite slave
+   * - ``hclk``
+     - 2.5 ns
+     - 75 / 8 ps
+     - AHB-Lite slave and configuration registers
+
+The clocks are asynchronous. Every crossing is a two-stage synchronizer
+(``rpu_sync_bit``) or data held stable and qualified by one: the snapshot
+request and acknowledge (four-phase), the status events (toggles), the busy
+level and each domain's reset into the other.
+
+Each domain has its own reset pin, ``core_rst_n`` and ``hresetn``, active low.
+The reset synchronizer samples the pin on the domain's clock through two
+stages, so reset enters and leaves the domain on a clock edge, and every port
+handshake changes only after an edge. Its output resets the domain's other
+registers synchronously, because ASAP7's scan flops have no reset pin. It
+forces every clock gate of the domain open, so that a unit whose gate was
+closed sees its reset. Each reset is also synchronized into the other domain,
+so a handshake between the domains is abandoned on both sides when either side
+resets. The minimum reset length and what each reset alone does are in the
+interface document.
+
+In mode ``func``, ``scan_en`` and ``scan_mode`` are 0. In mode ``shift`` both
+are 1 and both clocks run at 10 ns. Every flop is a scan flop except the two
+stages of each reset synchronizer, which ``scan_mode`` bypasses. There are
+sixteen chains: fifteen on ``core_clk``, balanced to within 5%, and one on
+``hclk``. No chain mixes clocks, and none ends on a synchronizer's first stage.
+Clock gates are integrated clock-gating cells (``rpu_clock_gate``) with their
+test enable on ``scan_en``.
+
+Power
+-----
+
+Each unit has a clock gate at the root of its branch, near the clock entry,
+enabled while the unit has work or its input has a valid transfer, and while
+reset is asserted. Pipeline stages, register file entries and moment registers
+have their own gates on their valid or write enable, and operand registers hold
+their value when idle, so the multipliers don't toggle. The pipes use one
+multiplier design and no idle replicas. Synthesis maps to RVT and LVT; SLVT is
+used only where repair needs it and is swapped back by slack after closure, for
+at most 35% of cells.
+
+Floorplan
+---------
+
+The outline is a rectangle about 3:2 wide, sized from the first synthesis at
+52% utilization, counted as the synthesized standard cells plus the ten macros
+over the core area. At about 0.12 um2 a cell, 52,000 cells are 6,240 um2 and
+the macros 7,022 um2 (each 16.72 x 42.0 um), so the core is about 25,500 um2,
+or 196 x 130 um.
+
+Macros keep R0 or MY, so their pins, all on one 42 um side on M4, face a
+channel shared by a pair. A channel is at least 14 um wide, because rows under
+14 um beside a macro get no taps, and it holds the pair's port registers and
+hold buffers. Macros stand flush with the core edge. The cache banks are two
+facing pairs (95 um) under the texel read pins. The homography buffer is three
+facing pairs (142 um) along the south edge, under the solve engine's east side
+and the warp lane. Each unit's region is sized from its own synthesized area
+at one final density of about 40%. The solve engine's register file sits at
+the centre of its region with a pipe on either side, and the configuration and
+moment FIFO stay out of it.
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
+straps, which also reach the macros' M4 pins, and an M8 and M9 mesh, with block
+pins on M9. Static IR drop is at most 2% per rail, with 2.0 mW per macro.
+
+Timing
+------
+
+At SS a stage has 941 ps less 28 ps uncertainty, 5% derate, clock-to-output and
+setup, about 760 ps of logic and wire. The known long paths are register read
+and bypass select, the multiplier tree, the per-pixel reciprocal and the texel
+select after the banks. Macro outputs are registered before any logic, since a
+bank's clock-to-output is 218 ps at its typical-only view, which sign-off
+derates by 10%. Figures that rest on this view are estimates.
+
+Unit boundaries
+---------------
+
+Types are in ``rtl/rpu_pkg.sv``. Every unit has ``clk`` (its gated branch),
+``rst`` (active high, synchronous to ``core_clk``) and ``scan_en`` (for its own
+clock gates), and exports ``active``, a registered signal that is 1 while it has
+work; the top opens the unit's root gate on ``active``, on a valid transfer at
+its input and on reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``u_acc``
+     - ``u_solve``
+     - ``mom_valid``, ``mom_ready``, ``mom`` (``moments_t``)
+   * - ``u_acc``
+     - ``u_solve``
+     - ``depth_wait``: the accumulator is dropping depth until
+       ``depth_tuser``
+   * - ``u_acc``
+     - ``u_cfg``
+     - ``snap_req``: one-cycle pulse on accepting a beat with ``depth_tuser``
+   * - ``u_cfg``
+     - ``u_acc``, ``u_solve``
+     - ``snap_valid`` (a committed snapshot is pending), ``snap``
+       (``frame_cfg_t``), ``frame_enable`` (the live enable, synchronized)
+   * - ``u_solve``
+     - ``u_cfg``
+     - ``snap_take``: one-cycle pulse when the engine copies the pending
+       snapshot
+   * - ``u_solve``
+     - ``u_hbuf``
+     - ``th_valid``, ``th_ready``, ``th`` (``tile_h_t``)
+   * - ``u_hbuf``
+     - ``u_foot``
+     - ``rd_req``, ``rd_row``, ``rd_tx``; ``rd_valid`` and 192-bit
+       ``rd_h`` two cycles after the request; row descriptors
+   * - ``u_foot``
+     - ``u_warp``
+     - ``td_valid``, ``td_ready``, ``td`` (``tile_desc_t``); ``tile_done``
+       back when the warp has issued a tile's last pixel request
+   * - ``u_foot``
+     - ``u_cache``
+     - prefetch requests of one block: ``pf_valid``, ``pf_ready``, block
+       coordinates, frame parity, pin tag
+   * - ``u_warp``
+     - ``u_cache``
+     - ``tex_req_valid``, ``tex_req_ready``, ``tex_req`` (``texel_req_t``);
+       ``tex_rsp_valid`` and ``tex_rsp`` (``texel_quad_t``: taps 00, 10, 01,
+       11) in request order, with no back-pressure
+   * - ``u_solve``, ``u_cache``, ``u_warp``
+     - ``u_cfg``
+     - status events ``pose_err``, ``axi_err``, ``frame_done`` (pulses) and the
+       level ``busy``
