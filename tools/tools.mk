@@ -1,0 +1,21 @@
+# Synthesis, layout, simulation and equivalence commands for the Makefile
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 1800
+
+# synthesis: the script takes its settings from the environment
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# layout: one script of flow/ a stage
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+
+# simulation
+SIM = poppy sim
+
+# equivalence: RTL reference, netlist without scan outputs, proof
+EQUIV = tools/equiv.sh
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
