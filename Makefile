@@ -1,0 +1,94 @@
+# Whitehorse-RPU: synthesis, layout stages, checks and hand-off views
+
+include tools/tools.mk
+
+DESIGN_TOP := rpu
+BUILD_DIR := build/$(DESIGN_TOP)
+PIPE_COUNT ?= 2
+SYNTH_PARAMETERS := PIPE_COUNT $(PIPE_COUNT)
+SYNTH_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+FLOW_HOME ?= /opt/orfs/flow
+
+# RTL sources in design.json's order, or the package first while it is missing
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
+  rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+export DESIGN_TOP BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME SYNTH_THREADS EQUIV_THREADS EQUIV_BUDGET_S
+
+LOGS := $(BUILD_DIR)/logs
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl $(CONSTRAINTS)
+
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan test signoff-bench signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stage reruns only when the content of its inputs changes: each has a key file of
+# input checksums and settings, which is rewritten only when it differs.
+define stage_key
+$(BUILD_DIR)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D) $(LOGS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(eval $(call stage_key,1_synth,$(RTL_FILES) tools/synth.tcl flow/platform.tcl $(CONSTRAINTS),$(SYNTH_PARAMETERS) $(SYNTH_VERSION)))
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.key
+	$(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(LOGS)/1_synth.log
+
+synth: $(BUILD_DIR)/1_synth.v
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(eval $(call stage_key,$(1),$(2) flow/$(3).tcl $(FLOW_COMMON),$(PNR_VERSION)))
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).key
+	$(PNR) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,floorplan))
+$(eval $(call layout_stage,2_2_pins,$(BUILD_DIR)/2_1_floorplan.odb,pins))
+$(eval $(call layout_stage,2_3_pdn,$(BUILD_DIR)/2_2_pins.odb,pdn))
+$(eval $(call layout_stage,2_4_scan_swap,$(BUILD_DIR)/2_3_pdn.odb,scan_swap))
+$(eval $(call layout_stage,3_1_global_place,$(BUILD_DIR)/2_4_scan_swap.odb,global_place))
+$(eval $(call layout_stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb,detail_place))
+
+floorplan: $(BUILD_DIR)/2_4_scan_swap.odb
+place: $(BUILD_DIR)/3_3_detail_place.odb
+
+# CI's part of the flow: through global placement and the scan stitch, held to its
+# constraints, macros and supplies
+$(eval $(call stage_key,ci_check,$(BUILD_DIR)/3_2_scan_stitch.odb flow/ci_check.tcl $(FLOW_COMMON),$(PNR_VERSION)))
+$(BUILD_DIR)/ci_check.pass: $(BUILD_DIR)/ci_check.key
+	$(PNR) -log $(LOGS)/ci_check.log flow/ci_check.tcl > /dev/null 2>&1 || { grep -E '^FAIL|ci check' $(LOGS)/ci_check.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+.*(not found|does nothing)' $(LOGS)/ci_check.log; then echo "ci check: a constraint matches nothing"; exit 1; fi
+	@grep 'ci check' $(LOGS)/ci_check.log
+	@touch $@
+
+ci-flow: $(BUILD_DIR)/ci_check.pass
+
+# equivalence of CI's last netlist with the RTL
+eqcheck: $(BUILD_DIR)/3_2_scan_stitch.odb
+	$(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_stages $(BUILD_DIR)/eqcheck
+
+# constraints and taps of the placed layout
+early: $(BUILD_DIR)/3_3_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def
+
+check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
+	$(PNR) scripts/check_floorplan.tcl
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+test: signoff-bench ci-flow eqcheck early check-floorplan
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,24 @@
+# Detailed placement after electrical repair
+
+source flow/open.tcl
+open_stage 3_2_scan_stitch
+
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+# Slew, load and fanout first: the stitched scan enable reaches every flop.
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max
+
+save_stage 3_3_detail_place

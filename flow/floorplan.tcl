@@ -1,0 +1,207 @@
+# Floorplan: outline from the synthesized area, macros, taps and unit regions
+
+source flow/open.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_verilog $build/1_synth.v
+link_design $::env(DESIGN_TOP)
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "synthesized area: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
+
+# Outline at the target utilization and a 3:2 shape. The height is a multiple of
+# 2.16 um, so that rows (0.27 um) and the macros' M4 pins (0.048 um) both stay on
+# grid at the south and north edges.
+set site_width 0.054
+set height_step 2.16
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $height_step) * $height_step}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+puts [format "core: %.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
+  -core_area [list $x0 $y0 $x1 $y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macro rows. In a pair the west macro is mirrored (MY) and the east one is R0, so both
+# pin edges face the channel between them. Pairs abut on their pinless edges, and each
+# row is flush with the east edge and with its own north or south edge.
+set macro_master_obj [[ord::get_db] findMaster $macro_master]
+set macro_width [expr {double([$macro_master_obj getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master_obj getHeight]) / $dbu}]
+set pair_width [expr {2 * $macro_width + $channel_width}]
+
+proc place_pairs {pairs x_start y} {
+  global macro_width channel_width pair_width block
+  set x $x_start
+  foreach pair $pairs {
+    lassign $pair west east
+    place_macro -macro_name $west.u_macro -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name $east.u_macro -location [list [expr {$x + $macro_width + $channel_width}] $y] -orientation R0 -exact
+    foreach name [list $west $east] {
+      [$block findInst $name.u_macro] setPlacementStatus FIRM
+    }
+    set x [expr {$x + $pair_width}]
+  }
+}
+
+set hbuf_row_x [expr {$x1 - [llength $hbuf_pairs] * $pair_width}]
+set cache_row_x [expr {$x1 - [llength $cache_pairs] * $pair_width}]
+if {$hbuf_row_x < $x0 || $cache_row_x < $x0} {
+  error "macro rows are wider than the core"
+}
+place_pairs $hbuf_pairs $hbuf_row_x $y0
+place_pairs $cache_pairs $cache_row_x [expr {$y1 - $macro_height}]
+
+set placed 0
+foreach inst $macros {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "macro [$inst getName] was not placed by the pair lists"
+  }
+  incr placed
+}
+puts "macros placed: $placed"
+
+# Taps; the halo keeps rows off the macros' edges.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Unit regions. Each unit gets the area of its synthesized cells at one density. The
+# space below the north macro row, less the south macro row, is cut by vertical lines
+# from west to east into the solve engine (pipe, file, pipe, rest), the footprint
+# stage and the warp lane; the density follows from that space. Configuration and
+# accumulator take the north-west band at the same density. Cache and homography
+# buffer logic, resets and glue stay free for the channels and the rest of that band.
+set units {
+  u_solve.u_pipe0 u_solve.u_regfile u_solve.u_pipe1 u_solve u_foot u_warp u_cfg u_acc
+}
+foreach unit $units {
+  set unit_area($unit) 0.0
+  set unit_insts($unit) {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_cell} continue
+  set name [$inst getName]
+  set owner ""
+  foreach unit $units {
+    if {[string match $unit.* $name] && [string length $unit] > [string length $owner]} {
+      set owner $unit
+    }
+  }
+  if {$owner eq ""} continue
+  set unit_area($owner) [expr {$unit_area($owner) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  lappend unit_insts($owner) $inst
+}
+
+set band_height [expr {$macro_height + $macro_halo}]
+set lower_top [expr {$y1 - $band_height}]
+set hbuf_west [expr {$hbuf_row_x - $macro_halo}]
+set hbuf_top [expr {$y0 + $band_height}]
+
+# area of the lower space between x0 and x
+proc lower_area {x} {
+  global x0 y0 lower_top hbuf_west hbuf_top
+  set area [expr {($x - $x0) * ($lower_top - $y0)}]
+  if {$x > $hbuf_west} {
+    set area [expr {$area - ($x - $hbuf_west) * ($hbuf_top - $y0)}]
+  }
+  return $area
+}
+
+# x at which the lower space from x0 holds the given area
+proc lower_cut {area} {
+  global x0 y0 lower_top hbuf_west hbuf_top
+  set full [expr {$lower_top - $y0}]
+  set x [expr {$x0 + $area / $full}]
+  if {$x > $hbuf_west} {
+    set x [expr {$hbuf_west + ($area - [lower_area $hbuf_west]) / ($lower_top - $hbuf_top)}]
+  }
+  return $x
+}
+
+# boxes of the lower space between two cuts
+proc lower_boxes {west east} {
+  global y0 lower_top hbuf_west hbuf_top
+  set boxes {}
+  if {$west < $hbuf_west} {
+    lappend boxes [list $west $y0 [expr {min($east, $hbuf_west)}] $lower_top]
+  }
+  if {$east > $hbuf_west} {
+    lappend boxes [list [expr {max($west, $hbuf_west)}] $hbuf_top $east $lower_top]
+  }
+  return $boxes
+}
+
+set lower_units {u_solve.u_pipe0 u_solve.u_regfile u_solve.u_pipe1 u_solve u_foot u_warp}
+set lower_cells 0.0
+foreach unit $lower_units {
+  set lower_cells [expr {$lower_cells + $unit_area($unit)}]
+}
+set density [expr {$lower_cells / [lower_area $x1]}]
+puts [format "unit regions: %.1f%% density of synthesized area (target %.0f%%)" [expr {100 * $density}] [expr {100 * $region_density}]]
+if {$density > $region_density + 0.05} {
+  puts "warning: unit regions are denser than the target"
+}
+
+set cut $x0
+set taken 0.0
+foreach unit $lower_units {
+  set taken [expr {$taken + $unit_area($unit) / $density}]
+  set next [expr {$unit eq [lindex $lower_units end] ? $x1 : [lower_cut $taken]}]
+  set region_boxes($unit) [lower_boxes $cut $next]
+  set cut $next
+}
+
+set band_bottom [expr {$y1 - $band_height}]
+set cut $x0
+foreach unit {u_cfg u_acc} {
+  set next [expr {$cut + $unit_area($unit) / $density / $band_height}]
+  set region_boxes($unit) [list [list $cut $band_bottom $next $y1]]
+  set cut $next
+}
+if {$cut > $cache_row_x - $macro_halo} {
+  error "configuration and accumulator regions run into the cache macro row"
+}
+
+foreach unit $units {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  foreach box $region_boxes($unit) {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] bx0 by0 bx1 by1
+    odb::dbBox_create $region $bx0 $by0 $bx1 $by1
+  }
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst $unit_insts($unit) {
+    $group addInst $inst
+  }
+  puts [format "region %-18s %6d cells %8.1f um2 in %s" $unit [llength $unit_insts($unit)] $unit_area($unit) \
+    [join [lmap box $region_boxes($unit) { format "(%.1f %.1f %.1f %.1f)" {*}$box }] " "]]
+}
+
+save_stage 2_1_floorplan

@@ -1,0 +1,51 @@
+# Pins: each interface on the edge that its neighbour in the chip faces
+
+source flow/open.tcl
+open_stage 2_1_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set half_width [expr {$width / 2}]
+set half_height [expr {$height / 2}]
+set quarter_height [expr {$height / 4}]
+
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+# Clock and reset enter on the south edge, west of the homography buffer row.
+set hbuf_west $width
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_hbuf.* [$inst getName]]} {
+    set hbuf_west [expr {min($hbuf_west, double([[$inst getBBox] xMin]) / $dbu)}]
+  }
+}
+set_io_pin_constraint -pin_names [ports {core_clk core_rst_n}] -region bottom:0-[expr {$hbuf_west - $macro_halo}]
+
+# AHB-Lite on the west edge, north half
+set_io_pin_constraint -group -pin_names [ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp}] \
+  -region left:$half_height-$height
+
+# pose on the west edge, south half; scan below it
+set_io_pin_constraint -group -pin_names [ports {pose_*}] -region left:$quarter_height-$half_height
+set_io_pin_constraint -group -pin_names [ports {scan_*}] -region left:0-$quarter_height
+
+# depth on the north edge, west half; texel reads on its east half
+set_io_pin_constraint -group -pin_names [ports {depth_*}] -region top:0-$half_width
+set_io_pin_constraint -group -pin_names [ports {tex_*}] -region top:$half_width-$width
+
+# pixels on the east edge
+set_io_pin_constraint -group -pin_names [ports {pix_*}] -region right:*
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage 2_2_pins

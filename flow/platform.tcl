@@ -1,0 +1,27 @@
+# ASAP7 views used by synthesis and layout
+
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+
+# slow corner, RVT first so that flops and clock buffers come from it
+set slow_libs {}
+foreach vt {RVT LVT} {
+  foreach group {INVBUF_*_SS_nldm_220122 SIMPLE_*_SS_nldm_211120 AO_*_SS_nldm_211120 OA_*_SS_nldm_211120 SEQ_*_SS_nldm_220123} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_[string map [list * $vt] $group].lib*]
+  }
+}
+set macro_libs [list $lib_dir/fakeram_256x64.lib]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
+
+# Cells barred from synthesis and repair. Flops map to DFFHQN, whose scan twin SDFH
+# replaces them after the floorplan; the fractional-drive cells have poor pin access.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+}
