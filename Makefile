@@ -20,7 +20,7 @@ LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan test signoff-bench signoff clean FORCE
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,12 +80,21 @@ early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def
 
 check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
-	$(PNR) scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v \
+	  $(PNR) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(FAIL|note|floorplan check)' $(LOGS)/check_floorplan.log; exit $$status
+
+# The floorplan check must turn down a layout that breaks its rules.
+check-floorplan-case:
+	@mkdir -p $(LOGS)
+	CHECK_DEF=tests/cases/floorplan/bad.def CHECK_NETLIST=tests/cases/floorplan/bad.v \
+	  $(PNR) -log $(LOGS)/check_floorplan_case.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -c '^FAIL' $(LOGS)/check_floorplan_case.log; test $$status -ne 0
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-test: signoff-bench ci-flow eqcheck early check-floorplan
+test: signoff-bench ci-flow eqcheck early check-floorplan check-floorplan-case
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
