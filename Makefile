@@ -8,13 +8,15 @@ PIPE_COUNT ?= 2
 SYNTH_PARAMETERS := PIPE_COUNT $(PIPE_COUNT)
 SYNTH_SDC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
 
 # RTL sources in design.json's order, or the package first while it is missing
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
   rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-export DESIGN_TOP BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME SYNTH_THREADS EQUIV_THREADS EQUIV_BUDGET_S
+export DESIGN_TOP BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME PDK_ROOT SYNTH_THREADS EQUIV_THREADS EQUIV_BUDGET_S
 
 LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -77,7 +79,8 @@ eqcheck: $(BUILD_DIR)/3_2_scan_stitch.odb
 
 # constraints and taps of the placed layout
 early: $(BUILD_DIR)/3_3_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).early \
+	  --early $(BUILD_DIR)/3_3_detail_place.def
 
 check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
 	CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v \
@@ -92,9 +95,23 @@ check-floorplan-case:
 	  status=$$?; grep -c '^FAIL' $(LOGS)/check_floorplan_case.log; test $$status -ne 0
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).bench --only lock,design,bench
 
-test: signoff-bench ci-flow eqcheck early check-floorplan check-floorplan-case
+# CI's steps, each run on its own so that one failure does not hide the others
+TEST_STEPS := signoff-bench ci-flow eqcheck early check-floorplan check-floorplan-case
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
