@@ -21,4 +21,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max
 
+report_units $build/reports/units_placed.rpt
+
 save_stage 3_3_detail_place

@@ -12,6 +12,8 @@ read_sdc $sdc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+file mkdir $build/reports
+report_units $build/reports/units_synth.rpt
 
 # synthesized area
 set cell_area 0.0
