@@ -1,0 +1,110 @@
+// Seam band weights, blend of the two mappings, and the texel footprint request
+//
+// The band decode runs where the pixel is mapped, so that the secondary lane can be
+// gated on it. The blend computes rne((32 - a) xs + a xs_n, 5), which equals
+// xs + rne(a (xs_n - xs), 5) because 32 xs is a multiple of 32. The next stage splits
+// the result into texel and fraction and clamps both taps to the source image.
+module rpu_seam_blend
+  import rpu_pkg::*;
+(
+  // band decode
+  input  logic [2:0] column,
+  input  logic [2:0] seam,
+  input  logic left_valid,
+  input  logic right_valid,
+  output logic in_band,
+  output logic [4:0] weight,
+
+  // blend
+  input  logic blend_clk,
+  input  logic band,
+  input  logic [4:0] band_weight,
+  input  logic signed [21:0] xs,
+  input  logic signed [21:0] ys,
+  input  logic signed [21:0] xs_neighbour,
+  input  logic signed [21:0] ys_neighbour,
+
+  // footprint of the blended pixel
+  input  logic [7:0] tiles_x_m1,
+  input  logic [7:0] tiles_y_m1,
+  input  logic frame_parity,
+  output texel_req_t request,
+  output logic [4:0] fraction_x,
+  output logic [4:0] fraction_y
+);
+
+  // band decode
+  logic left_band;
+  logic right_band;
+  logic [1:0] distance;
+
+  assign left_band = left_valid && {1'b0, column} < {1'b0, seam};
+  assign right_band = right_valid && {1'b0, ~column} < {1'b0, seam};
+  assign in_band = left_band | right_band;
+  assign distance = left_band ? column[1:0] : ~column[1:0];
+
+  always_comb begin
+    weight = 5'd0;
+    if (in_band) begin
+      case ({seam, distance})
+        {3'd1, 2'd0}, {3'd2, 2'd0}, {3'd3, 2'd0}, {3'd4, 2'd0}: weight = 5'd16;
+        {3'd2, 2'd1}, {3'd4, 2'd2}: weight = 5'd8;
+        {3'd3, 2'd1}: weight = 5'd11;
+        {3'd3, 2'd2}: weight = 5'd5;
+        {3'd4, 2'd1}: weight = 5'd12;
+        {3'd4, 2'd3}: weight = 5'd4;
+        default: weight = 5'd0;
+      endcase
+    end
+  end
+
+  // blend
+  function automatic logic signed [21:0] blend(logic signed [21:0] own, logic signed [21:0] other,
+                                               logic [4:0] a);
+    logic signed [28:0] sum;
+    logic signed [24:0] rounded;
+    logic tie;
+    sum = 29'(own) * 29'(6'd32 - {1'b0, a}) + 29'(other) * 29'({1'b0, a});
+    rounded = 25'((sum + 29'sd16) >>> 5);
+    tie = sum[4:0] == 5'd16;
+    return 22'({rounded[24:1], rounded[0] & ~tie});
+  endfunction
+
+  // The neighbour's coordinates are unknown outside a band, so they are masked.
+  logic signed [21:0] xb;
+  logic signed [21:0] yb;
+
+  always_ff @(posedge blend_clk) begin
+    xb <= blend(xs, band ? xs_neighbour : 22'sd0, band ? band_weight : 5'd0);
+    yb <= blend(ys, band ? ys_neighbour : 22'sd0, band ? band_weight : 5'd0);
+  end
+
+  // taps and fractions
+  function automatic logic [10:0] clamp(logic signed [17:0] position, logic [10:0] limit);
+    if (position < 0) begin
+      return 11'd0;
+    end else if (position > 18'(limit)) begin
+      return limit;
+    end
+    return position[10:0];
+  endfunction
+
+  logic signed [17:0] texel_x;
+  logic signed [17:0] texel_y;
+  logic [10:0] limit_x;
+  logic [10:0] limit_y;
+
+  assign texel_x = 18'(xb >>> 5);
+  assign texel_y = 18'(yb >>> 5);
+  assign limit_x = {tiles_x_m1, 3'b111};
+  assign limit_y = {tiles_y_m1, 3'b111};
+
+  assign request.x0 = clamp(texel_x, limit_x);
+  assign request.x1 = clamp(texel_x + 18'sd1, limit_x);
+  assign request.y0 = clamp(texel_y, limit_y);
+  assign request.y1 = clamp(texel_y + 18'sd1, limit_y);
+  assign request.frame_parity = frame_parity;
+  assign fraction_x = xb[4:0];
+  assign fraction_y = yb[4:0];
+
+endmodule
