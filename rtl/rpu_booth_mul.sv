@@ -1,0 +1,118 @@
+// Signed multiplier: radix-4 Booth partial products and a 3:2 compressor tree,
+// leaving the product in carry-save form. The caller adds the two rows.
+module rpu_booth_mul #(
+  parameter int WIDTH = 24
+) (
+  input  logic [WIDTH-1:0]   a,
+  input  logic [WIDTH-1:0]   b,
+  output logic [2*WIDTH-1:0] sum,
+  output logic [2*WIDTH-1:0] carry
+);
+
+  localparam int DIGITS = (WIDTH + 1) / 2;
+  localparam int PW = 2 * WIDTH;
+  localparam int ROWS = DIGITS + 1;
+
+  // Every partial product is stored as its value plus 2^WIDTH, which only flips
+  // its sign bit and removes the sign extension. This row takes the sum of
+  // those offsets back out.
+  function automatic logic [PW-1:0] offset_row();
+    logic [PW-1:0] offsets;
+    offsets = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      offsets = offsets + (PW'(1) << (WIDTH + 2 * i));
+    end
+    return -offsets;
+  endfunction
+
+  function automatic int level_rows(int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int count;
+    int levels;
+    count = ROWS;
+    levels = 0;
+    while (count > 2) begin
+      count = 2 * (count / 3) + count % 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  // Booth digits
+  logic [2*DIGITS:0] b_ext;
+  logic [DIGITS-1:0] neg;
+  logic [DIGITS-1:0][WIDTH:0] partial;
+
+  assign b_ext = {{(2 * DIGITS - WIDTH){b[WIDTH-1]}}, b, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < DIGITS; i++) begin
+      logic [2:0] bits;
+      logic one;
+      logic two;
+      logic [WIDTH:0] magnitude;
+      bits = b_ext[2*i +: 3];
+      one = bits[0] ^ bits[1];
+      two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      neg[i] = bits[2];
+      magnitude = ({(WIDTH + 1){one}} & {a[WIDTH-1], a})
+                | ({(WIDTH + 1){two}} & {a, 1'b0});
+      partial[i] = magnitude ^ {(WIDTH + 1){neg[i]}};
+    end
+  end
+
+  // Partial product rows
+  logic [LEVELS:0][ROWS-1:0][PW-1:0] tree;
+
+  always_comb begin
+    tree[0] = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      logic [PW-1:0] row;
+      row = PW'({~partial[i][WIDTH], partial[i][WIDTH-1:0]}) << (2 * i);
+      // The +1 of a negated digit sits in the two free bits below the next row.
+      if (i > 0) begin
+        row = row | (PW'(neg[i-1]) << (2 * i - 2));
+      end
+      tree[0][i] = row;
+    end
+    tree[0][DIGITS] = offset_row() | (PW'(neg[DIGITS-1]) << (2 * DIGITS - 2));
+  end
+
+  // Compressor tree
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int IN = level_rows(level);
+    localparam int GROUPS = IN / 3;
+    localparam int OUT = level_rows(level + 1);
+
+    always_comb begin
+      tree[level+1] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [PW-1:0] x;
+        logic [PW-1:0] y;
+        logic [PW-1:0] z;
+        x = tree[level][3*g];
+        y = tree[level][3*g+1];
+        z = tree[level][3*g+2];
+        tree[level+1][2*g] = x ^ y ^ z;
+        tree[level+1][2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      for (int r = 0; r < OUT - 2 * GROUPS; r++) begin
+        tree[level+1][2*GROUPS+r] = tree[level][3*GROUPS+r];
+      end
+    end
+  end
+
+  assign sum = tree[LEVELS][0];
+  assign carry = tree[LEVELS][1];
+
+endmodule

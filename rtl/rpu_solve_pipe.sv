@@ -1,0 +1,213 @@
+// Multiply-add pipe of the solve engine. An operation issued in cycle t has its
+// operands, addend, shift and predicate selected and registered in t, goes
+// through five stages (partial products and tree, carry-propagate add, shift,
+// rounding and sign, addend and saturation) and is on the bypass in cycle t+6.
+// Each stage register loads only when the stage below holds an operation.
+module rpu_solve_pipe (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  input  logic                  issue,
+  input  logic [2:0]            a_sel,
+  input  logic [2:0]            b_sel,
+  input  logic [2:0]            c_sel,
+  input  logic                  neg,
+  input  logic [5:0]            shift,
+  input  logic                  dyn,
+  input  logic [1:0]            pred,
+  input  logic [1:0]            slot,
+
+  input  logic [3:0][23:0]      read_data,
+  input  logic [3:0][23:0]      bypass,
+  input  logic [3:0][4:0]       exponent,
+  input  logic [3:0]            zero_flag,
+
+  output logic [23:0]           result,
+  output logic                  busy
+);
+
+  // Operand select
+  function automatic logic [23:0] operand(logic [2:0] sel, logic [3:0][23:0] ports,
+                                          logic [3:0][23:0] values);
+    return sel[2] ? values[sel[1:0]] : ports[sel[1:0]];
+  endfunction
+
+  logic [23:0] own_q;
+  logic [23:0] addend;
+  logic [6:0]  shift_diff;
+  logic [5:0]  shift_eff;
+  logic        execute;
+
+  always_comb begin
+    case (c_sel)
+      3'd1:    addend = own_q;
+      3'd4,
+      3'd5,
+      3'd6,
+      3'd7:    addend = bypass[c_sel[1:0]];
+      default: addend = '0;
+    endcase
+  end
+
+  assign shift_diff = {1'b0, shift} - {2'b00, dyn ? exponent[slot] : 5'd0};
+  assign shift_eff = shift_diff[6] ? 6'd0 : shift_diff[5:0];
+  assign execute = ~(pred[0] & zero_flag[slot]) & ~(pred[1] & ~zero_flag[slot]);
+
+  // Valid chain
+  logic [5:0] valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[4:0], issue};
+    end
+  end
+
+  assign busy = issue | (|valid_q);
+
+  // Stage clocks
+  logic [5:0] stage_clk;
+  logic       own_clk;
+
+  for (genvar s = 0; s < 6; s++) begin : g_gate
+    rpu_clock_gate u_gate (
+      .clk(clk),
+      .enable((s == 0 ? issue : valid_q[s > 0 ? s - 1 : 0]) | rst),
+      .scan_en(scan_en),
+      .gclk(stage_clk[s])
+    );
+  end
+
+  rpu_clock_gate u_own_gate (
+    .clk(clk),
+    .enable(valid_q[5] | rst),
+    .scan_en(scan_en),
+    .gclk(own_clk)
+  );
+
+  // Issue registers
+  logic [23:0] a_q;
+  logic [23:0] b_q;
+  logic [23:0] c0_q;
+  logic [5:0]  shift0_q;
+  logic        neg0_q;
+  logic        execute0_q;
+
+  always_ff @(posedge stage_clk[0]) begin
+    a_q <= operand(a_sel, read_data, bypass);
+    b_q <= operand(b_sel, read_data, bypass);
+    c0_q <= addend;
+    shift0_q <= shift_eff;
+    neg0_q <= neg;
+    execute0_q <= execute;
+  end
+
+  // Partial products and tree
+  logic [47:0] tree_sum;
+  logic [47:0] tree_carry;
+
+  rpu_booth_mul #(.WIDTH(24)) u_mul (
+    .a(a_q),
+    .b(b_q),
+    .sum(tree_sum),
+    .carry(tree_carry)
+  );
+
+  logic [47:0] sum1_q;
+  logic [47:0] carry1_q;
+  logic [23:0] c1_q;
+  logic [5:0]  shift1_q;
+  logic        neg1_q;
+  logic        execute1_q;
+
+  always_ff @(posedge stage_clk[1]) begin
+    sum1_q <= tree_sum;
+    carry1_q <= tree_carry;
+    c1_q <= c0_q;
+    shift1_q <= shift0_q;
+    neg1_q <= neg0_q;
+    execute1_q <= execute0_q;
+  end
+
+  // Carry-propagate add
+  logic [47:0] product2_q;
+  logic [23:0] c2_q;
+  logic [5:0]  shift2_q;
+  logic        neg2_q;
+  logic        execute2_q;
+
+  always_ff @(posedge stage_clk[2]) begin
+    product2_q <= sum1_q + carry1_q;
+    c2_q <= c1_q;
+    shift2_q <= shift1_q;
+    neg2_q <= neg1_q;
+    execute2_q <= execute1_q;
+  end
+
+  // Shift with guard and sticky bits. A product is below 2^47 in magnitude,
+  // so any shift from 48 up gives the same result as 48.
+  logic [5:0]  shift_clamped;
+  logic [48:0] shifted_guard;
+  logic [47:0] sticky_mask;
+
+  assign shift_clamped = (shift2_q > 6'd48) ? 6'd48 : shift2_q;
+  assign shifted_guard = $signed({product2_q, 1'b0}) >>> shift_clamped;
+  assign sticky_mask = ((48'd1 << shift_clamped) - 48'd1) >> 1;
+
+  logic [47:0] quotient3_q;
+  logic        round_up3_q;
+  logic [23:0] c3_q;
+  logic        neg3_q;
+  logic        execute3_q;
+
+  always_ff @(posedge stage_clk[3]) begin
+    quotient3_q <= shifted_guard[48:1];
+    round_up3_q <= shifted_guard[0] & ((|(product2_q & sticky_mask)) | shifted_guard[1]);
+    c3_q <= c2_q;
+    neg3_q <= neg2_q;
+    execute3_q <= execute2_q;
+  end
+
+  // Round to nearest even and apply the sign: -(q + up) is ~q + !up.
+  logic [47:0] term4_q;
+  logic [23:0] c4_q;
+  logic        execute4_q;
+
+  always_ff @(posedge stage_clk[4]) begin
+    term4_q <= (quotient3_q ^ {48{neg3_q}}) + 48'(neg3_q ^ round_up3_q);
+    c4_q <= c3_q;
+    execute4_q <= execute3_q;
+  end
+
+  // Addend and saturation
+  logic [48:0] total;
+  logic [23:0] saturated;
+
+  assign total = {{25{c4_q[23]}}, c4_q} + {term4_q[47], term4_q};
+
+  always_comb begin
+    if (total[48] && !(&total[47:23])) begin
+      saturated = 24'h800000;
+    end else if (!total[48] && (|total[47:23])) begin
+      saturated = 24'h7fffff;
+    end else begin
+      saturated = total[23:0];
+    end
+  end
+
+  logic [23:0] result_q;
+
+  always_ff @(posedge stage_clk[5]) begin
+    result_q <= execute4_q ? saturated : c4_q;
+  end
+
+  assign result = result_q;
+
+  // Own last result, for the next operation's addend
+  always_ff @(posedge own_clk) begin
+    own_q <= result_q;
+  end
+
+endmodule

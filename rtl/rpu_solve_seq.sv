@@ -1,0 +1,380 @@
+// Sequencer of the solve engine. It runs the loop body of II words once per
+// iteration while any stage holds a tile, lets a new tile into stage 0 at an
+// iteration start, and drains, waits for the pose (and on a frame's first tile
+// for the snapshot) and runs the row setup program before each new row. It also
+// selects the write port data, captures the homography entries and queues the
+// finished tiles for the homography buffer.
+module rpu_solve_seq
+  import rpu_pkg::*;
+  import rpu_solve_ucode_pkg::*;
+#(
+  parameter int PIPE_COUNT = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  mom_valid,
+  output logic                  mom_ready,
+  input  moments_t              mom,
+
+  input  logic                  snap_valid,
+  input  frame_cfg_t            snap,
+  output logic                  snap_take,
+
+  input  logic                  packet_valid,
+  input  logic [8:0]            packet_row,
+  input  logic [11:0][23:0]     packet_words,
+  output logic                  packet_release,
+  output logic                  realign,
+  output logic [7:0]            realign_row,
+  output logic                  pose_err,
+
+  output logic                  th_valid,
+  input  logic                  th_ready,
+  output tile_h_t               th,
+
+  output ucode_word_t           word,
+  output logic                  setup,
+  output logic [3:0]            stage_valid,
+  output logic [1:0]            wr_en,
+  output logic [1:0][23:0]      wr_data,
+  input  logic [3:0][23:0]      bypass,
+
+  output logic                  busy
+);
+
+  localparam int II = loop_ii(PIPE_COUNT);
+  localparam int STAGES = loop_stages(PIPE_COUNT);
+  localparam int SETUP_START = setup_start(PIPE_COUNT);
+  localparam int SETUP_LEN = setup_len(PIPE_COUNT);
+  localparam int QUEUE_DEPTH = STAGES + 1;
+  localparam logic [3:0] STAGE_MASK = 4'((1 << STAGES) - 1);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOOP,
+    ROW,
+    SETUP
+  } state_t;
+
+  state_t      state_q;
+  logic [6:0]  position_q;
+  logic [3:0]  valid_q;
+
+  // Row and tile position
+  logic        row_open_q;
+  logic        row_fresh_q;
+  logic        snap_done_q;
+  logic [7:0]  tx_q;
+  logic [7:0]  ty_q;
+  frame_cfg_t  cfg_q;
+
+  // Output queue
+  logic [QUEUE_DEPTH-1:0][7:0][23:0] queue_h_q;
+  logic [QUEUE_DEPTH-1:0][7:0]       queue_tx_q;
+  logic [QUEUE_DEPTH-1:0][7:0]       queue_ty_q;
+  logic [QUEUE_DEPTH-1:0]            queue_first_q;
+  logic [QUEUE_DEPTH-1:0]            queue_last_q;
+  logic [QUEUE_DEPTH-1:0]            queue_done_q;
+  logic [$clog2(QUEUE_DEPTH)-1:0]    head_q;
+  logic [$clog2(QUEUE_DEPTH)-1:0]    tail_q;
+  logic [$clog2(QUEUE_DEPTH+1)-1:0]  count_q;
+  logic [3:0][$clog2(QUEUE_DEPTH)-1:0] slot_of_stage_q;
+
+  function automatic logic [$clog2(QUEUE_DEPTH)-1:0] next_index(
+      logic [$clog2(QUEUE_DEPTH)-1:0] index);
+    return (32'(index) == QUEUE_DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  // Tile admission
+  logic iteration_end;
+  logic head_new_row;
+  logic room;
+  logic enter;
+  logic [3:0] advanced;
+  logic th_fire;
+
+  assign iteration_end = state_q == LOOP && 32'(position_q) == II - 1;
+  assign head_new_row = !row_open_q || (mom.first_of_frame && !row_fresh_q);
+  assign room = 32'(count_q) < QUEUE_DEPTH;
+  assign advanced = (valid_q << 1) & STAGE_MASK;
+  assign enter = mom_valid && !head_new_row && room
+              && (state_q == IDLE || iteration_end);
+  assign th_fire = th_valid && th_ready;
+
+  assign mom_ready = enter;
+
+  // Row start
+  logic [7:0] row_wanted;
+  logic       snap_wait;
+  logic       pose_match;
+  logic       pose_stale;
+  logic       setup_go;
+  logic       setup_end;
+
+  assign row_wanted = mom.first_of_frame ? 8'd0 : ty_q + 8'd1;
+  assign snap_wait = mom.first_of_frame && !snap_done_q;
+  assign snap_take = state_q == ROW && snap_wait && snap_valid && count_q == '0;
+  assign pose_stale = packet_row < {1'b0, row_wanted};
+  assign pose_match = state_q == ROW && !snap_wait && packet_valid;
+  assign setup_go = pose_match && !pose_stale;
+  assign setup_end = state_q == SETUP && 32'(position_q) == SETUP_LEN - 1;
+
+  assign realign = setup_go && packet_row != {1'b0, row_wanted};
+  assign realign_row = row_wanted;
+  assign packet_release = (pose_match && pose_stale) || setup_end;
+
+  // Sequence
+  state_t      state_d;
+  logic [6:0]  position_d;
+  logic [3:0]  valid_d;
+  logic        fetch;
+  logic [6:0]  address;
+
+  always_comb begin
+    state_d = state_q;
+    position_d = position_q;
+    valid_d = valid_q;
+    fetch = 1'b0;
+    address = '0;
+
+    case (state_q)
+      IDLE: begin
+        if (enter) begin
+          state_d = LOOP;
+          position_d = '0;
+          valid_d = 4'b0001;
+          fetch = 1'b1;
+        end else if (mom_valid && head_new_row) begin
+          state_d = ROW;
+        end
+      end
+
+      LOOP: begin
+        if (!iteration_end) begin
+          position_d = position_q + 7'd1;
+          fetch = 1'b1;
+          address = position_d;
+        end else if ((advanced | 4'(enter)) != '0) begin
+          position_d = '0;
+          valid_d = advanced | 4'(enter);
+          fetch = 1'b1;
+        end else begin
+          state_d = IDLE;
+          valid_d = '0;
+        end
+      end
+
+      ROW: begin
+        if (setup_go) begin
+          state_d = SETUP;
+          position_d = '0;
+          fetch = 1'b1;
+          address = 7'(SETUP_START);
+        end
+      end
+
+      SETUP: begin
+        if (!setup_end) begin
+          position_d = position_q + 7'd1;
+          fetch = 1'b1;
+          address = 7'(SETUP_START) + position_d;
+        end else begin
+          state_d = IDLE;
+        end
+      end
+
+      default: state_d = IDLE;
+    endcase
+  end
+
+  // Microcode fetch
+  ucode_word_t rom_word;
+
+  rpu_solve_ucode #(.PIPE_COUNT(PIPE_COUNT)) u_rom (
+    .addr(address),
+    .word(rom_word)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q <= IDLE;
+      position_q <= '0;
+      valid_q <= '0;
+      word <= '0;
+      setup <= 1'b0;
+    end else begin
+      state_q <= state_d;
+      position_q <= position_d;
+      valid_q <= valid_d;
+      word <= fetch ? rom_word : '0;
+      setup <= fetch && state_d == SETUP;
+    end
+  end
+
+  assign stage_valid = valid_q;
+
+  // Row, frame and tile counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_open_q <= 1'b0;
+      row_fresh_q <= 1'b0;
+      snap_done_q <= 1'b0;
+      tx_q <= '0;
+      ty_q <= '0;
+      cfg_q <= '0;
+    end else begin
+      if (snap_take) begin
+        cfg_q <= snap;
+        snap_done_q <= 1'b1;
+      end
+      if (setup_go) begin
+        tx_q <= '0;
+        ty_q <= row_wanted;
+      end
+      if (setup_end) begin
+        row_open_q <= 1'b1;
+        row_fresh_q <= 1'b1;
+        snap_done_q <= 1'b0;
+      end
+      if (enter) begin
+        tx_q <= tx_q + 8'd1;
+        row_fresh_q <= 1'b0;
+        if (mom.last_of_row) begin
+          row_open_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pose_err <= 1'b0;
+    end else begin
+      pose_err <= pose_match && packet_row != {1'b0, row_wanted};
+    end
+  end
+
+  // Stage 0 tile
+  moments_t   tile_mom_q;
+  logic [7:0] tile_tx_q;
+
+  always_ff @(posedge clk) begin
+    if (enter) begin
+      tile_mom_q <= mom;
+      tile_tx_q <= tx_q;
+    end
+  end
+
+  // Input words
+  logic [31:0][23:0] inputs;
+
+  always_comb begin
+    inputs = '0;
+    inputs[0] = 24'(tile_mom_q.n);
+    inputs[1] = 24'(signed'(tile_mom_q.su));
+    inputs[2] = 24'(signed'(tile_mom_q.sv));
+    inputs[3] = 24'(tile_mom_q.suu);
+    inputs[4] = 24'(tile_mom_q.svv);
+    inputs[5] = 24'(signed'(tile_mom_q.suv));
+    inputs[6] = tile_mom_q.sd;
+    inputs[7] = tile_mom_q.sud;
+    inputs[8] = tile_mom_q.svd;
+    inputs[10] = 24'(tile_tx_q);
+    inputs[11] = 24'(ty_q);
+    inputs[23:12] = packet_words;
+    inputs[24] = cfg_q.fx;
+    inputs[25] = cfg_q.fy;
+    inputs[26] = cfg_q.cx;
+    inputs[27] = cfg_q.cy;
+    for (int k = 0; k < 4; k++) begin
+      inputs[28+k] = const_word(PIPE_COUNT, k);
+    end
+  end
+
+  // Write ports
+  for (genvar w = 0; w < 2; w++) begin : g_write
+    assign wr_en[w] = word.wr_en[w] && (setup || valid_q[word.wr_stage[w]]);
+    assign wr_data[w] = (word.wr_src[w] == 3'd4) ? inputs[word.wr_in[w]]
+                      : bypass[word.wr_src[w][1:0]];
+  end
+
+  // Output capture and queue
+  logic capture;
+
+  assign capture = word.out_en && valid_q[word.out_stage];
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      queue_h_q[slot_of_stage_q[word.out_stage]][word.out_idx] <= bypass[word.out_src[1:0]];
+    end
+    if (enter) begin
+      queue_tx_q[tail_q] <= tx_q;
+      queue_ty_q[tail_q] <= ty_q;
+      queue_first_q[tail_q] <= mom.first_of_frame;
+      queue_last_q[tail_q] <= mom.last_of_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_done_q <= '0;
+      head_q <= '0;
+      tail_q <= '0;
+      count_q <= '0;
+      slot_of_stage_q <= '0;
+    end else begin
+      if (iteration_end || state_q == IDLE) begin
+        slot_of_stage_q <= {slot_of_stage_q[2:0], tail_q};
+      end
+      if (iteration_end && valid_q[STAGES-1]) begin
+        queue_done_q[slot_of_stage_q[STAGES-1]] <= 1'b1;
+      end
+      if (enter) begin
+        tail_q <= next_index(tail_q);
+      end
+      if (th_fire) begin
+        queue_done_q[head_q] <= 1'b0;
+        head_q <= next_index(head_q);
+      end
+      count_q <= count_q + $bits(count_q)'(enter) - $bits(count_q)'(th_fire);
+    end
+  end
+
+  assign th_valid = queue_done_q[head_q];
+  assign th.h = queue_h_q[head_q];
+  assign th.tx = queue_tx_q[head_q];
+  assign th.ty = queue_ty_q[head_q];
+  assign th.first_of_frame = queue_first_q[head_q];
+  assign th.last_of_row = queue_last_q[head_q];
+  assign th.wcfg = cfg_q.warp;
+
+  assign busy = state_d != IDLE || valid_d != '0 || count_q != '0 || enter;
+
+  // Tile rate: with a tile of the current row waiting and room in the queue,
+  // a new tile must start within 64 cycles of the last one.
+  logic [6:0] start_gap_q;
+  logic       gap_armed_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_gap_q <= '0;
+      gap_armed_q <= 1'b0;
+    end else if (enter) begin
+      start_gap_q <= '0;
+      gap_armed_q <= 1'b1;
+    end else if (!(mom_valid && !head_new_row && room)) begin
+      gap_armed_q <= 1'b0;
+    end else if (start_gap_q != 7'h7f) begin
+      start_gap_q <= start_gap_q + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(gap_armed_q && start_gap_q >= 7'd64))
+        else $error("no tile start for %0d cycles with a tile waiting", start_gap_q);
+    end
+  end
+
+endmodule
