@@ -73,25 +73,34 @@ foreach inst [$block getInsts] {
   set domain($inst) $clock
 }
 
-# A synchronizer's first stage takes its data straight from the other domain. It goes
-# into the chain just ahead of its second stage, so that it feeds that flop alone and
-# never ends a chain.
+# A synchronizer's first stage takes its data straight from the other domain, or is
+# the first stage of an rpu_sync_bit by name (its data may come through logic, as a
+# reset does). It goes into the chain just ahead of its second stage, so that it feeds
+# that flop alone and never ends a chain.
 set follower [dict create]
-set first_stages 0
 foreach {clock members} $flops {
   foreach inst $members {
+    set name [$inst getName]
+    if {[regexp $sync_first_stage $name -> head tail]} {
+      set second [$block findInst ${head}1$tail]
+      if {$second eq "NULL"} {
+        error "synchronizer stage $name has no second stage"
+      }
+      dict set follower $inst $second
+      continue
+    }
     set source [source_of [[$inst findITerm D] getNet]]
     if {$source eq "" || [$source getTypeName] eq "dbBTerm"} continue
     set from [$source getInst]
     if {![is_flop $from] || $domain($from) eq $clock} continue
     set second [lmap flop [flops_behind [$inst findITerm QN]] { expr {$domain($flop) eq $clock ? $flop : [continue]} }]
     if {[llength $second] != 1} {
-      error "synchronizer stage [$inst getName] feeds [llength $second] flops"
+      error "synchronizer stage $name feeds [llength $second] flops"
     }
     dict set follower $inst [lindex $second 0]
-    incr first_stages
   }
 }
+set first_stages [dict size $follower]
 puts "scan stitch: [llength [dict get $flops core_clk]] flops on core_clk, [llength [dict get $flops hclk]] on hclk, $first_stages synchronizer first stages"
 
 # units of one flop, or a first stage and its second

@@ -30,6 +30,8 @@ set power_pin_layer M9
 set scan_chains_core 15
 set scan_chain_fabric 15
 set reset_sync_instances {u_core_rst u_fabric_rst}
+# first stage of an rpu_sync_bit; the second has 1 in place of the 0
+set sync_first_stage {^(.*\.stage_q\\?\[)0(\\?\].*)$}
 
 # cells
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -200,8 +200,10 @@ proc clock_port {inst} {
   return ""
 }
 
-# a first stage takes its data straight from a flop of the other clock
+# a first stage is named as one, or takes its data straight from a flop of the other clock
 proc first_stage {inst} {
+  global sync_first_stage
+  if {[regexp $sync_first_stage [$inst getName]]} { return 1 }
   set net [[$inst findITerm D] getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
