@@ -99,26 +99,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # stage and the warp lane; the density follows from that space. Configuration and
 # accumulator take the north-west band at the same density. Cache and homography
 # buffer logic, resets and glue stay free for the channels and the rest of that band.
-set units {
-  u_solve.u_pipe0 u_solve.u_regfile u_solve.u_pipe1 u_solve u_foot u_warp u_cfg u_acc
-}
-foreach unit $units {
+foreach unit $region_units {
   set unit_area($unit) 0.0
   set unit_insts($unit) {}
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getName] eq $tap_cell} continue
-  set name [$inst getName]
-  set owner ""
-  foreach unit $units {
-    if {[string match $unit.* $name] && [string length $unit] > [string length $owner]} {
-      set owner $unit
-    }
-  }
-  if {$owner eq ""} continue
-  set unit_area($owner) [expr {$unit_area($owner) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  lappend unit_insts($owner) $inst
+  set region [region_of [unit_of [$inst getName]]]
+  if {$region eq ""} continue
+  set unit_area($region) [expr {$unit_area($region) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  lappend unit_insts($region) $inst
 }
 
 set band_height [expr {$macro_height + $macro_halo}]
@@ -191,7 +182,7 @@ if {$cut > $cache_row_x - $macro_halo} {
   error "configuration and accumulator regions run into the cache macro row"
 }
 
-foreach unit $units {
+foreach unit $region_units {
   set region [odb::dbRegion_create $block $unit]
   $region setRegionType INCLUSIVE
   foreach box $region_boxes($unit) {

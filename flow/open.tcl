@@ -24,6 +24,24 @@ proc save_stage {name} {
   write_verilog -remove_cells [list $tap_cell] $build/$name.v
 }
 
+# the unit of a cell, by its name
+proc unit_of {name} {
+  global unit_patterns
+  foreach {unit pattern} $unit_patterns {
+    if {[regexp $pattern $name]} { return $unit }
+  }
+  return top
+}
+
+# the region that holds a unit's cells, or nothing
+proc region_of {unit} {
+  global region_units free_units
+  if {$unit in $region_units} { return $unit }
+  if {$unit in $free_units} { return "" }
+  if {[string match u_solve.* $unit]} { return u_solve }
+  return ""
+}
+
 # Cells, area and flops of each unit, and the cells on the macros' pins (port registers
 # and buffers), which count with the unit that owns the macro. Buffers that placement
 # adds carry no unit's name and count under top.
@@ -31,10 +49,8 @@ proc report_units {file} {
   global tap_cell
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set units {
-    u_acc u_solve.u_regfile u_solve.u_pipe0 u_solve.u_pipe1 u_solve.u_pipe2 u_solve.u_recip u_solve
-    u_hbuf u_foot u_cache u_warp u_cfg u_core_rst u_fabric_rst
-  }
+  global unit_patterns
+  set units [concat [dict keys $unit_patterns] top]
   set at_pins [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -46,19 +62,14 @@ proc report_units {file} {
       }
     }
   }
-  foreach unit [concat $units top] {
+  foreach unit $units {
     foreach key {cells area flops pins} { set count($unit,$key) 0 }
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] eq $tap_cell} continue
     set name [$inst getName]
-    set owner top
-    foreach unit $units {
-      if {[string match $unit.* $name] && ($owner eq "top" || [string length $unit] > [string length $owner])} {
-        set owner $unit
-      }
-    }
+    set owner [unit_of $name]
     incr count($owner,cells)
     set count($owner,area) [expr {$count($owner,area) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[regexp {^(DFF|SDF)} [$master getName]]} { incr count($owner,flops) }
@@ -68,7 +79,7 @@ proc report_units {file} {
   puts $out [format "%-18s %8s %10s %7s %12s" unit cells area_um2 flops macro_pins]
   set total_cells 0
   set total_area 0.0
-  foreach unit [concat $units top] {
+  foreach unit $units {
     if {$count($unit,cells) == 0} continue
     puts $out [format "%-18s %8d %10.1f %7d %12d" $unit $count($unit,cells) $count($unit,area) $count($unit,flops) $count($unit,pins)]
     incr total_cells $count($unit,cells)

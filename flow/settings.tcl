@@ -17,7 +17,29 @@ set channel_width 16.2
 set hbuf_pairs {{u_hbuf.u_ram0 u_hbuf.u_ram3} {u_hbuf.u_ram1 u_hbuf.u_ram4} {u_hbuf.u_ram2 u_hbuf.u_ram5}}
 set cache_pairs {{u_cache.u_bank0 u_cache.u_bank1} {u_cache.u_bank2 u_cache.u_bank3}}
 
-# unit regions, all at one density of the synthesized area
+# Units by the names of their cells; the first pattern that matches wins.
+set unit_patterns {
+  u_solve.u_regfile {^u_solve\.(u_regfile|u_file)\.}
+  u_solve.u_pipe0   {^u_solve\.(u_pipe0|g_pipe\\?\[0\\?\]\.g_on\.u_pipe)\.}
+  u_solve.u_pipe1   {^u_solve\.(u_pipe1|g_pipe\\?\[1\\?\]\.g_on\.u_pipe)\.}
+  u_solve.u_pipe2   {^u_solve\.(u_pipe2|g_pipe\\?\[2\\?\]\.g_on\.u_pipe)\.}
+  u_solve.u_recip   {^u_solve\.u_recip\.}
+  u_solve.u_pose    {^u_solve\.u_pose\.}
+  u_solve           {^u_solve\.}
+  u_acc             {^u_acc\.}
+  u_hbuf            {^u_hbuf\.}
+  u_foot            {^u_foot\.}
+  u_cache           {^u_cache\.}
+  u_warp            {^u_warp\.}
+  u_cfg             {^u_cfg\.}
+  resets            {^u_(core|fabric)_rst\.}
+}
+
+# Unit regions, all at one density of the synthesized area. The solve engine's region
+# takes the units of u_solve that have none of their own, but for the pose port, which
+# stays free to sit at its pins.
+set region_units {u_solve.u_pipe0 u_solve.u_regfile u_solve.u_pipe1 u_solve u_foot u_warp u_cfg u_acc}
+set free_units {u_solve.u_pose u_hbuf u_cache resets top}
 set region_density 0.40
 
 # layers
