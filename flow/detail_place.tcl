@@ -18,9 +18,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max
+report_paths_by_unit $build/reports/paths_detail_place.rpt
 
 report_units $build/reports/units_placed.rpt
 
 save_stage 3_3_detail_place
+
+# congestion of a trial global route, for the run record
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/congestion_detail_place.rpt

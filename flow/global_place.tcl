@@ -12,5 +12,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
+report_paths_by_unit $build/reports/paths_global_place.rpt
 
 save_stage 3_1_global_place

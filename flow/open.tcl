@@ -89,3 +89,34 @@ proc report_units {file} {
   close $out
   puts [read [open $file]]
 }
+
+# Setup slack by the units that a path leaves and enters: count and worst of the
+# failing ends, and the worst paths whether they fail or not.
+proc report_paths_by_unit {file} {
+  with_output_to_variable text {
+    report_checks -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -format summary
+  }
+  set worst [dict create]
+  set count [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s.*?(\S+) \(\S+\)\s+(-?[0-9.]+)$} $line -> start end slack]} continue
+    set from [unit_of [lindex [split $start /] 0]]
+    if {[regexp {\(input\)} $line]} { set from input }
+    set to [unit_of [lindex [split $end /] 0]]
+    set key "$from -> $to"
+    dict incr count $key
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+  }
+  set out [open $file w]
+  puts $out [format "%-40s %8s %10s" "from -> to" ends worst_ps]
+  foreach key [lsort -command [list apply {{worst a b} { expr {[dict get $worst $a] < [dict get $worst $b] ? -1 : 1} }} $worst] [dict keys $worst]] {
+    puts $out [format "%-40s %8d %10.1f" $key [dict get $count $key] [dict get $worst $key]]
+  }
+  puts $out ""
+  close $out
+  with_output_to_variable paths { report_checks -path_delay max -group_path_count 20 -sort_by_slack -format summary }
+  set out [open $file a]
+  puts $out $paths
+  close $out
+  puts [read [open $file]]
+}
