@@ -153,8 +153,9 @@ A packet is twelve words: ``R`` by rows (Q1.30), then ``t`` (metres times
 ``2^24``), with ``pose_last`` on the twelfth. ``pose_user`` is on the first word
 of the packet for tile row 0. The unit takes one packet per tile row and holds
 one packet ahead; ``pose_ready`` is low when it has no room. How packets are
-matched to rows, dropped or realigned, and how the flag ``POSE_ERR`` is set, is
-in the specification, section Pose port. A packet for row ``y`` of a frame must
+matched to rows, dropped or reused, and how the flag ``POSE_ERR`` is set, is in
+the specification, section Pose port. A row whose packet does not come within
+65,536 core cycles reuses the previous row's pose. A packet for row ``y`` of a frame must
 not be sent before that frame's first depth beat; in normal operation the pose
 of row ``y`` is sent late, after the depth of row ``y`` has started.
 
@@ -170,9 +171,10 @@ Texel read master
 -----------------
 
 Each burst reads one 32-byte block row: ``tex_araddr = SRC_BASE + y
-SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 16 bursts are
-outstanding, and data returns in order. ``tex_rready`` is high except during a
-core reset. A beat whose ``tex_rresp`` is SLVERR or DECERR is stored as zero
+SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 32 bursts are
+outstanding, and data returns in order. ``tex_rready`` is low during a core
+reset and while the cache's fill queue for the next beat's banks is full; it is
+high otherwise. A beat whose ``tex_rresp`` is SLVERR or DECERR is stored as zero
 texels and sets ``AXI_ERR``. ``tex_rlast`` is not checked. Reads in flight
 can't be abandoned, since AXI has no abort, so the texel fabric must be reset
 together with ``core_rst_n``. For a reset under software control, clear
@@ -259,12 +261,19 @@ are ignored, and BUSY transfers are treated as IDLE.
 Writes that meet
 ~~~~~~~~~~~~~~~~
 
-The core takes a snapshot of every register but ``STATUS`` and ``FRAMES`` at
-each frame's first depth beat. While the snapshot is taken, the registers are
-held: a write that arrives then is stalled (``hreadyout`` low) until the
-snapshot is complete, so the snapshot has the old value and the register the
-new one. Reads are not stalled. A write of 1 to a ``STATUS`` flag in the same
-cycle as the core sets it leaves the flag set.
+The core takes a snapshot of every register but ``STATUS`` and ``FRAMES`` when
+it accepts a frame's first depth beat. The request reaches the ``hclk`` domain
+2 to 3 ``hclk`` cycles later. From then until the snapshot is complete the
+registers are held: a write that arrives then is stalled (``hreadyout`` low),
+so the snapshot has the old value and the register the new one. A write that
+completes between the depth beat and the request's arrival may or may not be
+in the snapshot; earlier writes always are. Reads are not stalled. A write of 1
+to a ``STATUS`` flag in the same cycle as the core sets it leaves the flag set.
+
+``CTRL.ENABLE`` reaches the core 2 to 3 core cycles after the write completes,
+so a frame's first depth beat accepted within that window still starts the
+frame. If a fabric reset abandons the snapshot of a frame, the frame uses the
+previous frame's snapshot.
 
 Resets
 ------

@@ -232,10 +232,12 @@ product, so that ``r = c``.
 An operation is issued in cycle ``t``, in which the register file is read and
 the bypass selected. Its result is on the bypass in cycle ``t + 6`` only, and
 can be read from the file from cycle ``t + 7`` if a write port wrote it in
-cycle ``t + 6``. A pipe's own last result is the most recent result that the
-pipe completed before the current cycle. The reciprocal unit has the same
-latency. The bypass sources are the result of each pipe and of the reciprocal
-unit completing in the current cycle.
+cycle ``t + 6``. A read in a cycle sees the file before that cycle's writes. A
+pipe's own last result is the most recent result that the pipe completed
+before the current cycle. The reciprocal unit has the same latency. The bypass
+sources are the result of each pipe and of the reciprocal unit completing in
+the current cycle. Operands, addend, exponent and predicate flag are all taken
+at issue.
 
 Reciprocal
 ~~~~~~~~~~
@@ -254,7 +256,10 @@ For an operand ``x``:
 So ``1 / x`` is close to ``result * 2^(z - 46)``, and an operation that
 multiplies by the result with dynamic shift ``k - z`` divides by ``x``. Each
 reciprocal writes its exponent and zero flag into one of four slots, which
-operations name to use the exponent or to predicate on the flag.
+operations name to use the exponent or to predicate on the flag. A reciprocal
+issued in cycle ``t`` writes its slot at the end of cycle ``t + 6``, and the
+new exponent and flag are forwarded to operations issued in cycle ``t + 6``,
+so the consumer that takes the result from the bypass also sees its exponent.
 
 Microcode
 ~~~~~~~~~
@@ -316,9 +321,16 @@ Loop and stages
 The loop is software-pipelined: a tile's operations span ``STAGES``
 consecutive iterations of ``II`` cycles, and in each iteration stage ``s`` works
 on the tile that started ``s`` iterations earlier. The generator chooses
-``II`` (at most 60) and ``STAGES`` and writes both into the generated file. A
-stage is valid when it holds a tile. Writes, flags and captures of an invalid
-stage are suppressed, so an empty stage changes nothing.
+``II`` and ``STAGES`` and writes both into the generated file. ``II`` is at most
+60 with two or three pipes. With one pipe it is about twice that, so the
+engine gives about half a pixel a cycle and misses the throughput target,
+which is why one pipe is not used. A stage is valid when it holds a tile.
+Writes, flags and captures of an invalid stage are suppressed, so an empty
+stage changes nothing. The stage fields of a word name the stage of the tile
+at the cycle of the write, flag update or capture. Every operation of a tile
+completes within its last stage's iteration, so a tile leaves nothing behind
+when it retires. The row setup program runs with no tile in flight, and its
+writes and flag updates always take effect.
 
 An iteration starts when a stage would be valid: a new tile enters stage 0 if
 its moments are at the FIFO head, it belongs to the current row, and the output
@@ -330,35 +342,50 @@ program computes ``A`` and ``b`` into registers that the loop reads.
 
 The generator counts, for one tile, the read, write and bypass slots and the
 multiply-adds of each pipe, and the total per row (drain and setup included).
-These go into ``doc/solve_schedule.rst``. A tile must take at most 60 cycles and
-a row at most ``64 tiles_x`` cycles at every grid width from 16 tiles up.
+These go into ``doc/solve_schedule.rst``. A tile must take at most 60 cycles.
+A row takes ``(tiles_x + STAGES - 1) II`` cycles plus the setup program, which
+must be at most ``64 tiles_x`` for every grid width from 32 tiles up, so that
+the engine keeps ahead of the warp. Narrower grids run the warp below one pixel
+a cycle; the full panel is 256 tiles wide.
 
 Pose port
 ~~~~~~~~~
 
-The engine takes one pose packet (twelve words) per tile row. Its row number
-is 0 for a packet that starts with ``pose_user`` and one more than the last
-packet's otherwise. When the engine needs the pose of row ``y``, it compares
-the head packet's row number ``p``:
+The engine takes one pose packet (twelve words) per tile row and holds one
+packet ahead. Packets are matched to rows by order, and ``pose_user`` marks the
+packet of row 0. When the engine needs the pose of row ``y``:
 
-- ``p = y``: the packet is used.
-- ``p < y``: the packet is dropped and the status flag ``POSE_ERR`` is set.
-- ``p > y`` (a packet was lost): the packet is used for row ``y``, its row
-  number becomes ``y`` so that later packets count on from it, and
-  ``POSE_ERR`` is set.
+- for ``y = 0``, packets without ``pose_user`` are dropped, each setting the
+  status flag ``POSE_ERR``, until one with ``pose_user`` arrives, which is
+  used;
+- for ``y > 0``, a packet without ``pose_user`` is used. A packet with
+  ``pose_user`` means that the frame's packets ran short: the engine reuses
+  row ``y - 1``'s pose, sets ``POSE_ERR`` and keeps the packet for the next
+  row 0;
+- for ``y > 0``, if no packet arrives within 65,536 core cycles of waiting
+  (about two row times), the engine reuses row ``y - 1``'s pose and sets
+  ``POSE_ERR``. This ends the wait for a packet that was lost upstream, whose
+  loss is otherwise seen only at the next ``pose_user``.
+
+A lost packet therefore makes the rest of its frame take each row's pose from
+the next row's packet, and the last row reuse its predecessor's, with
+``POSE_ERR`` set. An extra packet is dropped at the next row 0.
 
 After a core reset the accumulator drops depth until ``depth_tuser``. While it
 does, pose packets are accepted and dropped. Once ``depth_tuser`` has been
-accepted, packets are dropped until one starts with ``pose_user``. A frame
-after a reset therefore never takes a pose packet that was sent before its
-first depth beat.
+accepted, the rule for row 0 applies. A frame after a reset therefore never
+takes a pose packet that was sent before its first depth beat.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
 The configuration unit takes a snapshot when the accumulator accepts a beat
 with ``depth_tuser``, and commits it only if no fabric reset is seen within 8
-core cycles after loading. The snapshot is held as pending. The engine copies
+core cycles after loading. The snapshot is held as pending. If the handshake
+is abandoned or the snapshot is not committed because of a fabric reset, the
+previous committed snapshot is committed again for this frame (after a core
+reset, the registers' reset values), so the frame always gets a snapshot and
+never waits for one. The engine copies
 it into its own configuration when it starts the frame's first tile, that is
 when that tile reaches the engine and the previous frame's last tile has
 entered the loop. The accumulator does not accept a frame's first beat while a
@@ -392,6 +419,14 @@ A block is 8 x 8 texels at block column ``bx = x >> 3`` and block row
 selected by ``x[0]`` (bits 31:0 for even ``x``). Any 2 x 2 footprint reads each
 bank at most once.
 
+Reads
+~~~~~
+
+The warp reads the 2 x 2 footprint of one pixel a cycle. Each bank keeps the
+last word read from it, and a tap in that same word is served without a read.
+Along a pixel row at unit scale this leaves about three quarters of each
+bank's cycles free, and those cycles take the fill writes.
+
 Fill
 ~~~~
 
@@ -399,11 +434,17 @@ A block row is 32 bytes at ``base + y stride + 32 bx``, read as one burst of two
 16-byte beats (``arlen`` 1, ``arsize`` 4, ``arburst`` INCR). Beat 0 holds texels
 0 to 3 and beat 1 texels 4 to 7 of the row, so each beat carries one 64-bit
 word for bank ``{y[0], 0}`` and one for bank ``{y[0], 1}``. A block is eight
-bursts. Each bank has its own queue of 64-bit fill words, written in cycles in
-which the warp does not read that bank. A block is marked valid only when all
+bursts. Each bank has its own queue of four 64-bit fill words, written in
+cycles in which the warp does not read that bank. ``tex_rready`` falls while a
+queue that the next beat writes is full. A block is marked valid only when all
 its 32 words are written. A beat with an error response is written as zero
 texels and sets the status flag ``AXI_ERR``. All reads use ID 0 and return in
-order, and at most 16 bursts are outstanding.
+order. At most 32 bursts are outstanding, which covers a 64-cycle memory
+latency at one block row every two cycles.
+
+At unit scale a tile row moves one block column a tile, so a new tile needs
+two new blocks when its footprint straddles a block row: 16 bursts, 32 beats
+and 16 words a bank in 64 cycles.
 
 Prefetch and pins
 ~~~~~~~~~~~~~~~~~
@@ -411,9 +452,11 @@ Prefetch and pins
 The footprint stage runs tiles ahead of the warp. For each tile it maps the
 tile's corners through its homography, and the corners of each seam band
 through the neighbour's homography too, without the perspective divide,
-widens the box by one block, and requests every block of the box that is not
-present. A block requested for a tile is pinned until that tile leaves the
-warp. The footprint stage never replaces a pinned block.
+widens the box by two texels on each side, and requests every block of the box
+that is not present. A block requested for a tile is pinned until that tile
+leaves the warp. The footprint stage never replaces a pinned block and never
+waits for one: a block whose entry is pinned by another block is skipped, and
+the warp fetches it on demand.
 
 The warp's own request is the authority. When any of the blocks of its 2 x 2
 footprint is missing, the warp stalls, and the cache fetches the missing
@@ -422,8 +465,12 @@ blocks of one 2 x 2 footprint never share an entry, so this always ends. A
 tile whose own footprint is larger than the conflict-free window therefore
 stalls the warp while blocks are fetched again, but it never deadlocks and
 never reads a wrong texel. The largest footprint at which the rate holds is
-the conflict-free window less the prefetch's one-block margin: 48 x 16 texels
-for a tile and its seam bands.
+the largest whose widened box spans at most eight block columns and four block
+rows at any alignment: 53 x 21 texels for a tile and its seam bands.
+
+Frames alternate a parity bit in the tags. When the footprint stage starts a
+frame, it invalidates every entry tagged with that frame's parity, which
+belongs to the frame before last and is no longer read.
 
 Warp lane
 ---------
@@ -504,8 +551,16 @@ Clocks, resets and modes
 
 The clocks are asynchronous. Every crossing is a two-stage synchronizer
 (``rpu_sync_bit``) or data held stable and qualified by one: the snapshot
-request and acknowledge (four-phase), the status events (toggles), the busy
-level and each domain's reset into the other.
+request and acknowledge (four-phase), the status events, the busy level, the
+enable level and each domain's reset into the other.
+
+A status event sets a pending bit on the core side, and a four-phase
+handshake carries each pending event to ``hclk``, so events that come in
+consecutive core cycles merge into one flag update instead of being lost. The
+frame count uses the same handshake with a small core-side counter of frames
+not yet sent. While either domain is in reset, and for the two cycles after,
+the receiving side follows the synchronizer without detecting events, so a
+reset of one side never invents an event on the other.
 
 Each domain has its own reset pin, ``core_rst_n`` and ``hresetn``, active low.
 The reset synchronizer samples the pin on the domain's clock through two

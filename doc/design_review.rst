@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reading, with each fault shown on a concrete failing case. A second reading
+found the cases S1 to S6, and the plan as changed for them was read again
+(cases P1 onwards). Each row names the test or run that covers it and its
+state at the commit named in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 128 multiply-adds with two file operands each fill all 256 read slots
+       of a 64-cycle tile, so one more read makes the tile 65 cycles.
+     - high
+     - Operands from the bypass wherever fresh, the reciprocal fed from the
+       bypass, moments given write slots; the schedule counted in read,
+       write and bypass slots and held to 60 cycles.
+     - Slot count in ``doc/solve_schedule.rst``; assertion on tile starts in
+       the solve sequencer; ``test=workload`` figure ``pixels_per_kcycle``.
+   * - R2
+     - A seam band between a near and a far tile samples a block column that
+       neither tile's corners span, a demand miss of 64 cycles or more per
+       edge.
+     - high
+     - Seam-band corners mapped through the neighbour's homography too,
+       blocks pinned while a tile needs them, valid only when fully written,
+       largest holding footprint stated (53 x 21 texels).
+     - ``test=footprint`` (near and far tiles bit-exact, oversized footprint
+       stalls without corruption).
+   * - R3
+     - A 128-bit fill beat held as one entry needs two banks in one cycle and
+       finds too few free cycles, so the buffer grows until ``tex_rready``
+       falls.
+     - medium
+     - A queue of 64-bit fill words per bank.
+     - ``test=workload`` at 64-cycle latency; assertion that no fill queue
+       overflows.
+   * - R4
+     - Row 0 of frame f+1 is solved while row 255 of frame f is warped, so one
+       snapshot serves two frames.
+     - high
+     - The engine's copy taken at the frame's first tile; the warp's
+       configuration carried with each row in the homography buffer.
+     - ``test=seams`` (base, stride, intrinsics, grid and seam changed every
+       frame).
+   * - R5
+     - Clock gates shut during reset leave idle units' valids unknown.
+     - high
+     - The synchronized reset forces every gate of its domain open.
+     - Four-state simulation after reset; ``test=reset_sweep``.
+   * - R6
+     - Without a frame marker on the pose stream, a reset or a lost packet
+       shifts every later row.
+     - high
+     - ``pose_user`` on row 0's packet, row matching with drop and realign,
+       ``POSE_ERR``.
+     - ``test=pose_drop``; ``test=core_reset``.
+   * - R7
+     - A fabric reset during the snapshot can load enable 1 with half-reset
+       data.
+     - medium
+     - The snapshot commits only if no fabric reset is seen within 8 core
+       cycles after loading.
+     - ``test=fabric_reset`` (reset at each cycle of the snapshot transfer).
+   * - R8
+     - Texel reads outstanding across a core reset return stale beats that
+       shift every later fill.
+     - medium
+     - The texel fabric is reset with ``core_rst_n``; ``CTRL.ENABLE`` and
+       ``STATUS.BUSY`` serve a controlled reset.
+     - ``test=core_reset`` (reset in mid-fill with the memory model reset).
+   * - R9
+     - Six macros with 10 um channels do not fit a south row with legal taps.
+     - high
+     - Channels of at least 14 um, the row under the solve engine's east
+       side, both rows checked whenever the outline moves.
+     - The floorplan check in CI; early sign-off on the placed DEF.
+   * - R10
+     - The west third held the solve engine and three other units at 45 to
+       52% final density.
+     - high
+     - Regions sized from each unit's synthesized area at one final density.
+     - Per-region density and congestion at global route, in ``runs/``.
+   * - R11
+     - The glue estimate cannot hold the macro channels' port registers and
+       hold buffers.
+     - medium
+     - Estimates read as placed cells, macro port logic counted with its
+       unit, the first synthesis reporting channels apart.
+     - Per-unit cell table of the first synthesis, in ``runs/``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A steep tile needs block rows 12 to 16, which share entries, while each
+       is pinned, so the warp waits for ever.
+     - high
+     - The warp's demand request replaces any occupant of its blocks' entries;
+       the blocks of one 2 x 2 footprint never share an entry.
+     - ``test=footprint`` (oversized footprint).
+   * - S2
+     - Empty and singular tiles have no defined homography.
+     - high
+     - ``m = 0`` for an empty tile, ``m = [0, 0, sd / n]`` when the
+       determinant is 0, both bit-exact through the schedule's predicates.
+     - ``test=holes``; model tests.
+   * - S3
+     - Tiles of frame f still in the FIFO are solved with frame f+1's
+       snapshot.
+     - high
+     - The engine copies the pending snapshot only at the next frame's first
+       tile; the accumulator holds the next frame's first beat until the
+       pending snapshot is taken.
+     - ``test=seams``.
+   * - S4
+     - The first AHB write after a fabric reset completes while the slave is
+       still in reset inside, and is lost.
+     - medium
+     - The address phase is captured during reset (masters drive IDLE then),
+       and its data phase is held until the slave leaves reset.
+     - ``test=fabric_reset``.
+   * - S5
+     - After a core reset between a frame's first depth beat and its row-0
+       pose, poses can stay a frame behind with no flag.
+     - high
+     - After a core reset, pose packets are dropped until ``depth_tuser`` and
+       then until a packet with ``pose_user``; a source must not send a row's
+       pose before the frame's first depth beat.
+     - ``test=core_reset``.
+   * - S6
+     - An asynchronously asserted reset drops ``pix_tvalid`` inside the
+       compositor's setup window.
+     - medium
+     - The reset synchronizer samples the pin on the clock, so reset enters
+       on an edge; the minimum reset length covers the two cycles.
+     - ``test=core_reset`` (port outputs checked on edges); crossings check.
