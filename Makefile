@@ -3,7 +3,9 @@
 include tools/tools.mk
 
 DESIGN_TOP := rpu
-BUILD_DIR := build/$(DESIGN_TOP)
+BUILD_DIR ?= build/$(DESIGN_TOP)
+# The solve engine's pipe count; a trial goes to a folder of its own, as in
+# make floorplan PIPE_COUNT=3 BUILD_DIR=build/rpu_pipes3
 PIPE_COUNT ?= 2
 SYNTH_PARAMETERS := PIPE_COUNT $(PIPE_COUNT)
 SYNTH_SDC := constraints/func.sdc
