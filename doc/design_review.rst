@@ -155,3 +155,96 @@ Second review
      - The reset synchronizer samples the pin on the clock, so reset enters
        on an edge; the minimum reset length covers the two cycles.
      - ``test=core_reset`` (port outputs checked on edges); crossings check.
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An identity warp offset by 4 texels vertically, with a one-block
+       prefetch margin and no read reuse, needs 64 beats and 32 words a bank
+       per 64-cycle tile, twice the free bank cycles, so the warp runs at 0.8
+       pixel a cycle.
+     - high
+     - Prefetch margin of two texels, last word per bank reused, 32 bursts
+       outstanding.
+     - ``test=workload`` (scenes shifted by non-aligned offsets) at 64-cycle
+       latency.
+   * - P2
+     - A fabric reset during the snapshot handshake leaves the frame's first
+       tile waiting for a snapshot that never comes, and the FIFO fills.
+     - high
+     - An abandoned or uncommitted snapshot commits the previous one again.
+     - ``test=fabric_reset`` (reset at each cycle of the transfer).
+   * - P3
+     - At 16 tiles a row, drain and setup add about 100 cycles to 16 x 60,
+       over the 1,024 that the warp takes.
+     - medium
+     - The row budget is stated from 32 tiles up; narrower grids run below
+       one pixel a cycle.
+     - Row counts in ``doc/solve_schedule.rst``.
+   * - P4
+     - Setup writes fall under the rule that suppresses invalid stages, and
+       the exponent seen by the reciprocal's first consumer is undefined.
+     - medium
+     - Setup writes always take effect; the slot is forwarded in the cycle
+       that the result is on the bypass; every operation of a tile completes
+       within its last stage.
+     - The model's instruction-level simulation against the operation list.
+   * - P5
+     - A lost pose packet leaves the last row waiting for a packet that the
+       source may not send until the next frame's depth, which can't enter.
+     - medium
+     - Row 0 takes only a ``pose_user`` packet; a ``pose_user`` packet at a
+       later row, or a wait of 65,536 cycles, reuses the previous row's pose.
+     - ``test=pose_drop``.
+   * - P6
+     - Two error beats in consecutive core cycles toggle the event twice
+       within one ``hclk`` period, and a reset of one side invents an event on
+       the other.
+     - medium
+     - Pending bits with a four-phase handshake; no event detection during
+       either reset and two cycles after.
+     - ``test=axi_err`` (a whole erroring burst); ``test=fabric_reset``
+       (``FRAMES`` stays 0).
+   * - P7
+     - With ``tex_rready`` always high, each bank's fill queue must hold 16
+       words or more, 4,096 flops in all.
+     - medium
+     - Queues of four words a bank; ``tex_rready`` falls while a queue that
+       the next beat writes is full.
+     - Assertion on queue occupancy; ``test=workload``.
+   * - P8
+     - A tile at the stated footprint limit, misaligned, widens into a box
+       whose ends share entries, and a prefetch that waits for a pinned entry
+       would deadlock.
+     - low
+     - The footprint stage skips a block whose entry is pinned; the limit is
+       restated as 53 x 21 texels.
+     - ``test=footprint``.
+   * - P9
+     - A one-bit frame parity lets frame f+2 hit a block left by frame f.
+     - low
+     - Entries of a frame's parity are invalidated when the footprint stage
+       starts that frame.
+     - ``test=seams`` (source base changed between frames).
+   * - P10
+     - One pipe can't reach II of 60.
+     - low
+     - The plan states that one pipe gives about half a pixel a cycle and is
+       not used.
+     - Schedules for one, two and three pipes in ``doc/solve_schedule.rst``.
+   * - P11
+     - The windows in which a write or an enable change meets the snapshot
+       are not stated, so a testbench can't predict them.
+     - low
+     - The interface states both windows in cycles.
+     - ``test=config``.
