@@ -24,7 +24,7 @@ LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
+.PHONY: all synth floorplan place picture ci-flow eqcheck early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -95,6 +95,11 @@ check-floorplan-case:
 	CHECK_DEF=tests/cases/floorplan/bad.def CHECK_NETLIST=tests/cases/floorplan/bad.v \
 	  $(PNR) -log $(LOGS)/check_floorplan_case.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -c '^FAIL' $(LOGS)/check_floorplan_case.log; test $$status -ne 0
+
+# picture of the placed layout, drawn by OpenROAD's viewer
+picture: $(BUILD_DIR)/3_3_detail_place.odb
+	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE_PNG=$(BUILD_DIR)/reports/placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).bench --only lock,design,bench
