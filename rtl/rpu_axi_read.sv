@@ -1,0 +1,168 @@
+// AXI4 read master for 32-byte block rows: two 16-byte beats a burst, ID 0.
+// A burst waits in a next register until fewer than 16 bursts are in flight,
+// then moves to the address pins. Read beats are taken from the pin registers
+// one cycle after they arrive, and a beat with an error response is passed
+// on as zero texels.
+module rpu_axi_read #(
+  parameter int MAX_BURSTS = 16
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         burst_valid,
+  output logic         burst_ready,
+  input  logic [26:0]  burst_addr,
+
+  output logic         beat_valid,
+  output logic         beat_second,
+  output logic [127:0] beat_data,
+
+  output logic         tex_arvalid,
+  input  logic         tex_arready,
+  output logic [31:0]  tex_araddr,
+  output logic [7:0]   tex_arlen,
+  output logic [2:0]   tex_arsize,
+  output logic [1:0]   tex_arburst,
+  input  logic         tex_rvalid,
+  output logic         tex_rready,
+  input  logic [127:0] tex_rdata,
+  input  logic [1:0]   tex_rresp,
+  input  logic         tex_rlast,
+
+  output logic         axi_err,
+  output logic         reads_outstanding
+);
+
+  localparam int COUNT_BITS = $clog2(MAX_BURSTS + 1);
+
+  // next burst
+  logic        next_valid_q;
+  logic [26:0] next_addr_q;
+
+  // address pins
+  logic        arvalid_q;
+  logic [26:0] araddr_q;
+  logic        pin_free;
+  logic        pin_load;
+  logic        slot_free;
+
+  // read pins
+  logic         rvalid_q;
+  logic [127:0] rdata_q;
+  logic         rerr_q;
+  logic         rready_q;
+  logic         second_q;
+  logic         burst_done;
+
+  logic [COUNT_BITS-1:0] count_q;
+
+  assign burst_done  = rvalid_q & second_q;
+  assign slot_free   = (count_q < COUNT_BITS'(MAX_BURSTS)) | burst_done;
+  assign burst_ready = ~next_valid_q;
+
+  // The address pins change only when they are empty or the slave takes the
+  // burst in this cycle, so tex_arready reaches the pin registers through
+  // one gate and the load enable.
+  assign pin_free = ~arvalid_q | tex_arready;
+  assign pin_load = pin_free & next_valid_q & slot_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid_q <= 1'b0;
+      arvalid_q    <= 1'b0;
+      count_q      <= '0;
+    end else begin
+      if (burst_valid & ~next_valid_q) begin
+        next_valid_q <= 1'b1;
+      end else if (pin_load) begin
+        next_valid_q <= 1'b0;
+      end
+
+      if (pin_free) begin
+        arvalid_q <= next_valid_q & slot_free;
+      end
+
+      count_q <= count_q + COUNT_BITS'(pin_load) - COUNT_BITS'(burst_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_valid & ~next_valid_q) begin
+      next_addr_q <= burst_addr;
+    end
+    if (pin_load) begin
+      araddr_q <= next_addr_q;
+    end
+  end
+
+  assign tex_arvalid = arvalid_q;
+  assign tex_araddr  = {araddr_q, 5'b0};
+  assign tex_arlen   = 8'd1;
+  assign tex_arsize  = 3'd4;
+  assign tex_arburst = 2'b01;
+
+  // read beats
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+      second_q <= 1'b0;
+    end else begin
+      rready_q <= 1'b1;
+      rvalid_q <= tex_rvalid & rready_q;
+      if (rvalid_q) begin
+        second_q <= ~second_q;
+      end
+    end
+  end
+
+  logic rdata_gclk;
+
+  rpu_clock_gate u_cg_rdata (
+    .clk(clk), .enable(tex_rvalid | rst), .scan_en(scan_en), .gclk(rdata_gclk)
+  );
+
+  always_ff @(posedge rdata_gclk) begin
+    rdata_q <= tex_rdata;
+    rerr_q  <= tex_rresp[1];
+  end
+
+  assign tex_rready  = rready_q;
+  assign beat_valid  = rvalid_q;
+  assign beat_second = second_q;
+  assign beat_data   = rerr_q ? '0 : rdata_q;
+
+  // status
+  logic axi_err_q;
+  logic outstanding_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_err_q     <= 1'b0;
+      outstanding_q <= 1'b0;
+    end else begin
+      axi_err_q     <= rvalid_q & rerr_q;
+      outstanding_q <= next_valid_q | (count_q != '0);
+    end
+  end
+
+  assign axi_err           = axi_err_q;
+  assign reads_outstanding = outstanding_q;
+
+  // SLVERR and DECERR both set rresp[1]; rlast is implied by the beat count
+  logic unused_inputs;
+  assign unused_inputs = tex_rresp[0] ^ tex_rlast;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (count_q <= COUNT_BITS'(MAX_BURSTS))
+        else $error("more than %0d texel bursts outstanding", MAX_BURSTS);
+      assert (!(rvalid_q && count_q == '0))
+        else $error("texel read beat with no burst outstanding");
+    end
+  end
+`endif
+
+endmodule

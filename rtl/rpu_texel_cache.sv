@@ -1,0 +1,755 @@
+// Texel cache: 32 blocks of 8 x 8 texels in four single-port banks, direct
+// mapped on {by[1:0], bx[2:0]}, filled over AXI4 one block row a burst.
+// The warp's requests pass a registered tag check and stall there until
+// every block of the footprint is valid; missing blocks are fetched at once
+// and replace whatever holds their entries. Prefetches from the footprint
+// stage pin their entries for the requesting tile and never replace a pinned
+// entry. Fill words wait in per-bank queues for cycles the warp leaves free.
+module rpu_texel_cache
+  import rpu_pkg::*;
+#(
+  parameter int SLOTS = 8,
+  parameter int FILL_DEPTH = 4,
+  parameter int JOB_DEPTH = 8
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+
+  input  logic                     tex_req_valid,
+  output logic                     tex_req_ready,
+  input  texel_req_t               tex_req,
+  output logic                     tex_rsp_valid,
+  output texel_quad_t              tex_rsp,
+
+  input  logic                     pf_valid,
+  output logic                     pf_ready,
+  input  logic [7:0]               pf_bx,
+  input  logic [7:0]               pf_by,
+  input  logic                     pf_parity,
+  input  logic [$clog2(SLOTS)-1:0] pf_slot,
+  input  logic                     unpin_valid,
+  input  logic [$clog2(SLOTS)-1:0] unpin_slot,
+
+  input  logic                     src_valid,
+  input  logic                     src_parity,
+  input  logic [26:0]              src_base,
+  input  logic [10:0]              src_stride,
+  output logic [1:0]               parity_busy,
+
+  output logic                     tex_arvalid,
+  input  logic                     tex_arready,
+  output logic [31:0]              tex_araddr,
+  output logic [7:0]               tex_arlen,
+  output logic [2:0]               tex_arsize,
+  output logic [1:0]               tex_arburst,
+  input  logic                     tex_rvalid,
+  output logic                     tex_rready,
+  input  logic [127:0]             tex_rdata,
+  input  logic [1:0]               tex_rresp,
+  input  logic                     tex_rlast,
+
+  output logic                     axi_err,
+  output logic                     reads_outstanding,
+  output logic                     active
+);
+
+  localparam int ENTRIES = 32;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int JOB_BITS = $clog2(JOB_DEPTH);
+  localparam int RECORDS = 17;
+  localparam int RECORD_BITS = $clog2(RECORDS);
+
+  // Tag {parity, by[7:2], bx[7:3]} of entry {by[1:0], bx[2:0]}. Texel (x, y)
+  // is in bank {y[0], x[1]} at word {by[1:0], bx[2:0], y[2:1], x[2]}.
+  typedef logic [11:0] tag_t;
+
+  // entry state
+  tag_t [ENTRIES-1:0]       tag_q;
+  logic [ENTRIES-1:0]       live_q;
+  logic [ENTRIES-1:0][3:0]  done_q;
+  logic [ENTRIES-1:0]       need_q;
+  logic [ENTRIES-1:0]       urgent_q;
+  logic [SLOTS-1:0][ENTRIES-1:0] pin_q;
+  logic [ENTRIES-1:0]       pinned;
+  logic [ENTRIES-1:0]       hold_mask;
+
+  // one entry is replaced a cycle, by the warp's demand or by a prefetch
+  logic       assign_valid;
+  logic       assign_demand;
+  logic [4:0] assign_entry;
+  tag_t       assign_tag;
+
+  // frame sources, one set a parity
+  logic [1:0][26:0] base_q;
+  logic [1:0][10:0] stride_q;
+
+  always_ff @(posedge clk) begin
+    if (src_valid) begin
+      base_q[src_parity]   <= src_base;
+      stride_q[src_parity] <= src_stride;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // demand path
+  //--------------------------------------------------------------------------
+
+  logic       s1_valid_q;
+  texel_req_t s1_req_q;
+  logic       s2_valid_q;
+  texel_req_t s2_req_q;
+  logic [3:0] s2_hit_q;
+  logic [3:0] s2_match_q;
+  logic [3:0][4:0] s2_entry_q;
+  tag_t [3:0] s2_tag_q;
+  logic [3:0] s2_bank_need_q;
+  logic [3:0][7:0] s2_bank_addr_q;
+  logic [3:0][2:0] s2_select_q;
+  logic       s2_stall;
+  logic       s2_hold;
+  logic       s2_fire;
+  logic       urgent_any;
+
+  assign s2_stall      = ~(&s2_hit_q) | urgent_any;
+  assign s2_hold       = s2_valid_q & s2_stall;
+  assign s2_fire       = s2_valid_q & ~s2_stall;
+  assign tex_req_ready = ~s2_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid_q <= 1'b0;
+    end else if (!s2_hold) begin
+      s1_valid_q <= tex_req_valid;
+    end
+    if (!s2_hold && tex_req_valid) begin
+      s1_req_q <= tex_req;
+    end
+  end
+
+  // tag check, on the held request while the second stage stalls
+  texel_req_t check_req;
+  logic [3:0][10:0] tap_x;
+  logic [3:0][10:0] tap_y;
+  logic [3:0][4:0]  tap_entry;
+  tag_t [3:0]       tap_tag;
+  logic [3:0]       tap_match;
+  logic [3:0]       tap_hit;
+  logic [3:0]       bank_need;
+  logic [3:0][7:0]  bank_addr;
+  logic [3:0][7:0]  tap_word;
+  logic [3:0][2:0]  tap_select;
+
+  assign check_req = s2_hold ? s2_req_q : s1_req_q;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      tap_x[k]     = k[0] ? check_req.x1 : check_req.x0;
+      tap_y[k]     = k[1] ? check_req.y1 : check_req.y0;
+      tap_entry[k] = {tap_y[k][4:3], tap_x[k][5:3]};
+      tap_tag[k]   = {check_req.frame_parity, tap_y[k][10:5], tap_x[k][10:6]};
+      tap_word[k]  = {tap_y[k][4:3], tap_x[k][5:3], tap_y[k][2:1], tap_x[k][2]};
+      tap_select[k] = {tap_y[k][0], tap_x[k][1], tap_x[k][0]};
+
+      // an entry replaced in this cycle holds its new block, not yet valid
+      if (assign_valid && assign_entry == tap_entry[k]) begin
+        tap_match[k] = assign_tag == tap_tag[k];
+        tap_hit[k]   = 1'b0;
+      end else begin
+        tap_match[k] = live_q[tap_entry[k]] & (tag_q[tap_entry[k]] == tap_tag[k]);
+        tap_hit[k]   = tap_match[k] & (&done_q[tap_entry[k]]);
+      end
+    end
+
+    bank_need = '0;
+    bank_addr = '0;
+    for (int k = 3; k >= 0; k--) begin
+      bank_need[tap_select[k][2:1]] = 1'b1;
+      bank_addr[tap_select[k][2:1]] = tap_word[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid_q <= 1'b0;
+    end else if (!s2_hold) begin
+      s2_valid_q <= s1_valid_q;
+    end
+    s2_req_q       <= check_req;
+    s2_hit_q       <= tap_hit;
+    s2_match_q     <= tap_match;
+    s2_entry_q     <= tap_entry;
+    s2_tag_q       <= tap_tag;
+    s2_bank_need_q <= bank_need;
+    s2_bank_addr_q <= bank_addr;
+    s2_select_q    <= tap_select;
+  end
+
+  // Missing blocks of the held request replace their entries one a cycle,
+  // pinned or not. The four blocks of a footprint never share an entry.
+  logic       demand_assign;
+  logic [1:0] demand_tap;
+  logic [ENTRIES-1:0] demand_raise;
+
+  always_comb begin
+    demand_assign = 1'b0;
+    demand_tap    = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (s2_valid_q && !s2_match_q[k]) begin
+        demand_assign = 1'b1;
+        demand_tap    = 2'(k);
+      end
+    end
+
+    demand_raise = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (s2_valid_q && s2_match_q[k] && !s2_hit_q[k]) begin
+        demand_raise[s2_entry_q[k]] = 1'b1;
+      end
+    end
+
+    hold_mask = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (s2_valid_q) begin
+        hold_mask[s2_entry_q[k]] = 1'b1;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // prefetch path
+  //--------------------------------------------------------------------------
+
+  logic                 pf_valid_q;
+  logic [7:0]           pf_bx_q;
+  logic [7:0]           pf_by_q;
+  logic                 pf_parity_q;
+  logic [SLOT_BITS-1:0] pf_slot_q;
+  logic [4:0]           pf_entry;
+  tag_t                 pf_tag;
+  logic                 pf_match;
+  logic                 pf_assign;
+  logic                 pf_done;
+  logic                 job_full;
+
+  assign pf_ready = ~pf_valid_q;
+  assign pf_entry = {pf_by_q[1:0], pf_bx_q[2:0]};
+  assign pf_tag   = {pf_parity_q, pf_by_q[7:2], pf_bx_q[7:3]};
+  assign pf_match = live_q[pf_entry] & (tag_q[pf_entry] == pf_tag);
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pinned[e] = hold_mask[e];
+      for (int s = 0; s < SLOTS; s++) begin
+        pinned[e] = pinned[e] | pin_q[s][e];
+      end
+    end
+  end
+
+  // A block pinned by an older tile waits for that tile to finish. One that
+  // the same tile already pinned is dropped, because waiting for it would
+  // never end.
+  always_comb begin
+    pf_assign = 1'b0;
+    pf_done   = 1'b0;
+    if (pf_valid_q && !(demand_assign && s2_entry_q[demand_tap] == pf_entry)) begin
+      if (pf_match || pin_q[pf_slot_q][pf_entry]) begin
+        pf_done = 1'b1;
+      end else if (!pinned[pf_entry] && !demand_assign && !job_full) begin
+        pf_assign = 1'b1;
+        pf_done   = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pf_valid_q <= 1'b0;
+    end else if (pf_ready) begin
+      pf_valid_q <= pf_valid;
+    end else if (pf_done) begin
+      pf_valid_q <= 1'b0;
+    end
+    if (pf_ready) begin
+      pf_bx_q     <= pf_bx;
+      pf_by_q     <= pf_by;
+      pf_parity_q <= pf_parity;
+      pf_slot_q   <= pf_slot;
+    end
+  end
+
+  always_comb begin
+    assign_valid  = demand_assign | pf_assign;
+    assign_demand = demand_assign;
+    assign_entry  = demand_assign ? s2_entry_q[demand_tap] : pf_entry;
+    assign_tag    = demand_assign ? s2_tag_q[demand_tap] : pf_tag;
+  end
+
+  //--------------------------------------------------------------------------
+  // fetch jobs: demand entries first, then prefetches in order
+  //--------------------------------------------------------------------------
+
+  logic [JOB_DEPTH-1:0][4:0] job_q;
+  logic [JOB_BITS-1:0]       job_read_q;
+  logic [JOB_BITS-1:0]       job_write_q;
+  logic [JOB_BITS:0]         job_count_q;
+  logic                      job_pop;
+  logic [4:0]                job_head;
+
+  assign job_full = job_count_q == (JOB_BITS + 1)'(JOB_DEPTH);
+  assign job_head = job_q[job_read_q];
+
+  logic       start_valid_q;
+  logic [4:0] start_entry_q;
+  logic [7:0] start_bx_q;
+  logic [7:0] start_by_q;
+  logic       start_parity_q;
+  logic       start_take;
+
+  logic        cur_valid_q;
+  logic [4:0]  cur_entry_q;
+  logic [2:0]  cur_row_q;
+  logic [26:0] cur_addr_q;
+  logic [10:0] cur_stride_q;
+  logic        cur_kill;
+  logic        cur_last;
+
+  logic       pick_valid;
+  logic [4:0] pick_entry;
+  logic       pick_urgent;
+  logic [ENTRIES-1:0] urgent_ready;
+
+  assign urgent_ready = urgent_q & need_q;
+
+  always_comb begin
+    pick_urgent = 1'b0;
+    pick_entry  = job_head;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (urgent_ready[e]) begin
+        pick_urgent = 1'b1;
+        pick_entry  = 5'(e);
+      end
+    end
+
+    pick_valid = 1'b0;
+    job_pop    = 1'b0;
+    if (!start_valid_q || start_take) begin
+      if (pick_urgent) begin
+        pick_valid = !(assign_valid && assign_entry == pick_entry);
+      end else if (job_count_q != '0 && !(assign_valid && assign_entry == job_head)) begin
+        pick_valid = need_q[job_head];
+        job_pop    = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_read_q  <= '0;
+      job_write_q <= '0;
+      job_count_q <= '0;
+    end else begin
+      if (pf_assign) begin
+        job_write_q <= job_write_q + 1'b1;
+      end
+      if (job_pop) begin
+        job_read_q <= job_read_q + 1'b1;
+      end
+      job_count_q <= job_count_q + (JOB_BITS + 1)'(pf_assign) - (JOB_BITS + 1)'(job_pop);
+    end
+    if (pf_assign) begin
+      job_q[job_write_q] <= pf_entry;
+    end
+  end
+
+  // start: block coordinates of the picked entry, then the address of its
+  // first row
+  logic [26:0] start_addr;
+  logic [21:0] start_offset;
+
+  assign start_offset = {start_by_q, 3'b000} * stride_q[start_parity_q];
+  assign start_addr   = base_q[start_parity_q] + 27'(start_offset) + 27'(start_bx_q);
+  assign start_take   = start_valid_q & (~cur_valid_q | cur_last) &
+                        ~(assign_valid & assign_entry == start_entry_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_valid_q <= 1'b0;
+    end else if (pick_valid) begin
+      start_valid_q <= 1'b1;
+    end else if (start_take || (assign_valid && assign_entry == start_entry_q)) begin
+      start_valid_q <= 1'b0;
+    end
+    if (pick_valid) begin
+      start_entry_q  <= pick_entry;
+      start_bx_q     <= {tag_q[pick_entry][4:0], pick_entry[2:0]};
+      start_by_q     <= {tag_q[pick_entry][10:5], pick_entry[4:3]};
+      start_parity_q <= tag_q[pick_entry][11];
+    end
+  end
+
+  // issue: eight bursts a block, rows in order
+  logic burst_valid;
+  logic burst_ready;
+  logic burst_fire;
+  logic record_full;
+
+  assign cur_kill    = assign_valid & (assign_entry == cur_entry_q);
+  assign burst_valid = cur_valid_q & ~cur_kill & ~record_full;
+  assign burst_fire  = burst_valid & burst_ready;
+  assign cur_last    = burst_fire & (cur_row_q == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_valid_q <= 1'b0;
+    end else if (start_take) begin
+      cur_valid_q <= 1'b1;
+    end else if (cur_last || cur_kill) begin
+      cur_valid_q <= 1'b0;
+    end
+
+    if (start_take) begin
+      cur_entry_q  <= start_entry_q;
+      cur_row_q    <= '0;
+      cur_addr_q   <= start_addr;
+      cur_stride_q <= stride_q[start_parity_q];
+    end else if (burst_fire) begin
+      cur_row_q  <= cur_row_q + 1'b1;
+      cur_addr_q <= cur_addr_q + 27'(cur_stride_q);
+    end
+  end
+
+  // entry state updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_q   <= '0;
+      need_q   <= '0;
+      urgent_q <= '0;
+      pin_q    <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (src_valid && tag_q[e][11] == src_parity) begin
+          live_q[e]   <= 1'b0;
+          need_q[e]   <= 1'b0;
+          urgent_q[e] <= 1'b0;
+        end
+        if (demand_raise[e]) begin
+          urgent_q[e] <= 1'b1;
+        end
+      end
+
+      if (pick_valid) begin
+        need_q[pick_entry]   <= 1'b0;
+        urgent_q[pick_entry] <= 1'b0;
+      end
+
+      if (unpin_valid) begin
+        pin_q[unpin_slot] <= '0;
+      end
+      if (pf_valid_q && pf_done && !pin_q[pf_slot_q][pf_entry]) begin
+        pin_q[pf_slot_q][pf_entry] <= 1'b1;
+      end
+
+      if (assign_valid) begin
+        live_q[assign_entry]   <= 1'b1;
+        need_q[assign_entry]   <= 1'b1;
+        urgent_q[assign_entry] <= assign_demand;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assign_valid) begin
+      tag_q[assign_entry] <= assign_tag;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // AXI read master and burst records
+  //--------------------------------------------------------------------------
+
+  logic         beat_valid;
+  logic         beat_second;
+  logic [127:0] beat_data;
+
+  rpu_axi_read u_axi (
+    .clk(clk), .rst(rst), .scan_en(scan_en),
+    .burst_valid(burst_valid), .burst_ready(burst_ready), .burst_addr(cur_addr_q),
+    .beat_valid(beat_valid), .beat_second(beat_second), .beat_data(beat_data),
+    .tex_arvalid(tex_arvalid), .tex_arready(tex_arready), .tex_araddr(tex_araddr),
+    .tex_arlen(tex_arlen), .tex_arsize(tex_arsize), .tex_arburst(tex_arburst),
+    .tex_rvalid(tex_rvalid), .tex_rready(tex_rready), .tex_rdata(tex_rdata),
+    .tex_rresp(tex_rresp), .tex_rlast(tex_rlast),
+    .axi_err(axi_err), .reads_outstanding(reads_outstanding)
+  );
+
+  // one record a burst, in issue order; replacing an entry marks its
+  // records dead so that late data is dropped
+  logic [RECORDS-1:0][4:0] record_entry_q;
+  logic [RECORDS-1:0][2:0] record_row_q;
+  logic [RECORDS-1:0]      record_live_q;
+  logic [RECORD_BITS-1:0]  record_read_q;
+  logic [RECORD_BITS-1:0]  record_write_q;
+  logic [RECORD_BITS:0]    record_count_q;
+  logic                    record_pop;
+
+  function automatic logic [RECORD_BITS-1:0] record_next(input logic [RECORD_BITS-1:0] ptr);
+    return (ptr == RECORD_BITS'(RECORDS - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  assign record_full = record_count_q == (RECORD_BITS + 1)'(RECORDS);
+  assign record_pop  = beat_valid & beat_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_read_q  <= '0;
+      record_write_q <= '0;
+      record_count_q <= '0;
+      record_live_q  <= '0;
+    end else begin
+      if (burst_fire) begin
+        record_write_q <= record_next(record_write_q);
+      end
+      if (record_pop) begin
+        record_read_q <= record_next(record_read_q);
+      end
+      record_count_q <= record_count_q + (RECORD_BITS + 1)'(burst_fire) -
+                        (RECORD_BITS + 1)'(record_pop);
+      for (int i = 0; i < RECORDS; i++) begin
+        if (assign_valid && record_entry_q[i] == assign_entry) begin
+          record_live_q[i] <= 1'b0;
+        end
+      end
+      if (burst_fire) begin
+        record_live_q[record_write_q] <= 1'b1;
+      end
+    end
+    if (burst_fire) begin
+      record_entry_q[record_write_q] <= cur_entry_q;
+      record_row_q[record_write_q]   <= cur_row_q;
+    end
+  end
+
+  // beats to fill words: beat b of block row y carries word {y[2:1], b} of
+  // the entry for banks {y[0], 0} and {y[0], 1}
+  logic [4:0] beat_entry;
+  logic [2:0] beat_row;
+  logic       beat_live;
+  logic [3:0] push_valid;
+  logic [7:0] push_addr;
+  logic       push_last;
+  logic [3:0][63:0] push_data;
+
+  assign beat_entry = record_entry_q[record_read_q];
+  assign beat_row   = record_row_q[record_read_q];
+  assign beat_live  = beat_valid & record_live_q[record_read_q] &
+                      ~(assign_valid & assign_entry == beat_entry);
+  assign push_addr  = {beat_entry, beat_row[2:1], beat_second};
+  assign push_last  = (beat_row[2:1] == 2'b11) & beat_second;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      push_valid[b] = beat_live & (beat_row[0] == b[1]);
+      push_data[b]  = b[0] ? beat_data[127:64] : beat_data[63:0];
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // banks
+  //--------------------------------------------------------------------------
+
+  logic [3:0]       queue_valid;
+  logic [3:0][7:0]  queue_addr;
+  logic [3:0][63:0] queue_data;
+  logic [3:0]       queue_last;
+  logic [3:0]       queue_urgent;
+  logic [3:0]       queue_busy;
+  logic [3:0]       bank_read;
+  logic [3:0]       bank_write;
+  logic [3:0]       bank_ce;
+  logic [3:0][7:0]  bank_addr_in;
+  logic [3:0][63:0] bank_rdata;
+  logic [3:0][7:0]  last_addr_q;
+  logic [3:0]       last_valid_q;
+  logic [3:0]       read_issued_q;
+
+  assign urgent_any = |queue_urgent;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    rpu_fill_queue #(.DEPTH(FILL_DEPTH)) u_queue (
+      .clk(clk), .rst(rst), .scan_en(scan_en),
+      .push_valid(push_valid[b]), .push_addr(push_addr), .push_data(push_data[b]),
+      .push_last(push_last),
+      .kill_valid(assign_valid), .kill_entry(assign_entry),
+      .head_valid(queue_valid[b]), .head_addr(queue_addr[b]), .head_data(queue_data[b]),
+      .head_last(queue_last[b]), .head_write(bank_write[b]),
+      .urgent(queue_urgent[b]), .busy(queue_busy[b])
+    );
+
+    // the last word read stays in the output register and is used again
+    assign bank_read[b]    = s2_fire & s2_bank_need_q[b] &
+                             ~(last_valid_q[b] & (last_addr_q[b] == s2_bank_addr_q[b]));
+    assign bank_write[b]   = queue_valid[b] & ~bank_read[b];
+    assign bank_ce[b]      = bank_read[b] | bank_write[b];
+    assign bank_addr_in[b] = bank_read[b] ? s2_bank_addr_q[b] : queue_addr[b];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        last_valid_q[b]  <= 1'b0;
+        read_issued_q[b] <= 1'b0;
+      end else begin
+        read_issued_q[b] <= bank_read[b];
+        if (bank_read[b]) begin
+          last_valid_q[b] <= 1'b1;
+        end else if (bank_write[b] && queue_addr[b] == last_addr_q[b]) begin
+          last_valid_q[b] <= 1'b0;
+        end
+      end
+      if (bank_read[b]) begin
+        last_addr_q[b] <= s2_bank_addr_q[b];
+      end
+    end
+  end
+
+  rpu_sram_256x64 u_bank0 (
+    .clk(clk), .ce(bank_ce[0]), .we(bank_write[0]), .addr(bank_addr_in[0]),
+    .wdata(queue_data[0]), .rdata(bank_rdata[0])
+  );
+  rpu_sram_256x64 u_bank1 (
+    .clk(clk), .ce(bank_ce[1]), .we(bank_write[1]), .addr(bank_addr_in[1]),
+    .wdata(queue_data[1]), .rdata(bank_rdata[1])
+  );
+  rpu_sram_256x64 u_bank2 (
+    .clk(clk), .ce(bank_ce[2]), .we(bank_write[2]), .addr(bank_addr_in[2]),
+    .wdata(queue_data[2]), .rdata(bank_rdata[2])
+  );
+  rpu_sram_256x64 u_bank3 (
+    .clk(clk), .ce(bank_ce[3]), .we(bank_write[3]), .addr(bank_addr_in[3]),
+    .wdata(queue_data[3]), .rdata(bank_rdata[3])
+  );
+
+  // a block is valid once the last word of each bank is written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (bank_write[b] && queue_last[b]) begin
+          done_q[queue_addr[b][7:3]][b] <= 1'b1;
+        end
+      end
+      if (assign_valid) begin
+        done_q[assign_entry] <= '0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // response: bank output registers, then texel select
+  //--------------------------------------------------------------------------
+
+  logic [3:0][63:0] bank_data;
+  logic             s3_valid_q;
+  logic [3:0][2:0]  s3_select_q;
+  logic             s4_valid_q;
+  logic [3:0][2:0]  s4_select_q;
+  logic             rsp_valid_q;
+  texel_quad_t      rsp_q;
+  texel_quad_t      rsp_next;
+  logic             rsp_gclk;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_data
+    logic data_gclk;
+
+    rpu_clock_gate u_cg_data (
+      .clk(clk), .enable(read_issued_q[b] | rst), .scan_en(scan_en), .gclk(data_gclk)
+    );
+
+    logic [63:0] data_q;
+
+    always_ff @(posedge data_gclk) begin
+      data_q <= bank_rdata[b];
+    end
+
+    assign bank_data[b] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid_q  <= 1'b0;
+      s4_valid_q  <= 1'b0;
+      rsp_valid_q <= 1'b0;
+    end else begin
+      s3_valid_q  <= s2_fire;
+      s4_valid_q  <= s3_valid_q;
+      rsp_valid_q <= s4_valid_q;
+    end
+    s3_select_q <= s2_select_q;
+    s4_select_q <= s3_select_q;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rsp_next[k] = s4_select_q[k][0] ? bank_data[s4_select_q[k][2:1]][63:32]
+                                      : bank_data[s4_select_q[k][2:1]][31:0];
+    end
+  end
+
+  rpu_clock_gate u_cg_rsp (
+    .clk(clk), .enable(s4_valid_q | rst), .scan_en(scan_en), .gclk(rsp_gclk)
+  );
+
+  always_ff @(posedge rsp_gclk) begin
+    rsp_q <= rsp_next;
+  end
+
+  assign tex_rsp_valid = rsp_valid_q;
+  assign tex_rsp       = rsp_q;
+
+  //--------------------------------------------------------------------------
+  // status
+  //--------------------------------------------------------------------------
+
+  logic active_q;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      parity_busy[p] = (s1_valid_q & (s1_req_q.frame_parity == p[0])) |
+                       (s2_valid_q & (s2_req_q.frame_parity == p[0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_q <= 1'b1;
+    end else begin
+      active_q <= tex_req_valid | pf_valid | unpin_valid | src_valid |
+                  s1_valid_q | s2_valid_q | s3_valid_q | s4_valid_q | rsp_valid_q |
+                  pf_valid_q | (|need_q) | start_valid_q | cur_valid_q |
+                  (record_count_q != '0) | (|queue_busy) | reads_outstanding |
+                  (|read_issued_q);
+    end
+  end
+
+  assign active = active_q;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (s2_fire) begin
+        for (int k = 0; k < 4; k++) begin
+          assert (live_q[s2_entry_q[k]] && tag_q[s2_entry_q[k]] == s2_tag_q[k] &&
+                  &done_q[s2_entry_q[k]])
+            else $error("texel response from block %h in entry %0d, which is not valid",
+                        s2_tag_q[k], s2_entry_q[k]);
+        end
+      end
+      if (beat_valid) begin
+        assert (record_count_q != '0)
+          else $error("texel read beat without a burst record");
+      end
+    end
+  end
+`endif
+
+endmodule
