@@ -24,7 +24,7 @@ LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture ci-flow eqcheck early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
+.PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow eqcheck early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -95,6 +95,25 @@ check-floorplan-case:
 	CHECK_DEF=tests/cases/floorplan/bad.def CHECK_NETLIST=tests/cases/floorplan/bad.v \
 	  $(PNR) -log $(LOGS)/check_floorplan_case.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -c '^FAIL' $(LOGS)/check_floorplan_case.log; test $$status -ne 0
+
+# Hand-off views. Netlist, constraints, abstract and timing models come from the
+# latest database, now the detailed placement; GDS and SPEF need the routed layout,
+# which the flow does not reach yet.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_DB := $(BUILD_DIR)/3_3_detail_place.odb
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib: $(HANDOFF_DB)
+	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
+	  $(PNR) -log $(LOGS)/handoff_slow.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_slow.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib: $(HANDOFF_DB)
+	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
+	  $(PNR) -log $(LOGS)/handoff_fast.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_fast.log; exit 1; }
+
+handoff-gds handoff-spef:
+	@echo "$@: the flow ends at detailed placement; GDS and SPEF come with routing"; exit 1
+
+handoff: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib handoff-gds handoff-spef
 
 # picture of the placed layout, drawn by OpenROAD's viewer
 picture: $(BUILD_DIR)/3_3_detail_place.odb

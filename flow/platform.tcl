@@ -16,6 +16,14 @@ foreach vt {RVT LVT} {
 }
 set macro_libs [list $lib_dir/fakeram_256x64.lib]
 
+# fast corner, for hold and the fast timing model
+set fast_libs {}
+foreach vt {RVT LVT} {
+  foreach group {INVBUF_*_FF_nldm_220122 SIMPLE_*_FF_nldm_211120 AO_*_FF_nldm_211120 OA_*_FF_nldm_211120 SEQ_*_FF_nldm_220123} {
+    lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_[string map [list * $vt] $group].lib*]
+  }
+}
+
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
