@@ -71,11 +71,12 @@ module rpu_booth_mul #(
     end
   end
 
-  // Partial product rows
+  // Rows, then the compressor levels
   logic [LEVELS:0][ROWS-1:0][PW-1:0] tree;
 
   always_comb begin
-    tree[0] = '0;
+    tree = '0;
+
     for (int i = 0; i < DIGITS; i++) begin
       logic [PW-1:0] row;
       row = PW'({~partial[i][WIDTH], partial[i][WIDTH-1:0]}) << (2 * i);
@@ -86,17 +87,10 @@ module rpu_booth_mul #(
       tree[0][i] = row;
     end
     tree[0][DIGITS] = offset_row() | (PW'(neg[DIGITS-1]) << (2 * DIGITS - 2));
-  end
 
-  // Compressor tree
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int IN = level_rows(level);
-    localparam int GROUPS = IN / 3;
-    localparam int OUT = level_rows(level + 1);
-
-    always_comb begin
-      tree[level+1] = '0;
-      for (int g = 0; g < GROUPS; g++) begin
+    // Compressor tree
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int g = 0; g < level_rows(level) / 3; g++) begin
         logic [PW-1:0] x;
         logic [PW-1:0] y;
         logic [PW-1:0] z;
@@ -106,8 +100,8 @@ module rpu_booth_mul #(
         tree[level+1][2*g] = x ^ y ^ z;
         tree[level+1][2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
       end
-      for (int r = 0; r < OUT - 2 * GROUPS; r++) begin
-        tree[level+1][2*GROUPS+r] = tree[level][3*GROUPS+r];
+      for (int r = 0; r < level_rows(level) % 3; r++) begin
+        tree[level+1][2*(level_rows(level)/3)+r] = tree[level][3*(level_rows(level)/3)+r];
       end
     end
   end
