@@ -1,9 +1,9 @@
 // Seam band weights, blend of the two mappings, and the texel footprint request
 //
 // The band decode runs where the pixel is mapped, so that the secondary lane can be
-// gated on it. The blend computes rne((32 - a) xs + a xs_n, 5), which equals
-// xs + rne(a (xs_n - xs), 5) because 32 xs is a multiple of 32. The next stage splits
-// the result into texel and fraction and clamps both taps to the source image.
+// gated on it. The blend forms xs + rne(a (xs_n - xs), 5) as one sum of two products
+// over 32, and the next stage splits the result into texel and fraction and clamps
+// both taps to the source image.
 module rpu_seam_blend
   import rpu_pkg::*;
 (
@@ -59,15 +59,16 @@ module rpu_seam_blend
   end
 
   // blend
+  // The blend adds 32 xs before the shift, so rounding up on a tie follows the parity of
+  // a (xs_n - xs) alone, taken from its low six bits.
   function automatic logic signed [21:0] blend(logic signed [21:0] own, logic signed [21:0] other,
                                                logic [4:0] a);
+    logic [5:0] low_product;
     logic signed [28:0] sum;
-    logic signed [24:0] rounded;
-    logic tie;
-    sum = 29'(own) * 29'(6'd32 - {1'b0, a}) + 29'(other) * 29'({1'b0, a});
-    rounded = 25'((sum + 29'sd16) >>> 5);
-    tie = sum[4:0] == 5'd16;
-    return 22'({rounded[24:1], rounded[0] & ~tie});
+    low_product = 6'(a * (other[5:0] - own[5:0]));
+    sum = 29'(own) * 29'(6'd32 - {1'b0, a}) + 29'(other) * 29'({1'b0, a}) + 29'(15)
+        + 29'(low_product[5]);
+    return 22'(sum >>> 5);
   endfunction
 
   // The neighbour's coordinates are unknown outside a band, so they are masked.

@@ -10,7 +10,7 @@
 module rpu_warp
   import rpu_pkg::*;
 #(
-  parameter int CREDITS = 16
+  parameter int CREDITS = 12
 ) (
   input  logic clk,
   input  logic rst,
@@ -223,7 +223,6 @@ module rpu_warp
     .step(emit),
     .start(start),
     .column(pixel[2:0]),
-    .row(pixel[5:3]),
     .h_first(td.h_self),
     .h_second(td.h_self),
     .x_narrow(primary_x),
@@ -265,7 +264,6 @@ module rpu_warp
     .step(emit & secondary_tile),
     .start(start),
     .column(pixel[2:0]),
-    .row(pixel[5:3]),
     .h_first(td.h_left),
     .h_second(td.h_right),
     .x_narrow(secondary_x),

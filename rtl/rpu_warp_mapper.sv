@@ -1,10 +1,11 @@
 // Forward-difference mapper: X, Y and W of one homography over a tile's pixels
 //
-// A tile starts at pixel (0, 0) with the homography on h_first, and every later step
-// moves one pixel along the row or wraps to the next row. We keep a row base per
-// homography and a pixel accumulator, so each step is one add of an increment held
-// since the tile started. With SPLIT set, columns 4 to 7 restart from a second row
-// base on h_second, which lets one mapper serve the left band and the right band.
+// A tile starts at pixel (0, 0) with its homography on h_first, and each step moves one
+// pixel along the row or wraps to the next row. We keep X, Y and W as a row part, which
+// steps by h1, h4 and h7 once a row, and a column part, which steps by h0, h3 and h6
+// once a pixel, and add the two on the way out. Neither part needs an add when a tile
+// starts, so the descriptor goes straight into registers. With SPLIT set, columns 4 to
+// 7 use a second homography, which lets one mapper serve the left and right bands.
 module rpu_warp_mapper
   import rpu_pkg::*;
 #(
@@ -19,7 +20,6 @@ module rpu_warp_mapper
   input  logic step,
   input  logic start,
   input  logic [2:0] column,
-  input  logic [2:0] row,
   input  homography_t h_first,
   input  homography_t h_second,
 
@@ -40,20 +40,36 @@ module rpu_warp_mapper
     logic signed [23:0] w;
   } step_t;
 
-  function automatic point_t origin(homography_t h, int column_offset);
-    point_t p;
-    p.x = 35'(signed'({h[2], 10'd0})) + 35'(signed'(h[0])) * 35'(column_offset);
-    p.y = 35'(signed'({h[5], 10'd0})) + 35'(signed'(h[3])) * 35'(column_offset);
-    p.w = 31'(32'd1 << 30) + 31'(signed'(h[6]) * 32'(column_offset));
-    return p;
+  // c' times a column step, at most 15 * 2^23 in magnitude
+  typedef struct packed {
+    logic signed [27:0] x;
+    logic signed [27:0] y;
+    logic signed [27:0] w;
+  } offset_t;
+
+  function automatic point_t row_origin(homography_t h);
+    return '{x: 35'(signed'({h[2], 10'd0})), y: 35'(signed'({h[5], 10'd0})), w: 31'(1 << 30)};
   endfunction
 
-  function automatic point_t advance(point_t p, step_t s);
-    point_t q;
-    q.x = p.x + 35'(s.x);
-    q.y = p.y + 35'(s.y);
-    q.w = p.w + 31'(s.w);
-    return q;
+  function automatic step_t column_step(homography_t h);
+    return '{x: h[0], y: h[3], w: h[6]};
+  endfunction
+
+  function automatic step_t row_step(homography_t h);
+    return '{x: h[1], y: h[4], w: h[7]};
+  endfunction
+
+  function automatic offset_t scale(step_t s, logic signed [4:0] column_offset);
+    return '{x: 28'(s.x) * 28'(column_offset), y: 28'(s.y) * 28'(column_offset),
+             w: 28'(s.w) * 28'(column_offset)};
+  endfunction
+
+  function automatic point_t next_row(point_t p, step_t s);
+    return '{x: p.x + 35'(s.x), y: p.y + 35'(s.y), w: p.w + 31'(s.w)};
+  endfunction
+
+  function automatic offset_t next_column(offset_t p, step_t s);
+    return '{x: p.x + 28'(s.x), y: p.y + 28'(s.y), w: p.w + 28'(s.w)};
   endfunction
 
   // clock gates
@@ -74,86 +90,74 @@ module rpu_warp_mapper
     .gclk(clk_step)
   );
 
-  // first homography
+  // steps of the tile
   step_t first_column_q;
   step_t first_row_q;
-  point_t first_base_q;
-  point_t first_next;
-  point_t pixel_q;
-  point_t pixel_next;
 
   always_ff @(posedge clk_tile) begin
-    first_column_q <= '{x: h_first[0], y: h_first[3], w: h_first[6]};
-    first_row_q <= '{x: h_first[1], y: h_first[4], w: h_first[7]};
+    first_column_q <= column_step(h_first);
+    first_row_q <= row_step(h_first);
   end
 
-  assign first_next = advance(first_base_q, first_row_q);
+  // row and column parts
+  point_t first_base_q;
+  offset_t offset_q;
+  point_t base;
 
   always_ff @(posedge clk_step) begin
     if (start) begin
-      first_base_q <= origin(h_first, FIRST_COLUMN);
+      first_base_q <= row_origin(h_first);
     end else if (column == 3'd0) begin
-      first_base_q <= first_next;
+      first_base_q <= next_row(first_base_q, first_row_q);
     end
   end
 
-  // second homography and pixel accumulator
   if (SPLIT) begin : g_split
     step_t second_column_q;
     step_t second_row_q;
     point_t second_base_q;
-    point_t second_next;
+    logic second_q;
 
     always_ff @(posedge clk_tile) begin
-      second_column_q <= '{x: h_second[0], y: h_second[3], w: h_second[6]};
-      second_row_q <= '{x: h_second[1], y: h_second[4], w: h_second[7]};
+      second_column_q <= column_step(h_second);
+      second_row_q <= row_step(h_second);
     end
-
-    // Row 0 starts from the base itself, so the row step is added from row 1 on.
-    assign second_next = advance(second_base_q, row == 3'd0 ? step_t'('0) : second_row_q);
 
     always_ff @(posedge clk_step) begin
       if (start) begin
-        second_base_q <= origin(h_second, SECOND_COLUMN);
+        second_base_q <= row_origin(h_second);
+      end else if (column == 3'd0) begin
+        second_base_q <= next_row(second_base_q, second_row_q);
+      end
+      second_q <= column[2];
+
+      if (start) begin
+        offset_q <= scale(column_step(h_first), 5'(FIRST_COLUMN));
+      end else if (column == 3'd0) begin
+        offset_q <= scale(first_column_q, 5'(FIRST_COLUMN));
       end else if (column == 3'd4) begin
-        second_base_q <= second_next;
+        offset_q <= scale(second_column_q, 5'(SECOND_COLUMN));
+      end else begin
+        offset_q <= next_column(offset_q, column[2] ? second_column_q : first_column_q);
       end
     end
 
-    always_comb begin
-      if (start) begin
-        pixel_next = origin(h_first, FIRST_COLUMN);
-      end else if (column == 3'd0) begin
-        pixel_next = first_next;
-      end else if (column == 3'd4) begin
-        pixel_next = second_next;
-      end else if (column[2]) begin
-        pixel_next = advance(pixel_q, second_column_q);
-      end else begin
-        pixel_next = advance(pixel_q, first_column_q);
-      end
-    end
+    assign base = second_q ? second_base_q : first_base_q;
   end else begin : g_single
-    always_comb begin
+    always_ff @(posedge clk_step) begin
       if (start) begin
-        pixel_next = origin(h_first, FIRST_COLUMN);
+        offset_q <= scale(column_step(h_first), 5'(FIRST_COLUMN));
       end else if (column == 3'd0) begin
-        pixel_next = first_next;
+        offset_q <= scale(first_column_q, 5'(FIRST_COLUMN));
       end else begin
-        pixel_next = advance(pixel_q, first_column_q);
+        offset_q <= next_column(offset_q, first_column_q);
       end
     end
+
+    assign base = first_base_q;
   end
 
-  always_ff @(posedge clk_step) begin
-    pixel_q <= pixel_next;
-  end
-
-  // narrowing to X' and Y'
-  assign x_narrow = rne8(pixel_q.x);
-  assign y_narrow = rne8(pixel_q.y);
-  assign w = pixel_q.w;
-
+  // sum and narrowing to X' and Y'
   function automatic logic signed [26:0] rne8(logic signed [34:0] value);
     logic signed [27:0] rounded;
     logic tie;
@@ -161,5 +165,9 @@ module rpu_warp_mapper
     tie = value[7:0] == 8'h80;
     return 27'({rounded[27:1], rounded[0] & ~tie});
   endfunction
+
+  assign x_narrow = rne8(base.x + 35'(offset_q.x));
+  assign y_narrow = rne8(base.y + 35'(offset_q.y));
+  assign w = base.w + 31'(offset_q.w);
 
 endmodule

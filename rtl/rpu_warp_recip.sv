@@ -1,8 +1,9 @@
 // Per-pixel reciprocal of W: table seed and one Newton step, five stages
 //
 // The seed comes from Tw[i] on the top bits of W, then dd = rne(2^54 - W y0, 30) and
-// y1 = rne(y0 dd, 23). Each product is split on its 24-bit operand into two 12-bit
-// halves, which are multiplied in one stage and added and rounded in the next.
+// y1 = rne(y0 dd, 23). We multiply only the small parts, W - 2^30 and dd - 2^23, and
+// add the large parts back as whole numbers. The first product is split on y0 into
+// two 12-bit halves, which are multiplied in one stage and added in the next.
 module rpu_warp_recip (
   input  logic [5:1] stage_clk,
   input  logic [30:0] w,
@@ -13,7 +14,7 @@ module rpu_warp_recip (
   // seed
   logic [6:0] index;
   logic [23:0] seed;
-  logic [30:0] w_1;
+  logic signed [28:0] offset_1;
   logic [23:0] y0_1;
 
   // W lies within 2^30 +- 2^28, so (W - 3 * 2^28) >> 22 is W[28:22] plus 64.
@@ -25,59 +26,55 @@ module rpu_warp_recip (
   );
 
   always_ff @(posedge stage_clk[1]) begin
-    w_1 <= w;
+    offset_1 <= signed'(w[28:0]);
     y0_1 <= seed;
   end
 
-  // W y0 partial products
-  logic [42:0] wy_high_2;
-  logic [42:0] wy_low_2;
+  // (W - 2^30) y0 partial products
+  logic signed [41:0] wy_high_2;
+  logic signed [41:0] wy_low_2;
   logic [23:0] y0_2;
 
   always_ff @(posedge stage_clk[2]) begin
-    wy_high_2 <= w_1 * y0_1[23:12];
-    wy_low_2 <= w_1 * y0_1[11:0];
+    wy_high_2 <= 42'(offset_1) * 42'(y0_1[23:12]);
+    wy_low_2 <= 42'(offset_1) * 42'(y0_1[11:0]);
     y0_2 <= y0_1;
   end
 
   // Newton correction
-  logic [54:0] wy;
-  logic [54:0] correction;
-  logic [23:0] correction_up;
-  logic correction_tie;
-  logic [23:0] dd_3;
+  //
+  // dd = rne(2^54 - W y0, 30) = 2^24 - y0 + rne'(-(W - 2^30) y0), where rne' rounds a
+  // tie by the parity of the whole sum, that is with y0[0] folded into the tie bit.
+  // The seed is within 2^-8.5 of 1 / W, so dd - 2^23 fits 16 signed bits.
+  logic signed [52:0] minus_wy;
+  logic signed [23:0] dd_offset;
+  logic signed [15:0] dd_delta_3;
   logic [23:0] y0_3;
 
-  assign wy = {wy_high_2, 12'd0} + 55'(wy_low_2);
-  assign correction = 55'(55'd1 << 54) - wy;
-  assign correction_up = 24'((correction + 55'(1 << 29)) >> 30);
-  assign correction_tie = correction[29:0] == 30'(1 << 29);
+  assign minus_wy = 53'(-({wy_high_2, 12'd0} + 54'(wy_low_2)));
+  assign dd_offset = 24'((minus_wy + 53'sh0fff_ffff + signed'({52'd0, minus_wy[30] ^ y0_2[0]})) >>> 30);
 
   always_ff @(posedge stage_clk[3]) begin
-    dd_3 <= {correction_up[23:1], correction_up[0] & ~correction_tie};
+    dd_delta_3 <= 16'(24'h80_0000 - y0_2 + 24'(dd_offset));
     y0_3 <= y0_2;
   end
 
-  // y0 dd partial products
-  logic [35:0] yd_high_4;
-  logic [35:0] yd_low_4;
+  // y0 (dd - 2^23)
+  logic signed [39:0] yd_4;
+  logic [23:0] y0_4;
 
   always_ff @(posedge stage_clk[4]) begin
-    yd_high_4 <= y0_3 * dd_3[23:12];
-    yd_low_4 <= y0_3 * dd_3[11:0];
+    yd_4 <= signed'({1'b0, y0_3}) * dd_delta_3;
+    y0_4 <= y0_3;
   end
 
-  // result
-  logic [47:0] yd;
-  logic [23:0] yd_up;
-  logic yd_tie;
+  // y1 = rne(y0 dd, 23) = y0 + rne'(y0 (dd - 2^23)), with the same tie rule
+  logic signed [16:0] y1_offset;
 
-  assign yd = {yd_high_4, 12'd0} + 48'(yd_low_4);
-  assign yd_up = 24'((yd + 48'(1 << 22)) >> 23);
-  assign yd_tie = yd[22:0] == 23'(1 << 22);
+  assign y1_offset = 17'((yd_4 + 40'sh3f_ffff + signed'({39'd0, yd_4[23] ^ y0_4[0]})) >>> 23);
 
   always_ff @(posedge stage_clk[5]) begin
-    y1 <= {yd_up[23:1], yd_up[0] & ~yd_tie};
+    y1 <= y0_4 + 24'(y1_offset);
   end
 
 endmodule
