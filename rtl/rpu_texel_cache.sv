@@ -246,14 +246,14 @@ module rpu_texel_cache
     end
   end
 
-  // A block pinned by an older tile waits for that tile to finish. One that
-  // the same tile already pinned is dropped, because waiting for it would
-  // never end.
+  // A block pinned by an older tile waits for that tile to finish. A tile's
+  // own box never holds two blocks of one entry, because the footprint stage
+  // cuts it to the conflict-free window.
   always_comb begin
     pf_assign = 1'b0;
     pf_done   = 1'b0;
     if (pf_valid_q && !(demand_assign && s2_entry_q[demand_tap] == pf_entry)) begin
-      if (pf_match || pin_q[pf_slot_q][pf_entry]) begin
+      if (pf_match) begin
         pf_done = 1'b1;
       end else if (!pinned[pf_entry] && !demand_assign && !job_full) begin
         pf_assign = 1'b1;
@@ -446,7 +446,7 @@ module rpu_texel_cache
       if (unpin_valid) begin
         pin_q[unpin_slot] <= '0;
       end
-      if (pf_valid_q && pf_done && !pin_q[pf_slot_q][pf_entry]) begin
+      if (pf_done) begin
         pin_q[pf_slot_q][pf_entry] <= 1'b1;
       end
 
@@ -743,6 +743,10 @@ module rpu_texel_cache
             else $error("texel response from block %h in entry %0d, which is not valid",
                         s2_tag_q[k], s2_entry_q[k]);
         end
+      end
+      if (pf_valid_q) begin
+        assert (pf_match || !pin_q[pf_slot_q][pf_entry])
+          else $error("prefetch of entry %0d waits for its own tile's pin", pf_entry);
       end
       if (beat_valid) begin
         assert (record_count_q != '0)

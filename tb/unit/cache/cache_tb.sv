@@ -206,6 +206,7 @@ module cache_tb;
     real         jitter;
     real         scale_x;
     real         scale_y;
+    real         perspective;
     int          conflict_tx;
   } frame_t;
 
@@ -248,6 +249,8 @@ module cache_tb;
         t.h[3] = fixed(-shear, 20);
         t.h[4] = fixed(sy, 20);
         t.h[5] = fixed(8.0 * ty + oy, 10);
+        t.h[6] = fixed(f.perspective * ($itor($urandom_range(2000)) / 1000.0 - 1.0), 30);
+        t.h[7] = fixed(f.perspective * ($itor($urandom_range(2000)) / 1000.0 - 1.0), 30);
         t.tx = 8'(tx);
         t.ty = 8'(ty);
         t.first_of_frame = (tx == 0) && (ty == 0);
@@ -294,9 +297,11 @@ module cache_tb;
   longint     last_request = 0;
   texel_quad_t expected[$];
 
+  // source texel, floored, with the perspective divide that the footprint
+  // stage leaves out
   function automatic longint map_coord(input homography_t h, input int column, input int row,
                                        input bit y_axis);
-    longint value;
+    longint value, w;
     if (!y_axis) begin
       value = (longint'($signed(h[2])) <<< 10) + longint'($signed(h[0])) * column +
               longint'($signed(h[1])) * row;
@@ -304,7 +309,12 @@ module cache_tb;
       value = (longint'($signed(h[5])) <<< 10) + longint'($signed(h[3])) * column +
               longint'($signed(h[4])) * row;
     end
-    return value >>> 20;
+    w = (longint'(1) <<< 30) + longint'($signed(h[6])) * column + longint'($signed(h[7])) * row;
+    value = value <<< 10;
+    if (value < 0) begin
+      return -((-value + w - 1) / w);
+    end
+    return value / w;
   endfunction
 
   function automatic int clamp(input longint value, input int limit);
@@ -449,6 +459,7 @@ module cache_tb;
     f.jitter = 0.0;
     f.scale_x = 1.0;
     f.scale_y = 1.0;
+    f.perspective = 0.0;
     f.conflict_tx = -1;
     return f;
   endfunction
@@ -488,15 +499,27 @@ module cache_tb;
         end
       end
       "conflict": begin
-        f = plain_frame(6, 3, 3, 27'h4000);
-        f.conflict_tx = 2;
+        f = plain_frame(16, 6, 3, 27'h4000);
+        f.conflict_tx = 3;
         add_frame(f);
-        f = plain_frame(16, 2, 1, 27'h8000);
-        f.conflict_tx = 9;
+        f = plain_frame(20, 6, 1, 27'h8000);
+        f.conflict_tx = 11;
         f.jitter = 2.0;
         add_frame(f);
         random_stalls = 1'b1;
         add_frame(f);
+        f.conflict_tx = 0;
+        add_frame(f);
+      end
+      "perspective": begin
+        random_stalls = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          f = plain_frame(24, 3, 2, 27'(27'h10000 * (i + 1)));
+          f.perspective = 0.002 * (i + 1);
+          f.jitter = 1.0;
+          f.shift_x = 40.0 * (i % 2);
+          add_frame(f);
+        end
       end
       "axi_err": begin
         error_rows = 1'b1;
