@@ -6,7 +6,15 @@ open_stage 3_2_scan_stitch
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
-# Slew, load and fanout first: the stitched scan enable reaches every flop.
+# Every port that switches gets a buffer of its own. The scan controls are held by
+# case analysis in this mode, which buffer_ports passes over, so they get theirs by hand.
+buffer_ports
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Slew, load and fanout: the stitched scan enable reaches every flop.
 estimate_parasitics -placement
 repair_design
 

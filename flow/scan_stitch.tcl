@@ -176,7 +176,6 @@ proc net_of {iterm name} {
   return $net
 }
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set lengths {}
 foreach chain $chains index [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} 0 [llength $chains]-1] {
   set previous [net_of [$block findBTerm "scan_in\[$index\]"] "scan_in\[$index\]"]
@@ -185,19 +184,18 @@ foreach chain $chains index [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} 0 [l
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan"]
   }
 
-  # The scan output leaves through a buffer beside the last flop, in place of the tie
-  # cell that drove it low before stitching.
+  # The last flop drives the scan output in place of the tie cell that held it low;
+  # the port gets its buffer with the others at detailed placement.
   set port [$block findBTerm "scan_out\[$index\]"]
   set port_net [$port getNet]
-  set tie [$port_net getFirstOutput]
-  if {$tie ne "NULL"} {
-    odb::dbInst_destroy [$tie getInst]
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+    }
+    $port disconnect
+    if {[llength [$port_net getITerms]] == 0} { odb::dbNet_destroy $port_net }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $port_net
-  $buffer setLocation {*}[unit_place [list [lindex $chain end]]]
-  $buffer setPlacementStatus PLACED
+  $port connect $previous
   lappend lengths [llength $chain]
 }
 global_connect
