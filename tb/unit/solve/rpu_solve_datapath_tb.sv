@@ -75,6 +75,30 @@ module rpu_solve_datapath_tb;
     .busy(rcp_busy)
   );
 
+  // Register file stimulus
+  logic [3:0]       rd_en;
+  logic [3:0][4:0]  rd_addr;
+  logic [3:0][23:0] rd_data;
+  logic [1:0]       wr_en;
+  logic [1:0][4:0]  wr_addr;
+  logic [1:0][23:0] wr_data;
+
+  rpu_solve_regfile u_file (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .rd_en(rd_en),
+    .rd_addr(rd_addr),
+    .rd_data(rd_data),
+    .wr_en(wr_en),
+    .wr_addr(wr_addr),
+    .wr_data(wr_data)
+  );
+
+  logic [23:0] file_model [32];
+  logic [31:0] file_written;
+  int          file_checked = 0;
+
   // Reference arithmetic
   function automatic longint rne(longint x, int s);
     longint q;
@@ -182,6 +206,7 @@ module rpu_solve_datapath_tb;
   logic [23:0] pipe_expect [0:5];
   logic [5:0]  pipe_pending;
   logic [23:0] own_last;
+  logic        own_known = 1'b0;
   logic [28:0] rcp_expect [0:5];
   logic [5:0]  rcp_pending;
   logic [1:0]  rcp_slot_pending [0:5];
@@ -207,6 +232,12 @@ module rpu_solve_datapath_tb;
     {rcp_src, rcp_slot, rcp_stage, rcp_setup, stage_valid} = '0;
     read_data = '0;
     bypass = '0;
+    rd_en = '0;
+    rd_addr = '0;
+    wr_en = '0;
+    wr_addr = '0;
+    wr_data = '0;
+    file_written = '0;
     exponent_in = '0;
     zero_flag_in = '0;
     repeat (4) @(posedge clk);
@@ -243,6 +274,44 @@ module rpu_solve_datapath_tb;
         end
       end
 
+      rd_en = 4'($urandom);
+      for (int p = 0; p < 4; p++) begin
+        rd_addr[p] = 5'($urandom);
+      end
+      wr_en = 2'($urandom);
+      wr_addr[0] = 5'($urandom);
+      wr_addr[1] = wr_addr[0] + 5'($urandom_range(1, 31));
+      if ($test$plusargs("conflict") && cycle == 1000) begin
+        wr_en = 2'b11;
+        wr_addr[1] = wr_addr[0];
+      end
+      wr_data[0] = random_word();
+      wr_data[1] = random_word();
+
+      // reads see the file before this cycle's writes
+      #1;
+      for (int p = 0; p < 4; p++) begin
+        logic [23:0] want;
+        want = (rd_en[p] && file_written[rd_addr[p]]) ? file_model[rd_addr[p]] : '0;
+        if (rd_en[p] && !file_written[rd_addr[p]]) begin
+          continue;
+        end
+        file_checked += int'(rd_en[p]);
+        if (rd_data[p] !== want) begin
+          errors++;
+          if (errors < 10) begin
+            $display("file: cycle %0d port %0d register %0d read %h, expected %h", cycle, p,
+                     rd_addr[p], rd_data[p], want);
+          end
+        end
+      end
+      for (int w = 0; w < 2; w++) begin
+        if (wr_en[w]) begin
+          file_model[wr_addr[w]] = wr_data[w];
+          file_written[wr_addr[w]] = 1'b1;
+        end
+      end
+
       // next operation
       for (int p = 0; p < 4; p++) begin
         read_data[p] = random_word();
@@ -256,6 +325,9 @@ module rpu_solve_datapath_tb;
       a_sel = 3'($urandom);
       b_sel = 3'($urandom);
       c_sel = 3'($urandom);
+      if (!own_known && c_sel == 3'd1) begin
+        c_sel = 3'd0;
+      end
       neg = 1'($urandom);
       shift = 6'($urandom);
       dyn = 1'($urandom);
@@ -284,6 +356,7 @@ module rpu_solve_datapath_tb;
         endcase
         if (pipe_pending[5]) begin
           own_last = pipe_expect[5];
+          own_known = 1'b1;
         end
         k = int'(shift) - (dyn ? int'(exponent_in[slot]) : 0);
         if (k < 0) begin
@@ -317,12 +390,14 @@ module rpu_solve_datapath_tb;
       rcp_pending = {rcp_pending[4:0], rcp_issue};
     end
 
-    if (pipe_checked < 1000 || rcp_checked < 1000) begin
-      $display("only %0d pipe and %0d reciprocal results checked", pipe_checked, rcp_checked);
+    if (pipe_checked < 1000 || rcp_checked < 1000 || file_checked < 1000) begin
+      $display("only %0d pipe, %0d reciprocal and %0d file results checked", pipe_checked,
+               rcp_checked, file_checked);
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS: %0d pipe and %0d reciprocal results", pipe_checked, rcp_checked);
+      $display("PASS: %0d pipe, %0d reciprocal and %0d register file results", pipe_checked,
+               rcp_checked, file_checked);
     end else begin
       $error("FAIL: %0d mismatches", errors);
     end
