@@ -1,10 +1,11 @@
-// Unit bench of the warp lane against the reference model's vectors
+// Unit bench of the warp lane against the reference vectors
 //
 // The bench feeds the tile descriptors, answers each texel request with the taps that
 // the vectors list for it, in order and after a random latency, and compares every
-// request and every pixel. Plusargs: +vectors=DIR, +seed=N, +stall=PERCENT (random
-// gaps on td_valid, tex_req_ready and pix_tready), +latency=N (cache latency),
-// +min_rate=N (pixels per 1,000 cycles that a run without stalls must reach).
+// request and pixel. Plusargs: +vectors=DIR, +seed=N, +stall=PERCENT (random gaps on
+// td_valid, tex_req_ready and pix_tready), +latency=N (cycles from a request to its
+// taps), +min_rate=N (pixels per 1,000 cycles that a run without stalls must reach),
+// +reset_at=N (a reset in mid-run, after which every tile is sent again).
 module rpu_warp_tb;
   import rpu_pkg::*;
 
@@ -13,7 +14,7 @@ module rpu_warp_tb;
   localparam int TILE_BITS = $bits(tile_desc_t);
   localparam int WATCHDOG = 20000;
 
-  // pixel line: {texel_req_t, taps 11 01 10 00, tuser, tlast, tdata}
+  // a pixel line holds {texel_req_t, taps 11 01 10 00, tuser, tlast, tdata}
   typedef struct packed {
     logic pad;
     texel_req_t request;
@@ -76,12 +77,14 @@ module rpu_warp_tb;
   int stall = 0;
   int latency = 4;
   int min_rate = 0;
+  int reset_at = 0;
   int tiles;
   int frames;
   int pixels;
-  int errors = 0;
-  int cycle = 0;
-  int last_progress = 0;
+  int errors;
+  int cycle;
+  int last_progress;
+  int frame_end [$];
 
   function automatic bit chance(int percent);
     return $urandom_range(99) < percent;
@@ -95,7 +98,9 @@ module rpu_warp_tb;
     end
   endtask
 
+  // vectors and resets
   initial begin
+    errors = 0;
     if (!$value$plusargs("vectors=%s", vectors)) begin
       $fatal(1, "BENCH FAIL: no +vectors=DIR");
     end
@@ -103,6 +108,8 @@ module rpu_warp_tb;
     void'($value$plusargs("stall=%d", stall));
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("min_rate=%d", min_rate));
+    void'($value$plusargs("reset_at=%d", reset_at));
+
     count_mem[0] = 'x;
     count_mem[1] = 'x;
     $readmemh({vectors, "/counts.hex"}, count_mem);
@@ -120,17 +127,36 @@ module rpu_warp_tb;
     if ($isunknown(tile_mem[tiles - 1]) || $isunknown(pixel_mem[pixels - 1])) begin
       $fatal(1, "BENCH FAIL: vectors in %s are short", vectors);
     end
+    for (int p = 1; p < pixels; p++) begin
+      if (pixel_mem[p].tuser) begin
+        frame_end.push_back(p);
+      end
+    end
+    frame_end.push_back(pixels);
+
     void'($urandom(seed));
-    $display("warp unit: %0d tiles, %0d frames, stall %0d%%, latency %0d", tiles, frames, stall, latency);
+    $display("warp unit: %0d tiles, %0d frames, stall %0d%%, latency %0d, reset at %0d",
+             tiles, frames, stall, latency, reset_at);
     repeat (8) @(posedge clk);
     rst <= 1'b0;
+    if (reset_at > 0) begin
+      repeat (reset_at) @(posedge clk);
+      rst <= 1'b1;
+      repeat (3) @(posedge clk);
+      rst <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= rst ? 0 : cycle + 1;
   end
 
   // descriptors
-  int next_tile = 0;
+  int next_tile;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst) begin
+      next_tile <= 0;
       td_valid <= 1'b0;
       td <= 'x;
     end else if (!td_valid || td_ready) begin
@@ -148,15 +174,18 @@ module rpu_warp_tb;
   end
 
   // texel cache: requests in order, each answered after its latency
-  int requested = 0;
-  int answered = 0;
+  int requested;
+  int answered;
   int due [$];
-  int last_due = 0;
+  int last_due;
   int answer_at;
 
-  always_ff @(posedge clk) begin
-    cycle <= cycle + 1;
+  always @(posedge clk) begin
     if (rst) begin
+      requested <= 0;
+      answered <= 0;
+      last_due <= 0;
+      due.delete();
       tex_req_ready <= 1'b0;
       tex_rsp_valid <= 1'b0;
       tex_rsp <= 'x;
@@ -171,7 +200,7 @@ module rpu_warp_tb;
                          pixel_mem[requested].request.y0, pixel_mem[requested].request.y1,
                          pixel_mem[requested].request.frame_parity));
         end
-        answer_at = cycle + latency + (stall > 0 ? $urandom_range(3) : 0);
+        answer_at = cycle + latency + (stall > 0 ? int'($urandom_range(3)) : 0);
         if (answer_at <= last_due) begin
           answer_at = last_due + 1;
         end
@@ -193,24 +222,18 @@ module rpu_warp_tb;
   end
 
   // pixels, tile and frame ends
-  int received = 0;
-  int tiles_done = 0;
-  int frames_done = 0;
-  int first_pixel_cycle = 0;
-  int frame_end [$];
+  int received;
+  int tiles_done;
+  int frames_done;
+  int first_pixel_cycle;
 
-  initial begin
-    @(negedge rst);
-    for (int p = 1; p < pixels; p++) begin
-      if (pixel_mem[p].tuser) begin
-        frame_end.push_back(p);
-      end
-    end
-    frame_end.push_back(pixels);
-  end
-
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst) begin
+      received <= 0;
+      tiles_done <= 0;
+      frames_done <= 0;
+      first_pixel_cycle <= 0;
+      last_progress <= 0;
       pix_tready <= 1'b0;
     end else begin
       pix_tready <= !chance(stall);
@@ -219,7 +242,7 @@ module rpu_warp_tb;
           fail("pixel beyond the last");
         end else if ({pix_tuser, pix_tlast, pix_tdata} !==
                      {pixel_mem[received].tuser, pixel_mem[received].tlast, pixel_mem[received].data}) begin
-          fail($sformatf("pixel %0d (tile %0d, %0d %0d): got user %0d last %0d %08h, expected user %0d last %0d %08h",
+          fail($sformatf("pixel %0d (tile %0d, column %0d, row %0d): got user %0d last %0d %08h, expected user %0d last %0d %08h",
                          received, received / 64, received % 8, received % 64 / 8, pix_tuser, pix_tlast,
                          pix_tdata, pixel_mem[received].tuser, pixel_mem[received].tlast,
                          pixel_mem[received].data));
@@ -245,9 +268,9 @@ module rpu_warp_tb;
     end
   end
 
-  // control outputs are never unknown once reset has acted
-  always_ff @(posedge clk) begin
-    if (!rst && cycle > 12) begin
+  // Control outputs must be known from the first edge after reset.
+  always @(posedge clk) begin
+    if (!rst && cycle > 0) begin
       if ($isunknown({td_ready, tile_done, tex_req_valid, pix_tvalid, frame_done, active})) begin
         fail("control output unknown");
       end
@@ -263,7 +286,7 @@ module rpu_warp_tb;
   // end of run
   int rate;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && received == pixels && tiles_done == tiles && frames_done == frames && !active) begin
       rate = 1000 * (pixels - 1) / (last_progress - first_pixel_cycle);
       $display("warp unit: %0d pixels, %0d per 1000 cycles", pixels, rate);
@@ -276,9 +299,9 @@ module rpu_warp_tb;
       $display("BENCH PASS");
       $finish;
     end
-    if (cycle - last_progress > WATCHDOG && !rst) begin
+    if (!rst && cycle - last_progress > WATCHDOG) begin
       $fatal(1, "BENCH FAIL: no progress at cycle %0d (%0d of %0d pixels, %0d tiles done, %0d frames done)",
-               cycle, received, pixels, tiles_done, frames_done);
+             cycle, received, pixels, tiles_done, frames_done);
     end
   end
 
