@@ -146,7 +146,7 @@ module rpu_pose_port (
           if (word_last) begin
             full_q <= 1'b1;
             index_q <= '0;
-          end else if (index_q != 4'd11) begin
+          end else begin
             index_q <= index_q + 4'd1;
           end
         end

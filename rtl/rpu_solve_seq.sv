@@ -87,6 +87,7 @@ module rpu_solve_seq
   endfunction
 
   // Tile admission
+  logic setup_end;
   logic iteration_end;
   logic head_new_row;
   logic room;
@@ -98,8 +99,8 @@ module rpu_solve_seq
   assign head_new_row = !row_open_q || (mom.first_of_frame && !row_fresh_q);
   assign room = 32'(count_q) < QUEUE_DEPTH;
   assign advanced = (valid_q << 1) & STAGE_MASK;
-  assign enter = mom_valid && !head_new_row && room
-              && (state_q == IDLE || iteration_end);
+  assign enter = mom_valid && room
+              && (setup_end || (!head_new_row && (state_q == IDLE || iteration_end)));
   assign th_fire = th_valid && th_ready;
 
   assign mom_ready = enter;
@@ -110,13 +111,12 @@ module rpu_solve_seq
   logic       pose_match;
   logic       pose_stale;
   logic       setup_go;
-  logic       setup_end;
 
   assign row_wanted = mom.first_of_frame ? 8'd0 : ty_q + 8'd1;
   assign snap_wait = mom.first_of_frame && !snap_done_q;
   assign snap_take = state_q == ROW && snap_wait && snap_valid && count_q == '0;
   assign pose_stale = packet_row < {1'b0, row_wanted};
-  assign pose_match = state_q == ROW && !snap_wait && packet_valid;
+  assign pose_match = state_q == ROW && (!snap_wait || snap_take) && packet_valid;
   assign setup_go = pose_match && !pose_stale;
   assign setup_end = state_q == SETUP && 32'(position_q) == SETUP_LEN - 1;
 
@@ -160,7 +160,7 @@ module rpu_solve_seq
           valid_d = advanced | 4'(enter);
           fetch = 1'b1;
         end else begin
-          state_d = IDLE;
+          state_d = (mom_valid && head_new_row) ? ROW : IDLE;
           valid_d = '0;
         end
       end
@@ -179,12 +179,15 @@ module rpu_solve_seq
           position_d = position_q + 7'd1;
           fetch = 1'b1;
           address = 7'(SETUP_START) + position_d;
+        end else if (enter) begin
+          state_d = LOOP;
+          position_d = '0;
+          valid_d = 4'b0001;
+          fetch = 1'b1;
         end else begin
           state_d = IDLE;
         end
       end
-
-      default: state_d = IDLE;
     endcase
   end
 
