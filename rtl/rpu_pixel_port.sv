@@ -2,8 +2,9 @@
 //
 // Every texel request takes a credit, which returns when its pixel leaves the queue,
 // so the queue always has room for the filter's output and the filter never stalls.
-// The pins are a register and a skid register: pix_tready only loads those two, and
-// the queue sees the skid register's emptiness as its registered ready.
+// The pins are driven by an output register with a skid register behind it. Only
+// those two see pix_tready, and the queue takes the skid register being empty as its
+// registered ready.
 module rpu_pixel_port #(
   parameter int DEPTH = 16
 ) (
@@ -144,6 +145,6 @@ module rpu_pixel_port #(
     end
   end
 
-  assign busy = owed != '0 || queued != '0 || pix_tvalid || skid_valid || frame_done;
+  assign busy = owed != '0 || pix_tvalid || skid_valid || frame_done;
 
 endmodule

@@ -124,6 +124,8 @@ module rpu_warp
     end
   end
 
+  // The clamp bounds of a tile sit in one of two slots, named by each pixel, so the
+  // next tile can start while the last pixels of this one are still in the lane.
   always_ff @(posedge clk) begin
     if (start) begin
       bounds_q[slot_now] <= '{
@@ -317,6 +319,9 @@ module rpu_warp
   assign request_in.flags = ctl_q[BLEND_STAGE].flags;
 
   // request queue
+  //
+  // Two entries let advance be a register: it drops once the queue holds one request
+  // that was not taken, and the stage behind it still has room for one more.
   request_t request_q [2];
   logic request_head;
   logic request_tail;
