@@ -52,7 +52,7 @@ module rpu_warp_recip (
   logic [23:0] y0_3;
 
   assign minus_wy = 53'(-({wy_high_2, 12'd0} + 54'(wy_low_2)));
-  assign dd_offset = 24'((minus_wy + 53'sh0fff_ffff + signed'({52'd0, minus_wy[30] ^ y0_2[0]})) >>> 30);
+  assign dd_offset = 24'((minus_wy + 53'sh1fff_ffff + signed'({52'd0, minus_wy[30] ^ y0_2[0]})) >>> 30);
 
   always_ff @(posedge stage_clk[3]) begin
     dd_delta_3 <= 16'(24'h80_0000 - y0_2 + 24'(dd_offset));
