@@ -1,0 +1,430 @@
+// Moment accumulator. Depth beats are registered at the pins and pass a
+// two-entry skid buffer, so depth_tready also comes from a register. Each beat
+// is reduced to a handful of per-beat terms in one stage and summed into the
+// tile's moments in the next, and a finished tile waits in the moment FIFO.
+// After a core reset beats are dropped until one carries depth_tuser, and a
+// beat with depth_tuser is held until the frame may start.
+module rpu_moment_acc
+  import rpu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        depth_tvalid,
+  output logic        depth_tready,
+  input  logic [63:0] depth_tdata,
+  input  logic        depth_tlast,
+  input  logic        depth_tuser,
+
+  input  logic        frame_enable,
+  input  logic        snap_busy,
+  input  logic [7:0]  tiles_x_m1,
+  input  logic [7:0]  tiles_y_m1,
+  output logic        snap_req,
+  output logic        depth_wait,
+
+  output logic        mom_valid,
+  input  logic        mom_ready,
+  output moments_t    mom,
+
+  output logic        busy,
+  output logic        active
+);
+
+  typedef struct packed {
+    logic        user;
+    logic        last;
+    logic [63:0] data;
+  } beat_t;
+
+  // per-beat terms
+  typedef struct packed {
+    logic              user;
+    logic              last;
+    logic [3:0]        index;
+    logic [2:0]        n;
+    logic signed [5:0] su;
+    logic [6:0]        suu;
+    logic [7:0]        svv;
+    logic [17:0]       sd;
+    logic [19:0]       sd_weighted;
+  } terms_t;
+
+  // running sums of one tile
+  typedef struct packed {
+    logic              first_of_frame;
+    logic              last_of_row;
+    logic [6:0]        n;
+    logic signed [9:0] su;
+    logic [11:0]       suu;
+    logic [11:0]       svv;
+    logic [22:0]       sd;
+    logic signed [23:0] sud;
+    logic [8:0]        row_n;
+    logic signed [10:0] row_su;
+    logic [22:0]       row_sd;
+  } sums_t;
+
+  logic allowed;
+  logic snap_req_q;
+  logic depth_wait_q;
+  logic ready_q;
+  logic active_q;
+
+  assign allowed = frame_enable && !snap_busy && !snap_req_q;
+  assign depth_tready = ready_q;
+  assign snap_req = snap_req_q;
+  assign depth_wait = depth_wait_q;
+  assign active = active_q;
+
+  // pin registers
+  beat_t pin_q;
+  logic pin_valid_q;
+
+  always_ff @(posedge clk) begin
+    pin_q <= '{user: depth_tuser, last: depth_tlast, data: depth_tdata};
+    if (rst) pin_valid_q <= 1'b0;
+    else pin_valid_q <= depth_tvalid && ready_q;
+  end
+
+  // skid buffer
+  beat_t skid [2];
+  logic skid_write_q, skid_read_q;
+  logic [1:0] skid_count_q, skid_count_next;
+  logic skid_push, skid_pop;
+
+  beat_t head;
+  logic head_valid, head_blocked, head_keep;
+  logic take, keep;
+  logic beat_free;
+
+  assign head_valid = skid_count_q != 2'd0 || pin_valid_q;
+  assign head = skid_count_q != 2'd0 ? skid[skid_read_q] : pin_q;
+  assign head_blocked = head.user && !allowed;
+  assign head_keep = !depth_wait_q || head.user;
+
+  // Beats before the first depth_tuser after reset are dropped at once.
+  assign take = head_valid && !head_blocked && (beat_free || !head_keep);
+  assign keep = take && head_keep;
+
+  assign skid_pop = take && skid_count_q != 2'd0;
+  assign skid_push = pin_valid_q && !(take && skid_count_q == 2'd0);
+  assign skid_count_next = skid_count_q + 2'(skid_push) - 2'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write_q <= 1'b0;
+      skid_read_q <= 1'b0;
+      skid_count_q <= 2'd0;
+    end else begin
+      if (skid_push) skid_write_q <= !skid_write_q;
+      if (skid_pop) skid_read_q <= !skid_read_q;
+      skid_count_q <= skid_count_next;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic skid_clk;
+    beat_t skid_q;
+
+    rpu_clock_gate u_cg (
+      .clk(clk),
+      .enable((skid_push && skid_write_q == 1'(i)) || rst),
+      .scan_en(scan_en),
+      .gclk(skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_q <= pin_q;
+    end
+
+    assign skid[i] = skid_q;
+  end
+
+  // frame position at the pins
+  //
+  // depth_tready is registered, so it must fall before the next frame's
+  // first beat shows up. We follow the frame's position against the grid of
+  // the latest snapshot and close the port after the frame's last beat while
+  // a new frame may not start. Until the snapshot of a frame is committed the
+  // grid is the previous frame's, so a short frame can get its next first
+  // beat into the skid buffer, where it is held all the same.
+  logic track_q;
+  logic [8:0] track_row_q;
+  logic [7:0] track_tile_q;
+  logic [3:0] track_beat_q;
+  logic [8:0] pin_row, next_row;
+  logic [7:0] pin_tile, next_tile;
+  logic [3:0] pin_beat, next_beat;
+  logic next_track;
+  logic frame_complete, next_is_last, close_port;
+
+  always_comb begin
+    if (pin_q.user) begin
+      pin_row = '0;
+      pin_tile = '0;
+      pin_beat = '0;
+    end else begin
+      pin_row = track_row_q;
+      pin_tile = track_tile_q;
+      pin_beat = track_beat_q;
+    end
+
+    next_track = track_q;
+    next_row = track_row_q;
+    next_tile = track_tile_q;
+    next_beat = track_beat_q;
+    if (pin_valid_q) begin
+      next_track = track_q || pin_q.user;
+      next_beat = pin_beat + 4'd1;
+      next_row = pin_row;
+      next_tile = pin_tile;
+      if (pin_beat == 4'd15) begin
+        if (pin_q.last) begin
+          next_tile = '0;
+          if (!pin_row[8]) next_row = pin_row + 9'd1;
+        end else begin
+          next_tile = pin_tile + 8'd1;
+        end
+      end
+    end
+  end
+
+  assign frame_complete = next_track && next_row > {1'b0, tiles_y_m1};
+  assign next_is_last = next_track && next_row == {1'b0, tiles_y_m1}
+                        && next_tile == tiles_x_m1 && next_beat == 4'd15;
+  assign close_port = !allowed && (frame_complete || (ready_q && next_is_last));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_q <= 1'b0;
+      track_row_q <= '0;
+      track_tile_q <= '0;
+      track_beat_q <= '0;
+    end else begin
+      track_q <= next_track;
+      track_row_q <= next_row;
+      track_tile_q <= next_tile;
+      track_beat_q <= next_beat;
+    end
+  end
+
+  // The skid buffer must hold the beat in the pin register and one more
+  // that may arrive before a falling ready is seen.
+  logic room;
+
+  assign room = {1'b0, skid_count_next} + {2'b00, ready_q} <= 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) ready_q <= 1'b0;
+    else ready_q <= room && !close_port;
+  end
+
+  // control
+  logic [3:0] beat_index_q;
+  logic [3:0] head_index;
+
+  assign head_index = head.user ? 4'd0 : beat_index_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      depth_wait_q <= 1'b1;
+      snap_req_q <= 1'b0;
+      beat_index_q <= '0;
+    end else begin
+      if (take && head.user) depth_wait_q <= 1'b0;
+      snap_req_q <= take && head.user;
+      if (keep) beat_index_q <= head_index + 4'd1;
+    end
+  end
+
+  // per-beat terms
+  //
+  // Column c of beat j is 4 (j & 1) + k, so u = 8 (j & 1) + 2 k - 7 and
+  // v = 2 (j >> 1) - 7. The depth-weighted term is kept as
+  // 7 d0 + 5 d1 + 3 d2 + d3, and the sum over u d is formed from it and sd
+  // in the next stage.
+  logic [15:0] sample [4];
+  logic [3:0] present;
+  logic [2:0] v_abs;
+  logic [5:0] v_square;
+  terms_t terms;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      sample[k] = head.data[16*k +: 16];
+      present[k] = sample[k] != 16'd0;
+    end
+
+    v_abs = head_index[3] ? {head_index[2:1], 1'b1} : {~head_index[2:1], 1'b1};
+    case (v_abs)
+      3'd1: v_square = 6'd1;
+      3'd3: v_square = 6'd9;
+      3'd5: v_square = 6'd25;
+      default: v_square = 6'd49;
+    endcase
+
+    terms = '0;
+    terms.user = head.user;
+    terms.last = head.last;
+    terms.index = head_index;
+    for (int k = 0; k < 4; k++) begin
+      if (present[k]) begin
+        terms.n = terms.n + 3'd1;
+        terms.svv = terms.svv + {2'b00, v_square};
+        if (head_index[0]) begin
+          terms.su = terms.su + 6'(2 * k + 1);
+          terms.suu = terms.suu + 7'((2 * k + 1) * (2 * k + 1));
+        end else begin
+          terms.su = terms.su - 6'(7 - 2 * k);
+          terms.suu = terms.suu + 7'((7 - 2 * k) * (7 - 2 * k));
+        end
+      end
+    end
+    terms.sd = 18'(sample[0]) + 18'(sample[1]) + 18'(sample[2]) + 18'(sample[3]);
+    terms.sd_weighted = ({4'd0, sample[0]} << 3) - {4'd0, sample[0]}
+                      + ({4'd0, sample[1]} << 2) + {4'd0, sample[1]}
+                      + ({4'd0, sample[2]} << 1) + {4'd0, sample[2]}
+                      + {4'd0, sample[3]};
+  end
+
+  // beat stage
+  terms_t beat_q;
+  logic beat_valid_q;
+  logic beat_final;
+  logic beat_advance;
+  logic tile_valid_q;
+  logic tile_free;
+  logic fifo_push, fifo_full, fifo_empty;
+  logic beat_clk;
+
+  assign beat_final = beat_q.index == 4'd15;
+  assign fifo_push = tile_valid_q && !fifo_full;
+  assign tile_free = !tile_valid_q || fifo_push;
+  assign beat_advance = beat_valid_q && (!beat_final || tile_free);
+  assign beat_free = !beat_valid_q || beat_advance;
+
+  rpu_clock_gate u_cg_beat (
+    .clk(clk),
+    .enable(keep || rst),
+    .scan_en(scan_en),
+    .gclk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_q <= terms;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) beat_valid_q <= 1'b0;
+    else if (keep) beat_valid_q <= 1'b1;
+    else if (beat_advance) beat_valid_q <= 1'b0;
+  end
+
+  // accumulation
+  //
+  // sv, suv and svd are not summed beat by beat. We add the running totals
+  // of n, su and sd at every row start after the first, and form
+  // 7 x - 2 (row sum) at the end of the tile, which equals the sum over v x
+  // without a multiply by v.
+  sums_t sums_q, sums_next;
+  logic sums_clk;
+  logic row_start;
+
+  assign row_start = !beat_q.index[0] && beat_q.index != 4'd0;
+
+  always_comb begin
+    sums_next = beat_q.index == 4'd0 ? '0 : sums_q;
+    if (beat_q.index == 4'd0) sums_next.first_of_frame = beat_q.user;
+    sums_next.last_of_row = beat_q.last;
+    if (row_start) begin
+      sums_next.row_n = sums_q.row_n + 9'(sums_q.n);
+      sums_next.row_su = sums_q.row_su + 11'(sums_q.su);
+      sums_next.row_sd = sums_q.row_sd + sums_q.sd;
+    end
+    sums_next.n = sums_next.n + 7'(beat_q.n);
+    sums_next.su = sums_next.su + 10'(beat_q.su);
+    sums_next.suu = sums_next.suu + 12'(beat_q.suu);
+    sums_next.svv = sums_next.svv + 12'(beat_q.svv);
+    sums_next.sd = sums_next.sd + 23'(beat_q.sd);
+    sums_next.sud = sums_next.sud - 24'(beat_q.sd_weighted)
+                    + (beat_q.index[0] ? 24'(beat_q.sd) << 3 : 24'd0);
+  end
+
+  rpu_clock_gate u_cg_sums (
+    .clk(clk),
+    .enable(beat_advance || rst),
+    .scan_en(scan_en),
+    .gclk(sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
+    sums_q <= sums_next;
+  end
+
+  // finished tile
+  sums_t tile_q;
+  logic tile_clk;
+  logic tile_load;
+  moments_t record;
+
+  assign tile_load = beat_advance && beat_final;
+
+  rpu_clock_gate u_cg_tile (
+    .clk(clk),
+    .enable(tile_load || rst),
+    .scan_en(scan_en),
+    .gclk(tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    tile_q <= sums_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) tile_valid_q <= 1'b0;
+    else if (tile_load) tile_valid_q <= 1'b1;
+    else if (fifo_push) tile_valid_q <= 1'b0;
+  end
+
+  // The final terms are exact modulo the field width, so row_sd may wrap.
+  always_comb begin
+    record.n = tile_q.n;
+    record.su = tile_q.su;
+    record.suu = tile_q.suu;
+    record.svv = tile_q.svv;
+    record.sd = {1'b0, tile_q.sd};
+    record.sud = tile_q.sud;
+    record.sv = (10'(tile_q.n) << 3) - 10'(tile_q.n) - (10'(tile_q.row_n) << 1);
+    record.suv = (13'(tile_q.su) << 3) - 13'(tile_q.su) - (13'(tile_q.row_su) << 1);
+    record.svd = (24'(tile_q.sd) << 3) - 24'(tile_q.sd) - (24'(tile_q.row_sd) << 1);
+    record.first_of_frame = tile_q.first_of_frame;
+    record.last_of_row = tile_q.last_of_row;
+  end
+
+  rpu_moment_fifo u_fifo (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .push(fifo_push),
+    .push_data(record),
+    .full(fifo_full),
+    .empty(fifo_empty),
+    .mom_valid(mom_valid),
+    .mom_ready(mom_ready),
+    .mom(mom)
+  );
+
+  // status and clock request
+  //
+  // A first beat held back for a disabled or busy snapshot belongs to a frame
+  // that has not started, so it does not count as busy.
+  assign busy = (head_valid && !head_blocked) || beat_valid_q || tile_valid_q || !fifo_empty;
+
+  always_ff @(posedge clk) begin
+    active_q <= rst || (depth_tvalid && ready_q) || pin_valid_q || skid_count_q != 2'd0
+                || beat_valid_q || tile_valid_q || !fifo_empty || snap_req_q;
+  end
+
+endmodule
