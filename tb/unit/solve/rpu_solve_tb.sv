@@ -1,4 +1,5 @@
-// Solve engine with random gaps on every port, homographies compared bit for bit
+// Solve engine with random gaps on every port, homographies compared bit for bit.
+// Plusargs: +vectors=DIR, +slow, +pose_faults, +core_reset.
 module rpu_solve_tb
   import rpu_pkg::*;
 #(
@@ -66,25 +67,34 @@ module rpu_solve_tb
   int           frame_count;
   string        folder;
 
-  // Tile and row bookkeeping, filled while reading
   int tile_frame [MAX_TILES];
-  int tile_row [MAX_TILES];
   int row_first_tile [MAX_ROWS];
+  int frame_first_tile [MAX_FRAMES];
+  int frame_first_row [MAX_FRAMES];
 
-  int errors = 0;
-  int checked = 0;
-  int pose_errors = 0;
   logic slow;
+  logic faults;
+  logic core_reset;
+  int   errors = 0;
 
   function automatic moments_t tile_moments(int index);
     return moments_t'(tiles[index + 1][137:0]);
   endfunction
 
-  initial begin
-    if (!$value$plusargs("vectors=%s", folder)) begin
-      folder = "tests/cases/solve_unit";
+  function automatic logic row_user(int row);
+    return rows[row + 1][384];
+  endfunction
+
+  function automatic int gap(int most);
+    if (slow) begin
+      return $urandom_range(0, most);
     end
-    slow = $test$plusargs("slow");
+    return ($urandom_range(0, 3) == 0) ? $urandom_range(0, most) : 0;
+  endfunction
+
+  task automatic load_vectors();
+    int frame;
+    int row;
     tiles[0] = 'x;
     rows[0] = 'x;
     frames[0] = 'x;
@@ -102,76 +112,76 @@ module rpu_solve_tb
     row_count = int'(rows[0]);
     frame_count = int'(frames[0]);
     if (tile_count == 0 || int'(expect_h[0]) != tile_count) begin
-      $error("FAIL: %0d tiles and %0d results", tile_count, int'(expect_h[0]));
+      $error("FAIL: %0d tiles and %0d results in %s", tile_count, int'(expect_h[0]), folder);
       $finish;
     end
 
-    // frame and row of every tile
-    begin
-      int frame;
-      int row;
-      frame = -1;
-      row = -1;
-      for (int i = 0; i < tile_count; i++) begin
-        moments_t m;
-        m = tile_moments(i);
-        if ($isunknown(tiles[i + 1])) begin
-          $error("FAIL: tile line %0d unreadable", i);
-          $finish;
-        end
-        if (m.first_of_frame) begin
-          frame++;
-        end
-        if (i == 0 || m.first_of_frame || tile_moments(i - 1).last_of_row) begin
-          row++;
-          row_first_tile[row] = i;
-        end
-        tile_frame[i] = frame;
-        tile_row[i] = row;
-      end
-      if (row + 1 != row_count || frame + 1 != frame_count) begin
-        $error("FAIL: tiles give %0d rows and %0d frames, files %0d and %0d",
-               row + 1, frame + 1, row_count, frame_count);
+    frame = -1;
+    row = -1;
+    for (int i = 0; i < tile_count; i++) begin
+      moments_t m;
+      if ($isunknown(tiles[i + 1]) || $isunknown(expect_h[i + 1])) begin
+        $error("FAIL: tile line %0d unreadable", i);
         $finish;
       end
+      m = tile_moments(i);
+      if (m.first_of_frame) begin
+        frame++;
+        frame_first_tile[frame] = i;
+        frame_first_row[frame] = row + 1;
+      end
+      if (i == 0 || m.first_of_frame || tile_moments(i - 1).last_of_row) begin
+        row++;
+        row_first_tile[row] = i;
+      end
+      tile_frame[i] = frame;
     end
-  end
+    if (!tile_moments(0).first_of_frame || row + 1 != row_count || frame + 1 != frame_count) begin
+      $error("FAIL: tiles give %0d rows and %0d frames, files %0d and %0d",
+             row + 1, frame + 1, row_count, frame_count);
+      $finish;
+    end
+  endtask
 
-  // Clock cycles for the random gaps
-  function automatic int gap(int most);
-    return slow ? $urandom_range(0, most) : ($urandom_range(0, 3) == 0 ? $urandom_range(0, most) : 0);
-  endfunction
-
-  // Moments and snapshots, in the accumulator's place
-  int   tiles_sent = 0;
-  logic taken;
-
+  // Snapshot pending between the accumulator and the engine
   int snaps_raised = 0;
   int snaps_taken = 0;
 
   assign snap_valid = snaps_raised > snaps_taken;
 
-  initial begin
-    mom_valid = 1'b0;
-    mom = '0;
-    snap = '0;
-    depth_wait = 1'b1;
-    repeat (8) @(negedge clk);
-    rst = 1'b0;
-    repeat (4) @(negedge clk);
-    depth_wait = 1'b0;
+  always @(posedge clk) begin
+    if (rst) begin
+      snaps_taken <= snaps_raised;
+    end else if (snap_take) begin
+      if (!snap_valid) begin
+        errors++;
+        $display("snap_take without a pending snapshot");
+      end
+      snaps_taken <= snaps_taken + 1;
+    end
+  end
 
-    for (int i = 0; i < tile_count; i++) begin
+  // Moments, in the accumulator's place. mom_ready may follow mom_valid in the
+  // same cycle, so it is sampled at the edge.
+  int   tiles_sent = 0;
+  logic taken;
+
+  always @(posedge clk) begin
+    taken <= mom_valid && mom_ready;
+  end
+
+  task automatic drive_tiles(input int first);
+    for (int i = first; i < tile_count; i++) begin
       moments_t m;
       m = tile_moments(i);
       if (m.first_of_frame) begin
-        // the next frame starts only after its predecessor's snapshot was taken
         while (snap_valid) begin
           @(negedge clk);
         end
         repeat (gap(30)) @(negedge clk);
         snap = frame_cfg_t'(frames[tile_frame[i] + 1][152:0]);
         snaps_raised++;
+        depth_wait = 1'b0;
       end
       repeat (gap(40)) @(negedge clk);
       mom = m;
@@ -183,53 +193,72 @@ module rpu_solve_tb
       mom_valid = 1'b0;
       mom = 'x;
     end
-  end
-
-  // mom_ready may follow mom_valid in the same cycle, so sample it at the edge
-  always @(posedge clk) begin
-    taken <= mom_valid && mom_ready;
-    if (snap_take) begin
-      if (!snap_valid) begin
-        errors++;
-        $display("snap_take without a pending snapshot");
-      end
-      snaps_taken <= snaps_taken + 1;
-    end
-  end
+  endtask
 
   // Pose packets, each sent after its row's first tile has been offered
-  initial begin
-    pose_valid = 1'b0;
-    pose_data = '0;
-    pose_last = 1'b0;
-    pose_user = 1'b0;
-    wait (!rst);
-    for (int r = 0; r < row_count; r++) begin
-      wait (tiles_sent > row_first_tile[r]);
-      repeat (gap(60)) @(negedge clk);
-      for (int w = 0; w < 12; w++) begin
-        pose_valid = 1'b1;
-        pose_data = rows[r + 1][32*w +: 32];
-        pose_last = w == 11;
-        pose_user = w == 0 && rows[r + 1][384];
-        while (!pose_ready) begin
-          @(negedge clk);
-        end
+  task automatic send_packet(input int row, input logic user);
+    for (int w = 0; w < 12; w++) begin
+      pose_valid = 1'b1;
+      pose_data = rows[row + 1][32*w +: 32];
+      pose_last = w == 11;
+      pose_user = w == 0 && user;
+      while (!pose_ready) begin
         @(negedge clk);
-        pose_valid = 1'b0;
-        repeat (gap(2)) @(negedge clk);
+      end
+      @(negedge clk);
+      pose_valid = 1'b0;
+      repeat (gap(2)) @(negedge clk);
+    end
+  endtask
+
+  // With +pose_faults, a frame of three rows or more whose rows share one pose
+  // gets an extra packet ahead of row 0, which is used and realigned, so the
+  // real one is dropped, and a stale replay of rows 0 and 1 ahead of row 2,
+  // which is dropped. Each of the four packets is a pose error.
+  int fault_frame = -1;
+  int pose_errors_expected = 0;
+
+  function automatic logic shared_pose(int frame);
+    int first;
+    int last;
+    first = frame_first_row[frame];
+    last = (frame + 1 < frame_count) ? frame_first_row[frame + 1] : row_count;
+    if (last - first < 3) begin
+      return 1'b0;
+    end
+    for (int r = first + 1; r < last; r++) begin
+      if (rows[r + 1][383:0] != rows[first + 1][383:0]) begin
+        return 1'b0;
       end
     end
-  end
+    return 1'b1;
+  endfunction
+
+  // A stale packet, when asked for, goes out once the accumulator has seen
+  // depth_tuser and must be dropped for want of pose_user.
+  task automatic drive_poses(input int first_row, input logic stale);
+    for (int r = first_row; r < row_count; r++) begin
+      int frame;
+      frame = tile_frame[row_first_tile[r]];
+      wait (tiles_sent > row_first_tile[r]);
+      if (stale && r == first_row) begin
+        send_packet(r, 1'b0);
+      end
+      repeat (gap(60)) @(negedge clk);
+      if (frame == fault_frame && r == frame_first_row[frame]) begin
+        send_packet(r, 1'b0);
+      end
+      if (frame == fault_frame && r == frame_first_row[frame] + 2) begin
+        send_packet(r - 2, 1'b1);
+        send_packet(r - 1, 1'b0);
+      end
+      send_packet(r, row_user(r));
+    end
+  endtask
 
   // Homographies out
-  initial begin
-    th_ready = 1'b0;
-    forever begin
-      @(negedge clk);
-      th_ready = slow ? $urandom_range(0, 3) == 0 : $urandom_range(0, 5) != 0;
-    end
-  end
+  int checked = 0;
+  int pose_errors = 0;
 
   always @(posedge clk) begin
     if (!rst && pose_err) begin
@@ -256,8 +285,8 @@ module rpu_solve_tb
             for (int k = 0; k < 8; k++) begin
               $display("  h%0d %h, expected %h", k, th.h[k], want.h[k]);
             end
-            $display("  flags %b%b/%b%b, config %h/%h", th.first_of_frame, th.last_of_row,
-                     want.first_of_frame, want.last_of_row, th.wcfg, want.wcfg);
+            $display("  flags %b%b/%b%b, configuration %h/%h", th.first_of_frame,
+                     th.last_of_row, want.first_of_frame, want.last_of_row, th.wcfg, want.wcfg);
           end
         end
       end
@@ -265,23 +294,109 @@ module rpu_solve_tb
     end
   end
 
-  // End of the run
   initial begin
-    int cycles;
-    cycles = 0;
-    wait (!rst);
+    th_ready = 1'b0;
+    forever begin
+      @(negedge clk);
+      th_ready = slow ? $urandom_range(0, 3) == 0 : $urandom_range(0, 5) != 0;
+    end
+  end
+
+  // Reset, in the top's place. From the first edge in reset, no handshake.
+  task automatic hold_reset(input int cycles);
+    rst = 1'b1;
+    mom_valid = 1'b0;
+    pose_valid = 1'b0;
+    depth_wait = 1'b1;
+    @(posedge clk);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (pose_ready || th_valid || mom_ready || snap_take || pose_err) begin
+        errors++;
+        $display("handshake active in reset");
+      end
+    end
+    rst = 1'b0;
+  endtask
+
+  // Run
+  int restart_frame;
+  int cycles = 0;
+
+  always @(posedge clk) begin
+    cycles <= cycles + 1;
+  end
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "tests/cases/solve_unit";
+    end
+    slow = $test$plusargs("slow");
+    faults = $test$plusargs("pose_faults");
+    core_reset = $test$plusargs("core_reset");
+    load_vectors();
+
+    if (faults) begin
+      for (int f = 0; f < frame_count && fault_frame < 0; f++) begin
+        if (shared_pose(f)) begin
+          fault_frame = f;
+          pose_errors_expected = 4;
+        end
+      end
+      if (fault_frame < 0) begin
+        $error("FAIL: +pose_faults needs a frame of three rows or more with one pose");
+        $finish;
+      end
+    end
+
+    mom_valid = 1'b0;
+    mom = '0;
+    snap = '0;
+    pose_valid = 1'b0;
+    pose_data = '0;
+    pose_last = 1'b0;
+    pose_user = 1'b0;
+    repeat (2) @(negedge clk);
+    hold_reset(8);
+
+    // A core reset strikes while frame 1 is half out. Packets are then dropped
+    // until depth_tuser, and then until pose_user, and frame 1 runs again.
+    restart_frame = 0;
+    if (core_reset) begin
+      if (frame_count < 2) begin
+        $error("FAIL: +core_reset needs two frames or more");
+        $finish;
+      end
+      fork
+        drive_tiles(0);
+        drive_poses(0, 1'b0);
+      join_none
+      wait (checked > frame_first_tile[1] + 1);
+      disable fork;
+      hold_reset(32);
+      restart_frame = 1;
+      checked = frame_first_tile[1];
+      tiles_sent = frame_first_tile[1];
+      send_packet(frame_first_row[1], 1'b1);
+      repeat (20) @(negedge clk);
+    end
+
+    fork
+      drive_tiles(frame_first_tile[restart_frame]);
+      drive_poses(frame_first_row[restart_frame], core_reset);
+    join_none
+
     while (checked < tile_count && cycles < 400 * tile_count + 20000) begin
       @(negedge clk);
-      cycles++;
     end
     repeat (100) @(negedge clk);
     if (checked != tile_count) begin
       errors++;
       $display("%0d of %0d tiles out after %0d cycles", checked, tile_count, cycles);
     end
-    if (pose_errors != 0) begin
+    if (pose_errors != pose_errors_expected) begin
       errors++;
-      $display("%0d pose errors reported", pose_errors);
+      $display("%0d pose errors reported, expected %0d", pose_errors, pose_errors_expected);
     end
     if (active) begin
       errors++;
