@@ -124,8 +124,15 @@ module rpu_warp_tb;
     end
     $readmemh({vectors, "/tiles.hex"}, tile_mem, 0, tiles - 1);
     $readmemh({vectors, "/pixels.hex"}, pixel_mem, 0, pixels - 1);
-    if ($isunknown(tile_mem[tiles - 1]) || $isunknown(pixel_mem[pixels - 1])) begin
-      $fatal(1, "BENCH FAIL: vectors in %s are short", vectors);
+    for (int t = 0; t < tiles; t++) begin
+      if ($isunknown(tile_mem[t])) begin
+        $fatal(1, "BENCH FAIL: tile %0d of %s unreadable", t, vectors);
+      end
+    end
+    for (int p = 0; p < pixels; p++) begin
+      if ($isunknown(pixel_mem[p])) begin
+        $fatal(1, "BENCH FAIL: pixel %0d of %s unreadable", p, vectors);
+      end
     end
     for (int p = 1; p < pixels; p++) begin
       if (pixel_mem[p].tuser) begin
