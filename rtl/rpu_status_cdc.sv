@@ -1,7 +1,8 @@
-// Status events and levels between core_clk and hclk. Each event flips a
-// toggle that crosses through a synchronizer and is turned back into a pulse
-// on hclk. The busy level goes the same way, and the live ENABLE bit comes
-// back into core_clk as frame_enable.
+// Status events and levels between core_clk and hclk. Each event channel is
+// a four-phase handshake that carries one pending event at a time, so events
+// that come close together merge into one flag update. Frames use the same
+// channel with a count of frames not yet sent. The busy level goes to hclk
+// through a synchronizer, and the live ENABLE bit comes back as frame_enable.
 module rpu_status_cdc (
   input  logic clk,
   input  logic rst,
@@ -23,38 +24,43 @@ module rpu_status_cdc (
 );
 
   localparam int EVENTS = 3;
+  localparam int FRAME = 2;
+
+  logic [EVENTS-1:0] request_q, ack_q;
+  logic [EVENTS-1:0] request_seen, ack_seen;
 
   // core side
   //
   // Inputs are edge-detected, since a unit whose clock gate shuts can hold
-  // its pulse for more than one cycle. A toggle flips at most once in 8 core
-  // cycles (three hclk periods), so the fabric side never misses a flip;
-  // events that arrive in between are merged, which only the sticky error
-  // flags can see.
-  logic [EVENTS-1:0] event_in, event_last_q, raised, pending_q, toggle_q;
-  logic [2:0] quiet_q [EVENTS];
+  // its pulse for more than one cycle. Frames are counted rather than merged.
+  logic [EVENTS-1:0] event_in, event_last_q, raised, waiting, start;
+  logic [1:0] flag_pending_q;
+  logic [2:0] frames_unsent_q;
 
   assign event_in = {frame_done, axi_err, pose_err};
   assign raised = event_in & ~event_last_q;
+  assign waiting = {frames_unsent_q != 3'd0, flag_pending_q};
+  assign start = waiting & ~request_q & ~ack_seen;
 
-  for (genvar e = 0; e < EVENTS; e++) begin : g_event
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        event_last_q[e] <= 1'b0;
-        pending_q[e] <= 1'b0;
-        toggle_q[e] <= 1'b0;
-        quiet_q[e] <= 3'd7;
-      end else begin
-        event_last_q[e] <= event_in[e];
-        if ((pending_q[e] || raised[e]) && quiet_q[e] == 3'd7) begin
-          toggle_q[e] <= !toggle_q[e];
-          pending_q[e] <= 1'b0;
-          quiet_q[e] <= 3'd0;
-        end else begin
-          pending_q[e] <= pending_q[e] || raised[e];
-          if (quiet_q[e] != 3'd7) quiet_q[e] <= quiet_q[e] + 3'd1;
-        end
-      end
+  for (genvar e = 0; e < EVENTS; e++) begin : g_core
+    rpu_sync_bit u_sync_ack (
+      .clk(clk),
+      .d(ack_q[e]),
+      .q(ack_seen[e])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_last_q <= '0;
+      flag_pending_q <= '0;
+      frames_unsent_q <= '0;
+      request_q <= '0;
+    end else begin
+      event_last_q <= event_in;
+      flag_pending_q <= (flag_pending_q & ~start[1:0]) | raised[1:0];
+      frames_unsent_q <= frames_unsent_q + 3'(raised[FRAME]) - 3'(start[FRAME]);
+      request_q <= (request_q | start) & ~(request_q & ack_seen);
     end
   end
 
@@ -67,9 +73,9 @@ module rpu_status_cdc (
       frames_open_q <= '0;
       busy_q <= 1'b0;
     end else begin
-      if (frame_start && !raised[2] && frames_open_q != 2'd3)
+      if (frame_start && !raised[FRAME] && frames_open_q != 2'd3)
         frames_open_q <= frames_open_q + 2'd1;
-      else if (raised[2] && !frame_start && frames_open_q != 2'd0)
+      else if (raised[FRAME] && !frame_start && frames_open_q != 2'd0)
         frames_open_q <= frames_open_q - 2'd1;
       busy_q <= busy || frames_open_q != 2'd0;
     end
@@ -83,30 +89,33 @@ module rpu_status_cdc (
 
   // fabric side
   //
-  // While the core is in reset its toggles return to 0, which must not look
-  // like events, so the fabric side follows them silently until the core
-  // reset is gone.
-  logic [EVENTS-1:0] toggle_seen, toggle_last_q, event_out;
+  // While either side is in reset, and for two cycles after, the fabric side
+  // follows the requests without taking events, so a reset of one side never
+  // makes an event on the other.
+  logic [1:0] settle_q;
   logic quiet;
+  logic [EVENTS-1:0] event_out;
 
-  assign quiet = hrst || core_rst_seen;
-
-  for (genvar e = 0; e < EVENTS; e++) begin : g_toggle_sync
-    rpu_sync_bit u_sync (
+  for (genvar e = 0; e < EVENTS; e++) begin : g_fabric
+    rpu_sync_bit u_sync_request (
       .clk(hclk),
-      .d(toggle_q[e]),
-      .q(toggle_seen[e])
+      .d(request_q[e]),
+      .q(request_seen[e])
     );
   end
 
+  assign quiet = hrst || core_rst_seen || settle_q != 2'd0;
+
   always_ff @(posedge hclk) begin
-    toggle_last_q <= toggle_seen;
+    if (hrst || core_rst_seen) settle_q <= 2'd2;
+    else if (settle_q != 2'd0) settle_q <= settle_q - 2'd1;
+    ack_q <= request_seen;
   end
 
-  assign event_out = quiet ? '0 : toggle_seen ^ toggle_last_q;
+  assign event_out = quiet ? '0 : request_seen & ~ack_q;
   assign pose_err_event = event_out[0];
   assign axi_err_event = event_out[1];
-  assign frame_done_event = event_out[2];
+  assign frame_done_event = event_out[FRAME];
 
   rpu_sync_bit u_sync_busy (
     .clk(hclk),
