@@ -59,8 +59,9 @@ module rpu_seam_blend
   end
 
   // blend
-  // The blend adds 32 xs before the shift, so rounding up on a tie follows the parity of
-  // a (xs_n - xs) alone, taken from its low six bits.
+  //
+  // We add 32 xs before the shift, so a tie must round by the parity of a (xs_n - xs)
+  // alone, which the low six bits of the product give.
   function automatic logic signed [21:0] blend(logic signed [21:0] own, logic signed [21:0] other,
                                                logic [4:0] a);
     logic [5:0] low_product;
@@ -71,13 +72,14 @@ module rpu_seam_blend
     return 22'(sum >>> 5);
   endfunction
 
-  // The neighbour's coordinates are unknown outside a band, so they are masked.
+  // The weight is 0 outside a band, where the neighbour's coordinates are unknown and
+  // are masked so that an unknown never reaches the request.
   logic signed [21:0] xb;
   logic signed [21:0] yb;
 
   always_ff @(posedge blend_clk) begin
-    xb <= blend(xs, band ? xs_neighbour : 22'sd0, band ? band_weight : 5'd0);
-    yb <= blend(ys, band ? ys_neighbour : 22'sd0, band ? band_weight : 5'd0);
+    xb <= blend(xs, band ? xs_neighbour : 22'sd0, band_weight);
+    yb <= blend(ys, band ? ys_neighbour : 22'sd0, band_weight);
   end
 
   // taps and fractions

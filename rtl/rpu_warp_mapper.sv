@@ -1,14 +1,15 @@
 // Forward-difference mapper: X, Y and W of one homography over a tile's pixels
 //
 // A tile starts at pixel (0, 0) with its homography on h_first, and each step moves one
-// pixel along the row or wraps to the next row. We keep X, Y and W as a row part, which
-// steps by h1, h4 and h7 once a row, and a column part, which steps by h0, h3 and h6
-// once a pixel, and add the two on the way out. Neither part needs an add when a tile
-// starts, so the descriptor goes straight into registers. With SPLIT set, columns 4 to
-// 7 use a second homography, which lets one mapper serve the left and right bands.
+// pixel along the row or on to the next row. We keep X, Y and W as a row part, stepped
+// by h1, h4 and h7 once a row, and a column part, stepped by h0, h3 and h6 once a pixel,
+// and add the two on the way out, so a new tile loads its registers without an add.
+// With SPLIT set, columns 4 to 7 use a second homography, so one mapper serves both
+// seam bands.
 module rpu_warp_mapper
   import rpu_pkg::*;
 #(
+  // c' of column 0, and with SPLIT of column 4
   parameter bit SPLIT = 1'b0,
   parameter int FIRST_COLUMN = 0,
   parameter int SECOND_COLUMN = 0
