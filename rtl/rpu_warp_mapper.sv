@@ -9,8 +9,8 @@
 module rpu_warp_mapper
   import rpu_pkg::*;
 #(
-  // c' of column 0, and with SPLIT of column 4
   parameter bit SPLIT = 1'b0,
+  // c' of column 0, and with SPLIT of column 4
   parameter int FIRST_COLUMN = 0,
   parameter int SECOND_COLUMN = 0
 ) (
