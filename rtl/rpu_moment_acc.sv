@@ -1,9 +1,9 @@
-// Moment accumulator. Depth beats are registered at the pins and pass a
-// two-entry skid buffer, so depth_tready also comes from a register. Each beat
-// is reduced to a handful of per-beat terms in one stage and summed into the
-// tile's moments in the next, and a finished tile waits in the moment FIFO.
-// After a core reset beats are dropped until one carries depth_tuser, and a
-// beat with depth_tuser is held until the frame may start.
+// Moment accumulator. Depth beats are registered at the pins and reduced to
+// a few depth sums, which pass a two-entry skid buffer, so depth_tready also
+// comes from a register. The next stage adds them and the sample mask into
+// the tile's moments, and a finished tile waits in the moment FIFO. After a
+// core reset beats are dropped until one carries depth_tuser, and a beat with
+// depth_tuser is held until the frame may start.
 module rpu_moment_acc
   import rpu_pkg::*;
 (
@@ -36,20 +36,16 @@ module rpu_moment_acc
     logic        user;
     logic        last;
     logic [63:0] data;
-  } beat_t;
+  } pin_t;
 
-  // per-beat terms
+  // depth sums of one beat
   typedef struct packed {
-    logic              user;
-    logic              last;
-    logic [3:0]        index;
-    logic [2:0]        n;
-    logic signed [5:0] su;
-    logic [6:0]        suu;
-    logic [7:0]        svv;
-    logic [17:0]       sd;
-    logic [19:0]       sd_weighted;
-  } terms_t;
+    logic        user;
+    logic        last;
+    logic [3:0]  present;
+    logic [17:0] sd;
+    logic [19:0] sd_weighted;
+  } beat_t;
 
   // running sums of one tile
   typedef struct packed {
@@ -79,13 +75,34 @@ module rpu_moment_acc
   assign active = active_q;
 
   // pin registers
-  beat_t pin_q;
+  pin_t pin_q;
   logic pin_valid_q;
 
   always_ff @(posedge clk) begin
     pin_q <= '{user: depth_tuser, last: depth_tlast, data: depth_tdata};
     if (rst) pin_valid_q <= 1'b0;
     else pin_valid_q <= depth_tvalid && ready_q;
+  end
+
+  // depth sums
+  //
+  // The sum over u d is kept as 7 d0 + 5 d1 + 3 d2 + d3 here and finished
+  // with sd in the next stage, once the beat's column half is known.
+  logic [15:0] sample [4];
+  beat_t pin_beat;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      sample[k] = pin_q.data[16*k +: 16];
+      pin_beat.present[k] = sample[k] != 16'd0;
+    end
+    pin_beat.user = pin_q.user;
+    pin_beat.last = pin_q.last;
+    pin_beat.sd = 18'(sample[0]) + 18'(sample[1]) + 18'(sample[2]) + 18'(sample[3]);
+    pin_beat.sd_weighted = ({4'd0, sample[0]} << 3) - {4'd0, sample[0]}
+                         + ({4'd0, sample[1]} << 2) + {4'd0, sample[1]}
+                         + ({4'd0, sample[2]} << 1) + {4'd0, sample[2]}
+                         + {4'd0, sample[3]};
   end
 
   // skid buffer
@@ -100,7 +117,7 @@ module rpu_moment_acc
   logic beat_free;
 
   assign head_valid = skid_count_q != 2'd0 || pin_valid_q;
-  assign head = skid_count_q != 2'd0 ? skid[skid_read_q] : pin_q;
+  assign head = skid_count_q != 2'd0 ? skid[skid_read_q] : pin_beat;
   assign head_blocked = head.user && !allowed;
   assign head_keep = !depth_wait_q || head.user;
 
@@ -136,7 +153,7 @@ module rpu_moment_acc
     );
 
     always_ff @(posedge skid_clk) begin
-      skid_q <= pin_q;
+      skid_q <= pin_beat;
     end
 
     assign skid[i] = skid_q;
@@ -154,21 +171,21 @@ module rpu_moment_acc
   logic [8:0] track_row_q;
   logic [7:0] track_tile_q;
   logic [3:0] track_beat_q;
-  logic [8:0] pin_row, next_row;
-  logic [7:0] pin_tile, next_tile;
-  logic [3:0] pin_beat, next_beat;
+  logic [8:0] pos_row, next_row;
+  logic [7:0] pos_tile, next_tile;
+  logic [3:0] pos_beat, next_beat;
   logic next_track;
   logic frame_complete, next_is_last, close_port;
 
   always_comb begin
     if (pin_q.user) begin
-      pin_row = '0;
-      pin_tile = '0;
-      pin_beat = '0;
+      pos_row = '0;
+      pos_tile = '0;
+      pos_beat = '0;
     end else begin
-      pin_row = track_row_q;
-      pin_tile = track_tile_q;
-      pin_beat = track_beat_q;
+      pos_row = track_row_q;
+      pos_tile = track_tile_q;
+      pos_beat = track_beat_q;
     end
 
     next_track = track_q;
@@ -177,15 +194,15 @@ module rpu_moment_acc
     next_beat = track_beat_q;
     if (pin_valid_q) begin
       next_track = track_q || pin_q.user;
-      next_beat = pin_beat + 4'd1;
-      next_row = pin_row;
-      next_tile = pin_tile;
-      if (pin_beat == 4'd15) begin
+      next_beat = pos_beat + 4'd1;
+      next_row = pos_row;
+      next_tile = pos_tile;
+      if (pos_beat == 4'd15) begin
         if (pin_q.last) begin
           next_tile = '0;
-          if (!pin_row[8]) next_row = pin_row + 9'd1;
+          if (!pos_row[8]) next_row = pos_row + 9'd1;
         end else begin
-          next_tile = pin_tile + 8'd1;
+          next_tile = pos_tile + 8'd1;
         end
       end
     end
@@ -239,58 +256,9 @@ module rpu_moment_acc
     end
   end
 
-  // per-beat terms
-  //
-  // Column c of beat j is 4 (j & 1) + k, so u = 8 (j & 1) + 2 k - 7 and
-  // v = 2 (j >> 1) - 7. The depth-weighted term is kept as
-  // 7 d0 + 5 d1 + 3 d2 + d3, and the sum over u d is formed from it and sd
-  // in the next stage.
-  logic [15:0] sample [4];
-  logic [3:0] present;
-  logic [2:0] v_abs;
-  logic [5:0] v_square;
-  terms_t terms;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      sample[k] = head.data[16*k +: 16];
-      present[k] = sample[k] != 16'd0;
-    end
-
-    v_abs = head_index[3] ? {head_index[2:1], 1'b1} : {~head_index[2:1], 1'b1};
-    case (v_abs)
-      3'd1: v_square = 6'd1;
-      3'd3: v_square = 6'd9;
-      3'd5: v_square = 6'd25;
-      default: v_square = 6'd49;
-    endcase
-
-    terms = '0;
-    terms.user = head.user;
-    terms.last = head.last;
-    terms.index = head_index;
-    for (int k = 0; k < 4; k++) begin
-      if (present[k]) begin
-        terms.n = terms.n + 3'd1;
-        terms.svv = terms.svv + {2'b00, v_square};
-        if (head_index[0]) begin
-          terms.su = terms.su + 6'(2 * k + 1);
-          terms.suu = terms.suu + 7'((2 * k + 1) * (2 * k + 1));
-        end else begin
-          terms.su = terms.su - 6'(7 - 2 * k);
-          terms.suu = terms.suu + 7'((7 - 2 * k) * (7 - 2 * k));
-        end
-      end
-    end
-    terms.sd = 18'(sample[0]) + 18'(sample[1]) + 18'(sample[2]) + 18'(sample[3]);
-    terms.sd_weighted = ({4'd0, sample[0]} << 3) - {4'd0, sample[0]}
-                      + ({4'd0, sample[1]} << 2) + {4'd0, sample[1]}
-                      + ({4'd0, sample[2]} << 1) + {4'd0, sample[2]}
-                      + {4'd0, sample[3]};
-  end
-
   // beat stage
-  terms_t beat_q;
+  beat_t beat_q;
+  logic [3:0] beat_index_s1_q;
   logic beat_valid_q;
   logic beat_final;
   logic beat_advance;
@@ -299,7 +267,7 @@ module rpu_moment_acc
   logic fifo_push, fifo_full, fifo_empty;
   logic beat_clk;
 
-  assign beat_final = beat_q.index == 4'd15;
+  assign beat_final = beat_index_s1_q == 4'd15;
   assign fifo_push = tile_valid_q && !fifo_full;
   assign tile_free = !tile_valid_q || fifo_push;
   assign beat_advance = beat_valid_q && (!beat_final || tile_free);
@@ -313,13 +281,55 @@ module rpu_moment_acc
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_q <= terms;
+    beat_q <= head;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) beat_valid_q <= 1'b0;
-    else if (keep) beat_valid_q <= 1'b1;
-    else if (beat_advance) beat_valid_q <= 1'b0;
+    if (rst) begin
+      beat_valid_q <= 1'b0;
+      beat_index_s1_q <= '0;
+    end else begin
+      if (keep) beat_valid_q <= 1'b1;
+      else if (beat_advance) beat_valid_q <= 1'b0;
+      if (keep) beat_index_s1_q <= head_index;
+    end
+  end
+
+  // Column c of beat j is 4 (j & 1) + k, so u = 8 (j & 1) + 2 k - 7 and
+  // v = 2 (j >> 1) - 7.
+  logic [2:0] n_beat;
+  logic signed [5:0] su_beat;
+  logic [6:0] suu_beat;
+  logic [7:0] svv_beat;
+  logic [2:0] v_abs;
+  logic [5:0] v_square;
+
+  always_comb begin
+    v_abs = beat_index_s1_q[3] ? {beat_index_s1_q[2:1], 1'b1} : {~beat_index_s1_q[2:1], 1'b1};
+    case (v_abs)
+      3'd1: v_square = 6'd1;
+      3'd3: v_square = 6'd9;
+      3'd5: v_square = 6'd25;
+      default: v_square = 6'd49;
+    endcase
+
+    n_beat = '0;
+    su_beat = '0;
+    suu_beat = '0;
+    svv_beat = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (beat_q.present[k]) begin
+        n_beat = n_beat + 3'd1;
+        svv_beat = svv_beat + {2'b00, v_square};
+        if (beat_index_s1_q[0]) begin
+          su_beat = su_beat + 6'(2 * k + 1);
+          suu_beat = suu_beat + 7'((2 * k + 1) * (2 * k + 1));
+        end else begin
+          su_beat = su_beat - 6'(7 - 2 * k);
+          suu_beat = suu_beat + 7'((7 - 2 * k) * (7 - 2 * k));
+        end
+      end
+    end
   end
 
   // accumulation
@@ -332,24 +342,24 @@ module rpu_moment_acc
   logic sums_clk;
   logic row_start;
 
-  assign row_start = !beat_q.index[0] && beat_q.index != 4'd0;
+  assign row_start = !beat_index_s1_q[0] && beat_index_s1_q != 4'd0;
 
   always_comb begin
-    sums_next = beat_q.index == 4'd0 ? '0 : sums_q;
-    if (beat_q.index == 4'd0) sums_next.first_of_frame = beat_q.user;
+    sums_next = beat_index_s1_q == 4'd0 ? '0 : sums_q;
+    if (beat_index_s1_q == 4'd0) sums_next.first_of_frame = beat_q.user;
     sums_next.last_of_row = beat_q.last;
     if (row_start) begin
       sums_next.row_n = sums_q.row_n + 9'(sums_q.n);
       sums_next.row_su = sums_q.row_su + 11'(sums_q.su);
       sums_next.row_sd = sums_q.row_sd + sums_q.sd;
     end
-    sums_next.n = sums_next.n + 7'(beat_q.n);
-    sums_next.su = sums_next.su + 10'(beat_q.su);
-    sums_next.suu = sums_next.suu + 12'(beat_q.suu);
-    sums_next.svv = sums_next.svv + 12'(beat_q.svv);
+    sums_next.n = sums_next.n + 7'(n_beat);
+    sums_next.su = sums_next.su + 10'(su_beat);
+    sums_next.suu = sums_next.suu + 12'(suu_beat);
+    sums_next.svv = sums_next.svv + 12'(svv_beat);
     sums_next.sd = sums_next.sd + 23'(beat_q.sd);
     sums_next.sud = sums_next.sud - 24'(beat_q.sd_weighted)
-                    + (beat_q.index[0] ? 24'(beat_q.sd) << 3 : 24'd0);
+                    + (beat_index_s1_q[0] ? 24'(beat_q.sd) << 3 : 24'd0);
   end
 
   rpu_clock_gate u_cg_sums (
