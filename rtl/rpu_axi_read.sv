@@ -43,8 +43,9 @@ module rpu_axi_read #(
   // address pins
   logic        arvalid_q;
   logic [26:0] araddr_q;
+  logic        accepted_q;
   logic        pin_free;
-  logic        pin_load;
+  logic        next_move;
   logic        slot_free;
 
   // read pins
@@ -55,35 +56,40 @@ module rpu_axi_read #(
   logic         second_q;
   logic         burst_done;
 
+  // bursts the slave has taken and not finished, counted one cycle after
+  // each handshake
   logic [COUNT_BITS-1:0] count_q;
+  logic [COUNT_BITS:0]   occupied;
 
   assign burst_done  = rvalid_q & second_q;
-  assign slot_free   = (count_q < COUNT_BITS'(MAX_BURSTS)) | burst_done;
+  assign occupied    = {1'b0, count_q} + (COUNT_BITS + 1)'(accepted_q) +
+                       (COUNT_BITS + 1)'(arvalid_q) - (COUNT_BITS + 1)'(burst_done);
+  assign slot_free   = occupied < (COUNT_BITS + 1)'(MAX_BURSTS);
+  assign next_move   = next_valid_q & slot_free;
   assign burst_ready = ~next_valid_q;
 
-  // The address pins change only when they are empty or the slave takes the
-  // burst in this cycle, so tex_arready reaches the pin registers through
-  // one gate and the load enable.
+  // The address pins load whenever they are empty or the slave takes the
+  // burst, so tex_arready reaches them through one gate. Whether the load
+  // holds a burst is decided from registers alone.
   assign pin_free = ~arvalid_q | tex_arready;
-  assign pin_load = pin_free & next_valid_q & slot_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_valid_q <= 1'b0;
       arvalid_q    <= 1'b0;
+      accepted_q   <= 1'b0;
       count_q      <= '0;
     end else begin
       if (burst_valid & ~next_valid_q) begin
         next_valid_q <= 1'b1;
-      end else if (pin_load) begin
+      end else if (pin_free & next_move) begin
         next_valid_q <= 1'b0;
       end
-
       if (pin_free) begin
-        arvalid_q <= next_valid_q & slot_free;
+        arvalid_q <= next_move;
       end
-
-      count_q <= count_q + COUNT_BITS'(pin_load) - COUNT_BITS'(burst_done);
+      accepted_q <= arvalid_q & tex_arready;
+      count_q    <= count_q + COUNT_BITS'(accepted_q) - COUNT_BITS'(burst_done);
     end
   end
 
@@ -91,7 +97,7 @@ module rpu_axi_read #(
     if (burst_valid & ~next_valid_q) begin
       next_addr_q <= burst_addr;
     end
-    if (pin_load) begin
+    if (pin_free) begin
       araddr_q <= next_addr_q;
     end
   end
@@ -143,7 +149,7 @@ module rpu_axi_read #(
       outstanding_q <= 1'b0;
     end else begin
       axi_err_q     <= rvalid_q & rerr_q;
-      outstanding_q <= next_valid_q | (count_q != '0);
+      outstanding_q <= next_valid_q | arvalid_q | accepted_q | (count_q != '0);
     end
   end
 
@@ -157,9 +163,9 @@ module rpu_axi_read #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (count_q <= COUNT_BITS'(MAX_BURSTS))
+      assert (occupied <= (COUNT_BITS + 1)'(MAX_BURSTS))
         else $error("more than %0d texel bursts outstanding", MAX_BURSTS);
-      assert (!(rvalid_q && count_q == '0))
+      assert (!(rvalid_q && count_q == '0 && !accepted_q))
         else $error("texel read beat with no burst outstanding");
     end
   end

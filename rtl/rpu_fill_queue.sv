@@ -45,7 +45,8 @@ module rpu_fill_queue #(
   assign head_data    = slot_data[read_ptr_q];
   assign head_last    = slot_last[read_ptr_q];
 
-  // A dead word leaves without a bank cycle.
+  // A dead word leaves without a bank cycle. A full queue stalls the warp for
+  // a cycle, so the head is written while at most one word arrives.
   assign pop = head_present & (head_write | ~live_q[read_ptr_q]);
 
   assign count_next = count_q + COUNT_BITS'(push_valid) - COUNT_BITS'(pop);
@@ -63,7 +64,7 @@ module rpu_fill_queue #(
       urgent      <= 1'b0;
     end else begin
       count_q <= count_next;
-      urgent  <= count_next >= COUNT_BITS'(DEPTH - 1);
+      urgent  <= count_next == COUNT_BITS'(DEPTH);
       if (pop) begin
         read_ptr_q <= advance(read_ptr_q);
       end

@@ -9,7 +9,7 @@
 module rpu_footprint
   import rpu_pkg::*;
 #(
-  parameter int SLOTS = 8,
+  parameter int SLOTS = 6,
   parameter int PF_MARGIN = 0
 ) (
   input  logic                     clk,
@@ -54,6 +54,10 @@ module rpu_footprint
 
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
 
   typedef enum logic [2:0] {
     P_IDLE, P_FRAME, P_READ, P_WAIT, P_POINTS, P_SETUP, P_ISSUE, P_SHIFT
@@ -101,11 +105,11 @@ module rpu_footprint
 
       unpin_valid_q <= tile_done;
       if (tile_done) begin
-        done_slot_q              <= done_slot_q + 1'b1;
+        done_slot_q              <= next_slot(done_slot_q);
         slot_busy_q[done_slot_q] <= 1'b0;
       end
       if (tile_prefetched) begin
-        issue_slot_q <= issue_slot_q + 1'b1;
+        issue_slot_q <= next_slot(issue_slot_q);
       end
       if (slot_take) begin
         slot_busy_q[issue_slot_q] <= 1'b1;
@@ -239,7 +243,7 @@ module rpu_footprint
           end
         end
         P_POINTS: begin
-          if (p_point_q == 4'd12) begin
+          if (p_point_q == 4'd13) begin
             p_state_q <= (p_index_q != 8'd0) ? P_SETUP : P_SHIFT;
           end
         end
@@ -300,19 +304,31 @@ module rpu_footprint
   // Corner k of the homography just read: columns -S and -1 feed the left
   // tile's right band, 0 and 7 the tile itself, 8 and 7 + S the right
   // tile's left band, each at rows 0 and 7.
+  //
+  // The box is only an estimate, so we map at 1/256 texel from terms cut
+  // down before the products. The cut loses less than 19/256 texel, and
+  // each point is widened by that much, so the box never shrinks.
+  localparam int CUT_MARGIN = 19;
+
   logic signed [4:0]  point_column;
   logic [1:0]         point_box;
   logic               point_enable;
-  logic               point_row;
-  logic signed [34:0] point_x;
-  logic signed [34:0] point_y;
+  logic               product_valid_q;
+  logic [1:0]         product_box_q;
+  logic signed [16:0] column_x_q;
+  logic signed [16:0] column_y_q;
+  logic signed [14:0] row_x_q;
+  logic signed [14:0] row_y_q;
+  logic signed [22:0] point_x;
+  logic signed [22:0] point_y;
   logic               point_valid_q;
   logic [1:0]         point_box_q;
-  logic signed [14:0] point_x_q;
-  logic signed [14:0] point_y_q;
+  logic signed [14:0] point_x_lo_q;
+  logic signed [14:0] point_x_hi_q;
+  logic signed [14:0] point_y_lo_q;
+  logic signed [14:0] point_y_hi_q;
 
   always_comb begin
-    point_row = p_point_q[0];
     unique case (p_point_q[3:1])
       3'd0:    point_column = -$signed({2'b00, p_seam_q});
       3'd1:    point_column = -5'sd1;
@@ -327,26 +343,36 @@ module rpu_footprint
       2'd2:    point_enable = (p_seam_q != 3'd0) & (p_index_q != p_last_tx_q);
       default: point_enable = 1'b1;
     endcase
-
-    point_x = (35'($signed(rd_h[2])) <<< 10) + 35'($signed(rd_h[0])) * 35'(point_column) +
-              (point_row ? 35'($signed(rd_h[1])) * 35'sd7 : 35'sd0);
-    point_y = (35'($signed(rd_h[5])) <<< 10) + 35'($signed(rd_h[3])) * 35'(point_column) +
-              (point_row ? 35'($signed(rd_h[4])) * 35'sd7 : 35'sd0);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      point_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
+      point_valid_q   <= 1'b0;
     end else begin
-      point_valid_q <= (p_state_q == P_POINTS) & (p_point_q < 4'd12) & point_enable;
+      product_valid_q <= (p_state_q == P_POINTS) & (p_point_q < 4'd12) & point_enable;
+      point_valid_q   <= product_valid_q;
     end
-    point_box_q <= point_box;
-    point_x_q   <= point_x[34:20];
-    point_y_q   <= point_y[34:20];
+
+    product_box_q <= point_box;
+    column_x_q    <= 17'($signed(rd_h[0][23:12])) * 17'(point_column);
+    column_y_q    <= 17'($signed(rd_h[3][23:12])) * 17'(point_column);
+    row_x_q       <= p_point_q[0] ? 15'($signed(rd_h[1][23:12])) * 15'sd7 : 15'sd0;
+    row_y_q       <= p_point_q[0] ? 15'($signed(rd_h[4][23:12])) * 15'sd7 : 15'sd0;
+
+    point_box_q  <= product_box_q;
+    point_x_lo_q <= 15'((point_x - 23'(CUT_MARGIN)) >>> 8);
+    point_x_hi_q <= 15'((point_x + 23'(CUT_MARGIN)) >>> 8);
+    point_y_lo_q <= 15'((point_y - 23'(CUT_MARGIN)) >>> 8);
+    point_y_hi_q <= 15'((point_y + 23'(CUT_MARGIN)) >>> 8);
   end
 
+  assign point_x = 23'($signed(rd_h[2][23:2])) + 23'(column_x_q) + 23'(row_x_q);
+  assign point_y = 23'($signed(rd_h[5][23:2])) + 23'(column_y_q) + 23'(row_y_q);
+
   logic unused_fraction;
-  assign unused_fraction = ^{point_x[19:0], point_y[19:0]};
+  assign unused_fraction = ^{rd_h[0][11:0], rd_h[1][11:0], rd_h[2][1:0],
+                             rd_h[3][11:0], rd_h[4][11:0], rd_h[5][1:0]};
 
   always_ff @(posedge clk) begin
     if (row_start) begin
@@ -354,10 +380,10 @@ module rpu_footprint
     end else if (p_state_q == P_SHIFT) begin
       box_q <= {BOX_EMPTY, box_q[2], box_q[1]};
     end else if (point_valid_q) begin
-      if (point_x_q < box_q[point_box_q].x_min) box_q[point_box_q].x_min <= point_x_q;
-      if (point_x_q > box_q[point_box_q].x_max) box_q[point_box_q].x_max <= point_x_q;
-      if (point_y_q < box_q[point_box_q].y_min) box_q[point_box_q].y_min <= point_y_q;
-      if (point_y_q > box_q[point_box_q].y_max) box_q[point_box_q].y_max <= point_y_q;
+      if (point_x_lo_q < box_q[point_box_q].x_min) box_q[point_box_q].x_min <= point_x_lo_q;
+      if (point_x_hi_q > box_q[point_box_q].x_max) box_q[point_box_q].x_max <= point_x_hi_q;
+      if (point_y_lo_q < box_q[point_box_q].y_min) box_q[point_box_q].y_min <= point_y_lo_q;
+      if (point_y_hi_q > box_q[point_box_q].y_max) box_q[point_box_q].y_max <= point_y_hi_q;
     end
   end
 
@@ -440,7 +466,7 @@ module rpu_footprint
   assign d_read_self = d_read_index_q == {1'b0, win_tx_q};
   assign win_ready   = d_active_q & ~d_read_want & (read_busy_q == 2'b00);
 
-  assign td_load   = win_ready & (ahead_q != '0) & (~td_valid_q | td_ready);
+  assign td_load   = td_valid_q & td_ready;
   assign d_row_end = td_load & (win_tx_q == d_last_tx_q);
   assign d_release = d_active_q & ~d_released_q & (d_read_index_q > {1'b0, d_last_tx_q}) &
                      (read_busy_q == 2'b00) & p_done_q[d_buf_q];
@@ -468,11 +494,7 @@ module rpu_footprint
         d_released_q <= 1'b1;
       end
 
-      if (td_load) begin
-        td_valid_q <= 1'b1;
-      end else if (td_ready) begin
-        td_valid_q <= 1'b0;
-      end
+      td_valid_q <= win_ready & (ahead_q != '0) & ~td_load;
     end
   end
 
@@ -495,8 +517,9 @@ module rpu_footprint
     end
   end
 
-  // window registers, gated on their loads
-  logic win_left_gclk, win_self_gclk, win_right_gclk, td_gclk;
+  // The warp copies the descriptor when it takes it, so the window itself
+  // is the descriptor and moves on by one tile at each take.
+  logic win_left_gclk, win_self_gclk, win_right_gclk;
   logic d_return_self, d_return_right;
 
   assign d_return_self  = d_return & read_self_q[1];
@@ -511,9 +534,6 @@ module rpu_footprint
   rpu_clock_gate u_cg_right (
     .clk(clk), .enable(d_return_right | rst), .scan_en(scan_en), .gclk(win_right_gclk)
   );
-  rpu_clock_gate u_cg_td (
-    .clk(clk), .enable(td_load | rst), .scan_en(scan_en), .gclk(td_gclk)
-  );
 
   always_ff @(posedge win_left_gclk) begin
     win_left_q <= win_self_q;
@@ -527,24 +547,21 @@ module rpu_footprint
     win_right_q <= rd_h;
   end
 
-  tile_desc_t td_q;
-
-  always_ff @(posedge td_gclk) begin
-    td_q.h_self         <= win_self_q;
-    td_q.h_left         <= win_left_q;
-    td_q.h_right        <= win_right_q;
-    td_q.left_valid     <= win_tx_q != 8'd0;
-    td_q.right_valid    <= win_tx_q != d_last_tx_q;
-    td_q.tx             <= win_tx_q;
-    td_q.ty             <= d_ty_q;
-    td_q.first_of_frame <= d_first_q & (win_tx_q == 8'd0);
-    td_q.last_of_row    <= win_tx_q == d_last_tx_q;
-    td_q.frame_parity   <= d_parity_q;
-    td_q.wcfg           <= d_wcfg_q;
+  always_comb begin
+    td.h_self         = win_self_q;
+    td.h_left         = win_left_q;
+    td.h_right        = win_right_q;
+    td.left_valid     = win_tx_q != 8'd0;
+    td.right_valid    = win_tx_q != d_last_tx_q;
+    td.tx             = win_tx_q;
+    td.ty             = d_ty_q;
+    td.first_of_frame = d_first_q & (win_tx_q == 8'd0);
+    td.last_of_row    = win_tx_q == d_last_tx_q;
+    td.frame_parity   = d_parity_q;
+    td.wcfg           = d_wcfg_q;
   end
 
   assign td_valid = td_valid_q;
-  assign td       = td_q;
 
   //--------------------------------------------------------------------------
   // activity

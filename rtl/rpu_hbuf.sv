@@ -2,7 +2,8 @@
 // holding one tile row's homographies at address tx, 64 bits of the 192 in
 // each SRAM. The solve engine fills one buffer while the footprint stage
 // reads the other, and a buffer is refilled only after the footprint stage
-// releases it. Each buffer keeps a descriptor of its row.
+// releases it. Each buffer keeps a descriptor of its row, written with the
+// row's last tile.
 module rpu_hbuf
   import rpu_pkg::*;
 (
@@ -31,43 +32,28 @@ module rpu_hbuf
   output logic                  active
 );
 
-  // write stage
-  logic    write_valid_q;
-  tile_h_t write_q;
-  logic    write_row_q;
-  logic    accept;
-  logic    write_gclk;
-
+  // write side: a tile is written in the cycle it is accepted
+  logic       write_row_q;
+  logic       accept;
+  logic       row_end;
   logic [1:0] full_q;
   logic       open_first_q;
   logic       frame_parity_q;
-  logic       row_end;
 
-  assign row_end  = write_valid_q & write_q.last_of_row;
-  assign th_ready = ~full_q[write_row_q] & ~row_end;
+  assign th_ready = ~full_q[write_row_q];
   assign accept   = th_valid & th_ready;
-
-  rpu_clock_gate u_cg_write (
-    .clk(clk), .enable(accept | rst), .scan_en(scan_en), .gclk(write_gclk)
-  );
-
-  always_ff @(posedge write_gclk) begin
-    write_q <= th;
-  end
+  assign row_end  = accept & th.last_of_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_valid_q  <= 1'b0;
       write_row_q    <= 1'b0;
       full_q         <= 2'b00;
       open_first_q   <= 1'b0;
       frame_parity_q <= 1'b0;
     end else begin
-      write_valid_q <= accept;
-
-      if (write_valid_q) begin
-        open_first_q <= ~row_end & (open_first_q | write_q.first_of_frame);
-        if (write_q.first_of_frame) begin
+      if (accept) begin
+        open_first_q <= ~row_end & (open_first_q | th.first_of_frame);
+        if (th.first_of_frame) begin
           frame_parity_q <= ~frame_parity_q;
         end
       end
@@ -93,11 +79,11 @@ module rpu_hbuf
 
   always_ff @(posedge clk) begin
     if (row_end) begin
-      last_tx_q[write_row_q] <= write_q.tx;
-      ty_q[write_row_q]      <= write_q.ty;
-      first_q[write_row_q]   <= open_first_q | write_q.first_of_frame;
-      parity_q[write_row_q]  <= frame_parity_q ^ write_q.first_of_frame;
-      wcfg_q[write_row_q]    <= write_q.wcfg;
+      last_tx_q[write_row_q] <= th.tx;
+      ty_q[write_row_q]      <= th.ty;
+      first_q[write_row_q]   <= open_first_q | th.first_of_frame;
+      parity_q[write_row_q]  <= frame_parity_q ^ th.first_of_frame;
+      wcfg_q[write_row_q]    <= th.wcfg;
     end
   end
 
@@ -115,13 +101,13 @@ module rpu_hbuf
   logic [1:0]      ram_we;
   logic [1:0][7:0] ram_addr;
 
-  assign write_word = write_q.h;
+  assign write_word = th.h;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      ram_we[b]   = write_valid_q & (write_row_q == 1'(b));
+      ram_we[b]   = accept & (write_row_q == 1'(b));
       ram_ce[b]   = ram_we[b] | (rd_req & (rd_row == 1'(b)));
-      ram_addr[b] = ram_we[b] ? write_q.tx : rd_tx;
+      ram_addr[b] = ram_we[b] ? th.tx : rd_tx;
     end
   end
 
@@ -187,7 +173,7 @@ module rpu_hbuf
     if (rst) begin
       active_q <= 1'b1;
     end else begin
-      active_q <= th_valid | write_valid_q | (|full_q) | rd_req | read_pending_q;
+      active_q <= th_valid | (|full_q) | rd_req | read_pending_q;
     end
   end
 
@@ -196,7 +182,7 @@ module rpu_hbuf
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && rd_req) begin
-      assert (!(write_valid_q && write_row_q == rd_row))
+      assert (!(accept && write_row_q == rd_row))
         else $error("homography buffer read and written in the same row buffer");
       assert (full_q[rd_row])
         else $error("homography buffer read from a row buffer that holds no row");

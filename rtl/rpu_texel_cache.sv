@@ -8,8 +8,8 @@
 module rpu_texel_cache
   import rpu_pkg::*;
 #(
-  parameter int SLOTS = 8,
-  parameter int FILL_DEPTH = 4,
+  parameter int SLOTS = 6,
+  parameter int FILL_DEPTH = 3,
   parameter int JOB_DEPTH = 8
 ) (
   input  logic                     clk,
@@ -84,7 +84,18 @@ module rpu_texel_cache
   logic [1:0][26:0] base_q;
   logic [1:0][10:0] stride_q;
 
+  // A new frame's source is registered before it clears the old frame's
+  // entries, because the clear reaches every entry.
+  logic        src_valid_q;
+  logic        src_parity_q;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      src_valid_q <= 1'b0;
+    end else begin
+      src_valid_q <= src_valid;
+    end
+    src_parity_q <= src_parity;
     if (src_valid) begin
       base_q[src_parity]   <= src_base;
       stride_q[src_parity] <= src_stride;
@@ -101,11 +112,6 @@ module rpu_texel_cache
   texel_req_t s2_req_q;
   logic [3:0] s2_hit_q;
   logic [3:0] s2_match_q;
-  logic [3:0][4:0] s2_entry_q;
-  tag_t [3:0] s2_tag_q;
-  logic [3:0] s2_bank_need_q;
-  logic [3:0][7:0] s2_bank_addr_q;
-  logic [3:0][2:0] s2_select_q;
   logic       s2_stall;
   logic       s2_hold;
   logic       s2_fire;
@@ -127,45 +133,51 @@ module rpu_texel_cache
     end
   end
 
-  // tag check, on the held request while the second stage stalls
+  // Tag check, on the held request while the second stage stalls. Every
+  // entry compares its tag with the block that a tap of this footprint
+  // would put there, and each tap then picks its entry's result.
   texel_req_t check_req;
-  logic [3:0][10:0] tap_x;
-  logic [3:0][10:0] tap_y;
-  logic [3:0][4:0]  tap_entry;
-  tag_t [3:0]       tap_tag;
-  logic [3:0]       tap_match;
-  logic [3:0]       tap_hit;
-  logic [3:0]       bank_need;
-  logic [3:0][7:0]  bank_addr;
-  logic [3:0][7:0]  tap_word;
-  logic [3:0][2:0]  tap_select;
+  logic [4:0]  check_bx_hi [2];
+  logic [5:0]  check_by_hi [2];
+  logic [2:0]  check_column [2];
+  logic [1:0]  check_row [2];
+  logic [ENTRIES-1:0] entry_match;
+  logic [ENTRIES-1:0] entry_hit;
+  logic [3:0]  tap_match;
+  logic [3:0]  tap_hit;
 
   assign check_req = s2_hold ? s2_req_q : s1_req_q;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      tap_x[k]     = k[0] ? check_req.x1 : check_req.x0;
-      tap_y[k]     = k[1] ? check_req.y1 : check_req.y0;
-      tap_entry[k] = {tap_y[k][4:3], tap_x[k][5:3]};
-      tap_tag[k]   = {check_req.frame_parity, tap_y[k][10:5], tap_x[k][10:6]};
-      tap_word[k]  = {tap_y[k][4:3], tap_x[k][5:3], tap_y[k][2:1], tap_x[k][2]};
-      tap_select[k] = {tap_y[k][0], tap_x[k][1], tap_x[k][0]};
+    check_bx_hi[0]  = check_req.x0[10:6];
+    check_bx_hi[1]  = check_req.x1[10:6];
+    check_by_hi[0]  = check_req.y0[10:5];
+    check_by_hi[1]  = check_req.y1[10:5];
+    check_column[0] = check_req.x0[5:3];
+    check_column[1] = check_req.x1[5:3];
+    check_row[0]    = check_req.y0[4:3];
+    check_row[1]    = check_req.y1[4:3];
 
+    for (int e = 0; e < ENTRIES; e++) begin
+      tag_t expected;
+      expected = {check_req.frame_parity,
+                  (e[4:3] == check_row[0]) ? check_by_hi[0] : check_by_hi[1],
+                  (e[2:0] == check_column[0]) ? check_bx_hi[0] : check_bx_hi[1]};
       // an entry replaced in this cycle holds its new block, not yet valid
-      if (assign_valid && assign_entry == tap_entry[k]) begin
-        tap_match[k] = assign_tag == tap_tag[k];
-        tap_hit[k]   = 1'b0;
+      if (assign_valid && assign_entry == 5'(e)) begin
+        entry_match[e] = assign_tag == expected;
+        entry_hit[e]   = 1'b0;
       end else begin
-        tap_match[k] = live_q[tap_entry[k]] & (tag_q[tap_entry[k]] == tap_tag[k]);
-        tap_hit[k]   = tap_match[k] & (&done_q[tap_entry[k]]);
+        entry_match[e] = live_q[e] & (tag_q[e] == expected);
+        entry_hit[e]   = entry_match[e] & (&done_q[e]);
       end
     end
 
-    bank_need = '0;
-    bank_addr = '0;
-    for (int k = 3; k >= 0; k--) begin
-      bank_need[tap_select[k][2:1]] = 1'b1;
-      bank_addr[tap_select[k][2:1]] = tap_word[k];
+    for (int k = 0; k < 4; k++) begin
+      logic [4:0] entry;
+      entry        = {check_row[k / 2], check_column[k % 2]};
+      tap_match[k] = entry_match[entry];
+      tap_hit[k]   = entry_hit[entry];
     end
   end
 
@@ -175,14 +187,32 @@ module rpu_texel_cache
     end else if (!s2_hold) begin
       s2_valid_q <= s1_valid_q;
     end
-    s2_req_q       <= check_req;
-    s2_hit_q       <= tap_hit;
-    s2_match_q     <= tap_match;
-    s2_entry_q     <= tap_entry;
-    s2_tag_q       <= tap_tag;
-    s2_bank_need_q <= bank_need;
-    s2_bank_addr_q <= bank_addr;
-    s2_select_q    <= tap_select;
+    s2_req_q   <= check_req;
+    s2_hit_q   <= tap_hit;
+    s2_match_q <= tap_match;
+  end
+
+  // taps of the second stage: tap k is (x[k % 2], y[k / 2])
+  logic [3:0][10:0] tap_x;
+  logic [3:0][10:0] tap_y;
+  logic [3:0][4:0]  s2_entry;
+  tag_t [3:0]       s2_tag;
+  logic [3:0][2:0]  s2_select;
+  logic [3:0]       s2_bank_need;
+  logic [3:0][7:0]  s2_bank_addr;
+
+  always_comb begin
+    s2_bank_need = '0;
+    s2_bank_addr = '0;
+    for (int k = 3; k >= 0; k--) begin
+      tap_x[k]     = k[0] ? s2_req_q.x1 : s2_req_q.x0;
+      tap_y[k]     = k[1] ? s2_req_q.y1 : s2_req_q.y0;
+      s2_entry[k]  = {tap_y[k][4:3], tap_x[k][5:3]};
+      s2_tag[k]    = {s2_req_q.frame_parity, tap_y[k][10:5], tap_x[k][10:6]};
+      s2_select[k] = {tap_y[k][0], tap_x[k][1], tap_x[k][0]};
+      s2_bank_need[s2_select[k][2:1]] = 1'b1;
+      s2_bank_addr[s2_select[k][2:1]] = {tap_y[k][4:3], tap_x[k][5:3], tap_y[k][2:1], tap_x[k][2]};
+    end
   end
 
   // Missing blocks of the held request replace their entries one a cycle,
@@ -204,14 +234,14 @@ module rpu_texel_cache
     demand_raise = '0;
     for (int k = 0; k < 4; k++) begin
       if (s2_valid_q && s2_match_q[k] && !s2_hit_q[k]) begin
-        demand_raise[s2_entry_q[k]] = 1'b1;
+        demand_raise[s2_entry[k]] = 1'b1;
       end
     end
 
     hold_mask = '0;
     for (int k = 0; k < 4; k++) begin
       if (s2_valid_q) begin
-        hold_mask[s2_entry_q[k]] = 1'b1;
+        hold_mask[s2_entry[k]] = 1'b1;
       end
     end
   end
@@ -252,7 +282,7 @@ module rpu_texel_cache
   always_comb begin
     pf_assign = 1'b0;
     pf_done   = 1'b0;
-    if (pf_valid_q && !(demand_assign && s2_entry_q[demand_tap] == pf_entry)) begin
+    if (pf_valid_q && !(demand_assign && s2_entry[demand_tap] == pf_entry)) begin
       if (pf_match) begin
         pf_done = 1'b1;
       end else if (!pinned[pf_entry] && !demand_assign && !job_full) begin
@@ -281,8 +311,8 @@ module rpu_texel_cache
   always_comb begin
     assign_valid  = demand_assign | pf_assign;
     assign_demand = demand_assign;
-    assign_entry  = demand_assign ? s2_entry_q[demand_tap] : pf_entry;
-    assign_tag    = demand_assign ? s2_tag_q[demand_tap] : pf_tag;
+    assign_entry  = demand_assign ? s2_entry[demand_tap] : pf_entry;
+    assign_tag    = demand_assign ? s2_tag[demand_tap] : pf_tag;
   end
 
   //--------------------------------------------------------------------------
@@ -304,7 +334,7 @@ module rpu_texel_cache
   logic [7:0] start_bx_q;
   logic [7:0] start_by_q;
   logic       start_parity_q;
-  logic       start_take;
+  logic       start_free;
 
   logic        cur_valid_q;
   logic [4:0]  cur_entry_q;
@@ -333,7 +363,7 @@ module rpu_texel_cache
 
     pick_valid = 1'b0;
     job_pop    = 1'b0;
-    if (!start_valid_q || start_take) begin
+    if (start_free) begin
       if (pick_urgent) begin
         pick_valid = !(assign_valid && assign_entry == pick_entry);
       end else if (job_count_q != '0 && !(assign_valid && assign_entry == job_head)) begin
@@ -362,29 +392,52 @@ module rpu_texel_cache
     end
   end
 
-  // start: block coordinates of the picked entry, then the address of its
-  // first row
-  logic [26:0] start_addr;
-  logic [21:0] start_offset;
+  // Start, in two steps: the picked entry's block coordinates, then the
+  // product and sum that give the address of its first row.
+  logic        offset_valid_q;
+  logic [4:0]  offset_entry_q;
+  logic [21:0] offset_q;
+  logic [26:0] offset_base_q;
+  logic [10:0] offset_stride_q;
+  logic        offset_take;
+  logic        offset_kill;
+  logic        start_kill;
+  logic        start_move;
 
-  assign start_offset = {start_by_q, 3'b000} * stride_q[start_parity_q];
-  assign start_addr   = base_q[start_parity_q] + 27'(start_offset) + 27'(start_bx_q);
-  assign start_take   = start_valid_q & (~cur_valid_q | cur_last) &
-                        ~(assign_valid & assign_entry == start_entry_q);
+  assign start_kill  = assign_valid & (assign_entry == start_entry_q);
+  assign offset_kill = assign_valid & (assign_entry == offset_entry_q);
+  assign offset_take = offset_valid_q & ~offset_kill & (~cur_valid_q | cur_last);
+  assign start_move  = start_valid_q & ~start_kill & (~offset_valid_q | offset_take);
+  assign start_free  = ~start_valid_q | start_move;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_valid_q <= 1'b0;
-    end else if (pick_valid) begin
-      start_valid_q <= 1'b1;
-    end else if (start_take || (assign_valid && assign_entry == start_entry_q)) begin
-      start_valid_q <= 1'b0;
+      start_valid_q  <= 1'b0;
+      offset_valid_q <= 1'b0;
+    end else begin
+      if (pick_valid) begin
+        start_valid_q <= 1'b1;
+      end else if (start_move || start_kill) begin
+        start_valid_q <= 1'b0;
+      end
+      if (start_move) begin
+        offset_valid_q <= 1'b1;
+      end else if (offset_take || offset_kill) begin
+        offset_valid_q <= 1'b0;
+      end
     end
+
     if (pick_valid) begin
       start_entry_q  <= pick_entry;
       start_bx_q     <= {tag_q[pick_entry][4:0], pick_entry[2:0]};
       start_by_q     <= {tag_q[pick_entry][10:5], pick_entry[4:3]};
       start_parity_q <= tag_q[pick_entry][11];
+    end
+    if (start_move) begin
+      offset_entry_q  <= start_entry_q;
+      offset_q        <= {start_by_q, 3'b000} * stride_q[start_parity_q];
+      offset_base_q   <= base_q[start_parity_q] + 27'(start_bx_q);
+      offset_stride_q <= stride_q[start_parity_q];
     end
   end
 
@@ -402,17 +455,17 @@ module rpu_texel_cache
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid_q <= 1'b0;
-    end else if (start_take) begin
+    end else if (offset_take) begin
       cur_valid_q <= 1'b1;
     end else if (cur_last || cur_kill) begin
       cur_valid_q <= 1'b0;
     end
 
-    if (start_take) begin
-      cur_entry_q  <= start_entry_q;
+    if (offset_take) begin
+      cur_entry_q  <= offset_entry_q;
       cur_row_q    <= '0;
-      cur_addr_q   <= start_addr;
-      cur_stride_q <= stride_q[start_parity_q];
+      cur_addr_q   <= offset_base_q + 27'(offset_q);
+      cur_stride_q <= offset_stride_q;
     end else if (burst_fire) begin
       cur_row_q  <= cur_row_q + 1'b1;
       cur_addr_q <= cur_addr_q + 27'(cur_stride_q);
@@ -428,7 +481,7 @@ module rpu_texel_cache
       pin_q    <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (src_valid && tag_q[e][11] == src_parity) begin
+        if (src_valid_q && tag_q[e][11] == src_parity_q) begin
           live_q[e]   <= 1'b0;
           need_q[e]   <= 1'b0;
           urgent_q[e] <= 1'b0;
@@ -458,10 +511,20 @@ module rpu_texel_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (assign_valid) begin
-      tag_q[assign_entry] <= assign_tag;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_tag
+    logic tag_gclk;
+    tag_t entry_tag_q;
+
+    rpu_clock_gate u_cg_tag (
+      .clk(clk), .enable((assign_valid & (assign_entry == 5'(e))) | rst), .scan_en(scan_en),
+      .gclk(tag_gclk)
+    );
+
+    always_ff @(posedge tag_gclk) begin
+      entry_tag_q <= assign_tag;
     end
+
+    assign tag_q[e] = entry_tag_q;
   end
 
   //--------------------------------------------------------------------------
@@ -587,11 +650,11 @@ module rpu_texel_cache
     );
 
     // the last word read stays in the output register and is used again
-    assign bank_read[b]    = s2_fire & s2_bank_need_q[b] &
-                             ~(last_valid_q[b] & (last_addr_q[b] == s2_bank_addr_q[b]));
+    assign bank_read[b]    = s2_fire & s2_bank_need[b] &
+                             ~(last_valid_q[b] & (last_addr_q[b] == s2_bank_addr[b]));
     assign bank_write[b]   = queue_valid[b] & ~bank_read[b];
     assign bank_ce[b]      = bank_read[b] | bank_write[b];
-    assign bank_addr_in[b] = bank_read[b] ? s2_bank_addr_q[b] : queue_addr[b];
+    assign bank_addr_in[b] = bank_read[b] ? s2_bank_addr[b] : queue_addr[b];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -606,7 +669,7 @@ module rpu_texel_cache
         end
       end
       if (bank_read[b]) begin
-        last_addr_q[b] <= s2_bank_addr_q[b];
+        last_addr_q[b] <= s2_bank_addr[b];
       end
     end
   end
@@ -684,7 +747,7 @@ module rpu_texel_cache
       s4_valid_q  <= s3_valid_q;
       rsp_valid_q <= s4_valid_q;
     end
-    s3_select_q <= s2_select_q;
+    s3_select_q <= s2_select;
     s4_select_q <= s3_select_q;
   end
 
@@ -723,9 +786,9 @@ module rpu_texel_cache
     if (rst) begin
       active_q <= 1'b1;
     end else begin
-      active_q <= tex_req_valid | pf_valid | unpin_valid | src_valid |
+      active_q <= tex_req_valid | pf_valid | unpin_valid | src_valid | src_valid_q |
                   s1_valid_q | s2_valid_q | s3_valid_q | s4_valid_q | rsp_valid_q |
-                  pf_valid_q | (|need_q) | start_valid_q | cur_valid_q |
+                  pf_valid_q | (|need_q) | start_valid_q | offset_valid_q | cur_valid_q |
                   (record_count_q != '0) | (|queue_busy) | reads_outstanding |
                   (|read_issued_q);
     end
@@ -738,10 +801,10 @@ module rpu_texel_cache
     if (!rst) begin
       if (s2_fire) begin
         for (int k = 0; k < 4; k++) begin
-          assert (live_q[s2_entry_q[k]] && tag_q[s2_entry_q[k]] == s2_tag_q[k] &&
-                  &done_q[s2_entry_q[k]])
+          assert (live_q[s2_entry[k]] && tag_q[s2_entry[k]] == s2_tag[k] &&
+                  &done_q[s2_entry[k]])
             else $error("texel response from block %h in entry %0d, which is not valid",
-                        s2_tag_q[k], s2_entry_q[k]);
+                        s2_tag[k], s2_entry[k]);
         end
       end
       if (pf_valid_q) begin
