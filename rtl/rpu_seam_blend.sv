@@ -64,11 +64,10 @@ module rpu_seam_blend
   // alone, which the low six bits of the product give.
   function automatic logic signed [21:0] blend(logic signed [21:0] own, logic signed [21:0] other,
                                                logic [4:0] a);
-    logic [5:0] low_product;
+    logic tie_up;
     logic signed [28:0] sum;
-    low_product = 6'(a * (other[5:0] - own[5:0]));
-    sum = 29'(own) * 29'(6'd32 - {1'b0, a}) + 29'(other) * 29'({1'b0, a}) + 29'(15)
-        + 29'(low_product[5]);
+    tie_up = 1'(6'(a * (other[5:0] - own[5:0])) >> 5);
+    sum = 29'(own) * 29'(6'd32 - {1'b0, a}) + 29'(other) * 29'({1'b0, a}) + 29'(15) + 29'(tie_up);
     return 22'(sum >>> 5);
   endfunction
 

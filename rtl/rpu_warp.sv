@@ -19,7 +19,10 @@ module rpu_warp
   // tile descriptors
   input  logic td_valid,
   output logic td_ready,
+  // The lane has no use for the tile's column.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  tile_desc_t td,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic tile_done,
 
   // texel cache
@@ -210,7 +213,7 @@ module rpu_warp
   // primary lane
   logic signed [26:0] primary_x;
   logic signed [26:0] primary_y;
-  logic [30:0] primary_w;
+  logic signed [28:0] primary_w;
   logic [23:0] primary_y1;
   logic signed [21:0] primary_xs;
   logic signed [21:0] primary_ys;
@@ -229,12 +232,12 @@ module rpu_warp
     .h_second(td.h_self),
     .x_narrow(primary_x),
     .y_narrow(primary_y),
-    .w(primary_w)
+    .w_offset(primary_w)
   );
 
   rpu_warp_recip u_primary_recip (
     .stage_clk(stage_clk[5:1]),
-    .w(primary_w),
+    .w_offset(primary_w),
     .y1(primary_y1)
   );
 
@@ -250,7 +253,7 @@ module rpu_warp
   // secondary lane, left band on columns 0 to 3 and right band on 4 to 7
   logic signed [26:0] secondary_x;
   logic signed [26:0] secondary_y;
-  logic [30:0] secondary_w;
+  logic signed [28:0] secondary_w;
   logic [23:0] secondary_y1;
   logic signed [21:0] secondary_xs;
   logic signed [21:0] secondary_ys;
@@ -270,12 +273,12 @@ module rpu_warp
     .h_second(td.h_right),
     .x_narrow(secondary_x),
     .y_narrow(secondary_y),
-    .w(secondary_w)
+    .w_offset(secondary_w)
   );
 
   rpu_warp_recip u_secondary_recip (
     .stage_clk(secondary_clk[5:1]),
-    .w(secondary_w),
+    .w_offset(secondary_w),
     .y1(secondary_y1)
   );
 

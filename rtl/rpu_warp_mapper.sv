@@ -22,17 +22,21 @@ module rpu_warp_mapper
   input  logic start,
   input  logic [2:0] column,
   input  homography_t h_first,
+  // Without SPLIT the mapper has one homography.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  homography_t h_second,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic signed [26:0] x_narrow,
   output logic signed [26:0] y_narrow,
-  output logic [30:0] w
+  output logic signed [28:0] w_offset
 );
 
+  // W is held as W - 2^30, which stays within +-2^28.
   typedef struct packed {
     logic signed [34:0] x;
     logic signed [34:0] y;
-    logic [30:0] w;
+    logic signed [28:0] w;
   } point_t;
 
   typedef struct packed {
@@ -48,16 +52,8 @@ module rpu_warp_mapper
     logic signed [27:0] w;
   } offset_t;
 
-  function automatic point_t row_origin(homography_t h);
-    return '{x: 35'(signed'({h[2], 10'd0})), y: 35'(signed'({h[5], 10'd0})), w: 31'(1 << 30)};
-  endfunction
-
-  function automatic step_t column_step(homography_t h);
-    return '{x: h[0], y: h[3], w: h[6]};
-  endfunction
-
-  function automatic step_t row_step(homography_t h);
-    return '{x: h[1], y: h[4], w: h[7]};
+  function automatic point_t row_origin(logic [23:0] h2, logic [23:0] h5);
+    return '{x: 35'(signed'({h2, 10'd0})), y: 35'(signed'({h5, 10'd0})), w: '0};
   endfunction
 
   function automatic offset_t scale(step_t s, logic signed [4:0] column_offset);
@@ -66,7 +62,7 @@ module rpu_warp_mapper
   endfunction
 
   function automatic point_t next_row(point_t p, step_t s);
-    return '{x: p.x + 35'(s.x), y: p.y + 35'(s.y), w: p.w + 31'(s.w)};
+    return '{x: p.x + 35'(s.x), y: p.y + 35'(s.y), w: p.w + 29'(s.w)};
   endfunction
 
   function automatic offset_t next_column(offset_t p, step_t s);
@@ -96,8 +92,8 @@ module rpu_warp_mapper
   step_t first_row_q;
 
   always_ff @(posedge clk_tile) begin
-    first_column_q <= column_step(h_first);
-    first_row_q <= row_step(h_first);
+    first_column_q <= '{x: h_first[0], y: h_first[3], w: h_first[6]};
+    first_row_q <= '{x: h_first[1], y: h_first[4], w: h_first[7]};
   end
 
   // row and column parts
@@ -107,7 +103,7 @@ module rpu_warp_mapper
 
   always_ff @(posedge clk_step) begin
     if (start) begin
-      first_base_q <= row_origin(h_first);
+      first_base_q <= row_origin(h_first[2], h_first[5]);
     end else if (column == 3'd0) begin
       first_base_q <= next_row(first_base_q, first_row_q);
     end
@@ -120,20 +116,20 @@ module rpu_warp_mapper
     logic second_q;
 
     always_ff @(posedge clk_tile) begin
-      second_column_q <= column_step(h_second);
-      second_row_q <= row_step(h_second);
+      second_column_q <= '{x: h_second[0], y: h_second[3], w: h_second[6]};
+      second_row_q <= '{x: h_second[1], y: h_second[4], w: h_second[7]};
     end
 
     always_ff @(posedge clk_step) begin
       if (start) begin
-        second_base_q <= row_origin(h_second);
+        second_base_q <= row_origin(h_second[2], h_second[5]);
       end else if (column == 3'd0) begin
         second_base_q <= next_row(second_base_q, second_row_q);
       end
       second_q <= column[2];
 
       if (start) begin
-        offset_q <= scale(column_step(h_first), 5'(FIRST_COLUMN));
+        offset_q <= scale('{x: h_first[0], y: h_first[3], w: h_first[6]}, 5'(FIRST_COLUMN));
       end else if (column == 3'd0) begin
         offset_q <= scale(first_column_q, 5'(FIRST_COLUMN));
       end else if (column == 3'd4) begin
@@ -147,7 +143,7 @@ module rpu_warp_mapper
   end else begin : g_single
     always_ff @(posedge clk_step) begin
       if (start) begin
-        offset_q <= scale(column_step(h_first), 5'(FIRST_COLUMN));
+        offset_q <= scale('{x: h_first[0], y: h_first[3], w: h_first[6]}, 5'(FIRST_COLUMN));
       end else if (column == 3'd0) begin
         offset_q <= scale(first_column_q, 5'(FIRST_COLUMN));
       end else begin
@@ -169,6 +165,6 @@ module rpu_warp_mapper
 
   assign x_narrow = rne8(base.x + 35'(offset_q.x));
   assign y_narrow = rne8(base.y + 35'(offset_q.y));
-  assign w = base.w + 31'(offset_q.w);
+  assign w_offset = base.w + 29'(offset_q.w);
 
 endmodule

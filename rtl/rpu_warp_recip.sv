@@ -6,7 +6,7 @@
 // two 12-bit halves, which are multiplied in one stage and added in the next.
 module rpu_warp_recip (
   input  logic [5:1] stage_clk,
-  input  logic [30:0] w,
+  input  logic signed [28:0] w_offset,
 
   output logic [23:0] y1
 );
@@ -17,8 +17,8 @@ module rpu_warp_recip (
   logic signed [28:0] offset_1;
   logic [23:0] y0_1;
 
-  // W lies within 2^30 +- 2^28, so (W - 3 * 2^28) >> 22 is W[28:22] plus 64.
-  assign index = {~w[28], w[27:22]};
+  // W lies within 2^30 +- 2^28, so (W - 3 * 2^28) >> 22 is (W - 2^30)[28:22] plus 64.
+  assign index = {~w_offset[28], w_offset[27:22]};
 
   rpu_warp_seed u_seed (
     .index(index),
@@ -26,7 +26,7 @@ module rpu_warp_recip (
   );
 
   always_ff @(posedge stage_clk[1]) begin
-    offset_1 <= signed'(w[28:0]);
+    offset_1 <= w_offset;
     y0_1 <= seed;
   end
 

@@ -9,14 +9,14 @@ module rpu_warp_recip_tb;
 
   logic [55:0] line_mem [MAX_LINES];
   logic clk = 1'b0;
-  logic [30:0] w;
+  logic signed [28:0] w_offset;
   logic [23:0] y1;
 
   always #5 clk = !clk;
 
   rpu_warp_recip dut (
     .stage_clk({5{clk}}),
-    .w(w),
+    .w_offset(w_offset),
     .y1(y1)
   );
 
@@ -48,7 +48,8 @@ module rpu_warp_recip_tb;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    w <= edge_count < lines ? line_mem[edge_count + 1][54:24] : '0;
+    // W - 2^30 is the low 29 bits of W, since W lies within 2^30 +- 2^28.
+    w_offset <= edge_count < lines ? line_mem[edge_count + 1][52:24] : '0;
     if (edge_count >= LATENCY && edge_count < lines + LATENCY) begin
       if (y1 !== line_mem[edge_count - LATENCY + 1][23:0]) begin
         errors++;
