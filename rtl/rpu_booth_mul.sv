@@ -1,26 +1,31 @@
 // Signed multiplier: radix-4 Booth partial products and a 3:2 compressor tree,
-// leaving the product in carry-save form. The caller adds the two rows.
+// stopped at OUT_ROWS rows so that the caller can register the tree midway.
+// The rows add up to a * b, plus addend if ADDEND is set, modulo
+// 2^(A_WIDTH + B_WIDTH).
 module rpu_booth_mul #(
-  parameter int WIDTH = 24
+  parameter int A_WIDTH = 24,
+  parameter int B_WIDTH = 24,
+  parameter int OUT_ROWS = 2,
+  parameter bit ADDEND = 1'b0
 ) (
-  input  logic [WIDTH-1:0]   a,
-  input  logic [WIDTH-1:0]   b,
-  output logic [2*WIDTH-1:0] sum,
-  output logic [2*WIDTH-1:0] carry
+  input  logic [A_WIDTH-1:0]                           a,
+  input  logic [B_WIDTH-1:0]                           b,
+  input  logic [A_WIDTH+B_WIDTH-1:0]                   addend,
+  output logic [OUT_ROWS-1:0][A_WIDTH+B_WIDTH-1:0]     rows
 );
 
-  localparam int DIGITS = (WIDTH + 1) / 2;
-  localparam int PW = 2 * WIDTH;
-  localparam int ROWS = DIGITS + 1;
+  localparam int DIGITS = (B_WIDTH + 1) / 2;
+  localparam int PW = A_WIDTH + B_WIDTH;
+  localparam int ROWS = DIGITS + 1 + int'(ADDEND);
 
-  // Every partial product is stored as its value plus 2^WIDTH, which only flips
-  // its sign bit and removes the sign extension. This row takes the sum of
-  // those offsets back out.
+  // Every partial product is stored as its value plus 2^A_WIDTH, which only
+  // flips its sign bit and removes the sign extension. This row takes the sum
+  // of those offsets back out.
   function automatic logic [PW-1:0] offset_row();
     logic [PW-1:0] offsets;
     offsets = '0;
     for (int i = 0; i < DIGITS; i++) begin
-      offsets = offsets + (PW'(1) << (WIDTH + 2 * i));
+      offsets = offsets + (PW'(1) << (A_WIDTH + 2 * i));
     end
     return -offsets;
   endfunction
@@ -39,7 +44,7 @@ module rpu_booth_mul #(
     int levels;
     count = ROWS;
     levels = 0;
-    while (count > 2) begin
+    while (count > OUT_ROWS) begin
       count = 2 * (count / 3) + count % 3;
       levels++;
     end
@@ -51,23 +56,23 @@ module rpu_booth_mul #(
   // Booth digits
   logic [2*DIGITS:0] b_ext;
   logic [DIGITS-1:0] neg;
-  logic [DIGITS-1:0][WIDTH:0] partial;
+  logic [DIGITS-1:0][A_WIDTH:0] partial;
 
-  assign b_ext = {{(2 * DIGITS - WIDTH){b[WIDTH-1]}}, b, 1'b0};
+  assign b_ext = {{(2 * DIGITS - B_WIDTH){b[B_WIDTH-1]}}, b, 1'b0};
 
   always_comb begin
     for (int i = 0; i < DIGITS; i++) begin
       logic [2:0] bits;
       logic one;
       logic two;
-      logic [WIDTH:0] magnitude;
+      logic [A_WIDTH:0] magnitude;
       bits = b_ext[2*i +: 3];
       one = bits[0] ^ bits[1];
       two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
       neg[i] = bits[2];
-      magnitude = ({(WIDTH + 1){one}} & {a[WIDTH-1], a})
-                | ({(WIDTH + 1){two}} & {a, 1'b0});
-      partial[i] = magnitude ^ {(WIDTH + 1){neg[i]}};
+      magnitude = ({(A_WIDTH + 1){one}} & {a[A_WIDTH-1], a})
+                | ({(A_WIDTH + 1){two}} & {a, 1'b0});
+      partial[i] = magnitude ^ {(A_WIDTH + 1){neg[i]}};
     end
   end
 
@@ -79,7 +84,7 @@ module rpu_booth_mul #(
 
     for (int i = 0; i < DIGITS; i++) begin
       logic [PW-1:0] row;
-      row = PW'({~partial[i][WIDTH], partial[i][WIDTH-1:0]}) << (2 * i);
+      row = PW'({~partial[i][A_WIDTH], partial[i][A_WIDTH-1:0]}) << (2 * i);
       // The +1 of a negated digit sits in the two free bits below the next row.
       if (i > 0) begin
         row = row | (PW'(neg[i-1]) << (2 * i - 2));
@@ -87,8 +92,10 @@ module rpu_booth_mul #(
       tree[0][i] = row;
     end
     tree[0][DIGITS] = offset_row() | (PW'(neg[DIGITS-1]) << (2 * DIGITS - 2));
+    if (ADDEND) begin
+      tree[0][ROWS-1] = addend;
+    end
 
-    // Compressor tree
     for (int level = 0; level < LEVELS; level++) begin
       for (int g = 0; g < level_rows(level) / 3; g++) begin
         logic [PW-1:0] x;
@@ -106,7 +113,11 @@ module rpu_booth_mul #(
     end
   end
 
-  assign sum = tree[LEVELS][0];
-  assign carry = tree[LEVELS][1];
+  always_comb begin
+    rows = '0;
+    for (int r = 0; r < OUT_ROWS && r < ROWS; r++) begin
+      rows[r] = tree[LEVELS][r];
+    end
+  end
 
 endmodule

@@ -1,8 +1,9 @@
 // Multiply-add pipe of the solve engine. An operation issued in cycle t has its
 // operands, addend, shift and predicate selected and registered in t, goes
-// through five stages (partial products and tree, carry-propagate add, shift,
-// rounding and sign, addend and saturation) and is on the bypass in cycle t+6.
-// Each stage register loads only when the stage below holds an operation.
+// through five stages (partial products and three compressor levels, the last
+// two levels and the carry-propagate add, shift, rounding and sign, addend and
+// saturation) and is on the bypass in cycle t+6. Each stage register loads only
+// when the stage below holds an operation.
 module rpu_solve_pipe (
   input  logic                  clk,
   input  logic                  rst,
@@ -104,34 +105,42 @@ module rpu_solve_pipe (
     execute0_q <= execute;
   end
 
-  // Partial products and tree
-  logic [47:0] tree_sum;
-  logic [47:0] tree_carry;
+  // Partial products and the first three compressor levels
+  logic [3:0][47:0] tree_rows;
 
-  rpu_booth_mul #(.WIDTH(24)) u_mul (
+  rpu_booth_mul #(.A_WIDTH(24), .B_WIDTH(24), .OUT_ROWS(4)) u_mul (
     .a(a_q),
     .b(b_q),
-    .sum(tree_sum),
-    .carry(tree_carry)
+    .addend('0),
+    .rows(tree_rows)
   );
 
-  logic [47:0] sum1_q;
-  logic [47:0] carry1_q;
-  logic [23:0] c1_q;
-  logic [5:0]  shift1_q;
-  logic        neg1_q;
-  logic        execute1_q;
+  logic [3:0][47:0] rows1_q;
+  logic [23:0]      c1_q;
+  logic [5:0]       shift1_q;
+  logic             neg1_q;
+  logic             execute1_q;
 
   always_ff @(posedge stage_clk[1]) begin
-    sum1_q <= tree_sum;
-    carry1_q <= tree_carry;
+    rows1_q <= tree_rows;
     c1_q <= c0_q;
     shift1_q <= shift0_q;
     neg1_q <= neg0_q;
     execute1_q <= execute0_q;
   end
 
-  // Carry-propagate add
+  // Last two levels and the carry-propagate add
+  logic [47:0] sum_a;
+  logic [47:0] carry_a;
+  logic [47:0] sum_b;
+  logic [47:0] carry_b;
+
+  assign sum_a = rows1_q[0] ^ rows1_q[1] ^ rows1_q[2];
+  assign carry_a = ((rows1_q[0] & rows1_q[1]) | (rows1_q[0] & rows1_q[2])
+                 | (rows1_q[1] & rows1_q[2])) << 1;
+  assign sum_b = sum_a ^ carry_a ^ rows1_q[3];
+  assign carry_b = ((sum_a & carry_a) | (sum_a & rows1_q[3]) | (carry_a & rows1_q[3])) << 1;
+
   logic [47:0] product2_q;
   logic [23:0] c2_q;
   logic [5:0]  shift2_q;
@@ -139,7 +148,7 @@ module rpu_solve_pipe (
   logic        execute2_q;
 
   always_ff @(posedge stage_clk[2]) begin
-    product2_q <= sum1_q + carry1_q;
+    product2_q <= sum_b + carry_b;
     c2_q <= c1_q;
     shift2_q <= shift1_q;
     neg2_q <= neg1_q;
@@ -147,50 +156,63 @@ module rpu_solve_pipe (
   end
 
   // Shift with guard and sticky bits. A product is below 2^47 in magnitude,
-  // so any shift from 48 up gives the same result as 48.
+  // so any shift from 48 up gives the same result as 48. A quotient outside
+  // 26 bits saturates whatever the addend, so only its sign is kept.
   logic [5:0]  shift_clamped;
   logic [48:0] shifted_guard;
   logic [47:0] sticky_mask;
+  logic [47:0] quotient;
 
   assign shift_clamped = (shift2_q > 6'd48) ? 6'd48 : shift2_q;
   assign shifted_guard = $signed({product2_q, 1'b0}) >>> shift_clamped;
   assign sticky_mask = ((48'd1 << shift_clamped) - 48'd1) >> 1;
+  assign quotient = shifted_guard[48:1];
 
-  logic [47:0] quotient3_q;
+  logic [25:0] quotient3_q;
   logic        round_up3_q;
+  logic        large3_q;
+  logic        negative3_q;
   logic [23:0] c3_q;
   logic        neg3_q;
   logic        execute3_q;
 
   always_ff @(posedge stage_clk[3]) begin
-    quotient3_q <= shifted_guard[48:1];
-    round_up3_q <= shifted_guard[0] & ((|(product2_q & sticky_mask)) | shifted_guard[1]);
+    quotient3_q <= quotient[25:0];
+    round_up3_q <= shifted_guard[0] & ((|(product2_q & sticky_mask)) | quotient[0]);
+    large3_q <= !((&quotient[47:25]) || !(|quotient[47:25]));
+    negative3_q <= quotient[47] ^ neg2_q;
     c3_q <= c2_q;
     neg3_q <= neg2_q;
     execute3_q <= execute2_q;
   end
 
   // Round to nearest even and apply the sign: -(q + up) is ~q + !up.
-  logic [47:0] term4_q;
+  logic [26:0] term4_q;
+  logic        large4_q;
+  logic        negative4_q;
   logic [23:0] c4_q;
   logic        execute4_q;
 
   always_ff @(posedge stage_clk[4]) begin
-    term4_q <= (quotient3_q ^ {48{neg3_q}}) + 48'(neg3_q ^ round_up3_q);
+    term4_q <= ({quotient3_q[25], quotient3_q} ^ {27{neg3_q}}) + 27'(neg3_q ^ round_up3_q);
+    large4_q <= large3_q;
+    negative4_q <= negative3_q;
     c4_q <= c3_q;
     execute4_q <= execute3_q;
   end
 
   // Addend and saturation
-  logic [48:0] total;
+  logic [27:0] total;
   logic [23:0] saturated;
 
-  assign total = {{25{c4_q[23]}}, c4_q} + {term4_q[47], term4_q};
+  assign total = {{4{c4_q[23]}}, c4_q} + {term4_q[26], term4_q};
 
   always_comb begin
-    if (total[48] && !(&total[47:23])) begin
+    if (large4_q) begin
+      saturated = negative4_q ? 24'h800000 : 24'h7fffff;
+    end else if (total[27] && !(&total[26:23])) begin
       saturated = 24'h800000;
-    end else if (!total[48] && (|total[47:23])) begin
+    end else if (!total[27] && (|total[26:23])) begin
       saturated = 24'h7fffff;
     end else begin
       saturated = total[23:0];

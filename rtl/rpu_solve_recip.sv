@@ -100,72 +100,81 @@ module rpu_solve_recip (
     zero1_q <= (x_q == '0);
   end
 
-  // Seed and first product
-  logic [23:0] seed;
-  logic [49:0] first_sum;
-  logic [49:0] first_carry;
+  // Seed and first product, three compressor levels deep
+  logic [23:0]      seed;
+  logic [3:0][48:0] first_rows;
 
   rpu_recip_seed u_seed (
     .index(normal1_q[22:16]),
     .seed(seed)
   );
 
-  rpu_booth_mul #(.WIDTH(25)) u_first (
-    .a({1'b0, seed}),
+  rpu_booth_mul #(.A_WIDTH(24), .B_WIDTH(25), .OUT_ROWS(4)) u_first (
+    .a({1'b0, seed[22:0]}),
     .b({1'b0, normal1_q}),
-    .sum(first_sum),
-    .carry(first_carry)
+    .addend('0),
+    .rows(first_rows)
   );
 
-  logic [47:0] sum2_q;
-  logic [47:0] carry2_q;
-  logic [23:0] seed2_q;
-  logic [4:0]  lead2_q;
-  logic        sign2_q;
-  logic        zero2_q;
+  logic [3:0][47:0] rows2_q;
+  logic [22:0]      seed2_q;
+  logic [4:0]       lead2_q;
+  logic             sign2_q;
+  logic             zero2_q;
 
   always_ff @(posedge stage_clk[2]) begin
-    sum2_q <= first_sum[47:0];
-    carry2_q <= first_carry[47:0];
-    seed2_q <= seed;
+    for (int r = 0; r < 4; r++) begin
+      rows2_q[r] <= first_rows[r][47:0];
+    end
+    seed2_q <= seed[22:0];
     lead2_q <= lead1_q;
     sign2_q <= sign1_q;
     zero2_q <= zero1_q;
   end
 
-  // Error term dd = rne(2^47 - qn y0, 23). The product is within 1% of 2^46,
-  // so 48 bits hold it and the difference is positive.
-  logic [47:0] error;
-  logic        error_up;
-  logic [24:0] error_rounded;
+  // Error term. We form 2^46 - qn y0 = 2^46 + 4 + the four rows inverted, and
+  // keep dd - 2^23 = rne(2^46 - qn y0, 23), which is exact because 2^46 is an
+  // even multiple of 2^23. The product is within 0.4% of 2^46, so the
+  // difference fits 18 bits. Its rounding increment goes to the next stage.
+  function automatic logic [1:0][47:0] compress(logic [47:0] x, logic [47:0] y, logic [47:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
 
-  assign error = 48'h8000_0000_0000 - (sum2_q + carry2_q);
-  assign error_up = error[22] & ((|error[21:0]) | error[23]);
-  assign error_rounded = error[47:23] + 25'(error_up);
+  logic [1:0][47:0] level1;
+  logic [1:0][47:0] level2;
+  logic [1:0][47:0] level3;
+  logic [47:0]      error;
 
-  logic [24:0] error3_q;
-  logic [23:0] seed3_q;
+  assign level1 = compress(~rows2_q[0], ~rows2_q[1], ~rows2_q[2]);
+  assign level2 = compress(level1[0], level1[1], ~rows2_q[3]);
+  assign level3 = compress(level2[0], level2[1], 48'h4000_0000_0004);
+  assign error = level3[0] + level3[1];
+
+  logic [17:0] error3_q;
+  logic        error_up3_q;
+  logic [22:0] seed3_q;
   logic [4:0]  lead3_q;
   logic        sign3_q;
   logic        zero3_q;
 
   always_ff @(posedge stage_clk[3]) begin
-    error3_q <= error_rounded;
+    error3_q <= error[40:23];
+    error_up3_q <= error[22] & ((|error[21:0]) | error[23]);
     seed3_q <= seed2_q;
     lead3_q <= lead2_q;
     sign3_q <= sign2_q;
     zero3_q <= zero2_q;
   end
 
-  // Newton step product
-  logic [49:0] second_sum;
-  logic [49:0] second_carry;
+  // Newton step y0 dd = y0 2^23 + y0 (dd - 2^23). The tree takes y0 2^23 and
+  // the rounding increment's y0 as one more row, since they share no bits.
+  logic [1:0][47:0] second_rows;
 
-  rpu_booth_mul #(.WIDTH(25)) u_second (
-    .a({1'b0, seed3_q}),
+  rpu_booth_mul #(.A_WIDTH(30), .B_WIDTH(18), .ADDEND(1'b1)) u_second (
+    .a({7'd0, seed3_q}),
     .b(error3_q),
-    .sum(second_sum),
-    .carry(second_carry)
+    .addend({2'b00, seed3_q, seed3_q & {23{error_up3_q}}}),
+    .rows(second_rows)
   );
 
   logic [47:0] sum4_q;
@@ -175,30 +184,30 @@ module rpu_solve_recip (
   logic        zero4_q;
 
   always_ff @(posedge stage_clk[4]) begin
-    sum4_q <= second_sum[47:0];
-    carry4_q <= second_carry[47:0];
+    sum4_q <= second_rows[0];
+    carry4_q <= second_rows[1];
     lead4_q <= lead3_q;
     sign4_q <= sign3_q;
     zero4_q <= zero3_q;
   end
 
-  // Round, clamp below 2^23 and apply the sign
+  // Round and apply the sign, with one incrementer: -(y + up) is ~y + !up.
+  // Over all 2^23 normalised operands y1 stays below 2^23, so the clamp of
+  // the definition never acts and is not built.
   logic [47:0] refined;
   logic        refined_up;
-  logic [24:0] refined_rounded;
-  logic [22:0] clamped;
+  logic [23:0] rounded;
 
   assign refined = sum4_q + carry4_q;
   assign refined_up = refined[22] & ((|refined[21:0]) | refined[23]);
-  assign refined_rounded = refined[47:23] + 25'(refined_up);
-  assign clamped = (|refined_rounded[24:23]) ? 23'h7fffff : refined_rounded[22:0];
+  assign rounded = ({1'b0, refined[45:23]} ^ {24{sign4_q}}) + 24'(sign4_q ^ refined_up);
 
   logic [23:0] result_q;
   logic [4:0]  lead5_q;
   logic        zero5_q;
 
   always_ff @(posedge stage_clk[5]) begin
-    result_q <= zero4_q ? 24'd0 : (sign4_q ? -{1'b0, clamped} : {1'b0, clamped});
+    result_q <= zero4_q ? 24'd0 : rounded;
     lead5_q <= zero4_q ? 5'd0 : lead4_q;
     zero5_q <= zero4_q;
   end

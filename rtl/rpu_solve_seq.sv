@@ -105,14 +105,22 @@ module rpu_solve_seq
 
   assign mom_ready = enter;
 
-  // Row start
+  // Row start. The row number is registered on the way into the row wait, so
+  // that the pose compare starts from flops.
   logic [7:0] row_wanted;
   logic       snap_wait;
   logic       pose_match;
   logic       pose_stale;
   logic       setup_go;
 
-  assign row_wanted = mom.first_of_frame ? 8'd0 : ty_q + 8'd1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_wanted <= '0;
+    end else if (state_q != ROW) begin
+      row_wanted <= mom.first_of_frame ? 8'd0 : ty_q + 8'd1;
+    end
+  end
+
   assign snap_wait = mom.first_of_frame && !snap_done_q;
   assign snap_take = state_q == ROW && snap_wait && snap_valid && count_q == '0;
   assign pose_stale = packet_row < {1'b0, row_wanted};
@@ -136,7 +144,6 @@ module rpu_solve_seq
     position_d = position_q;
     valid_d = valid_q;
     fetch = 1'b0;
-    address = '0;
 
     case (state_q)
       IDLE: begin
@@ -154,7 +161,6 @@ module rpu_solve_seq
         if (!iteration_end) begin
           position_d = position_q + 7'd1;
           fetch = 1'b1;
-          address = position_d;
         end else if ((advanced | 4'(enter)) != '0) begin
           position_d = '0;
           valid_d = advanced | 4'(enter);
@@ -170,7 +176,6 @@ module rpu_solve_seq
           state_d = SETUP;
           position_d = '0;
           fetch = 1'b1;
-          address = 7'(SETUP_START);
         end
       end
 
@@ -178,7 +183,6 @@ module rpu_solve_seq
         if (!setup_end) begin
           position_d = position_q + 7'd1;
           fetch = 1'b1;
-          address = 7'(SETUP_START) + position_d;
         end else if (enter) begin
           state_d = LOOP;
           position_d = '0;
@@ -191,8 +195,27 @@ module rpu_solve_seq
     endcase
   end
 
-  // Microcode fetch
+  // Microcode fetch. The address comes from the state alone, and the decisions
+  // above only choose between the word and a blank one.
   ucode_word_t rom_word;
+
+  always_comb begin
+    address = '0;
+    case (state_q)
+      LOOP: begin
+        if (!iteration_end) begin
+          address = position_q + 7'd1;
+        end
+      end
+      ROW: address = 7'(SETUP_START);
+      SETUP: begin
+        if (!setup_end) begin
+          address = 7'(SETUP_START) + position_q + 7'd1;
+        end
+      end
+      IDLE: address = '0;
+    endcase
+  end
 
   rpu_solve_ucode #(.PIPE_COUNT(PIPE_COUNT)) u_rom (
     .addr(address),
@@ -258,12 +281,17 @@ module rpu_solve_seq
     end
   end
 
-  // Stage 0 tile
+  // Stage 0 tile. These registers load at every point where a tile may enter,
+  // whether one does or not, because a stage 0 without a tile writes nothing.
+  // That keeps the wide load enable off the mom_valid path.
+  logic       boundary;
   moments_t   tile_mom_q;
   logic [7:0] tile_tx_q;
 
+  assign boundary = state_q == IDLE || iteration_end || setup_end;
+
   always_ff @(posedge clk) begin
-    if (enter) begin
+    if (boundary) begin
       tile_mom_q <= mom;
       tile_tx_q <= tx_q;
     end
@@ -311,7 +339,7 @@ module rpu_solve_seq
     if (capture) begin
       queue_h_q[slot_of_stage_q[word.out_stage]][word.out_idx] <= bypass[word.out_src[1:0]];
     end
-    if (enter) begin
+    if (boundary && room) begin
       queue_tx_q[tail_q] <= tx_q;
       queue_ty_q[tail_q] <= ty_q;
       queue_first_q[tail_q] <= mom.first_of_frame;

@@ -243,6 +243,37 @@ module rpu_solve_datapath_tb;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
 
+    // With +recip_all, every 24-bit operand goes through the reciprocal once.
+    if ($test$plusargs("recip_all")) begin
+      logic [28:0] want [0:6];
+      stage_valid = '1;
+      rcp_src = 3'd0;
+      for (int x = 0; x < (1 << 24) + 6; x++) begin
+        @(negedge clk);
+        if (x >= 6) begin
+          rcp_checked++;
+          if (rcp_result !== want[5][28:5]) begin
+            errors++;
+            if (errors < 10) begin
+              $display("recip of %h: %h, expected %h", 24'(x - 6), rcp_result, want[5][28:5]);
+            end
+          end
+        end
+        for (int k = 6; k > 0; k--) begin
+          want[k] = want[k-1];
+        end
+        rcp_issue = x < (1 << 24);
+        read_data[0] = 24'(x);
+        want[0] = reciprocal(24'(x));
+      end
+      if (errors == 0 && rcp_checked == (1 << 24)) begin
+        $display("PASS: all %0d reciprocal operands", rcp_checked);
+      end else begin
+        $error("FAIL: %0d mismatches in %0d reciprocals", errors, rcp_checked);
+      end
+      $finish;
+    end
+
     repeat (20000) begin
       @(negedge clk);
       cycle++;
