@@ -392,9 +392,9 @@ module rpu_config_tb;
     // frame counter and busy
     for (int i = 0; i < 5; i++) begin
       core_pulse(frame_done, 1 + i % 3);
-      repeat (10) @(negedge clk);
+      repeat (2) @(negedge clk);
     end
-    repeat (12) @(negedge hclk);
+    repeat (60) @(negedge hclk);
     expect_read(12'h02c, 32'd5);
     busy = 1'b1;
     repeat (12) @(negedge hclk);
@@ -471,15 +471,14 @@ module rpu_config_tb;
     end
 
     $display("%0d transfers, %0d errors", transfers_done, errors);
-    if (errors == 0) $display("PASS");
-    else $display("FAIL");
+    if (errors != 0) $fatal(1, "FAIL");
+    $display("PASS");
     $finish;
   end
 
   initial begin
     #200000;
-    $error("watchdog");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
 endmodule

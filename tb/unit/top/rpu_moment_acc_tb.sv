@@ -259,15 +259,14 @@ module rpu_moment_acc_tb;
       errors++;
     end
     $display("%0d records, %0d snapshot requests, %0d errors", records, snap_requests, errors);
-    if (errors == 0) $display("PASS");
-    else $display("FAIL");
+    if (errors != 0) $fatal(1, "FAIL");
+    $display("PASS");
     $finish;
   end
 
   initial begin
     #200000;
-    $error("watchdog");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
 endmodule
