@@ -63,16 +63,16 @@ module rpu_footprint
     P_IDLE, P_FRAME, P_READ, P_WAIT, P_POINTS, P_SETUP, P_ISSUE, P_SHIFT
   } prefetch_state_t;
 
-  // texel box of one tile, inclusive
+  // box of one tile in 1/256 texel, inclusive
   typedef struct packed {
-    logic signed [14:0] x_min;
-    logic signed [14:0] x_max;
-    logic signed [14:0] y_min;
-    logic signed [14:0] y_max;
+    logic signed [22:0] x_min;
+    logic signed [22:0] x_max;
+    logic signed [22:0] y_min;
+    logic signed [22:0] y_max;
   } box_t;
 
   localparam box_t BOX_EMPTY = '{
-    x_min: 15'sh3fff, x_max: -15'sh4000, y_min: 15'sh3fff, y_max: -15'sh4000
+    x_min: 23'sh3fffff, x_max: -23'sh400000, y_min: 23'sh3fffff, y_max: -23'sh400000
   };
 
   //--------------------------------------------------------------------------
@@ -306,8 +306,8 @@ module rpu_footprint
   // tile's left band, each at rows 0 and 7.
   //
   // The box is only an estimate, so we map at 1/256 texel from terms cut
-  // down before the products. The cut loses less than 19/256 texel, and
-  // each point is widened by that much, so the box never shrinks.
+  // down before the products. The cut loses less than 19/256 texel, and the
+  // finished box is widened by that much, so it never shrinks.
   localparam int CUT_MARGIN = 19;
 
   logic signed [4:0]  point_column;
@@ -315,18 +315,19 @@ module rpu_footprint
   logic               point_enable;
   logic               product_valid_q;
   logic [1:0]         product_box_q;
+  logic signed [21:0] base_x_q;
+  logic signed [21:0] base_y_q;
   logic signed [16:0] column_x_q;
   logic signed [16:0] column_y_q;
+  logic signed [11:0] cut_h1_q;
+  logic signed [11:0] cut_h4_q;
   logic signed [14:0] row_x_q;
   logic signed [14:0] row_y_q;
-  logic signed [22:0] point_x;
-  logic signed [22:0] point_y;
+  logic               row_select_q;
   logic               point_valid_q;
   logic [1:0]         point_box_q;
-  logic signed [14:0] point_x_lo_q;
-  logic signed [14:0] point_x_hi_q;
-  logic signed [14:0] point_y_lo_q;
-  logic signed [14:0] point_y_hi_q;
+  logic signed [22:0] point_x_q;
+  logic signed [22:0] point_y_q;
 
   always_comb begin
     unique case (p_point_q[3:1])
@@ -355,20 +356,23 @@ module rpu_footprint
     end
 
     product_box_q <= point_box;
+    base_x_q      <= $signed(rd_h[2][23:2]);
+    base_y_q      <= $signed(rd_h[5][23:2]);
     column_x_q    <= 17'($signed(rd_h[0][23:12])) * 17'(point_column);
     column_y_q    <= 17'($signed(rd_h[3][23:12])) * 17'(point_column);
-    row_x_q       <= p_point_q[0] ? 15'($signed(rd_h[1][23:12])) * 15'sd7 : 15'sd0;
-    row_y_q       <= p_point_q[0] ? 15'($signed(rd_h[4][23:12])) * 15'sd7 : 15'sd0;
+    row_select_q  <= p_point_q[0];
 
-    point_box_q  <= product_box_q;
-    point_x_lo_q <= 15'((point_x - 23'(CUT_MARGIN)) >>> 8);
-    point_x_hi_q <= 15'((point_x + 23'(CUT_MARGIN)) >>> 8);
-    point_y_lo_q <= 15'((point_y - 23'(CUT_MARGIN)) >>> 8);
-    point_y_hi_q <= 15'((point_y + 23'(CUT_MARGIN)) >>> 8);
+    // Row 7's term is the same for all twelve points, so it is formed once
+    // from registered values and is ready by the first point on row 7.
+    cut_h1_q <= $signed(rd_h[1][23:12]);
+    cut_h4_q <= $signed(rd_h[4][23:12]);
+    row_x_q  <= 15'(cut_h1_q) * 15'sd7;
+    row_y_q  <= 15'(cut_h4_q) * 15'sd7;
+
+    point_box_q <= product_box_q;
+    point_x_q   <= 23'(base_x_q) + 23'(column_x_q) + (row_select_q ? 23'(row_x_q) : 23'sd0);
+    point_y_q   <= 23'(base_y_q) + 23'(column_y_q) + (row_select_q ? 23'(row_y_q) : 23'sd0);
   end
-
-  assign point_x = 23'($signed(rd_h[2][23:2])) + 23'(column_x_q) + 23'(row_x_q);
-  assign point_y = 23'($signed(rd_h[5][23:2])) + 23'(column_y_q) + 23'(row_y_q);
 
   logic unused_fraction;
   assign unused_fraction = ^{rd_h[0][11:0], rd_h[1][11:0], rd_h[2][1:0],
@@ -380,19 +384,23 @@ module rpu_footprint
     end else if (p_state_q == P_SHIFT) begin
       box_q <= {BOX_EMPTY, box_q[2], box_q[1]};
     end else if (point_valid_q) begin
-      if (point_x_lo_q < box_q[point_box_q].x_min) box_q[point_box_q].x_min <= point_x_lo_q;
-      if (point_x_hi_q > box_q[point_box_q].x_max) box_q[point_box_q].x_max <= point_x_hi_q;
-      if (point_y_lo_q < box_q[point_box_q].y_min) box_q[point_box_q].y_min <= point_y_lo_q;
-      if (point_y_hi_q > box_q[point_box_q].y_max) box_q[point_box_q].y_max <= point_y_hi_q;
+      if (point_x_q < box_q[point_box_q].x_min) box_q[point_box_q].x_min <= point_x_q;
+      if (point_x_q > box_q[point_box_q].x_max) box_q[point_box_q].x_max <= point_x_q;
+      if (point_y_q < box_q[point_box_q].y_min) box_q[point_box_q].y_min <= point_y_q;
+      if (point_y_q > box_q[point_box_q].y_max) box_q[point_box_q].y_max <= point_y_q;
     end
   end
 
-  // Blocks of the finished box, second tap and margin included, clamped to
-  // the source image and cut to the conflict-free window of 8 x 4 blocks.
-  function automatic logic [7:0] block_clamp(input logic signed [15:0] texel,
+  // Blocks of the finished box, with the cut, the second tap and the margin,
+  // clamped to the source image and cut to the conflict-free window of
+  // 8 x 4 blocks.
+  localparam int LOW_WIDEN = CUT_MARGIN + 256 * PF_MARGIN;
+  localparam int HIGH_WIDEN = CUT_MARGIN + 256 * (PF_MARGIN + 1);
+
+  function automatic logic [7:0] block_clamp(input logic signed [23:0] fine,
                                              input logic [7:0] last_block);
     logic signed [12:0] block;
-    block = 13'(texel >>> 3);
+    block = 13'(fine >>> 11);
     if (block < 0) begin
       return 8'd0;
     end else if (block > $signed({5'b0, last_block})) begin
@@ -404,10 +412,10 @@ module rpu_footprint
   logic [7:0] box_bx_lo, box_bx_hi, box_by_lo, box_by_hi;
 
   always_comb begin
-    box_bx_lo = block_clamp(16'(box_q[0].x_min) - 16'(PF_MARGIN), p_tiles_x_m1_q);
-    box_bx_hi = block_clamp(16'(box_q[0].x_max) + 16'(PF_MARGIN + 1), p_tiles_x_m1_q);
-    box_by_lo = block_clamp(16'(box_q[0].y_min) - 16'(PF_MARGIN), p_tiles_y_m1_q);
-    box_by_hi = block_clamp(16'(box_q[0].y_max) + 16'(PF_MARGIN + 1), p_tiles_y_m1_q);
+    box_bx_lo = block_clamp(24'(box_q[0].x_min) - 24'(LOW_WIDEN), p_tiles_x_m1_q);
+    box_bx_hi = block_clamp(24'(box_q[0].x_max) + 24'(HIGH_WIDEN), p_tiles_x_m1_q);
+    box_by_lo = block_clamp(24'(box_q[0].y_min) - 24'(LOW_WIDEN), p_tiles_y_m1_q);
+    box_by_hi = block_clamp(24'(box_q[0].y_max) + 24'(HIGH_WIDEN), p_tiles_y_m1_q);
     if (box_bx_hi - box_bx_lo > 8'd7) box_bx_hi = box_bx_lo + 8'd7;
     if (box_by_hi - box_by_lo > 8'd3) box_by_hi = box_by_lo + 8'd3;
   end

@@ -135,7 +135,9 @@ module rpu_texel_cache
 
   // Tag check, on the held request while the second stage stalls. Every
   // entry compares its tag with the block that a tap of this footprint
-  // would put there, and each tap then picks its entry's result.
+  // would put there, and each tap then picks its entry's result. Prefetches
+  // leave the entries of both stages alone, and a demand replacement is
+  // followed by a cycle without one, so the check needs no forwarding.
   texel_req_t check_req;
   logic [4:0]  check_bx_hi [2];
   logic [5:0]  check_by_hi [2];
@@ -163,14 +165,8 @@ module rpu_texel_cache
       expected = {check_req.frame_parity,
                   (e[4:3] == check_row[0]) ? check_by_hi[0] : check_by_hi[1],
                   (e[2:0] == check_column[0]) ? check_bx_hi[0] : check_bx_hi[1]};
-      // an entry replaced in this cycle holds its new block, not yet valid
-      if (assign_valid && assign_entry == 5'(e)) begin
-        entry_match[e] = assign_tag == expected;
-        entry_hit[e]   = 1'b0;
-      end else begin
-        entry_match[e] = live_q[e] & (tag_q[e] == expected);
-        entry_hit[e]   = entry_match[e] & (&done_q[e]);
-      end
+      entry_match[e] = live_q[e] & (tag_q[e] == expected);
+      entry_hit[e]   = entry_match[e] & (&done_q[e]);
     end
 
     for (int k = 0; k < 4; k++) begin
@@ -218,14 +214,23 @@ module rpu_texel_cache
   // Missing blocks of the held request replace their entries one a cycle,
   // pinned or not. The four blocks of a footprint never share an entry.
   logic       demand_assign;
+  logic       demand_assign_q;
   logic [1:0] demand_tap;
   logic [ENTRIES-1:0] demand_raise;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      demand_assign_q <= 1'b0;
+    end else begin
+      demand_assign_q <= demand_assign;
+    end
+  end
 
   always_comb begin
     demand_assign = 1'b0;
     demand_tap    = '0;
     for (int k = 3; k >= 0; k--) begin
-      if (s2_valid_q && !s2_match_q[k]) begin
+      if (s2_valid_q && !s2_match_q[k] && !demand_assign_q) begin
         demand_assign = 1'b1;
         demand_tap    = 2'(k);
       end
@@ -240,6 +245,10 @@ module rpu_texel_cache
 
     hold_mask = '0;
     for (int k = 0; k < 4; k++) begin
+      if (s1_valid_q) begin
+        hold_mask[{(k[1] ? s1_req_q.y1[4:3] : s1_req_q.y0[4:3]),
+                   (k[0] ? s1_req_q.x1[5:3] : s1_req_q.x0[5:3])}] = 1'b1;
+      end
       if (s2_valid_q) begin
         hold_mask[s2_entry[k]] = 1'b1;
       end
