@@ -49,17 +49,17 @@ module rpu_moment_acc
 
   // running sums of one tile
   typedef struct packed {
-    logic              first_of_frame;
-    logic              last_of_row;
-    logic [6:0]        n;
-    logic signed [9:0] su;
-    logic [11:0]       suu;
-    logic [11:0]       svv;
-    logic [22:0]       sd;
+    logic               first_of_frame;
+    logic               last_of_row;
+    logic [6:0]         n;
+    logic signed [9:0]  su;
+    logic [11:0]        suu;
+    logic [11:0]        svv;
+    logic [22:0]        sd;
     logic signed [23:0] sud;
-    logic [8:0]        row_n;
+    logic [8:0]         row_n;
     logic signed [10:0] row_su;
-    logic [22:0]       row_sd;
+    logic [22:0]        row_sd;
   } sums_t;
 
   logic allowed;
