@@ -191,6 +191,25 @@ module cache_tb;
     end
   end
 
+  // control outputs are known after reset, and the texel port is quiet in it
+  logic rst_seen = 1'b0;
+
+  always @(posedge clk) begin
+    rst_seen <= rst;
+    if (!rst) begin
+      if ($isunknown({th_ready, rd_req, row_valid, td_valid, pf_valid, unpin_valid, src_valid,
+                      tex_req_ready, tex_rsp_valid, tex_arvalid, tex_rready, axi_err,
+                      reads_outstanding, hbuf_active, foot_active, cache_active})) begin
+        fail("a control output is unknown after reset");
+      end
+    end else if (rst_seen) begin
+      if (tex_arvalid !== 1'b0 || tex_rready !== 1'b0 || td_valid !== 1'b0 ||
+          tex_rsp_valid !== 1'b0) begin
+        fail("texel port or descriptor active during reset");
+      end
+    end
+  end
+
   //--------------------------------------------------------------------------
   // scene: frames of tiles with their homographies
   //--------------------------------------------------------------------------
@@ -263,6 +282,7 @@ module cache_tb;
 
   // solve engine side
   int tiles_sent = 0;
+  int restart_tile = 0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -362,6 +382,9 @@ module cache_tb;
       td_ready      <= 1'b0;
       tex_req_valid <= 1'b0;
       tile_done     <= 1'b0;
+      descs.delete();
+      expected.delete();
+      pixel = 0;
     end else begin
       tile_done <= 1'b0;
       if (td_valid && td_ready) begin
@@ -521,6 +544,14 @@ module cache_tb;
           add_frame(f);
         end
       end
+      "reset": begin
+        random_stalls = 1'b1;
+        add_frame(plain_frame(16, 3, 2, 27'h4000));
+        add_frame(plain_frame(16, 3, 2, 27'h8000));
+        restart_tile = tiles.size();
+        add_frame(plain_frame(12, 2, 3, 27'hc000));
+        add_frame(plain_frame(12, 2, 1, 27'h4000));
+      end
       "axi_err": begin
         error_rows = 1'b1;
         add_frame(plain_frame(16, 3, 2, 27'h2000));
@@ -533,9 +564,26 @@ module cache_tb;
     repeat (8) @(posedge clk);
     rst <= 1'b0;
 
+    // A core reset in mid-traffic abandons the first frames, and the memory
+    // drops its reads with it. The frames after it must come out whole.
+    if (test_name == "reset") begin
+      repeat ($urandom_range(1500, 4000)) @(posedge clk);
+      rst <= 1'b1;
+      repeat (32) @(posedge clk);
+      tiles_sent = restart_tile;
+      desc_index = restart_tile;
+      tiles_done = 0;
+      requests = 0;
+      responses = 0;
+      first_request = -1;
+      error_beats = 0;
+      error_events = 0;
+      rst <= 1'b0;
+    end
+
     fork
       begin
-        wait (tiles_done == tiles.size() && responses == requests);
+        wait (tiles_done == tiles.size() - restart_tile && responses == requests);
         repeat (200) @(posedge clk);
       end
       begin
@@ -545,8 +593,8 @@ module cache_tb;
       end
     join_any
 
-    if (requests != 64 * tiles.size()) begin
-      fail($sformatf("%0d requests for %0d tiles", requests, tiles.size()));
+    if (requests != 64 * (tiles.size() - restart_tile)) begin
+      fail($sformatf("%0d requests for %0d tiles", requests, tiles.size() - restart_tile));
     end
     if (desc_index != tiles.size()) begin
       fail($sformatf("%0d descriptors for %0d tiles", desc_index, tiles.size()));
@@ -563,7 +611,7 @@ module cache_tb;
 
     rate = 1000.0 * requests / (last_request - first_request + 1);
     $display("%s: %0d tiles, %0d footprints in %0d cycles, %0.1f per 1000 cycles, %0d error beats",
-             test_name, tiles.size(), requests, last_request - first_request + 1, rate,
+             test_name, tiles.size() - restart_tile, requests, last_request - first_request + 1, rate,
              error_beats);
     if (test_name == "smooth" && rate < 940.0) begin
       fail($sformatf("rate %0.1f is below 940 footprints per 1000 cycles", rate));
