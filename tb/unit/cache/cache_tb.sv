@@ -64,9 +64,19 @@ module cache_tb;
   logic [127:0] tex_rdata;
   logic        axi_err, reads_outstanding;
   logic        hbuf_active, foot_active, cache_active;
+  logic        fetch_clk;
+
+  // the three units share one root clock gate, opened as at the top level
+  rpu_clock_gate u_cg_fetch (
+    .clk(clk),
+    .enable(hbuf_active | foot_active | cache_active | th_valid | tex_req_valid | tile_done |
+            rst),
+    .scan_en(scan_en),
+    .gclk(fetch_clk)
+  );
 
   rpu_hbuf u_hbuf (
-    .clk(clk), .rst(rst), .scan_en(scan_en),
+    .clk(fetch_clk), .rst(rst), .scan_en(scan_en),
     .th_valid(th_valid), .th_ready(th_ready), .th(th),
     .rd_req(rd_req), .rd_row(rd_row), .rd_tx(rd_tx), .rd_valid(rd_valid), .rd_h(rd_h),
     .row_valid(row_valid), .row_last_tx(row_last_tx), .row_ty(row_ty),
@@ -75,7 +85,7 @@ module cache_tb;
   );
 
   rpu_footprint u_foot (
-    .clk(clk), .rst(rst), .scan_en(scan_en),
+    .clk(fetch_clk), .rst(rst), .scan_en(scan_en),
     .rd_req(rd_req), .rd_row(rd_row), .rd_tx(rd_tx), .rd_valid(rd_valid), .rd_h(rd_h),
     .row_valid(row_valid), .row_last_tx(row_last_tx), .row_ty(row_ty),
     .row_first(row_first), .row_parity(row_parity), .row_wcfg(row_wcfg),
@@ -89,7 +99,7 @@ module cache_tb;
   );
 
   rpu_texel_cache u_cache (
-    .clk(clk), .rst(rst), .scan_en(scan_en),
+    .clk(fetch_clk), .rst(rst), .scan_en(scan_en),
     .tex_req_valid(tex_req_valid), .tex_req_ready(tex_req_ready), .tex_req(tex_req),
     .tex_rsp_valid(tex_rsp_valid), .tex_rsp(tex_rsp),
     .pf_valid(pf_valid), .pf_ready(pf_ready), .pf_bx(pf_bx), .pf_by(pf_by),
@@ -280,9 +290,22 @@ module cache_tb;
     end
   endfunction
 
-  // solve engine side
+  // solve engine side; with random stalls, each frame after the first waits
+  // until the units have gone idle and their clock has stopped
   int tiles_sent = 0;
   int restart_tile = 0;
+  int idle_cycles = 0;
+  int gated_cycles = 0;
+  bit all_idle;
+
+  assign all_idle = !hbuf_active && !foot_active && !cache_active;
+
+  always @(posedge clk) begin
+    idle_cycles <= all_idle ? idle_cycles + 1 : 0;
+    if (!rst && !(u_cg_fetch.enable)) begin
+      gated_cycles <= gated_cycles + 1;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -293,7 +316,9 @@ module cache_tb;
       end
       if (!th_valid || th_ready) begin
         if (tiles_sent < tiles.size() &&
-            (!random_stalls || $urandom_range(2) != 0)) begin
+            (!random_stalls || $urandom_range(2) != 0) &&
+            !(random_stalls && tiles[tiles_sent].first_of_frame && tiles_sent != restart_tile &&
+              idle_cycles < 20)) begin
           th_valid <= 1'b1;
           th       <= tiles[tiles_sent];
         end else begin
@@ -602,6 +627,12 @@ module cache_tb;
     if (reads_outstanding || outstanding != 0) begin
       fail("texel reads still outstanding at the end");
     end
+    if (!all_idle) begin
+      fail("a unit is still active at the end");
+    end
+    if (random_stalls && gated_cycles == 0) begin
+      fail("the units' clock was never stopped");
+    end
     if (error_events != error_beats) begin
       fail($sformatf("%0d error events for %0d error beats", error_events, error_beats));
     end
@@ -610,9 +641,9 @@ module cache_tb;
     end
 
     rate = 1000.0 * requests / (last_request - first_request + 1);
-    $display("%s: %0d tiles, %0d footprints in %0d cycles, %0.1f per 1000 cycles, %0d error beats",
+    $display("%s: %0d tiles, %0d footprints in %0d cycles, %0.1f per 1000 cycles, %0d error beats, clock stopped for %0d cycles",
              test_name, tiles.size() - restart_tile, requests, last_request - first_request + 1, rate,
-             error_beats);
+             error_beats, gated_cycles);
     if (test_name == "smooth" && rate < 940.0) begin
       fail($sformatf("rate %0.1f is below 940 footprints per 1000 cycles", rate));
     end
