@@ -569,6 +569,14 @@ module cache_tb;
           add_frame(f);
         end
       end
+      "wide": begin
+        f = plain_frame(256, 2, 4, 27'h10000);
+        f.jitter = 1.5;
+        add_frame(f);
+        add_frame(plain_frame(1, 1, 2, 27'h4000));
+        add_frame(plain_frame(3, 1, 2, 27'h4000));
+        add_frame(plain_frame(1, 3, 2, 27'h8000));
+      end
       "reset": begin
         random_stalls = 1'b1;
         add_frame(plain_frame(16, 3, 2, 27'h4000));
