@@ -370,6 +370,10 @@ module rpu_warp
   end
 
   // fractions and flags waiting for their texels
+  //
+  // The head is kept in a register, read ahead with the next read pointer, so that the
+  // filter's first stage sees no multiplexer. A write to the entry being read ahead is
+  // taken straight into the head.
   typedef struct packed {
     logic [4:0] fraction_x;
     logic [4:0] fraction_y;
@@ -379,9 +383,24 @@ module rpu_warp
   localparam int PENDING_BITS = $clog2(CREDITS);
 
   pending_t pending_q [CREDITS];
+  pending_t pending_in;
+  pending_t pending_head;
   logic [PENDING_BITS-1:0] pending_write;
   logic [PENDING_BITS-1:0] pending_read;
-  pending_t pending_head;
+  logic [PENDING_BITS-1:0] pending_read_next;
+
+  assign pending_in = '{
+    fraction_x: request_q[request_head].fraction_x,
+    fraction_y: request_q[request_head].fraction_y,
+    flags: request_q[request_head].flags[2:0]
+  };
+
+  always_comb begin
+    pending_read_next = pending_read;
+    if (tex_rsp_valid) begin
+      pending_read_next = pending_read == PENDING_BITS'(CREDITS - 1) ? '0 : pending_read + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -391,23 +410,16 @@ module rpu_warp
       if (issue) begin
         pending_write <= pending_write == PENDING_BITS'(CREDITS - 1) ? '0 : pending_write + 1'b1;
       end
-      if (tex_rsp_valid) begin
-        pending_read <= pending_read == PENDING_BITS'(CREDITS - 1) ? '0 : pending_read + 1'b1;
-      end
+      pending_read <= pending_read_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      pending_q[pending_write] <= '{
-        fraction_x: request_q[request_head].fraction_x,
-        fraction_y: request_q[request_head].fraction_y,
-        flags: request_q[request_head].flags[2:0]
-      };
+      pending_q[pending_write] <= pending_in;
     end
+    pending_head <= issue && pending_write == pending_read_next ? pending_in : pending_q[pending_read_next];
   end
-
-  assign pending_head = pending_q[pending_read];
 
   // filter and pixel port
   logic filtered_valid;
