@@ -1,8 +1,8 @@
 // Pose input of the solve engine. Words are registered at the pins, pass a
-// two-word skid buffer and are narrowed into a one-packet buffer, which also
-// holds the packet's row number. The sequencer uses or drops the packet.
-// After a core reset, packets are dropped while the accumulator waits for
-// depth_tuser and then until one starts with pose_user.
+// two-word skid buffer and are narrowed into the packet buffer, which holds one
+// packet ahead. The sequencer uses a packet, which copies it to the current
+// pose read by the row setup program, or drops it. While the accumulator waits
+// for depth_tuser after a core reset, packets are dropped as they arrive.
 module rpu_pose_port (
   input  logic                  clk,
   input  logic                  rst,
@@ -16,11 +16,10 @@ module rpu_pose_port (
   input  logic                  depth_wait,
 
   output logic                  packet_valid,
-  output logic [8:0]            packet_row,
-  output logic [11:0][23:0]     packet_words,
-  input  logic                  packet_release,
-  input  logic                  realign,
-  input  logic [7:0]            realign_row,
+  output logic                  packet_user,
+  input  logic                  packet_use,
+  input  logic                  packet_drop,
+  output logic [11:0][23:0]     pose_words,
 
   output logic                  busy
 );
@@ -95,73 +94,63 @@ module rpu_pose_port (
   assign narrowed = (round_up && raw[31:8] == 24'h7fffff) ? 24'h7fffff
                   : raw[31:8] + 24'(round_up);
 
-  // Packet buffer
-  logic        dropping_q;
-  logic        locked_q;
-  logic [3:0]  index_q;
-  logic [8:0]  last_row_q;
-  logic [8:0]  row_q;
-  logic        word_last;
-  logic        word_user;
-  logic        first_word;
-  logic        drop_start;
+  // Packet ahead
+  logic              dropping_q;
+  logic              user_q;
+  logic [3:0]        index_q;
+  logic [11:0][23:0] ahead_q;
+  logic              word_last;
+  logic              first_word;
+  logic              store;
 
   assign word_last = head_word[32];
-  assign word_user = head_word[33];
   assign first_word = index_q == 4'd0 && !dropping_q;
-    assign drop_start = depth_wait || (!locked_q && !word_user);
+  assign store = pop && !dropping_q && !(first_word && depth_wait);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       full_q <= 1'b0;
       dropping_q <= 1'b0;
-      locked_q <= 1'b0;
+      user_q <= 1'b0;
       index_q <= '0;
-      last_row_q <= '0;
-      row_q <= '0;
     end else begin
-      if (depth_wait) begin
-        locked_q <= 1'b0;
-      end
-
-      if (packet_release) begin
+      if (packet_use || packet_drop) begin
         full_q <= 1'b0;
       end
 
-      if (realign) begin
-        last_row_q <= {1'b0, realign_row};
+      if (pop && (dropping_q || (first_word && depth_wait))) begin
+        dropping_q <= !word_last;
       end
 
-      if (pop) begin
-        if (first_word && drop_start) begin
-          dropping_q <= !word_last;
-        end else if (dropping_q) begin
-          dropping_q <= !word_last;
+      if (store) begin
+        if (first_word) begin
+          user_q <= head_word[33];
+        end
+        if (word_last) begin
+          full_q <= 1'b1;
+          index_q <= '0;
         end else begin
-          if (first_word) begin
-            row_q <= word_user ? 9'd0 : last_row_q + 9'd1;
-            last_row_q <= word_user ? 9'd0 : last_row_q + 9'd1;
-            locked_q <= 1'b1;
-          end
-          if (word_last) begin
-            full_q <= 1'b1;
-            index_q <= '0;
-          end else begin
-            index_q <= index_q + 4'd1;
-          end
+          index_q <= index_q + 4'd1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && !dropping_q && !(first_word && drop_start)) begin
-      packet_words[index_q] <= narrowed;
+    if (store) begin
+      ahead_q[index_q] <= narrowed;
     end
   end
 
   assign packet_valid = full_q;
-  assign packet_row = row_q;
+  assign packet_user = user_q;
+
+  // Current pose, kept until the next packet is used so that a row can reuse it
+  always_ff @(posedge clk) begin
+    if (packet_use) begin
+      pose_words <= ahead_q;
+    end
+  end
 
   assign busy = pin_valid_q || skid_count_q != 2'd0 || (pose_valid & ready_q);
 

@@ -37,11 +37,10 @@ module rpu_solve
 
   // Pose port
   logic              packet_valid;
-  logic [8:0]        packet_row;
-  logic [11:0][23:0] packet_words;
-  logic              packet_release;
-  logic              realign;
-  logic [7:0]        realign_row;
+  logic              packet_user;
+  logic              packet_use;
+  logic              packet_drop;
+  logic [11:0][23:0] pose_words;
   logic              pose_busy;
 
   rpu_pose_port u_pose (
@@ -54,11 +53,10 @@ module rpu_solve
     .pose_user(pose_user),
     .depth_wait(depth_wait),
     .packet_valid(packet_valid),
-    .packet_row(packet_row),
-    .packet_words(packet_words),
-    .packet_release(packet_release),
-    .realign(realign),
-    .realign_row(realign_row),
+    .packet_user(packet_user),
+    .packet_use(packet_use),
+    .packet_drop(packet_drop),
+    .pose_words(pose_words),
     .busy(pose_busy)
   );
 
@@ -81,11 +79,10 @@ module rpu_solve
     .snap(snap),
     .snap_take(snap_take),
     .packet_valid(packet_valid),
-    .packet_row(packet_row),
-    .packet_words(packet_words),
-    .packet_release(packet_release),
-    .realign(realign),
-    .realign_row(realign_row),
+    .packet_user(packet_user),
+    .packet_use(packet_use),
+    .packet_drop(packet_drop),
+    .pose_words(pose_words),
     .pose_err(pose_err),
     .th_valid(th_valid),
     .th_ready(th_ready),

@@ -214,18 +214,30 @@ module rpu_solve_recip (
 
   assign result = result_q;
 
-  // Exponent and zero flag slots
-  logic slot_write;
+  // Exponent and zero flag slots, with the value being written forwarded to
+  // operations issued in the same cycle
+  logic            slot_write;
+  logic [3:0][4:0] exponent_q;
+  logic [3:0]      zero_flag_q;
 
   assign slot_write = valid_q[5] & (setup_q[5] | stage_valid[stage_q[5]]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      exponent <= '0;
-      zero_flag <= '0;
+      exponent_q <= '0;
+      zero_flag_q <= '0;
     end else if (slot_write) begin
-      exponent[slot_q[5]] <= lead5_q;
-      zero_flag[slot_q[5]] <= zero5_q;
+      exponent_q[slot_q[5]] <= lead5_q;
+      zero_flag_q[slot_q[5]] <= zero5_q;
+    end
+  end
+
+  always_comb begin
+    exponent = exponent_q;
+    zero_flag = zero_flag_q;
+    if (slot_write) begin
+      exponent[slot_q[5]] = lead5_q;
+      zero_flag[slot_q[5]] = zero5_q;
     end
   end
 

@@ -22,11 +22,10 @@ module rpu_solve_seq
   output logic                  snap_take,
 
   input  logic                  packet_valid,
-  input  logic [8:0]            packet_row,
-  input  logic [11:0][23:0]     packet_words,
-  output logic                  packet_release,
-  output logic                  realign,
-  output logic [7:0]            realign_row,
+  input  logic                  packet_user,
+  output logic                  packet_use,
+  output logic                  packet_drop,
+  input  logic [11:0][23:0]     pose_words,
   output logic                  pose_err,
 
   output logic                  th_valid,
@@ -105,32 +104,40 @@ module rpu_solve_seq
 
   assign mom_ready = enter;
 
-  // Row start. The row number is registered on the way into the row wait, so
-  // that the pose compare starts from flops.
-  logic [7:0] row_wanted;
-  logic       snap_wait;
-  logic       pose_match;
-  logic       pose_stale;
-  logic       setup_go;
+  // Row start. Row 0 of a frame takes the first packet with pose_user and
+  // drops the others. A later row takes a packet without pose_user, and reuses
+  // the current pose when the packet has pose_user (the frame ran short of
+  // packets) or when none comes for 65,536 cycles.
+  logic        row_first;
+  logic        snap_wait;
+  logic        pose_ready;
+  logic        pose_reuse;
+  logic        setup_go;
+  logic [15:0] pose_wait_q;
+  logic [7:0]  row_number;
+
+  assign row_first = mom.first_of_frame;
+  assign row_number = row_first ? 8'd0 : ty_q + 8'd1;
+  assign snap_wait = row_first && !snap_done_q;
+  assign snap_take = state_q == ROW && snap_wait && snap_valid && count_q == '0;
+  assign pose_ready = state_q == ROW && (!snap_wait || snap_take);
+
+  assign packet_use = pose_ready && packet_valid && (packet_user == row_first);
+  assign packet_drop = pose_ready && packet_valid && row_first && !packet_user;
+  assign pose_reuse = pose_ready && !row_first
+                   && ((packet_valid && packet_user) || pose_wait_q == 16'hffff);
+  assign setup_go = packet_use || pose_reuse;
+  assign setup_end = state_q == SETUP && 32'(position_q) == SETUP_LEN - 1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_wanted <= '0;
-    end else if (state_q != ROW) begin
-      row_wanted <= mom.first_of_frame ? 8'd0 : ty_q + 8'd1;
+      pose_wait_q <= '0;
+      pose_err <= 1'b0;
+    end else begin
+      pose_wait_q <= (state_q == ROW && !packet_valid) ? pose_wait_q + 16'd1 : 16'd0;
+      pose_err <= packet_drop || pose_reuse;
     end
   end
-
-  assign snap_wait = mom.first_of_frame && !snap_done_q;
-  assign snap_take = state_q == ROW && snap_wait && snap_valid && count_q == '0;
-  assign pose_stale = packet_row < {1'b0, row_wanted};
-  assign pose_match = state_q == ROW && (!snap_wait || snap_take) && packet_valid;
-  assign setup_go = pose_match && !pose_stale;
-  assign setup_end = state_q == SETUP && 32'(position_q) == SETUP_LEN - 1;
-
-  assign realign = setup_go && packet_row != {1'b0, row_wanted};
-  assign realign_row = row_wanted;
-  assign packet_release = (pose_match && pose_stale) || setup_end;
 
   // Sequence
   state_t      state_d;
@@ -256,7 +263,7 @@ module rpu_solve_seq
       end
       if (setup_go) begin
         tx_q <= '0;
-        ty_q <= row_wanted;
+        ty_q <= row_number;
       end
       if (setup_end) begin
         row_open_q <= 1'b1;
@@ -273,13 +280,6 @@ module rpu_solve_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pose_err <= 1'b0;
-    end else begin
-      pose_err <= pose_match && packet_row != {1'b0, row_wanted};
-    end
-  end
 
   // Stage 0 tile. These registers load at every point where a tile may enter,
   // whether one does or not, because a stage 0 without a tile writes nothing.
@@ -313,7 +313,7 @@ module rpu_solve_seq
     inputs[8] = tile_mom_q.svd;
     inputs[10] = 24'(tile_tx_q);
     inputs[11] = 24'(ty_q);
-    inputs[23:12] = packet_words;
+    inputs[23:12] = pose_words;
     inputs[24] = cfg_q.fx;
     inputs[25] = cfg_q.fy;
     inputs[26] = cfg_q.cx;

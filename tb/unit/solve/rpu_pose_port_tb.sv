@@ -1,4 +1,4 @@
-// Pose port: narrowing, row numbers, drops after reset, realignment and rate
+// Pose port: narrowing, user flags, drops after reset, use and drop, and rate
 module rpu_pose_port_tb;
 
   logic clk = 1'b0;
@@ -13,11 +13,10 @@ module rpu_pose_port_tb;
   logic              pose_user;
   logic              depth_wait;
   logic              packet_valid;
-  logic [8:0]        packet_row;
-  logic [11:0][23:0] packet_words;
-  logic              packet_release;
-  logic              realign;
-  logic [7:0]        realign_row;
+  logic              packet_user;
+  logic              packet_use;
+  logic              packet_drop;
+  logic [11:0][23:0] pose_words;
   logic              busy;
 
   rpu_pose_port u_port (
@@ -30,11 +29,10 @@ module rpu_pose_port_tb;
     .pose_user(pose_user),
     .depth_wait(depth_wait),
     .packet_valid(packet_valid),
-    .packet_row(packet_row),
-    .packet_words(packet_words),
-    .packet_release(packet_release),
-    .realign(realign),
-    .realign_row(realign_row),
+    .packet_user(packet_user),
+    .packet_use(packet_use),
+    .packet_drop(packet_drop),
+    .pose_words(pose_words),
     .busy(busy)
   );
 
@@ -103,54 +101,52 @@ module rpu_pose_port_tb;
     return packet;
   endfunction
 
-  // Consumer: checks each packet, then uses or drops it after a while
-  int   last_row = -1;
-  int   realign_to = -1;
+  // Consumer: checks each packet, then uses or drops it after a while. A used
+  // packet becomes the current pose, and a dropped one leaves it as it was.
+  packet_t current;
+  logic    have_current = 1'b0;
 
   initial begin
-    packet_release = 1'b0;
-    realign = 1'b0;
-    realign_row = '0;
+    packet_use = 1'b0;
+    packet_drop = 1'b0;
     forever begin
       @(negedge clk);
-      packet_release = 1'b0;
-      realign = 1'b0;
+      packet_use = 1'b0;
+      packet_drop = 1'b0;
+      if (have_current) begin
+        for (int i = 0; i < 12; i++) begin
+          if (pose_words[i] !== narrow(current.words[i])) begin
+            errors++;
+            $display("current pose word %0d: %h, expected %h", i, pose_words[i],
+                     narrow(current.words[i]));
+            break;
+          end
+        end
+      end
       if (packet_valid) begin
         packet_t want;
-        int row;
         if (expected.size() == 0) begin
           errors++;
-          $display("unexpected packet, row %0d", packet_row);
-          packet_release = 1'b1;
+          $display("unexpected packet");
+          packet_drop = 1'b1;
           continue;
         end
         want = expected.pop_front();
-        row = want.user ? 0 : last_row + 1;
-        if (packet_row !== 9'(row)) begin
+        if (packet_user !== want.user) begin
           errors++;
-          $display("packet %0d: row %0d, expected %0d", delivered, packet_row, row);
-        end
-        for (int i = 0; i < 12; i++) begin
-          if (packet_words[i] !== narrow(want.words[i])) begin
-            errors++;
-            $display("packet %0d word %0d: %h, expected %h from %h", delivered, i,
-                     packet_words[i], narrow(want.words[i]), want.words[i]);
-          end
+          $display("packet %0d: pose_user %b, expected %b", delivered, packet_user, want.user);
         end
         delivered++;
-        last_row = row;
         if (stall) begin
           repeat ($urandom_range(0, 20)) @(negedge clk);
         end
-        if (realign_to >= 0) begin
-          realign = 1'b1;
-          realign_row = 8'(realign_to);
-          last_row = realign_to;
-          realign_to = -1;
-          @(negedge clk);
-          realign = 1'b0;
+        if ($urandom_range(0, 3) == 0) begin
+          packet_drop = 1'b1;
+        end else begin
+          packet_use = 1'b1;
+          current = want;
+          have_current = 1'b1;
         end
-        packet_release = 1'b1;
       end
     end
   end
@@ -177,28 +173,20 @@ module rpu_pose_port_tb;
     repeat (5) @(negedge clk);
     depth_wait = 1'b0;
 
-    // dropped until a packet starts with pose_user
-    send(make_packet(1'b0, 3), 1'b0);
+    // every packet is delivered with its pose_user flag
     for (int k = 0; k < 6; k++) begin
-      send(make_packet(k == 0, 3 * k), 1'b1);
+      send(make_packet(k % 3 == 0, 3 * k), 1'b1);
     end
 
-    // a lost packet: the consumer realigns row 6 to row 9
-    wait (expected.size() == 0 && !packet_valid);
-    realign_to = 9;
-    send(make_packet(1'b0, 4), 1'b1);
-    send(make_packet(1'b0, 5), 1'b1);
-    send(make_packet(1'b1, 6), 1'b1);
-    send(make_packet(1'b0, 7), 1'b1);
-
-    // a reset in the accumulator drops packets again until pose_user
+    // a reset in the accumulator drops packets again
     wait (expected.size() == 0 && !packet_valid);
     repeat (3) @(negedge clk);
     depth_wait = 1'b1;
-    send(make_packet(1'b0, 8), 1'b0);
-    depth_wait = 1'b0;
+    send(make_packet(1'b1, 8), 1'b0);
     send(make_packet(1'b0, 9), 1'b0);
-    send(make_packet(1'b1, 10), 1'b1);
+    depth_wait = 1'b0;
+    send(make_packet(1'b0, 10), 1'b1);
+    send(make_packet(1'b1, 12), 1'b1);
 
     // full rate without back-pressure
     wait (expected.size() == 0 && !packet_valid);
@@ -225,9 +213,9 @@ module rpu_pose_port_tb;
       errors++;
       $display("%0d packets not delivered", expected.size());
     end
-    if (delivered != 12) begin
+    if (delivered != 9) begin
       errors++;
-      $display("%0d packets delivered, expected 12", delivered);
+      $display("%0d packets delivered, expected 9", delivered);
     end
     if (errors == 0) begin
       $display("PASS: %0d packets", delivered);

@@ -297,13 +297,6 @@ module rpu_solve_datapath_tb;
           end
         end
       end
-      if (rcp_exponent !== exponent_model || rcp_zero_flag !== zero_model) begin
-        errors++;
-        if (errors < 10) begin
-          $display("recip slots: cycle %0d %h/%b, expected %h/%b", cycle, rcp_exponent,
-                   rcp_zero_flag, exponent_model, zero_model);
-        end
-      end
 
       rd_en = 4'($urandom);
       for (int p = 0; p < 4; p++) begin
@@ -395,10 +388,18 @@ module rpu_solve_datapath_tb;
         end
         execute = !(pred[0] && zero_flag_in[slot]) && !(pred[1] && !zero_flag_in[slot]);
 
-        // slot write of the reciprocal completing now
+        // slot write of the reciprocal completing now, seen in this cycle
         if (rcp_pending[5] && (rcp_setup_pending[5] || stage_valid[rcp_stage_pending[5]])) begin
           exponent_model[rcp_slot_pending[5]] = rcp_expect[5][4:0];
           zero_model[rcp_slot_pending[5]] = rcp_zero_pending[5];
+        end
+        #1;
+        if (rcp_exponent !== exponent_model || rcp_zero_flag !== zero_model) begin
+          errors++;
+          if (errors < 10) begin
+            $display("recip slots: cycle %0d %h/%b, expected %h/%b", cycle, rcp_exponent,
+                     rcp_zero_flag, exponent_model, zero_model);
+          end
         end
 
         for (int s = 5; s > 0; s--) begin

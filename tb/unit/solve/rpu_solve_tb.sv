@@ -1,5 +1,5 @@
 // Solve engine with random gaps on every port, homographies compared bit for bit.
-// Plusargs: +vectors=DIR, +slow, +pose_faults, +core_reset.
+// Plusargs: +vectors=DIR, +slow, +pose_faults, +pose_timeout, +core_reset.
 module rpu_solve_tb
   import rpu_pkg::*;
 #(
@@ -211,18 +211,25 @@ module rpu_solve_tb
     end
   endtask
 
-  // With +pose_faults, a frame of three rows or more whose rows share one pose
-  // gets an extra packet ahead of row 0, which is used and realigned, so the
-  // real one is dropped, and a stale replay of rows 0 and 1 ahead of row 2,
-  // which is dropped. Each of the four packets is a pose error.
+  // With +pose_faults, a frame of three rows or more whose rows share one pose,
+  // and which another frame follows, gets an extra packet without pose_user
+  // ahead of row 0, which is dropped, and loses its last row's packet, while the
+  // next frame's row 0 packet comes early, so the last row reuses the pose and
+  // the packet waits for its row. With +pose_timeout, row 1's packet is lost
+  // too, and that row reuses the pose after 65,536 cycles. Each case is one
+  // pose error.
   int fault_frame = -1;
   int pose_errors_expected = 0;
+  logic timeout;
 
   function automatic logic shared_pose(int frame);
     int first;
     int last;
     first = frame_first_row[frame];
-    last = (frame + 1 < frame_count) ? frame_first_row[frame + 1] : row_count;
+    if (frame + 1 >= frame_count) begin
+      return 1'b0;
+    end
+    last = frame_first_row[frame + 1];
     if (last - first < 3) begin
       return 1'b0;
     end
@@ -237,6 +244,8 @@ module rpu_solve_tb
   // A stale packet, when asked for, goes out once the accumulator has seen
   // depth_tuser and must be dropped for want of pose_user.
   task automatic drive_poses(input int first_row, input logic stale);
+    int early;
+    early = -1;
     for (int r = first_row; r < row_count; r++) begin
       int frame;
       frame = tile_frame[row_first_tile[r]];
@@ -247,12 +256,15 @@ module rpu_solve_tb
       repeat (gap(60)) @(negedge clk);
       if (frame == fault_frame && r == frame_first_row[frame]) begin
         send_packet(r, 1'b0);
+        send_packet(r, 1'b1);
+      end else if (frame == fault_frame && r == frame_first_row[frame] + 1 && timeout) begin
+        continue;
+      end else if (frame == fault_frame && r == frame_first_row[frame + 1] - 1) begin
+        early = frame_first_row[frame + 1];
+        send_packet(early, 1'b1);
+      end else if (r != early) begin
+        send_packet(r, row_user(r));
       end
-      if (frame == fault_frame && r == frame_first_row[frame] + 2) begin
-        send_packet(r - 2, 1'b1);
-        send_packet(r - 1, 1'b0);
-      end
-      send_packet(r, row_user(r));
     end
   endtask
 
@@ -334,17 +346,18 @@ module rpu_solve_tb
     slow = $test$plusargs("slow");
     faults = $test$plusargs("pose_faults");
     core_reset = $test$plusargs("core_reset");
+    timeout = $test$plusargs("pose_timeout");
     load_vectors();
 
-    if (faults) begin
+    if (faults || timeout) begin
       for (int f = 0; f < frame_count && fault_frame < 0; f++) begin
         if (shared_pose(f)) begin
           fault_frame = f;
-          pose_errors_expected = 4;
+          pose_errors_expected = timeout ? 3 : 2;
         end
       end
       if (fault_frame < 0) begin
-        $error("FAIL: +pose_faults needs a frame of three rows or more with one pose");
+        $error("FAIL: +pose_faults needs a frame of three rows or more with one pose, and a frame after it");
         $finish;
       end
     end
@@ -360,7 +373,8 @@ module rpu_solve_tb
     hold_reset(8);
 
     // A core reset strikes while frame 1 is half out. Packets are then dropped
-    // until depth_tuser, and then until pose_user, and frame 1 runs again.
+    // until depth_tuser, and then, each with a pose error, until pose_user, and
+    // frame 1 runs again.
     restart_frame = 0;
     if (core_reset) begin
       if (frame_count < 2) begin
@@ -375,6 +389,7 @@ module rpu_solve_tb
       disable fork;
       hold_reset(32);
       restart_frame = 1;
+      pose_errors_expected = 1;
       checked = frame_first_tile[1];
       tiles_sent = frame_first_tile[1];
       send_packet(frame_first_row[1], 1'b1);
@@ -386,7 +401,7 @@ module rpu_solve_tb
       drive_poses(frame_first_row[restart_frame], core_reset);
     join_none
 
-    while (checked < tile_count && cycles < 400 * tile_count + 20000) begin
+    while (checked < tile_count && cycles < 400 * tile_count + (timeout ? 90000 : 20000)) begin
       @(negedge clk);
     end
     repeat (100) @(negedge clk);
