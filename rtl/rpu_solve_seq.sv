@@ -116,11 +116,17 @@ module rpu_solve_seq
   logic [15:0] pose_wait_q;
   logic [7:0]  row_number;
 
+  // The last cycle of a drain already counts as row wait, so that a row whose
+  // pose is in starts its setup program without a gap.
+  logic        row_wait;
+
+  assign row_wait = state_q == ROW
+                 || (iteration_end && advanced == '0 && mom_valid && head_new_row);
   assign row_first = mom.first_of_frame;
   assign row_number = row_first ? 8'd0 : ty_q + 8'd1;
   assign snap_wait = row_first && !snap_done_q;
-  assign snap_take = state_q == ROW && snap_wait && snap_valid && count_q == '0;
-  assign pose_ready = state_q == ROW && (!snap_wait || snap_take);
+  assign snap_take = row_wait && snap_wait && snap_valid && count_q == '0;
+  assign pose_ready = row_wait && (!snap_wait || snap_take);
 
   assign packet_use = pose_ready && packet_valid && (packet_user == row_first);
   assign packet_drop = pose_ready && packet_valid && row_first && !packet_user;
@@ -172,6 +178,11 @@ module rpu_solve_seq
           position_d = '0;
           valid_d = advanced | 4'(enter);
           fetch = 1'b1;
+        end else if (setup_go) begin
+          state_d = SETUP;
+          position_d = '0;
+          valid_d = '0;
+          fetch = 1'b1;
         end else begin
           state_d = (mom_valid && head_new_row) ? ROW : IDLE;
           valid_d = '0;
@@ -212,6 +223,8 @@ module rpu_solve_seq
       LOOP: begin
         if (!iteration_end) begin
           address = position_q + 7'd1;
+        end else if (advanced == '0 && head_new_row) begin
+          address = 7'(SETUP_START);
         end
       end
       ROW: address = 7'(SETUP_START);

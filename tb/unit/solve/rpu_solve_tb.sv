@@ -1,5 +1,5 @@
 // Solve engine with random gaps on every port, homographies compared bit for bit.
-// Plusargs: +vectors=DIR, +slow, +pose_faults, +pose_timeout, +core_reset.
+// Plusargs: +vectors=DIR, +slow, +rate, +pose_faults, +pose_timeout, +core_reset.
 module rpu_solve_tb
   import rpu_pkg::*;
 #(
@@ -72,10 +72,16 @@ module rpu_solve_tb
   int frame_first_tile [MAX_FRAMES];
   int frame_first_row [MAX_FRAMES];
 
+  int   cycles = 0;
   logic slow;
+  logic rate;
   logic faults;
   logic core_reset;
   int   errors = 0;
+
+  always @(posedge clk) begin
+    cycles <= cycles + 1;
+  end
 
   function automatic moments_t tile_moments(int index);
     return moments_t'(tiles[index + 1][137:0]);
@@ -86,6 +92,9 @@ module rpu_solve_tb
   endfunction
 
   function automatic int gap(int most);
+    if (rate) begin
+      return 0;
+    end
     if (slow) begin
       return $urandom_range(0, most);
     end
@@ -249,7 +258,7 @@ module rpu_solve_tb
     for (int r = first_row; r < row_count; r++) begin
       int frame;
       frame = tile_frame[row_first_tile[r]];
-      wait (tiles_sent > row_first_tile[r]);
+      wait (tiles_sent > row_first_tile[(rate && r > first_row) ? r - 1 : r]);
       if (stale && r == first_row) begin
         send_packet(r, 1'b0);
       end
@@ -310,7 +319,40 @@ module rpu_solve_tb
     th_ready = 1'b0;
     forever begin
       @(negedge clk);
-      th_ready = slow ? $urandom_range(0, 3) == 0 : $urandom_range(0, 5) != 0;
+      th_ready = rate || (slow ? $urandom_range(0, 3) == 0 : $urandom_range(0, 5) != 0);
+    end
+  end
+
+  // With +rate, the first tiles of two rows of a frame enter exactly
+  // (tiles_x + STAGES - 1) II cycles plus the setup program apart.
+  localparam int II = rpu_solve_ucode_pkg::loop_ii(PIPE_COUNT);
+  localparam int STAGES = rpu_solve_ucode_pkg::loop_stages(PIPE_COUNT);
+  localparam int SETUP_LEN = rpu_solve_ucode_pkg::setup_len(PIPE_COUNT);
+
+  int entered = 0;
+  int row_start_cycle = -1;
+  int row_tiles = 0;
+  int rows_timed = 0;
+
+  always @(posedge clk) begin
+    if (!rst && mom_valid && mom_ready) begin
+      if (mom.first_of_frame) begin
+        row_start_cycle = -1;
+      end
+      if (entered == 0 || tile_moments(entered - 1).last_of_row || mom.first_of_frame) begin
+        if (rate && row_start_cycle >= 0 && !mom.first_of_frame) begin
+          rows_timed++;
+          if (cycles - row_start_cycle != (row_tiles + STAGES - 1) * II + SETUP_LEN) begin
+            errors++;
+            $display("row of %0d tiles took %0d cycles, expected %0d", row_tiles,
+                     cycles - row_start_cycle, (row_tiles + STAGES - 1) * II + SETUP_LEN);
+          end
+        end
+        row_start_cycle = cycles;
+        row_tiles = 0;
+      end
+      row_tiles++;
+      entered++;
     end
   end
 
@@ -333,17 +375,13 @@ module rpu_solve_tb
 
   // Run
   int restart_frame;
-  int cycles = 0;
-
-  always @(posedge clk) begin
-    cycles <= cycles + 1;
-  end
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "tests/cases/solve_unit";
     end
     slow = $test$plusargs("slow");
+    rate = $test$plusargs("rate");
     faults = $test$plusargs("pose_faults");
     core_reset = $test$plusargs("core_reset");
     timeout = $test$plusargs("pose_timeout");
@@ -412,6 +450,10 @@ module rpu_solve_tb
     if (pose_errors != pose_errors_expected) begin
       errors++;
       $display("%0d pose errors reported, expected %0d", pose_errors, pose_errors_expected);
+    end
+    if (rate && rows_timed == 0) begin
+      errors++;
+      $display("no row timed");
     end
     if (active) begin
       errors++;
