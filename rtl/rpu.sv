@@ -106,7 +106,7 @@ module rpu
   moments_t    mom;
   logic        depth_wait;
 
-  logic        snap_req, snap_take, snap_valid, snap_busy, frame_enable;
+  logic        snap_req, snap_take, snap_valid, snap_loading, snap_busy, frame_enable;
   frame_cfg_t  snap;
 
   logic        th_valid, th_ready;
@@ -202,6 +202,7 @@ module rpu
     .snap_take(snap_take),
     .snap_valid(snap_valid),
     .snap(snap),
+    .snap_loading(snap_loading),
     .snap_busy(snap_busy),
     .frame_enable(frame_enable),
     .pose_err(pose_err),
@@ -221,6 +222,7 @@ module rpu
     .depth_tlast(depth_tlast),
     .depth_tuser(depth_tuser),
     .frame_enable(frame_enable),
+    .snap_loading(snap_loading),
     .snap_busy(snap_busy),
     .tiles_x_m1(snap.warp.tiles_x_m1),
     .tiles_y_m1(snap.warp.tiles_y_m1),

@@ -29,6 +29,7 @@ module rpu_config
   input  logic        snap_take,
   output logic        snap_valid,
   output frame_cfg_t  snap,
+  output logic        snap_loading,
   output logic        snap_busy,
   output logic        frame_enable,
   input  logic        pose_err,
@@ -218,6 +219,7 @@ module rpu_config
     .snap_take(snap_take),
     .snap_valid(snap_valid),
     .snap(snap),
+    .snap_loading(snap_loading),
     .snap_busy(snap_busy)
   );
 

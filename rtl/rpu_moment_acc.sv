@@ -18,6 +18,7 @@ module rpu_moment_acc
   input  logic        depth_tuser,
 
   input  logic        frame_enable,
+  input  logic        snap_loading,
   input  logic        snap_busy,
   input  logic [7:0]  tiles_x_m1,
   input  logic [7:0]  tiles_y_m1,
@@ -163,10 +164,9 @@ module rpu_moment_acc
   //
   // depth_tready is registered, so it must fall before the next frame's
   // first beat shows up. We follow the frame's position against the grid of
-  // the latest snapshot and close the port after the frame's last beat while
-  // a new frame may not start. Until the snapshot of a frame is committed the
-  // grid is the previous frame's, so a short frame can get its next first
-  // beat into the skid buffer, where it is held all the same.
+  // its snapshot and close the port after the frame's last beat while a new
+  // frame may not start. While the snapshot is still on its way the grid is
+  // not known yet, so the port then closes after every tile.
   logic track_q;
   logic [8:0] track_row_q;
   logic [7:0] track_tile_q;
@@ -175,7 +175,7 @@ module rpu_moment_acc
   logic [7:0] pos_tile, next_tile;
   logic [3:0] pos_beat, next_beat;
   logic next_track;
-  logic frame_complete, next_is_last, close_port;
+  logic frame_complete, next_is_last, tile_boundary, close_port;
 
   always_comb begin
     if (pin_q.user) begin
@@ -211,7 +211,9 @@ module rpu_moment_acc
   assign frame_complete = next_track && next_row > {1'b0, tiles_y_m1};
   assign next_is_last = next_track && next_row == {1'b0, tiles_y_m1}
                         && next_tile == tiles_x_m1 && next_beat == 4'd15;
-  assign close_port = !allowed && (frame_complete || (ready_q && next_is_last));
+  assign tile_boundary = next_track && (next_beat == 4'd0 || (ready_q && next_beat == 4'd15));
+  assign close_port = !allowed && (frame_complete || (ready_q && next_is_last)
+                                   || (snap_loading && tile_boundary));
 
   always_ff @(posedge clk) begin
     if (rst) begin

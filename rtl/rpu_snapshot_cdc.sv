@@ -24,6 +24,7 @@ module rpu_snapshot_cdc
   input  logic       snap_take,
   output logic       snap_valid,
   output frame_cfg_t snap,
+  output logic       snap_loading,
   output logic       snap_busy
 );
 
@@ -98,7 +99,8 @@ module rpu_snapshot_cdc
   end
 
   assign snap_valid = snap_valid_q;
-  assign snap_busy = wanted_q || request_q || loaded_q || snap_valid_q;
+  assign snap_loading = wanted_q || request_q || loaded_q;
+  assign snap_busy = snap_loading || snap_valid_q;
 
   // snapshot registers
   frame_cfg_t loaded_cfg_q;

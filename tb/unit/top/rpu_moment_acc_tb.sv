@@ -4,10 +4,7 @@
 module rpu_moment_acc_tb;
   import rpu_pkg::*;
 
-  localparam int TILES_X = 3;
-  localparam int TILES_Y = 2;
-  localparam int FRAMES = 6;
-  localparam int TILES = TILES_X * TILES_Y;
+  localparam int FRAMES = 12;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -19,6 +16,11 @@ module rpu_moment_acc_tb;
   logic        depth_tuser = 1'b0;
   logic        frame_enable = 1'b1;
   logic        snap_busy = 1'b0;
+  logic        snap_loading = 1'b0;
+  logic [7:0]  tiles_x_m1 = 8'd2;
+  logic [7:0]  tiles_y_m1 = 8'd1;
+  logic [7:0]  next_x_m1 = 8'd2;
+  logic [7:0]  next_y_m1 = 8'd1;
   logic        snap_req;
   logic        depth_wait;
   logic        mom_valid;
@@ -44,9 +46,10 @@ module rpu_moment_acc_tb;
     .depth_tlast(depth_tlast),
     .depth_tuser(depth_tuser),
     .frame_enable(frame_enable),
+    .snap_loading(snap_loading),
     .snap_busy(snap_busy),
-    .tiles_x_m1(8'(TILES_X - 1)),
-    .tiles_y_m1(8'(TILES_Y - 1)),
+    .tiles_x_m1(tiles_x_m1),
+    .tiles_y_m1(tiles_y_m1),
     .snap_req(snap_req),
     .depth_wait(depth_wait),
     .mom_valid(mom_valid),
@@ -59,26 +62,45 @@ module rpu_moment_acc_tb;
   // expected records, in order
   moments_t expected [$];
 
-  // snapshot stand-in: busy from the cycle after a request until it is taken
+  // snapshot stand-in: the grid of a frame arrives some cycles after its
+  // request, and the snapshot stays pending until a random take
+  int load_delay = 0;
   int take_delay = 0;
+  logic [7:0] load_x_m1, load_y_m1;
   logic allowed_q = 1'b1;
+
+  assign snap_busy = snap_loading || take_delay != 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     allowed_q <= frame_enable && !snap_busy && !snap_req;
     if (rst) begin
-      snap_busy <= 1'b0;
+      snap_loading <= 1'b0;
+      take_delay <= 0;
+      tiles_x_m1 <= 8'd255;
+      tiles_y_m1 <= 8'd255;
     end else if (snap_req) begin
       if (!allowed_q) begin
         $error("snap_req while a frame may not start");
         errors++;
       end
       snap_requests++;
-      snap_busy <= 1'b1;
-      take_delay <= 10 + $urandom_range(0, 60);
-    end else if (snap_busy) begin
-      if (take_delay == 0) snap_busy <= 1'b0;
-      else take_delay <= take_delay - 1;
+      snap_loading <= 1'b1;
+      load_x_m1 <= next_x_m1;
+      load_y_m1 <= next_y_m1;
+      load_delay <= $urandom_range(12, 30);
+      take_delay <= $urandom_range(40, 90);
+    end else begin
+      if (snap_loading) begin
+        if (load_delay == 0) begin
+          snap_loading <= 1'b0;
+          tiles_x_m1 <= load_x_m1;
+          tiles_y_m1 <= load_y_m1;
+        end else begin
+          load_delay <= load_delay - 1;
+        end
+      end
+      if (take_delay != 0) take_delay <= take_delay - 1;
     end
   end
 
@@ -196,10 +218,16 @@ module rpu_moment_acc_tb;
     if (!dropping) expected.push_back(tile_moments(first, last));
   endtask
 
-  task automatic send_frame(input int tiles);
-    for (int t = 0; t < tiles; t++) begin
+  // A frame of tiles_x by tiles_y, or only its first tiles. The grid is
+  // handed to the snapshot stand-in with the frame.
+  task automatic send_frame(input int tiles_x, input int tiles_y, input int tiles = 0);
+    int count;
+    count = tiles == 0 ? tiles_x * tiles_y : tiles;
+    next_x_m1 = 8'(tiles_x - 1);
+    next_y_m1 = 8'(tiles_y - 1);
+    for (int t = 0; t < count; t++) begin
       make_tile();
-      send_tile(t == 0, t % TILES_X == TILES_X - 1);
+      send_tile(t == 0, t % tiles_x == tiles_x - 1);
     end
   endtask
 
@@ -229,21 +257,31 @@ module rpu_moment_acc_tb;
       errors++;
     end
 
-    for (int f = 0; f < FRAMES; f++) send_frame(TILES);
+    for (int f = 0; f < FRAMES; f++) begin
+      case (f % 6)
+        0: send_frame(3, 2);
+        1: send_frame(1, 1);
+        2: send_frame(1, 3);
+        3: send_frame(3, 1);
+        4: send_frame(1, 1);
+        default: send_frame(2, 2);
+      endcase
+    end
 
     // reset in mid-frame, then the rest of that frame is dropped
-    send_frame(TILES / 2 + 1);
+    send_frame(3, 2, 4);
     rst = 1'b1;
     dropping = 1'b1;
     repeat (8) @(negedge clk);
     expected.delete();
     rst = 1'b0;
     repeat (2) @(negedge clk);
-    for (int t = 0; t < TILES / 2; t++) begin
+    for (int t = 0; t < 2; t++) begin
       make_tile();
-      send_tile(1'b0, t % TILES_X == TILES_X - 1);
+      send_tile(1'b0, t == 1);
     end
-    for (int f = 0; f < 2; f++) send_frame(TILES);
+    send_frame(3, 2);
+    send_frame(1, 1);
 
     repeat (400) @(negedge clk);
     if (expected.size() != 0) begin
