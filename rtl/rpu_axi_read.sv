@@ -1,4 +1,4 @@
-// AXI4 read master for 32-byte block rows: two 16-byte beats a burst, ID 0.
+// AXI4 read master for 32-byte block rows, two 16-byte beats a burst on ID 0.
 // A burst waits in a next register until fewer than 16 bursts are in flight,
 // then moves to the address pins. Read beats are taken from the pin registers
 // one cycle after they arrive, and a beat with an error response is passed
@@ -156,7 +156,7 @@ module rpu_axi_read #(
   assign axi_err           = axi_err_q;
   assign reads_outstanding = outstanding_q;
 
-  // SLVERR and DECERR both set rresp[1]; rlast is implied by the beat count
+  // SLVERR and DECERR both set rresp[1], and rlast follows from the beat count
   logic unused_inputs;
   assign unused_inputs = tex_rresp[0] ^ tex_rlast;
 

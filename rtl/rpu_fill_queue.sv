@@ -1,4 +1,4 @@
-// Fill word queue of one texel bank; words of a replaced block are dropped
+// Fill word queue of one texel bank, which drops the words of a replaced block
 module rpu_fill_queue #(
   parameter int DEPTH = 4
 ) (

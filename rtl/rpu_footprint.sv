@@ -1,5 +1,5 @@
-// Footprint stage: two walkers over the rows of the homography buffer. The
-// prefetch walker reads each homography once, maps the tile's corners and
+// The footprint stage runs two walkers over the rows of the homography
+// buffer. The prefetch walker reads each homography once, maps the tile's corners and
 // the neighbours' seam-band corners through it without the perspective
 // divide, and asks the texel cache for every block of each finished box
 // under the tile's pin slot. The descriptor walker keeps a window of left,
@@ -60,8 +60,8 @@ module rpu_footprint
   endfunction
 
   typedef enum logic [2:0] {
-    P_IDLE, P_FRAME, P_READ, P_WAIT, P_POINTS, P_SETUP, P_ISSUE, P_SHIFT
-  } prefetch_state_t;
+    IDLE, FRAME, READ, WAIT, POINTS, SETUP, ISSUE, SHIFT
+  } walker_state_t;
 
   // box of one tile in 1/256 texel, inclusive
   typedef struct packed {
@@ -127,32 +127,32 @@ module rpu_footprint
   // homography buffer reads, one at a time
   //--------------------------------------------------------------------------
 
-  logic       d_read_want;
-  logic [7:0] d_read_tx;
-  logic       d_read_self;
-  logic       p_read_want;
-  logic [7:0] p_read_tx;
+  logic       window_read_want;
+  logic [7:0] window_read_tx;
+  logic       window_read_self;
+  logic       prefetch_read_want;
+  logic [7:0] prefetch_read_tx;
   logic       read_free;
-  logic       d_read;
-  logic       p_read;
+  logic       window_read;
+  logic       prefetch_read;
   logic [1:0] read_busy_q;
   logic [1:0] read_owner_q;
   logic [1:0] read_self_q;
-  logic       d_return;
-  logic       p_return;
-  logic       d_buf_q;
-  logic       p_buf_q;
-  prefetch_state_t p_state_q;
+  logic       window_return;
+  logic       prefetch_return;
+  logic       window_row_q;
+  logic       prefetch_row_q;
+  walker_state_t prefetch_state_q;
 
   // The buffer's output register holds the prefetch walker's homography
   // while its points are mapped, so no other read may start until then.
-  assign read_free = (read_busy_q == 2'b00) & (p_state_q != P_WAIT) & (p_state_q != P_POINTS);
-  assign d_read    = read_free & d_read_want;
-  assign p_read    = read_free & ~d_read_want & p_read_want;
+  assign read_free = (read_busy_q == 2'b00) & (prefetch_state_q != WAIT) & (prefetch_state_q != POINTS);
+  assign window_read    = read_free & window_read_want;
+  assign prefetch_read    = read_free & ~window_read_want & prefetch_read_want;
 
-  assign rd_req = d_read | p_read;
-  assign rd_row = d_read ? d_buf_q : p_buf_q;
-  assign rd_tx  = d_read ? d_read_tx : p_read_tx;
+  assign rd_req = window_read | prefetch_read;
+  assign rd_row = window_read ? window_row_q : prefetch_row_q;
+  assign rd_tx  = window_read ? window_read_tx : prefetch_read_tx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,149 +160,149 @@ module rpu_footprint
     end else begin
       read_busy_q <= {read_busy_q[0], rd_req};
     end
-    read_owner_q <= {read_owner_q[0], d_read};
-    read_self_q  <= {read_self_q[0], d_read_self};
+    read_owner_q <= {read_owner_q[0], window_read};
+    read_self_q  <= {read_self_q[0], window_read_self};
   end
 
-  assign d_return = rd_valid & read_owner_q[1];
-  assign p_return = rd_valid & ~read_owner_q[1];
+  assign window_return = rd_valid & read_owner_q[1];
+  assign prefetch_return = rd_valid & ~read_owner_q[1];
 
   //--------------------------------------------------------------------------
   // prefetch walker
   //--------------------------------------------------------------------------
 
-  logic [1:0] p_done_q;
-  logic [7:0] p_last_tx_q;
-  logic [7:0] p_index_q;
-  logic       p_parity_q;
-  logic [2:0] p_seam_q;
-  logic [7:0] p_tiles_x_m1_q;
-  logic [7:0] p_tiles_y_m1_q;
-  logic [3:0] p_point_q;
-  logic       p_final_q;
+  logic [1:0] prefetch_done_q;
+  logic [7:0] prefetch_last_tx_q;
+  logic [7:0] prefetch_index_q;
+  logic       prefetch_parity_q;
+  logic [2:0] prefetch_seam_q;
+  logic [7:0] prefetch_tiles_x_m1_q;
+  logic [7:0] prefetch_tiles_y_m1_q;
+  logic [3:0] prefetch_point_q;
+  logic       prefetch_final_q;
   box_t [2:0] box_q;
   logic       frame_clear;
   logic       row_start;
-  logic       p_issue_fire;
-  logic       p_issue_end;
+  logic       issue_fire;
+  logic       issue_end;
 
   logic [7:0] bx_lo_q, bx_hi_q, by_hi_q;
   logic [7:0] bx_q, by_q;
 
-  assign row_start   = (p_state_q == P_IDLE) & row_valid[p_buf_q] & ~p_done_q[p_buf_q];
-  assign frame_clear = ~|(slot_busy_q & (p_parity_q ? slot_parity_q : ~slot_parity_q)) &
-                       ~parity_busy[p_parity_q];
-  assign p_read_want = p_state_q == P_READ;
-  assign p_read_tx   = p_index_q;
+  assign row_start   = (prefetch_state_q == IDLE) & row_valid[prefetch_row_q] & ~prefetch_done_q[prefetch_row_q];
+  assign frame_clear = ~|(slot_busy_q & (prefetch_parity_q ? slot_parity_q : ~slot_parity_q)) &
+                       ~parity_busy[prefetch_parity_q];
+  assign prefetch_read_want = prefetch_state_q == READ;
+  assign prefetch_read_tx   = prefetch_index_q;
 
-  assign slot_take       = (p_state_q == P_SETUP) & (in_flight_q < COUNT_BITS'(SLOTS));
-  assign p_issue_fire    = (p_state_q == P_ISSUE) & pf_ready;
-  assign p_issue_end     = p_issue_fire & (bx_q == bx_hi_q) & (by_q == by_hi_q);
-  assign tile_prefetched = p_issue_end;
+  assign slot_take       = (prefetch_state_q == SETUP) & (in_flight_q < COUNT_BITS'(SLOTS));
+  assign issue_fire    = (prefetch_state_q == ISSUE) & pf_ready;
+  assign issue_end     = issue_fire & (bx_q == bx_hi_q) & (by_q == by_hi_q);
+  assign tile_prefetched = issue_end;
 
   // a new frame of this parity replaces the old frame's blocks and source
-  assign src_valid  = (p_state_q == P_FRAME) & frame_clear;
-  assign src_parity = p_parity_q;
+  assign src_valid  = (prefetch_state_q == FRAME) & frame_clear;
+  assign src_parity = prefetch_parity_q;
 
-  logic [26:0] p_base_q;
-  logic [10:0] p_stride_q;
-  assign src_base   = p_base_q;
-  assign src_stride = p_stride_q;
+  logic [26:0] prefetch_base_q;
+  logic [10:0] prefetch_stride_q;
+  assign src_base   = prefetch_base_q;
+  assign src_stride = prefetch_stride_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      p_state_q <= P_IDLE;
-      p_buf_q   <= 1'b0;
-      p_done_q  <= 2'b00;
+      prefetch_state_q <= IDLE;
+      prefetch_row_q   <= 1'b0;
+      prefetch_done_q  <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (row_release[b]) begin
-          p_done_q[b] <= 1'b0;
+          prefetch_done_q[b] <= 1'b0;
         end
       end
 
-      unique case (p_state_q)
-        P_IDLE: begin
+      unique case (prefetch_state_q)
+        IDLE: begin
           if (row_start) begin
-            p_state_q <= row_first[p_buf_q] ? P_FRAME : P_READ;
+            prefetch_state_q <= row_first[prefetch_row_q] ? FRAME : READ;
           end
         end
-        P_FRAME: begin
+        FRAME: begin
           if (frame_clear) begin
-            p_state_q <= P_READ;
+            prefetch_state_q <= READ;
           end
         end
-        P_READ: begin
-          if (p_read) begin
-            p_state_q <= P_WAIT;
+        READ: begin
+          if (prefetch_read) begin
+            prefetch_state_q <= WAIT;
           end
         end
-        P_WAIT: begin
-          if (p_return) begin
-            p_state_q <= P_POINTS;
+        WAIT: begin
+          if (prefetch_return) begin
+            prefetch_state_q <= POINTS;
           end
         end
-        P_POINTS: begin
-          if (p_point_q == 4'd13) begin
-            p_state_q <= (p_index_q != 8'd0) ? P_SETUP : P_SHIFT;
+        POINTS: begin
+          if (prefetch_point_q == 4'd13) begin
+            prefetch_state_q <= (prefetch_index_q != 8'd0) ? SETUP : SHIFT;
           end
         end
-        P_SETUP: begin
+        SETUP: begin
           if (slot_take) begin
-            p_state_q <= P_ISSUE;
+            prefetch_state_q <= ISSUE;
           end
         end
-        P_ISSUE: begin
-          if (p_issue_end) begin
-            if (p_final_q) begin
-              p_state_q         <= P_IDLE;
-              p_done_q[p_buf_q] <= 1'b1;
-              p_buf_q           <= ~p_buf_q;
+        ISSUE: begin
+          if (issue_end) begin
+            if (prefetch_final_q) begin
+              prefetch_state_q         <= IDLE;
+              prefetch_done_q[prefetch_row_q] <= 1'b1;
+              prefetch_row_q           <= ~prefetch_row_q;
             end else begin
-              p_state_q <= P_SHIFT;
+              prefetch_state_q <= SHIFT;
             end
           end
         end
-        P_SHIFT: begin
-          p_state_q <= (p_index_q == p_last_tx_q) ? P_SETUP : P_READ;
+        SHIFT: begin
+          prefetch_state_q <= (prefetch_index_q == prefetch_last_tx_q) ? SETUP : READ;
         end
-        default: p_state_q <= P_IDLE;
+        default: prefetch_state_q <= IDLE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_start) begin
-      p_last_tx_q <= row_last_tx[p_buf_q];
-      p_parity_q  <= row_parity[p_buf_q];
-      p_base_q    <= row_wcfg[p_buf_q].src_base;
-      p_stride_q  <= row_wcfg[p_buf_q].src_stride;
-      p_seam_q    <= (row_wcfg[p_buf_q].seam > 3'd4) ? 3'd4 : row_wcfg[p_buf_q].seam;
-      p_tiles_x_m1_q <= row_wcfg[p_buf_q].tiles_x_m1;
-      p_tiles_y_m1_q <= row_wcfg[p_buf_q].tiles_y_m1;
-      p_index_q   <= '0;
-      p_final_q   <= 1'b0;
-    end else if (p_state_q == P_SHIFT) begin
-      if (p_index_q == p_last_tx_q) begin
-        p_final_q <= 1'b1;
+      prefetch_last_tx_q <= row_last_tx[prefetch_row_q];
+      prefetch_parity_q  <= row_parity[prefetch_row_q];
+      prefetch_base_q    <= row_wcfg[prefetch_row_q].src_base;
+      prefetch_stride_q  <= row_wcfg[prefetch_row_q].src_stride;
+      prefetch_seam_q    <= row_wcfg[prefetch_row_q].seam;
+      prefetch_tiles_x_m1_q <= row_wcfg[prefetch_row_q].tiles_x_m1;
+      prefetch_tiles_y_m1_q <= row_wcfg[prefetch_row_q].tiles_y_m1;
+      prefetch_index_q   <= '0;
+      prefetch_final_q   <= 1'b0;
+    end else if (prefetch_state_q == SHIFT) begin
+      if (prefetch_index_q == prefetch_last_tx_q) begin
+        prefetch_final_q <= 1'b1;
       end else begin
-        p_index_q <= p_index_q + 1'b1;
+        prefetch_index_q <= prefetch_index_q + 1'b1;
       end
     end
 
-    if (p_return) begin
-      p_point_q <= '0;
-    end else if (p_state_q == P_POINTS) begin
-      p_point_q <= p_point_q + 1'b1;
+    if (prefetch_return) begin
+      prefetch_point_q <= '0;
+    end else if (prefetch_state_q == POINTS) begin
+      prefetch_point_q <= prefetch_point_q + 1'b1;
     end
 
     if (slot_take) begin
-      slot_parity_q[issue_slot_q] <= p_parity_q;
+      slot_parity_q[issue_slot_q] <= prefetch_parity_q;
     end
   end
 
-  // Corner k of the homography just read: columns -S and -1 feed the left
-  // tile's right band, 0 and 7 the tile itself, 8 and 7 + S the right
+  // Corner k of the homography just read. Columns -S and -1 feed the left
+  // tile's right band, 0 and 7 the tile itself, and 8 and 7 + S the right
   // tile's left band, each at rows 0 and 7.
   //
   // The box is only an estimate, so we map at 1/256 texel from terms cut
@@ -330,18 +330,18 @@ module rpu_footprint
   logic signed [22:0] point_y_q;
 
   always_comb begin
-    unique case (p_point_q[3:1])
-      3'd0:    point_column = -$signed({2'b00, p_seam_q});
+    unique case (prefetch_point_q[3:1])
+      3'd0:    point_column = -$signed({2'b00, prefetch_seam_q});
       3'd1:    point_column = -5'sd1;
       3'd2:    point_column = 5'sd0;
       3'd3:    point_column = 5'sd7;
       3'd4:    point_column = 5'sd8;
-      default: point_column = 5'sd7 + $signed({2'b00, p_seam_q});
+      default: point_column = 5'sd7 + $signed({2'b00, prefetch_seam_q});
     endcase
-    point_box = (p_point_q[3:1] < 3'd2) ? 2'd0 : (p_point_q[3:1] < 3'd4) ? 2'd1 : 2'd2;
+    point_box = (prefetch_point_q[3:1] < 3'd2) ? 2'd0 : (prefetch_point_q[3:1] < 3'd4) ? 2'd1 : 2'd2;
     unique case (point_box)
-      2'd0:    point_enable = (p_seam_q != 3'd0) & (p_index_q != 8'd0);
-      2'd2:    point_enable = (p_seam_q != 3'd0) & (p_index_q != p_last_tx_q);
+      2'd0:    point_enable = (prefetch_seam_q != 3'd0) & (prefetch_index_q != 8'd0);
+      2'd2:    point_enable = (prefetch_seam_q != 3'd0) & (prefetch_index_q != prefetch_last_tx_q);
       default: point_enable = 1'b1;
     endcase
   end
@@ -351,7 +351,7 @@ module rpu_footprint
       product_valid_q <= 1'b0;
       point_valid_q   <= 1'b0;
     end else begin
-      product_valid_q <= (p_state_q == P_POINTS) & (p_point_q < 4'd12) & point_enable;
+      product_valid_q <= (prefetch_state_q == POINTS) & (prefetch_point_q < 4'd12) & point_enable;
       point_valid_q   <= product_valid_q;
     end
 
@@ -360,7 +360,7 @@ module rpu_footprint
     base_y_q      <= $signed(rd_h[5][23:2]);
     column_x_q    <= 17'($signed(rd_h[0][23:12])) * 17'(point_column);
     column_y_q    <= 17'($signed(rd_h[3][23:12])) * 17'(point_column);
-    row_select_q  <= p_point_q[0];
+    row_select_q  <= prefetch_point_q[0];
 
     // Row 7's term is the same for all twelve points, so it is formed once
     // from registered values and is ready by the first point on row 7.
@@ -381,7 +381,7 @@ module rpu_footprint
   always_ff @(posedge clk) begin
     if (row_start) begin
       box_q <= {BOX_EMPTY, BOX_EMPTY, BOX_EMPTY};
-    end else if (p_state_q == P_SHIFT) begin
+    end else if (prefetch_state_q == SHIFT) begin
       box_q <= {BOX_EMPTY, box_q[2], box_q[1]};
     end else if (point_valid_q) begin
       if (point_x_q < box_q[point_box_q].x_min) box_q[point_box_q].x_min <= point_x_q;
@@ -412,10 +412,10 @@ module rpu_footprint
   logic [7:0] box_bx_lo, box_bx_hi, box_by_lo, box_by_hi;
 
   always_comb begin
-    box_bx_lo = block_clamp(24'(box_q[0].x_min) - 24'(LOW_WIDEN), p_tiles_x_m1_q);
-    box_bx_hi = block_clamp(24'(box_q[0].x_max) + 24'(HIGH_WIDEN), p_tiles_x_m1_q);
-    box_by_lo = block_clamp(24'(box_q[0].y_min) - 24'(LOW_WIDEN), p_tiles_y_m1_q);
-    box_by_hi = block_clamp(24'(box_q[0].y_max) + 24'(HIGH_WIDEN), p_tiles_y_m1_q);
+    box_bx_lo = block_clamp(24'(box_q[0].x_min) - 24'(LOW_WIDEN), prefetch_tiles_x_m1_q);
+    box_bx_hi = block_clamp(24'(box_q[0].x_max) + 24'(HIGH_WIDEN), prefetch_tiles_x_m1_q);
+    box_by_lo = block_clamp(24'(box_q[0].y_min) - 24'(LOW_WIDEN), prefetch_tiles_y_m1_q);
+    box_by_hi = block_clamp(24'(box_q[0].y_max) + 24'(HIGH_WIDEN), prefetch_tiles_y_m1_q);
     if (box_bx_hi - box_bx_lo > 8'd7) box_bx_hi = box_bx_lo + 8'd7;
     if (box_by_hi - box_by_lo > 8'd3) box_by_hi = box_by_lo + 8'd3;
   end
@@ -427,7 +427,7 @@ module rpu_footprint
       by_hi_q <= box_by_hi;
       bx_q    <= box_bx_lo;
       by_q    <= box_by_lo;
-    end else if (p_issue_fire) begin
+    end else if (issue_fire) begin
       if (bx_q == bx_hi_q) begin
         bx_q <= bx_lo_q;
         by_q <= by_q + 1'b1;
@@ -437,136 +437,136 @@ module rpu_footprint
     end
   end
 
-  assign pf_valid  = p_state_q == P_ISSUE;
+  assign pf_valid  = prefetch_state_q == ISSUE;
   assign pf_bx     = bx_q;
   assign pf_by     = by_q;
-  assign pf_parity = p_parity_q;
+  assign pf_parity = prefetch_parity_q;
   assign pf_slot   = issue_slot_q;
 
   //--------------------------------------------------------------------------
   // descriptor walker
   //--------------------------------------------------------------------------
 
-  logic        d_active_q;
-  logic        d_released_q;
-  logic [7:0]  d_last_tx_q;
-  logic [7:0]  d_ty_q;
-  logic        d_first_q;
-  logic        d_parity_q;
-  warp_cfg_t   d_wcfg_q;
-  logic [8:0]  d_read_index_q;
-  logic [7:0]  win_tx_q;
-  logic        win_ready;
+  logic        window_active_q;
+  logic        window_released_q;
+  logic [7:0]  window_last_tx_q;
+  logic [7:0]  window_ty_q;
+  logic        window_first_q;
+  logic        window_parity_q;
+  warp_cfg_t   window_wcfg_q;
+  logic [8:0]  window_read_index_q;
+  logic [7:0]  window_tx_q;
+  logic        window_ready;
   logic [8:0]  read_limit;
-  logic        d_start;
-  logic        d_release;
-  logic        d_row_end;
+  logic        window_start;
+  logic        window_release;
+  logic        window_row_end;
   logic        td_valid_q;
-  homography_t win_left_q;
-  homography_t win_self_q;
-  homography_t win_right_q;
+  homography_t window_left_q;
+  homography_t window_self_q;
+  homography_t window_right_q;
 
-  assign d_start    = ~d_active_q & row_valid[d_buf_q];
-  assign read_limit = ({1'b0, win_tx_q} + 9'd1 < {1'b0, d_last_tx_q}) ?
-                      {1'b0, win_tx_q} + 9'd1 : {1'b0, d_last_tx_q};
-  assign d_read_want = d_active_q & (d_read_index_q <= read_limit);
-  assign d_read_tx   = d_read_index_q[7:0];
-  assign d_read_self = d_read_index_q == {1'b0, win_tx_q};
-  assign win_ready   = d_active_q & ~d_read_want & (read_busy_q == 2'b00);
+  assign window_start    = ~window_active_q & row_valid[window_row_q];
+  assign read_limit = ({1'b0, window_tx_q} + 9'd1 < {1'b0, window_last_tx_q}) ?
+                      {1'b0, window_tx_q} + 9'd1 : {1'b0, window_last_tx_q};
+  assign window_read_want = window_active_q & (window_read_index_q <= read_limit);
+  assign window_read_tx   = window_read_index_q[7:0];
+  assign window_read_self = window_read_index_q == {1'b0, window_tx_q};
+  assign window_ready   = window_active_q & ~window_read_want & (read_busy_q == 2'b00);
 
   assign td_load   = td_valid_q & td_ready;
-  assign d_row_end = td_load & (win_tx_q == d_last_tx_q);
-  assign d_release = d_active_q & ~d_released_q & (d_read_index_q > {1'b0, d_last_tx_q}) &
-                     (read_busy_q == 2'b00) & p_done_q[d_buf_q];
+  assign window_row_end = td_load & (window_tx_q == window_last_tx_q);
+  assign window_release = window_active_q & ~window_released_q & (window_read_index_q > {1'b0, window_last_tx_q}) &
+                     (read_busy_q == 2'b00) & prefetch_done_q[window_row_q];
 
   always_comb begin
     row_release = 2'b00;
-    row_release[d_buf_q] = d_release;
+    row_release[window_row_q] = window_release;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      d_active_q   <= 1'b0;
-      d_released_q <= 1'b0;
-      d_buf_q      <= 1'b0;
+      window_active_q   <= 1'b0;
+      window_released_q <= 1'b0;
+      window_row_q      <= 1'b0;
       td_valid_q   <= 1'b0;
     end else begin
-      if (d_start) begin
-        d_active_q   <= 1'b1;
-        d_released_q <= 1'b0;
-      end else if (d_row_end) begin
-        d_active_q <= 1'b0;
-        d_buf_q    <= ~d_buf_q;
+      if (window_start) begin
+        window_active_q   <= 1'b1;
+        window_released_q <= 1'b0;
+      end else if (window_row_end) begin
+        window_active_q <= 1'b0;
+        window_row_q    <= ~window_row_q;
       end
-      if (d_release) begin
-        d_released_q <= 1'b1;
+      if (window_release) begin
+        window_released_q <= 1'b1;
       end
 
-      td_valid_q <= win_ready & (ahead_q != '0) & ~td_load;
+      td_valid_q <= window_ready & (ahead_q != '0) & ~td_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_start) begin
-      d_last_tx_q    <= row_last_tx[d_buf_q];
-      d_ty_q         <= row_ty[d_buf_q];
-      d_first_q      <= row_first[d_buf_q];
-      d_parity_q     <= row_parity[d_buf_q];
-      d_wcfg_q       <= row_wcfg[d_buf_q];
-      d_read_index_q <= '0;
-      win_tx_q       <= '0;
+    if (window_start) begin
+      window_last_tx_q    <= row_last_tx[window_row_q];
+      window_ty_q         <= row_ty[window_row_q];
+      window_first_q      <= row_first[window_row_q];
+      window_parity_q     <= row_parity[window_row_q];
+      window_wcfg_q       <= row_wcfg[window_row_q];
+      window_read_index_q <= '0;
+      window_tx_q       <= '0;
     end else begin
-      if (d_read) begin
-        d_read_index_q <= d_read_index_q + 1'b1;
+      if (window_read) begin
+        window_read_index_q <= window_read_index_q + 1'b1;
       end
       if (td_load) begin
-        win_tx_q <= win_tx_q + 1'b1;
+        window_tx_q <= window_tx_q + 1'b1;
       end
     end
   end
 
   // The warp copies the descriptor when it takes it, so the window itself
   // is the descriptor and moves on by one tile at each take.
-  logic win_left_gclk, win_self_gclk, win_right_gclk;
-  logic d_return_self, d_return_right;
+  logic left_gclk, self_gclk, right_gclk;
+  logic window_return_self, window_return_right;
 
-  assign d_return_self  = d_return & read_self_q[1];
-  assign d_return_right = d_return & ~read_self_q[1];
+  assign window_return_self  = window_return & read_self_q[1];
+  assign window_return_right = window_return & ~read_self_q[1];
 
   rpu_clock_gate u_cg_left (
-    .clk(clk), .enable(td_load | rst), .scan_en(scan_en), .gclk(win_left_gclk)
+    .clk(clk), .enable(td_load | rst), .scan_en(scan_en), .gclk(left_gclk)
   );
   rpu_clock_gate u_cg_self (
-    .clk(clk), .enable(td_load | d_return_self | rst), .scan_en(scan_en), .gclk(win_self_gclk)
+    .clk(clk), .enable(td_load | window_return_self | rst), .scan_en(scan_en), .gclk(self_gclk)
   );
   rpu_clock_gate u_cg_right (
-    .clk(clk), .enable(d_return_right | rst), .scan_en(scan_en), .gclk(win_right_gclk)
+    .clk(clk), .enable(window_return_right | rst), .scan_en(scan_en), .gclk(right_gclk)
   );
 
-  always_ff @(posedge win_left_gclk) begin
-    win_left_q <= win_self_q;
+  always_ff @(posedge left_gclk) begin
+    window_left_q <= window_self_q;
   end
 
-  always_ff @(posedge win_self_gclk) begin
-    win_self_q <= d_return_self ? rd_h : win_right_q;
+  always_ff @(posedge self_gclk) begin
+    window_self_q <= window_return_self ? rd_h : window_right_q;
   end
 
-  always_ff @(posedge win_right_gclk) begin
-    win_right_q <= rd_h;
+  always_ff @(posedge right_gclk) begin
+    window_right_q <= rd_h;
   end
 
   always_comb begin
-    td.h_self         = win_self_q;
-    td.h_left         = win_left_q;
-    td.h_right        = win_right_q;
-    td.left_valid     = win_tx_q != 8'd0;
-    td.right_valid    = win_tx_q != d_last_tx_q;
-    td.tx             = win_tx_q;
-    td.ty             = d_ty_q;
-    td.first_of_frame = d_first_q & (win_tx_q == 8'd0);
-    td.last_of_row    = win_tx_q == d_last_tx_q;
-    td.frame_parity   = d_parity_q;
-    td.wcfg           = d_wcfg_q;
+    td.h_self         = window_self_q;
+    td.h_left         = window_left_q;
+    td.h_right        = window_right_q;
+    td.left_valid     = window_tx_q != 8'd0;
+    td.right_valid    = window_tx_q != window_last_tx_q;
+    td.tx             = window_tx_q;
+    td.ty             = window_ty_q;
+    td.first_of_frame = window_first_q & (window_tx_q == 8'd0);
+    td.last_of_row    = window_tx_q == window_last_tx_q;
+    td.frame_parity   = window_parity_q;
+    td.wcfg           = window_wcfg_q;
   end
 
   assign td_valid = td_valid_q;
@@ -581,7 +581,7 @@ module rpu_footprint
     if (rst) begin
       active_q <= 1'b1;
     end else begin
-      active_q <= (p_state_q != P_IDLE) | row_start | d_active_q | d_start | td_valid_q |
+      active_q <= (prefetch_state_q != IDLE) | row_start | window_active_q | window_start | td_valid_q |
                   (in_flight_q != '0) | tile_done | unpin_valid_q | (read_busy_q != '0) |
                   point_valid_q;
     end

@@ -1,6 +1,5 @@
-// Homography buffer: six SRAMs as two row buffers of three, each buffer
-// holding one tile row's homographies at address tx, 64 bits of the 192 in
-// each SRAM. The solve engine fills one buffer while the footprint stage
+// The homography buffer holds two tile rows in six SRAMs, three to a row
+// buffer, with a tile's 192 bits at address tx. The solve engine fills one buffer while the footprint stage
 // reads the other, and a buffer is refilled only after the footprint stage
 // releases it. Each buffer keeps a descriptor of its row, written with the
 // row's last tile.
@@ -32,7 +31,7 @@ module rpu_hbuf
   output logic                  active
 );
 
-  // write side: a tile is written in the cycle it is accepted
+  // write side
   logic       write_row_q;
   logic       accept;
   logic       row_end;
@@ -154,6 +153,9 @@ module rpu_hbuf
     read_row_q <= rd_row;
   end
 
+  // The row buffer select is the one gate between the SRAMs and this
+  // register. The path has time to spare, and one register per SRAM would
+  // add 192 flops.
   rpu_clock_gate u_cg_read (
     .clk(clk), .enable(read_pending_q | rst), .scan_en(scan_en), .gclk(read_gclk)
   );

@@ -1,10 +1,11 @@
-// Texel cache: 32 blocks of 8 x 8 texels in four single-port banks, direct
-// mapped on {by[1:0], bx[2:0]}, filled over AXI4 one block row a burst.
-// The warp's requests pass a registered tag check and stall there until
-// every block of the footprint is valid; missing blocks are fetched at once
-// and replace whatever holds their entries. Prefetches from the footprint
-// stage pin their entries for the requesting tile and never replace a pinned
-// entry. Fill words wait in per-bank queues for cycles the warp leaves free.
+// The texel cache holds 32 blocks of 8 x 8 texels in four single-port banks,
+// direct mapped on {by[1:0], bx[2:0]} and filled over AXI4 a block row a
+// burst.
+// A warp request stalls after a registered tag check until every block of
+// its footprint is valid, and a missing block is fetched at once into its
+// entry, pinned or not. Prefetches pin their entries for the requesting tile
+// and never replace a pinned entry. Fill words wait in per-bank queues for
+// cycles the warp leaves free.
 module rpu_texel_cache
   import rpu_pkg::*;
 #(
@@ -188,7 +189,7 @@ module rpu_texel_cache
     s2_match_q <= tap_match;
   end
 
-  // taps of the second stage: tap k is (x[k % 2], y[k / 2])
+  // second stage taps, tap k at (x[k % 2], y[k / 2])
   logic [3:0][10:0] tap_x;
   logic [3:0][10:0] tap_y;
   logic [3:0][4:0]  s2_entry;
@@ -325,7 +326,7 @@ module rpu_texel_cache
   end
 
   //--------------------------------------------------------------------------
-  // fetch jobs: demand entries first, then prefetches in order
+  // fetch jobs, demand entries ahead of prefetches
   //--------------------------------------------------------------------------
 
   logic [JOB_DEPTH-1:0][4:0] job_q;
@@ -345,13 +346,13 @@ module rpu_texel_cache
   logic       start_parity_q;
   logic       start_free;
 
-  logic        cur_valid_q;
-  logic [4:0]  cur_entry_q;
-  logic [2:0]  cur_row_q;
-  logic [26:0] cur_addr_q;
-  logic [10:0] cur_stride_q;
-  logic        cur_kill;
-  logic        cur_last;
+  logic        current_valid_q;
+  logic [4:0]  current_entry_q;
+  logic [2:0]  current_row_q;
+  logic [26:0] current_addr_q;
+  logic [10:0] current_stride_q;
+  logic        current_kill;
+  logic        current_last;
 
   logic       pick_valid;
   logic [4:0] pick_entry;
@@ -401,8 +402,8 @@ module rpu_texel_cache
     end
   end
 
-  // Start, in two steps: the picked entry's block coordinates, then the
-  // product and sum that give the address of its first row.
+  // The start takes two steps, the picked entry's block coordinates and then
+  // the product and sum that give its first row's address.
   logic        offset_valid_q;
   logic [4:0]  offset_entry_q;
   logic [21:0] offset_q;
@@ -415,7 +416,7 @@ module rpu_texel_cache
 
   assign start_kill  = assign_valid & (assign_entry == start_entry_q);
   assign offset_kill = assign_valid & (assign_entry == offset_entry_q);
-  assign offset_take = offset_valid_q & ~offset_kill & (~cur_valid_q | cur_last);
+  assign offset_take = offset_valid_q & ~offset_kill & (~current_valid_q | current_last);
   assign start_move  = start_valid_q & ~start_kill & (~offset_valid_q | offset_take);
   assign start_free  = ~start_valid_q | start_move;
 
@@ -450,34 +451,34 @@ module rpu_texel_cache
     end
   end
 
-  // issue: eight bursts a block, rows in order
+  // eight bursts a block, rows in order
   logic burst_valid;
   logic burst_ready;
   logic burst_fire;
   logic record_full;
 
-  assign cur_kill    = assign_valid & (assign_entry == cur_entry_q);
-  assign burst_valid = cur_valid_q & ~cur_kill & ~record_full;
-  assign burst_fire  = burst_valid & burst_ready;
-  assign cur_last    = burst_fire & (cur_row_q == 3'd7);
+  assign current_kill = assign_valid & (assign_entry == current_entry_q);
+  assign burst_valid  = current_valid_q & ~current_kill & ~record_full;
+  assign burst_fire   = burst_valid & burst_ready;
+  assign current_last = burst_fire & (current_row_q == 3'd7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cur_valid_q <= 1'b0;
+      current_valid_q <= 1'b0;
     end else if (offset_take) begin
-      cur_valid_q <= 1'b1;
-    end else if (cur_last || cur_kill) begin
-      cur_valid_q <= 1'b0;
+      current_valid_q <= 1'b1;
+    end else if (current_last || current_kill) begin
+      current_valid_q <= 1'b0;
     end
 
     if (offset_take) begin
-      cur_entry_q  <= offset_entry_q;
-      cur_row_q    <= '0;
-      cur_addr_q   <= offset_base_q + 27'(offset_q);
-      cur_stride_q <= offset_stride_q;
+      current_entry_q  <= offset_entry_q;
+      current_row_q    <= '0;
+      current_addr_q   <= offset_base_q + 27'(offset_q);
+      current_stride_q <= offset_stride_q;
     end else if (burst_fire) begin
-      cur_row_q  <= cur_row_q + 1'b1;
-      cur_addr_q <= cur_addr_q + 27'(cur_stride_q);
+      current_row_q  <= current_row_q + 1'b1;
+      current_addr_q <= current_addr_q + 27'(current_stride_q);
     end
   end
 
@@ -546,7 +547,7 @@ module rpu_texel_cache
 
   rpu_axi_read u_axi (
     .clk(clk), .rst(rst), .scan_en(scan_en),
-    .burst_valid(burst_valid), .burst_ready(burst_ready), .burst_addr(cur_addr_q),
+    .burst_valid(burst_valid), .burst_ready(burst_ready), .burst_addr(current_addr_q),
     .beat_valid(beat_valid), .beat_second(beat_second), .beat_data(beat_data),
     .tex_arvalid(tex_arvalid), .tex_arready(tex_arready), .tex_araddr(tex_araddr),
     .tex_arlen(tex_arlen), .tex_arsize(tex_arsize), .tex_arburst(tex_arburst),
@@ -555,8 +556,8 @@ module rpu_texel_cache
     .axi_err(axi_err), .reads_outstanding(reads_outstanding)
   );
 
-  // one record a burst, in issue order; replacing an entry marks its
-  // records dead so that late data is dropped
+  // One record a burst, in issue order. Replacing an entry marks its records
+  // dead, and their beats are dropped.
   logic [RECORDS-1:0][4:0] record_entry_q;
   logic [RECORDS-1:0][2:0] record_row_q;
   logic [RECORDS-1:0]      record_live_q;
@@ -597,13 +598,13 @@ module rpu_texel_cache
       end
     end
     if (burst_fire) begin
-      record_entry_q[record_write_q] <= cur_entry_q;
-      record_row_q[record_write_q]   <= cur_row_q;
+      record_entry_q[record_write_q] <= current_entry_q;
+      record_row_q[record_write_q]   <= current_row_q;
     end
   end
 
-  // beats to fill words: beat b of block row y carries word {y[2:1], b} of
-  // the entry for banks {y[0], 0} and {y[0], 1}
+  // Beat b of block row y carries word {y[2:1], b} of the entry for banks
+  // {y[0], 0} and {y[0], 1}.
   logic [4:0] beat_entry;
   logic [2:0] beat_row;
   logic       beat_live;
@@ -717,7 +718,7 @@ module rpu_texel_cache
   end
 
   //--------------------------------------------------------------------------
-  // response: bank output registers, then texel select
+  // bank output registers and texel select
   //--------------------------------------------------------------------------
 
   logic [3:0][63:0] bank_data;
@@ -797,7 +798,7 @@ module rpu_texel_cache
     end else begin
       active_q <= tex_req_valid | pf_valid | unpin_valid | src_valid | src_valid_q |
                   s1_valid_q | s2_valid_q | s3_valid_q | s4_valid_q | rsp_valid_q |
-                  pf_valid_q | (|need_q) | start_valid_q | offset_valid_q | cur_valid_q |
+                  pf_valid_q | (|need_q) | start_valid_q | offset_valid_q | current_valid_q |
                   (record_count_q != '0) | (|queue_busy) | reads_outstanding |
                   (|read_issued_q);
     end

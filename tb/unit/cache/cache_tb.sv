@@ -221,7 +221,7 @@ module cache_tb;
   end
 
   //--------------------------------------------------------------------------
-  // scene: frames of tiles with their homographies
+  // frames of tiles and their homographies
   //--------------------------------------------------------------------------
 
   typedef struct {
@@ -290,8 +290,8 @@ module cache_tb;
     end
   endfunction
 
-  // solve engine side; with random stalls, each frame after the first waits
-  // until the units have gone idle and their clock has stopped
+  // Solve engine side. With random stalls, each frame after the first waits
+  // until the units have gone idle and their clock has stopped.
   int tiles_sent = 0;
   int restart_tile = 0;
   int idle_cycles = 0;
@@ -329,7 +329,7 @@ module cache_tb;
   end
 
   //--------------------------------------------------------------------------
-  // warp side: one bilinear footprint a cycle, checked in order
+  // warp side, one bilinear footprint a cycle, checked in order
   //--------------------------------------------------------------------------
 
   tile_desc_t descs[$];
