@@ -293,7 +293,6 @@ module rpu_solve_seq
     end
   end
 
-
   // Stage 0 tile. These registers load at every point where a tile may enter,
   // whether one does or not, because a stage 0 without a tile writes nothing.
   // That keeps the wide load enable off the mom_valid path.
@@ -368,7 +367,7 @@ module rpu_solve_seq
       count_q <= '0;
       slot_of_stage_q <= '0;
     end else begin
-      if (iteration_end || state_q == IDLE) begin
+      if (boundary) begin
         slot_of_stage_q <= {slot_of_stage_q[2:0], tail_q};
       end
       if (iteration_end && valid_q[STAGES-1]) begin
