@@ -9,6 +9,10 @@
 module rpu_footprint
   import rpu_pkg::*;
 #(
+  // Six slots keep the pinned tiles of a one-to-one scene inside seven block
+  // columns, one short of the cache's window, so a block that a box missed
+  // still finds its entry free. The box margin is in texels, because a block
+  // on every side would double the blocks that each tile fetches.
   parameter int SLOTS = 6,
   parameter int PF_MARGIN = 0
 ) (
