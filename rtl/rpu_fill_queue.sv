@@ -39,15 +39,29 @@ module rpu_fill_queue #(
   logic                  pop;
   logic                  head_present;
 
+  logic head_live;
+
+  always_comb begin
+    head_live = 1'b0;
+    head_addr = '0;
+    head_data = '0;
+    head_last = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_ptr_q == PTR_BITS'(i)) begin
+        head_live = live_q[i];
+        head_addr = slot_addr[i];
+        head_data = slot_data[i];
+        head_last = slot_last[i];
+      end
+    end
+  end
+
   assign head_present = count_q != '0;
-  assign head_valid   = head_present & live_q[read_ptr_q];
-  assign head_addr    = slot_addr[read_ptr_q];
-  assign head_data    = slot_data[read_ptr_q];
-  assign head_last    = slot_last[read_ptr_q];
+  assign head_valid   = head_present & head_live;
 
   // A dead word leaves without a bank cycle. A full queue stalls the warp for
   // a cycle, so the head is written while at most one word arrives.
-  assign pop = head_present & (head_write | ~live_q[read_ptr_q]);
+  assign pop = head_present & (head_write | ~head_live);
 
   assign count_next = count_q + COUNT_BITS'(push_valid) - COUNT_BITS'(pop);
 

@@ -160,12 +160,14 @@ module rpu_footprint
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_busy_q <= '0;
+      read_busy_q  <= '0;
+      read_owner_q <= '0;
+      read_self_q  <= '0;
     end else begin
-      read_busy_q <= {read_busy_q[0], rd_req};
+      read_busy_q  <= {read_busy_q[0], rd_req};
+      read_owner_q <= {read_owner_q[0], window_read};
+      read_self_q  <= {read_self_q[0], window_read_self};
     end
-    read_owner_q <= {read_owner_q[0], window_read};
-    read_self_q  <= {read_self_q[0], window_read_self};
   end
 
   assign window_return = rd_valid & read_owner_q[1];
@@ -387,11 +389,15 @@ module rpu_footprint
       box_q <= {BOX_EMPTY, BOX_EMPTY, BOX_EMPTY};
     end else if (prefetch_state_q == SHIFT) begin
       box_q <= {BOX_EMPTY, box_q[2], box_q[1]};
-    end else if (point_valid_q) begin
-      if (point_x_q < box_q[point_box_q].x_min) box_q[point_box_q].x_min <= point_x_q;
-      if (point_x_q > box_q[point_box_q].x_max) box_q[point_box_q].x_max <= point_x_q;
-      if (point_y_q < box_q[point_box_q].y_min) box_q[point_box_q].y_min <= point_y_q;
-      if (point_y_q > box_q[point_box_q].y_max) box_q[point_box_q].y_max <= point_y_q;
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        if (point_valid_q && point_box_q == 2'(b)) begin
+          if (point_x_q < box_q[b].x_min) box_q[b].x_min <= point_x_q;
+          if (point_x_q > box_q[b].x_max) box_q[b].x_max <= point_x_q;
+          if (point_y_q < box_q[b].y_min) box_q[b].y_min <= point_y_q;
+          if (point_y_q > box_q[b].y_max) box_q[b].y_max <= point_y_q;
+        end
+      end
     end
   end
 

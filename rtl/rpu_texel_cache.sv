@@ -613,10 +613,22 @@ module rpu_texel_cache
   logic       push_last;
   logic [3:0][63:0] push_data;
 
-  assign beat_entry = record_entry_q[record_read_q];
-  assign beat_row   = record_row_q[record_read_q];
-  assign beat_live  = beat_valid & record_live_q[record_read_q] &
-                      ~(assign_valid & assign_entry == beat_entry);
+  logic record_head_live;
+
+  always_comb begin
+    beat_entry       = '0;
+    beat_row         = '0;
+    record_head_live = 1'b0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_read_q == RECORD_BITS'(i)) begin
+        beat_entry       = record_entry_q[i];
+        beat_row         = record_row_q[i];
+        record_head_live = record_live_q[i];
+      end
+    end
+  end
+
+  assign beat_live = beat_valid & record_head_live & ~(assign_valid & assign_entry == beat_entry);
   assign push_addr  = {beat_entry, beat_row[2:1], beat_second};
   assign push_last  = (beat_row[2:1] == 2'b11) & beat_second;
 
