@@ -1,5 +1,4 @@
-// Solve engine with random gaps on every port, homographies compared bit for bit.
-// Plusargs: +vectors=DIR, +slow, +rate, +pose_faults, +pose_timeout, +core_reset.
+// Solve engine with random gaps on every port, homographies compared bit for bit
 module rpu_solve_tb
   import rpu_pkg::*;
 #(

@@ -1,7 +1,4 @@
-"""Hand-made three-stage solve schedule, with engine bench vectors from the model's simulator.
-
-Usage: python3 tb/unit/solve/synthetic_schedule.py OUTDIR
-"""
+"""Hand-made three-stage solve schedule, with engine bench vectors from the model's simulator."""
 
 import os
 import random
@@ -185,6 +182,8 @@ def write_file(folder, name, values, digits):
 
 
 def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: synthetic_schedule.py OUTDIR")
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
     program = ucode.Program(PIPES, II, STAGES, loop_program(), setup_program(), CONSTANTS)
