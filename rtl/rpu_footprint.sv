@@ -385,7 +385,7 @@ module rpu_footprint
                              rd_h[3][11:0], rd_h[4][11:0], rd_h[5][1:0]};
 
   always_ff @(posedge clk) begin
-    if (row_start) begin
+    if (prefetch_state_q == IDLE) begin
       box_q <= {BOX_EMPTY, BOX_EMPTY, BOX_EMPTY};
     end else if (prefetch_state_q == SHIFT) begin
       box_q <= {BOX_EMPTY, box_q[2], box_q[1]};
