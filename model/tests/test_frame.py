@@ -1,0 +1,314 @@
+"""Tests of the frame model and of the generated top-level cases."""
+
+import os
+import random
+import unittest
+
+from model import cases, frame, warp
+from model.frame import FrameModel, TexelMemory
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests", "cases")
+IDENTITY = ((0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
+
+
+def expand(texel):
+    """The 10-bit pixel that a texel gives when sampled at a texel centre."""
+    pixel = 0
+    for channel in range(3):
+        value = (texel >> (8 * channel)) & 255
+        pixel |= ((1027 * value * 1024 + (1 << 17)) >> 18) << (20 - 10 * channel)
+    return pixel
+
+
+def flat_frame(tiles_x, tiles_y, poses, seam=2, depth=4096):
+    rng = random.Random(5)
+    image = cases.Image(0x1000, 32 * tiles_x, 8 * tiles_x, 8 * tiles_y, rng)
+    scene = cases.Scene(4.0 * tiles_x, 4.0 * tiles_y, (1.0, 0.0, 0.0))
+    f = cases.make_frame(tiles_x, tiles_y, image, scene, poses, seam=seam,
+                         sample=lambda x, y: depth)
+    return f, image
+
+
+# Double-precision mapping, written from the mathematics alone
+
+def read_hex(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    count = int(lines[0], 16)
+    if count != len(lines) - 1:
+        raise ValueError(f"{path}: first line gives {count} lines, file has {len(lines) - 1}")
+    return [int(line, 16) for line in lines[1:]]
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value >> (bits - 1) & 1 else value
+
+
+def solve3(matrix, rhs):
+    rows = [list(map(float, matrix[i])) + [float(rhs[i])] for i in range(3)]
+    for i in range(3):
+        pivot = max(range(i, 3), key=lambda k: abs(rows[k][i]))
+        rows[i], rows[pivot] = rows[pivot], rows[i]
+        for k in range(3):
+            if k != i:
+                scale = rows[k][i] / rows[i][i]
+                rows[k] = [a - scale * b for a, b in zip(rows[k], rows[i])]
+    return [rows[i][3] / rows[i][i] for i in range(3)]
+
+
+def float_plane(samples, tx, ty):
+    """Least-squares inverse depth per metre as a function of source pixel (x, y)."""
+    points = [(8 * tx + c, 8 * ty + r, samples[r][c] / 4096)
+              for r in range(8) for c in range(8) if samples[r][c]]
+    if not points:
+        return [0.0, 0.0, 0.0]
+    n = len(points)
+    sx = sum(p[0] for p in points)
+    sy = sum(p[1] for p in points)
+    sxx = sum(p[0] ** 2 for p in points)
+    syy = sum(p[1] ** 2 for p in points)
+    sxy = sum(p[0] * p[1] for p in points)
+    matrix = [[sxx, sxy, sx], [sxy, syy, sy], [sx, sy, n]]
+    determinant = (sxx * (syy * n - sy * sy) - sxy * (sxy * n - sy * sx)
+                   + sx * (sxy * sy - syy * sx))
+    mean = sum(p[2] for p in points) / n
+    if determinant == 0:
+        return [0.0, 0.0, mean]
+    rhs = [sum(p[0] * p[2] for p in points), sum(p[1] * p[2] for p in points),
+           sum(p[2] for p in points)]
+    return solve3(matrix, rhs)
+
+
+def multiply(a, b):
+    return [[sum(a[i][k] * b[k][j] for k in range(3)) for j in range(3)] for i in range(3)]
+
+
+def float_homography(plane, pose_words, intrinsics, tx, ty):
+    fx, fy = intrinsics[0] / 256, intrinsics[1] / 256
+    cx, cy = signed(intrinsics[2], 24) / 256, signed(intrinsics[3], 24) / 256
+    words = [signed(w, 32) for w in pose_words]
+    rotation = [[words[3 * i + j] / 2 ** 30 for j in range(3)] for i in range(3)]
+    translation = [w / 2 ** 24 for w in words[9:]]
+    k = [[fx, 0, cx], [0, fy, cy], [0, 0, 1]]
+    k_inverse = [[1 / fx, 0, -cx / fx], [0, 1 / fy, -cy / fy], [0, 0, 1]]
+    a = multiply(multiply(k, rotation), k_inverse)
+    b = [sum(k[i][j] * translation[j] for j in range(3)) for i in range(3)]
+    s = 1 - sum(plane[i] * b[i] for i in range(3))
+    left = [[(s if i == j else 0) + b[i] * plane[j] for j in range(3)] for i in range(3)]
+    shift = [[1, 0, 8 * tx], [0, 1, 8 * ty], [0, 0, 1]]
+    return multiply(multiply(left, a), shift)
+
+
+def float_map(h, c, r):
+    w = h[2][0] * c + h[2][1] * r + h[2][2]
+    return ((h[0][0] * c + h[0][1] * r + h[0][2]) / w,
+            (h[1][0] * c + h[1][1] * r + h[1][2]) / w)
+
+
+def float_points(directory, k):
+    """Blended source point in texels of every pixel of frame k, in output order."""
+    config = {}
+    for word in read_hex(os.path.join(directory, f"regs_f{k}.hex")):
+        config[word >> 32] = word & 0xFFFFFFFF
+    grid = config[frame.GRID]
+    tiles_x, tiles_y = (grid & 0xFF) + 1, ((grid >> 16) & 0xFF) + 1
+    seam = min(config[frame.SEAM] & 7, 4)
+    intrinsics = [config[a] for a in (frame.FX, frame.FY, frame.CX, frame.CY)]
+    beats = read_hex(os.path.join(directory, f"depth_f{k}.hex"))
+    pose = read_hex(os.path.join(directory, f"pose_f{k}.hex"))
+    if len(beats) != 16 * tiles_x * tiles_y or len(pose) != 12 * tiles_y:
+        raise ValueError("depth or pose count does not match the grid")
+    points = []
+    for ty in range(tiles_y):
+        words = [w & 0xFFFFFFFF for w in pose[12 * ty:12 * ty + 12]]
+        row = []
+        for tx in range(tiles_x):
+            start = 16 * (ty * tiles_x + tx)
+            samples = [[(beats[start + 2 * r + (c >> 2)] >> (16 * (c & 3))) & 0xFFFF
+                        for c in range(8)] for r in range(8)]
+            row.append(float_homography(float_plane(samples, tx, ty), words, intrinsics,
+                                        tx, ty))
+        weights = {1: [1.0], 2: [1.0, 0.5], 3: [1.0, 11 / 16, 5 / 16],
+                   4: [1.0, 0.75, 0.5, 0.25]}.get(seam, [])
+        for tx in range(tiles_x):
+            for r in range(8):
+                for c in range(8):
+                    x, y = float_map(row[tx], c, r)
+                    if c < seam and tx > 0:
+                        xn, yn = float_map(row[tx - 1], c + 8, r)
+                        weight = weights[c] / 2
+                    elif 7 - c < seam and tx < tiles_x - 1:
+                        xn, yn = float_map(row[tx + 1], c - 8, r)
+                        weight = weights[7 - c] / 2
+                    else:
+                        xn, yn, weight = x, y, 0.0
+                    points.append((x + weight * (xn - x), y + weight * (yn - y)))
+    return points, (tiles_x, tiles_y)
+
+
+class IdentityTest(unittest.TestCase):
+    def test_identity_reproduces_source(self):
+        f, image = flat_frame(4, 2, [IDENTITY] * 2)
+        memory = cases.texel_memory([image])
+        pixels = FrameModel(memory).run(f)["pixels"]
+        expected = []
+        for ty in range(2):
+            for tx in range(4):
+                for r in range(8):
+                    for c in range(8):
+                        x, y = 8 * tx + c, 8 * ty + r
+                        expected.append(expand(image.words[y * image.width + x]))
+        self.assertEqual(len(pixels), 512)
+        self.assertEqual([p[2] for p in pixels], expected)
+
+    def test_stream_flags(self):
+        f, image = flat_frame(3, 2, [IDENTITY] * 2)
+        pixels = FrameModel(cases.texel_memory([image])).run(f)["pixels"]
+        self.assertEqual([i for i, p in enumerate(pixels) if p[0]], [0])
+        self.assertEqual([i for i, p in enumerate(pixels) if p[1]], [191, 383])
+
+    def test_expansion_ends(self):
+        self.assertEqual(expand(0xFFFFFF), 0x3FFFFFFF)
+        self.assertEqual(warp.filter_texels(*[0x00FF00FF] * 4, 13, 29), (1023 << 20) | 1023)
+
+
+class SeamAndClampTest(unittest.TestCase):
+    def test_weights_at_band_distances(self):
+        h_own = [1 << 20, 0, 0, 0, 1 << 20, 0, 0, 0]
+        h_other = [1 << 20, 0, 64 << 10, 0, 1 << 20, 0, 0, 0]
+        tile = {"h_self": h_own, "h_left": h_other, "h_right": h_other, "left": True,
+                "right": True, "seam": 4}
+        shifts = [warp.source_point(tile, c, 0)[0] - 32 * c for c in range(8)]
+        # the left map lies 64 + 8 texels ahead at c + 8, the right one 64 - 8 at c - 8
+        weights = [16, 12, 8, 4]
+        expected = [weights[c] * 72 for c in range(4)] + [weights[7 - c] * 56 for c in range(4, 8)]
+        self.assertEqual(shifts, expected)
+
+    def test_no_band_at_row_ends(self):
+        h_own = [1 << 20, 0, 0, 0, 1 << 20, 0, 0, 0]
+        tile = {"h_self": h_own, "h_left": None, "h_right": None, "left": False,
+                "right": False, "seam": 4}
+        self.assertEqual([warp.source_point(tile, c, 3) for c in range(8)],
+                         [(32 * c, 96) for c in range(8)])
+
+    def test_edge_clamp(self):
+        memory = TexelMemory(0, list(range(64)))
+        config = {"src_base": 0, "src_stride": 32, "tiles_x": 1, "tiles_y": 1}
+        tile = {"h_self": [1 << 20, 0, -(40 << 10), 0, 1 << 20, 100 << 10, 0, 0],
+                "h_left": None, "h_right": None, "left": False, "right": False, "seam": 2}
+        corner = frame.warp_pixel(tile, 0, 0, config, memory)
+        self.assertEqual(corner["taps"], (0, 0, 7, 7))
+        self.assertEqual(corner["texels"], [56] * 4)
+        far = frame.warp_pixel(tile, 7, 7, config, memory)
+        self.assertEqual(far["taps"], (0, 0, 7, 7))
+        tile["h_self"] = [1 << 20, 0, 3 << 10, 0, 1 << 20, 0, 0, 0]
+        right = frame.warp_pixel(tile, 6, 2, config, memory)
+        self.assertEqual(right["taps"], (7, 7, 2, 3))
+
+    def test_error_row_reads_zero(self):
+        memory = TexelMemory(0x100, list(range(1, 257)), error_rows=[0x100 + 64])
+        config = {"src_base": 0x100, "src_stride": 64}
+        self.assertEqual(memory.texel(3, 1, config), 0)
+        self.assertEqual(memory.texel(8, 1, config), 17 + 8)
+        self.assertEqual(memory.texel(3, 0, config), 4)
+        self.assertEqual(memory.read(0x100 + 4 * 256), 0xDEAD0000 | 0x500)
+
+
+class PoseRuleTest(unittest.TestCase):
+    def setUp(self):
+        self.poses = [((0.0, 0.01 * row, 0.0), (0.001 * row, 0.0, 0.0)) for row in range(4)]
+
+    def rows_used(self, streams):
+        port = frame.PosePort()
+        used = []
+        for words, rows in streams:
+            port.send(frame.split_packets(words))
+            used.append([port.take(y) for y in range(rows)])
+        return used, port.error
+
+    def words(self, row):
+        return [w for _, _, w in cases.packet(*self.poses[row], False)]
+
+    def test_in_order(self):
+        used, error = self.rows_used([(cases.pose_stream(self.poses), 4)])
+        self.assertEqual(used[0], [self.words(y) for y in range(4)])
+        self.assertFalse(error)
+
+    def test_lost_packet(self):
+        used, error = self.rows_used([(cases.pose_stream(self.poses, skip={1}), 4)])
+        self.assertEqual(used[0], [self.words(0), self.words(2), self.words(3), self.words(3)])
+        self.assertTrue(error)
+
+    def test_lost_packet_before_next_frame(self):
+        streams = [(cases.pose_stream(self.poses, skip={2}), 4), (cases.pose_stream(self.poses), 4)]
+        used, _ = self.rows_used(streams)
+        self.assertEqual(used[0], [self.words(0), self.words(1), self.words(3), self.words(3)])
+        self.assertEqual(used[1], [self.words(y) for y in range(4)])
+
+    def test_extra_packet_dropped_at_row_zero(self):
+        port = frame.PosePort()
+        port.send(frame.split_packets(cases.pose_stream(self.poses, extra=[self.poses[2]])))
+        first = [port.take(y) for y in range(4)]
+        self.assertFalse(port.error)
+        port.send(frame.split_packets(cases.pose_stream(self.poses[::-1])))
+        second = [port.take(y) for y in range(4)]
+        self.assertTrue(port.error)
+        self.assertEqual(first, [self.words(y) for y in range(4)])
+        self.assertEqual(second, [self.words(3 - y) for y in range(4)])
+
+    def test_bad_packet_refused(self):
+        words = cases.pose_stream(self.poses)
+        with self.assertRaises(ValueError):
+            frame.split_packets(words[:-1])
+
+
+class BasicCaseTest(unittest.TestCase):
+    """Reads tests/cases/basic back and checks it against double precision."""
+
+    directory = os.path.join(CASES, "basic")
+
+    def test_counts(self):
+        meta = read_hex(os.path.join(self.directory, "meta.hex"))
+        self.assertEqual(len(meta), 3 + meta[2])
+        texels = read_hex(os.path.join(self.directory, "texels.hex"))
+        self.assertGreater(len(texels), 0)
+        for k in range(meta[0]):
+            _, (tiles_x, tiles_y) = float_points(self.directory, k)
+            pixels = read_hex(os.path.join(self.directory, f"pixels_f{k}.hex"))
+            self.assertEqual(len(pixels), 64 * tiles_x * tiles_y)
+            self.assertEqual(sum(p >> 33 for p in pixels), 1)
+            self.assertEqual(sum(p >> 32 & 1 for p in pixels), tiles_y)
+
+    def test_mapping_against_double_precision(self):
+        meta = read_hex(os.path.join(self.directory, "meta.hex"))
+        memory = TexelMemory(meta[1], read_hex(os.path.join(self.directory, "texels.hex")))
+        model = FrameModel(memory)
+        for k in range(meta[0]):
+            f = {"regs": [(w >> 32, w & 0xFFFFFFFF) for w in
+                          read_hex(os.path.join(self.directory, f"regs_f{k}.hex"))],
+                 "depth": [(w >> 65, w >> 64 & 1, w & (2 ** 64 - 1)) for w in
+                           read_hex(os.path.join(self.directory, f"depth_f{k}.hex"))],
+                 "pose": [(w >> 33, w >> 32 & 1, w & 0xFFFFFFFF) for w in
+                          read_hex(os.path.join(self.directory, f"pose_f{k}.hex"))]}
+            result = model.run(f)
+            points, _ = float_points(self.directory, k)
+            expected = read_hex(os.path.join(self.directory, f"pixels_f{k}.hex"))
+            self.assertEqual([p[2] for p in result["pixels"]], [p & 0xFFFFFFFF for p in expected])
+            config = result["config"]
+            index = 0
+            worst = 0.0
+            for row in result["homographies"]:
+                for tx in range(len(row)):
+                    tile = frame.tile_description(row, tx, config["seam"])
+                    for r in range(8):
+                        for c in range(8):
+                            xb, yb = warp.source_point(tile, c, r)
+                            x, y = points[index]
+                            worst = max(worst, abs(xb / 32 - x), abs(yb / 32 - y))
+                            index += 1
+            self.assertLess(worst, 1 / 16, f"frame {k}")
+
+
+if __name__ == "__main__":
+    unittest.main()
