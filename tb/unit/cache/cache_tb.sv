@@ -307,15 +307,26 @@ module cache_tb;
     end
   end
 
+  // With +solve_ii=N a tile leaves the solve engine at most every N cycles,
+  // and a row's first tile 2N cycles after the row before. The smooth run
+  // takes 60, the engine's rate.
+  int solve_ii = 0;
+  int solve_wait = 0;
+
   always @(posedge clk) begin
     if (rst) begin
       th_valid <= 1'b0;
+      solve_wait = 0;
     end else begin
+      if (solve_wait > 0) begin
+        solve_wait--;
+      end
       if (th_valid && th_ready) begin
         tiles_sent++;
+        solve_wait = th.last_of_row ? 2 * solve_ii : solve_ii;
       end
       if (!th_valid || th_ready) begin
-        if (tiles_sent < tiles.size() &&
+        if (tiles_sent < tiles.size() && solve_wait == 0 &&
             (!random_stalls || $urandom_range(2) != 0) &&
             !(random_stalls && tiles[tiles_sent].first_of_frame && tiles_sent != restart_tile &&
               idle_cycles < 20)) begin
@@ -521,6 +532,9 @@ module cache_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("solve_ii=%d", solve_ii)) begin
+      solve_ii = (test_name == "smooth") ? 60 : 0;
     end
     void'($urandom(seed));
     random_stalls = 1'b0;
