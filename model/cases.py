@@ -5,7 +5,7 @@ import os
 import random
 import sys
 
-from . import frame
+from . import frame, warp
 from .frame import (CTRL, CX, CY, FX, FY, GRID, SEAM, SRC_BASE, SRC_STRIDE, FrameModel,
                     TexelMemory, fill_word)
 
@@ -88,6 +88,10 @@ class Scene:
             if distance > 0:
                 best = max(best, 1 / distance)
         return best
+
+    def mean(self, width, height):
+        points = [(x, y) for x in range(0, width, 4) for y in range(0, height, 4)]
+        return sum(self.inverse_depth(x, y) for x, y in points) / len(points)
 
     def sample(self, x, y):
         rho = self.inverse_depth(x, y)
@@ -222,6 +226,43 @@ def write_case(name, summary, frames, images, error_rows=()):
 
 # Cases
 
+def random_scene(tiles_x, tiles_y, rng, centre=None, spheres=2, near=1.0, relief=0.4):
+    """A tilted background plane and a few spheres in front of it.
+
+    A sphere stands at 1 - relief to 1 - relief / 3 of the plane's distance, so relief sets
+    how far neighbouring tiles part under translation.
+    """
+    width, height = 8 * tiles_x, 8 * tiles_y
+    cx, cy = centre or (width / 2, height / 2)
+    rho = near * rng.uniform(0.5, 0.9)
+    plane = (rho, rng.uniform(-0.3, 0.3) * rho / width, rng.uniform(-0.3, 0.3) * rho / height)
+    balls = []
+    for _ in range(spheres):
+        depth = rng.uniform(1 - relief, 1 - relief / 3) / rho
+        radius = depth * rng.uniform(0.2, 0.45) * min(width, height) / FOCAL
+        balls.append(((rng.uniform(0, width) - cx) * depth / FOCAL,
+                      (rng.uniform(0, height) - cy) * depth / FOCAL, depth, radius))
+    return Scene(cx, cy, plane, balls)
+
+
+def aimed_poses(tiles_y, shift, rho, rng):
+    """Row poses that move content at inverse depth rho by about shift = (dx, dy) pixels.
+
+    Rotation and translation each give half of the shift, and the rows drift by a tenth
+    of a pixel or so, which is enough to tell their packets apart in the pixels.
+    """
+    dx, dy = shift
+    angles = (math.degrees(-dy / 2 / FOCAL), math.degrees(dx / 2 / FOCAL), rng.uniform(-0.02, 0.02))
+    translation = (dx / 2 / FOCAL / rho, dy / 2 / FOCAL / rho, rng.uniform(-0.001, 0.001))
+    angle_step = [rng.uniform(-0.005, 0.005) for _ in range(3)]
+    translation_step = [rng.uniform(-0.0001, 0.0001) for _ in range(3)]
+    return row_poses(tiles_y, angles, translation, angle_step, translation_step)
+
+
+def random_shift(rng, size=3.0):
+    return rng.uniform(-size, size), rng.uniform(-size, size)
+
+
 def basic():
     rng = random.Random(1)
     tiles_x, tiles_y = 16, 2
@@ -235,7 +276,239 @@ def basic():
                frames, [image])
 
 
-BUILDERS = {"basic": basic}
+def workload():
+    rng = random.Random(2)
+    tiles_x, tiles_y = 32, 4
+    images, frames = [], []
+    # Offsets of 3 to 5 texels, so tiles straddle block rows and columns.
+    shifts = [(4.0, 3.5), (-3.5, -4.5), (4.5, -3.0)]
+    for k, shift in enumerate(shifts):
+        image = Image(0x00100000 + 0x10000 * k, 0x400, 8 * tiles_x, 8 * tiles_y, rng)
+        images.append(image)
+        scene = random_scene(tiles_x, tiles_y, rng, spheres=3, relief=0.15)
+        poses = aimed_poses(tiles_y, shift, scene.mean(image.width, image.height), rng)
+        frames.append(make_frame(tiles_x, tiles_y, image, scene, poses,
+                                 note="Smooth plane and spheres, offsets of 3 to 5 texels."))
+    write_case("workload", "Three frames of 32 x 4 tiles at about unit scale, seam 2.",
+               frames, images)
+
+
+HOLE_KINDS = ["empty", "one row", "one column", "one point", "checkerboard", "two points",
+              "diagonal", "sparse", "near", "far", "near and far", "full"]
+
+
+def hole_sample(kind, scene, rng):
+    """Sample function of a tile kind, on tile-local column c and row r."""
+    mask = {"empty": lambda c, r: False,
+            "one row": lambda c, r: r == 5,
+            "one column": lambda c, r: c == 2,
+            "one point": lambda c, r: (c, r) == (6, 1),
+            "checkerboard": lambda c, r: (c + r) % 2 == 0,
+            "two points": lambda c, r: (c, r) in ((1, 1), (6, 6)),
+            "diagonal": lambda c, r: c == r,
+            "sparse": lambda c, r: rng.random() < 0.2}.get(kind, lambda c, r: True)
+    fixed = {"near": lambda c, r: DEPTH_MAX, "far": lambda c, r: DEPTH_MIN,
+             "near and far": lambda c, r: DEPTH_MAX if (c // 2 + r // 2) % 2 else DEPTH_MIN}
+    value = fixed.get(kind)
+
+    def sample(x, y):
+        if not mask(x & 7, y & 7):
+            return 0
+        return value(x & 7, y & 7) if value else scene.sample(x, y)
+    return sample
+
+
+def holes():
+    rng = random.Random(3)
+    tiles_x, tiles_y = 16, 3
+    images = [Image(0x00200000, 0x200, 8 * tiles_x, 8 * tiles_y, rng),
+              Image(0x00204000, 0x220, 8 * tiles_x, 8 * tiles_y, rng)]
+    frames = []
+
+    # every kind of tile in turn
+    scene = random_scene(tiles_x, tiles_y, rng)
+    kinds = [HOLE_KINDS[(tx + 5 * ty) % len(HOLE_KINDS)]
+             for ty in range(tiles_y) for tx in range(tiles_x)]
+    samplers = [hole_sample(kind, scene, rng) for kind in kinds]
+    frames.append(make_frame(
+        tiles_x, tiles_y, images[0], scene, aimed_poses(tiles_y, (-2.0, 1.5), 1.0, rng),
+        sample=lambda x, y: samplers[(y >> 3) * tiles_x + (x >> 3)](x, y),
+        note="Empty, one-row, one-column, one-point, checkerboard and extreme-depth tiles."))
+
+    # scattered holes, and an empty middle row
+    scene = random_scene(tiles_x, tiles_y, rng, spheres=3)
+    holes_at = {(x, y) for x in range(8 * tiles_x) for y in range(8 * tiles_y)
+                if rng.random() < 0.3 or 8 <= y < 16}
+    frames.append(make_frame(
+        tiles_x, tiles_y, images[1], scene, aimed_poses(tiles_y, (2.5, -1.0), 1.0, rng),
+        sample=lambda x, y: 0 if (x, y) in holes_at else scene.sample(x, y),
+        note="Three holes in ten at random and an empty tile row."))
+    write_case("holes", "Tiles with holes, with too few samples for a plane, and at the depth limits.",
+               frames, images)
+
+
+def seams():
+    rng = random.Random(4)
+    layouts = [  # seam, grid, base, stride, focal, principal point offset
+        (0, (16, 2), 0x00300000, 0x200, (1500.0, 1500.0), (0.0, 0.0)),
+        (1, (12, 3), 0x00310000, 0x1A0, (1400.0, 1450.0), (-0.5, 0.25)),
+        (3, (20, 2), 0x00320020, 0x300, (1600.0, 1600.0), (1.0, -1.0)),
+        (4, (8, 4), 0x00330000, 0x2000, (1500.0, 1525.5), (-0.25, 0.5))]
+    images, frames = [], []
+    for seam, (tiles_x, tiles_y), base, stride, focal, offset in layouts:
+        image = Image(base, stride, 8 * tiles_x, 8 * tiles_y, rng)
+        images.append(image)
+        centre = (4.0 * tiles_x + offset[0], 4.0 * tiles_y + offset[1])
+        scene = random_scene(tiles_x, tiles_y, rng, centre=centre, spheres=3, near=1.5, relief=0.6)
+        frames.append(make_frame(
+            tiles_x, tiles_y, image, scene, aimed_poses(tiles_y, random_shift(rng), scene.mean(image.width, image.height), rng),
+            seam=seam, focal=focal,
+            note=f"Seam {seam}, source at {base:08x} with stride {stride:x}."))
+    write_case("seams", "Four frames that change the seam width, source layout, intrinsics and grid.",
+               frames, images)
+
+
+def grid_limits():
+    rng = random.Random(5)
+    grids = [(1, 1), (1, 3), (3, 1), (256, 1)]
+    images, frames = [], []
+    base = 0x00400000
+    for tiles_x, tiles_y in grids:
+        stride = 32 * tiles_x
+        image = Image(base, stride, 8 * tiles_x, 8 * tiles_y, rng)
+        base += (stride * 8 * tiles_y + 0xFFF) & ~0xFFF
+        images.append(image)
+        scene = random_scene(tiles_x, tiles_y, rng, spheres=1 + tiles_x // 64)
+        shift = (rng.uniform(-3.0, 3.0), rng.uniform(-0.6, 0.6))
+        frames.append(make_frame(tiles_x, tiles_y, image, scene,
+                                 aimed_poses(tiles_y, shift, scene.mean(image.width, image.height), rng),
+                                 note=f"Grid of {tiles_x} x {tiles_y} tiles."))
+    write_case("grid_limits", "The smallest grids and the widest row.", frames, images)
+
+
+def footprint():
+    rng = random.Random(6)
+    frames = []
+
+    # near tiles beside far ones
+    tiles_x, tiles_y = 12, 3
+    near_image = Image(0x00500000, 0x180, 8 * tiles_x, 8 * tiles_y, rng)
+    scene = Scene(48.0, 12.0, (0.25, 0.0, 0.0))
+    near_tiles = {(3, 1), (4, 0), (8, 1), (8, 2)}
+
+    def near_or_far(x, y):
+        return round(2.5 * 4096) if (x >> 3, y >> 3) in near_tiles else 1024
+    frames.append(make_frame(
+        tiles_x, tiles_y, near_image, scene,
+        row_poses(tiles_y, (0.02, -0.02, 0.0), (0.005, 0.0, 0.0), (0.0, 0.0, 0.0),
+                  (0.0, 0.0, 0.0)),
+        sample=near_or_far,
+        note="Tiles at 0.4 m beside tiles at 4 m under 5 mm of motion."))
+
+    # A floor seen at a grazing angle: 8 rows of one tile spread over about 30 texel
+    # rows, more than the conflict-free window holds.
+    tiles_x, tiles_y = 8, 8
+    steep_image = Image(0x00508000, 0x100, 8 * tiles_x, 8 * tiles_y, rng)
+    scene = Scene(32.0, 32.0, (1.0, 0.0, 0.0))
+    steep_tiles = {(3, 3): 0.1, (5, 4): 0.095}
+
+    def steep(x, y):
+        slope = steep_tiles.get((x >> 3, y >> 3))
+        if slope is None:
+            return 4096
+        return round((1.0 + slope * ((y & 7) - 3.5)) * 4096)
+    frames.append(make_frame(
+        tiles_x, tiles_y, steep_image, scene,
+        row_poses(tiles_y, (0.0, 0.0, 0.0), (0.0, 0.005, 0.0), (0.0, 0.0, 0.0),
+                  (0.0, 0.0, 0.0)),
+        sample=steep,
+        note="Two steep tiles whose footprints are taller than the conflict-free window."))
+    write_case("footprint", "Parallax between near and far tiles, and footprints that must stall the warp.",
+               frames, [near_image, steep_image])
+
+
+def read_rows(result, config):
+    """Byte addresses of the block rows that the taps of a frame read."""
+    rows = set()
+    for row in result["homographies"]:
+        for tx in range(len(row)):
+            tile = frame.tile_description(row, tx, config["seam"])
+            for r in range(8):
+                for c in range(8):
+                    x0, x1, y0, y1, _, _ = warp_taps(tile, c, r, config)
+                    for x in (x0, x1):
+                        for y in (y0, y1):
+                            rows.add(config["src_base"] + y * config["src_stride"] + 32 * (x >> 3))
+    return rows
+
+
+def warp_taps(tile, c, r, config):
+    xb, yb = warp.source_point(tile, c, r)
+    return warp.taps(xb, yb, 8 * config["tiles_x"], 8 * config["tiles_y"])
+
+
+def axi_err():
+    rng = random.Random(7)
+    tiles_x, tiles_y = 16, 2
+    image = Image(0x00600000, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
+    scene = random_scene(tiles_x, tiles_y, rng)
+    frames = [make_frame(tiles_x, tiles_y, image, scene,
+                         aimed_poses(tiles_y, random_shift(rng), scene.mean(image.width, image.height), rng),
+                         note="Same source in both frames, four block rows fail.")
+              for _ in range(2)]
+
+    # fail block rows that the taps really read, in both frames
+    model = FrameModel(texel_memory([image]))
+    read = [read_rows(model.run(f), model.registers.snapshot()) for f in frames]
+    candidates = sorted(read[0] & read[1])
+    error_rows = [candidates[i * len(candidates) // 4 + 3] for i in range(4)]
+    write_case("axi_err", "Bursts that return SLVERR, read as zero texels.", frames, [image],
+               error_rows)
+
+
+def pose_drop():
+    rng = random.Random(8)
+    tiles_x, tiles_y = 16, 4
+    image = Image(0x00700000, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
+    scene = random_scene(tiles_x, tiles_y, rng)
+    frames = []
+
+    # Rows drift by about a texel, so the packet that a row takes shows in its pixels.
+    poses = row_poses(tiles_y, (0.02, -0.03, 0.0), (0.002, 0.001, 0.0), (0.04, -0.04, 0.02),
+                      (0.0005, 0.0005, 0.0))
+    frames.append(make_frame(tiles_x, tiles_y, image, scene, poses, skip={1},
+                             note="The packet of row 1 is lost, so rows 1 and 2 take the "
+                                  "packets sent for rows 2 and 3, and row 3 reuses row 2's."))
+    poses = row_poses(tiles_y, (-0.03, 0.02, 0.01), (-0.001, 0.002, 0.0), (-0.04, 0.03, 0.0),
+                      (-0.0005, 0.0004, 0.0))
+    frames.append(make_frame(tiles_x, tiles_y, image, scene, poses,
+                             extra=[((0.5, 0.5, 0.5), (0.005, 0.005, 0.005))],
+                             note="One packet too many after row 3."))
+    poses = row_poses(tiles_y, (0.01, 0.01, -0.01), (0.001, -0.001, 0.0), (0.03, 0.03, 0.0),
+                      (0.0004, -0.0004, 0.0))
+    frames.append(make_frame(tiles_x, tiles_y, image, scene, poses,
+                             note="Row 0 drops the extra packet, then every row is in order."))
+    write_case("pose_drop", "A lost pose packet and an extra one.", frames, [image])
+
+
+def reset():
+    rng = random.Random(9)
+    tiles_x, tiles_y = 16, 2
+    images, frames = [], []
+    for k in range(4):
+        image = Image(0x00800000 + 0x4000 * k, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
+        images.append(image)
+        scene = random_scene(tiles_x, tiles_y, rng)
+        frames.append(make_frame(tiles_x, tiles_y, image, scene,
+                                 aimed_poses(tiles_y, random_shift(rng), scene.mean(image.width, image.height), rng),
+                                 seam=1 + k % 4, note="Complete frame with its own source image."))
+    write_case("reset", "Four frames that do not depend on each other, for the reset runs.",
+               frames, images)
+
+
+BUILDERS = {"basic": basic, "workload": workload, "holes": holes, "seams": seams,
+            "grid_limits": grid_limits, "footprint": footprint, "axi_err": axi_err,
+            "pose_drop": pose_drop, "reset": reset}
 
 
 def main(names):

@@ -106,8 +106,11 @@ def float_map(h, c, r):
             (h[1][0] * c + h[1][1] * r + h[1][2]) / w)
 
 
-def float_points(directory, k):
-    """Blended source point in texels of every pixel of frame k, in output order."""
+def float_points(directory, k, row_words=None):
+    """Blended source point in texels of every pixel of frame k, in output order.
+
+    row_words gives each row's pose words where packets and rows do not pair up in order.
+    """
     config = {}
     for word in read_hex(os.path.join(directory, f"regs_f{k}.hex")):
         config[word >> 32] = word & 0xFFFFFFFF
@@ -117,11 +120,14 @@ def float_points(directory, k):
     intrinsics = [config[a] for a in (frame.FX, frame.FY, frame.CX, frame.CY)]
     beats = read_hex(os.path.join(directory, f"depth_f{k}.hex"))
     pose = read_hex(os.path.join(directory, f"pose_f{k}.hex"))
-    if len(beats) != 16 * tiles_x * tiles_y or len(pose) != 12 * tiles_y:
+    if row_words is None:
+        row_words = [[w & 0xFFFFFFFF for w in pose[12 * ty:12 * ty + 12]]
+                     for ty in range(tiles_y)]
+    if len(beats) != 16 * tiles_x * tiles_y or len(row_words) != tiles_y:
         raise ValueError("depth or pose count does not match the grid")
     points = []
     for ty in range(tiles_y):
-        words = [w & 0xFFFFFFFF for w in pose[12 * ty:12 * ty + 12]]
+        words = row_words[ty]
         row = []
         for tx in range(tiles_x):
             start = 16 * (ty * tiles_x + tx)
@@ -263,51 +269,82 @@ class PoseRuleTest(unittest.TestCase):
             frame.split_packets(words[:-1])
 
 
-class BasicCaseTest(unittest.TestCase):
-    """Reads tests/cases/basic back and checks it against double precision."""
+def load_frame(directory, k):
+    return {"regs": [(w >> 32, w & 0xFFFFFFFF) for w in
+                     read_hex(os.path.join(directory, f"regs_f{k}.hex"))],
+            "depth": [(w >> 65, w >> 64 & 1, w & (2 ** 64 - 1)) for w in
+                      read_hex(os.path.join(directory, f"depth_f{k}.hex"))],
+            "pose": [(w >> 33, w >> 32 & 1, w & 0xFFFFFFFF) for w in
+                     read_hex(os.path.join(directory, f"pose_f{k}.hex"))]}
 
-    directory = os.path.join(CASES, "basic")
 
-    def test_counts(self):
-        meta = read_hex(os.path.join(self.directory, "meta.hex"))
+class CaseFileTest(unittest.TestCase):
+    """Reads every case back, runs the model on it and compares with double precision.
+
+    A source point may be off by 1/16 of the tile's own scale, so a tile that the warp
+    spreads over four times its size may be off by a quarter texel.
+    """
+
+    def check_case(self, name):
+        directory = os.path.join(CASES, name)
+        meta = read_hex(os.path.join(directory, "meta.hex"))
         self.assertEqual(len(meta), 3 + meta[2])
-        texels = read_hex(os.path.join(self.directory, "texels.hex"))
-        self.assertGreater(len(texels), 0)
-        for k in range(meta[0]):
-            _, (tiles_x, tiles_y) = float_points(self.directory, k)
-            pixels = read_hex(os.path.join(self.directory, f"pixels_f{k}.hex"))
-            self.assertEqual(len(pixels), 64 * tiles_x * tiles_y)
-            self.assertEqual(sum(p >> 33 for p in pixels), 1)
-            self.assertEqual(sum(p >> 32 & 1 for p in pixels), tiles_y)
-
-    def test_mapping_against_double_precision(self):
-        meta = read_hex(os.path.join(self.directory, "meta.hex"))
-        memory = TexelMemory(meta[1], read_hex(os.path.join(self.directory, "texels.hex")))
+        memory = TexelMemory(meta[1], read_hex(os.path.join(directory, "texels.hex")), meta[3:])
         model = FrameModel(memory)
         for k in range(meta[0]):
-            f = {"regs": [(w >> 32, w & 0xFFFFFFFF) for w in
-                          read_hex(os.path.join(self.directory, f"regs_f{k}.hex"))],
-                 "depth": [(w >> 65, w >> 64 & 1, w & (2 ** 64 - 1)) for w in
-                           read_hex(os.path.join(self.directory, f"depth_f{k}.hex"))],
-                 "pose": [(w >> 33, w >> 32 & 1, w & 0xFFFFFFFF) for w in
-                          read_hex(os.path.join(self.directory, f"pose_f{k}.hex"))]}
-            result = model.run(f)
-            points, _ = float_points(self.directory, k)
-            expected = read_hex(os.path.join(self.directory, f"pixels_f{k}.hex"))
-            self.assertEqual([p[2] for p in result["pixels"]], [p & 0xFFFFFFFF for p in expected])
+            result = model.run(load_frame(directory, k))
             config = result["config"]
+            expected = read_hex(os.path.join(directory, f"pixels_f{k}.hex"))
+            self.assertEqual(len(expected), 64 * config["tiles_x"] * config["tiles_y"])
+            self.assertEqual(sum(p >> 33 for p in expected), 1)
+            self.assertEqual(sum(p >> 32 & 1 for p in expected), config["tiles_y"])
+            self.assertEqual(result["pixels"],
+                             [(p >> 33, p >> 32 & 1, p & 0xFFFFFFFF) for p in expected])
+
+            points, _ = float_points(directory, k, result["poses"])
             index = 0
-            worst = 0.0
-            for row in result["homographies"]:
+            for ty, row in enumerate(result["homographies"]):
                 for tx in range(len(row)):
                     tile = frame.tile_description(row, tx, config["seam"])
+                    exact = points[index:index + 64]
+                    scale = max(max(p[i] for p in exact) - min(p[i] for p in exact)
+                                for i in (0, 1)) / 7
+                    worst = 0.0
                     for r in range(8):
                         for c in range(8):
                             xb, yb = warp.source_point(tile, c, r)
                             x, y = points[index]
                             worst = max(worst, abs(xb / 32 - x), abs(yb / 32 - y))
                             index += 1
-            self.assertLess(worst, 1 / 16, f"frame {k}")
+                    self.assertLess(worst, max(1.0, scale) / 16,
+                                    f"{name} frame {k} tile ({tx}, {ty})")
+
+    def test_basic(self):
+        self.check_case("basic")
+
+    def test_workload(self):
+        self.check_case("workload")
+
+    def test_holes(self):
+        self.check_case("holes")
+
+    def test_seams(self):
+        self.check_case("seams")
+
+    def test_grid_limits(self):
+        self.check_case("grid_limits")
+
+    def test_footprint(self):
+        self.check_case("footprint")
+
+    def test_axi_err(self):
+        self.check_case("axi_err")
+
+    def test_pose_drop(self):
+        self.check_case("pose_drop")
+
+    def test_reset(self):
+        self.check_case("reset")
 
 
 if __name__ == "__main__":
