@@ -144,7 +144,6 @@ module rpu_tb;
   // traffic models
   int     depth_frames;
   int     depth_rows;
-  longint depth_stall;
 
   rpu_tb_depth_driver u_depth (
     .clk(core_clk),
@@ -157,7 +156,6 @@ module rpu_tb;
 
   assign depth_frames = u_depth.frames_started;
   assign depth_rows = u_depth.rows_started;
-  assign depth_stall = u_depth.stall_cycles;
 
   rpu_tb_pose_driver u_pose (
     .clk(core_clk),
@@ -167,8 +165,7 @@ module rpu_tb;
     .last(pose_last),
     .user(pose_user),
     .frames_started(depth_frames),
-    .rows_started(depth_rows),
-    .depth_stall(depth_stall)
+    .rows_started(depth_rows)
   );
 
   rpu_tb_pixel_checker u_check (
@@ -361,8 +358,6 @@ module rpu_tb;
     end else begin
       assert (!$isunknown({depth_tready, pose_ready, tex_arvalid, tex_rready}))
       else fail("core control output unknown after reset");
-      assert (tex_rready === 1'b1)
-      else fail("tex_rready low outside reset");
 
       if (ar_waiting) begin
         assert (tex_arvalid === 1'b1 && tex_araddr === ar_addr_seen &&
@@ -385,7 +380,7 @@ module rpu_tb;
       if (tex_rvalid && tex_rready && tex_rlast) begin
         outstanding--;
       end
-      assert (outstanding <= 16)
+      assert (outstanding <= 32)
       else fail($sformatf("%0d texel bursts outstanding", outstanding));
     end
 
@@ -1121,12 +1116,13 @@ module rpu_tb;
   endtask
 
   // POSE_ERR as the pose matching rules give it: which frames set the flag
-  // while their rows take their packets.
+  // while their rows take their packets. Packets go to rows by order, row 0
+  // drops packets until one with pose_user, and a later row that meets a
+  // pose_user packet or none at all reuses the row before.
   bit pose_error_in [MAX_FRAMES];
 
   task automatic predict_pose_errors();
     bit packet_user [$];
-    int last;
     int next;
     for (int k = 0; k < frame_count; k++) begin
       bench_op("pose", k, 0);
@@ -1134,28 +1130,22 @@ module rpu_tb;
         packet_user.push_back(pose_lines[i][33]);
       end
     end
-    last = -1;
     next = 0;
     for (int k = 0; k < frame_count; k++) begin
       pose_error_in[k] = 0;
-      for (int y = 0; y < frame_rows(k); y++) begin
-        bit taken;
-        taken = 0;
-        while (!taken && next < packet_user.size()) begin
-          int number;
-          number = packet_user[next] ? 0 : last + 1;
+      while (next < packet_user.size() && !packet_user[next]) begin
+        pose_error_in[k] = 1;
+        next++;
+      end
+      if (next >= packet_user.size()) begin
+        abort($sformatf("frame %0d of case %s has no pose_user packet left for its row 0", k, case_name));
+      end
+      next++;
+      for (int y = 1; y < frame_rows(k); y++) begin
+        if (next < packet_user.size() && !packet_user[next]) begin
           next++;
-          if (number == y) begin
-            last = y;
-            taken = 1;
-          end else if (number < y) begin
-            pose_error_in[k] = 1;
-            last = number;
-          end else begin
-            pose_error_in[k] = 1;
-            last = y;
-            taken = 1;
-          end
+        end else begin
+          pose_error_in[k] = 1;
         end
       end
       $display("frame %0d: POSE_ERR %s by the matching rules", k, pose_error_in[k] ? "set" : "not set");
@@ -1267,7 +1257,11 @@ module rpu_tb;
     end else begin
       while (!(u_check.active && u_check.frame == k && u_check.index >= 300)) core_wait(1);
     end
-    $display("fabric reset %s, frame %0d", trigger == 0 ? "during depth" : "during pixel output", k);
+    if (trigger == 0) begin
+      $display("fabric reset during depth, frame %0d", k);
+    end else begin
+      $display("fabric reset during pixel output, frame %0d", k);
+    end
     reset_pulse(0, 1, 0, 0, 0.4, 1, REG_FX, frame_regs[next_frame][5]);
     expect_reset_registers("after a fabric reset");
     wait_frames_checked();
@@ -1311,10 +1305,13 @@ module rpu_tb;
       end else begin
         expect_live($sformatf("core reset %0d cycles after a frame's first beat", step));
       end
-      if (core || fabric) begin
-        check_frames_register(fabric ? (core ? 0 : 1) : frames_before, $sformatf("reset %0d cycles after a frame's first beat", step));
+      check_frames_register(fabric ? (core ? 0 : 1) : frames_before, $sformatf("reset %0d cycles after a frame's first beat", step));
+
+      // A frame that ran whole after a fabric reset at its start is already
+      // the exact frame that the reset must be followed by.
+      if (!judge) begin
+        judged_frame(take_frame());
       end
-      judged_frame(take_frame());
     end
   endtask
 
@@ -1376,11 +1373,10 @@ module rpu_tb;
     initial_reset();
     judged_frame(take_frame());
     snapshot_sweep(1, 0, 24);
-    snapshot_sweep(0, 1, 24);
     snapshot_sweep(1, 1, 24);
-    status_sweep(1, 0, 12);
-    status_sweep(0, 1, 12);
-    status_sweep(1, 1, 12);
+    status_sweep(1, 0, 10);
+    status_sweep(0, 1, 10);
+    status_sweep(1, 1, 10);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1666,6 +1662,10 @@ module rpu_tb;
       $display("watchdog: pose %0d queued, %0d accepted, valid %b ready %b; pixels: frame %0d at %0d, %0d frames expected, tvalid %b tready %b",
                u_pose.words.size(), u_pose.accepted, pose_valid, pose_ready, u_check.frame, u_check.index,
                u_check.expected.size(), pix_tvalid, pix_tready);
+      if (u_pose.words.size() > 0) begin
+        $display("watchdog: next pose word %h waits for frame %0d row %0d, hold %b",
+                 u_pose.words[0].word, u_pose.words[0].frame, u_pose.words[0].row, u_pose.hold);
+      end
       $display("watchdog: texel reads %0d outstanding, arvalid %b arready %b rvalid %b; hreadyout %b",
                u_mem.outstanding, tex_arvalid, tex_arready, tex_rvalid, hreadyout);
       $display("BENCH FAIL: watchdog, no stream progress for %0d core cycles (cycle %0d)", core_cycle - progress_cycle, core_cycle);

@@ -27,7 +27,6 @@ module rpu_tb_depth_driver (
   longint      last_tuser_cycle = -1;
   real         last_tuser_time = -1.0e9;
   longint      last_accept_cycle = -1;
-  longint      stall_cycles = 0;
 
   initial begin
     tvalid = 1'b0;
@@ -69,7 +68,6 @@ module rpu_tb_depth_driver (
       row_ended = current[64];
       present = 0;
     end
-    stall_cycles = (present && !tready) ? stall_cycles + 1 : 0;
     if (!present && beats.size() > 0 && !((gap_pct > 0) && ((next_random() % 100) < gap_pct))) begin
       current = beats.pop_front();
       present = 1;

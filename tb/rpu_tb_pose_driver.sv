@@ -8,8 +8,7 @@ module rpu_tb_pose_driver (
   output logic        last,
   output logic        user,
   input  int          frames_started,
-  input  int          rows_started,
-  input  longint      depth_stall
+  input  int          rows_started
 );
 
   // settings written by the bench
@@ -17,7 +16,6 @@ module rpu_tb_pose_driver (
   int unsigned rng = 32'h1357_9BDF;
   real         drive_delay = 0.2;
   bit          hold = 0;
-  int          starve_cycles = 4000;
 
   typedef struct {
     logic [33:0] word;
@@ -29,7 +27,6 @@ module rpu_tb_pose_driver (
   bit          present = 0;
   entry_t      current;
   int          accepted = 0;
-  int          early_releases = 0;
   bit          in_packet = 0;
 
   initial begin
@@ -55,7 +52,7 @@ module rpu_tb_pose_driver (
   function automatic void flush();
     entry_t keep [$];
     bit open;
-    open = in_packet || (present && !current.word[32]);
+    open = present ? !current.word[32] : in_packet;
     while (open && words.size() > 0) begin
       entry_t e;
       e = words.pop_front();
@@ -85,13 +82,6 @@ module rpu_tb_pose_driver (
     end
     if (!present && words.size() > 0 && !hold && !((gap_pct > 0) && ((next_random() % 100) < gap_pct))) begin
       if (released(words[0]) || in_packet) begin
-        current = words.pop_front();
-        present = 1;
-      end else if (words[0].frame <= frames_started && depth_stall > starve_cycles) begin
-        // The engine can wait on a packet that a case sends late, while the
-        // depth port waits on the engine. Send it rather than hang.
-        early_releases++;
-        $display("NOTE: pose word sent ahead of its row after %0d stalled depth cycles", depth_stall);
         current = words.pop_front();
         present = 1;
       end
