@@ -21,15 +21,15 @@ INPUT_WORDS.update({"ONE": 28, "C7": 29})
 
 # values the setup program leaves in registers for the loop, with their fraction bits
 ROW_FRACS = {"A00": 22, "A01": 22, "A02": 10, "A10": 22, "A11": 22, "A12": 10,
-             "A20": 30, "A21": 30, "A22": 22, "b0": 14, "b1": 14, "b2": 16, "ONE": 22, "C7": 20}
-TILE_INPUTS = MOMENTS + ["tx", "ty"]
+             "A20": 30, "A21": 30, "A22": 22, "b0": 14, "b1": 14, "b2": 16, "ONE": 22}
+TILE_INPUTS = MOMENTS + ["tx", "ty", "C7"]
 
 
 def setup_program():
     inputs = {name: Frac(22) for name in POSE[:9]}
     inputs.update({name: Frac(16) for name in POSE[9:]})
     inputs.update({name: Frac(8) for name in INTRINSICS})
-    inputs.update({name: Frac(frac) for name, (_, frac) in CONSTANTS.items()})
+    inputs["ONE"] = Frac(CONSTANTS["ONE"][1])
     p = Program(inputs)
 
     p.recip("yfx", "fx")
@@ -66,7 +66,8 @@ ROW_SOURCES["b2"] = "t2"
 
 
 def tile_program():
-    inputs = {name: Frac(0) for name in TILE_INPUTS}
+    inputs = {name: Frac(0) for name in MOMENTS + ["tx", "ty"]}
+    inputs["C7"] = Frac(CONSTANTS["C7"][1])
     inputs.update({name: Frac(frac) for name, frac in ROW_FRACS.items()})
     p = Program(inputs)
 
@@ -102,10 +103,9 @@ def tile_program():
     p.chain("m1", [("qg", "ydet", 1, False)], 8, exponent_of={"yn": "yn2"})
 
     # mean depth and centroid in source pixels, doubled
-    p.chain("mean", [("sd", "yn", 0, False)], 3)
-    p.chain("seven", [("C7", "ONE", 0, False)], 10)
-    p.chain("cu", [("tx", "ONE", 4, False), ("su", "yn", 0, False)], 10, start="seven")
-    p.chain("cv", [("ty", "ONE", 4, False), ("sv", "yn", 0, False)], 10, start="seven")
+    p.chain("mean", [("sd", "yn2", 0, False)], 3)
+    p.chain("cu", [("C7", "ONE", 0, False), ("tx", "ONE", 4, False), ("su", "yn", 0, False)], 10)
+    p.chain("cv", [("C7", "ONE", 0, False), ("ty", "ONE", 4, False), ("sv", "yn", 0, False)], 10)
 
     # plane offset at the frame origin; slopes count only if the guard is nonzero
     live = ("guard", 0)
@@ -127,23 +127,29 @@ def tile_program():
         p.chain(f"g{j}", [("m0", top, 0, False, live), ("m1", middle, 0, False, live),
                           ("m2g", bottom, 0, False, None)], frac)
 
-    # H = s A T + b g^T
-    at = [["A00", "A01", "a20"], ["A10", "A11", "a21"], ["A20", "A21", "a22"]]
-    fracs = [[21, 21, 9], [21, 21, 9], [29, 29, 21]]
-    for i in range(3):
-        for j in range(3):
-            p.chain(f"H{i}{j}", [(f"b{i}", f"g{j}", -12, False), ("s", at[i][j], 0, False)],
-                    fracs[i][j])
+    # last column of H = s A T + b g^T, which needs a2 while it is fresh
+    for i, frac in enumerate([9, 9, 21]):
+        p.chain(f"H{i}2", [(f"b{i}", "g2", -12, False), ("s", f"a2{i}", 0, False)], frac)
 
-    # normalize by the last entry, with one more Newton step on its reciprocal
+    # reciprocal of H22 with one more Newton step
     p.recip("yh", "H22")
     p.chain("e", [("H22", "yh", 0, False)], 22)
     p.chain("yc", [("yh", "ONE", 1, False)], p.frac("yh") - 1)
     p.chain("y2", [("yh", "e", 0, True)], p.frac("yh") - 1, start="yc")
+
+    # h = (s / H22) A T + (b / H22) g^T for the first two columns
+    p.chain("sy", [("s", "y2", 0, False)], 21)
+    for i in range(3):
+        p.chain(f"by{i}", [(f"b{i}", "y2", 0, False)], ROW_FRACS[f"b{i}"])
+    at = [["A00", "A01"], ["A10", "A11"], ["A20", "A21"]]
     out_fracs = [20, 20, 10, 20, 20, 10, 30, 30]
     for index in range(8):
         i, j = divmod(index, 3)
-        p.chain(f"h{index}", [(f"H{i}{j}", "y2", 0, False)], out_fracs[index])
+        if j == 2:
+            p.chain(f"h{index}", [(f"H{i}2", "y2", 0, False)], out_fracs[index])
+        else:
+            p.chain(f"h{index}", [(f"by{i}", f"g{j}", -12, False), ("sy", at[i][j], 0, False)],
+                    out_fracs[index])
         p.output(index, f"h{index}")
     return p
 
@@ -160,14 +166,14 @@ def row_values(pose_words, intrinsics, stats=None):
     """Row constants from the twelve pose words and the intrinsics registers (fx fy cx cy)."""
     values = dict(zip(POSE, narrow_pose(pose_words)))
     values.update(zip(INTRINSICS, [to_signed(v, 24) for v in intrinsics]))
-    values.update({name: value for name, (value, _) in CONSTANTS.items()})
+    values["ONE"] = ONE
     env = SETUP.evaluate(values, stats)
     return {name: env[source] for name, source in ROW_SOURCES.items()}
 
 
 def tile_values(moments, tx, ty, row):
     values = dict(zip(MOMENTS, moments))
-    values.update({"tx": tx, "ty": ty})
+    values.update({"tx": tx, "ty": ty, "C7": SEVEN})
     values.update(row)
     return values
 

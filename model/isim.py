@@ -1,0 +1,155 @@
+"""Instruction-level simulator of the solve engine running the microcode ROM."""
+
+from .fixed import mac, recip
+from . import ucode
+
+LATENCY = 6
+
+
+class Engine:
+    def __init__(self, pipes, loop, setup, ii, stages, constants):
+        self.pipes = pipes
+        self.loop = loop
+        self.setup = setup
+        self.ii = ii
+        self.stages = stages
+        self.constants = constants
+        self.regs = [0] * 32
+        self.exponent = [0] * 4
+        self.flag = [0] * 4
+        self.cycle = 0
+        self.pending = []
+        self.own = [0] * 3
+
+    def input_word(self, index, tile, row_inputs):
+        if index < 12:
+            if tile is None:
+                return 0
+            return tile["inputs"][index]
+        if index < 28:
+            return row_inputs[index - 12] if row_inputs else 0
+        return self.constants[index - 28]
+
+    def step(self, word, setup, tile_stage, row_inputs=None):
+        """One cycle; tile_stage(stage) gives the tile in that stage now, or None."""
+        t = self.cycle
+        completing = [p for p in self.pending if p["at"] == t]
+        self.pending = [p for p in self.pending if p["at"] != t]
+        bypass = [None] * 8
+        for item in completing:
+            bypass[item["source"]] = item
+
+        def valid(stage):
+            return setup or tile_stage(stage) is not None
+
+        ports = [self.regs[word["rd_addr"][k]] if word["rd_en"][k] else None for k in range(4)]
+
+        def operand(sel):
+            if sel < 4:
+                if ports[sel] is None:
+                    raise RuntimeError(f"cycle {t}: read port {sel} not enabled")
+                return ports[sel]
+            # An operation of an empty stage may find nothing on the bypass, and its
+            # result is never used, so it reads zero.
+            item = bypass[sel]
+            return 0 if item is None else item["value"]
+
+        issued = []
+        for p in range(3):
+            if not word["mac_en"][p]:
+                continue
+            if p >= self.pipes:
+                raise RuntimeError(f"cycle {t}: pipe {p} beyond the pipe count")
+            a = operand(word["a_sel"][p])
+            b = operand(word["b_sel"][p])
+            c_sel = word["c_sel"][p]
+            c = 0 if c_sel == 0 else self.own[p] if c_sel == 1 else operand(c_sel)
+            slot = word["slot"][p]
+            z = self.exponent[slot] if word["dyn"][p] else 0
+            pred = word["pred"][p]
+            suppress = (pred == 1 and self.flag[slot] != 0) or (pred == 2 and self.flag[slot] != 1)
+            value = mac(a, b, c, word["shift"][p], word["neg"][p], z, suppress)
+            issued.append({"at": t + LATENCY, "source": 4 + p, "value": value, "pipe": p})
+        if word["rcp_en"][0]:
+            x = operand(word["rcp_src"][0])
+            value, z, flag = recip(x)
+            issued.append({"at": t + LATENCY, "source": 7, "value": value, "exponent": z,
+                           "flag": flag, "slot": word["rcp_slot"][0],
+                           "stage": word["rcp_stage"][0], "setup": setup})
+
+        # writes see the values completing now; reads above saw the file before them
+        targets = set()
+        for k in range(2):
+            if not word["wr_en"][k] or not valid(word["wr_stage"][k]):
+                continue
+            src = word["wr_src"][k]
+            if src == ucode.WR_INPUT:
+                value = self.input_word(word["wr_in"][k], tile_stage(0), row_inputs)
+            else:
+                item = bypass[4 + src if src < 3 else 7]
+                if item is None:
+                    raise RuntimeError(f"cycle {t}: write port {k} finds no result")
+                value = item["value"]
+            if word["wr_addr"][k] in targets:
+                raise RuntimeError(f"cycle {t}: both write ports write one register")
+            targets.add(word["wr_addr"][k])
+            self.regs[word["wr_addr"][k]] = value
+
+        captured = None
+        if word["out_en"][0] and valid(word["out_stage"][0]):
+            item = bypass[word["out_src"][0]]
+            if item is None:
+                raise RuntimeError(f"cycle {t}: capture finds no result")
+            captured = (word["out_stage"][0], word["out_idx"][0], item["value"])
+
+        for item in completing:
+            if item["source"] == 7:
+                if item["setup"] or self.slot_stage_valid(item["stage"], tile_stage):
+                    self.exponent[item["slot"]] = item["exponent"]
+                    self.flag[item["slot"]] = item["flag"]
+            else:
+                self.own[item["pipe"]] = item["value"]
+        self.pending.extend(issued)
+        self.cycle += 1
+        return captured
+
+    def slot_stage_valid(self, stage, tile_stage):
+        return tile_stage(stage) is not None
+
+
+def run_rows(engine, rows, bubbles=None):
+    """Runs rows of tiles: each row is (row_inputs, [tile inputs, ...]).
+
+    Returns the captured homography of every tile in order. bubbles(iteration) may
+    return True to leave stage 0 empty in that iteration, as when the FIFO runs dry.
+    """
+    idle = ucode.Word()
+    results = []
+    for row_inputs, tiles in rows:
+        for word in engine.setup:
+            engine.step(word, True, lambda stage: None, row_inputs)
+        queue = list(tiles)
+        stage_tiles = [None] * engine.stages
+        iteration = 0
+        while True:
+            entering = None
+            if queue and not (bubbles and bubbles(iteration)):
+                entering = {"inputs": queue.pop(0), "h": [None] * 8}
+            iteration += 1
+            stage_tiles = [entering] + stage_tiles[:-1]
+            if not any(stage_tiles):
+                if not queue:
+                    break
+                engine.step(idle, False, lambda stage: None)
+                continue
+            current = list(stage_tiles)
+            for address in range(engine.ii):
+                captured = engine.step(engine.loop[address], False, lambda stage: current[stage])
+                if captured:
+                    stage, index, value = captured
+                    current[stage]["h"][index] = value
+            if stage_tiles[-1] is not None:
+                results.append(stage_tiles[-1]["h"])
+        for _ in range(LATENCY + 1):
+            engine.step(idle, False, lambda stage: None)
+    return results
