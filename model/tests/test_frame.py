@@ -269,6 +269,27 @@ class PoseRuleTest(unittest.TestCase):
             frame.split_packets(words[:-1])
 
 
+def float_pixel(point, config, words, base, error_rows):
+    """Pixel sampled at a source point given in texels, on the point's own 1/32 grid."""
+    x, y = (round(v * 32) for v in point)
+    width, height = 8 * config["tiles_x"], 8 * config["tiles_y"]
+    columns = [min(max(x // 32 + i, 0), width - 1) for i in (0, 1)]
+    rows = [min(max(y // 32 + i, 0), height - 1) for i in (0, 1)]
+    wx, wy = (x % 32) / 32, (y % 32) / 32
+    pixel = 0
+    for channel in range(3):
+        value = 0.0
+        for j, row in enumerate(rows):
+            for i, column in enumerate(columns):
+                address = config["src_base"] + row * config["src_stride"] + 4 * column
+                block_row = address - 4 * (column & 7)
+                texel = 0 if block_row in error_rows else words[(address - base) // 4]
+                weight = (wx if i else 1 - wx) * (wy if j else 1 - wy)
+                value += weight * ((texel >> (8 * channel)) & 255)
+        pixel |= round(value * 1027 / 256) << (20 - 10 * channel)
+    return pixel
+
+
 def load_frame(directory, k):
     return {"regs": [(w >> 32, w & 0xFFFFFFFF) for w in
                      read_hex(os.path.join(directory, f"regs_f{k}.hex"))],
@@ -282,7 +303,8 @@ class CaseFileTest(unittest.TestCase):
     """Reads every case back, runs the model on it and compares with double precision.
 
     A source point may be off by 1/16 of the tile's own scale, so a tile that the warp
-    spreads over four times its size may be off by a quarter texel.
+    spreads over four times its size may be off by a quarter texel. Every pixel is sampled
+    again, in floating point, at the model's source point.
     """
 
     def check_case(self, name):
@@ -302,6 +324,7 @@ class CaseFileTest(unittest.TestCase):
                              [(p >> 33, p >> 32 & 1, p & 0xFFFFFFFF) for p in expected])
 
             points, _ = float_points(directory, k, result["poses"])
+            same_point = 0
             index = 0
             for ty, row in enumerate(result["homographies"]):
                 for tx in range(len(row)):
@@ -315,9 +338,15 @@ class CaseFileTest(unittest.TestCase):
                             xb, yb = warp.source_point(tile, c, r)
                             x, y = points[index]
                             worst = max(worst, abs(xb / 32 - x), abs(yb / 32 - y))
+                            same_point += (round(x * 32), round(y * 32)) == (xb, yb)
+                            pixel = float_pixel((xb / 32, yb / 32), config, memory.words,
+                                                memory.base, memory.error_rows)
+                            self.assertEqual(pixel, result["pixels"][index][2])
                             index += 1
                     self.assertLess(worst, max(1.0, scale) / 16,
                                     f"{name} frame {k} tile ({tx}, {ty})")
+            # Most points round to the same 1/32 texel; the rest are one step off.
+            self.assertGreater(same_point, len(points) // 3, f"{name} frame {k}")
 
     def test_basic(self):
         self.check_case("basic")
