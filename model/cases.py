@@ -172,11 +172,13 @@ def registers(tiles_x, tiles_y, seam, focal, centre, image):
 
 def make_frame(tiles_x, tiles_y, image, scene, poses, seam=2, focal=(FOCAL, FOCAL), note="",
                sample=None, skip=(), extra=()):
+    """A frame's files; poses is a list of row poses, or the pose words themselves."""
     if image.width != 8 * tiles_x or image.height != 8 * tiles_y:
         raise ValueError("image does not match the grid")
+    words = poses if poses and len(poses[0]) == 3 else pose_stream(poses, skip, extra)
     return {"regs": registers(tiles_x, tiles_y, seam, focal, (scene.cx, scene.cy), image),
             "depth": depth_beats(tiles_x, tiles_y, sample or scene.sample),
-            "pose": pose_stream(poses, skip, extra), "note": note}
+            "pose": words, "note": note}
 
 
 # Files
@@ -488,7 +490,22 @@ def pose_drop():
                       (0.0004, -0.0004, 0.0))
     frames.append(make_frame(tiles_x, tiles_y, image, scene, poses,
                              note="Row 0 drops the extra packet, then every row is in order."))
-    write_case("pose_drop", "A lost pose packet and an extra one.", frames, [image])
+
+    # Frame 3 runs short: the packet of frame 4's row 0 comes in place of row 2's.
+    ahead = row_poses(tiles_y, (-0.02, -0.02, 0.0), (0.0015, -0.0015, 0.0), (0.04, 0.04, 0.0),
+                      (-0.0004, 0.0004, 0.0))
+    behind = row_poses(tiles_y, (0.03, 0.0, 0.01), (-0.002, 0.0, 0.0), (-0.03, 0.04, 0.0),
+                       (0.0005, 0.0003, 0.0))
+    words = packet(*behind[0], True) + packet(*behind[1], False) + packet(*ahead[0], True)
+    frames.append(make_frame(tiles_x, tiles_y, image, scene, words,
+                             note="Two packets and then frame 4's row 0 packet with pose_user, "
+                                  "so rows 2 and 3 reuse row 1's pose."))
+    words = [w for row in ahead[1:] for w in packet(*row, False)]
+    frames.append(make_frame(tiles_x, tiles_y, image, scene, words,
+                             note="Row 0 takes the packet that came during frame 3, and the "
+                                  "frame sends the other three."))
+    write_case("pose_drop", "A lost pose packet, an extra one, and a pose_user packet in "
+               "mid-frame.", frames, [image])
 
 
 def reset():
