@@ -296,7 +296,8 @@ def workload():
 
 
 HOLE_KINDS = ["empty", "one row", "one column", "one point", "checkerboard", "two points",
-              "diagonal", "sparse", "near", "far", "near and far", "full"]
+              "diagonal", "sparse", "near", "far", "near and far", "full", "largest",
+              "smallest", "right half near"]
 
 
 def hole_sample(kind, scene, rng):
@@ -308,9 +309,12 @@ def hole_sample(kind, scene, rng):
             "checkerboard": lambda c, r: (c + r) % 2 == 0,
             "two points": lambda c, r: (c, r) in ((1, 1), (6, 6)),
             "diagonal": lambda c, r: c == r,
-            "sparse": lambda c, r: rng.random() < 0.2}.get(kind, lambda c, r: True)
+            "sparse": lambda c, r: rng.random() < 0.2,
+            "right half near": lambda c, r: c >= 4}.get(kind, lambda c, r: True)
     fixed = {"near": lambda c, r: DEPTH_MAX, "far": lambda c, r: DEPTH_MIN,
-             "near and far": lambda c, r: DEPTH_MAX if (c // 2 + r // 2) % 2 else DEPTH_MIN}
+             "near and far": lambda c, r: DEPTH_MAX if (c // 2 + r // 2) % 2 else DEPTH_MIN,
+             "largest": lambda c, r: 0xFFFF, "smallest": lambda c, r: 1,
+             "right half near": lambda c, r: DEPTH_MAX}
     value = fixed.get(kind)
 
     def sample(x, y):
@@ -335,7 +339,8 @@ def holes():
     frames.append(make_frame(
         tiles_x, tiles_y, images[0], scene, aimed_poses(tiles_y, (-2.0, 1.5), 1.0, rng),
         sample=lambda x, y: samplers[(y >> 3) * tiles_x + (x >> 3)](x, y),
-        note="Empty, one-row, one-column, one-point, checkerboard and extreme-depth tiles."))
+        note="Empty, one-row, one-column, one-point, checkerboard and extreme-depth tiles, "
+             "down to 1 and up to 65535."))
 
     # scattered holes, and an empty middle row
     scene = random_scene(tiles_x, tiles_y, rng, spheres=3)

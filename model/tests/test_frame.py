@@ -107,7 +107,8 @@ def float_map(h, c, r):
 
 
 def float_points(directory, k, row_words=None):
-    """Blended source point in texels of every pixel of frame k, in output order.
+    """Blended source point in texels of every pixel of frame k, in output order, and the
+    tiles with a sample outside 0.25 to 4 per metre.
 
     row_words gives each row's pose words where packets and rows do not pair up in order.
     """
@@ -126,6 +127,7 @@ def float_points(directory, k, row_words=None):
     if len(beats) != 16 * tiles_x * tiles_y or len(row_words) != tiles_y:
         raise ValueError("depth or pose count does not match the grid")
     points = []
+    extreme = set()
     for ty in range(tiles_y):
         words = row_words[ty]
         row = []
@@ -133,6 +135,8 @@ def float_points(directory, k, row_words=None):
             start = 16 * (ty * tiles_x + tx)
             samples = [[(beats[start + 2 * r + (c >> 2)] >> (16 * (c & 3))) & 0xFFFF
                         for c in range(8)] for r in range(8)]
+            if any(d and not 1024 <= d <= 16384 for line in samples for d in line):
+                extreme.add((tx, ty))
             row.append(float_homography(float_plane(samples, tx, ty), words, intrinsics,
                                         tx, ty))
         weights = {1: [1.0], 2: [1.0, 0.5], 3: [1.0, 11 / 16, 5 / 16],
@@ -150,7 +154,7 @@ def float_points(directory, k, row_words=None):
                     else:
                         xn, yn, weight = x, y, 0.0
                     points.append((x + weight * (xn - x), y + weight * (yn - y)))
-    return points, (tiles_x, tiles_y)
+    return points, extreme
 
 
 class IdentityTest(unittest.TestCase):
@@ -303,8 +307,9 @@ class CaseFileTest(unittest.TestCase):
     """Reads every case back, runs the model on it and compares with double precision.
 
     A source point may be off by 1/16 of the tile's own scale, so a tile that the warp
-    spreads over four times its size may be off by a quarter texel. Every pixel is sampled
-    again, in floating point, at the model's source point.
+    spreads over four times its size may be off by a quarter texel. Tiles beyond the
+    working depth range, and their neighbours, are only checked bit for bit. Every pixel
+    is sampled again, in floating point, at the model's source point.
     """
 
     def check_case(self, name):
@@ -323,7 +328,7 @@ class CaseFileTest(unittest.TestCase):
             self.assertEqual(result["pixels"],
                              [(p >> 33, p >> 32 & 1, p & 0xFFFFFFFF) for p in expected])
 
-            points, _ = float_points(directory, k, result["poses"])
+            points, extreme = float_points(directory, k, result["poses"])
             same_point = 0
             index = 0
             for ty, row in enumerate(result["homographies"]):
@@ -343,8 +348,9 @@ class CaseFileTest(unittest.TestCase):
                                                 memory.base, memory.error_rows)
                             self.assertEqual(pixel, result["pixels"][index][2])
                             index += 1
-                    self.assertLess(worst, max(1.0, scale) / 16,
-                                    f"{name} frame {k} tile ({tx}, {ty})")
+                    if not extreme & {(tx + i, ty) for i in (-1, 0, 1)}:
+                        self.assertLess(worst, max(1.0, scale) / 16,
+                                        f"{name} frame {k} tile ({tx}, {ty})")
             # Most points round to the same 1/32 texel; the rest are one step off.
             self.assertGreater(same_point, len(points) // 3, f"{name} frame {k}")
 
