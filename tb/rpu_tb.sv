@@ -1148,7 +1148,11 @@ module rpu_tb;
           pose_error_in[k] = 1;
         end
       end
-      $display("frame %0d: POSE_ERR %s by the matching rules", k, pose_error_in[k] ? "set" : "not set");
+      if (pose_error_in[k]) begin
+        $display("frame %0d: POSE_ERR set by the matching rules", k);
+      end else begin
+        $display("frame %0d: POSE_ERR not set by the matching rules", k);
+      end
     end
   endtask
 
@@ -1278,13 +1282,16 @@ module rpu_tb;
     wait_frames_checked();
   endtask
 
+  // The reset steps across the snapshot transfer of a frame's first beat.
+  // A fabric reset alone lets the frame run on with its own snapshot or the
+  // one before, so the frame repeats the last one and is exact either way.
   task automatic snapshot_sweep(bit core, bit fabric, int steps);
     for (int step = 0; step < steps; step++) begin
       int k;
       int started;
       int frames_before;
       bit judge;
-      k = take_frame();
+      k = core ? take_frame() : last_config;
       read_frames(frames_before);
       configure(k, 1);
       judge = !core && same_config(k, last_config);
