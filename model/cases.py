@@ -61,18 +61,15 @@ def texel_memory(images, error_rows=()):
 # Depth scenes
 
 class Scene:
-    """Inverse depth per pixel from a background plane, spheres and hole masks."""
+    """Inverse depth per pixel of a background plane with spheres in front."""
 
-    def __init__(self, cx, cy, plane, spheres=(), holes=None):
+    def __init__(self, cx, cy, plane, spheres=()):
         self.cx = cx
         self.cy = cy
         self.plane = plane
         self.spheres = spheres
-        self.holes = holes
 
     def inverse_depth(self, x, y):
-        if self.holes and self.holes(x, y):
-            return 0.0
         rho0, gx, gy = self.plane
         best = rho0 + gx * (x - self.cx) + gy * (y - self.cy)
         a, b = (x + 0.5 - self.cx) / FOCAL, (y + 0.5 - self.cy) / FOCAL
@@ -94,10 +91,7 @@ class Scene:
         return sum(self.inverse_depth(x, y) for x, y in points) / len(points)
 
     def sample(self, x, y):
-        rho = self.inverse_depth(x, y)
-        if rho == 0:
-            return 0
-        return max(DEPTH_MIN, min(DEPTH_MAX, round(rho * 4096)))
+        return max(DEPTH_MIN, min(DEPTH_MAX, round(self.inverse_depth(x, y) * 4096)))
 
 
 def depth_beats(tiles_x, tiles_y, sample):
@@ -171,11 +165,12 @@ def registers(tiles_x, tiles_y, seam, focal, centre, image):
 
 
 def make_frame(tiles_x, tiles_y, image, scene, poses, seam=2, focal=(FOCAL, FOCAL), note="",
-               sample=None, skip=(), extra=()):
-    """A frame's files; poses is a list of row poses, or the pose words themselves."""
+               sample=None, skip=(), extra=(), words=None):
+    """A frame's inputs. Pose words, when given, replace the packets of the row poses."""
     if image.width != 8 * tiles_x or image.height != 8 * tiles_y:
         raise ValueError("image does not match the grid")
-    words = poses if poses and len(poses[0]) == 3 else pose_stream(poses, skip, extra)
+    if words is None:
+        words = pose_stream(poses, skip, extra)
     return {"regs": registers(tiles_x, tiles_y, seam, focal, (scene.cx, scene.cy), image),
             "depth": depth_beats(tiles_x, tiles_y, sample or scene.sample),
             "pose": words, "note": note}
@@ -254,7 +249,8 @@ def aimed_poses(tiles_y, shift, rho, rng):
     of a pixel or so, which is enough to tell their packets apart in the pixels.
     """
     dx, dy = shift
-    angles = (math.degrees(-dy / 2 / FOCAL), math.degrees(dx / 2 / FOCAL), rng.uniform(-0.02, 0.02))
+    angles = (math.degrees(-dy / 2 / FOCAL), math.degrees(dx / 2 / FOCAL),
+              rng.uniform(-0.02, 0.02))
     translation = (dx / 2 / FOCAL / rho, dy / 2 / FOCAL / rho, rng.uniform(-0.001, 0.001))
     angle_step = [rng.uniform(-0.005, 0.005) for _ in range(3)]
     translation_step = [rng.uniform(-0.0001, 0.0001) for _ in range(3)]
@@ -288,7 +284,8 @@ def workload():
         image = Image(0x00100000 + 0x10000 * k, 0x400, 8 * tiles_x, 8 * tiles_y, rng)
         images.append(image)
         scene = random_scene(tiles_x, tiles_y, rng, spheres=3, relief=0.15)
-        poses = aimed_poses(tiles_y, shift, scene.mean(image.width, image.height), rng)
+        rho = scene.mean(image.width, image.height)
+        poses = aimed_poses(tiles_y, shift, rho, rng)
         frames.append(make_frame(tiles_x, tiles_y, image, scene, poses,
                                  note="Smooth plane and spheres, offsets of 3 to 5 texels."))
     write_case("workload", "Three frames of 32 x 4 tiles at about unit scale, seam 2.",
@@ -350,8 +347,8 @@ def holes():
         tiles_x, tiles_y, images[1], scene, aimed_poses(tiles_y, (2.5, -1.0), 1.0, rng),
         sample=lambda x, y: 0 if (x, y) in holes_at else scene.sample(x, y),
         note="Three holes in ten at random and an empty tile row."))
-    write_case("holes", "Tiles with holes, with too few samples for a plane, and at the depth limits.",
-               frames, images)
+    write_case("holes", "Tiles with holes, with too few samples for a plane, and at the depth "
+               "limits.", frames, images)
 
 
 def seams():
@@ -366,13 +363,15 @@ def seams():
         image = Image(base, stride, 8 * tiles_x, 8 * tiles_y, rng)
         images.append(image)
         centre = (4.0 * tiles_x + offset[0], 4.0 * tiles_y + offset[1])
-        scene = random_scene(tiles_x, tiles_y, rng, centre=centre, spheres=3, near=1.5, relief=0.6)
+        scene = random_scene(tiles_x, tiles_y, rng, centre=centre, spheres=3, near=1.5,
+                             relief=0.6)
+        rho = scene.mean(image.width, image.height)
         frames.append(make_frame(
-            tiles_x, tiles_y, image, scene, aimed_poses(tiles_y, random_shift(rng), scene.mean(image.width, image.height), rng),
+            tiles_x, tiles_y, image, scene, aimed_poses(tiles_y, random_shift(rng), rho, rng),
             seam=seam, focal=focal,
             note=f"Seam {seam}, source at {base:08x} with stride {stride:x}."))
-    write_case("seams", "Four frames that change the seam width, source layout, intrinsics and grid.",
-               frames, images)
+    write_case("seams", "Four frames that change the seam width, source layout, intrinsics "
+               "and grid.", frames, images)
 
 
 def grid_limits():
@@ -386,9 +385,11 @@ def grid_limits():
         base += (stride * 8 * tiles_y + 0xFFF) & ~0xFFF
         images.append(image)
         scene = random_scene(tiles_x, tiles_y, rng, spheres=1 + tiles_x // 64)
+        # Eight texel rows leave little room for vertical motion.
         shift = (rng.uniform(-3.0, 3.0), rng.uniform(-0.6, 0.6))
+        rho = scene.mean(image.width, image.height)
         frames.append(make_frame(tiles_x, tiles_y, image, scene,
-                                 aimed_poses(tiles_y, shift, scene.mean(image.width, image.height), rng),
+                                 aimed_poses(tiles_y, shift, rho, rng),
                                  note=f"Grid of {tiles_x} x {tiles_y} tiles."))
     write_case("grid_limits", "The smallest grids and the widest row.", frames, images)
 
@@ -430,28 +431,25 @@ def footprint():
                   (0.0, 0.0, 0.0)),
         sample=steep,
         note="Two steep tiles whose footprints are taller than the conflict-free window."))
-    write_case("footprint", "Parallax between near and far tiles, and footprints that must stall the warp.",
-               frames, [near_image, steep_image])
+    write_case("footprint", "Parallax between near and far tiles, and footprints that must "
+               "stall the warp.", frames, [near_image, steep_image])
 
 
-def read_rows(result, config):
+def read_rows(result):
     """Byte addresses of the block rows that the taps of a frame read."""
+    config = result["config"]
+    width, height = 8 * config["tiles_x"], 8 * config["tiles_y"]
     rows = set()
     for row in result["homographies"]:
         for tx in range(len(row)):
             tile = frame.tile_description(row, tx, config["seam"])
             for r in range(8):
                 for c in range(8):
-                    x0, x1, y0, y1, _, _ = warp_taps(tile, c, r, config)
+                    x0, x1, y0, y1, _, _ = warp.taps(*warp.source_point(tile, c, r), width, height)
                     for x in (x0, x1):
                         for y in (y0, y1):
                             rows.add(config["src_base"] + y * config["src_stride"] + 32 * (x >> 3))
     return rows
-
-
-def warp_taps(tile, c, r, config):
-    xb, yb = warp.source_point(tile, c, r)
-    return warp.taps(xb, yb, 8 * config["tiles_x"], 8 * config["tiles_y"])
 
 
 def axi_err():
@@ -459,14 +457,15 @@ def axi_err():
     tiles_x, tiles_y = 16, 2
     image = Image(0x00600000, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
     scene = random_scene(tiles_x, tiles_y, rng)
+    rho = scene.mean(image.width, image.height)
     frames = [make_frame(tiles_x, tiles_y, image, scene,
-                         aimed_poses(tiles_y, random_shift(rng), scene.mean(image.width, image.height), rng),
+                         aimed_poses(tiles_y, random_shift(rng), rho, rng),
                          note="Same source in both frames, four block rows fail.")
               for _ in range(2)]
 
     # fail block rows that the taps really read, in both frames
     model = FrameModel(texel_memory([image]))
-    read = [read_rows(model.run(f), model.registers.snapshot()) for f in frames]
+    read = [read_rows(model.run(f)) for f in frames]
     candidates = sorted(read[0] & read[1])
     error_rows = [candidates[i * len(candidates) // 4 + 3] for i in range(4)]
     write_case("axi_err", "Bursts that return SLVERR, read as zero texels.", frames, [image],
@@ -502,11 +501,11 @@ def pose_drop():
     behind = row_poses(tiles_y, (0.03, 0.0, 0.01), (-0.002, 0.0, 0.0), (-0.03, 0.04, 0.0),
                        (0.0005, 0.0003, 0.0))
     words = packet(*behind[0], True) + packet(*behind[1], False) + packet(*ahead[0], True)
-    frames.append(make_frame(tiles_x, tiles_y, image, scene, words,
+    frames.append(make_frame(tiles_x, tiles_y, image, scene, None, words=words,
                              note="Two packets and then frame 4's row 0 packet with pose_user, "
                                   "so rows 2 and 3 reuse row 1's pose."))
     words = [w for row in ahead[1:] for w in packet(*row, False)]
-    frames.append(make_frame(tiles_x, tiles_y, image, scene, words,
+    frames.append(make_frame(tiles_x, tiles_y, image, scene, None, words=words,
                              note="Row 0 takes the packet that came during frame 3, and the "
                                   "frame sends the other three."))
     write_case("pose_drop", "A lost pose packet, an extra one, and a pose_user packet in "
@@ -521,8 +520,9 @@ def reset():
         image = Image(0x00800000 + 0x4000 * k, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
         images.append(image)
         scene = random_scene(tiles_x, tiles_y, rng)
+        rho = scene.mean(image.width, image.height)
         frames.append(make_frame(tiles_x, tiles_y, image, scene,
-                                 aimed_poses(tiles_y, random_shift(rng), scene.mean(image.width, image.height), rng),
+                                 aimed_poses(tiles_y, random_shift(rng), rho, rng),
                                  seam=1 + k % 4, note="Complete frame with its own source image."))
     write_case("reset", "Four frames that do not depend on each other, for the reset runs.",
                frames, images)
