@@ -2,9 +2,7 @@
 
 from . import solve, warp
 
-ID = 0x000
 CTRL = 0x004
-STATUS = 0x008
 GRID = 0x00C
 SEAM = 0x010
 FX = 0x014
@@ -13,16 +11,11 @@ CX = 0x01C
 CY = 0x020
 SRC_BASE = 0x024
 SRC_STRIDE = 0x028
-FRAMES = 0x02C
 
 RESET = {CTRL: 0, GRID: (255 << 16) | 255, SEAM: 2, FX: 0x05DC00, FY: 0x05DC00,
          CX: 0x040000, CY: 0x040000, SRC_BASE: 0, SRC_STRIDE: 0x2000}
 MASKS = {CTRL: 0x1, GRID: 0x00FF00FF, SEAM: 0x7, FX: 0xFFFFFF, FY: 0xFFFFFF, CX: 0xFFFFFF,
          CY: 0xFFFFFF, SRC_BASE: 0xFFFFFFE0, SRC_STRIDE: 0xFFE0}
-CONFIG_REGISTERS = [GRID, SEAM, FX, FY, CX, CY, SRC_BASE, SRC_STRIDE]
-
-POSE_TIMEOUT = 65536
-
 
 class Registers:
     def __init__(self):
@@ -139,7 +132,7 @@ class PosePort:
     """Packets in send order, matched to rows as the engine asks for them.
 
     An empty queue at a row other than 0 stands for a packet that never comes, which the
-    engine ends after POSE_TIMEOUT cycles by reusing the previous row's pose.
+    engine gives up on after 65,536 cycles by reusing the previous row's pose.
     """
 
     def __init__(self):
