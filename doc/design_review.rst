@@ -35,7 +35,7 @@ First review
      - high
      - Seam-band corners mapped through the neighbour's homography too,
        blocks pinned while a tile needs them, valid only when fully written,
-       largest holding footprint stated (53 x 21 texels).
+       largest holding footprint stated (57 x 25 texels).
      - ``test=footprint`` (near and far tiles bit-exact, oversized footprint
        stalls without corruption).
    * - R3
@@ -174,8 +174,8 @@ Review of the changed plan
        per 64-cycle tile, twice the free bank cycles, so the warp runs at 0.8
        pixel a cycle.
      - high
-     - Prefetch margin of two texels, last word per bank reused, 32 bursts
-       outstanding.
+     - No prefetch margin beyond the box's rounding bound, last word per bank
+       reused, 16 bursts outstanding.
      - ``test=workload`` (scenes shifted by non-aligned offsets) at 64-cycle
        latency.
    * - P2
@@ -219,7 +219,7 @@ Review of the changed plan
      - With ``tex_rready`` always high, each bank's fill queue must hold 16
        words or more, 4,096 flops in all.
      - medium
-     - Queues of four words a bank; ``tex_rready`` falls while a queue that
+     - Queues of three words a bank; ``tex_rready`` falls while a queue that
        the next beat writes is full.
      - Assertion on queue occupancy; ``test=workload``.
    * - P8
@@ -227,8 +227,8 @@ Review of the changed plan
        whose ends share entries, and a prefetch that waits for a pinned entry
        would deadlock.
      - low
-     - The footprint stage skips a block whose entry is pinned; the limit is
-       restated as 53 x 21 texels.
+     - The footprint stage never waits for a pin of its own tile; the limit is
+       restated as 57 x 25 texels.
      - ``test=footprint``.
    * - P9
      - A one-bit frame parity lets frame f+2 hit a block left by frame f.

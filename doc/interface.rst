@@ -171,7 +171,7 @@ Texel read master
 -----------------
 
 Each burst reads one 32-byte block row: ``tex_araddr = SRC_BASE + y
-SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 32 bursts are
+SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 16 bursts are
 outstanding, and data returns in order. ``tex_rready`` is low during a core
 reset and while the cache's fill queue for the next beat's banks is full; it is
 high otherwise. A beat whose ``tex_rresp`` is SLVERR or DECERR is stored as zero

@@ -434,13 +434,15 @@ A block row is 32 bytes at ``base + y stride + 32 bx``, read as one burst of two
 16-byte beats (``arlen`` 1, ``arsize`` 4, ``arburst`` INCR). Beat 0 holds texels
 0 to 3 and beat 1 texels 4 to 7 of the row, so each beat carries one 64-bit
 word for bank ``{y[0], 0}`` and one for bank ``{y[0], 1}``. A block is eight
-bursts. Each bank has its own queue of four 64-bit fill words, written in
+bursts. Each bank has its own queue of three 64-bit fill words, written in
 cycles in which the warp does not read that bank. ``tex_rready`` falls while a
 queue that the next beat writes is full. A block is marked valid only when all
 its 32 words are written. A beat with an error response is written as zero
 texels and sets the status flag ``AXI_ERR``. All reads use ID 0 and return in
-order. At most 32 bursts are outstanding, which covers a 64-cycle memory
-latency at one block row every two cycles.
+order. At most 16 bursts are outstanding. At a 64-cycle memory latency that
+carries 32 beats a round trip of about 67 cycles, which covers the 32 beats a
+tile needs in 64 cycles at unit scale, and no more, so the prefetch box must
+not fetch blocks that the tile does not use.
 
 At unit scale a tile row moves one block column a tile, so a new tile needs
 two new blocks when its footprint straddles a block row: 16 bursts, 32 beats
@@ -451,12 +453,17 @@ Prefetch and pins
 
 The footprint stage runs tiles ahead of the warp. For each tile it maps the
 tile's corners through its homography, and the corners of each seam band
-through the neighbour's homography too, without the perspective divide,
-widens the box by two texels on each side, and requests every block of the box
-that is not present. A block requested for a tile is pinned until that tile
-leaves the warp. The footprint stage never replaces a pinned block and never
-waits for one: a block whose entry is pinned by another block is skipped, and
-the warp fetches it on demand.
+through the neighbour's homography too, without the perspective divide. It
+computes the box at 1/256 texel and widens it only by the bound of that
+rounding, and requests every block of the box that is not present. A wider
+margin costs rate: a one-block margin doubles the blocks fetched and brought
+the smooth scene from 963 to 625 pixels per 1,000 cycles in the cache's unit
+bench. The divide that the box leaves out is at most 1.1 texels at a tile's
+corner, which the warp's demand path covers. Six tiles ahead can hold pins.
+A block requested for a tile is pinned until that tile leaves the warp. The
+footprint stage never replaces a block that an older tile has pinned and
+never waits for a pin of its own tile: such a block is skipped, and the warp
+fetches it on demand.
 
 The warp's own request is the authority. When any of the blocks of its 2 x 2
 footprint is missing, the warp stalls, and the cache fetches the missing
@@ -465,8 +472,8 @@ blocks of one 2 x 2 footprint never share an entry, so this always ends. A
 tile whose own footprint is larger than the conflict-free window therefore
 stalls the warp while blocks are fetched again, but it never deadlocks and
 never reads a wrong texel. The largest footprint at which the rate holds is
-the largest whose widened box spans at most eight block columns and four block
-rows at any alignment: 53 x 21 texels for a tile and its seam bands.
+the largest whose box spans at most eight block columns and four block rows
+at any alignment: 57 x 25 texels for a tile and its seam bands.
 
 Frames alternate a parity bit in the tags. When the footprint stage starts a
 frame, it invalidates every entry tagged with that frame's parity, which
