@@ -458,8 +458,8 @@ computes the box at 1/256 texel and widens it only by the bound of that
 rounding, and requests every block of the box that is not present. A wider
 margin costs rate: a one-block margin doubles the blocks fetched and brought
 the smooth scene from 963 to 625 pixels per 1,000 cycles in the cache's unit
-bench. The divide that the box leaves out is at most 1.1 texels at a tile's
-corner, which the warp's demand path covers. Six tiles ahead can hold pins.
+bench. Where the divide that the box leaves out moves a corner across a block
+edge, the warp's demand path fetches the block. Six tiles ahead can hold pins.
 A block requested for a tile is pinned until that tile leaves the warp. The
 footprint stage never replaces a block that an older tile has pinned and
 never waits for a pin of its own tile: such a block is skipped, and the warp
