@@ -14,8 +14,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, ROOT)
 
-from model.fixed import rne, to_signed, warp_recip  # noqa: E402
-from model.warp import SEAM_WEIGHTS, map_pixel  # noqa: E402
+from model.fixed import to_signed, warp_recip  # noqa: E402
+from model.warp import filter_texels, source_point, taps  # noqa: E402
 
 TILE_DESC_BITS = 654
 PIXEL_LINE_BITS = 208
@@ -24,16 +24,6 @@ PIXEL_LINE_BITS = 208
 def texel(x, y):
     value = (x * 2654435761 ^ y * 40503 ^ x * y * 97) & 0xFFFFFFFF
     return ((value * 2246822519) ^ (value >> 13)) & 0xFFFFFFFF
-
-
-def filtered(taps, fx, fy):
-    pixel = 0
-    for channel in range(3):
-        t00, t10, t01, t11 = [(t >> (8 * channel)) & 255 for t in taps]
-        top = t00 * (32 - fx) + t10 * fx
-        bottom = t01 * (32 - fx) + t11 * fx
-        pixel |= rne(1027 * (top * (32 - fy) + bottom * fy), 18) << (10 * (2 - channel))
-    return pixel
 
 
 def homography(rng, tx, ty, style):
@@ -63,32 +53,18 @@ def pack_h(h):
 
 def tile_pixels(desc):
     """Expected request, taps and pixel of each of a tile's 64 pixels."""
-    seam = desc["seam"]
-    limit_x = 8 * desc["tiles_x_m1"] + 7
-    limit_y = 8 * desc["tiles_y_m1"] + 7
+    width = 8 * (desc["tiles_x_m1"] + 1)
+    height = 8 * (desc["tiles_y_m1"] + 1)
     lines = []
     for index in range(64):
         r, c = divmod(index, 8)
-        xs, ys = map_pixel(desc["h_self"], c, r)
-        xb, yb = xs, ys
-        neighbour = None
-        if c < seam and desc["left_valid"]:
-            neighbour = (desc["h_left"], c + 8, SEAM_WEIGHTS[seam][c])
-        elif 7 - c < seam and desc["right_valid"]:
-            neighbour = (desc["h_right"], c - 8, SEAM_WEIGHTS[seam][7 - c])
-        if neighbour:
-            h, column, weight = neighbour
-            xn, yn = map_pixel(h, column, r)
-            xb = xs + rne(weight * (xn - xs), 5)
-            yb = ys + rne(weight * (yn - ys), 5)
-        x0, x1 = [max(0, min(limit_x, v)) for v in (xb >> 5, (xb >> 5) + 1)]
-        y0, y1 = [max(0, min(limit_y, v)) for v in (yb >> 5, (yb >> 5) + 1)]
-        taps = [texel(x0, y0), texel(x1, y0), texel(x0, y1), texel(x1, y1)]
+        x0, x1, y0, y1, fx, fy = taps(*source_point(desc, c, r), width, height)
+        quad = [texel(x0, y0), texel(x1, y0), texel(x0, y1), texel(x1, y1)]
         tuser = int(desc["first_of_frame"] and index == 0)
         tlast = int(desc["last_of_row"] and index == 63)
         request = pack([(x0, 11), (x1, 11), (y0, 11), (y1, 11), (desc["frame_parity"], 1)])
-        lines.append(pack([(request, 45)] + [(t, 32) for t in reversed(taps)]
-                          + [(tuser, 1), (tlast, 1), (filtered(taps, xb & 31, yb & 31), 32)]))
+        lines.append(pack([(request, 45)] + [(t, 32) for t in reversed(quad)]
+                          + [(tuser, 1), (tlast, 1), (filter_texels(*quad, fx, fy), 32)]))
     return lines
 
 
@@ -102,8 +78,8 @@ def frame_tiles(rng, frame, tiles_x_m1, tiles_y_m1, seam, style):
                 "h_self": grid[ty][tx],
                 "h_left": grid[ty][tx - 1] if tx > 0 else junk,
                 "h_right": grid[ty][tx + 1] if tx < tiles_x_m1 else junk,
-                "left_valid": int(tx > 0),
-                "right_valid": int(tx < tiles_x_m1),
+                "left": int(tx > 0),
+                "right": int(tx < tiles_x_m1),
                 "tx": tx,
                 "ty": ty,
                 "first_of_frame": int(tx == 0 and ty == 0),
@@ -119,7 +95,7 @@ def frame_tiles(rng, frame, tiles_x_m1, tiles_y_m1, seam, style):
 
 def desc_word(d):
     return pack([(pack_h(d["h_self"]), 192), (pack_h(d["h_left"]), 192), (pack_h(d["h_right"]), 192),
-                 (d["left_valid"], 1), (d["right_valid"], 1), (d["tx"], 8), (d["ty"], 8),
+                 (d["left"], 1), (d["right"], 1), (d["tx"], 8), (d["ty"], 8),
                  (d["first_of_frame"], 1), (d["last_of_row"], 1), (d["frame_parity"], 1),
                  (d["tiles_x_m1"], 8), (d["tiles_y_m1"], 8), (d["seam"], 3), (d["src_base"], 27),
                  (d["src_stride"], 11)])
