@@ -99,7 +99,7 @@ module rpu
 
   // links between units
   logic        acc_active, solve_active, hbuf_active, foot_active, cache_active, warp_active;
-  logic        acc_busy;
+  logic        acc_busy, acc_ready_wake;
   logic        reads_outstanding;
 
   logic        mom_valid, mom_ready;
@@ -149,7 +149,7 @@ module rpu
 
   rpu_clock_gate u_cg_acc (
     .clk(core_clk),
-    .enable(acc_active || depth_tvalid || core_rst),
+    .enable(acc_active || acc_ready_wake || depth_tvalid || core_rst),
     .scan_en(scan_en),
     .gclk(acc_clk)
   );
@@ -232,7 +232,8 @@ module rpu
     .mom_ready(mom_ready),
     .mom(mom),
     .busy(acc_busy),
-    .active(acc_active)
+    .active(acc_active),
+    .ready_wake(acc_ready_wake)
   );
 
   // solve engine

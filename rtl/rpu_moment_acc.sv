@@ -30,7 +30,8 @@ module rpu_moment_acc
   output moments_t    mom,
 
   output logic        busy,
-  output logic        active
+  output logic        active,
+  output logic        ready_wake
 );
 
   typedef struct packed {
@@ -239,6 +240,11 @@ module rpu_moment_acc
     if (rst) ready_q <= 1'b0;
     else ready_q <= room && !close_port;
   end
+
+  // The port can have to close while the unit is idle and its clock stopped,
+  // for instance when ENABLE is cleared between frames, so the closing asks
+  // for a clock edge of its own.
+  assign ready_wake = ready_q && close_port;
 
   // control
   logic [3:0] beat_index_q;

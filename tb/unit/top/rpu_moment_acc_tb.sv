@@ -28,6 +28,8 @@ module rpu_moment_acc_tb;
   moments_t    mom;
   logic        busy;
   logic        active;
+  logic        ready_wake;
+  logic        unit_clk;
 
   int errors = 0;
   int records = 0;
@@ -36,8 +38,16 @@ module rpu_moment_acc_tb;
 
   always #0.5 clk = !clk;
 
-  rpu_moment_acc dut (
+  // root clock gate as at the top
+  rpu_clock_gate u_cg_root (
     .clk(clk),
+    .enable(active || ready_wake || depth_tvalid || rst),
+    .scan_en(1'b0),
+    .gclk(unit_clk)
+  );
+
+  rpu_moment_acc dut (
+    .clk(unit_clk),
     .rst(rst),
     .scan_en(1'b0),
     .depth_tvalid(depth_tvalid),
@@ -56,7 +66,8 @@ module rpu_moment_acc_tb;
     .mom_ready(mom_ready),
     .mom(mom),
     .busy(busy),
-    .active(active)
+    .active(active),
+    .ready_wake(ready_wake)
   );
 
   // expected records, in order
@@ -268,6 +279,22 @@ module rpu_moment_acc_tb;
       endcase
     end
 
+    // enable cleared while the unit is idle: the next first beat must wait
+    repeat (200) @(negedge clk);
+    if (active) begin
+      $error("active while idle");
+      errors++;
+    end
+    frame_enable = 1'b0;
+    repeat (20) @(negedge clk);
+    fork
+      send_frame(2, 1);
+      begin
+        repeat (100) @(negedge clk);
+        frame_enable = 1'b1;
+      end
+    join
+
     // reset in mid-frame, then the rest of that frame is dropped
     send_frame(3, 2, 4);
     rst = 1'b1;
@@ -292,8 +319,8 @@ module rpu_moment_acc_tb;
       $error("busy or active while idle");
       errors++;
     end
-    if (snap_requests != FRAMES + 3) begin
-      $error("%0d snapshot requests, expected %0d", snap_requests, FRAMES + 3);
+    if (snap_requests != FRAMES + 4) begin
+      $error("%0d snapshot requests, expected %0d", snap_requests, FRAMES + 4);
       errors++;
     end
     $display("%0d records, %0d snapshot requests, %0d errors", records, snap_requests, errors);
