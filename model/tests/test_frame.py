@@ -21,12 +21,11 @@ def expand(texel):
     return pixel
 
 
-def flat_frame(tiles_x, tiles_y, poses, seam=2, depth=4096):
+def flat_frame(tiles_x, tiles_y, poses, depth=4096):
     rng = random.Random(5)
     image = cases.Image(0x1000, 32 * tiles_x, 8 * tiles_x, 8 * tiles_y, rng)
     scene = cases.Scene(4.0 * tiles_x, 4.0 * tiles_y, (1.0, 0.0, 0.0))
-    f = cases.make_frame(tiles_x, tiles_y, image, scene, poses, seam=seam,
-                         sample=lambda x, y: depth)
+    f = cases.make_frame(tiles_x, tiles_y, image, scene, poses, sample=lambda x, y: depth)
     return f, image
 
 
@@ -157,6 +156,36 @@ def float_points(directory, k, row_words=None):
     return points, extreme
 
 
+def float_pixel(point, config, words, base, error_rows):
+    """Pixel sampled at a source point given in texels, on the point's own 1/32 grid."""
+    x, y = (round(v * 32) for v in point)
+    width, height = 8 * config["tiles_x"], 8 * config["tiles_y"]
+    columns = [min(max(x // 32 + i, 0), width - 1) for i in (0, 1)]
+    rows = [min(max(y // 32 + i, 0), height - 1) for i in (0, 1)]
+    wx, wy = (x % 32) / 32, (y % 32) / 32
+    pixel = 0
+    for channel in range(3):
+        value = 0.0
+        for j, row in enumerate(rows):
+            for i, column in enumerate(columns):
+                address = config["src_base"] + row * config["src_stride"] + 4 * column
+                block_row = address - 4 * (column & 7)
+                texel = 0 if block_row in error_rows else words[(address - base) // 4]
+                weight = (wx if i else 1 - wx) * (wy if j else 1 - wy)
+                value += weight * ((texel >> (8 * channel)) & 255)
+        pixel |= round(value * 1027 / 256) << (20 - 10 * channel)
+    return pixel
+
+
+def load_frame(directory, k):
+    return {"regs": [(w >> 32, w & 0xFFFFFFFF) for w in
+                     read_hex(os.path.join(directory, f"regs_f{k}.hex"))],
+            "depth": [(w >> 65, w >> 64 & 1, w & (2 ** 64 - 1)) for w in
+                      read_hex(os.path.join(directory, f"depth_f{k}.hex"))],
+            "pose": [(w >> 33, w >> 32 & 1, w & 0xFFFFFFFF) for w in
+                     read_hex(os.path.join(directory, f"pose_f{k}.hex"))]}
+
+
 class IdentityTest(unittest.TestCase):
     def test_identity_reproduces_source(self):
         f, image = flat_frame(4, 2, [IDENTITY] * 2)
@@ -271,36 +300,6 @@ class PoseRuleTest(unittest.TestCase):
         words = cases.pose_stream(self.poses)
         with self.assertRaises(ValueError):
             frame.split_packets(words[:-1])
-
-
-def float_pixel(point, config, words, base, error_rows):
-    """Pixel sampled at a source point given in texels, on the point's own 1/32 grid."""
-    x, y = (round(v * 32) for v in point)
-    width, height = 8 * config["tiles_x"], 8 * config["tiles_y"]
-    columns = [min(max(x // 32 + i, 0), width - 1) for i in (0, 1)]
-    rows = [min(max(y // 32 + i, 0), height - 1) for i in (0, 1)]
-    wx, wy = (x % 32) / 32, (y % 32) / 32
-    pixel = 0
-    for channel in range(3):
-        value = 0.0
-        for j, row in enumerate(rows):
-            for i, column in enumerate(columns):
-                address = config["src_base"] + row * config["src_stride"] + 4 * column
-                block_row = address - 4 * (column & 7)
-                texel = 0 if block_row in error_rows else words[(address - base) // 4]
-                weight = (wx if i else 1 - wx) * (wy if j else 1 - wy)
-                value += weight * ((texel >> (8 * channel)) & 255)
-        pixel |= round(value * 1027 / 256) << (20 - 10 * channel)
-    return pixel
-
-
-def load_frame(directory, k):
-    return {"regs": [(w >> 32, w & 0xFFFFFFFF) for w in
-                     read_hex(os.path.join(directory, f"regs_f{k}.hex"))],
-            "depth": [(w >> 65, w >> 64 & 1, w & (2 ** 64 - 1)) for w in
-                      read_hex(os.path.join(directory, f"depth_f{k}.hex"))],
-            "pose": [(w >> 33, w >> 32 & 1, w & 0xFFFFFFFF) for w in
-                     read_hex(os.path.join(directory, f"pose_f{k}.hex"))]}
 
 
 class CaseFileTest(unittest.TestCase):
