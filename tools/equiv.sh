@@ -1,11 +1,11 @@
 #!/bin/bash
 # Proves a layout netlist equal to the RTL with eqcheck.
-# usage: tools/equiv.sh NETLIST SYNTH_STAGES WORK_DIR
+# usage: tools/equiv.sh NETLIST SYNTH_HINTS WORK_DIR
 # DESIGN_TOP, RTL_FILES, SYNTH_PARAMETERS, EQUIV_THREADS and EQUIV_BUDGET_S come from make.
 set -euo pipefail
 
 netlist=$1
-stages=$2
+hints=$2
 work=$3
 
 libs=$(echo 'source flow/platform.tcl; puts [join [concat $slow_libs $macro_libs] "\n"]' | tclsh)
@@ -30,13 +30,20 @@ gatesyn ref --top "$DESIGN_TOP" "${lib_args[@]}" "${parameters[@]}" --remove-por
 
 # Scan outputs are taken off the netlist too: the port becomes an inner wire.
 sed -E -e 's/^(\s*)output (\[[0-9]+:[0-9]+\] )?scan_out;/\1wire \2scan_out;/' \
-  -e '/^module /,/\);/ s/\bscan_out,\s*//' "$netlist" > "$work/net/$DESIGN_TOP.v"
+  -e '/^module /,/\);/ { s/\bscan_out,\s*//; s/,\s*scan_out\b//; }' "$netlist" > "$work/net/$DESIGN_TOP.v"
 
-cp -r "$stages" "$work/st"
+cp -r "$hints" "$work/st"
+
+# Where the reference holds x (reads past an array's end, x assignments), any value
+# of the netlist may stand for it.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/ref/findings.txt"; then
+  golden_x=dont_care
+fi
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
 sed -e "s|@TOP@|$DESIGN_TOP|g" -e "s|@LIBS@|$lib_list|" -e "s|@THREADS@|$EQUIV_THREADS|" \
-  -e "s|@BUDGET@|$EQUIV_BUDGET_S|" tools/eqcheck.yaml.in > "$work/job.yaml"
+  -e "s|@BUDGET@|$EQUIV_BUDGET_S|" -e "s|@GOLDEN_X@|$golden_x|" tools/eqcheck.yaml.in > "$work/job.yaml"
 
 cd "$work"
 eqcheck --config job.yaml

@@ -32,3 +32,4 @@ report_cell_usage > $out/reports/synth_cells.rpt
 report_checks -path_count 20 > $out/reports/synth_paths.rpt
 write_register_record $out/reports/synth_registers.tsv
 write_netlist -flat -paths $out/1_synth.v
+write_hints $out/1_synth_hints
