@@ -77,7 +77,7 @@ ci-flow: $(BUILD_DIR)/ci_check.pass
 
 # equivalence of CI's last netlist with the RTL
 eqcheck: $(BUILD_DIR)/3_2_scan_stitch.odb
-	$(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_stages $(BUILD_DIR)/eqcheck
+	$(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/eqcheck
 
 # constraints and taps of the placed layout
 early: $(BUILD_DIR)/3_3_detail_place.odb

@@ -30,6 +30,7 @@ report_checks -path_delay max
 report_paths_by_unit $build/reports/paths_detail_place.rpt
 
 report_units $build/reports/units_placed.rpt
+report_regions $build/reports/regions_detail_place.rpt
 
 save_stage 3_3_detail_place
 

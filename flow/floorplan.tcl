@@ -93,12 +93,13 @@ puts "macros placed: $placed"
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Unit regions. Each unit gets the area of its synthesized cells at one density. The
-# space below the north macro row, less the south macro row, is cut by vertical lines
-# from west to east into the solve engine (pipe, file, pipe, rest), the footprint
-# stage and the warp lane; the density follows from that space. Configuration and
-# accumulator take the north-west band at the same density. Cache and homography
-# buffer logic, resets and glue stay free for the channels and the rest of that band.
+# Unit regions, each of its synthesized area at one density. The space below the north
+# macro row, less the south row, holds the solve engine in the west, the footprint
+# stage along the top of the south row (beside the homography buffer's channels and
+# in the pocket west of them), and the warp lane above it to the east edge. Its
+# density follows from that space. Configuration and accumulator take the north-west
+# band at the same density. Cache and homography buffer logic, resets and glue stay
+# free for the channels and the rest of that band.
 foreach unit $region_units {
   set unit_area($unit) 0.0
   set unit_insts($unit) {}
@@ -116,60 +117,66 @@ set band_height [expr {$macro_height + $macro_halo}]
 set lower_top [expr {$y1 - $band_height}]
 set hbuf_west [expr {$hbuf_row_x - $macro_halo}]
 set hbuf_top [expr {$y0 + $band_height}]
+set lower_area [expr {($x1 - $x0) * ($lower_top - $y0) - ($x1 - $hbuf_west) * ($hbuf_top - $y0)}]
 
-# area of the lower space between x0 and x
-proc lower_area {x} {
-  global x0 y0 lower_top hbuf_west hbuf_top
-  set area [expr {($x - $x0) * ($lower_top - $y0)}]
-  if {$x > $hbuf_west} {
-    set area [expr {$area - ($x - $hbuf_west) * ($hbuf_top - $y0)}]
-  }
-  return $area
-}
-
-# x at which the lower space from x0 holds the given area
-proc lower_cut {area} {
-  global x0 y0 lower_top hbuf_west hbuf_top
-  set full [expr {$lower_top - $y0}]
-  set x [expr {$x0 + $area / $full}]
-  if {$x > $hbuf_west} {
-    set x [expr {$hbuf_west + ($area - [lower_area $hbuf_west]) / ($lower_top - $hbuf_top)}]
-  }
-  return $x
-}
-
-# boxes of the lower space between two cuts
-proc lower_boxes {west east} {
-  global y0 lower_top hbuf_west hbuf_top
-  set boxes {}
-  if {$west < $hbuf_west} {
-    lappend boxes [list $west $y0 [expr {min($east, $hbuf_west)}] $lower_top]
-  }
-  if {$east > $hbuf_west} {
-    lappend boxes [list [expr {max($west, $hbuf_west)}] $hbuf_top $east $lower_top]
-  }
-  return $boxes
-}
-
-set lower_units {u_solve.u_pipe0 u_solve.u_regfile u_solve.u_pipe1 u_solve u_foot u_warp}
 set lower_cells 0.0
-foreach unit $lower_units {
+foreach unit {u_solve.u_pipe0 u_solve.u_regfile u_solve.u_pipe1 u_solve u_foot u_warp} {
   set lower_cells [expr {$lower_cells + $unit_area($unit)}]
+  set need($unit) 0.0
 }
-set density [expr {$lower_cells / [lower_area $x1]}]
+set density [expr {$lower_cells / $lower_area}]
+foreach unit [array names need] {
+  set need($unit) [expr {$unit_area($unit) / $density}]
+}
 puts [format "unit regions: %.1f%% density of synthesized area (target %.0f%%)" [expr {100 * $density}] [expr {100 * $region_density}]]
 if {$density > $region_density + 0.05} {
   puts "warning: unit regions are denser than the target"
 }
 
+# Solve engine, from the west edge. Its pipes and file sit in one band across it, the
+# file between the pipes, and the rest of the engine above and below the band.
+set solve_need [expr {$need(u_solve.u_pipe0) + $need(u_solve.u_regfile) + $need(u_solve.u_pipe1) + $need(u_solve)}]
+set solve_east [expr {$x0 + $solve_need / ($lower_top - $y0)}]
+set band_floor $y0
+if {$solve_east > $hbuf_west} {
+  set solve_east [expr {$hbuf_west + ($solve_need - ($hbuf_west - $x0) * ($lower_top - $y0)) / ($lower_top - $hbuf_top)}]
+  set band_floor $hbuf_top
+}
+set solve_width [expr {$solve_east - $x0}]
+set trio_height [expr {($need(u_solve.u_pipe0) + $need(u_solve.u_regfile) + $need(u_solve.u_pipe1)) / $solve_width}]
+set trio_bottom [expr {$band_floor + ($lower_top - $band_floor - $trio_height) / 2}]
+set trio_top [expr {$trio_bottom + $trio_height}]
 set cut $x0
-set taken 0.0
-foreach unit $lower_units {
-  set taken [expr {$taken + $unit_area($unit) / $density}]
-  set next [expr {$unit eq [lindex $lower_units end] ? $x1 : [lower_cut $taken]}]
-  set region_boxes($unit) [lower_boxes $cut $next]
+foreach unit {u_solve.u_pipe0 u_solve.u_regfile u_solve.u_pipe1} {
+  set next [expr {$cut + $need($unit) / $trio_height}]
+  set region_boxes($unit) [list [list $cut $trio_bottom $next $trio_top]]
   set cut $next
 }
+set region_boxes(u_solve) [list [list $x0 $trio_top $solve_east $lower_top]]
+lappend region_boxes(u_solve) [list $x0 $y0 [expr {min($solve_east, $hbuf_west)}] $trio_bottom]
+if {$solve_east > $hbuf_west} {
+  lappend region_boxes(u_solve) [list $hbuf_west $hbuf_top $solve_east $trio_bottom]
+}
+
+# Footprint stage: the pocket west of the south row, then a strip along its top.
+set pocket_width [expr {max(0.0, $hbuf_west - $solve_east)}]
+set pocket_area [expr {$pocket_width * ($hbuf_top - $y0)}]
+if {$pocket_area >= $need(u_foot)} {
+  set foot_floor [expr {$hbuf_top - $need(u_foot) / $pocket_width}]
+  set region_boxes(u_foot) [list [list $solve_east $foot_floor $hbuf_west $hbuf_top]]
+  set foot_top $hbuf_top
+  set warp_boxes [list [list $solve_east $y0 $hbuf_west $foot_floor]]
+} else {
+  set foot_top [expr {$hbuf_top + ($need(u_foot) - $pocket_area) / ($x1 - $solve_east)}]
+  set region_boxes(u_foot) [list [list $solve_east $hbuf_top $x1 $foot_top]]
+  if {$pocket_width > 0} {
+    lappend region_boxes(u_foot) [list $solve_east $y0 $hbuf_west $hbuf_top]
+  }
+  set warp_boxes {}
+}
+
+# Warp lane: the rest, up to the east edge and the pixel port.
+set region_boxes(u_warp) [concat [list [list $solve_east $foot_top $x1 $lower_top]] $warp_boxes]
 
 set band_bottom [expr {$y1 - $band_height}]
 set cut $x0
@@ -181,6 +188,13 @@ foreach unit {u_cfg u_acc} {
 if {$cut > $cache_row_x - $macro_halo} {
   error "configuration and accumulator regions run into the cache macro row"
 }
+
+# The boxes also go to a file: placement lifts the regions once the units have taken them.
+set region_file [open $build/regions.txt w]
+foreach unit $region_units {
+  puts $region_file [list $unit $region_boxes($unit)]
+}
+close $region_file
 
 foreach unit $region_units {
   set region [odb::dbRegion_create $block $unit]

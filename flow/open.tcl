@@ -120,3 +120,52 @@ proc report_paths_by_unit {file} {
   close $out
   puts [read [open $file]]
 }
+
+# Density of each planned unit region, and the share of the unit's cells in it.
+proc report_regions {file} {
+  global build tap_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set source [open $build/regions.txt]
+  set plan [read $source]
+  close $source
+  foreach line [split [string trim $plan] \n] {
+    lassign $line unit boxes
+    set region_boxes($unit) $boxes
+    set area($unit) 0.0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set area($unit) [expr {$area($unit) + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set inside($unit) 0.0
+    set own($unit) 0
+    set own_inside($unit) 0
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_cell} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set home [region_of [unit_of [$inst getName]]]
+    if {$home ne ""} { incr own($home) }
+    foreach unit [array names region_boxes] {
+      foreach box $region_boxes($unit) {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set inside($unit) [expr {$inside($unit) + $cell_area}]
+          if {$home eq $unit} { incr own_inside($unit) }
+        }
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out [format "%-18s %10s %8s %12s" region area_um2 density own_cells_in]
+  foreach unit [lsort [array names region_boxes]] {
+    puts $out [format "%-18s %10.1f %7.1f%% %11.1f%%" $unit $area($unit) [expr {100 * $inside($unit) / $area($unit)}] \
+      [expr {$own($unit) ? 100.0 * $own_inside($unit) / $own($unit) : 0}]]
+  }
+  close $out
+  puts [read [open $file]]
+}

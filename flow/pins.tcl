@@ -32,20 +32,33 @@ foreach inst [$block getInsts] {
 set_io_pin_constraint -pin_names [ports {core_clk core_rst_n}] -region bottom:0-[expr {$hbuf_west - $macro_halo}]
 
 # AHB-Lite on the west edge, north half
-set_io_pin_constraint -group -pin_names [ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp}] \
+set_io_pin_constraint -pin_names [ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp}] \
   -region left:$half_height-$height
 
 # pose on the west edge, south half; scan below it
-set_io_pin_constraint -group -pin_names [ports {pose_*}] -region left:$quarter_height-$half_height
-set_io_pin_constraint -group -pin_names [ports {scan_*}] -region left:0-$quarter_height
+set_io_pin_constraint -pin_names [ports {pose_*}] -region left:$quarter_height-$half_height
+set_io_pin_constraint -pin_names [ports {scan_*}] -region left:0-$quarter_height
 
 # depth on the north edge, west half; texel reads on its east half
-set_io_pin_constraint -group -pin_names [ports {depth_*}] -region top:0-$half_width
-set_io_pin_constraint -group -pin_names [ports {tex_*}] -region top:$half_width-$width
+set_io_pin_constraint -pin_names [ports {depth_*}] -region top:0-$half_width
+set_io_pin_constraint -pin_names [ports {tex_*}] -region top:$half_width-$width
 
 # pixels on the east edge
-set_io_pin_constraint -group -pin_names [ports {pix_*}] -region right:*
+set_io_pin_constraint -pin_names [ports {pix_*}] -region right:*
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# No pin stands over a macro: its wire would have to go round the macro to the
+# channel, and its port buffer would land far from the pin.
+set exclude {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x_span [format "%.3f-%.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  set y_span [format "%.3f-%.3f" [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  if {[$box yMax] == [[$block getCoreArea] yMax]} { lappend exclude -exclude top:$x_span }
+  if {[$box yMin] == [[$block getCoreArea] yMin]} { lappend exclude -exclude bottom:$x_span }
+  if {[$box xMax] == [[$block getCoreArea] xMax]} { lappend exclude -exclude right:$y_span }
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclude
 
 save_stage 2_2_pins

@@ -73,10 +73,10 @@ foreach inst [$block getInsts] {
   set domain($inst) $clock
 }
 
-# A synchronizer's first stage takes its data straight from the other domain, or is
-# the first stage of an rpu_sync_bit by name (its data may come through logic, as a
-# reset does). It goes into the chain just ahead of its second stage, so that it feeds
-# that flop alone and never ends a chain.
+# A synchronizer's first stage is the first stage of an rpu_sync_bit by name (its data
+# may come through logic, as a reset does), or takes its data straight from the other
+# domain and feeds one flop. It goes into the chain just ahead of its second stage, so
+# that it feeds that flop alone and never ends a chain.
 set follower [dict create]
 foreach {clock members} $flops {
   foreach inst $members {
@@ -93,11 +93,11 @@ foreach {clock members} $flops {
     if {$source eq "" || [$source getTypeName] eq "dbBTerm"} continue
     set from [$source getInst]
     if {![is_flop $from] || $domain($from) eq $clock} continue
+    # data that a synchronizer qualifies feeds logic, not one flop, and needs no partner
     set second [lmap flop [flops_behind [$inst findITerm QN]] { expr {$domain($flop) eq $clock ? $flop : [continue]} }]
-    if {[llength $second] != 1} {
-      error "synchronizer stage $name feeds [llength $second] flops"
+    if {[llength $second] == 1} {
+      dict set follower $inst [lindex $second 0]
     }
-    dict set follower $inst [lindex $second 0]
   }
 }
 set first_stages [dict size $follower]
@@ -127,10 +127,10 @@ proc unit_place {unit} {
 # A chain runs east along the north half of its band and back west along the south
 # half, so that both ends lie near the scan ports on the west edge.
 proc band_order {units} {
-  set sorted [lsort -integer -index 1 [lmap unit $units { list $unit {*}[unit_place $unit] }]]
+  set sorted [lsort -integer -index 2 [lmap unit $units { list $unit {*}[unit_place $unit] }]]
   set half [expr {[llength $sorted] / 2}]
-  set south [lsort -integer -decreasing -index 1 [lmap item [lrange $sorted 0 $half-1] { list [lindex $item 0] [lindex $item 1] }]]
-  set north [lsort -integer -index 1 [lmap item [lrange $sorted $half end] { list [lindex $item 0] [lindex $item 1] }]]
+  set south [lsort -integer -decreasing -index 1 [lrange $sorted 0 $half-1]]
+  set north [lsort -integer -index 1 [lrange $sorted $half end]]
   set order {}
   foreach item [concat $north $south] {
     lappend order {*}[lindex $item 0]
@@ -160,11 +160,36 @@ proc split_bands {units count} {
   return $bands
 }
 
+# A flop that takes its data from the other domain does not end a chain either, so
+# that nothing but logic of its own domain reads it: the last flop that may end the
+# chain moves to its end.
+proc crossing_capture {inst} {
+  global domain
+  set source [source_of [[$inst findITerm D] getNet]]
+  if {$source eq "" || [$source getTypeName] eq "dbBTerm"} { return 0 }
+  set from [$source getInst]
+  return [expr {[is_flop $from] && $domain($from) ne $domain($inst)}]
+}
+
+proc settle_end {chain} {
+  global follower
+  set paired [concat [dict keys $follower] [dict values $follower]]
+  set last [expr {[llength $chain] - 1}]
+  if {![crossing_capture [lindex $chain $last]]} { return $chain }
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {$inst ni $paired && ![crossing_capture $inst]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+  }
+  error "every flop of a chain takes its data from the other domain"
+}
+
 set chains {}
 foreach band [split_bands [units_of [dict get $flops core_clk]] $scan_chains_core] {
-  lappend chains [band_order $band]
+  lappend chains [settle_end [band_order $band]]
 }
-lappend chains [band_order [units_of [dict get $flops hclk]]]
+lappend chains [settle_end [band_order [units_of [dict get $flops hclk]]]]
 
 proc net_of {iterm name} {
   global block
@@ -176,6 +201,7 @@ proc net_of {iterm name} {
   return $net
 }
 
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set lengths {}
 foreach chain $chains index [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} 0 [llength $chains]-1] {
   set previous [net_of [$block findBTerm "scan_in\[$index\]"] "scan_in\[$index\]"]
@@ -184,18 +210,19 @@ foreach chain $chains index [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} 0 [l
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan"]
   }
 
-  # The last flop drives the scan output in place of the tie cell that held it low;
-  # the port gets its buffer with the others at detailed placement.
+  # The scan output leaves through a buffer beside the last flop, so that the wire to
+  # the port loads no functional net. The buffer drives the port's net in place of
+  # the tie cell that held it low before stitching.
   set port [$block findBTerm "scan_out\[$index\]"]
   set port_net [$port getNet]
-  if {$port_net ne "NULL"} {
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
-    }
-    $port disconnect
-    if {[llength [$port_net getITerms]] == 0} { odb::dbNet_destroy $port_net }
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
   }
-  $port connect $previous
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[unit_place [list [lindex $chain end]]]
+  $buffer setPlacementStatus PLACED
   lappend lengths [llength $chain]
 }
 global_connect
