@@ -85,7 +85,7 @@ early: $(BUILD_DIR)/3_3_detail_place.odb
 	  --early $(BUILD_DIR)/3_3_detail_place.def
 
 check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
-	CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v \
+	CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v CHECK_REGIONS=$(BUILD_DIR)/regions.txt \
 	  $(PNR) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E '^(FAIL|note|floorplan check)' $(LOGS)/check_floorplan.log; exit $$status
 

@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/settings.tcl
+source flow/units.tcl
 
 set build $::env(BUILD_DIR)
 set sdc_file constraints/func.sdc
@@ -22,24 +23,6 @@ proc save_stage {name} {
   write_db $build/$name.odb
   write_def $build/$name.def
   write_verilog -remove_cells [list $tap_cell] $build/$name.v
-}
-
-# the unit of a cell, by its name
-proc unit_of {name} {
-  global unit_patterns
-  foreach {unit pattern} $unit_patterns {
-    if {[regexp $pattern $name]} { return $unit }
-  }
-  return top
-}
-
-# the region that holds a unit's cells, or nothing
-proc region_of {unit} {
-  global region_units free_units
-  if {$unit in $region_units} { return $unit }
-  if {$unit in $free_units} { return "" }
-  if {[string match u_solve.* $unit]} { return u_solve }
-  return ""
 }
 
 # Cells, area and flops of each unit, and the cells on the macros' pins (port registers

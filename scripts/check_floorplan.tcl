@@ -3,6 +3,7 @@
 
 source flow/platform.tcl
 source flow/settings.tcl
+source flow/units.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -293,20 +294,51 @@ if {[llength $chain_lengths] && [tcl::mathfunc::min {*}$chain_lengths] > 0} {
   check [expr {$spread <= 0.05}] [format "core chains balanced within %.1f%%" [expr {100 * $spread}]]
 }
 
-# density of each unit region, for the run record
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} continue
-  set region_area 0.0
-  foreach box [$region getBoundaries] {
-    set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
+# Density of each planned unit region (CHECK_REGIONS, from the floorplan), for the run
+# record. The solve engine's regions are no denser than the average of all.
+if {[info exists ::env(CHECK_REGIONS)] && [file exists $::env(CHECK_REGIONS)]} {
+  set source [open $::env(CHECK_REGIONS)]
+  set plan [string trim [read $source]]
+  close $source
+  foreach line [split $plan \n] {
+    lassign $line unit boxes
+    set region_boxes($unit) $boxes
+    set region_area($unit) 0.0
+    set region_cells($unit) 0.0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set region_area($unit) [expr {$region_area($unit) + ($x1 - $x0) * ($y1 - $y0)}]
+    }
   }
-  set cell_area 0.0
-  foreach inst [$group getInsts] {
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock] || [$master getName] eq $tap_cell} continue
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach unit [array names region_boxes] {
+      foreach region_box $region_boxes($unit) {
+        lassign $region_box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set region_cells($unit) [expr {$region_cells($unit) + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+      }
+    }
   }
-  puts [format "note  region %-18s %6d cells, %.1f%% of %.0f um2" [$group getName] [llength [$group getInsts]] [expr {100 * $cell_area / $region_area}] $region_area]
+  set total_area 0.0
+  set total_cells 0.0
+  foreach unit [lsort [array names region_boxes]] {
+    set density($unit) [expr {$region_cells($unit) / $region_area($unit)}]
+    set total_area [expr {$total_area + $region_area($unit)}]
+    set total_cells [expr {$total_cells + $region_cells($unit)}]
+    puts [format "note  region %-18s %.1f%% of %.0f um2" $unit [expr {100 * $density($unit)}] $region_area($unit)]
+  }
+  set average [expr {$total_cells / $total_area}]
+  foreach unit [array names region_boxes] {
+    if {[string match u_solve* $unit]} {
+      check [expr {$density($unit) <= $average + 0.05}] [format "region %s at %.1f%%, against %.1f%% over all regions" $unit [expr {100 * $density($unit)}] [expr {100 * $average}]]
+    }
+  }
 }
 
 puts "floorplan check: $failures failed"
