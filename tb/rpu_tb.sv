@@ -576,7 +576,7 @@ module rpu_tb;
   endtask
 
   task automatic bad_file(string path);
-    abort({path, " does not hold the count of lines that its first line gives"});
+    abort({path, " is not a count followed by that many lines of hex"});
   endtask
 
   // case file readers
@@ -607,6 +607,9 @@ module rpu_tb;
           if (meta_lines[0][32] || line_count < 3 || line_count >= MAX_LINES || meta_lines[line_count][32] || !meta_lines[line_count + 1][32]) begin
             bad_file(path);
           end
+          for (int i = 0; i <= line_count; i++) begin
+            if ($isunknown(meta_lines[i])) bad_file(path);
+          end
         end
         "regs": begin
           path = $sformatf("%s/regs_f%0d.hex", case_dir, k);
@@ -616,6 +619,9 @@ module rpu_tb;
           line_count = int'(reg_lines[0][31:0]);
           if (reg_lines[0][44] || line_count < 0 || line_count >= MAX_LINES || (line_count > 0 && reg_lines[line_count][44]) || !reg_lines[line_count + 1][44]) begin
             bad_file(path);
+          end
+          for (int i = 0; i <= line_count; i++) begin
+            if ($isunknown(reg_lines[i])) bad_file(path);
           end
         end
         "depth": begin
@@ -627,6 +633,9 @@ module rpu_tb;
           if (depth_lines[0][66] || line_count <= 0 || line_count >= MAX_BEATS || depth_lines[line_count][66] || !depth_lines[line_count + 1][66]) begin
             bad_file(path);
           end
+          for (int i = 0; i <= line_count; i++) begin
+            if ($isunknown(depth_lines[i])) bad_file(path);
+          end
         end
         "pose": begin
           path = $sformatf("%s/pose_f%0d.hex", case_dir, k);
@@ -636,6 +645,9 @@ module rpu_tb;
           line_count = int'(pose_lines[0][31:0]);
           if (pose_lines[0][34] || line_count < 0 || line_count >= MAX_POSE_WORDS || (line_count > 0 && pose_lines[line_count][34]) || !pose_lines[line_count + 1][34]) begin
             bad_file(path);
+          end
+          for (int i = 0; i <= line_count; i++) begin
+            if ($isunknown(pose_lines[i])) bad_file(path);
           end
         end
         default: begin

@@ -103,6 +103,13 @@ module rpu_tb_axi_mem #(
       $finish;
       #1;
     end
+    for (int i = 0; i <= word_count; i++) begin
+      if ($isunknown(words[i])) begin
+        $display("BENCH FAIL: %s has a digit that is not hex on line %0d", path, i + 1);
+        $finish;
+        #1;
+      end
+    end
     base = mem_base;
   endtask
 

@@ -115,6 +115,12 @@ module rpu_tb_pixel_checker #(
       $display("BENCH FAIL: %s does not hold the count of lines that its first line gives", path);
       $finish;
     end
+    for (int i = 0; i <= count; i++) begin
+      if ($isunknown(pixels[i])) begin
+        $display("BENCH FAIL: %s has a digit that is not hex on line %0d", path, i + 1);
+        $finish;
+      end
+    end
   endfunction
 
   function automatic void close_frame();
