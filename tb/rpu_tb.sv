@@ -1082,6 +1082,7 @@ module rpu_tb;
     u_pose.gap_pct = 30;
     u_mem.arready_stall_pct = 30;
     u_mem.rvalid_gap_pct = 30;
+    u_mem.accept_limit = 8;
     u_ahb.other_pct = 30;
     open_case("basic");
     initial_reset();
@@ -1297,8 +1298,8 @@ module rpu_tb;
   // The reset steps across the snapshot transfer of a frame's first beat.
   // A fabric reset alone lets the frame run on with its own snapshot or the
   // one before, so the frame repeats the last one and is exact either way.
-  task automatic snapshot_sweep(bit core, bit fabric, int steps);
-    for (int step = 0; step < steps; step++) begin
+  task automatic snapshot_sweep(bit core, bit fabric, int steps, int stride);
+    for (int step = 0; step < steps; step += stride) begin
       int k;
       int started;
       int frames_before;
@@ -1312,7 +1313,7 @@ module rpu_tb;
       push_frame(k, judge);
       wait_tuser_accepted(started + 1);
       core_wait(step);
-      reset_pulse(core, fabric, k, step[0], sweep_phase(step), fabric, REG_FX, frame_regs[next_frame][5]);
+      reset_pulse(core, fabric, k, (step / stride) % 2 == 1, sweep_phase(step), fabric, REG_FX, frame_regs[next_frame][5]);
       if (core) begin
         wait_depth_sent();
         while (!u_pose.idle()) core_wait(1);
@@ -1379,7 +1380,7 @@ module rpu_tb;
     judged_frame(take_frame());
     fabric_reset_in_frame(0);
     fabric_reset_in_frame(1);
-    snapshot_sweep(0, 1, 24);
+    snapshot_sweep(0, 1, 36, 1);
   endtask
 
   task automatic test_reset_sweep();
@@ -1391,8 +1392,8 @@ module rpu_tb;
     open_case("reset");
     initial_reset();
     judged_frame(take_frame());
-    snapshot_sweep(1, 0, 24);
-    snapshot_sweep(1, 1, 24);
+    snapshot_sweep(1, 0, 36, 2);
+    snapshot_sweep(1, 1, 36, 2);
     status_sweep(1, 0, 10);
     status_sweep(0, 1, 10);
     status_sweep(1, 1, 10);

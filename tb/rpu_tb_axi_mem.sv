@@ -23,6 +23,7 @@ module rpu_tb_axi_mem #(
 
   // settings written by the bench
   int          latency = 64;
+  int          accept_limit = 64;
   int          arready_stall_pct = 0;
   int          rvalid_gap_pct = 0;
   int unsigned rng = 32'h1234_5678;
@@ -208,7 +209,7 @@ module rpu_tb_axi_mem #(
         present = 1;
       end
 
-      next_arready = !chance(arready_stall_pct);
+      next_arready = (outstanding < accept_limit) && !chance(arready_stall_pct);
     end
 
     #(drive_delay);
