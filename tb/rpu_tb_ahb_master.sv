@@ -18,6 +18,7 @@ module rpu_tb_ahb_master (
 );
 
   localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
 
   // settings written by the bench
@@ -95,7 +96,7 @@ module rpu_tb_ahb_master (
     end else begin
       hsel = chance(50);
       haddr = 12'(next_random());
-      htrans = IDLE;
+      htrans = chance(25) ? BUSY : IDLE;
       hwrite = chance(50);
       hsize = 3'd2;
     end
