@@ -18,6 +18,9 @@ foreach port {scan_en scan_mode} {
 estimate_parasitics -placement
 repair_design
 
+# Setup repair against the ideal clock, before the cells are legalized.
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -27,7 +30,7 @@ report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max
-report_paths_by_unit $build/reports/paths_detail_place.rpt
+report_paths_by_unit $build/reports/paths_detail_place.rpt 25
 
 report_units $build/reports/units_placed.rpt
 report_regions $build/reports/regions_detail_place.rpt

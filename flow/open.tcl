@@ -73,11 +73,11 @@ proc report_units {file} {
   puts [read [open $file]]
 }
 
-# Setup slack by the units that a path leaves and enters: count and worst of the
-# failing ends, and the worst paths whether they fail or not.
-proc report_paths_by_unit {file} {
+# Setup slack by the units that a path leaves and enters: count and worst of the ends
+# under the slack limit (ps), and the worst paths whether they fail or not.
+proc report_paths_by_unit {file {limit 0}} {
   with_output_to_variable text {
-    report_checks -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -format summary
+    report_checks -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $limit -format summary
   }
   set worst [dict create]
   set count [dict create]

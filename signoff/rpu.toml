@@ -38,8 +38,13 @@ from = ["core_rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan mode passes each reset pin straight to its domain, and shift captures no functional data"
 
-# Crossings between core_clk and hclk, to be named from u_cfg as it lands: the
-# snapshot request and acknowledge (four-phase), the status event toggles
-# (pose_err, axi_err, frame_done), the busy level, the live enable, and each
-# domain's reset into the other. Each is an rpu_sync_bit, scheme "synchroniser";
-# the snapshot word and the status it qualifies are scheme "qualified".
+# crossings between core_clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_snap.request_q", "u_cfg.u_snap.ack_q", "u_cfg.u_status.request_q", "u_cfg.u_status.ack_q", "u_cfg.u_status.busy_q", "u_cfg.enable_q", "u_core_rst.stage_q", "u_fabric_rst.stage_q"]
+reason = "snapshot request and acknowledge, status event request and acknowledge (four-phase), the busy level, the live enable, and each domain's reset into the other, each through an rpu_sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.cfg_q"]
+reason = "the configuration registers are held while the snapshot acknowledge is up, and the core loads them only through a clock gate that the synchronized acknowledge opens"
