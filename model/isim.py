@@ -44,6 +44,12 @@ class Engine:
 
         ports = [self.regs[word["rd_addr"][k]] if word["rd_en"][k] else None for k in range(4)]
 
+        # a slot written now is forwarded to the operations issued now
+        for item in completing:
+            if item["source"] == 7 and (item["setup"] or tile_stage(item["stage"]) is not None):
+                self.exponent[item["slot"]] = item["exponent"]
+                self.flag[item["slot"]] = item["flag"]
+
         def operand(sel):
             if sel < 4:
                 if ports[sel] is None:
@@ -103,18 +109,11 @@ class Engine:
             captured = (word["out_stage"][0], word["out_idx"][0], item["value"])
 
         for item in completing:
-            if item["source"] == 7:
-                if item["setup"] or self.slot_stage_valid(item["stage"], tile_stage):
-                    self.exponent[item["slot"]] = item["exponent"]
-                    self.flag[item["slot"]] = item["flag"]
-            else:
+            if item["source"] != 7:
                 self.own[item["pipe"]] = item["value"]
         self.pending.extend(issued)
         self.cycle += 1
         return captured
-
-    def slot_stage_valid(self, stage, tile_stage):
-        return tile_stage(stage) is not None
 
 
 def run_rows(engine, rows, bubbles=None):

@@ -91,6 +91,7 @@ class Placement:
         self.registers = registers
         self.must_store = set(must_store)
         self.groups = rigid_groups(program)
+        _, consumers = heights(program)
         self.group_of = {}
         self.offset = {}
         for index, group in enumerate(self.groups):
@@ -117,6 +118,11 @@ class Placement:
                 self.slot_users.setdefault(slot, []).append(op.name)
         self.base = [0] * len(self.groups)
         self.delay = [0] * len(self.groups)
+        self.residue = None
+        self.external = {op.name: any(self.program.by_name[c].c != op.name
+                                      for c in consumers[op.name]
+                                      if op.name in self.program.by_name[c].sources())
+                         for op in program.ops}
         self.write = {v: 0 for v in self.inputs}
         self.order_groups()
         self.place_from_delays()
@@ -214,8 +220,84 @@ class Placement:
             pending.remove(g)
         self.place_from_delays()
 
+    def pack_residues(self, rng, tries=300):
+        """Issue cycles modulo II for every group, so that no pipe, reciprocal, capture or
+        write port is over-used whatever stage each group lands in.
+
+        A nearly full table of one pipe defeats the annealing, because the chains of a
+        rigid group need free cycles exactly six apart. Groups are laid in dependence
+        order, each at the first free cycle after its operands, with random ties, and
+        the search then only moves groups by whole multiples of II.
+        """
+        height, _ = heights(self.program)
+        caps = {"mac": self.pipes, "rcp": 1, "out": 1, "write": WRITE_PORTS}
+        constraints = dict(self.order)
+        for _ in range(tries):
+            taken = {}
+            times = {}
+            residue = [0] * len(self.groups)
+            jitter = {g: rng.random() * 12 for g in constraints}
+            pending = [g for g, _ in self.order]
+            while pending:
+                ready = [g for g in pending
+                         if all(item[0] is None or self.group_of[item[0]] not in pending
+                                for item in constraints[g])]
+                g = max(ready, key=lambda k: max(height[m] for m in self.groups[k]) + jitter[k])
+                need = 0
+                for item in constraints[g]:
+                    if item[0] is None:
+                        need = max(need, self.write[item[1]] + item[2])
+                    else:
+                        need = max(need, times[item[0]] + item[1])
+                for base in range(need, need + self.ii):
+                    wanted = {}
+                    for member, offset in self.groups[g].items():
+                        op = self.program.by_name[member]
+                        t = base + offset
+                        kinds = [("mac" if op.kind == "mac" else "rcp", t % self.ii)]
+                        if op.out is not None:
+                            kinds.append(("out", (t + LATENCY) % self.ii))
+                        if self.external[member]:
+                            kinds.append(("write", (t + LATENCY) % self.ii))
+                        for kind in kinds:
+                            wanted[kind] = wanted.get(kind, 0) + 1
+                    if all(taken.get(k, 0) + n <= caps[k[0]] for k, n in wanted.items()):
+                        break
+                else:
+                    break
+                residue[g] = base % self.ii
+                for k, n in wanted.items():
+                    taken[k] = taken.get(k, 0) + n
+                for member, offset in self.groups[g].items():
+                    times[member] = base + offset
+                pending.remove(g)
+            if not pending:
+                self.residue = residue
+                self.delay = [0] * len(self.groups)
+                self.place_from_delays()
+                return True
+        return False
+
+    def release_residues(self):
+        """Keeps the current times but lets the search move groups by single cycles."""
+        times = self.times()
+        self.residue = None
+        for g, after in self.order:
+            need = 0
+            for item in after:
+                if item[0] is None:
+                    need = max(need, self.write[item[1]] + item[2])
+                else:
+                    need = max(need, times[item[0]] + item[1])
+            self.delay[g] = self.base[g] - need
+        self.place_from_delays()
+
     def place_from_delays(self):
-        """Base times from the dependences plus each group's own delay."""
+        """Base times from the dependences plus each group's own delay.
+
+        With residues set, a delay counts whole multiples of II after the first cycle
+        with the group's residue.
+        """
         times = {}
         for g, after in self.order:
             need = 0
@@ -224,7 +306,10 @@ class Placement:
                     need = max(need, self.write[item[1]] + item[2])
                 else:
                     need = max(need, times[item[0]] + item[1])
-            self.base[g] = need + self.delay[g]
+            if self.residue is not None:
+                self.base[g] = need + (self.residue[g] - need) % self.ii + self.ii * self.delay[g]
+            else:
+                self.base[g] = need + self.delay[g]
             for member, offset in self.groups[g].items():
                 times[member] = self.base[g] + offset
 
@@ -236,7 +321,7 @@ class Placement:
         t = self.times()
         ii = self.ii
         limit = self.limit
-        violation = 0
+        found = []
         macs, recips, outs, reads, writes = {}, {}, {}, {}, {}
         last_read = {}
         stored = {}
@@ -256,38 +341,26 @@ class Placement:
                     if now == done:
                         continue
                     if now < done:
-                        violation += done - now
-                        if detail is not None:
-                            detail.append(("operand early", locals().get("name"), done - now))
+                        found.append(("operand early", name, done - now))
                         continue
                     if now > done + limit:
-                        violation += now - done - limit
-                        if detail is not None:
-                            detail.append(("operand late", locals().get("name"), now - done - limit))
+                        found.append(("operand late", name, now - done - limit))
                     stored[value] = done
                 elif category == "input":
                     w = self.write[value]
                     if now <= w:
-                        violation += w + 1 - now
-                        if detail is not None:
-                            detail.append(("input early", locals().get("name"), w + 1 - now))
+                        found.append(("input early", name, w + 1 - now))
                     elif now > w + limit:
-                        violation += now - w - limit
-                        if detail is not None:
-                            detail.append(("input late", locals().get("name"), now - w - limit))
+                        found.append(("input late", name, now - w - limit))
                 reads.setdefault(key, set()).add(value)
                 if now > last_read.get(value, -1):
                     last_read[value] = now
             for slot in slots:
                 done = t[slot] + LATENCY
                 if now <= done:
-                    violation += done + 1 - now
-                    if detail is not None:
-                        detail.append(("slot early", locals().get("name"), done + 1 - now))
+                    found.append(("slot early", name, done + 1 - now))
                 elif now > done + limit:
-                    violation += now - done - limit
-                    if detail is not None:
-                        detail.append(("slot late", locals().get("name"), now - done - limit))
+                    found.append(("slot late", name, now - done - limit))
         for value in self.must_store:
             if value in t:
                 stored[value] = t[value] + LATENCY
@@ -298,26 +371,20 @@ class Placement:
             if value not in last_read and value not in self.must_store:
                 continue
             if when < 0:
-                violation += -when
-                if detail is not None:
-                    detail.append(("input before cycle 0", locals().get("name"), -when))
+                found.append(("input before cycle 0", value, -when))
             if ii and when >= ii:
-                violation += when - ii + 1
-                if detail is not None:
-                    detail.append(("input after stage 0", locals().get("name"), when - ii + 1))
+                found.append(("input after stage 0", value, when - ii + 1))
             key = when % ii if ii else when
             writes[key] = writes.get(key, 0) + 1
-        for table, cap in ((macs, self.pipes), (recips, 1), (outs, 1), (writes, WRITE_PORTS)):
-            for count in table.values():
+        tables = (("pipes", macs, self.pipes), ("reciprocal", recips, 1), ("capture", outs, 1),
+                  ("write ports", writes, WRITE_PORTS))
+        for label, table, cap in tables:
+            for key, count in table.items():
                 if count > cap:
-                    violation += count - cap
-                    if detail is not None:
-                        detail.append(("resource", locals().get("name"), count - cap))
-        for values in reads.values():
+                    found.append((label, key, count - cap))
+        for key, values in reads.items():
             if len(values) > READ_PORTS:
-                violation += len(values) - READ_PORTS
-                if detail is not None:
-                    detail.append(("read ports", locals().get("name"), len(values) - READ_PORTS))
+                found.append(("read ports", key, len(values) - READ_PORTS))
 
         # registers and slots live at once
         live = {}
@@ -330,54 +397,80 @@ class Placement:
             for c in range(begin + 1, last + 1):
                 key = c % ii if ii else c
                 live[key] = live.get(key, 0) + 1
-        if live and max(live.values()) > self.registers:
-            violation += max(live.values()) - self.registers
-            if detail is not None:
-                detail.append(("registers", locals().get("name"), max(live.values()) - self.registers))
+        excess = sum(max(0, count - self.registers) for count in live.values())
+        if excess:
+            found.append(("registers", None, excess))
         slot_live = {}
         for slot, users in self.slot_users.items():
             begin = t[slot] + LATENCY
             for c in range(begin + 1, max(t[u] for u in users) + 1):
                 key = c % ii if ii else c
                 slot_live[key] = slot_live.get(key, 0) + 1
-        if slot_live and max(slot_live.values()) > SLOTS:
-            violation += max(slot_live.values()) - SLOTS
-            if detail is not None:
-                detail.append(("slots", locals().get("name"), max(slot_live.values()) - SLOTS))
+        excess = sum(max(0, count - SLOTS) for count in slot_live.values())
+        if excess:
+            found.append(("slots", None, excess))
         last = max(t.values()) + LATENCY
         if ii and last >= MAX_STAGES * ii:
-            violation += last - MAX_STAGES * ii + 1
-            if detail is not None:
-                detail.append(("stages", locals().get("name"), last - MAX_STAGES * ii + 1))
+            found.append(("stages", None, last - MAX_STAGES * ii + 1))
         for value in self.must_store:
             if value in self.write:
                 last = max(last, self.write[value])
+        if detail is not None:
+            detail.extend(found)
+        violation = sum(amount for _, _, amount in found)
         return violation, lifetime, last
 
-    def search(self, rng, iterations, weights, temperature=3.0):
-        """Simulated annealing over group times and input write times."""
+    def culprits(self, found):
+        """Groups that take part in the given violations."""
+        times = self.times()
+        groups = set()
+        for rule, place, _ in found:
+            if place in self.group_of:
+                groups.add(self.group_of[place])
+            elif isinstance(place, int):
+                shift = LATENCY if rule == "capture" else 0
+                groups.update(self.group_of[name] for name, t in times.items()
+                              if self.key(t + shift) == place)
+        return sorted(groups)
+
+    def search(self, rng, iterations, weights, temperature=3.0, focus=False):
+        """Simulated annealing over group times and input write times.
+
+        With focus, half of the moves go to a group that takes part in a violation,
+        which finds the few free issue slots of a nearly full table sooner.
+        """
 
         def cost():
-            violation, lifetime, last = self.evaluate()
-            return weights[0] * violation + weights[1] * lifetime + weights[2] * last, violation
+            found = []
+            violation, lifetime, last = self.evaluate(found)
+            return (weights[0] * violation + weights[1] * lifetime + weights[2] * last,
+                    violation, found)
 
-        current, violation = cost()
+        current, violation, found = cost()
         best = (current, violation, list(self.delay), dict(self.write))
         steps = [-6, -3, -2, -1, 1, 2, 3, 6]
+        if self.ii:
+            steps += [-self.ii, self.ii]
+        group_steps = [-1, 1] if self.residue is not None else steps
+        hot = self.culprits(found)
         for step in range(iterations):
             heat = temperature * (1 - step / iterations) + 0.02
             if self.inputs and rng.random() < 0.15:
                 value = rng.choice(self.inputs)
                 undo = ("write", value, self.write[value])
-                self.write[value] = max(0, self.write[value] + rng.choice(steps))
+                self.write[value] = max(0, self.write[value] + rng.choice(steps[:8]))
             else:
-                g = rng.randrange(len(self.groups))
+                if focus and hot and rng.random() < 0.5:
+                    g = rng.choice(hot)
+                else:
+                    g = rng.randrange(len(self.groups))
                 undo = ("delay", g, self.delay[g])
-                self.delay[g] = max(0, self.delay[g] + rng.choice(steps))
+                self.delay[g] = max(0, self.delay[g] + rng.choice(group_steps))
             self.place_from_delays()
-            candidate, cand_violation = cost()
+            candidate, cand_violation, cand_found = cost()
             if candidate <= current or rng.random() < math.exp((current - candidate) / heat):
                 current, violation = candidate, cand_violation
+                hot = self.culprits(cand_found)
                 if current < best[0]:
                     best = (current, violation, list(self.delay), dict(self.write))
             elif undo[0] == "write":
@@ -493,9 +586,11 @@ def slot_arcs(s):
     for op in s.program.ops:
         if op.kind != "rcp":
             continue
+        # The new exponent is forwarded to operations issued in its write cycle, so a
+        # slot is held from that cycle on.
         users = [s.time[o.name] for o in s.program.ops if op.name in o.slots()]
         write = s.done(op.name)
-        arcs[op.name] = (write, max(users) if users else write + 1)
+        arcs[op.name] = (write - 1, max(users) if users else write)
     return arcs
 
 
@@ -503,21 +598,31 @@ def build_loop(program, pipes, ii, row_registers, seed, iterations):
     pool = [r for r in range(REGISTERS) if r not in row_registers.values()]
     placement = Placement(program, pipes, ii, row_registers, len(pool))
     rng = random.Random(seed)
+    # A nearly full pipe table is laid out modulo II first, see pack_residues.
+    packed = sum(op.kind == "mac" for op in program.ops) > 0.9 * pipes * ii
+    if packed and placement.pack_residues(rng):
+        placement.search(rng, iterations // 4, (10, 0.2, 0.02), 3.0, True)
+        placement.release_residues()
+    temperature = 2.0 if packed else 3.0
     # Circular lifetimes can need a register more than the peak count, so the peak
     # allowed to the search shrinks until the allocation succeeds.
+    outcome = []
     for margin in range(4):
         placement.registers = len(pool) - margin
-        if placement.search(rng, iterations, (10, 0.2, 0.02), 3.0):
+        violation = placement.search(rng, iterations, (10, 0.2, 0.02), temperature, packed)
+        if violation:
+            outcome.append(f"{violation} violations")
             continue
         s = placement.schedule()
         try:
             register = allocate(value_arcs(s), pool, ii)
             slot = allocate(slot_arcs(s), list(range(SLOTS)), ii)
-        except ScheduleError:
+        except ScheduleError as error:
+            outcome.append(str(error))
             continue
         register.update(row_registers)
         return Built(s, register, slot, ii)
-    raise ScheduleError(f"no loop schedule at II {ii} with {pipes} pipes")
+    raise ScheduleError(f"no loop schedule at II {ii} with {pipes} pipes: " + "; ".join(outcome))
 
 
 def build_setup(program, pipes, row_registers, row_sources, seed, iterations):

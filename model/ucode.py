@@ -198,3 +198,47 @@ def recip_seed_text(command):
 
 def warp_seed_text(command):
     return seed_text("rpu_warp_seed", WARP_SEED, command)
+
+
+def read_generated(package_path, rom_path):
+    """Programs per pipe count, read back from the generated package and ROM."""
+    with open(package_path) as handle:
+        package = handle.read()
+    with open(rom_path) as handle:
+        rom = handle.read()
+
+    def function_values(name):
+        body = package.split(f"function automatic int {name}(int pipes);")[1]
+        body = body.split("endfunction")[0]
+        values = {}
+        for line in body.splitlines():
+            line = line.strip().rstrip(";")
+            if ": return " in line:
+                label, value = line.split(": return ")
+                values[2 if label == "default" else int(label)] = int(value)
+        return values
+
+    ii = function_values("loop_ii")
+    stages = function_values("loop_stages")
+    setup_length = function_values("setup_len")
+    constants = {}
+    body = package.split("function automatic logic [23:0] const_word")[1].split("endfunction")[0]
+    for line in body.splitlines():
+        line = line.strip()
+        if ": words = {" in line:
+            label, values = line.split(": words = {")
+            words = [int(v.strip().split("'h")[1], 16) for v in values.rstrip("};").split(",")]
+            constants[2 if label == "default" else int(label)] = list(reversed(words))
+    programs = {}
+    for block in rom.split("if (PIPE_COUNT == ")[1:]:
+        pipes = int(block.split(")")[0])
+        words = {}
+        for line in block.split("endcase")[0].splitlines():
+            line = line.strip()
+            if line.startswith("7'd"):
+                address = int(line[3:line.index(":")])
+                words[address] = int(line.split("'h")[1].rstrip(";"), 16)
+        image = [Word.decode(words.get(a, 0)) for a in range(ii[pipes] + setup_length[pipes])]
+        programs[pipes] = Program(pipes, ii[pipes], stages[pipes], image[:ii[pipes]],
+                                  image[ii[pipes]:], constants[pipes])
+    return programs

@@ -33,42 +33,42 @@ package rpu_solve_ucode_pkg;
 
   function automatic int loop_ii(int pipes);
     case (pipes)
-      1: return 16;
-      3: return 16;
-      default: return 16;
+      1: return 87;
+      3: return 44;
+      default: return 47;
     endcase
   endfunction
 
   function automatic int loop_stages(int pipes);
     case (pipes)
-      1: return 1;
-      3: return 1;
-      default: return 1;
+      1: return 3;
+      3: return 4;
+      default: return 3;
     endcase
   endfunction
 
   function automatic int setup_start(int pipes);
     case (pipes)
-      1: return 16;
-      3: return 16;
-      default: return 16;
+      1: return 87;
+      3: return 44;
+      default: return 47;
     endcase
   endfunction
 
   function automatic int setup_len(int pipes);
     case (pipes)
-      1: return 2;
-      3: return 2;
-      default: return 2;
+      1: return 41;
+      3: return 34;
+      default: return 34;
     endcase
   endfunction
 
   function automatic logic [23:0] const_word(int pipes, int k);
     logic [3:0][23:0] words;
     case (pipes)
-      1: words = {24'h000000, 24'h000000, 24'h002000, 24'h100000};
-      3: words = {24'h000000, 24'h000000, 24'h002000, 24'h100000};
-      default: words = {24'h000000, 24'h000000, 24'h002000, 24'h100000};
+      1: words = {24'h000000, 24'h000000, 24'h700000, 24'h400000};
+      3: words = {24'h000000, 24'h000000, 24'h700000, 24'h400000};
+      default: words = {24'h000000, 24'h000000, 24'h700000, 24'h400000};
     endcase
     return words[k];
   endfunction
