@@ -1,8 +1,6 @@
-"""Solve operation list: the bit-exact definition of the plane fit and homography."""
+"""Operation lists over named values, with the fraction bits of every value."""
 
 from .fixed import mac, recip
-
-SLOT_PREFIX = "z:"
 
 
 class Frac:
@@ -43,7 +41,7 @@ def exponent(slot):
 
 class Op:
     def __init__(self, name, kind, a=None, b=None, c=None, neg=False, shift=0, dyn=None,
-                 pred=None, frac=None, note=""):
+                 pred=None, frac=None):
         self.name = name
         self.kind = kind
         self.a = a
@@ -54,7 +52,6 @@ class Op:
         self.dyn = dyn
         self.pred = pred
         self.frac = frac
-        self.note = note
         self.out = None
 
     def sources(self):
@@ -90,11 +87,11 @@ class Program:
         self.by_name[op.name] = op
         return op.name
 
-    def recip(self, name, x, note=""):
+    def recip(self, name, x):
         frac = Frac(46) - exponent(name) - self.frac(x)
-        return self._add(Op(name, "rcp", a=x, frac=frac, note=note))
+        return self._add(Op(name, "rcp", a=x, frac=frac))
 
-    def chain(self, name, terms, frac, start=None, pred=None, note="", exponent_of=None):
+    def chain(self, name, terms, frac, start=None, pred=None, exponent_of=None):
         """Sum of products into one value; a term is (a, b, scale_log2, negate[, pred]).
 
         exponent_of maps a reciprocal to another whose exponent is known to be equal.
@@ -120,7 +117,7 @@ class Program:
                 raise ValueError(f"{name}: shift {shift.const} out of range")
             op_name = name if index == len(terms) - 1 else f"{name}.{index}"
             self._add(Op(op_name, "mac", a=a, b=b, c=previous, neg=negate, shift=shift.const,
-                         dyn=dyn, pred=term_pred, frac=frac, note=note if op_name == name else ""))
+                         dyn=dyn, pred=term_pred, frac=frac))
             previous = op_name
         return name
 

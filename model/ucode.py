@@ -66,9 +66,6 @@ class Word:
                 word.fields[name][element] = (value >> position) & ((1 << width) - 1)
         return word
 
-    def is_empty(self):
-        return self.encode() == 0
-
 
 class Program:
     """Loop body and row setup program of one pipe count."""

@@ -10,7 +10,6 @@ import random
 import sys
 
 from . import frame, reference, solve, warp
-from .fixed import to_signed
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
