@@ -56,7 +56,7 @@ offset from the mean depth, so an empty tile (``n = 0``) and a singular one
 fall out of the reciprocal of zero without a code path of their own. The
 determinant is scaled down by the exponent of ``1/n`` to fit 24 bits, which
 keeps it exact below 4 samples. A second reciprocal of the determinant over 4
-gives a zero flag for determinants of magnitude 1 or less, and the slope terms
+gives a zero flag for determinants of magnitude 2 or less, and the slope terms
 are predicated on that flag. This catches samples on a diagonal line, whose
 determinant can round to 1 instead of 0.
 

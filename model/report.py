@@ -35,7 +35,7 @@ def table(header, rows, widths=None):
     lines.append("")
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            lines.append(("   * - " if index == 0 else "     - ") + str(cell))
+            lines.append((("   * - " if index == 0 else "     - ") + str(cell)).rstrip())
     lines.append("")
     return lines
 
