@@ -1,0 +1,95 @@
+Runs
+====
+
+One row for each run of the flow that we kept, newest last. Slack is setup in
+mode ``func`` at SS, with scan flops, clock gates, 5% derates and the clock
+uncertainty in, against the ideal clock: the flow stops before the clock
+tree, so hold is not judged yet. Overflow is that of a trial global route
+after detailed placement. Area is the core area at the utilization of the
+synthesized cells and macros (52%), and the cell area after placement. The
+SRAM has a typical view only, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`first_synthesis`, ``PIPE_COUNT`` 2
+     - before ``eba1adf``
+     - synthesis
+     - -7 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 70,770 cells, 10,228 of cells
+   * - :doc:`first_synthesis`, ``PIPE_COUNT`` 3
+     - before ``eba1adf``
+     - synthesis
+     - -2 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 74,407 cells, 10,707 of cells
+   * - :doc:`placement_regions`, regions as fences
+     - before ``eba1adf``
+     - detailed placement
+     - -182.6
+     - -13,886
+     - not judged
+     - 0
+     - not routed
+     - 33,448 core
+   * - :doc:`placement_regions`, regions lifted after the units spread
+     - before ``eba1adf``
+     - detailed placement
+     - -42.2
+     - -479
+     - not judged
+     - 0
+     - not routed
+     - 33,448 core, 11,761 cells
+   * - first CI run, no setup repair at placement
+     - ``cd5aedf``
+     - detailed placement
+     - -46.2
+     - -876
+     - not judged
+     - 0
+     - not routed
+     - 32,369 core
+   * - setup repair before legalization
+     - ``cd5aedf``
+     - detailed placement
+     - 0.09
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 32,369 core
+   * - :doc:`reset_bypass`
+     - ``cbaee1e``
+     - detailed placement
+     - 23.4
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 33,014 core, 11,480 cells
+   * - ``PIPE_COUNT`` 3
+     - ``cbaee1e``
+     - detailed placement
+     - 16.0
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 34,072 core, 12,131 cells
