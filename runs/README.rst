@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of the flow that we kept, newest last. Slack is setup in
+One row for each run of the flow that we kept, newest last, named after its record where it has one. Slack is setup in
 mode ``func`` at SS, with scan flops, clock gates, 5% derates and the clock
 uncertainty in, against the ideal clock: the flow stops before the clock
 tree, so hold is not judged yet. Overflow is that of a trial global route
@@ -21,7 +21,7 @@ SRAM has a typical view only, so every slack here is an estimate.
      - Overflow
      - DRC
      - Area (um2)
-   * - :doc:`first_synthesis`, ``PIPE_COUNT`` 2
+   * - First synthesis, ``PIPE_COUNT`` 2
      - before ``eba1adf``
      - synthesis
      - -7 (estimate)
@@ -30,7 +30,7 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 
      - 
      - 70,770 cells, 10,228 of cells
-   * - :doc:`first_synthesis`, ``PIPE_COUNT`` 3
+   * - First synthesis, ``PIPE_COUNT`` 3
      - before ``eba1adf``
      - synthesis
      - -2 (estimate)
@@ -39,7 +39,7 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 
      - 
      - 74,407 cells, 10,707 of cells
-   * - :doc:`placement_regions`, regions as fences
+   * - Unit regions at placement, regions as fences
      - before ``eba1adf``
      - detailed placement
      - -182.6
@@ -48,7 +48,7 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - not routed
      - 33,448 core
-   * - :doc:`placement_regions`, regions lifted after the units spread
+   * - Unit regions at placement, regions lifted after the units spread
      - before ``eba1adf``
      - detailed placement
      - -42.2
@@ -75,7 +75,7 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - not routed
      - 32,369 core
-   * - :doc:`reset_bypass`
+   * - Reset pins in the crossing check
      - ``cbaee1e``
      - detailed placement
      - 23.4
