@@ -5,9 +5,7 @@ The first synthesis of the whole RTL counted the cells of each unit at
 ``PIPE_COUNT`` 2 and 3, to size the outline and the unit regions and to check
 the estimates of the plan. It ran on the RTL as it stood just before commit
 ``eba1adf``, with the top ``rtl/rpu.sv`` not yet committed, at SS with RVT
-and LVT cells, every register kept by name, and the functional constraints.
-
-.. code-block:: none
+and LVT cells, every register kept by name, and the functional constraints::
 
    make synth                                    # PIPE_COUNT 2
    make floorplan PIPE_COUNT=3 BUILD_DIR=build/rpu_pipes3
