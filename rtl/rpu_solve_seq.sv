@@ -62,7 +62,6 @@ module rpu_solve_seq
 
   // Row and tile position
   logic        row_open_q;
-  logic        row_fresh_q;
   logic        snap_done_q;
   logic [7:0]  tx_q;
   logic [7:0]  ty_q;
@@ -95,7 +94,7 @@ module rpu_solve_seq
   logic th_fire;
 
   assign iteration_end = state_q == LOOP && 32'(position_q) == II - 1;
-  assign head_new_row = !row_open_q || (mom.first_of_frame && !row_fresh_q);
+  assign head_new_row = !row_open_q || mom.first_of_frame;
   assign room = 32'(count_q) < QUEUE_DEPTH;
   assign advanced = (valid_q << 1) & STAGE_MASK;
   assign enter = mom_valid && room
@@ -128,9 +127,11 @@ module rpu_solve_seq
   assign snap_take = row_wait && snap_wait && snap_valid && count_q == '0;
   assign pose_ready = row_wait && (!snap_wait || snap_take);
 
-  assign packet_use = pose_ready && packet_valid && (packet_user == row_first);
+  // A setup starts only with room in the queue, which can only grow while it
+  // runs, so the row's first tile always enters with the last setup word.
+  assign packet_use = pose_ready && room && packet_valid && (packet_user == row_first);
   assign packet_drop = pose_ready && packet_valid && row_first && !packet_user;
-  assign pose_reuse = pose_ready && !row_first
+  assign pose_reuse = pose_ready && room && !row_first
                    && ((packet_valid && packet_user) || pose_wait_q == 16'hffff);
   assign setup_go = packet_use || pose_reuse;
   assign setup_end = state_q == SETUP && 32'(position_q) == SETUP_LEN - 1;
@@ -140,7 +141,11 @@ module rpu_solve_seq
       pose_wait_q <= '0;
       pose_err <= 1'b0;
     end else begin
-      pose_wait_q <= (state_q == ROW && !packet_valid) ? pose_wait_q + 16'd1 : 16'd0;
+      if (state_q != ROW || packet_valid) begin
+        pose_wait_q <= '0;
+      end else if (pose_wait_q != 16'hffff) begin
+        pose_wait_q <= pose_wait_q + 16'd1;
+      end
       pose_err <= packet_drop || pose_reuse;
     end
   end
@@ -201,13 +206,11 @@ module rpu_solve_seq
         if (!setup_end) begin
           position_d = position_q + 7'd1;
           fetch = 1'b1;
-        end else if (enter) begin
+        end else begin
           state_d = LOOP;
           position_d = '0;
           valid_d = 4'b0001;
           fetch = 1'b1;
-        end else begin
-          state_d = IDLE;
         end
       end
     endcase
@@ -264,7 +267,6 @@ module rpu_solve_seq
   always_ff @(posedge clk) begin
     if (rst) begin
       row_open_q <= 1'b0;
-      row_fresh_q <= 1'b0;
       snap_done_q <= 1'b0;
       tx_q <= '0;
       ty_q <= '0;
@@ -280,12 +282,10 @@ module rpu_solve_seq
       end
       if (setup_end) begin
         row_open_q <= 1'b1;
-        row_fresh_q <= 1'b1;
         snap_done_q <= 1'b0;
       end
       if (enter) begin
         tx_q <= tx_q + 8'd1;
-        row_fresh_q <= 1'b0;
         if (mom.last_of_row) begin
           row_open_q <= 1'b0;
         end
@@ -417,6 +417,8 @@ module rpu_solve_seq
     if (!rst) begin
       assert (!(gap_armed_q && start_gap_q >= 7'd64))
         else $error("no tile start for %0d cycles with a tile waiting", start_gap_q);
+      assert (!setup_end || enter)
+        else $error("row setup ends without its first tile");
     end
   end
 
