@@ -704,15 +704,6 @@ module rpu_tb;
     return int'(frame_regs[k][3][23:16]) + 1;
   endfunction
 
-  function automatic bit same_config(int a, int b);
-    for (int i = 3; i <= 10; i++) begin
-      if (frame_regs[a][i] !== frame_regs[b][i]) begin
-        return 0;
-      end
-    end
-    return 1;
-  endfunction
-
   function automatic void add_image(int k);
     image_t image;
     image.base = frame_regs[k][9] & 32'hFFFF_FFE0;
@@ -1005,7 +996,7 @@ module rpu_tb;
 
   task automatic check_frames_register(int want, string what);
     int seen;
-    hclk_wait(24);
+    hclk_wait(16);
     read_frames(seen);
     assert (seen == (want & 16'hFFFF))
     else fail($sformatf("%s: FRAMES reads %0d, expected %0d", what, seen, want));
@@ -1296,50 +1287,62 @@ module rpu_tb;
   endtask
 
   // The reset steps across the snapshot transfer of a frame's first beat.
-  // A fabric reset alone lets the frame run on with its own snapshot or the
-  // one before, so the frame repeats the last one and is exact either way.
+  // After a core reset the frame is cut, and a whole frame follows.
   task automatic snapshot_sweep(bit core, bit fabric, int steps, int stride);
     for (int step = 0; step < steps; step += stride) begin
       int k;
       int started;
       int frames_before;
-      bit judge;
-      k = core ? take_frame() : last_config;
+      k = take_frame();
       read_frames(frames_before);
       configure(k, 1);
-      judge = !core && same_config(k, last_config);
       last_config = k;
       started = u_depth.frames_started;
-      push_frame(k, judge);
+      push_frame(k, 0);
       wait_tuser_accepted(started + 1);
       core_wait(step);
       reset_pulse(core, fabric, k, (step / stride) % 2 == 1, sweep_phase(step), fabric, REG_FX, frame_regs[next_frame][5]);
-      if (core) begin
-        wait_depth_sent();
-        while (!u_pose.idle()) core_wait(1);
-      end else begin
-        wait_quiet();
-      end
+      wait_depth_sent();
+      while (!u_pose.idle()) core_wait(1);
       if (fabric) begin
-        expect_reset_registers($sformatf("fabric reset %0d cycles after a frame's first beat", step));
+        expect_reset_registers($sformatf("reset %0d cycles after a frame's first beat", step));
       end else begin
         expect_live($sformatf("core reset %0d cycles after a frame's first beat", step));
       end
-      check_frames_register(fabric ? (core ? 0 : 1) : frames_before, $sformatf("reset %0d cycles after a frame's first beat", step));
-
-      // A frame that ran whole after a fabric reset at its start is already
-      // the exact frame that the reset must be followed by.
-      if (!judge) begin
-        judged_frame(take_frame());
-      end
+      check_frames_register(fabric ? 0 : frames_before, $sformatf("reset %0d cycles after a frame's first beat", step));
+      judged_frame(take_frame());
     end
+  endtask
+
+  // A fabric reset alone lets the frame run on with its own snapshot or the
+  // one before. Every frame repeats the last one, so it is exact either way,
+  // and the next frame starts while the one before is still in flight.
+  task automatic fabric_snapshot_sweep(int steps);
+    int k;
+    k = last_config;
+    for (int step = 0; step < steps; step++) begin
+      int started;
+      if (step > 0) begin
+        wait_depth_sent();
+        wait_snapshot_over();
+      end
+      configure(k, 1);
+      started = u_depth.frames_started;
+      push_frame(k, 1);
+      wait_tuser_accepted(started + 1);
+      core_wait(step);
+      reset_pulse(0, 1, k, 0, sweep_phase(step), 1, REG_FX, frame_regs[k][5]);
+    end
+    wait_frames_checked();
+    wait_quiet();
+    expect_reset_registers("after the fabric reset sweep");
   endtask
 
   // The reset lands a few cycles after a frame's last pixel, while its
   // frame count crosses to hclk. The count may keep or lose that frame, but
   // never gains two.
-  task automatic status_sweep(bit core, bit fabric, int steps);
-    for (int step = 0; step < steps; step++) begin
+  task automatic status_sweep(bit core, bit fabric, int steps, int stride);
+    for (int step = 0; step < steps; step += stride) begin
       int k;
       int done;
       int count_before;
@@ -1380,7 +1383,7 @@ module rpu_tb;
     judged_frame(take_frame());
     fabric_reset_in_frame(0);
     fabric_reset_in_frame(1);
-    snapshot_sweep(0, 1, 36, 1);
+    fabric_snapshot_sweep(36);
   endtask
 
   task automatic test_reset_sweep();
@@ -1394,9 +1397,9 @@ module rpu_tb;
     judged_frame(take_frame());
     snapshot_sweep(1, 0, 36, 2);
     snapshot_sweep(1, 1, 36, 2);
-    status_sweep(1, 0, 10);
-    status_sweep(0, 1, 10);
-    status_sweep(1, 1, 10);
+    status_sweep(1, 0, 20, 2);
+    status_sweep(0, 1, 20, 2);
+    status_sweep(1, 1, 20, 2);
   endtask
 
   // ---------------------------------------------------------------------
