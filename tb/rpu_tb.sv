@@ -809,6 +809,8 @@ module rpu_tb;
       wait_pixels_quiet(256);
       read_status(status);
     end while (status[2]);
+    assert (outstanding == 0)
+    else fail($sformatf("STATUS.BUSY reads 0 with %0d texel bursts outstanding", outstanding));
   endtask
 
   task automatic run_frames(int first, int count, bit literal);
@@ -1057,13 +1059,24 @@ module rpu_tb;
 
   bit background_reads = 0;
 
+  int busy_checks = 0;
+
   task automatic status_reader();
     logic [31:0] status;
+    bit mid_frame;
     while (background_reads) begin
       hclk_wait(20 + int'(u_ahb.next_random() % 40));
+      // BUSY is judged only well inside a frame's pixels, clear of the
+      // crossing delay at either end.
+      mid_frame = u_check.active && u_check.index > 200 && u_check.index + 200 < u_check.count;
       read_status(status);
       assert (status[1:0] === 2'b00)
       else fail($sformatf("STATUS reads %h during clean traffic", status));
+      if (mid_frame && u_check.active && u_check.index + 200 < u_check.count) begin
+        busy_checks++;
+        assert (status[2])
+        else fail("STATUS.BUSY reads 0 in the middle of a frame");
+      end
     end
   endtask
 
@@ -1087,6 +1100,8 @@ module rpu_tb;
     wait_quiet();
     check_frames_register(frame_count, "end of case basic");
     check_status_flags(2'b00, "end of case basic");
+    assert (busy_checks > 0)
+    else fail("no STATUS read fell in the middle of a frame");
     $display("texel bursts: %0d, at most %0d outstanding", u_mem.bursts, u_mem.max_outstanding);
   endtask
 
@@ -1208,8 +1223,13 @@ module rpu_tb;
     started = u_depth.frames_started;
     configure(k, 1);
     u_pose.hold = (trigger == 3);
-    push_frame(k, 0);
+    push_frame(k, trigger == 4);
     case (trigger)
+      4: begin
+        while (u_depth.accepted < accepted + 120) core_wait(1);
+        reg_write(REG_CTRL, 32'h0);
+        wait_quiet();
+      end
       0: while (u_depth.accepted < accepted + 120) core_wait(1);
       1: while (outstanding < 4) core_wait(1);
       2: while (!(u_check.active && u_check.index >= 500)) core_wait(1);
@@ -1224,10 +1244,14 @@ module rpu_tb;
       assert (u_mem.dropped > dropped)
       else fail("no texel read was in flight at the core reset");
     end
+    if (trigger == 4) begin
+      assert (u_mem.dropped == dropped)
+      else fail("texel reads were still in flight after STATUS.BUSY read 0");
+    end
     wait_depth_sent();
     while (!u_pose.idle()) core_wait(1);
     expect_live("after a core reset");
-    check_frames_register(frames_before, "a frame cut by a core reset");
+    check_frames_register(frames_before + (trigger == 4), "a frame cut by a core reset");
     read_status(status);
     assert (!status[1])
     else fail("AXI_ERR set by a core reset");
@@ -1243,6 +1267,7 @@ module rpu_tb;
     core_reset_scenario("during texel fills", 1);
     core_reset_scenario("during pixel output", 2);
     core_reset_scenario("after the first depth beat, before the row-0 pose", 3);
+    core_reset_scenario("once ENABLE is cleared and STATUS.BUSY reads 0", 4);
   endtask
 
   task automatic expect_reset_registers(string what);
