@@ -201,7 +201,7 @@ module rpu_moment_acc
       if (pos_beat == 4'd15) begin
         if (pin_q.last) begin
           next_tile = '0;
-          if (!pos_row[8]) next_row = pos_row + 9'd1;
+          next_row = pos_row + 9'd1;
         end else begin
           next_tile = pos_tile + 8'd1;
         end
