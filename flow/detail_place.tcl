@@ -1,4 +1,4 @@
-# Detailed placement after electrical repair
+# Port buffers, electrical and setup repair, then detailed placement
 
 source flow/open.tcl
 open_stage 3_2_scan_stitch
