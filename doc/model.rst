@@ -88,7 +88,7 @@ Regenerating
      - ``rtl/rpu_solve_ucode_pkg.sv``, ``rtl/rpu_solve_ucode.sv``,
        ``rtl/rpu_recip_seed.sv``, ``rtl/rpu_warp_seed.sv``,
        ``doc/solve_schedule.rst``
-     - about 5 minutes
+     - about 3 minutes
    * - ``python3 -m model.cases``
      - the top-level cases under ``tests/cases/``
      - seconds

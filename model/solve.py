@@ -96,18 +96,21 @@ def tile_program():
     p.chain("qg", [("C02", "sd", 0, False), ("C12", "sud", 0, False), ("C22", "svd", 0, False)],
             q_frac)
 
-    # plane slopes per pixel; the exponent of n is taken again from a late copy
+    # plane slopes per pixel
+    # The exponent of n is taken again from a late copy of n, because a slot can be
+    # held for at most II cycles.
     p.chain("ncopy", [("n", "ONE", 0, False)], 0)
     p.recip("yn2", "ncopy")
     p.chain("m0", [("qb", "ydet", 1, False)], 8, exponent_of={"yn": "yn2"})
     p.chain("m1", [("qg", "ydet", 1, False)], 8, exponent_of={"yn": "yn2"})
 
-    # mean depth and centroid in source pixels, doubled
+    # mean depth and centroid in source half-pixels
     p.chain("mean", [("sd", "yn2", 0, False)], 3)
     p.chain("cu", [("C7", "ONE", 0, False), ("tx", "ONE", 4, False), ("su", "yn", 0, False)], 10)
     p.chain("cv", [("C7", "ONE", 0, False), ("ty", "ONE", 4, False), ("sv", "yn", 0, False)], 10)
 
-    # plane offset at the frame origin; slopes count only if the guard is nonzero
+    # plane offset at the frame origin
+    # Slope terms are skipped when the guard's zero flag marks a singular tile.
     live = ("guard", 0)
     p.chain("m2g", [("m0", "cu", -1, True), ("m1", "cv", -1, True)], 3, start="mean", pred=live)
 
@@ -127,7 +130,7 @@ def tile_program():
         p.chain(f"g{j}", [("m0", top, 0, False, live), ("m1", middle, 0, False, live),
                           ("m2g", bottom, 0, False, None)], frac)
 
-    # last column of H = s A T + b g^T, which needs a2 while it is fresh
+    # last column of H = s A T + b g^T, while a2 is fresh
     for i, frac in enumerate([9, 9, 21]):
         p.chain(f"H{i}2", [(f"b{i}", "g2", -12, False), ("s", f"a2{i}", 0, False)], frac)
 
