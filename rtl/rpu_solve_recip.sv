@@ -35,6 +35,7 @@ module rpu_solve_recip (
 
   assign busy = issue | (|valid_q);
 
+  // Stage clocks
   logic [5:0] stage_clk;
 
   for (genvar s = 0; s < 6; s++) begin : g_gate
