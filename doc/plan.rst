@@ -200,11 +200,15 @@ above. Scaling ``H`` does not change the mapping, so the engine never divides
 by the determinant of ``M`` except to form ``m``.
 
 Two cases have no plane. If ``n = 0`` the tile is empty and ``m = 0``, which
-maps by rotation alone (the content is at infinity). If ``n > 0`` and the
-determinant of ``M`` as computed by the schedule is 0 (samples in one row, one
-column or one point), the plane is flat at the mean inverse depth,
-``m = [0, 0, sd / n]`` in the same scale. Both are bit-exact outcomes of the
-schedule, not exceptions.
+maps by rotation alone (the content is at infinity). If the samples lie on one
+row, one column, a diagonal or one point, the determinant of ``M`` is 0 or
+rounds to a magnitude of 2 or less; the slopes are then dropped and the plane
+is flat at the mean inverse depth, ``m = [0, 0, sd / n]`` in the same scale.
+The schedule fits the plane through the centroid, so both cases come out of
+the reciprocal of zero and a predicate on a guard reciprocal of the
+determinant, bit-exact, with no path of their own. A plane fitted to fewer
+than 8 samples close to a line is poorly conditioned and its slopes can
+saturate; its homography is deterministic but not meaningful.
 
 The bit-exact definition is the operation list in ``model/``, which the
 schedule generator turns into the microcode. It is written out with every
