@@ -18,6 +18,17 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# ports that the interface fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["hresp", "pix_tdata[30]", "pix_tdata[31]", "tex_araddr[0]", "tex_araddr[1]", "tex_araddr[2]", "tex_araddr[3]", "tex_araddr[4]", "tex_arlen", "tex_arsize", "tex_arburst"]
+reason = "hresp is always OKAY; a pixel is RGB 10:10:10 in the low 30 bits; every burst reads one 32-byte block row as two 16-byte INCR beats, so the address's low five bits, length, size and burst type are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "tex_rlast", "tex_rresp[0]"]
+reason = "the slave ignores hburst and hprot and treats BUSY as IDLE, so only htrans[1] counts; the cache counts its own beats and reads SLVERR and DECERR from tex_rresp[1] alone"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
