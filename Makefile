@@ -144,3 +144,6 @@ signoff:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# clock tree, routing, fill, GDS and the whole sign-off run
+-include flow/backend.mk
