@@ -22,7 +22,7 @@ export DESIGN_TOP BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME PDK_R
 
 LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl flow/units.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow eqcheck early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
 .DELETE_ON_ERROR:
