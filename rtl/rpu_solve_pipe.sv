@@ -106,23 +106,22 @@ module rpu_solve_pipe (
   end
 
   // Partial products and the first three compressor levels
-  logic [3:0][47:0] tree_rows;
+  logic [3:0][47:0] rows1_q;
 
   rpu_booth_mul #(.A_WIDTH(24), .B_WIDTH(24), .OUT_ROWS(4)) u_mul (
+    .clk(stage_clk[1]),
     .a(a_q),
     .b(b_q),
     .addend('0),
-    .rows(tree_rows)
+    .rows(rows1_q)
   );
 
-  logic [3:0][47:0] rows1_q;
   logic [23:0]      c1_q;
   logic [5:0]       shift1_q;
   logic             neg1_q;
   logic             execute1_q;
 
   always_ff @(posedge stage_clk[1]) begin
-    rows1_q <= tree_rows;
     c1_q <= c0_q;
     shift1_q <= shift0_q;
     neg1_q <= neg0_q;

@@ -101,32 +101,30 @@ module rpu_solve_recip (
     zero1_q <= (x_q == '0);
   end
 
-  // Seed and first product, three compressor levels deep
+  // Seed and first product, three compressor levels deep. Only the low 41
+  // bits of the product reach the error term.
   logic [23:0]      seed;
-  logic [3:0][48:0] first_rows;
+  logic [3:0][48:0] rows2_q;
 
   rpu_recip_seed u_seed (
     .index(normal1_q[22:16]),
     .seed(seed)
   );
 
-  rpu_booth_mul #(.A_WIDTH(24), .B_WIDTH(25), .OUT_ROWS(4)) u_first (
-    .a({1'b0, seed[22:0]}),
-    .b({1'b0, normal1_q}),
+  rpu_booth_mul #(.A_WIDTH(25), .B_WIDTH(24), .OUT_ROWS(4), .KEEP_BITS(41)) u_first (
+    .clk(stage_clk[2]),
+    .a({1'b0, normal1_q}),
+    .b({1'b0, seed[22:0]}),
     .addend('0),
-    .rows(first_rows)
+    .rows(rows2_q)
   );
 
-  logic [3:0][47:0] rows2_q;
   logic [22:0]      seed2_q;
   logic [4:0]       lead2_q;
   logic             sign2_q;
   logic             zero2_q;
 
   always_ff @(posedge stage_clk[2]) begin
-    for (int r = 0; r < 4; r++) begin
-      rows2_q[r] <= first_rows[r][47:0];
-    end
     seed2_q <= seed[22:0];
     lead2_q <= lead1_q;
     sign2_q <= sign1_q;
@@ -146,8 +144,8 @@ module rpu_solve_recip (
   logic [1:0][47:0] level3;
   logic [47:0]      error;
 
-  assign level1 = compress(~rows2_q[0], ~rows2_q[1], ~rows2_q[2]);
-  assign level2 = compress(level1[0], level1[1], ~rows2_q[3]);
+  assign level1 = compress(~rows2_q[0][47:0], ~rows2_q[1][47:0], ~rows2_q[2][47:0]);
+  assign level2 = compress(level1[0], level1[1], ~rows2_q[3][47:0]);
   assign level3 = compress(level2[0], level2[1], 48'h4000_0000_0004);
   assign error = level3[0] + level3[1];
 
@@ -169,24 +167,21 @@ module rpu_solve_recip (
 
   // Newton step y0 dd = y0 2^23 + y0 (dd - 2^23). The tree takes y0 2^23 and
   // the rounding increment's y0 as one more row, since they share no bits.
-  logic [1:0][47:0] second_rows;
+  logic [1:0][47:0] rows4_q;
 
-  rpu_booth_mul #(.A_WIDTH(30), .B_WIDTH(18), .ADDEND(1'b1)) u_second (
+  rpu_booth_mul #(.A_WIDTH(30), .B_WIDTH(18), .ADDEND(1'b1), .KEEP_BITS(46)) u_second (
+    .clk(stage_clk[4]),
     .a({7'd0, seed3_q}),
     .b(error3_q),
     .addend({2'b00, seed3_q, seed3_q & {23{error_up3_q}}}),
-    .rows(second_rows)
+    .rows(rows4_q)
   );
 
-  logic [47:0] sum4_q;
-  logic [47:0] carry4_q;
   logic [4:0]  lead4_q;
   logic        sign4_q;
   logic        zero4_q;
 
   always_ff @(posedge stage_clk[4]) begin
-    sum4_q <= second_rows[0];
-    carry4_q <= second_rows[1];
     lead4_q <= lead3_q;
     sign4_q <= sign3_q;
     zero4_q <= zero3_q;
@@ -199,7 +194,7 @@ module rpu_solve_recip (
   logic        refined_up;
   logic [23:0] rounded;
 
-  assign refined = sum4_q + carry4_q;
+  assign refined = rows4_q[0] + rows4_q[1];
   assign refined_up = refined[22] & ((|refined[21:0]) | refined[23]);
   assign rounded = ({1'b0, refined[45:23]} ^ {24{sign4_q}}) + 24'(sign4_q ^ refined_up);
 
