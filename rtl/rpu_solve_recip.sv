@@ -131,10 +131,9 @@ module rpu_solve_recip (
     zero2_q <= zero1_q;
   end
 
-  // Error term. We form 2^46 - qn y0 = 2^46 + 4 + the four rows inverted, and
-  // keep dd - 2^23 = rne(2^46 - qn y0, 23), which is exact because 2^46 is an
-  // even multiple of 2^23. The product is within 0.4% of 2^46, so the
-  // difference fits 18 bits. Its rounding increment goes to the next stage.
+  // Error term. We keep dd - 2^23 = rne(2^46 - qn y0, 23), which is exact
+  // because 2^46 is an even multiple of 2^23, and fits 18 bits because the
+  // product is within 0.4% of 2^46. Its rounding increment goes to the next stage.
   function automatic logic [1:0][47:0] compress(logic [47:0] x, logic [47:0] y, logic [47:0] z);
     return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
   endfunction

@@ -103,10 +103,8 @@ module rpu_solve_seq
 
   assign mom_ready = enter;
 
-  // Row start. Row 0 of a frame takes the first packet with pose_user and
-  // drops the others. A later row takes a packet without pose_user, and reuses
-  // the current pose when the packet has pose_user (the frame ran short of
-  // packets) or when none comes for 65,536 cycles.
+  // Row start. A later row reuses the current pose when the next packet has
+  // pose_user or none comes for 65,536 cycles.
   logic        row_first;
   logic        snap_wait;
   logic        pose_ready;
@@ -293,9 +291,8 @@ module rpu_solve_seq
     end
   end
 
-  // Stage 0 tile. These registers load at every point where a tile may enter,
-  // whether one does or not, because a stage 0 without a tile writes nothing.
-  // That keeps the wide load enable off the mom_valid path.
+  // Stage 0 tile. These registers load wherever a tile may enter, whether one
+  // does or not, to keep their wide enable off the mom_valid path.
   logic       boundary;
   moments_t   tile_mom_q;
   logic [7:0] tile_tx_q;
