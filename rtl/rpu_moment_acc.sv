@@ -35,6 +35,7 @@ module rpu_moment_acc
 );
 
   typedef struct packed {
+    logic        enabled;
     logic        user;
     logic        last;
     logic [63:0] data;
@@ -48,6 +49,12 @@ module rpu_moment_acc
     logic [17:0] sd;
     logic [19:0] sd_weighted;
   } beat_t;
+
+  // a beat waiting for the beat stage, with frame_enable as it was taken
+  typedef struct packed {
+    logic  enabled;
+    beat_t beat;
+  } entry_t;
 
   // running sums of one tile
   typedef struct packed {
@@ -81,7 +88,7 @@ module rpu_moment_acc
   logic pin_valid_q;
 
   always_ff @(posedge clk) begin
-    pin_q <= '{user: depth_tuser, last: depth_tlast, data: depth_tdata};
+    pin_q <= '{enabled: frame_enable, user: depth_tuser, last: depth_tlast, data: depth_tdata};
     if (rst) pin_valid_q <= 1'b0;
     else pin_valid_q <= depth_tvalid && ready_q;
   end
@@ -91,36 +98,41 @@ module rpu_moment_acc
   // The sum over u d is kept as 7 d0 + 5 d1 + 3 d2 + d3 here and finished
   // with sd in the next stage, once the beat's column half is known.
   logic [15:0] sample [4];
-  beat_t pin_beat;
+  entry_t pin_entry;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       sample[k] = pin_q.data[16*k +: 16];
-      pin_beat.present[k] = sample[k] != 16'd0;
+      pin_entry.beat.present[k] = sample[k] != 16'd0;
     end
-    pin_beat.user = pin_q.user;
-    pin_beat.last = pin_q.last;
-    pin_beat.sd = 18'(sample[0]) + 18'(sample[1]) + 18'(sample[2]) + 18'(sample[3]);
-    pin_beat.sd_weighted = ({4'd0, sample[0]} << 3) - {4'd0, sample[0]}
-                         + ({4'd0, sample[1]} << 2) + {4'd0, sample[1]}
-                         + ({4'd0, sample[2]} << 1) + {4'd0, sample[2]}
-                         + {4'd0, sample[3]};
+    pin_entry.enabled = pin_q.enabled;
+    pin_entry.beat.user = pin_q.user;
+    pin_entry.beat.last = pin_q.last;
+    pin_entry.beat.sd = 18'(sample[0]) + 18'(sample[1]) + 18'(sample[2]) + 18'(sample[3]);
+    pin_entry.beat.sd_weighted = ({4'd0, sample[0]} << 3) - {4'd0, sample[0]}
+                               + ({4'd0, sample[1]} << 2) + {4'd0, sample[1]}
+                               + ({4'd0, sample[2]} << 1) + {4'd0, sample[2]}
+                               + {4'd0, sample[3]};
   end
 
   // skid buffer
-  beat_t skid [2];
+  entry_t skid [2];
   logic skid_write_q, skid_read_q;
   logic [1:0] skid_count_q, skid_count_next;
   logic skid_push, skid_pop;
 
+  entry_t head_entry;
   beat_t head;
   logic head_valid, head_blocked, head_keep;
   logic take, keep;
   logic beat_free;
 
   assign head_valid = skid_count_q != 2'd0 || pin_valid_q;
-  assign head = skid_count_q != 2'd0 ? skid[skid_read_q] : pin_beat;
-  assign head_blocked = head.user && !allowed;
+  assign head_entry = skid_count_q != 2'd0 ? skid[skid_read_q] : pin_entry;
+  assign head = head_entry.beat;
+  // A first beat taken at the pins while frame_enable was still 1 starts its
+  // frame even if ENABLE has been cleared since.
+  assign head_blocked = head.user && !((frame_enable || head_entry.enabled) && !snap_busy && !snap_req_q);
   assign head_keep = !depth_wait_q || head.user;
 
   // Beats before the first depth_tuser after reset are dropped at once.
@@ -145,7 +157,7 @@ module rpu_moment_acc
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
     logic skid_clk;
-    beat_t skid_q;
+    entry_t skid_q;
 
     rpu_clock_gate u_cg (
       .clk(clk),
@@ -155,7 +167,7 @@ module rpu_moment_acc
     );
 
     always_ff @(posedge skid_clk) begin
-      skid_q <= pin_beat;
+      skid_q <= pin_entry;
     end
 
     assign skid[i] = skid_q;

@@ -34,6 +34,7 @@ module rpu_moment_acc_tb;
   int errors = 0;
   int records = 0;
   int snap_requests = 0;
+  int requests_before = 0;
   int cycle = 0;
 
   always #0.5 clk = !clk;
@@ -79,12 +80,14 @@ module rpu_moment_acc_tb;
   int take_delay = 0;
   logic [7:0] load_x_m1, load_y_m1;
   logic allowed_q = 1'b1;
+  logic first_beat_enabled = 1'b0;
 
   assign snap_busy = snap_loading || take_delay != 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    allowed_q <= frame_enable && !snap_busy && !snap_req;
+    allowed_q <= (frame_enable || first_beat_enabled) && !snap_busy && !snap_req;
+    if (depth_tvalid && depth_tready && depth_tuser) first_beat_enabled <= frame_enable;
     if (rst) begin
       snap_loading <= 1'b0;
       take_delay <= 0;
@@ -141,6 +144,9 @@ module rpu_moment_acc_tb;
 
   // port checks
   logic rst_q = 1'b1;
+  logic port_allowed_q = 1'b1;
+
+  always @(posedge clk) port_allowed_q <= frame_enable && !snap_busy && !snap_req;
 
   always @(posedge clk) begin
     rst_q <= rst;
@@ -148,7 +154,7 @@ module rpu_moment_acc_tb;
       $error("depth_tready high in reset");
       errors++;
     end
-    if (!rst && depth_tvalid && depth_tready && depth_tuser && !allowed_q && !depth_wait) begin
+    if (!rst && depth_tvalid && depth_tready && depth_tuser && !port_allowed_q && !depth_wait) begin
       $error("first beat of a frame taken while the frame may not start");
       errors++;
     end
@@ -201,6 +207,8 @@ module rpu_moment_acc_tb;
   logic dropping = 1'b1;
 
   // Driven and sampled on the falling edge, where ready is stable.
+  logic clear_enable_on_first = 1'b0;
+
   task automatic send_beat(input logic [63:0] data, input logic last, input logic user);
     logic done;
     while ($urandom_range(0, 4) == 0) begin
@@ -217,6 +225,10 @@ module rpu_moment_acc_tb;
       @(negedge clk);
     end
     if (user) dropping = 1'b0;
+    if (user && clear_enable_on_first) begin
+      frame_enable = 1'b0;
+      clear_enable_on_first = 1'b0;
+    end
     depth_tvalid = 1'b0;
   endtask
 
@@ -240,6 +252,19 @@ module rpu_moment_acc_tb;
       make_tile();
       send_tile(t == 0, t % tiles_x == tiles_x - 1);
     end
+  endtask
+
+  // a frame sent while ENABLE is 0, which is set again after some cycles
+  int enable_countdown = 0;
+
+  always @(negedge clk) begin
+    if (enable_countdown == 1) frame_enable = 1'b1;
+    if (enable_countdown != 0) enable_countdown--;
+  end
+
+  task automatic send_frame_enable_later(input int tiles_x, input int tiles_y, input int delay);
+    enable_countdown = delay;
+    send_frame(tiles_x, tiles_y);
   endtask
 
   // enable held low for a while; the next frame's first beat must wait
@@ -287,13 +312,18 @@ module rpu_moment_acc_tb;
     end
     frame_enable = 1'b0;
     repeat (20) @(negedge clk);
-    fork
-      send_frame(2, 1);
-      begin
-        repeat (100) @(negedge clk);
-        frame_enable = 1'b1;
-      end
-    join
+    send_frame_enable_later(2, 1, 100);
+
+    // ENABLE falls just after a first beat was taken: that frame still starts
+    repeat (200) @(negedge clk);
+    requests_before = snap_requests;
+    clear_enable_on_first = 1'b1;
+    send_frame(3, 1);
+    if (snap_requests != requests_before + 1 || frame_enable) begin
+      $error("a first beat taken before ENABLE fell did not start its frame");
+      errors++;
+    end
+    send_frame_enable_later(1, 1, 150);
 
     // reset in mid-frame, then the rest of that frame is dropped
     send_frame(3, 2, 4);
@@ -319,8 +349,8 @@ module rpu_moment_acc_tb;
       $error("busy or active while idle");
       errors++;
     end
-    if (snap_requests != FRAMES + 4) begin
-      $error("%0d snapshot requests, expected %0d", snap_requests, FRAMES + 4);
+    if (snap_requests != FRAMES + 6) begin
+      $error("%0d snapshot requests, expected %0d", snap_requests, FRAMES + 6);
       errors++;
     end
     $display("%0d records, %0d snapshot requests, %0d errors", records, snap_requests, errors);
