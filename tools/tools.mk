@@ -19,3 +19,8 @@ SIM = poppy sim
 # equivalence: RTL reference, netlist without scan outputs, proof
 EQUIV = tools/equiv.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Clock tree: the tree builder spends skew on timing unless -max_skew bounds it
+# (ps). The layout's cts.tcl passes these options on.
+CTS_OPTIONS := -max_skew 30
+export CTS_OPTIONS
