@@ -1,0 +1,43 @@
+# Clock tree, routing, fill, GDS and the whole sign-off run
+
+BACKEND_COMMON := flow/corners.tcl flow/platform.tcl flow/settings.tcl flow/units.tcl $(CONSTRAINTS)
+ROUTE_THREADS ?= 8
+SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
+
+.PHONY: cts route final signoff signoff-timing
+
+# Same scheme as the layout stages, on both corners: name, database before, script
+# and settings beside the tool's version. Each stage prints its summary lines.
+define backend_stage
+$(eval $(call stage_key,$(1),$(2) flow/$(3).tcl $(BACKEND_COMMON),$(PNR_VERSION) $(4)))
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).key
+	$$(PNR) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@grep -E '^[a-z ,]+: (setup|hold) at ' $(LOGS)/$(1).log
+endef
+
+$(eval $(call backend_stage,4_1_cts,$(BUILD_DIR)/3_3_detail_place.odb,cts,$(CTS_OPTIONS)))
+$(eval $(call backend_stage,5_1_global_route,$(BUILD_DIR)/4_1_cts.odb,global_route))
+$(eval $(call backend_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
+$(eval $(call backend_stage,6_final,$(BUILD_DIR)/5_2_detail_route.odb,finish))
+
+# Only the router gets more threads, and private keeps them from the stages before
+# it. The stage recipe expands $(PNR) late for this reason.
+$(BUILD_DIR)/5_2_detail_route.odb: private PNR_THREADS = $(ROUTE_THREADS)
+
+# GDS of the final DEF
+$(eval $(call stage_key,6_final_gds,$(BUILD_DIR)/6_final.odb flow/merge_gds.py,$(shell klayout -v 2>/dev/null)))
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_gds.key
+	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd gds=$@ -r flow/merge_gds.py > $(LOGS)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_final_gds.log; exit 1; }
+	@grep '^merge_gds' $(LOGS)/6_final_gds.log
+
+cts: $(BUILD_DIR)/4_1_cts.odb
+route: $(BUILD_DIR)/5_2_detail_route.odb
+final: $(BUILD_DIR)/6_final.gds
+
+# The whole run takes about 20 minutes and up to 36 GB: run nothing else heavy beside it.
+signoff: $(BUILD_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+
+signoff-timing: $(BUILD_DIR)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR).timing --only slack,electrical,clocks
