@@ -4,7 +4,7 @@ BACKEND_COMMON := flow/corners.tcl flow/platform.tcl flow/settings.tcl flow/unit
 ROUTE_THREADS ?= 8
 SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
 
-.PHONY: cts route final signoff signoff-timing
+.PHONY: cts route final picture-route signoff signoff-timing
 
 # Same scheme as the layout stages, on both corners: name, database before, script
 # and settings beside the tool's version. Each stage prints its summary lines.
@@ -30,6 +30,11 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_gds.key
 	klayout -zz -rd def=$(BUILD_DIR)/6_final.def -rd gds=$@ -r flow/merge_gds.py > $(LOGS)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_final_gds.log; exit 1; }
 	@grep '^merge_gds' $(LOGS)/6_final_gds.log
+
+# picture of the routed layout, drawn by OpenROAD's viewer
+picture-route: $(BUILD_DIR)/6_final.odb
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/reports/route.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_route.tcl > $(LOGS)/picture_route.log 2>&1
 
 cts: $(BUILD_DIR)/4_1_cts.odb
 route: $(BUILD_DIR)/5_2_detail_route.odb

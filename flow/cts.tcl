@@ -51,24 +51,50 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
   -root_buf BUFx16f_ASAP7_75t_L {*}$tree_options
 report_cts -out_file $build/reports/cts.rpt
 
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed with the nearest
+# leaf buffer of its net and of the same cell. One shared leaf stretched over three
+# cache banks left them 150 ps behind their registers at FF.
+set index 0
 dict for {name siblings} $macro_siblings {
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
-  lassign [$pin getAvgXY] placed px py
-  set best ""
+  lassign [$pin getAvgXY] placed pin_x pin_y
+  set nearest ""
   foreach sibling $siblings {
-    set flop [$block findInst $sibling]
-    set box [$flop getBBox]
-    set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $flop
-      set best_distance $distance
+    set driver [[[[$block findInst $sibling] findITerm CLK] getNet] getFirstOutput]
+    lassign [$driver getAvgXY] placed x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [$driver getInst]
+      set nearest_distance $distance
     }
   }
-  set leaf [[$best findITerm CLK] getNet]
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
+  }
+
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+  set leaf [odb::dbNet_create $block clknet_macro_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf
   $pin connect $leaf
-  puts [format "macro %s clocked from %s, beside %s (%.1f um)" $name [$leaf getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+
+  # beside the pin edge, clear of the halo; legalized below
+  set box [$macro getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $halo - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "macro %s clocked by %s from %s, %.1f um from the nearest leaf" $name [$buffer getName] [$feed getName] [expr {double($nearest_distance) / $dbu}]]
+  incr index
 }
+detailed_placement
 
 # Port budgets from here on count from the mean arrival at the registers.
 set ::clock_tree_built 1
