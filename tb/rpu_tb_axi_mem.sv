@@ -20,6 +20,7 @@ module rpu_tb_axi_mem #(
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
 
   // settings written by the bench
   int          latency = 64;
@@ -203,7 +204,7 @@ module rpu_tb_axi_mem #(
           present_error = 1;
           inject_errors--;
         end
-        next_rresp = present_error ? SLVERR : OKAY;
+        next_rresp = !present_error ? OKAY : (beat_index == 1) ? DECERR : SLVERR;
         next_rlast = (beat_index == 1);
         next_rvalid = 1'b1;
         present = 1;
