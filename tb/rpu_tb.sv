@@ -1105,8 +1105,34 @@ module rpu_tb;
     $display("texel bursts: %0d, at most %0d outstanding", u_mem.bursts, u_mem.max_outstanding);
   endtask
 
+  // The small frames of grid_limits again, each right after one of another
+  // grid, so that a frame's depth arrives before its own snapshot lands.
+  task automatic replay_small_frames();
+    int short_frames [$];
+    int order [$];
+    for (int k = 0; k < frame_count; k++) begin
+      if ((int'(frame_regs[k][3][7:0]) + 1) * frame_rows(k) <= 3) begin
+        short_frames.push_back(k);
+      end
+    end
+    for (int i = short_frames.size() - 1; i >= 0; i--) order.push_back(short_frames[i]);
+    for (int i = 1; i < short_frames.size(); i++) order.push_back(short_frames[i]);
+    foreach (order[i]) begin
+      wait_depth_sent();
+      wait_snapshot_over();
+      configure(order[i], 1);
+      push_frame(order[i], 1);
+    end
+    wait_frames_checked();
+    wait_quiet();
+    check_frames_register(frame_count + order.size(), "end of the replayed frames");
+  endtask
+
   task automatic test_clean_case(string name);
     run_case(name);
+    if (name == "grid_limits") begin
+      replay_small_frames();
+    end
     check_status_flags(2'b00, {"end of case ", name});
   endtask
 
