@@ -93,3 +93,12 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - not routed
      - 34,072 core, 12,131 cells
+   * - Sign-off checks on the placed layout
+     - ``21d3007`` and edits
+     - detailed placement
+     - 17.8
+     - 0
+     - not judged
+     - 0
+     - V5 to V8 spacing clean on the grid
+     - 
