@@ -101,4 +101,4 @@ SRAM has a typical view only, so every slack here is an estimate.
      - not judged
      - 0
      - V5 to V8 spacing clean on the grid
-     - 
+     - 32,805 core, 11,426 cells
