@@ -41,8 +41,10 @@ route: $(BUILD_DIR)/5_2_detail_route.odb
 final: $(BUILD_DIR)/6_final.gds
 
 # The whole run takes about 20 minutes and up to 36 GB: run nothing else heavy beside it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 signoff-timing: $(BUILD_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR).timing --only slack,electrical,clocks
