@@ -3,9 +3,10 @@ Runs
 
 One row for each run of the flow that we kept, newest last, named after its record where it has one. Slack is setup in
 mode ``func`` at SS, with scan flops, clock gates, 5% derates and the clock
-uncertainty in, against the ideal clock: the flow stops before the clock
-tree, so hold is not judged yet. Overflow is that of a trial global route
-after detailed placement. Area is the core area at the utilization of the
+uncertainty in. Up to detailed placement it is against the ideal clock and
+hold is not judged. Runs that reach the clock tree give sign-off's slack on
+extracted wires, and hold at FF. Overflow is that of a trial global route
+after detailed placement, or of the flow's own global route once it has one. Area is the core area at the utilization of the
 synthesized cells and macros (52%), and the cell area after placement. The
 SRAM has a typical view only, so every slack here is an estimate.
 
@@ -102,3 +103,21 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - V5 to V8 spacing clean on the grid
      - 32,805 core, 11,426 cells
+   * - SRAM clocks on their nearest register's leaf
+     - ``061dcda``
+     - GDS
+     - 28.5
+     - 0
+     - 5.3
+     - 0
+     - not run
+     - 32,805 core
+   * - First routed layout
+     - ``061dcda``
+     - GDS and a whole sign-off run
+     - 28.2
+     - 0
+     - 8.5
+     - 0
+     - 336 markers of two rules at the grid's M5 to M8 vias
+     - 32,805 core, 12,069 cells
