@@ -121,3 +121,12 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - 336 markers of two rules at the grid's M5 to M8 vias
      - 32,805 core, 12,069 cells
+   * - CI from a clean checkout, all seven steps passed in 5 min 48 s
+     - ``061dcda``
+     - detailed placement
+     - 31.3 (2.5 at global placement)
+     - 0
+     - not judged
+     - 0
+     - not routed
+     - 32,805 core, 11,426 cells
