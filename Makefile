@@ -147,3 +147,7 @@ clean:
 
 # clock tree, routing, fill, GDS and the whole sign-off run
 -include flow/backend.mk
+
+# the project's own checks: scan shift, reset from unknown state, idle ratio, targets
+-include scripts/checks_a.mk
+-include scripts/checks_b.mk
