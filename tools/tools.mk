@@ -16,6 +16,11 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 # simulation
 SIM = poppy sim
 
+# Four-state simulation of a netlist or RTL without cell timing: the top module is
+# the argument, and an argument file follows.
+SIM_THREADS ?= 4
+sim_top = $(SIM) --threads $(SIM_THREADS) -nospecify --top $(1) -f
+
 # equivalence: RTL reference, netlist without scan outputs, proof
 EQUIV = tools/equiv.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
