@@ -1,0 +1,30 @@
+# Scan shift and reset from unknown state, on the final netlist
+
+FINAL_NETLIST ?= $(BUILD_DIR)/6_final.v
+SCAN_CHAIN_LIST ?= $(BUILD_DIR)/scan_chains.txt
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+  OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) tb/models/fakeram_256x64.v
+SCAN_SHIFT_DIR := $(BUILD_DIR)/scan_shift
+
+.PHONY: scan-shift scan-shift-cases
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+	  --cells $(CELL_MODELS) --bench tb/scan/rpu_scan_tb.sv --out $(SCAN_SHIFT_DIR) \
+	  --sim '$(call sim_top,rpu_scan_tb)'
+
+# Each broken copy must fail with its own message: the swap where the chains are
+# traced, the tied enable only in simulation.
+define scan_shift_case
+	python3 tests/cases/scan_shift/break_chain.py $(1) $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SHIFT_DIR)_$(1)/broken.v
+	! python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_DIR)_$(1)/broken.v --chains $(SCAN_CHAIN_LIST) \
+	  --cells $(CELL_MODELS) --bench tb/scan/rpu_scan_tb.sv --out $(SCAN_SHIFT_DIR)_$(1) \
+	  --sim '$(call sim_top,rpu_scan_tb)' > $(SCAN_SHIFT_DIR)_$(1)/check.log 2>&1
+	grep -E '$(2)' $(SCAN_SHIFT_DIR)_$(1)/check.log
+endef
+
+scan-shift-cases:
+	$(call scan_shift_case,swap,^scan shift: FAIL: chain 3: )
+	$(call scan_shift_case,enable,^scan chain 6: .*FAIL$$)
+	@echo "scan shift cases: both broken chains fail"
