@@ -28,3 +28,27 @@ scan-shift-cases:
 	$(call scan_shift_case,swap,^scan shift: FAIL: chain 3: )
 	$(call scan_shift_case,enable,^scan chain 6: .*FAIL$$)
 	@echo "scan shift cases: both broken chains fail"
+
+XPROP_DIR := $(BUILD_DIR)/xprop
+
+.PHONY: xprop xprop-rtl xprop-netlist xprop-cases
+
+xprop: xprop-rtl xprop-netlist
+
+xprop-rtl:
+	python3 scripts/xprop.py --rtl $(RTL_FILES) --cells $(CELL_MODELS) --bench tb/xprop/rpu_xprop_tb.sv \
+	  --out $(XPROP_DIR)/rtl --sim '$(call sim_top,rpu_xprop_tb)'
+
+xprop-netlist:
+	python3 scripts/xprop.py --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) --bench tb/xprop/rpu_xprop_tb.sv \
+	  --out $(XPROP_DIR)/netlist --sim '$(call sim_top,rpu_xprop_tb)'
+
+# The flop behind pix_tvalid, with the reset pin of its data gate tied inactive,
+# must stay unknown.
+xprop-cases:
+	python3 tests/cases/xprop/cut_reset.py $(FINAL_NETLIST) $(XPROP_DIR)/cut_reset/cut.v
+	! python3 scripts/xprop.py --netlist $(XPROP_DIR)/cut_reset/cut.v --cells $(CELL_MODELS) \
+	  --bench tb/xprop/rpu_xprop_tb.sv --out $(XPROP_DIR)/cut_reset \
+	  --sim '$(call sim_top,rpu_xprop_tb)' > $(XPROP_DIR)/cut_reset/check.log 2>&1
+	grep -m4 -E '^xprop netlist: (pix_tvalid is|FAIL)' $(XPROP_DIR)/cut_reset/check.log
+	@echo "xprop case: the flop without reset fails"
