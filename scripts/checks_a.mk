@@ -43,12 +43,20 @@ xprop-netlist:
 	python3 scripts/xprop.py --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) --bench tb/xprop/rpu_xprop_tb.sv \
 	  --out $(XPROP_DIR)/netlist --sim '$(call sim_top,rpu_xprop_tb)'
 
-# The flop behind pix_tvalid, with the reset pin of its data gate tied inactive,
-# must stay unknown.
+# pix_tvalid without its reset must stay unknown: in the RTL with the reset line
+# patched out, and in the netlist with the reset pin of its data gate tied inactive.
+NO_RESET_RTL := $(XPROP_DIR)/no_reset/rpu_pixel_port.sv
+
 xprop-cases:
+	@mkdir -p $(dir $(NO_RESET_RTL))
+	patch -s -o - rtl/rpu_pixel_port.sv tests/cases/xprop/pix_tvalid_no_reset.patch > $(NO_RESET_RTL)
+	! python3 scripts/xprop.py --rtl $(patsubst rtl/rpu_pixel_port.sv,$(NO_RESET_RTL),$(RTL_FILES)) \
+	  --cells $(CELL_MODELS) --bench tb/xprop/rpu_xprop_tb.sv --out $(XPROP_DIR)/no_reset \
+	  --sim '$(call sim_top,rpu_xprop_tb)' > $(XPROP_DIR)/no_reset/check.log 2>&1
+	grep -m4 -E '^xprop rtl: (pix_tvalid is|FAIL)' $(XPROP_DIR)/no_reset/check.log
 	python3 tests/cases/xprop/cut_reset.py $(FINAL_NETLIST) $(XPROP_DIR)/cut_reset/cut.v
 	! python3 scripts/xprop.py --netlist $(XPROP_DIR)/cut_reset/cut.v --cells $(CELL_MODELS) \
 	  --bench tb/xprop/rpu_xprop_tb.sv --out $(XPROP_DIR)/cut_reset \
 	  --sim '$(call sim_top,rpu_xprop_tb)' > $(XPROP_DIR)/cut_reset/check.log 2>&1
 	grep -m4 -E '^xprop netlist: (pix_tvalid is|FAIL)' $(XPROP_DIR)/cut_reset/check.log
-	@echo "xprop case: the flop without reset fails"
+	@echo "xprop cases: pix_tvalid without reset fails in the RTL and the netlist"
