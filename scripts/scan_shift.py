@@ -103,6 +103,11 @@ def main():
                  f"position {position} is {found} in the netlist and {listed} in the list")
         plusargs += [f"+length{index}={len(flops)}", f"+invert{index}={invert}"]
 
+    on_chains = sum(len(names) for _, names in stitched.values())
+    scan_flops = sum(cell.startswith("SDFH") for cell in netlist.cells.values())
+    if scan_flops != on_chains:
+        fail(f"netlist has {scan_flops} scan flops, chains hold {on_chains}")
+
     # Only RVT models ship with the kit. An LVT cell has the same function as its RVT
     # twin, so the simulated copy of the netlist names the RVT cell instead.
     simulated = args.out / "netlist_rvt.v"
