@@ -69,6 +69,28 @@ def trace_chain(netlist, index):
     return flops, inversions % 2
 
 
+def clock_port(netlist, net, known):
+    """The clock port behind a clock net, through the tree's buffers and clock gates."""
+    path = []
+    while net not in known:
+        path.append(net)
+        if net not in netlist.drivers:
+            known[net] = net
+            break
+        name, _ = netlist.drivers[net]
+        cell = netlist.cells[name]
+        if cell.startswith(("BUF", "CKINV", "INV", "HB")):
+            net = netlist.pins[name]["A"]
+        elif cell.startswith("ICG"):
+            net = netlist.pins[name]["CLK"]
+        else:
+            known[net] = f"{cell} {name}"
+            break
+    for step in path:
+        known[step] = known[net]
+    return known[net]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
@@ -90,6 +112,7 @@ def main():
     netlist = Netlist(args.netlist)
     stitched = read_chain_list(args.chains)
     plusargs = [f"+margin={args.margin}"]
+    clocks = {}
     for index in range(CHAINS):
         clock, names = stitched[index]
         if clock != CHAIN_CLOCKS[index]:
@@ -101,6 +124,10 @@ def main():
             listed = names[position] if position < len(names) else "the list's end"
             fail(f"chain {index}: netlist has {len(flops)} flops, stitch list {len(names)}; "
                  f"position {position} is {found} in the netlist and {listed} in the list")
+        for flop in flops:
+            port = clock_port(netlist, netlist.pins[flop]["CLK"], clocks)
+            if port != clock:
+                fail(f"chain {index} is on {clock}, but {flop} is clocked from {port}")
         plusargs += [f"+length{index}={len(flops)}", f"+invert{index}={invert}"]
 
     on_chains = sum(len(names) for _, names in stitched.values())
