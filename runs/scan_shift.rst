@@ -4,8 +4,10 @@ Scan shift on the first routed layout
 We shifted a pattern through all sixteen chains of the routed netlist
 (``make scan-shift`` on ``build/rpu/6_final.v``, RTL at ``061dcda``). Both clocks
 ran at 10 ns with ``scan_mode`` and ``scan_en`` at 1 and the resets released.
-Every chain got its own 31-bit PRBS for 1,001 shifts, and the 100 bits after
-the chain's length had to come out of ``scan_out`` as they went in.
+Every chain got its own 31-bit PRBS for 1,001 shifts (the longest chain and a
+margin of 100), and every bit from the chain's length on had to come out of
+``scan_out`` as it went in. That is 101 or 102 bits on chains 0 to 14 and 762
+on chain 15.
 
 The expected lengths are those of the stitch's chain list. Before simulating,
 the check traces each chain in the netlist from ``scan_out`` back to
@@ -72,7 +74,7 @@ each with the expected message.
        trace
    * - Flop 300 of chain 6 has its ``SE`` pin tied low
      - ``scan chain 6: length 900, inverted 0, first known output after 928
-       shifts, 61 of 100 bits wrong from shift 900: FAIL``, found only in
+       shifts, 62 of 102 bits wrong from shift 900: FAIL``, found only in
        simulation
 
 Not checked

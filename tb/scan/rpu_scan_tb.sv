@@ -65,17 +65,6 @@ module rpu_scan_tb;
   bit pattern [CHAINS][MAX_SHIFTS];
   logic observed [CHAINS][MAX_SHIFTS];
 
-  // expected chains
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
-          !$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain])) begin
-        $fatal(1, "scan shift: no +length%0d or +invert%0d given", chain, chain);
-      end
-    end
-    void'($value$plusargs("margin=%d", margin));
-  end
-
   // Each chain gets its own 31-bit PRBS, so that a bit that strays into another
   // chain can't match.
   function automatic void fill_pattern(int chain);
@@ -89,13 +78,19 @@ module rpu_scan_tb;
   int shifts;
   int first_known;
   int errors;
+  int checked;
   int first_error;
   int failed_chains = 0;
 
   initial begin
-    #0;
+    // expected chains
+    void'($value$plusargs("margin=%d", margin));
     shifts = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
+          !$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain])) begin
+        $fatal(1, "scan shift: no +length%0d or +invert%0d given", chain, chain);
+      end
       fill_pattern(chain);
       if (length[chain] + margin > shifts) shifts = length[chain] + margin;
     end
@@ -119,19 +114,20 @@ module rpu_scan_tb;
       first_error = -1;
       for (int shift = 1; shift <= shifts; shift++) begin
         if (first_known < 0 && !$isunknown(observed[chain][shift])) first_known = shift;
-        if (shift >= length[chain] && shift < length[chain] + margin &&
+        if (shift >= length[chain] &&
             observed[chain][shift] !== (pattern[chain][shift - length[chain]] ^ invert[chain])) begin
           errors++;
           if (first_error < 0) first_error = shift;
         end
       end
+      checked = shifts - length[chain] + 1;
       if (errors == 0 && first_known == length[chain]) begin
         $display("scan chain %0d: length %0d, inverted %0d, first known output after %0d shifts, %0d bits match: pass",
-                 chain, length[chain], invert[chain], first_known, margin);
+                 chain, length[chain], invert[chain], first_known, checked);
       end else begin
         failed_chains++;
         $display("scan chain %0d: length %0d, inverted %0d, first known output after %0d shifts, %0d of %0d bits wrong from shift %0d: FAIL",
-                 chain, length[chain], invert[chain], first_known, errors, margin, first_error);
+                 chain, length[chain], invert[chain], first_known, errors, checked, first_error);
       end
     end
 
