@@ -2,8 +2,8 @@
 
 FINAL_NETLIST ?= $(BUILD_DIR)/6_final.v
 SCAN_CHAIN_LIST ?= $(BUILD_DIR)/scan_chains.txt
-CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+NETLIST_MODELS := $(addprefix $(KIT_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
   OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) tb/models/fakeram_256x64.v
 SCAN_SHIFT_DIR := $(BUILD_DIR)/scan_shift
 
@@ -11,7 +11,7 @@ SCAN_SHIFT_DIR := $(BUILD_DIR)/scan_shift
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_LIST) \
-	  --cells $(CELL_MODELS) --bench tb/scan/rpu_scan_tb.sv --out $(SCAN_SHIFT_DIR) \
+	  --cells $(NETLIST_MODELS) --bench tb/scan/rpu_scan_tb.sv --out $(SCAN_SHIFT_DIR) \
 	  --sim '$(call sim_top,rpu_scan_tb)'
 
 # Each broken copy must fail with its own message: the swap where the chains are
@@ -19,7 +19,7 @@ scan-shift:
 define scan_shift_case
 	python3 tests/cases/scan_shift/break_chain.py $(1) $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SHIFT_DIR)_$(1)/broken.v
 	! python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_DIR)_$(1)/broken.v --chains $(SCAN_CHAIN_LIST) \
-	  --cells $(CELL_MODELS) --bench tb/scan/rpu_scan_tb.sv --out $(SCAN_SHIFT_DIR)_$(1) \
+	  --cells $(NETLIST_MODELS) --bench tb/scan/rpu_scan_tb.sv --out $(SCAN_SHIFT_DIR)_$(1) \
 	  --sim '$(call sim_top,rpu_scan_tb)' > $(SCAN_SHIFT_DIR)_$(1)/check.log 2>&1
 	grep -E '$(2)' $(SCAN_SHIFT_DIR)_$(1)/check.log
 endef
@@ -36,11 +36,11 @@ XPROP_DIR := $(BUILD_DIR)/xprop
 xprop: xprop-rtl xprop-netlist
 
 xprop-rtl:
-	python3 scripts/xprop.py --rtl $(RTL_FILES) --cells $(CELL_MODELS) --bench tb/xprop/rpu_xprop_tb.sv \
+	python3 scripts/xprop.py --rtl $(RTL_FILES) --cells $(NETLIST_MODELS) --bench tb/xprop/rpu_xprop_tb.sv \
 	  --out $(XPROP_DIR)/rtl --sim '$(call sim_top,rpu_xprop_tb)'
 
 xprop-netlist:
-	python3 scripts/xprop.py --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) --bench tb/xprop/rpu_xprop_tb.sv \
+	python3 scripts/xprop.py --netlist $(FINAL_NETLIST) --cells $(NETLIST_MODELS) --bench tb/xprop/rpu_xprop_tb.sv \
 	  --out $(XPROP_DIR)/netlist --sim '$(call sim_top,rpu_xprop_tb)'
 
 # pix_tvalid without its reset must stay unknown: in the RTL with the reset line
@@ -51,11 +51,11 @@ xprop-cases:
 	@mkdir -p $(dir $(NO_RESET_RTL))
 	patch -s -o - rtl/rpu_pixel_port.sv tests/cases/xprop/pix_tvalid_no_reset.patch > $(NO_RESET_RTL)
 	! python3 scripts/xprop.py --rtl $(patsubst rtl/rpu_pixel_port.sv,$(NO_RESET_RTL),$(RTL_FILES)) \
-	  --cells $(CELL_MODELS) --bench tb/xprop/rpu_xprop_tb.sv --out $(XPROP_DIR)/no_reset \
+	  --cells $(NETLIST_MODELS) --bench tb/xprop/rpu_xprop_tb.sv --out $(XPROP_DIR)/no_reset \
 	  --sim '$(call sim_top,rpu_xprop_tb)' > $(XPROP_DIR)/no_reset/check.log 2>&1
 	grep -m4 -E '^xprop rtl: (pix_tvalid is|FAIL)' $(XPROP_DIR)/no_reset/check.log
 	python3 tests/cases/xprop/cut_reset.py $(FINAL_NETLIST) $(XPROP_DIR)/cut_reset/cut.v
-	! python3 scripts/xprop.py --netlist $(XPROP_DIR)/cut_reset/cut.v --cells $(CELL_MODELS) \
+	! python3 scripts/xprop.py --netlist $(XPROP_DIR)/cut_reset/cut.v --cells $(NETLIST_MODELS) \
 	  --bench tb/xprop/rpu_xprop_tb.sv --out $(XPROP_DIR)/cut_reset \
 	  --sim '$(call sim_top,rpu_xprop_tb)' > $(XPROP_DIR)/cut_reset/check.log 2>&1
 	grep -m4 -E '^xprop netlist: (pix_tvalid is|FAIL)' $(XPROP_DIR)/cut_reset/check.log
