@@ -40,7 +40,8 @@ cts: $(BUILD_DIR)/4_1_cts.odb
 route: $(BUILD_DIR)/5_2_detail_route.odb
 final: $(BUILD_DIR)/6_final.gds
 
-# The whole run takes about 20 minutes and up to 36 GB: run nothing else heavy beside it.
+# The whole run took 42 minutes here and can take up to 36 GB, so nothing else heavy
+# should run beside it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/6_final.gds
