@@ -117,7 +117,14 @@ Sign-off
 
 The whole run took 42 minutes with ``-j 4``. Every check passed or was not
 applicable, apart from two DRC rules and the record, which the first run
-writes::
+writes. A second whole run with ``--record`` wrote ``runs/signoff.csv`` and
+found the same, with the rows of the checks that now pass taken out of
+``signoff/pending``::
+
+   SIGNOFF FAIL rpu (not signed off): 27 passed; failed: record; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record fails there only because its pending row was still in place
+while the run wrote the file. The lines on DRC and the figures were::
 
    OPEN  drc          3 of 5 items passed, 2097 s
            fail rule/M6.W.2: 258 of 'Max. vertical width of M6 : 640nm' at (99.85, 85.16) in rpu, ...
