@@ -87,9 +87,12 @@ module rpu_config
 
   // The address phase is sampled in reset too. A master may start a transfer
   // in the first cycle after hresetn rises, while hrst is still asserted, and
-  // that transfer is then held with hreadyout low until hrst falls.
+  // that transfer is then held with hreadyout low until hrst falls. In reset
+  // it is sampled whatever hready says, because masters drive IDLE then, and
+  // this clears the phase and raises hreadyout even on a bus that returns
+  // hreadyout as hready.
   always_ff @(posedge hclk) begin
-    if (hready) begin
+    if (hready || hrst) begin
       data_valid_q <= request;
       data_write_q <= hwrite;
       data_addr_q <= haddr;
@@ -98,7 +101,7 @@ module rpu_config
   end
 
   always_ff @(posedge hclk) begin
-    if (hready) begin
+    if (hready || hrst) begin
       ready_q <= !(request && (!hwrite || hold || hrst));
     end else if (data_valid_q && !ready_q && !hrst) begin
       ready_q <= !data_write_q || !hold;
