@@ -29,3 +29,8 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 # (ps). The layout's cts.tcl passes these options on.
 CTS_OPTIONS := -max_skew 30
 export CTS_OPTIONS
+
+# simulation with switching activity: top, build folder, include folder, files
+SIM_THREADS ?= 4
+SIM_ACTIVITY = tools/sim_activity.sh
+export SIM_THREADS
