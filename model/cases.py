@@ -376,7 +376,7 @@ def seams():
 
 def grid_limits():
     rng = random.Random(5)
-    grids = [(1, 1), (1, 3), (3, 1), (256, 1)]
+    grids = [(1, 1), (1, 3), (3, 1), (256, 1), (2, 12)]
     images, frames = [], []
     base = 0x00400000
     for tiles_x, tiles_y in grids:
@@ -391,7 +391,8 @@ def grid_limits():
         frames.append(make_frame(tiles_x, tiles_y, image, scene,
                                  aimed_poses(tiles_y, shift, rho, rng),
                                  note=f"Grid of {tiles_x} x {tiles_y} tiles."))
-    write_case("grid_limits", "The smallest grids and the widest row.", frames, images)
+    write_case("grid_limits", "The smallest grids, the widest row and a tall narrow grid.",
+               frames, images)
 
 
 def footprint():
@@ -495,21 +496,24 @@ def pose_drop():
     frames.append(make_frame(tiles_x, tiles_y, image, scene, poses,
                              note="Row 0 drops the extra packet, then every row is in order."))
 
-    # Frame 3 runs short: the packet of frame 4's row 0 comes in place of row 2's.
+    # Frame 3 runs short. Its last row is narrow enough to wait in the moment FIFO, so
+    # its depth ends and frame 4's row 0 packet can follow frame 4's first depth beat.
+    narrow_x, narrow_y = 2, 3
+    narrow_image = Image(0x00708000, 0x40, 8 * narrow_x, 8 * narrow_y, rng)
+    narrow_scene = random_scene(narrow_x, narrow_y, rng)
     ahead = row_poses(tiles_y, (-0.02, -0.02, 0.0), (0.0015, -0.0015, 0.0), (0.04, 0.04, 0.0),
                       (-0.0004, 0.0004, 0.0))
-    behind = row_poses(tiles_y, (0.03, 0.0, 0.01), (-0.002, 0.0, 0.0), (-0.03, 0.04, 0.0),
+    behind = row_poses(narrow_y, (0.03, 0.0, 0.01), (-0.002, 0.0, 0.0), (-0.03, 0.04, 0.0),
                        (0.0005, 0.0003, 0.0))
-    words = packet(*behind[0], True) + packet(*behind[1], False) + packet(*ahead[0], True)
+    words = packet(*behind[0], True) + packet(*behind[1], False)
+    frames.append(make_frame(narrow_x, narrow_y, narrow_image, narrow_scene, None, words=words,
+                             note="Two packets for three rows. Row 2 meets frame 4's row 0 "
+                                  "packet with pose_user and reuses row 1's pose."))
+    words = [w for row in ahead for w in packet(*row, row is ahead[0])]
     frames.append(make_frame(tiles_x, tiles_y, image, scene, None, words=words,
-                             note="Two packets and then frame 4's row 0 packet with pose_user, "
-                                  "so rows 2 and 3 reuse row 1's pose."))
-    words = [w for row in ahead[1:] for w in packet(*row, False)]
-    frames.append(make_frame(tiles_x, tiles_y, image, scene, None, words=words,
-                             note="Row 0 takes the packet that came during frame 3, and the "
-                                  "frame sends the other three."))
+                             note="Row 0 takes the packet that frame 3's row 2 left behind."))
     write_case("pose_drop", "A lost pose packet, an extra one, and a pose_user packet in "
-               "mid-frame.", frames, [image])
+               "mid-frame.", frames, [image, narrow_image])
 
 
 def reset():
