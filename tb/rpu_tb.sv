@@ -37,6 +37,7 @@ module rpu_tb;
   logic hclk = 1'b0;
   logic core_rst_n = 1'b0;
   logic hresetn = 1'b0;
+  logic scan_mode = 1'b0;
 
   // design ports
   logic         depth_tvalid;
@@ -123,7 +124,7 @@ module rpu_tb;
     .hrdata(hrdata),
     .hresp(hresp),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -1675,6 +1676,26 @@ module rpu_tb;
     $write("\n");
   endtask
 
+  // Scan capture keeps scan_mode at 1 with scan_en at 0, and the reset pins
+  // then reach their domains past the synchronizers. A fabric reset must
+  // still return the registers to their reset values.
+  task automatic scan_mode_fabric_reset();
+    reg_write(REG_FX, 32'h0012_3400);
+    expect_reg(REG_FX, 32'h0012_3400, "FX before a fabric reset in scan mode");
+    hclk_wait(4);
+    scan_mode = 1'b1;
+    hclk_wait(4);
+    hresetn = 1'b0;
+    hclk_wait(16);
+    hresetn = 1'b1;
+    last_hreset_release = $realtime;
+    hclk_wait(4);
+    scan_mode = 1'b0;
+    hclk_wait(4);
+    reset_live();
+    expect_live("after a fabric reset in scan mode");
+  endtask
+
   task automatic test_config();
     int held_count;
     bit held;
@@ -1717,6 +1738,9 @@ module rpu_tb;
     check_status_flags(2'b00, "after the clear sweep");
     judged_frame(take_frame());
     check_status_flags(2'b00, "end of run");
+
+    scan_mode_fabric_reset();
+    judged_frame(take_frame());
   endtask
 
   // ---------------------------------------------------------------------
