@@ -14,12 +14,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -congestion_report_file $build/reports/congestion_global_route.rpt -verbose
 
-# Repair on the routes at both corners
+# Repair on the routes at both corners. Hold keeps 15 ps at FF here, because
+# detailed routing took up to 6 ps of it and sign-off reads a little worse again.
 estimate_parasitics -global_routing
 report_corners "global route, before repair"
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_global_route_repaired.rpt
 
