@@ -1,0 +1,42 @@
+# Idle ratio and the layout targets that sign-off does not measure
+
+IDLE_WORK := $(BUILD_DIR)/idle_ratio
+IDLE_INPUTS = IDLE_NETLIST=$(BUILD_DIR)/6_final.v IDLE_SPEF=$(BUILD_DIR)/6_final.spef IDLE_SDC=constraints/func.sdc \
+  IDLE_WORK=$(IDLE_WORK) IDLE_LIMIT_PCT=15
+
+.PHONY: idle-ratio idle-ratio-case targets targets-case
+
+idle-ratio: $(BUILD_DIR)/6_final.odb
+	$(IDLE_INPUTS) SIM_ACTIVITY=$(SIM_ACTIVITY) tclsh scripts/idle_ratio.tcl
+
+# Each activity folder under tests/cases/idle_ratio must be turned down, with the reason
+# in its file expected, before any power is computed.
+idle-ratio-case:
+	@mkdir -p $(IDLE_WORK)
+	@for case in tests/cases/idle_ratio/*/; do \
+	  $(IDLE_INPUTS) IDLE_ACTIVITY=$$case tclsh scripts/idle_ratio.tcl > $(IDLE_WORK)/case.log 2>&1; \
+	  status=$$?; reason=$$(grep -m1 '^FAIL' $(IDLE_WORK)/case.log); echo "$$case $$reason"; \
+	  test $$status -ne 0 && grep -qF "$$(cat $$case/expected)" $(IDLE_WORK)/case.log \
+	    || { echo "$$case: not turned down for its reason"; exit 1; }; \
+	done
+
+# Floorplan and scan rules of the placed design, then the targets of the routed one
+define check_targets
+	CHECK_DEF=$(1) CHECK_NETLIST=$(BUILD_DIR)/1_synth.v \
+	  $(PNR) -log $(LOGS)/$(2)_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  floorplan=$$$$?; grep -E '^(FAIL|floorplan check)' $(LOGS)/$(2)_floorplan.log; \
+	TARGETS_DEF=$(1) TARGETS_SPEF=$(BUILD_DIR)/6_final.spef \
+	  openroad -threads 4 -no_splash -exit scripts/targets.tcl > $(LOGS)/$(2).log 2>&1; \
+	  status=$$$$?; grep -E '^(FAIL|pass|note|targets)' $(LOGS)/$(2).log; \
+	  test $$$$floorplan -eq 0 -a $$$$status -eq 0
+endef
+
+targets: $(BUILD_DIR)/6_final.odb
+	$(call check_targets,$(BUILD_DIR)/6_final.def,targets)
+
+# The final DEF with one macro turned R90 and its logic cells made SLVT must fail both.
+targets-case: $(BUILD_DIR)/6_final.odb
+	sed -f tests/cases/targets/bad_layout.sed $(BUILD_DIR)/6_final.def > $(BUILD_DIR)/targets_case.def
+	$(call check_targets,$(BUILD_DIR)/targets_case.def,targets_case); status=$$?; \
+	  grep -q '^FAIL  macro u_cache.u_bank1.u_macro is R90' $(LOGS)/targets_case_floorplan.log && \
+	  grep -q '^FAIL  SLVT' $(LOGS)/targets_case.log && test $$status -ne 0
