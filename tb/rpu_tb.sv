@@ -1106,6 +1106,10 @@ module rpu_tb;
     $display("texel bursts: %0d, at most %0d outstanding", u_mem.bursts, u_mem.max_outstanding);
   endtask
 
+  function automatic int frame_tiles(int k);
+    return (int'(frame_regs[k][3][7:0]) + 1) * (int'(frame_regs[k][3][23:16]) + 1);
+  endfunction
+
   // The small frames of grid_limits again, each right after one of another
   // grid, so that a frame's depth arrives before its own snapshot lands.
   task automatic replay_small_frames();
@@ -1129,10 +1133,82 @@ module rpu_tb;
     check_frames_register(frame_count + order.size(), "end of the replayed frames");
   endtask
 
+  // Two frames of one tile back to back, after the case's largest frame of
+  // more than one tile row. The first single tile ends while its snapshot is
+  // on its way, when the unit still has the taller grid, and the second
+  // one's first beat must wait for that snapshot. FX is written with its own
+  // value until a write is held, and the held write's end marks the end of
+  // the snapshot at the bus.
+  task automatic single_tiles_back_to_back();
+    int single;
+    int taller;
+    int tiles;
+    int started;
+    int count_before;
+    logic [31:0] unused;
+    int waits;
+    longint start;
+    longint hold_end;
+    longint second_cycle;
+    single = -1;
+    for (int k = frame_count - 1; k >= 0; k--) begin
+      if (frame_regs[k][3] == 32'h0) single = k;
+    end
+    if (single < 0) abort("grid_limits has no frame of one tile");
+    taller = -1;
+    tiles = 0;
+    for (int k = 0; k < frame_count; k++) begin
+      if (frame_regs[k][3][23:16] != 8'd0 && (taller < 0 || frame_tiles(k) > tiles)) begin
+        taller = k;
+        tiles = frame_tiles(k);
+      end
+    end
+    if (taller < 0) abort("grid_limits has no frame of more than one tile row");
+
+    read_frames(count_before);
+    wait_depth_sent();
+    wait_snapshot_over();
+    configure(taller, 1);
+    push_frame(taller, 1);
+
+    wait_depth_sent();
+    wait_snapshot_over();
+    started = u_depth.frames_started;
+    configure(single, 1);
+    push_frame(single, 1);
+    push_frame(single, 1);
+
+    wait_tuser_accepted(started + 1);
+    fork
+      begin
+        wait_tuser_accepted(started + 2);
+        second_cycle = u_ahb.cycle;
+      end
+      begin
+        hold_end = -1;
+        for (int attempt = 0; attempt < 4000 && hold_end < 0; attempt++) begin
+          u_ahb.await(u_ahb.post(1, REG_FX, 3'd2, live[5]), unused, waits, start);
+          if (waits > 0) hold_end = start + waits;
+        end
+      end
+    join
+    $display("single tiles: snapshot hold ends at hclk cycle %0d, second first beat at %0d", hold_end, second_cycle);
+    assert (hold_end >= 0)
+    else fail("no write was held by the first single tile's snapshot");
+    assert (second_cycle >= hold_end)
+    else fail($sformatf("first beat of a frame taken at hclk cycle %0d, while the snapshot before it held a write until %0d",
+                        second_cycle, hold_end));
+
+    wait_frames_checked();
+    wait_quiet();
+    check_frames_register(count_before + 3, "single tiles back to back");
+  endtask
+
   task automatic test_clean_case(string name);
     run_case(name);
     if (name == "grid_limits") begin
       replay_small_frames();
+      single_tiles_back_to_back();
     end
     check_status_flags(2'b00, {"end of case ", name});
   endtask
