@@ -24,11 +24,11 @@ idle-ratio-case:
 define check_targets
 	CHECK_DEF=$(1) CHECK_NETLIST=$(BUILD_DIR)/1_synth.v \
 	  $(PNR) -log $(LOGS)/$(2)_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
-	  floorplan=$$$$?; grep -E '^(FAIL|floorplan check)' $(LOGS)/$(2)_floorplan.log; \
+	  floorplan=$$?; grep -E '^(FAIL|floorplan check)' $(LOGS)/$(2)_floorplan.log; \
 	TARGETS_DEF=$(1) TARGETS_SPEF=$(BUILD_DIR)/6_final.spef \
 	  openroad -threads 4 -no_splash -exit scripts/targets.tcl > $(LOGS)/$(2).log 2>&1; \
-	  status=$$$$?; grep -E '^(FAIL|pass|note|targets)' $(LOGS)/$(2).log; \
-	  test $$$$floorplan -eq 0 -a $$$$status -eq 0
+	  status=$$?; grep -E '^(FAIL|pass|note|targets)' $(LOGS)/$(2).log; \
+	  test $$floorplan -eq 0 -a $$status -eq 0
 endef
 
 targets: $(BUILD_DIR)/6_final.odb

@@ -33,94 +33,147 @@ foreach index {0 1 2 3} {
 set window_ps(full) [expr {$mark(1) - $mark(0)}]
 set window_ps(idle) [expr {$mark(3) - $mark(2)}]
 
-# Toggles and high time of every net in a file, by instance path. Power is annotated
-# from the cells' own pin entries, so the whole tree below the design is kept.
-proc entry_pattern {} {
-  return {^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$}
-}
-
-proc open_activity {path} {
+# Toggles and high time of every entry of a file, keyed by its instance path, in file
+# order, as {prefix name t1 tz tx tb tc}. Power is annotated from the cells' own pin
+# entries, so the whole tree is kept. A structural line comes back as {"" line ...}.
+proc read_activity {path} {
   if {![file isfile $path] || [file size $path] == 0} {
     error "missing or empty activity file $path"
   }
-  return [open $path]
-}
-
-# Returns the next entry as {key t1 tz tx tb tc indent}, a structural line as {"" line},
-# or {} at the end of the file.
-proc next_line {source scope_var} {
-  upvar $scope_var scope
-  if {[gets $source line] < 0} { return {} }
-  if {[regexp [entry_pattern] $line -> indent name t0 t1 tz tx tb tc]} {
-    return [list "[join [lsearch -all -inline -not -exact $scope ""] /]/$name" $t1 $tz $tx $tb $tc $indent $name]
-  }
-  set text [string trim $line]
-  if {[regexp {^\(INSTANCE\s+(\S+)$} $text -> name]} {
-    lappend scope $name
-  } elseif {$text eq "(NET"} {
-    lappend scope ""
-  } elseif {$text eq ")"} {
-    set scope [lrange $scope 0 end-1]
-  }
-  if {[regexp {^\(TIMESCALE\s+(\S+)\)$} $text -> timescale] && $timescale ne "1ps"} {
-    error "timescale $timescale, not 1ps"
-  }
-  if {![regexp {^(\(INSTANCE \S+|\(NET|\)|\(SAIFILE|\(SAIFVERSION .*\)|\(DIRECTION .*\)|\(PROGRAM_NAME .*\)|\(VERSION .*\)|\(DIVIDER .*\)|\(TIMESCALE .*\)|\(DURATION \d+\)|//.*|)$} $text]} {
-    error "unparsed line: $line"
-  }
-  return [list "" $line]
-}
-
-# SAIF of one window. The simulator's file counts time from zero and one toggle on every
-# net high at its opening, so the probe taken at the opening is subtracted and T0 rebuilt.
-proc write_window {activity work name duration} {
-  set probe_path $activity/${name}_probe.saif
-  set source [open_activity $probe_path]
-  set scope {}
-  set probe [dict create]
-  while {[llength [set item [next_line $source scope]]]} {
-    lassign $item key t1 tz tx tb tc
-    if {$key ne ""} { dict set probe $key [list $t1 $tz $tx $tc] }
-  }
+  set source [open $path]
+  set lines [split [read $source] \n]
   close $source
-
-  set source [open_activity $activity/$name.saif]
-  set output [open $work/${name}_window.saif w]
+  set items {}
   set scope {}
-  set entries 0
-  set toggles 0
-  while {[llength [set item [next_line $source scope]]]} {
-    lassign $item key t1 tz tx tb tc indent net
-    if {$key eq ""} {
-      set line [lindex $item 1]
-      if {[regexp {^\(DURATION \d+\)$} [string trim $line]]} { set line "(DURATION $duration)" }
-      puts $output $line
+  set prefix ""
+  foreach line $lines {
+    if {[scan $line { (%[^ ] (T0 %lld) (T1 %lld) (TZ %lld) (TX %lld) (TB %lld) (TC %lld)%[)]} \
+        name t0 t1 tz tx tb tc close] == 8 && $close eq ")"} {
+      lappend items $prefix $name $t1 $tz $tx $tb $tc
       continue
     }
-    if {![dict exists $probe $key]} {
-      close $source
-      close $output
-      error "$key of the $name window is not in its probe"
+    set text [string trim $line]
+    if {[scan $text {(INSTANCE %s} name] == 1} {
+      lappend scope $name
+      set prefix "[join $scope /]/"
+    } elseif {$text eq "(NET"} {
+      lappend scope NET
+      set prefix "[join [lrange $scope 0 end-1] /]/"
+    } elseif {$text eq ")"} {
+      set scope [lrange $scope 0 end-1]
+      set prefix "[join [lsearch -all -inline -not -exact $scope NET] /]/"
+    } elseif {[regexp {^\(TIMESCALE\s+(\S+)\)$} $text -> timescale]} {
+      if {$timescale ne "1ps"} { error "$path has timescale $timescale, not 1ps" }
+    } elseif {![regexp {^(\(SAIFILE|\(SAIFVERSION .*\)|\(DIRECTION .*\)|\(PROGRAM_NAME .*\)|\(VERSION .*\)|\(DIVIDER .*\)|\(DURATION \d+\)|//.*|)$} $text]} {
+      error "unparsed line in $path: $line"
     }
-    lassign [dict get $probe $key] probe_t1 probe_tz probe_tx probe_tc
-    set tc [expr {$tc - $probe_tc}]
-    set t1 [expr {$t1 - $probe_t1}]
+    lappend items "" $line 0 0 0 0 0
+  }
+  return $items
+}
+
+# Activity of each design net in one window. The simulator's file counts time from zero
+# and one toggle on every net high at its opening, so the probe taken at the opening is
+# subtracted and T0 rebuilt.
+proc window_nets {activity name duration} {
+  set dut TOP/rpu_idle_ratio/bench/dut/
+  set probe [dict create]
+  set probe_entries 0
+  foreach {prefix net t1 tz tx tb tc} [read_activity $activity/${name}_probe.saif] {
+    if {$prefix ne $dut} continue
+    incr probe_entries
+    if {$t1 || $tz || $tx || $tc} { dict set probe $net [list $t1 $tz $tx $tc] }
+  }
+
+  set nets [dict create]
+  set toggles 0
+  foreach {prefix net t1 tz tx tb tc} [read_activity $activity/$name.saif] {
+    if {$prefix ne $dut} continue
+    if {[dict exists $probe $net]} {
+      lassign [dict get $probe $net] probe_t1 probe_tz probe_tx probe_tc
+      set tc [expr {$tc - $probe_tc}]
+      set t1 [expr {$t1 - $probe_t1}]
+    }
     set t0 [expr {$duration - $t1 - $tz - $tx}]
     if {$tc < 0 || $t0 < 0} {
-      close $source
-      close $output
-      error "$key of the $name window has negative counts"
+      error "net $net of the $name window has negative counts"
     }
-    incr entries
     incr toggles $tc
-    puts $output "${indent}($net (T0 $t0) (T1 $t1) (TZ $tz) (TX $tx) (TB $tb) (TC $tc))"
+    dict set nets $net [list $t0 $t1 $tz $tx $tb $tc]
   }
-  close $source
+  if {[dict size $nets] == 0} {
+    error "no nets of the design in $activity/$name.saif"
+  }
+  if {[dict size $nets] != $probe_entries} {
+    error "[dict size $nets] nets in the $name window but $probe_entries in its probe"
+  }
+  return [list $nets $toggles]
+}
+
+# The simulator merges a net into its neighbour across an inverter or buffer and keeps
+# no entry for it. Such a net takes the neighbour's activity, with high and low time
+# exchanged across an inverter.
+proc fill_merged_nets {nets_var} {
+  upvar $nets_var nets
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set added 0
+    foreach net [get_nets *] {
+      set name [get_full_name $net]
+      if {[dict exists $nets $name]} continue
+      foreach pin [get_pins -of_objects $net] {
+        set cell [get_cells -of_objects $pin]
+        set reference [get_property $cell ref_name]
+        if {![regexp {^(BUF|INV|HB)} $reference]} continue
+        set other_port [expr {[get_name $pin] eq "A" ? "Y" : "A"}]
+        foreach other_pin [get_pins -of_objects $cell] {
+          if {[get_name $other_pin] ne $other_port} continue
+          set other_net [get_nets -quiet -of_objects $other_pin]
+          if {$other_net eq "" || ![dict exists $nets [get_full_name $other_net]]} continue
+          lassign [dict get $nets [get_full_name $other_net]] t0 t1 tz tx tb tc
+          if {[string match INV* $reference]} { lassign [list $t1 $t0] t0 t1 }
+          dict set nets $name [list $t0 $t1 $tz $tx $tb $tc]
+          incr added
+          break
+        }
+        if {[dict exists $nets $name]} break
+      }
+    }
+    if {$added == 0} break
+  }
+}
+
+# The simulator's own cell entries carry wrong instance names, so every pin takes the
+# activity of its net, and the design's ports that of theirs.
+proc write_pin_saif {path nets duration} {
+  fill_merged_nets nets
+  set port_names [dict create]
+  foreach port [get_ports *] {
+    dict set port_names [get_full_name $port] 1
+  }
+  set cells [dict create]
+  set ports {}
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if {![dict exists $nets $name]} continue
+    lassign [dict get $nets $name] t0 t1 tz tx tb tc
+    set values "(T0 $t0) (T1 $t1) (TZ $tz) (TX $tx) (TB $tb) (TC $tc)"
+    foreach pin [get_pins -of_objects $net] {
+      set pin_name [get_full_name $pin]
+      set split [string last / $pin_name]
+      dict lappend cells [string range $pin_name 0 [expr {$split - 1}]] "([string range $pin_name [expr {$split + 1}] end] $values)"
+    }
+    if {[dict exists $port_names $name]} {
+      lappend ports "($name $values)"
+    }
+  }
+  set output [open $path w]
+  puts $output "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )\n(TIMESCALE 1ps)\n(DURATION $duration)"
+  puts $output "(INSTANCE TOP\n(INSTANCE rpu_idle_ratio\n(INSTANCE bench\n(INSTANCE dut\n(NET\n[join $ports \n]\n)"
+  dict for {cell entries} $cells {
+    puts $output "(INSTANCE $cell\n(NET\n[join $entries \n]\n)\n)"
+  }
+  puts $output ")\n)\n)\n)\n)"
   close $output
-  if {$entries == 0} {
-    error "no nets in $activity/$name.saif"
-  }
-  return [list $entries $toggles]
 }
 
 foreach window {full idle} {
@@ -128,12 +181,13 @@ foreach window {full idle} {
     puts "FAIL  the $window window is empty ($window_ps($window) ps)"
     exit 1
   }
-  if {[catch {write_window $activity $work $window $window_ps($window)} result]} {
+  if {[catch {window_nets $activity $window $window_ps($window)} result]} {
     puts "FAIL  $result"
     exit 1
   }
-  lassign $result entries toggles($window)
-  puts [format "note  %s window %.3f ns, %d nets and pins, %d toggles" $window [expr {$window_ps($window) / 1000.0}] $entries $toggles($window)]
+  lassign $result window_activity($window) toggles($window)
+  puts [format "note  %s window %.3f ns, %d nets, %d toggles" $window [expr {$window_ps($window) / 1000.0}] \
+    [dict size $window_activity($window)] $toggles($window)]
 }
 if {$toggles(full) <= $toggles(idle)} {
   puts "FAIL  the full-load window has no more toggles than the idle window: windows swapped or activity cut short"
@@ -166,6 +220,7 @@ read_spef $spef
 
 set failures 0
 foreach window {full idle} {
+  write_pin_saif $work/${window}_window.saif $window_activity($window) $window_ps($window)
   read_saif -scope TOP/rpu_idle_ratio/bench/dut $work/${window}_window.saif
   sta::with_output_to_variable annotation { report_activity_annotation }
   if {![regexp -line {^\s*(?:saif|vcd)\s+(\d+)} $annotation -> annotated] ||
