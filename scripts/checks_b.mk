@@ -34,9 +34,12 @@ endef
 targets: $(BUILD_DIR)/6_final.odb
 	$(call check_targets,$(BUILD_DIR)/6_final.def,targets)
 
-# The final DEF with one macro turned R90 and its logic cells made SLVT must fail both.
+# Copies of the final DEF, one with a macro turned R90 and one with its logic cells made
+# SLVT, must each be turned down for that reason.
 targets-case: $(BUILD_DIR)/6_final.odb
-	sed -f tests/cases/targets/bad_layout.sed $(BUILD_DIR)/6_final.def > $(BUILD_DIR)/targets_case.def
-	$(call check_targets,$(BUILD_DIR)/targets_case.def,targets_case); status=$$?; \
-	  grep -q '^FAIL  macro u_cache.u_bank1.u_macro is R90' $(LOGS)/targets_case_floorplan.log && \
-	  grep -q '^FAIL  SLVT' $(LOGS)/targets_case.log && test $$status -ne 0
+	sed -f tests/cases/targets/macro_r90.sed $(BUILD_DIR)/6_final.def > $(BUILD_DIR)/targets_r90.def
+	$(call check_targets,$(BUILD_DIR)/targets_r90.def,targets_r90); test $$? -ne 0
+	grep '^FAIL  macro u_cache.u_bank1.u_macro is R90' $(LOGS)/targets_r90_floorplan.log
+	sed -f tests/cases/targets/slvt_cells.sed $(BUILD_DIR)/6_final.def > $(BUILD_DIR)/targets_slvt.def
+	$(call check_targets,$(BUILD_DIR)/targets_slvt.def,targets_slvt); test $$? -ne 0
+	grep '^FAIL  SLVT' $(LOGS)/targets_slvt.log
