@@ -130,3 +130,12 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - not routed
      - 32,805 core, 11,426 cells
+   * - Grid with M7 straps in place of stacked vias, to GDS
+     - ``061dcda``
+     - GDS
+     - 19.9 (routed, SS)
+     - 0
+     - 4.6 (FF)
+     - 0
+     - 0 (drc 3 of 3 items, 74 of 368 windows; routing 6 of 6)
+     - 
