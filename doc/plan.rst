@@ -624,9 +624,19 @@ at one final density of about 40%. The solve engine's register file sits at
 the centre of its region with a pipe on either side, and the configuration and
 moment FIFO stay out of it.
 
+The first synthesis gave about 67,600 cells rather than 52,000, so at 52% the
+core is 223 x 147 um (die 228 x 151 um, 1.51 wide over high). The warp lane
+(about 26,000 cells) and the texel cache (about 10,000) are over their
+estimates; the solve engine (about 19,700) is under its own. The regions guide
+global placement only: each unit spreads in its region first, then the
+regions are lifted for timing-driven placement, because a fence keeps repair
+buffers of other units out and pushed them up to 117 um away.
+
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
 straps, which also reach the macros' M4 pins, and an M8 and M9 mesh, with block
-pins on M9. Static IR drop is at most 2% per rail, with 2.0 mW per macro.
+pins on M9. M6 reaches the M8 mesh through narrow M7 straps (0.544 um), because
+stacked vias from M5 to M8 leave M6 pads wider than the kit allows. Static IR
+drop is at most 2% per rail, with 2.0 mW per macro.
 
 Timing
 ------
