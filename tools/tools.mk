@@ -7,6 +7,8 @@ EQUIV_BUDGET_S ?= 1800
 
 # synthesis: the script takes its settings from the environment
 SYNTH = gatesyn tools/synth.tcl
+# the synthesis log's summary line: cells, registers, area and the clock estimate
+SYNTH_SUMMARY = grep -E 'FLOW-040'
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # layout: one script of flow/ a stage
