@@ -24,7 +24,7 @@ LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl flow/units.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow eqcheck early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
+.PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow equiv early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -42,7 +42,7 @@ endef
 $(eval $(call stage_key,1_synth,$(RTL_FILES) tools/synth.tcl flow/platform.tcl $(CONSTRAINTS),$(SYNTH_PARAMETERS) $(SYNTH_VERSION)))
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.key
 	$(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
-	@grep -E 'FLOW-040' $(LOGS)/1_synth.log
+	@$(SYNTH_SUMMARY) $(LOGS)/1_synth.log
 
 synth: $(BUILD_DIR)/1_synth.v
 
@@ -76,8 +76,8 @@ $(BUILD_DIR)/ci_check.pass: $(BUILD_DIR)/ci_check.key
 ci-flow: $(BUILD_DIR)/ci_check.pass
 
 # equivalence of CI's last netlist with the RTL
-eqcheck: $(BUILD_DIR)/3_2_scan_stitch.odb
-	$(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/eqcheck
+equiv: $(BUILD_DIR)/3_2_scan_stitch.odb
+	$(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/equiv
 
 # constraints and taps of the placed layout
 early: $(BUILD_DIR)/3_3_detail_place.odb
@@ -124,7 +124,7 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).bench --only lock,design,bench
 
 # CI's steps, each run on its own so that one failure does not hide the others
-TEST_STEPS := signoff-bench ci-flow eqcheck early check-floorplan check-floorplan-case
+TEST_STEPS := signoff-bench ci-flow equiv early check-floorplan check-floorplan-case
 
 test:
 	@passed=0; failed=0; \
@@ -139,9 +139,6 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
-
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -151,3 +148,10 @@ clean:
 # the project's own checks: scan shift, reset from unknown state, idle ratio, targets
 -include scripts/checks_a.mk
 -include scripts/checks_b.mk
+
+# make -k signoff: the sign-off command and the project's own checks of the final
+# layout, each run even when the other fails
+OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case
+own-checks: $(OWN_CHECKS)
+signoff: signoff-command own-checks
+.PHONY: own-checks signoff-command $(OWN_CHECKS)

@@ -44,7 +44,7 @@ final: $(BUILD_DIR)/6_final.gds
 # should run beside it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD_DIR)/6_final.gds
+signoff-command: $(BUILD_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 signoff-timing: $(BUILD_DIR)/6_final.odb
