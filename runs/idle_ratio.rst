@@ -1,0 +1,92 @@
+Idle ratio on the routed netlist
+================================
+
+``make idle-ratio`` runs the testbench's workload on the final netlist and
+compares the standard-cell power of two windows at TT. The full-load window
+runs from the end of the first tile row to the last pixel, as the bench
+counts its throughput. The idle window is the bench's own 2.2 us after the
+last frame, with both clocks running and no stream traffic, and it must match
+the bench's ``idle_start_ns`` and ``idle_end_ns`` figures to within 1 ns. The
+SRAM macros are left out of both windows.
+
+The netlist runs with the kit's combinational cell models, our own flop and
+clock gate models and the SRAM model of the testbench, in zero delay, so
+glitches are not counted. Each window's switching activity is written as SAIF
+and read, with the routed SPEF and ``constraints/func.sdc``, by OpenSTA at
+TT with propagated clocks.
+
+Result
+------
+
+The run was made on the routed layout in ``build/rpu`` after commit
+``8e48cc1`` and took about 11 minutes (7 for the simulation)::
+
+   note  workload passed, 24576 pixels, full load 3913.148 to 25952.309 ns, idle 26262.873 to 28462.897 ns
+   pass  full window: 100.0% of pins annotated (at least 90%)
+   pass  idle window: 100.0% of pins annotated (at least 90%)
+   idle_ratio_pct 2.80 (idle 0.7447 mW over full load 26.6272 mW, standard cells only)
+   pass  idle ratio 2.80% (at most 15%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power (mW)
+     - Full load
+     - Idle
+   * - Clock tree (buffers and clock gates)
+     - 7.638
+     - 0.268
+   * - Sequential
+     - 11.104
+     - 0.202
+   * - Combinational
+     - 7.887
+     - 0.275
+   * - Leakage, all groups
+     - 0.038
+     - 0.054
+   * - Total standard cells
+     - 26.627
+     - 0.745
+   * - SRAM macros, not counted
+     - 29.916
+     - 1.289
+
+The idle limit is met with a wide margin. In the idle window the unit clock
+gates are closed, so what is left is the ``core_clk`` trunk up to those gates,
+the ``hclk`` domain and the flops that stay on the root clock, together with
+leakage. Leakage at TT is small on this kit, even with the LVT cells that
+repair added.
+
+Problems found on the way
+-------------------------
+
+The simulator writes a SAIF file that counts time from zero and adds one
+toggle on every net that is high when the file is opened. Each window
+therefore has a second file, a probe, opened and closed at the window's
+first instant, and the script subtracts it and rebuilds T0 from the window's
+length. Opening all files at time zero and taking differences also worked,
+but four traces at once made the simulation take 13 minutes.
+
+The simulator's entries for cell instances carry wrong names (the entry
+``_4062_`` holds the pins of an inverter, while ``_4062_`` is an AO32), so the
+first run annotated every pin from the wrong cell. Its nets are named
+correctly, so each pin now takes the activity of its net. About one net in
+eight has no entry, because the simulator merges it into its neighbour across
+an inverter or a buffer. Such a net takes the neighbour's activity, with the
+high and low time exchanged across an inverter, which brought the annotated
+pins from 85.9% to 100%.
+
+The check was seen to fail on the two activity folders in
+``tests/cases/idle_ratio`` (``make idle-ratio-case``)::
+
+   swapped/ FAIL  the full-load window has no more toggles than the idle window: windows swapped or activity cut short
+   truncated/ FAIL  unparsed line in .../full.saif:       (u_acc._0001_ (T0 20952309) (T1 5000
+
+Not checked
+-----------
+
+* Glitch power, since the simulation has no delays.
+* The SRAMs, whose power rests on their typical-only view, and which are left
+  out of the ratio.
+* Activity of the scan inputs, which are held at 0 as in functional mode.
