@@ -461,11 +461,13 @@ module rpu_warp
     .busy(port_busy)
   );
 
+  // The take of a descriptor counts as work. td_valid drops at that edge, and an idle
+  // lane would otherwise close its root gate with the tile started.
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
     end else begin
-      active <= tile_busy || valid_q != '0 || requests != 2'd0 || tile_done || port_busy;
+      active <= start || tile_busy || valid_q != '0 || requests != 2'd0 || tile_done || port_busy;
     end
   end
 
