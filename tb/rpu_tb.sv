@@ -1133,13 +1133,14 @@ module rpu_tb;
     check_frames_register(frame_count + order.size(), "end of the replayed frames");
   endtask
 
-  // Two frames of one tile back to back, after the case's largest frame of
-  // more than one tile row. The first single tile ends while its snapshot is
-  // on its way, when the unit still has the taller grid, and the second
-  // one's first beat must wait for that snapshot. FX is written with its own
-  // value until a write is held, and the held write's end marks the end of
-  // the snapshot at the bus.
-  task automatic single_tiles_back_to_back();
+  // Two frames of one tile back to back, after the case's largest or smallest
+  // frame of more than one tile row. The first single tile ends while its
+  // snapshot is on its way, when the unit still has the taller grid, and the
+  // second one's first beat must wait for that snapshot. FX is written with
+  // its own value until a write is held, and the held write's end marks the
+  // end of the snapshot at the bus. After the smallest one, the second single
+  // tile reaches a warp lane that has gone idle.
+  task automatic single_tiles_back_to_back(bit after_smallest);
     int single;
     int taller;
     int tiles;
@@ -1158,7 +1159,8 @@ module rpu_tb;
     taller = -1;
     tiles = 0;
     for (int k = 0; k < frame_count; k++) begin
-      if (frame_regs[k][3][23:16] != 8'd0 && (taller < 0 || frame_tiles(k) > tiles)) begin
+      if (frame_regs[k][3][23:16] != 8'd0 &&
+          (taller < 0 || (after_smallest ? frame_tiles(k) < tiles : frame_tiles(k) > tiles))) begin
         taller = k;
         tiles = frame_tiles(k);
       end
@@ -1208,7 +1210,8 @@ module rpu_tb;
     run_case(name);
     if (name == "grid_limits") begin
       replay_small_frames();
-      single_tiles_back_to_back();
+      single_tiles_back_to_back(0);
+      single_tiles_back_to_back(1);
     end
     check_status_flags(2'b00, {"end of case ", name});
   endtask
