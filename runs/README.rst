@@ -139,3 +139,12 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - 0 (drc 3 of 3 items, 74 of 368 windows; routing 6 of 6)
      - 
+   * - First routed layout, grid tied through M7 straps, hold repaired to 15 ps at global route
+     - ``b581466``
+     - GDS and a whole sign-off run, which passes
+     - 25.0
+     - 0
+     - 10.5
+     - 0
+     - clean
+     - 32,797 core, 12,327 cells

@@ -2,7 +2,7 @@ First routed layout
 ===================
 
 This is the first run from detailed placement to GDS and through a whole
-sign-off run, on the RTL of ``061dcda``. The back end takes the placed block
+sign-off run, on the RTL of ``061dcda`` and later of ``b581466``. The back end takes the placed block
 through five stages, each from the database of the one before:
 
 .. list-table::
@@ -138,9 +138,30 @@ which is wider than M6 may be in that direction. The fix belongs to the power
 grid's M5 to M8 connection and was not made in this run. Both rules stand in
 ``signoff/pending`` with their counts.
 
+Power grid vias and hold margin
+-------------------------------
+
+The power grid now ties the M6 straps to the M8 mesh through narrow M7
+straps in place of the stacked vias, and a sign-off run of drc, lvs and
+routing on that grid found no marker outside the stock rules. The M7 straps
+took none of the routing's room that mattered. The global route then left no
+edge over its share at all.
+
+The same layout rebuilt with the new grid came out of detailed routing with
+only 4.6 ps of hold at FF, against 10.3 ps at global route, because the
+router's real wires take some of the margin. Hold repair at global route now
+aims at 15 ps, which leaves 7.0 ps after routing, at the price of about 2,000
+more hold buffers (3,901 at the tree and 3,726 at global route).
+
+A third whole run on this layout, with the RTL of ``b581466``, passed every
+check and wrote the record again::
+
+   SIGNOFF PASS rpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=67578 core_area_um2=32797 cell_area_um2=12327 wire_length_um=5.1065e+05 power_mw=69.332 period_ns=0.941 setup_slack_ns=0.025042 hold_slack_ns=0.010525
+
 What was not checked in full:
 
-* DRC ran on 74 of the die's 368 windows, so both counts are a sample.
+* DRC ran on 74 of the die's 368 windows, so its counts are a sample.
 * The SRAM has no layout, so DRC and LVS take it as a black box with its LEF
   pins.
 * Every slack through an SRAM rests on its typical view, derated by 10%.
