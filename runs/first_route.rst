@@ -135,8 +135,8 @@ Every M6 marker is a shape 0.054 um wide and 1.536 um tall under an M8
 strap, where the power grid's stacked vias from the M5 straps up to the M8
 mesh leave their M6 and M7 pads. The pads take the height of the M8 strap,
 which is wider than M6 may be in that direction. The fix belongs to the power
-grid's M5 to M8 connection and was not made in this run. Both rules stand in
-``signoff/pending`` with their counts.
+grid's M5 to M8 connection and was not made in this run. Both rules stood in
+``signoff/pending`` until the grid changed, as below.
 
 Power grid vias and hold margin
 -------------------------------
