@@ -96,22 +96,27 @@ check-floorplan-case:
 	  $(PNR) -log $(LOGS)/check_floorplan_case.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -c '^FAIL' $(LOGS)/check_floorplan_case.log; test $$status -ne 0
 
-# Hand-off views. Netlist, constraints, abstract and timing models come from the
-# latest database, now the detailed placement; GDS and SPEF need the routed layout,
-# which the flow does not reach yet.
+# Hand-off views of the final layout: netlist, constraints, abstract, timing model
+# at each corner, GDS and SPEF
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_DB := $(BUILD_DIR)/3_3_detail_place.odb
+HANDOFF_DB := $(BUILD_DIR)/6_final.odb
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib: $(HANDOFF_DB)
-	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
+	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef \
 	  $(PNR) -log $(LOGS)/handoff_slow.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_slow.log; exit 1; }
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib: $(HANDOFF_DB)
-	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
+	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef \
 	  $(PNR) -log $(LOGS)/handoff_fast.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_fast.log; exit 1; }
 
-handoff-gds handoff-spef:
-	@echo "$@: the flow ends at detailed placement; GDS and SPEF come with routing"; exit 1
+handoff-gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+
+handoff-spef: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	cp constraints/shift.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
 
 handoff: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib handoff-gds handoff-spef
 

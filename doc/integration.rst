@@ -18,23 +18,23 @@ Hand-off views
      - Note
    * - Layout
      - ``rpu.gds``
-     - cells and macros merged, pins on their own layers
+     - cells and macros merged; the SRAMs are black boxes with their pins
    * - Abstract
      - ``rpu.lef``
      - pins on the block's edges, power pins on M9
    * - Timing
-     - ``rpu_ss.lib``, ``rpu_ff.lib``
-     - each written in a session with one corner loaded, from an SDC without
-       driving cells
+     - ``rpu_slow.lib``, ``rpu_fast.lib``
+     - each written in a session with one corner loaded, with the routed
+       parasitics and no driving cells at the ports
    * - Netlist
      - ``rpu.v``
      - with scan inserted
    * - Parasitics
-     - ``rpu_ss.spef``, ``rpu_ff.spef``
-     - extracted from the routed block
+     - ``rpu.spef``
+     - extracted from the routed block; ASAP7 has one set of RC rules
    * - Constraints
-     - ``rpu_func.sdc``, ``rpu_shift.sdc``
-     - the block's own modes
+     - ``rpu.sdc``, ``rpu_shift.sdc``
+     - functional mode as read by the timing model, and scan shift
 
 Clocks and resets
 -----------------

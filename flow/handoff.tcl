@@ -1,4 +1,4 @@
-# Hand-off views of the latest layout at one corner: timing model, and at the slow
+# Hand-off views of the final layout at one corner: timing model, and at the slow
 # corner also the netlist, constraints and abstract. One corner a session, so that
 # the fast model gets the fast clock-to-output.
 
@@ -19,7 +19,7 @@ source $platform_dir/setRC.tcl
 # The integrating level drives the ports with its own cells, so the model counts none.
 set_drive 0 [all_inputs]
 
-estimate_parasitics -placement
+read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $out/$::env(DESIGN_TOP)_$corner.lib
 
 if {$corner eq "slow"} {
