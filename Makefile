@@ -126,7 +126,7 @@ picture: $(BUILD_DIR)/3_3_detail_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).bench --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).bench --only lock,design,bench,coverage,mutants
 
 # CI's steps, each run on its own so that one failure does not hide the others
 TEST_STEPS := signoff-bench ci-flow equiv early check-floorplan check-floorplan-case
