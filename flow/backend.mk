@@ -4,7 +4,7 @@ BACKEND_COMMON := flow/corners.tcl flow/platform.tcl flow/settings.tcl flow/unit
 ROUTE_THREADS ?= 8
 SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
 
-.PHONY: cts route final picture-route signoff signoff-timing
+.PHONY: cts route final picture-route signoff-command signoff-timing
 
 # Same scheme as the layout stages, on both corners: name, database before, script
 # and settings beside the tool's version. Each stage prints its summary lines.
