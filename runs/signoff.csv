@@ -3,16 +3,16 @@ rpu,bench_cycles,30247
 rpu,bench_idle_end_ns,28463
 rpu,bench_idle_start_ns,26263
 rpu,bench_pixels_per_kcycle,961.8
-rpu,cell_area_um2,12326.7
-rpu,core_area_um2,32796.8
-rpu,die_area_um2,34414.6
+rpu,cell_area_um2,12175.1
+rpu,core_area_um2,32804.8
+rpu,die_area_um2,34422.8
 rpu,excepted_endpoints,4150
 rpu,exceptions,16
-rpu,hold_slack_ns,0.010525
+rpu,hold_slack_ns,0.007471
 rpu,max_delays_ns,10.941
 rpu,period_ns,0.941
-rpu,power_mw,69.3316
-rpu,setup_slack_ns,0.025042
-rpu,synth_cells,67578
+rpu,power_mw,68.2812
+rpu,setup_slack_ns,0.029645
+rpu,synth_cells,67706
 rpu,timed_endpoints,56994
-rpu,wire_length_um,510649
+rpu,wire_length_um,497725
