@@ -148,3 +148,12 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - clean
      - 32,797 core, 12,327 cells
+   * - `Frozen RTL <final_signoff.rst>`_, warp lane's gate fix in
+     - ``6b2cb45``
+     - GDS and a whole sign-off run with ``--record``, which passes
+     - 29.6
+     - 0
+     - 7.5
+     - 0
+     - clean
+     - 32,805 core, 12,175 cells
