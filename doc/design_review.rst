@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 reading, with each fault shown on a concrete failing case. A second reading
 found the cases S1 to S6, and the plan as changed for them was read again
-(cases P1 onwards). Each row names the test or run that covers it and its
-state at the commit named in the README.
+(cases P1 onwards). Each row names the test or run that covers it. At the
+commit named in the README every one of them passes; what they leave open is
+listed there.
 
 First review
 ------------
