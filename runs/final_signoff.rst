@@ -16,6 +16,20 @@ checks of the final layout. The whole run took 44 minutes with ``-j 4``::
    xprop netlist: pass
 
 The record check is not applicable because this run wrote ``runs/signoff.csv``.
+The project's own checks of the same layout all passed, and each of their bad
+cases was turned down::
+
+   idle_ratio_pct 3.11 (idle 0.7912 mW over full load 25.4321 mW, standard cells only)
+   pass  die 1.506 wide over high (3:2 within 0.03)
+   pass  SLVT 0.0% of cells, 0 of 79267 (at most 35%)
+   pass  core_clk at SS: skew 23.1 ps over 13511 registers, 352.9 to 376.1 ps (at most 30 ps)
+   pass  hclk at SS: skew 2.9 ps over 242 registers, 79.9 to 82.8 ps (at most 30 ps)
+   floorplan check: 0 failed
+
+The idle ratio was 2.80% on the layout before the warp lane's gate fix
+(``runs/idle_ratio.rst``); the gate now stays open for a tile taken while the
+lane was idle, which the full-load window shows as slightly less power and the
+idle window as slightly more.
 
 .. list-table::
    :header-rows: 1
