@@ -27,9 +27,9 @@ cases was turned down::
    floorplan check: 0 failed
 
 The idle ratio was 2.80% on the layout before the warp lane's gate fix
-(``runs/idle_ratio.rst``); the gate now stays open for a tile taken while the
-lane was idle, which the full-load window shows as slightly less power and the
-idle window as slightly more.
+(``runs/idle_ratio.rst``: 0.745 of 26.63 mW); here it is 0.791 of 25.43 mW.
+The layout changed with the fix as well, so we have not split the difference
+between the two causes.
 
 .. list-table::
    :header-rows: 1
