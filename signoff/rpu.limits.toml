@@ -98,3 +98,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 940.0
+
+# outline, fixed at RTL freeze from 52% utilization of its synthesis:
+# die 227.66 x 151.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 34423.0
