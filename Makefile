@@ -89,12 +89,18 @@ check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
 	  $(PNR) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E '^(FAIL|note|floorplan check)' $(LOGS)/check_floorplan.log; exit $$status
 
-# The floorplan check must turn down a layout that breaks its rules.
-check-floorplan-case:
+# The floorplan check must turn down a layout that breaks its rules, and the placed
+# layout with its die one site wider than the frozen box.
+check-floorplan-case: $(BUILD_DIR)/3_3_detail_place.odb
 	@mkdir -p $(LOGS)
 	CHECK_DEF=tests/cases/floorplan/bad.def CHECK_NETLIST=tests/cases/floorplan/bad.v \
 	  $(PNR) -log $(LOGS)/check_floorplan_case.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -c '^FAIL' $(LOGS)/check_floorplan_case.log; test $$status -ne 0
+	sed -f tests/cases/floorplan/wider_die.sed $(BUILD_DIR)/3_3_detail_place.def > $(BUILD_DIR)/floorplan_wider.def
+	CHECK_DEF=$(BUILD_DIR)/floorplan_wider.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v \
+	  $(PNR) -log $(LOGS)/check_floorplan_wider.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; grep '^FAIL' $(LOGS)/check_floorplan_wider.log; test $$status -ne 0
+	grep -q '^FAIL  die .* is the frozen box' $(LOGS)/check_floorplan_wider.log
 
 # Hand-off views of the final layout: netlist, constraints, abstract, timing model
 # at each corner, GDS and SPEF

@@ -625,7 +625,12 @@ the centre of its region with a pipe on either side, and the configuration and
 moment FIFO stay out of it.
 
 The first synthesis gave about 67,600 cells rather than 52,000, so at 52% the
-core is 223 x 147 um (die 228 x 151 um, 1.51 wide over high). The warp lane
+core is 223 x 147 um (die 228 x 151 um, 1.51 wide over high). The outline was
+fixed at RTL freeze as the die box (0, 0) to (227.664, 151.2) um and the core
+box (2.16, 2.16) to (225.504, 149.04) um, a 2.16 um margin on every side. The
+core height is 68 steps of 2.16 um, so rows (0.27 um) and the macros' M4 pins
+(0.048 um) stay on grid at both edges. Later syntheses are placed into these
+boxes, and the floorplan check reports their utilization against the core. The warp lane
 (about 26,000 cells) and the texel cache (about 10,000) are over their
 estimates; the solve engine (about 19,700) is under its own. The regions guide
 global placement only: each unit spreads in its region first, then the

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macros, taps and unit regions
+# Floorplan: frozen outline, macros, taps and unit regions
 
 source flow/open.tcl
 
@@ -31,23 +31,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized area: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
 
-# Outline at the target utilization and a 3:2 shape. The height is a multiple of
-# 2.16 um, so that rows (0.27 um) and the macros' M4 pins (0.048 um) both stay on
-# grid at the south and north edges.
-set site_width 0.054
-set height_step 2.16
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set x0 $core_margin
-set y0 $core_margin
-set x1 [expr {$x0 + $core_width}]
-set y1 [expr {$y0 + $core_height}]
-puts [format "core: %.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+# Outline from the frozen boxes, with the utilization it gives this synthesis
+lassign $core_box x0 y0 x1 y1
+set core_width [expr {$x1 - $x0}]
+set core_height [expr {$y1 - $y0}]
+puts [format "core: %.3f x %.3f um, %.1f um2, utilization %.1f%%" $core_width $core_height \
+  [expr {$core_width * $core_height}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
-  -core_area [list $x0 $y0 $x1 $y1]
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Macro rows. In a pair the west macro is mirrored (MY) and the east one is R0, so both

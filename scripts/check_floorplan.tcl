@@ -32,15 +32,42 @@ proc um {value} {
 }
 
 # settings against the targets
-check [expr {$core_utilization == 0.52}] "flow utilization setting $core_utilization is 0.52"
-check [expr {$core_aspect == 1.5}] "flow aspect setting $core_aspect is 3:2"
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+set die_ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+check [expr {abs($die_ratio - 1.5) <= 0.03}] [format "frozen die %.3f wide over high (3:2 within 0.03)" $die_ratio]
 check [expr {$channel_width - 2 * $macro_halo >= 14.0}] "flow channel $channel_width um leaves rows of 14 um between halos of $macro_halo um"
 lassign [split $signal_layers -] low_layer high_layer
 check [expr {[[[$db getTech] findLayer $high_layer] getRoutingLevel] <= 7}] "flow signal layers $signal_layers within M1 to M7"
 check [expr {$power_pin_layer eq "M9"}] "flow power pins on $power_pin_layer"
 
-# utilization of the synthesized cells and macros over the core
+# The layout's die and core must be the frozen boxes to the database unit.
+proc box_of {rect} {
+  return [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+}
+proc same_box {box frozen} {
+  global dbu
+  foreach value $box expected $frozen {
+    if {round($value * $dbu) != round($expected * $dbu)} { return 0 }
+  }
+  return 1
+}
+set die [$block getDieArea]
 set core [$block getCoreArea]
+check [same_box [box_of $die] $die_box] "die [box_of $die] is the frozen box $die_box"
+check [same_box [box_of $core] $core_box] "core [box_of $core] is the frozen box $core_box"
+
+# every placed instance inside the core
+set outside {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+}
+check [expr {[llength $outside] == 0}] "[llength $outside] instances outside the core [lrange $outside 0 4]"
+
+# utilization of the synthesized cells and macros over the frozen core
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set synth_area 0.0
@@ -55,8 +82,8 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {$synth_area / ($core_width * $core_height)}]
-check [expr {abs($utilization - 0.52) <= 0.005}] [format "utilization %.1f%% of a %.2f x %.2f um core" [expr {100 * $utilization}] $core_width $core_height]
-check [expr {abs($core_width / $core_height - 1.5) <= 0.03}] [format "outline %.3f wide over high" [expr {$core_width / $core_height}]]
+check [expr {$synth_area > 0}] [format "synthesized cells and macros read from the netlist, %.1f um2" $synth_area]
+puts [format "note  utilization %.1f%% of the frozen %.2f x %.2f um core (52.0%% at freeze)" [expr {100 * $utilization}] $core_width $core_height]
 
 # Macros: R0 or MY, flush with the north or south edge, and the pin edge (west in R0,
 # east in MY) facing a channel of at least 14 um of rows beside the halos.
