@@ -106,4 +106,6 @@ The tests run with ``python3 -m unittest discover -s model/tests`` and need no
 generation. They check the arithmetic helpers, the accuracy claim above on
 3,000 random tiles, the scales of every operation, the generated ROM in the
 simulator against the list at every pipe count, and the frame model and the
-cases.
+cases. The simulator stops on an addend select of 1 to 3, which the generator
+must never write, so a word that still used the old own-result addend can't
+pass.

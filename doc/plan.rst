@@ -223,8 +223,7 @@ write enable. ``PIPE_COUNT`` multiply-add pipes (1 to 3, default 2) and one
 reciprocal unit sit around it.
 
 A multiply-add takes operands ``a`` and ``b`` from a read port or the bypass and
-an addend ``c`` that is zero, a bypass value, or the pipe's own last result. It
-computes
+an addend ``c`` that is zero or a bypass value. It computes
 
 ``r = sat_24(c + s * rne(a * b, k'))``
 
@@ -236,9 +235,8 @@ product, so that ``r = c``.
 An operation is issued in cycle ``t``, in which the register file is read and
 the bypass selected. Its result is on the bypass in cycle ``t + 6`` only, and
 can be read from the file from cycle ``t + 7`` if a write port wrote it in
-cycle ``t + 6``. A read in a cycle sees the file before that cycle's writes. A
-pipe's own last result is the most recent result that the pipe completed
-before the current cycle. The reciprocal unit has the same latency. The bypass
+cycle ``t + 6``. A read in a cycle sees the file before that cycle's writes.
+The reciprocal unit has the same latency. The bypass
 sources are the result of each pipe and of the reciprocal unit completing in
 the current cycle. Operands, addend, exponent and predicate flag are all taken
 at issue.
@@ -290,7 +288,8 @@ words, then the row setup program. The generator in ``model/`` writes it as
        reciprocal
    * - ``c_sel[2:0]``
      - pipe
-     - 0 zero, 1 own last result, 4 to 7 bypass as above
+     - 0 zero, 4 to 7 bypass as above. The generator never writes 1 to 3,
+       which give zero too.
    * - ``neg``, ``shift[5:0]``, ``dyn``
      - pipe
      - sign, static shift ``k``, subtract the slot's exponent

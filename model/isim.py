@@ -19,7 +19,6 @@ class Engine:
         self.flag = [0] * 4
         self.cycle = 0
         self.pending = []
-        self.own = [0] * 3
 
     def input_word(self, index, tile, row_inputs):
         if index < 12:
@@ -69,13 +68,15 @@ class Engine:
             a = operand(word["a_sel"][p])
             b = operand(word["b_sel"][p])
             c_sel = word["c_sel"][p]
-            c = 0 if c_sel == 0 else self.own[p] if c_sel == 1 else operand(c_sel)
+            if ucode.C_ZERO < c_sel < ucode.SEL_PIPE:
+                raise RuntimeError(f"cycle {t}: pipe {p} has no addend source {c_sel}")
+            c = 0 if c_sel == ucode.C_ZERO else operand(c_sel)
             slot = word["slot"][p]
             z = self.exponent[slot] if word["dyn"][p] else 0
             pred = word["pred"][p]
             suppress = (pred == 1 and self.flag[slot] != 0) or (pred == 2 and self.flag[slot] != 1)
             value = mac(a, b, c, word["shift"][p], word["neg"][p], z, suppress)
-            issued.append({"at": t + LATENCY, "source": 4 + p, "value": value, "pipe": p})
+            issued.append({"at": t + LATENCY, "source": 4 + p, "value": value})
         if word["rcp_en"][0]:
             x = operand(word["rcp_src"][0])
             value, z, flag = recip(x)
@@ -108,9 +109,6 @@ class Engine:
                 raise RuntimeError(f"cycle {t}: capture finds no result")
             captured = (word["out_stage"][0], word["out_idx"][0], item["value"])
 
-        for item in completing:
-            if item["source"] != 7:
-                self.own[item["pipe"]] = item["value"]
         self.pending.extend(issued)
         self.cycle += 1
         return captured

@@ -21,7 +21,6 @@ SEL_PORT = 0
 SEL_PIPE = 4
 SEL_RECIP = 7
 C_ZERO = 0
-C_OWN = 1
 
 # write sources
 WR_PIPE = 0

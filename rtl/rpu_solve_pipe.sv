@@ -34,22 +34,13 @@ module rpu_solve_pipe (
     return sel[2] ? values[sel[1:0]] : ports[sel[1:0]];
   endfunction
 
-  logic [23:0] own_q;
   logic [23:0] addend;
   logic [6:0]  shift_diff;
   logic [5:0]  shift_eff;
   logic        execute;
 
-  always_comb begin
-    case (c_sel)
-      3'd1:    addend = own_q;
-      3'd4,
-      3'd5,
-      3'd6,
-      3'd7:    addend = bypass[c_sel[1:0]];
-      default: addend = '0;
-    endcase
-  end
+  // Addend selects 1 to 3 are unused and give zero, as 0 does.
+  assign addend = c_sel[2] ? bypass[c_sel[1:0]] : '0;
 
   assign shift_diff = {1'b0, shift} - {2'b00, dyn ? exponent[slot] : 5'd0};
   assign shift_eff = shift_diff[6] ? 6'd0 : shift_diff[5:0];
@@ -70,7 +61,6 @@ module rpu_solve_pipe (
 
   // Stage clocks
   logic [5:0] stage_clk;
-  logic       own_clk;
 
   for (genvar s = 0; s < 6; s++) begin : g_gate
     rpu_clock_gate u_gate (
@@ -80,13 +70,6 @@ module rpu_solve_pipe (
       .gclk(stage_clk[s])
     );
   end
-
-  rpu_clock_gate u_own_gate (
-    .clk(clk),
-    .enable(valid_q[5] | rst),
-    .scan_en(scan_en),
-    .gclk(own_clk)
-  );
 
   // Issue registers
   logic [23:0] a_q;
@@ -225,10 +208,5 @@ module rpu_solve_pipe (
   end
 
   assign result = result_q;
-
-  // Own last result, for the next operation's addend
-  always_ff @(posedge own_clk) begin
-    own_q <= result_q;
-  end
 
 endmodule

@@ -84,6 +84,19 @@ class Execution(unittest.TestCase):
         stimulus, expected = random_rows(rng, 1, 6)
         self.assertNotEqual(run(program, stimulus, rng), expected)
 
+    def test_addend_selects_1_to_3_are_refused(self):
+        for pipes, program in sorted(programs().items()):
+            for word in program.words():
+                for pipe in range(pipes):
+                    self.assertNotIn(word["c_sel"][pipe], (1, 2, 3))
+        program = programs()[2]
+        word = next(w for w in program.loop if w["mac_en"][0])
+        word["c_sel"][0] = 1
+        rng = random.Random(9)
+        stimulus, _ = random_rows(rng, 1, 6)
+        with self.assertRaisesRegex(RuntimeError, "no addend source 1"):
+            run(program, stimulus, rng)
+
 
 if __name__ == "__main__":
     unittest.main()
