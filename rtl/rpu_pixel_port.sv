@@ -105,7 +105,15 @@ module rpu_pixel_port #(
   logic skid_valid;
   logic out_load;
 
-  assign head = queue[read_ptr];
+  // The pointer's width allows indices past the last entry. Those select
+  // zero, so the head is defined for every pointer value.
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_ptr == PTR_BITS'(e)) head = queue[e];
+    end
+  end
+
   assign pop = queued != '0 && !skid_valid;
   assign out_load = !pix_tvalid || pix_tready;
 

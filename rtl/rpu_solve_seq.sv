@@ -381,12 +381,37 @@ module rpu_solve_seq
     end
   end
 
-  assign th_valid = queue_done_q[head_q];
-  assign th.h = queue_h_q[head_q];
-  assign th.tx = queue_tx_q[head_q];
-  assign th.ty = queue_ty_q[head_q];
-  assign th.first_of_frame = queue_first_q[head_q];
-  assign th.last_of_row = queue_last_q[head_q];
+  // queue head
+  //
+  // With three pipes the queue has five entries behind a 3-bit head, so an
+  // index past the last entry selects zero to keep the head defined.
+  homography_t      head_h;
+  logic [7:0]       head_tx;
+  logic [7:0]       head_ty;
+  logic             head_first;
+  logic             head_last;
+  logic             head_done;
+
+  always_comb begin
+    {head_h, head_tx, head_ty, head_first, head_last, head_done} = '0;
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      if (32'(head_q) == q) begin
+        head_h = queue_h_q[q];
+        head_tx = queue_tx_q[q];
+        head_ty = queue_ty_q[q];
+        head_first = queue_first_q[q];
+        head_last = queue_last_q[q];
+        head_done = queue_done_q[q];
+      end
+    end
+  end
+
+  assign th_valid = head_done;
+  assign th.h = head_h;
+  assign th.tx = head_tx;
+  assign th.ty = head_ty;
+  assign th.first_of_frame = head_first;
+  assign th.last_of_row = head_last;
   assign th.wcfg = cfg_q.warp;
 
   assign busy = state_d != IDLE || valid_d != '0 || count_q != '0 || enter;

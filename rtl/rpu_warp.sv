@@ -414,11 +414,22 @@ module rpu_warp
     end
   end
 
+  // Read-ahead entry. Indices past the last entry select zero, so the head is
+  // defined for every pointer value.
+  pending_t pending_ahead;
+
+  always_comb begin
+    pending_ahead = '0;
+    for (int e = 0; e < CREDITS; e++) begin
+      if (pending_read_next == PENDING_BITS'(e)) pending_ahead = pending_q[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (issue) begin
       pending_q[pending_write] <= pending_in;
     end
-    pending_head <= issue && pending_write == pending_read_next ? pending_in : pending_q[pending_read_next];
+    pending_head <= issue && pending_write == pending_read_next ? pending_in : pending_ahead;
   end
 
   // filter and pixel port
