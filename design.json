@@ -81,9 +81,8 @@
       "+test=workload",
       "+test=backpressure",
       "+test=holes",
-      "+test=seams",
+      "+test=geometry",
       "+test=grid_limits",
-      "+test=footprint",
       "+test=axi_err",
       "+test=pose_drop",
       "+test=core_reset",

@@ -1892,7 +1892,15 @@ module rpu_tb;
     case (test)
       "workload": test_workload();
       "backpressure": test_backpressure();
-      "holes", "seams", "grid_limits", "footprint": test_clean_case(test);
+      "holes": begin
+        test_clean_case("holes");
+        test_clean_case("booth");
+      end
+      "geometry": begin
+        test_clean_case("seams");
+        test_clean_case("footprint");
+      end
+      "grid_limits": test_clean_case(test);
       "axi_err": test_axi_err();
       "pose_drop": test_pose_drop();
       "core_reset": test_core_reset();
