@@ -1,6 +1,4 @@
-# Hand-off views of the final layout at one corner: timing model, and at the slow
-# corner also the netlist, constraints and abstract. One corner a session, so that
-# the fast model gets the fast clock-to-output.
+# Hand-off views of the final layout at one corner
 
 source flow/platform.tcl
 source flow/settings.tcl
@@ -8,18 +6,22 @@ source flow/settings.tcl
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 file mkdir $out
+
+# One corner a session: with both loaded, the fast model gets the slow clock-to-output.
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_DB)
-read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
-
-# The integrating level drives the ports with its own cells, so the model counts none.
-set_drive 0 [all_inputs]
-
 read_spef $::env(HANDOFF_SPEF)
+
+# The tree is built, so clocks propagate and the port budgets count from its mean
+# arrival, as at sign-off. Ideal clocks would leave the insertion delay out of the model.
+set ::clock_tree_built 1
+read_sdc constraints/handoff.sdc
+set_propagated_clock [all_clocks]
+
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $out/$::env(DESIGN_TOP)_$corner.lib
 
 if {$corner eq "slow"} {
