@@ -106,18 +106,22 @@ check-floorplan-case: $(BUILD_DIR)/3_3_detail_place.odb
 # at each corner, GDS and SPEF
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_DB := $(BUILD_DIR)/6_final.odb
+HANDOFF_INPUTS := $(HANDOFF_DB) flow/handoff.tcl constraints/handoff.sdc $(CONSTRAINTS)
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib: $(HANDOFF_DB)
+# One corner a session; the slow one also writes the netlist, SDC and abstract.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib: $(HANDOFF_INPUTS)
 	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef \
 	  $(PNR) -log $(LOGS)/handoff_slow.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_slow.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib: $(HANDOFF_DB)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib: $(HANDOFF_INPUTS)
 	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef \
 	  $(PNR) -log $(LOGS)/handoff_fast.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_fast.log; exit 1; }
 
-handoff-gds: $(BUILD_DIR)/6_final.gds
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $< $@
+
+handoff-gds: $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 
 handoff-spef: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -125,6 +129,92 @@ handoff-spef: $(BUILD_DIR)/6_final.gds
 	cp constraints/shift.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
 
 handoff: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib handoff-gds handoff-spef
+
+# Each view read once as a top reads it: two copies of the abstract placed, the GDS in
+# KLayout, and each timing model at its own corner. Arguments: the views' folder and
+# the folder for logs. Every read runs even when one before it fails.
+define handoff_read
+	@rm -f $(2)/read_slow.txt $(2)/read_fast.txt; status=0; \
+	HANDOFF_LEF=$(1)/$(DESIGN_TOP).lef HANDOFF_NETLIST=$(1)/$(DESIGN_TOP).v \
+	  $(PNR) -log $(2)/read_lef.log scripts/handoff_lef.tcl > /dev/null 2>&1 || status=1; \
+	grep -E '^(FAIL|pass|note|handoff)' $(2)/read_lef.log; \
+	klayout -zz -rd gds=$(1)/$(DESIGN_TOP).gds -rd lef=$(1)/$(DESIGN_TOP).lef -rd netlist=$(1)/$(DESIGN_TOP).v \
+	  -r scripts/handoff_gds.py > $(2)/read_gds.log 2>&1 || status=1; \
+	grep -E '^(FAIL|pass|note|handoff)' $(2)/read_gds.log; \
+	for corner in slow fast; do \
+	  slow_figures=$$(test $$corner = fast && echo $(2)/read_slow.txt); \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(1)/$(DESIGN_TOP)_$$corner.lib HANDOFF_LEF=$(1)/$(DESIGN_TOP).lef \
+	    HANDOFF_FIGURES=$(2)/read_$$corner.txt HANDOFF_SLOW_FIGURES=$$slow_figures \
+	    $(PNR) -log $(2)/read_$$corner.log scripts/handoff_lib.tcl > /dev/null 2>&1 || status=1; \
+	  grep -E '^(FAIL|pass|note|handoff)|^Error' $(2)/read_$$corner.log; \
+	done; \
+	exit $$status
+endef
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),_slow.lib _fast.lib .gds)
+
+handoff-read: $(HANDOFF_VIEWS)
+	@mkdir -p $(LOGS)
+	$(call handoff_read,$(HANDOFF_DIR),$(LOGS))
+
+# Each case under tests/cases/handoff/read edits one view of a copy of the hand-off,
+# and the reads must then fail with the line in its file expected.
+handoff-read-case: $(HANDOFF_VIEWS)
+	@for case in tests/cases/handoff/read/*/; do \
+	  name=$$(basename $$case); copy=$(HANDOFF_DIR)_cases/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  for view in $(HANDOFF_DIR)/$(DESIGN_TOP)*; do ln -s $$(realpath $$view) $$copy/; done; \
+	  read source target < $$case/view; rm -f $$copy/$$target; \
+	  sed -f $$case/edit.sed $(HANDOFF_DIR)/$$source > $$copy/$$target; \
+	  $(MAKE) --no-print-directory handoff-read-copy HANDOFF_COPY=$$copy > $$copy/read.log 2>&1; status=$$?; \
+	  echo "$$name: $$(grep -m1 '^FAIL' $$copy/read.log)"; \
+	  test $$status -ne 0 && grep -qF "$$(cat $$case/expected)" $$copy/read.log \
+	    || { echo "$$name: not turned down for its reason, see $$copy/read.log"; exit 1; }; \
+	done
+
+handoff-read-copy:
+	$(call handoff_read,$(HANDOFF_COPY),$(HANDOFF_COPY))
+
+# Port arcs of each model against the block's own timing through the same ports, with
+# the routed parasitics, one corner a session
+HANDOFF_COMPARE := $(BUILD_DIR)/handoff_compare
+
+$(HANDOFF_COMPARE)/block_%.txt: $(HANDOFF_DB) scripts/handoff_compare.tcl constraints/handoff.sdc $(CONSTRAINTS)
+	HANDOFF_CORNER=$* HANDOFF_SIDE=block HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef HANDOFF_OUT=$@ \
+	  $(PNR) -log $(LOGS)/handoff_compare_block_$*.log scripts/handoff_compare.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/handoff_compare_block_$*.log; exit 1; }
+
+# model side: corner, model, block figures, log
+define handoff_compare
+	HANDOFF_CORNER=$(1) HANDOFF_SIDE=model HANDOFF_LIB=$(2) HANDOFF_BLOCK_FIGURES=$(3) HANDOFF_TOLERANCE_PS=2 \
+	  HANDOFF_OUT=$(HANDOFF_COMPARE)/$(notdir $(basename $(4))).txt $(PNR) -log $(4) scripts/handoff_compare.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(interface|depth|texel|pose|pixel|ahb|clock|FAIL|handoff compare|Error)' $(4); exit $$status
+endef
+
+handoff-compare: $(HANDOFF_COMPARE)/block_slow.txt $(HANDOFF_COMPARE)/block_fast.txt $(HANDOFF_VIEWS)
+	@status=0; \
+	( $(call handoff_compare,slow,$(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib,$(HANDOFF_COMPARE)/block_slow.txt,$(LOGS)/handoff_compare_slow.log) ) || status=1; \
+	( $(call handoff_compare,fast,$(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib,$(HANDOFF_COMPARE)/block_fast.txt,$(LOGS)/handoff_compare_fast.log) ) || status=1; \
+	exit $$status
+
+# The comparison must turn down a slow model whose setup and hold arcs are exchanged.
+handoff-compare-case: $(HANDOFF_COMPARE)/block_slow.txt $(HANDOFF_VIEWS)
+	sed -f tests/cases/handoff/compare/setup_hold_swapped.sed $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib > $(HANDOFF_COMPARE)/swapped_slow.lib
+	( $(call handoff_compare,slow,$(HANDOFF_COMPARE)/swapped_slow.lib,$(HANDOFF_COMPARE)/block_slow.txt,$(LOGS)/handoff_compare_case.log) ) \
+	  > /dev/null; test $$? -ne 0
+	grep -c 'FAIL$$' $(LOGS)/handoff_compare_case.log
+
+# Worst slack on each interface's port paths with the block's own constraints: setup
+# at the slow corner, hold at the fast one
+handoff-budgets: $(HANDOFF_DB)
+	@for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef \
+	    $(PNR) -log $(LOGS)/handoff_budgets_$$corner.log scripts/handoff_budgets.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_budgets_$$corner.log; exit 1; }; \
+	  sed -n '/^interface/,/^handoff budgets/p' $(LOGS)/handoff_budgets_$$corner.log; \
+	done
+
+.PHONY: handoff-read handoff-read-case handoff-read-copy handoff-compare handoff-compare-case handoff-budgets
 
 # picture of the placed layout, drawn by OpenROAD's viewer
 picture: $(BUILD_DIR)/3_3_detail_place.odb

@@ -1,0 +1,1 @@
+s/^library (rpu_slow)/library (rpu_fast)/
