@@ -4,10 +4,19 @@ IDLE_WORK := $(BUILD_DIR)/idle_ratio
 IDLE_INPUTS = IDLE_NETLIST=$(BUILD_DIR)/6_final.v IDLE_SPEF=$(BUILD_DIR)/6_final.spef IDLE_SDC=constraints/func.sdc \
   IDLE_WORK=$(IDLE_WORK) IDLE_LIMIT_PCT=15
 
-.PHONY: idle-ratio idle-ratio-case targets targets-case
+.PHONY: idle-ratio idle-ratio-slow idle-ratio-case targets targets-case
 
+# The limit is judged at both corners from one simulation, and so on the stricter one,
+# which is SS: leakage is largest there and the full-load power smallest.
 idle-ratio: $(BUILD_DIR)/6_final.odb
-	$(IDLE_INPUTS) SIM_ACTIVITY=$(SIM_ACTIVITY) tclsh scripts/idle_ratio.tcl
+	$(IDLE_INPUTS) SIM_ACTIVITY=$(SIM_ACTIVITY) tclsh scripts/idle_ratio.tcl; typical=$$?; \
+	$(IDLE_INPUTS) IDLE_CORNER=slow IDLE_ACTIVITY=$(IDLE_WORK)/activity IDLE_WORK=$(IDLE_WORK)/slow \
+	  tclsh scripts/idle_ratio.tcl; slow=$$?; \
+	test $$typical -eq 0 -a $$slow -eq 0
+
+# the slow corner alone, with its own simulation
+idle-ratio-slow: $(BUILD_DIR)/6_final.odb
+	$(IDLE_INPUTS) IDLE_CORNER=slow IDLE_WORK=$(BUILD_DIR)/idle_ratio_slow SIM_ACTIVITY=$(SIM_ACTIVITY) tclsh scripts/idle_ratio.tcl
 
 # Each activity folder under tests/cases/idle_ratio must be turned down, with the reason
 # in its file expected, before any power is computed.

@@ -20,6 +20,8 @@ set spef [setting IDLE_SPEF]
 set sdc [setting IDLE_SDC constraints/func.sdc]
 set work [setting IDLE_WORK]
 set limit_pct [setting IDLE_LIMIT_PCT 15]
+set corner [setting IDLE_CORNER typical]
+if {$corner ni {typical slow}} { fail "IDLE_CORNER is $corner, not typical or slow" }
 set case_dir [setting IDLE_CASE tests/cases/workload]
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 file mkdir $work
@@ -122,13 +124,14 @@ if {[info exists ::env(IDLE_ACTIVITY)] && $::env(IDLE_ACTIVITY) ne ""} {
     $mark_ns(full_start_ns) $mark_ns(full_end_ns) [expr {$mark_ps(2) / 1000.0}] [expr {$mark_ps(3) / 1000.0}]]
 }
 
-# power at the typical corner
+# power at the chosen corner
 set env(IDLE_NETLIST) $netlist
 set env(IDLE_SPEF) $spef
 set env(IDLE_SDC) $sdc
 set env(IDLE_ACTIVITY) $activity
 set env(IDLE_WORK) $work
 set env(IDLE_LIMIT_PCT) $limit_pct
+set env(IDLE_CORNER) $corner
 set status [catch {exec sta -no_splash -threads [setting IDLE_THREADS 4] -exit scripts/idle_ratio_power.tcl > $work/power.log 2>@1}]
 set source [open $work/power.log]
 set report [read $source]

@@ -10,6 +10,7 @@ set sdc $::env(IDLE_SDC)
 set activity $::env(IDLE_ACTIVITY)
 set work $::env(IDLE_WORK)
 set limit_pct $::env(IDLE_LIMIT_PCT)
+set corner $::env(IDLE_CORNER)
 set min_annotated_pct 90.0
 
 if {![file isfile $activity/marks.txt]} {
@@ -201,10 +202,17 @@ foreach file [list $netlist $spef $sdc] {
   }
 }
 
-# typical corner, every flavor that a netlist may hold
+# The cells of every flavor that a netlist may hold, at TT or at SS (0.63 V, 100 C),
+# where leakage is largest
+set kit_corner [dict get {typical TT slow SS} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*] {
+    set libs [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]
+    if {![llength $libs]} {
+      puts "FAIL  no $kit_corner library of the $group $vt cells in $lib_dir"
+      exit 1
+    }
+    foreach lib $libs {
       read_liberty $lib
     }
   }
@@ -262,9 +270,9 @@ if {$cells(full) <= 0.0} {
   exit 1
 }
 set ratio_pct [expr {100.0 * $cells(idle) / $cells(full)}]
-puts [format "idle_ratio_pct %.2f (idle %.4f mW over full load %.4f mW, standard cells only)" $ratio_pct $cells(idle) $cells(full)]
+puts [format "idle_ratio_pct %.2f (idle %.4f mW over full load %.4f mW, standard cells only, %s)" $ratio_pct $cells(idle) $cells(full) $kit_corner]
 set ok [expr {$ratio_pct <= $limit_pct}]
 if {!$ok} { incr failures }
-puts [format "%s  idle ratio %.2f%% (at most %s%%)" [expr {$ok ? "pass" : "FAIL"}] $ratio_pct $limit_pct]
+puts [format "%s  idle ratio %.2f%% at %s (at most %s%%)" [expr {$ok ? "pass" : "FAIL"}] $ratio_pct $kit_corner $limit_pct]
 puts "idle ratio: $failures failed"
 exit [expr {$failures > 0}]
