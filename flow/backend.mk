@@ -49,3 +49,5 @@ signoff-command: $(BUILD_DIR)/6_final.gds
 
 signoff-timing: $(BUILD_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR).timing --only slack,electrical,clocks
+
+-include flow/hold.mk

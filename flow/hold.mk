@@ -1,0 +1,24 @@
+# Hold buffers of the final layout by endpoint class and clock
+
+HOLD_CASES := tests/cases/hold_classes
+
+.PHONY: hold-classes hold-classes-case
+
+hold-classes: $(BUILD_DIR)/6_final.odb
+	HOLD_DB=$(BUILD_DIR)/6_final.odb HOLD_SPEF=$(BUILD_DIR)/6_final.spef HOLD_EARLIER=$(BUILD_DIR)/4_1_cts.def \
+	  HOLD_REPORT=$(BUILD_DIR)/reports/hold_classes.rpt \
+	  $(PNR) -log $(LOGS)/hold_classes.log scripts/hold_classes.tcl > /dev/null 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(LOGS)/hold_classes.log | tail -20; exit 1; }
+	@cat $(BUILD_DIR)/reports/hold_classes.rpt
+
+# A buffer in front of a latch and one that drives nothing must stop the table, and
+# the same cells in front of a flop's D and SI pins must pass.
+hold-classes-case:
+	@mkdir -p $(LOGS)
+	! HOLD_DEF=$(HOLD_CASES)/unknown.def HOLD_SDC=$(HOLD_CASES)/case.sdc HOLD_REPORT=$(LOGS)/hold_classes_unknown.rpt \
+	  $(PNR) -log $(LOGS)/hold_classes_unknown.log scripts/hold_classes.tcl > /dev/null 2>&1
+	grep '^FAIL hold1: unknown path kind, launch/QN (register) -> capture/D (?)' $(LOGS)/hold_classes_unknown.log
+	grep '^FAIL hold2: no hold path runs through it' $(LOGS)/hold_classes_unknown.log
+	HOLD_DEF=$(HOLD_CASES)/known.def HOLD_SDC=$(HOLD_CASES)/case.sdc HOLD_REPORT=$(LOGS)/hold_classes_known.rpt \
+	  $(PNR) -log $(LOGS)/hold_classes_known.log scripts/hold_classes.tcl > /dev/null 2>&1
+	grep -E '^(scan_in|unit_internal) ' $(LOGS)/hold_classes_known.rpt
