@@ -24,7 +24,7 @@ LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl flow/units.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow equiv early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
+.PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow equiv equiv-cases early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -79,6 +79,23 @@ ci-flow: $(BUILD_DIR)/ci_check.pass
 equiv: $(BUILD_DIR)/3_2_scan_stitch.odb
 	$(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/equiv
 
+# Equivalence must refuse a reference that reads past the end of an array (the
+# moment FIFO cut to three entries), count every point as undecided when its budget
+# runs out, and fail on a netlist whose pix_tvalid driver is inverted.
+EQUIV_CASES := $(BUILD_DIR)/equiv_cases
+equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
+	@mkdir -p $(EQUIV_CASES)
+	patch -s -o $(EQUIV_CASES)/rpu_moment_fifo.sv rtl/rpu_moment_fifo.sv tests/cases/equiv/fifo_past_end.patch
+	! RTL_FILES="$(patsubst rtl/rpu_moment_fifo.sv,$(EQUIV_CASES)/rpu_moment_fifo.sv,$(RTL_FILES))" \
+	  $(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/past_end > $(EQUIV_CASES)/past_end.log 2>&1
+	grep -A3 '^equivalence: FAIL, the reference holds unknowns' $(EQUIV_CASES)/past_end.log
+	! EQUIV_BUDGET_S=5 $(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/budget \
+	  > $(EQUIV_CASES)/budget.log 2>&1
+	grep -E '^equivalence: .* 0 of [0-9]+ compare points proved, [1-9][0-9]* undecided' $(EQUIV_CASES)/budget.log
+	python3 tests/cases/equiv/flip_port.py $(BUILD_DIR)/3_2_scan_stitch.v $(EQUIV_CASES)/flipped.v
+	! $(EQUIV) $(EQUIV_CASES)/flipped.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/flipped > $(EQUIV_CASES)/flipped.log 2>&1
+	grep -E '^equivalence: [A-Z ]+ \(exit [1-9]\), 0 of' $(EQUIV_CASES)/flipped.log
+
 # constraints and taps of the placed layout
 early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).early \
@@ -131,8 +148,9 @@ handoff-spef: $(BUILD_DIR)/6_final.gds
 handoff: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib handoff-gds handoff-spef
 
 # Each view read once as a top reads it: two copies of the abstract placed, the GDS in
-# KLayout, and each timing model at its own corner. Arguments: the views' folder and
-# the folder for logs. Every read runs even when one before it fails.
+# KLayout, the netlist with its parasitics and constraints, and each timing model at
+# its own corner. Arguments: the views' folder and the folder for logs. Every read
+# runs even when one before it fails.
 define handoff_read
 	@rm -f $(2)/read_slow.txt $(2)/read_fast.txt; status=0; \
 	HANDOFF_LEF=$(1)/$(DESIGN_TOP).lef HANDOFF_NETLIST=$(1)/$(DESIGN_TOP).v \
@@ -142,6 +160,9 @@ define handoff_read
 	  -r scripts/handoff_gds.py > $(2)/read_gds.log 2>&1 || status=1; \
 	grep -E '^(FAIL|pass|note|handoff)' $(2)/read_gds.log; \
 	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_VIEWS=$(1) \
+	    $(PNR) -log $(2)/read_flat_$$corner.log scripts/handoff_flat.tcl > /dev/null 2>&1 || status=1; \
+	  grep -E '^(FAIL|pass|note|handoff)|^Error' $(2)/read_flat_$$corner.log; \
 	  slow_figures=$$(test $$corner = fast && echo $(2)/read_slow.txt); \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(1)/$(DESIGN_TOP)_$$corner.lib HANDOFF_LEF=$(1)/$(DESIGN_TOP).lef \
 	    HANDOFF_FIGURES=$(2)/read_$$corner.txt HANDOFF_SLOW_FIGURES=$$slow_figures \
@@ -225,7 +246,7 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).bench --only lock,design,bench,coverage,mutants
 
 # CI's steps, each run on its own so that one failure does not hide the others
-TEST_STEPS := signoff-bench ci-flow equiv early check-floorplan check-floorplan-case
+TEST_STEPS := signoff-bench ci-flow equiv equiv-cases early check-floorplan check-floorplan-case
 
 test:
 	@passed=0; failed=0; \

@@ -24,8 +24,15 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $out/$::env(DESIGN_TOP)_$corner.lib
 
+# Taps and fillers carry no logic, and fillers have no timing view.
 if {$corner eq "slow"} {
-  write_verilog -remove_cells [list $tap_cell] $out/$::env(DESIGN_TOP).v
+  set physical_cells [list $tap_cell]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match FILLER* [$master getName]]} { lappend physical_cells [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical_cells $out/$::env(DESIGN_TOP).v
   write_sdc $out/$::env(DESIGN_TOP).sdc
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_TOP).lef
 }
