@@ -213,7 +213,9 @@ Review of the changed plan
        the other.
      - medium
      - Pending bits with a four-phase handshake; no event detection during
-       either reset and two cycles after.
+       either reset and two cycles after. The frame count's core side is
+       reset by the fabric reset alone, so its channel is quiet only during
+       that reset, and a core reset neither loses nor adds a frame.
      - ``test=axi_err`` (a whole erroring burst); ``test=fabric_reset``
        (``FRAMES`` stays 0).
    * - P7

@@ -256,7 +256,8 @@ are ignored, and BUSY transfers are treated as IDLE.
      - ``FRAMES``
      - 15:0 RO
      - 0
-     - frames whose last pixel has left, counting on from 0
+     - frames whose last pixel has been transferred since ``hresetn``
+       rose, modulo 2^16, whatever the core resets (section Resets)
 
 Writes that meet
 ~~~~~~~~~~~~~~~~
@@ -303,6 +304,25 @@ domains and every handshake between them.
        the core sees the fabric reset is not committed; the previous one stays.
    * - both
      - Both of the above.
+
+``FRAMES`` counts a frame at the ``core_clk`` edge that transfers its last
+pixel, which is the last pixel of tile row ``tiles_y - 1`` (the one with
+``pix_tlast``), with ``pix_tvalid`` and ``pix_tready`` both high at that edge.
+A read of ``FRAMES`` whose address phase begins two ``core_clk`` cycles and
+three ``hclk`` cycles or more after that edge returns the new count.
+
+A core reset never changes ``FRAMES``, in whatever cycle it enters. The edge
+at which it takes ``pix_tvalid`` low still transfers the pixel that was on the
+port if ``pix_tready`` is high, and a last pixel transferred there is counted
+like any other. A frame whose last pixel is never transferred is never
+counted. For example, if that edge meets the last pixel of the fifth frame
+since ``hresetn`` rose, with ``pix_tready`` high, ``FRAMES`` reads 5 after the
+reset. With ``pix_tready`` low at that edge it reads 4.
+
+Only ``hresetn`` clears ``FRAMES``. A frame whose last pixel is transferred
+while ``hresetn`` is low is not counted. One transferred two ``hclk`` cycles
+and two ``core_clk`` cycles or more after ``hresetn`` rises is counted, and
+one transferred earlier than that may be missed.
 
 An AHB transfer whose address phase comes in the first cycle after
 ``hresetn`` rises, while the slave is still in reset inside, is captured, and

@@ -569,16 +569,26 @@ handshake carries each pending event to ``hclk``, so events that come in
 consecutive core cycles merge into one flag update instead of being lost. The
 frame count uses the same handshake with a small core-side counter of frames
 not yet sent. While either domain is in reset, and for the two cycles after,
-the receiving side follows the synchronizer without detecting events, so a
-reset of one side never invents an event on the other.
+the receiving side follows the synchronizer without detecting flag events, so
+a reset of one side never invents an event on the other.
+
+The frame count must survive a core reset, so its core side is reset by the
+fabric reset as synchronized into the core domain, and not by the core reset.
+The pixel port flags a frame one cycle after the edge that transfers its last
+pixel, and that flag has no reset, because the edge at which a core reset
+takes ``pix_tvalid`` low can still transfer a last pixel. The counter of frames
+not yet sent and the frame request then carry the count to ``hclk`` through
+any core reset, and the fabric side ignores the frame channel only while the
+fabric reset is asserted. A core reset therefore neither loses nor repeats a
+frame, and only the fabric reset clears ``FRAMES``.
 
 Each domain has its own reset pin, ``core_rst_n`` and ``hresetn``, active low.
 The reset synchronizer samples the pin on the domain's clock through two
 stages, so reset enters and leaves the domain on a clock edge, and every port
 handshake changes only after an edge. Its output resets the domain's other
-registers synchronously, because ASAP7's scan flops have no reset pin. It
-forces every clock gate of the domain open, so that a unit whose gate was
-closed sees its reset. Each reset is also synchronized into the other domain,
+registers synchronously (the frame count's core side aside), because ASAP7's
+scan flops have no reset pin. It forces every clock gate of the domain open,
+so that a unit whose gate was closed sees its reset. Each reset is also synchronized into the other domain,
 so a handshake between the domains is abandoned on both sides when either side
 resets. The minimum reset length and what each reset alone does are in the
 interface document.

@@ -213,12 +213,18 @@ def warp_frame(homographies, config, memory):
 # Frames
 
 class FrameModel:
-    """Register state and pose queue carried from one frame to the next."""
+    """Register state, pose queue and frame count carried from one frame to the next.
+
+    FRAMES counts every frame whose last pixel is transferred, modulo 2^16. A frame that
+    run() returns has had its last pixel transferred, even when a core reset enters at
+    that very edge, and a frame cut short by a core reset never reaches run().
+    """
 
     def __init__(self, memory):
         self.memory = memory
         self.registers = Registers()
         self.pose = PosePort()
+        self.frames = 0
 
     def run(self, frame):
         """Configuration, row poses, homographies and pixel stream of one frame."""
@@ -229,9 +235,21 @@ class FrameModel:
             raise ValueError("CTRL.ENABLE is 0, so the frame never starts")
         self.pose.send(split_packets(frame["pose"]))
         homographies, poses = solve_frame(split_rows(frame["depth"]), config, self.pose)
+        pixels = warp_frame(homographies, config, self.memory)
+        self.frames = (self.frames + 1) & 0xFFFF
         return {"config": config, "poses": poses, "homographies": homographies,
-                "pose_error": self.pose.error,
-                "pixels": warp_frame(homographies, config, self.memory)}
+                "pose_error": self.pose.error, "frames": self.frames, "pixels": pixels}
+
+    def core_reset(self):
+        """Registers, status flags and FRAMES stay. Packets sent before the next frame's
+        first depth beat are dropped."""
+        self.pose.queue = []
+
+    def fabric_reset(self):
+        """Registers and flags return to their reset values, and FRAMES to 0."""
+        self.registers = Registers()
+        self.pose.error = False
+        self.frames = 0
 
 
 def run_frames(frames, memory):

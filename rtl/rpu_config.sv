@@ -229,6 +229,7 @@ module rpu_config
   rpu_status_cdc u_status (
     .clk(clk),
     .rst(rst),
+    .fabric_rst_seen(fabric_rst_seen),
     .pose_err(pose_err),
     .axi_err(axi_err),
     .frame_done(frame_done),

@@ -145,12 +145,11 @@ module rpu_pixel_port #(
   assign pix_tuser = out.flags[0];
   assign pix_tlast = out.flags[1];
 
+  // The first edge of a core reset still transfers the pixel on the pins, so
+  // frame_done has no reset and reports that frame too. It is known from the
+  // second reset edge on, once pix_tvalid is.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      frame_done <= 1'b0;
-    end else begin
-      frame_done <= pix_tvalid && pix_tready && out.flags[2];
-    end
+    frame_done <= pix_tvalid && pix_tready && out.flags[2];
   end
 
   assign busy = owed != '0 || pix_tvalid || skid_valid || frame_done;

@@ -1,11 +1,14 @@
 // Status events and levels between core_clk and hclk. Each event channel is
 // a four-phase handshake that carries one pending event at a time, so events
 // that come close together merge into one flag update. Frames use the same
-// channel with a count of frames not yet sent. The busy level goes to hclk
-// through a synchronizer, and the live ENABLE bit comes back as frame_enable.
+// channel with a count of frames not yet sent, and that channel is reset by
+// the fabric reset alone, so a core reset never loses or repeats a frame. The
+// busy level goes to hclk through a synchronizer, and the live ENABLE bit
+// comes back as frame_enable.
 module rpu_status_cdc (
   input  logic clk,
   input  logic rst,
+  input  logic fabric_rst_seen,
   input  logic pose_err,
   input  logic axi_err,
   input  logic frame_done,
@@ -52,15 +55,26 @@ module rpu_status_cdc (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      event_last_q <= '0;
+      event_last_q[1:0] <= '0;
       flag_pending_q <= '0;
-      frames_unsent_q <= '0;
-      request_q <= '0;
+      request_q[1:0] <= '0;
     end else begin
-      event_last_q <= event_in;
+      event_last_q[1:0] <= event_in[1:0];
       flag_pending_q <= (flag_pending_q & ~start[1:0]) | raised[1:0];
+      request_q[1:0] <= (request_q[1:0] | start[1:0]) & ~(request_q[1:0] & ack_seen[1:0]);
+    end
+
+    // The frame channel runs through a core reset. The pixel port reports the
+    // last pixel that the first reset edge still transfers, and a count in
+    // flight must reach FRAMES.
+    if (fabric_rst_seen) begin
+      event_last_q[FRAME] <= 1'b0;
+      frames_unsent_q <= '0;
+      request_q[FRAME] <= 1'b0;
+    end else begin
+      event_last_q[FRAME] <= event_in[FRAME];
       frames_unsent_q <= frames_unsent_q + 3'(raised[FRAME]) - 3'(start[FRAME]);
-      request_q <= (request_q | start) & ~(request_q & ack_seen);
+      request_q[FRAME] <= (request_q[FRAME] | start[FRAME]) & ~(request_q[FRAME] & ack_seen[FRAME]);
     end
   end
 
@@ -90,8 +104,9 @@ module rpu_status_cdc (
   // fabric side
   //
   // While either side is in reset, and for two cycles after, the fabric side
-  // follows the requests without taking events, so a reset of one side never
-  // makes an event on the other.
+  // follows the flag requests without taking events, so a reset of one side
+  // never makes an event on the other. The frame channel's core side does not
+  // reset with the core, so only the fabric reset quiets it.
   logic [1:0] settle_q;
   logic quiet;
   logic [EVENTS-1:0] event_out;
@@ -112,7 +127,8 @@ module rpu_status_cdc (
     ack_q <= request_seen;
   end
 
-  assign event_out = quiet ? '0 : request_seen & ~ack_q;
+  assign event_out[1:0] = quiet ? '0 : request_seen[1:0] & ~ack_q[1:0];
+  assign event_out[FRAME] = !hrst && request_seen[FRAME] && !ack_q[FRAME];
   assign pose_err_event = event_out[0];
   assign axi_err_event = event_out[1];
   assign frame_done_event = event_out[FRAME];

@@ -302,6 +302,36 @@ class PoseRuleTest(unittest.TestCase):
             frame.split_packets(words[:-1])
 
 
+class FrameCountTest(unittest.TestCase):
+    def setUp(self):
+        self.frame, image = flat_frame(2, 1, [IDENTITY])
+        self.model = FrameModel(cases.texel_memory([image]))
+
+    def test_each_frame_counts_once(self):
+        self.assertEqual([self.model.run(self.frame)["frames"] for _ in range(3)], [1, 2, 3])
+
+    def test_core_reset_keeps_the_count(self):
+        self.model.run(self.frame)
+        self.model.pose.send(frame.split_packets(self.frame["pose"]))
+        self.model.core_reset()
+        self.assertEqual(self.model.frames, 1)
+        self.assertEqual(self.model.pose.queue, [])
+        self.assertEqual(self.model.registers.values[frame.CTRL], 1)
+        self.assertEqual(self.model.run(self.frame)["frames"], 2)
+
+    def test_fabric_reset_clears_the_count(self):
+        self.model.run(self.frame)
+        self.model.run(self.frame)
+        self.model.fabric_reset()
+        self.assertEqual(self.model.frames, 0)
+        self.assertEqual(self.model.registers.values, frame.RESET)
+        self.assertEqual(self.model.run(self.frame)["frames"], 1)
+
+    def test_count_wraps_at_16_bits(self):
+        self.model.frames = 0xFFFF
+        self.assertEqual(self.model.run(self.frame)["frames"], 0)
+
+
 class CaseFileTest(unittest.TestCase):
     """Reads every case back, runs the model on it and compares with double precision.
 
