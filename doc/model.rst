@@ -28,8 +28,8 @@ Modules
    * - ``warp.py``
      - per-pixel mapping, seam blend, taps and filter
    * - ``frame.py``
-     - the frame model: registers, depth, pose matching, texel memory and
-       the pixel stream
+     - the frame model: registers, depth, pose matching, texel memory, the
+       pixel stream and the ``FRAMES`` count across both resets
    * - ``schedule.py``
      - the modulo scheduler, the register and slot allocator and the encoder
    * - ``isim.py``
