@@ -146,6 +146,25 @@ previous frame's configuration snapshot has been taken by the solve engine.
 Until then ``depth_tready`` stays low on that beat. After a core reset every
 beat is accepted and dropped until one with ``depth_tuser`` arrives.
 
+At a frame start ``depth_tready`` can be low for three reasons. The first beat
+waits for ``ENABLE`` and the previous snapshot as above, and the port may take
+one more beat before it falls. While the frame's own snapshot is being taken,
+the accumulator does not know the frame's grid yet and can't tell whether a
+tile ends the frame, so it closes the port at the end of every tile until the
+snapshot is complete. Because ``depth_tready`` is registered, it falls once a
+tile's 15th beat has been accepted, unless the 16th follows in the next cycle.
+The snapshot is complete at most 32 core cycles after the first beat is
+accepted: the request takes up to 3 ``hclk`` cycles to arrive, the
+acknowledge up to 2 more and then 3 core cycles to return, and the loaded
+snapshot settles for 8 core cycles before it is committed. Last, the port is
+low whenever the moment FIFO is full.
+
+So a frame whose first beat comes after every pixel of the frames before it
+has left, with ``ENABLE`` written to 1 more than 3 core cycles earlier, finds
+the FIFO empty and has ``depth_tready`` high until its 15th beat has been
+accepted. If it has two or more tiles, the port is open again 32 core cycles
+after its first beat.
+
 Pose stream
 -----------
 

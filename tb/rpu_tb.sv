@@ -235,9 +235,9 @@ module rpu_tb;
   task automatic finish_run();
     int total;
     total = errors + u_check.errors;
-    $display("summary: %0d frames exact, %0d with mismatches, %0d pixels, %0d bursts, %0d error beats, %0d reads dropped at reset, %0d bench errors, %0d pixel errors",
+    $display("summary: %0d frames exact, %0d with mismatches, %0d pixels, %0d bursts, %0d error beats, %0d reads dropped at reset, %0d frame starts checked, %0d bench errors, %0d pixel errors",
              u_check.frames_passed, u_check.frames_failed, u_check.pixels_total, u_mem.bursts,
-             u_mem.error_beats, u_mem.dropped, errors, u_check.errors);
+             u_mem.error_beats, u_mem.dropped, start_checks, errors, u_check.errors);
     if (u_check.frames_passed + u_check.frames_failed == 0) begin
       $display("BENCH FAIL: no frame was compared");
     end else if (total > 0 || u_check.frames_failed > 0) begin
@@ -414,6 +414,7 @@ module rpu_tb;
   logic [31:0] live [REG_COUNT];
   logic [31:0] frame_regs [MAX_FRAMES][REG_COUNT];
   real         last_hreset_release = -1.0e9;
+  real         enable_time = -1.0;
 
   function automatic logic [31:0] reset_value(int index);
     case (index)
@@ -459,6 +460,7 @@ module rpu_tb;
     for (int i = 0; i < REG_COUNT; i++) begin
       live[i] = reset_value(i);
     end
+    enable_time = -1.0;
   endfunction
 
   function automatic bit write_may_wait();
@@ -509,6 +511,11 @@ module rpu_tb;
         lanes = (a.size == 3'd0) ? (4'b0001 << a.addr[1:0]) : (a.size == 3'd1) ? (4'b0011 << {a.addr[1], 1'b0}) : 4'b1111;
         if (a.addr[11:2] < REG_COUNT) begin
           live[a.addr[11:2]] = written(a.addr[11:2], live[a.addr[11:2]], a.data, lanes);
+        end
+        if (!live[1][0]) begin
+          enable_time = -1.0;
+        end else if (enable_time < 0.0) begin
+          enable_time = $realtime;
         end
       end else begin
         assert (waits == 1)
@@ -722,6 +729,49 @@ module rpu_tb;
 
   int frames_queued = 0;
   int frames_judged = 0;
+
+  // depth port at a frame start
+  //
+  // A frame that starts after every pixel before it has left, with ENABLE
+  // set more than 3 cycles earlier, finds the moment FIFO empty. The port
+  // must then stay open until the first tile's 15th beat, and for a frame of
+  // two or more tiles be open again once its snapshot is complete.
+  localparam int SNAPSHOT_CYCLES = 32;
+
+  int     start_beats = -1;
+  longint start_cycle = 0;
+  int     start_tiles = 0;
+  int     start_checks = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !hresetn) begin
+      start_beats = -1;
+    end
+    if (start_beats >= 0) begin
+      if (start_beats < 15) begin
+        assert (depth_tready === 1'b1)
+        else fail($sformatf("depth_tready low %0d cycles into a frame's first tile, after %0d beats",
+                            core_cycle - start_cycle, start_beats));
+      end else if (start_tiles > 1 && core_cycle - start_cycle >= SNAPSHOT_CYCLES) begin
+        assert (depth_tready === 1'b1)
+        else fail($sformatf("depth_tready low %0d cycles after a frame's first beat, after %0d beats",
+                            core_cycle - start_cycle, start_beats));
+      end
+      if (depth_tvalid && depth_tready) begin
+        start_beats++;
+      end
+      if (start_beats >= 24 || (start_tiles == 1 && start_beats >= 16)) begin
+        start_beats = -1;
+        start_checks++;
+      end
+    end
+    if (core_checks && depth_tvalid && depth_tready && depth_tuser && !u_check.active &&
+        u_check.expected.size() == 1 && enable_time >= 0.0 && $realtime - enable_time > 3.5 * period) begin
+      start_beats = 1;
+      start_cycle = core_cycle;
+      start_tiles = frame_tiles(u_check.expected[0].frame);
+    end
+  end
 
   // Writes the frame's registers: the case's own writes, or every
   // configuration register when the frame does not follow the one before.
@@ -1212,6 +1262,8 @@ module rpu_tb;
       replay_small_frames();
       single_tiles_back_to_back(0);
       single_tiles_back_to_back(1);
+      assert (start_checks > 0)
+      else fail("no frame started on an idle unit, so depth_tready at a frame start went unchecked");
     end
     check_status_flags(2'b00, {"end of case ", name});
   endtask
@@ -1374,6 +1426,8 @@ module rpu_tb;
     core_reset_scenario("during pixel output", 2);
     core_reset_scenario("after the first depth beat, before the row-0 pose", 3);
     core_reset_scenario("once ENABLE is cleared and STATUS.BUSY reads 0", 4);
+    assert (start_checks > 0)
+    else fail("no frame started on an idle unit, so depth_tready at a frame start went unchecked");
   endtask
 
   task automatic expect_reset_registers(string what);
