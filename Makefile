@@ -24,7 +24,7 @@ LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl flow/units.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow equiv equiv-cases early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
+.PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow equiv equiv-final equiv-cases early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -79,13 +79,17 @@ ci-flow: $(BUILD_DIR)/ci_check.pass
 equiv: $(BUILD_DIR)/3_2_scan_stitch.odb
 	$(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/equiv
 
+# the same proof for the routed netlist, which sign-off reads; CI's layout stops short of it
+equiv-final: $(BUILD_DIR)/6_final.odb
+	$(EQUIV) $(BUILD_DIR)/6_final.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/equiv_final
+
 # Equivalence must refuse a reference that reads past the end of an array (the
 # moment FIFO cut to three entries), count every point as undecided when its budget
 # runs out, and fail on a netlist whose pix_tvalid driver is inverted.
 EQUIV_CASES := $(BUILD_DIR)/equiv_cases
 equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
 	@mkdir -p $(EQUIV_CASES)
-	patch -s -o $(EQUIV_CASES)/rpu_moment_fifo.sv rtl/rpu_moment_fifo.sv tests/cases/equiv/fifo_past_end.patch
+	patch -s -o - rtl/rpu_moment_fifo.sv tests/cases/equiv/fifo_past_end.patch > $(EQUIV_CASES)/rpu_moment_fifo.sv
 	! RTL_FILES="$(patsubst rtl/rpu_moment_fifo.sv,$(EQUIV_CASES)/rpu_moment_fifo.sv,$(RTL_FILES))" \
 	  $(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/past_end > $(EQUIV_CASES)/past_end.log 2>&1
 	grep -A3 '^equivalence: FAIL, the reference holds unknowns' $(EQUIV_CASES)/past_end.log
@@ -94,7 +98,7 @@ equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
 	grep -E '^equivalence: .* 0 of [0-9]+ compare points proved, [1-9][0-9]* undecided' $(EQUIV_CASES)/budget.log
 	python3 tests/cases/equiv/flip_port.py $(BUILD_DIR)/3_2_scan_stitch.v $(EQUIV_CASES)/flipped.v
 	! $(EQUIV) $(EQUIV_CASES)/flipped.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/flipped > $(EQUIV_CASES)/flipped.log 2>&1
-	grep -E '^equivalence: [A-Z ]+ \(exit [1-9]\), 0 of' $(EQUIV_CASES)/flipped.log
+	grep -E '^equivalence: NOT-EQUIVALENT \(exit 1\), 0 of [0-9]+ compare points proved, [0-9]+ undecided, [1-9][0-9]* different' $(EQUIV_CASES)/flipped.log
 
 # constraints and taps of the placed layout
 early: $(BUILD_DIR)/3_3_detail_place.odb
