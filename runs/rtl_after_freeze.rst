@@ -55,9 +55,9 @@ which the reset takes ``pix_tvalid`` low still transfers the pixel on the
 port. The core reset also cleared the count of frames not yet sent and the
 request in flight, and the ``hclk`` side ignored the frame channel during a
 core reset. With ``pix_tready`` high, a core reset whose first edge came 0
-to 3 cycles after the last pixel's edge lost the frame. The flag now has no reset,
-and the frame channel's core side is reset by the fabric reset as seen in the
-core domain, so only ``hresetn`` clears ``FRAMES``. The interface document
+to 3 cycles after the last pixel's edge lost the frame. The flag now has no
+reset, and the frame channel's core side is reset by the fabric reset as seen
+in the core domain, so only ``hresetn`` clears ``FRAMES``. The interface document
 gives the rule under Resets, with the latency of a count and the window after
 ``hresetn`` rises.
 
@@ -80,9 +80,8 @@ low and random, and moved ``hresetn`` across a last pixel both ways::
 The fabric reset sweep counted every last pixel transferred 5.3 ns or more
 after ``hresetn`` rose and none transferred while it was low or up to 4.3 ns
 after. That fits the interface's rule, which promises a count only from two
-``hclk`` and two ``core_clk`` cycles (6.9 ns) on. The latency
-of a count stayed within two ``core_clk`` and three ``hclk`` cycles in 40
-trials.
+``hclk`` and two ``core_clk`` cycles (6.9 ns) on. The latency of a count
+stayed within two ``core_clk`` and three ``hclk`` cycles in 40 trials.
 
 Results
 -------
@@ -157,8 +156,8 @@ against 31.5 ps for the frozen RTL, with no changed path among the 20 worst
      - 40 pass
    * - Sign-off lock, design, bench, coverage, mutants
      - pass
-     - pass: 12 runs, lines 96.97%, branches 94.0%, mutants 29 of 30 and
-       19 of 20 (control)
+     - pass: 15 of 15 bench items, lines 96.97%, branches 94.0%, mutants
+       29 of 30 and 19 of 20 (control)
    * - Crossings, on the placed layout
      - pass (in the frozen RTL's sign-off)
      - 6 of 6
@@ -178,10 +177,10 @@ What failed or was not run
 
 The solve datapath's unit bench fails, because it still models ``c_sel`` 1
 as the pipe's last result (``FAIL: 1112 mismatches``). A copy with that one
-case deleted passes, and the bench's owner has the change. The configuration
+case deleted from its reference passes. The configuration
 unit's bench fails in its last section, ``transfers right after the fabric
 reset (0)``, on the frozen RTL as well as on these changes. The sign-off
 bench and equivalence ran with the testbench and equivalence scripts of the
 working tree, which held other uncommitted work. Nothing was routed, so
-timing at SS and FF after the clock tree rests on the lead's next build. The
+timing at SS and FF after the clock tree rests on the next full build. The
 FRAMES rule has no directed test in the top-level bench yet.
