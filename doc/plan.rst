@@ -613,6 +613,41 @@ multiplier design and no idle replicas. Synthesis maps to RVT and LVT; SLVT is
 used only where repair needs it and is swapped back by slack after closure, for
 at most 35% of cells.
 
+Four root gates at the top cover the core's branches. Each opens on the
+registered ``active`` of its units, on the valid of the transfer at their
+input and on the core reset, and is closed in every cycle in which none of
+these is 1. ``active`` falls in the cycle after a unit's last work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Branch
+     - Open while
+   * - ``u_cg_acc``
+     - moment accumulator
+     - ``depth_tvalid`` is high, a beat or tile is held in the pin register,
+       skid buffer, beat stage, tile register or moment FIFO, a snapshot
+       request is being raised, or ``depth_tready`` has to fall
+   * - ``u_cg_solve``
+     - pose port and solve engine
+     - a moment record waits at the FIFO head, ``pose_valid`` is high, or a
+       pose packet, row setup, tile or operation is in the engine
+   * - ``u_cg_fetch``
+     - homography buffer, footprint stage and texel cache
+     - a tile's homography or a texel request waits at their input, a row is
+       held or read, the footprint stage has a row, tile or prefetch in hand,
+       the cache has a lookup, fill or burst outstanding, or the warp reports
+       a finished tile
+   * - ``u_cg_warp``
+     - warp lane and pixel port
+     - a tile descriptor waits, texel data returns, or a tile, texel request
+       or pixel is in the lane
+
+So a transfer at a port always finds the gate of the unit behind it open, and
+once the streams are quiet and ``STATUS.BUSY`` reads 0, all four gates are
+closed and stay closed until the next depth beat or pose word.
+
 Floorplan
 ---------
 

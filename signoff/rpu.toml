@@ -18,6 +18,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The root clock gates can only be seen inside the design, which the design's
+# own bench may not reach, so a second bench wraps it and watches them.
+[[extra_bench]]
+top = "rpu_gate_tb"
+files = ["tb/rpu_tb_ahb_master.sv", "tb/rpu_tb_axi_mem.sv", "tb/rpu_tb_depth_driver.sv", "tb/rpu_tb_pixel_checker.sv", "tb/rpu_tb_pose_driver.sv", "tb/rpu_tb.sv", "tb/rpu_gate_tb.sv"]
+plusargs = ["+test=workload", "+test=grid_limits"]
+
 # ports that the interface fixes or ignores
 [[allow]]
 what = "constant_output"

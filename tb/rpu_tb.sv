@@ -852,6 +852,8 @@ module rpu_tb;
   endtask
 
   // The unit is idle once its streams are quiet and STATUS.BUSY reads 0.
+  int quiet_count = 0;
+
   task automatic wait_quiet();
     logic [31:0] status;
     wait_depth_sent();
@@ -862,6 +864,7 @@ module rpu_tb;
     end while (status[2]);
     assert (outstanding == 0)
     else fail($sformatf("STATUS.BUSY reads 0 with %0d texel bursts outstanding", outstanding));
+    quiet_count++;
   endtask
 
   task automatic run_frames(int first, int count, bit literal);
