@@ -21,6 +21,7 @@ set sdc [setting IDLE_SDC constraints/func.sdc]
 set work [setting IDLE_WORK]
 set limit_pct [setting IDLE_LIMIT_PCT 15]
 set corner [setting IDLE_CORNER typical]
+set scope [setting IDLE_SCOPE TOP/rpu_idle_ratio/bench/dut]
 if {$corner ni {typical slow}} { fail "IDLE_CORNER is $corner, not typical or slow" }
 set case_dir [setting IDLE_CASE tests/cases/workload]
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
@@ -132,6 +133,7 @@ set env(IDLE_ACTIVITY) $activity
 set env(IDLE_WORK) $work
 set env(IDLE_LIMIT_PCT) $limit_pct
 set env(IDLE_CORNER) $corner
+set env(IDLE_SCOPE) $scope
 set status [catch {exec sta -no_splash -threads [setting IDLE_THREADS 4] -exit scripts/idle_ratio_power.tcl > $work/power.log 2>@1}]
 set source [open $work/power.log]
 set report [read $source]

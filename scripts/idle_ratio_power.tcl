@@ -77,7 +77,7 @@ proc read_activity {path} {
 # and one toggle on every net high at its opening, so the probe taken at the opening is
 # subtracted and T0 rebuilt.
 proc window_nets {activity name duration} {
-  set dut TOP/rpu_idle_ratio/bench/dut/
+  set dut $::env(IDLE_SCOPE)/
   set probe [dict create]
   set probe_entries 0
   foreach {prefix net t1 tz tx tb tc} [read_activity $activity/${name}_probe.saif] {
