@@ -83,10 +83,68 @@ The check was seen to fail on the two activity folders in
    swapped/ FAIL  the full-load window has no more toggles than the idle window: windows swapped or activity cut short
    truncated/ FAIL  unparsed line in .../full.saif:       (u_acc._0001_ (T0 20952309) (T1 5000
 
+At the slow corner
+------------------
+
+Leakage at SS is about ten times that at TT, so we added the slow corner as a
+setting of the same script (``IDLE_CORNER=slow``, or ``make
+idle-ratio-slow``), which reads the SS libraries (0.63 V, 100 C) in place of
+the TT ones. ``make idle-ratio`` now runs both corners from one simulation and
+fails if either goes over 15%. We ran it on a copy of the frozen RTL's final
+layout (the layout of the sign-off record of the frozen RTL) at commit
+``6faee70``, in 15 minutes::
+
+   idle_ratio_pct 3.11 (idle 0.7912 mW over full load 25.4321 mW, standard cells only, TT)
+   pass  idle ratio 3.11% at TT (at most 15%)
+   idle_ratio_pct 5.33 (idle 1.0939 mW over full load 20.5407 mW, standard cells only, SS)
+   pass  idle ratio 5.33% at SS (at most 15%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power (mW)
+     - Full load, TT
+     - Full load, SS
+     - Idle, TT
+     - Idle, SS
+   * - Clock tree (buffers and clock gates)
+     - 6.619
+     - 5.305
+     - 0.307
+     - 0.317
+   * - Sequential
+     - 11.099
+     - 8.839
+     - 0.201
+     - 0.222
+   * - Combinational
+     - 7.716
+     - 6.399
+     - 0.283
+     - 0.554
+   * - Leakage, all groups
+     - 0.033
+     - 0.357
+     - 0.047
+     - 0.501
+   * - Total standard cells
+     - 25.432
+     - 20.541
+     - 0.791
+     - 1.094
+
+Full-load power falls by a fifth at the lower supply, while idle power rises
+by 38%, almost all of it leakage, which is 46% of the idle figure at SS. The
+limit is judged at SS, the stricter corner, and is met with a wide margin.
+``make idle-ratio-slow``, with its own simulation, gave the same figures,
+and ``make idle-ratio-case`` still turned down both spoiled folders.
+
 Not checked
 -----------
 
 * Glitch power, since the simulation has no delays.
-* The SRAMs, whose power rests on their typical-only view, and which are left
-  out of the ratio.
+* The SRAMs, whose power rests on their typical-only view at both corners,
+  and which are left out of the ratio.
+* The clocks run at their nominal periods at SS too, and the activity is the
+  same zero-delay simulation at both corners.
 * Activity of the scan inputs, which are held at 0 as in functional mode.
