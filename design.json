@@ -86,6 +86,7 @@
       "+test=axi_err",
       "+test=pose_drop",
       "+test=core_reset",
+      "+test=frame_count",
       "+test=fabric_reset",
       "+test=reset_sweep",
       "+test=config"

@@ -1527,8 +1527,8 @@ module rpu_tb;
   endtask
 
   // The reset lands a few cycles after a frame's last pixel, while its
-  // frame count crosses to hclk. The count may keep or lose that frame, but
-  // never gains two.
+  // frame count crosses to hclk. A core reset alone keeps the count, and a
+  // fabric reset clears it, the frame included.
   task automatic status_sweep(bit core, bit fabric, int steps, int stride);
     for (int step = 0; step < steps; step += stride) begin
       int k;
@@ -1551,17 +1551,86 @@ module rpu_tb;
       hclk_wait(24);
       read_frames(after);
       if (fabric) begin
-        assert (after == 0 || after == 1)
+        assert (after == 0)
         else fail($sformatf("FRAMES reads %0d after a fabric reset %0d cycles after a frame's end", after, step));
       end else begin
-        assert (after == count_before || after == ((count_before + 1) & 16'hFFFF))
-        else fail($sformatf("FRAMES went from %0d to %0d over a frame and a core reset", count_before, after));
-        if (after == count_before) begin
-          $display("NOTE: the core reset %0d cycles after the last pixel lost the frame from FRAMES", step);
-        end
+        assert (after == ((count_before + 1) & 16'hFFFF))
+        else fail($sformatf("FRAMES went from %0d to %0d over a frame and a core reset %0d cycles after its end",
+                            count_before, after, step));
       end
     end
     judged_frame(take_frame());
+  endtask
+
+  // A core reset enters around the transfer of a frame's last pixel. The
+  // pixel is held on the port until edge R, and the reset pin falls in the
+  // cycle that ends at edge R + offset. FRAMES must count the frame exactly
+  // when that pixel was transferred, whichever edge took it.
+  int last_pixel_kept = 0;
+  int last_pixel_lost = 0;
+
+  task automatic last_pixel_reset(int offset, bit let_go);
+    int k;
+    int count_before;
+    int count_after;
+    bit transferred;
+    string outcome;
+    k = take_frame();
+    read_frames(count_before);
+    configure(k, 1);
+    last_config = k;
+    u_check.hold_last = 1;
+    push_frame(k, 1);
+    while (!(u_check.active && u_check.judged && u_check.index == u_check.count - 1 && pix_tvalid === 1'b1)) begin
+      core_wait(1);
+    end
+    core_wait(4);
+    transferred = 0;
+    fork
+      begin
+        repeat (7) @(posedge core_clk);
+        u_check.hold_last = !let_go;
+      end
+      begin
+        repeat (40) begin
+          @(posedge core_clk);
+          if (pix_tvalid === 1'b1 && pix_tready === 1'b1) transferred = 1;
+        end
+      end
+      begin
+        repeat (6 + offset) @(posedge core_clk);
+        reset_pulse(1, 0, k, 0, 0.3, 0, 12'h0, 32'h0);
+      end
+    join
+    u_check.hold_last = 0;
+    wait_depth_sent();
+    while (!u_pose.idle()) core_wait(1);
+    hclk_wait(16);
+    read_frames(count_after);
+    outcome = transferred ? "transferred" : "not transferred";
+    if (!let_go) outcome = {outcome, " with pix_tready held low"};
+    $display("core reset into the cycle before edge %0d from the last pixel's release: %s, FRAMES %0d to %0d",
+             offset, outcome, count_before, count_after);
+    assert (count_after == ((count_before + int'(transferred)) & 16'hFFFF))
+    else fail($sformatf("FRAMES went from %0d to %0d over a core reset at edge %0d from a last pixel that was %s",
+                        count_before, count_after, offset, outcome));
+    if (transferred) last_pixel_kept++;
+    else last_pixel_lost++;
+    judged_frame(take_frame());
+  endtask
+
+  task automatic test_frame_count();
+    u_check.ready_pct = 90;
+    open_case("reset");
+    initial_reset();
+    judged_frame(take_frame());
+    for (int offset = -3; offset <= 2; offset++) begin
+      last_pixel_reset(offset, 1);
+    end
+    last_pixel_reset(0, 0);
+    assert (last_pixel_kept > 0 && last_pixel_lost > 0)
+    else fail($sformatf("the resets around the last pixel left it transferred %0d times and not %0d times",
+                        last_pixel_kept, last_pixel_lost));
   endtask
 
   task automatic test_fabric_reset();
@@ -1961,6 +2030,7 @@ module rpu_tb;
       "axi_err": test_axi_err();
       "pose_drop": test_pose_drop();
       "core_reset": test_core_reset();
+      "frame_count": test_frame_count();
       "fabric_reset": test_fabric_reset();
       "reset_sweep": test_reset_sweep();
       "config": test_config();

@@ -15,6 +15,7 @@ module rpu_tb_pixel_checker #(
   // settings written by the bench
   int          ready_pct = 100;
   bit          force_ready = 0;
+  bit          hold_last = 0;
   int unsigned rng = 32'h0F1E_2D3C;
   real         drive_delay = 0.2;
   string       case_dir = "";
@@ -223,6 +224,9 @@ module rpu_tb_pixel_checker #(
 
     #(drive_delay);
     tready = force_ready || (ready_pct >= 100) || ((next_random() % 100) < ready_pct);
+    if (hold_last && active && judged && index == count - 1) begin
+      tready = 1'b0;
+    end
   end
 
 endmodule
