@@ -1,14 +1,18 @@
 Integration notes
 =================
 
-``rpu`` is one flat hard block with two clock domains. The chip carries two
-copies, one per eye. These notes are for the team that places it at the top
-level. The ports, registers and reset behaviour are in the interface document.
+``rpu`` is one flat hard block with two clock domains, and the chip carries two
+copies of it, one per eye. These notes are for the team that places and times
+it at the top level. The ports, registers and reset behaviour are in the
+interface document. The figures below come from the last whole sign-off of the
+frozen RTL, or from the make target that each table names, run on the same
+layout at commit ``71c20d1``, so they can be renewed with the same commands.
 
 Hand-off views
 --------------
 
-``make handoff`` builds these from a clean checkout into ``build/handoff/``.
+``make handoff`` writes these into ``build/rpu/handoff/`` from the final
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -18,23 +22,178 @@ Hand-off views
      - Note
    * - Layout
      - ``rpu.gds``
-     - cells and macros merged; the SRAMs are black boxes with their pins
+     - cells and macros merged into the top cell ``rpu``, with the SRAMs as
+       empty cells
    * - Abstract
      - ``rpu.lef``
-     - pins on the block's edges, power pins on M9
+     - pins on the block's edges, supply pins on M9, every layer blocked
    * - Timing
      - ``rpu_slow.lib``, ``rpu_fast.lib``
-     - each written in a session with one corner loaded, with the routed
-       parasitics and no driving cells at the ports
+     - one corner a session, propagated clocks, routed parasitics, no port
+       drivers
    * - Netlist
      - ``rpu.v``
-     - with scan inserted
+     - with scan, without taps and fillers
    * - Parasitics
      - ``rpu.spef``
-     - extracted from the routed block; ASAP7 has one set of RC rules
+     - the layout tool's extraction, from ASAP7's one set of RC rules
    * - Constraints
      - ``rpu.sdc``, ``rpu_shift.sdc``
-     - functional mode as read by the timing model, and scan shift
+     - functional mode as the models were written from it, and scan shift
+
+The timing models give their delay arcs (clock to output and the clock tree
+paths) without the block's 5% derate, and the top's own cell derate adds it
+back. Their setup and hold checks already hold the block's derates. The 33
+pins without an arc are the 21 constant outputs (``hresp``, the two top pixel
+bits and the fixed texel address, length, size and burst bits), the 10 inputs
+that the block ignores (``hburst``, ``hprot``, ``htrans[0]``, ``tex_rlast``,
+``tex_rresp[0]``), and ``scan_en`` and ``scan_mode``, which the functional mode
+holds at 0.
+
+Placement
+---------
+
+The block is 227.664 um wide and 151.2 um high. Each interface has its pins
+on the edge that faces its neighbour, as thin shapes on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - South, west part
+     - M5
+     - ``core_clk``, ``core_rst_n``
+   * - West, north half
+     - M4
+     - ``hclk``, ``hresetn`` and the AHB-Lite slave
+   * - West, second quarter from the south
+     - M4
+     - pose stream
+   * - West, south quarter
+     - M4
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - North, west half
+     - M5
+     - depth stream
+   * - North, east half
+     - M5
+     - texel read master
+   * - East
+     - M4
+     - pixel stream
+
+The abstract blocks every layer from M1 to M9 over the whole block, so the
+top routes around it and places nothing over it. A mirrored copy must sit half
+a track pitch off the unmirrored one to keep its M5 pins on the top's tracks.
+With the platform's tracks, an unmirrored copy goes at an x that is a multiple
+of 0.048 um and a copy mirrored about the y axis (``MY``) at 0.024 um past
+one. Every copy needs a y that is a multiple of 0.048 um for its M4 pins.
+OpenROAD's ``place_macro`` snaps both, as in our check below, where the
+right-hand copy went to x = 257.688 um.
+
+The supply pins are vertical M9 stripes, 1.6 um wide at a pitch of 10.8 um,
+20 for ``VDD`` and 21 for ``VSS``, running from y = 2.151 um to 149.049 um.
+They stop short of the die edge, so the top reaches them from above, through
+V9 from the pad layer or its bumps, and should land on every stripe.
+
+Clocks
+------
+
+The top balances its tree to the block's insertion delay, which is the mean
+arrival at the block's registers from its clock pin. With the top's own flops
+clocked that much after the block's clock pin, the port budgets below hold as
+the block used them. For example, at SS the register that drives
+``depth_tdata`` should see its clock edge 334.5 ps after the edge at the
+block's ``core_clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``hclk`` SS
+     - ``hclk`` FF
+   * - Mean insertion delay at the registers
+     - 334.5
+     - 203.6
+     - 73.5
+     - 42.7
+   * - Model's clock tree path, earliest to latest
+     - 299.6 to 356.3
+     - 183.7 to 220.2
+     - 55.1 to 61.3
+     - 33.2 to 37.9
+
+The mean insertion delays come from the last whole sign-off (figures
+``clock_arrival_*``), and the models' tree paths from ``make handoff-read``.
+The latest ``core_clk`` arrival in the block is an SRAM's clock pin. Sign-off
+measured 14.1 ps of skew among the registers on port paths and 20.7 ps over
+the whole tree.
+
+Interface budgets
+-----------------
+
+Every input is captured by a register at the pin and every output leaves a
+register. The budgets are the input and output delays of the functional
+constraints, counted from the mean clock arrival at the block's registers, so
+the block takes the rest of the period. The slack is the worst of the
+interface's port paths in the block, setup at SS and hold at FF, with the
+block's own constraints and the hand-off SPEF (``make handoff-budgets``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay, max (ps)
+     - Output delay, max (ps)
+     - Setup slack in, out (ps)
+     - Hold slack in, out (ps)
+   * - Depth stream
+     - ``core_clk``
+     - 376
+     - 376
+     - 131.1, 296.5
+     - 23.1, 63.8
+   * - Texel read master
+     - ``core_clk``
+     - 470
+     - 470
+     - 114.3, 166.8
+     - 19.5, 44.3
+   * - Pose stream
+     - ``core_clk``
+     - 424
+     - 424
+     - 79.9, 181.9
+     - 15.2, 92.0
+   * - Pixel stream
+     - ``core_clk``
+     - 330
+     - 330
+     - 104.3, 293.1
+     - 26.2, 37.6
+   * - AHB-Lite slave
+     - ``hclk``
+     - 1250
+     - 1250
+     - 864.5, 948.6
+     - 16.0, 58.2
+   * - Scan
+     - either
+     - 20% of the period
+     - 20% of the period
+     -
+     -
+
+Every minimum delay is 0, and the ports are timed with a ``BUFx2`` driver and
+10 fF of load. The top can spend the setup slack on its own wires. The hold
+slack on the inputs is only 15 to 26 ps at FF, so a register of the top that
+sends to the block must not be clocked that much earlier than the insertion
+delay above.
 
 Clocks and resets
 -----------------
@@ -42,7 +201,8 @@ Clocks and resets
 ``core_clk`` (1.0625 GHz) and ``hclk`` (400 MHz) are asynchronous, and the
 block synchronizes everything between them. Each reset must be held for at
 least 32 core cycles and 8 fabric cycles with both clocks running, because the
-reset synchronizers sample their pins on the clock.
+reset synchronizers sample their pins on the clock. The testbench holds each
+reset for 32 core cycles.
 
 The texel fabric must be reset together with ``core_rst_n``. A texel read in
 flight can't be abandoned, since AXI has no abort, and beats that return after
@@ -57,13 +217,86 @@ The depth and pose sources must keep to the ordering rules of the interface
 document. In particular, a pose packet for a row must not be sent before the
 first depth beat of its frame, which any late-latching pose source does. The
 pixel stream leaves in tile order with ``pix_tlast`` at the end of each tile
-row; the compositor reorders it.
+row, and the compositor reorders it.
 
 Power
 -----
 
-Static IR drop is held to 2% per rail inside the block, with each SRAM taken at
-2.0 mW. The top level's own drop adds to it, so the chip's budget must leave
-the block its 2%. Idle standard-cell power, with clocks running and no stream
-traffic, is held to 15% of full load; the idle-ratio script measures it on
-the final netlist.
+The block may drop at most 2% of the supply on each rail inside itself, and
+the top's own drop comes on top, so the chip's budget must leave the block
+its 2%. Sign-off fed each rail at every M9 pin stripe over its full length,
+with each SRAM taken at 2.0 mW, and measured 0.65% on ``VDD`` (4.5 mV) and
+0.63% on ``VSS``. A top that feeds the stripes at a few bumps only will see
+more, since M9 is thin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - Standard cells
+     - SRAMs
+     - Run
+   * - Workload at TT, whole run
+     - 22.4
+     - 45.9
+     - last whole sign-off (``power_mw`` 68.3)
+   * - Full load at TT
+     - 25.4
+     - 29.9
+     - ``make idle-ratio``
+   * - Idle at TT, clocks running
+     - 0.79
+     - 1.29
+     - ``make idle-ratio``
+   * - Idle at SS (0.63 V, 100 C), clocks running
+     - 1.09
+     - 1.29
+     - ``make idle-ratio``
+
+Idle standard-cell power is held to 15% of full load, and is judged at SS
+(5.3%) rather than at TT (3.1%), because leakage is largest there. The idle
+ratio script and how the top runs it are described in its own document.
+
+The SRAM's typical view
+-----------------------
+
+The SRAM macro (``fakeram_256x64``) has a typical Liberty view only, which
+serves every corner with a 10% derate. Every slack into or out of an SRAM,
+every power figure that counts the SRAMs, and their 2.0 mW in the drop
+analysis rest on that view. The SRAM has no layout, so it is an empty cell in
+the GDS and a black box in DRC and LVS, and the top must merge the memory's
+own layout.
+
+What was read
+-------------
+
+``make handoff-read`` reads each view once in the tool that a top would use,
+and ``make handoff-compare`` compares the models' port arcs with the block's
+own timing. The hand-off views record has the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read in
+     - Checked
+   * - ``rpu.lef``
+     - the layout tool (OpenROAD commands)
+     - size against the outline, pins against the netlist's ports, pin
+       layers and edges, two copies placed, one mirrored, pins on tracks
+   * - ``rpu.gds``
+     - KLayout
+     - one top cell ``rpu``, its box against the abstract, M1 to M9 and V1 to
+       V8 drawn, a label for every pin, ten SRAM instances
+   * - ``rpu.v``, ``rpu.spef``, ``rpu.sdc``
+     - the layout tool's timer, flat, each corner
+     - links, every loaded net annotated, no constraint matching nothing,
+       setup met at SS and hold at FF
+   * - ``rpu_slow.lib``, ``rpu_fast.lib``
+     - the layout tool's timer, each at its own corner, in a top of two
+       copies
+     - pins against the abstract, clock tree paths, 17 ports of each copy
+       timed, the fast model faster than the slow one, port arcs within 2 ps
+       of the block's
+
+``rpu_shift.sdc`` was not read at a top, and no top was routed to the pins.
