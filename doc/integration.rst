@@ -90,7 +90,7 @@ a track pitch off the unmirrored one to keep its M5 pins on the top's tracks.
 With the platform's tracks, an unmirrored copy goes at an x that is a multiple
 of 0.048 um and a copy mirrored about the y axis (``MY``) at 0.024 um past
 one. Every copy needs a y that is a multiple of 0.048 um for its M4 pins.
-OpenROAD's ``place_macro`` snaps both, as in our check below, where the
+``place_macro`` snaps both, as in our check below, where the
 right-hand copy went to x = 257.688 um.
 
 The supply pins are vertical M9 stripes, 1.6 um wide at a pitch of 10.8 um,
@@ -252,6 +252,10 @@ more, since M9 is thin.
      - 1.09
      - 1.29
      - ``make idle-ratio``
+
+The sign-off figure for the SRAMs includes the 2.0 mW that it adds to each of
+the ten for the drop analysis, and the idle-ratio figures take the SRAMs from
+their Liberty view alone.
 
 Idle standard-cell power is held to 15% of full load, and is judged at SS
 (5.3%) rather than at TT (3.1%), because leakage is largest there. The idle
