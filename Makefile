@@ -144,10 +144,15 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(BUILD_DIR)/6_final.gds
 
 handoff-gds: $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 
-handoff-spef: $(BUILD_DIR)/6_final.gds
+$(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-	cp constraints/shift.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+	cp $(BUILD_DIR)/6_final.spef $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff-spef: $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
 
 handoff: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib handoff-gds handoff-spef
 
@@ -176,7 +181,7 @@ define handoff_read
 	exit $$status
 endef
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),_slow.lib _fast.lib .gds)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),_slow.lib _fast.lib .gds .spef)
 
 handoff-read: $(HANDOFF_VIEWS)
 	@mkdir -p $(LOGS)
