@@ -205,8 +205,6 @@ module rpu_solve_datapath_tb;
   // Scoreboard
   logic [23:0] pipe_expect [0:5];
   logic [5:0]  pipe_pending;
-  logic [23:0] own_last;
-  logic        own_known = 1'b0;
   logic [28:0] rcp_expect [0:5];
   logic [5:0]  rcp_pending;
   logic [1:0]  rcp_slot_pending [0:5];
@@ -225,7 +223,6 @@ module rpu_solve_datapath_tb;
     rcp_issue = 1'b0;
     pipe_pending = '0;
     rcp_pending = '0;
-    own_last = '0;
     exponent_model = '0;
     zero_model = '0;
     {a_sel, b_sel, c_sel, neg, shift, dyn, pred, slot} = '0;
@@ -349,9 +346,6 @@ module rpu_solve_datapath_tb;
       a_sel = 3'($urandom);
       b_sel = 3'($urandom);
       c_sel = 3'($urandom);
-      if (!own_known && c_sel == 3'd1) begin
-        c_sel = 3'd0;
-      end
       neg = 1'($urandom);
       shift = 6'($urandom);
       dyn = 1'($urandom);
@@ -374,14 +368,9 @@ module rpu_solve_datapath_tb;
         int k;
         logic execute;
         case (c_sel)
-          3'd1: addend = own_last;
           3'd4, 3'd5, 3'd6, 3'd7: addend = bypass[c_sel[1:0]];
           default: addend = '0;
         endcase
-        if (pipe_pending[5]) begin
-          own_last = pipe_expect[5];
-          own_known = 1'b1;
-        end
         k = int'(shift) - (dyn ? int'(exponent_in[slot]) : 0);
         if (k < 0) begin
           k = 0;
