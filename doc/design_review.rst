@@ -37,7 +37,7 @@ First review
      - Seam-band corners mapped through the neighbour's homography too,
        blocks pinned while a tile needs them, valid only when fully written,
        largest holding footprint stated (57 x 25 texels).
-     - ``test=footprint`` (near and far tiles bit-exact, oversized footprint
+     - ``test=geometry`` (near and far tiles bit-exact, oversized footprint
        stalls without corruption).
    * - R3
      - A 128-bit fill beat held as one entry needs two banks in one cycle and
@@ -53,7 +53,7 @@ First review
      - high
      - The engine's copy taken at the frame's first tile; the warp's
        configuration carried with each row in the homography buffer.
-     - ``test=seams`` (base, stride, intrinsics, grid and seam changed every
+     - ``test=geometry`` (base, stride, intrinsics, grid and seam changed every
        frame).
    * - R5
      - Clock gates shut during reset leave idle units' valids unknown.
@@ -119,7 +119,7 @@ Second review
      - high
      - The warp's demand request replaces any occupant of its blocks' entries;
        the blocks of one 2 x 2 footprint never share an entry.
-     - ``test=footprint`` (oversized footprint).
+     - ``test=geometry`` (oversized footprint).
    * - S2
      - Empty and singular tiles have no defined homography.
      - high
@@ -133,14 +133,16 @@ Second review
      - The engine copies the pending snapshot only at the next frame's first
        tile; the accumulator holds the next frame's first beat until the
        pending snapshot is taken.
-     - ``test=seams``.
+     - ``test=geometry``.
    * - S4
      - The first AHB write after a fabric reset completes while the slave is
        still in reset inside, and is lost.
      - medium
      - The address phase is captured during reset (masters drive IDLE then),
        and its data phase is held until the slave leaves reset.
-     - ``test=fabric_reset``.
+     - Open: the configuration slave's unit bench fails, because the next
+       edge in reset drops the held data phase. ``test=fabric_reset``
+       rewrites ``FX`` with its reset value, so it can't tell.
    * - S5
      - After a core reset between a frame's first depth beat and its row-0
        pose, poses can stay a frame behind with no flag.
@@ -217,7 +219,8 @@ Review of the changed plan
        reset by the fabric reset alone, so its channel is quiet only during
        that reset, and a core reset neither loses nor adds a frame.
      - ``test=axi_err`` (a whole erroring burst); ``test=fabric_reset``
-       (``FRAMES`` stays 0).
+       (``FRAMES`` stays 0); ``test=frame_count`` (core reset stepped
+       across a frame's last pixel); ``test=reset_sweep``.
    * - P7
      - With ``tex_rready`` always high, each bank's fill queue must hold 16
        words or more, 4,096 flops in all.
@@ -232,13 +235,13 @@ Review of the changed plan
      - low
      - The footprint stage never waits for a pin of its own tile; the limit is
        restated as 57 x 25 texels.
-     - ``test=footprint``.
+     - ``test=geometry``.
    * - P9
      - A one-bit frame parity lets frame f+2 hit a block left by frame f.
      - low
      - Entries of a frame's parity are invalidated when the footprint stage
        starts that frame.
-     - ``test=seams`` (source base changed between frames).
+     - ``test=geometry`` (source base changed between frames).
    * - P10
      - One pipe can't reach II of 60.
      - low
