@@ -81,11 +81,12 @@ relaxed = [item for item in report["assumes"] if "dont_care" in item]
 passed = status == 0 and report["exit_code"] == 0 and verdict == "EQUIVALENT" and not relaxed
 proved = report["comparison"]["compare_points_compared"] if passed else 0
 undecided = points - proved - different
-print(f"equivalence: {verdict} (exit {status}), {proved} of {points} compare points proved, "
-      f"{undecided} undecided, {different} different, {report['resources']['wall_s']:.0f} s")
+result = "pass" if passed and proved == points else "FAIL"
+print(f"equivalence: {result}, {proved} of {points} compare points proved, {undecided} undecided, "
+      f"{different} different, {report['resources']['wall_s']:.0f} s ({verdict}, exit {status})")
 for item in relaxed:
     print(f"equivalence: FAIL, the job took {item}")
-if not (passed and proved == points):
+if result == "FAIL":
     if report["why"]:
         print(f"equivalence: {report['why']}")
     sys.exit(1)
