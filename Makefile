@@ -95,10 +95,10 @@ equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
 	grep -A3 '^equivalence: FAIL, the reference holds unknowns' $(EQUIV_CASES)/past_end.log
 	! EQUIV_BUDGET_S=5 $(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/budget \
 	  > $(EQUIV_CASES)/budget.log 2>&1
-	grep -E '^equivalence: .* 0 of [0-9]+ compare points proved, [1-9][0-9]* undecided' $(EQUIV_CASES)/budget.log
+	grep -E '^equivalence: FAIL, 0 of [0-9]+ compare points proved, [1-9][0-9]* undecided' $(EQUIV_CASES)/budget.log
 	python3 tests/cases/equiv/flip_port.py $(BUILD_DIR)/3_2_scan_stitch.v $(EQUIV_CASES)/flipped.v
 	! $(EQUIV) $(EQUIV_CASES)/flipped.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/flipped > $(EQUIV_CASES)/flipped.log 2>&1
-	grep -E '^equivalence: NOT-EQUIVALENT \(exit 1\), 0 of [0-9]+ compare points proved, [0-9]+ undecided, [1-9][0-9]* different' $(EQUIV_CASES)/flipped.log
+	grep -E '^equivalence: FAIL, 0 of [0-9]+ compare points proved, [0-9]+ undecided, [1-9][0-9]* different' $(EQUIV_CASES)/flipped.log
 
 # constraints and taps of the placed layout
 early: $(BUILD_DIR)/3_3_detail_place.odb

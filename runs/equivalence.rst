@@ -80,10 +80,9 @@ netlists are proved.
 The compare points are the 118 outputs, the 750 input pins of the ten SRAMs
 and 459 inputs of sequential cells, as the reference counts them. The RTL
 changed in between (queue reads, the solve pipes' addend and the frame
-counter), so the counts differ. The script prints one line for each run, and
-only a proof of the whole job counts any point as proved::
-
-   equivalence: EQUIVALENT (exit 0), 1327 of 1327 compare points proved, 0 undecided, 0 different, 37 s
+counter), so the counts differ. The script prints one line for each run,
+here 1,327 of 1,327 compare points proved, 0 undecided and 0 different, and
+only a proof of the whole job counts any point as proved.
 
 The register bits that sign-off leaves undecided
 ------------------------------------------------
