@@ -281,8 +281,9 @@ clean:
 -include scripts/checks_b.mk
 
 # make -k signoff: the sign-off command and the project's own checks of the final
-# layout, each run even when the other fails
-OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case
+# layout and its hand-off views, each run even when another fails
+OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \
+  handoff handoff-read handoff-read-case handoff-compare handoff-compare-case
 own-checks: $(OWN_CHECKS)
 signoff: signoff-command own-checks
 .PHONY: own-checks signoff-command $(OWN_CHECKS)
