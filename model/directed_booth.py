@@ -1,12 +1,4 @@
-"""Writes tests/cases/booth, a frame whose solve operands reach the top Booth digit -1 in pipe 1.
-
-The top radix-4 digit of a multiplier operand is -1 when its bits 23:21 are 101, that is for
-operands from -0.75 to -0.5 of full scale. The scenes of the other cases never put such an
-operand on pipe 1, so a fault in that digit's partial product went unseen. We search seeded
-frames of steep and sparse tiles, run the committed microcode on each in the instruction-level
-simulator, and keep the first frame whose pixels change when pipe 1 forms that partial product
-wrongly (as a + 2a in place of a).
-"""
+"""Writes tests/cases/booth, a frame whose solve operands reach pipe 1's top Booth digit -1."""
 
 import contextlib
 import math
@@ -121,6 +113,9 @@ def candidate(seed):
 
 
 def main():
+    # The top digit is -1 for multipliers from -0.75 to -0.5 of full scale, which no other
+    # case gives pipe 1. We keep the first seed that reaches it and whose pixels change
+    # when that digit's partial product is wrong.
     program = ucode.read_generated(PACKAGE, ROM)[PIPES]
     for seed in range(SEEDS):
         frame_input, image = candidate(seed)
