@@ -81,6 +81,8 @@ module rpu_config
   logic        ready_q;
   logic [31:0] rdata_q;
   logic        request;
+  logic        request_q;
+  logic        sample;
 
   // BUSY transfers count as IDLE.
   assign request = hsel && htrans[1];
@@ -90,9 +92,16 @@ module rpu_config
   // that transfer is then held with hreadyout low until hrst falls. In reset
   // it is sampled whatever hready says, because masters drive IDLE then, and
   // this clears the phase and raises hreadyout even on a bus that returns
-  // hreadyout as hready.
+  // hreadyout as hready. The one exception is the edge after a request, so
+  // that the reset's last edge can't sample over a transfer just captured.
   always_ff @(posedge hclk) begin
-    if (hready || hrst) begin
+    request_q <= request;
+  end
+
+  assign sample = hready || (hrst && !request_q);
+
+  always_ff @(posedge hclk) begin
+    if (sample) begin
       data_valid_q <= request;
       data_write_q <= hwrite;
       data_addr_q <= haddr;
@@ -101,7 +110,7 @@ module rpu_config
   end
 
   always_ff @(posedge hclk) begin
-    if (hready || hrst) begin
+    if (sample) begin
       ready_q <= !(request && (!hwrite || hold || hrst));
     end else if (data_valid_q && !ready_q && !hrst) begin
       ready_q <= !data_write_q || !hold;
