@@ -140,9 +140,9 @@ Second review
      - medium
      - The address phase is captured during reset (masters drive IDLE then),
        and its data phase is held until the slave leaves reset.
-     - Open: the configuration slave's unit bench fails, because the next
-       edge in reset drops the held data phase. ``test=fabric_reset``
-       rewrites ``FX`` with its reset value, so it can't tell.
+     - ``test=fabric_reset`` and ``test=reset_sweep`` (a write of ``FX``
+       other than its reset value, read back); the configuration slave's
+       unit bench.
    * - S5
      - After a core reset between a frame's first depth beat and its row-0
        pose, poses can stay a frame behind with no flag.

@@ -901,6 +901,10 @@ module rpu_tb;
     core_wait(8);
   endtask
 
+  // The write captured at the release of hresetn stores a value that differs
+  // from FX's reset value, so that the read-back shows whether it took effect.
+  localparam logic [31:0] CAPTURED_FX = 32'h0005_DD00;
+
   int stale_beats = 0;
 
   // Pushes what an upstream that was not reset keeps sending: depth beats
@@ -1458,7 +1462,7 @@ module rpu_tb;
     end else begin
       $display("fabric reset during pixel output, frame %0d", k);
     end
-    reset_pulse(0, 1, 0, 0, 0.4, 1, REG_FX, frame_regs[next_frame][5]);
+    reset_pulse(0, 1, 0, 0, 0.4, 1, REG_FX, CAPTURED_FX);
     expect_reset_registers("after a fabric reset");
     wait_frames_checked();
 
@@ -1489,7 +1493,7 @@ module rpu_tb;
       push_frame(k, 0);
       wait_tuser_accepted(started + 1);
       core_wait(step);
-      reset_pulse(core, fabric, k, (step / stride) % 2 == 1, sweep_phase(step), fabric, REG_FX, frame_regs[next_frame][5]);
+      reset_pulse(core, fabric, k, (step / stride) % 2 == 1, sweep_phase(step), fabric, REG_FX, CAPTURED_FX);
       wait_depth_sent();
       while (!u_pose.idle()) core_wait(1);
       if (fabric) begin
@@ -1519,7 +1523,7 @@ module rpu_tb;
       push_frame(k, 1);
       wait_tuser_accepted(started + 1);
       core_wait(step);
-      reset_pulse(0, 1, k, 0, sweep_phase(step), 1, REG_FX, frame_regs[k][5]);
+      reset_pulse(0, 1, k, 0, sweep_phase(step), 1, REG_FX, CAPTURED_FX);
     end
     wait_frames_checked();
     wait_quiet();
@@ -1543,7 +1547,7 @@ module rpu_tb;
       push_frame(k, 1);
       while (u_check.frames_passed + u_check.frames_failed == done) core_wait(1);
       core_wait(step);
-      reset_pulse(core, fabric, k, 0, sweep_phase(step), fabric, REG_FX, frame_regs[next_frame][5]);
+      reset_pulse(core, fabric, k, 0, sweep_phase(step), fabric, REG_FX, CAPTURED_FX);
       if (core) begin
         wait_depth_sent();
         while (!u_pose.idle()) core_wait(1);
