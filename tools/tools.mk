@@ -32,6 +32,11 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 CTS_OPTIONS := -max_skew 30
 export CTS_OPTIONS
 
+# Hold repair: without -hold_missed_only the repair also pads ends that already meet
+# -hold_margin. The layout's cts.tcl and global_route.tcl pass these options on.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+export HOLD_REPAIR_OPTIONS
+
 # simulation with switching activity: top, build folder, include folder, files
 SIM_THREADS ?= 4
 SIM_ACTIVITY = tools/sim_activity.sh
