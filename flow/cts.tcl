@@ -96,6 +96,180 @@ dict for {name siblings} $macro_siblings {
 }
 detailed_placement
 
+# Each SRAM's buffer moves to the tree level, at most three above the leaf and never
+# past the clock gate, whose arrival comes nearest the mean of the registers that write
+# the SRAM. On the leaf's parent the SRAMs were clocked about 18 ps after those
+# registers at FF, which with the SRAM's 50 ps hold time cost three or four hold
+# buffers an input.
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_min_rise]
+}
+
+estimate_parasitics -placement
+foreach name [dict keys $macro_siblings] {
+  set clock_pin [get_pins $name/clk]
+  set buffer_input [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+  set buffer_input [[$buffer_input getInst] findITerm A]
+
+  set launches {}
+  set inputs [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+    expr {$pin eq $clock_pin ? [continue] : $pin}
+  }]
+  foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    foreach pin [get_pins -of_objects [get_property $start instance]] {
+      if {[get_property $pin is_register_clock]} { dict set launches [get_full_name $pin] [clock_arrival $pin] }
+    }
+  }
+  if {![dict size $launches]} {
+    error "macro $name has no register writing it"
+  }
+  set target [expr {[tcl::mathop::+ {*}[dict values $launches]] / [dict size $launches]}]
+
+  set feeds [list [$buffer_input getNet]]
+  while {[llength $feeds] < 3} {
+    set driver [[lindex $feeds end] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    lappend feeds [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  foreach feed $feeds {
+    $buffer_input disconnect
+    $buffer_input connect $feed
+    estimate_parasitics -placement
+    set offset [expr {[clock_arrival $clock_pin] - $target}]
+    if {$best eq "" || abs($offset) < abs($best_offset)} {
+      set best $feed
+      set best_offset $offset
+    }
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best
+  puts [format "macro %s clocked from %s, %+.1f ps from the mean of %d registers writing it" \
+    $name [$best getName] $best_offset [dict size $launches]]
+}
+
+# Scan chains again, leaf by leaf. Stitched by location, most neighbours sat on
+# different leaves, and the skew between them under the derates took a hold buffer on
+# nearly every QN to SI path. Each chain keeps its flops and its last flop. Its leaves
+# follow the band as the stitch did, east along the north half and back west along the
+# south half, and each leaf's flops keep their order.
+proc is_repeater {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# the scan flop behind a net, past buffers
+proc next_in_chain {net} {
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} { return $inst }
+    if {[$load isInputSignal] && [is_repeater $inst]} {
+      set found [next_in_chain [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
+# the cell that drives a net, past buffers and inverters
+proc driver_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc centre_of {flops} {
+  set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $flops { lindex [$inst getLocation] 1 }]
+  return [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}] [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+}
+
+proc scan_wire {chain} {
+  set length 0
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    lassign [[$from findITerm QN] getAvgXY] placed x0 y0
+    lassign [[$to findITerm SI] getAvgXY] placed x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+set chain_file [open $build/scan_chains.txt w]
+set wire_before 0
+set wire_after 0
+for {set index 0} {$index < 16} {incr index} {
+  set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set chain {}
+  set inst [next_in_chain $head]
+  while {$inst ne ""} {
+    lappend chain $inst
+    set inst [next_in_chain [[$inst findITerm QN] getNet]]
+  }
+  if {![llength $chain]} {
+    error "scan chain $index has no flops"
+  }
+  set head [[[lindex $chain 0] findITerm SI] getNet]
+
+  # A flop whose data comes straight from the one before it (a synchronizer's second
+  # stage) stays behind it, so that the first stage still feeds that flop alone.
+  set units {}
+  set previous ""
+  foreach inst $chain {
+    if {$previous ne "" && [driver_of [[$inst findITerm D] getNet]] eq $previous} {
+      lset units end [concat [lindex $units end] [list $inst]]
+    } else {
+      lappend units [list $inst]
+    }
+    set previous $inst
+  }
+
+  set leaf_members [dict create]
+  foreach unit [lrange $units 0 end-1] {
+    dict lappend leaf_members [[[lindex $unit 0] findITerm CLK] getNet] {*}$unit
+  }
+  set rows [lsort -integer [lmap inst $chain { lindex [$inst getLocation] 1 }]]
+  set middle [lindex $rows [expr {[llength $rows] / 2}]]
+  set north {}
+  set south {}
+  dict for {leaf flops} $leaf_members {
+    lassign [centre_of $flops] x y
+    if {$y >= $middle} {
+      lappend north [list $leaf $x]
+    } else {
+      lappend south [list $leaf $x]
+    }
+  }
+  set order {}
+  foreach leaf [concat [lsort -real -index 1 $north] [lsort -real -decreasing -index 1 $south]] {
+    lappend order {*}[dict get $leaf_members [lindex $leaf 0]]
+  }
+  lappend order {*}[lindex $units end]
+  if {[llength $order] != [llength $chain]} {
+    error "scan chain $index: [llength $order] flops ordered of [llength $chain]"
+  }
+
+  set previous $head
+  foreach inst $order {
+    set pin [$inst findITerm SI]
+    $pin disconnect
+    $pin connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  incr wire_before [scan_wire $chain]
+  incr wire_after [scan_wire $order]
+  set clock [expr {$index == $scan_chain_fabric ? "hclk" : "core_clk"}]
+  puts $chain_file "chain $index $clock [llength $order] [join [lmap inst $order { $inst getName }] { }]"
+}
+close $chain_file
+
+puts [format "scan restitch: QN to SI wire %.0f um before, %.0f um after" \
+  [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}]]
+
 # Port budgets from here on count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -105,9 +279,10 @@ report_corners "tree, before repair"
 report_clock_latency
 report_clock_skew
 
-# Repair at both corners
+# Repair at both corners. Options of the timing repair's own come from the tool settings.
 repair_design
-repair_timing -setup -hold -hold_margin 10
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+repair_timing -setup -hold -hold_margin 10 {*}$hold_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,13 +14,24 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -congestion_report_file $build/reports/congestion_global_route.rpt -verbose
 
-# Repair on the routes at both corners. Hold keeps 15 ps at FF here, because
-# detailed routing took up to 6 ps of it and sign-off reads a little worse again.
+# Repair on the routes at both corners
 estimate_parasitics -global_routing
 report_corners "global route, before repair"
 global_route -start_incremental
+
+# The case analysis on the scan controls hides their nets from the electrical repair,
+# which once left an inverter on the scan enable at 328 ps of slew at SS against a
+# limit of 320. They are free for it, and the constraints are read again after.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-repair_timing -setup -hold -hold_margin 15
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Hold keeps 14 ps at FF here, because ends near the margin lost up to 7 ps of it by
+# sign-off. The tool settings (HOLD_REPAIR_OPTIONS) stop the repair from padding ends
+# that already meet the margin, which added about 1,100 buffers here.
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+repair_timing -setup -hold -hold_margin 14 {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_global_route_repaired.rpt
 
