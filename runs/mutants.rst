@@ -4,14 +4,17 @@ Surviving mutants answered
 The last whole sign-off run of the frozen RTL (``6b2cb45``) left four of the
 sign-off command's mutants alive: 28 of 30 caught over all modules and 18 of
 20 in control logic. We gave three of them a test and found that no output
-depends on the fourth. Then we drew the mutants again on the RTL with the
-three changes after freeze (``bb244e2``) and the new bench (``71c20d1``)::
+depends on the fourth. Then we drew the mutants again, first on the RTL with
+the three changes after freeze (``bb244e2``) and the new bench (``71c20d1``),
+and once more after the slave's fix of the reset's last edges (RTL
+``ac131d3``, bench ``00c03bd``)::
 
     signoff run signoff/rpu.toml --only lock,design,bench,coverage,mutants \
-        --out build/tb/signoff_mutants -j 4
+        --out build/tb/signoff_mutants2 -j 4
 
-The draw is the command's default one. It picked the same 50 sites as the
-whole run, with line numbers moved by the RTL changes.
+The draw is the command's default one. Both times it picked the same 50 sites
+as the whole run, with line numbers moved by the RTL changes, and gave the
+same verdicts. The figures below are from the second draw.
 
 Survivors and their tests
 -------------------------
@@ -84,8 +87,8 @@ Result
 
 From the draw's report::
 
-    PASS  coverage     3 of 3 items passed, 179 s
-    PASS  mutants      2 of 2 items passed, 450 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  mutants      2 of 2 items passed, 476 s
             note: all: 96.7% by the design's own bench alone, which is what binds at a release
             note: survivor 28 (all): rtl/rpu_sram_256x64.sv:12: u_cache.g_bank[2].u_queue.head_data[29] stuck at 0 at pin wd_in of u_cache.u_bank2.u_macro
             note: control: 95.0% by the design's own bench alone, which is what binds at a release
@@ -104,13 +107,19 @@ From the draw's report::
      - 20 of 20 (100%), 19 by the design's own bench
    * - Lines covered
      - 96.1%
-     - 97.9% (97.0% by the design's own bench)
+     - 98.0% (97.0% by the design's own bench)
    * - Branches covered
      - 92.3%
      - 95.8% (94.0% by the design's own bench)
    * - Time of all bench runs
      - 22.1 s
-     - 32.8 s
+     - 30.9 s
+
+The bench of ``00c03bd`` also passes the gate-level check on the synthesized
+and the detail-placed netlist of ``ac131d3`` (``gatesim 24 of 24 items
+passed``, from three random starts and from all ones), run from a copy of
+the configuration that points at ``build/tb/rpu``. The routed netlist of that
+RTL did not exist yet and was not simulated.
 
 Open
 ----
