@@ -60,7 +60,7 @@ Survivors and their tests
 
 Each new check was first seen to fail on its bad input. We built the bench
 against the mutated netlist of the whole run, where each mutant is switched
-on by number, and ran it on the old RTL for ``FRAMES``:
+on by number, and ran the other checks on the RTL from before their fixes:
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +81,11 @@ on by number, and ran it on the old RTL for ``FRAMES``:
      - RTL of ``6b2cb45``
      - ``FRAMES went from 2 to 2 over a core reset at edge -2 from a last
        pixel that was transferred`` (5 of 6 transferred frames lost)
+   * - write captured at the release of ``hresetn``, now of a value other
+       than ``FX``'s reset value
+     - RTL of ``bb244e2``
+     - ``write in the first cycle after hresetn: register 014 reads
+       0005dc00, expected 0005dd00``
 
 Result
 ------
