@@ -139,7 +139,10 @@ Second review
        still in reset inside, and is lost.
      - medium
      - The address phase is captured during reset (masters drive IDLE then),
-       and its data phase is held until the slave leaves reset.
+       and its data phase is held until the slave leaves reset. The first fix
+       still lost the write, because the reset's last edge sampled the idle
+       bus over it. In reset the phase is now sampled only when the bus was
+       idle at the edge before.
      - ``test=fabric_reset`` and ``test=reset_sweep`` (a write of ``FX``
        other than its reset value, read back); the configuration slave's
        unit bench.
