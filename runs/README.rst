@@ -157,3 +157,13 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 0
      - clean
      - 32,805 core, 12,175 cells
+   * - `Hold repair by endpoint class <hold_repair.rst>`_, 1,933 hold buffers where
+       there were 6,901
+     - ``f064642``
+     - GDS, sign-off's slack, electrical and clocks, which pass
+     - 29.1
+     - 0
+     - 9.2
+     - 2 tracks on 2 edges
+     - not run
+     - 32,805 core, 11,785 cells
