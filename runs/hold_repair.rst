@@ -124,7 +124,7 @@ SRAM inputs
 The tree stage hangs each SRAM's clock pin on a buffer of its own, fed from
 the parent of the nearest leaf. The SRAMs still came out 18.4 ps after the
 registers that write them at FF, and with the SRAM's 50 ps hold time each
-input took three or four buffers. The buffers also sat on the shared end of
+input took three or four buffers. The buffers also sat on the common end of
 setup paths into the banks, and on the frozen RTL's layout one path into
 ``u_cache.u_bank3`` carried six of them, 240 ps at SS.
 

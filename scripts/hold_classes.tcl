@@ -155,7 +155,7 @@ foreach name $buffers {
   if {![info exists count($key)]} {
     set count($key) 0
     set at_tree($key) 0
-    set shared($key) 0
+    set on_leaf($key) 0
     set skews($key) {}
     set bares($key) {}
     set worst($key) ""
@@ -163,7 +163,7 @@ foreach name $buffers {
   incr count($key)
   if {[dict exists $tree_buffers $name]} { incr at_tree($key) }
   if {![dict exists $endpoints $key $end_name]} {
-    incr shared($key) $same_leaf
+    incr on_leaf($key) $same_leaf
     if {$skew ne ""} { lappend skews($key) $skew }
     lappend bares($key) $bare
   }
@@ -196,7 +196,7 @@ foreach class $classes {
       lassign {- -} tree route
     }
     puts $out [format $format $class [lindex $key 1] $count($key) $tree $route [dict size [dict get $endpoints $key]] \
-      $shared($key) $mean_skew $mean_bare [format %.1f $worst($key)]]
+      $on_leaf($key) $mean_skew $mean_bare [format %.1f $worst($key)]]
     incr total $count($key)
   }
 }
