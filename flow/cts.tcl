@@ -156,20 +156,30 @@ foreach name [dict keys $macro_siblings] {
 # follow the band as the stitch did, east along the north half and back west along the
 # south half, and each leaf's flops keep their order.
 proc is_repeater {inst} {
-  return [regexp {^BUF} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
 
-# the scan flop behind a net, past buffers
-proc next_in_chain {net} {
+# the scan flops behind a net, past buffers and inverters, which repair may have put
+# between a QN pin and the next SI pin
+proc scan_loads {net} {
+  set found {}
   foreach load [$net getITerms] {
     set inst [$load getInst]
-    if {[[$load getMTerm] getName] eq "SI"} { return $inst }
-    if {[$load isInputSignal] && [is_repeater $inst]} {
-      set found [next_in_chain [[$inst findITerm Y] getNet]]
-      if {$found ne ""} { return $found }
+    if {[[$load getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[$load isInputSignal] && [is_repeater $inst]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }
-  return ""
+  return $found
+}
+
+proc next_in_chain {net} {
+  set found [scan_loads $net]
+  if {[llength $found] > 1} {
+    error "net [$net getName] reaches [llength $found] SI pins"
+  }
+  return [lindex $found 0]
 }
 
 # the cell that drives a net, past buffers and inverters
@@ -267,6 +277,23 @@ for {set index 0} {$index < 16} {incr index} {
 }
 close $chain_file
 
+# Repeaters that only fed an SI pin, and those behind them, drive nothing now.
+set removed 0
+set idle_found 1
+while {$idle_found} {
+  set idle_found 0
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set idle_found 1
+    }
+  }
+}
+puts "scan restitch: $removed repeaters left without loads removed"
 puts [format "scan restitch: QN to SI wire %.0f um before, %.0f um after" \
   [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}]]
 
