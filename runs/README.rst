@@ -167,3 +167,13 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 2 tracks on 2 edges
      - not run
      - 32,805 core, 11,785 cells
+   * - `Hold repair by endpoint class <hold_repair.rst>`_ on the latest RTL,
+       chains traced through inverters
+     - ``bb244e2``
+     - GDS, sign-off's slack, electrical and clocks, which pass
+     - 24.0
+     - 0
+     - 10.0
+     - 5 tracks on 5 edges
+     - not run
+     - 32,805 core, 11,747 cells

@@ -27,7 +27,8 @@ built from ``f064642``'s RTL, each with ``make final hold-classes`` in a
 folder of its own. The before run (``build/hold/rpu_base_r1``) has the flow
 files of ``24424b9``. The after run (``build/hold/rpu``) has those of
 ``47605d5``, the commit of the changes below, with ``abdd78b`` for the tool
-settings. The steps between were built the same way from working copies,
+settings. The fix of ``0609030`` (see the section on the latest RTL) gives
+the same DEF on this RTL (``build/hold/rpu_confirm``). The steps between were built the same way from working copies,
 each in its own folder, and are listed in the last table.
 
 Classes before and after
@@ -271,6 +272,22 @@ after slack and electrical.
      - 1,280 + 653
      - 8.1
      - 9.2
+
+On the latest RTL
+-----------------
+
+Built on the RTL of ``bb244e2`` (HEAD ``511a597``), the flow of ``47605d5``
+found only the first 24 flops of chain 0 when it stitched the chains again.
+On that netlist repair had left inverters and buffers between some QN pins and
+the next SI pin, and the chain was traced through buffers only, so the chain
+list came out short and most chains kept their old order (1,888 scan buffers,
+3,286 in all). Since ``0609030`` the tree stage traces through inverters too,
+stops if a net reaches more than one SI pin, and removes the repeaters that no
+longer drive anything (22 here). That build (``build/hold/rpu_head``) has
+1,904 hold buffers, and ``make scan-shift`` passes on it (16 chains, 13,702
+flops). Sign-off's timing (``build/hold/signoff_timing_head``) reads 24.0 ps
+of setup at SS and 10.0 ps of hold at FF, and slack, electrical and clocks
+pass. The old flow was not run on this RTL.
 
 What was not run
 ----------------
