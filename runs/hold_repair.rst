@@ -26,8 +26,8 @@ The RTL changed three times while we worked, so before and after were both
 built from ``f064642``'s RTL, each with ``make final hold-classes`` in a
 folder of its own. The before run (``build/hold/rpu_base_r1``) has the flow
 files of ``24424b9``. The after run (``build/hold/rpu``) has those of
-``47605d5``, the commit of the changes below, with ``abdd78b`` for the tool
-settings. The fix of ``0609030`` (see the section on the latest RTL) gives
+``74c141b``, the commit of the changes below, with ``6d784dd`` for the tool
+settings. The fix of ``e0a0d6a`` (see the section on the latest RTL) gives
 the same DEF on this RTL (``build/hold/rpu_confirm``). The steps between were built the same way from working copies,
 each in its own folder, and are listed in the last table.
 
@@ -276,12 +276,12 @@ after slack and electrical.
 On the latest RTL
 -----------------
 
-Built on the RTL of ``bb244e2`` (HEAD ``511a597``), the flow of ``47605d5``
+Built on the RTL of ``bb244e2`` (HEAD ``2aeea9f``), the flow of ``74c141b``
 found only the first 24 flops of chain 0 when it stitched the chains again.
 On that netlist repair had left inverters and buffers between some QN pins and
 the next SI pin, and the chain was traced through buffers only, so the chain
 list came out short and most chains kept their old order (1,888 scan buffers,
-3,286 in all). Since ``0609030`` the tree stage traces through inverters too,
+3,286 in all). Since ``e0a0d6a`` the tree stage traces through inverters too,
 stops if a net reaches more than one SI pin, and removes the repeaters that no
 longer drive anything (22 here). That build (``build/hold/rpu_head``) has
 1,904 hold buffers, and ``make scan-shift`` passes on it (16 chains, 13,702

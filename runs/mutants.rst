@@ -7,7 +7,7 @@ sign-off command's mutants alive: 28 of 30 caught over all modules and 18 of
 depends on the fourth. Then we drew the mutants again, first on the RTL with
 the three changes after freeze (``bb244e2``) and the new bench (``71c20d1``),
 and once more after the slave's fix of the reset's last edges (RTL
-``ac131d3``, bench ``00c03bd``)::
+``703a25e``, bench ``8c0bbed``)::
 
     signoff run signoff/rpu.toml --only lock,design,bench,coverage,mutants \
         --out build/tb/signoff_mutants2 -j 4
@@ -120,8 +120,8 @@ From the draw's report::
      - 22.1 s
      - 30.9 s
 
-The bench of ``00c03bd`` also passes the gate-level check on the synthesized
-and the detail-placed netlist of ``ac131d3`` (``gatesim 24 of 24 items
+The bench of ``8c0bbed`` also passes the gate-level check on the synthesized
+and the detail-placed netlist of ``703a25e`` (``gatesim 24 of 24 items
 passed``, from three random starts and from all ones), run from a copy of
 the configuration that points at ``build/tb/rpu``. The routed netlist of that
 RTL did not exist yet and was not simulated.
