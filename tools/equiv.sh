@@ -81,9 +81,13 @@ relaxed = [item for item in report["assumes"] if "dont_care" in item]
 passed = status == 0 and report["exit_code"] == 0 and verdict == "EQUIVALENT" and not relaxed
 proved = report["comparison"]["compare_points_compared"] if passed else 0
 undecided = points - proved - different
-result = "pass" if passed and proved == points else "FAIL"
-print(f"equivalence: {result}, {proved} of {points} compare points proved, {undecided} undecided, "
-      f"{different} different, {report['resources']['wall_s']:.0f} s ({verdict}, exit {status})")
+result = "pass" if passed and proved == points and points > 0 else "FAIL"
+if points == 0:
+    # A job stopped before it collected its compare points has counted nothing.
+    print(f"equivalence: FAIL, no compare points collected, {report['resources']['wall_s']:.0f} s ({verdict}, exit {status})")
+else:
+    print(f"equivalence: {result}, {proved} of {points} compare points proved, {undecided} undecided, "
+          f"{different} different, {report['resources']['wall_s']:.0f} s ({verdict}, exit {status})")
 for item in relaxed:
     print(f"equivalence: FAIL, the job took {item}")
 if result == "FAIL":
