@@ -84,8 +84,9 @@ equiv-final: $(BUILD_DIR)/6_final.odb
 	$(EQUIV) $(BUILD_DIR)/6_final.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/equiv_final
 
 # Equivalence must refuse a reference that reads past the end of an array (the
-# moment FIFO cut to three entries), count every point as undecided when its budget
-# runs out, and fail on a netlist whose pix_tvalid driver is inverted.
+# moment FIFO cut to three entries), fail when its budget runs out, with every point
+# undecided or, if that comes before they are collected, none counted, and fail on a
+# netlist whose pix_tvalid driver is inverted.
 EQUIV_CASES := $(BUILD_DIR)/equiv_cases
 equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
 	@mkdir -p $(EQUIV_CASES)
@@ -95,7 +96,7 @@ equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
 	grep -A3 '^equivalence: FAIL, the reference holds unknowns' $(EQUIV_CASES)/past_end.log
 	! EQUIV_BUDGET_S=5 $(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/budget \
 	  > $(EQUIV_CASES)/budget.log 2>&1
-	grep -E '^equivalence: FAIL, 0 of [0-9]+ compare points proved, [1-9][0-9]* undecided' $(EQUIV_CASES)/budget.log
+	grep -E '^equivalence: FAIL, (0 of [0-9]+ compare points proved, [1-9][0-9]* undecided|no compare points collected)' $(EQUIV_CASES)/budget.log
 	python3 tests/cases/equiv/flip_port.py $(BUILD_DIR)/3_2_scan_stitch.v $(EQUIV_CASES)/flipped.v
 	! $(EQUIV) $(EQUIV_CASES)/flipped.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/flipped > $(EQUIV_CASES)/flipped.log 2>&1
 	grep -E '^equivalence: FAIL, 0 of [0-9]+ compare points proved, [0-9]+ undecided, [1-9][0-9]* different' $(EQUIV_CASES)/flipped.log
