@@ -177,3 +177,13 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 5 tracks on 5 edges
      - not run
      - 32,805 core, 11,747 cells
+   * - `Sign-off on the fixed outline <outline_signoff.rst>`_, whole run from a
+       clean checkout, SIGNOFF PASS with the outline goal
+     - ``7f276b6``
+     - GDS, whole sign-off and own checks
+     - 24.0
+     - 0
+     - 10.0
+     - 5 tracks on 5 edges
+     - clean
+     - 32,805 core, 11,747 cells
