@@ -128,7 +128,7 @@ check-floorplan-case: $(BUILD_DIR)/3_3_detail_place.odb
 # at each corner, GDS and SPEF
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_DB := $(BUILD_DIR)/6_final.odb
-HANDOFF_INPUTS := $(HANDOFF_DB) flow/handoff.tcl constraints/handoff.sdc $(CONSTRAINTS)
+HANDOFF_INPUTS := $(HANDOFF_DB) flow/handoff.tcl flow/handoff_open.tcl constraints/handoff.sdc $(CONSTRAINTS)
 
 # One corner a session; the slow one also writes the netlist, SDC and abstract.
 $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib: $(HANDOFF_INPUTS)
@@ -210,7 +210,7 @@ handoff-read-copy:
 # the routed parasitics, one corner a session
 HANDOFF_COMPARE := $(BUILD_DIR)/handoff_compare
 
-$(HANDOFF_COMPARE)/block_%.txt: $(HANDOFF_DB) scripts/handoff_compare.tcl constraints/handoff.sdc $(CONSTRAINTS)
+$(HANDOFF_COMPARE)/block_%.txt: $(HANDOFF_DB) scripts/handoff_compare.tcl flow/handoff_open.tcl constraints/handoff.sdc $(CONSTRAINTS)
 	HANDOFF_CORNER=$* HANDOFF_SIDE=block HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef HANDOFF_OUT=$@ \
 	  $(PNR) -log $(LOGS)/handoff_compare_block_$*.log scripts/handoff_compare.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/handoff_compare_block_$*.log; exit 1; }

@@ -3,16 +3,8 @@
 source flow/platform.tcl
 
 set corner $::env(HANDOFF_CORNER)
-set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
-foreach lib [concat $libs $macro_libs] {
-  read_liberty $lib
-}
-read_db $::env(HANDOFF_DB)
-source $platform_dir/setRC.tcl
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source flow/handoff_open.tcl
+open_final_layout constraints/func.sdc
 
 set interfaces {
   depth {depth_tvalid depth_tdata[*] depth_tlast depth_tuser} depth_tready

@@ -28,17 +28,9 @@ set ports {
   ahb   {hrdata[0]}      left_hrdata0
 }
 
-set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 if {$side eq "block"} {
-  foreach lib [concat $libs $macro_libs] {
-    read_liberty $lib
-  }
-  read_db $::env(HANDOFF_DB)
-  source $platform_dir/setRC.tcl
-  read_spef $::env(HANDOFF_SPEF)
-  set ::clock_tree_built 1
-  read_sdc constraints/handoff.sdc
-  set_propagated_clock [all_clocks]
+  source flow/handoff_open.tcl
+  open_final_layout constraints/handoff.sdc
 } else {
   read_liberty $::env(HANDOFF_LIB)
   read_verilog scripts/handoff_top.v
