@@ -4,10 +4,13 @@ Hand-off views and their timing models
 The chip places ``rpu`` twice as a hard block and times it from the hand-off
 views that ``make handoff`` writes from the final layout. We read each view
 back as a top would read it, and compared the two timing models with the
-block's own timing through the same ports. The layout is the signed-off one of
-the frozen RTL (RTL ``6b2cb45``, layout flow as at ``afc8774``), copied to
-``build/handoff/rpu``. The views, reads and comparisons were made at commit
-``71c20d1``.
+block's own timing through the same ports. The figures below are those of the
+final sign-off of commit ``7f276b6`` (``make -k signoff``,
+``runs/signoff.csv``), which writes, reads and compares the views after
+``make final`` in a clean checkout. That layout has the RTL changes after
+freeze and the hold repair at its causes (1,904 hold buffers, 74,154 placed
+cells, 57.6% utilization after routing). The views before the fix were of the
+frozen RTL's layout (RTL ``6b2cb45``, layout flow as at ``afc8774``).
 
 Cause
 -----
@@ -49,28 +52,33 @@ out the filler cells as well as the taps, because they have no timing view.
      - Block
    * - ``core_clk`` clock tree path, earliest to latest
      - 0 to 0
-     - 299.6 to 356.3
-     - 284.6 to 374.1 (derated)
+     - 306.3 to 365.0
+     - 291.0 to 383.3 (derated)
    * - ``depth_tdata[0]`` setup
      - 201.0
-     - -102.0
-     - -102.0
+     - -116.5
+     - -116.5
    * - ``depth_tdata[0]`` hold
      - -142.9
-     - 203.9
-     - 203.9
+     - 219.9
+     - 219.9
    * - ``depth_tready`` clock to output, late
      - 193.5
-     - 545.0
-     - 544.3
+     - 560.4
+     - 560.0
    * - ``hsel`` hold
      - -72.5
-     - -2.5
-     - -2.5
+     - -1.8
+     - -1.8
    * - Port arcs more than 2 ps from the block's, of 34
      - 34
      - 0
      -
+
+The Before column is of the first views, on the frozen RTL's layout, and the
+other two are of the final layout, so the rows also move with the layout.
+Only the tree paths of 0 and the 34 arcs out of line come from the fault
+itself.
 
 Models against the block
 ------------------------
@@ -86,57 +94,60 @@ arcs. Times are in ps, at a slew of 0 at the ports and 10 fF on outputs.
 ===================  ======================  ========  ========  ======  ========  ========  ======
 Port                 Arc                     SS model  SS block   diff.  FF model  FF block   diff.
 ===================  ======================  ========  ========  ======  ========  ========  ======
-``depth_tvalid``     setup                      51.00     51.00    0.00     -0.50     -0.50    0.00
-``depth_tvalid``     hold                      196.47    196.48   -0.01    145.28    145.28    0.00
-``depth_tdata[0]``   setup                    -102.04   -102.04    0.00    -94.23    -94.23    0.00
-``depth_tdata[0]``   hold                      203.93    203.93    0.00    145.57    145.57    0.00
-``depth_tready``     clock to output, late     544.98    544.32    0.66    304.94    304.58    0.36
-``depth_tready``     clock to output, early    453.21    453.52   -0.31    262.64    262.71   -0.07
-``tex_rvalid``       setup                     -58.97    -58.97    0.00    -58.93    -58.93    0.00
-``tex_rvalid``       hold                      187.91    187.91    0.00    141.77    141.77    0.00
-``tex_rdata[0]``     setup                    -109.14   -109.14    0.00    -91.81    -91.81    0.00
-``tex_rdata[0]``     hold                      209.19    209.19    0.00    148.18    148.19   -0.01
-``tex_arvalid``      clock to output, late     557.52    556.86    0.66    311.00    310.64    0.36
-``tex_arvalid``      clock to output, early    461.08    461.32   -0.24    266.56    266.74   -0.18
-``tex_araddr[5]``    clock to output, late     562.07    561.40    0.67    310.41    310.04    0.37
-``tex_araddr[5]``    clock to output, early    466.42    466.69   -0.27    267.47    267.67   -0.20
-``pose_valid``       setup                      54.07     54.08   -0.01      0.52      0.52    0.00
-``pose_valid``       hold                      190.81    190.81    0.00    143.51    143.51    0.00
-``pose_data[0]``     setup                    -134.29   -134.29    0.00   -103.37   -103.37    0.00
-``pose_data[0]``     hold                      243.86    243.86    0.00    165.73    165.73    0.00
-``pose_ready``       clock to output, late     611.66    610.89    0.77    353.31    352.98    0.33
-``pose_ready``       clock to output, early    505.65    505.74   -0.09    300.43    300.52   -0.09
-``pix_tready``       setup                     123.32    123.32    0.00     21.68     21.68    0.00
-``pix_tready``       hold                      215.56    215.56    0.00    146.77    146.77    0.00
-``pix_tvalid``       clock to output, late     594.41    593.64    0.77    328.41    328.00    0.41
-``pix_tvalid``       clock to output, early    501.26    501.56   -0.30    282.01    282.07   -0.06
-``pix_tdata[0]``     clock to output, late     514.96    514.21    0.75    292.69    292.28    0.41
-``pix_tdata[0]``     clock to output, early    431.63    431.85   -0.22    251.21    251.35   -0.14
-``hsel``             setup                     139.81    139.81    0.00     59.47     59.47    0.00
-``hsel``             hold                       -2.53     -2.53    0.00      8.59      8.58    0.01
-``hwdata[0]``        setup                     180.07    180.07    0.00     79.55     79.55    0.00
-``hwdata[0]``        hold                      -18.78    -18.78    0.00      0.22      0.22    0.00
-``hreadyout``        clock to output, late     282.66    282.66    0.00    139.92    139.88    0.04
-``hreadyout``        clock to output, early    231.93    231.99   -0.06    117.22    117.22    0.00
-``hrdata[0]``        clock to output, late     262.18    262.14    0.04    128.91    128.86    0.05
-``hrdata[0]``        clock to output, early    216.17    216.23   -0.06    110.33    110.34   -0.01
-``core_clk``         insertion, earliest       299.56    284.58   14.98    183.68    174.49    9.19
-``core_clk``         insertion, latest         356.27    374.08  -17.81    220.15    231.15  -11.00
-``hclk``             insertion, earliest        55.08     52.32    2.76     33.21     31.55    1.66
-``hclk``             insertion, latest          61.26     64.33   -3.07     37.92     39.81   -1.89
+``depth_tvalid``     setup                      12.38     12.38    0.00    -17.18    -17.18    0.00
+``depth_tvalid``     hold                      228.92    228.92    0.00    154.83    154.83    0.00
+``depth_tdata[0]``   setup                    -116.49   -116.49    0.00    -97.39    -97.39    0.00
+``depth_tdata[0]``   hold                      219.91    219.91    0.00    150.97    150.97    0.00
+``depth_tready``     clock to output, late     560.37    559.97    0.40    309.60    309.35    0.25
+``depth_tready``     clock to output, early    466.79    467.06   -0.27    265.97    266.03   -0.06
+``tex_rvalid``       setup                     -51.92    -51.92    0.00    -50.40    -50.40    0.00
+``tex_rvalid``       hold                      231.65    231.65    0.00    156.42    156.42    0.00
+``tex_rdata[0]``     setup                    -163.06   -163.06    0.00   -111.32   -111.32    0.00
+``tex_rdata[0]``     hold                      258.68    258.69   -0.01    165.14    165.14    0.00
+``tex_arvalid``      clock to output, late     581.80    581.13    0.67    318.30    317.92    0.38
+``tex_arvalid``      clock to output, early    477.19    477.47   -0.28    271.29    271.50   -0.21
+``tex_araddr[5]``    clock to output, late     593.86    593.20    0.66    321.87    321.63    0.24
+``tex_araddr[5]``    clock to output, early    493.96    494.28   -0.32    278.16    278.31   -0.15
+``pose_valid``       setup                      53.70     53.70    0.00     13.36     13.36    0.00
+``pose_valid``       hold                      229.67    229.67    0.00    151.51    151.50    0.01
+``pose_data[0]``     setup                    -167.09   -167.09    0.00   -113.21   -113.21    0.00
+``pose_data[0]``     hold                      274.27    274.27    0.00    174.54    174.54    0.00
+``pose_ready``       clock to output, late     624.84    624.06    0.78    343.70    343.46    0.24
+``pose_ready``       clock to output, early    527.81    528.17   -0.36    297.52    297.58   -0.06
+``pix_tready``       setup                      50.29     50.29    0.00     -0.77     -0.77    0.00
+``pix_tready``       hold                      244.03    244.03    0.00    161.78    161.78    0.00
+``pix_tvalid``       clock to output, late     556.46    555.81    0.65    304.79    304.43    0.36
+``pix_tvalid``       clock to output, early    462.63    462.94   -0.31    261.99    262.04   -0.05
+``pix_tdata[0]``     clock to output, late     525.54    524.80    0.74    292.70    292.30    0.40
+``pix_tdata[0]``     clock to output, early    443.41    443.64   -0.23    252.38    252.44   -0.06
+``hsel``             setup                     121.20    121.18    0.02     49.75     49.74    0.01
+``hsel``             hold                       -1.84     -1.84    0.00     11.43     11.43    0.00
+``hwdata[0]``        setup                     172.69    172.69    0.00     75.80     75.80    0.00
+``hwdata[0]``        hold                      -14.46    -14.46    0.00      2.94      2.94    0.00
+``hreadyout``        clock to output, late     275.90    275.89    0.01    137.87    137.81    0.06
+``hreadyout``        clock to output, early    225.58    225.62   -0.04    115.97    115.98   -0.01
+``hrdata[0]``        clock to output, late     251.03    251.00    0.03    124.92    124.86    0.06
+``hrdata[0]``        clock to output, early    205.69    205.72   -0.03    106.24    106.24    0.00
+``core_clk``         insertion, earliest       306.27    290.96   15.31    184.96    175.71    9.25
+``core_clk``         insertion, latest         365.02    383.28  -18.26    215.59    226.37  -10.78
+``hclk``             insertion, earliest        57.73     54.84    2.89     36.23     34.42    1.81
+``hclk``             insertion, latest          63.88     67.07   -3.19     39.84     41.83   -1.99
 ===================  ======================  ========  ========  ======  ========  ========  ======
 
 The port arcs agree to within 0.8 ps. The model's delay arcs carry no derate,
 and the top's 5% cell derate restores it, so the small residue on the
 clock-to-output rows is the top derating the model's whole arc where the block
 derates each stage. The setup and hold arcs already hold the block's derates,
-and agree to 0.01 ps.
+and agree to 0.02 ps.
 
-The clock rows differ by the derate alone: the model gives its tree
-paths without it (299.56 x 0.95 = 284.58, 356.27 x 1.05 = 374.08), and a top
-that derates its own tree sees the block's figures. The latest ``core_clk``
-arrival belongs to an SRAM's clock pin (``u_cache.u_bank3.u_macro/clk``), not
-to a register.
+The clock rows differ by the derate alone. The model gives its tree paths
+without it (306.27 x 0.95 = 290.96, and 365.02 x 1.05 is the block's 383.28
+to within rounding), and a top that derates its own tree sees the block's
+figures. At SS the earliest ``core_clk`` arrival is an SRAM's clock pin
+(``u_cache.u_bank0.u_macro/clk``) and the latest a register of a fill queue
+(``u_cache.g_bank[0].u_queue.g_slot[1].slot_data_q[0]``), as
+``report_clock_latency`` names them on the hand-off netlist, SPEF and
+constraints, with the same 290.96 and 383.28 ps.
 
 Reads
 -----
@@ -147,20 +158,28 @@ Reads
    pass  902 pin shapes of both copies, 0 off their tracks
    pass  bounding box (0,0;227.664,151.2), LEF 227.664 x 151.2 um
    pass  10 fakeram_256x64 instances, 10 in the netlist
-   pass  141 drivers without parasitics in rpu.spef, 0 of them with loads
-   pass  worst setup slack 23.66 ps at slow
-   pass  worst hold slack 2.39 ps at fast
-   pass  core_clk insertion 299.56 to 356.27 ps at slow (above 0, below the 941 ps period)
+   pass  144 drivers without parasitics in rpu.spef, 0 of them with loads
+   pass  worst setup slack 18.68 ps at slow
+   pass  worst hold slack 0.86 ps at fast
+   pass  core_clk insertion 306.27 to 365.02 ps at slow (above 0, below the 941 ps period)
    pass  fast clock-to-output and insertion below the slow model's
 
 The place of the mirrored copy was snapped by ``place_macro`` to x = 257.688
 um, half an M5 pitch off the grid of the unmirrored one, which keeps its pins
-on tracks. The flat read of the netlist, SPEF and constraints gives 23.7 ps of
-setup at SS and 2.4 ps of hold at FF, against sign-off's 29.6 and 7.5 ps. The
-difference is the extraction (the hand-off SPEF is the layout tool's, sign-off
-extracts its own) and the port drivers that the hand-off constraints leave
-out. The worst hold path is inside the block, into the scan input of
-``u_cfg.rdata_q[16]``.
+on tracks. The flat read of the netlist, SPEF and constraints gives 18.68 ps of
+setup at SS and 0.86 ps of hold at FF, against sign-off's 24.0 and 10.0 ps.
+Both worst setup paths end at ``u_warp.u_primary_recip.yd_4[36]``. We put the
+5.3 ps between them down to the extraction (the hand-off SPEF is the layout
+tool's, and sign-off extracts its own), but did not trace it further.
+
+For hold the two worst paths differ. Sign-off's is a scan input inside the block
+(``u_warp.u_blend.xb[21]``), while the flat read's is the input
+``pose_data[5]`` into ``u_solve.u_pose.pin_word_q[5]``. The hand-off
+constraints leave the port drivers out, so that input arrives without the
+delay of a ``BUFx2``. With the driver, as in the block's own constraints, the
+pose inputs keep 15.5 ps of hold at FF (``make handoff-budgets``). We named
+these paths with ``report_checks`` on the same views in the layout tool's
+timer, which gave the same worst slacks.
 
 ``make handoff-read-case`` turned down all four spoiled views, and ``make
 handoff-compare-case`` found 18 port arcs out of line on a slow model with its
@@ -169,7 +188,7 @@ setup and hold arcs exchanged::
    ideal_clock: FAIL  core_clk insertion 0.00 to 0.00 ps at slow (above 0, below the 941 ps period)
    lef_size: FAIL  LEF size 229.664 x 153.200 um, outline 227.664 x 151.200 um
    slow_as_fast: FAIL  fast clock-to-output and insertion below the slow model's; not below (fast/slow): ...
-   spef_net_missing: FAIL  142 drivers without parasitics in rpu.spef, 1 of them with loads: ...
+   spef_net_missing: FAIL  145 drivers without parasitics in rpu.spef, 1 of them with loads: ...
 
 Not checked
 -----------

@@ -90,14 +90,15 @@ Leakage at SS is about ten times that at TT, so we added the slow corner as a
 setting of the same script (``IDLE_CORNER=slow``, or ``make
 idle-ratio-slow``), which reads the SS libraries (0.63 V, 100 C) in place of
 the TT ones. ``make idle-ratio`` now runs both corners from one simulation and
-fails if either goes over 15%. We ran it on a copy of the frozen RTL's final
-layout (the layout of the sign-off record of the frozen RTL) at commit
-``6faee70``, in 15 minutes::
+fails if either goes over 15%. The figures below are from the final sign-off
+of commit ``7f276b6`` (``make -k signoff``, ``runs/signoff.csv``), which runs
+``make idle-ratio`` on the final layout. Both corners took about 12 minutes,
+6.5 of them for the simulation::
 
-   idle_ratio_pct 3.11 (idle 0.7912 mW over full load 25.4321 mW, standard cells only, TT)
-   pass  idle ratio 3.11% at TT (at most 15%)
-   idle_ratio_pct 5.33 (idle 1.0939 mW over full load 20.5407 mW, standard cells only, SS)
-   pass  idle ratio 5.33% at SS (at most 15%)
+   idle_ratio_pct 2.89 (idle 0.7210 mW over full load 24.9670 mW, standard cells only, TT)
+   pass  idle ratio 2.89% at TT (at most 15%)
+   idle_ratio_pct 5.25 (idle 1.0615 mW over full load 20.2191 mW, standard cells only, SS)
+   pass  idle ratio 5.25% at SS (at most 15%)
 
 .. list-table::
    :header-rows: 1
@@ -108,36 +109,39 @@ layout (the layout of the sign-off record of the frozen RTL) at commit
      - Idle, TT
      - Idle, SS
    * - Clock tree (buffers and clock gates)
-     - 6.619
-     - 5.305
-     - 0.307
-     - 0.317
+     - 6.443
+     - 5.173
+     - 0.239
+     - 0.264
    * - Sequential
-     - 11.099
-     - 8.839
+     - 11.044
+     - 8.788
      - 0.201
-     - 0.222
+     - 0.220
    * - Combinational
-     - 7.716
-     - 6.399
-     - 0.283
-     - 0.554
+     - 7.482
+     - 6.261
+     - 0.281
+     - 0.578
    * - Leakage, all groups
-     - 0.033
-     - 0.357
-     - 0.047
-     - 0.501
+     - 0.035
+     - 0.377
+     - 0.050
+     - 0.528
    * - Total standard cells
-     - 25.432
-     - 20.541
-     - 0.791
-     - 1.094
+     - 24.967
+     - 20.219
+     - 0.721
+     - 1.062
 
 Full-load power falls by a fifth at the lower supply, while idle power rises
-by 38%, almost all of it leakage, which is 46% of the idle figure at SS. The
+by 47%, almost all of it leakage, which is half of the idle figure at SS. The
 limit is judged at SS, the stricter corner, and is met with a wide margin.
-``make idle-ratio-slow``, with its own simulation, gave the same figures,
-and ``make idle-ratio-case`` still turned down both spoiled folders.
+On the frozen RTL's layout the same run gave 5.33% at SS and 3.11% at TT
+(commit ``6faee70``). Both the RTL and the hold repair changed since, and we
+have not split the small drop between them. ``make idle-ratio-case`` still
+turned down both spoiled folders. ``make idle-ratio-slow``, with its own
+simulation, was not run on the final layout.
 
 Not checked
 -----------
