@@ -4,9 +4,10 @@ Integration notes
 ``rpu`` is one flat hard block with two clock domains, and the chip carries two
 copies of it, one per eye. These notes are for the team that places and times
 it at the top level. The ports, registers and reset behaviour are in the
-interface document. The figures below come from the last whole sign-off of the
-frozen RTL, or from the make target that each table names, run on the same
-layout at commit ``71c20d1``, so they can be renewed with the same commands.
+interface document. The figures below come from the final sign-off of commit
+``7f276b6`` (``make -k signoff``, ``runs/signoff.csv``), or from the make
+target that each table names, run on the same layout at that commit, so they
+can be renewed with the same commands.
 
 Hand-off views
 --------------
@@ -105,7 +106,7 @@ The top balances its tree to the block's insertion delay, which is the mean
 arrival at the block's registers from its clock pin. With the top's own flops
 clocked that much after the block's clock pin, the port budgets below hold as
 the block used them. For example, at SS the register that drives
-``depth_tdata`` should see its clock edge 334.5 ps after the edge at the
+``depth_tdata`` should see its clock edge 361.8 ps after the edge at the
 block's ``core_clk`` pin.
 
 .. list-table::
@@ -117,21 +118,21 @@ block's ``core_clk`` pin.
      - ``hclk`` SS
      - ``hclk`` FF
    * - Mean insertion delay at the registers
-     - 334.5
-     - 203.6
-     - 73.5
-     - 42.7
+     - 361.8
+     - 213.0
+     - 84.7
+     - 48.2
    * - Model's clock tree path, earliest to latest
-     - 299.6 to 356.3
-     - 183.7 to 220.2
-     - 55.1 to 61.3
-     - 33.2 to 37.9
+     - 306.3 to 365.0
+     - 185.0 to 215.6
+     - 57.7 to 63.9
+     - 36.2 to 39.8
 
-The mean insertion delays come from the last whole sign-off (figures
+The mean insertion delays come from the final sign-off (figures
 ``clock_arrival_*``), and the models' tree paths from ``make handoff-read``.
-The latest ``core_clk`` arrival in the block is an SRAM's clock pin. Sign-off
-measured 14.1 ps of skew among the registers on port paths and 20.7 ps over
-the whole tree.
+The earliest ``core_clk`` arrival in the block is an SRAM's clock pin and the
+latest is a register of the texel cache. Sign-off measured 9.5 ps of skew
+among the registers on port paths and 35.6 ps over the whole tree.
 
 Interface budgets
 -----------------
@@ -156,32 +157,32 @@ block's own constraints and the hand-off SPEF (``make handoff-budgets``).
      - ``core_clk``
      - 376
      - 376
-     - 131.1, 296.5
-     - 23.1, 63.8
+     - 147.6, 323.8
+     - 22.8, 53.4
    * - Texel read master
      - ``core_clk``
      - 470
      - 470
-     - 114.3, 166.8
-     - 19.5, 44.3
+     - 116.8, 152.3
+     - 13.3, 46.4
    * - Pose stream
      - ``core_clk``
      - 424
      - 424
-     - 79.9, 181.9
-     - 15.2, 92.0
+     - 58.1, 193.6
+     - 15.5, 90.3
    * - Pixel stream
      - ``core_clk``
      - 330
      - 330
-     - 104.3, 293.1
-     - 26.2, 37.6
+     - 154.8, 350.5
+     - 17.7, 34.1
    * - AHB-Lite slave
      - ``hclk``
      - 1250
      - 1250
-     - 864.5, 948.6
-     - 16.0, 58.2
+     - 899.2, 951.0
+     - 14.0, 58.0
    * - Scan
      - either
      - 20% of the period
@@ -191,9 +192,11 @@ block's own constraints and the hand-off SPEF (``make handoff-budgets``).
 
 Every minimum delay is 0, and the ports are timed with a ``BUFx2`` driver and
 10 fF of load. The top can spend the setup slack on its own wires. The hold
-slack on the inputs is only 15 to 26 ps at FF, so a register of the top that
+slack on the inputs is only 13 to 23 ps at FF, so a register of the top that
 sends to the block must not be clocked that much earlier than the insertion
-delay above.
+delay above. A driver stronger than ``BUFx2`` leaves less. Timed flat with
+the hand-off constraints, which leave the drivers out, ``pose_data[5]`` keeps
+only 0.86 ps of hold at FF (``make handoff-read``).
 
 Clocks and resets
 -----------------
@@ -225,8 +228,8 @@ Power
 The block may drop at most 2% of the supply on each rail inside itself, and
 the top's own drop comes on top, so the chip's budget must leave the block
 its 2%. Sign-off fed each rail at every M9 pin stripe over its full length,
-with each SRAM taken at 2.0 mW, and measured 0.65% on ``VDD`` (4.5 mV) and
-0.63% on ``VSS``. A top that feeds the stripes at a few bumps only will see
+with each SRAM taken at 2.0 mW, and measured 0.66% on ``VDD`` (4.6 mV) and
+0.52% on ``VSS``. A top that feeds the stripes at a few bumps only will see
 more, since M9 is thin.
 
 .. list-table::
@@ -237,19 +240,19 @@ more, since M9 is thin.
      - SRAMs
      - Run
    * - Workload at TT, whole run
-     - 22.4
+     - 22.0
      - 45.9
-     - last whole sign-off (``power_mw`` 68.3)
+     - final sign-off (``power_mw`` 67.8)
    * - Full load at TT
-     - 25.4
+     - 25.0
      - 29.9
      - ``make idle-ratio``
    * - Idle at TT, clocks running
-     - 0.79
+     - 0.72
      - 1.29
      - ``make idle-ratio``
    * - Idle at SS (0.63 V, 100 C), clocks running
-     - 1.09
+     - 1.06
      - 1.29
      - ``make idle-ratio``
 
@@ -258,7 +261,7 @@ the ten for the drop analysis, and the idle-ratio figures take the SRAMs from
 their Liberty view alone.
 
 Idle standard-cell power is held to 15% of full load, and is judged at SS
-(5.3%) rather than at TT (3.1%), because leakage is largest there. The idle
+(5.25%) rather than at TT (2.89%), because leakage is largest there. The idle
 ratio script and how the top runs it are described in its own document.
 
 The SRAM's typical view
