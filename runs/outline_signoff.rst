@@ -169,6 +169,25 @@ outline goal all pass. The one miss is a target of the project's own: the
 register skew of ``core_clk`` at SS (36.8 ps against 30 ps), which stands in
 ``signoff/pending`` with its cause.
 
+Release run
+-----------
+
+The release commit ``acaf261`` (tag ``v1.0``) was built again from a clean
+checkout with ``make final``, which gave the same DEF as the run above, and
+judged with ``make signoff-command SIGNOFF_FLAGS=--release`` while ``make -k
+own-checks`` ran beside it::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.023982 hold_slack_ns=0.010022 power_mw=67.838 ...
+
+At the release the second bench does not count, so the accumulator's clock
+gate mutant survives there with the equivalent alpha bit, and both bars are
+still met. The own checks gave the same lines as above: all pass but the
+register skew, and every bad case, those of the hand-off views included, was
+turned down. ``.ci/run`` with an empty home folder, from a clean checkout of
+``17c6982``, passed its eight steps.
+
 What was not checked in full
 ----------------------------
 
