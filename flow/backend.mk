@@ -4,7 +4,7 @@ BACKEND_COMMON := flow/corners.tcl flow/platform.tcl flow/settings.tcl flow/unit
 ROUTE_THREADS ?= 8
 SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
 
-.PHONY: cts route final picture-route signoff-command signoff-timing
+.PHONY: cts route final picture-route signoff-command signoff-timing clock-trim-case
 
 # Same scheme as the layout stages, on both corners: name, database before, script
 # and settings beside the tool's version. Each stage prints its summary lines.
@@ -18,7 +18,18 @@ endef
 $(eval $(call backend_stage,4_1_cts,$(BUILD_DIR)/3_3_detail_place.odb,cts,$(CTS_OPTIONS) $(HOLD_REPAIR_OPTIONS)))
 $(eval $(call backend_stage,5_1_global_route,$(BUILD_DIR)/4_1_cts.odb,global_route,$(HOLD_REPAIR_OPTIONS)))
 $(eval $(call backend_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
-$(eval $(call backend_stage,6_final,$(BUILD_DIR)/5_2_detail_route.odb,finish))
+$(eval $(call backend_stage,5_3_clock_trim,$(BUILD_DIR)/5_2_detail_route.odb,clock_trim))
+$(eval $(call backend_stage,6_final,$(BUILD_DIR)/5_3_clock_trim.odb,finish))
+
+# The clock trim must stop when it leaves setup or hold under its floor: here a floor
+# of 1,000 ps, in a folder of its own.
+TRIM_CASE := $(BUILD_DIR)/clock_trim_case
+clock-trim-case: $(BUILD_DIR)/5_2_detail_route.odb
+	rm -rf $(TRIM_CASE) && mkdir -p $(TRIM_CASE)
+	ln -s $(abspath $<) $(TRIM_CASE)/5_2_detail_route.odb
+	BUILD_DIR=$(TRIM_CASE) CLOCK_TRIM_SLACK_FLOOR=1000 $(PNR) -log $(TRIM_CASE)/clock_trim.log flow/clock_trim.tcl > /dev/null 2>&1; \
+	  test $$? -ne 0 && grep 'clock trim leaves setup at slow at .* under 1000.0 ps' $(TRIM_CASE)/clock_trim.log \
+	  && test ! -e $(TRIM_CASE)/5_3_clock_trim.odb
 
 # Only the router gets more threads, and private keeps them from the stages before
 # it. The stage recipe expands $(PNR) late for this reason.

@@ -51,9 +51,20 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
   -root_buf BUFx16f_ASAP7_75t_L {*}$tree_options
 report_cts -out_file $build/reports/cts.rpt
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed with the nearest
-# leaf buffer of its net and of the same cell. One shared leaf stretched over three
-# cache banks left them 150 ps behind their registers at FF.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, of the same cell as the
+# nearest leaf buffer of its net. One shared leaf stretched over three cache banks left
+# them 150 ps behind their registers at FF. The buffer and its wire hang on a tap, a
+# small buffer beside the driver of the net that feeds it, so that the registers on
+# that net see only the tap's input. Wired straight to the net, the SRAM buffers and
+# their wires made the registers below it up to 15 ps later, a third of the skew.
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc place_beside {inst driver} {
+  lassign [$driver getLocation] x y
+  $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+}
+
 set index 0
 dict for {name siblings} $macro_siblings {
   set macro [$block findInst $name]
@@ -77,9 +88,16 @@ dict for {name siblings} $macro_siblings {
   set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
   set leaf [odb::dbNet_create $block clknet_macro_$index]
   $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf
   $pin connect $leaf
+
+  set tap [odb::dbInst_create $block $tap_master clktap_macro_$index]
+  set tap_net [odb::dbNet_create $block clknet_macro_tap_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $feed
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+  place_beside $tap [[$feed getFirstOutput] getInst]
 
   # beside the pin edge, clear of the halo; legalized below
   set box [$macro getBBox]
@@ -96,9 +114,9 @@ dict for {name siblings} $macro_siblings {
 }
 detailed_placement
 
-# Each SRAM's buffer moves to the tree level, at most three above the leaf and never
-# past the clock gate, whose arrival comes nearest the mean of the registers that write
-# the SRAM. On the leaf's parent the SRAMs were clocked about 18 ps after those
+# Each SRAM's tap moves to the tree level, at most four above the leaf and never past
+# the clock gate, whose arrival comes nearest the mean of the registers that write the
+# SRAM, and sits beside that level's driver. On the leaf's parent the SRAMs were clocked about 18 ps after those
 # registers at FF, which with the SRAM's 50 ps hold time cost three or four hold
 # buffers an input.
 proc clock_arrival {pin} {
@@ -109,7 +127,9 @@ estimate_parasitics -placement
 foreach name [dict keys $macro_siblings] {
   set clock_pin [get_pins $name/clk]
   set buffer_input [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
-  set buffer_input [[$buffer_input getInst] findITerm A]
+  set tap [[[[$buffer_input getInst] findITerm A] getNet] getFirstOutput]
+  set tap [$tap getInst]
+  set buffer_input [$tap findITerm A]
 
   set launches {}
   set inputs [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
@@ -128,7 +148,7 @@ foreach name [dict keys $macro_siblings] {
   set target [expr {[tcl::mathop::+ {*}[dict values $launches]] / [dict size $launches]}]
 
   set feeds [list [$buffer_input getNet]]
-  while {[llength $feeds] < 3} {
+  while {[llength $feeds] < 4} {
     set driver [[lindex $feeds end] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     lappend feeds [[[$driver getInst] findITerm A] getNet]
@@ -137,6 +157,7 @@ foreach name [dict keys $macro_siblings] {
   foreach feed $feeds {
     $buffer_input disconnect
     $buffer_input connect $feed
+    place_beside $tap [[$feed getFirstOutput] getInst]
     estimate_parasitics -placement
     set offset [expr {[clock_arrival $clock_pin] - $target}]
     if {$best eq "" || abs($offset) < abs($best_offset)} {
@@ -146,9 +167,12 @@ foreach name [dict keys $macro_siblings] {
   }
   $buffer_input disconnect
   $buffer_input connect $best
+  place_beside $tap [[$best getFirstOutput] getInst]
   puts [format "macro %s clocked from %s, %+.1f ps from the mean of %d registers writing it" \
     $name [$best getName] $best_offset [dict size $launches]]
 }
+
+detailed_placement
 
 # Scan chains again, leaf by leaf. Stitched by location, most neighbours sat on
 # different leaves, and the skew between them under the derates took a hold buffer on
