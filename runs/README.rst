@@ -187,3 +187,14 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 5 tracks on 5 edges
      - clean
      - 32,805 core, 11,747 cells
+   * - `Register skew met <release_signoff.rst>`_, SRAM clock buffers on taps
+       and a clock trim after routing, whole run from a clean checkout,
+       SIGNOFF PASS and every own check
+     - ``9c3cba1``
+     - GDS, whole sign-off and own checks
+     - 25.9
+     - 0
+     - 8.8
+     - 7 tracks on 6 edges
+     - clean
+     - 32,805 core, 11,722 cells

@@ -1,6 +1,9 @@
 Sign-off on the fixed outline
 =============================
 
+This layout missed the project's own register skew target. The next layout,
+which meets it, and its sign-off are in ``runs/release_signoff.rst``.
+
 After the hold repair at its causes (``runs/hold_repair.rst``) and the RTL
 changes after freeze (``runs/rtl_after_freeze.rst``), the block was built
 again from a clean checkout of ``7f276b6``, in an empty build folder, with
