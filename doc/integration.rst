@@ -5,7 +5,7 @@ Integration notes
 copies of it, one per eye. These notes are for the team that places and times
 it at the top level. The ports, registers and reset behaviour are in the
 interface document. The figures below come from the final sign-off of commit
-``7f276b6`` (``make -k signoff``, ``runs/signoff.csv``), or from the make
+``9c3cba1`` (``make -k signoff``, ``runs/signoff.csv``), or from the make
 target that each table names, run on the same layout at that commit, so they
 can be renewed with the same commands.
 
@@ -106,7 +106,7 @@ The top balances its tree to the block's insertion delay, which is the mean
 arrival at the block's registers from its clock pin. With the top's own flops
 clocked that much after the block's clock pin, the port budgets below hold as
 the block used them. For example, at SS the register that drives
-``depth_tdata`` should see its clock edge 361.8 ps after the edge at the
+``depth_tdata`` should see its clock edge 360.0 ps after the edge at the
 block's ``core_clk`` pin.
 
 .. list-table::
@@ -118,21 +118,23 @@ block's ``core_clk`` pin.
      - ``hclk`` SS
      - ``hclk`` FF
    * - Mean insertion delay at the registers
-     - 361.8
-     - 213.0
-     - 84.7
-     - 48.2
+     - 360.0
+     - 212.0
+     - 84.9
+     - 48.3
    * - Model's clock tree path, earliest to latest
-     - 306.3 to 365.0
-     - 185.0 to 215.6
-     - 57.7 to 63.9
-     - 36.2 to 39.8
+     - 311.4 to 360.0
+     - 182.5 to 213.0
+     - 57.8 to 63.9
+     - 36.3 to 39.9
 
 The mean insertion delays come from the final sign-off (figures
 ``clock_arrival_*``), and the models' tree paths from ``make handoff-read``.
 The earliest ``core_clk`` arrival in the block is an SRAM's clock pin and the
-latest is a register of the texel cache. Sign-off measured 9.5 ps of skew
-among the registers on port paths and 35.6 ps over the whole tree.
+latest is a register of the solver's register file. Sign-off measured 8.7 ps
+of skew among the registers on port paths and 28.8 ps over the whole tree.
+Over the 13,463 ``core_clk`` registers alone, ``make targets`` gives 25.3 ps
+at SS (374.6 to 399.9 ps).
 
 Interface budgets
 -----------------
@@ -157,32 +159,32 @@ block's own constraints and the hand-off SPEF (``make handoff-budgets``).
      - ``core_clk``
      - 376
      - 376
-     - 147.6, 323.8
-     - 22.8, 53.4
+     - 148.3, 303.9
+     - 22.8, 49.1
    * - Texel read master
      - ``core_clk``
      - 470
      - 470
-     - 116.8, 152.3
-     - 13.3, 46.4
+     - 125.6, 164.6
+     - 10.6, 41.6
    * - Pose stream
      - ``core_clk``
      - 424
      - 424
-     - 58.1, 193.6
-     - 15.5, 90.3
+     - 65.4, 187.4
+     - 13.7, 83.1
    * - Pixel stream
      - ``core_clk``
      - 330
      - 330
-     - 154.8, 350.5
-     - 17.7, 34.1
+     - 149.8, 360.6
+     - 14.6, 44.3
    * - AHB-Lite slave
      - ``hclk``
      - 1250
      - 1250
-     - 899.2, 951.0
-     - 14.0, 58.0
+     - 899.1, 955.6
+     - 13.9, 58.1
    * - Scan
      - either
      - 20% of the period
@@ -192,11 +194,11 @@ block's own constraints and the hand-off SPEF (``make handoff-budgets``).
 
 Every minimum delay is 0, and the ports are timed with a ``BUFx2`` driver and
 10 fF of load. The top can spend the setup slack on its own wires. The hold
-slack on the inputs is only 13 to 23 ps at FF, so a register of the top that
+slack on the inputs is only 11 to 23 ps at FF, so a register of the top that
 sends to the block must not be clocked that much earlier than the insertion
 delay above. A driver stronger than ``BUFx2`` leaves less. Timed flat with
 the hand-off constraints, which leave the drivers out, ``pose_data[5]`` keeps
-only 0.86 ps of hold at FF (``make handoff-read``).
+only 1.39 ps of hold at FF (``make handoff-read``).
 
 Clocks and resets
 -----------------
@@ -229,7 +231,7 @@ The block may drop at most 2% of the supply on each rail inside itself, and
 the top's own drop comes on top, so the chip's budget must leave the block
 its 2%. Sign-off fed each rail at every M9 pin stripe over its full length,
 with each SRAM taken at 2.0 mW, and measured 0.66% on ``VDD`` (4.6 mV) and
-0.52% on ``VSS``. A top that feeds the stripes at a few bumps only will see
+0.74% on ``VSS`` (5.2 mV). A top that feeds the stripes at a few bumps only will see
 more, since M9 is thin.
 
 .. list-table::
@@ -240,11 +242,11 @@ more, since M9 is thin.
      - SRAMs
      - Run
    * - Workload at TT, whole run
-     - 22.0
+     - 21.9
      - 45.9
      - final sign-off (``power_mw`` 67.8)
    * - Full load at TT
-     - 25.0
+     - 24.9
      - 29.9
      - ``make idle-ratio``
    * - Idle at TT, clocks running
@@ -252,7 +254,7 @@ more, since M9 is thin.
      - 1.29
      - ``make idle-ratio``
    * - Idle at SS (0.63 V, 100 C), clocks running
-     - 1.06
+     - 1.04
      - 1.29
      - ``make idle-ratio``
 
@@ -261,7 +263,7 @@ the ten for the drop analysis, and the idle-ratio figures take the SRAMs from
 their Liberty view alone.
 
 Idle standard-cell power is held to 15% of full load, and is judged at SS
-(5.25%) rather than at TT (2.89%), because leakage is largest there. The idle
+(5.18%) rather than at TT (2.90%), because leakage is largest there. The idle
 ratio script and how the top runs it are described in its own document.
 
 The SRAM's typical view
