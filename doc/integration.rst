@@ -231,8 +231,8 @@ The block may drop at most 2% of the supply on each rail inside itself, and
 the top's own drop comes on top, so the chip's budget must leave the block
 its 2%. Sign-off fed each rail at every M9 pin stripe over its full length,
 with each SRAM taken at 2.0 mW, and measured 0.66% on ``VDD`` (4.6 mV) and
-0.74% on ``VSS`` (5.2 mV). A top that feeds the stripes at a few bumps only will see
-more, since M9 is thin.
+0.74% on ``VSS`` (5.2 mV). A top that feeds the stripes at a few bumps only
+will see more, since M9 is thin.
 
 .. list-table::
    :header-rows: 1
