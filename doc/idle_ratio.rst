@@ -71,21 +71,21 @@ simulation of its own. The script takes its settings from the environment.
      - the command that builds the simulation
 
 The last lines of a run give the power of each window by group and the ratio,
-for example at SS in the final sign-off of commit ``7f276b6`` (``make -k
+for example at SS in the final sign-off of commit ``9c3cba1`` (``make -k
 signoff``, ``runs/signoff.csv``)::
 
    window     clock mW     seq mW    comb mW    leak mW   cells mW   macro mW
-   full         5.1726     8.7877     6.2605     0.3769    20.2191    29.9159
-   idle         0.2636     0.2203     0.5775     0.5279     1.0615     1.2890
-   idle_ratio_pct 5.25 (idle 1.0615 mW over full load 20.2191 mW, standard cells only, SS)
-   pass  idle ratio 5.25% at SS (at most 15%)
+   full         5.1782     8.7819     6.2089     0.3652    20.1671    29.9159
+   idle         0.2631     0.2203     0.5609     0.5088     1.0445     1.2890
+   idle_ratio_pct 5.18 (idle 1.0445 mW over full load 20.1671 mW, standard cells only, SS)
+   pass  idle ratio 5.18% at SS (at most 15%)
 
 Which corner is judged
 ----------------------
 
 We judge the limit at SS, the stricter of the two corners, because idle power
 there is half leakage, and leakage grows with temperature while the full-load
-power falls with the supply. In that run the ratio is 5.25% at SS and 2.89%
+power falls with the supply. In that run the ratio is 5.18% at SS and 2.90%
 at TT. ``make idle-ratio`` checks both, so the sign-off run fails if either
 corner goes over.
 

@@ -91,14 +91,14 @@ setting of the same script (``IDLE_CORNER=slow``, or ``make
 idle-ratio-slow``), which reads the SS libraries (0.63 V, 100 C) in place of
 the TT ones. ``make idle-ratio`` now runs both corners from one simulation and
 fails if either goes over 15%. The figures below are from the final sign-off
-of commit ``7f276b6`` (``make -k signoff``, ``runs/signoff.csv``), which runs
-``make idle-ratio`` on the final layout. Both corners took about 12 minutes,
-6.5 of them for the simulation::
+of commit ``9c3cba1`` (``make -k signoff``, ``runs/signoff.csv``), which runs
+``make idle-ratio`` on the final layout. Both corners took about 11 minutes,
+5 of them for the simulation::
 
-   idle_ratio_pct 2.89 (idle 0.7210 mW over full load 24.9670 mW, standard cells only, TT)
-   pass  idle ratio 2.89% at TT (at most 15%)
-   idle_ratio_pct 5.25 (idle 1.0615 mW over full load 20.2191 mW, standard cells only, SS)
-   pass  idle ratio 5.25% at SS (at most 15%)
+   idle_ratio_pct 2.90 (idle 0.7217 mW over full load 24.9269 mW, standard cells only, TT)
+   pass  idle ratio 2.90% at TT (at most 15%)
+   idle_ratio_pct 5.18 (idle 1.0445 mW over full load 20.1671 mW, standard cells only, SS)
+   pass  idle ratio 5.18% at SS (at most 15%)
 
 .. list-table::
    :header-rows: 1
@@ -109,37 +109,39 @@ of commit ``7f276b6`` (``make -k signoff``, ``runs/signoff.csv``), which runs
      - Idle, TT
      - Idle, SS
    * - Clock tree (buffers and clock gates)
-     - 6.443
-     - 5.173
+     - 6.453
+     - 5.178
      - 0.239
-     - 0.264
+     - 0.263
    * - Sequential
-     - 11.044
-     - 8.788
+     - 11.038
+     - 8.782
      - 0.201
      - 0.220
    * - Combinational
-     - 7.482
-     - 6.261
-     - 0.281
-     - 0.578
+     - 7.439
+     - 6.209
+     - 0.282
+     - 0.561
    * - Leakage, all groups
-     - 0.035
-     - 0.377
-     - 0.050
-     - 0.528
+     - 0.034
+     - 0.365
+     - 0.048
+     - 0.509
    * - Total standard cells
-     - 24.967
-     - 20.219
-     - 0.721
-     - 1.062
+     - 24.927
+     - 20.167
+     - 0.722
+     - 1.045
 
 Full-load power falls by a fifth at the lower supply, while idle power rises
-by 47%, almost all of it leakage, which is half of the idle figure at SS. The
+by 45%, because leakage grows tenfold and is half of the idle figure at SS. The
 limit is judged at SS, the stricter corner, and is met with a wide margin.
 On the frozen RTL's layout the same run gave 5.33% at SS and 3.11% at TT
 (commit ``6faee70``). Both the RTL and the hold repair changed since, and we
-have not split the small drop between them. ``make idle-ratio-case`` still
+have not split the small drop between them. The layout of ``7f276b6``, before
+the register skew fix, gave 5.25% at SS and 2.89% at TT, within 0.1 point of
+these figures at either corner. ``make idle-ratio-case`` still
 turned down both spoiled folders. ``make idle-ratio-slow``, with its own
 simulation, was not run on the final layout.
 
