@@ -217,6 +217,24 @@ Before and after
      - 2.89% / 5.25%
      - 2.90% / 5.18%
 
+Release run
+-----------
+
+The release commit ``a6a9f1a`` (tag ``v1.0``), which changes no design, flow
+or constraint file after ``9c3cba1``, was built again from a clean checkout
+with ``make final``, which gave the same DEF, and judged with ``make -k
+signoff SIGNOFF_FLAGS=--release`` and then ``make handoff``::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.025888 hold_slack_ns=0.008768 power_mw=67.802 ...
+
+The own checks gave the same lines as above, every bad case was turned down,
+and both make calls ended with status 0. At the release the second bench does
+not count, so the accumulator's clock gate mutant survives there with the
+equivalent alpha bit, and both bars are still met. ``.ci/run`` with an empty
+home folder, from a clean checkout of ``fb87f83``, passed its eight steps.
+
 Misses by class
 ---------------
 
