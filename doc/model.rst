@@ -40,6 +40,9 @@ Modules
        ``doc/solve_schedule.rst``
    * - ``generate.py``, ``cases.py``, ``vectors.py``
      - the three generators
+   * - ``plane_sweep.py``
+     - the sweeps of the slope limit over the envelope and the three families
+       that saturate without it
 
 The operation list is the definition of the solve arithmetic. ``solve_tile``
 evaluates it directly, and the schedule is only a placement of the same
@@ -72,8 +75,20 @@ mapped source coordinates stay within 1/16 texel of a double-precision
 evaluation that starts from the same narrowed pose words. The per-pixel
 reciprocal and the 1/32 texel output format take about 0.03 of that. A plane
 fitted to fewer than 8 samples that lie close to a line is poorly conditioned,
-and its slopes can saturate. Such a tile's homography is deterministic but not
-meaningful.
+and its slopes can saturate.
+
+Release 1.1 marks a tile whose slope reaches the slope limit (a quotient of
+``m0`` or ``m1`` outside ``[-49152, 49152)`` before rounding), and a marked
+tile takes the flat plane of a singular one. In the operation list the two
+slope operations carry ``limit``, and ``evaluate`` folds their checks into the
+mark before any predicated operation, as the pipes and the tile mark do. Of
+100,000 random tiles of the envelope above, none is marked and every one
+gives the bits of 1.0. In sweeps of 10,000 tiles of each family that saturates
+in 1.0 (near-line sparse tiles, half-filled tiles of 8 to 16 per metre, and
+steep tiles far from the origin), no unmarked tile and no marked tile's plane
+uses a saturated operation, and every marked tile maps within 0.036 texel of
+a double-precision evaluation of its flat plane (``runs/eco1.rst``). In 1.0
+such tiles have a homography that is deterministic but not meaningful.
 
 Regenerating
 ------------

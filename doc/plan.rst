@@ -206,9 +206,23 @@ rounds to a magnitude of 2 or less; the slopes are then dropped and the plane
 is flat at the mean inverse depth, ``m = [0, 0, sd / n]`` in the same scale.
 The schedule fits the plane through the centroid, so both cases come out of
 the reciprocal of zero and a predicate on a guard reciprocal of the
-determinant, bit-exact, with no path of their own. A plane fitted to fewer
-than 8 samples close to a line is poorly conditioned and its slopes can
-saturate; its homography is deterministic but not meaningful.
+determinant, bit-exact, with no path of their own.
+
+A third case takes the same flat plane: a tile whose fitted slope reaches the
+slope limit is marked. Each slope is one multiply-add, and the pipe checks its
+quotient before rounding. The tile is marked when either quotient lies outside
+``[-49152, 49152)`` LSB of ``m``, which is ``2^-20`` per metre per pixel, so
+the limit is 3/64 per metre per pixel. A marked tile skips every slope term,
+exactly as a singular tile does, and maps within 0.036 texel of a
+double-precision evaluation of that flat plane. The limit lies above every
+slope of the accuracy envelope (0.04 per metre per pixel at most), and below it
+no operation after the slopes can saturate in a frame of up to 256 x 256 tiles
+with the envelope's poses, as the section Deriving the limit of Release 1.1:
+the slope limit shows. Without the mark, a plane fitted to fewer than 8 samples
+close to a line, a half-filled tile above about 12 per metre, or a steep tile
+far from the frame origin saturates intermediate sums, and its homography is
+deterministic but not meaningful. Release 1.0 has no slope limit and gives such
+tiles that homography.
 
 The bit-exact definition is the operation list in ``model/``, which the
 schedule generator turns into the microcode. It is written out with every
@@ -231,6 +245,14 @@ where ``s`` is +1 or -1, ``k' = max(0, k - e)`` for the static shift ``k``
 (0 to 63) and, when the operation asks for it, ``e`` the exponent of one of
 the reciprocal results, and ``e = 0`` otherwise. A predicate can suppress the
 product, so that ``r = c``.
+
+In cycle ``t + 4`` the pipe also checks the quotient of its product, before
+rounding, against the slope limit. The engine's tile mark takes these checks
+where the microcode asks, and while the mark is set a predicate of 1
+suppresses the product too. The mark is reset with the engine, and the
+schedule clears it at a tile's first check. No other tile's predicated
+operation issues between that check and the tile's last slope term, so the
+mark needs no stage.
 
 An operation is issued in cycle ``t``, in which the register file is read and
 the bypass selected. Its result is on the bypass in cycle ``t + 6`` only, and
@@ -293,9 +315,17 @@ words, then the row setup program. The generator in ``model/`` writes it as
    * - ``neg``, ``shift[5:0]``, ``dyn``
      - pipe
      - sign, static shift ``k``, subtract the slot's exponent
+   * - ``lim_clr``
+     - once
+     - clear the tile mark before this cycle's checks fold into it
+   * - ``lim_en``
+     - pipe
+     - fold the slope check of the operation that the pipe issued four cycles
+       earlier into the tile mark
    * - ``pred[1:0]``, ``slot[1:0]``
      - pipe
-     - 0 always, 1 when the slot's zero flag is 0, 2 when it is 1
+     - 0 always, 1 when the slot's zero flag is 0 and the tile mark is clear,
+       2 when the zero flag is 1
    * - ``rcp_en``, ``rcp_src[2:0]``, ``rcp_slot[1:0]``, ``rcp_stage[1:0]``
      - once
      - issue a reciprocal of a read port or bypass value; its exponent and
