@@ -216,13 +216,15 @@ the limit is 3/64 per metre per pixel. A marked tile skips every slope term,
 exactly as a singular tile does, and maps within 0.036 texel of a
 double-precision evaluation of that flat plane. The limit lies above every
 slope of the accuracy envelope (0.04 per metre per pixel at most), and below it
-no operation after the slopes can saturate in a frame of up to 256 x 256 tiles
-with the envelope's poses, as the section Deriving the limit of Release 1.1:
-the slope limit shows. Without the mark, a plane fitted to fewer than 8 samples
-close to a line, a half-filled tile above about 12 per metre, or a steep tile
-far from the frame origin saturates intermediate sums, and its homography is
-deterministic but not meaningful. Release 1.0 has no slope limit and gives such
-tiles that homography.
+neither the plane's offset nor the slope terms of g and s can saturate in a
+frame of up to 256 x 256 tiles with the envelope's poses, as the section
+Deriving the limit of Release 1.1: the slope limit shows. The homography
+entries have no such bound, and no unmarked tile of the sweeps saturates one.
+Without the mark, a plane fitted to fewer than 8 samples close to a line, a
+half-filled tile above about 12 per metre, or a steep tile far from the frame
+origin saturates intermediate sums, and its homography is deterministic but not
+meaningful. Release 1.0 has no slope limit and gives such tiles that
+homography.
 
 The bit-exact definition is the operation list in ``model/``, which the
 schedule generator turns into the microcode. It is written out with every
