@@ -45,12 +45,15 @@ xprop-netlist:
 
 # pix_tvalid without its reset must stay unknown: in the RTL with the reset line
 # patched out, and in the netlist with the reset pin of its data gate tied inactive.
+# The file is taken from RTL_FILES, which names the patched copy's in an ECO's folder.
+PIXEL_PORT_RTL = $(filter %/rpu_pixel_port.sv,$(RTL_FILES))
 NO_RESET_RTL := $(XPROP_DIR)/no_reset/rpu_pixel_port.sv
 
 xprop-cases:
 	@mkdir -p $(dir $(NO_RESET_RTL))
-	patch -s -o - rtl/rpu_pixel_port.sv tests/cases/xprop/pix_tvalid_no_reset.patch > $(NO_RESET_RTL)
-	! python3 scripts/xprop.py --rtl $(patsubst rtl/rpu_pixel_port.sv,$(NO_RESET_RTL),$(RTL_FILES)) \
+	test -f "$(PIXEL_PORT_RTL)"
+	patch -s -o - $(PIXEL_PORT_RTL) tests/cases/xprop/pix_tvalid_no_reset.patch > $(NO_RESET_RTL)
+	! python3 scripts/xprop.py --rtl $(patsubst $(PIXEL_PORT_RTL),$(NO_RESET_RTL),$(RTL_FILES)) \
 	  --cells $(NETLIST_MODELS) --bench tb/xprop/rpu_xprop_tb.sv --out $(XPROP_DIR)/no_reset \
 	  --sim '$(call sim_top,rpu_xprop_tb)' > $(XPROP_DIR)/no_reset/check.log 2>&1
 	grep -m4 -E '^xprop rtl: (pix_tvalid is|FAIL)' $(XPROP_DIR)/no_reset/check.log
