@@ -257,3 +257,114 @@ Review of the changed plan
      - low
      - The interface states both windows in cycles.
      - ``test=config``.
+
+Review of the release 1.1 change
+--------------------------------
+
+The slope limit (Release 1.1: the slope limit) was read against the
+requirements, the specification and its ECO plan before the RTL changed, by
+a reader with no part in it, who worked each case below on the 1.0 reference
+model with the rule as the plan wrote it. E2 changed the rule: the overflow
+of the slope numerators marks the tile too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Quotients 49,152 and -49,153 are marked and 49,151 and -49,152 are
+       not, as the rule states, but a quotient of 49,151 rounds to a slope of
+       49,152, so the rounded slope is not the test. At the limit two
+       neighbouring tiles can map 68 px apart where ``m.b`` is large.
+     - low
+     - The rule is stated on the quotient before rounding, and the step at
+       the limit is stated. The check is about 35 cells a pipe, not two gates.
+     - ``SlopeLimit`` model tests; ``test=holes`` runs ``plane_limits``,
+       with tiles at 49,151, -49,152, 49,152 and -49,153.
+   * - E2
+     - A half-filled flat tile at 50,000 (12.2 per metre) saturates
+       ``qb.0``, but its slope quotient is -27,778, so it is not marked and
+       maps 52 px from the double-precision result.
+     - high
+     - The six operations of ``qb`` and ``qg`` fold their overflow into the
+       mark (field ``sat_en``), five cycles after issue, before the slopes.
+     - ``SlopeLimit`` model tests and the sweeps (``runs/eco1.rst``); the
+       ``plane_limits`` case.
+   * - E3
+     - Near-line sparse tiles: holds. Of 20,000 tiles, no unmarked one
+       saturated an operation of the plane other than ``qb`` and ``qg``.
+     - none
+     - None.
+     - Sweeps in ``runs/eco1.rst``.
+   * - E4
+     - The bounds on the partial sums of ``g`` and ``s`` are 7,170,048 and
+       7,503,872, a little above the figures written, and the final sums of
+       ``g2`` and ``s`` were not bounded (the worst seen is 93% of range).
+     - low
+     - Figures corrected, the final sums stated as swept, not bounded.
+     - Release 1.1: the slope limit; sweeps.
+   * - E5
+     - A full tile at 4 per metre with slopes of 0.0399, inside the
+       envelope, at tile (0, 0) and 8.5 mm of translation saturates every
+       homography entry, because the camera passes within the translation of
+       the plane.
+     - medium
+     - No slope limit prevents it. Stated as a known limit in the plan and
+       the release note.
+     - Listed open.
+   * - E6
+     - Slope terms at the six-cycle latency: holds over bubbles, drains, row
+       setup, back-to-back marked tiles and a marked tile before an unmarked
+       one. Wrong placements of the checks fail.
+     - none
+     - The generator keeps refusing a schedule that breaks the window.
+     - ``model.generate``'s check in the simulator; ``SlopeLimit`` tests.
+   * - E7
+     - Core reset in the middle of a marked tile: holds, since the next
+       tile's clear comes before its first slope term.
+     - none
+     - None.
+     - ``test=holes``, reset inside a marked tile of ``plane_limits``.
+   * - E8
+     - A marked tile after an empty one and before a singular one: holds.
+     - none
+     - None.
+     - ``plane_limits`` tiles 9, 10 and 11.
+   * - E9
+     - The frozen check counts the clock tree's sinks and removed cells, so
+       an ECO that adds flops and removes dead cells fails it as planned.
+     - high
+     - The added flops and removed cells are listed under ``except`` with
+       the reason.
+     - ``frozen`` in the ECO's sign-off.
+   * - E10
+     - A new register on a leaf under a register-file or stage clock gate
+       would miss the clear.
+     - medium
+     - Each new register takes the leaf of the nearest register on the same
+       synthesized clock, and equivalence compares clocks.
+     - ``equiv`` and ``rtl`` in the ECO's sign-off; ``make eco-equiv``.
+   * - E11
+     - The netlist change was not defined across two separate syntheses,
+       and no proof of the result was stated.
+     - medium
+     - Changed endpoints are found by function, and the routed ECO netlist
+       is proved equal to the patched RTL.
+     - ``make eco-equiv``, ``make eco-case``.
+   * - E12
+     - The scan chain list and the shift simulation of the changed chain
+       were not said to be redone.
+     - low
+     - The ECO writes its own chain list, and scan shift runs on its layout.
+     - ``make rpu_eco1-scan-shift``.
+   * - E13
+     - The plan's field count and widths disagreed, and the sweep was not in
+       the model.
+     - low
+     - Corrected; the sweep is ``model/plane_sweep.py`` in the patch.
+     - Release 1.1: the slope limit.

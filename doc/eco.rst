@@ -2,9 +2,9 @@ Release 1.1: the slope limit
 ============================
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on the
-routed 1.0 database. A tile whose fitted slope reaches a limit is marked, and
-a marked tile takes the plane that a singular tile already gets: zero slopes
-at the tile's mean inverse depth. Every other tile gives exactly the
+routed 1.0 database. A tile whose fitted slope reaches a limit, or whose slope
+numerators overflow, is marked, and a marked tile takes the plane that a
+singular tile already gets: zero slopes at the tile's mean inverse depth. Every other tile gives exactly the
 homography and the pixels of 1.0.
 
 Why
@@ -24,9 +24,9 @@ silhouettes and near geometry, where a wrong homography shows as a torn tile.
   plane's offset at the frame origin, ``m2g = mean - m0 cu - m1 cv``, and the
   partial sums of ``g`` and ``s`` leave 24 bits.
 
-In the sweeps of ``model/plane_sweep.py`` every saturating tile of these
-kinds has at least one slope above 0.047 per metre per pixel, and no tile of
-the accuracy envelope has a slope above 0.04.
+The sweeps of the reference model (``model/plane_sweep.py`` in the patch)
+draw tiles of each kind and of the accuracy envelope. No tile of the envelope
+has a slope above 0.04 per metre per pixel.
 
 The rule
 --------
@@ -38,7 +38,15 @@ checks the quotient of these two products before rounding, as its fourth
 stage register holds it (26 bits, with the flag for a quotient that does not
 fit). A tile is marked when either quotient lies outside
 ``[-49152, 49152)`` or does not fit 26 bits. 49,152 LSB is 3/64 =
-0.046875 per metre per pixel.
+0.046875 per metre per pixel. The test is on the quotient, not on the rounded
+slope: a quotient of 49,151 is not marked and still rounds to 49,152.
+
+A tile is also marked when any of the six multiply-adds of the slope
+numerators ``qb`` and ``qg`` saturates. Their partial sums cancel in exact
+arithmetic, so an overflow there can leave a wrong slope that is still inside
+the limit: a half-filled flat tile at 50,000 (12.2 per metre) saturates
+``qb.0`` and gets a slope quotient of -27,778, which maps 52 px from the
+double-precision result if the tile is not marked.
 
 A marked tile skips every slope term, exactly as a singular tile does, so
 ``m2g`` is the mean and ``m = [0, 0, sd / n]``. An empty tile and a singular
@@ -63,22 +71,30 @@ frame up to 256 x 256 tiles with the envelope's poses.
 - ``g``: each slope term is ``m a2j / 2^15``. With rotations up to 3 degrees,
   focal lengths of 1,400 to 1,600 and centres up to 1,150 pixels,
   ``|a2j| <= 2,334`` pixels, so the partial sum of the two slope terms stays
-  below 7,170,000, 15% inside the range.
+  at or below 7,170,048, 14% inside the range.
 - ``s``: each slope term is ``m bj / 2^13``, and with translations up to
-  10 mm ``|bj| <= 27.5``. The partial sum with ``1`` stays below 7,500,000,
-  11% inside the range.
+  10 mm ``|bj| <= 27.5``. The partial sum with ``1`` stays at or below
+  7,503,872, 10% inside the range.
 
-A saturated partial sum of ``qb`` or ``qg`` gives a slope far above the limit
-in every swept case, so the mark catches it too. That is shown by the sweeps,
-not by the bound above, and is listed as an open item. The homography entries
-``h`` have no bound of their own here. No unmarked tile of the sweeps
-saturates one.
+The final sums of ``g2`` and ``s``, which add the offset's term, are not
+bounded here. The largest unmarked ``s`` found in the sweeps and in a search
+of the corners is 7,809,742, 93% of the range. The homography entries ``h``
+have no bound either, and one case is known to saturate them on an unmarked
+tile: a full tile at 4 per metre with slopes of 0.0399 per metre per pixel at
+tile (0, 0) and 8.5 mm of translation, where the camera passes within the
+translation of the plane and ``s`` is near 0. No slope limit can prevent that,
+so it stays an open item of 1.1. No unmarked tile of the sweeps saturates an
+entry.
+
+Where ``m.b`` is large, a quotient just below the limit and one just above it
+give noticeably different homographies: at tile (100, 100) with 10 mm of
+translation the two map pixel (0, 0) to x = 900.84 and x = 832.44.
 
 The hardware change
 -------------------
 
 The schedule stays as it is: the same operations in the same cycles, pipes,
-registers and slots. Three fields are added ahead of the others in the
+registers and slots. Three fields are added to the
 microcode word, so that the existing bits keep their places.
 
 .. list-table::
@@ -91,26 +107,36 @@ microcode word, so that the existing bits keep their places.
      - pipe
      - fold the slope check of the operation issued by that pipe four cycles
        earlier into the mark
+   * - ``sat_en``
+     - pipe
+     - fold the overflow of the result that the pipe forms five cycles after
+       the issue into the mark
    * - ``lim_clr``
      - once
      - clear the mark before folding
 
-Each pipe gives the check of its fourth stage register as ``over_limit``,
-two gates on the quotient's ones' complement. The engine keeps one mark
-register. The generator sets ``lim_en`` four cycles after each slope product
-and ``lim_clr`` with the first of them, so the mark is cleared and loaded in
-the tile's own iteration. An operation with ``pred = 1`` is then suppressed
-when its slot's zero flag or the mark is set. With two pipes, ``m0`` and
-``m1`` issue in cycles 56 and 57 of a tile, their checks fold in cycles 60
-and 61, and the first slope term issues in cycle 62. The last slope term
-issues in cycle 76, before the next tile's first check in cycle 107. The
-generator refuses a schedule that breaks either bound. The mark register is
-reset with the engine. It needs no stage field, because no other tile's
-slope terms issue between a tile's first check and its last slope term.
+The fields go ahead of the others, so that the existing bits keep their
+places, and ``lim_en`` and ``sat_en`` have an element for each of the three
+possible pipes. Each pipe gives the check of its fourth stage register as
+``over_limit`` (about 35 cells on the quotient's ones' complement) and the
+overflow of its fifth stage as ``saturated``. The engine keeps one mark
+register. The generator sets ``lim_en`` four cycles after each slope product,
+``sat_en`` five cycles after each numerator operation, and ``lim_clr`` with
+the first check of a tile, so the mark is cleared and loaded in the tile's
+own iteration. An operation with ``pred = 1`` is then suppressed when its
+slot's zero flag or the mark is set. With two pipes, ``qb`` and ``qg`` issue
+in cycles 38, 44 and 50 of a tile, their overflows fold in cycles 43, 49 and
+55, ``m0`` and ``m1`` issue in cycles 56 and 57 and fold in cycles 60 and 61,
+and the first slope term issues in cycle 62. The last slope term issues in
+cycle 76, before the next tile's first check in cycle 90. The generator
+refuses a schedule that breaks either bound, or whose checks of one tile span
+II cycles or more. The mark register is reset with the engine. It needs no
+stage field, because no other tile's check or slope term falls between a
+tile's first check and its last slope term.
 
-The change adds four registers (``lim_en[1:0]`` and ``lim_clr`` of the
-word, and the mark) and a few tens of gates. The ROM gains two words with
-new bits. Nothing else in the engine changes.
+The change adds the word's new bits that two pipes use, the mark register and
+a few tens of gates. The ROM gains new bits in five of its loop words.
+Nothing else in the engine changes, and the schedule is the same.
 
 Smaller changes considered
 --------------------------
@@ -126,11 +152,14 @@ Smaller changes considered
 - A check on ``qb`` and ``qg`` alone, which are ready six cycles earlier, is
   off by the mantissa of ``ydet`` (a factor of up to 2), so no single limit
   both spares the envelope and bounds the offset.
-- Saturation events of the fit: the offset saturates in the very operations
-  that the mark must suppress, so the event comes too late for them.
+- Saturation events of the fit alone: the offset saturates in the very
+  operations that the mark must suppress, so the event comes too late for
+  them. The numerators' events do come in time, so they are used for the
+  numerators only.
 
-The check on the slopes' own quotient is the smallest change that catches all
-three kinds without moving an operation.
+The check on the slopes' own quotient, with the numerators' overflow, is the
+smallest change found that catches all three kinds without moving an
+operation.
 
 The ECO
 -------
@@ -139,16 +168,23 @@ The 1.0 design stays as it is, and ``make final`` rebuilds its database. The
 change is a patch in ``eco/`` to the RTL, the model, the generated files and
 the tests, which make applies to a copy. The patched copy is synthesized as
 a whole. A script on ``build/rpu/6_final.odb`` then makes the netlist change
-by query: it finds the registers whose next-state logic differs between the
-1.0 synthesis and the patched one, copies their fan-in cones from the patched
-netlist into the database, adds the new registers as scan flip-flops
-stitched into the chain of their neighbours and clocked from a nearby leaf
-of the existing tree, and removes the cells that no longer drive anything.
+by query. It finds the endpoints whose function differs between the 1.0
+synthesis and the patched one by simulating both netlists on the same random
+words at every register, port and macro, copies the cells of the patched
+netlist that those endpoints need and that 1.0 has no net for into the
+database, adds the new registers as scan flip-flops stitched into the chain
+of the nearest register on the same synthesized clock and clocked from that
+register's leaf, and removes the cells that no longer drive anything. A name
+that it can't find stops it. The routed ECO netlist is then proved equal to
+the patched RTL, so a chance match of the random words can't pass, and the
+ECO writes its own scan chain list, on which the shift simulation runs.
 New cells go on free sites with every 1.0 cell locked, the changed nets are
 routed incrementally, timing is repaired on the touched logic only, and the
 script writes the DEF, the GDS and the hand-off views.
 
 The ECO has its own sign-off configuration with the same limits, a
 ``[frozen]`` table that starts from the 1.0 routed DEF and keeps ports, pins,
-pin order, outline, clock tree and placement, and goals that bound the cells
-added, removed and moved and the nets rerouted.
+pin order, outline, clock tree and placement, with the added registers (new
+sinks of the tree) and the removed cells listed as exceptions with their
+reason, and goals that bound the cells added, removed and moved and the nets
+rerouted.
