@@ -332,7 +332,21 @@ def common_prefix(first, second):
     return length
 
 
-def compare(old, new, functions, reuse=True, neighbours=32):
+def routed_instances(path):
+    """Instance names of a routed netlist; the layout may have removed or renamed gates."""
+    names = set()
+    pattern = re.compile(r"^\s*[A-Za-z_][A-Za-z0-9_]*\s+\\?(\S+)\s*\(")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                names.add(match.group(1))
+    if not names:
+        raise EditError(f"no instance found in {path}")
+    return names
+
+
+def compare(old, new, functions, reuse=True, neighbours=32, routed=None):
     old_hasher, new_hasher = Signatures(old, functions), Signatures(new, functions)
     old_ends, new_ends = endpoints(old, old_hasher), endpoints(new, new_hasher)
 
@@ -372,6 +386,8 @@ def compare(old, new, functions, reuse=True, neighbours=32):
         for net, value in old_hasher.memo.items():
             driver = old.drivers.get(net)
             if driver is None or old_hasher.leaf(net) is not None:
+                continue
+            if routed is not None and driver[0] not in routed:
                 continue
             if driver[0] in kept and old.kind(driver[0]) == "logic":
                 reusable.setdefault(value, driver)
@@ -481,6 +497,7 @@ def main(argv=None):
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--prefix", default="eco1_", help="prefix of the names of copied cells")
     parser.add_argument("--out", required=True, help="edit list to write")
+    parser.add_argument("--routed", help="routed netlist; only its gates' nets are reused")
     parser.add_argument("--copy-all", action="store_true",
                         help="copy whole cones down to registers and ports, reusing no old net")
     parser.add_argument("--max-changed", type=int, default=0,
@@ -494,7 +511,9 @@ def main(argv=None):
         lef = read_lef(args.lef)
         old = Netlist(args.old, lef)
         new = Netlist(args.new, lef)
-        result = compare(old, new, read_functions(args.liberty), reuse=not args.copy_all)
+        routed = routed_instances(args.routed) if args.routed else None
+        result = compare(old, new, read_functions(args.liberty), reuse=not args.copy_all,
+                         routed=routed)
         if not result["edits"]:
             raise EditError("the netlists have no endpoint that differs")
         if args.max_changed and len(result["edits"]) > args.max_changed:
