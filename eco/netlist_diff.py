@@ -332,6 +332,10 @@ def common_prefix(first, second):
     return length
 
 
+# fewest ones or zeros in the word of a net that may be reused
+RARE = 64
+
+
 def routed_instances(path):
     """Instance names of a routed netlist; the layout may have removed or renamed gates."""
     names = set()
@@ -388,6 +392,11 @@ def compare(old, new, functions, reuse=True, neighbours=32, routed=None):
             if driver is None or old_hasher.leaf(net) is not None:
                 continue
             if routed is not None and driver[0] not in routed:
+                continue
+            # A net that is nearly always 0 or 1 on random words, such as a wide
+            # decode, can share its word with an unrelated net, so it is copied.
+            ones = bin(value).count("1")
+            if not RARE <= ones <= Signatures.WIDTH - RARE:
                 continue
             if driver[0] in kept and old.kind(driver[0]) == "logic":
                 reusable.setdefault(value, driver)
