@@ -16,3 +16,20 @@ rpu,setup_slack_ns,0.025888
 rpu,synth_cells,67228
 rpu,timed_endpoints,56802
 rpu,wire_length_um,496822
+rpu_eco1,bench_cycles,30247
+rpu_eco1,bench_idle_end_ns,28463
+rpu_eco1,bench_idle_start_ns,26263
+rpu_eco1,bench_pixels_per_kcycle,961.8
+rpu_eco1,cell_area_um2,11732.3
+rpu_eco1,core_area_um2,32804.8
+rpu_eco1,die_area_um2,34422.8
+rpu_eco1,excepted_endpoints,4146
+rpu_eco1,exceptions,16
+rpu_eco1,hold_slack_ns,0.008767
+rpu_eco1,max_delays_ns,10.941
+rpu_eco1,period_ns,0.941
+rpu_eco1,power_mw,67.8193
+rpu_eco1,setup_slack_ns,0.025887
+rpu_eco1,synth_cells,66418
+rpu_eco1,timed_endpoints,56826
+rpu_eco1,wire_length_um,497539
