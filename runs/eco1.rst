@@ -1,0 +1,207 @@
+Release 1.1: the slope-limit ECO
+================================
+
+Release 1.1 marks a tile whose slope quotient leaves ``[-49152, 49152)`` or
+whose slope numerators ``qb`` and ``qg`` overflow, and gives it the flat
+plane of a singular tile (Release 1.1: the slope limit). The change was made
+as an ECO on the routed 1.0 database of ``a6a9f1a``, which ``make final``
+still rebuilds bit for bit (DEF md5 ``778d397d7e1913a7d9ab31003bd145dd``).
+The patch is ``eco/rpu_eco1.patch``, and ``make eco`` applies it to a copy,
+synthesizes the copy and runs the ECO stage.
+
+The change
+----------
+
+The schedule is the same as in 1.0. The microcode word gains ``lim_en``,
+``lim_clr`` and ``sat_en`` ahead of its other fields, and five loop words
+gain bits in them. Each pipe gives a check of its quotient register and the
+overflow of its last stage, and the engine keeps one mark register that the
+predicate of the slope terms also reads. The first form of the patch checked
+the slopes only. The design review found a half-filled flat tile at 50,000
+whose ``qb.0`` saturates while its slope quotient is -27,778 (case E2), so
+the numerators' overflow was added before the RTL landed.
+
+Model figures
+-------------
+
+``python3 -m model.plane_sweep 100000`` on the patched copy (1 min 43 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - Drawn
+     - Singular
+     - Marked
+     - Unmarked, changed
+     - Plane saturated, 1.0
+     - Plane saturated, 1.1
+     - Any operation saturated, 1.1
+     - Worst marked tile (texel)
+   * - Accuracy envelope
+     - 100,000
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 
+   * - Near a line, 2 to 7 samples
+     - 10,000
+     - 2,650
+     - 3,236
+     - 0
+     - 1,643
+     - 0
+     - 0
+     - 0.0340
+   * - Half filled, 8 to 16 per metre
+     - 10,000
+     - 0
+     - 7,733
+     - 0
+     - 3,635
+     - 0
+     - 0
+     - 0.0343
+   * - Steep, far from the origin
+     - 10,000
+     - 0
+     - 9,107
+     - 0
+     - 7,373
+     - 0
+     - 0
+     - 0.0351
+
+"Plane saturated" counts tiles whose plane used a saturated slope or
+intermediate (the cofactors, determinant, numerators, slopes, mean,
+centroid and offset). A marked tile's plane is its mean alone. The last
+column is the largest distance of a marked tile's mapped coordinates from a
+double-precision evaluation of its flat plane. The model tests also run
+every existing case with the check turned off: every tile the rule does not
+mark gives the homography of 1.0, and the marked tiles are listed in each
+case's README (``seams`` has 30, ``pose_drop`` 11, ``booth`` 6).
+
+The netlist change
+------------------
+
+``eco/netlist_diff.py`` compares the 1.0 synthesis with the patched one by
+function: every register, port and macro output takes the same 1,024-bit
+random word in both, and each net's word follows from the cells' Liberty
+functions. It found 2 changed endpoints (the predicate register
+``execute0_q`` of each pipe) and 6 new registers. The cone cells that 1.0 has
+no net for are copied; a 1.0 net is reused only when its gate is still in the
+routed netlist and its word has at least 64 ones and 64 zeros.
+
+The first run of the whole sign-off on the ECO layout failed ``equiv``:
+``word[142]`` (``lim_clr``, a decode of the microcode address) had taken a
+net of the warp lane whose word was equal to it, because both are nearly
+always 0 on random words. The second rule above came from that, and the
+routed ECO netlist is now proved equal to the patched RTL (``make
+eco-equiv``, 1,327 of 1,327 points, 39 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO stage
+   * - Cells added
+     - 100 (94 copied cells and 6 ``SDFHx1``)
+   * - Cells removed
+     - 10, the old predicate gates of the two pipes
+   * - 1.0 cells moved or resized
+     - 0
+   * - Nets rerouted
+     - 212
+   * - Routing violations after the stage
+     - 0
+   * - Setup and hold at the ECO's endpoints
+     - 35.3 to 262.3 ps at SS, 31.8 to 118.9 ps at FF
+   * - Whole block after the stage
+     - setup 19.3 ps at SS, hold 10.1 ps at FF
+   * - Run time of the stage
+     - 0.4 min
+
+The six new flops are scan flops inserted into chains 8 and 9 after a
+neighbour on the same synthesized clock, each on that neighbour's clock
+leaf, and the ECO writes its own chain list.
+
+Sign-off
+--------
+
+``make rpu_eco1-signoff-command SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`` on
+the ECO layout of ``4d8690e`` gave SIGNOFF PASS (29 checks passed; antenna,
+rebuilt, levels and faults had nothing to judge, and the record was written)
+in 31 minutes, and wrote the ``rpu_eco1`` rows of ``runs/signoff.csv``. ``make
+-k rpu_eco1-own-checks`` on the same layout passed every own check and every
+bad case: scan shift through 16 chains (13,708 flops), the four-state reset
+check on the RTL and the netlist, idle ratio, targets, and the hand-off views
+read back and compared (port arcs within 2 ps of the block's). The 1.0 figures
+are those of its release run (``runs/release_signoff.rst``) on the same 1.0
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup slack at SS
+     - 25.9 ps
+     - 25.9 ps
+   * - Hold slack at FF
+     - 8.8 ps
+     - 8.8 ps
+   * - Hold buffers
+     - 1,869
+     - 1,869 (the ECO added none)
+   * - Register skew of ``core_clk`` at SS (own target, 30 ps)
+     - 25.3 ps
+     - 25.4 ps (374.6 to 400.0 ps)
+   * - Power
+     - 67.8 mW
+     - 67.8 mW
+   * - Idle ratio at SS and TT
+     - 5.18%, 2.90%
+     - 5.18%, 2.89%
+   * - Synthesized cells
+     - 67,228
+     - 66,418 (the patched copy's own synthesis)
+   * - Placed cells
+     - 74,073
+     - 74,163
+   * - Cells added, removed, resized, moved (``frozen``)
+     - 
+     - 100, 10, 0, 0 (goals: at most 150, 100 and 0)
+   * - Nets rerouted (``frozen``)
+     - 
+     - 243 (goal: at most 300)
+   * - Coverage of lines and branches
+     - 98.0%, 95.8%
+     - 97.2%, 94.7%
+   * - Mutants caught, all and control
+     - 96.7%, 100%
+     - 96.7%, 100%
+
+``frozen`` passed on ports, pins, pin order, outline, clock tree and
+placement, with the six added flops and the ten removed gates named under
+its exceptions. ``equiv`` and ``rtl`` compare the final netlist with the
+patched synthesis and the patched RTL.
+
+The first whole run, on an earlier ECO layout, failed ``equiv`` on
+``word[142]`` (see above) and ``frozen`` before its exceptions were written,
+and was stopped. A second was stopped when the layout under it was rebuilt.
+
+What was not run
+----------------
+
+- The sign-off command's mutant draw did not reach the changed lines. The
+  directed mutants of ``make eco-mutants`` stand in for it (see below).
+- The record run and the own checks ran on the ECO layout built in the
+  working folder, not from a clean checkout. One ``make signoff`` from a
+  clean checkout over both configurations, and the ``--release`` runs, have
+  not been run yet.
+- Coverage fell by 0.8 and 1.1 points, since ``plane_limits`` joined the
+  holes run and the cases changed; both stay above the 90% bar.
