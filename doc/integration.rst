@@ -9,6 +9,41 @@ interface document. The figures below come from the final sign-off of commit
 target that each table names, run on the same layout at that commit, so they
 can be renewed with the same commands.
 
+Release 1.1
+-----------
+
+Release 1.1 changes nothing at the pins: the same ports, pin shapes, pin
+order, outline and clock tree, with every 1.0 cell in its place (the
+``frozen`` check of its sign-off). ``make handoff`` on its layout writes the
+same views into ``build/rpu_eco1/handoff/``, and a top integrated with 1.0
+takes them unchanged in form. Against the views of 1.0, read from the same
+commands on both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc of the timing model
+     - SS, 1.0 to 1.1
+     - FF, 1.0 to 1.1
+   * - ``scan_out[8]`` clock to output
+     - 551.2 to 567.5 ps
+     - 300.8 to 308.3 ps
+   * - ``core_clk`` longest tree path
+     - 360.0 to 362.0 ps
+     - 213.0 to 222.4 ps
+   * - ``core_clk`` minimum pulse width (fall)
+     - 131.9 to 153.0 ps
+     - 68.5 to 94.7 ps
+   * - Every other port arc
+     - within 0.43 ps
+     - within 0.19 ps
+
+The figures are the first entries of each arc's table in the two views. The
+ECO's six flops joined two scan chains and sit on existing clock leaves.
+Which paths set the moved output arc, tree path and pulse width was not
+traced. A top that balanced its tree to 1.0's latency
+at FF should read the 1.1 views before its sign-off.
+
 Hand-off views
 --------------
 
