@@ -198,3 +198,14 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 7 tracks on 6 edges
      - clean
      - 32,805 core, 11,722 cells
+   * - `Release 1.1 ECO <eco1.rst>`_, the slope limit on the routed 1.0
+       layout, sign-off of the ECO configuration with the record and every
+       own check on its layout, in the working folder
+     - ``4d8690e`` (patched copy)
+     - ECO stage, GDS, whole sign-off of ``rpu_eco1`` and own checks
+     - 25.9
+     - 0
+     - 8.8
+     - 
+     - clean
+     - 32,805 core, 11,732 cells
