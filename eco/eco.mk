@@ -115,3 +115,6 @@ else
 eco eco-equiv eco-case:
 	@echo "$@ runs from the 1.0 build folder, not from $(BUILD_DIR)"; exit 1
 endif
+
+# directed mutants of the changed lines
+-include eco/mutants.mk
