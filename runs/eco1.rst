@@ -194,11 +194,47 @@ The first whole run, on an earlier ECO layout, failed ``equiv`` on
 ``word[142]`` (see above) and ``frozen`` before its exceptions were written,
 and was stopped. A second was stopped when the layout under it was rebuilt.
 
+Directed mutants
+----------------
+
+The sign-off command's draw of mutants reached none of the changed lines, so
+``make -j4 eco-mutants`` runs twelve mutants of exactly those lines
+(``tests/cases/eco/mutants/``), each on a copy of the patched design with
+the bench built by Verilator, and requires the bench to fail. The unmutated
+copy passes all twelve runs. On ``d701cad`` (15 minutes at four jobs) it
+caught 9 of 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+   * - The limit's high bits, 32,768 for 49,152, no ones' complement
+     - caught by ``test=holes`` (``plane_limits``)
+   * - The fold of pipe 1's check, the fold of the numerators' overflow, the
+       clear of the mark, the predicate's OR with the mark
+     - caught
+   * - Either side of the numerators' overflow
+     - caught; the downward side only since ``plane_limits`` gained tile
+       (13, 1), filled on the other side of the tile at (7, 1)
+   * - ``large3_q`` left out of the limit
+     - survives. A tile would need a quotient beyond 26 bits whose low 26
+       bits lie inside the limit, in both slopes, without a numerator
+       overflow. None was found, and whether one exists is open.
+   * - The overflow not gated by ``execute4_q``
+     - survives, and no test can catch it with this microcode: the six
+       numerator operations are never predicated
+   * - No reset of the mark register
+     - survives. After a core reset no slope term of a valid tile issues
+       before that tile's first check clears the mark, so no port can show it.
+
+The booth case of 1.0 no longer reaches pipe 1's top Booth digit in a tile
+that changes a pixel, because 6 of its 8 tiles are now marked. Tile (12, 1) of
+``plane_limits`` does, and a wrong partial product there changes 82 pixels.
+
 What was not run
 ----------------
 
-- The sign-off command's mutant draw did not reach the changed lines. The
-  directed mutants of ``make eco-mutants`` stand in for it (see below).
 - The record run and the own checks ran on the ECO layout built in the
   working folder, not from a clean checkout. One ``make signoff`` from a
   clean checkout over both configurations, and the ``--release`` runs, have
