@@ -94,8 +94,7 @@ The hardware change
 -------------------
 
 The schedule stays as it is: the same operations in the same cycles, pipes,
-registers and slots. Three fields are added to the
-microcode word, so that the existing bits keep their places.
+registers and slots. Three fields are added to the microcode word.
 
 .. list-table::
    :header-rows: 1
