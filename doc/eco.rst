@@ -181,6 +181,18 @@ New cells go on free sites with every 1.0 cell locked, the changed nets are
 routed incrementally, timing is repaired on the touched logic only, and the
 script writes the DEF, the GDS and the hand-off views.
 
+A second step then times the input ports at FF under the hand-off
+constraints, which leave out the driving cells and take as reference the
+register nearest the mean clock arrival. The six new flops move that mean, so
+the reference register of ``core_clk``'s inputs changed, and in the first
+ECO layout ``pose_data[5]`` missed hold in the flat hand-off timing by 0.34
+ps (1.0: +1.39 ps). Each register input behind a data port with less than 5
+ps of hold there gets a buffer beside its register, and the step routes the
+split nets incrementally. The 5 ps cover another reference near the mean.
+On the first ECO layout, the registers within 0.5 ps of the mean at SS
+arrive at FF between 2.9 ps before and 3.5 ps after the mean there. This touches 1.0 logic outside
+the change, six pose-port paths, and nothing else.
+
 The ECO has its own sign-off configuration with the same limits, a
 ``[frozen]`` table that starts from the 1.0 routed DEF and keeps ports, pins,
 pin order, outline, clock tree and placement, with the added registers (new

@@ -67,11 +67,15 @@ $(ECO_DIR)/eco_edits.txt: $(ECO_DIR)/eco_edits.key
 	  --liberty $(ECO_LIBERTY) --out $@ > $(ECO_LOGS)/eco_edits.log 2>&1 || { cat $(ECO_LOGS)/eco_edits.log; exit 1; }
 	@grep -E '^netlist diff: [0-9]+ (endpoints|cone)' $(ECO_LOGS)/eco_edits.log
 
-$(eval $(call eco_key,6_final,$(ECO_INPUTS) $(ECO_DIR)/eco_edits.txt eco/eco1.tcl eco/eco_procs.tcl $(BACKEND_COMMON),$(PNR_VERSION) $(HOLD_REPAIR_OPTIONS) $(ROUTE_THREADS)))
+# The port step rewrites the stage's layout in place, so both run in one recipe.
+$(eval $(call eco_key,6_final,$(ECO_INPUTS) $(ECO_DIR)/eco_edits.txt eco/eco1.tcl eco/eco1_ports.tcl eco/eco_procs.tcl constraints/handoff.sdc $(BACKEND_COMMON),$(PNR_VERSION) $(HOLD_REPAIR_OPTIONS) $(ROUTE_THREADS)))
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.key
 	BUILD_DIR=$(ECO_DIR) ECO_BASE_DIR=$(ECO_BASE) ECO_EDITS=$(ECO_DIR)/eco_edits.txt ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
 	  $(PNR) -log $(ECO_LOGS)/6_final.log eco/eco1.tcl > /dev/null 2>&1 || { grep -E '^eco|Error' $(ECO_LOGS)/6_final.log | tail -20; exit 1; }
 	@grep -E '^eco: (cells added|[0-9]+ endpoints)|^eco: (setup|hold) at ' $(ECO_LOGS)/6_final.log
+	BUILD_DIR=$(ECO_DIR) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(PNR) -log $(ECO_LOGS)/6_final_ports.log eco/eco1_ports.tcl > /dev/null 2>&1 || { grep -E '^eco ports|Error' $(ECO_LOGS)/6_final_ports.log | tail -20; exit 1; }
+	@grep -E '^eco ports(: [0-9]|, hand-off)' $(ECO_LOGS)/6_final_ports.log
 
 $(eval $(call eco_key,6_final_gds,$(ECO_DIR)/6_final.odb flow/merge_gds.py,$(shell klayout -v 2>/dev/null)))
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.key
@@ -87,8 +91,8 @@ eco-equiv: $(ECO_DIR)/6_final.odb
 
 # Each check of the ECO must fail on its bad input: the netlist diff on two equal
 # netlists and on a patched netlist that lost a register, the stage on an edit list
-# whose leaf is not in the database and on one that leaves an input open, and the
-# checks of slack, scan chains, placement and routing on a layout that breaks each.
+# whose leaf is not in the database and on one that leaves an input open, the port
+# step with a floor that no port path meets, and the checks of slack, scan chains, placement and routing on a layout that breaks each.
 eco-case: $(ECO_DIR)/6_final.odb $(ECO_DIR)/eco_edits.txt
 	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
 	! python3 eco/netlist_diff.py --old $(ECO_BASE)/1_synth.v --new $(ECO_BASE)/1_synth.v --lef $(ECO_LEFS) \
@@ -107,6 +111,10 @@ eco-case: $(ECO_DIR)/6_final.odb $(ECO_DIR)/eco_edits.txt
 	  $(PNR) -log $(ECO_CASES)/open_input.log eco/eco1.tcl > /dev/null 2>&1
 	grep 'eco: input eco1_.* is left open' $(ECO_CASES)/open_input.log
 	test ! -e $(ECO_CASES)/6_final.odb
+	mkdir -p $(ECO_CASES)/ports && cp $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_CASES)/ports/
+	! BUILD_DIR=$(ECO_CASES)/ports PORT_HOLD_MARGIN=-1000 PORT_HOLD_FLOOR=1000 \
+	  $(PNR) -log $(ECO_CASES)/ports.log eco/eco1_ports.tcl > /dev/null 2>&1
+	grep 'eco ports: .* register inputs behind data ports still under 1000 ps of hold at FF' $(ECO_CASES)/ports.log
 	BUILD_DIR=$(ECO_CASES) ECO_BASE_DIR=$(ECO_BASE) ECO_DIR=$(ECO_DIR) \
 	  $(PNR) -log $(ECO_CASES)/checks.log tests/cases/eco/checks.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E '^eco case' $(ECO_CASES)/checks.log; test $$status -eq 0
