@@ -337,7 +337,7 @@ signoff: $(ECO_NAME)-signoff-command $(ECO_NAME)-own-checks
 $(ECO_NAME)-signoff-bench: eco-src
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_NAME).bench --only lock,design,bench
 
-TEST_STEPS += $(ECO_NAME)-signoff-bench
+TEST_STEPS += $(ECO_NAME)-signoff-bench eco-large-bound
 
 .PHONY: $(ECO_CHECKS) $(addprefix $(ECO_NAME)-,signoff-command own-checks signoff signoff-bench)
 endif

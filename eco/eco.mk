@@ -126,3 +126,30 @@ endif
 
 # directed mutants of the changed lines
 -include eco/mutants.mk
+
+# The quotient register's overflow flag can't mark a tile on its own with 16-bit
+# samples: a bound over every sample count, which must fail for 18-bit samples.
+# The search and the screen back it with the model's own arithmetic (about 2 minutes).
+.PHONY: eco-large-bound eco-large-search
+eco-large-bound: $(ECO_DIR)/eco_src.done
+	PYTHONPATH=$(ECO_SRC) python3 eco/large_flag/large_bound.py > $(ECO_DIR)/large_bound.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/large_bound.log; exit 1; }
+	grep -E '^(smallest ratio|no tile)' $(ECO_DIR)/large_bound.log
+	! PYTHONPATH=$(ECO_SRC) python3 eco/large_flag/large_bound.py --quick --depth-bits 18 > $(ECO_DIR)/large_bound_18.log 2>&1
+	grep -x 'AssertionError: 3' $(ECO_DIR)/large_bound_18.log
+
+eco-large-search: $(ECO_DIR)/eco_src.done
+	python3 eco/large_flag/screen.py 3 > $(ECO_DIR)/large_screen.log
+	python3 eco/large_flag/screen.py 4 >> $(ECO_DIR)/large_screen.log
+	cat $(ECO_DIR)/large_screen.log
+	PYTHONPATH=$(ECO_SRC) python3 eco/large_flag/large_search.py > $(ECO_DIR)/large_search.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/large_search.log; exit 1; }
+	grep -E '^ *(tiles|large, numerators|mutant differs):' $(ECO_DIR)/large_search.log
+	grep -qx '  mutant differs: 0' $(ECO_DIR)/large_search.log
+
+# the 1.1 timing models against those of 1.0, after make handoff on both layouts
+.PHONY: eco-handoff-arcs
+eco-handoff-arcs:
+	@for corner in slow fast; do \
+	  python3 scripts/handoff_arcs.py $(ECO_BASE)/handoff/$(DESIGN_TOP)_$$corner.lib $(ECO_DIR)/handoff/$(DESIGN_TOP)_$$corner.lib || exit 1; \
+	done

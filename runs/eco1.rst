@@ -218,15 +218,42 @@ caught 9 of 12:
      - caught; the downward side only since ``plane_limits`` gained tile
        (13, 1), filled on the other side of the tile at (7, 1)
    * - ``large3_q`` left out of the limit
-     - survives. A tile would need a quotient beyond 26 bits whose low 26
-       bits lie inside the limit, in both slopes, without a numerator
-       overflow. None was found, and whether one exists is open.
+     - survives, and is equivalent on every tile that 16-bit samples can
+       make (see below). No test can catch it.
    * - The overflow not gated by ``execute4_q``
      - survives, and no test can catch it with this microcode: the six
        numerator operations are never predicated
    * - No reset of the mark register
      - survives. After a core reset no slope term of a valid tile issues
        before that tile's first check clears the mark, so no port can show it.
+
+``large3_q`` flags a quotient that doesn't fit 26 bits. Without it, such a
+tile would be marked only if its low 26 bits left the limit. We show with a
+bound that this never decides a tile, in ``eco/large_flag/large_bound.py``
+(``make eco-large-bound``, 9 s). With 32 samples or more the shift of the
+``m0`` and ``m1`` operations is at least 21, so no 24-bit numerator and
+reciprocal give a quotient beyond 26 bits. A tile of 2 samples or fewer, or
+with every sample on one line, is singular, and the mark has no effect. For 3
+to 31 samples, a tile that the flag alone marks would need both slopes within
+192 per pixel of a nonzero multiple of 2^18. Least squares can't fit such a
+plane to samples that differ by at most 65,534, because the plane's residuals
+would then exceed those of the flat plane at the mean. The margin is smallest
+at 31 samples (a residual gap of 193,470 against the 185,455 needed). The
+bound rests on the reciprocal's relative error, taken over all 2^23 inputs
+(-1.514e-5 to +1.723e-7), and on the determinant being at least 16 times the
+fewest non-degenerate sample triples. The same script stops for 18-bit
+samples, which is its bad case.
+
+``make eco-large-search`` backs the bound in the model's own arithmetic. The
+screen of every set of 3 and of 4 sample positions finds none that can put
+both quotients near a multiple of 2^26 (0 of 4,648 and 0 of 112,672). A
+targeted search runs the tile program with and without the flag on 274,640
+tiles, near-line, banded and steered toward those multiples. 7,050 of them
+have the flag set without a numerator overflow, and the mark differs on none.
+Run with ``--depth-bits 19``, the same search finds 6,549 tiles that differ,
+so it can see the mutant where the samples allow one. The RTL was
+not simulated on these tiles. The step from ``large3_q`` to the model's
+quotient was read from ``rtl/rpu_solve_pipe.sv``.
 
 The booth case of 1.0 no longer reaches pipe 1's top Booth digit in a tile
 that changes a pixel, because 6 of its 8 tiles are now marked. Tile (12, 1) of

@@ -1,9 +1,9 @@
 Deliberate test bug: the slope check ignores large3_q, so a quotient that does
 not fit 26 bits is judged by its low bits alone.
 
-No case holds a tile whose quotient leaves 26 bits while its low 26 bits stay
-inside the limit and no slope numerator overflows, so the runs can't tell this
-mutant apart. Whether such a tile exists has not been settled.
+No tile of 16-bit samples has a quotient that leaves 26 bits while its low 26
+bits stay inside the limit and no slope numerator overflows (make
+eco-large-bound), so this mutant is equivalent on every legal input.
 
 --- a/rtl/rpu_solve_pipe.sv
 +++ b/rtl/rpu_solve_pipe.sv
