@@ -16,8 +16,9 @@ Release 1.1 changes nothing at the pins: the same ports, pin shapes, pin
 order, outline and clock tree, with every 1.0 cell in its place (the
 ``frozen`` check of its sign-off). ``make handoff`` on its layout writes the
 same views into ``build/rpu_eco1/handoff/``, and a top integrated with 1.0
-takes them unchanged in form. Against the views of 1.0, read from the same
-commands on both layouts:
+takes them unchanged in form. ``make eco-handoff-arcs`` compares the first
+entry of every arc's table in the two sets of timing models. From the release
+run of ``8faf511``:
 
 .. list-table::
    :header-rows: 1
@@ -25,24 +26,29 @@ commands on both layouts:
    * - Arc of the timing model
      - SS, 1.0 to 1.1
      - FF, 1.0 to 1.1
+   * - ``pose_data[0]`` to ``pose_data[5]`` setup
+     - up to 28.7 ps longer (``pose_data[5]``: -175.4 to -146.6 ps)
+     - up to 13.1 ps longer
+   * - ``pose_data[0]`` to ``pose_data[5]`` hold
+     - up to 25.3 ps shorter (``pose_data[5]``: 283.2 to 257.8 ps)
+     - up to 11.6 ps shorter
    * - ``scan_out[8]`` clock to output
-     - 551.2 to 567.5 ps
-     - 300.8 to 308.3 ps
-   * - ``core_clk`` longest tree path
-     - 360.0 to 362.0 ps
-     - 213.0 to 222.4 ps
-   * - ``core_clk`` minimum pulse width (fall)
-     - 131.9 to 153.0 ps
-     - 68.5 to 94.7 ps
+     - 551.2 to 567.9 ps
+     - 300.8 to 308.4 ps
+   * - ``core_clk`` longest tree path, minimum pulse width
+     - within 0.34 ps
+     - within 0.16 ps
    * - Every other port arc
-     - within 0.43 ps
-     - within 0.19 ps
+     - within 0.58 ps
+     - within 0.24 ps
 
-The figures are the first entries of each arc's table in the two views. The
-ECO's six flops joined two scan chains and sit on existing clock leaves.
-Which paths set the moved output arc, tree path and pulse width was not
-traced. A top that balanced its tree to 1.0's latency
-at FF should read the 1.1 views before its sign-off.
+The six pose-port arcs come from the hold buffers of the ECO's port step,
+each in front of one ``pin_word_q`` register. The pose inputs keep a budget
+of 424 ps of the 941 ps period, so the longer setup leaves the top ample
+margin, and the top gains hold margin at those six pins. The ECO's six flops
+joined chains 8 and 9 and sit on existing clock leaves. Which path sets the
+longer ``scan_out[8]`` arc was not traced. A top that
+balanced its tree to 1.0's latency can keep it.
 
 Hand-off views
 --------------
@@ -233,7 +239,8 @@ slack on the inputs is only 11 to 23 ps at FF, so a register of the top that
 sends to the block must not be clocked that much earlier than the insertion
 delay above. A driver stronger than ``BUFx2`` leaves less. Timed flat with
 the hand-off constraints, which leave the drivers out, ``pose_data[5]`` keeps
-only 1.39 ps of hold at FF (``make handoff-read``).
+only 1.39 ps of hold at FF in 1.0 (``make handoff-read``). In 1.1 the port
+step's buffers raise the worst input to 4.72 ps.
 
 Clocks and resets
 -----------------

@@ -209,3 +209,15 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 
      - clean
      - 32,805 core, 11,732 cells
+   * - `Release 1.1 <eco1.rst>`_, the ECO with its port step, whole release
+       run of both configurations from a clean checkout, SIGNOFF PASS on both
+       and every own check
+     - ``8faf511`` (patched copy)
+     - ECO stage and port step, GDS, whole sign-off of ``rpu`` and
+       ``rpu_eco1`` and own checks
+     - 25.9
+     - 0
+     - 8.8
+     - 
+     - clean
+     - 32,805 core, 11,733 cells

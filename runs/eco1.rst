@@ -128,6 +128,45 @@ The six new flops are scan flops inserted into chains 8 and 9 after a
 neighbour on the same synthesized clock, each on that neighbour's clock
 leaf, and the ECO writes its own chain list.
 
+The port step
+-------------
+
+The first run of ``make -k signoff`` from a clean checkout (``503f62b``)
+passed every check of the sign-off command on both configurations, and every
+own check of 1.0, but one own check of the ECO layout failed. Timed flat from
+the hand-off's netlist, parasitics and constraints at FF, hold missed by 0.34
+ps::
+
+   FAIL  worst hold slack -0.34 ps at fast
+   handoff flat fast: 1 failed
+
+The path runs from ``pose_data[5]`` to ``u_solve.u_pose.pin_word_q[5]``, a
+1.0 path that the ECO did not touch. The hand-off constraints leave out the
+driving cells and take as each port's reference the register nearest the mean
+clock arrival, chosen in a session with the slow corner alone. The six new
+flops moved that mean, and the reference of ``core_clk``'s inputs went from
+``u_foot.point_y_q[5]`` to ``u_foot.window_self_q[3]``, which arrives 1.7 ps
+earlier at FF. The same path had 1.39 ps in the 1.0 hand-off. Sign-off,
+which keeps the driving cells, gave the whole block 8.8 ps of hold at FF.
+
+The ECO stage now ends with a port step (``eco/eco1_ports.tcl``). It times the
+inputs at FF under the hand-off constraints, with both corners loaded, and
+gives each register input behind a data port with less than 5 ps a
+``BUFx2`` beside its register. The 5 ps cover another reference near the mean:
+the registers within 0.5 ps of the mean at SS arrive at FF between 2.9 ps
+before and 3.5 ps after the mean there. On the ECO layout it buffered six
+pose-port paths and routed 12 nets::
+
+   eco ports: 6 register inputs behind data ports under 5.0 ps of hold at FF
+   eco ports:   u_solve.u_pose.pin_word_q[5]$_DFFE_PP_/D              0.06 ps from pose_data[5]
+   eco ports: 6 buffers added, 12 nets to route
+   eco ports, hand-off constraints: hold at fast, worst 5.1 ps, total 0.0 ps
+
+The step touches 1.0 logic outside the change, so repair on the touched
+logic only (Release 1.1: the slope limit, The ECO) does not hold for these six
+paths. We chose that over a hand-off whose flat timing misses. ``make eco-case`` runs the
+step with a floor that no port path meets, and it stops as it must.
+
 Sign-off
 --------
 
@@ -259,12 +298,88 @@ The booth case of 1.0 no longer reaches pipe 1's top Booth digit in a tile
 that changes a pixel, because 6 of its 8 tiles are now marked. Tile (12, 1) of
 ``plane_limits`` does, and a wrong partial product there changes 82 pixels.
 
+Release run
+-----------
+
+Two runs of ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12`` were
+made, each from a clean checkout in an empty build folder. Each rebuilt 1.0
+and the ECO, ran the sign-off command on both configurations, and ran every
+own check on both layouts. 1.0 rebuilt with the same DEF (md5
+``778d397d7e1913a7d9ab31003bd145dd``) both times.
+
+- ``503f62b``, 81 minutes: SIGNOFF PASS on ``rpu`` (29 checks) and
+  ``rpu_eco1`` (30 checks), every own check of 1.0, and every own check of
+  the ECO but the flat hand-off hold (-0.34 ps, see The port step).
+- ``8faf511``, with the port step, 87 minutes: SIGNOFF PASS on both, and every
+  own check and bad case passed on both layouts. This commit is release 1.1
+  and is tagged ``v1.1``.
+
+::
+
+   SIGNOFF PASS rpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   scan shift: 16 chains, 13708 flops, pass
+   pass  core_clk at SS: skew 25.4 ps over 13469 registers, 374.6 to 400.0 ps (at most 30 ps)
+   pass  worst hold slack 4.72 ps at fast
+   handoff compare fast: 0 failed (port arcs within 2 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release run of ``8faf511``)
+     - 1.0
+     - 1.1
+   * - Setup slack at SS
+     - 25.9 ps
+     - 25.9 ps
+   * - Hold slack at FF
+     - 8.8 ps
+     - 8.8 ps
+   * - Register skew of ``core_clk`` at SS (own target, 30 ps)
+     - 25.3 ps
+     - 25.4 ps
+   * - Power
+     - 67.80 mW
+     - 67.82 mW
+   * - Idle ratio at SS and TT
+     - 5.18%, 2.90%
+     - 5.19%, 2.90%
+   * - Placed cells
+     - 74,073
+     - 74,169
+   * - Cells added, removed, resized, moved (``frozen``)
+     - 
+     - 106, 10, 0, 0 (goals: at most 150, 100 and 0)
+   * - Nets rerouted (``frozen``)
+     - 
+     - 255 (goal: at most 300)
+   * - Flat hand-off hold at FF (own check)
+     - 1.39 ps
+     - 4.72 ps
+   * - Coverage of lines and branches (release bars)
+     - 97.0%, 94.0%
+     - 96.2%, 92.9%
+   * - Mutants caught, all and control (release bars)
+     - 96.7%, 95%
+     - 96.7%, 95%
+
+A release run counts only the benches of the design, so its coverage and
+control mutants are lower than those of the record run above. The control
+survivor is the same in both configurations, mutant 96, the accumulator's
+activity term that keeps its root clock gate open while idle. The extra bench
+``rpu_gate_tb`` catches it, and a release run doesn't count that bench
+(``runs/mutants.rst``). The record in ``runs/signoff.csv`` is that of the
+``4d8690e`` layout, and the release run's ``record`` check found every
+recorded figure within its bounds. The ``v1.0`` commit was also checked out
+clean, and ``make final`` gave the 1.0 DEF with the same md5 in 4 minutes.
+
 What was not run
 ----------------
 
-- The record run and the own checks ran on the ECO layout built in the
-  working folder, not from a clean checkout. One ``make signoff`` from a
-  clean checkout over both configurations, and the ``--release`` runs, have
-  not been run yet.
+- The record run (``--record``) was not repeated on the layout with the port
+  step. Its cell and net counts moved by 6 and 12, which ``record`` does not
+  hold, and every recorded figure stayed within 2%.
 - Coverage fell by 0.8 and 1.1 points, since ``plane_limits`` joined the
   holes run and the cases changed; both stay above the 90% bar.
+- ``make eco-mutants`` was not rerun after the port step, which changed no
+  RTL.
