@@ -139,8 +139,8 @@ eco-large-bound: $(ECO_DIR)/eco_src.done
 	grep -x 'AssertionError: 3' $(ECO_DIR)/large_bound_18.log
 
 eco-large-search: $(ECO_DIR)/eco_src.done
-	python3 eco/large_flag/screen.py 3 > $(ECO_DIR)/large_screen.log
-	python3 eco/large_flag/screen.py 4 >> $(ECO_DIR)/large_screen.log
+	PYTHONPATH=$(ECO_SRC) python3 eco/large_flag/screen.py 3 > $(ECO_DIR)/large_screen.log
+	PYTHONPATH=$(ECO_SRC) python3 eco/large_flag/screen.py 4 >> $(ECO_DIR)/large_screen.log
 	cat $(ECO_DIR)/large_screen.log
 	PYTHONPATH=$(ECO_SRC) python3 eco/large_flag/large_search.py > $(ECO_DIR)/large_search.log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/large_search.log; exit 1; }

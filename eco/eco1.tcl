@@ -505,20 +505,9 @@ puts "eco: $resized_back cells of 1.0 resized by the repair set back"
 estimate_parasitics -placement
 report_corners "eco, placed"
 
-# Routing: the global route follows the edits; every net whose pins changed loses
-# its wires and is routed again, the rest stay.
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-set rerouted {}
-foreach net [changed_nets $block $connections] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  lappend rerouted [$net getName]
-}
-puts "eco: [llength $rerouted] nets to route"
-
-set_thread_count $route_threads
-detailed_route -output_drc $build/reports/drc_eco_route.rpt -verbose 1
-set_thread_count 4
+# Routing
+set rerouted [route_changed $block $connections eco $build/reports/congestion_eco.rpt \
+  $build/reports/drc_eco_route.rpt $route_threads]
 set route_violations [drc_count $build/reports/drc_eco_route.rpt]
 check_antennas -report_file $build/reports/antenna_eco.rpt
 

@@ -70,18 +70,9 @@ if {[dict size $ends]} {
   set_status $block $placed restore
   check_placement -verbose
 
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_ports.rpt
-  set rerouted {}
-  foreach net [changed_nets $block $connections] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend rerouted [$net getName]
-  }
-  puts "eco ports: [llength $added] buffers added, [llength $rerouted] nets to route"
-
-  set_thread_count $route_threads
-  detailed_route -output_drc $build/reports/drc_eco_ports_route.rpt -verbose 1
-  set_thread_count 4
+  puts "eco ports: [llength $added] buffers added"
+  route_changed $block $connections "eco ports" $build/reports/congestion_eco_ports.rpt \
+    $build/reports/drc_eco_ports_route.rpt $route_threads
   set violations [drc_count $build/reports/drc_eco_ports_route.rpt]
   if {$violations} {
     error "eco ports: $violations routing violations, see $build/reports/drc_eco_ports_route.rpt"

@@ -211,6 +211,24 @@ proc legalize {block record label} {
   check_unmoved $block $record $label
 }
 
+# The global route follows the edits; every net whose pins changed loses its wires
+# and is routed again, the rest stay. Returns the rerouted nets' names.
+proc route_changed {block connections label congestion_file drc_file threads} {
+  global_route -end_incremental -congestion_report_file $congestion_file
+  set rerouted {}
+  foreach net [changed_nets $block $connections] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend rerouted [$net getName]
+  }
+  puts "$label: [llength $rerouted] nets to route"
+
+  set_thread_count $threads
+  detailed_route -output_drc $drc_file -verbose 1
+  set_thread_count 4
+  return $rerouted
+}
+
 # Violations in a report of the router: each begins with a line naming its type.
 proc drc_count {path} {
   if {![file exists $path]} {

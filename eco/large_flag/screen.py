@@ -1,10 +1,12 @@
 """Which sample positions can put both slope quotients near multiples of 2^26.
 
-Run as python3 eco/large_flag/screen.py SIZE [DEPTH_BITS].
+Run as PYTHONPATH=build/rpu_eco1/src python3 eco/large_flag/screen.py SIZE [DEPTH_BITS].
 """
 
 import itertools
 import sys
+
+from model.fixed import rne
 
 LIMIT = 3 << 14
 STEP = 1 << 17          # 2^26 quotient LSB in u units (quotient = beta * 2^9)
@@ -20,15 +22,6 @@ def exponent(x):
     return z
 
 
-def rne(x, s):
-    if s <= 0:
-        return x
-    q = x >> s
-    r = x - (q << s)
-    half = 1 << (s - 1)
-    if r > half or (r == half and q & 1):
-        q += 1
-    return q
 
 
 def geometry(points):
