@@ -14,19 +14,9 @@ SIGNOFF_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-# An ECO's build folder (build/rpu_eco1) gets its layout from the ECO stage and its RTL
-# from the patched copy. The 1.0 layout stages are left out of a run in such a folder,
-# so that no prerequisite of a check can rebuild the 1.0 flow inside it.
-ECO_RUN := $(filter $(DESIGN_TOP)_eco%,$(notdir $(abspath $(BUILD_DIR))))
-
 # RTL sources in design.json's order, or the package first while it is missing
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
-ifeq ($(ECO_RUN),)
 RTL_FILES ?= $(or $(call design_files,design.json),rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-else ifneq ($(origin RTL_FILES),command line)
-# A make called from a 1.0 run inherits the 1.0 list in its environment.
-RTL_FILES := $(call design_files,$(BUILD_DIR)/design.json)
-endif
 
 export DESIGN_TOP BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME PDK_ROOT SYNTH_THREADS EQUIV_THREADS EQUIV_BUDGET_S
 
@@ -63,7 +53,6 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).key
 	$(PNR) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-ifeq ($(ECO_RUN),)
 $(eval $(call layout_stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,floorplan))
 $(eval $(call layout_stage,2_2_pins,$(BUILD_DIR)/2_1_floorplan.odb,pins))
 $(eval $(call layout_stage,2_3_pdn,$(BUILD_DIR)/2_2_pins.odb,pdn))
@@ -71,21 +60,18 @@ $(eval $(call layout_stage,2_4_scan_swap,$(BUILD_DIR)/2_3_pdn.odb,scan_swap))
 $(eval $(call layout_stage,3_1_global_place,$(BUILD_DIR)/2_4_scan_swap.odb,global_place))
 $(eval $(call layout_stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb,detail_place))
-endif
 
 floorplan: $(BUILD_DIR)/2_4_scan_swap.odb
 place: $(BUILD_DIR)/3_3_detail_place.odb
 
 # CI's part of the flow: through global placement and the scan stitch, held to its
 # constraints, macros and supplies
-ifeq ($(ECO_RUN),)
 $(eval $(call stage_key,ci_check,$(BUILD_DIR)/3_2_scan_stitch.odb flow/ci_check.tcl $(FLOW_COMMON),$(PNR_VERSION)))
 $(BUILD_DIR)/ci_check.pass: $(BUILD_DIR)/ci_check.key
 	$(PNR) -log $(LOGS)/ci_check.log flow/ci_check.tcl > /dev/null 2>&1 || { grep -E '^FAIL|ci check' $(LOGS)/ci_check.log; exit 1; }
 	@if grep -E 'WARNING STA-[0-9]+.*(not found|does nothing)' $(LOGS)/ci_check.log; then echo "ci check: a constraint matches nothing"; exit 1; fi
 	@grep 'ci check' $(LOGS)/ci_check.log
 	@touch $@
-endif
 
 ci-flow: $(BUILD_DIR)/ci_check.pass
 
@@ -289,55 +275,21 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # clock tree, routing, fill, GDS and the whole sign-off run
-ifeq ($(ECO_RUN),)
 -include flow/backend.mk
-else
-# A phony name without a rule would pass here without running anything.
-signoff-command:
-	@echo "$(BUILD_DIR) is the ECO's folder: its sign-off is make $(ECO_RUN)-signoff-command"; exit 1
-endif
-
-# release 1.1: the ECO on the 1.0 layout
-# eco/eco.mk sets the same name. Without the file, the ECO's targets below keep their
-# names and fail for want of its rules.
-ECO_NAME ?= $(DESIGN_TOP)_eco1
--include eco/eco.mk
 
 # the project's own checks: scan shift, reset from unknown state, idle ratio, targets
 -include scripts/checks_a.mk
 -include scripts/checks_b.mk
 
+# directed mutants of the slope limit, and the bound that shows one of them equivalent
+-include scripts/mutants.mk
+
 # make -k signoff: the sign-off command and the project's own checks of the final
-# layout and its hand-off views, each run even when another fails. The ECO has no
-# clock trim stage of its own, so the trim's case is run on 1.0 alone.
-LAYOUT_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \
-  handoff handoff-read handoff-read-case handoff-compare handoff-compare-case
-OWN_CHECKS := $(LAYOUT_CHECKS) $(if $(ECO_RUN),,clock-trim-case)
+# layout and its hand-off views, each run even when another fails
+OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \
+  handoff handoff-read handoff-read-case handoff-compare handoff-compare-case clock-trim-case
 own-checks: $(OWN_CHECKS)
 signoff: signoff-command own-checks
 .PHONY: own-checks signoff-command $(OWN_CHECKS)
 
-# release 1.1: sign-off and own checks of the ECO's layout
-# Each check runs in a make of its own on the ECO's folder and is named after the ECO
-# (rpu_eco1-idle-ratio), so that make -k reports a miss under that name.
-ifeq ($(ECO_RUN),)
-ECO_CHECKS := $(addprefix $(ECO_NAME)-,$(LAYOUT_CHECKS))
-
-$(ECO_CHECKS): $(ECO_NAME)-%: eco-src eco
-	$(MAKE) --no-print-directory $* BUILD_DIR=$(ECO_DIR)
-
-$(ECO_NAME)-signoff-command: eco-src eco-synth eco
-	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_NAME) $(SIGNOFF_FLAGS)
-
-$(ECO_NAME)-own-checks: $(ECO_CHECKS)
-$(ECO_NAME)-signoff: $(ECO_NAME)-signoff-command $(ECO_NAME)-own-checks
-signoff: $(ECO_NAME)-signoff-command $(ECO_NAME)-own-checks
-
-# CI's bench of the patched copy, without coverage and mutants to keep CI short
-$(ECO_NAME)-signoff-bench: eco-src
-	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_NAME).bench --only lock,design,bench
-
-TEST_STEPS += $(ECO_NAME)-signoff-bench eco-large-bound
-
-.PHONY: $(ECO_CHECKS) $(addprefix $(ECO_NAME)-,signoff-command own-checks signoff signoff-bench)
-endif
+TEST_STEPS += large-bound

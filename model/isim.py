@@ -1,6 +1,7 @@
 """Instruction-level simulator of the solve engine running the microcode ROM."""
 
 from .fixed import mac, recip
+from .oplist import over_limit, saturates
 from . import ucode
 
 LATENCY = 6
@@ -17,8 +18,11 @@ class Engine:
         self.regs = [0] * 32
         self.exponent = [0] * 4
         self.flag = [0] * 4
+        self.mark = 0
         self.cycle = 0
         self.pending = []
+        self.checks = []
+        self.held = {}
 
     def input_word(self, index, tile, row_inputs):
         if index < 12:
@@ -74,9 +78,18 @@ class Engine:
             slot = word["slot"][p]
             z = self.exponent[slot] if word["dyn"][p] else 0
             pred = word["pred"][p]
-            suppress = (pred == 1 and self.flag[slot] != 0) or (pred == 2 and self.flag[slot] != 1)
+            suppress = ((pred == 1 and (self.flag[slot] or self.mark))
+                        or (pred == 2 and self.flag[slot] != 1))
             value = mac(a, b, c, word["shift"][p], word["neg"][p], z, suppress)
             issued.append({"at": t + LATENCY, "source": 4 + p, "value": value})
+            # The quotient reaches the pipe's fourth stage register four cycles on, and
+            # the sum that may saturate is formed from the fifth a cycle later. A stage
+            # register keeps the last operation that reached it.
+            self.checks.append({"at": t + 4, "pipe": p, "field": "lim_en",
+                                "over": over_limit(a, b, word["shift"][p], z)})
+            self.checks.append({"at": t + 5, "pipe": p, "field": "sat_en",
+                                "over": 0 if suppress else saturates(a, b, c, word["shift"][p],
+                                                                     word["neg"][p], z)})
         if word["rcp_en"][0]:
             x = operand(word["rcp_src"][0])
             value, z, flag = recip(x)
@@ -108,6 +121,22 @@ class Engine:
             if item is None:
                 raise RuntimeError(f"cycle {t}: capture finds no result")
             captured = (word["out_stage"][0], word["out_idx"][0], item["value"])
+
+        # the mark takes the checks of this cycle and is seen from the next
+        for c in self.checks:
+            if c["at"] <= t:
+                self.held[(c["field"], c["pipe"])] = c["over"]
+        self.checks = [c for c in self.checks if c["at"] > t]
+        over = 0
+        for field in ("lim_en", "sat_en"):
+            for p in range(3):
+                if word[field][p]:
+                    if (field, p) not in self.held:
+                        raise RuntimeError(f"cycle {t}: pipe {p} holds nothing for {field}")
+                    over |= self.held[(field, p)]
+        if word["lim_clr"][0]:
+            self.mark = 0
+        self.mark |= over
 
         self.pending.extend(issued)
         self.cycle += 1

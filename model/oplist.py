@@ -1,6 +1,22 @@
 """Operation lists over named values, with the fraction bits of every value."""
 
-from .fixed import mac, recip
+from .fixed import mac, recip, rne, sat
+
+# A checked product marks the tile when its quotient, before rounding, lies outside
+# [-SLOPE_LIMIT, SLOPE_LIMIT). The pipe's quotient register holds 26 bits, and a larger
+# quotient counts as outside too.
+SLOPE_LIMIT = 3 << 14
+
+
+def over_limit(a, b, shift, exponent=0):
+    quotient = (a * b) >> max(0, shift - exponent)
+    return int(not -SLOPE_LIMIT <= quotient < SLOPE_LIMIT)
+
+
+def saturates(a, b, c, shift, neg=False, exponent=0):
+    """1 when the multiply-add's result leaves 24 bits and is saturated."""
+    product = rne(a * b, max(0, shift - exponent))
+    return int(sat(c - product if neg else c + product) != (c - product if neg else c + product))
 
 
 class Frac:
@@ -41,7 +57,7 @@ def exponent(slot):
 
 class Op:
     def __init__(self, name, kind, a=None, b=None, c=None, neg=False, shift=0, dyn=None,
-                 pred=None, frac=None):
+                 pred=None, frac=None, limit=False, watch=False):
         self.name = name
         self.kind = kind
         self.a = a
@@ -52,6 +68,8 @@ class Op:
         self.dyn = dyn
         self.pred = pred
         self.frac = frac
+        self.limit = limit
+        self.watch = watch
         self.out = None
 
     def sources(self):
@@ -91,10 +109,13 @@ class Program:
         frac = Frac(46) - exponent(name) - self.frac(x)
         return self._add(Op(name, "rcp", a=x, frac=frac))
 
-    def chain(self, name, terms, frac, start=None, pred=None, exponent_of=None):
+    def chain(self, name, terms, frac, start=None, pred=None, exponent_of=None, limit=False,
+              watch=False):
         """Sum of products into one value; a term is (a, b, scale_log2, negate[, pred]).
 
         exponent_of maps a reciprocal to another whose exponent is known to be equal.
+        With limit, the last product is checked against SLOPE_LIMIT, and with watch,
+        every operation of the chain marks the tile when it saturates, see evaluate.
         """
         frac = frac if isinstance(frac, Frac) else Frac(frac)
         previous = start
@@ -117,7 +138,8 @@ class Program:
                 raise ValueError(f"{name}: shift {shift.const} out of range")
             op_name = name if index == len(terms) - 1 else f"{name}.{index}"
             self._add(Op(op_name, "mac", a=a, b=b, c=previous, neg=negate, shift=shift.const,
-                         dyn=dyn, pred=term_pred, frac=frac))
+                         dyn=dyn, pred=term_pred, frac=frac,
+                         limit=limit and index == len(terms) - 1, watch=watch))
             previous = op_name
         return name
 
@@ -125,9 +147,11 @@ class Program:
         self.outputs[index] = name
         self.by_name[name].out = index
 
-    def evaluate(self, values, stats=None):
+    def evaluate(self, values, stats=None, marks=None):
+        """Values of every operation; marks, when given, receives the tile's mark."""
         env = dict(values)
         slots = {}
+        mark = 0
         for op in self.ops:
             if op.kind == "rcp":
                 result, z, flag = recip(env[op.a])
@@ -140,8 +164,14 @@ class Program:
             suppress = False
             if op.pred:
                 flag = slots[op.pred[0]][1]
+                if not op.pred[1]:
+                    flag |= mark
                 suppress = flag != (1 if op.pred[1] else 0)
+            if op.limit:
+                mark |= over_limit(a, b, op.shift, z)
             result = mac(a, b, c, op.shift, op.neg, z, suppress)
+            if op.watch and not suppress:
+                mark |= saturates(a, b, c, op.shift, op.neg, z)
             if stats is not None:
                 record = stats.setdefault(op.name, {"peak": 0, "clamp": 0, "saturate": 0})
                 exact = c + (-1 if op.neg else 1) * (a * b) / 2 ** max(0, op.shift - z)
@@ -150,4 +180,6 @@ class Program:
                     record["saturate"] += abs(exact) > 2 ** 23
                 record["clamp"] += op.dyn is not None and op.shift < z
             env[op.name] = result
+        if marks is not None:
+            marks.append(mark)
         return env

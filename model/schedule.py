@@ -717,6 +717,31 @@ def encode(built, input_words):
             cw["out_src"][0] = ucode.SEL_PIPE + p
             cw["out_stage"][0] = built.stage(capture)
 
+    # Tile mark. A slope is checked four cycles after its issue and a watched sum five
+    # cycles after. The mark is cleared with the first check of a tile and is seen from
+    # the cycle after each check, so every operation that it skips must issue after the
+    # last check and before the next tile's first one.
+    checked = sorted([(s.time[op.name] + 4, s.pipe[op.name], "lim_en")
+                      for op in s.program.ops if op.limit]
+                     + [(s.time[op.name] + 5, s.pipe[op.name], "sat_en")
+                        for op in s.program.ops if op.watch])
+    if checked:
+        for t, p, field in checked:
+            w = word_at(t)
+            if w[field][p]:
+                raise ScheduleError(f"two checks of pipe {p} in cycle {t}")
+            w[field][p] = 1
+        word_at(checked[0][0])["lim_clr"][0] = 1
+        first, last = checked[0][0], checked[-1][0]
+        if ii and last - first >= ii:
+            raise ScheduleError(f"a tile's checks span cycles {first} to {last}, more than II")
+        for op in s.program.ops:
+            if op.pred and not op.pred[1]:
+                t = s.time[op.name]
+                if not last < t <= first + (ii or 10 ** 6):
+                    raise ScheduleError(f"{op.name} issues in cycle {t}, outside the mark's "
+                                        f"cycles {last + 1} to {first + (ii or 0)}")
+
     for value, reg in built.register.items():
         if value in s.row_registers:
             continue

@@ -91,18 +91,21 @@ def tile_program():
 
     # slope numerators, normalized by the determinant's exponent
     q_frac = exponent("ydet") - 20
+    # A saturated partial sum of a numerator marks the tile too.
     p.chain("qb", [("C01", "sd", 0, False), ("C11", "sud", 0, False), ("C12", "svd", 0, False)],
-            q_frac)
+            q_frac, watch=True)
     p.chain("qg", [("C02", "sd", 0, False), ("C12", "sud", 0, False), ("C22", "svd", 0, False)],
-            q_frac)
+            q_frac, watch=True)
 
     # plane slopes per pixel
     # The exponent of n is taken again from a late copy of n, because a slot can be
     # held for at most II cycles.
     p.chain("ncopy", [("n", "ONE", 0, False)], 0)
     p.recip("yn2", "ncopy")
-    p.chain("m0", [("qb", "ydet", 1, False)], 8, exponent_of={"yn": "yn2"})
-    p.chain("m1", [("qg", "ydet", 1, False)], 8, exponent_of={"yn": "yn2"})
+    # A slope at or above the limit marks the tile, which then takes the plane of a
+    # singular tile: every slope term below is skipped.
+    p.chain("m0", [("qb", "ydet", 1, False)], 8, exponent_of={"yn": "yn2"}, limit=True)
+    p.chain("m1", [("qg", "ydet", 1, False)], 8, exponent_of={"yn": "yn2"}, limit=True)
 
     # mean depth and centroid in source half-pixels
     p.chain("mean", [("sd", "yn2", 0, False)], 3)
@@ -110,7 +113,8 @@ def tile_program():
     p.chain("cv", [("C7", "ONE", 0, False), ("ty", "ONE", 4, False), ("sv", "yn", 0, False)], 10)
 
     # plane offset at the frame origin
-    # Slope terms are skipped when the guard's zero flag marks a singular tile.
+    # Slope terms are skipped when the guard's zero flag marks a singular tile, or when
+    # the tile is marked.
     live = ("guard", 0)
     p.chain("m2g", [("m0", "cu", -1, True), ("m1", "cv", -1, True)], 3, start="mean", pred=live)
 
@@ -181,7 +185,7 @@ def tile_values(moments, tx, ty, row):
     return values
 
 
-def solve_tile(moments, tx, ty, row, stats=None):
+def solve_tile(moments, tx, ty, row, stats=None, marks=None):
     """The eight homography words of a tile, as signed integers."""
-    env = TILE.evaluate(tile_values(moments, tx, ty, row), stats)
+    env = TILE.evaluate(tile_values(moments, tx, ty, row), stats, marks)
     return [env[TILE.outputs[index]] for index in range(8)]

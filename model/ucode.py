@@ -7,6 +7,7 @@ PIPES = 3
 
 # (name, element count, element width) in declaration order, most significant first
 FIELDS = [
+    ("sat_en", 3, 1), ("lim_clr", 1, 1), ("lim_en", 3, 1),
     ("rd_en", 4, 1), ("rd_addr", 4, 5),
     ("mac_en", 3, 1), ("a_sel", 3, 3), ("b_sel", 3, 3), ("c_sel", 3, 3),
     ("neg", 3, 1), ("shift", 3, 6), ("dyn", 3, 1), ("pred", 3, 2), ("slot", 3, 2),

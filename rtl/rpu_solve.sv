@@ -2,6 +2,8 @@
 // pose. A microcoded schedule drives PIPE_COUNT multiply-add pipes and one
 // reciprocal unit around a 32-entry register file, with two tiles or more in
 // flight, and a row setup program forms the pose terms before each tile row.
+// A tile whose slope reaches the limit, or whose slope numerators saturate, is
+// marked, and its slope terms are skipped as for a singular tile.
 module rpu_solve
   import rpu_pkg::*;
   import rpu_solve_ucode_pkg::*;
@@ -115,6 +117,9 @@ module rpu_solve
   logic [3:0][4:0] exponent;
   logic [3:0]      zero_flag;
   logic [2:0]      pipe_busy;
+  logic [2:0]      over_limit;
+  logic [2:0]      saturated;
+  logic            mark_q;
 
   for (genvar p = 0; p < 3; p++) begin : g_pipe
     if (p < PIPE_COUNT) begin : g_on
@@ -135,12 +140,29 @@ module rpu_solve
         .bypass(bypass),
         .exponent(exponent),
         .zero_flag(zero_flag),
+        .mark(mark_q),
+        .over_limit(over_limit[p]),
+        .saturated(saturated[p]),
         .result(bypass[p]),
         .busy(pipe_busy[p])
       );
     end else begin : g_off
       assign bypass[p] = '0;
       assign pipe_busy[p] = 1'b0;
+      assign over_limit[p] = 1'b0;
+      assign saturated[p] = 1'b0;
+    end
+  end
+
+  // Tile mark
+  // The schedule clears it at a tile's first check, so it holds only that tile's
+  // checks while the tile's slope terms issue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_q <= 1'b0;
+    end else if (word.lim_clr || word.lim_en != '0 || word.sat_en != '0) begin
+      mark_q <= (mark_q & ~word.lim_clr) | (|(word.lim_en & over_limit))
+              | (|(word.sat_en & saturated));
     end
   end
 

@@ -3,7 +3,9 @@
 // through five stages (partial products and three compressor levels, the last
 // two levels and the carry-propagate add, shift, rounding and sign, addend and
 // saturation) and is on the bypass in cycle t+6. Each stage register loads only
-// when the stage below holds an operation.
+// when the stage below holds an operation. In cycle t+4 the pipe also tells
+// whether the quotient lies outside the slope limit, and in cycle t+5 whether
+// the result saturates.
 module rpu_solve_pipe (
   input  logic                  clk,
   input  logic                  rst,
@@ -23,7 +25,10 @@ module rpu_solve_pipe (
   input  logic [3:0][23:0]      bypass,
   input  logic [3:0][4:0]       exponent,
   input  logic [3:0]            zero_flag,
+  input  logic                  mark,
 
+  output logic                  over_limit,
+  output logic                  saturated,
   output logic [23:0]           result,
   output logic                  busy
 );
@@ -44,7 +49,7 @@ module rpu_solve_pipe (
 
   assign shift_diff = {1'b0, shift} - {2'b00, dyn ? exponent[slot] : 5'd0};
   assign shift_eff = shift_diff[6] ? 6'd0 : shift_diff[5:0];
-  assign execute = ~(pred[0] & zero_flag[slot]) & ~(pred[1] & ~zero_flag[slot]);
+  assign execute = ~(pred[0] & (zero_flag[slot] | mark)) & ~(pred[1] & ~zero_flag[slot]);
 
   // Valid chain
   logic [5:0] valid_q;
@@ -168,6 +173,13 @@ module rpu_solve_pipe (
     execute3_q <= execute2_q;
   end
 
+  // Slope limit: the quotient before rounding against [-49152, 49152). The ones'
+  // complement of a negative quotient is -q - 1, so one bound serves both signs.
+  logic [25:0] quotient_ones;
+
+  assign quotient_ones = quotient3_q[25] ? ~quotient3_q : quotient3_q;
+  assign over_limit = large3_q | (|quotient_ones[24:16]) | (&quotient_ones[15:14]);
+
   // Round to nearest even and apply the sign: -(q + up) is ~q + !up.
   logic [26:0] term4_q;
   logic        large4_q;
@@ -185,26 +197,29 @@ module rpu_solve_pipe (
 
   // Addend and saturation
   logic [27:0] total;
-  logic [23:0] saturated;
+  logic [23:0] clipped;
 
   assign total = {{4{c4_q[23]}}, c4_q} + {term4_q[26], term4_q};
 
   always_comb begin
     if (large4_q) begin
-      saturated = negative4_q ? 24'h800000 : 24'h7fffff;
+      clipped = negative4_q ? 24'h800000 : 24'h7fffff;
     end else if (total[27] && !(&total[26:23])) begin
-      saturated = 24'h800000;
+      clipped = 24'h800000;
     end else if (!total[27] && (|total[26:23])) begin
-      saturated = 24'h7fffff;
+      clipped = 24'h7fffff;
     end else begin
-      saturated = total[23:0];
+      clipped = total[23:0];
     end
   end
+
+  assign saturated = execute4_q & (large4_q | (total[27] & ~(&total[26:23]))
+                                 | (~total[27] & (|total[26:23])));
 
   logic [23:0] result_q;
 
   always_ff @(posedge stage_clk[5]) begin
-    result_q <= execute4_q ? saturated : c4_q;
+    result_q <= execute4_q ? clipped : c4_q;
   end
 
   assign result = result_q;

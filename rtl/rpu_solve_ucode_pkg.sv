@@ -2,6 +2,9 @@
 package rpu_solve_ucode_pkg;
 
   typedef struct packed {
+    logic [2:0]        sat_en;
+    logic              lim_clr;
+    logic [2:0]        lim_en;
     logic [3:0]        rd_en;
     logic [3:0][4:0]   rd_addr;
     logic [2:0]        mac_en;
@@ -29,7 +32,7 @@ package rpu_solve_ucode_pkg;
   } ucode_word_t;
 
   localparam int UCODE_DEPTH = 128;
-  localparam int UCODE_WIDTH = 139;
+  localparam int UCODE_WIDTH = 146;
 
   function automatic int loop_ii(int pipes);
     case (pipes)

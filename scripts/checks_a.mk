@@ -45,7 +45,7 @@ xprop-netlist:
 
 # pix_tvalid without its reset must stay unknown: in the RTL with the reset line
 # patched out, and in the netlist with the reset pin of its data gate tied inactive.
-# The file is taken from RTL_FILES, which names the patched copy's in an ECO's folder.
+# The file is taken from RTL_FILES.
 PIXEL_PORT_RTL = $(filter %/rpu_pixel_port.sv,$(RTL_FILES))
 NO_RESET_RTL := $(XPROP_DIR)/no_reset/rpu_pixel_port.sv
 

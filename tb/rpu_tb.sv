@@ -566,6 +566,7 @@ module rpu_tb;
 
   string       case_name = "";
   string       case_dir = "";
+  string       case_root = "tests/cases";
   int          frame_count = 0;
   logic [31:0] mem_base = 0;
   logic [32:0] meta_lines [0:MAX_LINES];
@@ -671,7 +672,7 @@ module rpu_tb;
     logic [31:0] regs [REG_COUNT];
     int error_count;
     case_name = name;
-    case_dir = {"tests/cases/", name};
+    case_dir = {case_root, "/", name};
     bench_op("meta", 0, 0);
     frame_count = int'(meta_lines[1][31:0]);
     mem_base = meta_lines[2][31:0];
@@ -1437,6 +1438,52 @@ module rpu_tb;
     else fail("no frame started on an idle unit, so depth_tready at a frame start went unchecked");
   endtask
 
+  // Core reset while a marked tile is in the solve engine. Tile 0 of frame 0
+  // of plane_limits is marked, and the row-0 pose is held until its depth is
+  // in and the snapshot is long taken. The tile then enters the engine once
+  // the packet has arrived and the row setup program has run (34 cycles with
+  // two pipes). Its slope checks fold into the mark in its cycles 60 and 61
+  // and its last operation issues before cycle 141, so a reset 120 cycles
+  // after the packet's last word meets the tile with its mark set for any
+  // start up to 25 cycles later than that.
+  localparam int MARKED_TILE_RESET_CYCLES = 120;
+
+  task automatic marked_tile_reset();
+    int accepted;
+    int pose_accepted;
+    int pixels;
+    int frames_before;
+    longint packet_cycle;
+    if (case_name != "plane_limits") abort("the marked-tile reset needs the plane_limits case");
+    read_frames(frames_before);
+    wait_depth_sent();
+    wait_snapshot_over();
+    configure(0, 1);
+    accepted = u_depth.accepted;
+    pose_accepted = u_pose.accepted;
+    pixels = u_check.pixels_total;
+    u_pose.hold = 1;
+    push_frame(0, 0);
+
+    while (u_depth.accepted < accepted + 16) core_wait(1);
+    core_wait(100);
+    u_pose.hold = 0;
+    while (u_pose.accepted < pose_accepted + 12) core_wait(1);
+    packet_cycle = core_cycle;
+    core_wait(MARKED_TILE_RESET_CYCLES - 1);
+    $display("core reset in cycle %0d after the row-0 pose, with the marked tile 0 of frame 0 in the solve engine",
+             core_cycle - packet_cycle + 1);
+    assert (u_check.pixels_total == pixels && !u_check.active)
+    else fail("the frame's pixels had started before the reset meant for its first tile");
+    reset_pulse(1, 0, 0, 0, 0.3, 0, 12'h0, 32'h0);
+
+    wait_depth_sent();
+    while (!u_pose.idle()) core_wait(1);
+    expect_live("after a core reset in a marked tile");
+    check_frames_register(frames_before, "a frame cut in a marked tile");
+    judged_frame(0);
+  endtask
+
   task automatic expect_reset_registers(string what);
     expect_live(what);
     check_status_flags(2'b00, what);
@@ -1996,11 +2043,16 @@ module rpu_tb;
 
   initial begin
     real value;
+    int lines;
     reset_live();
     if (!$value$plusargs("test=%s", test)) begin
       abort("no +test= given");
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("mismatch_lines=%d", lines)) begin
+      u_check.print_limit = lines;
+    end
     if ($value$plusargs("period_ns=%f", value)) begin
       period = value;
     end
@@ -2025,6 +2077,12 @@ module rpu_tb;
       "holes": begin
         test_clean_case("holes");
         test_clean_case("booth");
+        test_clean_case("plane_limits");
+        marked_tile_reset();
+      end
+      "plane_limits": begin
+        test_clean_case("plane_limits");
+        marked_tile_reset();
       end
       "geometry": begin
         test_clean_case("seams");

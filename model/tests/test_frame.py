@@ -1,10 +1,12 @@
 """Tests of the frame model and of the generated top-level cases."""
 
+import contextlib
 import os
 import random
+import re
 import unittest
 
-from model import cases, frame, warp
+from model import cases, frame, oplist, solve, warp
 from model.frame import FrameModel, TexelMemory
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -56,13 +58,18 @@ def solve3(matrix, rhs):
     return [rows[i][3] / rows[i][i] for i in range(3)]
 
 
-def float_plane(samples, tx, ty):
-    """Least-squares inverse depth per metre as a function of source pixel (x, y)."""
+def float_plane(samples, tx, ty, flat=False):
+    """Least-squares inverse depth per metre as a function of source pixel (x, y).
+
+    A flat plane is the mean inverse depth with zero slopes.
+    """
     points = [(8 * tx + c, 8 * ty + r, samples[r][c] / 4096)
               for r in range(8) for c in range(8) if samples[r][c]]
     if not points:
         return [0.0, 0.0, 0.0]
     n = len(points)
+    if flat:
+        return [0.0, 0.0, sum(p[2] for p in points) / n]
     sx = sum(p[0] for p in points)
     sy = sum(p[1] for p in points)
     sxx = sum(p[0] ** 2 for p in points)
@@ -105,11 +112,12 @@ def float_map(h, c, r):
             (h[1][0] * c + h[1][1] * r + h[1][2]) / w)
 
 
-def float_points(directory, k, row_words=None):
+def float_points(directory, k, row_words=None, marked=frozenset()):
     """Blended source point in texels of every pixel of frame k, in output order, and the
     tiles with a sample outside 0.25 to 4 per metre.
 
     row_words gives each row's pose words where packets and rows do not pair up in order.
+    Tiles in marked take the flat plane.
     """
     config = {}
     for word in read_hex(os.path.join(directory, f"regs_f{k}.hex")):
@@ -136,8 +144,8 @@ def float_points(directory, k, row_words=None):
                         for c in range(8)] for r in range(8)]
             if any(d and not 1024 <= d <= 16384 for line in samples for d in line):
                 extreme.add((tx, ty))
-            row.append(float_homography(float_plane(samples, tx, ty), words, intrinsics,
-                                        tx, ty))
+            plane = float_plane(samples, tx, ty, (tx, ty) in marked)
+            row.append(float_homography(plane, words, intrinsics, tx, ty))
         weights = {1: [1.0], 2: [1.0, 0.5], 3: [1.0, 11 / 16, 5 / 16],
                    4: [1.0, 0.75, 0.5, 0.25]}.get(seam, [])
         for tx in range(tiles_x):
@@ -338,7 +346,10 @@ class CaseFileTest(unittest.TestCase):
     A source point may be off by 1/16 of the tile's own scale, so a tile that the warp
     spreads over four times its size may be off by a quarter texel. Tiles beyond the
     working depth range, and their neighbours, are only checked bit for bit. Every pixel
-    is sampled again, in floating point, at the model's source point.
+    is sampled again, in floating point, at the model's source point. A tile that the
+    slope limit marks is mapped through its flat plane and left out of the count of
+    points that round to the same 1/32 texel, because that plane's rounding is not the
+    fitted one's.
     """
 
     def check_case(self, name):
@@ -348,7 +359,8 @@ class CaseFileTest(unittest.TestCase):
         memory = TexelMemory(meta[1], read_hex(os.path.join(directory, "texels.hex")), meta[3:])
         model = FrameModel(memory)
         for k in range(meta[0]):
-            result = model.run(load_frame(directory, k))
+            frame_input = load_frame(directory, k)
+            result = model.run(frame_input)
             config = result["config"]
             expected = read_hex(os.path.join(directory, f"pixels_f{k}.hex"))
             self.assertEqual(len(expected), 64 * config["tiles_x"] * config["tiles_y"])
@@ -357,8 +369,11 @@ class CaseFileTest(unittest.TestCase):
             self.assertEqual(result["pixels"],
                              [(p >> 33, p >> 32 & 1, p & 0xFFFFFFFF) for p in expected])
 
-            points, extreme = float_points(directory, k, result["poses"])
+            marked = {(tx, ty) for ty, row in enumerate(cases.frame_kinds(frame_input, result))
+                      for tx, (kind, _) in enumerate(row) if kind == "marked"}
+            points, extreme = float_points(directory, k, result["poses"], marked)
             same_point = 0
+            counted = 0
             index = 0
             for ty, row in enumerate(result["homographies"]):
                 for tx in range(len(row)):
@@ -372,7 +387,9 @@ class CaseFileTest(unittest.TestCase):
                             xb, yb = warp.source_point(tile, c, r)
                             x, y = points[index]
                             worst = max(worst, abs(xb / 32 - x), abs(yb / 32 - y))
-                            same_point += (round(x * 32), round(y * 32)) == (xb, yb)
+                            if (tx, ty) not in marked:
+                                same_point += (round(x * 32), round(y * 32)) == (xb, yb)
+                                counted += 1
                             pixel = float_pixel((xb / 32, yb / 32), config, memory.words,
                                                 memory.base, memory.error_rows)
                             self.assertEqual(pixel, result["pixels"][index][2])
@@ -381,7 +398,7 @@ class CaseFileTest(unittest.TestCase):
                         self.assertLess(worst, max(1.0, scale) / 16,
                                         f"{name} frame {k} tile ({tx}, {ty})")
             # Most points round to the same 1/32 texel; the rest are one step off.
-            self.assertGreater(same_point, len(points) // 3, f"{name} frame {k}")
+            self.assertGreater(same_point, counted // 3, f"{name} frame {k}")
 
     def test_basic(self):
         self.check_case("basic")
@@ -409,6 +426,130 @@ class CaseFileTest(unittest.TestCase):
 
     def test_reset(self):
         self.check_case("reset")
+
+    def test_booth(self):
+        self.check_case("booth")
+
+    def test_plane_limits(self):
+        self.check_case("plane_limits")
+
+
+# Slope limit
+
+ALL_CASES = ["basic", "workload", "holes", "seams", "grid_limits", "footprint", "axi_err",
+             "pose_drop", "reset", "booth", "plane_limits"]
+
+
+def run_case(name, limit=True):
+    """Inputs and model results of every frame of a case, with the slope check or without."""
+    directory = os.path.join(CASES, name)
+    meta = read_hex(os.path.join(directory, "meta.hex"))
+    model = FrameModel(TexelMemory(meta[1], read_hex(os.path.join(directory, "texels.hex")),
+                                   meta[3:]))
+    runs = []
+    with contextlib.nullcontext() if limit else cases.without_limit():
+        for k in range(meta[0]):
+            frame_input = load_frame(directory, k)
+            runs.append((frame_input, model.run(frame_input)))
+    return runs
+
+
+def limit_problems(runs, release):
+    """Tiles where runs break the slope limit against release 1.0's results, and the count
+    of marked tiles in each frame.
+
+    An unmarked tile must have 1.0's homography, and a marked one that of its samples' mean
+    alone, which is what a singular tile gets. A tile with no marked tile within its seam
+    band must have 1.0's pixels too.
+    """
+    problems = []
+    counts = []
+    for k, ((frame_input, result), (_, old)) in enumerate(zip(runs, release)):
+        kinds = cases.frame_kinds(frame_input, result)
+        config = result["config"]
+        rows = frame.split_rows(frame_input["depth"])
+        counts.append(0)
+        for ty, row in enumerate(result["homographies"]):
+            values = solve.row_values(result["poses"][ty], config["intrinsics"])
+            for tx, h in enumerate(row):
+                where = f"frame {k} tile ({tx}, {ty})"
+                record = frame.moments(rows[ty][tx])
+                if kinds[ty][tx][0] == "marked":
+                    counts[-1] += 1
+                    flat = [record[0], 0, 0, 0, 0, 0, record[6], 0, 0]
+                    if h != solve.solve_tile(flat, tx, ty, values):
+                        problems.append(f"{where}: marked, but not the plane of its mean")
+                elif h != old["homographies"][ty][tx]:
+                    problems.append(f"{where}: unmarked, with a homography other than 1.0's")
+                band = [tx + i for i in ((-1, 0, 1) if config["seam"] else (0,))]
+                if all(kinds[ty][x][0] != "marked" for x in band if 0 <= x < len(row)):
+                    start = 64 * (ty * len(row) + tx)
+                    if result["pixels"][start:start + 64] != old["pixels"][start:start + 64]:
+                        problems.append(f"{where}: no marked tile in reach, and pixels other "
+                                        f"than 1.0's")
+    return problems, counts
+
+
+def family_sides(runs):
+    """Which families of tiles a case has just below and just above the slope limit, from
+    the samples and positions alone, and whether a marked tile lies between an empty and
+    a singular one in tile order."""
+    found = set()
+    sequence = False
+    for frame_input, result in runs:
+        kinds = cases.frame_kinds(frame_input, result)
+        order = []
+        for ty, row in enumerate(frame.split_rows(frame_input["depth"])):
+            for tx, samples in enumerate(row):
+                kind, quotients = kinds[ty][tx]
+                order.append(kind)
+                record = frame.moments(samples)
+                worst = max(quotients, key=abs)
+                distance = (worst - oplist.SLOPE_LIMIT if worst >= 0
+                            else -oplist.SLOPE_LIMIT - 1 - worst)
+                if kind not in ("plane", "marked") or abs(distance) > cases.NEAR_LIMIT:
+                    continue
+                if 2 <= record[0] <= 7:
+                    family = "near line"
+                elif 16 <= record[0] <= 48 and record[6] >= 12 * 4096 * record[0]:
+                    family = "half filled"
+                elif record[0] == 64 and max(tx, ty) >= 200:
+                    family = "steep and far"
+                else:
+                    continue
+                found.add((family, "above" if kind == "marked" else "below"))
+        sequence |= "empty marked singular" in " ".join(order)
+    return found, sequence
+
+
+class SlopeLimitTest(unittest.TestCase):
+    """Every case against release 1.0, which is the same model without the slope check."""
+
+    def test_unmarked_tiles_keep_release_1_0(self):
+        for name in ALL_CASES:
+            with self.subTest(case=name):
+                problems, counts = limit_problems(run_case(name), run_case(name, False))
+                self.assertEqual(problems, [])
+                with open(os.path.join(CASES, name, "README")) as handle:
+                    stated = [int(n) for n in re.findall(r"(\d+) tiles marked", handle.read())]
+                self.assertEqual(stated, counts)
+
+    def test_release_1_0_fails_the_check(self):
+        release = run_case("plane_limits", False)
+        problems, counts = limit_problems(release, release)
+        self.assertGreater(sum(counts), 0)
+        self.assertEqual(len(problems), sum(counts))
+
+    def test_plane_limits_reaches_both_sides(self):
+        found, sequence = family_sides(run_case("plane_limits"))
+        self.assertEqual(found, {(family, side) for family in cases.FAMILIES
+                                 for side in ("below", "above")})
+        self.assertTrue(sequence)
+
+    def test_sides_not_found_in_a_plain_case(self):
+        found, sequence = family_sides(run_case("basic"))
+        self.assertEqual(found, set())
+        self.assertFalse(sequence)
 
 
 if __name__ == "__main__":

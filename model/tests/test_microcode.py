@@ -47,7 +47,7 @@ class Layout(unittest.TestCase):
         for _ in range(50):
             value = rng.getrandbits(ucode.WORD_WIDTH)
             self.assertEqual(ucode.Word.decode(value).encode(), value)
-        self.assertEqual(ucode.WORD_WIDTH, 139)
+        self.assertEqual(ucode.WORD_WIDTH, 146)
 
     def test_package_declares_the_fields_in_order(self):
         with open(PACKAGE) as handle:

@@ -5,7 +5,7 @@ import random
 import unittest
 from fractions import Fraction
 
-from model import fixed, frame, reference, solve, warp
+from model import fixed, frame, oplist, plane_sweep, reference, solve, warp
 
 TEXEL_LIMIT = 1 / 16
 
@@ -142,6 +142,53 @@ class Scales(unittest.TestCase):
             tiles += 1
         self.assertEqual([name for name, r in stats.items() if r["saturate"]], [])
         self.assertEqual([name for name, r in stats.items() if r["clamp"]], [])
+
+
+class SlopeLimit(unittest.TestCase):
+    def test_limit_is_a_half_open_range(self):
+        cases = [(49151, 0), (49152, 1), (-49152, 0), (-49153, 1), (0, 0), (1 << 30, 1)]
+        for quotient, marked in cases:
+            self.assertEqual(oplist.over_limit(quotient, 1, 0), marked, quotient)
+        # the quotient is taken before rounding, as the pipe's quotient register holds it
+        self.assertEqual(oplist.over_limit(2 * 49152 - 1, 1, 1), 0)
+        self.assertEqual(oplist.over_limit(-2 * 49152 - 1, 1, 1), 1)
+
+    def test_saturated_numerator_marks_the_tile(self):
+        # half filled and flat at 50,000: qb.0 saturates, the slope quotient stays inside
+        samples = plane_sweep.plane_samples(50000 / 4096, (0, 0), lambda c, r: c <= 3)
+        record = frame.moments(samples)
+        rng = random.Random(4)
+        row = solve.row_values(random_pose(rng), random_intrinsics(rng))
+        _, marked, plane, _ = plane_sweep.evaluate(record, 100, 100, row, True)
+        _, _, plane_before, _ = plane_sweep.evaluate(record, 100, 100, row, False)
+        self.assertEqual(marked, 1)
+        self.assertIn("qb.0", plane_before)
+        self.assertEqual(plane, set())
+
+    def test_envelope_tiles_are_unmarked_and_unchanged(self):
+        counts = plane_sweep.sweep("envelope", 1500, seed=21)
+        self.assertEqual(counts["marked"], 0)
+        self.assertEqual(counts["changed unmarked"], 0)
+        self.assertEqual(counts["any saturated after"], 0)
+
+    def test_families_leave_no_saturated_plane(self):
+        for name in ("near line", "half filled", "steep and far"):
+            counts = plane_sweep.sweep(name, 300, seed=22)
+            self.assertGreater(counts["plane saturated before"], 0, name)
+            self.assertGreater(counts["marked"], 0, name)
+            self.assertEqual(counts["plane saturated after"], 0, name)
+            self.assertEqual(counts["any saturated after"], 0, name)
+            self.assertEqual(counts["changed unmarked"], 0, name)
+            self.assertLess(counts["worst marked error"], TEXEL_LIMIT, name)
+
+    def test_sweep_sees_a_limit_that_is_too_high(self):
+        saved = oplist.SLOPE_LIMIT
+        oplist.SLOPE_LIMIT = 1 << 22
+        try:
+            counts = plane_sweep.sweep("steep and far", 100, seed=22)
+        finally:
+            oplist.SLOPE_LIMIT = saved
+        self.assertGreater(counts["plane saturated after"], 0)
 
 
 if __name__ == "__main__":

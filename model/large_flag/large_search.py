@@ -1,6 +1,6 @@
 """Targeted search for a tile that the large term of the slope check marks on its own.
 
-Run as PYTHONPATH=build/rpu_eco1/src python3 eco/large_flag/large_search.py [--depth-bits B] [--seed S].
+Run as PYTHONPATH=. python3 model/large_flag/large_search.py [--depth-bits B] [--seed S].
 """
 
 import itertools

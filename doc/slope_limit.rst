@@ -2,7 +2,7 @@ Release 1.1: the slope limit
 ============================
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on the
-routed 1.0 database. A tile whose fitted slope reaches a limit, or whose slope
+routed 1.0 database, and from release 2.0 on the change is part of the RTL. A tile whose fitted slope reaches a limit, or whose slope
 numerators overflow, is marked, and a marked tile takes the plane that a
 singular tile already gets: zero slopes at the tile's mean inverse depth. Every other tile gives exactly the
 homography and the pixels of 1.0.
@@ -24,7 +24,7 @@ silhouettes and near geometry, where a wrong homography shows as a torn tile.
   plane's offset at the frame origin, ``m2g = mean - m0 cu - m1 cv``, and the
   partial sums of ``g`` and ``s`` leave 24 bits.
 
-The sweeps of the reference model (``model/plane_sweep.py`` in the patch)
+The sweeps of the reference model (``model/plane_sweep.py``)
 draw tiles of each kind and of the accuracy envelope. No tile of the envelope
 has a slope above 0.04 per metre per pixel.
 
@@ -163,39 +163,19 @@ operation.
 The ECO
 -------
 
-The 1.0 design stays as it is, and ``make final`` rebuilds its database. The
-change is a patch in ``eco/`` to the RTL, the model, the generated files and
-the tests, which make applies to a copy. The patched copy is synthesized as
-a whole. A script on ``build/rpu/6_final.odb`` then makes the netlist change
-by query. It finds the endpoints whose function differs between the 1.0
-synthesis and the patched one by simulating both netlists on the same random
-words at every register, port and macro, copies the cells of the patched
-netlist that those endpoints need and that 1.0 has no net for into the
-database, adds the new registers as scan flip-flops stitched into the chain
-of the nearest register on the same synthesized clock and clocked from that
-register's leaf, and removes the cells that no longer drive anything. A name
-that it can't find stops it. The routed ECO netlist is then proved equal to
-the patched RTL, so a chance match of the random words can't pass, and the
-ECO writes its own scan chain list, on which the shift simulation runs.
-New cells go on free sites with every 1.0 cell locked, the changed nets are
-routed incrementally, timing is repaired on the touched logic only, and the
-script writes the DEF, the GDS and the hand-off views.
+Release 1.1 left the 1.0 design as it was, so that ``make final`` rebuilt its
+database, and made the change as a patch to a copy of the RTL, the model and
+the tests, with a script on the routed 1.0 database that copied the new
+registers' fan-in cones from a synthesis of the copy. A second step buffered
+six pose-port register inputs whose hold under the hand-off constraints had
+dropped, because the six new flops moved the hand-off's reference register.
+That machinery stays with the tag ``v1.1``, where ``make eco`` rebuilds the
+1.1 layout from the 1.0 one and ``make rpu_eco1-signoff`` runs its sign-off
+(``runs/eco1.rst``). From release 2.0 the patch is folded into the RTL, the
+model, the generated microcode and the bench, and the slope limit is built
+with the rest of the design.
 
-A second step then times the input ports at FF under the hand-off
-constraints, which leave out the driving cells and take as reference the
-register nearest the mean clock arrival. The six new flops move that mean, so
-the reference register of ``core_clk``'s inputs changed, and in the first
-ECO layout ``pose_data[5]`` missed hold in the flat hand-off timing by 0.34
-ps (1.0: +1.39 ps). Each register input behind a data port with less than 5
-ps of hold there gets a buffer beside its register, and the step routes the
-split nets incrementally. The 5 ps cover another reference near the mean.
-On the first ECO layout, the registers within 0.5 ps of the mean at SS
-arrive at FF between 2.9 ps before and 3.5 ps after the mean there. This touches 1.0 logic outside
-the change, six pose-port paths, and nothing else.
-
-The ECO has its own sign-off configuration with the same limits, a
-``[frozen]`` table that starts from the 1.0 routed DEF and keeps ports, pins,
-pin order, outline, clock tree and placement, with the added registers (new
-sinks of the tree) and the removed cells listed as exceptions with their
-reason, and goals that bound the cells added, removed and moved and the nets
-rerouted.
+The directed mutants of the change (``tests/cases/slope_mutants``) run
+against the RTL with ``make slope-mutants``, and ``make large-bound`` shows
+the one that removes the quotient register's overflow flag equivalent on
+every 16-bit tile.

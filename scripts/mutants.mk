@@ -1,15 +1,23 @@
-# Release 1.1: directed mutants of the slope limit's logic, run on the top-level bench
+# Directed mutants of the slope limit's logic, run on the top-level bench
 
-MUTANT_DIR := $(ECO_DIR)_mutants
-MUTANT_PATCHES := $(sort $(wildcard tests/cases/eco/mutants/*.patch))
+MUTANT_DIR := build/slope_mutants
+MUTANT_TREES := rtl model tb tests design.json
+MUTANT_TRACKED := $(shell git ls-files $(MUTANT_TREES) 2>/dev/null)
+MUTANT_PATCHES := $(sort $(wildcard tests/cases/slope_mutants/*.patch))
 MUTANTS := $(basename $(notdir $(MUTANT_PATCHES)))
 MUTANT_CASE_DIR := $(MUTANT_DIR)/cases
 
-# Each copy builds with one C++ job, so make -j4 eco-mutants keeps to four cores.
+# Each copy builds with one C++ job, so make -j4 slope-mutants keeps to four cores.
 MUTANT_BUILD_JOBS ?= 1
 MUTANT_RUN_SECONDS ?= 300
 
-.PHONY: eco-mutants eco-mutants-case
+.PHONY: slope-mutants slope-mutants-case large-bound large-search
+
+# The copies are made again only when a tracked file of the trees changes.
+$(MUTANT_DIR)/src.key: $(MUTANT_TRACKED) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(MUTANT_TRACKED) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # copy, patch and bench
 # The bench is the copy's own, built the way the sign-off command builds it with
@@ -18,7 +26,7 @@ mutant_copy = $(patsubst %/obj,%,$(@D))
 
 define mutant_build
 	@rm -rf $(mutant_copy) && mkdir -p $(mutant_copy)
-	@cp -r $(ECO_SRC) $(mutant_copy)/src
+	@mkdir -p $(mutant_copy)/src && cp -r $(MUTANT_TREES) $(mutant_copy)/src/
 	$(if $(1),patch -d $(mutant_copy)/src -p1 -s --no-backup-if-mismatch < $(1))
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(MUTANT_BUILD_JOBS) --top-module rpu_tb -Mdir $(@D) \
@@ -28,13 +36,13 @@ define mutant_build
 	  > $(mutant_copy)/build.log 2>&1 || { tail -20 $(mutant_copy)/build.log; exit 1; }
 endef
 
-$(MUTANT_DIR)/unmutated/obj/Vrpu_tb: $(ECO_DIR)/eco_src.done
+$(MUTANT_DIR)/unmutated/obj/Vrpu_tb: $(MUTANT_DIR)/src.key
 	$(call mutant_build,)
 
-$(MUTANT_CASE_DIR)/%/obj/Vrpu_tb: tests/cases/eco/mutant_cases/%.patch $(ECO_DIR)/eco_src.done
+$(MUTANT_CASE_DIR)/%/obj/Vrpu_tb: tests/cases/slope_mutants/cases/%.patch $(MUTANT_TRACKED)
 	$(call mutant_build,$<)
 
-$(MUTANT_DIR)/%/obj/Vrpu_tb: tests/cases/eco/mutants/%.patch $(ECO_DIR)/eco_src.done
+$(MUTANT_DIR)/%/obj/Vrpu_tb: tests/cases/slope_mutants/%.patch $(MUTANT_TRACKED)
 	$(call mutant_build,$<)
 
 # bench runs of one copy
@@ -46,7 +54,7 @@ $(MUTANT_DIR)/%/obj/Vrpu_tb: tests/cases/eco/mutants/%.patch $(ECO_DIR)/eco_src.
 # bench and the case folder.
 define mutant_runs
 	@rm -rf $(@D)/runs $@ && mkdir -p $(@D)/runs
-	@python3 -c "import json; runs = json.load(open('$(ECO_SRC)/design.json'))['bench']['plusargs']; \
+	@python3 -c "import json; runs = json.load(open('design.json'))['bench']['plusargs']; \
 	  print('\n'.join(sorted(runs, key=lambda r: '+test=holes' not in r.split())))" > $(@D)/runs/list.txt
 	@grep -q '+test=holes' $(@D)/runs/list.txt
 	@result=pass; detail="$$(wc -l < $(@D)/runs/list.txt) runs pass"; \
@@ -110,14 +118,14 @@ endef
 MUTANT_RESULTS := $(addsuffix /result,$(addprefix $(MUTANT_DIR)/,$(MUTANTS)))
 .SECONDARY: $(patsubst %/result,%/obj/Vrpu_tb,$(MUTANT_RESULTS)) $(MUTANT_CASE_DIR)/comment_only/obj/Vrpu_tb
 
-eco-mutants: $(MUTANT_DIR)/unmutated/result $(MUTANT_RESULTS)
+slope-mutants: $(MUTANT_DIR)/unmutated/result $(MUTANT_RESULTS)
 	@$(call mutant_report,$(MUTANT_DIR)/unmutated,$(addprefix $(MUTANT_DIR)/,$(MUTANTS)))
 
 # The report must fail on a mutant that changes only a comment, which no run can
 # catch, and on an unmutated copy whose runs find no case files.
 MUTANT_CAUGHT_ONE := $(MUTANT_DIR)/$(firstword $(MUTANTS))
 
-eco-mutants-case: $(MUTANT_DIR)/unmutated/result $(MUTANT_CAUGHT_ONE)/result \
+slope-mutants-case: $(MUTANT_DIR)/unmutated/result $(MUTANT_CAUGHT_ONE)/result \
   $(MUTANT_CASE_DIR)/comment_only/result $(MUTANT_CASE_DIR)/no_cases/result
 	! ( $(call mutant_report,$(MUTANT_DIR)/unmutated,$(MUTANT_CASE_DIR)/comment_only) ) \
 	  > $(MUTANT_CASE_DIR)/comment_only/report.log 2>&1
@@ -126,4 +134,27 @@ eco-mutants-case: $(MUTANT_DIR)/unmutated/result $(MUTANT_CAUGHT_ONE)/result \
 	  > $(MUTANT_CASE_DIR)/no_cases/report.log 2>&1
 	grep -E '^unmutated copy: FAIL, holes: ' $(MUTANT_CASE_DIR)/no_cases/report.log
 	grep -E '^$(firstword $(MUTANTS)) +caught ' $(MUTANT_CASE_DIR)/no_cases/report.log
-	@echo "eco mutants case: a surviving mutant and a failing unmutated copy each fail the report"
+	@echo "slope mutants case: a surviving mutant and a failing unmutated copy each fail the report"
+
+# limit_without_large: the quotient register's overflow flag never marks a 16-bit
+# tile alone. The bound must fail for 18-bit samples, which it does not cover.
+LARGE_DIR := build/large_flag
+
+large-bound:
+	@mkdir -p $(LARGE_DIR)
+	PYTHONPATH=. python3 model/large_flag/large_bound.py > $(LARGE_DIR)/large_bound.log 2>&1 \
+	  || { tail -5 $(LARGE_DIR)/large_bound.log; exit 1; }
+	grep -E '^(smallest ratio|no tile)' $(LARGE_DIR)/large_bound.log
+	! PYTHONPATH=. python3 model/large_flag/large_bound.py --quick --depth-bits 18 > $(LARGE_DIR)/large_bound_18.log 2>&1
+	grep -x 'AssertionError: 3' $(LARGE_DIR)/large_bound_18.log
+
+# the screen and the model search of tiles that set the flag, about two minutes
+large-search:
+	@mkdir -p $(LARGE_DIR)
+	PYTHONPATH=. python3 model/large_flag/screen.py 3 > $(LARGE_DIR)/large_screen.log
+	PYTHONPATH=. python3 model/large_flag/screen.py 4 >> $(LARGE_DIR)/large_screen.log
+	cat $(LARGE_DIR)/large_screen.log
+	PYTHONPATH=. python3 model/large_flag/large_search.py > $(LARGE_DIR)/large_search.log 2>&1 \
+	  || { tail -5 $(LARGE_DIR)/large_search.log; exit 1; }
+	grep -E '^ *(tiles|large, numerators|mutant differs):' $(LARGE_DIR)/large_search.log
+	grep -qx '  mutant differs: 0' $(LARGE_DIR)/large_search.log

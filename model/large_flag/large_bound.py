@@ -1,6 +1,6 @@
 """Bound on the slope quotients of tiles whose numerators do not saturate.
 
-Run as PYTHONPATH=build/rpu_eco1/src python3 eco/large_flag/large_bound.py [--quick] [--depth-bits B].
+Run as PYTHONPATH=. python3 model/large_flag/large_bound.py [--quick] [--depth-bits B].
 """
 
 import math

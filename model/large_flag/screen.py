@@ -1,6 +1,6 @@
 """Which sample positions can put both slope quotients near multiples of 2^26.
 
-Run as PYTHONPATH=build/rpu_eco1/src python3 eco/large_flag/screen.py SIZE [DEPTH_BITS].
+Run as PYTHONPATH=. python3 model/large_flag/screen.py SIZE [DEPTH_BITS].
 """
 
 import itertools

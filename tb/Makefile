@@ -1,0 +1,34 @@
+# Bench runs outside the sign-off command, from the repository root: make -C tb TARGET
+
+ROOT := $(abspath ..)
+BUILD := $(ROOT)/build/tb
+BENCH_FILES := rpu_tb_ahb_master.sv rpu_tb_axi_mem.sv rpu_tb_depth_driver.sv \
+	rpu_tb_pixel_checker.sv rpu_tb_pose_driver.sv rpu_tb.sv
+MODELS := models/fakeram_256x64.v models/kit_cells.sv
+PERIOD_NS := 0.941
+
+# Release 1.0 is commit a6a9f1a. Its RTL has no slope limit, so every tile
+# that the limit marks must mismatch and the run must fail.
+RELEASE_1_0 ?= a6a9f1a
+OLD := $(BUILD)/release_1_0
+
+.PHONY: plane-limits-1.0
+
+plane-limits-1.0:
+	rm -rf $(OLD)/rtl $(OLD)/obj
+	mkdir -p $(OLD)
+	git -C $(ROOT) archive $(RELEASE_1_0) rtl design.json | tar -x -C $(OLD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --build-jobs 4 --top-module rpu_tb -Mdir $(OLD)/obj \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('$(OLD)/design.json'))['files']))" \
+	     | sed 's|[^ ]*|$(OLD)/&|g') \
+	  $(MODELS) $(BENCH_FILES) > $(OLD)/build.log 2>&1 || { tail -20 $(OLD)/build.log; exit 1; }
+	cd $(ROOT) && $(OLD)/obj/Vrpu_tb +test=plane_limits +period_ns=$(PERIOD_NS) \
+	  +mismatch_lines=100000 > $(OLD)/run.log 2>&1; \
+	  grep -E '^(frame|core reset|BENCH)' $(OLD)/run.log
+	sed -nE 's/^MISMATCH .* frame ([0-9]+) pixel [0-9]+ \(tile ([0-9]+),.*/\1 \2/p' $(OLD)/run.log \
+	  | sort -n -u -k1,1 -k2,2 | awk '{ tiles[$$1] = tiles[$$1] " " $$2 } \
+	    END { for (k in tiles) print "frame " k ", tiles with mismatches:" tiles[k] }'
+	grep -q '^BENCH FAIL' $(OLD)/run.log && ! grep -q '^BENCH PASS' $(OLD)/run.log \
+	  && grep -q '^MISMATCH' $(OLD)/run.log
+	@echo "plane_limits fails on the RTL of $(RELEASE_1_0), as it must"
