@@ -281,6 +281,9 @@ clean:
 -include scripts/checks_a.mk
 -include scripts/checks_b.mk
 
+# cells and area by unit, class and register
+-include scripts/area.mk
+
 # directed mutants of the slope limit, and the bound that shows one of them equivalent
 -include scripts/mutants.mk
 
