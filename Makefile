@@ -128,9 +128,10 @@ check-floorplan-case: $(BUILD_DIR)/3_3_detail_place.odb
 # at each corner, GDS and SPEF
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_DB := $(BUILD_DIR)/6_final.odb
-HANDOFF_INPUTS := $(HANDOFF_DB) flow/handoff.tcl flow/handoff_open.tcl constraints/handoff.sdc $(CONSTRAINTS)
+HANDOFF_INPUTS := $(HANDOFF_DB) flow/handoff.tcl flow/handoff_open.tcl constraints/handoff.sdc constraints/port_reference.tcl $(CONSTRAINTS)
 
-# One corner a session; the slow one also writes the netlist, SDC and abstract.
+# One corner a session, each with its own SDC; the slow one also writes the netlist and
+# abstract.
 $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib: $(HANDOFF_INPUTS)
 	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef \
 	  $(PNR) -log $(LOGS)/handoff_slow.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_slow.log; exit 1; }
@@ -175,6 +176,7 @@ define handoff_read
 	  grep -E '^(FAIL|pass|note|handoff)|^Error' $(2)/read_flat_$$corner.log; \
 	  slow_figures=$$(test $$corner = fast && echo $(2)/read_slow.txt); \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(1)/$(DESIGN_TOP)_$$corner.lib HANDOFF_LEF=$(1)/$(DESIGN_TOP).lef \
+	    HANDOFF_SDC=$(1)/$(DESIGN_TOP)_$$corner.sdc \
 	    HANDOFF_FIGURES=$(2)/read_$$corner.txt HANDOFF_SLOW_FIGURES=$$slow_figures \
 	    $(PNR) -log $(2)/read_$$corner.log scripts/handoff_lib.tcl > /dev/null 2>&1 || status=1; \
 	  grep -E '^(FAIL|pass|note|handoff)|^Error' $(2)/read_$$corner.log; \
@@ -210,7 +212,8 @@ handoff-read-copy:
 # the routed parasitics, one corner a session
 HANDOFF_COMPARE := $(BUILD_DIR)/handoff_compare
 
-$(HANDOFF_COMPARE)/block_%.txt: $(HANDOFF_DB) scripts/handoff_compare.tcl flow/handoff_open.tcl constraints/handoff.sdc $(CONSTRAINTS)
+$(HANDOFF_COMPARE)/block_%.txt: $(HANDOFF_DB) scripts/handoff_compare.tcl scripts/handoff_drivers.sdc flow/handoff_open.tcl \
+  constraints/handoff.sdc constraints/port_reference.tcl $(CONSTRAINTS)
 	HANDOFF_CORNER=$* HANDOFF_SIDE=block HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef HANDOFF_OUT=$@ \
 	  $(PNR) -log $(LOGS)/handoff_compare_block_$*.log scripts/handoff_compare.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/handoff_compare_block_$*.log; exit 1; }
@@ -235,14 +238,14 @@ handoff-compare-case: $(HANDOFF_COMPARE)/block_slow.txt $(HANDOFF_VIEWS)
 	  > /dev/null; test $$? -ne 0
 	grep -c 'FAIL$$' $(LOGS)/handoff_compare_case.log
 
-# Worst slack on each interface's port paths with the block's own constraints: setup
-# at the slow corner, hold at the fast one
+# Worst slack on each interface's port paths with the hand-off constraints and the
+# top's drivers: setup at the slow corner, hold at the fast one
 handoff-budgets: $(HANDOFF_DB)
 	@for corner in slow fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef \
 	    $(PNR) -log $(LOGS)/handoff_budgets_$$corner.log scripts/handoff_budgets.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/handoff_budgets_$$corner.log; exit 1; }; \
-	  sed -n '/^interface/,/^handoff budgets/p' $(LOGS)/handoff_budgets_$$corner.log; \
+	  sed -n '/^port_reference/,/^handoff budgets/p' $(LOGS)/handoff_budgets_$$corner.log; \
 	done
 
 .PHONY: handoff-read handoff-read-case handoff-read-copy handoff-compare handoff-compare-case handoff-budgets

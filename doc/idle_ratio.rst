@@ -113,7 +113,7 @@ root of this repository with OpenSTA's ``sta`` on the path, and the hand-off
 constraints serve as ``IDLE_SDC``. For a chip with two copies, each copy is
 measured on its own by pointing ``IDLE_SCOPE`` at it::
 
-   IDLE_NETLIST=rpu.v IDLE_SPEF=rpu.spef IDLE_SDC=rpu.sdc IDLE_WORK=work/left \
+   IDLE_NETLIST=rpu.v IDLE_SPEF=rpu.spef IDLE_SDC=rpu_slow.sdc IDLE_WORK=work/left \
      IDLE_ACTIVITY=activity/left IDLE_SCOPE=TOP/chip_tb/u_chip/u_rpu_left \
      IDLE_CORNER=slow tclsh scripts/idle_ratio.tcl
 

@@ -80,8 +80,9 @@ layout.
      - ``rpu.spef``
      - the layout tool's extraction, from ASAP7's one set of RC rules
    * - Constraints
-     - ``rpu.sdc``, ``rpu_shift.sdc``
-     - functional mode as the models were written from it, and scan shift
+     - ``rpu_slow.sdc``, ``rpu_fast.sdc``, ``rpu_shift.sdc``
+     - functional mode at each corner as the models were written from it,
+       and scan shift
 
 The timing models give their delay arcs (clock to output and the clock tree
 paths) without the block's 5% derate, and the top's own cell derate adds it
@@ -143,12 +144,15 @@ V9 from the pad layer or its bumps, and should land on every stripe.
 Clocks
 ------
 
-The top balances its tree to the block's insertion delay, which is the mean
-arrival at the block's registers from its clock pin. With the top's own flops
-clocked that much after the block's clock pin, the port budgets below hold as
-the block used them. For example, at SS the register that drives
-``depth_tdata`` should see its clock edge 360.0 ps after the edge at the
-block's ``core_clk`` pin.
+The top balances its tree to the block's insertion delay. The port budgets
+count from the mean clock arrival at the port registers, the registers that
+the inputs end at and the outputs start from, which the hand-off measures at
+each corner and writes into that corner's SDC as a number: the early mean for
+the minimum delays and the late mean for the maximum ones. With the top's own
+flops clocked that much after the block's clock pin, the port budgets below
+hold as the block used them. For example, at SS the register that drives
+``depth_tdata`` should see its clock edge 311.5 to 364.2 ps after the edge at
+the block's ``core_clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +167,11 @@ block's ``core_clk`` pin.
      - 212.0
      - 84.9
      - 48.3
+   * - Port budgets' reference, early and late
+     - 311.5, 364.2
+     - 186.3, 216.0
+     - 56.1, 66.4
+     - 35.1, 41.1
    * - Model's clock tree path, earliest to latest
      - 311.4 to 360.0
      - 182.5 to 213.0
@@ -170,7 +179,9 @@ block's ``core_clk`` pin.
      - 36.3 to 39.9
 
 The mean insertion delays come from the final sign-off (figures
-``clock_arrival_*``), and the models' tree paths from ``make handoff-read``.
+``clock_arrival_*``), the references from ``make handoff`` (366 ``core_clk``
+and 207 ``hclk`` port registers), and the models' tree paths from ``make
+handoff-read``.
 The earliest ``core_clk`` arrival in the block is an SRAM's clock pin and the
 latest is a register of the solver's register file. Sign-off measured 8.7 ps
 of skew among the registers on port paths and 28.8 ps over the whole tree.
@@ -182,10 +193,10 @@ Interface budgets
 
 Every input is captured by a register at the pin and every output leaves a
 register. The budgets are the input and output delays of the functional
-constraints, counted from the mean clock arrival at the block's registers, so
-the block takes the rest of the period. The slack is the worst of the
-interface's port paths in the block, setup at SS and hold at FF, with the
-block's own constraints and the hand-off SPEF (``make handoff-budgets``).
+constraints, counted from the reference above, so the block takes the rest
+of the period. The slack is the worst of the interface's port paths in the
+block, setup at SS and hold at FF, with the hand-off constraints, the
+hand-off SPEF and a ``BUFx2`` on every input (``make handoff-budgets``).
 
 .. list-table::
    :header-rows: 1
@@ -200,32 +211,32 @@ block's own constraints and the hand-off SPEF (``make handoff-budgets``).
      - ``core_clk``
      - 376
      - 376
-     - 148.3, 303.9
-     - 22.8, 49.1
+     - 152.1, 289.4
+     - 24.7, 41.6
    * - Texel read master
      - ``core_clk``
      - 470
      - 470
-     - 125.6, 164.6
-     - 10.6, 41.6
+     - 129.4, 137.4
+     - 12.5, 34.1
    * - Pose stream
      - ``core_clk``
      - 424
      - 424
-     - 65.4, 187.4
-     - 13.7, 83.1
+     - 69.2, 172.8
+     - 15.7, 75.6
    * - Pixel stream
      - ``core_clk``
      - 330
      - 330
-     - 149.8, 360.6
-     - 14.6, 44.3
+     - 153.5, 346.0
+     - 16.5, 26.2
    * - AHB-Lite slave
      - ``hclk``
      - 1250
      - 1250
-     - 899.1, 955.6
-     - 13.9, 58.1
+     - 904.4, 952.6
+     - 16.1, 56.0
    * - Scan
      - either
      - 20% of the period
@@ -235,12 +246,12 @@ block's own constraints and the hand-off SPEF (``make handoff-budgets``).
 
 Every minimum delay is 0, and the ports are timed with a ``BUFx2`` driver and
 10 fF of load. The top can spend the setup slack on its own wires. The hold
-slack on the inputs is only 11 to 23 ps at FF, so a register of the top that
-sends to the block must not be clocked that much earlier than the insertion
-delay above. A driver stronger than ``BUFx2`` leaves less. Timed flat with
-the hand-off constraints, which leave the drivers out, ``pose_data[5]`` keeps
-only 1.39 ps of hold at FF in 1.0 (``make handoff-read``). In 1.1 the port
-step's buffers raise the worst input to 4.72 ps.
+slack on the inputs is only 12.5 to 24.7 ps at FF, so a register of the top
+that sends to the block must not be clocked that much earlier than the
+reference above. A driver stronger than ``BUFx2`` leaves less. Timed flat
+from the hand-off views with the same drivers (``make handoff-read``), the
+block keeps 10.07 ps of hold at FF in 1.0 and 10.09 ps in 1.1, on a path
+inside the block.
 
 Clocks and resets
 -----------------
@@ -339,10 +350,12 @@ own timing. The hand-off views record has the figures.
      - KLayout
      - one top cell ``rpu``, its box against the abstract, M1 to M9 and V1 to
        V8 drawn, a label for every pin, ten SRAM instances
-   * - ``rpu.v``, ``rpu.spef``, ``rpu.sdc``
+   * - ``rpu.v``, ``rpu.spef``, ``rpu_slow.sdc``, ``rpu_fast.sdc``
      - the layout tool's timer, flat, each corner
      - links, every loaded net annotated, no constraint matching nothing,
-       setup met at SS and hold at FF
+       port delays from the recorded reference and no register, the
+       reference against the port registers' arrival, setup met at SS and
+       hold at FF with the top's drivers
    * - ``rpu_slow.lib``, ``rpu_fast.lib``
      - the layout tool's timer, each at its own corner, in a top of two
        copies

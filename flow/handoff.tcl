@@ -14,6 +14,21 @@ open_final_layout constraints/handoff.sdc
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $out/$::env(DESIGN_TOP)_$corner.lib
 
+# The constraints hold this corner's reference, so each corner has its own SDC. The
+# reference goes at the top as a record that the reads check.
+set sdc $out/$::env(DESIGN_TOP)_$corner.sdc
+write_sdc $sdc
+set source [open $sdc]
+set text [read $source]
+close $source
+set target [open $sdc w]
+puts $target [join [port_reference_lines $::port_reference $corner] \n]
+puts -nonewline $target $text
+close $target
+foreach line [port_reference_lines $::port_reference $corner] {
+  puts "handoff: [string range $line 2 end]"
+}
+
 # Taps and fillers carry no logic, and fillers have no timing view.
 if {$corner eq "slow"} {
   set physical_cells [list $tap_cell]
@@ -23,6 +38,5 @@ if {$corner eq "slow"} {
     }
   }
   write_verilog -remove_cells $physical_cells $out/$::env(DESIGN_TOP).v
-  write_sdc $out/$::env(DESIGN_TOP).sdc
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_TOP).lef
 }

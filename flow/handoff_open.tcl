@@ -10,8 +10,8 @@ proc open_final_layout {sdc} {
   source $platform_dir/setRC.tcl
   read_spef $::env(HANDOFF_SPEF)
 
-  # The tree is built, so clocks propagate and the port budgets count from its mean
-  # arrival, as at sign-off.
+  # The tree is built, so clocks propagate, and the hand-off constraints take the
+  # port budgets' reference from it.
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]

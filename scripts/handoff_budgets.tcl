@@ -1,10 +1,14 @@
-# Slack left on each interface's port paths, with the block's own constraints
+# Slack left on each interface's port paths, with the hand-off constraints and the top's drivers
 
 source flow/platform.tcl
 
 set corner $::env(HANDOFF_CORNER)
 source flow/handoff_open.tcl
-open_final_layout constraints/func.sdc
+open_final_layout constraints/handoff.sdc
+source scripts/handoff_drivers.sdc
+foreach line [port_reference_lines $::port_reference $corner] {
+  puts [string range $line 2 end]
+}
 
 set interfaces {
   depth {depth_tvalid depth_tdata[*] depth_tlast depth_tuser} depth_tready

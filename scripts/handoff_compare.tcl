@@ -28,10 +28,15 @@ set ports {
   ahb   {hrdata[0]}      left_hrdata0
 }
 
+# Both sides take the top's drivers, so the arcs are compared at the slew the top gives.
 if {$side eq "block"} {
   source flow/handoff_open.tcl
   open_final_layout constraints/handoff.sdc
+  source scripts/handoff_drivers.sdc
 } else {
+  foreach cells [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
+    read_liberty $cells
+  }
   read_liberty $::env(HANDOFF_LIB)
   read_verilog scripts/handoff_top.v
   link_design rpu_pair

@@ -9,8 +9,15 @@ proc result {ok text} {
   puts "[expr {$ok ? "pass" : "FAIL"}]  $text"
 }
 
+# the first few items of a list after its label, or nothing for an empty list
+proc listed {label items} {
+  if {![llength $items]} { return "" }
+  return "; $label: [join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? " and [expr {[llength $items] - 5}] more" : ""}]"
+}
+
 set corner $::env(HANDOFF_CORNER)
 set dir $::env(HANDOFF_VIEWS)
+set sdc rpu_$corner.sdc
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
@@ -18,10 +25,13 @@ foreach lib [concat $libs $macro_libs] {
 read_verilog $dir/rpu.v
 link_design rpu
 read_spef $dir/rpu.spef
-sta::with_output_to_variable warnings { read_sdc $dir/rpu.sdc }
+
+# The port delays are kept as the SDC gives them, for the check of their reference.
+source constraints/port_reference.tcl
+set delays [record_port_delays { sta::with_output_to_variable warnings { read_sdc $dir/$sdc } }]
 puts $warnings
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|does nothing)} $warnings]
-result [expr {$unmatched == 0}] "rpu.sdc read with $unmatched constraints that match nothing"
+result [expr {$unmatched == 0}] "$sdc read with $unmatched constraints that match nothing"
 
 # Drivers without parasitics must have no loads (unused outputs of adders and SRAMs).
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -47,10 +57,68 @@ if {![regexp -line {^Found (\d+) unannotated drivers\.$} $annotation -> unannota
   result [expr {$partial == 0}] "$partial drivers with part of their parasitics"
 }
 
+# Every port delay must count from the reference that the SDC records, and that must
+# be the clock arrival at the port registers of these views. Every minimum budget is
+# 0, so each minimum delay is the reference itself.
+set stated [read_port_reference $dir/$sdc $corner]
+set referenced {}
+set off {}
+set minimums 0
+foreach {command words} $delays {
+  lassign [port_delay_words $words] clock sides options delay objects reference_pin
+  set names [lmap object $objects { get_full_name $object }]
+  if {$reference_pin ne ""} {
+    lappend referenced "[lindex $names 0] from [get_full_name $reference_pin]"
+    continue
+  }
+  if {"min" ni $sides || ![dict exists $stated $clock]} continue
+  incr minimums
+  set expected [reference_offset $stated $command $clock min]
+  if {abs($delay - $expected) > 0.001} {
+    lappend off [format "%s %.4f, not %.4f" [lindex $names 0] $delay $expected]
+  }
+}
+result [expr {[llength $delays] > 0 && ![llength $referenced]}] \
+  "[expr {[llength $delays] / 2}] port delays, [llength $referenced] counted from a register[listed {by -reference_pin} $referenced]"
+result [expr {$minimums > 0 && ![llength $off]}] \
+  "$minimums minimum delays, [llength $off] off the recorded reference[listed {off} $off]"
+
+set measured [port_reference [ports_by_clock $delays]]
+dict for {clock figures} $measured {
+  if {![dict exists $stated $clock]} {
+    result 0 "no port_reference of $clock in $sdc"
+    continue
+  }
+  set record [dict get $stated $clock]
+  set gap [expr {max(abs([dict get $figures early] - [dict get $record early]),
+                     abs([dict get $figures late] - [dict get $record late]))}]
+  set same [expr {[dict get $figures registers] == [dict get $record registers]}]
+  result [expr {$gap <= 0.01 && $same}] [format \
+    "%s reference %.2f to %.2f ps over %d port registers, measured %.2f to %.2f ps over %d" $clock \
+    [dict get $record early] [dict get $record late] [dict get $record registers] \
+    [dict get $figures early] [dict get $figures late] [dict get $figures registers]]
+}
+
+# the top's drivers, which the hand-off SDC leaves out
+source scripts/handoff_drivers.sdc
+
 # The signed-off block meets timing, so its own views must too.
 set kind [expr {$corner eq "slow" ? "max" : "min"}]
+set check [expr {$kind eq "max" ? "setup" : "hold"}]
 set worst [expr {[worst_slack -$kind]}]
-result [expr {$worst >= 0}] [format "worst %s slack %.2f ps at %s" [expr {$kind eq "max" ? "setup" : "hold"}] $worst $corner]
+result [expr {$worst >= 0}] [format "worst %s slack %.2f ps at %s" $check $worst $corner]
+
+# worst port paths, for the record
+foreach {side direction ports} [list input -from [all_inputs -no_clocks] output -to [all_outputs]] {
+  set paths [find_timing_paths $direction $ports -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    result 0 "no $side path at $corner"
+    continue
+  }
+  set path [lindex $paths 0]
+  puts [format "note  worst %s slack on %s paths %.2f ps, %s to %s" $check $side [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 
 puts "handoff flat $corner: $failures failed"
 exit [expr {$failures > 0}]

@@ -20,6 +20,10 @@ set lib $::env(HANDOFF_LIB)
 set figures $::env(HANDOFF_FIGURES)
 read_lef $tech_lef
 read_lef $::env(HANDOFF_LEF)
+# the corner's cells for the top's drivers
+foreach cells [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
+  read_liberty $cells
+}
 read_liberty $lib
 read_verilog scripts/handoff_top.v
 link_design rpu_pair
@@ -52,11 +56,18 @@ foreach clock {core_clk hclk} {
   result [expr {$early > 0 && $early <= $late && $late < $period}] \
     [format "%s insertion %.2f to %.2f ps at %s (above 0, below the %g ps period)" $clock $early $late $corner $period]
   puts $output "insertion_max $clock $late"
-  set mean($clock) [expr {($early + $late) / 2}]
 }
 
-# Budgets of the block's own constraints, on the top's clock moved by the mean insertion
-# delay, since the top's neighbours are clocked from a tree balanced to it
+# Budgets of the block's own constraints, counted from the reference that the hand-off
+# SDC of this corner records, since the top's neighbours are clocked from a tree
+# balanced to it
+source constraints/port_reference.tcl
+set reference [read_port_reference $::env(HANDOFF_SDC) $corner]
+foreach clock {core_clk hclk} {
+  if {![dict exists $reference $clock]} {
+    error "no port_reference of $clock in [file tail $::env(HANDOFF_SDC)]"
+  }
+}
 set budgets {
   depth 376 {depth_tvalid depth_tdata0} depth_tready
   pose  424 {pose_valid pose_data0} pose_ready
@@ -67,13 +78,13 @@ set budgets {
 foreach {interface budget inputs outputs} $budgets {
   set clock [expr {$interface eq "ahb" ? "hclk" : "core_clk"}]
   foreach side {left right} {
-    foreach port $inputs {
-      set_input_delay -clock $clock -max [expr {$mean($clock) + $budget}] [get_ports ${side}_$port]
-      set_input_delay -clock $clock -min $mean($clock) [get_ports ${side}_$port]
-    }
-    foreach port $outputs {
-      set_output_delay -clock $clock -max [expr {$budget - $mean($clock)}] [get_ports ${side}_$port]
-      set_output_delay -clock $clock -min [expr {-$mean($clock)}] [get_ports ${side}_$port]
+    foreach {command ports} [list set_input_delay $inputs set_output_delay $outputs] {
+      foreach port $ports {
+        foreach {delay value} [list max $budget min 0] {
+          $command -clock $clock -$delay [expr {$value + [reference_offset $reference $command $clock $delay]}] \
+            [get_ports ${side}_$port]
+        }
+      }
     }
   }
 }

@@ -1,4 +1,4 @@
-# Small top of two rpu copies: clocks, derates and loads (ps, fF)
+# Small top of two rpu copies: clocks, derates, drivers and loads (ps, fF)
 
 # core_clk
 create_clock -name core_clk -period 941 [get_ports core_clk]
@@ -19,3 +19,4 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 
 set_load 10 [all_outputs]
+source scripts/handoff_drivers.sdc
