@@ -180,7 +180,7 @@ detailed_placement
 # follow the band as the stitch did, east along the north half and back west along the
 # south half, and each leaf's flops keep their order.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 # the scan flops behind a net, past buffers and inverters, which repair may have put
@@ -212,7 +212,7 @@ proc driver_of {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return $inst }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $inst }
     set net [[$inst findITerm A] getNet]
   }
 }
@@ -354,7 +354,7 @@ proc tree_of {net depth} {
     if {![$iterm isInputSignal]} continue
     incr loads
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal]} continue
       lassign [tree_of [$output getNet] [expr {$depth + 1}]] below_deepest below_widest

@@ -29,7 +29,10 @@ set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform_
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
 
 # Cells barred from synthesis and repair. Flops map to DFFHQN, whose scan twin SDFH
-# replaces them after the floorplan; the fractional-drive cells have poor pin access.
+# replaces them after the floorplan. The 0.5 and 0.67 drives (xp5, xp67, the HB delay
+# cells among them) route clean and take about a tenth off the logic's area. With the
+# 0.33 drives synthesis judged the clock out of reach and built for area alone, so
+# those stay barred.
 set dont_use_cells {
-  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+  *x1p*_ASAP7* *xp33*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
 }
