@@ -8,6 +8,7 @@ set out $::env(BUILD_DIR)
 file mkdir $out/reports
 
 set_thread_count $::env(SYNTH_THREADS)
+read_lef [concat $tech_lef $cell_lefs $macro_lefs]
 read_liberty -dont_use $dont_use_cells [concat $slow_libs $macro_libs]
 
 # Registers stay as written, with their polarity, so that sign-off can compare them by name.
@@ -25,7 +26,7 @@ read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 
 read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
-synthesize -stages $out/1_synth_stages
+synthesize -effort high -stages $out/1_synth_stages
 
 report_results > $out/reports/synth_results.rpt
 report_cell_usage > $out/reports/synth_cells.rpt
