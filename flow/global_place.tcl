@@ -12,7 +12,9 @@ report_regions $build/reports/regions_units.rpt
 
 # The regions then go, because a region keeps out every cell that is not its own:
 # the pose port at its pins, the buffers of timing repair, and the glue. Timing-driven
-# placement goes on from the units' places.
+# placement goes on from the units' places. Its virtual repair only steers the
+# placement: kept, it left about 5,000 buffers sized for the spread-out early
+# placement, and the repair at detailed placement adds about half as many.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
@@ -23,7 +25,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-global_placement -timing_driven -density uniform -incremental
+global_placement -timing_driven -density uniform -incremental -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
 report_worst_slack -max

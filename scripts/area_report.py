@@ -287,7 +287,7 @@ ADDED_NAMES = [
     ("clock tree buffers and inverters", re.compile(r"^(clkbuf_|clktap_macro_\d+$|clkbuf_macro_\d+$)"), "repeater"),
     ("hold buffers", re.compile(r"^(hold\d+|eco\d+_port_hold\d+)$"), "buffer"),
     ("port buffers", re.compile(r"^(input\d+|output\d+|scan_\w+_buffer_?\d+)$"), "buffer"),
-    ("repair buffers and inverters", re.compile(r"^(rebuffer|load_slew)\d+$"), "repeater"),
+    ("repair buffers and inverters", re.compile(r"^(rebuffer|load_slew|max_cap|max_length|fanout|split|wire)\d+$"), "repeater"),
     ("logic rebuilt by timing repair", re.compile(r"^remap\d+$"), "logic"),
 ]
 # Synthesized cells are _123_ at the top or inside a kept hierarchy. Kit cells that the
