@@ -86,6 +86,12 @@ class Program:
     def setup_start(self):
         return self.ii
 
+    @property
+    def output_depth(self):
+        """Stages from a tile's first capture to its retirement."""
+        first = min(word["out_stage"][0] for word in self.loop if word["out_en"][0])
+        return self.stages - first
+
     def words(self):
         return self.loop + self.setup
 
@@ -120,6 +126,7 @@ def package_text(programs, command):
     lines += int_function("loop_stages", lambda p: p.stages)
     lines += int_function("setup_start", lambda p: p.setup_start)
     lines += int_function("setup_len", lambda p: len(p.setup))
+    lines += int_function("output_depth", lambda p: p.output_depth)
 
     lines.append("  function automatic logic [23:0] const_word(int pipes, int k);")
     lines.append("    logic [3:0][23:0] words;")

@@ -46,7 +46,9 @@ module rpu_solve_seq
   localparam int STAGES = loop_stages(PIPE_COUNT);
   localparam int SETUP_START = setup_start(PIPE_COUNT);
   localparam int SETUP_LEN = setup_len(PIPE_COUNT);
-  localparam int QUEUE_DEPTH = STAGES + 1;
+  localparam int QUEUE_DEPTH = output_depth(PIPE_COUNT);
+  localparam int INDEX_BITS = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(STAGES + 2);
   localparam logic [3:0] STAGE_MASK = 4'((1 << STAGES) - 1);
 
   typedef enum logic [1:0] {
@@ -74,13 +76,12 @@ module rpu_solve_seq
   logic [QUEUE_DEPTH-1:0]            queue_first_q;
   logic [QUEUE_DEPTH-1:0]            queue_last_q;
   logic [QUEUE_DEPTH-1:0]            queue_done_q;
-  logic [$clog2(QUEUE_DEPTH)-1:0]    head_q;
-  logic [$clog2(QUEUE_DEPTH)-1:0]    tail_q;
-  logic [$clog2(QUEUE_DEPTH+1)-1:0]  count_q;
-  logic [3:0][$clog2(QUEUE_DEPTH)-1:0] slot_of_stage_q;
+  logic [INDEX_BITS-1:0]             head_q;
+  logic [INDEX_BITS-1:0]             tail_q;
+  logic [COUNT_BITS-1:0]             count_q;
+  logic [3:0][INDEX_BITS-1:0]        slot_of_stage_q;
 
-  function automatic logic [$clog2(QUEUE_DEPTH)-1:0] next_index(
-      logic [$clog2(QUEUE_DEPTH)-1:0] index);
+  function automatic logic [INDEX_BITS-1:0] next_index(logic [INDEX_BITS-1:0] index);
     return (32'(index) == QUEUE_DEPTH - 1) ? '0 : index + 1'b1;
   endfunction
 
@@ -92,10 +93,11 @@ module rpu_solve_seq
   logic enter;
   logic [3:0] advanced;
   logic th_fire;
+  logic open_q;
 
   assign iteration_end = state_q == LOOP && 32'(position_q) == II - 1;
   assign head_new_row = !row_open_q || mom.first_of_frame;
-  assign room = 32'(count_q) < QUEUE_DEPTH;
+  assign room = 32'(count_q) < QUEUE_DEPTH || open_q;
   assign advanced = (valid_q << 1) & STAGE_MASK;
   assign enter = mom_valid && room
               && (setup_end || (!head_new_row && (state_q == IDLE || iteration_end)));
@@ -125,8 +127,10 @@ module rpu_solve_seq
   assign snap_take = row_wait && snap_wait && snap_valid && count_q == '0;
   assign pose_ready = row_wait && (!snap_wait || snap_take);
 
-  // A setup starts only with room in the queue, which can only grow while it
-  // runs, so the row's first tile always enters with the last setup word.
+  // A setup starts only with room in the queue. The tiles left in it are
+  // finished, and those of an open row leave within a cycle, so there is
+  // still room when the setup ends and the row's first tile always enters with
+  // the last setup word.
   assign packet_use = pose_ready && room && packet_valid && (packet_user == row_first);
   assign packet_drop = pose_ready && packet_valid && row_first && !packet_user;
   assign pose_reuse = pose_ready && room && !row_first
@@ -215,8 +219,12 @@ module rpu_solve_seq
   end
 
   // Microcode fetch. The address comes from the state alone, and the decisions
-  // above only choose between the word and a blank one.
+  // above only choose between the word and a blank one. We register the
+  // address rather than the word, so the ROM is read in the cycle that uses
+  // the word; this saves about 120 flops and meets the clock in synthesis.
   ucode_word_t rom_word;
+  logic [6:0]  address_q;
+  logic        fetch_q;
 
   always_comb begin
     address = '0;
@@ -239,7 +247,7 @@ module rpu_solve_seq
   end
 
   rpu_solve_ucode #(.PIPE_COUNT(PIPE_COUNT)) u_rom (
-    .addr(address),
+    .addr(address_q),
     .word(rom_word)
   );
 
@@ -248,16 +256,20 @@ module rpu_solve_seq
       state_q <= IDLE;
       position_q <= '0;
       valid_q <= '0;
-      word <= '0;
+      address_q <= '0;
+      fetch_q <= 1'b0;
       setup <= 1'b0;
     end else begin
       state_q <= state_d;
       position_q <= position_d;
       valid_q <= valid_d;
-      word <= fetch ? rom_word : '0;
+      address_q <= address;
+      fetch_q <= fetch;
       setup <= fetch && state_d == SETUP;
     end
   end
+
+  assign word = fetch_q ? rom_word : '0;
 
   assign stage_valid = valid_q;
 
@@ -291,18 +303,22 @@ module rpu_solve_seq
     end
   end
 
-  // Stage 0 tile. These registers load wherever a tile may enter, whether one
+  // Stage tiles. These registers load wherever a tile may enter, whether one
   // does or not, to keep their wide enable off the mom_valid path.
-  logic       boundary;
-  moments_t   tile_mom_q;
-  logic [7:0] tile_tx_q;
+  logic                    boundary;
+  moments_t                tile_mom_q;
+  logic [STAGES-1:0][7:0]  stage_tx_q;
+  logic [STAGES-1:0]       stage_first_q;
+  logic [STAGES-1:0]       stage_last_q;
 
   assign boundary = state_q == IDLE || iteration_end || setup_end;
 
   always_ff @(posedge clk) begin
     if (boundary) begin
       tile_mom_q <= mom;
-      tile_tx_q <= tx_q;
+      stage_tx_q <= {stage_tx_q[STAGES-2:0], tx_q};
+      stage_first_q <= {stage_first_q[STAGES-2:0], mom.first_of_frame};
+      stage_last_q <= {stage_last_q[STAGES-2:0], mom.last_of_row};
     end
   end
 
@@ -320,7 +336,7 @@ module rpu_solve_seq
     inputs[6] = tile_mom_q.sd;
     inputs[7] = tile_mom_q.sud;
     inputs[8] = tile_mom_q.svd;
-    inputs[10] = 24'(tile_tx_q);
+    inputs[10] = 24'(stage_tx_q[0]);
     inputs[11] = 24'(ty_q);
     inputs[23:12] = pose_words;
     inputs[24] = cfg_q.fx;
@@ -341,18 +357,44 @@ module rpu_solve_seq
 
   // Output capture and queue
   logic capture;
+  logic retire;
 
   assign capture = word.out_en && valid_q[word.out_stage];
+  assign retire = iteration_end && valid_q[STAGES-1];
 
   always_ff @(posedge clk) begin
     if (capture) begin
       queue_h_q[slot_of_stage_q[word.out_stage]][word.out_idx] <= bypass[word.out_src[1:0]];
     end
-    if (boundary && room) begin
-      queue_tx_q[tail_q] <= tx_q;
-      queue_ty_q[tail_q] <= ty_q;
-      queue_first_q[tail_q] <= mom.first_of_frame;
-      queue_last_q[tail_q] <= mom.last_of_row;
+    if (retire) begin
+      queue_tx_q[slot_of_stage_q[STAGES-1]] <= stage_tx_q[STAGES-1];
+      queue_ty_q[slot_of_stage_q[STAGES-1]] <= ty_q;
+      queue_first_q[slot_of_stage_q[STAGES-1]] <= stage_first_q[STAGES-1];
+      queue_last_q[slot_of_stage_q[STAGES-1]] <= stage_last_q[STAGES-1];
+    end
+  end
+
+  // Open row. Once the buffer takes a tile of a row, it takes every tile of
+  // that row as it comes, because a row buffer fills only at a row end. A
+  // tile then needs a slot only from its first capture until the cycle after
+  // it retires, and tiles enter as the loop allows. Until the row is open,
+  // every tile that enters holds a slot, and the queue limits them.
+  logic [COUNT_BITS-1:0] old_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_q <= 1'b0;
+      old_count_q <= '0;
+    end else if (setup_go) begin
+      open_q <= 1'b0;
+      old_count_q <= count_q - COUNT_BITS'(th_fire);
+    end else begin
+      if (th_ready && old_count_q == '0) begin
+        open_q <= 1'b1;
+      end
+      if (th_fire && old_count_q != '0) begin
+        old_count_q <= old_count_q - 1'b1;
+      end
     end
   end
 
@@ -367,7 +409,7 @@ module rpu_solve_seq
       if (boundary) begin
         slot_of_stage_q <= {slot_of_stage_q[2:0], tail_q};
       end
-      if (iteration_end && valid_q[STAGES-1]) begin
+      if (retire) begin
         queue_done_q[slot_of_stage_q[STAGES-1]] <= 1'b1;
       end
       if (enter) begin
@@ -383,8 +425,8 @@ module rpu_solve_seq
 
   // queue head
   //
-  // With three pipes the queue has five entries behind a 3-bit head, so an
-  // index past the last entry selects zero to keep the head defined.
+  // A one-entry queue still has a 1-bit head, so an index past the last
+  // entry selects zero to keep the head defined.
   homography_t      head_h;
   logic [7:0]       head_tx;
   logic [7:0]       head_ty;
@@ -435,12 +477,27 @@ module rpu_solve_seq
     end
   end
 
+  // The buffer's ready may fall only after it takes the last tile of a row.
+  logic ready_q;
+  logic row_taken_q;
+
+  always_ff @(posedge clk) begin
+    ready_q <= th_ready;
+    row_taken_q <= th_fire && th.last_of_row;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(gap_armed_q && start_gap_q >= 7'd64))
         else $error("no tile start for %0d cycles with a tile waiting", start_gap_q);
       assert (!setup_end || enter)
         else $error("row setup ends without its first tile");
+      assert (!(ready_q && !th_ready && !row_taken_q))
+        else $error("homography buffer ready fell within a row");
+      assert (!(capture && queue_done_q[slot_of_stage_q[word.out_stage]]))
+        else $error("capture into a queue slot that still holds a finished tile");
+      assert (!(retire && queue_done_q[slot_of_stage_q[STAGES-1]]))
+        else $error("tile retires into a queue slot that still holds a finished tile");
     end
   end
 

@@ -66,6 +66,14 @@ package rpu_solve_ucode_pkg;
     endcase
   endfunction
 
+  function automatic int output_depth(int pipes);
+    case (pipes)
+      1: return 2;
+      3: return 2;
+      default: return 1;
+    endcase
+  endfunction
+
   function automatic logic [23:0] const_word(int pipes, int k);
     logic [3:0][23:0] words;
     case (pipes)

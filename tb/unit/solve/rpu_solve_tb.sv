@@ -314,11 +314,33 @@ module rpu_solve_tb
     end
   end
 
+  // The homography buffer fills a row buffer only at a row end, so its ready
+  // is low for a while after a row's last tile, while the next row's buffer is
+  // still read, and then high until that row's last tile is taken.
+  logic row_taken;
+
+  always @(posedge clk) begin
+    row_taken <= !rst && th_valid && th_ready && th.last_of_row;
+  end
+
   initial begin
+    int wait_cycles;
     th_ready = 1'b0;
+    @(negedge clk);
     forever begin
-      @(negedge clk);
-      th_ready = rate || (slow ? $urandom_range(0, 3) == 0 : $urandom_range(0, 5) != 0);
+      if (rate) begin
+        wait_cycles = 0;
+      end else if (slow) begin
+        wait_cycles = $urandom_range(0, 600);
+      end else begin
+        wait_cycles = ($urandom_range(0, 2) == 0) ? $urandom_range(0, 300) : 0;
+      end
+      repeat (wait_cycles) @(negedge clk);
+      th_ready = 1'b1;
+      do begin
+        @(negedge clk);
+      end while (!row_taken);
+      th_ready = 1'b0;
     end
   end
 
