@@ -299,3 +299,16 @@ signoff: signoff-command own-checks
 .PHONY: own-checks signoff-command $(OWN_CHECKS)
 
 TEST_STEPS += large-bound
+
+# the footprint stage's boxes in clamped blocks: every point value passes, and a
+# box field one bit short must fail
+FOOT_DIR := $(BUILD_DIR)/footprint_box
+footprint-box-bound:
+	@mkdir -p $(FOOT_DIR)
+	python3 scripts/footprint_box_bound.py > $(FOOT_DIR)/bound.log 2>&1 || { tail -5 $(FOOT_DIR)/bound.log; exit 1; }
+	tail -1 $(FOOT_DIR)/bound.log
+	! python3 scripts/footprint_box_bound.py --box-bits 7 > $(FOOT_DIR)/bound_7.log 2>&1
+	grep -q 'needs more than 7 bits' $(FOOT_DIR)/bound_7.log
+	@echo "a box field of 7 bits fails, as it must"
+.PHONY: footprint-box-bound
+TEST_STEPS += footprint-box-bound

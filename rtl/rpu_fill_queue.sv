@@ -20,7 +20,7 @@ module rpu_fill_queue #(
   output logic        head_last,
   input  logic        head_write,
 
-  output logic        urgent,
+  output logic        full,
   output logic        busy
 );
 
@@ -40,6 +40,7 @@ module rpu_fill_queue #(
   logic                  head_present;
 
   logic head_live;
+  logic full_q;
 
   always_comb begin
     head_live = 1'b0;
@@ -59,8 +60,9 @@ module rpu_fill_queue #(
   assign head_present = count_q != '0;
   assign head_valid   = head_present & head_live;
 
-  // A dead word leaves without a bank cycle. A full queue stalls the warp for
-  // a cycle, so the head is written while at most one word arrives.
+  // A dead word leaves without a bank cycle. The cache stalls the warp in any
+  // cycle in which a word arrives at a full queue, so the head is written
+  // then.
   assign pop = head_present & (head_write | ~head_live);
 
   assign count_next = count_q + COUNT_BITS'(push_valid) - COUNT_BITS'(pop);
@@ -75,10 +77,10 @@ module rpu_fill_queue #(
       write_ptr_q <= '0;
       count_q     <= '0;
       live_q      <= '0;
-      urgent      <= 1'b0;
+      full_q      <= 1'b0;
     end else begin
       count_q <= count_next;
-      urgent  <= count_next == COUNT_BITS'(DEPTH);
+      full_q  <= count_next == COUNT_BITS'(DEPTH);
       if (pop) begin
         read_ptr_q <= advance(read_ptr_q);
       end
@@ -123,6 +125,7 @@ module rpu_fill_queue #(
     assign slot_last[i] = slot_last_q;
   end
 
+  assign full = full_q;
   assign busy = head_present;
 
 `ifndef SYNTHESIS

@@ -67,17 +67,15 @@ module rpu_footprint
     IDLE, FRAME, READ, WAIT, POINTS, SETUP, ISSUE, SHIFT
   } walker_state_t;
 
-  // box of one tile in 1/256 texel, inclusive
+  // box of one tile in blocks, inclusive, clamped to the source image
   typedef struct packed {
-    logic signed [22:0] x_min;
-    logic signed [22:0] x_max;
-    logic signed [22:0] y_min;
-    logic signed [22:0] y_max;
+    logic [7:0] bx_lo;
+    logic [7:0] bx_hi;
+    logic [7:0] by_lo;
+    logic [7:0] by_hi;
   } box_t;
 
-  localparam box_t BOX_EMPTY = '{
-    x_min: 23'sh3fffff, x_max: -23'sh400000, y_min: 23'sh3fffff, y_max: -23'sh400000
-  };
+  localparam box_t BOX_EMPTY = '{bx_lo: 8'hff, bx_hi: 8'h00, by_lo: 8'hff, by_hi: 8'h00};
 
   //--------------------------------------------------------------------------
   // slots and order between the walkers
@@ -312,8 +310,8 @@ module rpu_footprint
   // tile's left band, each at rows 0 and 7.
   //
   // The box is only an estimate, so we map at 1/256 texel from terms cut
-  // down before the products. The cut loses less than 19/256 texel, and the
-  // finished box is widened by that much, so it never shrinks.
+  // down before the products. The cut loses less than 19/256 texel, and
+  // every point is widened by that much, so the box never shrinks.
   localparam int CUT_MARGIN = 19;
 
   logic signed [4:0]  point_column;
@@ -384,26 +382,10 @@ module rpu_footprint
   assign unused_fraction = ^{rd_h[0][11:0], rd_h[1][11:0], rd_h[2][1:0],
                              rd_h[3][11:0], rd_h[4][11:0], rd_h[5][1:0]};
 
-  always_ff @(posedge clk) begin
-    if (prefetch_state_q == IDLE) begin
-      box_q <= {BOX_EMPTY, BOX_EMPTY, BOX_EMPTY};
-    end else if (prefetch_state_q == SHIFT) begin
-      box_q <= {BOX_EMPTY, box_q[2], box_q[1]};
-    end else begin
-      for (int b = 0; b < 3; b++) begin
-        if (point_valid_q && point_box_q == 2'(b)) begin
-          if (point_x_q < box_q[b].x_min) box_q[b].x_min <= point_x_q;
-          if (point_x_q > box_q[b].x_max) box_q[b].x_max <= point_x_q;
-          if (point_y_q < box_q[b].y_min) box_q[b].y_min <= point_y_q;
-          if (point_y_q > box_q[b].y_max) box_q[b].y_max <= point_y_q;
-        end
-      end
-    end
-  end
-
-  // Blocks of the finished box, with the cut, the second tap and the margin,
-  // clamped to the source image and cut to the conflict-free window of
-  // 8 x 4 blocks.
+  // Each point is widened by the cut, the second tap and the margin, and
+  // clamped to the source image, before it joins its box. Widening and
+  // clamping never decrease, so the box of clamped blocks is the clamped
+  // box of the points, and the box needs only block bits.
   localparam int LOW_WIDEN = CUT_MARGIN + 256 * PF_MARGIN;
   localparam int HIGH_WIDEN = CUT_MARGIN + 256 * (PF_MARGIN + 1);
 
@@ -419,13 +401,40 @@ module rpu_footprint
     return block[7:0];
   endfunction
 
+  logic [7:0] point_bx_lo, point_bx_hi, point_by_lo, point_by_hi;
+
+  always_comb begin
+    point_bx_lo = block_clamp(24'(point_x_q) - 24'(LOW_WIDEN), prefetch_tiles_x_m1_q);
+    point_bx_hi = block_clamp(24'(point_x_q) + 24'(HIGH_WIDEN), prefetch_tiles_x_m1_q);
+    point_by_lo = block_clamp(24'(point_y_q) - 24'(LOW_WIDEN), prefetch_tiles_y_m1_q);
+    point_by_hi = block_clamp(24'(point_y_q) + 24'(HIGH_WIDEN), prefetch_tiles_y_m1_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_state_q == IDLE) begin
+      box_q <= {BOX_EMPTY, BOX_EMPTY, BOX_EMPTY};
+    end else if (prefetch_state_q == SHIFT) begin
+      box_q <= {BOX_EMPTY, box_q[2], box_q[1]};
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        if (point_valid_q && point_box_q == 2'(b)) begin
+          if (point_bx_lo < box_q[b].bx_lo) box_q[b].bx_lo <= point_bx_lo;
+          if (point_bx_hi > box_q[b].bx_hi) box_q[b].bx_hi <= point_bx_hi;
+          if (point_by_lo < box_q[b].by_lo) box_q[b].by_lo <= point_by_lo;
+          if (point_by_hi > box_q[b].by_hi) box_q[b].by_hi <= point_by_hi;
+        end
+      end
+    end
+  end
+
+  // blocks of the finished box, cut to the conflict-free window of 8 x 4 blocks
   logic [7:0] box_bx_lo, box_bx_hi, box_by_lo, box_by_hi;
 
   always_comb begin
-    box_bx_lo = block_clamp(24'(box_q[0].x_min) - 24'(LOW_WIDEN), prefetch_tiles_x_m1_q);
-    box_bx_hi = block_clamp(24'(box_q[0].x_max) + 24'(HIGH_WIDEN), prefetch_tiles_x_m1_q);
-    box_by_lo = block_clamp(24'(box_q[0].y_min) - 24'(LOW_WIDEN), prefetch_tiles_y_m1_q);
-    box_by_hi = block_clamp(24'(box_q[0].y_max) + 24'(HIGH_WIDEN), prefetch_tiles_y_m1_q);
+    box_bx_lo = box_q[0].bx_lo;
+    box_bx_hi = box_q[0].bx_hi;
+    box_by_lo = box_q[0].by_lo;
+    box_by_hi = box_q[0].by_hi;
     if (box_bx_hi - box_bx_lo > 8'd7) box_bx_hi = box_bx_lo + 8'd7;
     if (box_by_hi - box_by_lo > 8'd3) box_by_hi = box_by_lo + 8'd3;
   end

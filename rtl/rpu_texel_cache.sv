@@ -10,8 +10,8 @@ module rpu_texel_cache
   import rpu_pkg::*;
 #(
   parameter int SLOTS = 6,
-  parameter int FILL_DEPTH = 3,
-  parameter int JOB_DEPTH = 8
+  parameter int FILL_DEPTH = 2,
+  parameter int JOB_DEPTH = 4
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -58,7 +58,8 @@ module rpu_texel_cache
   localparam int ENTRIES = 32;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int JOB_BITS = $clog2(JOB_DEPTH);
-  localparam int RECORDS = 17;
+  // block records, a power of two so that their pointers wrap
+  localparam int RECORDS = 4;
   localparam int RECORD_BITS = $clog2(RECORDS);
 
   // Tag {parity, by[7:2], bx[7:3]} of entry {by[1:0], bx[2:0]}. Texel (x, y)
@@ -116,9 +117,9 @@ module rpu_texel_cache
   logic       s2_stall;
   logic       s2_hold;
   logic       s2_fire;
-  logic       urgent_any;
+  logic       fill_stall;
 
-  assign s2_stall      = ~(&s2_hit_q) | urgent_any;
+  assign s2_stall      = ~(&s2_hit_q) | fill_stall;
   assign s2_hold       = s2_valid_q & s2_stall;
   assign s2_fire       = s2_valid_q & ~s2_stall;
   assign tex_req_ready = ~s2_hold;
@@ -458,7 +459,7 @@ module rpu_texel_cache
   logic record_full;
 
   assign current_kill = assign_valid & (assign_entry == current_entry_q);
-  assign burst_valid  = current_valid_q & ~current_kill & ~record_full;
+  assign burst_valid  = current_valid_q & ~current_kill & ~(record_full & current_row_q == 3'd0);
   assign burst_fire   = burst_valid & burst_ready;
   assign current_last = burst_fire & (current_row_q == 3'd7);
 
@@ -556,77 +557,108 @@ module rpu_texel_cache
     .axi_err(axi_err), .reads_outstanding(reads_outstanding)
   );
 
-  // One record a burst, in issue order. Replacing an entry marks its records
-  // dead, and their beats are dropped.
+  // One record a block, in issue order, opened by the block's first burst
+  // and closed by its last or by the replacement of its entry. The head
+  // counts the bursts of its block that have returned. The newest burst of a
+  // block is still outstanding whenever the block does not issue, so a
+  // closed head leaves with the return of its last burst. Replacing an entry
+  // marks its records dead, and their beats are dropped.
   logic [RECORDS-1:0][4:0] record_entry_q;
-  logic [RECORDS-1:0][2:0] record_row_q;
+  logic [RECORDS-1:0][2:0] record_last_row_q;
   logic [RECORDS-1:0]      record_live_q;
+  logic [RECORDS-1:0]      record_closed_q;
   logic [RECORD_BITS-1:0]  record_read_q;
   logic [RECORD_BITS-1:0]  record_write_q;
+  logic [RECORD_BITS-1:0]  record_tail;
   logic [RECORD_BITS:0]    record_count_q;
+  logic [2:0]              head_row_q;
+  logic                    record_open;
+  logic                    record_close;
   logic                    record_pop;
+  logic                    burst_returned;
 
-  function automatic logic [RECORD_BITS-1:0] record_next(input logic [RECORD_BITS-1:0] ptr);
-    return (ptr == RECORD_BITS'(RECORDS - 1)) ? '0 : ptr + 1'b1;
-  endfunction
+  logic [4:0] beat_entry;
+  logic [2:0] beat_row;
+  logic       record_head_live;
+  logic       record_head_closed;
+  logic [2:0] record_head_last_row;
 
-  assign record_full = record_count_q == (RECORD_BITS + 1)'(RECORDS);
-  assign record_pop  = beat_valid & beat_second;
+  always_comb begin
+    beat_entry           = '0;
+    record_head_live     = 1'b0;
+    record_head_closed   = 1'b0;
+    record_head_last_row = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_read_q == RECORD_BITS'(i)) begin
+        beat_entry           = record_entry_q[i];
+        record_head_live     = record_live_q[i];
+        record_head_closed   = record_closed_q[i];
+        record_head_last_row = record_last_row_q[i];
+      end
+    end
+  end
+
+  assign beat_row       = head_row_q;
+  assign record_full    = record_count_q == (RECORD_BITS + 1)'(RECORDS);
+  assign record_tail    = record_write_q - 1'b1;
+  assign record_open    = burst_fire & (current_row_q == 3'd0);
+  assign record_close   = current_last | (current_kill & current_valid_q & (current_row_q != 3'd0));
+  assign burst_returned = beat_valid & beat_second;
+
+  assign record_pop = burst_returned & record_head_closed & (head_row_q == record_head_last_row);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      record_read_q  <= '0;
-      record_write_q <= '0;
-      record_count_q <= '0;
-      record_live_q  <= '0;
+      record_read_q   <= '0;
+      record_write_q  <= '0;
+      record_count_q  <= '0;
+      record_live_q   <= '0;
+      record_closed_q <= '0;
+      head_row_q      <= '0;
     end else begin
-      if (burst_fire) begin
-        record_write_q <= record_next(record_write_q);
+      if (record_open) begin
+        record_write_q <= record_write_q + 1'b1;
       end
       if (record_pop) begin
-        record_read_q <= record_next(record_read_q);
+        record_read_q <= record_read_q + 1'b1;
       end
-      record_count_q <= record_count_q + (RECORD_BITS + 1)'(burst_fire) -
+      record_count_q <= record_count_q + (RECORD_BITS + 1)'(record_open) -
                         (RECORD_BITS + 1)'(record_pop);
+
+      if (record_pop) begin
+        head_row_q <= '0;
+      end else if (burst_returned) begin
+        head_row_q <= head_row_q + 1'b1;
+      end
+
       for (int i = 0; i < RECORDS; i++) begin
         if (assign_valid && record_entry_q[i] == assign_entry) begin
           record_live_q[i] <= 1'b0;
         end
       end
-      if (burst_fire) begin
-        record_live_q[record_write_q] <= 1'b1;
+      if (record_open) begin
+        record_live_q[record_write_q]   <= 1'b1;
+        record_closed_q[record_write_q] <= 1'b0;
+      end
+      if (record_close) begin
+        record_closed_q[record_tail] <= 1'b1;
       end
     end
-    if (burst_fire) begin
+    if (record_open) begin
       record_entry_q[record_write_q] <= current_entry_q;
-      record_row_q[record_write_q]   <= current_row_q;
+    end
+    if (burst_fire) begin
+      record_last_row_q[record_open ? record_write_q : record_tail] <= current_row_q;
     end
   end
 
   // Beat b of block row y carries word {y[2:1], b} of the entry for banks
   // {y[0], 0} and {y[0], 1}.
-  logic [4:0] beat_entry;
-  logic [2:0] beat_row;
   logic       beat_live;
   logic [3:0] push_valid;
   logic [7:0] push_addr;
   logic       push_last;
   logic [3:0][63:0] push_data;
-
-  logic record_head_live;
-
-  always_comb begin
-    beat_entry       = '0;
-    beat_row         = '0;
-    record_head_live = 1'b0;
-    for (int i = 0; i < RECORDS; i++) begin
-      if (record_read_q == RECORD_BITS'(i)) begin
-        beat_entry       = record_entry_q[i];
-        beat_row         = record_row_q[i];
-        record_head_live = record_live_q[i];
-      end
-    end
-  end
 
   assign beat_live = beat_valid & record_head_live & ~(assign_valid & assign_entry == beat_entry);
   assign push_addr  = {beat_entry, beat_row[2:1], beat_second};
@@ -647,7 +679,7 @@ module rpu_texel_cache
   logic [3:0][7:0]  queue_addr;
   logic [3:0][63:0] queue_data;
   logic [3:0]       queue_last;
-  logic [3:0]       queue_urgent;
+  logic [3:0]       queue_full;
   logic [3:0]       queue_busy;
   logic [3:0]       bank_read;
   logic [3:0]       bank_write;
@@ -658,7 +690,11 @@ module rpu_texel_cache
   logic [3:0]       last_valid_q;
   logic [3:0]       read_issued_q;
 
-  assign urgent_any = |queue_urgent;
+  // A beat writes the two banks of its row's pair. Where either queue is
+  // full, the warp waits for the cycle, so that the queue writes its head.
+  // Both terms are registers, because the stall reaches the tag check.
+  assign fill_stall = beat_valid & (beat_row[0] ? (queue_full[2] | queue_full[3])
+                                                : (queue_full[0] | queue_full[1]));
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     rpu_fill_queue #(.DEPTH(FILL_DEPTH)) u_queue (
@@ -668,7 +704,7 @@ module rpu_texel_cache
       .kill_valid(assign_valid), .kill_entry(assign_entry),
       .head_valid(queue_valid[b]), .head_addr(queue_addr[b]), .head_data(queue_data[b]),
       .head_last(queue_last[b]), .head_write(bank_write[b]),
-      .urgent(queue_urgent[b]), .busy(queue_busy[b])
+      .full(queue_full[b]), .busy(queue_busy[b])
     );
 
     // the last word read stays in the output register and is used again
@@ -836,6 +872,10 @@ module rpu_texel_cache
       if (beat_valid) begin
         assert (record_count_q != '0)
           else $error("texel read beat without a burst record");
+      end
+      if (burst_returned && !record_head_closed) begin
+        assert (head_row_q != record_head_last_row)
+          else $error("every burst of the open block in entry %0d has returned", beat_entry);
       end
     end
   end
