@@ -1,9 +1,10 @@
 // Moment accumulator. Depth beats are registered at the pins and reduced to
 // a few depth sums, which pass a two-entry skid buffer, so depth_tready also
 // comes from a register. The next stage adds them and the sample mask into
-// the tile's moments, and a finished tile waits in the moment FIFO. After a
-// core reset beats are dropped until one carries depth_tuser, and a beat with
-// depth_tuser is held until the frame may start.
+// the tile's moments, and a tile's last beat writes the finished record
+// straight into the moment FIFO. After a core reset beats are dropped until
+// one carries depth_tuser, and a beat with depth_tuser is held until the frame
+// may start.
 module rpu_moment_acc
   import rpu_pkg::*;
 (
@@ -282,16 +283,14 @@ module rpu_moment_acc
   logic beat_valid_q;
   logic beat_final;
   logic beat_advance;
-  logic tile_valid_q;
-  logic tile_free;
   logic fifo_push, fifo_full, fifo_empty;
   logic beat_clk;
 
+  // A tile's last beat waits here while the FIFO is full.
   assign beat_final = beat_index_s1_q == 4'd15;
-  assign fifo_push = tile_valid_q && !fifo_full;
-  assign tile_free = !tile_valid_q || fifo_push;
-  assign beat_advance = beat_valid_q && (!beat_final || tile_free);
+  assign beat_advance = beat_valid_q && (!beat_final || !fifo_full);
   assign beat_free = !beat_valid_q || beat_advance;
+  assign fifo_push = beat_advance && beat_final;
 
   rpu_clock_gate u_cg_beat (
     .clk(clk),
@@ -394,43 +393,22 @@ module rpu_moment_acc
   end
 
   // finished tile
-  sums_t tile_q;
-  logic tile_clk;
-  logic tile_load;
+  //
+  // The final terms are exact modulo the field width, so row_sd may wrap.
   moments_t record;
 
-  assign tile_load = beat_advance && beat_final;
-
-  rpu_clock_gate u_cg_tile (
-    .clk(clk),
-    .enable(tile_load || rst),
-    .scan_en(scan_en),
-    .gclk(tile_clk)
-  );
-
-  always_ff @(posedge tile_clk) begin
-    tile_q <= sums_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) tile_valid_q <= 1'b0;
-    else if (tile_load) tile_valid_q <= 1'b1;
-    else if (fifo_push) tile_valid_q <= 1'b0;
-  end
-
-  // The final terms are exact modulo the field width, so row_sd may wrap.
   always_comb begin
-    record.n = tile_q.n;
-    record.su = tile_q.su;
-    record.suu = tile_q.suu;
-    record.svv = tile_q.svv;
-    record.sd = {1'b0, tile_q.sd};
-    record.sud = tile_q.sud;
-    record.sv = (10'(tile_q.n) << 3) - 10'(tile_q.n) - (10'(tile_q.row_n) << 1);
-    record.suv = (13'(tile_q.su) << 3) - 13'(tile_q.su) - (13'(tile_q.row_su) << 1);
-    record.svd = (24'(tile_q.sd) << 3) - 24'(tile_q.sd) - (24'(tile_q.row_sd) << 1);
-    record.first_of_frame = tile_q.first_of_frame;
-    record.last_of_row = tile_q.last_of_row;
+    record.n = sums_next.n;
+    record.su = sums_next.su;
+    record.suu = sums_next.suu;
+    record.svv = sums_next.svv;
+    record.sd = {1'b0, sums_next.sd};
+    record.sud = sums_next.sud;
+    record.sv = (10'(sums_next.n) << 3) - 10'(sums_next.n) - (10'(sums_next.row_n) << 1);
+    record.suv = (13'(sums_next.su) << 3) - 13'(sums_next.su) - (13'(sums_next.row_su) << 1);
+    record.svd = (24'(sums_next.sd) << 3) - 24'(sums_next.sd) - (24'(sums_next.row_sd) << 1);
+    record.first_of_frame = sums_next.first_of_frame;
+    record.last_of_row = sums_next.last_of_row;
   end
 
   rpu_moment_fifo u_fifo (
@@ -450,11 +428,11 @@ module rpu_moment_acc
   //
   // A first beat held back for a disabled or busy snapshot belongs to a frame
   // that has not started, so it does not count as busy.
-  assign busy = (head_valid && !head_blocked) || beat_valid_q || tile_valid_q || !fifo_empty;
+  assign busy = (head_valid && !head_blocked) || beat_valid_q || !fifo_empty;
 
   always_ff @(posedge clk) begin
     active_q <= rst || (depth_tvalid && ready_q) || pin_valid_q || skid_count_q != 2'd0
-                || beat_valid_q || tile_valid_q || !fifo_empty || snap_req_q;
+                || beat_valid_q || !fifo_empty || snap_req_q;
   end
 
 endmodule

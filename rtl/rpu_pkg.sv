@@ -9,7 +9,7 @@ package rpu_pkg;
   localparam int MAC_LATENCY = 6;
 
   // moment FIFO between accumulator and solve engine
-  localparam int MOMENT_FIFO_DEPTH = 4;
+  localparam int MOMENT_FIFO_DEPTH = 2;
 
   typedef struct packed {
     logic [6:0] n;

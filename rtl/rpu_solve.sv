@@ -48,6 +48,7 @@ module rpu_solve
   rpu_pose_port u_pose (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .pose_valid(pose_valid),
     .pose_ready(pose_ready),
     .pose_data(pose_data),

@@ -1,4 +1,5 @@
-// Pose port: narrowing, user flags, drops after reset, use and drop, and rate
+// Pose port: narrowing, user flags, drops after reset, use and drop, rate, and
+// back-to-back packets while one is held
 module rpu_pose_port_tb;
 
   logic clk = 1'b0;
@@ -22,6 +23,7 @@ module rpu_pose_port_tb;
   rpu_pose_port u_port (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .pose_valid(pose_valid),
     .pose_ready(pose_ready),
     .pose_data(pose_data),
@@ -64,14 +66,18 @@ module rpu_pose_port_tb;
   logic    gaps = 1'b1;
   logic    stall = 1'b1;
   logic    sending = 1'b0;
+  logic    tight = 1'b0;
 
   // Words change at the falling edge, so ready is stable when they are taken.
+  // With tight set, a packet follows the one before without an idle cycle.
   task automatic send(input packet_t packet, input logic keep);
     sending = 1'b1;
     if (keep) begin
       expected.push_back(packet);
     end
-    @(negedge clk);
+    if (!tight) begin
+      @(negedge clk);
+    end
     for (int i = 0; i < 12; i++) begin
       pose_valid = 1'b1;
       pose_data = packet.words[i];
@@ -151,6 +157,28 @@ module rpu_pose_port_tb;
     end
   end
 
+  // A word is never taken while a packet is held, and the port opens again in
+  // the cycle after the packet is used or dropped.
+  logic released_q = 1'b0;
+  int   held_accepts = 0;
+  int   late_opens = 0;
+  int   releases = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (pose_valid && pose_ready && packet_valid) begin
+        held_accepts++;
+      end
+      if (released_q) begin
+        releases++;
+        if (!pose_ready) begin
+          late_opens++;
+        end
+      end
+    end
+    released_q <= packet_use || packet_drop;
+  end
+
   // Sender
   int burst_cycles;
 
@@ -208,17 +236,35 @@ module rpu_pose_port_tb;
       $display("a packet took %0d cycles at the pins", burst_cycles);
     end
 
+    // packets back to back while the consumer stalls
+    wait (expected.size() == 0 && !packet_valid);
+    stall = 1'b1;
+    @(negedge clk);
+    tight = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      send(make_packet(k == 2, 20 + k), 1'b1);
+    end
+    tight = 1'b0;
+
     repeat (40) @(posedge clk);
+    if (held_accepts != 0) begin
+      errors++;
+      $display("%0d words taken while a packet was held", held_accepts);
+    end
+    if (late_opens != 0) begin
+      errors++;
+      $display("pose_ready low in %0d cycles after a packet was released", late_opens);
+    end
     if (expected.size() != 0) begin
       errors++;
       $display("%0d packets not delivered", expected.size());
     end
-    if (delivered != 9) begin
+    if (delivered != 13) begin
       errors++;
-      $display("%0d packets delivered, expected 9", delivered);
+      $display("%0d packets delivered, expected 13", delivered);
     end
     if (errors == 0) begin
-      $display("PASS: %0d packets", delivered);
+      $display("PASS: %0d packets, %0d releases", delivered, releases);
     end else begin
       $error("FAIL: %0d errors", errors);
     end

@@ -118,9 +118,11 @@ module rpu_moment_acc_tb;
     end
   end
 
-  // random consumer
+  // random consumer, which can be held off to fill the FIFO
+  logic consumer_hold = 1'b0;
+
   always @(posedge clk) begin
-    mom_ready <= $urandom_range(0, 3) != 0;
+    mom_ready <= !consumer_hold && $urandom_range(0, 3) != 0;
     if (!rst && mom_valid && mom_ready) begin
       records++;
       if (expected.size() == 0) begin
@@ -325,6 +327,23 @@ module rpu_moment_acc_tb;
     end
     send_frame_enable_later(1, 1, 150);
 
+    // The consumer stops in mid-frame: the FIFO fills, the port closes, and
+    // every record still arrives once the consumer goes on.
+    repeat (200) @(negedge clk);
+    fork
+      send_frame(3, 3);
+      begin
+        repeat (40) @(negedge clk);
+        consumer_hold = 1'b1;
+        repeat (300) @(negedge clk);
+        if (depth_tready || !mom_valid) begin
+          $error("port open or no record waiting after 300 cycles without a consumer");
+          errors++;
+        end
+        consumer_hold = 1'b0;
+      end
+    join
+
     // reset in mid-frame, then the rest of that frame is dropped
     send_frame(3, 2, 4);
     rst = 1'b1;
@@ -349,8 +368,8 @@ module rpu_moment_acc_tb;
       $error("busy or active while idle");
       errors++;
     end
-    if (snap_requests != FRAMES + 6) begin
-      $error("%0d snapshot requests, expected %0d", snap_requests, FRAMES + 6);
+    if (snap_requests != FRAMES + 7) begin
+      $error("%0d snapshot requests, expected %0d", snap_requests, FRAMES + 7);
       errors++;
     end
     $display("%0d records, %0d snapshot requests, %0d errors", records, snap_requests, errors);
