@@ -287,6 +287,9 @@ clean:
 # cells and area by unit, class and register
 -include scripts/area.mk
 
+# exhaustive width checks of the warp lane's reciprocal and projection
+-include scripts/warp_bound.mk
+
 # directed mutants of the slope limit, and the bound that shows one of them equivalent
 -include scripts/mutants.mk
 
@@ -298,7 +301,7 @@ own-checks: $(OWN_CHECKS)
 signoff: signoff-command own-checks
 .PHONY: own-checks signoff-command $(OWN_CHECKS)
 
-TEST_STEPS += large-bound
+TEST_STEPS += large-bound warp-bound
 
 # the footprint stage's boxes in clamped blocks: every point value passes, and a
 # box field one bit short must fail

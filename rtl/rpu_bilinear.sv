@@ -10,11 +10,9 @@ module rpu_bilinear
   input  texel_quad_t taps,
   input  logic [4:0] fraction_x,
   input  logic [4:0] fraction_y,
-  input  logic [2:0] in_flags,
 
   output logic out_valid,
-  output logic [29:0] pixel,
-  output logic [2:0] out_flags
+  output logic [29:0] pixel
 );
 
   // taps t00, t10, t01, t11 with their R, G, B bytes
@@ -54,7 +52,6 @@ module rpu_bilinear
   logic [2:0][12:0] top_1;
   logic [2:0][12:0] bottom_1;
   logic [4:0] fraction_y_1;
-  logic [2:0] flags_1;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -68,18 +65,15 @@ module rpu_bilinear
       bottom_1[c] <= 13'(lerp(13'(texel[2][c]), 13'(texel[3][c]), fraction_x));
     end
     fraction_y_1 <= fraction_y;
-    flags_1 <= in_flags;
   end
 
   // vertical
   logic [2:0][17:0] sum_2;
-  logic [2:0] flags_2;
 
   always_ff @(posedge stage_clk[2]) begin
     for (int c = 0; c < 3; c++) begin
       sum_2[c] <= lerp(top_1[c], bottom_1[c], fraction_y_1);
     end
-    flags_2 <= flags_1;
   end
 
   // 10-bit expansion, R in the upper bits
@@ -95,6 +89,5 @@ module rpu_bilinear
 
   assign out_valid = valid_q[2];
   assign pixel = {expand(sum_2[0]), expand(sum_2[1]), expand(sum_2[2])};
-  assign out_flags = flags_2;
 
 endmodule

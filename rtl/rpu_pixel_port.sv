@@ -1,10 +1,11 @@
 // Pixel queue, request credits and the pixel stream pins
 //
-// Every texel request takes a credit, which returns when its pixel leaves the queue,
-// so the queue always has room for the filter's output and the filter never stalls.
-// The pins are driven by an output register with a skid register behind it. Only
-// those two see pix_tready, and the queue takes the skid register being empty as its
-// registered ready.
+// Every texel request takes a credit and an entry of the queue, which both return when
+// its pixel leaves the queue, so the filter never stalls. An entry holds the request's
+// flags from its issue on, its fractions until the taps arrive, and then the filtered
+// pixel in the same bits. The pins are driven by an output register with a skid
+// register behind it. Only those two see pix_tready, and the queue takes the skid
+// register being empty as its registered ready.
 module rpu_pixel_port #(
   parameter int DEPTH = 16
 ) (
@@ -12,14 +13,19 @@ module rpu_pixel_port #(
   input  logic rst,
   input  logic scan_en,
 
-  // credits
+  // requests and credits
   input  logic issue,
+  input  logic [9:0] issue_fractions,
+  input  logic [2:0] issue_flags,
   output logic credit,
+
+  // fractions of the next taps, read ahead
+  input  logic taps_valid,
+  output logic [9:0] head_fractions,
 
   // filtered pixels
   input  logic in_valid,
   input  logic [29:0] in_pixel,
-  input  logic [2:0] in_flags,
 
   // pixel stream
   output logic pix_tvalid,
@@ -41,37 +47,87 @@ module rpu_pixel_port #(
   } entry_t;
 
   // queue
+  //
+  // The entry that a request takes has been popped, and the filter writes only entries
+  // whose taps have arrived, so an issue and a filtered pixel never meet in one entry.
   entry_t queue [DEPTH];
+  logic [PTR_BITS-1:0] issue_ptr;
+  logic [PTR_BITS-1:0] taps_ptr;
+  logic [PTR_BITS-1:0] taps_ptr_next;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS:0] queued;
   logic pop;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic issue_here;
+    logic write_here;
+    logic flags_clk;
+    logic high_clk;
+    logic low_clk;
 
-    rpu_clock_gate u_cg (
+    assign issue_here = issue && issue_ptr == PTR_BITS'(e);
+    assign write_here = in_valid && write_ptr == PTR_BITS'(e);
+
+    rpu_clock_gate u_cg_flags (
       .clk(clk),
-      .enable(rst | (in_valid && write_ptr == PTR_BITS'(e))),
+      .enable(rst | issue_here),
       .scan_en(scan_en),
-      .gclk(entry_clk)
+      .gclk(flags_clk)
     );
 
-    entry_t entry_q;
+    rpu_clock_gate u_cg_high (
+      .clk(clk),
+      .enable(rst | write_here),
+      .scan_en(scan_en),
+      .gclk(high_clk)
+    );
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= '{flags: in_flags, pixel: in_pixel};
+    rpu_clock_gate u_cg_low (
+      .clk(clk),
+      .enable(rst | issue_here | write_here),
+      .scan_en(scan_en),
+      .gclk(low_clk)
+    );
+
+    logic [2:0] flags_q;
+    logic [19:0] high_q;
+    logic [9:0] low_q;
+
+    always_ff @(posedge flags_clk) begin
+      flags_q <= issue_flags;
     end
 
-    assign queue[e] = entry_q;
+    always_ff @(posedge high_clk) begin
+      high_q <= in_pixel[29:10];
+    end
+
+    always_ff @(posedge low_clk) begin
+      low_q <= issue_here ? issue_fractions : in_pixel[9:0];
+    end
+
+    assign queue[e] = '{flags: flags_q, pixel: {high_q, low_q}};
+  end
+
+  always_comb begin
+    taps_ptr_next = taps_ptr;
+    if (taps_valid) begin
+      taps_ptr_next = taps_ptr == PTR_BITS'(DEPTH - 1) ? '0 : taps_ptr + 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      issue_ptr <= '0;
+      taps_ptr <= '0;
       write_ptr <= '0;
       read_ptr <= '0;
       queued <= '0;
     end else begin
+      if (issue) begin
+        issue_ptr <= issue_ptr == PTR_BITS'(DEPTH - 1) ? '0 : issue_ptr + 1'b1;
+      end
+      taps_ptr <= taps_ptr_next;
       if (in_valid) begin
         write_ptr <= write_ptr == PTR_BITS'(DEPTH - 1) ? '0 : write_ptr + 1'b1;
       end
@@ -80,6 +136,25 @@ module rpu_pixel_port #(
       end
       queued <= queued + (PTR_BITS+1)'(in_valid) - (PTR_BITS+1)'(pop);
     end
+  end
+
+  // fractions read ahead
+  //
+  // The head is a register, read ahead with the next taps pointer, so that the
+  // filter's first stage sees no multiplexer. An issue to the entry being read ahead
+  // is taken straight into the head. Indices past the last entry select zero, so the
+  // head is defined for every pointer value.
+  logic [9:0] fractions_ahead;
+
+  always_comb begin
+    fractions_ahead = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (taps_ptr_next == PTR_BITS'(e)) fractions_ahead = queue[e].pixel[9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_fractions <= issue && issue_ptr == taps_ptr_next ? issue_fractions : fractions_ahead;
   end
 
   // credits

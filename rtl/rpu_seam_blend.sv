@@ -1,12 +1,10 @@
 // Seam band weights, blend of the two mappings, and the texel footprint request
 //
 // The band decode runs where the pixel is mapped, so that the secondary lane can be
-// gated on it. The blend forms xs + rne(a (xs_n - xs), 5) as one sum of two products
-// over 32, and the next stage splits the result into texel and fraction and clamps
-// both taps to the source image.
-module rpu_seam_blend
-  import rpu_pkg::*;
-(
+// gated on it. The blend forms xs + rne(a (xs_n - xs), 5) as 32 xs + a (xs_n - xs) over
+// 32, and the next stage splits the result into texel and fraction and clamps
+// the first tap to the source image. The second tap is given as a step from the first.
+module rpu_seam_blend (
   // band decode
   input  logic [2:0] column,
   input  logic [2:0] seam,
@@ -19,16 +17,18 @@ module rpu_seam_blend
   input  logic blend_clk,
   input  logic band,
   input  logic [4:0] band_weight,
-  input  logic signed [21:0] xs,
-  input  logic signed [21:0] ys,
-  input  logic signed [21:0] xs_neighbour,
-  input  logic signed [21:0] ys_neighbour,
+  input  logic signed [19:0] xs,
+  input  logic signed [19:0] ys,
+  input  logic signed [19:0] xs_neighbour,
+  input  logic signed [19:0] ys_neighbour,
 
-  // footprint of the blended pixel
+  // footprint of the blended pixel: the first tap and whether the second is one further
   input  logic [7:0] tiles_x_m1,
   input  logic [7:0] tiles_y_m1,
-  input  logic frame_parity,
-  output texel_req_t request,
+  output logic [10:0] tap_x,
+  output logic [10:0] tap_y,
+  output logic step_x,
+  output logic step_y,
   output logic [4:0] fraction_x,
   output logic [4:0] fraction_y
 );
@@ -62,23 +62,23 @@ module rpu_seam_blend
   //
   // We add 32 xs before the shift, so a tie must round by the parity of a (xs_n - xs)
   // alone, which the low six bits of the product give.
-  function automatic logic signed [21:0] blend(logic signed [21:0] own, logic signed [21:0] other,
+  function automatic logic signed [19:0] blend(logic signed [19:0] own, logic signed [19:0] other,
                                                logic [4:0] a);
     logic tie_up;
-    logic signed [28:0] sum;
+    logic signed [26:0] sum;
     tie_up = 1'(6'(a * (other[5:0] - own[5:0])) >> 5);
-    sum = 29'(own) * 29'(6'd32 - {1'b0, a}) + 29'(other) * 29'({1'b0, a}) + 29'(15) + 29'(tie_up);
-    return 22'(sum >>> 5);
+    sum = 27'(own) * 27'sd32 + (27'(other) - 27'(own)) * 27'({1'b0, a}) + 27'(15) + 27'(tie_up);
+    return 20'(sum >>> 5);
   endfunction
 
   // The weight is 0 outside a band, where the neighbour's coordinates are unknown and
   // are masked so that an unknown never reaches the request.
-  logic signed [21:0] xb;
-  logic signed [21:0] yb;
+  logic signed [19:0] xb;
+  logic signed [19:0] yb;
 
   always_ff @(posedge blend_clk) begin
-    xb <= blend(xs, band ? xs_neighbour : 22'sd0, band_weight);
-    yb <= blend(ys, band ? ys_neighbour : 22'sd0, band_weight);
+    xb <= blend(xs, band ? xs_neighbour : 20'sd0, band_weight);
+    yb <= blend(ys, band ? ys_neighbour : 20'sd0, band_weight);
   end
 
   // taps and fractions
@@ -101,11 +101,12 @@ module rpu_seam_blend
   assign limit_x = {tiles_x_m1, 3'b111};
   assign limit_y = {tiles_y_m1, 3'b111};
 
-  assign request.x0 = clamp(texel_x, limit_x);
-  assign request.x1 = clamp(texel_x + 18'sd1, limit_x);
-  assign request.y0 = clamp(texel_y, limit_y);
-  assign request.y1 = clamp(texel_y + 18'sd1, limit_y);
-  assign request.frame_parity = frame_parity;
+  // The second tap clamps to the first one below 0 and at the limit, and lies one
+  // further everywhere else.
+  assign tap_x = clamp(texel_x, limit_x);
+  assign tap_y = clamp(texel_y, limit_y);
+  assign step_x = texel_x >= 0 && texel_x < 18'(limit_x);
+  assign step_y = texel_y >= 0 && texel_y < 18'(limit_y);
   assign fraction_x = xb[4:0];
   assign fraction_y = yb[4:0];
 

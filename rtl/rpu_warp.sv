@@ -74,8 +74,13 @@ module rpu_warp
     pixel_flags_t flags;
   } pixel_ctl_t;
 
+  // The second taps are held as steps from the first and added back at the output.
   typedef struct packed {
-    texel_req_t request;
+    logic [10:0] tap_x;
+    logic [10:0] tap_y;
+    logic step_x;
+    logic step_y;
+    logic frame_parity;
     logic [4:0] fraction_x;
     logic [4:0] fraction_y;
     pixel_flags_t flags;
@@ -215,8 +220,8 @@ module rpu_warp
   logic signed [26:0] primary_y;
   logic signed [28:0] primary_w;
   logic [23:0] primary_y1;
-  logic signed [21:0] primary_xs;
-  logic signed [21:0] primary_ys;
+  logic signed [19:0] primary_xs;
+  logic signed [19:0] primary_ys;
 
   rpu_warp_mapper #(
     .SPLIT(1'b0),
@@ -255,8 +260,8 @@ module rpu_warp
   logic signed [26:0] secondary_y;
   logic signed [28:0] secondary_w;
   logic [23:0] secondary_y1;
-  logic signed [21:0] secondary_xs;
-  logic signed [21:0] secondary_ys;
+  logic signed [19:0] secondary_xs;
+  logic signed [19:0] secondary_ys;
 
   rpu_warp_mapper #(
     .SPLIT(1'b1),
@@ -313,12 +318,15 @@ module rpu_warp
     .ys_neighbour(secondary_ys),
     .tiles_x_m1(bounds.tiles_x_m1),
     .tiles_y_m1(bounds.tiles_y_m1),
-    .frame_parity(bounds.frame_parity),
-    .request(request_in.request),
+    .tap_x(request_in.tap_x),
+    .tap_y(request_in.tap_y),
+    .step_x(request_in.step_x),
+    .step_y(request_in.step_y),
     .fraction_x(request_in.fraction_x),
     .fraction_y(request_in.fraction_y)
   );
 
+  assign request_in.frame_parity = bounds.frame_parity;
   assign request_in.flags = ctl_q[BLEND_STAGE].flags;
 
   // request queue
@@ -326,6 +334,7 @@ module rpu_warp
   // Two entries let advance be a register: it drops once the queue holds one request
   // that was not taken, and the stage behind it still has room for one more.
   request_t request_q [2];
+  request_t request_out;
   logic request_head;
   logic request_tail;
   logic [1:0] requests;
@@ -337,7 +346,14 @@ module rpu_warp
   assign push = advance && valid_q[BLEND_STAGE];
   assign tex_req_valid = requests != 2'd0 && credit;
   assign issue = tex_req_valid && tex_req_ready;
-  assign tex_req = request_q[request_head].request;
+  assign request_out = request_q[request_head];
+  assign tex_req = '{
+    x0: request_out.tap_x,
+    x1: request_out.tap_x + 11'(request_out.step_x),
+    y0: request_out.tap_y,
+    y1: request_out.tap_y + 11'(request_out.step_y),
+    frame_parity: request_out.frame_parity
+  };
   assign requests_next = requests + 2'(push) - 2'(issue);
 
   always_ff @(posedge clk) begin
@@ -365,77 +381,17 @@ module rpu_warp
     if (rst) begin
       tile_done <= 1'b0;
     end else begin
-      tile_done <= issue && request_q[request_head].flags.last_of_tile;
+      tile_done <= issue && request_out.flags.last_of_tile;
     end
-  end
-
-  // fractions and flags waiting for their texels
-  //
-  // The head is kept in a register, read ahead with the next read pointer, so that the
-  // filter's first stage sees no multiplexer. A write to the entry being read ahead is
-  // taken straight into the head.
-  typedef struct packed {
-    logic [4:0] fraction_x;
-    logic [4:0] fraction_y;
-    logic [2:0] flags;
-  } pending_t;
-
-  localparam int PENDING_BITS = $clog2(CREDITS);
-
-  pending_t pending_q [CREDITS];
-  pending_t pending_in;
-  pending_t pending_head;
-  logic [PENDING_BITS-1:0] pending_write;
-  logic [PENDING_BITS-1:0] pending_read;
-  logic [PENDING_BITS-1:0] pending_read_next;
-
-  assign pending_in = '{
-    fraction_x: request_q[request_head].fraction_x,
-    fraction_y: request_q[request_head].fraction_y,
-    flags: request_q[request_head].flags[2:0]
-  };
-
-  always_comb begin
-    pending_read_next = pending_read;
-    if (tex_rsp_valid) begin
-      pending_read_next = pending_read == PENDING_BITS'(CREDITS - 1) ? '0 : pending_read + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_write <= '0;
-      pending_read <= '0;
-    end else begin
-      if (issue) begin
-        pending_write <= pending_write == PENDING_BITS'(CREDITS - 1) ? '0 : pending_write + 1'b1;
-      end
-      pending_read <= pending_read_next;
-    end
-  end
-
-  // Read-ahead entry. Indices past the last entry select zero, so the head is
-  // defined for every pointer value.
-  pending_t pending_ahead;
-
-  always_comb begin
-    pending_ahead = '0;
-    for (int e = 0; e < CREDITS; e++) begin
-      if (pending_read_next == PENDING_BITS'(e)) pending_ahead = pending_q[e];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      pending_q[pending_write] <= pending_in;
-    end
-    pending_head <= issue && pending_write == pending_read_next ? pending_in : pending_ahead;
   end
 
   // filter and pixel port
+  //
+  // The port's queue also holds the fractions and flags of the requests waiting for
+  // their texels.
   logic filtered_valid;
   logic [29:0] filtered_pixel;
-  logic [2:0] filtered_flags;
+  logic [9:0] head_fractions;
   logic port_busy;
 
   rpu_bilinear u_bilinear (
@@ -444,12 +400,10 @@ module rpu_warp
     .scan_en(scan_en),
     .in_valid(tex_rsp_valid),
     .taps(tex_rsp),
-    .fraction_x(pending_head.fraction_x),
-    .fraction_y(pending_head.fraction_y),
-    .in_flags(pending_head.flags),
+    .fraction_x(head_fractions[9:5]),
+    .fraction_y(head_fractions[4:0]),
     .out_valid(filtered_valid),
-    .pixel(filtered_pixel),
-    .out_flags(filtered_flags)
+    .pixel(filtered_pixel)
   );
 
   rpu_pixel_port #(
@@ -459,10 +413,13 @@ module rpu_warp
     .rst(rst),
     .scan_en(scan_en),
     .issue(issue),
+    .issue_fractions({request_out.fraction_x, request_out.fraction_y}),
+    .issue_flags(request_out.flags[2:0]),
     .credit(credit),
+    .taps_valid(tex_rsp_valid),
+    .head_fractions(head_fractions),
     .in_valid(filtered_valid),
     .in_pixel(filtered_pixel),
-    .in_flags(filtered_flags),
     .pix_tvalid(pix_tvalid),
     .pix_tready(pix_tready),
     .pix_tdata(pix_tdata),

@@ -1,16 +1,17 @@
 // Projection of X' and Y' by the reciprocal into source coordinates, in 1/32 texel
 //
 // X' and Y' wait five stages for y1, then xs = rne(X' y1, 30) and ys likewise, with
-// the product split on y1 as in the reciprocal. X' is below 2^26 and y1 below 2^23.5,
-// so xs and ys stay far inside 22 bits and need no saturation.
+// the product split on y1 as in the reciprocal. |X'| stays below 2^25.1 and y1 below
+// 2^23.5 for every homography, so xs and ys fit 20 bits and need no saturation, and
+// the sum of the halves is formed modulo 2^50.
 module rpu_warp_project (
   input  logic [7:1] stage_clk,
   input  logic signed [26:0] x_narrow,
   input  logic signed [26:0] y_narrow,
   input  logic [23:0] y1,
 
-  output logic signed [21:0] xs,
-  output logic signed [21:0] ys
+  output logic signed [19:0] xs,
+  output logic signed [19:0] ys
 );
 
   // wait for the reciprocal
@@ -34,37 +35,49 @@ module rpu_warp_project (
   end
 
   // partial products
-  logic signed [39:0] x_high_6;
-  logic signed [39:0] x_low_6;
-  logic signed [39:0] y_high_6;
-  logic signed [39:0] y_low_6;
+  //
+  // The high half keeps its bits 37:0. Bits 11:0 of the low half only decide a tie,
+  // so they are kept as one bit that tells whether they are zero.
   logic signed [12:0] y1_high;
   logic signed [12:0] y1_low;
+  logic signed [38:0] x_low;
+  logic signed [38:0] y_low;
+  logic [37:0] x_high_6;
+  logic [37:0] y_high_6;
+  logic signed [26:0] x_low_6;
+  logic signed [26:0] y_low_6;
+  logic x_low_zero_6;
+  logic y_low_zero_6;
 
   assign y1_high = signed'({1'b0, y1[23:12]});
   assign y1_low = signed'({1'b0, y1[11:0]});
+  assign x_low = x_delay[5] * y1_low;
+  assign y_low = y_delay[5] * y1_low;
 
   always_ff @(posedge stage_clk[6]) begin
-    x_high_6 <= x_delay[5] * y1_high;
-    x_low_6 <= x_delay[5] * y1_low;
-    y_high_6 <= y_delay[5] * y1_high;
-    y_low_6 <= y_delay[5] * y1_low;
+    x_high_6 <= 38'(x_delay[5] * y1_high);
+    y_high_6 <= 38'(y_delay[5] * y1_high);
+    x_low_6 <= x_low[38:12];
+    y_low_6 <= y_low[38:12];
+    x_low_zero_6 <= x_low[11:0] == 12'd0;
+    y_low_zero_6 <= y_low[11:0] == 12'd0;
   end
 
-  // sum and round
-  function automatic logic signed [21:0] rne30(logic signed [39:0] high, logic signed [39:0] low);
-    logic signed [51:0] sum;
-    logic signed [22:0] rounded;
+  // sum and round: high is the product's bits 49:12
+  function automatic logic signed [19:0] rne30(logic [37:0] high, logic signed [26:0] low,
+                                               logic low_zero);
+    logic [37:0] sum;
+    logic [19:0] rounded;
     logic tie;
-    sum = {high, 12'd0} + 52'(low);
-    rounded = 23'((sum + 52'sd536870912) >>> 30);
-    tie = sum[29:0] == 30'(1 << 29);
-    return 22'({rounded[22:1], rounded[0] & ~tie});
+    sum = high + 38'(low);
+    rounded = 20'((sum + 38'h2_0000) >> 18);
+    tie = low_zero && sum[17:0] == 18'h2_0000;
+    return {rounded[19:1], rounded[0] & ~tie};
   endfunction
 
   always_ff @(posedge stage_clk[7]) begin
-    xs <= rne30(x_high_6, x_low_6);
-    ys <= rne30(y_high_6, y_low_6);
+    xs <= rne30(x_high_6, x_low_6, x_low_zero_6);
+    ys <= rne30(y_high_6, y_low_6, y_low_zero_6);
   end
 
 endmodule

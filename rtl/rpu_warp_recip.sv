@@ -3,7 +3,9 @@
 // The seed comes from Tw[i] on the top bits of W, then dd = rne(2^54 - W y0, 30) and
 // y1 = rne(y0 dd, 23). We multiply only the small parts, W - 2^30 and dd - 2^23, and
 // add the large parts back as whole numbers. The first product is split on y0 into
-// two 12-bit halves, which are multiplied in one stage and added in the next.
+// two 12-bit halves, which are multiplied in one stage and added in the next. Each
+// register keeps only the bits that reach y1, as the exhaustive bound check of the
+// warp lane shows for every W.
 module rpu_warp_recip (
   input  logic [5:1] stage_clk,
   input  logic signed [28:0] w_offset,
@@ -31,47 +33,64 @@ module rpu_warp_recip (
   end
 
   // (W - 2^30) y0 partial products
-  logic signed [41:0] wy_high_2;
-  logic signed [41:0] wy_low_2;
+  //
+  // dd - 2^23 fits 16 bits, so only bits 45:0 of the product matter. The high half
+  // keeps its bits 33:0, and the low half its bits 40:12 and whether bits 11:0 are zero,
+  // which is all that the borrow and the tie of the rounding need.
+  logic signed [40:0] wy_low;
+  logic [33:0] wy_high_2;
+  logic signed [28:0] wy_low_2;
+  logic low_nonzero_2;
   logic [23:0] y0_2;
 
+  assign wy_low = 41'(offset_1) * 41'(y0_1[11:0]);
+
   always_ff @(posedge stage_clk[2]) begin
-    wy_high_2 <= 42'(offset_1) * 42'(y0_1[23:12]);
-    wy_low_2 <= 42'(offset_1) * 42'(y0_1[11:0]);
+    wy_high_2 <= 34'(offset_1 * signed'({1'b0, y0_1[23:12]}));
+    wy_low_2 <= wy_low[40:12];
+    low_nonzero_2 <= wy_low[11:0] != 12'd0;
     y0_2 <= y0_1;
   end
 
   // Newton correction
   //
-  // dd = rne(2^54 - W y0, 30) = 2^24 - y0 + rne'(-(W - 2^30) y0), where rne' rounds a
-  // tie by the parity of the whole sum, that is with y0[0] folded into the tie bit.
-  // The seed is within 2^-8.5 of 1 / W, so dd - 2^23 fits 16 signed bits.
-  logic signed [52:0] minus_wy;
-  logic signed [23:0] dd_offset;
+  // dd - 2^23 = rne(V, 30) with V = 2^30 (2^23 - y0) - (W - 2^30) y0, taken modulo 2^46.
+  // v_high is V >> 12. Ties go to even through V[30], and the low bits of V are nonzero
+  // exactly when those of the product are.
+  logic [33:0] v_high;
+  logic tie_up;
   logic signed [15:0] dd_delta_3;
   logic [23:0] y0_3;
 
-  assign minus_wy = 53'(-({wy_high_2, 12'd0} + 54'(wy_low_2)));
-  assign dd_offset = 24'((minus_wy + 53'sh1fff_ffff + signed'({52'd0, minus_wy[30] ^ y0_2[0]})) >>> 30);
+  assign v_high = {16'(-y0_2), 18'd0} - (wy_high_2 + 34'(wy_low_2)) - 34'(low_nonzero_2);
+  assign tie_up = low_nonzero_2 | v_high[18];
 
   always_ff @(posedge stage_clk[3]) begin
-    dd_delta_3 <= 16'(24'h80_0000 - y0_2 + 24'(dd_offset));
+    dd_delta_3 <= 16'((v_high + 34'h1_ffff + 34'(tie_up)) >> 18);
     y0_3 <= y0_2;
   end
 
-  // y0 (dd - 2^23)
-  logic signed [39:0] yd_4;
+  // y0 (dd - 2^23) fits 39 bits. Its bits 21:0 only decide a tie, so they leave as one
+  // sticky bit.
+  logic signed [38:0] yd;
+  logic signed [16:0] yd_high_4;
+  logic yd_sticky_4;
   logic [23:0] y0_4;
 
+  assign yd = 39'(signed'({1'b0, y0_3}) * dd_delta_3);
+
   always_ff @(posedge stage_clk[4]) begin
-    yd_4 <= signed'({1'b0, y0_3}) * dd_delta_3;
+    yd_high_4 <= yd[38:22];
+    yd_sticky_4 <= yd[21:0] != 22'd0;
     y0_4 <= y0_3;
   end
 
-  // y1 = rne(y0 dd, 23) = y0 + rne'(y0 (dd - 2^23)), with the same tie rule
-  logic signed [16:0] y1_offset;
+  // y1 = rne(y0 2^23 + y0 (dd - 2^23), 23), with the parity of the whole sum for ties
+  logic yd_tie_up;
+  logic signed [15:0] y1_offset;
 
-  assign y1_offset = 17'((yd_4 + 40'sh3f_ffff + signed'({39'd0, yd_4[23] ^ y0_4[0]})) >>> 23);
+  assign yd_tie_up = yd_sticky_4 | (yd_high_4[1] ^ y0_4[0]);
+  assign y1_offset = 16'((yd_high_4 + 17'(yd_tie_up)) >>> 1);
 
   always_ff @(posedge stage_clk[5]) begin
     y1 <= y0_4 + 24'(y1_offset);
