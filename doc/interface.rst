@@ -129,8 +129,9 @@ Ports
      - chain 15 is on ``hclk``, chains 0 to 14 on ``core_clk``
 
 Every input but the clocks and resets is captured by a register at the pin, and
-every output is driven by a register. Streams have skid buffers, so ``ready``
-is registered too.
+every output is driven by a register, ``ready`` included. The depth and pixel
+streams have skid buffers. The pose port has none: it takes a word only into a
+free place of the packet that it holds ahead.
 
 Depth stream
 ------------
@@ -171,7 +172,9 @@ Pose stream
 A packet is twelve words: ``R`` by rows (Q1.30), then ``t`` (metres times
 ``2^24``), with ``pose_last`` on the twelfth. ``pose_user`` is on the first word
 of the packet for tile row 0. The unit takes one packet per tile row and holds
-one packet ahead; ``pose_ready`` is low when it has no room. How packets are
+one packet ahead; ``pose_ready`` is low when it has no room. It falls in the
+cycle after the twelfth word of the packet ahead is taken, and rises in the
+cycle after that packet is used or dropped. How packets are
 matched to rows, dropped or reused, and how the flag ``POSE_ERR`` is set, is in
 the specification, section Pose port. A row whose packet does not come within
 65,536 core cycles reuses the previous row's pose. A packet for row ``y`` of a frame must
@@ -192,8 +195,9 @@ Texel read master
 Each burst reads one 32-byte block row: ``tex_araddr = SRC_BASE + y
 SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 16 bursts are
 outstanding, and data returns in order. ``tex_rready`` is low during a core
-reset and while the cache's fill queue for the next beat's banks is full; it is
-high otherwise. A beat whose ``tex_rresp`` is SLVERR or DECERR is stored as zero
+reset and high otherwise: a beat whose fill queue is full is held inside the
+cache, which stalls the warp's reads instead. The interface fixes each burst,
+not the order in which blocks are fetched, which follows the warp's demand. A beat whose ``tex_rresp`` is SLVERR or DECERR is stored as zero
 texels and sets ``AXI_ERR``. ``tex_rlast`` is not checked. Reads in flight
 can't be abandoned, since AXI has no abort, so the texel fabric must be reset
 together with ``core_rst_n``. For a reset under software control, clear

@@ -40,7 +40,7 @@ Units
      - Estimate (cells)
    * - Moment accumulator
      - ``u_acc``
-     - Depth port, per-tile least-squares moments, moment FIFO of 4 tiles
+     - Depth port, per-tile least-squares moments, moment FIFO of 2 tiles
      - 5,000
    * - Solve engine
      - ``u_solve``
@@ -169,8 +169,9 @@ valid samples:
 
 Every sum is exact, so no narrowing happens here. The record also carries
 ``first_of_frame`` (the tile began with ``depth_tuser``) and ``last_of_row``
-(its last beat carried ``depth_tlast``). Records wait in a FIFO of four tiles,
-and ``depth_tready`` falls when it is full.
+(its last beat carried ``depth_tlast``). The tile's last beat writes its
+record into a FIFO of two tiles, and ``depth_tready`` falls when the FIFO is
+full and a finished tile waits behind it.
 
 Solve engine
 ------------
@@ -369,7 +370,14 @@ writes and flag updates always take effect.
 
 An iteration starts when a stage would be valid: a new tile enters stage 0 if
 its moments are at the FIFO head, it belongs to the current row, and the output
-queue has room for every tile in flight. When the next tile starts a new row,
+queue has room. The queue has ``output_depth`` entries, the number of stages
+from a tile's first capture to its retirement (1 with two pipes, 2 with one or
+three), which the generator writes into the generated package. A row is open
+once the homography buffer is ready and no tile of an earlier row is still in
+the queue. From then on the buffer takes each finished tile in the cycle after
+it retires, so tiles enter as the loop allows, and a tile holds its entry only
+from its first capture until it is taken. Before the row is open every tile
+that enters holds an entry, so at most ``output_depth`` tiles enter. When the next tile starts a new row,
 the engine first drains (runs iterations until every stage is empty), then
 waits for the row's pose (and, for a frame's first tile, the frame's
 configuration snapshot), runs the row setup program, and goes on. The setup
@@ -438,7 +446,9 @@ Row buffers alternate by row. Each has a descriptor: tile count, ``ty``,
 ``first_of_frame``, frame parity and the warp configuration. The engine's
 output waits while the row buffer that it would write is still read by the
 footprint stage. The buffer holds at most the row being read and the row
-being written.
+being written. Its ready falls only in the cycle after it takes the last tile
+of a row, because a row buffer fills only at a row end. The solve engine's
+output queue depends on this, and the engine asserts it.
 
 Footprint stage and texel cache
 -------------------------------
@@ -469,9 +479,11 @@ A block row is 32 bytes at ``base + y stride + 32 bx``, read as one burst of two
 16-byte beats (``arlen`` 1, ``arsize`` 4, ``arburst`` INCR). Beat 0 holds texels
 0 to 3 and beat 1 texels 4 to 7 of the row, so each beat carries one 64-bit
 word for bank ``{y[0], 0}`` and one for bank ``{y[0], 1}``. A block is eight
-bursts. Each bank has its own queue of three 64-bit fill words, written in
-cycles in which the warp does not read that bank. ``tex_rready`` falls while a
-queue that the next beat writes is full. A block is marked valid only when all
+bursts. Each bank has its own queue of two 64-bit fill words, written in
+cycles in which the warp does not read that bank. ``tex_rready`` stays high
+outside reset. The warp waits only in a cycle in which a beat arrives for a
+bank pair whose queue is full, so that the queue writes its head in that
+cycle. A block is marked valid only when all
 its 32 words are written. A beat with an error response is written as zero
 texels and sets the status flag ``AXI_ERR``. All reads use ID 0 and return in
 order. At most 16 bursts are outstanding. At a 64-cycle memory latency that
@@ -494,7 +506,7 @@ rounding, and requests every block of the box that is not present. A wider
 margin costs rate: a one-block margin doubles the blocks fetched and brought
 the smooth scene from 963 to 625 pixels per 1,000 cycles in the cache's unit
 bench. Where the divide that the box leaves out moves a corner across a block
-edge, the warp's demand path fetches the block. Six tiles ahead can hold pins.
+edge, the warp's demand path fetches the block. Four tiles ahead can hold pins.
 A block requested for a tile is pinned until that tile leaves the warp. The
 footprint stage never replaces a block that an older tile has pinned and
 never waits for a pin of its own tile: such a block is skipped, and the warp
@@ -659,7 +671,7 @@ these is 1. ``active`` falls in the cycle after a unit's last work.
    * - ``u_cg_acc``
      - moment accumulator
      - ``depth_tvalid`` is high, a beat or tile is held in the pin register,
-       skid buffer, beat stage, tile register or moment FIFO, a snapshot
+       skid buffer, beat stage or moment FIFO, a snapshot
        request is being raised, or ``depth_tready`` has to fall
    * - ``u_cg_solve``
      - pose port and solve engine
@@ -786,3 +798,252 @@ its input and on reset.
      - ``u_cfg``
      - status events ``pose_err``, ``axi_err``, ``frame_done`` (pulses) and the
        level ``busy``
+
+Release 2.0: area recovery
+--------------------------
+
+Release 1.1 was signed off at 74,169 placed cells and 11,732.8 um2 of
+standard cells, against the 52,000 placed cells planned. Release 2.0 takes
+area out without a change of function. What is seen at the ports stays as it
+was in this sense: every port carries the same values in the same order, and
+every handshake keeps the rules of the interface document. Where the interface
+leaves the timing of a ``ready`` or ``valid`` free, it may move, and each such
+move is listed below. The throughput of the workload must stay at or above
+1.1's 961.8 pixels per 1,000 cycles (the limit is 940). Nothing of the
+function is cut: the two multiply-add pipes, the 32-entry register file with
+four read and two write ports, the six homography SRAMs, the four cache banks
+of 2,048 texels, the seam blend and bilinear sampling all stay.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+The run record "Area of release 1.1" counts the routed 1.1 netlist by unit,
+class and register. The 13,712 flops are 18.5% of the cells and 42.6% of the
+area, because a scan flop (``SDFHx1``, 0.3645 um2) is about six of the
+smallest NAND2. The warp lane holds 32.6% of the area, the solve engine 29.1%
+and the cache 15.0%. The layout added 7,874 cells and 789 um2: 3,761 repair
+buffers, 1,875 hold buffers, 1,327 clock tree cells and 392 port buffers.
+Synthesis itself left 12,426 buffers and inverters. The largest registers that
+stage or store rather than compute are the solve engine's output queue (768
+bits), the fill queues (768), the moment FIFO (552), the pose packets (576 and
+a 68-bit skid buffer), the footprint boxes and windows (852) and the warp
+lane's delay lines (540). The configuration is held four times (612).
+
+Goals
+~~~~~
+
+``signoff/rpu.toml`` holds the goals of the release: at most 66,752 placed
+cells and 10,559 um2 of standard cells (each 10% below 1.1), power on the
+workload at most 1.1's 67.82 mW, and the die area of the new outline. The
+idle-ratio script's full-load power of the standard cells must stay at or
+below 1.1's 20.17 mW at SS, and the idle ratio within 15% at SS and TT. The
+aim is the planned 52,000 placed cells.
+
+Items
+~~~~~
+
+Savings are from trial syntheses of the whole design, counted in the unit that
+holds each cell, against the synthesis of 1.1's RTL, and for the cell set from
+a routed layout of the same RTL. Flat synthesis moves the units that an item
+does not touch by up to about 1,000 cells from one run to the next, so a unit's
+own count is the measure of an RTL item. Every removed flop saves a further
+0.073 um2 when the scan swap replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Saving (cells, registers, um2)
+     - Why the result and the rate hold
+     - Timing risk
+     - Covered by
+   * - Cell set: the 0.5 and 0.67 drives and the HB delay cells in synthesis
+       and repair; the 0.33 drives stay barred
+     - about 830 um2 routed on the same RTL, 1,650 more cells; hold buffers
+       1,875 to 1,327
+     - synthesis and repair only; each netlist is proved equal to the RTL
+     - weaker cells on near-critical paths, which repair upsizes; with the
+       0.33 drives synthesis judged the clock out of reach
+     - ``equiv``; setup and hold at sign-off; routed with no violation
+   * - Synthesis at high effort, reading the LEF
+     - about 1,000 cells
+     - synthesis only
+     - none found; the clock estimate improved
+     - ``equiv``
+   * - Timing-driven global placement keeps none of its virtual repair
+     - 284 cells, 17 um2 routed
+     - placement only
+     - the repair at detailed placement must buffer what placement needs
+     - setup at sign-off
+   * - Solve engine output queue of ``output_depth`` entries (one with two
+       pipes)
+     - 818, 611, 214
+     - a tile captures only in its last stage and the buffer takes it the
+       cycle after it retires, so in an open row tiles enter at the same
+       boundaries; a row whose buffer is still read finishes 141 cycles
+       later, about 110 cycles before the footprint stage needs it at 32
+       tiles (an estimate)
+     - none
+     - engine bench with the buffer's ``th_ready`` rule and three new
+       assertions; locked bench
+   * - Microcode ROM read behind a registered address, not into a word
+       register
+     - 748, 116, 137
+     - cycle-exact
+     - the ROM decode now sits in front of the register file's read selects
+     - engine bench; setup at sign-off
+   * - Pose port: a clock gate for each packet word, the current pose and the
+       pin register in place of hold multiplexers; no skid buffer
+     - 998, 70, 121
+     - the same words reach the setup program in the same rows; two full
+       packets are the least storage that the reuse rule allows
+     - gate enables are short
+     - pose port bench with a back-to-back phase, which 1.1's port fails;
+       engine bench
+   * - Moment FIFO of two records, written by the tile's last beat; no tile
+       register
+     - 252, 413, 104
+     - same records; with two records and a tile behind them the engine never
+       waits if the next 16 beats come within about 92 cycles, against one
+       beat every 4 cycles at the warp's rate; the workload holds 961.8 up to
+       a 75% gap in the depth stream
+     - two adder levels into the FIFO
+     - accumulator bench with a 300-cycle stop of the consumer
+   * - Footprint boxes as clamped 8-bit block numbers
+     - 811, 180, 119
+     - widening, the shift to a block and the clamp never decrease, so every
+       box issues the blocks of 1.1
+     - the clamp moves into the point stage (0 ps to spare alone)
+     - ``make footprint-box-bound`` over every point value and image width,
+       failing for 7 bits
+   * - Fill queues of two words; the warp waits only when a beat arrives for a
+       full pair
+     - 591, 304, 106
+     - a queue gets two words and then two free cycles; unit bench rates as
+       in 1.1, ``tex_rready`` still high outside reset
+     - the stall terms are registers
+     - cache unit bench, 35 runs
+   * - Burst records a block instead of a burst
+     - 507, 119, 67
+     - a block's bursts issue in row order without another block between
+       them
+     - none
+     - two new assertions, each seen to fire on a broken copy
+   * - Job queue of four
+     - 27, 23, 12
+     - same blocks in the same order
+     - none
+     - cache unit bench
+   * - Warp reciprocal: the low half of ``W y0`` kept in bits 40:12 and a
+       nonzero bit, ``y0 (dd - 2^23)`` in bits 38:22 and a sticky bit
+     - 68 registers in the two lanes
+     - ``dd - 2^23`` lies within -21,788 to 21,789 for every ``W`` of
+       ``2^30 +- 2^28``, and the dropped bits reach no result
+     - none; the lane's worst path went from -37 to +26 ps
+     - ``make warp-bound`` over every ``W``, failing for 15 bits;
+       ``make warp-recip-sweep`` of the RTL over every ``W``, failing without
+       the sticky bit
+   * - Warp projection and blend at 20 bits: the high partial product modulo
+       ``2^38``, the low one in bits 38:12 and a zero bit
+     - 68 registers in the two projections, 4 in the blend
+     - ``|X'| <= 34,144,256`` and ``|xs| <= 355,667`` for every homography
+     - none
+     - ``make warp-bound``, failing for ``xs`` in 19 bits; the bound covers
+       every ``y1`` but only four ``X'`` a ``y1`` (the rest rests on the
+       modular identity and the benches)
+   * - Warp pending queue merged into the pixel queue; the second tap held as
+       a 1-bit step
+     - 205 registers, about 96 um2 in the lane
+     - each request's flags and fractions go into its pixel queue entry at
+       issue; latency, credits and handshakes are cycle for cycle those of
+       1.1
+     - none
+     - warp unit bench with stalls and a reset; locked bench
+   * - Outline at 52% of the 2.0 synthesis, about 3:2
+     - the die and core shrink with the design (below)
+     - layout only
+     - shorter wires, fewer repair buffers
+     - floorplan check; sign-off's placement and routing
+
+Examined and not taken
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - A queue of ``STAGES`` entries under the 1.1 admission rule
+     - three tiles every four iterations, about 2,165 cycles for a 32-tile
+       row against 2,048
+   * - Homography words written straight into the SRAMs
+     - the macro has no write mask, the words straddle 64-bit SRAM words, and
+       about 120 flops of staging would be needed anyway
+   * - Fewer configuration copies (``cfg_q``, ``snap_q``, ``loaded_cfg_q``,
+       the engine's copy)
+     - every field is read, three configurations are live with one-row
+       frames, and a snapshot loaded just before a fabric reset falls back to
+       the previous one, which then lives only in ``snap_q`` and the engine's
+       copy
+   * - A moment FIFO of one record
+     - 1% lower rate at a 75% gap in the depth stream (952.7)
+   * - One skid entry in the accumulator
+     - the interface's frame-start timing of ``depth_tready`` rests on two
+   * - The cache's read data and response registers
+     - every input is captured at its pin, and the response register closes
+       a stage that is full
+   * - Fewer pin slots, block valid bits or tags, or fewer than 16
+       outstanding bursts
+     - each costs more logic than its registers, or the rate analysis needs
+       the 16 bursts
+   * - A four-stage warp reciprocal with ``W`` and its seed registered in the
+       mapper
+     - about 175 registers, the largest item left; not built in this release
+   * - The pixel port's skid register, a 10-entry pixel queue
+     - inputs are captured at their pins and streams have skid buffers; the
+       queue change costs a cycle of latency margin
+   * - Sharing or narrowing the secondary warp lane
+     - at a seam width of 4 both lanes are busy every cycle, and every bit of
+       ``xs_n`` reaches the blend
+   * - Truncated multipliers
+     - not exact
+   * - Synthesis with the register policy free
+     - 73 registers fewer, and sign-off's register comparison by name no
+       longer holds
+
+Timing that moves at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Values and order stay at every port. These handshake timings move, each
+within the interface document:
+
+- ``depth_tready`` falls after 50 beats when the engine takes nothing (98 in
+  1.1), and can fall earlier at a row start, because the FIFO is shorter and
+  fills three tiles sooner while the engine's queue waits for the buffer.
+- ``pose_ready`` falls in the cycle after the held packet's twelfth word, and
+  a waiting source finishes its next packet one cycle later. At a row whose
+  buffer is still read, the setup, and with it the next packet, can come
+  later.
+- Read bursts are the same bursts, but where the warp's demand fetch replaces
+  a pinned block, one block's bursts can go out at another place in the
+  sequence, because the warp waits in other cycles (3 of 35 runs of the
+  cache's ``conflict`` test).
+
+Two statements of the documents did not match 1.1's RTL and were corrected:
+``tex_rready`` never falls outside reset (the warp waits instead), and four
+tiles ahead, not six, can hold pins.
+
+Outline
+~~~~~~~
+
+The outline follows the 2.0 synthesis at 52%, counted as before: 7,974.9 um2
+of synthesized cells and 7,022.4 um2 of macros over 28,844.6 um2 of core. The
+core is 208.656 x 138.24 um (64 steps of 2.16 um in height, so rows and the
+macros' pins stay on grid, and 966 steps of 0.216 um in width), and with the
+2.16 um margin the die is 212.976 x 142.56 um (30,361.9 um2, 1.49 wide over
+high), 11.8% below 1.1's 34,422.8 um2. The macro rows keep their places
+against the edges: the cache's two pairs (99.3 um) under the texel read pins
+on the north edge and the homography buffer's three pairs (148.9 um) along the
+south edge, both flush with the east edge. The middle band between the rows
+is 52 um high. The unit regions are sized as before from each unit's
+synthesized area at one density.
