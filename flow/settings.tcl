@@ -3,8 +3,8 @@
 # Outline, fixed at RTL freeze (x0 y0 x1 y1 in um). It came from 52% utilization of the
 # synthesized cells and macros at a 3:2 shape, with a 2.16 um margin, and no longer
 # follows synthesis.
-set die_box {0 0 227.664 151.2}
-set core_box {2.16 2.16 225.504 149.04}
+set die_box {0 0 212.976 142.56}
+set core_box {2.16 2.16 210.816 140.4}
 
 # macros: halo on every side, and the macro-to-macro width of a channel, which leaves
 # rows of 14.04 um between the halos so that they still get taps

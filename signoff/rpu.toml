@@ -66,3 +66,22 @@ reason = "snapshot request and acknowledge, status event request and acknowledge
 scheme = "qualified"
 from = ["u_cfg.cfg_q"]
 reason = "the configuration registers are held while the snapshot acknowledge is up, and the core loads them only through a clock gate that the synchronized acknowledge opens"
+
+# release 2.0 goals, each 10% below release 1.1's 74,169 placed cells and
+# 11,732.8 um2 of cells, power on the workload no higher than 1.1's, and the die
+# of the 2.0 outline (Release 2.0: area recovery)
+[[goal]]
+figure = "placed_cells"
+max = 66752
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10559.0
+
+[[goal]]
+figure = "power_mw"
+max = 67.82
+
+[[goal]]
+figure = "die_area_um2"
+max = 30362.0

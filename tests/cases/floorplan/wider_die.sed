@@ -1,2 +1,2 @@
 # The placed layout with its die one site (0.054 um) wider than the frozen box
-s/^DIEAREA ( 0 0 ) ( 227664 151200 ) ;$/DIEAREA ( 0 0 ) ( 227718 151200 ) ;/
+s/^DIEAREA ( 0 0 ) ( 212976 142560 ) ;$/DIEAREA ( 0 0 ) ( 213030 142560 ) ;/
