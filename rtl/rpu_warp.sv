@@ -43,7 +43,7 @@ module rpu_warp
   output logic active
 );
 
-  localparam int BLEND_STAGE = 8;
+  localparam int BLEND_STAGE = 7;
 
   typedef struct packed {
     logic [2:0] seam;
@@ -219,6 +219,7 @@ module rpu_warp
   logic signed [26:0] primary_x;
   logic signed [26:0] primary_y;
   logic signed [28:0] primary_w;
+  logic [23:0] primary_y0;
   logic [23:0] primary_y1;
   logic signed [19:0] primary_xs;
   logic signed [19:0] primary_ys;
@@ -237,17 +238,19 @@ module rpu_warp
     .h_second(td.h_self),
     .x_narrow(primary_x),
     .y_narrow(primary_y),
-    .w_offset(primary_w)
+    .w_offset(primary_w),
+    .y0(primary_y0)
   );
 
   rpu_warp_recip u_primary_recip (
-    .stage_clk(stage_clk[5:1]),
+    .stage_clk(stage_clk[4:1]),
     .w_offset(primary_w),
+    .y0(primary_y0),
     .y1(primary_y1)
   );
 
   rpu_warp_project u_primary_project (
-    .stage_clk(stage_clk[7:1]),
+    .stage_clk(stage_clk[6:1]),
     .x_narrow(primary_x),
     .y_narrow(primary_y),
     .y1(primary_y1),
@@ -259,6 +262,7 @@ module rpu_warp
   logic signed [26:0] secondary_x;
   logic signed [26:0] secondary_y;
   logic signed [28:0] secondary_w;
+  logic [23:0] secondary_y0;
   logic [23:0] secondary_y1;
   logic signed [19:0] secondary_xs;
   logic signed [19:0] secondary_ys;
@@ -278,17 +282,19 @@ module rpu_warp
     .h_second(td.h_right),
     .x_narrow(secondary_x),
     .y_narrow(secondary_y),
-    .w_offset(secondary_w)
+    .w_offset(secondary_w),
+    .y0(secondary_y0)
   );
 
   rpu_warp_recip u_secondary_recip (
-    .stage_clk(secondary_clk[5:1]),
+    .stage_clk(secondary_clk[4:1]),
     .w_offset(secondary_w),
+    .y0(secondary_y0),
     .y1(secondary_y1)
   );
 
   rpu_warp_project u_secondary_project (
-    .stage_clk(secondary_clk[7:1]),
+    .stage_clk(secondary_clk[6:1]),
     .x_narrow(secondary_x),
     .y_narrow(secondary_y),
     .y1(secondary_y1),

@@ -4,8 +4,9 @@
 // pixel along the row or on to the next row. We keep X, Y and W as a row part, stepped
 // by h1, h4 and h7 once a row, and a column part, stepped by h0, h3 and h6 once a pixel,
 // and add the two on the way out, so a new tile loads its registers without an add.
-// With SPLIT set, columns 4 to 7 use a second homography, so one mapper serves both
-// seam bands.
+// W is kept whole instead, as the sum itself, and its reciprocal's seed is looked up
+// from the next W, so the reciprocal starts on registers. With SPLIT set, columns 4 to
+// 7 use a second homography, so one mapper serves both seam bands.
 module rpu_warp_mapper
   import rpu_pkg::*;
 #(
@@ -29,7 +30,8 @@ module rpu_warp_mapper
 
   output logic signed [26:0] x_narrow,
   output logic signed [26:0] y_narrow,
-  output logic signed [28:0] w_offset
+  output logic signed [28:0] w_offset,
+  output logic [23:0] y0
 );
 
   // W is held as W - 2^30, which stays within +-2^28.
@@ -49,24 +51,27 @@ module rpu_warp_mapper
   typedef struct packed {
     logic signed [27:0] x;
     logic signed [27:0] y;
-    logic signed [27:0] w;
   } offset_t;
 
   function automatic point_t row_origin(logic [23:0] h2, logic [23:0] h5);
     return '{x: 35'(signed'({h2, 10'd0})), y: 35'(signed'({h5, 10'd0})), w: '0};
   endfunction
 
-  function automatic offset_t scale(step_t s, logic signed [4:0] column_offset);
-    return '{x: 28'(s.x) * 28'(column_offset), y: 28'(s.y) * 28'(column_offset),
-             w: 28'(s.w) * 28'(column_offset)};
+  function automatic offset_t scale(logic signed [23:0] x, logic signed [23:0] y,
+                                    logic signed [4:0] column_offset);
+    return '{x: 28'(x) * 28'(column_offset), y: 28'(y) * 28'(column_offset)};
+  endfunction
+
+  function automatic logic signed [28:0] scale_w(logic signed [23:0] w, logic signed [4:0] column_offset);
+    return 29'(w) * 29'(column_offset);
   endfunction
 
   function automatic point_t next_row(point_t p, step_t s);
     return '{x: p.x + 35'(s.x), y: p.y + 35'(s.y), w: p.w + 29'(s.w)};
   endfunction
 
-  function automatic offset_t next_column(offset_t p, step_t s);
-    return '{x: p.x + 28'(s.x), y: p.y + 28'(s.y), w: p.w + 28'(s.w)};
+  function automatic offset_t next_column(offset_t p, logic signed [23:0] x, logic signed [23:0] y);
+    return '{x: p.x + 28'(x), y: p.y + 28'(y)};
   endfunction
 
   // clock gates
@@ -99,7 +104,10 @@ module rpu_warp_mapper
   // row and column parts
   point_t first_base_q;
   offset_t offset_q;
-  point_t base;
+  logic signed [34:0] base_x;
+  logic signed [34:0] base_y;
+  logic signed [28:0] w_offset_q;
+  logic signed [28:0] w_next;
 
   always_ff @(posedge clk_step) begin
     if (start) begin
@@ -129,29 +137,55 @@ module rpu_warp_mapper
       second_q <= column[2];
 
       if (start) begin
-        offset_q <= scale('{x: h_first[0], y: h_first[3], w: h_first[6]}, 5'(FIRST_COLUMN));
+        offset_q <= scale(h_first[0], h_first[3], 5'(FIRST_COLUMN));
       end else if (column == 3'd0) begin
-        offset_q <= scale(first_column_q, 5'(FIRST_COLUMN));
+        offset_q <= scale(first_column_q.x, first_column_q.y, 5'(FIRST_COLUMN));
       end else if (column == 3'd4) begin
-        offset_q <= scale(second_column_q, 5'(SECOND_COLUMN));
+        offset_q <= scale(second_column_q.x, second_column_q.y, 5'(SECOND_COLUMN));
+      end else if (column[2]) begin
+        offset_q <= next_column(offset_q, second_column_q.x, second_column_q.y);
       end else begin
-        offset_q <= next_column(offset_q, column[2] ? second_column_q : first_column_q);
+        offset_q <= next_column(offset_q, first_column_q.x, first_column_q.y);
       end
     end
 
-    assign base = second_q ? second_base_q : first_base_q;
+    always_comb begin
+      if (start) begin
+        w_next = scale_w(h_first[6], 5'(FIRST_COLUMN));
+      end else if (column == 3'd0) begin
+        w_next = first_base_q.w + 29'(first_row_q.w) + scale_w(first_column_q.w, 5'(FIRST_COLUMN));
+      end else if (column == 3'd4) begin
+        w_next = second_base_q.w + scale_w(second_column_q.w, 5'(SECOND_COLUMN));
+      end else begin
+        w_next = w_offset_q + 29'(column[2] ? second_column_q.w : first_column_q.w);
+      end
+    end
+
+    assign base_x = second_q ? second_base_q.x : first_base_q.x;
+    assign base_y = second_q ? second_base_q.y : first_base_q.y;
   end else begin : g_single
     always_ff @(posedge clk_step) begin
       if (start) begin
-        offset_q <= scale('{x: h_first[0], y: h_first[3], w: h_first[6]}, 5'(FIRST_COLUMN));
+        offset_q <= scale(h_first[0], h_first[3], 5'(FIRST_COLUMN));
       end else if (column == 3'd0) begin
-        offset_q <= scale(first_column_q, 5'(FIRST_COLUMN));
+        offset_q <= scale(first_column_q.x, first_column_q.y, 5'(FIRST_COLUMN));
       end else begin
-        offset_q <= next_column(offset_q, first_column_q);
+        offset_q <= next_column(offset_q, first_column_q.x, first_column_q.y);
       end
     end
 
-    assign base = first_base_q;
+    always_comb begin
+      if (start) begin
+        w_next = scale_w(h_first[6], 5'(FIRST_COLUMN));
+      end else if (column == 3'd0) begin
+        w_next = first_base_q.w + 29'(first_row_q.w) + scale_w(first_column_q.w, 5'(FIRST_COLUMN));
+      end else begin
+        w_next = w_offset_q + 29'(first_column_q.w);
+      end
+    end
+
+    assign base_x = first_base_q.x;
+    assign base_y = first_base_q.y;
   end
 
   // sum and narrowing to X' and Y'
@@ -163,8 +197,26 @@ module rpu_warp_mapper
     return 27'({rounded[27:1], rounded[0] & ~tie});
   endfunction
 
-  assign x_narrow = rne8(base.x + 35'(offset_q.x));
-  assign y_narrow = rne8(base.y + 35'(offset_q.y));
-  assign w_offset = base.w + 29'(offset_q.w);
+  assign x_narrow = rne8(base_x + 35'(offset_q.x));
+  assign y_narrow = rne8(base_y + 35'(offset_q.y));
+
+  // W and its seed
+  //
+  // W lies within 2^30 +- 2^28, so (W - 3 * 2^28) >> 22 is (W - 2^30)[28:22] plus 64.
+  logic [23:0] seed;
+  logic [23:0] y0_q;
+
+  rpu_warp_seed u_seed (
+    .index({~w_next[28], w_next[27:22]}),
+    .seed(seed)
+  );
+
+  always_ff @(posedge clk_step) begin
+    w_offset_q <= w_next;
+    y0_q <= seed;
+  end
+
+  assign w_offset = w_offset_q;
+  assign y0 = y0_q;
 
 endmodule

@@ -1,11 +1,11 @@
 // Projection of X' and Y' by the reciprocal into source coordinates, in 1/32 texel
 //
-// X' and Y' wait five stages for y1, then xs = rne(X' y1, 30) and ys likewise, with
+// X' and Y' wait four stages for y1, then xs = rne(X' y1, 30) and ys likewise, with
 // the product split on y1 as in the reciprocal. |X'| stays below 2^25.1 and y1 below
 // 2^23.5 for every homography, so xs and ys fit 20 bits and need no saturation, and
 // the sum of the halves is formed modulo 2^50.
 module rpu_warp_project (
-  input  logic [7:1] stage_clk,
+  input  logic [6:1] stage_clk,
   input  logic signed [26:0] x_narrow,
   input  logic signed [26:0] y_narrow,
   input  logic [23:0] y1,
@@ -15,13 +15,13 @@ module rpu_warp_project (
 );
 
   // wait for the reciprocal
-  logic signed [26:0] x_delay [6];
-  logic signed [26:0] y_delay [6];
+  logic signed [26:0] x_delay [5];
+  logic signed [26:0] y_delay [5];
 
   assign x_delay[0] = x_narrow;
   assign y_delay[0] = y_narrow;
 
-  for (genvar s = 1; s <= 5; s++) begin : g_delay
+  for (genvar s = 1; s <= 4; s++) begin : g_delay
     logic signed [26:0] x_q;
     logic signed [26:0] y_q;
 
@@ -42,25 +42,25 @@ module rpu_warp_project (
   logic signed [12:0] y1_low;
   logic signed [38:0] x_low;
   logic signed [38:0] y_low;
-  logic [37:0] x_high_6;
-  logic [37:0] y_high_6;
-  logic signed [26:0] x_low_6;
-  logic signed [26:0] y_low_6;
-  logic x_low_zero_6;
-  logic y_low_zero_6;
+  logic [37:0] x_high_5;
+  logic [37:0] y_high_5;
+  logic signed [26:0] x_low_5;
+  logic signed [26:0] y_low_5;
+  logic x_low_zero_5;
+  logic y_low_zero_5;
 
   assign y1_high = signed'({1'b0, y1[23:12]});
   assign y1_low = signed'({1'b0, y1[11:0]});
-  assign x_low = x_delay[5] * y1_low;
-  assign y_low = y_delay[5] * y1_low;
+  assign x_low = x_delay[4] * y1_low;
+  assign y_low = y_delay[4] * y1_low;
 
-  always_ff @(posedge stage_clk[6]) begin
-    x_high_6 <= 38'(x_delay[5] * y1_high);
-    y_high_6 <= 38'(y_delay[5] * y1_high);
-    x_low_6 <= x_low[38:12];
-    y_low_6 <= y_low[38:12];
-    x_low_zero_6 <= x_low[11:0] == 12'd0;
-    y_low_zero_6 <= y_low[11:0] == 12'd0;
+  always_ff @(posedge stage_clk[5]) begin
+    x_high_5 <= 38'(x_delay[4] * y1_high);
+    y_high_5 <= 38'(y_delay[4] * y1_high);
+    x_low_5 <= x_low[38:12];
+    y_low_5 <= y_low[38:12];
+    x_low_zero_5 <= x_low[11:0] == 12'd0;
+    y_low_zero_5 <= y_low[11:0] == 12'd0;
   end
 
   // sum and round: high is the product's bits 49:12
@@ -75,9 +75,9 @@ module rpu_warp_project (
     return {rounded[19:1], rounded[0] & ~tie};
   endfunction
 
-  always_ff @(posedge stage_clk[7]) begin
-    xs <= rne30(x_high_6, x_low_6, x_low_zero_6);
-    ys <= rne30(y_high_6, y_low_6, y_low_zero_6);
+  always_ff @(posedge stage_clk[6]) begin
+    xs <= rne30(x_high_5, x_low_5, x_low_zero_5);
+    ys <= rne30(y_high_5, y_low_5, y_low_zero_5);
   end
 
 endmodule

@@ -1,10 +1,11 @@
 // Sweep of rpu_warp_recip over every W of 2^30 +- 2^28 against the specification
 //
-// One W enters each cycle and its y1 leaves five edges later. The seed table comes on
+// One W enters each cycle, is registered with its seed as in the mapper, and its y1
+// leaves five edges later. The seed table comes on
 // standard input, 128 numbers from the model, and the reference y1 is the formula of
 // the specification in wide integers. The sweep ends at the first mismatch.
 
-#include "Vrpu_warp_recip.h"
+#include "Vwarp_recip_sweep.h"
 
 #include <cstdint>
 #include <cstdio>
@@ -37,18 +38,18 @@ int main()
   const int64_t first = 3 * (1ll << 28);
   const int64_t last = 5 * (1ll << 28) - 1;
   const int latency = 5;
-  Vrpu_warp_recip recip;
+  Vwarp_recip_sweep recip;
   int64_t pending[latency + 1] = {};
   int64_t checked = 0;
 
-  recip.stage_clk = 0;
-  recip.w_offset = 0;
+  recip.clk = 0;
+  recip.w_next = 0;
   recip.eval();
   for (int64_t w = first; w <= last + latency; w++) {
-    recip.w_offset = (uint32_t)((w - (1ll << 30)) & ((1 << 29) - 1));
-    recip.stage_clk = 0;
+    recip.w_next = (uint32_t)((w - (1ll << 30)) & ((1 << 29) - 1));
+    recip.clk = 0;
     recip.eval();
-    recip.stage_clk = 0x1f;
+    recip.clk = 1;
     recip.eval();
     if (w <= last) {
       int64_t y0 = seed[(w - first) >> 22];

@@ -1,22 +1,33 @@
 // Unit bench of the per-pixel reciprocal over the whole range of W
 //
-// recip.hex holds a count, then {W, y1} a line. One W enters each cycle, and every y1
-// is compared with its line six edges later. Plusargs: +vectors=DIR.
+// recip.hex holds a count, then {W, y1} a line. One W enters each cycle with its seed
+// from the table, registered as the mapper does, and every y1 is compared with its line
+// five edges later. Plusargs: +vectors=DIR.
 module rpu_warp_recip_tb;
 
   localparam int MAX_LINES = 1 << 17;
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 5;
 
   logic [55:0] line_mem [MAX_LINES];
   logic clk = 1'b0;
+  logic signed [28:0] w_next;
   logic signed [28:0] w_offset;
+  logic [23:0] seed;
+  logic [23:0] y0;
   logic [23:0] y1;
 
   always #5 clk = !clk;
 
+  // The index is the mapper's, on W - 2^30.
+  rpu_warp_seed u_seed (
+    .index({~w_next[28], w_next[27:22]}),
+    .seed(seed)
+  );
+
   rpu_warp_recip dut (
-    .stage_clk({5{clk}}),
+    .stage_clk({4{clk}}),
     .w_offset(w_offset),
+    .y0(y0),
     .y1(y1)
   );
 
@@ -46,10 +57,13 @@ module rpu_warp_recip_tb;
     edge_count = 0;
   end
 
+  // W - 2^30 is the low 29 bits of W, since W lies within 2^30 +- 2^28.
+  assign w_next = edge_count < lines ? line_mem[edge_count + 1][52:24] : '0;
+
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    // W - 2^30 is the low 29 bits of W, since W lies within 2^30 +- 2^28.
-    w_offset <= edge_count < lines ? line_mem[edge_count + 1][52:24] : '0;
+    w_offset <= w_next;
+    y0 <= seed;
     if (edge_count >= LATENCY && edge_count < lines + LATENCY) begin
       if (y1 !== line_mem[edge_count - LATENCY + 1][23:0]) begin
         errors++;
