@@ -89,7 +89,7 @@
       "+test=frame_count",
       "+test=fabric_reset",
       "+test=reset_sweep",
-      "+test=config"
+      "+test=config +cases=tests/cases/base_bits"
     ]
   },
   "spec": "doc/plan.rst",

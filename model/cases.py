@@ -186,12 +186,12 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def write_case(name, summary, frames, images, error_rows=()):
+def write_case(name, summary, frames, images, error_rows=(), root=CASES):
     memory = texel_memory(images, error_rows)
     model = FrameModel(memory)
     results = [model.run(f) for f in frames]
     streams = [result["pixels"] for result in results]
-    directory = os.path.join(CASES, name)
+    directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
     for old in os.listdir(directory):
         if old.endswith(".hex"):
@@ -221,7 +221,7 @@ def write_case(name, summary, frames, images, error_rows=()):
                      f"tiles marked by the slope limit. {f['note']}")
     with open(os.path.join(directory, "README"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"wrote tests/cases/{name}: {len(frames)} frames, "
+    print(f"wrote {os.path.relpath(directory, ROOT)}: {len(frames)} frames, "
           f"{sum(len(s) for s in streams)} pixels, marked tiles by frame {marked}")
     return results
 
@@ -595,12 +595,12 @@ def pose_drop():
                "mid-frame.", frames, [image, narrow_image])
 
 
-def reset():
+def reset(base=0x00800000, root=CASES):
     rng = random.Random(9)
     tiles_x, tiles_y = 16, 2
     images, frames = [], []
     for k in range(4):
-        image = Image(0x00800000 + 0x4000 * k, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
+        image = Image(base + 0x4000 * k, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
         images.append(image)
         scene = random_scene(tiles_x, tiles_y, rng)
         rho = scene.mean(image.width, image.height)
@@ -608,7 +608,18 @@ def reset():
                                  aimed_poses(tiles_y, random_shift(rng), rho, rng),
                                  seam=1 + k % 4, note="Complete frame with its own source image."))
     write_case("reset", "Four frames that do not depend on each other, for the reset runs.",
-               frames, images)
+               frames, images, root=root)
+
+
+# Address bits 6 to 11, 18 and 24 to 31 of SRC_BASE are 0 in every other case, so a
+# source base bit lost between the registers and the texel reads would go unseen. This
+# root holds the reset case again with those bits set, which changes no texel or pixel.
+BASE_BITS_ROOT = os.path.join(CASES, "base_bits")
+BASE_BITS = 0xFF040FC0
+
+
+def base_bits():
+    reset(0x00800000 | BASE_BITS, BASE_BITS_ROOT)
 
 
 def booth():
@@ -840,7 +851,7 @@ def plane_limits():
 BUILDERS = {"basic": basic, "workload": workload, "holes": holes, "seams": seams,
             "grid_limits": grid_limits, "footprint": footprint, "axi_err": axi_err,
             "pose_drop": pose_drop, "reset": reset, "booth": booth,
-            "plane_limits": plane_limits}
+            "plane_limits": plane_limits, "base_bits": base_bits}
 
 
 def main(names):

@@ -433,6 +433,29 @@ class CaseFileTest(unittest.TestCase):
     def test_plane_limits(self):
         self.check_case("plane_limits")
 
+    def test_base_bits(self):
+        self.check_case("base_bits/reset")
+        for k in range(4):
+            for kind in ("depth", "pose", "pixels"):
+                with open(os.path.join(CASES, "reset", f"{kind}_f{k}.hex")) as locked, \
+                        open(os.path.join(CASES, "base_bits", "reset", f"{kind}_f{k}.hex")) as moved:
+                    self.assertEqual(locked.read(), moved.read(), f"{kind}_f{k}")
+
+    def test_every_base_bit_set(self):
+        self.assertEqual(unset_base_bits(CASES), [])
+
+
+def unset_base_bits(root):
+    """Address bits of SRC_BASE (5 to 31) that no frame of any case under root sets."""
+    seen = 0
+    for folder, _, names in os.walk(root):
+        for name in names:
+            if name.startswith("regs_f") and name.endswith(".hex"):
+                for line in read_hex(os.path.join(folder, name)):
+                    if line >> 32 == 0x024:
+                        seen |= line & 0xFFFFFFFF
+    return [bit for bit in range(5, 32) if not seen >> bit & 1]
+
 
 # Slope limit
 
