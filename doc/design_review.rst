@@ -368,3 +368,93 @@ of the slope numerators marks the tile too.
      - low
      - Corrected; the sweep is ``model/plane_sweep.py`` in the patch.
      - Release 1.1: the slope limit.
+
+The rows of E10 to E13 name the ECO's commands, which run at the tag ``v1.1``.
+
+Review of the release 2.0 plan
+------------------------------
+
+The area recovery (Release 2.0: area recovery) was read by a reader with no
+part in it, who had only the specification and the interface document. The
+reader recomputed the bounds (the warp reciprocal over every ``W`` in C, the
+mapping and blend ranges, the box clamp), modelled the fill queues against the
+warp's bank reads cycle by cycle, and redid the outline and goal arithmetic.
+Three of the faults rest on rules that the RTL had kept since 1.0 but that the
+documents did not state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Frames of 1 x 1 tiles, each with its own image, with ``pix_tready``
+       low: the footprint stage runs four tiles ahead, starts frame f+2 while
+       frame f's tile is in the warp, and by the text invalidates frame f's
+       blocks, which share its parity.
+     - high
+     - The footprint stage already waits, before it starts a frame, until no
+       tile of that parity holds a slot and no request of that parity is in
+       the cache's pipeline. The specification now states the wait.
+     - Bench run with tiny frames of distinct images (see the runs of
+       ``tb/README.rst``).
+   * - F2
+     - ``tiles_x = 1``: the frame's last tile waits in the single queue entry
+       while the engine copies the next frame's snapshot, so its record would
+       carry the next frame's warp configuration.
+     - high
+     - The engine copies a snapshot only with the output queue empty; the
+       specification said "entered the loop" and now states the rule.
+     - Bench run with one-tile-wide frames of distinct source bases.
+   * - F3
+     - ``xs_n - xs`` reaches 711,334, which 20 bits can't hold: at seam 1,
+       column 7, with ``h2`` of 2^23 - 1 and -2^23 in the two homographies, a
+       20-bit difference gives ``xb`` = -524,192 where 96 is right.
+     - high if built so
+     - The blend forms the difference and the product in 27 bits, and ``xb``
+       lies between ``xs`` and the mean of ``xs`` and ``xs_n``, so 20 bits
+       hold it. Only the form ``xs + rne(a (xs_n - xs), 5)`` is exact on
+       ties, and the RTL rounds by the parity of ``a (xs_n - xs)``.
+     - ``make warp-bound`` (``|xs| <= 355,667``); the form in
+       ``rtl/rpu_seam_blend.sv``. No directed bench case at these values.
+   * - F4
+     - Sixteen bursts of two beats over a round trip of about 67 cycles carry
+       0.478 beats a cycle, but every unit-scale tile needs 0.5, so the fill
+       would hold the rate near 955.
+     - medium
+     - The specification now says that 16 bursts keep up only within a
+       64-cycle round trip, which the bench's 64-cycle memory gives.
+     - Workload at 961.8 pixels per 1,000 cycles.
+   * - F5
+     - The listed savings add up to about 69,440 placed cells, 2,686 over
+       the goal.
+     - medium
+     - The four-stage warp reciprocal was built (1,242 cells), and the goal
+       is judged on the 2.0 layout, not on the sum of estimates.
+     - Run record "Release 2.0: trial layouts"; ``placed_cells`` at sign-off.
+   * - F6
+     - The interface's ``depth_tready`` rule, the band between the macro
+       rows, the list of 1.1's layout cells, three ranges of the moment
+       table and the range of ``W`` did not match the numbers.
+     - low
+     - Each text corrected (50 beats, 52.1 um between the halos, 501 cells
+       rebuilt by repair, the true maxima, a half-open range).
+     - The documents.
+   * - F7
+     - The output queue's margin at 32 tiles is given as about 110 cycles,
+       where the reader's model of ``II`` 47, 3 stages and a 97-cycle setup
+       gives about 497. Neither was measured.
+     - low
+     - Left as an estimate in the specification.
+     - Locked bench rate; no run logs the margin.
+
+The reader found no fault in the warp reciprocal over every ``W`` (``dd -
+2^23`` within -21,788 to 21,789), in ``|X'|`` and ``|xs|``, the 8-bit block
+numbers, the fill queues of two words, the 50- and 98-beat ``depth_tready``
+figures, the register counts, the one-entry queue's admission (no deadlock),
+the pose storage, the outline arithmetic and its grid, and the snapshot
+timing.

@@ -158,7 +158,8 @@ The snapshot is complete at most 32 core cycles after the first beat is
 accepted: the request takes up to 3 ``hclk`` cycles to arrive, the
 acknowledge up to 2 more and then 3 core cycles to return, and the loaded
 snapshot settles for 8 core cycles before it is committed. Last, the port is
-low whenever the moment FIFO is full.
+low while the moment FIFO is full and a finished tile waits behind it, so with
+no tile taken by the engine it falls after 50 beats.
 
 So a frame whose first beat comes after every pixel of the frames before it
 has left, with ``ENABLE`` written to 1 more than 3 core cycles earlier, finds

@@ -148,15 +148,15 @@ valid samples:
      - 7 unsigned
    * - ``su``, ``sv``
      - ``u``, ``v``
-     - -448 to 448
+     - -128 to 128
      - 10 signed
    * - ``suu``, ``svv``
      - ``u^2``, ``v^2``
-     - 0 to 3,136
+     - 0 to 1,344
      - 12 unsigned
    * - ``suv``
      - ``u v``
-     - -3,136 to 3,136
+     - -512 to 512
      - 13 signed
    * - ``sd``
      - ``d``
@@ -430,8 +430,9 @@ previous committed snapshot is committed again for this frame (after a core
 reset, the registers' reset values), so the frame always gets a snapshot and
 never waits for one. The engine copies
 it into its own configuration when it starts the frame's first tile, that is
-when that tile reaches the engine and the previous frame's last tile has
-entered the loop. The accumulator does not accept a frame's first beat while a
+when that tile reaches the engine, the previous frame's last tile has
+retired, and the output queue is empty, so a frame's last tile always carries
+its own frame's configuration. The accumulator does not accept a frame's first beat while a
 pending snapshot has not been copied, so a snapshot is never overwritten
 before use. Each tile record to the homography buffer carries the warp's part
 of the engine's configuration, and the buffer keeps it with the row, so the
@@ -486,10 +487,13 @@ bank pair whose queue is full, so that the queue writes its head in that
 cycle. A block is marked valid only when all
 its 32 words are written. A beat with an error response is written as zero
 texels and sets the status flag ``AXI_ERR``. All reads use ID 0 and return in
-order. At most 16 bursts are outstanding. At a 64-cycle memory latency that
-carries 32 beats a round trip of about 67 cycles, which covers the 32 beats a
-tile needs in 64 cycles at unit scale, and no more, so the prefetch box must
-not fetch blocks that the tile does not use.
+order. At most 16 bursts are outstanding, 32 beats a round trip. A tile at
+unit scale needs 32 beats in 64 cycles, since its nine rows of taps always
+straddle a block row, so the fill keeps up only while the round trip stays
+within 64 cycles, and a round trip of 67 cycles would hold the rate near 955
+pixels per 1,000 cycles. The bench's memory has a 64-cycle latency, and the
+workload runs at 961.8. So the prefetch box must not fetch blocks that the
+tile does not use.
 
 At unit scale a tile row moves one block column a tile, so a new tile needs
 two new blocks when its footprint straddles a block row: 16 bursts, 32 beats
@@ -523,8 +527,11 @@ the largest whose box spans at most eight block columns and four block rows
 at any alignment: 57 x 25 texels for a tile and its seam bands.
 
 Frames alternate a parity bit in the tags. When the footprint stage starts a
-frame, it invalidates every entry tagged with that frame's parity, which
-belongs to the frame before last and is no longer read.
+frame, it first waits until no tile of that parity holds a slot and no request
+of that parity is in the cache's pipeline, and then invalidates every entry
+tagged with that parity. That frame is the one before last, and with frames
+of three tiles or fewer, which the footprint stage can overtake, the wait is
+what keeps it from losing its blocks.
 
 Warp lane
 ---------
@@ -539,7 +546,7 @@ neighbour's):
 
 - ``X = (h2 << 10) + h0 c' + h1 r`` and ``Y = (h5 << 10) + h3 c' + h4 r``
   (scale ``2^-20``), narrowed to ``X' = rne(X, 8)`` and ``Y' = rne(Y, 8)``;
-- ``W = 2^30 + h6 c' + h7 r``, which lies within ``2^30 +- 2^28``;
+- ``W = 2^30 + h6 c' + h7 r``, which lies in ``[2^30 - 2^28, 2^30 + 2^28)``;
 - the per-pixel reciprocal: ``i = (W - 3 * 2^28) >> 22`` (0 to 127),
   ``y0 = Tw[i]`` with ``Tw[i] = rne(2^53 / (3 * 2^28 + (i + 1/2) 2^22))``,
   ``dd = rne(2^54 - W y0, 30)``, ``y1 = rne(y0 dd, 23)``;
@@ -821,8 +828,9 @@ The run record "Area of release 1.1" counts the routed 1.1 netlist by unit,
 class and register. The 13,712 flops are 18.5% of the cells and 42.6% of the
 area, because a scan flop (``SDFHx1``, 0.3645 um2) is about six of the
 smallest NAND2. The warp lane holds 32.6% of the area, the solve engine 29.1%
-and the cache 15.0%. The layout added 7,874 cells and 789 um2: 3,761 repair
-buffers, 1,875 hold buffers, 1,327 clock tree cells and 392 port buffers.
+and the cache 15.0%. The layout added 7,874 cells and 789 um2, among them 3,761 repair
+buffers, 1,875 hold buffers, 1,327 clock tree cells, 501 cells rebuilt by
+repair and 392 port buffers.
 Synthesis itself left 12,426 buffers and inverters. The largest registers that
 stage or store rather than compute are the solve engine's output queue (768
 bits), the fill queues (768), the moment FIFO (552), the pose packets (576 and
@@ -959,6 +967,17 @@ own count is the measure of an RTL item. Every removed flop saves a further
        1.1
      - none
      - warp unit bench with stalls and a reset; locked bench
+   * - Warp reciprocal of four stages: the mapper holds ``W - 2^30`` and its
+       seed, looked up from the next ``W``
+     - 1,242, 176, 125 in the lane
+     - the column part of ``W`` is at most ``11 2^23`` and never wrapped in
+       its 28 bits, so the running sum gives the same bits for every pixel; a
+       pixel leaves one cycle earlier after its tile is taken, which no
+       handshake counts on
+     - the synthesis estimate went from +3 to -1 ps, on the reciprocal's
+       first products
+     - ``make warp-recip-sweep`` through the mapper's register pair over every
+       ``W``; warp unit bench; locked bench
    * - Outline at 52% of the 2.0 synthesis, about 3:2
      - the die and core shrink with the design (below)
      - layout only
@@ -996,9 +1015,6 @@ Examined and not taken
        outstanding bursts
      - each costs more logic than its registers, or the rate analysis needs
        the 16 bursts
-   * - A four-stage warp reciprocal with ``W`` and its seed registered in the
-       mapper
-     - about 175 registers, the largest item left; not built in this release
    * - The pixel port's skid register, a 10-entry pixel queue
      - inputs are captured at their pins and streams have skid buffers; the
        queue change costs a cycle of latency margin
@@ -1044,6 +1060,6 @@ macros' pins stay on grid, and 966 steps of 0.216 um in width), and with the
 high), 11.8% below 1.1's 34,422.8 um2. The macro rows keep their places
 against the edges: the cache's two pairs (99.3 um) under the texel read pins
 on the north edge and the homography buffer's three pairs (148.9 um) along the
-south edge, both flush with the east edge. The middle band between the rows
-is 52 um high. The unit regions are sized as before from each unit's
+south edge, both flush with the east edge. The middle band between the rows'
+halos is 52.1 um high. The unit regions are sized as before from each unit's
 synthesized area at one density.
