@@ -720,14 +720,15 @@ the centre of its region with a pipe on either side, and the configuration and
 moment FIFO stay out of it.
 
 The first synthesis gave about 67,600 cells rather than 52,000, so at 52% the
-core is 223 x 147 um (die 228 x 151 um, 1.51 wide over high). The outline was
-fixed at RTL freeze as the die box (0, 0) to (227.664, 151.2) um and the core
-box (2.16, 2.16) to (225.504, 149.04) um, a 2.16 um margin on every side. The
-core height is 68 steps of 2.16 um, so rows (0.27 um) and the macros' M4 pins
-(0.048 um) stay on grid at both edges. Later syntheses are placed into these
-boxes, and the floorplan check reports their utilization against the core. The warp lane
-(about 26,000 cells) and the texel cache (about 10,000) are over their
-estimates; the solve engine (about 19,700) is under its own. The regions guide
+1.x core was 223 x 147 um (die 227.664 x 151.2 um). Release 2.0 recovered
+area (Release 2.0: area recovery) and fixed a new outline at its RTL freeze
+from the 2.0 synthesis at 52%: the die box (0, 0) to (212.976, 142.56) um and
+the core box (2.16, 2.16) to (210.816, 140.4) um, a 2.16 um margin on every
+side. The core height is 64 steps of 2.16 um, so rows (0.27 um) and the
+macros' M4 pins (0.048 um) stay on grid at both edges. Later syntheses are
+placed into these boxes, and the floorplan check reports their utilization
+against the core. The warp lane (about 25,000 cells in 2.0) is still over its
+estimate (19,000); the solve engine (about 17,300) is under its own. The regions guide
 global placement only: each unit spreads in its region first, then the
 regions are lifted for timing-driven placement, because a fence keeps repair
 buffers of other units out and pushed them up to 117 um away.
