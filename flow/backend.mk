@@ -19,7 +19,8 @@ $(eval $(call backend_stage,4_1_cts,$(BUILD_DIR)/3_3_detail_place.odb,cts,$(CTS_
 $(eval $(call backend_stage,5_1_global_route,$(BUILD_DIR)/4_1_cts.odb,global_route,$(HOLD_REPAIR_OPTIONS)))
 $(eval $(call backend_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
 $(eval $(call backend_stage,5_3_clock_trim,$(BUILD_DIR)/5_2_detail_route.odb,clock_trim))
-$(eval $(call backend_stage,6_final,$(BUILD_DIR)/5_3_clock_trim.odb,finish))
+$(eval $(call backend_stage,5_4_port_hold,$(BUILD_DIR)/5_3_clock_trim.odb,port_hold))
+$(eval $(call backend_stage,6_final,$(BUILD_DIR)/5_4_port_hold.odb,finish))
 
 # The clock trim must stop when it leaves setup or hold under its floor: here a floor
 # of 1,000 ps, in a folder of its own.
@@ -32,8 +33,10 @@ clock-trim-case: $(BUILD_DIR)/5_2_detail_route.odb
 	  && test ! -e $(TRIM_CASE)/5_3_clock_trim.odb
 
 # Only the router gets more threads, and private keeps them from the stages before
-# it. The stage recipe expands $(PNR) late for this reason.
+# it. The stage recipe expands $(PNR) late for this reason. The port hold stage routes
+# too.
 $(BUILD_DIR)/5_2_detail_route.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/5_4_port_hold.odb: private PNR_THREADS = $(ROUTE_THREADS)
 
 # GDS of the final DEF
 $(eval $(call stage_key,6_final_gds,$(BUILD_DIR)/6_final.odb flow/merge_gds.py,$(shell klayout -v 2>/dev/null)))

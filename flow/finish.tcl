@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/corners.tcl
-open_stage 5_3_clock_trim
+open_stage 5_4_port_hold
 
 # Filler cells only, of both flavors, since a gap takes the implant of the cells
 # beside it. Decap cells placed after routing can break the spacing to wires that
