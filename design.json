@@ -79,7 +79,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure +cases=tests/cases/frames",
       "+test=holes",
       "+test=geometry",
       "+test=grid_limits",

@@ -325,17 +325,21 @@ def random_shift(rng, size=3.0):
     return rng.uniform(-size, size), rng.uniform(-size, size)
 
 
-def basic():
+def basic_frame():
     rng = random.Random(1)
     tiles_x, tiles_y = 16, 2
     image = Image(0x00080000, 0x240, 8 * tiles_x, 8 * tiles_y, rng)
     scene = Scene(64.0, 8.0, (0.8, 0.0005, 0.004), spheres=[(0.05, 0.0, 0.9, 0.06)])
     poses = row_poses(tiles_y, (-0.05, 0.04, 0.05), (0.002, 0.0004, 0.001),
                       (0.01, 0.01, 0.0), (0.0003, 0.0002, 0.0))
-    frames = [make_frame(tiles_x, tiles_y, image, scene, poses,
-                         note="Tilted background plane with a sphere in front.")]
+    return make_frame(tiles_x, tiles_y, image, scene, poses,
+                      note="Tilted background plane with a sphere in front."), image
+
+
+def basic():
+    frame_input, image = basic_frame()
     write_case("basic", "One small frame of a tilted plane and a sphere under a late pose.",
-               frames, [image])
+               [frame_input], [image])
 
 
 def workload():
@@ -848,10 +852,66 @@ def plane_limits():
     print("\n".join(lines))
 
 
+# Frame boundaries
+
+# Frame 0 is the frame of basic, so the run of these frames can take the place of basic's.
+FRAME_GRIDS = [(16, 2), (1, 2), (1, 1), (8, 2), (1, 3), (2, 1), (16, 1), (1, 1), (3, 1),
+               (8, 2), (1, 2), (1, 1), (16, 1), (1, 3), (1, 1)]
+
+
+def foreign_pixels(result, other, memory):
+    """Pixels of a frame that change when its tiles sample the other frame's source."""
+    config = dict(result["config"])
+    for key in ("src_base", "src_stride", "tiles_x", "tiles_y", "seam"):
+        config[key] = other["config"][key]
+    pixels = frame.warp_frame(result["homographies"], config, memory)
+    return sum(seen != want for seen, want in zip(pixels, result["pixels"]))
+
+
+def frames(folder="frames/basic"):
+    """Wide frames, each followed by a frame one tile wide and a frame of one to three tiles.
+
+    Every frame has its own source image and layout. A frame must give other pixels with
+    the source of any frame up to two away, because the frame two on shares its cache tag
+    parity and the next frame's configuration is the one that its last row could take.
+    """
+    rng = random.Random(11)
+    first, first_image = basic_frame()
+    images, frames_in = [first_image], [first]
+    base = (first_image.end() + 0xFFF) & ~0xFFF
+    for k, (tiles_x, tiles_y) in enumerate(FRAME_GRIDS[1:], 1):
+        stride = 32 * tiles_x + 32 * (k % 3)
+        image = Image(base, stride, 8 * tiles_x, 8 * tiles_y, rng)
+        base = ((image.end() + 0xFFF) & ~0xFFF) + 0x20 * k
+        images.append(image)
+        # A sphere on a tile or two would leave a frame with every tile marked.
+        scene = random_scene(tiles_x, tiles_y, rng, spheres=int(tiles_x * tiles_y > 3))
+        rho = scene.mean(image.width, image.height)
+        shift = (rng.uniform(-1.5, 1.5), rng.uniform(-1.0, 1.0))
+        frames_in.append(make_frame(tiles_x, tiles_y, image, scene,
+                                    aimed_poses(tiles_y, shift, rho, rng), seam=1 + k % 3,
+                                    note=f"Source at {image.base:08x} with stride "
+                                         f"{stride:x}."))
+    results = write_case(folder, "Wide frames, each followed by a frame one tile wide and a "
+                         "small frame, every one with its own source image.", frames_in, images)
+    memory = texel_memory(images)
+    lines = []
+    for k, result in enumerate(results):
+        counts = [foreign_pixels(result, results[j], memory) for j in (k - 2, k - 1, k + 1, k + 2)
+                  if 0 <= j < len(results)]
+        if min(counts) < 16:
+            raise SystemExit(f"{folder}: frame {k} changes only {min(counts)} pixels with the "
+                             "source of a frame up to two away")
+        lines.append(f"frame {k}: at least {min(counts)} of its {len(result['pixels'])} pixels "
+                     "change with the source of a frame up to two away.")
+    with open(os.path.join(CASES, folder, "README"), "a") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 BUILDERS = {"basic": basic, "workload": workload, "holes": holes, "seams": seams,
             "grid_limits": grid_limits, "footprint": footprint, "axi_err": axi_err,
             "pose_drop": pose_drop, "reset": reset, "booth": booth,
-            "plane_limits": plane_limits, "base_bits": base_bits}
+            "plane_limits": plane_limits, "base_bits": base_bits, "frames": frames}
 
 
 def main(names):

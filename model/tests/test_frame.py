@@ -444,6 +444,9 @@ class CaseFileTest(unittest.TestCase):
     def test_every_base_bit_set(self):
         self.assertEqual(unset_base_bits(CASES), [])
 
+    def test_frames(self):
+        self.check_case("frames/basic")
+
 
 def unset_base_bits(root):
     """Address bits of SRC_BASE (5 to 31) that no frame of any case under root sets."""
@@ -460,7 +463,7 @@ def unset_base_bits(root):
 # Slope limit
 
 ALL_CASES = ["basic", "workload", "holes", "seams", "grid_limits", "footprint", "axi_err",
-             "pose_drop", "reset", "booth", "plane_limits"]
+             "pose_drop", "reset", "booth", "plane_limits", "frames/basic"]
 
 
 def run_case(name, limit=True):
