@@ -84,7 +84,7 @@ equiv-final: $(BUILD_DIR)/6_final.odb
 	$(EQUIV) $(BUILD_DIR)/6_final.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/equiv_final
 
 # Equivalence must refuse a reference that reads past the end of an array (the
-# moment FIFO cut to three entries), fail when its budget runs out, with every point
+# moment FIFO's pointers widened past its two entries), fail when its budget runs out, with every point
 # undecided or, if that comes before they are collected, none counted, and fail on a
 # netlist whose pix_tvalid driver is inverted.
 EQUIV_CASES := $(BUILD_DIR)/equiv_cases
