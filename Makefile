@@ -301,7 +301,7 @@ own-checks: $(OWN_CHECKS)
 signoff: signoff-command own-checks
 .PHONY: own-checks signoff-command $(OWN_CHECKS)
 
-TEST_STEPS += large-bound warp-bound
+TEST_STEPS += large-bound mark-bound warp-bound
 
 # the footprint stage's boxes in clamped blocks: every point value passes, and a
 # box field one bit short must fail

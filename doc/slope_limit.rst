@@ -179,3 +179,21 @@ The directed mutants of the change (``tests/cases/slope_mutants``) run
 against the RTL with ``make slope-mutants``, and ``make large-bound`` shows
 the one that removes the quotient register's overflow flag equivalent on
 every 16-bit tile.
+
+Two more mutants survive every run, and ``make mark-bound`` shows them
+invisible at the ports (``model/slope_mark.py``, with its tests in
+``model/tests/test_slope_mark.py``). One drops the mark's reset, the other the
+``execute4_q`` gate of a pipe's overflow flag. The check runs the generated
+loop and row setup words of one, two and three pipes with every data value
+replaced by one bit that tells whether it may differ from the design's, over
+every order of loop iterations, row setups, idle cycles and core resets that
+the sequencer allows, and fails if such a value is captured for a tile in a
+valid stage. It rests on a few RTL facts that it checks by text: the mark is
+read only by the predicate and is cleared by ``lim_clr`` in any stage, the
+``lim_en``, ``sat_en`` and ``lim_clr`` fields act whatever the stage
+validity, writes, captures and slot writes are dropped for an empty stage,
+a stage register keeps its last operation, and a reset ends in the sequencer's
+idle state with no row open, so the row setup runs before the first tile.
+Moving one predicated operation ahead of the first tile's ``lim_clr``, or one
+``sat_en`` to five words after a predicated operation of its pipe, makes the
+check fail for each pipe count.

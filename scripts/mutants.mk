@@ -11,7 +11,7 @@ MUTANT_CASE_DIR := $(MUTANT_DIR)/cases
 MUTANT_BUILD_JOBS ?= 1
 MUTANT_RUN_SECONDS ?= 300
 
-.PHONY: slope-mutants slope-mutants-case large-bound large-search
+.PHONY: slope-mutants slope-mutants-case large-bound large-search mark-bound
 
 # The copies are made again only when a tracked file of the trees changes.
 $(MUTANT_DIR)/src.key: $(MUTANT_TRACKED) FORCE
@@ -158,3 +158,15 @@ large-search:
 	  || { tail -5 $(LARGE_DIR)/large_search.log; exit 1; }
 	grep -E '^ *(tiles|large, numerators|mutant differs):' $(LARGE_DIR)/large_search.log
 	grep -qx '  mutant differs: 0' $(LARGE_DIR)/large_search.log
+
+# mark_without_reset and saturation_without_execute: no capture of a valid stage can
+# differ on the generated microcode, and the same search fails on moved words
+MARK_DIR := build/slope_mark
+
+mark-bound:
+	@mkdir -p $(MARK_DIR)
+	PYTHONPATH=. python3 -m model.slope_mark > $(MARK_DIR)/mark_bound.log 2>&1 \
+	  || { cat $(MARK_DIR)/mark_bound.log; exit 1; }
+	cat $(MARK_DIR)/mark_bound.log
+	test $$(grep -c ': invisible, ' $(MARK_DIR)/mark_bound.log) -eq 6
+	python3 -m unittest model.tests.test_slope_mark
