@@ -400,8 +400,8 @@ documents did not state.
      - The footprint stage already waits, before it starts a frame, until no
        tile of that parity holds a slot and no request of that parity is in
        the cache's pipeline. The specification now states the wait.
-     - Bench run with tiny frames of distinct images (see the runs of
-       ``tb/README.rst``).
+     - ``+test=backpressure`` on ``tests/cases/frames``, which a copy
+       without the wait fails (66 to 80 wrong pixels in three frames).
    * - F2
      - ``tiles_x = 1``: the frame's last tile waits in the single queue entry
        while the engine copies the next frame's snapshot, so its record would
@@ -409,7 +409,9 @@ documents did not state.
      - high
      - The engine copies a snapshot only with the output queue empty; the
        specification said "entered the loop" and now states the rule.
-     - Bench run with one-tile-wide frames of distinct source bases.
+     - ``+test=backpressure`` on ``tests/cases/frames``, whose frames one
+       tile wide have their own source bases; a copy without the rule fails
+       13 of 15 frames.
    * - F3
      - ``xs_n - xs`` reaches 711,334, which 20 bits can't hold: at seam 1,
        column 7, with ``h2`` of 2^23 - 1 and -2^23 in the two homographies, a

@@ -221,3 +221,23 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 
      - clean
      - 32,805 core, 11,733 cells
+   * - `Release 2.0: trial layouts <recovery_layouts.rst>`_, cell set,
+       synthesis effort, virtual repair and each RTL round, one layout each
+     - ``dc27508`` to ``54c18bc``
+     - GDS; sign-off of ``m4`` and of DRC, LVS and routing on ``xp5``
+     - 17.6 to 32.2 (flow)
+     - 0
+     - 1.8 to 8.5 (flow); 0.5 (``m4``, sign-off)
+     - 1 to 60 tracks after repair
+     - clean
+     - 28,845 core, 9,311.8 to 10,902.5 cells
+   * - `Release 2.0 <release_2_0.rst>`_, the frozen RTL on the 2.0 outline,
+       whole sign-off with the record and every own check
+     - ``8e2284a``
+     - GDS, whole sign-off of ``rpu`` and own checks
+     - 36.5
+     - 0
+     - 8.1
+     - 60 tracks on 60 edges
+     - clean
+     - 28,845 core, 9,312 cells

@@ -74,6 +74,18 @@ Runs
      - 66,887
      - 9,445.1
      - +24.7, +8.0
+   * - ``m5``
+     - ``54c18bc``: the four-stage warp reciprocal
+     - 59,063, 11,359, 14,683.9, -1
+     - 65,455
+     - 9,311.8
+     - +26.7, +5.7
+   * - ``build/rpu``
+     - ``8e2284a``: RTL freeze, with the port hold stage (``3bf0550``)
+     - the same netlist
+     - 65,455
+     - 9,311.8
+     - +26.7, +5.7 (sign-off +36.5, +8.1)
 
 Every trial routed with no violation of the router.
 
@@ -114,8 +126,13 @@ recovery). The warp lane's changes raised the synthesized cells by about
 freed slack on faster multipliers, while the area fell slightly. The new
 outline took 582 cells off ``m3``, mostly repair buffers on shorter wires.
 
-``m4`` misses the cell goal by 135 (66,887 against 66,752) and meets the area
-goal with 1,114 um2 to spare. Its hold buffers are 426 at SRAM inputs
+``m4`` missed the cell goal by 135 (66,887 against 66,752) and met the area
+goal with 1,114 um2 to spare. Its sign-off (``build/signoff/m4``, a copy of the
+configuration pointed at the folder) passed every check but the cell goal and
+the record, with hold at FF of only 0.5 ps, which the port hold stage
+addresses (run record "Release 2.0"). The four-stage reciprocal took 1,432
+placed cells more off (``m5``), and the 2.0 layout in ``build/rpu`` is the same
+DEF as ``m5`` with the port hold stage, which found nothing to do. Its hold buffers are 426 at SRAM inputs
 (bare slack -14.1 ps, the SRAM's own hold time), 532 on scan links (bare
 +5.3 ps, under the margins of 10 and 14 ps), 373 at ports (bare -18.0 ps)
 and 165 between registers (``make hold-classes``).
