@@ -296,7 +296,8 @@ clean:
 # make -k signoff: the sign-off command and the project's own checks of the final
 # layout and its hand-off views, each run even when another fails
 OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \
-  handoff handoff-read handoff-read-case handoff-compare handoff-compare-case clock-trim-case
+  handoff handoff-read handoff-read-case handoff-compare handoff-compare-case clock-trim-case \
+  hold-classes hold-classes-case
 own-checks: $(OWN_CHECKS)
 signoff: signoff-command own-checks
 .PHONY: own-checks signoff-command $(OWN_CHECKS)
