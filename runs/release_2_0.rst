@@ -188,6 +188,22 @@ puts a delay cell in front of each register input behind an input port with
 under 10 ps. On the 2.0 layout it found none under 10 ps, and sign-off read
 8.1 ps of hold, on a cache-to-pixel-port path inside the block.
 
+Hand-off views
+--------------
+
+``make handoff handoff-read handoff-compare`` passed with their bad cases. The
+flat read of the handed-off netlist, SPEF and per-corner SDC, with the top's
+``BUFx2`` drivers, gives hold of 9.43 ps at FF and setup of 26.71 ps at SS,
+against sign-off's 8.1 and 36.5 ps. Both flat figures are those of the flow's
+own final report on the same database (hold 9.4 ps in the port hold stage's
+FF session, setup 26.7 ps), so the gap is the extraction: the hand-off SPEF
+is the layout tool's, and sign-off extracts and derates on its own. The worst
+flat input path has 12.22 ps of hold (``scan_in[5]`` into the pose port) and
+80.42 ps of setup. The port budgets' reference is the mean clock arrival at
+the port registers, recorded in each corner's SDC, so it no longer depends on
+which register sits nearest the mean (run record "Reference of the hand-off
+port budgets").
+
 What was not run
 ----------------
 
