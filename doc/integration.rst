@@ -4,51 +4,144 @@ Integration notes
 ``rpu`` is one flat hard block with two clock domains, and the chip carries two
 copies of it, one per eye. These notes are for the team that places and times
 it at the top level. The ports, registers and reset behaviour are in the
-interface document. The figures below come from the final sign-off of commit
-``9c3cba1`` (``make -k signoff``, ``runs/signoff.csv``), or from the make
-target that each table names, run on the same layout at that commit, so they
-can be renewed with the same commands.
+interface document. The figures below come from the sign-off run of the
+release 2.0 layout, built from the RTL and flow of commit ``8e2284a`` and
+recorded with ``make -k signoff SIGNOFF_FLAGS=--record`` (``runs/signoff.csv``),
+or from the make target that each table names, run on the same layout, so
+they can be renewed with the same commands. The views of release 1.1 and 1.0
+are built from their tags, ``v1.1`` and ``v1.0``.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes nothing at the pins: the same ports, pin shapes, pin
-order, outline and clock tree, with every 1.0 cell in its place (the
-``frozen`` check of its sign-off). ``make handoff`` on its layout writes the
-same views into ``build/rpu_eco1/handoff/``, and a top integrated with 1.0
-takes them unchanged in form. ``make eco-handoff-arcs`` compares the first
-entry of every arc's table in the two sets of timing models. From the release
-run of ``8faf511``:
+Release 2.0 takes area out of the block without a change of function, and the
+top sees it mainly as a smaller outline. The ports are the same 451 signal
+pins, with the same names, directions, edges and layers, and the same 33 pins
+have no arc in the timing models. The handshake timings that move are listed
+in the specification (Release 2.0: area recovery, Timing that moves at the
+ports).
+
+The die is 212.976 um wide and 142.56 um high (1.x: 227.664 x 151.2 um), and
+the core runs from (2.16, 2.16) to (210.816, 140.4) um. A top floorplanned for
+1.x gains 14.688 um in x and 8.64 um in y at each copy.
+
+Every interface keeps its part of its edge (see Placement below), but the pins
+were placed again on the shorter edges, so they move along the edge and the
+order within an interface is not kept. Measured between the two releases'
+abstracts, 270 of the 451 pins moved by 10 um or less and 430 by 20 um or
+less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Count
+     - Median move (um)
+     - Largest move (um)
+   * - ``core_clk``, ``core_rst_n``
+     - South
+     - 2
+     - 2.1
+     - 2.1 (``core_clk``)
+   * - Depth stream
+     - North
+     - 68
+     - 3.6
+     - 9.0 (``depth_tvalid``)
+   * - Texel read master
+     - North
+     - 180
+     - 12.9
+     - 29.3 (``tex_rdata[66]``)
+   * - AHB-Lite slave, ``hclk``, ``hresetn``
+     - West
+     - 95
+     - 9.4
+     - 17.1 (``hresp``), and 65.4 for the unused ``hprot`` inputs
+   * - Pose stream
+     - West
+     - 36
+     - 4.1
+     - 10.7 (``pose_data[4]``)
+   * - Scan
+     - West
+     - 34
+     - 11.6
+     - 33.2 (``scan_in[11]`` to ``scan_in[14]``)
+   * - Pixel stream
+     - East
+     - 36
+     - 9.6
+     - 19.1 (``pix_tlast``)
+
+The supply stripes keep their width, pitch and x positions, so the stripe of
+each net nearest the east edge is gone (19 ``VDD`` and 20 ``VSS`` stripes, 1.x:
+20 and 21), and they are 8.64 um shorter.
+
+The timing models were compared arc by arc with ``python3
+scripts/handoff_arcs.py``, which reads the first entry of every arc's table
+from two models. Both releases' models hold the same 1,676 arcs at each
+corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Arc of the timing model
-     - SS, 1.0 to 1.1
-     - FF, 1.0 to 1.1
-   * - ``pose_data[0]`` to ``pose_data[5]`` setup
-     - up to 28.7 ps longer (``pose_data[5]``: -175.4 to -146.6 ps)
-     - up to 13.1 ps longer
-   * - ``pose_data[0]`` to ``pose_data[5]`` hold
-     - up to 25.3 ps shorter (``pose_data[5]``: 283.2 to 257.8 ps)
-     - up to 11.6 ps shorter
-   * - ``scan_out[8]`` clock to output
-     - 551.2 to 567.9 ps
-     - 300.8 to 308.4 ps
-   * - ``core_clk`` longest tree path, minimum pulse width
-     - within 0.34 ps
-     - within 0.16 ps
-   * - Every other port arc
-     - within 0.58 ps
-     - within 0.24 ps
+     - SS, 1.1 to 2.0
+     - FF, 1.1 to 2.0
+   * - ``core_clk`` tree paths, rising edge
+     - earliest 311.40 to 284.48 ps, latest 360.05 to 324.53 ps
+     - earliest 182.52 to 168.19 ps, latest 213.10 to 194.75 ps
+   * - ``core_clk`` input setup
+     - up to 119.5 ps longer (``core_rst_n``: -242.3 to -122.8 ps), other
+       inputs up to 109.3 ps (``scan_in[7]``: -146.5 to -37.2 ps), at most
+       0.9 ps shorter
+     - up to 57.4 ps longer (``core_rst_n``), other inputs up to 45.4 ps
+       (``tex_arready``), at most 1.3 ps shorter
+   * - ``core_clk`` input hold
+     - up to 103.8 ps shorter (``scan_in[7]``: 234.1 to 130.3 ps), at most
+       9.5 ps longer
+     - up to 38.4 ps shorter (``tex_rdata[66]``), at most 1.7 ps longer
+   * - ``core_clk`` clock to output
+     - up to 89.8 ps shorter (``pose_ready``: 563.9 to 474.1 ps), at most
+       21.0 ps longer (``tex_araddr[16]``)
+     - up to 46.1 ps shorter (``pose_ready``), at most 3.9 ps longer
+   * - ``hclk`` minimum period
+     - 1,122.5 to 928.2 ps
+     - 578.0 to 488.0 ps
+   * - ``hclk`` port arcs
+     - within 50.8 ps (``hsel`` setup)
+     - within 23.9 ps (``hsel`` setup)
+   * - Every other arc (tree paths of ``hclk``, pulse widths, ``core_clk``
+       minimum period)
+     - within 7.4 ps
+     - within 4.9 ps
 
-The six pose-port arcs come from the hold buffers of the ECO's port step,
-each in front of one ``pin_word_q`` register. The pose inputs keep a budget
-of 424 ps of the 941 ps period, so the longer setup leaves the top ample
-margin, and the top gains hold margin at those six pins. The ECO's six flops
-joined chains 8 and 9 and sit on existing clock leaves. Which path sets the
-longer ``scan_out[8]`` arc was not traced. A top that
-balanced its tree to 1.0's latency can keep it.
+The models' arcs count from the block's clock pins, and the ``core_clk`` tree
+is 27 to 36 ps shorter at SS. The port registers therefore
+see their clock earlier, so 497 of the 498 ``core_clk`` input setup arcs at SS
+are longer and all but two hold arcs are shorter. The spread beyond that
+follows the new placement of the port registers and their paths, which were
+not traced one by one. The ``hclk`` minimum period stays far below the 2,500 ps
+period. A top that timed the block with 1.1's models must take the 2.0 models,
+and a top that balanced its tree to 1.1's latency must balance it again to the
+references below. For ``core_clk`` at SS they are 32.0 ps (early) and 35.7 ps
+(late) before 1.1's, which were 311.5 and 364.2 ps.
+
+The port budgets themselves are unchanged, but the constraints that carry
+them are handed off in a new form. Release 1.1 handed off one file,
+``rpu.sdc``, written at SS, whose port delays counted from the clock pin of one
+register (``-reference_pin``). Release 2.0 hands off one file per corner,
+``rpu_slow.sdc`` and ``rpu_fast.sdc``. Their delays are plain numbers from the
+clock edge, the corner's reference plus the budget, and the reference stands
+in record lines at the top of each file, as at FF::
+
+   # port_reference core_clk fast registers 364 early 170.0037 late 197.9710
+   # port_reference hclk fast registers 207 early 32.0134 late 37.4547
+
+A top reads the file of the corner that it times. The run record "Reference of
+the hand-off port budgets" gives the reason for the change.
 
 Hand-off views
 --------------
@@ -96,7 +189,7 @@ holds at 0.
 Placement
 ---------
 
-The block is 227.664 um wide and 151.2 um high. Each interface has its pins
+The block is 212.976 um wide and 142.56 um high. Each interface has its pins
 on the edge that faces its neighbour, as thin shapes on the die edge.
 
 .. list-table::
@@ -134,10 +227,11 @@ With the platform's tracks, an unmirrored copy goes at an x that is a multiple
 of 0.048 um and a copy mirrored about the y axis (``MY``) at 0.024 um past
 one. Every copy needs a y that is a multiple of 0.048 um for its M4 pins.
 ``place_macro`` snaps both, as in our check below, where the
-right-hand copy went to x = 257.688 um.
+left-hand copy went to (10.032, 10.032) um and the mirrored right-hand copy to
+x = 243.000 um.
 
 The supply pins are vertical M9 stripes, 1.6 um wide at a pitch of 10.8 um,
-20 for ``VDD`` and 21 for ``VSS``, running from y = 2.151 um to 149.049 um.
+19 for ``VDD`` and 20 for ``VSS``, running from y = 2.151 um to 140.409 um.
 They stop short of the die edge, so the top reaches them from above, through
 V9 from the pad layer or its bumps, and should land on every stripe.
 
@@ -151,7 +245,7 @@ each corner and writes into that corner's SDC as a number: the early mean for
 the minimum delays and the late mean for the maximum ones. With the top's own
 flops clocked that much after the block's clock pin, the port budgets below
 hold as the block used them. For example, at SS the register that drives
-``depth_tdata`` should see its clock edge 311.5 to 364.2 ps after the edge at
+``depth_tdata`` should see its clock edge 279.5 to 328.5 ps after the edge at
 the block's ``core_clk`` pin.
 
 .. list-table::
@@ -162,31 +256,37 @@ the block's ``core_clk`` pin.
      - ``core_clk`` FF
      - ``hclk`` SS
      - ``hclk`` FF
-   * - Mean insertion delay at the registers
-     - 360.0
-     - 212.0
-     - 84.9
-     - 48.3
+   * - Mean insertion delay at the port registers
+     - 319.6
+     - 191.6
+     - 71.7
+     - 41.7
    * - Port budgets' reference, early and late
-     - 311.5, 364.2
-     - 186.3, 216.0
-     - 56.1, 66.4
-     - 35.1, 41.1
+     - 279.5, 328.5
+     - 170.0, 198.0
+     - 52.0, 61.6
+     - 32.0, 37.5
    * - Model's clock tree path, earliest to latest
-     - 311.4 to 360.0
-     - 182.5 to 213.0
-     - 57.8 to 63.9
-     - 36.3 to 39.9
+     - 284.5 to 324.5
+     - 168.2 to 194.8
+     - 53.7 to 60.1
+     - 32.8 to 36.8
 
-The mean insertion delays come from the final sign-off (figures
-``clock_arrival_*``), the references from ``make handoff`` (366 ``core_clk``
+The mean insertion delays come from the sign-off run (figures
+``clock_arrival_*``), the references from ``make handoff`` (364 ``core_clk``
 and 207 ``hclk`` port registers), and the models' tree paths from ``make
-handoff-read``.
-The earliest ``core_clk`` arrival in the block is an SRAM's clock pin and the
-latest is a register of the solver's register file. Sign-off measured 8.7 ps
-of skew among the registers on port paths and 28.8 ps over the whole tree.
-Over the 13,463 ``core_clk`` registers alone, ``make targets`` gives 25.3 ps
-at SS (374.6 to 399.9 ps).
+handoff-read``. Sign-off measures in its own session, with the block's own
+driver on the clock pins and its own extraction, so its means differ from the
+references. The run record
+"Reference of the hand-off port budgets" works through the difference on one
+path.
+
+Sign-off measured 7.0 ps of skew among the registers on port paths and 20.3
+ps over the whole tree. Over the 11,116 ``core_clk`` registers alone, ``make
+targets`` gives 20.2 ps at SS (336.4 to 356.6 ps), and the ten SRAM clock pins
+arrive at 332.9 to 358.7 ps, so the latest ``core_clk`` arrival in the block
+is an SRAM's clock pin. Which pins set the models' earliest and latest tree
+paths was not traced.
 
 Interface budgets
 -----------------
@@ -211,32 +311,32 @@ hand-off SPEF and a ``BUFx2`` on every input (``make handoff-budgets``).
      - ``core_clk``
      - 376
      - 376
-     - 152.1, 289.4
-     - 24.7, 41.6
+     - 152.0, 257.3
+     - 22.1, 54.4
    * - Texel read master
      - ``core_clk``
      - 470
      - 470
-     - 129.4, 137.4
-     - 12.5, 34.1
+     - 92.1, 157.8
+     - 22.7, 37.8
    * - Pose stream
      - ``core_clk``
      - 424
      - 424
-     - 69.2, 172.8
-     - 15.7, 75.6
+     - 80.4, 234.8
+     - 12.8, 50.0
    * - Pixel stream
      - ``core_clk``
      - 330
      - 330
-     - 153.5, 346.0
-     - 16.5, 26.2
+     - 131.4, 316.7
+     - 26.5, 32.4
    * - AHB-Lite slave
      - ``hclk``
      - 1250
      - 1250
-     - 904.4, 952.6
-     - 16.1, 56.0
+     - 863.3, 953.8
+     - 18.1, 58.2
    * - Scan
      - either
      - 20% of the period
@@ -246,12 +346,17 @@ hand-off SPEF and a ``BUFx2`` on every input (``make handoff-budgets``).
 
 Every minimum delay is 0, and the ports are timed with a ``BUFx2`` driver and
 10 fF of load. The top can spend the setup slack on its own wires. The hold
-slack on the inputs is only 12.5 to 24.7 ps at FF, so a register of the top
+slack on the inputs is only 12.8 to 26.5 ps at FF, so a register of the top
 that sends to the block must not be clocked that much earlier than the
-reference above. A driver stronger than ``BUFx2`` leaves less. Timed flat
-from the hand-off views with the same drivers (``make handoff-read``), the
-block keeps 10.07 ps of hold at FF in 1.0 and 10.09 ps in 1.1, on a path
-inside the block.
+reference above. A driver stronger than ``BUFx2`` leaves less. The scan
+inputs are not in this report. In the flat read below, the worst hold on any
+input is 12.22 ps at FF, on ``scan_in[5]``.
+
+Timed flat from the hand-off views with the same drivers (``make
+handoff-read``), the block keeps 26.71 ps of setup at SS and 9.43 ps of hold
+at FF (sign-off: 36.5 ps and 8.1 ps). The worst hold is on a path inside the
+block, and the worst setup paths from an input and to an output keep 80.42 ps
+(``pose_valid``) and 157.77 ps (``tex_arvalid``).
 
 Clocks and resets
 -----------------
@@ -283,8 +388,8 @@ Power
 The block may drop at most 2% of the supply on each rail inside itself, and
 the top's own drop comes on top, so the chip's budget must leave the block
 its 2%. Sign-off fed each rail at every M9 pin stripe over its full length,
-with each SRAM taken at 2.0 mW, and measured 0.66% on ``VDD`` (4.6 mV) and
-0.74% on ``VSS`` (5.2 mV). A top that feeds the stripes at a few bumps only
+with each SRAM taken at 2.0 mW, and measured 0.49% on ``VDD`` (3.4 mV) and
+0.54% on ``VSS`` (3.8 mV). A top that feeds the stripes at a few bumps only
 will see more, since M9 is thin.
 
 .. list-table::
@@ -295,19 +400,19 @@ will see more, since M9 is thin.
      - SRAMs
      - Run
    * - Workload at TT, whole run
-     - 21.9
+     - 17.4
      - 45.9
-     - final sign-off (``power_mw`` 67.8)
+     - sign-off (``power_mw`` 63.3)
    * - Full load at TT
-     - 24.9
+     - 19.9
      - 29.9
      - ``make idle-ratio``
    * - Idle at TT, clocks running
-     - 0.72
+     - 0.54
      - 1.29
      - ``make idle-ratio``
    * - Idle at SS (0.63 V, 100 C), clocks running
-     - 1.04
+     - 0.82
      - 1.29
      - ``make idle-ratio``
 
@@ -316,7 +421,7 @@ the ten for the drop analysis, and the idle-ratio figures take the SRAMs from
 their Liberty view alone.
 
 Idle standard-cell power is held to 15% of full load, and is judged at SS
-(5.18%) rather than at TT (2.90%), because leakage is largest there. The idle
+(5.11%) rather than at TT (2.69%), because leakage is largest there. The idle
 ratio script and how the top runs it are described in its own document.
 
 The SRAM's typical view
@@ -334,7 +439,7 @@ What was read
 
 ``make handoff-read`` reads each view once in the tool that a top would use,
 and ``make handoff-compare`` compares the models' port arcs with the block's
-own timing. The hand-off views record has the figures.
+own timing. Their logs hold the figures, and the table gives the main ones.
 
 .. list-table::
    :header-rows: 1
@@ -344,23 +449,28 @@ own timing. The hand-off views record has the figures.
      - Checked
    * - ``rpu.lef``
      - the layout tool (OpenROAD commands)
-     - size against the outline, pins against the netlist's ports, pin
-       layers and edges, two copies placed, one mirrored, pins on tracks
+     - size against the outline, 451 pins against the netlist's ports, pin
+       layers and edges, two copies placed, one mirrored, all 902 pin shapes
+       on tracks
    * - ``rpu.gds``
      - KLayout
      - one top cell ``rpu``, its box against the abstract, M1 to M9 and V1 to
-       V8 drawn, a label for every pin, ten SRAM instances
+       V8 drawn, a label for each of the 453 pins, ten SRAM instances
    * - ``rpu.v``, ``rpu.spef``, ``rpu_slow.sdc``, ``rpu_fast.sdc``
      - the layout tool's timer, flat, each corner
      - links, every loaded net annotated, no constraint matching nothing,
        port delays from the recorded reference and no register, the
        reference against the port registers' arrival, setup met at SS and
-       hold at FF with the top's drivers
+       hold at FF with the top's drivers (26.71 and 9.43 ps)
    * - ``rpu_slow.lib``, ``rpu_fast.lib``
      - the layout tool's timer, each at its own corner, in a top of two
        copies
      - pins against the abstract, clock tree paths, 17 ports of each copy
        timed, the fast model faster than the slow one, port arcs within 2 ps
-       of the block's
+       of the block's (0.80 ps at most at SS, 0.38 ps at FF)
 
-``rpu_shift.sdc`` was not read at a top, and no top was routed to the pins.
+Each read must also turn down a copy with one view spoiled, which ``make
+handoff-read-case`` (six copies) and ``make handoff-compare-case`` (a slow
+model with its setup and hold arcs exchanged, 18 arcs refused) did on the 2.0
+views. ``rpu_shift.sdc`` was not read at a top, and no top was routed to the
+pins.
