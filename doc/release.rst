@@ -1,6 +1,96 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of ``rpu`` has the function of release 1.1, now built from the
+RTL with the slope limit folded in, in less area and on a new outline. Every
+port carries the same values in the same order. The die is 212.976 x 142.56
+um (1.1: 227.664 x 151.2 um), with the pins on the same edges and layers.
+The sign-off of its layout (``runs/release_2_0.rst``) gave SIGNOFF PASS with
+28 checks and every goal, and every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 2.0
+   * - Placed cells
+     - 74,169
+     - 65,455
+   * - Standard-cell area
+     - 11,732.8 um2
+     - 9,311.8 um2
+   * - Die area
+     - 34,422.8 um2
+     - 30,361.9 um2
+   * - Setup at SS, hold at FF
+     - +25.9 ps, +8.8 ps
+     - +36.5 ps, +8.1 ps
+   * - Power on the workload
+     - 67.82 mW
+     - 63.30 mW
+   * - Idle ratio at SS
+     - 5.19%
+     - 5.11%
+
+The release commit is the one tagged ``v2.0``. From a clean checkout of it,
+``make -k signoff SIGNOFF_FLAGS=--release`` rebuilds the layout and runs the
+sign-off and every own check; the run record gives the result.
+
+The recovery items, each described in the specification (Release 2.0: area
+recovery):
+
+- The 0.5 and 0.67 drives and the HB delay cells in synthesis and repair,
+  synthesis at high effort with the LEF read, and timing-driven placement
+  without its kept virtual repair.
+- The solve engine's output queue of one entry with two pipes, and the
+  microcode ROM read behind a registered address.
+- A clock gate for each pose word in place of hold multiplexers, and no skid
+  buffer at the pose port.
+- A moment FIFO of two records written by the tile's last beat.
+- Footprint boxes as clamped block numbers, fill queues of two words with a
+  narrower stall rule, burst records a block and a job queue of four.
+- The warp lane's reciprocal and projection products in only the bits that
+  reach a result, the reciprocal in four stages, the pending queue merged into
+  the pixel queue, and the second tap as a step.
+- A port hold stage that times the routed layout at FF as sign-off does.
+- The outline at 52% of the 2.0 synthesis.
+
+Handshake timing moves where the interface leaves it free: ``depth_tready``
+falls after 50 beats when nothing is taken (98 in 1.1), ``pose_ready`` falls
+after the held packet's twelfth word, read bursts can go out in another order
+where the warp's demand fetch replaces a pinned block, and a pixel leaves one
+cycle earlier after its tile is taken. The hand-off views count the port
+budgets from the measured mean clock arrival at the port registers, one SDC a
+corner (``doc/integration.rst``).
+
+Releases 1.1 and 1.0 are tagged ``v1.1`` and ``v1.0``. A clean checkout of
+``v1.1`` rebuilds the 1.1 layout with ``make eco``, and one of ``v1.0`` the 1.0
+layout with ``make final``; one run of each gave the DEF of its release record
+(md5 ``ff869fb4`` and ``778d397d``).
+
+Open in 2.0:
+
+- The 1.1 limit on homography saturation stands: a full tile inside the
+  accuracy envelope can still saturate the homography entries when the camera
+  passes within the translation of its plane (Release 1.1 below).
+- Two mutants of the sign-off draw are explained, not caught: the alpha bit
+  of a texel, which no output reads, and an inverted clock on one pixel queue
+  entry's clock gate, which zero-delay simulation can't tell apart
+  (``tb/README.rst``). A bounded formal check of the second ran only 13
+  cycles.
+- ``SRC_STRIDE`` bits 11, 12, 14 and 15 are set by no case, so a mutant there
+  would survive as the one on ``SRC_BASE`` did.
+- The bench's twelve runs take about 45 s, over the 40 s at which sign-off
+  notes that gate-level simulation and mutants slow down.
+- The output queue's margin at a row whose buffer is still read is an
+  estimate (about 110 cycles at 32 tiles), not measured.
+- The aim of 52,000 placed cells is not reached: the warp lane alone is about
+  24,400 placed cells.
+
 Release 1.1
 -----------
 

@@ -17,17 +17,8 @@ own check and every bad case passed::
    pass  SLVT 0.0% of cells, 0 of 65445 (at most 35%)
    handoff flat fast: 0 failed
 
-The release commit ``435889c`` (tag ``v2.0``), from a clean checkout in an
-empty build folder, with ``make -k signoff SIGNOFF_FLAGS=--release
-SIGNOFF_CORES=12``, rebuilt the same DEF (md5 ``ccab5626``) and gave the same
-figures in 38 minutes::
-
-   SIGNOFF PASS rpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-with the record check among the 28 (19 of 19 figures within 2% of
-``runs/signoff.csv``) and every own check and bad case passing. The lock is
-not applicable in a checkout outside the working folder; in the working
-folder it passed in every bench run (3 of 3 items).
+The release run from a clean checkout of the release commit is recorded in
+the last section.
 
 Before and after
 ----------------
