@@ -241,3 +241,13 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 60 tracks on 60 edges
      - clean
      - 28,845 core, 9,312 cells
+   * - `Release 2.0 <release_2_0.rst>`_, whole release run from a clean
+       checkout of the release commit, SIGNOFF PASS and every own check
+     - ``729ab38``
+     - GDS, whole sign-off of ``rpu`` with ``--release`` and own checks
+     - 36.5
+     - 0
+     - 8.1
+     - 60 tracks on 60 edges
+     - clean
+     - 28,845 core, 9,312 cells

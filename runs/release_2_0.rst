@@ -204,6 +204,22 @@ the port registers, recorded in each corner's SDC, so it no longer depends on
 which register sits nearest the mean (run record "Reference of the hand-off
 port budgets").
 
+Release run
+-----------
+
+The release commit ``729ab38`` (tag ``v2.0``), from a clean checkout in an
+empty build folder, with ``make -k signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=10``, rebuilt the same DEF (md5 ``ccab5626``) and gave the same
+figures in 36 minutes, with the record check among the 28 (19 of 19 figures
+within 2% of ``runs/signoff.csv``) and every own check and bad case passing::
+
+   SIGNOFF PASS rpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock is not applicable in a checkout outside the working folder; in the
+working folder it passed in every bench run (3 of 3 items). An earlier run of
+the same flow and sources at ``435889c``, whose release note had lost its 2.0
+section, gave the same result in 38 minutes.
+
 What was not run
 ----------------
 
