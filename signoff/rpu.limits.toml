@@ -99,8 +99,8 @@ load_ff = 10.0
 figure = "bench_pixels_per_kcycle"
 min = 940.0
 
-# outline, fixed at RTL freeze from 52% utilization of its synthesis:
-# die 227.66 x 151.20 um
+# outline, fixed at the RTL freeze of release 2.0 from 52% utilization of its
+# synthesis: die 212.976 x 142.56 um (release 1.x: 227.664 x 151.2 um)
 [[goal]]
 figure = "die_area_um2"
-max = 34423.0
+max = 30362.0
