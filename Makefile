@@ -3,13 +3,21 @@
 include tools/tools.mk
 
 DESIGN_TOP := rpu
-BUILD_DIR ?= build/$(DESIGN_TOP)
+# Speed grade: rpu at the specification's 941 ps, rpu_fast at 800 ps. Both build the
+# same RTL into the same outline and pins, each in a folder and sign-off
+# configuration of its own: make final GRADE=rpu_fast
+GRADE ?= rpu
+GRADES := rpu rpu_fast
+CORE_PERIOD_PS_rpu := 941
+CORE_PERIOD_PS_rpu_fast := 800
+CORE_PERIOD_PS := $(or $(CORE_PERIOD_PS_$(GRADE)),$(error unknown GRADE $(GRADE); the grades are $(GRADES)))
+BUILD_DIR ?= build/$(GRADE)
 # The solve engine's pipe count; a trial goes to a folder of its own, as in
 # make floorplan PIPE_COUNT=3 BUILD_DIR=build/rpu_pipes3
 PIPE_COUNT ?= 2
 SYNTH_PARAMETERS := PIPE_COUNT $(PIPE_COUNT)
 SYNTH_SDC := constraints/func.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -18,7 +26,7 @@ PDK_ROOT ?= /opt/pdk
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 RTL_FILES ?= $(or $(call design_files,design.json),rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-export DESIGN_TOP BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME PDK_ROOT SYNTH_THREADS EQUIV_THREADS EQUIV_BUDGET_S
+export DESIGN_TOP GRADE CORE_PERIOD_PS BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME PDK_ROOT SYNTH_THREADS EQUIV_THREADS EQUIV_BUDGET_S
 
 LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -34,7 +42,7 @@ all: place
 define stage_key
 $(BUILD_DIR)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D) $(LOGS)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2); echo '$(3)'; echo 'grade $(GRADE) $(CORE_PERIOD_PS)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -103,7 +111,7 @@ equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
 
 # constraints and taps of the placed layout
 early: $(BUILD_DIR)/3_3_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).early \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).early \
 	  --early $(BUILD_DIR)/3_3_detail_place.def
 
 check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
@@ -256,7 +264,7 @@ picture: $(BUILD_DIR)/3_3_detail_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_TOP).bench --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).bench --only lock,design,bench,coverage,mutants
 
 # CI's steps, each run on its own so that one failure does not hide the others
 TEST_STEPS := signoff-bench ci-flow equiv equiv-cases early check-floorplan check-floorplan-case

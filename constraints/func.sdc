@@ -1,8 +1,12 @@
 # Functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
-# core_clk
-set core_period 941
+# core_clk: the grade's period in ps, a variable of the mode (941 for rpu, 800 for
+# rpu_fast); an SDC read without it stops here
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "func.sdc: CORE_PERIOD_PS is not set (the grade's core_clk period in ps)"
+}
+set core_period $::env(CORE_PERIOD_PS)
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

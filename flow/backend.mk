@@ -2,7 +2,7 @@
 
 BACKEND_COMMON := flow/corners.tcl flow/platform.tcl flow/settings.tcl flow/units.tcl $(CONSTRAINTS)
 ROUTE_THREADS ?= 8
-SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
+SIGNOFF_DIR := build/signoff/$(GRADE)
 
 .PHONY: cts route final picture-route signoff-command signoff-timing clock-trim-case
 
