@@ -9,7 +9,7 @@ file mkdir $out/reports
 
 set_thread_count $::env(SYNTH_THREADS)
 read_lef [concat $tech_lef $cell_lefs $macro_lefs]
-read_liberty -dont_use $dont_use_cells [concat $slow_libs $macro_libs]
+read_liberty -dont_use $synth_dont_use_cells [concat $slow_libs $macro_libs]
 
 # Registers stay as written, with their polarity, so that sign-off can compare them by name.
 set_register_policy keep

@@ -23,6 +23,11 @@ SIM = poppy sim
 SIM_THREADS ?= 4
 sim_top = $(SIM) --threads $(SIM_THREADS) -nospecify --top $(1) -f
 
+# The top-level bench on RTL, in the time unit that sign-off's build gives the files
+# without one (the RTL package): the top module is the argument, and an argument file
+# follows.
+sim_bench = $(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --top $(1) -f
+
 # equivalence: RTL reference, netlist without scan outputs, proof
 EQUIV = tools/equiv.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
