@@ -158,18 +158,22 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).spef: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/6_final.spef $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+handoff-spef: $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 
-handoff-spef: $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+# Shift mode at each corner, as plain SDC with the corner's reference like the
+# functional ones, so that a top needs none of the sign-off command's SDC helpers
+$(HANDOFF_DIR)/$(DESIGN_TOP)_shift_%.sdc: $(HANDOFF_INPUTS)
+	HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(BUILD_DIR)/6_final.spef \
+	  $(PNR) -log $(LOGS)/handoff_shift_$*.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_shift_$*.log; exit 1; }
 
-handoff: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib handoff-gds handoff-spef
+HANDOFF_SHIFT_SDC := $(HANDOFF_DIR)/$(DESIGN_TOP)_shift_slow.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift_fast.sdc
+
+handoff: $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib $(HANDOFF_SHIFT_SDC) handoff-gds handoff-spef
 
 # Each view read once as a top reads it: two copies of the abstract placed, the GDS in
-# KLayout, the netlist with its parasitics and constraints, and each timing model at
-# its own corner. Arguments: the views' folder and the folder for logs. Every read
-# runs even when one before it fails.
+# KLayout, the netlist with its parasitics and each mode's constraints, and each timing
+# model at its own corner. Arguments: the views' folder and the folder for logs. Every
+# read runs even when one before it fails.
 define handoff_read
 	@rm -f $(2)/read_slow.txt $(2)/read_fast.txt; status=0; \
 	HANDOFF_LEF=$(1)/$(DESIGN_TOP).lef HANDOFF_NETLIST=$(1)/$(DESIGN_TOP).v \
@@ -179,9 +183,12 @@ define handoff_read
 	  -r scripts/handoff_gds.py > $(2)/read_gds.log 2>&1 || status=1; \
 	grep -E '^(FAIL|pass|note|handoff)' $(2)/read_gds.log; \
 	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_VIEWS=$(1) \
-	    $(PNR) -log $(2)/read_flat_$$corner.log scripts/handoff_flat.tcl > /dev/null 2>&1 || status=1; \
-	  grep -E '^(FAIL|pass|note|handoff)|^Error' $(2)/read_flat_$$corner.log; \
+	  for mode in func shift; do \
+	    log=$(2)/read_flat_$$(test $$mode = shift && echo shift_)$$corner.log; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_VIEWS=$(1) \
+	      $(PNR) -log $$log scripts/handoff_flat.tcl > /dev/null 2>&1 || status=1; \
+	    grep -E '^(FAIL|pass|note|handoff)|^Error' $$log; \
+	  done; \
 	  slow_figures=$$(test $$corner = fast && echo $(2)/read_slow.txt); \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(1)/$(DESIGN_TOP)_$$corner.lib HANDOFF_LEF=$(1)/$(DESIGN_TOP).lef \
 	    HANDOFF_SDC=$(1)/$(DESIGN_TOP)_$$corner.sdc \
@@ -192,7 +199,7 @@ define handoff_read
 	exit $$status
 endef
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),_slow.lib _fast.lib .gds .spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),_slow.lib _fast.lib _shift_slow.sdc _shift_fast.sdc .gds .spef)
 
 handoff-read: $(HANDOFF_VIEWS)
 	@mkdir -p $(LOGS)
@@ -301,6 +308,12 @@ clean:
 # directed mutants of the slope limit, and the bound that shows one of them equivalent
 -include scripts/mutants.mk
 
+# the workload's pixel rate at each speed grade's texel round trip
+-include scripts/latency.mk
+
+# the SRC_STRIDE bits that only the stride_bits root sets, a bench run outside sign-off
+-include scripts/stride.mk
+
 # make -k signoff: the sign-off command and the project's own checks of the final
 # layout and its hand-off views, each run even when another fails
 OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \
@@ -310,7 +323,7 @@ own-checks: $(OWN_CHECKS)
 signoff: signoff-command own-checks
 .PHONY: own-checks signoff-command $(OWN_CHECKS)
 
-TEST_STEPS += large-bound mark-bound warp-bound
+TEST_STEPS += large-bound mark-bound warp-bound stride-bits stride-bits-case
 
 # the footprint stage's boxes in clamped blocks: every point value passes, and a
 # box field one bit short must fail

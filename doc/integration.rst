@@ -173,9 +173,10 @@ layout.
      - ``rpu.spef``
      - the layout tool's extraction, from ASAP7's one set of RC rules
    * - Constraints
-     - ``rpu_slow.sdc``, ``rpu_fast.sdc``, ``rpu_shift.sdc``
-     - functional mode at each corner as the models were written from it,
-       and scan shift
+     - ``rpu_slow.sdc``, ``rpu_fast.sdc``, ``rpu_shift_slow.sdc``,
+       ``rpu_shift_fast.sdc``
+     - functional mode and scan shift at each corner, the functional one as
+       the models were written from it
 
 The timing models give their delay arcs (clock to output and the clock tree
 paths) without the block's 5% derate, and the top's own cell derate adds it
@@ -287,6 +288,13 @@ targets`` gives 20.2 ps at SS (336.4 to 356.6 ps), and the ten SRAM clock pins
 arrive at 332.9 to 358.7 ps, so the latest ``core_clk`` arrival in the block
 is an SRAM's clock pin. Which pins set the models' earliest and latest tree
 paths was not traced.
+
+Like the functional SDC of each corner, the shift-mode one is plain SDC with
+its port delays counted from a measured reference, so a top reads it without
+the sign-off command's SDC helpers that the block's own constraints call. Both
+clocks run at 10 ns in shift mode for either speed grade. In shift mode the
+hand-off finds the same port registers, and so the same reference, as in
+functional mode.
 
 Interface budgets
 -----------------
@@ -456,12 +464,17 @@ own timing. Their logs hold the figures, and the table gives the main ones.
      - KLayout
      - one top cell ``rpu``, its box against the abstract, M1 to M9 and V1 to
        V8 drawn, a label for each of the 453 pins, ten SRAM instances
-   * - ``rpu.v``, ``rpu.spef``, ``rpu_slow.sdc``, ``rpu_fast.sdc``
-     - the layout tool's timer, flat, each corner
-     - links, every loaded net annotated, no constraint matching nothing,
-       port delays from the recorded reference and no register, the
-       reference against the port registers' arrival, setup met at SS and
-       hold at FF with the top's drivers (26.71 and 9.43 ps)
+   * - ``rpu.v``, ``rpu.spef``, ``rpu_slow.sdc``, ``rpu_fast.sdc``,
+       ``rpu_shift_slow.sdc``, ``rpu_shift_fast.sdc``
+     - the layout tool's timer, flat, each corner and mode in a session of
+       its own
+     - links, every loaded net annotated, nothing sourced from outside the
+       project and no command defined by the SDC, no constraint matching
+       nothing, clocks, port budgets, case values and exceptions against the
+       block's own constraints of the mode, port delays from the recorded
+       reference and no register, the reference against the port registers'
+       arrival, setup met at SS and hold at FF with the top's drivers (26.71
+       and 9.43 ps functional, 7,020.38 and 9.43 ps in shift mode)
    * - ``rpu_slow.lib``, ``rpu_fast.lib``
      - the layout tool's timer, each at its own corner, in a top of two
        copies
@@ -472,5 +485,7 @@ own timing. Their logs hold the figures, and the table gives the main ones.
 Each read must also turn down a copy with one view spoiled, which ``make
 handoff-read-case`` (six copies) and ``make handoff-compare-case`` (a slow
 model with its setup and hold arcs exchanged, 18 arcs refused) did on the 2.0
-views. ``rpu_shift.sdc`` was not read at a top, and no top was routed to the
-pins.
+views. Four more copies spoil a shift SDC, with the helpers sourced and
+called, a helper called without them, ``core_clk`` at the functional period,
+and the scan enable held at 0, and the flat read turned each of them down on
+the layout of grade ``rpu``. No top was routed to the pins.

@@ -194,7 +194,7 @@ Texel read master
 -----------------
 
 Each burst reads one 32-byte block row: ``tex_araddr = SRC_BASE + y
-SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 16 bursts are
+SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 20 bursts are
 outstanding, and data returns in order. ``tex_rready`` is low during a core
 reset and high otherwise: a beat whose fill queue is full is held inside the
 cache, which stalls the warp's reads instead. The interface fixes each burst,

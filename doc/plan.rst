@@ -487,17 +487,75 @@ bank pair whose queue is full, so that the queue writes its head in that
 cycle. A block is marked valid only when all
 its 32 words are written. A beat with an error response is written as zero
 texels and sets the status flag ``AXI_ERR``. All reads use ID 0 and return in
-order. At most 16 bursts are outstanding, 32 beats a round trip. A tile at
-unit scale needs 32 beats in 64 cycles, since its nine rows of taps always
-straddle a block row, so the fill keeps up only while the round trip stays
-within 64 cycles, and a round trip of 67 cycles would hold the rate near 955
-pixels per 1,000 cycles. The bench's memory has a 64-cycle latency, and the
-workload runs at 961.8. So the prefetch box must not fetch blocks that the
-tile does not use.
+order. At most 16 bursts are outstanding. A tile at unit scale needs 32 beats
+in 64 cycles, since its nine rows of taps always straddle a block row, and the
+fill sets the rate once the memory's latency passes 60 cycles (see Fill rate
+and the round trip). So the prefetch box must not fetch blocks that the tile
+does not use.
 
 At unit scale a tile row moves one block column a tile, so a new tile needs
 two new blocks when its footprint straddles a block row: 16 bursts, 32 beats
 and 16 words a bank in 64 cycles.
+
+Fill rate and the round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The texel memory's latency is a time, not a cycle count. The bench's 64
+cycles at 941 ps are 60.2 ns, which rounds up to 76 cycles at the 800 ps speed
+grade.
+We count the latency ``L`` from the edge at which the memory accepts a burst's
+address to the edge after which it drives the first beat.
+
+A burst holds one of the read master's 16 slots for ``L + 4`` cycles: one
+cycle with its address on the pins, ``L`` cycles in the memory, a cycle for
+each beat to reach the pin register, and one more before the count lets the
+next address out. So the 16 slots carry 16 bursts every ``L + 4`` cycles. The
+128-bit read bus takes a beat a cycle, and 16 bursts occupy it for only 32
+cycles, so the bus is never the limit. A tile that needs ``b`` bursts takes
+``max(64, b (L + 4) / 16)`` cycles, and the fill keeps pace with the warp only
+while ``L + 4`` stays within 64 cycles for a tile of 16 bursts.
+
+The workload's frames are 32 x 4 tiles at about unit scale, offset by 3 to 5
+texels. A tile row inside the image straddles two block rows and moves one
+block column a tile, so each of its tiles needs 16 bursts (512 a row). The
+offset clamps the top or the bottom tile row of each frame into a single block
+row, whose tiles need 8. A frame therefore reads 3 x 512 + 256 = 1,792 bursts,
+and the bench counts 5,376 for the three frames. The rate is measured from the
+end of the first tile row to the last pixel, over eleven tile rows (22,528
+pixels), and eight of them need 16 bursts a tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency ``L`` (cycles)
+     - Cycles for a tile of 16 bursts
+     - Row of 16-burst tiles (cycles)
+     - Estimate (pixels per 1,000 cycles)
+     - Workload, measured
+   * - 64 (941 ps grade)
+     - 68
+     - 2,176
+     - 956.5
+     - 961.8
+   * - 76 (800 ps grade)
+     - 80
+     - 2,560
+     - 846.2
+     - 849.8
+
+The estimate takes eight rows at the fill's pace and three at a pixel a cycle.
+In the bench the rows of 16-burst tiles take exactly 2,176 and 2,560 cycles.
+The workload comes out a little above the estimate because the prefetch
+starts a row's first blocks during the rows of 8-burst tiles.
+
+So 16 bursts already set the rate at 64 cycles, and the margin there is small.
+Each cycle of latency adds 256 cycles (eight rows of 32 tiles) to the measured
+span, about 10 pixels per 1,000 cycles. The workload gives 951.4 at 65 cycles,
+941.2 at 66 and 931.2 at 67, so 66 cycles (62.1 ns at 941 ps, 52.8 ns at
+800 ps) is the longest latency that meets the throughput goal. At the 800 ps
+grade the workload gives 849.8, under the goal of 940. To keep pace at a
+latency ``L`` the read master needs at least ``(L + 4) / 4`` bursts
+outstanding, which is 20 at 76 cycles.
 
 Prefetch and pins
 ~~~~~~~~~~~~~~~~~

@@ -20,7 +20,8 @@ $(eval $(call backend_stage,5_1_global_route,$(BUILD_DIR)/4_1_cts.odb,global_rou
 $(eval $(call backend_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
 $(eval $(call backend_stage,5_3_clock_trim,$(BUILD_DIR)/5_2_detail_route.odb,clock_trim))
 $(eval $(call backend_stage,5_4_port_hold,$(BUILD_DIR)/5_3_clock_trim.odb,port_hold))
-$(eval $(call backend_stage,6_final,$(BUILD_DIR)/5_4_port_hold.odb,finish))
+$(eval $(call backend_stage,5_5_vt_recover,$(BUILD_DIR)/5_4_port_hold.odb,vt_recover))
+$(eval $(call backend_stage,6_final,$(BUILD_DIR)/5_5_vt_recover.odb,finish))
 
 # The clock trim must stop when it leaves setup or hold under its floor: here a floor
 # of 1,000 ps, in a folder of its own.

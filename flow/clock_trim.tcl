@@ -83,6 +83,7 @@ set early_before $early
 puts [format "clock trim: %s at SS, %d registers at %.1f to %.1f ps, skew %.1f ps" \
   $trim_clock [llength $pins] $early $late [expr {$late - $early}]]
 report_corners "clock trim, before"
+set slack_before [dict create setup [worst_slack -max -scene slow] hold [worst_slack -min -scene fast]]
 
 set swapped {}
 set taken_back 0
@@ -130,11 +131,16 @@ foreach name $swapped {
 }
 report_corners "clock trim"
 
-# The trim moves the early registers only: setup and hold must still be met. The floor
-# is raised above 0 only by the stage's bad case (make clock-trim-case).
-set slack_floor [expr {[info exists ::env(CLOCK_TRIM_SLACK_FLOOR)] ? $::env(CLOCK_TRIM_SLACK_FLOOR) : 0.0}]
+# The trim moves the early registers only: setup and hold must still be met, or where
+# the route left them missed, be no worse. The floor is raised above 0 only by the
+# stage's bad case (make clock-trim-case).
 foreach {corner kind name} {slow -max setup fast -min hold} {
   set slack [worst_slack $kind -scene $corner]
+  if {[info exists ::env(CLOCK_TRIM_SLACK_FLOOR)]} {
+    set slack_floor $::env(CLOCK_TRIM_SLACK_FLOOR)
+  } else {
+    set slack_floor [expr {min(0.0, [dict get $slack_before $name])}]
+  }
   if {$slack < $slack_floor} {
     error [format "clock trim leaves %s at %s at %.1f ps, under %.1f ps" $name $corner $slack $slack_floor]
   }

@@ -2,12 +2,16 @@
 
 set ::clock_tree_built 1
 source flow/corners.tcl
-open_stage 5_4_port_hold
+open_stage 5_5_vt_recover
 
-# Filler cells only, of both flavors, since a gap takes the implant of the cells
-# beside it. Decap cells placed after routing can break the spacing to wires that
-# already run over their rows.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler cells only, of every flavor the grade uses, since a gap takes the implant of
+# the cells beside it. Decap cells placed after routing can break the spacing to wires
+# that already run over their rows.
+set fill_cells {}
+foreach vt $vt_flavors {
+  set suffix [dict get {RVT R LVT L SLVT SL} $vt]
+  lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -8,11 +8,12 @@ import sys
 import pya
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L")]
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x64.lef",
 )]
 # The SRAM has no layout in the kit and stays an empty cell, which sign-off takes

@@ -49,6 +49,12 @@ class Image:
 
 
 def texel_memory(images, error_rows=()):
+    # A later image would overwrite the rows of an earlier one that it overlaps.
+    rows = sorted((image.base + y * image.stride, image.base + y * image.stride + 4 * image.width)
+                  for image in images for y in range(image.height))
+    for (_, end), (start, _) in zip(rows, rows[1:]):
+        if start < end:
+            raise ValueError(f"source images overlap at {start:08x}")
     base = min(image.base for image in images)
     end = max(image.end() for image in images)
     words = [fill_word(address) for address in range(base, end, 4)]
@@ -599,18 +605,27 @@ def pose_drop():
                "mid-frame.", frames, [image, narrow_image])
 
 
-def reset(base=0x00800000, root=CASES):
+def reset(base=0x00800000, root=CASES, strides=None):
+    """Four frames of their own. With strides, frame k's image starts 0x200 k above base."""
     rng = random.Random(9)
     tiles_x, tiles_y = 16, 2
     images, frames = [], []
     for k in range(4):
-        image = Image(base + 0x4000 * k, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
+        note = "Complete frame with its own source image."
+        if strides is None:
+            image = Image(base + 0x4000 * k, 0x200, 8 * tiles_x, 8 * tiles_y, rng)
+        else:
+            image = Image(base + 0x200 * k, strides[k], 8 * tiles_x, 8 * tiles_y, rng)
+            bits = [str(bit) for bit in range(5, 16) if strides[k] >> bit & 1]
+            named = (f"bits {', '.join(bits[:-1])} and {bits[-1]}" if len(bits) > 1
+                     else f"bit {bits[0]}")
+            note += f" Stride {strides[k]:x}, which sets SRC_STRIDE {named}."
         images.append(image)
         scene = random_scene(tiles_x, tiles_y, rng)
         rho = scene.mean(image.width, image.height)
         frames.append(make_frame(tiles_x, tiles_y, image, scene,
                                  aimed_poses(tiles_y, random_shift(rng), rho, rng),
-                                 seam=1 + k % 4, note="Complete frame with its own source image."))
+                                 seam=1 + k % 4, note=note))
     write_case("reset", "Four frames that do not depend on each other, for the reset runs.",
                frames, images, root=root)
 
@@ -624,6 +639,18 @@ BASE_BITS = 0xFF040FC0
 
 def base_bits():
     reset(0x00800000 | BASE_BITS, BASE_BITS_ROOT)
+
+
+# Bits 11, 12, 14 and 15 of SRC_STRIDE are 0 in every other case. This root holds the
+# reset case again with strides that set each of them in two frames. The strides are
+# multiples of 0x800 and the images start 0x200 apart, so their rows interleave in one
+# span of about 510 KB rather than four, and the pixels stay those of reset.
+STRIDE_BITS_ROOT = os.path.join(CASES, "stride_bits")
+STRIDE_BITS = (0x8800, 0x5000, 0x8000, 0x5800)
+
+
+def stride_bits():
+    reset(0x00800000, STRIDE_BITS_ROOT, STRIDE_BITS)
 
 
 def booth():
@@ -911,7 +938,8 @@ def frames(folder="frames/basic"):
 BUILDERS = {"basic": basic, "workload": workload, "holes": holes, "seams": seams,
             "grid_limits": grid_limits, "footprint": footprint, "axi_err": axi_err,
             "pose_drop": pose_drop, "reset": reset, "booth": booth,
-            "plane_limits": plane_limits, "base_bits": base_bits, "frames": frames}
+            "plane_limits": plane_limits, "base_bits": base_bits, "stride_bits": stride_bits,
+            "frames": frames}
 
 
 def main(names):

@@ -1,10 +1,10 @@
 // AXI4 read master for 32-byte block rows, two 16-byte beats a burst on ID 0.
-// A burst waits in a next register until fewer than 16 bursts are in flight,
+// A burst waits in a next register until fewer than 20 bursts are in flight,
 // then moves to the address pins. Read beats are taken from the pin registers
 // one cycle after they arrive, and a beat with an error response is passed
 // on as zero texels.
 module rpu_axi_read #(
-  parameter int MAX_BURSTS = 16
+  parameter int MAX_BURSTS = 20
 ) (
   input  logic         clk,
   input  logic         rst,

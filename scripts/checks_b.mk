@@ -20,12 +20,15 @@ idle-ratio-slow: $(BUILD_DIR)/6_final.odb
 
 # Each activity folder under tests/cases/idle_ratio must be turned down, with the reason
 # in its file expected, before any power is computed.
+# They run in a folder of their own, so that the power logs of make idle-ratio stay.
+IDLE_CASE_WORK := $(IDLE_WORK)_case
+
 idle-ratio-case:
-	@mkdir -p $(IDLE_WORK)
+	@mkdir -p $(IDLE_CASE_WORK)
 	@for case in tests/cases/idle_ratio/*/; do \
-	  $(IDLE_INPUTS) IDLE_ACTIVITY=$$case tclsh scripts/idle_ratio.tcl > $(IDLE_WORK)/case.log 2>&1; \
-	  status=$$?; reason=$$(grep -m1 '^FAIL' $(IDLE_WORK)/case.log); echo "$$case $$reason"; \
-	  test $$status -ne 0 && grep -qF "$$(cat $$case/expected)" $(IDLE_WORK)/case.log \
+	  $(IDLE_INPUTS) IDLE_WORK=$(IDLE_CASE_WORK) IDLE_ACTIVITY=$$case tclsh scripts/idle_ratio.tcl > $(IDLE_CASE_WORK)/case.log 2>&1; \
+	  status=$$?; reason=$$(grep -m1 '^FAIL' $(IDLE_CASE_WORK)/case.log); echo "$$case $$reason"; \
+	  test $$status -ne 0 && grep -qF "$$(cat $$case/expected)" $(IDLE_CASE_WORK)/case.log \
 	    || { echo "$$case: not turned down for its reason"; exit 1; }; \
 	done
 

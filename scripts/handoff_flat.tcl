@@ -1,4 +1,9 @@
-# Netlist, parasitics and constraints of the hand-off timed flat at one corner
+# Netlist, parasitics and one mode's constraints of the hand-off timed flat at one corner
+
+# Every file sourced from here on is listed, to show that the read needs nothing from
+# outside the project, the sign-off command's SDC helpers in particular.
+set sourced {}
+trace add execution source enter {apply {{call operation} { lappend ::sourced [lindex $call end] }}}
 
 source flow/platform.tcl
 
@@ -16,8 +21,10 @@ proc listed {label items} {
 }
 
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 set dir $::env(HANDOFF_VIEWS)
-set sdc rpu_$corner.sdc
+set sdc rpu_[expr {$mode eq "shift" ? "shift_" : ""}]$corner.sdc
+set block_sdc constraints/$mode.sdc
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
@@ -26,12 +33,46 @@ read_verilog $dir/rpu.v
 link_design rpu
 read_spef $dir/rpu.spef
 
-# The port delays are kept as the SDC gives them, for the check of their reference.
 source constraints/port_reference.tcl
-set delays [record_port_delays { sta::with_output_to_variable warnings { read_sdc $dir/$sdc } }]
+source scripts/sdc_calls.tcl
+
+# The constraints are kept as the SDC gives them, for the checks against the block's
+# own and of the reference. A read that stops (a helper's command that is not
+# defined) ends the checks.
+set commands_before [info commands ::*]
+set namespaces_before [namespace children ::]
+set warnings ""
+set read_error ""
+try {
+  set calls [record_sdc_calls { sta::with_output_to_variable warnings { read_sdc $dir/$sdc } }]
+} on error message {
+  set read_error $message
+}
 puts $warnings
+
+set outside {}
+foreach file $sourced {
+  if {![string match [pwd]/* [file normalize $file]]} { lappend outside $file }
+}
+set defined {}
+foreach name [concat [info commands ::*] [namespace children ::]] {
+  if {$name ni $commands_before && $name ni $namespaces_before} { lappend defined $name }
+}
+puts "note  files sourced so far: [join $sourced {, }]"
+result [expr {![llength $outside] && ![llength $defined]}] \
+  "$sdc read with [llength $outside] files sourced from outside the project and [llength $defined] commands or namespaces defined[listed outside $outside][listed defined $defined]"
+
+if {$read_error ne ""} {
+  result 0 "$sdc not read: [lindex [split $read_error \n] 0]"
+  puts "handoff flat $sdc: $failures failed"
+  exit 1
+}
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|does nothing)} $warnings]
 result [expr {$unmatched == 0}] "$sdc read with $unmatched constraints that match nothing"
+set delays {}
+foreach {command words} $calls {
+  if {$command in {set_input_delay set_output_delay}} { lappend delays $command $words }
+}
 
 # Drivers without parasitics must have no loads (unused outputs of adders and SRAMs).
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -83,6 +124,25 @@ result [expr {[llength $delays] > 0 && ![llength $referenced]}] \
 result [expr {$minimums > 0 && ![llength $off]}] \
   "$minimums minimum delays, [llength $off] off the recorded reference[listed {off} $off]"
 
+# Clocks, port budgets and the rest against the block's own constraints of the mode,
+# with the recorded reference taken off each port delay
+try {
+  set own [constraint_table [block_sdc_calls $block_sdc] {}]
+  set handed [constraint_table $calls $stated]
+  foreach {group label} {clock "clocks and uncertainties" delay "port delays" other "case values and exceptions"} {
+    set differ [table_differences [dict get $handed $group] [dict get $own $group]]
+    result [expr {[dict size [dict get $own $group]] > 0 && ![llength $differ]}] \
+      "[dict size [dict get $handed $group]] $label in $sdc against [dict size [dict get $own $group]] in $block_sdc, [llength $differ] different[listed different $differ]"
+  }
+  set periods {}
+  dict for {key value} [dict get $handed clock] {
+    if {[lindex $key 1] eq "period"} { lappend periods "[lindex $key 0] $value ps" }
+  }
+  puts "note  $sdc clock periods: [join $periods {, }]"
+} on error message {
+  result 0 "$sdc not compared with $block_sdc: [lindex [split $message \n] 0]"
+}
+
 set measured [port_reference [ports_by_clock $delays]]
 dict for {clock figures} $measured {
   if {![dict exists $stated $clock]} {
@@ -120,5 +180,5 @@ foreach {side direction ports} [list input -from [all_inputs -no_clocks] output 
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-puts "handoff flat $corner: $failures failed"
+puts "handoff flat $sdc: $failures failed"
 exit [expr {$failures > 0}]

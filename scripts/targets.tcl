@@ -67,6 +67,7 @@ check [expr {abs($die_aspect - 1.5) <= 0.03}] [format "die %.3f wide over high (
 
 # Cells: physical-only cells (fill, taps, decaps) are left out of the cell counts.
 set cell_count 0
+set flavored_count 0
 set slvt_count 0
 set cell_area 0.0
 set macro_area 0.0
@@ -79,7 +80,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+  if {[string match CORE* [$master getType]]} { incr flavored_count }
+  if {[$master getType] ne "CORE"} continue
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_count }
@@ -104,6 +107,51 @@ set_propagated_clock [all_clocks]
 if {[catch {read_spef $spef_file} message]} {
   puts "FAIL  cannot read $spef_file: $message"
   exit 1
+}
+
+# Threshold voltage flavors by count and by leakage at SS, which is what the idle ratio
+# at SS pays for
+set flavor_insts [dict create R {} L {} SL {}]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} { dict lappend flavor_insts $flavor $cell }
+}
+set flavor_count [tcl::mathop::+ {*}[lmap insts [dict values $flavor_insts] { llength $insts }]]
+if {$flavor_count != $flavored_count} {
+  puts "FAIL  $flavor_count cells of a known flavor for $flavored_count standard cells with ties"
+  exit 1
+}
+set flavor_leakage [dict create]
+dict for {flavor insts} $flavor_insts {
+  set leakage 0.0
+  if {[llength $insts]} {
+    sta::with_output_to_variable report \
+      [list report_power -corner ss -instances $insts -digits 9]
+    set rows 0
+    foreach line [split $report "\n"] {
+      if {[regexp {^\s*([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+\S+$} $line -> internal switching leak total]} {
+        set leakage [expr {$leakage + $leak}]
+        incr rows
+      }
+    }
+    if {$rows != [llength $insts]} {
+      puts "FAIL  leakage of $flavor cells: $rows rows read for [llength $insts] cells"
+      exit 1
+    }
+  }
+  dict set flavor_leakage $flavor $leakage
+}
+set total_leakage [tcl::mathop::+ {*}[dict values $flavor_leakage]]
+if {$total_leakage <= 0.0} {
+  puts "FAIL  no leakage read at SS"
+  exit 1
+}
+foreach {flavor name} {R RVT L LVT SL SLVT} {
+  set count [llength [dict get $flavor_insts $flavor]]
+  puts [format "note  %s: %d cells (%.1f%%), leakage at SS %.1f uW (%.1f%%)" $name $count \
+    [expr {100.0 * $count / $flavored_count}] [expr {1e6 * [dict get $flavor_leakage $flavor]}] \
+    [expr {100.0 * [dict get $flavor_leakage $flavor] / $total_leakage}]]
 }
 
 # Each corner's insertion delay and skew over every clock sink, the SRAMs included

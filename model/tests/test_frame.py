@@ -444,20 +444,65 @@ class CaseFileTest(unittest.TestCase):
     def test_every_base_bit_set(self):
         self.assertEqual(unset_base_bits(CASES), [])
 
+    def test_stride_bits(self):
+        self.check_case("stride_bits/reset")
+        for k in range(4):
+            for kind in ("depth", "pose", "pixels"):
+                name = f"{kind}_f{k}.hex"
+                with open(os.path.join(CASES, "reset", name)) as locked, \
+                        open(os.path.join(CASES, "stride_bits", "reset", name)) as moved:
+                    self.assertEqual(locked.read(), moved.read(), name)
+
+    def test_every_stride_bit_set(self):
+        self.assertEqual(unset_stride_bits(CASES), [])
+
+    def test_stride_bits_needed(self):
+        self.assertEqual(unset_stride_bits(CASES, skip="stride_bits"), [11, 12, 14, 15])
+
+    def test_stride_bits_in_two_frames(self):
+        frames = written_values(os.path.join(CASES, "stride_bits"), frame.SRC_STRIDE)
+        for bit in (11, 12, 14, 15):
+            self.assertGreaterEqual(sum(value >> bit & 1 for value in frames), 2, f"bit {bit}")
+
+    def test_overlapping_images_refused(self):
+        rng = random.Random(1)
+        images = [cases.Image(0x1000, 0x400, 16, 8, rng), cases.Image(0x1400, 0x400, 16, 8, rng)]
+        with self.assertRaises(ValueError):
+            cases.texel_memory(images)
+
     def test_frames(self):
         self.check_case("frames/basic")
 
 
+def written_values(root, address, skip=None):
+    """Values written to a register in every frame of every case under root, leaving out
+    the top-level folder skip."""
+    values = []
+    for folder, subfolders, names in os.walk(root):
+        if folder == root and skip in subfolders:
+            subfolders.remove(skip)
+        for name in sorted(names):
+            if name.startswith("regs_f") and name.endswith(".hex"):
+                values += [line & 0xFFFFFFFF for line in read_hex(os.path.join(folder, name))
+                           if line >> 32 == address]
+    return values
+
+
+def unset_bits(values, low, high):
+    seen = 0
+    for value in values:
+        seen |= value
+    return [bit for bit in range(low, high + 1) if not seen >> bit & 1]
+
+
 def unset_base_bits(root):
     """Address bits of SRC_BASE (5 to 31) that no frame of any case under root sets."""
-    seen = 0
-    for folder, _, names in os.walk(root):
-        for name in names:
-            if name.startswith("regs_f") and name.endswith(".hex"):
-                for line in read_hex(os.path.join(folder, name)):
-                    if line >> 32 == 0x024:
-                        seen |= line & 0xFFFFFFFF
-    return [bit for bit in range(5, 32) if not seen >> bit & 1]
+    return unset_bits(written_values(root, frame.SRC_BASE), 5, 31)
+
+
+def unset_stride_bits(root, skip=None):
+    """Bits of SRC_STRIDE (5 to 15) that no frame of any case under root sets."""
+    return unset_bits(written_values(root, frame.SRC_STRIDE, skip), 5, 15)
 
 
 # Slope limit

@@ -5,7 +5,7 @@ module cache_tb;
   import rpu_pkg::*;
 
   localparam int LATENCY = 64;
-  localparam int MAX_BURSTS = 16;
+  localparam int MAX_BURSTS = 20;
   localparam int TIMEOUT = 400000;
 
   logic clk = 1'b0;
