@@ -32,7 +32,7 @@ LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/platform.tcl flow/units.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture handoff handoff-gds handoff-spef ci-flow equiv equiv-final equiv-cases early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
+.PHONY: all synth floorplan place early-synth early-fast setup-classes picture handoff handoff-gds handoff-spef ci-flow equiv equiv-final equiv-cases early check-floorplan check-floorplan-case test signoff-bench signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,6 +113,15 @@ equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
 early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).early \
 	  --early $(BUILD_DIR)/3_3_detail_place.def
+
+# CI places grade rpu only: the other grade's constraints are judged on its synthesized
+# netlist, without taps.
+early-synth: $(BUILD_DIR)/1_synth.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).early_synth \
+	  --early $(BUILD_DIR)/1_synth.v
+
+early-fast:
+	$(MAKE) --no-print-directory GRADE=rpu_fast BUILD_DIR=build/rpu_fast early-synth
 
 check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
 	CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v CHECK_REGIONS=$(BUILD_DIR)/regions.txt \
@@ -265,6 +274,15 @@ handoff-budgets: $(HANDOFF_DB)
 
 .PHONY: handoff-read handoff-read-case handoff-read-copy handoff-compare handoff-compare-case handoff-budgets
 
+# Setup paths at SS within 50 ps of a routed stage (the final one unless named), by
+# class and by the units they join: make setup-classes PATHS_STAGE=5_2_detail_route
+PATHS_STAGE ?= 6_final
+setup-classes: $(BUILD_DIR)/$(PATHS_STAGE).odb
+	PATHS_DB=$< PATHS_SPEF=$(BUILD_DIR)/$(PATHS_STAGE).spef PATHS_REPORT=$(BUILD_DIR)/reports/setup_classes_$(PATHS_STAGE).rpt \
+	  $(PNR) -log $(LOGS)/setup_classes.log scripts/setup_classes.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(LOGS)/setup_classes.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/setup_classes_$(PATHS_STAGE).rpt
+
 # picture of the placed layout, drawn by OpenROAD's viewer
 picture: $(BUILD_DIR)/3_3_detail_place.odb
 	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE_PNG=$(BUILD_DIR)/reports/placement.png \
@@ -274,7 +292,7 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).bench --only lock,design,bench,coverage,mutants
 
 # CI's steps, each run on its own so that one failure does not hide the others
-TEST_STEPS := signoff-bench ci-flow equiv equiv-cases early check-floorplan check-floorplan-case
+TEST_STEPS := signoff-bench ci-flow equiv equiv-cases early early-fast check-floorplan check-floorplan-case
 
 test:
 	@passed=0; failed=0; \
@@ -320,8 +338,17 @@ OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-rati
   handoff handoff-read handoff-read-case handoff-compare handoff-compare-case clock-trim-case \
   hold-classes hold-classes-case
 own-checks: $(OWN_CHECKS)
-signoff: signoff-command own-checks
-.PHONY: own-checks signoff-command $(OWN_CHECKS)
+signoff-grade: signoff-command own-checks
+
+# Both speed grades, one after the other, since a whole sign-off run takes most of the
+# memory. Each grade builds in its own folder, so that folder is passed on too.
+signoff:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade BUILD_DIR=build/$$grade signoff-grade || status=1; \
+	done; \
+	exit $$status
+.PHONY: own-checks signoff signoff-grade signoff-command $(OWN_CHECKS)
 
 TEST_STEPS += large-bound mark-bound warp-bound stride-bits stride-bits-case
 

@@ -6,8 +6,12 @@ see-through AR display processor. Each eye has one. It takes the depth of the
 rendered frame in 8 x 8 pixel tiles, fits a plane to each tile's inverse depth,
 turns the plane into a homography under the late head pose, and warps the
 rendered image through that homography one output pixel per cycle. It is
-hardened on ASAP7 as one flat block, ``rpu``, of about 52,000 placed cells and
-ten 256x64 SRAM macros, at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+hardened on ASAP7 as one flat block, ``rpu``, with ten 256x64 SRAM macros, at
+1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. The planned size is about 66,000
+placed cells, as synthesis of the full design corrected the first estimate of
+52,000 (release 2.0 placed 65,455). From release 3.0 a second speed grade,
+``rpu_fast``, builds the same RTL at 1.25 GHz (800 ps) into the same outline
+and pins (Release 3.0: the 1.25 GHz speed grade).
 
 What is seen at the ports and registers is in the interface document
 (``doc/interface.rst``). This document says how the unit works inside, and it
@@ -487,10 +491,10 @@ bank pair whose queue is full, so that the queue writes its head in that
 cycle. A block is marked valid only when all
 its 32 words are written. A beat with an error response is written as zero
 texels and sets the status flag ``AXI_ERR``. All reads use ID 0 and return in
-order. At most 16 bursts are outstanding. A tile at unit scale needs 32 beats
-in 64 cycles, since its nine rows of taps always straddle a block row, and the
-fill sets the rate once the memory's latency passes 60 cycles (see Fill rate
-and the round trip). So the prefetch box must not fetch blocks that the tile
+order. At most 20 bursts are outstanding (16 up to release 2.0). A tile at
+unit scale needs 32 beats in 64 cycles, since its nine rows of taps always
+straddle a block row, and the fill sets the rate once the memory's latency
+passes 76 cycles (see Fill rate and the round trip). So the prefetch box must not fetch blocks that the tile
 does not use.
 
 At unit scale a tile row moves one block column a tile, so a new tile needs
@@ -506,14 +510,15 @@ grade.
 We count the latency ``L`` from the edge at which the memory accepts a burst's
 address to the edge after which it drives the first beat.
 
-A burst holds one of the read master's 16 slots for ``L + 4`` cycles: one
+A burst holds one of the read master's ``S`` slots for ``L + 4`` cycles: one
 cycle with its address on the pins, ``L`` cycles in the memory, a cycle for
 each beat to reach the pin register, and one more before the count lets the
-next address out. So the 16 slots carry 16 bursts every ``L + 4`` cycles. The
+next address out. So the slots carry ``S`` bursts every ``L + 4`` cycles. The
 128-bit read bus takes a beat a cycle, and 16 bursts occupy it for only 32
 cycles, so the bus is never the limit. A tile that needs ``b`` bursts takes
-``max(64, b (L + 4) / 16)`` cycles, and the fill keeps pace with the warp only
-while ``L + 4`` stays within 64 cycles for a tile of 16 bursts.
+``max(64, b (L + 4) / S)`` cycles. With the 16 slots of release 2.0 the fill
+keeps pace with the warp only while ``L + 4`` stays within 64 cycles for a
+tile of 16 bursts, and the figures below are for 16 slots.
 
 The workload's frames are 32 x 4 tiles at about unit scale, offset by 3 to 5
 texels. A tile row inside the image straddles two block rows and moves one
@@ -556,6 +561,12 @@ span, about 10 pixels per 1,000 cycles. The workload gives 951.4 at 65 cycles,
 grade the workload gives 849.8, under the goal of 940. To keep pace at a
 latency ``L`` the read master needs at least ``(L + 4) / 4`` bursts
 outstanding, which is 20 at 76 cycles.
+
+From release 3.0 the read master keeps up to 20 bursts outstanding, in both
+grades. The count register stays 5 bits and the cache's block records already
+cover 20 bursts, so no register is added. The workload then gives 999.3 at 64
+and at 76 cycles, 942.7 at 83 and 935.0 at 84, so the 800 ps grade has 7
+cycles (5.6 ns) of margin. The texel fabric must accept 20 reads in flight.
 
 Prefetch and pins
 ~~~~~~~~~~~~~~~~~
@@ -1122,3 +1133,189 @@ on the north edge and the homography buffer's three pairs (148.9 um) along the
 south edge, both flush with the east edge. The middle band between the rows'
 halos is 52.1 um high. The unit regions are sized as before from each unit's
 synthesized area at one density.
+
+Release 3.0: the 1.25 GHz speed grade
+-------------------------------------
+
+Release 3.0 adds a faster speed grade of the same design, ``rpu_fast``, at
+1.25 GHz (800 ps) at SS. A 144 Hz panel has a tile row of 27.1 us, and at
+800 ps and 999.3 pixels per 1,000 cycles a row of 16,384 pixels is warped in
+13.1 us, again about half the row. At 120 Hz the grade lets the pose be
+latched later. ``rpu`` stays the product at the specification's 941 ps. Both
+grades build from one RTL into the same outline and pins, so that the top can
+take either, and each has its own layout (``build/rpu`` and
+``build/rpu_fast``) and sign-off configuration (``signoff/rpu.toml`` and
+``signoff/rpu_fast.toml``). ``make final GRADE=rpu_fast`` builds the grade,
+and the functional SDC takes the grade's core period from ``CORE_PERIOD_PS``,
+which sign-off passes as a variable of the mode.
+
+Every target of the specification holds at the grade: core_clk at 800 ps at
+SS with 28 ps of setup and 8 ps of hold uncertainty and hold met at FF, hclk
+at 2.5 ns, scan shift at 100 MHz, the port delays in ps as the specification
+gives them (depth 376, texel read 470, pose 424, pixel out 330, AHB-Lite
+1,250), scan ports at 20% of the period, the pin edges, signals on M1 to M7,
+IR drop within 2% per rail, SLVT at most 35% of cells, the idle ratio within
+15% at SS and at TT, register skew within 30 ps and at least 940 pixels per
+1,000 cycles. The memory fabric and the compositor do not get faster with our
+clock, so a port keeps its delay in ps and loses 141 ps of its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal of ``rpu_fast``
+     - Bound
+     - Basis
+   * - Period of core_clk
+     - at most 800 ps
+     - the grade
+   * - Die
+     - at most 30,362 um2
+     - the 2.0 outline
+   * - Power on the workload
+     - at most 78.2 mW
+     - 2.0's energy a pixel plus 5% (63.30 mW x 941 / 800 x 1.05)
+   * - Standard-cell area
+     - at most 10,243 um2
+     - 10% above 2.0's 9,311.8 um2
+   * - Placed cells
+     - at most 72,000
+     - 10% above 2.0's 65,455
+
+The worst paths at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first trial laid out the 2.0 RTL with the 2.0 flow at 800 ps, in RVT and
+LVT as 2.0 (which is 42.7% LVT by count, not RVT alone). Synthesis gave 62,427
+cells against 59,063 at 941 ps. After detailed routing setup at SS missed by
+40.1 ps on one path and by up to 8.3 ps on 17 ends of the warp lane, and hold
+at FF met by 8.7 ps. The table lists every class with an end within 50 ps,
+from ``make setup-classes`` on the routed trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ends within 50 ps
+     - Missed
+     - Worst (ps)
+   * - Port: ``pose_valid`` to the solve engine's root clock gate
+     - 37
+     - 1
+     - -40.1
+   * - Warp lane, the secondary lane's reciprocal
+     - 541
+     - 17
+     - -8.3
+   * - Solve reciprocal unit
+     - 176
+     - 0
+     - +1.6
+   * - Footprint stage
+     - 72
+     - 0
+     - +4.1
+   * - Texel cache, burst address
+     - 198
+     - 0
+     - +5.1
+   * - Moment accumulator
+     - 58
+     - 0
+     - +7.1
+   * - Sequencer to a pipe's operand shift
+     - 95
+     - 0
+     - +8.0
+   * - Fill to bilinear (cache to warp)
+     - 11
+     - 0
+     - +9.5
+   * - Multiplier tree of a pipe
+     - 41
+     - 0
+     - +11.2
+   * - Footprint window to a homography SRAM
+     - 26
+     - 0
+     - +18.9
+   * - Register file write and its clock gates
+     - 16
+     - 0
+     - +26.8
+
+No SRAM read path, crossing or other port came within 50 ps. The register
+read with bypass select stays inside one cycle (the sequencer's address to a
+pipe's operand closes with 8.0 ps), and the multiply-add latency of six cycles
+is untouched.
+
+The port path is the one that no layout can close. ``pose_valid`` opens the
+solve engine's root clock gate in the same cycle, because the pose port's pin
+registers sat on the gated clock. Its budget counts from the mean clock
+arrival at the port registers (347.7 ps at SS), while the root gate sits near
+the clock entry and is clocked at 116.6 ps, and its enable needs 57 ps of
+setup. At 941 ps the path met with about 100 ps to spare.
+
+RTL changes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Path or figure that calls for it
+     - Cost
+   * - The pose port's pin registers (``ready_q``, ``pin_valid_q`` and the
+       word behind ``u_cg_pin``) move to the free-running core clock, and the
+       solve engine's root gate opens on the registered ``pin_valid_q`` in
+       place of ``pose_valid``
+     - ``pose_valid`` to ``u_cg_solve``'s enable, -40.1 ps
+     - no register; two flops and one clock gate leave the gated branch
+   * - The texel read master keeps 20 bursts outstanding in place of 16
+     - the workload at a 76-cycle round trip, 849.8 pixels per 1,000 cycles
+       (Fill rate and the round trip)
+     - no register
+
+What is seen at the ports stays as it was, but for the read master, which can
+now have 20 bursts in flight. The warp lane's misses close with faster cells
+(below), so the lane keeps its stages.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Both grades synthesize in RVT and LVT, with SLVT barred, and the flops and
+clock buffers come from the first library named, RVT. The clock tree is built
+of LVT buffers, and the clock trim after routing turns early leaves to RVT.
+In ``rpu_fast`` only, the repair of detailed placement, clock tree and global
+route may swap any logic cell to SLVT by slack. Repair is greedy: the second
+trial reached 9,520 SLVT cells after placement, 12,417 after the tree and
+18,768 (26.1%) after global route, most of them with slack to spare.
+
+Leakage recovery after routing (``flow/vt_recover.tcl``, in both grades) then
+turns each logic cell whose worst setup slack at SS stays above a step's
+threshold into the next slower flavor of the same cell: SLVT to LVT above 120,
+80 and 50 ps, then LVT to RVT above 150, 100 and 70 ps. The flavors share
+outline and pins, so the wires stay. A step takes back its swaps on every path
+that falls under the floor (15 ps, or the slack before the stage where that
+is less, and never under 0 for a path that met), and goes back whole if the
+worst path ends under it. In the second trial it left 4,440 SLVT cells
+(6.5%), 27,254 LVT and 36,210 RVT. ``make targets`` reports each flavor's
+share by count and its leakage at SS, and holds SLVT to 35%.
+
+The idle ratio pays for leakage at SS. Release 2.0 leaked 262 uW at SS (RVT
+62.3, LVT 199.3), and the second trial 480 uW (RVT 57.3, LVT 228.4, SLVT
+194.1), against an idle ratio limit of 15%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in 2.0. In the second trial the registers of core_clk
+were clocked at 383.1 to 403.8 ps at SS (20.7 ps of skew, against 336.4 to
+356.6 ps in 2.0), and the SRAMs at 379.9 to 416.3 ps. The root gates sit
+near the clock entry, about 250 ps before the registers, which is why no
+input port may reach a root gate's enable in the same cycle.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the pins, the macro rows and the unit regions are those of 2.0.
+Nothing moves, so the two grades' LEF pins are equal.

@@ -37,3 +37,5 @@ workload-latency-case:
 	! $(latency_check) --wrapper $(LATENCY_CASE_DIR)/late_tb.sv --run 76:0.800 --out $(LATENCY_CASE_DIR)/late > $(LATENCY_CASE_DIR)/late.log 2>&1
 	grep -E '^FAIL latency 76 at 0.800 ns: ERROR .*: fastest texel round trip 82 cycles, latency 76$$' $(LATENCY_CASE_DIR)/late.log
 	@echo "workload latency: a 128-cycle round trip, a latency of 0, an unset latency and a late one all fail"
+
+TEST_STEPS += workload-latency workload-latency-case
