@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 941 ps
+     - core clock, 941 ps (800 ps in the ``rpu_fast`` grade)
    * - ``core_rst_n``
      - in
      - 1

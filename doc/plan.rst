@@ -563,8 +563,10 @@ latency ``L`` the read master needs at least ``(L + 4) / 4`` bursts
 outstanding, which is 20 at 76 cycles.
 
 From release 3.0 the read master keeps up to 20 bursts outstanding, in both
-grades. The count register stays 5 bits and the cache's block records already
-cover 20 bursts, so no register is added. The workload then gives 999.3 at 64
+grades. The count register stays 5 bits, and the cache's four block records
+already cover 20 bursts, which span at most four blocks (1 + 8 + 8 + 3), while
+a block's first burst waits whenever all four records are open. So no
+register is added. The workload then gives 999.3 at 64
 and at 76 cycles, 942.7 at 83 and 935.0 at 84, so the 800 ps grade has 7
 cycles (5.6 ns) of margin. The texel fabric must accept 20 reads in flight.
 
@@ -812,7 +814,7 @@ Timing
 ------
 
 At SS a stage has 941 ps less 28 ps uncertainty, 5% derate, clock-to-output and
-setup, about 760 ps of logic and wire. The known long paths are register read
+setup, about 760 ps of logic and wire (about 626 ps in the 800 ps grade). The known long paths are register read
 and bypass select, the multiplier tree, the per-pixel reciprocal and the texel
 select after the banks. Macro outputs are registered before any logic, since a
 bank's clock-to-output is 218 ps at its typical-only view, which sign-off
@@ -1173,7 +1175,9 @@ clock, so a port keeps its delay in ps and loses 141 ps of its budget.
      - the 2.0 outline
    * - Power on the workload
      - at most 78.2 mW
-     - 2.0's energy a pixel plus 5% (63.30 mW x 941 / 800 x 1.05)
+     - 2.0's energy a cycle plus 5% (63.30 mW x 941 / 800 x 1.05); with 20
+       bursts the workload makes 999.3 pixels per 1,000 cycles against
+       961.8, so a pixel may take only 1.1% more energy than in 2.0
    * - Standard-cell area
      - at most 10,243 um2
      - 10% above 2.0's 9,311.8 um2
@@ -1282,28 +1286,38 @@ now have 20 bursts in flight. The warp lane's misses close with faster cells
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-Both grades synthesize in RVT and LVT, with SLVT barred, and the flops and
-clock buffers come from the first library named, RVT. The clock tree is built
-of LVT buffers, and the clock trim after routing turns early leaves to RVT.
+Both grades synthesize in RVT and LVT, with SLVT barred, and synthesis maps
+flops to RVT, the first library named. The clock tree is built of LVT
+buffers, and the clock trim after routing turns early leaves to RVT.
 In ``rpu_fast`` only, the repair of detailed placement, clock tree and global
 route may swap any logic cell to SLVT by slack. Repair is greedy: the second
 trial reached 9,520 SLVT cells after placement, 12,417 after the tree and
-18,768 (26.1%) after global route, most of them with slack to spare.
+18,768 of 67,903 (27.6%) after global route, most of them with slack to spare.
+Counts here leave out taps and fill, as sign-off's placed cells do, but for
+the ten macros.
 
 Leakage recovery after routing (``flow/vt_recover.tcl``, in both grades) then
 turns each logic cell whose worst setup slack at SS stays above a step's
 threshold into the next slower flavor of the same cell: SLVT to LVT above 120,
 80 and 50 ps, then LVT to RVT above 150, 100 and 70 ps. The flavors share
-outline and pins, so the wires stay. A step takes back its swaps on every path
+outline and pins, so the wires stay. Clock gates and every cell on a clock
+net keep their flavor (the second trial swapped none). A step takes back its swaps on every path
 that falls under the floor (15 ps, or the slack before the stage where that
 is less, and never under 0 for a path that met), and goes back whole if the
 worst path ends under it. In the second trial it left 4,440 SLVT cells
-(6.5%), 27,254 LVT and 36,210 RVT. ``make targets`` reports each flavor's
-share by count and its leakage at SS, and holds SLVT to 35%.
+(6.5%), 27,254 LVT and 36,210 RVT, 67,903 placed cells with the macros and
+9,554 um2 of standard cells, and hold at FF stayed at 8.5 ps. ``make targets``
+reports each flavor's share by count and its leakage at SS, and holds SLVT to
+35%.
 
 The idle ratio pays for leakage at SS. Release 2.0 leaked 262 uW at SS (RVT
-62.3, LVT 199.3), and the second trial 480 uW (RVT 57.3, LVT 228.4, SLVT
-194.1), against an idle ratio limit of 15%.
+62.3, LVT 199.3) for an idle ratio of 5.11%. The second trial leaked 480 uW
+(RVT 57.3, LVT 228.4, SLVT 194.1), and ``make idle-ratio`` read 1.316 mW idle
+over 17.480 mW at full load, 7.53% at SS, and 3.57% at TT, against the limit
+of 15%. So SLVT's 6.5% of the cells take 40% of the leakage, and the idle
+ratio at SS would reach 15% at about 2.6 mW of idle power, some 1.3 mW more
+leakage, which is what about 30,000 more SLVT cells of the same mix would
+add. The recovery keeps SLVT well under that, and under the cap of 35%.
 
 Clock tree
 ~~~~~~~~~~
@@ -1311,8 +1325,16 @@ Clock tree
 The tree is built as in 2.0. In the second trial the registers of core_clk
 were clocked at 383.1 to 403.8 ps at SS (20.7 ps of skew, against 336.4 to
 356.6 ps in 2.0), and the SRAMs at 379.9 to 416.3 ps. The root gates sit
-near the clock entry, about 250 ps before the registers, which is why no
-input port may reach a root gate's enable in the same cycle.
+near the clock entry: the solve engine's at 147.0 ps and the accumulator's at
+196.5 ps, 200 to 250 ps before the registers. An input port that reaches a
+root gate's enable in the same cycle loses that much of its budget. The
+pose port did and is changed. ``depth_tvalid`` still opens the
+accumulator's gate, with 376 ps in place of 424 and a later gate clock, and
+met by 43.9 ps in the second trial, so ``make setup-classes`` lists it on
+every layout of the grade. Since the port budgets count from the mean clock
+arrival at the port registers, and that arrival moves by about 46 ps between
+the grades, the top takes each grade's own timing views and balances its
+clock to them.
 
 Floorplan
 ~~~~~~~~~

@@ -61,7 +61,9 @@ proc flavor_counts {} {
   global block
   set counts [dict create _R 0 _L 0 _SL 0]
   foreach inst [$block getInsts] {
-    if {[regexp {_ASAP7_75t(_SL|_L|_R)$} [[$inst getMaster] getName] -> flavor]} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER)} $name]} continue
+    if {[regexp {_ASAP7_75t(_SL|_L|_R)$} $name -> flavor]} {
       dict incr counts $flavor
     }
   }
