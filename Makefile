@@ -364,3 +364,9 @@ footprint-box-bound:
 	@echo "a box field of 7 bits fails, as it must"
 .PHONY: footprint-box-bound
 TEST_STEPS += footprint-box-bound
+
+# the pose port's unit bench, and the two wrong ready registers that it must fail
+pose-port:
+	$(MAKE) -C tb pose-port pose-port-cases
+.PHONY: pose-port
+TEST_STEPS += pose-port

@@ -175,7 +175,9 @@ A packet is twelve words: ``R`` by rows (Q1.30), then ``t`` (metres times
 of the packet for tile row 0. The unit takes one packet per tile row and holds
 one packet ahead; ``pose_ready`` is low when it has no room. It falls in the
 cycle after the twelfth word of the packet ahead is taken, and rises in the
-cycle after that packet is used or dropped. How packets are
+cycle after that packet is used or dropped. It is also low while the unit's
+clock is stopped: a word offered to an idle unit, or as the first word after a
+core reset, is taken one cycle later. How packets are
 matched to rows, dropped or reused, and how the flag ``POSE_ERR`` is set, is in
 the specification, section Pose port. A row whose packet does not come within
 65,536 core cycles reuses the previous row's pose. A packet for row ``y`` of a frame must

@@ -423,6 +423,30 @@ does, pose packets are accepted and dropped. Once ``depth_tuser`` has been
 accepted, the rule for row 0 applies. A frame after a reset therefore never
 takes a pose packet that was sent before its first depth beat.
 
+The port's pin registers (``ready_q``, ``pin_valid_q``, ``valid_q`` and the
+word behind ``u_cg_pin``) run on ``core_clk`` itself, not on the engine's gated
+branch. The engine's root gate can't open on ``pose_valid`` itself: the word
+arrives 424 ps after the clock reaches the port registers, and the gate, at
+the root of the tree, sees its clock about 230 ps before they do. At an 800 ps
+period that path missed by 40 ps after routing, and no placement can win back
+the tree's insertion delay.
+
+So ``pose_ready`` is ``ready_q`` and the root gate's enable, and a word is
+taken only at an edge that also clocks the engine. A word offered while the
+gate is closed is registered in ``valid_q``, whose ``pose_wake`` opens the
+gate for the next cycle, and is taken then: a word to an idle engine waits one
+cycle. A word taken at one edge is held in the pin register, and its
+``pin_valid_q`` (``pose_wake`` too) keeps the gate open for the edge that
+stores it in the packet buffer.
+
+``ready_q`` loads at every edge where the root gate is open, which covers a
+packet used or dropped, and also at every edge where a word is offered. The
+second case matters after a core reset, where ``pose_ready`` rises in the
+cycle after the first word is offered. The engine's ``active`` sees a word
+only at the edge that stores it, so the top adds ``pin_valid_q``
+(``pose_busy``) to the busy level. Section Timing that moves at the ports
+lists the cycle that a word to an idle engine waits.
+
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -738,7 +762,11 @@ at most 35% of cells.
 Four root gates at the top cover the core's branches. Each opens on the
 registered ``active`` of its units, on the valid of the transfer at their
 input and on the core reset, and is closed in every cycle in which none of
-these is 1. ``active`` falls in the cycle after a unit's last work.
+these is 1. ``active`` falls in the cycle after a unit's last work. The pose
+input is the exception: its pin registers are on ``core_clk``, the solve
+engine's gate opens on the registered ``pose_valid`` and on the word held at
+the pins rather than on ``pose_valid``, and ``pose_ready`` is low while the
+gate is closed (section Pose port).
 
 .. list-table::
    :header-rows: 1
@@ -752,9 +780,10 @@ these is 1. ``active`` falls in the cycle after a unit's last work.
        skid buffer, beat stage or moment FIFO, a snapshot
        request is being raised, or ``depth_tready`` has to fall
    * - ``u_cg_solve``
-     - pose port and solve engine
-     - a moment record waits at the FIFO head, ``pose_valid`` is high, or a
-       pose packet, row setup, tile or operation is in the engine
+     - pose port behind its pin registers, and solve engine
+     - a moment record waits at the FIFO head, a pose word was offered in the
+       last cycle or is in the pin register, or a pose packet, row setup, tile
+       or operation is in the engine
    * - ``u_cg_fetch``
      - homography buffer, footprint stage and texel cache
      - a tile's homography or a texel request waits at their input, a row is
@@ -766,9 +795,10 @@ these is 1. ``active`` falls in the cycle after a unit's last work.
      - a tile descriptor waits, texel data returns, or a tile, texel request
        or pixel is in the lane
 
-So a transfer at a port always finds the gate of the unit behind it open, and
-once the streams are quiet and ``STATUS.BUSY`` reads 0, all four gates are
-closed and stay closed until the next depth beat or pose word.
+So a transfer at a port always finds the gate of the unit behind it open; a
+pose word finds it so because ``pose_ready`` waits for the gate. Once the streams are quiet and
+``STATUS.BUSY`` reads 0, all four gates are closed and stay closed until the
+next depth beat or pose word.
 
 Floorplan
 ---------
@@ -827,7 +857,9 @@ Types are in ``rtl/rpu_pkg.sv``. Every unit has ``clk`` (its gated branch),
 ``rst`` (active high, synchronous to ``core_clk``) and ``scan_en`` (for its own
 clock gates), and exports ``active``, a registered signal that is 1 while it has
 work; the top opens the unit's root gate on ``active``, on a valid transfer at
-its input and on reset.
+its input and on reset. The solve engine also takes ``free_clk`` (``core_clk``)
+and ``clk_enable`` (its root gate's enable) for the pose pin registers, and
+exports ``pose_wake`` and ``pose_busy``.
 
 .. list-table::
    :header-rows: 1
@@ -1269,18 +1301,25 @@ RTL changes
      - Path or figure that calls for it
      - Cost
    * - The pose port's pin registers (``ready_q``, ``pin_valid_q`` and the
-       word behind ``u_cg_pin``) move to the free-running core clock, and the
-       solve engine's root gate opens on the registered ``pin_valid_q`` in
-       place of ``pose_valid``
+       word behind ``u_cg_pin``) move to the free-running core clock, the
+       solve engine's root gate opens on a registered ``pose_valid``
+       (``valid_q``) and on ``pin_valid_q`` in place of ``pose_valid``, and
+       ``pose_ready`` is low while that gate is closed
      - ``pose_valid`` to ``u_cg_solve``'s enable, -40.1 ps
-     - no register; two flops and one clock gate leave the gated branch
+     - one register (``valid_q``); two flops and one clock gate leave the
+       gated branch; a pose word offered to an idle engine waits one cycle
    * - The texel read master keeps 20 bursts outstanding in place of 16
      - the workload at a 76-cycle round trip, 849.8 pixels per 1,000 cycles
        (Fill rate and the round trip)
      - no register
 
-What is seen at the ports stays as it was, but for the read master, which can
-now have 20 bursts in flight. The warp lane's misses close with faster cells
+What is seen at the ports stays as it was, but for two handshake timings,
+each within the interface document: the read master can now have 20 bursts
+in flight, and ``pose_ready`` is low while the solve engine's clock is
+stopped, so a pose word to an idle engine, or the first after a core reset,
+is taken one cycle after it is offered (section Pose port). The locked bench
+and its gate wrapper, which checks that ``u_cg_solve`` is open at every taken
+pose word, pass unchanged. The warp lane's misses close with faster cells
 (below), so the lane keeps its stages.
 
 Threshold voltages

@@ -154,9 +154,18 @@ module rpu
     .gclk(acc_clk)
   );
 
+  // The pose port's pin registers run on core_clk and wake this gate a cycle
+  // after pose_valid, which comes too late in the cycle for a gate at the root
+  // of the tree. The port takes words only while the gate is open.
+  logic pose_wake;
+  logic pose_busy;
+  logic solve_enable;
+
+  assign solve_enable = solve_active || pose_wake || mom_valid || core_rst;
+
   rpu_clock_gate u_cg_solve (
     .clk(core_clk),
-    .enable(solve_active || mom_valid || pose_valid || core_rst),
+    .enable(solve_enable),
     .scan_en(scan_en),
     .gclk(solve_clk)
   );
@@ -177,8 +186,8 @@ module rpu
   );
 
   // configuration
-  assign busy = acc_busy || solve_active || hbuf_active || foot_active || cache_active
-                || warp_active || reads_outstanding;
+  assign busy = acc_busy || solve_active || pose_busy || hbuf_active || foot_active
+                || cache_active || warp_active || reads_outstanding;
 
   rpu_config u_cfg (
     .hclk(hclk),
@@ -241,6 +250,8 @@ module rpu
     .PIPE_COUNT(PIPE_COUNT)
   ) u_solve (
     .clk(solve_clk),
+    .clk_enable(solve_enable),
+    .free_clk(core_clk),
     .rst(core_rst),
     .scan_en(scan_en),
     .pose_valid(pose_valid),
@@ -259,6 +270,8 @@ module rpu
     .th_ready(th_ready),
     .th(th),
     .pose_err(pose_err),
+    .pose_wake(pose_wake),
+    .pose_busy(pose_busy),
     .active(solve_active)
   );
 

@@ -1,11 +1,14 @@
-// Pose input of the solve engine. Words are registered at the pins and
-// narrowed straight into the packet buffer, which holds one packet ahead, so
-// pose_ready falls as soon as the buffer's last word is taken. The sequencer
+// Pose input of the solve engine. Words are registered at the pins on the
+// free-running core clock and wake the solve clock for the next edge, which
+// narrows them straight into the packet buffer. The buffer holds one packet
+// ahead, so pose_ready falls as soon as its last word is taken. The sequencer
 // uses a packet, which copies it to the current pose read by the row setup
-// program, or drops it. While the accumulator waits for depth_tuser after a
+// program, or drops it, and while the accumulator waits for depth_tuser after a
 // core reset, packets are dropped as they arrive.
 module rpu_pose_port (
   input  logic                  clk,
+  input  logic                  clk_enable,
+  input  logic                  free_clk,
   input  logic                  rst,
   input  logic                  scan_en,
 
@@ -23,6 +26,7 @@ module rpu_pose_port (
   input  logic                  packet_drop,
   output logic [11:0][23:0]     pose_words,
 
+  output logic                  wake,
   output logic                  busy
 );
 
@@ -33,19 +37,16 @@ module rpu_pose_port (
   logic [33:0] pin_word_q;
   logic        pin_clk;
 
-  assign accept = pose_valid && ready_q;
-  assign pose_ready = ready_q;
+  // pose_ready is high only while the solve clock's gate is open, so that a
+  // word is taken only in a cycle that clocks the engine. A word offered while
+  // the gate is closed opens it through valid_q, a cycle later.
+  logic valid_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pin_valid_q <= 1'b0;
-    end else begin
-      pin_valid_q <= accept;
-    end
-  end
+  assign pose_ready = ready_q && clk_enable;
+  assign accept = pose_valid && pose_ready;
 
   rpu_clock_gate u_cg_pin (
-    .clk(clk),
+    .clk(free_clk),
     .enable(accept),
     .scan_en(scan_en),
     .gclk(pin_clk)
@@ -88,15 +89,31 @@ module rpu_pose_port (
   assign dropping_d = discard ? !word_last : dropping_q;
   assign full_d = (full_q && !(packet_use || packet_drop)) || (store && word_last);
 
-  always_ff @(posedge clk) begin
+  // ready_q loads at every edge of the solve clock, and at every edge where a
+  // word waits at the pins. A last word taken while the solve clock is stopped
+  // then still drops ready at the next edge. After a reset, ready rises only
+  // once a word or the solve clock comes.
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       ready_q <= 1'b0;
+      pin_valid_q <= 1'b0;
+      valid_q <= 1'b0;
+    end else begin
+      if (clk_enable || pose_valid) begin
+        ready_q <= !full_d && !(accept && pose_last && !dropping_d);
+      end
+      pin_valid_q <= accept;
+      valid_q <= pose_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       full_q <= 1'b0;
       dropping_q <= 1'b0;
       user_q <= 1'b0;
       index_q <= '0;
     end else begin
-      ready_q <= !full_d && !(accept && pose_last && !dropping_d);
       full_q <= full_d;
       dropping_q <= dropping_d;
       if (store) begin
@@ -148,9 +165,10 @@ module rpu_pose_port (
 
   assign pose_words = current_q;
 
-  assign busy = pin_valid_q || accept;
+  assign wake = pin_valid_q || valid_q;
+  assign busy = pin_valid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst) begin
       assert (!(pin_valid_q && full_q))
         else $error("pose word at the pins while the packet buffer is full");

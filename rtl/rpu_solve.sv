@@ -11,6 +11,8 @@ module rpu_solve
   parameter int PIPE_COUNT = 2
 ) (
   input  logic        clk,
+  input  logic        clk_enable,
+  input  logic        free_clk,
   input  logic        rst,
   input  logic        scan_en,
 
@@ -34,6 +36,8 @@ module rpu_solve
   output tile_h_t     th,
 
   output logic        pose_err,
+  output logic        pose_wake,
+  output logic        pose_busy,
   output logic        active
 );
 
@@ -43,10 +47,11 @@ module rpu_solve
   logic              packet_use;
   logic              packet_drop;
   logic [11:0][23:0] pose_words;
-  logic              pose_busy;
 
   rpu_pose_port u_pose (
     .clk(clk),
+    .clk_enable(clk_enable),
+    .free_clk(free_clk),
     .rst(rst),
     .scan_en(scan_en),
     .pose_valid(pose_valid),
@@ -60,6 +65,7 @@ module rpu_solve
     .packet_use(packet_use),
     .packet_drop(packet_drop),
     .pose_words(pose_words),
+    .wake(pose_wake),
     .busy(pose_busy)
   );
 

@@ -1,6 +1,7 @@
 # Bench runs outside the sign-off command, from the repository root: make -C tb TARGET
 
 ROOT := $(abspath ..)
+include $(ROOT)/tools/tools.mk
 BUILD := $(ROOT)/build/tb
 BENCH_FILES := rpu_tb_ahb_master.sv rpu_tb_axi_mem.sv rpu_tb_depth_driver.sv \
 	rpu_tb_pixel_checker.sv rpu_tb_pose_driver.sv rpu_tb.sv
@@ -32,3 +33,31 @@ plane-limits-1.0:
 	grep -q '^BENCH FAIL' $(OLD)/run.log && ! grep -q '^BENCH PASS' $(OLD)/run.log \
 	  && grep -q '^MISMATCH' $(OLD)/run.log
 	@echo "plane_limits fails on the RTL of $(RELEASE_1_0), as it must"
+
+# Pose port unit bench on the RTL, and on two wrong ready ports. Each must fail
+# with its own message: one loads its ready register only with the solve clock,
+# so ready stays low after a reset until the engine's clock comes, the other
+# drives pose_ready without the gate's enable and takes words while the solve
+# clock is stopped.
+POSE_DIR := $(BUILD)/pose_port
+
+.PHONY: pose-port pose-port-cases
+
+pose-port:
+	mkdir -p $(POSE_DIR)
+	cd $(ROOT) && $(call sim_top,rpu_pose_port_tb) tb/unit/solve/pose.f > $(POSE_DIR)/rtl.log 2>&1 \
+	  || { tail -20 $(POSE_DIR)/rtl.log; exit 1; }
+	grep '^PASS' $(POSE_DIR)/rtl.log
+
+define pose_case
+	patch -s -o $(POSE_DIR)/$(1).sv $(ROOT)/rtl/rpu_pose_port.sv $(ROOT)/tests/cases/pose_port/$(1).patch
+	sed 's|^rtl/rpu_pose_port.sv$$|$(POSE_DIR)/$(1).sv|' $(ROOT)/tb/unit/solve/pose.f > $(POSE_DIR)/$(1).f
+	cd $(ROOT) && ! $(call sim_top,rpu_pose_port_tb) $(POSE_DIR)/$(1).f > $(POSE_DIR)/$(1).log 2>&1
+	grep -E '$(2)' $(POSE_DIR)/$(1).log
+endef
+
+pose-port-cases:
+	mkdir -p $(POSE_DIR)
+	$(call pose_case,ready_on_solve_clock,^the first word after reset waited [02-9][0-9]* cycles)
+	$(call pose_case,ready_ungated,^[1-9][0-9]* words taken with the solve clock stopped)
+	@echo "a ready that loads only with the solve clock and one that ignores the gate both fail the pose port bench, as they must"

@@ -1,5 +1,6 @@
-// Pose port: narrowing, user flags, drops after reset, use and drop, rate, and
-// back-to-back packets while one is held
+// Pose port behind a solve clock gated as the top gates it: narrowing, user
+// flags, drops after reset, use and drop, rate, back-to-back packets while one
+// is held, and words taken while the solve clock is stopped
 module rpu_pose_port_tb;
 
   logic clk = 1'b0;
@@ -18,10 +19,41 @@ module rpu_pose_port_tb;
   logic              packet_use;
   logic              packet_drop;
   logic [11:0][23:0] pose_words;
-  logic              busy;
+  logic              wake;
+
+  // Solve clock. engine_work stands for the rest of the engine, which keeps the
+  // clock going in random stretches, and quiet stops it for a directed phase.
+  logic solve_clk;
+  logic solve_enable;
+  logic active_q = 1'b0;
+  logic engine_work = 1'b0;
+  logic quiet = 1'b1;
+
+  assign solve_enable = rst || active_q || wake || (engine_work && !quiet)
+                     || packet_use || packet_drop;
+
+  ICGx2_ASAP7_75t_R u_root (
+    .CLK(clk),
+    .ENA(solve_enable),
+    .SE(1'b0),
+    .GCLK(solve_clk)
+  );
+
+  always @(posedge solve_clk) begin
+    active_q <= !rst && wake;
+  end
+
+  initial begin
+    forever begin
+      repeat ($urandom_range(1, 30)) @(negedge clk);
+      engine_work = !engine_work;
+    end
+  end
 
   rpu_pose_port u_port (
-    .clk(clk),
+    .clk(solve_clk),
+    .clk_enable(solve_enable),
+    .free_clk(clk),
     .rst(rst),
     .scan_en(1'b0),
     .pose_valid(pose_valid),
@@ -35,7 +67,7 @@ module rpu_pose_port_tb;
     .packet_use(packet_use),
     .packet_drop(packet_drop),
     .pose_words(pose_words),
-    .busy(busy)
+    .wake(wake)
   );
 
   function automatic logic [23:0] narrow(logic [31:0] w);
@@ -67,11 +99,17 @@ module rpu_pose_port_tb;
   logic    stall = 1'b1;
   logic    sending = 1'b0;
   logic    tight = 1'b0;
+  logic    keeping = 1'b0;
+  int      last_gap = 0;
 
-  // Words change at the falling edge, so ready is stable when they are taken.
-  // With tight set, a packet follows the one before without an idle cycle.
+  // Words change at the falling edge. pose_ready follows the solve clock's
+  // enable, which the consumer and engine_work also change at the falling
+  // edge, so a word counts as taken at the rising edge that sees ready.
+  // With tight set, a packet follows the one before without an idle cycle, and
+  // last_gap holds back the last word by that many cycles.
   task automatic send(input packet_t packet, input logic keep);
     sending = 1'b1;
+    keeping = keep;
     if (keep) begin
       expected.push_back(packet);
     end
@@ -79,13 +117,16 @@ module rpu_pose_port_tb;
       @(negedge clk);
     end
     for (int i = 0; i < 12; i++) begin
+      if (i == 11) begin
+        repeat (last_gap) @(negedge clk);
+      end
       pose_valid = 1'b1;
       pose_data = packet.words[i];
       pose_last = i == 11;
       pose_user = packet.user && i == 0;
-      while (!pose_ready) begin
-        @(negedge clk);
-      end
+      do begin
+        @(posedge clk);
+      end while (!pose_ready);
       @(negedge clk);
       pose_valid = 1'b0;
       if (gaps && $urandom_range(0, 3) == 0) begin
@@ -158,7 +199,7 @@ module rpu_pose_port_tb;
   end
 
   // A word is never taken while a packet is held, and the port opens again in
-  // the cycle after the packet is used or dropped.
+  // the cycle after the packet is used or dropped, where the solve clock runs.
   logic released_q = 1'b0;
   int   held_accepts = 0;
   int   late_opens = 0;
@@ -171,12 +212,50 @@ module rpu_pose_port_tb;
       end
       if (released_q) begin
         releases++;
-        if (!pose_ready) begin
+        if (solve_enable && !pose_ready) begin
           late_opens++;
         end
       end
     end
     released_q <= packet_use || packet_drop;
+  end
+
+  // Ready falls in the cycle after the last word of a packet that the port
+  // keeps. No word is taken while the solve clock is stopped: a last word
+  // offered then waits for the clock that it wakes.
+  logic last_taken_q = 1'b0;
+  int   late_falls = 0;
+  int   stopped_lasts = 0;
+  int   stopped_accepts = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (last_taken_q && pose_ready) begin
+        late_falls++;
+      end
+      if (pose_valid && pose_last && keeping && !solve_enable) begin
+        stopped_lasts++;
+      end
+      if (pose_valid && pose_ready && !solve_enable) begin
+        stopped_accepts++;
+      end
+    end
+    last_taken_q <= pose_valid && pose_ready && pose_last && keeping;
+  end
+
+  // After a reset the solve clock is stopped, and ready rises at the edge that
+  // sees the first word, so that word waits exactly one cycle.
+  logic first_taken = 1'b0;
+  int   reset_wait = 0;
+
+  always @(posedge clk) begin
+    if (!rst && !first_taken && pose_valid) begin
+      if (pose_ready) begin
+        first_taken = 1'b1;
+      end else begin
+        reset_wait++;
+      end
+    end
   end
 
   // Sender
@@ -195,7 +274,14 @@ module rpu_pose_port_tb;
     end
     rst = 1'b0;
 
-    // dropped while the accumulator waits for depth_tuser
+    // dropped while the accumulator waits for depth_tuser, with the engine
+    // idle for the first few cycles
+    fork
+      begin
+        repeat (8) @(negedge clk);
+        quiet = 1'b0;
+      end
+    join_none
     send(make_packet(1'b1, 1), 1'b0);
     send(make_packet(1'b0, 2), 1'b0);
     repeat (5) @(negedge clk);
@@ -224,11 +310,20 @@ module rpu_pose_port_tb;
     fork
       send(make_packet(1'b0, 11), 1'b1);
       begin
-        @(negedge clk);
-        while (sending) begin
-          burst_cycles++;
-          @(negedge clk);
+        automatic int cycle = 0;
+        automatic int first = -1;
+        automatic int last = -1;
+        while (sending || first < 0) begin
+          @(posedge clk);
+          cycle++;
+          if (pose_valid && pose_ready) begin
+            if (first < 0) begin
+              first = cycle;
+            end
+            last = cycle;
+          end
         end
+        burst_cycles = last - first + 1;
       end
     join
     if (burst_cycles != 12) begin
@@ -246,6 +341,19 @@ module rpu_pose_port_tb;
     end
     tight = 1'b0;
 
+    // a last word after a gap with the solve clock stopped, and the next
+    // packet straight behind it
+    wait (expected.size() == 0 && !packet_valid);
+    quiet = 1'b1;
+    @(negedge clk);
+    tight = 1'b1;
+    last_gap = 4;
+    send(make_packet(1'b0, 30), 1'b1);
+    last_gap = 0;
+    send(make_packet(1'b1, 31), 1'b1);
+    tight = 1'b0;
+    quiet = 1'b0;
+
     repeat (40) @(posedge clk);
     if (held_accepts != 0) begin
       errors++;
@@ -255,16 +363,33 @@ module rpu_pose_port_tb;
       errors++;
       $display("pose_ready low in %0d cycles after a packet was released", late_opens);
     end
+    if (late_falls != 0) begin
+      errors++;
+      $display("pose_ready high in %0d cycles after a kept packet's last word", late_falls);
+    end
+    if (stopped_lasts == 0) begin
+      errors++;
+      $display("no last word was offered with the solve clock stopped");
+    end
+    if (stopped_accepts != 0) begin
+      errors++;
+      $display("%0d words taken with the solve clock stopped", stopped_accepts);
+    end
+    if (reset_wait != 1) begin
+      errors++;
+      $display("the first word after reset waited %0d cycles, expected 1", reset_wait);
+    end
     if (expected.size() != 0) begin
       errors++;
       $display("%0d packets not delivered", expected.size());
     end
-    if (delivered != 13) begin
+    if (delivered != 15) begin
       errors++;
-      $display("%0d packets delivered, expected 13", delivered);
+      $display("%0d packets delivered, expected 15", delivered);
     end
     if (errors == 0) begin
-      $display("PASS: %0d packets, %0d releases", delivered, releases);
+      $display("PASS: %0d packets, %0d releases, last words offered with the solve clock stopped: %0d",
+               delivered, releases, stopped_lasts);
     end else begin
       $error("FAIL: %0d errors", errors);
     end

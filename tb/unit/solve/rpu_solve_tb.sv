@@ -1,4 +1,5 @@
-// Solve engine with random gaps on every port, homographies compared bit for bit
+// Solve engine behind its root clock gate, with random gaps on every port,
+// homographies compared bit for bit
 module rpu_solve_tb
   import rpu_pkg::*;
 #(
@@ -31,10 +32,26 @@ module rpu_solve_tb
   logic        th_ready;
   tile_h_t     th;
   logic        pose_err;
+  logic        pose_wake;
   logic        active;
 
+  // Solve clock, gated as the top gates it
+  logic solve_clk;
+  logic solve_enable;
+
+  assign solve_enable = active || pose_wake || mom_valid || rst;
+
+  ICGx2_ASAP7_75t_R u_root (
+    .CLK(clk),
+    .ENA(solve_enable),
+    .SE(1'b0),
+    .GCLK(solve_clk)
+  );
+
   rpu_solve #(.PIPE_COUNT(PIPE_COUNT)) dut (
-    .clk(clk),
+    .clk(solve_clk),
+    .clk_enable(solve_enable),
+    .free_clk(clk),
     .rst(rst),
     .scan_en(1'b0),
     .pose_valid(pose_valid),
@@ -53,6 +70,7 @@ module rpu_solve_tb
     .th_ready(th_ready),
     .th(th),
     .pose_err(pose_err),
+    .pose_wake(pose_wake),
     .active(active)
   );
 
