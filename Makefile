@@ -347,8 +347,28 @@ signoff:
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade BUILD_DIR=build/$$grade signoff-grade || status=1; \
 	done; \
+	$(MAKE) --no-print-directory handoff-pins handoff-pins-case || status=1; \
 	exit $$status
 .PHONY: own-checks signoff signoff-grade signoff-command $(OWN_CHECKS)
+
+# The grades' abstracts must have the same outline and pins, so that a top can take
+# either; a copy with one pin moved by a track must be turned down.
+GRADE_LEFS := $(foreach grade,$(GRADES),build/$(grade)/handoff/$(DESIGN_TOP).lef)
+PINS_CASE := build/handoff_pins_case
+
+handoff-pins:
+	@for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade BUILD_DIR=build/$$grade build/$$grade/handoff/$(DESIGN_TOP)_slow.lib || exit 1; \
+	done
+	python3 scripts/lef_pins.py $(GRADE_LEFS)
+
+handoff-pins-case: handoff-pins
+	@mkdir -p $(PINS_CASE)
+	sed -f tests/cases/handoff/pins/moved_pin.sed $(lastword $(GRADE_LEFS)) > $(PINS_CASE)/moved_pin.lef
+	cmp -s $(lastword $(GRADE_LEFS)) $(PINS_CASE)/moved_pin.lef && { echo "the case's edit changed nothing"; exit 1; } || true
+	! python3 scripts/lef_pins.py $(firstword $(GRADE_LEFS)) $(PINS_CASE)/moved_pin.lef > $(PINS_CASE)/moved_pin.log
+	grep -F "$$(cat tests/cases/handoff/pins/expected)" $(PINS_CASE)/moved_pin.log
+.PHONY: handoff-pins handoff-pins-case
 
 TEST_STEPS += large-bound mark-bound warp-bound stride-bits stride-bits-case
 

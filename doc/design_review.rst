@@ -460,3 +460,120 @@ numbers, the fill queues of two words, the 50- and 98-beat ``depth_tready``
 figures, the register counts, the one-entry queue's admission (no deadlock),
 the pose storage, the outline arithmetic and its grid, and the snapshot
 timing.
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan for the 800 ps grade (Release 3.0: the 1.25 GHz speed grade) was
+read by a reader with no part in it, who had only the specification and the
+interface document. The reader worked path budgets at 800 ps, the fill at a
+76-cycle round trip, leakage against the idle ratio, hold at FF with faster
+cells and the pose port change through the text, with the documents' own
+figures; it ran no tool. G3 and G4 are the reader's estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - No figure shows setup met at 800 ps with the 3.0 RTL: the routed
+       figures are the first trial's, on the 2.0 RTL, which missed by 40.1 ps
+       (pose) and 8.3 ps (warp reciprocal); the second trial gave no setup
+       slack and did not name its RTL. The read-plus-bypass claim cites the
+       operand shift class, a different path.
+     - high
+     - The pose port change, then both grades laid out from one commit and
+       signed off; the specification gives the 3.0 layout's classes beside
+       the first trial's, and names the operand-shift class for what it is.
+     - Sign-off ``slack`` of ``rpu_fast``; ``make setup-classes
+       GRADE=rpu_fast``.
+   * - G2
+     - ``pose_ready`` becomes ``ready_q`` AND the solve gate's enable, an OR
+       of registers in three units, against the interface's rule that every
+       output is driven by a register; at 800 ps the path has about 338 ps
+       after the pose output delay, and no class lists it.
+     - medium
+     - The interface document states the exception and what drives the pin
+       (registers and the core reset, no input); the pin keeps the pose
+       stream's output delay, which sign-off times in both grades.
+     - Sign-off ``slack`` and ``constrained`` of both grades; the pose port
+       bench and its case that drives ``pose_ready`` without the enable.
+   * - G3
+     - No workload power is given for the grade; scaling 2.0's 63.30 mW with
+       the trial's cell area gives 78.7 to 79.4 mW against 78.2 mW.
+     - medium
+     - Sign-off's power of the grade runs the workload at 800 ps (the
+       grade's configuration passes the bench that period).
+     - Sign-off ``power`` and ``goals`` of ``rpu_fast``.
+   * - G4
+     - The 2% IR drop check rests on 2.0 mW a macro and 941 ps activity; at
+       26% more standard-cell power, a 2.0 rail above 1.59% would fail.
+     - medium
+     - Sign-off's IR analysis of the grade takes the grade's own power at
+       800 ps; the macro figure stays the specification's 2.0 mW.
+     - Sign-off ``ir`` of ``rpu_fast``.
+   * - G5
+     - 20 outstanding bursts change the product's interface too (at most 16
+       before), and the rate holds only if the fabric takes 20 reads in
+       flight within about 83 cycles; with 16 the workload gives about 850.
+     - medium
+     - The interface document states the change for both grades and what the
+       fabric must give, in cycles and in ns per grade.
+     - ``make workload-latency`` (64 and 76 cycles) and its record, with the
+       849.8 of 16 bursts.
+   * - G6
+     - The grades differ at the hand-off in more than the period: clock
+       arrival at the port registers, SLVT views, power and leakage; and the
+       product grade changes too without a word on its new sign-off.
+     - medium
+     - The integration notes give a table of the differences; both grades
+       are signed off from one commit, and their abstracts are compared.
+     - ``make handoff-pins`` and its moved-pin case; ``make handoff-read`` of
+       each grade.
+   * - G7
+     - ``depth_tvalid`` still reaches ``u_cg_acc``'s enable in the same
+       cycle; it met by 43.9 ps only because the tree clocked that gate at
+       196.5 ps, and at the solve gate's 147.0 ps it would miss by 5.6 ps.
+     - low
+     - Left as it is and listed as a weakness: nothing places the gate, but
+       ``make setup-classes`` reports the path on each layout and sign-off
+       times it.
+     - ``make setup-classes``; sign-off ``slack``.
+   * - G8
+     - "Every cell on a clock net keeps its flavor" reads as every flop, so
+       a flop that repair made SLVT is never recovered, and recovery is
+       judged on setup alone.
+     - low
+     - The specification says that flops keep the flavor repair gave them
+       (the test is a pin on a net of clock type), and that slew, load and
+       hold at FF are checked after recovery by the final stage and by
+       sign-off.
+     - The recovery stage's log; sign-off ``electrical`` and hold at FF.
+   * - G9
+     - The idle ratio's headroom ignores that leakage raises full load too
+       (1.54 mW, not 1.3), and the flavor counts and the placed-cell count
+       of the second trial disagree by 11.
+     - low
+     - Corrected; the 11 are tie cells and other cells of a core subtype,
+       which the flavor counts hold and the standard-cell count does not,
+       and ``make targets`` fails when the flavors do not add up to them.
+     - The documents; ``make targets``.
+   * - G10
+     - Stale at 800 ps: the clock table's 0.941 ns, the row time in cycles,
+       the pose timeout's "two row times", the root gates' clock lead, and a
+       cross-reference to a 2.0 section.
+     - low
+     - Each text gives both grades or the measured figures.
+     - The documents.
+   * - G11
+     - The documents give no synchroniser MTBF at either period, and the
+       SRAM paths rest on a typical-only view with a 10% derate.
+     - low
+     - Left open: the kit's Liberty gives no resolution constants, so no
+       MTBF is computed; the SRAM view is listed as open in the README.
+     - Not covered.

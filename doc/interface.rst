@@ -129,7 +129,10 @@ Ports
      - chain 15 is on ``hclk``, chains 0 to 14 on ``core_clk``
 
 Every input but the clocks and resets is captured by a register at the pin, and
-every output is driven by a register, ``ready`` included. The depth and pixel
+every output is driven by a register, ``ready`` included, but for
+``pose_ready``. That is the AND of its register and the enable of the solve
+engine's clock gate, an OR of registers and the core reset, so no input
+reaches it in the same cycle; its output delay is the pose stream's. The depth and pixel
 streams have skid buffers. The pose port has none: it takes a word only into a
 free place of the packet that it holds ahead.
 
@@ -197,7 +200,11 @@ Texel read master
 
 Each burst reads one 32-byte block row: ``tex_araddr = SRC_BASE + y
 SRC_STRIDE + 32 bx``, two 16-byte beats, ID 0. At most 20 bursts are
-outstanding, and data returns in order. ``tex_rready`` is low during a core
+outstanding (16 up to release 2.0, in both speed grades), and data returns in
+order. For the rate of 940 pixels per 1,000 cycles the fabric must accept 20
+reads in flight and return data within about 83 core cycles: 78 ns at
+941 ps and 66 ns at 800 ps. A fabric that takes 16 gives about 850 at a
+76-cycle round trip. ``tex_rready`` is low during a core
 reset and high otherwise: a beat whose fill queue is full is held inside the
 cache, which stalls the warp's reads instead. The interface fixes each burst,
 not the order in which blocks are fetched, which follows the warp's demand. A beat whose ``tex_rresp`` is SLVERR or DECERR is stored as zero

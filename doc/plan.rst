@@ -22,7 +22,8 @@ Rates
 -----
 
 A panel is 2,048 x 2,048 pixels at 120 Hz, so a frame is 256 x 256 tiles and a
-tile row is 16,384 pixels. A row time is 32.55 us, or 34,586 core cycles. The
+tile row is 16,384 pixels. A row time is 32.55 us, or 34,586 core cycles at
+941 ps (40,688 in the 800 ps grade). The
 warp lane makes one pixel a cycle, so a tile takes 64 cycles and a row 16,384
 cycles, about half the row time. The unit is idle for the rest, which lets the
 pose for a row be latched late.
@@ -410,7 +411,8 @@ packet of row 0. When the engine needs the pose of row ``y``:
   row ``y - 1``'s pose, sets ``POSE_ERR`` and keeps the packet for the next
   row 0;
 - for ``y > 0``, if no packet arrives within 65,536 core cycles of waiting
-  (about two row times), the engine reuses row ``y - 1``'s pose and sets
+  (61.7 us at 941 ps and 52.4 us at 800 ps, about 1.9 and 1.6 row times at
+  120 Hz), the engine reuses row ``y - 1``'s pose and sets
   ``POSE_ERR``. This ends the wait for a packet that was lost upstream, whose
   loss is otherwise seen only at the next ``pose_user``.
 
@@ -427,7 +429,8 @@ The port's pin registers (``ready_q``, ``pin_valid_q``, ``valid_q`` and the
 word behind ``u_cg_pin``) run on ``core_clk`` itself, not on the engine's gated
 branch. The engine's root gate can't open on ``pose_valid`` itself: the word
 arrives 424 ps after the clock reaches the port registers, and the gate, at
-the root of the tree, sees its clock about 230 ps before they do. At an 800 ps
+the root of the tree, sees its clock 231 ps before they do in the first
+800 ps trial. At an 800 ps
 period that path missed by 40 ps after routing, and no placement can win back
 the tree's insertion delay.
 
@@ -444,8 +447,11 @@ packet used or dropped, and also at every edge where a word is offered. The
 second case matters after a core reset, where ``pose_ready`` rises in the
 cycle after the first word is offered. The engine's ``active`` sees a word
 only at the edge that stores it, so the top adds ``pin_valid_q``
-(``pose_busy``) to the busy level. Section Timing that moves at the ports
-lists the cycle that a word to an idle engine waits.
+(``pose_busy``) to the busy level. Section Release 3.0, RTL changes lists
+the cycle that a word to an idle engine waits. ``pose_ready`` is then no
+longer a register's output: it is ``ready_q`` and an OR of registers and the
+core reset, which no input reaches, and sign-off times it with the pose
+stream's output delay.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
@@ -697,7 +703,7 @@ Clocks, resets and modes
      - Setup / hold uncertainty
      - Drives
    * - ``core_clk``
-     - 0.941 ns
+     - 0.941 ns (0.800 ns in ``rpu_fast``)
      - 28 / 8 ps
      - everything but the AHB-Lite slave
    * - ``hclk``
@@ -1365,7 +1371,7 @@ The tree is built as in 2.0. In the second trial the registers of core_clk
 were clocked at 383.1 to 403.8 ps at SS (20.7 ps of skew, against 336.4 to
 356.6 ps in 2.0), and the SRAMs at 379.9 to 416.3 ps. The root gates sit
 near the clock entry: the solve engine's at 147.0 ps and the accumulator's at
-196.5 ps, 200 to 250 ps before the registers. An input port that reaches a
+196.5 ps, 187 to 257 ps before the registers. An input port that reaches a
 root gate's enable in the same cycle loses that much of its budget. The
 pose port did and is changed. ``depth_tvalid`` still opens the
 accumulator's gate, with 376 ps in place of 424 and a later gate clock, and

@@ -40,3 +40,7 @@ max = 10243.0
 [[goal]]
 figure = "placed_cells"
 max = 72000
+
+# power on the workload with the bench's core clock at the grade's period
+[power]
+workload = "test=workload +period_ns=0.8"
