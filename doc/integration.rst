@@ -11,6 +11,56 @@ or from the make target that each table names, run on the same layout, so
 they can be renewed with the same commands. The views of release 1.1 and 1.0
 are built from their tags, ``v1.1`` and ``v1.0``.
 
+Release 3.0: two speed grades
+-----------------------------
+
+Release 3.0 builds the same RTL as two blocks, ``rpu`` at 941 ps and
+``rpu_fast`` at 800 ps. Both have the 2.0 outline and pins, so a top takes
+either in the same place: ``make handoff-pins`` compares the two abstracts and
+finds the same size and the same 453 pins (451 signals and the two supplies),
+with the same direction, use, layer and shapes, and no antenna figure that
+differs. No pin moved. Each grade's views are under ``build/GRADE/handoff/``.
+
+What differs between the grades, from the layouts of commit ``0b7311f``
+(``rpu``'s layout is the one whose placed cells stand pending):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rpu``
+     - ``rpu_fast``
+   * - ``core_clk`` period at SS
+     - 941 ps
+     - 800 ps
+   * - Clock arrival at the ``core_clk`` port registers, SS (early, late)
+     - 295.3, 345.6 ps
+     - 283.5, 332.1 ps
+   * - The same at FF
+     - 180.1, 208.8 ps
+     - 172.3, 200.1 ps
+   * - Threshold voltages in the netlist
+     - RVT and LVT
+     - RVT, LVT and SLVT: the top's GDS merge, LVS and timing need the SLVT
+       views as well
+   * - SLVT, LVT cells (of the standard cells)
+     - 0, 25,360 (37.8%)
+     - 12,614 (19.0%), 18,967 (28.6%)
+   * - Leakage at SS (``make targets``)
+     - 249 uW
+     - 671 uW
+   * - Idle ratio of the standard cells at SS, TT (``make idle-ratio``)
+     - 5.02%, 2.81%
+     - see the run record "Release 3.0"
+   * - Power on the workload (sign-off)
+     - 63.81 mW
+     - 71.28 mW
+
+The timing models' arcs differ by grade: the port arcs count from each
+grade's own clock arrival, so a top balances its clock to the grade it takes
+and reads that grade's models and SDC. The port delays that the interface
+gives in ps are the same in both grades.
+
 Release 2.0
 -----------
 

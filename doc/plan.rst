@@ -1285,10 +1285,12 @@ from ``make setup-classes`` on the routed trial.
      - 0
      - +26.8
 
-No SRAM read path, crossing or other port came within 50 ps. The register
-read with bypass select stays inside one cycle (the sequencer's address to a
-pipe's operand closes with 8.0 ps), and the multiply-add latency of six cycles
-is untouched.
+No SRAM read path, crossing or other port came within 50 ps. Every path that
+starts or ends in the register file is a class of its own, and none from the
+file came within 50 ps, so the register read with bypass select keeps more
+than 50 ps inside its cycle; the sequencer-to-pipe class (+8.0 ps) is the
+shift amount, not the operand read. The multiply-add latency of six cycles is
+untouched.
 
 The port path is the one that no layout can close. ``pose_valid`` opens the
 solve engine's root clock gate in the same cycle, because the pose port's pin
@@ -1345,8 +1347,11 @@ Leakage recovery after routing (``flow/vt_recover.tcl``, in both grades) then
 turns each logic cell whose worst setup slack at SS stays above a step's
 threshold into the next slower flavor of the same cell: SLVT to LVT above 120,
 80 and 50 ps, then LVT to RVT above 150, 100 and 70 ps. The flavors share
-outline and pins, so the wires stay. Clock gates and every cell on a clock
-net keep their flavor (the second trial swapped none). A step takes back its swaps on every path
+outline and pins, so the wires stay. It passes over every cell with a pin on a
+net of clock type: clock buffers, clock gates and every flop, which so keep
+the flavor that repair gave them (in the 3.0 layout of ``rpu_fast``, 824 of
+11,360 flops are LVT and one is SLVT). Slew, load and hold at FF are checked
+after it by the final stage and by sign-off. A step takes back its swaps on every path
 that falls under the floor (15 ps, or the slack before the stage where that
 is less, and never under 0 for a path that met), and goes back whole if the
 worst path ends under it. In the second trial it left 4,440 SLVT cells
@@ -1359,10 +1364,17 @@ The idle ratio pays for leakage at SS. Release 2.0 leaked 262 uW at SS (RVT
 62.3, LVT 199.3) for an idle ratio of 5.11%. The second trial leaked 480 uW
 (RVT 57.3, LVT 228.4, SLVT 194.1), and ``make idle-ratio`` read 1.316 mW idle
 over 17.480 mW at full load, 7.53% at SS, and 3.57% at TT, against the limit
-of 15%. So SLVT's 6.5% of the cells take 40% of the leakage, and the idle
-ratio at SS would reach 15% at about 2.6 mW of idle power, some 1.3 mW more
-leakage, which is what about 30,000 more SLVT cells of the same mix would
-add. The recovery keeps SLVT well under that, and under the cap of 35%.
+of 15%. So SLVT's 6.5% of the cells take 40% of the leakage. Since leakage
+adds to full load as well, the idle ratio at SS reaches 15% at 1.54 mW more
+leakage ((1.316 + x) / (17.480 + x) = 0.15), 2.85 mW of idle power. SLVT at
+the cap, 35% of the cells or some 19,300 more than the second trial, would add
+about 0.7 mW, an idle ratio near 11%, so the cap binds first.
+
+In the 3.0 layout of ``rpu_fast`` setup before the recovery was +13.7 ps, so
+its floor was 13.2 ps, and paths with several swapped cells fell under it at
+the lower steps: the recovery left 12,614 SLVT cells (19.0% of 66,389 standard
+cells with ties), which leak 451 of the grade's 671 uW at SS (run record
+"Release 3.0: the two grades of the 3.0 RTL").
 
 Clock tree
 ~~~~~~~~~~

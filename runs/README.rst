@@ -251,3 +251,14 @@ SRAM has a typical view only, so every slack here is an estimate.
      - 60 tracks on 60 edges
      - clean
      - 28,845 core, 9,312 cells
+   * - `Release 3.0 <release_3_0.rst>`_, both grades of the 3.0 RTL, whole
+       sign-off of each and own checks; ``rpu`` without rebuilt logic at
+       placement (attempt 1 at its placed-cell goal)
+     - ``aa599c0``
+     - GDS, whole sign-off of ``rpu`` and of ``rpu_fast``
+     - ``rpu`` 28.0, ``rpu_fast`` 21.6; attempt 1 16.9 (flow)
+     - 0
+     - 6.4, 8.1; attempt 1 9.0 (flow)
+     - not judged
+     - clean
+     - 28,845 core; 9,410.2 and 9,418.5 cells; attempt 1 69,191 placed

@@ -85,8 +85,10 @@ if {[info exists ::env(IDLE_ACTIVITY)] && $::env(IDLE_ACTIVITY) ne ""} {
     fail "simulation build failed, see $build_log"
   }
 
+  # the bench's core clock at the grade's period
   set run_log $work/workload.log
-  catch {exec $work/sim/Vrpu_idle_ratio +test=workload +pixels=$pixels +activity_dir=$activity > $run_log 2>@1}
+  catch {exec $work/sim/Vrpu_idle_ratio +test=workload +pixels=$pixels +activity_dir=$activity \
+    +period_ns=[expr {[setting CORE_PERIOD_PS] / 1000.0}] > $run_log 2>@1}
   set source [open $run_log]
   set log [read $source]
   close $source

@@ -1,0 +1,153 @@
+Release 3.0: the two grades of the 3.0 RTL
+==========================================
+
+Release 3.0 adds the 800 ps grade ``rpu_fast`` of the 2.0 design (specification,
+Release 3.0: the 1.25 GHz speed grade). This record holds the runs that
+decided it so far. The release run of both grades from a clean checkout has
+not been made, and ``v3.0`` is not tagged.
+
+The trials
+----------
+
+The specification's section gives the first two trials in full: the 2.0 RTL
+and flow at 800 ps (setup -40.1 ps on ``pose_valid`` into the solve engine's
+root clock gate and -8.3 ps on 17 ends of the warp reciprocal, hold +8.7 ps),
+and the second trial with SLVT in repair and the leakage recovery (only the
+pose path missed, -18.6 ps). The pose port change and the 20 bursts followed,
+and both grades were then built from one commit.
+
+The layouts of the 3.0 RTL
+--------------------------
+
+``make final GRADE=rpu`` and ``make final GRADE=rpu_fast`` ran side by side at
+commit ``aa599c0``, four threads each, about 7 minutes each from an empty build
+folder. The flow's own final report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup at SS (flow)
+     - Hold at FF (flow)
+   * - ``rpu``
+     - +17.3 ps
+     - +7.5 ps
+   * - ``rpu_fast``
+     - +13.7 ps
+     - +10.0 ps
+
+In ``rpu_fast`` the leakage recovery (``5_5_vt_recover``) started from 15,920
+SLVT, 16,355 LVT and 34,114 RVT cells, with setup at 13.7 ps, so its floor was
+13.2 ps. It kept 1,086 and 2,220 SLVT swaps at the 120 and 80 ps steps and 694
+LVT swaps at 150 ps; at every lower step all swaps were taken back (5,838,
+2,106 and 7,051), since paths with several swapped cells fell under the floor.
+It left 12,614 SLVT cells (19.0%), against 4,440 in the second trial, whose
+floor was -0.5 ps because its setup was negative. Setup and hold did not move.
+
+Sign-off of ``rpu``
+-------------------
+
+``make -k signoff-grade GRADE=rpu SIGNOFF_CORES=8`` on that layout, 37 minutes
+for the sign-off command::
+
+   FAIL  goals        5 of 6 items passed
+           fail placed_cells: 67121 (at most 66752)
+   FAIL  record       13 of 19 items passed
+           fail bench_pixels_per_kcycle: 999.3, recorded as 961.8 (within 19.2)
+   SIGNOFF FAIL rpu (not signed off): 27 passed; failed: goals, record
+
+Setup +28.0 ps at SS and hold +6.4 ps at FF, power 63.81 mW on the workload,
+IR drop 1.16%, 9,410.2 um2 of standard cells. The record's misses are the
+bench figures that the 20 bursts moved (cycles, idle window, rate), 6 more
+excepted ends (3,806 against 3,800) and 3.2% more wire. Every own check and
+bad case passed: 16 scan chains, the four-state reset check, idle ratio 5.02%
+at SS and 2.81% at TT, the targets (register skew 21.8 ps), hold buffers by
+class (1,339), and the hand-off reads and comparison.
+
+Placed cells of ``rpu``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make area-report`` on the 3.0 layout and on a rebuild of ``v2.0`` (the same
+DEF as 2.0's release, md5 ``ccab5626``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - 2.0
+     - 3.0 ``rpu``
+   * - Synthesized
+     - 59,053
+     - 59,579
+   * - Logic rebuilt by timing repair
+     - 484
+     - 1,864
+   * - Repair buffers and inverters
+     - 3,940
+     - 4,189
+   * - Hold buffers
+     - 1,272
+     - 1,339
+   * - Clock tree buffers and inverters
+     - 947
+     - 1,017
+   * - Placed, with the macros
+     - 65,455
+     - 67,121
+
+Synthesis grew by 526 cells, mostly in the texel cache (+289) and the solve
+engine. The rest is repair: the placement's setup repair started from -283 ps
+(TNS -253 ns) where 2.0's started from -231 ps (TNS -126 ns), on the same warp
+mapper paths, and kept two rounds of rebuilt logic that 2.0 had taken back.
+
+Attempt 1: setup repair at placement without rebuilt logic in ``rpu`` (the
+repair's pin-swap and rebuild moves off), built in a folder of its own.
+Placement closed with buffers and sizing (+12.4 ps, 3,058 buffers net against
+2,371), but the tree and global route then
+needed 1,535 buffers and 1,496 hold buffers, and the layout ended at 69,191
+placed cells, setup +16.9 ps and hold +9.0 ps (flow). It was dropped and the
+flow left as it was. The goal stands in ``signoff/pending`` with the best
+figure, 67,121; two more attempts are not made.
+
+Sign-off of ``rpu_fast``
+------------------------
+
+``make -k signoff-grade GRADE=rpu_fast SIGNOFF_CORES=8``, 36 minutes for the
+sign-off command::
+
+   FAIL  power        3 of 4 items passed
+           fail period/core_clk: the workload test=workload runs core_clk at 0.941 ns, and the mode func signs it off at 0.8 ns; pass the bench that period in power.workload
+   ERROR ir           0 of 1 items passed
+   ERROR goals        6 of 7 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for rpu_fast: run once with --record, and commit it
+   SIGNOFF FAIL rpu_fast (not signed off): 25 passed; failed: power, ir, goals, record
+
+Setup +21.6 ps at SS and hold +8.1 ps at FF at 800 ps, 9,418.5 um2 of standard
+cells, 59,892 synthesized cells. The configuration had not passed the bench
+the grade's period, so power and with it IR and the power goal could not be
+judged. ``signoff/rpu_fast.toml`` now runs the workload with
+``+period_ns=0.8``, and ``signoff run signoff/rpu_fast.toml --only power`` on
+the same layout gave 71.28 mW against the goal of 78.2 mW.
+
+The project's idle-ratio check ran its simulation at the bench's default
+941 ps in both grades: ``make idle-ratio GRADE=rpu_fast`` read 8.79% at SS
+(1.597 of 18.166 mW) and 3.28% at TT with activity at 941 ps. The check now
+passes the grade's period to the bench.
+
+``make targets GRADE=rpu_fast``: SLVT 19.0% (12,614 of 66,389 standard cells
+with ties), LVT 28.6%, RVT 52.4%; leakage at SS 59.0 uW RVT, 161.5 uW LVT,
+450.6 uW SLVT; register skew at SS 19.0 ps (344.2 to 363.2 ps).
+
+``make handoff-pins``: the two grades' abstracts have the same size and the
+same 453 pins, with no difference in shape, direction, use or antenna figures.
+
+Not run
+-------
+
+- The release run of both grades with ``--release`` from a clean checkout.
+- Two more attempts at ``rpu``'s placed-cell goal.
+- ``make setup-classes`` on the 3.0 layout of ``rpu_fast``, so the worst
+  paths by unit of the 3.0 grade are not in this record.
+- Throughput at 76 cycles on the netlist; it was measured on the RTL only
+  (``make workload-latency``).
