@@ -51,7 +51,7 @@ What differs between the grades, from the layouts of commit ``0b7311f``
      - 671 uW
    * - Idle ratio of the standard cells at SS, TT (``make idle-ratio``)
      - 5.02%, 2.81%
-     - see the run record "Release 3.0"
+     - 7.61%, 2.87% (at 800 ps)
    * - Power on the workload (sign-off)
      - 63.81 mW
      - 71.28 mW

@@ -133,7 +133,42 @@ the same layout gave 71.28 mW against the goal of 78.2 mW.
 The project's idle-ratio check ran its simulation at the bench's default
 941 ps in both grades: ``make idle-ratio GRADE=rpu_fast`` read 8.79% at SS
 (1.597 of 18.166 mW) and 3.28% at TT with activity at 941 ps. The check now
-passes the grade's period to the bench.
+passes the grade's period to the bench, and in the own checks of the
+grade's sign-off it read 7.61% at SS (1.612 of 21.166 mW) and 2.87% at TT
+(0.726 of 25.263 mW) at 800 ps. ``rpu``'s figures come from the check before
+that change, whose bench ran at its default of 0.941 ns, the grade's period.
+
+With that configuration, ``make signoff-command GRADE=rpu_fast
+SIGNOFF_FLAGS=--record`` on the same layout, 38 minutes::
+
+   PASS  power        4 of 4 items passed, 1508 s
+   PASS  ir           2 of 2 items passed, 1924 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS rpu_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the ``rpu_fast`` rows of ``runs/signoff.csv``. Power 71.28 mW on the
+workload (1,692 nJ over 23.75 us; clock 6.34 mW, leakage 1.40 mW at the power
+corner), IR drop 0.73% (5.1 mV), clock skew 16.4 ps and insertion 324 ps
+(sign-off), scan shift setup +7.10 ns, 66,389 placed cells. Energy per pixel is
+71.28 mW x 0.8 ns / 0.9993 = 57.1 pJ, against 61.9 pJ in 2.0 and 60.1 pJ in
+the 3.0 ``rpu`` (63.81 mW x 0.941 ns / 0.9993), since the 20 bursts raise the
+rate.
+
+The grade's own checks ran after the first sign-off run. Scan shift, its
+cases and the reset check of the netlist failed: their simulated copy of the
+netlist renamed LVT cells to their RVT twins but not SLVT cells, which have
+no model, so the simulator stopped on the first SLVT cell name. Both scripts
+now rename SLVT cells too, and ``make -k scan-shift scan-shift-cases xprop
+xprop-cases GRADE=rpu_fast`` then passed::
+
+   scan shift: 16 chains, 11356 flops, pass
+   scan shift cases: both broken chains fail
+   xprop netlist: 523 core_clk and 197 hclk cycles checked after reset, 0 unknown control outputs, 0 of 3 reads wrong
+   xprop cases: pix_tvalid without reset fails in the RTL and the netlist
+
+Every other own check passed in the first run: idle ratio, its cases, the
+targets and their cases, the hand-off views, reads, comparison and their
+cases, the clock trim case and the hold classes with their cases.
 
 ``make targets GRADE=rpu_fast``: SLVT 19.0% (12,614 of 66,389 standard cells
 with ties), LVT 28.6%, RVT 52.4%; leakage at SS 59.0 uW RVT, 161.5 uW LVT,

@@ -135,10 +135,10 @@ def main():
     if scan_flops != on_chains:
         fail(f"netlist has {scan_flops} scan flops, chains hold {on_chains}")
 
-    # Only RVT models ship with the kit. An LVT cell has the same function as its RVT
-    # twin, so the simulated copy of the netlist names the RVT cell instead.
+    # Only RVT models ship with the kit. An LVT or SLVT cell has the same function as
+    # its RVT twin, so the simulated copy of the netlist names the RVT cell instead.
     simulated = args.out / "netlist_rvt.v"
-    simulated.write_text(re.sub(r"_ASAP7_75t_L\b", "_ASAP7_75t_R", netlist.text))
+    simulated.write_text(re.sub(r"_ASAP7_75t_S?L\b", "_ASAP7_75t_R", netlist.text))
 
     files = args.out / "files.f"
     files.write_text("\n".join([*map(str, args.cells), str(simulated), str(args.bench), *plusargs]) + "\n")

@@ -36,11 +36,11 @@ def main():
             fail(label, f"{path} not found")
     args.out.mkdir(parents=True, exist_ok=True)
 
-    # Only RVT models ship with the kit. An LVT cell has the same function as its RVT
-    # twin, so the simulated copy of the netlist names the RVT cell instead.
+    # Only RVT models ship with the kit. An LVT or SLVT cell has the same function as
+    # its RVT twin, so the simulated copy of the netlist names the RVT cell instead.
     if args.netlist:
         simulated = args.out / "netlist_rvt.v"
-        simulated.write_text(re.sub(r"_ASAP7_75t_L\b", "_ASAP7_75t_R", args.netlist.read_text()))
+        simulated.write_text(re.sub(r"_ASAP7_75t_S?L\b", "_ASAP7_75t_R", args.netlist.read_text()))
         sources = [simulated]
 
     files = args.out / "files.f"
