@@ -62,7 +62,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).key
 endef
 
 $(eval $(call layout_stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,floorplan))
-$(eval $(call layout_stage,2_2_pins,$(BUILD_DIR)/2_1_floorplan.odb,pins))
+$(eval $(call layout_stage,2_2_pins,$(BUILD_DIR)/2_1_floorplan.odb constraints/pins.tcl,pins))
 $(eval $(call layout_stage,2_3_pdn,$(BUILD_DIR)/2_2_pins.odb,pdn))
 $(eval $(call layout_stage,2_4_scan_swap,$(BUILD_DIR)/2_3_pdn.odb,scan_swap))
 $(eval $(call layout_stage,3_1_global_place,$(BUILD_DIR)/2_4_scan_swap.odb,global_place))

@@ -16,10 +16,14 @@ Release 3.0: two speed grades
 
 Release 3.0 builds the same RTL as two blocks, ``rpu`` at 941 ps and
 ``rpu_fast`` at 800 ps. Both have the 2.0 outline and pins, so a top takes
-either in the same place: ``make handoff-pins`` compares the two abstracts and
-finds the same size and the same 453 pins (451 signals and the two supplies),
-with the same direction, use, layer and shapes, and no antenna figure that
-differs. No pin moved. Each grade's views are under ``build/GRADE/handoff/``.
+either in the same place. The pins stage places every signal pin where the
+2.0 layout has it (``constraints/pins.tcl``, generated from that layout), and
+``make handoff-pins`` compares the two grades' abstracts: size, and each of
+the 453 pins (451 signals and the two supplies) by direction, use, layer and
+shapes. Each grade's views are under ``build/GRADE/handoff/``. The layouts of
+``aa599c0``, from which the figures below come, still placed their pins
+anew, and there the comparison failed on 391 pins; see the run record
+"Release 3.0: the two grades of the 3.0 RTL" for the layouts with 2.0's pins.
 
 What differs between the grades, from the layouts of commit ``0b7311f``
 (``rpu``'s layout is the one whose placed cells stand pending):

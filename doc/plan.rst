@@ -1397,4 +1397,11 @@ Floorplan
 ~~~~~~~~~
 
 The outline, the pins, the macro rows and the unit regions are those of 2.0.
-Nothing moves, so the two grades' LEF pins are equal.
+The pin placer follows the netlist, so the first layouts of the 3.0 RTL had
+their pins placed again by the same rules and moved along their edges: 406
+of the 451 signal pins in ``rpu`` and 394 in ``rpu_fast`` left their 2.0
+places, and 391 differed between the grades. The pins stage therefore places
+every signal pin where the 2.0 layout has it, from ``constraints/pins.tcl``,
+which ``scripts/pin_file.py`` wrote from the routed 2.0 DEF, and fails if a
+pin is missing from that file. Nothing moves then, and ``make handoff-pins``
+compares the two grades' abstracts.

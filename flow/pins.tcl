@@ -59,6 +59,22 @@ foreach inst [$block getInsts] {
   if {[$box xMax] == [[$block getCoreArea] xMax]} { lappend exclude -exclude right:$y_span }
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclude
+# The pins stand where release 2.0 placed them by these rules (constraints/pins.tcl,
+# generated from that layout), so that either speed grade fits the 2.0 top. Without
+# the file, place_pins places them again by the rules.
+set pin_file constraints/pins.tcl
+if {[file exists $pin_file]} {
+  source $pin_file
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { lappend unplaced [$bterm getName] }
+  }
+  if {[llength $unplaced]} {
+    error "pins not in $pin_file: [llength $unplaced], first [lindex $unplaced 0]"
+  }
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclude
+}
 
 save_stage 2_2_pins
