@@ -25,7 +25,7 @@ shapes. Each grade's views are under ``build/GRADE/handoff/``. The layouts of
 anew, and there the comparison failed on 391 pins; see the run record
 "Release 3.0: the two grades of the 3.0 RTL" for the layouts with 2.0's pins.
 
-What differs between the grades, from the layouts of commit ``0b7311f``
+What differs between the grades, from the layouts of commit ``aa599c0``
 (``rpu``'s layout is the one whose placed cells stand pending):
 
 .. list-table::

@@ -174,15 +174,81 @@ cases, the clock trim case and the hold classes with their cases.
 with ties), LVT 28.6%, RVT 52.4%; leakage at SS 59.0 uW RVT, 161.5 uW LVT,
 450.6 uW SLVT; register skew at SS 19.0 ps (344.2 to 363.2 ps).
 
-``make handoff-pins``: the two grades' abstracts have the same size and the
-same 453 pins, with no difference in shape, direction, use or antenna figures.
+Pins
+----
+
+``make handoff-pins`` on the two layouts of ``aa599c0`` failed::
+
+   FAIL  pin tex_rresp[1] shapes [('M5', 182.016, 142.476, 182.04, 142.56)] against [('M5', 180.288, 142.476, 180.312, 142.56)]
+   lef pins: 453 and 453 pins, SIZE 212.976 BY 142.56, 391 differences, antenna figures differ on 0 pins
+
+The pins stage placed the pins anew by the edge rules, and the pin placer
+follows the netlist: against the 2.0 layout (a rebuild of ``v2.0``, DEF md5
+``ccab5626``), 406 of the 451 signal pins had moved in ``rpu`` and 394 in
+``rpu_fast``, each along its own edge. From ``a4c09ff`` the pins stage places
+each signal pin where the 2.0 layout has it (``constraints/pins.tcl``, written
+by ``scripts/pin_file.py`` from that DEF). Both grades were laid out again
+with 2.0's pins, in folders of their own, and every signal pin of both final
+DEFs then stands at its 2.0 place, on its 2.0 layer and with its 2.0 shape.
+The flow's final report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup at SS (flow)
+     - Hold at FF (flow)
+     - Placed cells (from the DEF, about)
+   * - ``rpu``
+     - +22.4 ps
+     - +9.6 ps
+     - 67,150
+   * - ``rpu_fast``
+     - +14.2 ps
+     - +10.7 ps
+     - 66,410
+
+The folders' layouts were then rebuilt in ``build/rpu`` and ``build/rpu_fast``
+at ``a4c09ff``, to the same DEFs (md5 ``d001e51a`` and ``020060b9``).
+``scripts/lef_pins.py`` on the 2.0 abstract (``make handoff`` of the ``v2.0``
+rebuild) and on ``rpu``'s new one::
+
+   lef pins: 453 and 453 pins, SIZE 212.976 BY 142.56, 0 differences, antenna figures differ on 0 pins
+   pass  the two abstracts have the same outline and the same pins
+
+Sign-off of main's ``rpu_fast``
+-------------------------------
+
+``make signoff-command GRADE=rpu_fast SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``
+on the layout of ``a4c09ff`` (2.0's pins), 39 minutes, renewed the grade's
+rows of ``runs/signoff.csv``::
+
+   PASS  ir           2 of 2 items passed, 2215 s
+   PASS  mutants      2 of 2 items passed, 2338 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS rpu_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +10.6 ps at SS and hold +9.4 ps at FF, 70.76 mW on the workload, IR
+drop 0.53%, clock skew 16.8 ps, scan shift setup +7.09 ns, 66,407 placed
+cells and 9,427.2 um2. ``make -k own-checks GRADE=rpu_fast`` ran beside it:
+scan shift (16 chains, 11,356 flops) and the reset check passed with their
+cases, the idle ratio read 7.63% at SS (1.576 of 20.642 mW) and 2.77% at TT
+(0.683 of 24.648 mW), and ``make targets`` read SLVT 17.6% (11,705 of
+66,397), LVT 30.8%, leakage at SS 58.6, 165.4 and 443.7 uW, register skew
+19.2 ps (346.2 to 365.4 ps). ``make handoff-pins`` then passed on the two
+grades' new abstracts (0 differences in 453 pins) and its case failed as it
+must (``FAIL  pin pose_ready shapes``). The hand-off reads and their cases,
+the hand-off comparison, the clock trim case and the hold classes of this
+layout were still running when this record was written, so they are not
+counted as passed here; on the layout of ``aa599c0`` they all passed.
 
 Not run
 -------
 
 - The release run of both grades with ``--release`` from a clean checkout.
 - Two more attempts at ``rpu``'s placed-cell goal.
-- ``make setup-classes`` on the 3.0 layout of ``rpu_fast``, so the worst
+- ``make setup-classes`` on the 3.0 layouts of ``rpu_fast``, so the worst
   paths by unit of the 3.0 grade are not in this record.
+- The whole sign-off of ``rpu`` on main's layout (2.0's pins).
 - Throughput at 76 cycles on the netlist; it was measured on the RTL only
   (``make workload-latency``).

@@ -37,16 +37,16 @@ rpu_fast,bench_cycles,29225
 rpu_fast,bench_idle_end_ns,27500
 rpu_fast,bench_idle_start_ns,25300
 rpu_fast,bench_pixels_per_kcycle,999.3
-rpu_fast,cell_area_um2,9418.49
+rpu_fast,cell_area_um2,9427.22
 rpu_fast,core_area_um2,28844.6
 rpu_fast,die_area_um2,30361.9
 rpu_fast,excepted_endpoints,3806
 rpu_fast,exceptions,16
-rpu_fast,hold_slack_ns,0.008083
+rpu_fast,hold_slack_ns,0.00944
 rpu_fast,max_delays_ns,10.8
 rpu_fast,period_ns,0.8
-rpu_fast,power_mw,71.2767
-rpu_fast,setup_slack_ns,0.021649
+rpu_fast,power_mw,70.7607
+rpu_fast,setup_slack_ns,0.010641
 rpu_fast,synth_cells,59892
 rpu_fast,timed_endpoints,47496
-rpu_fast,wire_length_um,420946
+rpu_fast,wire_length_um,425599
