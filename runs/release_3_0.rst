@@ -237,10 +237,11 @@ cases, the idle ratio read 7.63% at SS (1.576 of 20.642 mW) and 2.77% at TT
 66,397), LVT 30.8%, leakage at SS 58.6, 165.4 and 443.7 uW, register skew
 19.2 ps (346.2 to 365.4 ps). ``make handoff-pins`` then passed on the two
 grades' new abstracts (0 differences in 453 pins) and its case failed as it
-must (``FAIL  pin pose_ready shapes``). The hand-off reads and their cases,
-the hand-off comparison, the clock trim case and the hold classes of this
-layout were still running when this record was written, so they are not
-counted as passed here; on the layout of ``aa599c0`` they all passed.
+must (``FAIL  pin pose_ready shapes``). The rest of the own checks passed
+as well, with every bad case turned down: the hand-off views, their reads and
+the nine read cases, the comparison of the models' port arcs (within 2 ps at
+both corners) and its case, the clock trim case, and the hold classes (1,366
+hold buffers) with their cases.
 
 Not run
 -------
