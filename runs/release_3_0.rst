@@ -239,7 +239,7 @@ cases, the idle ratio read 7.63% at SS (1.576 of 20.642 mW) and 2.77% at TT
 grades' new abstracts (0 differences in 453 pins) and its case failed as it
 must (``FAIL  pin pose_ready shapes``). The rest of the own checks passed
 as well, with every bad case turned down: the hand-off views, their reads and
-the nine read cases, the comparison of the models' port arcs (within 2 ps at
+the ten read cases, the comparison of the models' port arcs (within 2 ps at
 both corners) and its case, the clock trim case, and the hold classes (1,366
 hold buffers) with their cases.
 
