@@ -27,11 +27,15 @@ repair_design
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Hold keeps 14 ps at FF here, because ends near the margin lost up to 7 ps of it by
-# sign-off. The tool settings (HOLD_REPAIR_OPTIONS) stop the repair from padding ends
-# that already meet the margin, which added about 1,100 buffers here.
+# Hold keeps 10 ps at FF here in rpu. Ends inside the block lost at most 6.3 ps of it
+# by sign-off, and the input port path whose 7.3 ps loss once set 14 ps now gets its
+# margin in the port hold stage, against sign-off's reference. rpu_fast keeps the 14 ps
+# with which its layout was signed off. The tool settings (HOLD_REPAIR_OPTIONS) stop
+# the repair from padding ends that already meet the margin, which added about 1,100
+# buffers here.
+set route_hold_margin [dict get {rpu 10 rpu_fast 14} $grade]
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
-repair_timing -setup -hold -hold_margin 14 {*}$hold_options
+repair_timing -setup -hold -hold_margin $route_hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_global_route_repaired.rpt
 
