@@ -25,8 +25,10 @@ shapes. Each grade's views are under ``build/GRADE/handoff/``. The layouts of
 anew, and there the comparison failed on 391 pins; see the run record
 "Release 3.0: the two grades of the 3.0 RTL" for the layouts with 2.0's pins.
 
-What differs between the grades, from the layouts of commit ``aa599c0``
-(``rpu``'s layout is the one whose placed cells stand pending):
+What differs between the grades, from the layouts of commit ``aa599c0``.
+Main's layouts keep 2.0's pins, and ``rpu``'s has a smaller hold margin at
+global route, so their figures can differ from these. The table
+was not made again from them:
 
 .. list-table::
    :header-rows: 1

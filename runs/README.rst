@@ -262,3 +262,16 @@ SRAM has a typical view only, so every slack here is an estimate.
      - not judged
      - clean
      - 28,845 core; 9,410.2 and 9,418.5 cells; attempt 1 69,191 placed
+   * - `Release 3.0 <release_3_0.rst>`_, main's layouts with 2.0's pins,
+       whole sign-off of each grade with its record and own checks; the hold
+       margin at global route at 10 ps in ``rpu`` (attempt 3 at its
+       placed-cell goal), attempts 2 and 3 in folders of their own
+     - ``1d52e1d`` (``rpu``), ``a4c09ff`` (``rpu_fast``)
+     - GDS, whole sign-off of ``rpu`` and of ``rpu_fast``
+     - ``rpu`` 30.8, ``rpu_fast`` 10.6; attempt 2 16.6 (flow)
+     - 0
+     - 5.2, 9.4; attempt 2 10.0 (flow)
+     - not judged
+     - clean
+     - 28,845 core; 9,441.7 and 9,427.2 cells; 66,731 and 66,407 placed;
+       attempt 2 67,057 placed

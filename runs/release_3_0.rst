@@ -3,8 +3,8 @@ Release 3.0: the two grades of the 3.0 RTL
 
 Release 3.0 adds the 800 ps grade ``rpu_fast`` of the 2.0 design (specification,
 Release 3.0: the 1.25 GHz speed grade). This record holds the runs that
-decided it so far. The release run of both grades from a clean checkout has
-not been made, and ``v3.0`` is not tagged.
+decided it. The release run of both grades from a clean checkout has not
+been made yet, and ``v3.0`` is not tagged.
 
 The trials
 ----------
@@ -105,9 +105,39 @@ repair's pin-swap and rebuild moves off), built in a folder of its own.
 Placement closed with buffers and sizing (+12.4 ps, 3,058 buffers net against
 2,371), but the tree and global route then
 needed 1,535 buffers and 1,496 hold buffers, and the layout ended at 69,191
-placed cells, setup +16.9 ps and hold +9.0 ps (flow). It was dropped and the
-flow left as it was. The goal stands in ``signoff/pending`` with the best
-figure, 67,121; two more attempts are not made.
+placed cells, setup +16.9 ps and hold +9.0 ps (flow). It was dropped.
+
+The layout on main (``a4c09ff``, 2.0's pins) has 67,146 placed cells. By stage,
+from its DEFs: 63,772 after detailed placement, 66,609 after the tree and
+67,145 after global route, where the hold repair added most of the 536. The
+hold classes of the earlier layout put 479 hold buffers on scan inputs whose
+bare slack averages +5.0 ps, so most of them only bring ends that already
+meet hold up to the repair's margin. Two more attempts were built from main's
+tree stage or placement in folders of their own, four threads each:
+
+Attempt 2: the router's setting that gives setup slack beyond the target to
+area and power, in ``rpu`` from global placement on. Detailed placement ended
+with 262 fewer cells (63,510), the final layout with 67,057, and setup fell
+to +16.6 ps (hold +10.0 ps). It gave 89 cells for 6 ps of setup and was
+dropped.
+
+Attempt 3: the hold margin at global route from 14 to 10 ps in ``rpu``. The
+14 ps came from the 2.0 hold work (``runs/hold_repair.rst``), where ends
+within 20 ps at global route lost at most 6.3 ps by sign-off and one input
+port path (``pose_data[10]``) lost 7.3 ps. Since then the port hold stage
+(``5_4_port_hold``) gives every input port path its margin against
+sign-off's own reference, so the ends left to global route are those that
+lost at most 6.3 ps. Global route added 118 cells in place of 536, and the
+layout ended at 66,731 placed cells with setup +22.7 ps and hold +7.5 ps in the
+flow (worst hold ``u_solve.u_pose.g_ahead[6].ahead_q[11]`` to
+``u_solve.u_seq.tile_mom_q[110]``). Attempts 2 and 3 together gave 66,632
+cells at +15.3 ps and +6.2 ps. Attempt 3 alone meets the goal without giving
+up setup, so main takes it from ``1d52e1d``: ``flow/global_route.tcl`` keeps
+10 ps in ``rpu`` and 14 ps in ``rpu_fast``, whose signed-off layout stays as
+it was (the rebuild gave the same DEF, ``020060b9``). ``make final GRADE=rpu``
+at ``1d52e1d`` gave the DEF of the attempt's folder (md5 ``d280769f``). The
+router's detailed route of that layout came out the same at four and at eight
+threads.
 
 Sign-off of ``rpu_fast``
 ------------------------
@@ -243,13 +273,102 @@ the ten read cases, the comparison of the models' port arcs (within 2 ps at
 both corners) and its case, the clock trim case, and the hold classes (1,366
 hold buffers) with their cases.
 
+Sign-off of main's ``rpu``
+--------------------------
+
+``make -k signoff-grade GRADE=rpu SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on
+the layout of ``1d52e1d`` (DEF md5 ``d280769f``), 34 minutes for the sign-off
+command and 35 for the own checks, renewed the grade's rows of
+``runs/signoff.csv``::
+
+   PASS  slack        36 of 36 items passed, 424 s
+   PASS  ir           2 of 2 items passed, 1563 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS rpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +30.8 ps at SS and hold +5.2 ps at FF, 63.90 mW on the workload (clock
+5.20 mW, leakage 1.32 mW at the power corner), IR drop 0.64% (4.5 mV), clock
+skew 14.4 ps, scan shift setup +6.99 ns, 66,731 placed cells and 9,441.7 um2.
+Energy per pixel is 63.90 mW x 0.941 ns / 0.9993 = 60.2 pJ. Every own check
+passed in the same make call, with every bad case turned down: scan shift
+(16 chains, 11,356 flops), the reset check, idle ratio 4.96% at SS and 2.60%
+at TT, the targets (SLVT 0%, LVT 39.9%, leakage at SS 64.5 uW RVT and
+203.9 uW LVT, register skew 18.1 ps, 339.1 to 357.3 ps), the hand-off views,
+reads and comparison (port arcs within 2 ps at both corners), the clock trim
+case and the hold classes. The hold classes count 934 hold buffers, against
+1,339 on the layout of ``aa599c0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers (tree, route)
+     - Bare slack, mean
+     - Worst slack
+   * - SRAM inputs
+     - 198 (197, 1)
+     - -11.8 ps
+     - 25.3 ps
+   * - Scan inputs
+     - 369 (294, 75)
+     - +3.3 ps
+     - 10.7 ps
+   * - Ports, ``core_clk``
+     - 300 (272, 28)
+     - -20.8 ps
+     - 11.1 ps
+   * - Ports, ``hclk``
+     - 18 (14, 4)
+     - +6.4 ps
+     - 15.7 ps
+   * - Inside a unit
+     - 1 (0, 1)
+     - +10.3 ps
+     - 23.0 ps
+   * - Between units
+     - 48 (45, 3)
+     - +7.0 ps
+     - 17.5 ps
+
+Hold at FF fell from +6.4 ps (layout of ``aa599c0``) to +5.2 ps, which the
+10 ps margin at global route allows for.
+
+Setup paths of ``rpu_fast`` by class
+------------------------------------
+
+``make setup-classes GRADE=rpu_fast`` on the routed layout of ``a4c09ff``
+(extracted wires at SS, 800 ps) sorts the ends under 50 ps of slack by
+class and by the units that a path joins. No end misses. The port paths and
+the warp mapper come first, as the plan expected, and the register file and
+pipeline paths of the solve engine follow within 22 ps::
+
+   class                                            ends   missed   worst ps  worst path
+   port                                                9        0       14.2  tex_arready -> u_cache.u_axi.araddr_q[26]$_DFFE_PP_/D
+   logic u_warp->u_warp                              366        0       16.7  u_warp.u_primary_mapper.first_column_q[48]$_DFF_P_/QN -> u_warp.u_primary_mapper.offset_q[55]$_SDFF_PP0_/D
+   pipe u_solve->u_solve.u_pipe0                      26        0       19.0  u_solve.u_seq.address_q[0]$_SDFF_PP0_/QN -> u_solve.g_pipe[0].g_on.u_pipe.b_q[21]$_SDFF_PP0_/D
+   regfile u_solve->u_solve.u_regfile                175        0       21.6  u_solve.u_seq.address_q[4]$_SDFF_PP0_/QN -> u_solve.u_file.g_entry[21].value_q[4]$_DFF_P_/D
+   logic u_foot->u_foot                                7        0       22.7  u_foot.cut_h1_q[1]$_DFF_P_/QN -> u_foot.row_x_q[13]$_DFF_P_/D
+   logic u_cache->u_cache                             19        0       25.1  u_cache.head_row_q[0]$_SDFFE_PP0P_/QN -> u_cache.s2_hit_q[0]$_DFF_P_/D
+   pipe u_solve->u_solve.u_pipe1                      47        0       26.9  u_solve.u_seq.address_q[0]$_SDFF_PP0_/QN -> u_solve.g_pipe[1].g_on.u_pipe.a_q[21]$_SDFF_PP0_/D
+   logic u_solve.u_recip->u_solve.u_recip             42        0       28.0  u_solve.u_recip.normal1_q[18]$_DFF_P_/QN -> u_solve.u_recip.u_first.g_row[0].g_bit[33].g_register.bit_q$_DFF_P_/D
+   logic u_acc->u_acc                                 13        0       32.2  u_acc.pin_q[52]$_DFF_P_/QN -> u_acc.beat_q[18]$_DFF_P_/D
+   logic u_warp->u_cache                               2        0       32.4  u_warp.request_head$_SDFFE_PP0P_/QN -> u_cache.s1_req_q[11]$_DFFE_PP_/D
+   fill u_cache->u_warp                               13        0       36.1  u_cache.rsp_q[2]$_DFF_P_/QN -> u_warp.u_bilinear.top_1[11]$_DFF_P_/D
+   pipe u_solve.u_pipe1->u_solve.u_pipe1               3        0       39.6  u_solve.g_pipe[1].g_on.u_pipe.b_q[20]$_SDFF_PP0_/QN -> u_solve.g_pipe[1].g_on.u_pipe.u_mul.g_row[2].g_bit[22].g_register.bit_q$_DFF_P_/D
+   logic u_solve->u_solve.u_pose                       1        0       39.8  u_solve.u_seq.position_q[5]$_SDFFE_PP0P_/QN -> u_solve.u_pose.ready_q$_SDFFE_PP0P_/D
+   sram_write u_cache->u_cache                         6        0       41.1  u_cache.s2_req_q[24]$_DFF_P_/QN -> u_cache.u_bank2.u_macro/addr_in[6]
+   pipe u_solve.u_pipe0->u_solve.u_pipe0               4        0       44.3  u_solve.g_pipe[0].g_on.u_pipe.b_q[9]$_SDFF_PP0_/QN -> u_solve.g_pipe[0].g_on.u_pipe.u_mul.g_row[0].g_bit[23].g_register.bit_q$_DFF_P_/D
+   logic u_solve->u_solve                              1        0       49.3  u_solve.u_seq.address_q[4]$_SDFF_PP0_/QN -> u_solve.u_seq.queue_h_q[83]$_DFFE_PP_/D
+
+The path of review row G7, ``depth_tvalid`` into the enable of
+``u_cg_acc``, met by 52.3 ps on this layout, so it lies outside the report's
+50 ps window and the report does not list it. A ``report_checks`` from the
+port on the same database and wires gave that figure, and from
+``pose_valid`` 49.1 ps into the pose port's own pin gate.
+
 Not run
 -------
 
 - The release run of both grades with ``--release`` from a clean checkout.
-- Two more attempts at ``rpu``'s placed-cell goal.
-- ``make setup-classes`` on the 3.0 layouts of ``rpu_fast``, so the worst
-  paths by unit of the 3.0 grade are not in this record.
-- The whole sign-off of ``rpu`` on main's layout (2.0's pins).
 - Throughput at 76 cycles on the netlist; it was measured on the RTL only
   (``make workload-latency``).

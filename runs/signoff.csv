@@ -1,21 +1,21 @@
 name,figure,value
-rpu,bench_cycles,30255
-rpu,bench_idle_end_ns,28470
-rpu,bench_idle_start_ns,26270
-rpu,bench_pixels_per_kcycle,961.8
-rpu,cell_area_um2,9311.81
+rpu,bench_cycles,29225
+rpu,bench_idle_end_ns,27500
+rpu,bench_idle_start_ns,25300
+rpu,bench_pixels_per_kcycle,999.3
+rpu,cell_area_um2,9441.69
 rpu,core_area_um2,28844.6
 rpu,die_area_um2,30361.9
-rpu,excepted_endpoints,3800
+rpu,excepted_endpoints,3806
 rpu,exceptions,16
-rpu,hold_slack_ns,0.008123
+rpu,hold_slack_ns,0.005234
 rpu,max_delays_ns,10.941
 rpu,period_ns,0.941
-rpu,power_mw,63.2978
-rpu,setup_slack_ns,0.036545
-rpu,synth_cells,59053
-rpu,timed_endpoints,47492
-rpu,wire_length_um,423131
+rpu,power_mw,63.9041
+rpu,setup_slack_ns,0.030794
+rpu,synth_cells,59579
+rpu,timed_endpoints,47496
+rpu,wire_length_um,440263
 rpu_eco1,bench_cycles,30247
 rpu_eco1,bench_idle_end_ns,28463
 rpu_eco1,bench_idle_start_ns,26263
