@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 adds the 1.25 GHz grade ``rpu_fast`` (800 ps) beside ``rpu`` at
+1.0625 GHz (941 ps). Both grades build from one RTL into the 2.0 outline,
+with every signal pin where 2.0 has it, so the chip can take either grade in
+the same place (``make handoff-pins`` compares their abstracts pin for pin).
+``make final GRADE=rpu_fast`` builds the faster grade; ``GRADE=rpu`` is the
+default. The RTL changes against 2.0 are two, each described in the
+specification (Release 3.0: the 1.25 GHz speed grade):
+
+- The texel read master keeps up to 20 bursts outstanding, so that the fill
+  keeps up with a 76-cycle round trip at 800 ps. The workload's rate is
+  999.3 pixels per 1,000 cycles at 64 and at 76 cycles (2.0: 961.8 at 64).
+- The pose port's pin registers run on the free-running clock, and
+  ``pose_ready`` is low while the solve engine's clock gate is closed. A word
+  offered to an idle engine waits one cycle (``doc/interface.rst``).
+
+In the layout, ``rpu_fast`` may take SLVT cells in setup repair, and a stage
+after routing gives back to slower flavors what the slack allows; ``rpu``
+takes RVT and LVT only. ``rpu`` keeps a hold margin of 10 ps at global route
+in place of 14 ps, which met its placed-cell goal.
+
+The release run of both grades from a clean checkout of the release commit
+(``runs/release_3_0.rst``) gave SIGNOFF PASS with 29 checks each, the record
+among them, and every goal, and every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 3.0 ``rpu``
+     - 3.0 ``rpu_fast``
+   * - Core clock period
+     - 941 ps
+     - 941 ps
+     - 800 ps
+   * - Setup at SS, hold at FF
+     - +36.5 ps, +8.1 ps
+     - +30.8 ps, +5.2 ps
+     - +10.6 ps, +9.4 ps
+   * - Placed cells
+     - 65,455
+     - 66,731
+     - 66,407
+   * - Standard-cell area
+     - 9,311.8 um2
+     - 9,441.7 um2
+     - 9,427.2 um2
+   * - Power on the workload
+     - 63.30 mW
+     - 63.90 mW
+     - 70.76 mW
+   * - Energy per pixel
+     - 61.9 pJ
+     - 60.2 pJ
+     - 57.1 pJ
+   * - Idle ratio at SS
+     - 5.11%
+     - 4.96%
+     - 7.63%
+   * - SLVT share
+     - 0%
+     - 0%
+     - 17.6%
+
+The release commit is ``9808f6a``, tagged ``v3.0``. From a clean checkout of
+it, ``make -k signoff SIGNOFF_FLAGS=--release`` rebuilds both layouts (DEF
+md5 ``d280769f`` for ``rpu`` and ``020060b9`` for ``rpu_fast``), runs the
+sign-off and every own check of each grade, and then compares their
+abstracts.
+
+Timings that move against 2.0: the top takes each grade's own timing views,
+since the clock arrival at the port registers differs between the grades
+(``doc/integration.rst``), and the fabric must accept 20 outstanding bursts.
+Left open in 3.0: ``depth_tvalid`` still opens the accumulator's root clock
+gate in the same cycle (review row G7), no synchroniser MTBF is computed
+(G11), throughput at 76 cycles is measured on the RTL only, and the leakage
+recovery of ``rpu_fast`` leaves 11,705 SLVT cells.
+
 Release 2.0
 -----------
 

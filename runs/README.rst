@@ -275,3 +275,14 @@ SRAM has a typical view only, so every slack here is an estimate.
      - clean
      - 28,845 core; 9,441.7 and 9,427.2 cells; 66,731 and 66,407 placed;
        attempt 2 67,057 placed
+   * - `Release 3.0 <release_3_0.rst>`_, release run of both grades from a
+       clean checkout of the release commit, SIGNOFF PASS and every own check
+     - ``9808f6a``
+     - GDS, whole sign-off of ``rpu`` and ``rpu_fast`` with ``--release``,
+       own checks and the pin comparison
+     - ``rpu`` 30.8, ``rpu_fast`` 10.6
+     - 0
+     - 5.2, 9.4
+     - not judged
+     - clean
+     - 28,845 core; 9,441.7 and 9,427.2 cells; 66,731 and 66,407 placed

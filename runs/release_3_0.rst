@@ -3,8 +3,8 @@ Release 3.0: the two grades of the 3.0 RTL
 
 Release 3.0 adds the 800 ps grade ``rpu_fast`` of the 2.0 design (specification,
 Release 3.0: the 1.25 GHz speed grade). This record holds the runs that
-decided it. The release run of both grades from a clean checkout has not
-been made yet, and ``v3.0`` is not tagged.
+decided it, and the release run of both grades from a clean checkout of the
+release commit ``9808f6a``, which is tagged ``v3.0``.
 
 The trials
 ----------
@@ -366,9 +366,29 @@ The path of review row G7, ``depth_tvalid`` into the enable of
 port on the same database and wires gave that figure, and from
 ``pose_valid`` 49.1 ps into the pose port's own pin gate.
 
+Release run
+-----------
+
+A clean clone of ``9808f6a`` with an empty build folder, ``make -k signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``, 2 hours 50 minutes for both
+grades one after the other (CI ran beside the first 44 minutes)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   lef pins: 453 and 453 pins, SIZE 212.976 BY 142.56, 0 differences, antenna figures differ on 0 pins
+   pass  the two abstracts have the same outline and the same pins
+
+The rebuilds gave the DEFs of main's layouts (md5 ``d280769f`` and
+``020060b9``), so every figure is the one given above for each grade: ``rpu``
+setup +30.8 ps, hold +5.2 ps, 63.90 mW, 66,731 placed cells; ``rpu_fast``
+setup +10.6 ps, hold +9.4 ps, 70.76 mW, 66,407 placed cells. Every own check
+of both grades passed with its bad cases (make exit 0), and the moved-pin
+case of ``make handoff-pins`` failed as it must.
+
 Not run
 -------
 
-- The release run of both grades with ``--release`` from a clean checkout.
 - Throughput at 76 cycles on the netlist; it was measured on the RTL only
   (``make workload-latency``).
