@@ -155,14 +155,18 @@ waits for ``ENABLE`` and the previous snapshot as above, and the port may take
 one more beat before it falls. While the frame's own snapshot is being taken,
 the accumulator does not know the frame's grid yet and can't tell whether a
 tile ends the frame, so it closes the port at the end of every tile until the
-snapshot is complete. Because ``depth_tready`` is registered, it falls once a
-tile's 15th beat has been accepted, unless the 16th follows in the next cycle.
+snapshot is complete. Because ``depth_tready`` comes from a register, it falls
+once a tile's 15th beat has been accepted, unless the 16th follows in the next
+cycle.
 The snapshot is complete at most 32 core cycles after the first beat is
 accepted: the request takes up to 3 ``hclk`` cycles to arrive, the
 acknowledge up to 2 more and then 3 core cycles to return, and the loaded
 snapshot settles for 8 core cycles before it is committed. Last, the port is
 low while the moment FIFO is full and a finished tile waits behind it, so with
 no tile taken by the engine it falls after 50 beats.
+
+``depth_tready`` is also low while the accumulator's clock is stopped: a beat
+offered to an idle accumulator is taken one cycle later.
 
 So a frame whose first beat comes after every pixel of the frames before it
 has left, with ``ENABLE`` written to 1 more than 3 core cycles earlier, finds

@@ -178,6 +178,20 @@ Every sum is exact, so no narrowing happens here. The record also carries
 record into a FIFO of two tiles, and ``depth_tready`` falls when the FIFO is
 full and a finished tile waits behind it.
 
+``depth_tvalid`` comes too late in the cycle for the enable of a gate at the
+root of the clock tree, so the accumulator's gate opens on ``depth_tvalid``
+registered on the free-running ``core_clk`` (``valid_q``, the output
+``depth_wake``), never on the port itself. ``depth_tready`` is ``ready_q`` and
+the gate's enable, so a beat is taken only at an edge that clocks the unit. A
+beat offered to an idle accumulator is taken one cycle later. The gate then
+stays open until the frame's last beat has been taken, gaps in the stream
+included, because the port must stay open through a frame's first tiles
+(Interface, Depth stream). ``ready_q`` and the frame tracker that
+decides when the port closes load on the free-running clock, so ``ready_q``
+falls on its own while the unit's clock is stopped, for example when
+``ENABLE`` is cleared between frames. The tracker moves only when a beat
+leaves the pin register, which happens only at an edge that clocks the unit.
+
 Solve engine
 ------------
 
@@ -769,10 +783,13 @@ Four root gates at the top cover the core's branches. Each opens on the
 registered ``active`` of its units, on the valid of the transfer at their
 input and on the core reset, and is closed in every cycle in which none of
 these is 1. ``active`` falls in the cycle after a unit's last work. The pose
-input is the exception: its pin registers are on ``core_clk``, the solve
-engine's gate opens on the registered ``pose_valid`` and on the word held at
-the pins rather than on ``pose_valid``, and ``pose_ready`` is low while the
-gate is closed (section Pose port).
+and depth inputs are the exceptions. The pose port's pin registers are on
+``core_clk``, the solve engine's gate opens on the registered ``pose_valid``
+and on the word held at the pins rather than on ``pose_valid``, and
+``pose_ready`` is low while the gate is closed (section Pose port). The
+accumulator's gate opens on the registered ``depth_tvalid``, and
+``depth_tready`` is low while that gate is closed (section Moment
+accumulator).
 
 .. list-table::
    :header-rows: 1
@@ -782,9 +799,10 @@ gate is closed (section Pose port).
      - Open while
    * - ``u_cg_acc``
      - moment accumulator
-     - ``depth_tvalid`` is high, a beat or tile is held in the pin register,
-       skid buffer, beat stage or moment FIFO, a snapshot
-       request is being raised, or ``depth_tready`` has to fall
+     - ``depth_tvalid`` was high in the last cycle, a frame has started and
+       its last beat has not been taken, a beat or tile is held in the pin
+       register, skid buffer, beat stage or moment FIFO, or a snapshot
+       request is being raised
    * - ``u_cg_solve``
      - pose port behind its pin registers, and solve engine
      - a moment record waits at the FIFO head, a pose word was offered in the
@@ -865,7 +883,8 @@ clock gates), and exports ``active``, a registered signal that is 1 while it has
 work; the top opens the unit's root gate on ``active``, on a valid transfer at
 its input and on reset. The solve engine also takes ``free_clk`` (``core_clk``)
 and ``clk_enable`` (its root gate's enable) for the pose pin registers, and
-exports ``pose_wake`` and ``pose_busy``.
+exports ``pose_wake`` and ``pose_busy``. The moment accumulator takes
+``free_clk`` and ``clk_enable`` in the same way and exports ``depth_wake``.
 
 .. list-table::
    :header-rows: 1

@@ -99,7 +99,7 @@ module rpu
 
   // links between units
   logic        acc_active, solve_active, hbuf_active, foot_active, cache_active, warp_active;
-  logic        acc_busy, acc_ready_wake;
+  logic        acc_busy, acc_depth_wake, acc_enable;
   logic        reads_outstanding;
 
   logic        mom_valid, mom_ready;
@@ -147,9 +147,14 @@ module rpu
   // input, and through reset so that every register sees it.
   logic acc_clk, solve_clk, fetch_clk, warp_clk;
 
+  // depth_tvalid, like pose_valid, comes too late in the cycle for a gate at
+  // the root of the tree, so the accumulator registers it first and takes
+  // beats only while its gate is open.
+  assign acc_enable = acc_active || acc_depth_wake || core_rst;
+
   rpu_clock_gate u_cg_acc (
     .clk(core_clk),
-    .enable(acc_active || acc_ready_wake || depth_tvalid || core_rst),
+    .enable(acc_enable),
     .scan_en(scan_en),
     .gclk(acc_clk)
   );
@@ -223,6 +228,8 @@ module rpu
   // moment accumulator
   rpu_moment_acc u_acc (
     .clk(acc_clk),
+    .clk_enable(acc_enable),
+    .free_clk(core_clk),
     .rst(core_rst),
     .scan_en(scan_en),
     .depth_tvalid(depth_tvalid),
@@ -242,7 +249,7 @@ module rpu
     .mom(mom),
     .busy(acc_busy),
     .active(acc_active),
-    .ready_wake(acc_ready_wake)
+    .depth_wake(acc_depth_wake)
   );
 
   // solve engine

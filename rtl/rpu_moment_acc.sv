@@ -1,6 +1,7 @@
 // Moment accumulator. Depth beats are registered at the pins and reduced to
-// a few depth sums, which pass a two-entry skid buffer, so depth_tready also
-// comes from a register. The next stage adds them and the sample mask into
+// a few depth sums, which pass a two-entry skid buffer. depth_tready comes
+// from a register on the free-running clock, and is high only while the
+// unit's clock gate is open. The next stage adds them and the sample mask into
 // the tile's moments, and a tile's last beat writes the finished record
 // straight into the moment FIFO. After a core reset beats are dropped until
 // one carries depth_tuser, and a beat with depth_tuser is held until the frame
@@ -9,6 +10,8 @@ module rpu_moment_acc
   import rpu_pkg::*;
 (
   input  logic        clk,
+  input  logic        clk_enable,
+  input  logic        free_clk,
   input  logic        rst,
   input  logic        scan_en,
 
@@ -32,7 +35,7 @@ module rpu_moment_acc
 
   output logic        busy,
   output logic        active,
-  output logic        ready_wake
+  output logic        depth_wake
 );
 
   typedef struct packed {
@@ -79,7 +82,19 @@ module rpu_moment_acc
   logic active_q;
 
   assign allowed = frame_enable && !snap_busy && !snap_req_q;
-  assign depth_tready = ready_q;
+  // A beat is taken only in a cycle that clocks the unit. One offered while
+  // the gate is closed opens it through valid_q, a cycle later, so that
+  // depth_tvalid never reaches the root gate's enable.
+  logic valid_q;
+
+  assign depth_tready = ready_q && clk_enable;
+  assign depth_wake = valid_q;
+
+  always_ff @(posedge free_clk) begin
+    if (rst) valid_q <= 1'b0;
+    else valid_q <= depth_tvalid;
+  end
+
   assign snap_req = snap_req_q;
   assign depth_wait = depth_wait_q;
   assign active = active_q;
@@ -91,7 +106,7 @@ module rpu_moment_acc
   always_ff @(posedge clk) begin
     pin_q <= '{enabled: frame_enable, user: depth_tuser, last: depth_tlast, data: depth_tdata};
     if (rst) pin_valid_q <= 1'b0;
-    else pin_valid_q <= depth_tvalid && ready_q;
+    else pin_valid_q <= depth_tvalid && depth_tready;
   end
 
   // depth sums
@@ -176,8 +191,8 @@ module rpu_moment_acc
 
   // frame position at the pins
   //
-  // depth_tready is registered, so it must fall before the next frame's
-  // first beat shows up. We follow the frame's position against the grid of
+  // depth_tready comes from a register, so it must fall before the next
+  // frame's first beat shows up. We follow the frame's position against the grid of
   // its snapshot and close the port after the frame's last beat while a new
   // frame may not start. While the snapshot is still on its way the grid is
   // not known yet, so the port then closes after every tile.
@@ -229,7 +244,11 @@ module rpu_moment_acc
   assign close_port = !allowed && (frame_complete || (ready_q && next_is_last)
                                    || (snap_loading && tile_boundary));
 
-  always_ff @(posedge clk) begin
+  // The tracker and ready_q load on free_clk, so that ready falls on its own
+  // while the unit's clock is stopped, for instance when ENABLE is cleared
+  // between frames. pin_valid_q is 0 whenever the gate is closed, so the
+  // tracker moves only at edges that clock the unit.
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       track_q <= 1'b0;
       track_row_q <= '0;
@@ -249,15 +268,10 @@ module rpu_moment_acc
 
   assign room = {1'b0, skid_count_next} + {2'b00, ready_q} <= 3'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) ready_q <= 1'b0;
     else ready_q <= room && !close_port;
   end
-
-  // The port can have to close while the unit is idle and its clock stopped,
-  // for instance when ENABLE is cleared between frames, so the closing asks
-  // for a clock edge of its own.
-  assign ready_wake = ready_q && close_port;
 
   // control
   logic [3:0] beat_index_q;
@@ -430,9 +444,17 @@ module rpu_moment_acc
   // that has not started, so it does not count as busy.
   assign busy = (head_valid && !head_blocked) || beat_valid_q || !fifo_empty;
 
+  // depth_tready is low while the clock is stopped, so the clock keeps
+  // running from a frame's first beat until its last, gaps in the stream
+  // included. Only then does the port stay open through a frame's first
+  // tiles, as the interface requires.
+  logic frame_open;
+
+  assign frame_open = next_track && !frame_complete;
+
   always_ff @(posedge clk) begin
-    active_q <= rst || (depth_tvalid && ready_q) || pin_valid_q || skid_count_q != 2'd0
-                || beat_valid_q || !fifo_empty || snap_req_q;
+    active_q <= rst || (depth_tvalid && depth_tready) || pin_valid_q || skid_count_q != 2'd0
+                || beat_valid_q || !fifo_empty || snap_req_q || frame_open;
   end
 
 endmodule
