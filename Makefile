@@ -390,3 +390,9 @@ pose-port:
 	$(MAKE) -C tb pose-port pose-port-cases
 .PHONY: pose-port
 TEST_STEPS += pose-port
+
+# the moment accumulator's unit bench, and the wrong accumulators that it must fail
+moment-acc:
+	$(MAKE) -C tb moment-acc moment-acc-cases
+.PHONY: moment-acc
+TEST_STEPS += moment-acc

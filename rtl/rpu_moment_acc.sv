@@ -447,10 +447,11 @@ module rpu_moment_acc
   // depth_tready is low while the clock is stopped, so the clock keeps
   // running from a frame's first beat until its last, gaps in the stream
   // included. Only then does the port stay open through a frame's first
-  // tiles, as the interface requires.
+  // tiles, as the interface requires. Until the frame's snapshot is loaded
+  // the grid is the last frame's, so the frame counts as open.
   logic frame_open;
 
-  assign frame_open = next_track && !frame_complete;
+  assign frame_open = next_track && (!frame_complete || snap_loading || snap_req_q);
 
   always_ff @(posedge clk) begin
     active_q <= rst || (depth_tvalid && depth_tready) || pin_valid_q || skid_count_q != 2'd0

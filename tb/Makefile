@@ -61,3 +61,36 @@ pose-port-cases:
 	$(call pose_case,ready_on_solve_clock,^the first word after reset waited [02-9][0-9]* cycles)
 	$(call pose_case,ready_ungated,^[1-9][0-9]* words taken with the solve clock stopped)
 	@echo "a ready that loads only with the solve clock and one that ignores the gate both fail the pose port bench, as they must"
+
+# Moment accumulator unit bench behind a root gate as at the top, on the RTL and
+# on seven wrong accumulators, each of which must fail with its own message: a
+# ready that ignores the gate, ready and the frame tracker on the unit clock, no
+# wake, a wake while the port is open, no gate hold through a frame, ENABLE seen
+# four cycles late, and a last beat that does not wait for a full FIFO.
+ACC_DIR := $(BUILD)/moment_acc
+
+.PHONY: moment-acc moment-acc-cases
+
+moment-acc:
+	mkdir -p $(ACC_DIR)
+	cd $(ROOT) && $(call sim_top,rpu_moment_acc_tb) tb/unit/top/acc.f > $(ACC_DIR)/rtl.log 2>&1 \
+	  || { tail -20 $(ACC_DIR)/rtl.log; exit 1; }
+	grep '^PASS' $(ACC_DIR)/rtl.log
+
+define acc_case
+	patch -s -o $(ACC_DIR)/$(1).sv $(ROOT)/rtl/rpu_moment_acc.sv $(ROOT)/tests/cases/moment_acc/$(1).patch
+	sed 's|^rtl/rpu_moment_acc.sv$$|$(ACC_DIR)/$(1).sv|' $(ROOT)/tb/unit/top/acc.f > $(ACC_DIR)/$(1).f
+	cd $(ROOT) && ! $(call sim_top,rpu_moment_acc_tb) $(ACC_DIR)/$(1).f > $(ACC_DIR)/$(1).log 2>&1
+	grep -E '$(2)' $(ACC_DIR)/$(1).log
+endef
+
+moment-acc-cases:
+	mkdir -p $(ACC_DIR)
+	$(call acc_case,ready_ungated,^FAIL [1-9][0-9]* beats accepted at edges where the gate was closed)
+	$(call acc_case,ready_on_unit_clock,^FAIL depth_tready high at [1-9][0-9]* of [0-9]+ edges that woke the unit after ENABLE was cleared)
+	$(call acc_case,no_wake,^FAIL [1-9][0-9]* beats offered to the idle unit did not open its gate one cycle later)
+	$(call acc_case,wake_on_ready,^FAIL the gate was open at [1-9][0-9]* of [0-9]+ edges with the streams quiet)
+	$(call acc_case,no_frame_hold,^FAIL the gate was closed at [1-9][0-9]* of [0-9]+ edges inside a frame)
+	$(call acc_case,enable_late,^FAIL [1-9][0-9]* of [0-9]+ first beats waiting for ENABLE were not taken within 4 cycles)
+	$(call acc_case,fifo_overrun,^FAIL record [0-9]+: got)
+	@echo "all seven wrong accumulators fail the moment accumulator bench, each with its own message, as they must"
