@@ -66,15 +66,16 @@ $(eval $(call layout_stage,2_2_pins,$(BUILD_DIR)/2_1_floorplan.odb constraints/p
 $(eval $(call layout_stage,2_3_pdn,$(BUILD_DIR)/2_2_pins.odb,pdn))
 $(eval $(call layout_stage,2_4_scan_swap,$(BUILD_DIR)/2_3_pdn.odb,scan_swap))
 $(eval $(call layout_stage,3_1_global_place,$(BUILD_DIR)/2_4_scan_swap.odb,global_place))
-$(eval $(call layout_stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb,detail_place))
+$(eval $(call layout_stage,3_2_spares,$(BUILD_DIR)/3_1_global_place.odb,spares))
+$(eval $(call layout_stage,3_3_scan_stitch,$(BUILD_DIR)/3_2_spares.odb,scan_stitch))
+$(eval $(call layout_stage,3_4_detail_place,$(BUILD_DIR)/3_3_scan_stitch.odb,detail_place))
 
 floorplan: $(BUILD_DIR)/2_4_scan_swap.odb
-place: $(BUILD_DIR)/3_3_detail_place.odb
+place: $(BUILD_DIR)/3_4_detail_place.odb
 
-# CI's part of the flow: through global placement and the scan stitch, held to its
-# constraints, macros and supplies
-$(eval $(call stage_key,ci_check,$(BUILD_DIR)/3_2_scan_stitch.odb flow/ci_check.tcl $(FLOW_COMMON),$(PNR_VERSION)))
+# CI's part of the flow: through global placement, the spare cells and the scan
+# stitch, held to its constraints, macros and supplies
+$(eval $(call stage_key,ci_check,$(BUILD_DIR)/3_3_scan_stitch.odb flow/ci_check.tcl $(FLOW_COMMON),$(PNR_VERSION)))
 $(BUILD_DIR)/ci_check.pass: $(BUILD_DIR)/ci_check.key
 	$(PNR) -log $(LOGS)/ci_check.log flow/ci_check.tcl > /dev/null 2>&1 || { grep -E '^FAIL|ci check' $(LOGS)/ci_check.log; exit 1; }
 	@if grep -E 'WARNING STA-[0-9]+.*(not found|does nothing)' $(LOGS)/ci_check.log; then echo "ci check: a constraint matches nothing"; exit 1; fi
@@ -84,8 +85,8 @@ $(BUILD_DIR)/ci_check.pass: $(BUILD_DIR)/ci_check.key
 ci-flow: $(BUILD_DIR)/ci_check.pass
 
 # equivalence of CI's last netlist with the RTL
-equiv: $(BUILD_DIR)/3_2_scan_stitch.odb
-	$(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/equiv
+equiv: $(BUILD_DIR)/3_3_scan_stitch.odb
+	$(EQUIV) $(BUILD_DIR)/3_3_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(BUILD_DIR)/equiv
 
 # the same proof for the routed netlist, which sign-off reads; CI's layout stops short of it
 equiv-final: $(BUILD_DIR)/6_final.odb
@@ -96,23 +97,23 @@ equiv-final: $(BUILD_DIR)/6_final.odb
 # undecided or, if that comes before they are collected, none counted, and fail on a
 # netlist whose pix_tvalid driver is inverted.
 EQUIV_CASES := $(BUILD_DIR)/equiv_cases
-equiv-cases: $(BUILD_DIR)/3_2_scan_stitch.odb
+equiv-cases: $(BUILD_DIR)/3_3_scan_stitch.odb
 	@mkdir -p $(EQUIV_CASES)
 	patch -s -o - rtl/rpu_moment_fifo.sv tests/cases/equiv/fifo_past_end.patch > $(EQUIV_CASES)/rpu_moment_fifo.sv
 	! RTL_FILES="$(patsubst rtl/rpu_moment_fifo.sv,$(EQUIV_CASES)/rpu_moment_fifo.sv,$(RTL_FILES))" \
-	  $(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/past_end > $(EQUIV_CASES)/past_end.log 2>&1
+	  $(EQUIV) $(BUILD_DIR)/3_3_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/past_end > $(EQUIV_CASES)/past_end.log 2>&1
 	grep -A3 '^equivalence: FAIL, the reference holds unknowns' $(EQUIV_CASES)/past_end.log
-	! EQUIV_BUDGET_S=5 $(EQUIV) $(BUILD_DIR)/3_2_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/budget \
+	! EQUIV_BUDGET_S=5 $(EQUIV) $(BUILD_DIR)/3_3_scan_stitch.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/budget \
 	  > $(EQUIV_CASES)/budget.log 2>&1
 	grep -E '^equivalence: FAIL, (0 of [0-9]+ compare points proved, [1-9][0-9]* undecided|no compare points collected)' $(EQUIV_CASES)/budget.log
-	python3 tests/cases/equiv/flip_port.py $(BUILD_DIR)/3_2_scan_stitch.v $(EQUIV_CASES)/flipped.v
+	python3 tests/cases/equiv/flip_port.py $(BUILD_DIR)/3_3_scan_stitch.v $(EQUIV_CASES)/flipped.v
 	! $(EQUIV) $(EQUIV_CASES)/flipped.v $(BUILD_DIR)/1_synth_hints $(EQUIV_CASES)/flipped > $(EQUIV_CASES)/flipped.log 2>&1
 	grep -E '^equivalence: FAIL, 0 of [0-9]+ compare points proved, [0-9]+ undecided, [1-9][0-9]* different' $(EQUIV_CASES)/flipped.log
 
 # constraints and taps of the placed layout
-early: $(BUILD_DIR)/3_3_detail_place.odb
+early: $(BUILD_DIR)/3_4_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).early \
-	  --early $(BUILD_DIR)/3_3_detail_place.def
+	  --early $(BUILD_DIR)/3_4_detail_place.def
 
 # CI places grade rpu only: the other grade's constraints are judged on its synthesized
 # netlist, without taps.
@@ -123,19 +124,19 @@ early-synth: $(BUILD_DIR)/1_synth.v
 early-fast:
 	$(MAKE) --no-print-directory GRADE=rpu_fast BUILD_DIR=build/rpu_fast early-synth
 
-check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
-	CHECK_DEF=$(BUILD_DIR)/3_3_detail_place.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v CHECK_REGIONS=$(BUILD_DIR)/regions.txt \
+check-floorplan: $(BUILD_DIR)/3_4_detail_place.odb
+	CHECK_DEF=$(BUILD_DIR)/3_4_detail_place.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v CHECK_REGIONS=$(BUILD_DIR)/regions.txt \
 	  $(PNR) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E '^(FAIL|note|floorplan check)' $(LOGS)/check_floorplan.log; exit $$status
 
 # The floorplan check must turn down a layout that breaks its rules, and the placed
 # layout with its die one site wider than the frozen box.
-check-floorplan-case: $(BUILD_DIR)/3_3_detail_place.odb
+check-floorplan-case: $(BUILD_DIR)/3_4_detail_place.odb
 	@mkdir -p $(LOGS)
 	CHECK_DEF=tests/cases/floorplan/bad.def CHECK_NETLIST=tests/cases/floorplan/bad.v \
 	  $(PNR) -log $(LOGS)/check_floorplan_case.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -c '^FAIL' $(LOGS)/check_floorplan_case.log; test $$status -ne 0
-	sed -f tests/cases/floorplan/wider_die.sed $(BUILD_DIR)/3_3_detail_place.def > $(BUILD_DIR)/floorplan_wider.def
+	sed -f tests/cases/floorplan/wider_die.sed $(BUILD_DIR)/3_4_detail_place.def > $(BUILD_DIR)/floorplan_wider.def
 	CHECK_DEF=$(BUILD_DIR)/floorplan_wider.def CHECK_NETLIST=$(BUILD_DIR)/1_synth.v \
 	  $(PNR) -log $(LOGS)/check_floorplan_wider.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep '^FAIL' $(LOGS)/check_floorplan_wider.log; test $$status -ne 0
@@ -284,8 +285,8 @@ setup-classes: $(BUILD_DIR)/$(PATHS_STAGE).odb
 	@cat $(BUILD_DIR)/reports/setup_classes_$(PATHS_STAGE).rpt
 
 # picture of the placed layout, drawn by OpenROAD's viewer
-picture: $(BUILD_DIR)/3_3_detail_place.odb
-	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE_PNG=$(BUILD_DIR)/reports/placement.png \
+picture: $(BUILD_DIR)/3_4_detail_place.odb
+	PICTURE_DEF=$(BUILD_DIR)/3_4_detail_place.def PICTURE_PNG=$(BUILD_DIR)/reports/placement.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 signoff-bench:
@@ -336,7 +337,7 @@ clean:
 # layout and its hand-off views, each run even when another fails
 OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \
   handoff handoff-read handoff-read-case handoff-compare handoff-compare-case clock-trim-case \
-  hold-classes hold-classes-case
+  hold-classes hold-classes-case check-spares check-spares-case
 own-checks: $(OWN_CHECKS)
 signoff-grade: signoff-command own-checks
 

@@ -540,10 +540,12 @@ figures; it ran no tool. G3 and G4 are the reader's estimates.
        cycle; it met by 43.9 ps only because the tree clocked that gate at
        196.5 ps, and at the solve gate's 147.0 ps it would miss by 5.6 ps.
      - low
-     - Left as it is and listed as a weakness: nothing places the gate, but
-       ``make setup-classes`` reports the path on each layout and sign-off
-       times it.
-     - ``make setup-classes``; sign-off ``slack``.
+     - Fixed in 3.1: the accumulator registers ``depth_tvalid`` on the
+       free-running clock and opens its gate a cycle later, ``depth_tready``
+       is high only while the gate is open, and ready and the frame tracker
+       load on the free-running clock.
+     - ``make moment-acc`` and its seven wrong accumulators; the gate bench
+       in sign-off ``bench``; sign-off ``slack``.
    * - G8
      - "Every cell on a clock net keeps its flavor" reads as every flop, so
        a flop that repair made SLVT is never recovered, and recovery is
@@ -577,3 +579,117 @@ figures; it ran no tool. G3 and G4 are the reader's estimates.
      - Left open: the kit's Liberty gives no resolution constants, so no
        MTBF is computed; the SRAM view is listed as open in the README.
      - Not covered.
+
+Review of the release 3.1 plan
+------------------------------
+
+The plan for spare cells (Release 3.1: spare cells) and the accumulator's
+gate change were read by a reader with no part in them, who had only the
+specification, the interface document and the plan. The reader mapped a patch
+of the 1.1 kind onto the spare functions by synthesis, took delays and
+leakage from the kit's RVT tables, and worked the depth port through the text
+cycle by cycle. The rows answer the first form of the section, which had 92
+groups of 19 cells with more gates of three inputs and fewer two-input gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Seven groups (105 gates) were to hold a fix of 1.1's size, with 11.7%
+       for the growth from complex cells to simple ones. A patch of the 1.1
+       kind is 81 gates and 6 flops in the cells that synthesis uses, but 165
+       on the spare functions (61 to 63 each of NAND2 and NOR2), which fit
+       neither 7 groups nor 10.
+     - high
+     - The mix now follows that mapping (7 NAND2 and 7 NOR2 in a group), and
+       the count comes from its ratio: 11 groups in every unit, 154 two-input
+       gates against some 146 for a fix of 1.1's size.
+     - The specification's count; the spares stage's table by unit. No
+       script maps reference patches onto one unit's spares, so the fit is
+       not checked by a tool.
+   * - H2
+     - Groups spread by cell count over a whole unit, so a fix that needs
+       most of them spans it: ``u_hbuf`` lies along three macro channels,
+       about 99 um, and a NOR2xp33 driving that far takes some 377 ps at SS.
+     - medium
+     - The stage prints each unit's largest distance between groups, and the
+       specification says that a fix across a spread-out unit uses the
+       groups' buffers on its long nets. No bound is set.
+     - The spares stage's log. Open: no check against a bound.
+   * - H3
+     - The extra groups of the units where fixes are likely were spread over
+       the whole unit, so a control block of 2,500 cells in ``u_warp`` would
+       have two of them at most.
+     - medium
+     - The four extra groups are placed on the cells of the control block,
+       found by name pattern.
+     - The spares stage's log and ``spares.txt``.
+   * - H4
+     - No group stood at the glue at the top (root gates, their enables,
+       reset synchronizers), where the last two RTL changes landed.
+     - medium
+     - Four groups of their own, placed on the glue's cells.
+     - ``spares.txt``. Not covered: a dry run of a wiring-only change there.
+   * - H5
+     - A new event channel of the status crossing takes five flops on
+       ``core_clk`` and four on ``hclk``, and the slave had three and seven;
+       nothing kept a spare flop from ending a chain, where a fix could make
+       it the first stage of a synchronizer.
+     - medium
+     - The slave has 15 flops, 8 on ``hclk``, two of each clock at the status
+       crossing; the scan stitch ends no chain on a spare flop.
+     - ``scan_chains.txt`` of each layout and the scan stitch's log; the 3.2
+       ECO's crossings check.
+   * - H6
+     - The specification did not say how spare flops, registers that the RTL
+       lacks, pass the register comparison of equivalence.
+     - medium
+     - Stated: in functional mode they have a tied ``D`` and reach only scan
+       inputs, so they are no compare point.
+     - Sign-off ``equiv`` and ``rtl`` on both 3.1 layouts; CI's equivalence.
+   * - H7
+     - The recipe for a register with an enable had no reset, and
+       ``SDFHx1`` has no reset pin, so such a register would read X or a
+       random value after reset.
+     - low
+     - The recipes put the reset into ``D``, and a sticky flag lets a set win
+       over a clear in the same cycle.
+     - The 3.2 ECO's four-state check.
+   * - H8
+     - The interface still said that every output but ``pose_ready`` is a
+       register's, and that a frame's first beat finds ``depth_tready`` high,
+       though it is now low while the accumulator's clock is stopped.
+     - low
+     - Both texts corrected.
+     - ``make moment-acc``.
+   * - H9
+     - ``spare_UNIT_GROUP_CELL`` is not unique, since a group has two or more
+       cells of some types.
+     - low
+     - Names end in the index of the cell within its type.
+     - The spares stage, which stops on a name that exists.
+   * - H10
+     - The spares' leakage and clock power were not stated.
+     - low
+     - Estimated in the specification: about 0.2 to 0.25 mW of idle power
+       at SS, one point of idle ratio.
+     - ``make idle-ratio`` on both 3.1 layouts.
+   * - H11
+     - ``rpu``'s hold margin of 10 ps at global route leaves 3.7 ps after the
+       measured loss, which a reroute in a later fix may take.
+     - low
+     - Kept: 14 ps cost 415 placed cells in 3.0, over the cell goal. A fix
+       reroutes only its nets and their neighbours, and mends hold with spare
+       delay cells.
+     - Hold at FF in the 3.2 ECO's sign-off.
+   * - H12
+     - The section cited a review row where it should describe the change.
+     - low
+     - The change is described in words.
+     - The specification.

@@ -130,9 +130,10 @@ Ports
 
 Every input but the clocks and resets is captured by a register at the pin, and
 every output is driven by a register, ``ready`` included, but for
-``pose_ready``. That is the AND of its register and the enable of the solve
-engine's clock gate, an OR of registers and the core reset, so no input
-reaches it in the same cycle; its output delay is the pose stream's. The depth and pixel
+``pose_ready`` and ``depth_tready``. Each is the AND of its register and the
+enable of its unit's clock gate (the solve engine's, the moment
+accumulator's), an OR of registers and the core reset, so no input reaches it
+in the same cycle; its output delay is its stream's. The depth and pixel
 streams have skid buffers. The pose port has none: it takes a word only into a
 free place of the packet that it holds ahead.
 
@@ -170,7 +171,8 @@ offered to an idle accumulator is taken one cycle later.
 
 So a frame whose first beat comes after every pixel of the frames before it
 has left, with ``ENABLE`` written to 1 more than 3 core cycles earlier, finds
-the FIFO empty and has ``depth_tready`` high until its 15th beat has been
+the FIFO empty. Its first beat is taken in the cycle after it is offered, and
+``depth_tready`` stays high from then until the 15th beat has been
 accepted. If it has two or more tiles, the port is open again 32 core cycles
 after its first beat.
 

@@ -186,7 +186,9 @@ the gate's enable, so a beat is taken only at an edge that clocks the unit. A
 beat offered to an idle accumulator is taken one cycle later. The gate then
 stays open until the frame's last beat has been taken, gaps in the stream
 included, because the port must stay open through a frame's first tiles
-(Interface, Depth stream). ``ready_q`` and the frame tracker that
+(Interface, Depth stream). While the frame's snapshot is on its way the
+accumulator still has the last frame's grid, so the frame counts as open
+until the snapshot is loaded. ``ready_q`` and the frame tracker that
 decides when the port closes load on the free-running clock, so ``ready_q``
 falls on its own while the unit's clock is stopped, for example when
 ``ENABLE`` is cleared between frames. The tracker moves only when a beat
@@ -1424,3 +1426,241 @@ every signal pin where the 2.0 layout has it, from ``constraints/pins.tcl``,
 which ``scripts/pin_file.py`` wrote from the routed 2.0 DEF, and fails if a
 pin is missing from that file. Nothing moves then, and ``make handoff-pins``
 compares the two grades' abstracts.
+
+Release 3.1: spare cells
+------------------------
+
+A block that goes to tape-out needs a way to take its first fixes in metal
+alone, so 3.1 adds spare cells to both grades. A spare is a placed cell with
+its inputs tied and its output open, which a fix later connects by wiring
+only. The RTL of 3.1 is that of 3.0 with one change: the moment
+accumulator's root gate opens on the registered ``depth_tvalid`` (section
+Moment accumulator). Everything else below is added by the layout flow, in
+the stage ``3_2_spares`` right after global placement.
+
+Spare group
+~~~~~~~~~~~
+
+Spares come in groups of 26 cells placed side by side: 22 logic gates, a
+buffer, a delay cell, one scan flop and the tie cell that holds every input
+low. All are RVT, the flavor of lowest leakage that both grades use. A
+spare's flavor can't be changed later without new base layers, and RVT is
+fast enough for a fix of a few levels at 800 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Area (um2)
+     - Serves
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 7 each
+     - 0.0583
+     - any function, in two levels
+   * - ``INVx1``
+     - 2
+     - 0.0437
+     - inversion, a flop's ``QN`` turned into ``Q``
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 1 each
+     - 0.0729
+     - set and clear terms of a sticky bit
+   * - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - 0.0875
+     - a two-input multiplexer, the hold path of a register with an enable
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+     - 0.1312
+     - compares, parity and counter bits
+   * - ``BUFx2``
+     - 1
+     - 0.0729
+     - a repeater for a fix net of more than about 40 um, or hold delay
+   * - ``HB1xp67``
+     - 1
+     - 0.0583
+     - hold delay
+   * - ``SDFHx1``
+     - 1
+     - 0.3645
+     - a register, already on a scan chain
+   * - ``TIELOx1``
+     - 1
+     - 0.0437
+     - holds the group's 51 inputs low
+
+A group is 2.027 um2. The mix follows what a fix becomes when it is mapped
+onto these functions alone. A patch of the 1.1 kind (two range checks on the
+slope, a 26-bit saturation detect, two 16-bit compares, a 4-bit counter with
+enable and clear, a sticky flag and a tile mark) is 81 gates and 6 flops in
+the cells that synthesis uses, and 165 gates on the spare functions: 61 to 63
+each of ``NAND2xp5`` and ``NOR2xp33``, and 9 to 22 ``INVx1``. A mapper
+prefers the two-input gates, so most of a group is made of them.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The largest fix so far was release 1.1's slope limit: 94 gates and 6 flops,
+all in the solve engine. At the ratio above (165 to 81) it is about 192 spare
+gates, some 73 each of ``NAND2xp5`` and ``NOR2xp33``. We size every unit for a
+fix of that size among its own cells, so that no fix needs long wires from
+another unit. Eleven groups give 77 of each two-input gate, 242 logic gates,
+22 repeaters and delay cells and 11 flops.
+
+Units where fixes are most likely get four more groups, placed on the cells
+of their control logic rather than over the whole unit: the solve sequencer
+(``u_solve.u_seq``), whose schedule changed in every release, the pose port,
+whose packet rules were revised in 1.0 and 3.0, the status crossing of the
+configuration slave (``u_cfg.u_status``), where a new status bit lands, the
+cache's read master and tags (``u_cache.u_axi``, ``u_cache.g_tag``) and the
+warp lane's pixel port (``u_warp.u_port``). The glue at the top (the four root
+gates with their enables and the reset synchronizers) belongs to no unit, yet
+the last two RTL changes landed there, so it gets four groups of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Groups over the unit
+     - Groups on its control logic
+     - Flops on ``hclk``
+   * - ``u_solve`` (sequencer, microcode, reciprocal)
+     - 11
+     - 4
+     - 0
+   * - ``u_solve.u_pose``
+     - 11
+     - 4
+     - 0
+   * - ``u_cfg``
+     - 11
+     - 4
+     - 8
+   * - ``u_cache``
+     - 11
+     - 4
+     - 0
+   * - ``u_warp``
+     - 11
+     - 4
+     - 0
+   * - ``u_solve.u_pipe0``, ``u_solve.u_pipe1``, ``u_solve.u_regfile``,
+       ``u_acc``, ``u_hbuf``, ``u_foot``
+     - 11 each
+     - 0
+     - 0
+   * - glue at the top
+     - 4
+     - 0
+     - 0
+   * - Total
+     - 125
+     - 20
+     - 8
+
+That is 145 groups, 3,770 cells (145 tie cells included) and 293.86 um2, 5.6%
+of rpu's 66,731 placed cells in 3.0 and 3.1% of its cell area. Of the
+145 flops, 137 are on ``core_clk``. The configuration slave is the only unit
+with registers on ``hclk``, and its status crossing has a core half too. A
+new event channel of that crossing, as ``POSE_ERR`` has, takes five flops on
+``core_clk`` (the edge detect, the pending flag, the request and the two
+stages that synchronize the acknowledge) and four on ``hclk`` (two stages for
+the request, the acknowledge and the flag). So half of the slave's 15 flops,
+and two of the four at its status crossing, are on ``hclk``, and the two
+stages of a synchronizer can come from neighbouring groups there.
+
+The stage finds each unit's cells in the globally placed database by their
+names (flow/units.tcl), sorts them along the longer side of the area that
+they cover into as many bins of equal cell count as the unit has groups, and
+places one group at the cell nearest the median of each bin. The groups for
+control logic are placed in the same way on the cells that the control
+block's name pattern finds. The spares so stand where the logic is dense, and
+detailed placement legalizes them with the rest. The stage prints, for each
+unit, the largest distance between two of its groups. A unit that is spread
+out, such as ``u_hbuf`` along its three macro channels (about 100 um), can
+take a fix of the full size only with the groups' buffers on the long nets.
+
+Every spare is named ``spare_UNIT_GROUP_CELL_N``, with the unit's dots as
+underscores and ``N`` counting the cells of one type in the group, so the unit
+of a spare can be read from its name, and the flow's unit patterns give such
+cells no unit. The stage writes ``spares.txt`` (name, unit, cell, place).
+
+Connection and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flop's ``D`` included, is on the net of the
+group's tie cell, and every output is open but for the flop's ``QN``, which
+the scan stitch takes. The gates, tie cells and tie nets are ``dont_touch``
+from the start, so no repair sizes, buffers or removes them. The tree builder
+stops at a ``dont_touch`` flop, so the spare flops stay free until the tree is
+built and are marked in the clock tree stage. The threshold-voltage recovery
+swaps masters by the database and skips every spare by name. ``make
+check-spares`` holds the routed layout to ``spares.txt``: every spare is there
+with its master and ``dont_touch``, every input on its group's tie net, and no
+output wired but the flops' scan outputs.
+
+Each spare flop's clock pin is on the free-running root net of its domain,
+not on a gated branch, so that any fix can use it whatever its unit's gate
+does. A spare flop therefore loads at every edge, and a register of a gated
+unit built from it must hold its value through the enable of that unit's
+gate. ``SDFHx1`` has no reset pin, and every register of the design resets
+synchronously, so the reset goes into ``D`` as well. A register with an enable
+holds its complement in the flop: ``D = OR2(rst, AOI22(en, d, en_n, QN))``,
+three gates a bit. A sticky flag with a write-one clear is
+``D = OR2(rst, AOI21(QN, clear_n, set))`` with ``D`` as the complement, so a
+set wins over a clear in the same cycle.
+
+Scan
+~~~~
+
+The spare flops are scan flops and are stitched into the chains like every
+other flop, the ``core_clk`` ones into chains 0 to 14 and the ``hclk`` ones
+into chain 15. No chain ends on a spare flop, because a fix may make it the
+first stage of a synchronizer, and no chain may end there. A fix that uses a
+spare flop rewires its ``D`` and takes its ``QN``, but leaves ``SI``, ``SE``,
+the clock and the flop's place in its chain as they are. Every functional
+flop of the fix is then on a chain, and shift sees the same chains as in the
+base. A fix that needed a flop outside the spares could not be made in metal
+alone.
+
+What the spares cost
+~~~~~~~~~~~~~~~~~~~~
+
+The spares' placed cells and area raise the goals of both grades by exactly
+3,770 cells and 293.86 um2. Buffers that the clock tree and hold repair add
+for the spare flops are not in that count and must fit in the margin that
+each grade had under its 3.0 goal.
+
+From the kit's RVT tables a group leaks about 17 nW at SS and 1.5 nW at TT,
+so all spares leak about 2.5 uW at SS. The 145 spare flops on free-running
+clocks take about 0.67 fJ a cycle each, 0.10 mW at 1.0625 GHz and 0.12 mW at
+1.25 GHz, and the clock wires and buffers that reach them about as much
+again. About 0.2 to 0.25 mW is then added to the idle power at SS, which
+raises the idle ratio of ``rpu_fast``, the higher of the two, from 7.6% by
+about one point, against the limit of 15%. The measured figures are in the run
+record of the spares layouts.
+
+Equivalence compares the layout with the RTL in functional mode, with the scan
+enable held at 0. The spare flops are then registers that the RTL lacks, with
+a tied ``D`` and outputs that reach only the scan inputs of other flops, so
+they are not compare points and no output depends on them. The ``core_clk``
+chains each grow by about nine flops in shift, and the ``hclk`` chain by
+eight. Each spare flop's ``D`` is tied, so it holds a known value from the
+first clock after reset, and the four-state check sees no unknown from it.
+The spares are plain kit cells, so DRC and LVS judge them as every other
+cell.
+
+Hold margin at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair at global route pads internal ends to 10 ps in ``rpu`` and to 14
+ps in ``rpu_fast``. Ends inside the block lost at most 6.3 ps of hold from
+global route to sign-off in the 2.0 hold-loss measurement, so 10 ps covers
+them with 3.7 ps left. The input port path that once set 14 ps gets its
+margin in the port hold stage. In ``rpu`` 14 ps cost 415 more placed cells in
+3.0 (67,146 against 66,731), over that grade's cell goal. ``rpu_fast`` keeps
+14 ps, because its 3.0 layout closed with it inside its goals. A fix after
+tape-out reroutes only its own nets and their neighbours, and any hold miss
+that the reroute leaves is mended with spare delay cells.

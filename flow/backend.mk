@@ -15,7 +15,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).key
 	@grep -E '^[a-z ,]+: (setup|hold) at ' $(LOGS)/$(1).log
 endef
 
-$(eval $(call backend_stage,4_1_cts,$(BUILD_DIR)/3_3_detail_place.odb,cts,$(CTS_OPTIONS) $(HOLD_REPAIR_OPTIONS)))
+$(eval $(call backend_stage,4_1_cts,$(BUILD_DIR)/3_4_detail_place.odb,cts,$(CTS_OPTIONS) $(HOLD_REPAIR_OPTIONS)))
 $(eval $(call backend_stage,5_1_global_route,$(BUILD_DIR)/4_1_cts.odb,global_route,$(HOLD_REPAIR_OPTIONS)))
 $(eval $(call backend_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
 $(eval $(call backend_stage,5_3_clock_trim,$(BUILD_DIR)/5_2_detail_route.odb,clock_trim))

@@ -1,7 +1,7 @@
 # CI's checks of the stitched placement: constraints, macros and supplies
 
 source flow/open.tcl
-open_stage 3_2_scan_stitch
+open_stage 3_3_scan_stitch
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -71,6 +71,7 @@ proc pins_below {inst} {
 # the slower twin of a buffer, or "" where it has none or is slow already
 proc slower_twin {inst} {
   global db
+  if {[is_spare [$inst getName]]} { return "" }
   set name [[$inst getMaster] getName]
   if {![regexp {^(BUF\w+_ASAP7_75t)_L$} $name -> stem]} { return "" }
   set twin [$db findMaster ${stem}_R]

@@ -1,7 +1,7 @@
 # Clock tree, constraints against the built tree, repair at both corners
 
 source flow/corners.tcl
-open_stage 3_3_detail_place
+open_stage 3_4_detail_place
 
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_dont_use $dont_use_cells
@@ -307,7 +307,7 @@ set idle_found 1
 while {$idle_found} {
   set idle_found 0
   foreach inst [$block getInsts] {
-    if {![is_repeater $inst]} continue
+    if {![is_repeater $inst] || [is_spare [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
       odb::dbInst_destroy $inst
@@ -320,6 +320,17 @@ while {$idle_found} {
 puts "scan restitch: $removed repeaters left without loads removed"
 puts [format "scan restitch: QN to SI wire %.0f um before, %.0f um after" \
   [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}]]
+
+# The spare flops hang on the tree and sit in their chains now, so repair and sizing
+# leave them alone from here on, like the other spare cells.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[is_spare [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spares: $spare_flops spare flops set dont_touch"
 
 # Port budgets from here on count from the mean arrival at the registers.
 set ::clock_tree_built 1

@@ -27,13 +27,13 @@ proc save_stage {name} {
 
 # Cells, area and flops of each unit, and the cells on the macros' pins (port registers
 # and buffers), which count with the unit that owns the macro. Buffers that placement
-# adds carry no unit's name and count under top.
+# adds carry no unit's name and count under top. Spare cells have a line of their own.
 proc report_units {file} {
   global tap_cell
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   global unit_patterns
-  set units [concat [dict keys $unit_patterns] top]
+  set units [concat [dict keys $unit_patterns] top spares]
   set at_pins [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -52,7 +52,7 @@ proc report_units {file} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] eq $tap_cell} continue
     set name [$inst getName]
-    set owner [unit_of $name]
+    set owner [expr {[is_spare $name] ? "spares" : [unit_of $name]}]
     incr count($owner,cells)
     set count($owner,area) [expr {$count($owner,area) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[regexp {^(DFF|SDF)} [$master getName]]} { incr count($owner,flops) }

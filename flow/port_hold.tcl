@@ -78,9 +78,14 @@ if {[dict size $ends]} {
   foreach name [dict keys $ends] {
     set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    # A spare flop at the head of a chain takes its delay cell like any other. Its
+    # dont_touch forbids every new connection, so it is lifted for the insertion alone.
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     insert_buffer -buffer_cell $hold_cell -load_pins $pin \
       -location [lmap value [$inst getLocation] { expr {$value / 1000.0} }] \
       -buffer_name port_hold -net_name port_hold
+    $inst setDoNotTouch $held
   }
 
   # Only the new cells may move: every cell that was placed is locked around the

@@ -1,7 +1,7 @@
 # Scan stitch by location: fifteen balanced chains on core_clk and one on hclk
 
 source flow/open.tcl
-open_stage 3_1_global_place
+open_stage 3_2_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -161,8 +161,9 @@ proc split_bands {units count} {
 }
 
 # A flop that takes its data from the other domain does not end a chain either, so
-# that nothing but logic of its own domain reads it: the last flop that may end the
-# chain moves to its end.
+# that nothing but logic of its own domain reads it, and nor does a spare flop, which a
+# fix may make the first stage of a synchronizer: the last flop that may end the chain
+# moves to its end.
 proc crossing_capture {inst} {
   global domain
   set source [source_of [[$inst findITerm D] getNet]]
@@ -171,18 +172,22 @@ proc crossing_capture {inst} {
   return [expr {[is_flop $from] && $domain($from) ne $domain($inst)}]
 }
 
+proc may_end {inst} {
+  return [expr {![crossing_capture $inst] && ![is_spare [$inst getName]]}]
+}
+
 proc settle_end {chain} {
   global follower
   set paired [concat [dict keys $follower] [dict values $follower]]
   set last [expr {[llength $chain] - 1}]
-  if {![crossing_capture [lindex $chain $last]]} { return $chain }
+  if {[may_end [lindex $chain $last]]} { return $chain }
   for {set index $last} {$index >= 0} {incr index -1} {
     set inst [lindex $chain $index]
-    if {$inst ni $paired && ![crossing_capture $inst]} {
+    if {$inst ni $paired && [may_end $inst]} {
       return [concat [lreplace $chain $index $index] [list $inst]]
     }
   }
-  error "every flop of a chain takes its data from the other domain"
+  error "no flop of a chain may end it"
 }
 
 set chains {}
@@ -238,4 +243,4 @@ foreach chain $chains index [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} 0 [l
 }
 close $file
 
-save_stage 3_2_scan_stitch
+save_stage 3_3_scan_stitch

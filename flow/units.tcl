@@ -9,6 +9,11 @@ proc unit_of {name} {
   return top
 }
 
+# spare cells, by the names that the spare stage gives them
+proc is_spare {name} {
+  return [string match spare_* $name]
+}
+
 # the region that holds a unit's cells, or nothing
 proc region_of {unit} {
   global region_units free_units

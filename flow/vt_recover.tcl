@@ -6,7 +6,8 @@
 # RVT). The flavors share outline, pins and obstructions, so wires stay as they are.
 # A step whose swaps leave setup under its floor takes back the swaps on the paths
 # that fell under it, until setup is back over the floor. Clock tree cells stay, as
-# the clock trim set them.
+# the clock trim set them. Spare cells stay too, because a swap by the database passes
+# over their dont_touch.
 
 set ::clock_tree_built 1
 source flow/corners.tcl
@@ -98,7 +99,7 @@ foreach {from threshold} {_SL 120 _SL 80 _SL 50 _L 150 _L 100 _L 70} {
   set candidates {}
   foreach inst [$block getInsts] {
     if {![string match *_ASAP7_75t$from [[$inst getMaster] getName]]} continue
-    if {[on_clock_net $inst]} continue
+    if {[on_clock_net $inst] || [is_spare [$inst getName]]} continue
     set twin [slower_master $inst]
     if {$twin eq ""} continue
     if {[cell_slack $inst] < $threshold} continue

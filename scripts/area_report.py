@@ -285,11 +285,14 @@ def multiplier_instances(rtl_files, module):
 # Names the layout gives to the cells it adds, each with the kind of master it may have
 ADDED_NAMES = [
     ("clock tree buffers and inverters", re.compile(r"^(clkbuf_|clktap_macro_\d+$|clkbuf_macro_\d+$)"), "repeater"),
-    ("hold buffers", re.compile(r"^(hold\d+|eco\d+_port_hold\d+)$"), "buffer"),
+    ("hold buffers", re.compile(r"^(hold\d+|port_hold\d+|eco\d+_port_hold\d+)$"), "buffer"),
     ("port buffers", re.compile(r"^(input\d+|output\d+|scan_\w+_buffer_?\d+)$"), "buffer"),
     ("repair buffers and inverters", re.compile(r"^(rebuffer|load_slew|max_cap|max_length|fanout|split|wire)\d+$"), "repeater"),
     ("logic rebuilt by timing repair", re.compile(r"^remap\d+$"), "logic"),
 ]
+# Spare cells, spare_<unit>_<group>_<cell>_<count>, form one class, their flops and
+# tie cells included.
+SPARE_NAME = re.compile(r"^spare_\w+_\d+_[A-Za-z0-9]+_\d+$")
 # Synthesized cells are _123_ at the top or inside a kept hierarchy. Kit cells that the
 # RTL instantiates (the reset synchronizers' gates) keep their instance name u_*.
 SYNTHESIZED_NAME = re.compile(r"^([^.]+\.)*(_\d+_|u_\w+)$")
@@ -300,12 +303,14 @@ CLASS_ORDER = [
     "scan flops", "plain flops", "latches", "clock gates (ICG)", "multiplier cells",
     "adder cells outside the multipliers", "muxes", "buffers and inverters from synthesis", "other logic",
     "logic rebuilt by timing repair", "repair buffers and inverters", "hold buffers",
-    "clock tree buffers and inverters", "port buffers", "tie cells", "taps", "fill", "macros",
+    "clock tree buffers and inverters", "port buffers", "tie cells", "spare cells", "taps", "fill", "macros",
 ]
 PHYSICAL_CLASSES = ("taps", "fill")
 
 
 def class_of(name, master, multipliers):
+    if SPARE_NAME.match(name):
+        return "spare cells"
     if "memory" in master.kinds:
         return "macros"
     if "clock_gating_integrated_cell" in master.kinds:
@@ -376,6 +381,7 @@ class Account:
         self.cells = {}
         self.units = collections.OrderedDict((unit, [0, 0.0, 0, 0.0]) for unit, _ in patterns)
         self.units["top"] = [0, 0.0, 0, 0.0]
+        self.units["spares"] = [0, 0.0, 0, 0.0]
         self.classes = collections.OrderedDict((label, [0, 0.0]) for label in CLASS_ORDER)
         self.registers = {}
         missing = sorted({master for master in cells.values() if master not in masters})
@@ -392,7 +398,7 @@ class Account:
             self.classes[label][1] += master.area
             if label == "macros":
                 continue
-            unit = unit_of(name, patterns)
+            unit = "spares" if label == "spare cells" else unit_of(name, patterns)
             entry = self.units[unit]
             entry[0] += 1
             entry[1] += master.area

@@ -1,4 +1,4 @@
-# Idle ratio and the layout targets that sign-off does not measure
+# Idle ratio, spare cells and the layout targets that sign-off does not measure
 
 IDLE_WORK := $(BUILD_DIR)/idle_ratio
 IDLE_INPUTS = IDLE_NETLIST=$(BUILD_DIR)/6_final.v IDLE_SPEF=$(BUILD_DIR)/6_final.spef IDLE_SDC=constraints/func.sdc \
@@ -55,3 +55,29 @@ targets-case: $(BUILD_DIR)/6_final.odb
 	sed -f tests/cases/targets/slvt_cells.sed $(BUILD_DIR)/6_final.def > $(BUILD_DIR)/targets_slvt.def
 	$(call check_targets,$(BUILD_DIR)/targets_slvt.def,targets_slvt); test $$? -ne 0
 	grep '^FAIL  SLVT' $(LOGS)/targets_slvt.log
+
+# Every spare of the spare table in the final layout as the spare stage made it: same
+# master, dont_touch, inputs on its group's tie net and outputs open, the flops' scan
+# outputs aside
+.PHONY: check-spares check-spares-case
+
+check-spares: $(BUILD_DIR)/6_final.odb
+	SPARES_DB=$(BUILD_DIR)/6_final.odb SPARES_TABLE=$(BUILD_DIR)/spares.txt \
+	  $(PNR) -log $(LOGS)/check_spares.log scripts/check_spares.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(FAIL|pass|note|spares check)' $(LOGS)/check_spares.log; exit $$status
+
+# A copy of the final layout with four spares spoiled, one way each, must fail on
+# each of them.
+SPARES_CASE := $(BUILD_DIR)/spares_case
+
+check-spares-case: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(SPARES_CASE)
+	SPARES_DB=$(BUILD_DIR)/6_final.odb SPARES_BROKEN=$(SPARES_CASE)/broken.odb \
+	  $(PNR) -log $(SPARES_CASE)/break.log tests/cases/spares/break.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(SPARES_CASE)/break.log; exit 1; }
+	! SPARES_DB=$(SPARES_CASE)/broken.odb SPARES_TABLE=$(BUILD_DIR)/spares.txt \
+	  $(PNR) -log $(SPARES_CASE)/check.log scripts/check_spares.tcl > /dev/null 2>&1
+	@while read -r line; do \
+	  grep -qxF "$$line" $(SPARES_CASE)/check.log || { echo "not turned down for: $$line"; exit 1; }; \
+	  echo "$$line"; \
+	done < tests/cases/spares/expected

@@ -19,14 +19,15 @@ sdc = ["constraints/shift.sdc"]
 
 # release 2.0 goals, each 10% below release 1.1's 74,169 placed cells and
 # 11,732.8 um2 of cells, power on the workload no higher than 1.1's, and the die
-# of the 2.0 outline (Release 2.0: area recovery)
+# of the 2.0 outline (Release 2.0: area recovery); cells and area then raised by
+# the 3,770 spare cells and their 293.86 um2 (Release 3.1: spare cells)
 [[goal]]
 figure = "placed_cells"
-max = 66752
+max = 70522
 
 [[goal]]
 figure = "cell_area_um2"
-max = 10559.0
+max = 10852.86
 
 [[goal]]
 figure = "power_mw"

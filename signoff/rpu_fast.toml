@@ -20,7 +20,8 @@ sdc = ["constraints/shift.sdc"]
 
 # The grade is timed at 800 ps, in the 2.0 die, with power on the workload at most
 # 2.0's energy a pixel plus 5% (63.30 mW x 941 / 800 x 1.05), and cells and area at
-# most 10% above 2.0's 65,455 placed cells and 9,311.8 um2.
+# most 10% above 2.0's 65,455 placed cells and 9,311.8 um2, raised by the 3,770
+# spare cells and their 293.86 um2 (Release 3.1: spare cells).
 [[goal]]
 figure = "period_ns"
 max = 0.800
@@ -35,11 +36,11 @@ max = 78.2
 
 [[goal]]
 figure = "cell_area_um2"
-max = 10243.0
+max = 10536.86
 
 [[goal]]
 figure = "placed_cells"
-max = 72000
+max = 75770
 
 # power on the workload with the bench's core clock at the grade's period
 [power]
