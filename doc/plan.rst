@@ -1634,13 +1634,16 @@ for the spare flops are not in that count and must fit in the margin that
 each grade had under its 3.0 goal.
 
 From the kit's RVT tables a group leaks about 17 nW at SS and 1.5 nW at TT,
-so all spares leak about 2.5 uW at SS. The 145 spare flops on free-running
-clocks take about 0.67 fJ a cycle each, 0.10 mW at 1.0625 GHz and 0.12 mW at
-1.25 GHz, and the clock wires and buffers that reach them about as much
-again. About 0.2 to 0.25 mW is then added to the idle power at SS, which
-raises the idle ratio of ``rpu_fast``, the higher of the two, from 7.6% by
-about one point, against the limit of 15%. The measured figures are in the run
-record of the spares layouts.
+so all spares leak about 2.5 uW at SS, which is lost in the rest. Their cost
+is the clock: the 145 spare flops on free-running clocks load at every edge,
+and the tree grows the buffers that reach them in every unit. The first
+estimate (0.67 fJ a flop and cycle, and as much again in the wires, 0.2 to
+0.25 mW) was low. In ``rpu`` the idle power at TT rose from 0.54 mW in 3.0 to
+1.17 mW, 0.41 mW of it in the clock network and 0.21 mW in the flops, and the
+idle ratio from 2.60% to 5.49% at TT and from 4.96% to 7.77% at SS (run record
+"Release 3.1: spare cells"), well inside the limit of 15%. Gating the spare
+flops' clocks would save most of it, but a fix would then have to open a gate
+by wiring, and a gate made of spares on a clock path is a hazard.
 
 Equivalence compares the layout with the RTL in functional mode, with the scan
 enable held at 0. The spare flops are then registers that the RTL lacks, with

@@ -4,7 +4,7 @@ BACKEND_COMMON := flow/corners.tcl flow/platform.tcl flow/settings.tcl flow/unit
 ROUTE_THREADS ?= 8
 SIGNOFF_DIR := build/signoff/$(GRADE)
 
-.PHONY: cts route final picture-route signoff-command signoff-timing clock-trim-case
+.PHONY: cts route final picture-route picture-spares signoff-command signoff-timing clock-trim-case
 
 # Same scheme as the layout stages, on both corners: name, database before, script
 # and settings beside the tool's version. Each stage prints its summary lines.
@@ -50,6 +50,14 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_gds.key
 picture-route: $(BUILD_DIR)/6_final.odb
 	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/reports/route.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_route.tcl > $(LOGS)/picture_route.log 2>&1
+
+# where the spare cells stand in the routed layout, drawn from the DEF
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+picture-spares: $(BUILD_DIR)/6_final.odb
+	python3 scripts/picture_spares.py $(BUILD_DIR)/6_final.def $(PICTURE_LEFS) $(BUILD_DIR)/reports/spares.png
 
 cts: $(BUILD_DIR)/4_1_cts.odb
 route: $(BUILD_DIR)/5_2_detail_route.odb

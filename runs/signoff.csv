@@ -1,21 +1,21 @@
 name,figure,value
-rpu,bench_cycles,29225
-rpu,bench_idle_end_ns,27500
-rpu,bench_idle_start_ns,25300
+rpu,bench_cycles,29227
+rpu,bench_idle_end_ns,27503
+rpu,bench_idle_start_ns,25303
 rpu,bench_pixels_per_kcycle,999.3
-rpu,cell_area_um2,9441.69
+rpu,cell_area_um2,9621.9
 rpu,core_area_um2,28844.6
 rpu,die_area_um2,30361.9
-rpu,excepted_endpoints,3806
+rpu,excepted_endpoints,3810
 rpu,exceptions,16
-rpu,hold_slack_ns,0.005234
+rpu,hold_slack_ns,0.006381
 rpu,max_delays_ns,10.941
 rpu,period_ns,0.941
-rpu,power_mw,63.9041
-rpu,setup_slack_ns,0.030794
-rpu,synth_cells,59579
-rpu,timed_endpoints,47496
-rpu,wire_length_um,440263
+rpu,power_mw,64.429
+rpu,setup_slack_ns,0.02569
+rpu,synth_cells,57796
+rpu,timed_endpoints,47790
+rpu,wire_length_um,440273
 rpu_eco1,bench_cycles,30247
 rpu_eco1,bench_idle_end_ns,28463
 rpu_eco1,bench_idle_start_ns,26263
@@ -33,20 +33,20 @@ rpu_eco1,setup_slack_ns,0.025887
 rpu_eco1,synth_cells,66418
 rpu_eco1,timed_endpoints,56826
 rpu_eco1,wire_length_um,497539
-rpu_fast,bench_cycles,29225
-rpu_fast,bench_idle_end_ns,27500
-rpu_fast,bench_idle_start_ns,25300
+rpu_fast,bench_cycles,29227
+rpu_fast,bench_idle_end_ns,27503
+rpu_fast,bench_idle_start_ns,25303
 rpu_fast,bench_pixels_per_kcycle,999.3
-rpu_fast,cell_area_um2,9427.22
+rpu_fast,cell_area_um2,9643.39
 rpu_fast,core_area_um2,28844.6
 rpu_fast,die_area_um2,30361.9
-rpu_fast,excepted_endpoints,3806
+rpu_fast,excepted_endpoints,3810
 rpu_fast,exceptions,16
-rpu_fast,hold_slack_ns,0.00944
+rpu_fast,hold_slack_ns,0.009294
 rpu_fast,max_delays_ns,10.8
 rpu_fast,period_ns,0.8
-rpu_fast,power_mw,70.7607
-rpu_fast,setup_slack_ns,0.010641
-rpu_fast,synth_cells,59892
-rpu_fast,timed_endpoints,47496
-rpu_fast,wire_length_um,425599
+rpu_fast,power_mw,71.249
+rpu_fast,setup_slack_ns,0.022355
+rpu_fast,synth_cells,59351
+rpu_fast,timed_endpoints,47790
+rpu_fast,wire_length_um,432694
