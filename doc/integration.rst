@@ -11,6 +11,29 @@ or from the make target that each table names, run on the same layout, so
 they can be renewed with the same commands. The views of release 1.1 and 1.0
 are built from their tags, ``v1.1`` and ``v1.0``.
 
+Release 3.1: spare cells
+------------------------
+
+Release 3.1 keeps the outline, the pins and the port budgets of 3.0 in both
+grades, so a top built for 3.0 takes 3.1 in the same place: each grade's
+3.1 abstract equals its 3.0 abstract pin for pin (run record "Release 3.1:
+spare cells", section Abstracts against 3.0). What the top sees change:
+
+- ``depth_tready`` is now, like ``pose_ready``, the AND of its register and
+  the accumulator's clock gate enable, and is low while that clock is
+  stopped. A depth beat offered to an idle block is taken one cycle later.
+  Its output delay is the depth stream's, as before.
+- Each grade carries 3,770 spare cells (145 flops among them, on the
+  free-running ``core_clk`` and ``hclk``), which the netlist and the views
+  hold like any other cell. Their clock raises the block's idle power: 1.17 mW
+  at TT in ``rpu`` against 0.54 mW in 3.0.
+- The timing views are those of the 3.1 layouts, so their arcs moved by a few
+  picoseconds; hold at FF is +6.4 ps in ``rpu`` and +9.3 ps in ``rpu_fast``
+  (run record "Release 3.1: spare cells").
+
+A later fix in metal alone changes only the signal masks that it needs, and
+keeps the abstract pin for pin.
+
 Release 3.0: two speed grades
 -----------------------------
 

@@ -286,3 +286,14 @@ SRAM has a typical view only, so every slack here is an estimate.
      - not judged
      - clean
      - 28,845 core; 9,441.7 and 9,427.2 cells; 66,731 and 66,407 placed
+   * - `Release 3.1 <release_3_1.rst>`_, both grades of the 3.1 RTL with
+       145 groups of spare cells, whole sign-off of each with its record and
+       own checks
+     - ``5df4582``
+     - GDS, whole sign-off of ``rpu`` and of ``rpu_fast``
+     - ``rpu`` 25.7, ``rpu_fast`` 22.4
+     - 0
+     - 6.4, 9.3
+     - not judged
+     - clean
+     - 28,845 core; 9,621.9 and 9,643.4 cells; 68,615 and 69,418 placed
