@@ -14,17 +14,7 @@ read_def $::env(CHECK_DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-
-proc check {ok text} {
-  global failures
-  if {$ok} {
-    puts "pass  $text"
-  } else {
-    puts "FAIL  $text"
-    incr failures
-  }
-}
+source scripts/check_lib.tcl
 
 proc um {value} {
   global dbu

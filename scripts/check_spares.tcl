@@ -4,17 +4,7 @@ source flow/platform.tcl
 source flow/settings.tcl
 source flow/units.tcl
 
-set failures 0
-
-proc check {ok text} {
-  global failures
-  if {$ok} {
-    puts "pass  $text"
-  } else {
-    puts "FAIL  $text"
-    incr failures
-  }
-}
+source scripts/check_lib.tcl
 
 proc such_as {items} {
   return [expr {[llength $items] ? ", such as [lindex $items 0]" : ""}]

@@ -12,17 +12,7 @@ foreach file [list $def_file $spef_file] {
   }
 }
 
-set failures 0
-
-proc check {ok text} {
-  global failures
-  if {$ok} {
-    puts "pass  $text"
-  } else {
-    puts "FAIL  $text"
-    incr failures
-  }
-}
+source scripts/check_lib.tcl
 
 # Every flavor is read, so that a layout holding SLVT cells still loads.
 read_lef $tech_lef

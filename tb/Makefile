@@ -43,21 +43,29 @@ POSE_DIR := $(BUILD)/pose_port
 
 .PHONY: pose-port pose-port-cases
 
-pose-port:
-	mkdir -p $(POSE_DIR)
-	cd $(ROOT) && $(call sim_top,rpu_pose_port_tb) tb/unit/solve/pose.f > $(POSE_DIR)/rtl.log 2>&1 \
-	  || { tail -20 $(POSE_DIR)/rtl.log; exit 1; }
-	grep '^PASS' $(POSE_DIR)/rtl.log
-
-define pose_case
-	patch -s -o $(POSE_DIR)/$(1).sv $(ROOT)/rtl/rpu_pose_port.sv $(ROOT)/tests/cases/pose_port/$(1).patch
-	sed 's|^rtl/rpu_pose_port.sv$$|$(POSE_DIR)/$(1).sv|' $(ROOT)/tb/unit/solve/pose.f > $(POSE_DIR)/$(1).f
-	cd $(ROOT) && ! $(call sim_top,rpu_pose_port_tb) $(POSE_DIR)/$(1).f > $(POSE_DIR)/$(1).log 2>&1
-	grep -E '$(2)' $(POSE_DIR)/$(1).log
+# A unit bench on the RTL (folder, top module, file list), and the same bench on
+# a wrong copy of one RTL file, which must fail with the message given (folder, top
+# module, file list, RTL file, case folder, case, message).
+define unit_bench
+	mkdir -p $(1)
+	cd $(ROOT) && $(call sim_top,$(2)) $(3) > $(1)/rtl.log 2>&1 || { tail -20 $(1)/rtl.log; exit 1; }
+	grep '^PASS' $(1)/rtl.log
 endef
 
+define unit_case
+	mkdir -p $(1)
+	patch -s -o $(1)/$(6).sv $(ROOT)/$(4) $(ROOT)/$(5)/$(6).patch
+	sed 's|^$(4)$$|$(1)/$(6).sv|' $(ROOT)/$(3) > $(1)/$(6).f
+	cd $(ROOT) && ! $(call sim_top,$(2)) $(1)/$(6).f > $(1)/$(6).log 2>&1
+	grep -E '$(7)' $(1)/$(6).log
+endef
+
+pose-port:
+	$(call unit_bench,$(POSE_DIR),rpu_pose_port_tb,tb/unit/solve/pose.f)
+
+pose_case = $(call unit_case,$(POSE_DIR),rpu_pose_port_tb,tb/unit/solve/pose.f,rtl/rpu_pose_port.sv,tests/cases/pose_port,$(1),$(2))
+
 pose-port-cases:
-	mkdir -p $(POSE_DIR)
 	$(call pose_case,ready_on_solve_clock,^the first word after reset waited [02-9][0-9]* cycles)
 	$(call pose_case,ready_ungated,^[1-9][0-9]* words taken with the solve clock stopped)
 	@echo "a ready that loads only with the solve clock and one that ignores the gate both fail the pose port bench, as they must"
@@ -72,20 +80,11 @@ ACC_DIR := $(BUILD)/moment_acc
 .PHONY: moment-acc moment-acc-cases
 
 moment-acc:
-	mkdir -p $(ACC_DIR)
-	cd $(ROOT) && $(call sim_top,rpu_moment_acc_tb) tb/unit/top/acc.f > $(ACC_DIR)/rtl.log 2>&1 \
-	  || { tail -20 $(ACC_DIR)/rtl.log; exit 1; }
-	grep '^PASS' $(ACC_DIR)/rtl.log
+	$(call unit_bench,$(ACC_DIR),rpu_moment_acc_tb,tb/unit/top/acc.f)
 
-define acc_case
-	patch -s -o $(ACC_DIR)/$(1).sv $(ROOT)/rtl/rpu_moment_acc.sv $(ROOT)/tests/cases/moment_acc/$(1).patch
-	sed 's|^rtl/rpu_moment_acc.sv$$|$(ACC_DIR)/$(1).sv|' $(ROOT)/tb/unit/top/acc.f > $(ACC_DIR)/$(1).f
-	cd $(ROOT) && ! $(call sim_top,rpu_moment_acc_tb) $(ACC_DIR)/$(1).f > $(ACC_DIR)/$(1).log 2>&1
-	grep -E '$(2)' $(ACC_DIR)/$(1).log
-endef
+acc_case = $(call unit_case,$(ACC_DIR),rpu_moment_acc_tb,tb/unit/top/acc.f,rtl/rpu_moment_acc.sv,tests/cases/moment_acc,$(1),$(2))
 
 moment-acc-cases:
-	mkdir -p $(ACC_DIR)
 	$(call acc_case,ready_ungated,^FAIL [1-9][0-9]* beats accepted at edges where the gate was closed)
 	$(call acc_case,ready_on_unit_clock,^FAIL depth_tready high at [1-9][0-9]* of [0-9]+ edges that woke the unit after ENABLE was cleared)
 	$(call acc_case,no_wake,^FAIL [1-9][0-9]* beats offered to the idle unit did not open its gate one cycle later)
