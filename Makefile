@@ -333,6 +333,9 @@ clean:
 # the SRC_STRIDE bits that only the stride_bits root sets, a bench run outside sign-off
 -include scripts/stride.mk
 
+# release 3.2: the patched copy for STATUS.H_SAT and its bench
+-include eco/eco2.mk
+
 # make -k signoff: the sign-off command and the project's own checks of the final
 # layout and its hand-off views, each run even when another fails
 OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \

@@ -315,8 +315,12 @@ of the slope numerators marks the tile too.
        the plane.
      - medium
      - No slope limit prevents it. Stated as a known limit in the plan and
-       the release note.
-     - Listed open.
+       the release note. From release 3.2 ``STATUS.H_SAT`` reports a tile
+       whose entry saturates in its last multiply-add. A tile that saturates
+       only inside the sums of its entries is not reported (8.1% of the
+       clipped tiles of the sweep).
+     - Release 3.2: the homography saturation flag; the ``h_sat`` checks of
+       ``+test=axi_err`` on the patched copy; ``python3 -m model.h_sat_sweep``.
    * - E6
      - Slope terms at the six-cycle latency: holds over bubbles, drains, row
        setup, back-to-back marked tiles and a marked tile before an unmarked

@@ -248,9 +248,11 @@ are ignored, and BUSY transfers are treated as IDLE.
      - frames may start
    * - 0x008
      - ``STATUS``
-     - 0 ``POSE_ERR`` W1C, 1 ``AXI_ERR`` W1C, 2 ``BUSY`` RO
+     - 0 ``POSE_ERR`` W1C, 1 ``AXI_ERR`` W1C, 2 ``BUSY`` RO, 3 ``H_SAT``
+       W1C
      - 0
-     - sticky error flags; a frame or texel read in progress
+     - sticky flags (section Status flags); a frame or texel read in
+       progress
    * - 0x00C
      - ``GRID``
      - 7:0 ``TILES_X_M1``, 23:16 ``TILES_Y_M1``
@@ -298,6 +300,52 @@ are ignored, and BUSY transfers are treated as IDLE.
      - frames whose last pixel has been transferred since ``hresetn``
        rose, modulo 2^16, whatever the core resets (section Resets)
 
+Status flags
+~~~~~~~~~~~~
+
+``POSE_ERR``, ``AXI_ERR`` and ``H_SAT`` are sticky. Each is set by an event in
+the core and stays set until software writes 1 to its bit, and a write of 0
+leaves it as it is, so a write of 0x8 clears ``H_SAT`` alone. A set and a
+write of 1 to the same flag in the same ``hclk`` cycle leave the flag set. An
+event reaches its flag through the status crossing within 3 core cycles and 3
+``hclk`` cycles. Events of one flag that come while an earlier one is still
+crossing set the flag once more after it, about 6 ``hclk`` and 6 core cycles
+later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when
+   * - ``POSE_ERR``
+     - a pose packet is dropped, or a row reuses the row before's pose
+       (specification, section Pose port)
+   * - ``AXI_ERR``
+     - a texel beat returns SLVERR or DECERR
+   * - ``H_SAT``
+     - the solve engine saturates an entry of a tile's homography
+
+``H_SAT`` is part of release 3.2, and in 3.1 bit 3 reads 0 and ignores writes.
+The engine forms each of the eight entries of a tile's homography in a last
+multiply-add, whose sum is saturated to 24 bits. When that clips an entry of
+any tile, the event is raised as the entry is formed, one event for each run of
+consecutive core cycles in which the engine forms clipped entries. The tile is
+still warped with the clipped entries, so its pixels are deterministic but are
+not a reprojection of its plane. This can happen inside the accuracy envelope
+when the camera passes within the translation of a tile's plane, so that
+``1 - m.b`` is close to 0 (specification, section Solve engine). For example, a
+full tile at 4 per metre with slopes of -0.0399 per metre per pixel in x and
+y, at tile (0, 0) with the principal point at (1,024, 1,024) and a
+translation of (-4.67, -4.67, -5.35) mm, clips ``h0``, ``h2``, ``h4`` and
+``h5``. The flag
+says that a frame since the last clear had such a tile, not which one. A tile
+that saturates only in the sums that lead to its entries, a partial sum of an
+entry for example, while every entry ends within 24 bits, does not set it.
+
+``STATUS`` is not in the snapshot. ``H_SAT`` follows the tiles as the engine
+solves them, whichever frame's snapshot they use, so a clear in mid-frame
+leaves the flag to the tiles solved after it.
+
 Writes that meet
 ~~~~~~~~~~~~~~~~
 
@@ -307,8 +355,8 @@ it accepts a frame's first depth beat. The request reaches the ``hclk`` domain
 registers are held: a write that arrives then is stalled (``hreadyout`` low),
 so the snapshot has the old value and the register the new one. A write that
 completes between the depth beat and the request's arrival may or may not be
-in the snapshot; earlier writes always are. Reads are not stalled. A write of 1
-to a ``STATUS`` flag in the same cycle as the core sets it leaves the flag set.
+in the snapshot; earlier writes always are. Reads are not stalled. A write to
+``STATUS`` is held in the same way and clears its flags when it completes.
 
 ``CTRL.ENABLE`` reaches the core 2 to 3 core cycles after the write completes,
 so a frame's first depth beat accepted within that window still starts the
@@ -334,15 +382,29 @@ domains and every handshake between them.
        ``tex_rready`` are 0 from the first edge after the synchronizer sees the
        reset until it releases. The depth input then drops beats until
        ``depth_tuser`` and the pose input realigns as the specification says. A
-       snapshot handshake in progress is abandoned on both sides. Registers keep
-       their values.
+       snapshot handshake in progress is abandoned on both sides. Registers and
+       flags keep their values. A flag event still crossing may be lost, and
+       the reset sets no flag.
    * - ``hresetn`` alone
-     - Returns the registers to their reset values, which clears ``ENABLE``,
-       so the core finishes its frame and waits. A snapshot handshake in
-       progress is abandoned, and a snapshot loaded within 8 core cycles before
-       the core sees the fabric reset is not committed; the previous one stays.
+     - Returns the registers to their reset values, which clears ``ENABLE``
+       and every flag, so the core finishes its frame and waits. A snapshot
+       handshake in progress is abandoned, and a snapshot loaded within 8 core
+       cycles before the core sees the fabric reset is not committed; the
+       previous one stays. The flags take events again from the fourth
+       ``hclk`` edge after ``hresetn`` rises, and events that cross before
+       that are lost.
    * - both
      - Both of the above.
+
+A reset in the middle of a frame leaves ``H_SAT`` as follows. With
+``core_rst_n`` alone, a tile whose clipped entry was formed 3 core cycles and 3
+``hclk`` cycles or more before the pin falls has set the flag, and the flag
+stays set. The frame's later tiles are never solved and set nothing. With
+``hresetn`` alone, the flag reads 0 after the reset, and since the core goes on
+with the frame, its tiles solved after that set the flag again. For example,
+``hresetn`` falls in a frame whose tiles (0, 0) and (0, 3) both clip entries,
+after (0, 0) has set ``H_SAT`` and before (0, 3) is solved. The flag then
+reads 0 after the reset and 1 once (0, 3) is solved.
 
 ``FRAMES`` counts a frame at the ``core_clk`` edge that transfers its last
 pixel, which is the last pixel of tile row ``tiles_y - 1`` (the one with

@@ -1,0 +1,13 @@
+The saturation of a capture is taken whatever the stage's tile, so captures of an empty stage count too.
+
+--- a/rtl/rpu_solve.sv
++++ b/rtl/rpu_solve.sv
+@@ -188,7 +188,7 @@
+ 
+   always_ff @(posedge free_clk) begin
+     result_saturated_q <= saturated;
+-    h_sat <= word.out_en && stage_valid[word.out_stage] && source_saturated[word.out_src[1:0]];
++    h_sat <= word.out_en && source_saturated[word.out_src[1:0]];
+   end
+ 
+   // Reciprocal

@@ -1,0 +1,51 @@
+include = ["signoff/rpu.limits.toml", "signoff/rpu_common.toml"]
+
+# Release 3.2 on the rpu grade: the routed 3.1 layout with the STATUS.H_SAT fix made
+# in metal on its spare cells. The RTL, model, bench and cases are the patched copy
+# that make eco2-src builds, whose description names its files inside build/eco2/src
+# from the project's root and gives each bench run the copy's case folder.
+design = "build/eco2/design.json"
+
+# The ECO stage writes these files, as it does the frozen table's exceptions below.
+[files]
+synth = "build/rpu_eco2/1_synth.v"
+def = "build/rpu_eco2/6_final.def"
+gds = "build/rpu_eco2/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# A fix in metal adds no placed cell and no area, so cells and area must equal those
+# of the signed-off 3.1 layout (run record "Release 3.1: spare cells"), and power and
+# the die stay within the grade's goals.
+[[goal]]
+figure = "placed_cells"
+min = 68615
+max = 68615
+
+[[goal]]
+figure = "cell_area_um2"
+min = 9621.8
+max = 9622.0
+
+[[goal]]
+figure = "power_mw"
+max = 67.82
+
+[[goal]]
+figure = "die_area_um2"
+max = 30362.0
+
+# The fix rewires spare cells of the routed 3.1 layout and changes no base layer. The
+# power mesh on M8 and M9 and its vias stay as they are. The ECO stage adds the
+# exceptions that its rewiring needs, with their reason.
+[frozen]
+start = "build/rpu/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
