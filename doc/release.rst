@@ -1,6 +1,78 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in both grades, so that the
+first fix after tape-out can be made in metal alone. Each grade carries 145
+groups of 26 RVT cells (mostly two-input gates, with a buffer, a delay cell,
+a scan flop on the free-running clock of its domain and a tie cell), 11 over
+each unit's cells, 4 on the control logic where fixes are likely and 4 at
+the glue at the top: 3,770 cells and 293.86 um2 (specification, Release 3.1:
+spare cells). The spare flops sit in the scan chains, never at a chain's end.
+``make check-spares`` holds each routed layout to the spares' table.
+
+One RTL change: the moment accumulator registers ``depth_tvalid`` on the
+free-running clock and opens its root clock gate a cycle later, and
+``depth_tready`` is low while that gate is closed, so no port reaches a root
+gate's enable in the same cycle. A depth beat offered to an idle block is
+taken one cycle later (``doc/interface.rst``). Results are bit-exact and the
+rate stays at 999.3 pixels per 1,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 ``rpu``
+     - 3.1 ``rpu``
+     - 3.0 ``rpu_fast``
+     - 3.1 ``rpu_fast``
+   * - Setup at SS, hold at FF
+     - +30.8 ps, +5.2 ps
+     - +25.7 ps, +6.4 ps
+     - +10.6 ps, +9.4 ps
+     - +22.4 ps, +9.3 ps
+   * - Placed cells
+     - 66,731
+     - 68,615
+     - 66,407
+     - 69,418
+   * - Standard-cell area
+     - 9,441.7 um2
+     - 9,621.9 um2
+     - 9,427.2 um2
+     - 9,643.4 um2
+   * - Power on the workload
+     - 63.90 mW
+     - 64.43 mW
+     - 70.76 mW
+     - 71.25 mW
+   * - Idle ratio at SS, TT
+     - 4.96%, 2.60%
+     - 7.77%, 5.49%
+     - 7.63%, 2.77%
+     - 10.35%, 5.87%
+
+The outline, pins and port budgets are those of 3.0, and each grade's 3.1
+abstract equals its 3.0 abstract pin for pin.
+
+The release commit is ``5df4582``, tagged ``v3.1``. The release run from a
+clean checkout of it rebuilt both layouts (DEF md5 ``2a6f8fa9`` for ``rpu`` and
+``4e67d8a9`` for ``rpu_fast``), gave SIGNOFF PASS with 29 checks each, the
+record among them, passed every own check of both grades and found their
+abstracts equal pin for pin (``runs/release_3_1.rst``). ``make final
+GRADE=<grade>`` at ``v3.1`` rebuilds each grade's database, which is the base
+of the 3.2 fix.
+
+Timings that move against 3.0: ``depth_tready`` is low while the
+accumulator's clock is stopped, and the idle power of each grade about
+doubles with the spares' clocks (``doc/integration.rst``). Left open in 3.1:
+no script checks that a fix of 1.1's size fits one unit's spares, and no
+bound is set on how far apart a unit's groups lie (review rows H1 and H2);
+no synchroniser MTBF is computed (G11); the leakage recovery of ``rpu_fast``
+leaves 11,236 SLVT cells.
+
 Release 3.0
 -----------
 

@@ -297,3 +297,15 @@ SRAM has a typical view only, so every slack here is an estimate.
      - not judged
      - clean
      - 28,845 core; 9,621.9 and 9,643.4 cells; 68,615 and 69,418 placed
+   * - `Release 3.1 <release_3_1.rst>`_, release run of both grades side by
+       side from a clean checkout of the release commit, SIGNOFF PASS and
+       every own check
+     - ``5df4582``
+     - GDS, whole sign-off of ``rpu`` and ``rpu_fast`` with ``--release``,
+       own checks and the pin comparison
+     - ``rpu`` 25.7, ``rpu_fast`` 22.4
+     - 0
+     - 6.4, 9.3
+     - not judged
+     - clean
+     - 28,845 core; 9,621.9 and 9,643.4 cells; 68,615 and 69,418 placed

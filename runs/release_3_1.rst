@@ -230,6 +230,33 @@ abstracts with each other::
 
 All three comparisons read the same.
 
+Release run
+-----------
+
+The release commit is ``5df4582``, tagged ``v3.1``. A clean clone of it, with
+an empty build folder, ran both grades side by side, each with
+``make -k GRADE=<grade> BUILD_DIR=build/<grade> signoff-grade
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=6 PNR_THREADS=4 ROUTE_THREADS=4``, and
+then ``make handoff-pins handoff-pins-case``: the same targets that ``make -k
+signoff SIGNOFF_FLAGS=--release`` runs one grade after the other. It took 1
+hour 31 minutes, and every make call ended with exit 0. Both layouts were
+rebuilt to the DEFs above (``2a6f8fa9`` and ``4e67d8a9``), and the sign-off
+command matched every recorded figure::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check of both grades passed again with the figures of the table
+above, each with its bad cases, and the pin comparison read::
+
+   lef pins: 453 and 453 pins, SIZE 212.976 BY 142.56, 0 differences, antenna figures differ on 0 pins
+   pass  the two abstracts have the same outline and the same pins
+
+with its moved-pin case turned down as it must be. CI (``.ci/run`` with an
+empty HOME, on a clean clone of ``2f729a9``, which adds the 3.2 patch's
+checks) passed its 20 steps in 31 minutes beside the release run.
+
 What was not run or is open
 ---------------------------
 
