@@ -81,38 +81,13 @@ $(ECO2_MUTANT_CASE_DIR)/no_cases/result: $(ECO2_MUTANT_DIR)/unmutated/obj/Vrpu_t
 	@rm -rf $(@D) && mkdir -p $(@D)/empty
 	$(call eco2_mutant_runs,$<,$(@D)/empty)
 
-# verdicts
-# The unmutated copy must pass every run, or a broken setup would pass for caught
-# mutants, and every mutant must fail a run. The arguments are the unmutated copy's
-# folder and the mutants' folders.
-define eco2_mutant_report
-status=0; \
-IFS='|' read -r result detail < $(1)/result; \
-if [ "$$result" = pass ]; then \
-  echo "unmutated copy: $$detail"; \
-else \
-  echo "unmutated copy: FAIL, $$detail"; status=1; \
-fi; \
-caught=0; total=0; \
-for folder in $(2); do \
-  IFS='|' read -r result detail < $$folder/result; \
-  total=$$((total + 1)); \
-  case "$$result" in \
-    fail) verdict=caught; caught=$$((caught + 1)) ;; \
-    pass) verdict=SURVIVED; status=1 ;; \
-    *) verdict=UNDECIDED; status=1 ;; \
-  esac; \
-  printf '%-28s %-9s %s\n' "$$(basename $$folder)" "$$verdict" "$$detail"; \
-done; \
-echo "mutants: $$caught of $$total caught"; \
-test $$total -gt 0 && exit $$status
-endef
+# verdicts by scripts/mutants.mk's report
 
 ECO2_MUTANT_RESULTS := $(addsuffix /result,$(addprefix $(ECO2_MUTANT_DIR)/,$(ECO2_MUTANTS)))
 .SECONDARY: $(patsubst %/result,%/obj/Vrpu_tb,$(ECO2_MUTANT_RESULTS)) $(ECO2_MUTANT_CASE_DIR)/comment_only/obj/Vrpu_tb
 
 eco2-mutants: $(ECO2_MUTANT_DIR)/unmutated/result $(ECO2_MUTANT_RESULTS)
-	@$(call eco2_mutant_report,$(ECO2_MUTANT_DIR)/unmutated,$(addprefix $(ECO2_MUTANT_DIR)/,$(ECO2_MUTANTS)))
+	@$(call mutant_report,$(ECO2_MUTANT_DIR)/unmutated,$(addprefix $(ECO2_MUTANT_DIR)/,$(ECO2_MUTANTS)))
 
 # The report must fail on a mutant that changes only a comment, which no run can
 # catch, and on an unmutated copy whose runs find no case files.
@@ -120,10 +95,10 @@ ECO2_MUTANT_CAUGHT_ONE := $(ECO2_MUTANT_DIR)/$(firstword $(ECO2_MUTANTS))
 
 eco2-mutants-case: $(ECO2_MUTANT_DIR)/unmutated/result $(ECO2_MUTANT_CAUGHT_ONE)/result \
   $(ECO2_MUTANT_CASE_DIR)/comment_only/result $(ECO2_MUTANT_CASE_DIR)/no_cases/result
-	! ( $(call eco2_mutant_report,$(ECO2_MUTANT_DIR)/unmutated,$(ECO2_MUTANT_CASE_DIR)/comment_only) ) \
+	! ( $(call mutant_report,$(ECO2_MUTANT_DIR)/unmutated,$(ECO2_MUTANT_CASE_DIR)/comment_only) ) \
 	  > $(ECO2_MUTANT_CASE_DIR)/comment_only/report.log 2>&1
 	grep -E '^comment_only +SURVIVED ' $(ECO2_MUTANT_CASE_DIR)/comment_only/report.log
-	! ( $(call eco2_mutant_report,$(ECO2_MUTANT_CASE_DIR)/no_cases,$(ECO2_MUTANT_CAUGHT_ONE)) ) \
+	! ( $(call mutant_report,$(ECO2_MUTANT_CASE_DIR)/no_cases,$(ECO2_MUTANT_CAUGHT_ONE)) ) \
 	  > $(ECO2_MUTANT_CASE_DIR)/no_cases/report.log 2>&1
 	grep -E '^unmutated copy: FAIL, axi_err: ' $(ECO2_MUTANT_CASE_DIR)/no_cases/report.log
 	grep -E '^$(firstword $(ECO2_MUTANTS)) +caught ' $(ECO2_MUTANT_CASE_DIR)/no_cases/report.log
