@@ -88,6 +88,10 @@ in grey, SRAMs in blue and each place's spares in a colour of their own.
    :alt: Spare groups over the rpu layout
    :width: 480
 
+``make spares-report`` on each routed layout reads all of them free::
+
+   spares report: 3770 spares, 0 used, 3770 free, 0 failed
+
 Every scan chain of core_clk holds 750 or 751 flops and the hclk chain 249,
 and no chain ends on a spare flop.
 

@@ -81,3 +81,20 @@ check-spares-case: $(BUILD_DIR)/6_final.odb
 	  grep -qxF "$$line" $(SPARES_CASE)/check.log || { echo "not turned down for: $$line"; exit 1; }; \
 	  echo "$$line"; \
 	done < tests/cases/spares/expected
+
+# Spares used and free in the final layout, by place and cell type, for the next fix
+.PHONY: spares-report spares-report-case
+
+spares-report: $(BUILD_DIR)/6_final.odb
+	python3 scripts/spares_report.py $(BUILD_DIR)/spares.txt $(BUILD_DIR)/6_final.def > $(BUILD_DIR)/reports/spares_used.rpt
+	tail -1 $(BUILD_DIR)/reports/spares_used.rpt
+
+# A copy of the final DEF with one spare's output wired and another spare gone must
+# show the first as used and fail on the second.
+spares-report-case: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(SPARES_CASE)
+	sed -f tests/cases/spares_report/spoil.sed $(BUILD_DIR)/6_final.def > $(SPARES_CASE)/spoiled.def
+	! python3 scripts/spares_report.py $(BUILD_DIR)/spares.txt $(SPARES_CASE)/spoiled.def > $(SPARES_CASE)/report.log
+	grep -xF 'used  spare_u_acc_0_NAND2xp5_1' $(SPARES_CASE)/report.log
+	grep -xF 'FAIL  spare spare_u_foot_2_XOR2xp5_1 is not in the layout' $(SPARES_CASE)/report.log
+	grep -E '^spares report: 3770 spares, 1 used, 3768 free, 1 failed$$' $(SPARES_CASE)/report.log
