@@ -43,15 +43,14 @@ either in the same place. The pins stage places every signal pin where the
 2.0 layout has it (``constraints/pins.tcl``, generated from that layout), and
 ``make handoff-pins`` compares the two grades' abstracts: size, and each of
 the 453 pins (451 signals and the two supplies) by direction, use, layer and
-shapes. Each grade's views are under ``build/GRADE/handoff/``. The layouts of
-``aa599c0``, from which the figures below come, still placed their pins
-anew, and there the comparison failed on 391 pins; see the run record
-"Release 3.0: the two grades of the 3.0 RTL" for the layouts with 2.0's pins.
+shapes. Each grade's views are under ``build/GRADE/handoff/``. The first
+layouts of the 3.0 RTL (``aa599c0``) still placed their pins anew, and there
+the comparison failed on 391 pins; see the run record "Release 3.0: the two
+grades of the 3.0 RTL" for the layouts with 2.0's pins.
 
-What differs between the grades, from the layouts of commit ``aa599c0``.
-Main's layouts keep 2.0's pins, and ``rpu``'s has a smaller hold margin at
-global route, so their figures can differ from these. The table
-was not made again from them:
+What differs between the grades, from the released 3.1 layouts of commit
+``5df4582`` (clock arrivals by ``make handoff-budgets``, the rest from the
+sign-off and own checks of run record "Release 3.1: spare cells"):
 
 .. list-table::
    :header-rows: 1
@@ -63,27 +62,27 @@ was not made again from them:
      - 941 ps
      - 800 ps
    * - Clock arrival at the ``core_clk`` port registers, SS (early, late)
-     - 295.3, 345.6 ps
-     - 283.5, 332.1 ps
+     - 317.5, 369.2 ps
+     - 287.1, 336.3 ps
    * - The same at FF
-     - 180.1, 208.8 ps
-     - 172.3, 200.1 ps
+     - 188.5, 217.3 ps
+     - 174.1, 202.0 ps
    * - Threshold voltages in the netlist
      - RVT and LVT
      - RVT, LVT and SLVT: the top's GDS merge, LVS and timing need the SLVT
        views as well
-   * - SLVT, LVT cells (of the standard cells)
-     - 0, 25,360 (37.8%)
-     - 12,614 (19.0%), 18,967 (28.6%)
+   * - SLVT, LVT cells (of the standard cells with ties)
+     - 0, 26,936 (39.3%)
+     - 11,236 (16.2%), 18,503 (26.7%)
    * - Leakage at SS (``make targets``)
-     - 249 uW
-     - 671 uW
+     - 270 uW
+     - 641 uW
    * - Idle ratio of the standard cells at SS, TT (``make idle-ratio``)
-     - 5.02%, 2.81%
-     - 7.61%, 2.87% (at 800 ps)
+     - 7.77%, 5.49%
+     - 10.35%, 5.87% (at 800 ps)
    * - Power on the workload (sign-off)
-     - 63.81 mW
-     - 71.28 mW
+     - 64.43 mW
+     - 71.25 mW
 
 The timing models' arcs differ by grade: the port arcs count from each
 grade's own clock arrival, so a top balances its clock to the grade it takes
