@@ -697,3 +697,100 @@ groups of 19 cells with more gates of three inputs and fewer two-input gates.
      - low
      - The change is described in words.
      - The specification.
+
+Review of the release 3.2 function
+----------------------------------
+
+The ``STATUS.H_SAT`` flag (Release 3.2: the homography saturation flag) was
+read by a reader with no part in it, who had only the interface document,
+the specification and the change's own document, and worked the cases by
+hand; the reader computed the homography of the E5 example in floating
+point and ran nothing of the design. The rows are open: they are to be fixed
+in the patch and its documents before the layout ECO of 3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The fabric-reset example fails for a long reset: with ``hresetn`` held
+       for 80 ``hclk`` cycles after tile (0, 0) set the flag, tile (0, 3) is
+       solved while the fabric is still in reset, its events are lost, and
+       the flag reads 0, where the example says 1.
+     - medium
+     - Open: make the example conditional and state that a tile solved while
+       ``hresetn`` is low, or in the first edges after, is lost.
+     - Not covered yet: bench runs with short and long fabric resets across
+       tile (0, 3).
+   * - I2
+     - The size count walks back from the new registers' ``D`` pins and
+       misses the STATUS read path: bit 3 of the 3.1 read multiplexer has no
+       STATUS term, so a fix of the counted gates alone still reads 0.
+     - medium
+     - Open: count the read path's gates and the existing net that it cuts.
+     - Not covered yet: equivalence of the ECO netlist with the patched RTL,
+       and a gate-level read of STATUS after the E5 frame.
+   * - I3
+     - The E5 example can't be reproduced from the interface: it gives no
+       rotation, and with no rotation all eight entries clip, not four; the
+       change's document gives the slopes as +0.0399, with which nothing
+       clips.
+     - medium
+     - Open: state the pose as the bench sends it and give the slopes as
+       -0.0399 in both documents.
+     - Not covered yet: the model's tile solve on the example as written.
+   * - I4
+     - The spare check holds every spare input to its tie net, so it fails
+       on any fix that uses a spare, and nothing holds a used spare flop's
+       scan pins, clock and chain place to the base.
+     - medium
+     - Open: the ECO stage writes the spares it uses; the check exempts
+       those from the tie rules and holds their scan pins, clock and chain
+       order to the 3.1 layout.
+     - Not covered yet: the check on the ECO layout, and on a copy with one
+       used spare's ``SI`` moved.
+   * - I5
+     - A second event of one tile queues behind the first and reaches the
+       flag about 6 core and 6 ``hclk`` cycles later, so a clear written just
+       after the tile is solved is followed by the flag setting again, against
+       "a clear leaves the flag to the tiles solved after it".
+     - low
+     - Open: give the bound for a queued event and restate the rules by
+       when an event reaches the flag.
+     - Not covered yet: a bench run with the clear between the two events.
+   * - I6
+     - Reading STATUS and writing the value back clears an event that
+       reached the flag between the read and the write.
+     - low
+     - None in metal; to be documented, with clearing first and reading once
+       ``BUSY`` reads 0 for a per-frame answer.
+     - The interface document.
+   * - I7
+     - "A write of 1 in the same cycle as the set" names no cycle of the
+       write, and the clear acts one edge after the data phase.
+     - low
+     - Open: name the cycle.
+     - Not covered yet: a sweep of the event across the write's cycles.
+   * - I8
+     - "Events are taken again from the fourth ``hclk`` edge after
+       ``hresetn`` rises" disagrees with a two-stage synchronizer and two
+       quiet cycles, which give the fifth.
+     - low
+     - Open: recount and state one edge in both documents.
+     - Not covered yet: events at edges 3 to 5 after ``hresetn`` rises.
+   * - I9
+     - The spare-type gate count uses ``AND2``, which no spare group has.
+     - low
+     - Open: recount in spare masters only.
+     - The restricted mapping run again.
+   * - I10
+     - "At most four events per tile" can be five, and the size table's
+       spare groups are those of the first spare plan, not the 3.1 layouts'.
+     - low
+     - Open: correct both.
+     - The documents.
