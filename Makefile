@@ -295,15 +295,37 @@ signoff-bench:
 # CI's steps, each run on its own so that one failure does not hide the others
 TEST_STEPS := signoff-bench ci-flow equiv equiv-cases early early-fast check-floorplan check-floorplan-case
 
+# The steps run in three lanes side by side, each lane one step after another. One
+# lane is signoff-bench, which takes longest. One holds the steps on the stages in
+# $(BUILD_DIR), because two makes at once would both rewrite their key files. The
+# third takes all the others. No tool in them takes more than four threads, so the
+# lanes keep to 12 of the 15 cores. Each step's output goes to its own log under
+# build/test and is printed whole when the step ends.
+TEST_LOGS := build/test
+TEST_STAGE_STEPS := ci-flow equiv equiv-cases early check-floorplan check-floorplan-case
+TEST_LANE_signoff = $(filter signoff-bench,$(TEST_STEPS))
+TEST_LANE_stages = $(filter $(TEST_STAGE_STEPS),$(TEST_STEPS))
+TEST_LANE_other = $(filter-out signoff-bench $(TEST_STAGE_STEPS),$(TEST_STEPS))
+
+test-lane-%:
+	@for step in $(TEST_LANE_$*); do $(MAKE) --no-print-directory test-step-$$step; done
+
+test-step-%:
+	@mkdir -p $(TEST_LOGS); start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(TEST_LOGS)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "$$result $$(($$(date +%s) - start))" > $(TEST_LOGS)/$*.result
+	@echo "== $*"; cat $(TEST_LOGS)/$*.log; read result seconds < $(TEST_LOGS)/$*.result; \
+	echo "== $* $$result in $$seconds s"
+
 test:
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target test-lane-signoff test-lane-stages test-lane-other || true
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "== $$step FAILED"; \
-	  fi; \
+	  result=FAILED; seconds=-; \
+	  test -f $(TEST_LOGS)/$$step.result && read result seconds < $(TEST_LOGS)/$$step.result; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  printf '%-24s %-7s %5s s\n' $$step $$result $$seconds; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
