@@ -8,23 +8,44 @@ DESIGN_TOP := rpu
 # configuration of its own: make final GRADE=rpu_fast
 GRADE ?= rpu
 GRADES := rpu rpu_fast
+
+# Release 3.2's metal-only fix has a grade of its own on each routed layout, with its
+# own folder and sign-off configuration. Its stages run with the base grade's settings.
+ECO_GRADES := rpu_eco2 rpu_fast_eco2
+ECO_BASE_rpu_eco2 := rpu
+ECO_BASE_rpu_fast_eco2 := rpu_fast
+ECO_GRADE := $(filter $(GRADE),$(ECO_GRADES))
+ifeq ($(origin BUILD_DIR),undefined)
+BUILD_DIR := build/$(GRADE)
+endif
+SIGNOFF_NAME := $(GRADE)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+ifneq ($(ECO_GRADE),)
+override GRADE := $(ECO_BASE_$(ECO_GRADE))
+ECO_BASE_DIR := build/$(GRADE)
+endif
+
 CORE_PERIOD_PS_rpu := 941
 CORE_PERIOD_PS_rpu_fast := 800
-CORE_PERIOD_PS := $(or $(CORE_PERIOD_PS_$(GRADE)),$(error unknown GRADE $(GRADE); the grades are $(GRADES)))
-BUILD_DIR ?= build/$(GRADE)
+CORE_PERIOD_PS := $(or $(CORE_PERIOD_PS_$(GRADE)),$(error unknown GRADE $(GRADE); the grades are $(GRADES) $(ECO_GRADES)))
 # The solve engine's pipe count; a trial goes to a folder of its own, as in
 # make floorplan PIPE_COUNT=3 BUILD_DIR=build/rpu_pipes3
 PIPE_COUNT ?= 2
 SYNTH_PARAMETERS := PIPE_COUNT $(PIPE_COUNT)
 SYNTH_SDC := constraints/func.sdc
-SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-# RTL sources in design.json's order, or the package first while it is missing
+# RTL sources in design.json's order, or the package first while it is missing. An ECO
+# grade takes the patched copy's (eco/eco2.mk).
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
+ifeq ($(ECO_GRADE),)
 RTL_FILES ?= $(or $(call design_files,design.json),rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+else
+RTL_FILES ?= $(ECO2_RTL_FILES)
+-include build/eco2/files.mk
+endif
 
 export DESIGN_TOP GRADE CORE_PERIOD_PS BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME PDK_ROOT SYNTH_THREADS EQUIV_THREADS EQUIV_BUDGET_S
 
@@ -61,6 +82,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).key
 	$(PNR) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
+ifeq ($(ECO_GRADE),)
 $(eval $(call layout_stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,floorplan))
 $(eval $(call layout_stage,2_2_pins,$(BUILD_DIR)/2_1_floorplan.odb constraints/pins.tcl,pins))
 $(eval $(call layout_stage,2_3_pdn,$(BUILD_DIR)/2_2_pins.odb,pdn))
@@ -69,6 +91,7 @@ $(eval $(call layout_stage,3_1_global_place,$(BUILD_DIR)/2_4_scan_swap.odb,globa
 $(eval $(call layout_stage,3_2_spares,$(BUILD_DIR)/3_1_global_place.odb,spares))
 $(eval $(call layout_stage,3_3_scan_stitch,$(BUILD_DIR)/3_2_spares.odb,scan_stitch))
 $(eval $(call layout_stage,3_4_detail_place,$(BUILD_DIR)/3_3_scan_stitch.odb,detail_place))
+endif
 
 floorplan: $(BUILD_DIR)/2_4_scan_swap.odb
 place: $(BUILD_DIR)/3_4_detail_place.odb
@@ -112,13 +135,13 @@ equiv-cases: $(BUILD_DIR)/3_3_scan_stitch.odb
 
 # constraints and taps of the placed layout
 early: $(BUILD_DIR)/3_4_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).early \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(SIGNOFF_NAME).early \
 	  --early $(BUILD_DIR)/3_4_detail_place.def
 
 # CI places grade rpu only: the other grade's constraints are judged on its synthesized
 # netlist, without taps.
 early-synth: $(BUILD_DIR)/1_synth.v
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).early_synth \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(SIGNOFF_NAME).early_synth \
 	  --early $(BUILD_DIR)/1_synth.v
 
 early-fast:
@@ -290,7 +313,7 @@ picture: $(BUILD_DIR)/3_4_detail_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(GRADE).bench --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(SIGNOFF_NAME).bench --only lock,design,bench,coverage,mutants
 
 # CI's steps, each run on its own so that one failure does not hide the others
 TEST_STEPS := signoff-bench ci-flow equiv equiv-cases early early-fast check-floorplan check-floorplan-case
@@ -363,6 +386,11 @@ clean:
 OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \
   handoff handoff-read handoff-read-case handoff-compare handoff-compare-case clock-trim-case \
   hold-classes hold-classes-case check-spares check-spares-case
+# An ECO grade runs no clock trim, so that stage's case stays with its base; it adds
+# the spare report and the comparison of its abstract with the base's.
+ifneq ($(ECO_GRADE),)
+OWN_CHECKS := $(filter-out clock-trim-case,$(OWN_CHECKS)) spares-report spares-report-case eco-handoff-pins
+endif
 own-checks: $(OWN_CHECKS)
 signoff-grade: signoff-command own-checks
 

@@ -1,4 +1,4 @@
-include = ["signoff/rpu.limits.toml", "signoff/rpu_common.toml"]
+include = ["signoff/rpu.limits.toml", "signoff/rpu_common.toml", "signoff/rpu_eco2_crossings.toml"]
 
 # Release 3.2 on the rpu grade: the routed 3.1 layout with the STATUS.H_SAT fix made
 # in metal on its spare cells. The RTL, model, bench and cases are the patched copy
@@ -6,7 +6,8 @@ include = ["signoff/rpu.limits.toml", "signoff/rpu_common.toml"]
 # from the project's root and gives each bench run the copy's case folder.
 design = "build/eco2/design.json"
 
-# The ECO stage writes these files, as it does the frozen table's exceptions below.
+# The ECO stage writes these files. The crossings that start on spare flops are in a
+# file of their own, which the stage writes too and fails on if it differs.
 [files]
 synth = "build/rpu_eco2/1_synth.v"
 def = "build/rpu_eco2/6_final.def"
@@ -42,10 +43,11 @@ max = 67.82
 figure = "die_area_um2"
 max = 30362.0
 
-# The fix rewires spare cells of the routed 3.1 layout and changes no base layer. The
-# power mesh on M8 and M9 and its vias stay as they are. The ECO stage adds the
-# exceptions that its rewiring needs, with their reason.
+# The fix rewires spare cells of the routed 3.1 layout and changes no base layer. It
+# routes on M2 to M4 alone, with every other net held, so only the M1 to M4 and V1 to
+# V3 masks change (the ECO stage's layer report). Every layer above is held. Used spare
+# flops were clock sinks of the base already, so no exception is needed.
 [frozen]
 start = "build/rpu/6_final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]

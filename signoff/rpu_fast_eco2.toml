@@ -1,11 +1,12 @@
-include = ["signoff/rpu.limits.toml", "signoff/rpu_common.toml"]
+include = ["signoff/rpu.limits.toml", "signoff/rpu_common.toml", "signoff/rpu_fast_eco2_crossings.toml"]
 
 # Release 3.2 on the rpu_fast grade: the routed 3.1 layout of the 800 ps grade with
 # the STATUS.H_SAT fix made in metal on its spare cells, from the same patched copy as
 # rpu_eco2 (make eco2-src).
 design = "build/eco2/design.json"
 
-# The ECO stage writes these files, as it does the frozen table's exceptions below.
+# The ECO stage writes these files. The crossings that start on spare flops are in a
+# file of their own, which the stage writes too and fails on if it differs.
 [files]
 synth = "build/rpu_fast_eco2/1_synth.v"
 def = "build/rpu_fast_eco2/6_final.def"
@@ -48,10 +49,11 @@ max = 69418
 [power]
 workload = "test=workload +period_ns=0.8"
 
-# The fix rewires spare cells of the routed 3.1 layout and changes no base layer. The
-# power mesh on M8 and M9 and its vias stay as they are. The ECO stage adds the
-# exceptions that its rewiring needs, with their reason.
+# The fix rewires spare cells of the routed 3.1 layout and changes no base layer. It
+# routes on M2 to M4 alone, with every other net held, so only the M1 to M4 and V1 to
+# V3 masks change (the ECO stage's layer report). Every layer above is held. Used spare
+# flops were clock sinks of the base already, so no exception is needed.
 [frozen]
 start = "build/rpu_fast/6_final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
