@@ -1,10 +1,11 @@
 """Spare cells of a routed DEF, used and free, by place and cell type.
 
-python3 scripts/spares_report.py SPARES_TABLE DEF
+python3 scripts/spares_report.py SPARES_TABLE DEF [USED_LIST]
 
 A spare counts as used when an input is off its group's tie net, or when an
 output other than a flop's scan output drives a net. The report fails when a
-spare of the table is missing from the DEF or has another master.
+spare of the table is missing from the DEF or has another master. After an
+ECO it also fails where the ECO's used list and the wiring disagree.
 """
 
 import collections
@@ -22,6 +23,19 @@ def read_table(path):
             name, place, master = line.split()[:3]
             spares[name] = (place, master)
     return spares
+
+
+def read_used(path):
+    used = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3 or fields[0] in used:
+                sys.exit(f"FAIL  line {number} of {path} is not a new instance, a master and a use")
+            used[fields[0]] = (fields[1], fields[2])
+    return used
 
 
 def read_def(path, names):
@@ -57,6 +71,7 @@ def read_def(path, names):
 def main():
     spares = read_table(sys.argv[1])
     masters, pins = read_def(sys.argv[2], spares)
+    listed = read_used(sys.argv[3]) if len(sys.argv) > 3 else None
     failures = 0
     counts = collections.defaultdict(lambda: [0, 0])
     used_names = []
@@ -89,8 +104,25 @@ def main():
         print(f"{place:<18} {master:<22} {total:5d} {used:5d} {total - used:5d}")
     total = sum(value[0] for value in counts.values())
     used = sum(value[1] for value in counts.values())
+    if listed is not None:
+        for name, (master, use) in sorted(listed.items()):
+            if name not in spares:
+                print(f"FAIL  {name} is in the used list but is not a spare")
+                failures += 1
+                continue
+            if master != spares[name][1]:
+                print(f"FAIL  spare {name} is listed as {master}, but the table has {spares[name][1]}")
+                failures += 1
+            if name in masters and name not in used_names:
+                print(f"FAIL  spare {name} is in the used list but tied and open")
+                failures += 1
+        for name in used_names:
+            if name not in listed:
+                print(f"FAIL  spare {name} is wired but not in the used list")
+                failures += 1
     for name in used_names:
-        print(f"used  {name}")
+        use = f"  {listed[name][1]}" if listed and name in listed else ""
+        print(f"used  {name}{use}")
     print(f"spares report: {len(spares)} spares, {used} used, {total - used} free, {failures} failed")
     sys.exit(1 if failures or not spares else 0)
 
