@@ -305,12 +305,29 @@ Status flags
 
 ``POSE_ERR``, ``AXI_ERR`` and ``H_SAT`` are sticky. Each is set by an event in
 the core and stays set until software writes 1 to its bit, and a write of 0
-leaves it as it is, so a write of 0x8 clears ``H_SAT`` alone. A set and a
-write of 1 to the same flag in the same ``hclk`` cycle leave the flag set. An
-event reaches its flag through the status crossing within 3 core cycles and 3
-``hclk`` cycles. Events of one flag that come while an earlier one is still
-crossing set the flag once more after it, about 6 ``hclk`` and 6 core cycles
-later.
+leaves it as it is, so a write of 0x8 clears ``H_SAT`` alone.
+
+An event reaches its flag through the status crossing within 3 core cycles and
+3 ``hclk`` cycles. A flag carries one event across at a time. An event that
+comes while an earlier one of the same flag is still crossing waits, and
+reaches the flag within 6 core cycles and 6 ``hclk`` cycles after the earlier
+one did. Events that come while one waits are merged with it.
+
+A write of 1 clears its flag at the ``hclk`` edge that ends the write's data
+phase. An event that reaches the flag in that data phase cycle leaves it set,
+and one that reaches it in the cycle after sets it again. A clear therefore
+acts on the events that have reached the flag by the cycle before the data
+phase, whenever their tiles were solved. For example, the tile of the example
+below raises two events 18 core cycles apart, so the second one waits. A
+clear written just after the first has set ``H_SAT`` is followed by the
+second, which sets the flag again 7 ``hclk`` cycles after the first with a
+941 ps core clock and a 2.5 ns ``hclk``.
+
+Reading ``STATUS`` and writing the value back, to clear what was read, loses
+any event that reached a flag between the read and the write, since the flag
+was already set. To learn whether a frame had a tile that saturated, write 0x8
+before the frame's first depth beat and read ``STATUS`` once ``BUSY`` reads 0
+after the frame. The events of all its tiles have then reached the flag.
 
 .. list-table::
    :header-rows: 1
@@ -333,14 +350,18 @@ consecutive core cycles in which the engine forms clipped entries. The tile is
 still warped with the clipped entries, so its pixels are deterministic but are
 not a reprojection of its plane. This can happen inside the accuracy envelope
 when the camera passes within the translation of a tile's plane, so that
-``1 - m.b`` is close to 0 (specification, section Solve engine). For example, a
-full tile at 4 per metre with slopes of -0.0399 per metre per pixel in x and
-y, at tile (0, 0) with the principal point at (1,024, 1,024) and a
-translation of (-4.67, -4.67, -5.35) mm, clips ``h0``, ``h2``, ``h4`` and
-``h5``. The flag
-says that a frame since the last clear had such a tile, not which one. A tile
-that saturates only in the sums that lead to its entries, a partial sum of an
-entry for example, while every entry ends within 24 bits, does not set it.
+``1 - m.b`` is close to 0 (specification, section Solve engine). For example,
+take a full tile at 4 per metre with slopes of -0.0399 per metre per pixel in x
+and y, at tile (0, 0), with focal lengths of 1,500 and the principal point at
+(1,024, 1,024), under a pose with no rotation (the identity matrix) and a
+translation of (-4.67, -4.67, -5.35) mm. The engine clips ``h0``, ``h2``,
+``h4`` and ``h5`` in their last multiply-adds and sets the flag. The exact
+homography of that tile lies outside the 24-bit range in all eight entries,
+but ``h1``, ``h3``, ``h6`` and ``h7`` already clip inside their sums and end
+within range. With slopes of +0.0399 nothing clips. The flag says that a
+frame since the last clear had such a tile, not which one. A tile that
+saturates only in the sums that lead to its entries, a partial sum of an entry
+for example, while every entry ends within 24 bits, does not set it.
 
 ``STATUS`` is not in the snapshot. ``H_SAT`` follows the tiles as the engine
 solves them, whichever frame's snapshot they use, so a clear in mid-frame
@@ -390,21 +411,29 @@ domains and every handshake between them.
        and every flag, so the core finishes its frame and waits. A snapshot
        handshake in progress is abandoned, and a snapshot loaded within 8 core
        cycles before the core sees the fabric reset is not committed; the
-       previous one stays. The flags take events again from the fourth
-       ``hclk`` edge after ``hresetn`` rises, and events that cross before
-       that are lost.
+       previous one stays. The flags take events again from the fifth
+       ``hclk`` edge after ``hresetn`` rises: two edges of the reset
+       synchronizer and two quiet cycles after it. An event that would set
+       a flag at an earlier edge is lost.
    * - both
      - Both of the above.
 
 A reset in the middle of a frame leaves ``H_SAT`` as follows. With
 ``core_rst_n`` alone, a tile whose clipped entry was formed 3 core cycles and 3
 ``hclk`` cycles or more before the pin falls has set the flag, and the flag
-stays set. The frame's later tiles are never solved and set nothing. With
-``hresetn`` alone, the flag reads 0 after the reset, and since the core goes on
-with the frame, its tiles solved after that set the flag again. For example,
-``hresetn`` falls in a frame whose tiles (0, 0) and (0, 3) both clip entries,
-after (0, 0) has set ``H_SAT`` and before (0, 3) is solved. The flag then
-reads 0 after the reset and 1 once (0, 3) is solved.
+stays set. The frame's later tiles are never solved and set nothing.
+
+With ``hresetn`` alone, the flag reads 0 after the reset, and the core goes on
+with the frame. A tile whose clipped entry is formed in the reset, one ``hclk``
+cycle or more before ``hresetn`` rises, is lost and sets nothing. One formed 2
+``hclk`` cycles or more after ``hresetn`` rises sets the flag, and one formed
+in between may do either.
+For example, ``hresetn`` falls in a frame whose tiles (0, 0) and (0, 3) both
+clip entries, after (0, 0) has set ``H_SAT`` and before (0, 3) is solved. The
+flag reads 0 after the reset. If ``hresetn`` rises before (0, 3) is solved, the
+flag reads 1 once (0, 3) is solved. If the reset is still held then, as it is
+when ``hresetn`` stays low for 80 ``hclk`` cycles while the rows follow each
+other, the flag stays 0 until a later tile sets it.
 
 ``FRAMES`` counts a frame at the ``core_clk`` edge that transfers its last
 pixel, which is the last pixel of tile row ``tiles_y - 1`` (the one with

@@ -80,7 +80,7 @@ The final sums of ``g2`` and ``s``, which add the offset's term, are not
 bounded here. The largest unmarked ``s`` found in the sweeps and in a search
 of the corners is 7,809,742, 93% of the range. The homography entries ``h``
 have no bound either, and one case is known to saturate them on an unmarked
-tile: a full tile at 4 per metre with slopes of 0.0399 per metre per pixel at
+tile: a full tile at 4 per metre with slopes of -0.0399 per metre per pixel at
 tile (0, 0) and 8.5 mm of translation, where the camera passes within the
 translation of the plane and ``s`` is near 0. No slope limit can prevent that,
 so it stays an open item of 1.1. No unmarked tile of the sweeps saturates an
