@@ -394,12 +394,13 @@ endif
 own-checks: $(OWN_CHECKS)
 signoff-grade: signoff-command own-checks
 
-# Both speed grades, one after the other, since a whole sign-off run takes most of the
-# memory. Each grade builds in its own folder, so that folder is passed on too.
+# Both speed grades, then their ECO grades, one after the other, since a whole
+# sign-off run takes most of the memory. Each grade builds in its own folder, so that
+# folder is passed on too.
 signoff:
 	@status=0; \
-	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade BUILD_DIR=build/$$grade signoff-grade || status=1; \
+	for grade in $(GRADES) $(ECO_GRADES); do \
+	  env -u RTL_FILES $(MAKE) --no-print-directory GRADE=$$grade BUILD_DIR=build/$$grade signoff-grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff-pins handoff-pins-case || status=1; \
 	exit $$status

@@ -43,7 +43,8 @@ SLACK_TOLERANCE = 15
 AMPLE_SLACK = 100
 
 # Where the nearest reader of a net with less setup slack than ISOLATE_SLACK (ps)
-# stands further than ISOLATE_DISTANCE (nm) from its driver, a buffer takes the branch.
+# stands further than ISOLATE_DISTANCE (nm) from its driver, a buffer or delay cell
+# takes the branch.
 ISOLATE_SLACK = 40
 ISOLATE_DISTANCE = 3000
 
@@ -339,9 +340,12 @@ def main():
             continue
         if min(distance(driver, load) for load in loads_at[port] if load) <= ISOLATE_DISTANCE:
             continue
-        choices = [instance for instance in free if spares[instance]["master"].startswith("BUF")]
+        # The delay cell's input is the smallest of the spares', so it takes the branch
+        # unless the net is late for the fix too.
+        kind = "BUF" if timing[net][1] >= LATE_ARRIVAL else "HB1"
+        choices = [instance for instance in free if spares[instance]["master"].startswith(kind)]
         if not choices:
-            raise SystemExit("assign spares: no free spare buffer is left")
+            raise SystemExit(f"assign spares: no free spare {kind} is left")
         instance = min(choices, key=lambda item: (distance(spares[item]["at"], driver), item))
         free.discard(instance)
         used.append((instance, spares[instance]["master"], "logic"))

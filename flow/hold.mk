@@ -5,7 +5,7 @@ HOLD_CASES := tests/cases/hold_classes
 .PHONY: hold-classes hold-classes-case hold-loss hold-loss-case
 
 hold-classes: $(BUILD_DIR)/6_final.odb
-	HOLD_DB=$(BUILD_DIR)/6_final.odb HOLD_SPEF=$(BUILD_DIR)/6_final.spef HOLD_EARLIER=$(BUILD_DIR)/4_1_cts.def \
+	HOLD_DB=$(BUILD_DIR)/6_final.odb HOLD_SPEF=$(BUILD_DIR)/6_final.spef HOLD_EARLIER=$(or $(ECO_BASE_DIR),$(BUILD_DIR))/4_1_cts.def \
 	  HOLD_REPORT=$(BUILD_DIR)/reports/hold_classes.rpt \
 	  $(PNR) -log $(LOGS)/hold_classes.log scripts/hold_classes.tcl > /dev/null 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(LOGS)/hold_classes.log | tail -20; exit 1; }

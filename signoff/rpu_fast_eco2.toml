@@ -45,9 +45,10 @@ figure = "placed_cells"
 min = 69418
 max = 69418
 
-# power on the workload with the bench's core clock at the grade's period
+# power on the workload with the bench's core clock at the grade's period, on the
+# patched copy's cases
 [power]
-workload = "test=workload +period_ns=0.8"
+workload = "+test=workload +cases=build/eco2/src/tests/cases +period_ns=0.8"
 
 # The fix rewires spare cells of the routed 3.1 layout and changes no base layer. It
 # routes on M2 to M4 alone, with every other net held, so only the M1 to M4 and V1 to
