@@ -33,6 +33,23 @@ rpu_eco1,setup_slack_ns,0.025887
 rpu_eco1,synth_cells,66418
 rpu_eco1,timed_endpoints,56826
 rpu_eco1,wire_length_um,497539
+rpu_eco2,bench_cycles,29227
+rpu_eco2,bench_idle_end_ns,27503
+rpu_eco2,bench_idle_start_ns,25303
+rpu_eco2,bench_pixels_per_kcycle,999.3
+rpu_eco2,cell_area_um2,9621.9
+rpu_eco2,core_area_um2,28844.6
+rpu_eco2,die_area_um2,30361.9
+rpu_eco2,excepted_endpoints,3828
+rpu_eco2,exceptions,16
+rpu_eco2,hold_slack_ns,0.006381
+rpu_eco2,max_delays_ns,10.941
+rpu_eco2,period_ns,0.941
+rpu_eco2,power_mw,64.4332
+rpu_eco2,setup_slack_ns,0.019873
+rpu_eco2,synth_cells,58466
+rpu_eco2,timed_endpoints,47815
+rpu_eco2,wire_length_um,441135
 rpu_fast,bench_cycles,29227
 rpu_fast,bench_idle_end_ns,27503
 rpu_fast,bench_idle_start_ns,25303
@@ -50,3 +67,20 @@ rpu_fast,setup_slack_ns,0.022355
 rpu_fast,synth_cells,59351
 rpu_fast,timed_endpoints,47790
 rpu_fast,wire_length_um,432694
+rpu_fast_eco2,bench_cycles,29227
+rpu_fast_eco2,bench_idle_end_ns,27503
+rpu_fast_eco2,bench_idle_start_ns,25303
+rpu_fast_eco2,bench_pixels_per_kcycle,999.3
+rpu_fast_eco2,cell_area_um2,9643.39
+rpu_fast_eco2,core_area_um2,28844.6
+rpu_fast_eco2,die_area_um2,30361.9
+rpu_fast_eco2,excepted_endpoints,3828
+rpu_fast_eco2,exceptions,16
+rpu_fast_eco2,hold_slack_ns,0.00795
+rpu_fast_eco2,max_delays_ns,10.8
+rpu_fast_eco2,period_ns,0.8
+rpu_fast_eco2,power_mw,71.2516
+rpu_fast_eco2,setup_slack_ns,0.022355
+rpu_fast_eco2,synth_cells,59007
+rpu_fast_eco2,timed_endpoints,47815
+rpu_fast_eco2,wire_length_um,433468
