@@ -705,8 +705,9 @@ The ``STATUS.H_SAT`` flag (Release 3.2: the homography saturation flag) was
 read by a reader with no part in it, who had only the interface document,
 the specification and the change's own document, and worked the cases by
 hand; the reader computed the homography of the E5 example in floating
-point and ran nothing of the design. The rows are open: they are to be fixed
-in the patch and its documents before the layout ECO of 3.2.
+point and ran nothing of the design. The patch and its documents were then
+corrected for every row but I4, whose fix belongs to the ECO stage. I2 is
+fixed in the count, and its netlist checks wait for that stage too.
 
 .. list-table::
    :header-rows: 1
@@ -723,74 +724,107 @@ in the patch and its documents before the layout ECO of 3.2.
        solved while the fabric is still in reset, its events are lost, and
        the flag reads 0, where the example says 1.
      - medium
-     - Open: make the example conditional and state that a tile solved while
-       ``hresetn`` is low, or in the first edges after, is lost.
-     - Not covered yet: bench runs with short and long fabric resets across
-       tile (0, 3).
+     - Fixed: the example is conditional, and the interface states that a
+       tile whose clipped entry is formed in the reset, one ``hclk`` cycle or
+       more before ``hresetn`` rises, is lost, and one formed 2 cycles or
+       more after it sets the flag.
+     - ``+test=axi_err`` on the patched copy: a reset of the minimum length
+       before tile (0, 3) (flag 0, then 1) and one held until the frame has
+       ended (flag 0 after it, ``FRAMES`` 0); the directed mutant whose
+       acknowledge waits out the reset.
    * - I2
      - The size count walks back from the new registers' ``D`` pins and
        misses the STATUS read path: bit 3 of the 3.1 read multiplexer has no
        STATUS term, so a fix of the counted gates alone still reads 0.
      - medium
-     - Open: count the read path's gates and the existing net that it cuts.
-     - Not covered yet: equivalence of the ECO netlist with the patched RTL,
-       and a gate-level read of STATUS after the E5 frame.
+     - Fixed: the ECO stage finds ``u_cfg.rdata_q[3]`` among the changed
+       registers of both grades, cuts the net into its ``D`` and drives it
+       from spares that add the ``STATUS`` term (specification, Release 3.2,
+       section The fix in metal).
+     - The sign-off command's equivalence check of each ECO layout with the
+       patched copy's synthesis, and its gate-level bench runs on the ECO
+       netlist (run record "Release 3.2: the H_SAT fix in metal").
    * - I3
      - The E5 example can't be reproduced from the interface: it gives no
        rotation, and with no rotation all eight entries clip, not four; the
        change's document gives the slopes as +0.0399, with which nothing
        clips.
      - medium
-     - Open: state the pose as the bench sends it and give the slopes as
-       -0.0399 in both documents.
-     - Not covered yet: the model's tile solve on the example as written.
+     - Fixed: both documents give the slopes as -0.0399 and the pose with no
+       rotation. The four entries are those that clip in their last
+       multiply-adds; the exact homography is out of range in all eight,
+       and the other four clip inside their sums.
+     - The model test ``test_interface_example``: the example as written
+       clips ``h0``, ``h2``, ``h4`` and ``h5``, the exact homography leaves
+       the range in all eight entries, +0.0399 clips nothing, and frame 2 of
+       case ``h_sat`` sends that pose.
    * - I4
      - The spare check holds every spare input to its tie net, so it fails
        on any fix that uses a spare, and nothing holds a used spare flop's
        scan pins, clock and chain place to the base.
      - medium
-     - Open: the ECO stage writes the spares it uses; the check exempts
-       those from the tie rules and holds their scan pins, clock and chain
-       order to the 3.1 layout.
-     - Not covered yet: the check on the ECO layout, and on a copy with one
-       used spare's ``SI`` moved.
+     - Fixed. Given the list of used spares, which the ECO stage writes, and
+       the 3.1 layout, the check exempts the listed spares from the tie rules
+       and holds every spare flop's clock, scan enable, scan input and scan
+       loads to the 3.1 layout (specification, Release 3.1: spare cells,
+       section Spares used by a fix).
+     - ``make check-spares-eco-case`` on a wired copy of each grade's 3.1
+       layout, which must pass, and on copies with the used flop's ``SI``
+       moved and with a used spare missing from the list, which must fail;
+       ``make check-spares`` on both ECO layouts (run record "Release 3.2:
+       the H_SAT fix in metal").
    * - I5
      - A second event of one tile queues behind the first and reaches the
        flag about 6 core and 6 ``hclk`` cycles later, so a clear written just
        after the tile is solved is followed by the flag setting again, against
        "a clear leaves the flag to the tiles solved after it".
      - low
-     - Open: give the bound for a queued event and restate the rules by
-       when an event reaches the flag.
-     - Not covered yet: a bench run with the clear between the two events.
+     - Fixed: a queued event reaches the flag within 6 core and 6 ``hclk``
+       cycles after the one before it, and a clear acts on the events that
+       have reached the flag by the cycle before its data phase.
+     - ``+test=axi_err``: a clear after frame 2's first set, which sets
+       again 7 ``hclk`` cycles after the first (bound 8); the directed
+       mutant that drops a queued event.
    * - I6
      - Reading STATUS and writing the value back clears an event that
        reached the flag between the read and the write.
      - low
-     - None in metal; to be documented, with clearing first and reading once
+     - None in metal. Documented, with clearing first and reading once
        ``BUSY`` reads 0 for a per-frame answer.
-     - The interface document.
+     - The interface document (section Status flags). No run reads and
+       writes back.
    * - I7
      - "A write of 1 in the same cycle as the set" names no cycle of the
        write, and the clear acts one edge after the data phase.
      - low
-     - Open: name the cycle.
-     - Not covered yet: a sweep of the event across the write's cycles.
+     - Fixed: the clear acts at the edge that ends the write's data phase,
+       and a set in the data phase cycle wins.
+     - ``+test=axi_err``: the set's cycle found in two passes of reads one
+       cycle apart, then clears with their data phase from two cycles before
+       it to one after, of which only the one in the set's cycle leaves the
+       flag set; the directed mutant in which the clear wins.
    * - I8
      - "Events are taken again from the fourth ``hclk`` edge after
        ``hresetn`` rises" disagrees with a two-stage synchronizer and two
        quiet cycles, which give the fifth.
      - low
-     - Open: recount and state one edge in both documents.
-     - Not covered yet: events at edges 3 to 5 after ``hresetn`` rises.
+     - Fixed: the fifth edge, in both documents.
+     - ``+test=axi_err``: frame 4's set on edges 3 to 6 after ``hresetn``
+       rises, lost on 3 and 4 and taken on 5 and 6; the directed mutant whose
+       fabric side is never quiet, which survived before, is now caught.
    * - I9
      - The spare-type gate count uses ``AND2``, which no spare group has.
      - low
-     - Open: recount in spare masters only.
-     - The restricted mapping run again.
+     - Fixed: the ECO stage maps the change onto the spare masters alone,
+       and uses 49 spare gates and 12 spare flops in ``rpu`` and 47 and 12 in
+       ``rpu_fast`` (specification, Release 3.2, section The fix in metal).
+     - Each ECO layout's spare list, read by ``make spares-report`` and
+       ``make check-spares``, and the sign-off command's equivalence check.
    * - I10
      - "At most four events per tile" can be five, and the size table's
        spare groups are those of the first spare plan, not the 3.1 layouts'.
      - low
-     - Open: correct both.
-     - The documents.
+     - Fixed: at most five (``h1`` and ``h0`` clipped with ``h4`` clear),
+       and the groups of ``u_solve`` and ``u_cfg`` are those of the 3.1
+       layouts' ``spares.txt``, 15 each.
+     - The model test ``test_most_events_of_a_tile``; the documents.

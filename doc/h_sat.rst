@@ -17,10 +17,15 @@ first two columns by ``H22``. When the camera passes within the translation
 of a tile's plane, ``m.b`` is close to 1, so ``s`` and ``H22`` are close to 0
 and the entries divided by ``H22`` leave 24 bits. The slope limit of 1.1 can't
 catch this, because the plane itself is well inside the envelope. Review row
-E5 gives such a tile: full, at 4 per metre, with slopes of 0.0399 per metre
-per pixel, at tile (0, 0) under 8.5 mm of translation. The tile is still
-warped, with clipped entries, so its pixels are deterministic but land far
-from where its plane puts them.
+E5 gives such a tile: full, at 4 per metre, with slopes of -0.0399 per metre
+per pixel in x and y, at tile (0, 0) with the principal point at (1,024,
+1,024). The bench sends it under a pose with no rotation and a translation of
+(-4.67, -4.67, -5.35) mm, 8.5 mm in all. The engine then clips ``h0``,
+``h2``, ``h4`` and ``h5``. The exact homography is out of range in all eight
+entries, but the other four clip inside their sums and end within 24 bits.
+With slopes of +0.0399 nothing clips. The tile is still warped, with clipped
+entries, so its pixels are deterministic but land far from where its plane
+puts them.
 
 The rule
 --------
@@ -84,8 +89,13 @@ and quiet during and just after either reset on the fabric side. The edge
 detect makes entries clipped in consecutive cycles one event, and with two
 pipes the engine captures ``h5`` and ``h2`` in cycles 118 and 119 of a tile,
 ``h7`` and ``h6`` in 132 and 133, ``h1``, ``h4`` and ``h0`` in 135 to 137 and
-``h3`` in 140, so a tile raises at most four events. The configuration slave
-keeps the flag:
+``h3`` in 140. A tile therefore raises at most five events, for example with
+``h1`` and ``h0`` clipped and ``h4`` not. The channel carries one event at a
+time, so an event that comes while an earlier one is crossing waits and
+reaches the flag within 6 core and 6 ``hclk`` cycles after it. The fabric
+side takes events from the fifth ``hclk`` edge after ``hresetn`` rises, after
+the two edges of the reset synchronizer and two quiet cycles. The
+configuration slave keeps the flag:
 
 - ``h_sat_q <= hrst ? 0 : (h_sat_q & ~(clear_status & hwdata[3])) | h_sat_event``
 - ``STATUS`` reads ``{28'd0, h_sat_q, busy_seen, axi_err_q, pose_err_q}``
@@ -94,48 +104,87 @@ The top's ports do not change, and neither do the schedule, the ROM or any
 existing register. Only ``rpu_solve``, ``rpu_status_cdc``, ``rpu_config`` and
 the wiring in ``rpu`` change.
 
-Size
-----
+The fix in metal
+----------------
 
-Synthesis of the patched copy (``make eco2-synth``) keeps the twelve new
-registers by name. We counted the logic in two ways. In the patched netlist,
-the cells that drive only the new registers, found by walking back from their
-``D`` pins and dropping every cell that also drives existing logic, are 14
-(six of them inverters behind the ``QN`` outputs). These are the cells that
-the change needs if every signal that it reads exists as a net of the 3.1
-netlist. Synthesized alone from those signals, with only the cells of a spare
-group allowed, the logic takes 24 gates. If the capture condition has no net
-of its own in the 3.1 netlist, six more rebuild it from ``out_en``,
-``out_stage`` and the stage valid bits.
+No tool computes a functional patch, so the ECO stage (``eco/eco2.mk``, run by
+``make GRADE=rpu_eco2 final`` and ``GRADE=rpu_fast_eco2``) finds it. Synthesis
+builds the patched copy with the grade's script and constraints
+(``build/<grade>_eco2/1_synth.v``), and ``eco/find_patch.py`` compares that
+netlist with the routed 3.1 one. Registers keep their names in both, so each
+register's next state is compared on 4,096 random states, and one whose cone
+reads an added register is taken as changed too. A SAT miter (ABC) settles
+every candidate, so a register whose function only looks changed is dropped.
+Both grades give the same points: the 12 added registers, and
+``u_cfg.rdata_q[3]``, whose ``D`` gains the ``STATUS`` term of bit 3 (review
+row I2). No port differs.
+
+For each point the stage walks the new netlist back from ``D`` and stops at a
+net that the routed layout already has, with the same function or its
+complement over the same registers and ports, again proved by a miter. Nets
+routed above M4 are passed over where the logic behind them can be rebuilt,
+because a branch would change a mask above M4. The cones that remain are
+small:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Registers on ``core_clk``
-     - Registers on ``hclk``
+   * - Grade
+     - Gates of the new netlist
+     - Nets of the layout read
      - Spare gates
-     - Spare groups there
-   * - ``u_solve``
-     - 3 (``result_saturated_q[1:0]``, ``h_sat``)
-     - 0
-     - 5, or 11 with the capture rebuilt
-     - 10 (10 flops)
-   * - ``u_cfg``
-     - 5 (``event_last_q[3]``, ``h_sat_pending_q``, ``request_q[3]``, two
-       stages of the acknowledge synchronizer)
-     - 4 (two stages of the request synchronizer, ``ack_q[3]``,
-       ``h_sat_q``)
-     - 19
-     - 12 (6 flops on each clock)
+     - Spare flops
+   * - ``rpu``
+     - 26
+     - 41
+     - 49 (``NAND2xp5`` 16, ``INVx1`` 10, ``NOR2xp33`` 9, ``OAI21xp5`` 5,
+       ``AOI21xp5`` 4, ``OAI22xp5`` 3, ``HB1xp67`` 2)
+     - 12 (8 on ``core_clk``, 4 on ``hclk``)
+   * - ``rpu_fast``
+     - 24
+     - 40
+     - 47 (``INVx1`` 13, ``NOR2xp33`` 12, ``NAND2xp5`` 10, ``OAI21xp5`` 6,
+       ``AOI21xp5`` 3, ``OAI22xp5`` 2, ``AOI22xp5`` 1)
+     - 12 (8 on ``core_clk``, 4 on ``hclk``)
 
-The gates are inverters, ``NAND2``, ``NOR2``, ``AND2``, ``AOI21``,
-``OAI21`` and ``OAI22``. The 6 ``AOI21`` of ``u_cfg`` take one from each of
-six groups, and the 8 inverters there come from 12 groups of two. A whole
-synthesis of the copy has 670 more cells than one of 3.1 (58,476 against
-57,806), but 431 of them are in ``u_warp``, which the change does not touch,
-so that figure is the noise of a new synthesis and not the size of the
-change.
+Synthesis maps the cones onto the spare masters alone (``tools/``), timed by
+an SDC in which each input arrives when its layout net does
+(``eco/patch_sdc.py``), so the late inputs, such as a pipe's overflow and the
+capture condition, stand next to the outputs. ``eco/assign_spares.py`` then
+puts each gate on the nearest free spare of its master: beside its latest
+input when that arrives late, beside an input with less than 80 ps of setup
+slack, else among its inputs, so that a chain stays in one place. Each added
+register takes a spare flop of its clock in its own unit, next to what drives
+its ``D`` when that is late. Of the equal nets of the layout, a gate reads the
+nearest with slack enough, and a net with less than 40 ps of slack is read
+through a spare delay cell beside its driver when the first reader is further
+than 3 um away: ``HB1xp67`` has the smallest input of the spares (0.30 fF
+against 0.51 fF for ``BUFx2``), which took rpu's worst setup at SS from -0.7
+to +0.7 ps in the layout's own timing, and ``BUFx2`` serves where the net is
+late for the fix as well. Spare flops have only ``QN`` and no reset, so the mapping
+keeps each register's polarity through its ``QN`` and the resets stay in
+``D``, as synthesis wrote them. The old net into ``rdata_q[3]`` is cut, and
+its driver stays in place without a load.
+
+``flow/eco.tcl`` makes the connections on the routed 3.1 database and strips
+the wires of the nets that lost a pin (tie nets of used spares, the cut net).
+The router moves neighbours and clock trunks on its own, so
+``flow/eco_route.tcl`` routes the 125 touched nets (``rpu``; 123 in
+``rpu_fast``) in a scratch design read from DEF, in which every other net is
+a special net with its wires as fixed shapes, on M2 to M4 alone.
+``eco/route_splice.py`` puts their routes into the edited DEF, and
+``flow/eco_finish.tcl`` reads it, gives the spares their ``dont_touch`` again
+and writes the final views. ``eco/layer_diff.py`` compares the result with the
+base layer by layer: only M1 to M4 and V1 to V3 change, on about 120 nets
+(M1 for the pin access), and V4 to M9 are as they were. A fix in metal needs
+only those seven masks.
+
+The spares used and the ones left are in ``build/<grade>_eco2/spares_used.txt``
+and ``make spares-report`` (by unit and type), and the run record gives them.
+The sign-off command's crossing list names registers, and a spare flop keeps
+its own name, so the two crossings that start on spare flops (the request and
+the acknowledge of channel 3) have an entry of their own, which the stage
+writes and compares with ``signoff/<grade>_eco2_crossings.toml``.
 
 The patched copy
 ----------------
@@ -172,25 +221,21 @@ Sign-off configurations
 -----------------------
 
 ``signoff/rpu_eco2.toml`` and ``signoff/rpu_fast_eco2.toml`` take the locked
-limits and the common file, the copy's description, their grade's modes, and
-the goals of their grade's 3.1 layout: at most 68,538 placed cells and
-10,716.61 um2 of cells for ``rpu``, 73,786 and 10,400.61 um2 for
-``rpu_fast``, with the power and die goals of 3.1. A fix in metal adds no
-cell, so these stay. Their ``[frozen]`` table starts from the grade's routed
-3.1 DEF and keeps its base layers, pins and outline, and M8, M9, V7 and V8,
-which carry the power mesh. The layouts, the netlists and the exceptions of
-the frozen table come from the ECO stage, which is not yet written.
+limits, the common file and their crossing entry, the copy's description, their
+grade's modes, and goals of their own: placed cells and cell area equal to the
+3.1 layout's (68,615 cells and 9,621.9 um2 for ``rpu``, 69,418 and 9,643.4 um2
+for ``rpu_fast``), with the power and die goals of 3.1. Their ``[frozen]``
+table starts from the grade's routed 3.1 DEF and keeps its base layers, pins and
+outline, and every layer from V4 to M9. No entry under ``except`` is needed: the
+used spare flops were clock sinks of the base already, and no cell is added,
+removed or moved.
 
 Open
 ----
 
-- Whether every signal that the change reads has a net in the routed 3.1
-  databases is known only once the ECO stage looks, and the gate counts above
-  assume it.
 - A tile that clips only inside the sums of its entries does not set the
   flag (the table above).
 - The flag says that some tile since the last clear saturated, not which.
-- The bench does not place an ``H_SAT`` event in the two ``hclk`` cycles
-  after a fabric reset ends, so a fabric side that took events there would
-  pass it (Release 3.2: the H_SAT patch on the bench, section Directed
-  mutants).
+- The patch is found by random simulation and SAT proofs of the nets it
+  reads. The sign-off command's equivalence check of the ECO layout with the
+  patched copy's synthesis is what proves the whole.

@@ -11,6 +11,26 @@ or from the make target that each table names, run on the same layout, so
 they can be renewed with the same commands. The views of release 1.1 and 1.0
 are built from their tags, ``v1.1`` and ``v1.0``.
 
+Release 3.2: the H_SAT fix in metal
+-----------------------------------
+
+Release 3.2 is release 3.1 of each grade with one fix made on its spare cells in
+metal alone (specification, Release 3.2). What the top sees change:
+
+- ``STATUS`` bit 3, ``H_SAT``, is a sticky write-one-to-clear flag that the
+  solve engine sets when it saturates an entry of a tile's homography
+  (interface document, section Status flags). Software that read bit 3 as 0
+  in 3.1 sees it set only after such a tile.
+- The outline, the pins and every port are those of 3.1: each grade's ECO
+  abstract equals its 3.1 abstract pin for pin (``make eco-handoff-pins``).
+- Only the M1 to M4 and V1 to V3 masks change; every cell, the power mesh and
+  all layers from V4 to M9 are those of 3.1 (sign-off's frozen check, and the
+  ECO stage's layer report).
+- The timing views are rewritten from the ECO layouts. The fix adds loads on
+  about 40 nets of each layout, so port arcs move by a picosecond or two at
+  most; hold at FF and setup at SS are in the run record "Release 3.2: the
+  H_SAT fix in metal".
+
 Release 3.1: spare cells
 ------------------------
 

@@ -241,7 +241,10 @@ slope of the accuracy envelope (0.04 per metre per pixel at most), and below it
 neither the plane's offset nor the slope terms of g and s can saturate in a
 frame of up to 256 x 256 tiles with the envelope's poses, as the section
 Deriving the limit of Release 1.1: the slope limit shows. The homography
-entries have no such bound, and no unmarked tile of the sweeps saturates one.
+entries have no such bound. No unmarked tile of the sweeps saturates one, but
+an unmarked tile inside the envelope can, when the camera passes within the
+translation of its plane (design review row E5), and no slope limit prevents
+it. From release 3.2 ``STATUS.H_SAT`` reports such a tile.
 Without the mark, a plane fitted to fewer than 8 samples close to a line, a
 half-filled tile above about 12 per metre, or a steep tile far from the frame
 origin saturates intermediate sums, and its homography is deterministic but not
@@ -1624,6 +1627,35 @@ the clock and the flop's place in its chain as they are. Every functional
 flop of the fix is then on a chain, and shift sees the same chains as in the
 base. A fix that needed a flop outside the spares could not be made in metal
 alone.
+
+Spares used by a fix
+~~~~~~~~~~~~~~~~~~~~
+
+A metal fix rewires some spares, and the tie and open rules above no longer
+hold for those. The ECO stage therefore lists the spares that it used in
+``spares_used.txt`` in the ECO grade's folder (``build/rpu_eco2`` and
+``build/rpu_fast_eco2``). Each line gives the instance, its master and its
+use, which is the RTL register that a flop holds or ``logic`` for a gate, and
+a line that starts with ``#`` is a comment::
+
+    spare_u_cfg_status_0_NAND2xp5_1 NAND2xp5_ASAP7_75t_R logic
+    spare_u_cfg_status_0_SDFHx1_1   SDFHx1_ASAP7_75t_R   ack_both_q
+
+For a ``GRADE`` that ends in ``_eco2``, ``make check-spares`` reads that list
+together with the table and the routed database of the base grade. Every
+spare that is not listed is held to the rules above, and one that is wired
+anyway also fails as missing from the list. A listed spare must have the
+master of the table, must really be wired (an input off its tie net, an
+output on a net, or more loads on a flop's ``QN`` than in the base), and may
+leave no input open. Every spare flop, listed or not, must keep the base's
+nets and drivers on ``CLK``, ``SE`` and ``SI``, and its ``QN`` must still
+drive every load that it drove in the base. The chains then shift through the
+same flops in the same order as in 3.1. A tie cell must stay on its tie net,
+also when a fix takes a constant from it. ``make spares-report`` reads the
+same list and fails where the list and the DEF's wiring disagree. Without a
+list both behave as they do for the 3.1 grades. The list and the base can also
+be given by hand, as in ``make check-spares SPARES_USED=FILE
+SPARES_BASE_DB=build/rpu/6_final.odb``.
 
 What the spares cost
 ~~~~~~~~~~~~~~~~~~~~

@@ -309,3 +309,16 @@ SRAM has a typical view only, so every slack here is an estimate.
      - not judged
      - clean
      - 28,845 core; 9,621.9 and 9,643.4 cells; 68,615 and 69,418 placed
+   * - `Release 3.2: the H_SAT fix in metal <eco2.rst>`_, the ECO stage on
+       main's 3.1 layouts, sign-off of both ECO configurations and their own
+       checks
+     - ``fd79340``
+     - GDS, whole sign-off of ``rpu_eco2`` and ``rpu_fast_eco2`` with
+       ``--record``, own checks
+     - ``rpu_eco2`` 19.9, ``rpu_fast_eco2`` 22.4
+     - 0
+     - 6.4, 8.0
+     - not judged
+     - clean
+     - 28,845 core; 9,621.9 and 9,643.4 cells; 68,615 and 69,418 placed,
+       as 3.1
