@@ -46,3 +46,7 @@ export HOLD_REPAIR_OPTIONS
 SIM_THREADS ?= 4
 SIM_ACTIVITY = tools/sim_activity.sh
 export SIM_THREADS
+
+# the ECO stage's wiring checks (flow/eco_route.tcl, flow/eco_finish.tcl)
+ECO_HOOKS := tools/eco_hooks.tcl
+export ECO_HOOKS
