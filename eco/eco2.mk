@@ -114,7 +114,7 @@ $(BUILD_DIR)/spares.txt $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/%: $(ECO_BASE
 # The layout: the edits, the touched nets routed in a scratch design with all others
 # held, their routes spliced into the edited DEF, and the final views. The masks that
 # changed are reported against the base.
-ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl eco/route_splice.py
+ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl eco/route_splice.py $(ECO_HOOKS)
 $(eval $(call stage_key,6_final,$(ECO_DIR)/connections.tcl $(ECO_BASE_DIR)/6_final.odb $(ECO_ROUTE_SCRIPTS) $(BACKEND_COMMON),$(PNR_VERSION)))
 $(BUILD_DIR)/6_final.odb: private PNR_THREADS = $(ROUTE_THREADS)
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.key | $(BUILD_DIR)/spares.txt $(BUILD_DIR)/scan_chains.txt

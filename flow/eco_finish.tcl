@@ -3,6 +3,7 @@
 
 set ::clock_tree_built 1
 source flow/corners.tcl
+source $::env(ECO_HOOKS)
 foreach lef [concat $tech_lef $cell_lefs $macro_lefs] {
   read_lef $lef
 }
@@ -21,10 +22,10 @@ foreach net [$block getNets] {
   if {[string match spare_*_tie [$net getName]]} { $net setDoNotTouch 1 }
 }
 
-set opens [check_wiring -verbose]
+set opens [eco_wiring_faults]
 if {$opens != 0} { error "eco: $opens faults in the wiring" }
 check_antennas -report_file $build/reports/antenna_eco.rpt
-set markers [finish_route]
+set markers [eco_router_markers]
 puts "eco: $markers router markers left"
 
 write_db $build/6_final.odb

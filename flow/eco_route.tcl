@@ -6,6 +6,7 @@
 source flow/platform.tcl
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
+source $::env(ECO_HOOKS)
 foreach lef [concat $tech_lef $cell_lefs $macro_lefs] {
   read_lef $lef
 }
@@ -53,6 +54,6 @@ set eco_layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "M2
 set_routing_layers -signal $eco_layers -clock $eco_layers
 global_route -congestion_report_file $build/reports/congestion_eco.rpt
 detailed_route -output_drc $build/reports/drc_eco.rpt -verbose 1
-set faults [check_wiring -verbose]
+set faults [eco_wiring_faults]
 puts "eco route: $faults faults in the wiring"
 write_def $build/eco/routed_scratch.def
