@@ -359,6 +359,12 @@ module rpu_tb;
     end else begin
       assert (!$isunknown({depth_tready, pose_ready, tex_arvalid, tex_rready}))
       else fail("core control output unknown after reset");
+      // tex_rready is high whenever the core is out of reset (interface, Texel read master). The fourth edge after
+      // the pin rises is past the synchronizer's release whichever order the edge's processes run in.
+      if (core_high_run >= 4) begin
+        assert (tex_rready === 1'b1)
+        else fail("tex_rready low outside reset");
+      end
 
       if (ar_waiting) begin
         assert (tex_arvalid === 1'b1 && tex_araddr === ar_addr_seen &&
@@ -381,7 +387,8 @@ module rpu_tb;
       if (tex_rvalid && tex_rready && tex_rlast) begin
         outstanding--;
       end
-      assert (outstanding <= 32)
+      // at most 20 bursts outstanding (interface, Texel read master)
+      assert (outstanding <= 20)
       else fail($sformatf("%0d texel bursts outstanding", outstanding));
     end
 
