@@ -9,25 +9,15 @@ DESIGN_TOP := rpu
 GRADE ?= rpu
 GRADES := rpu rpu_fast
 
-# Release 3.2's metal-only fix has a grade of its own on each routed layout, with its
-# own folder and sign-off configuration. Its stages run with the base grade's settings.
-ECO_GRADES := rpu_eco2 rpu_fast_eco2
-ECO_BASE_rpu_eco2 := rpu
-ECO_BASE_rpu_fast_eco2 := rpu_fast
-ECO_GRADE := $(filter $(GRADE),$(ECO_GRADES))
 ifeq ($(origin BUILD_DIR),undefined)
 BUILD_DIR := build/$(GRADE)
 endif
 SIGNOFF_NAME := $(GRADE)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-ifneq ($(ECO_GRADE),)
-override GRADE := $(ECO_BASE_$(ECO_GRADE))
-ECO_BASE_DIR := build/$(GRADE)
-endif
 
 CORE_PERIOD_PS_rpu := 941
 CORE_PERIOD_PS_rpu_fast := 800
-CORE_PERIOD_PS := $(or $(CORE_PERIOD_PS_$(GRADE)),$(error unknown GRADE $(GRADE); the grades are $(GRADES) $(ECO_GRADES)))
+CORE_PERIOD_PS := $(or $(CORE_PERIOD_PS_$(GRADE)),$(error unknown GRADE $(GRADE); the grades are $(GRADES)))
 # The solve engine's pipe count; a trial goes to a folder of its own, as in
 # make floorplan PIPE_COUNT=3 BUILD_DIR=build/rpu_pipes3
 PIPE_COUNT ?= 2
@@ -37,15 +27,9 @@ SIGNOFF_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-# RTL sources in design.json's order, or the package first while it is missing. An ECO
-# grade takes the patched copy's (eco/eco2.mk).
+# RTL sources in design.json's order, or the package first while it is missing
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
-ifeq ($(ECO_GRADE),)
 RTL_FILES ?= $(or $(call design_files,design.json),rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-else
-RTL_FILES ?= $(ECO2_RTL_FILES)
--include build/eco2/files.mk
-endif
 
 export DESIGN_TOP GRADE CORE_PERIOD_PS BUILD_DIR SYNTH_PARAMETERS SYNTH_SDC RTL_FILES FLOW_HOME PDK_ROOT SYNTH_THREADS EQUIV_THREADS EQUIV_BUDGET_S
 
@@ -82,7 +66,6 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).key
 	$(PNR) -log $(LOGS)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-ifeq ($(ECO_GRADE),)
 $(eval $(call layout_stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,floorplan))
 $(eval $(call layout_stage,2_2_pins,$(BUILD_DIR)/2_1_floorplan.odb constraints/pins.tcl,pins))
 $(eval $(call layout_stage,2_3_pdn,$(BUILD_DIR)/2_2_pins.odb,pdn))
@@ -91,7 +74,6 @@ $(eval $(call layout_stage,3_1_global_place,$(BUILD_DIR)/2_4_scan_swap.odb,globa
 $(eval $(call layout_stage,3_2_spares,$(BUILD_DIR)/3_1_global_place.odb,spares))
 $(eval $(call layout_stage,3_3_scan_stitch,$(BUILD_DIR)/3_2_spares.odb,scan_stitch))
 $(eval $(call layout_stage,3_4_detail_place,$(BUILD_DIR)/3_3_scan_stitch.odb,detail_place))
-endif
 
 floorplan: $(BUILD_DIR)/2_4_scan_swap.odb
 place: $(BUILD_DIR)/3_4_detail_place.odb
@@ -378,28 +360,23 @@ clean:
 # the SRC_STRIDE bits that only the stride_bits root sets, a bench run outside sign-off
 -include scripts/stride.mk
 
-# release 3.2: the patched copy for STATUS.H_SAT and its bench
--include eco/eco2.mk
+# the locked bench with the H_SAT checks, on a copy, for the sign-off command's bench runs
+-include tb/h_sat.mk
 
 # make -k signoff: the sign-off command and the project's own checks of the final
 # layout and its hand-off views, each run even when another fails
 OWN_CHECKS := scan-shift scan-shift-cases xprop xprop-cases idle-ratio idle-ratio-case targets targets-case \
   handoff handoff-read handoff-read-case handoff-compare handoff-compare-case clock-trim-case \
   hold-classes hold-classes-case check-spares check-spares-case
-# An ECO grade runs no clock trim, so that stage's case stays with its base; it adds
-# the spare report and the comparison of its abstract with the base's.
-ifneq ($(ECO_GRADE),)
-OWN_CHECKS := $(filter-out clock-trim-case,$(OWN_CHECKS)) spares-report spares-report-case eco-handoff-pins
-endif
 own-checks: $(OWN_CHECKS)
 signoff-grade: signoff-command own-checks
 
-# Both speed grades, then their ECO grades, one after the other, since a whole
+# Both speed grades, one after the other, since a whole
 # sign-off run takes most of the memory. Each grade builds in its own folder, so that
 # folder is passed on too.
 signoff:
 	@status=0; \
-	for grade in $(GRADES) $(ECO_GRADES); do \
+	for grade in $(GRADES); do \
 	  env -u RTL_FILES $(MAKE) --no-print-directory GRADE=$$grade BUILD_DIR=build/$$grade signoff-grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff-pins handoff-pins-case || status=1; \

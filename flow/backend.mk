@@ -15,8 +15,6 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).key
 	@grep -E '^[a-z ,]+: (setup|hold) at ' $(LOGS)/$(1).log
 endef
 
-# An ECO grade's final layout comes from its ECO stage (eco/eco2.mk), not from these.
-ifeq ($(ECO_GRADE),)
 $(eval $(call backend_stage,4_1_cts,$(BUILD_DIR)/3_4_detail_place.odb,cts,$(CTS_OPTIONS) $(HOLD_REPAIR_OPTIONS)))
 $(eval $(call backend_stage,5_1_global_route,$(BUILD_DIR)/4_1_cts.odb,global_route,$(HOLD_REPAIR_OPTIONS)))
 $(eval $(call backend_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
@@ -24,7 +22,6 @@ $(eval $(call backend_stage,5_3_clock_trim,$(BUILD_DIR)/5_2_detail_route.odb,clo
 $(eval $(call backend_stage,5_4_port_hold,$(BUILD_DIR)/5_3_clock_trim.odb,port_hold))
 $(eval $(call backend_stage,5_5_vt_recover,$(BUILD_DIR)/5_4_port_hold.odb,vt_recover))
 $(eval $(call backend_stage,6_final,$(BUILD_DIR)/5_5_vt_recover.odb,finish))
-endif
 
 # The clock trim must stop when it leaves setup or hold under its floor: here a floor
 # of 1,000 ps, in a folder of its own.

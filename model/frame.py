@@ -161,8 +161,11 @@ class PosePort:
 
 # Solve
 
-def solve_frame(rows, config, pose):
-    """Homographies of every tile, by row, and the pose words each row used."""
+def solve_frame(rows, config, pose, saturated=None):
+    """Homographies of every tile, by row, and the pose words each row used.
+
+    saturated, when given, receives (tx, ty) of every tile with a saturated entry.
+    """
     if len(rows) != config["tiles_y"] or any(len(row) != config["tiles_x"] for row in rows):
         raise ValueError("depth does not match the grid registers")
     homographies = []
@@ -171,8 +174,13 @@ def solve_frame(rows, config, pose):
         words = pose.take(ty)
         used.append(words)
         row_values = solve.row_values(words, config["intrinsics"])
-        homographies.append([solve.solve_tile(moments(samples), tx, ty, row_values)
-                             for tx, samples in enumerate(row)])
+        homographies.append([])
+        for tx, samples in enumerate(row):
+            entries = []
+            homographies[-1].append(solve.solve_tile(moments(samples), tx, ty, row_values,
+                                                     saturated=entries))
+            if entries and saturated is not None:
+                saturated.append((tx, ty))
     return homographies, used
 
 
@@ -218,6 +226,8 @@ class FrameModel:
     FRAMES counts every frame whose last pixel is transferred, modulo 2^16. A frame that
     run() returns has had its last pixel transferred, even when a core reset enters at
     that very edge, and a frame cut short by a core reset never reaches run().
+    STATUS.H_SAT is set by a frame with a tile whose entries saturate, and stays set
+    until a write of 1 to bit 3 or a fabric reset.
     """
 
     def __init__(self, memory):
@@ -225,6 +235,7 @@ class FrameModel:
         self.registers = Registers()
         self.pose = PosePort()
         self.frames = 0
+        self.h_sat = False
 
     def run(self, frame):
         """Configuration, row poses, homographies and pixel stream of one frame."""
@@ -234,11 +245,22 @@ class FrameModel:
         if not config["enable"]:
             raise ValueError("CTRL.ENABLE is 0, so the frame never starts")
         self.pose.send(split_packets(frame["pose"]))
-        homographies, poses = solve_frame(split_rows(frame["depth"]), config, self.pose)
+        saturated = []
+        homographies, poses = solve_frame(split_rows(frame["depth"]), config, self.pose,
+                                          saturated)
         pixels = warp_frame(homographies, config, self.memory)
         self.frames = (self.frames + 1) & 0xFFFF
+        self.h_sat |= bool(saturated)
         return {"config": config, "poses": poses, "homographies": homographies,
-                "pose_error": self.pose.error, "frames": self.frames, "pixels": pixels}
+                "pose_error": self.pose.error, "frames": self.frames, "pixels": pixels,
+                "saturated_tiles": saturated, "h_sat": self.h_sat}
+
+    def write_status(self, data):
+        """A 1 clears POSE_ERR in bit 0 and H_SAT in bit 3; the model has no AXI_ERR."""
+        if data & 1:
+            self.pose.error = False
+        if data >> 3 & 1:
+            self.h_sat = False
 
     def core_reset(self):
         """Registers, status flags and FRAMES stay. Packets sent before the next frame's
@@ -250,6 +272,7 @@ class FrameModel:
         self.registers = Registers()
         self.pose.error = False
         self.frames = 0
+        self.h_sat = False
 
 
 def run_frames(frames, memory):

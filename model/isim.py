@@ -23,6 +23,8 @@ class Engine:
         self.pending = []
         self.checks = []
         self.held = {}
+        self.h_sat = []
+        self.empty_stage_saturations = 0
 
     def input_word(self, index, tile, row_inputs):
         if index < 12:
@@ -81,15 +83,15 @@ class Engine:
             suppress = ((pred == 1 and (self.flag[slot] or self.mark))
                         or (pred == 2 and self.flag[slot] != 1))
             value = mac(a, b, c, word["shift"][p], word["neg"][p], z, suppress)
-            issued.append({"at": t + LATENCY, "source": 4 + p, "value": value})
+            saturated = 0 if suppress else saturates(a, b, c, word["shift"][p], word["neg"][p], z)
+            issued.append({"at": t + LATENCY, "source": 4 + p, "value": value,
+                           "saturated": saturated})
             # The quotient reaches the pipe's fourth stage register four cycles on, and
             # the sum that may saturate is formed from the fifth a cycle later. A stage
             # register keeps the last operation that reached it.
             self.checks.append({"at": t + 4, "pipe": p, "field": "lim_en",
                                 "over": over_limit(a, b, word["shift"][p], z)})
-            self.checks.append({"at": t + 5, "pipe": p, "field": "sat_en",
-                                "over": 0 if suppress else saturates(a, b, c, word["shift"][p],
-                                                                     word["neg"][p], z)})
+            self.checks.append({"at": t + 5, "pipe": p, "field": "sat_en", "over": saturated})
         if word["rcp_en"][0]:
             x = operand(word["rcp_src"][0])
             value, z, flag = recip(x)
@@ -120,7 +122,13 @@ class Engine:
             item = bypass[word["out_src"][0]]
             if item is None:
                 raise RuntimeError(f"cycle {t}: capture finds no result")
-            captured = (word["out_stage"][0], word["out_idx"][0], item["value"])
+            # A capture from a pipe reports that pipe's saturation, as STATUS.H_SAT does.
+            captured = (word["out_stage"][0], word["out_idx"][0], item["value"],
+                        item.get("saturated", 0))
+        elif word["out_en"][0]:
+            # An empty stage's capture is suppressed, and so is its saturation.
+            item = bypass[word["out_src"][0]]
+            self.empty_stage_saturations += bool(item and item.get("saturated", 0))
 
         # the mark takes the checks of this cycle and is seen from the next
         for c in self.checks:
@@ -146,8 +154,9 @@ class Engine:
 def run_rows(engine, rows, bubbles=None):
     """Runs rows of tiles: each row is (row_inputs, [tile inputs, ...]).
 
-    Returns the captured homography of every tile in order. bubbles(iteration) may
-    return True to leave stage 0 empty in that iteration, as when the FIFO runs dry.
+    Returns the captured homography of every tile in order, and appends to engine.h_sat
+    whether a capture of the tile saturated. bubbles(iteration) may return True to leave
+    stage 0 empty in that iteration, as when the FIFO runs dry.
     """
     idle = ucode.Word()
     results = []
@@ -160,7 +169,7 @@ def run_rows(engine, rows, bubbles=None):
         while True:
             entering = None
             if queue and not (bubbles and bubbles(iteration)):
-                entering = {"inputs": queue.pop(0), "h": [None] * 8}
+                entering = {"inputs": queue.pop(0), "h": [None] * 8, "saturated": 0}
             iteration += 1
             stage_tiles = [entering] + stage_tiles[:-1]
             if not any(stage_tiles):
@@ -172,10 +181,12 @@ def run_rows(engine, rows, bubbles=None):
             for address in range(engine.ii):
                 captured = engine.step(engine.loop[address], False, lambda stage: current[stage])
                 if captured:
-                    stage, index, value = captured
+                    stage, index, value, saturated = captured
                     current[stage]["h"][index] = value
+                    current[stage]["saturated"] |= saturated
             if stage_tiles[-1] is not None:
                 results.append(stage_tiles[-1]["h"])
+                engine.h_sat.append(bool(stage_tiles[-1]["saturated"]))
         for _ in range(LATENCY + 1):
             engine.step(idle, False, lambda stage: None)
     return results

@@ -147,8 +147,12 @@ class Program:
         self.outputs[index] = name
         self.by_name[name].out = index
 
-    def evaluate(self, values, stats=None, marks=None):
-        """Values of every operation; marks, when given, receives the tile's mark."""
+    def evaluate(self, values, stats=None, marks=None, saturated=None):
+        """Values of every operation; marks, when given, receives the tile's mark.
+
+        saturated, when given, receives the index of every output whose own multiply-add
+        saturates, the narrowing that the engine reports in STATUS.H_SAT.
+        """
         env = dict(values)
         slots = {}
         mark = 0
@@ -172,6 +176,9 @@ class Program:
             result = mac(a, b, c, op.shift, op.neg, z, suppress)
             if op.watch and not suppress:
                 mark |= saturates(a, b, c, op.shift, op.neg, z)
+            if saturated is not None and op.out is not None and not suppress:
+                if saturates(a, b, c, op.shift, op.neg, z):
+                    saturated.append(op.out)
             if stats is not None:
                 record = stats.setdefault(op.name, {"peak": 0, "clamp": 0, "saturate": 0})
                 exact = c + (-1 if op.neg else 1) * (a * b) / 2 ** max(0, op.shift - z)

@@ -185,7 +185,10 @@ def tile_values(moments, tx, ty, row):
     return values
 
 
-def solve_tile(moments, tx, ty, row, stats=None, marks=None):
-    """The eight homography words of a tile, as signed integers."""
-    env = TILE.evaluate(tile_values(moments, tx, ty, row), stats, marks)
+def solve_tile(moments, tx, ty, row, stats=None, marks=None, saturated=None):
+    """The eight homography words of a tile, as signed integers.
+
+    saturated, when given, receives the indices of the entries that saturate.
+    """
+    env = TILE.evaluate(tile_values(moments, tx, ty, row), stats, marks, saturated)
     return [env[TILE.outputs[index]] for index in range(8)]

@@ -138,7 +138,7 @@ module rpu
   texel_req_t  tex_req;
   texel_quad_t tex_rsp;
 
-  logic        pose_err, axi_err, frame_done;
+  logic        pose_err, axi_err, h_sat, frame_done;
   logic        busy;
 
   // root clock gates
@@ -221,6 +221,7 @@ module rpu
     .frame_enable(frame_enable),
     .pose_err(pose_err),
     .axi_err(axi_err),
+    .h_sat(h_sat),
     .frame_done(frame_done),
     .busy(busy)
   );
@@ -277,6 +278,7 @@ module rpu
     .th_ready(th_ready),
     .th(th),
     .pose_err(pose_err),
+    .h_sat(h_sat),
     .pose_wake(pose_wake),
     .pose_busy(pose_busy),
     .active(solve_active)

@@ -34,6 +34,7 @@ module rpu_config
   output logic        frame_enable,
   input  logic        pose_err,
   input  logic        axi_err,
+  input  logic        h_sat,
   input  logic        frame_done,
   input  logic        busy
 );
@@ -71,7 +72,7 @@ module rpu_config
   logic hold;
   logic write_commit;
   logic busy_seen;
-  logic pose_err_event, axi_err_event, frame_done_event;
+  logic pose_err_event, axi_err_event, h_sat_event, frame_done_event;
 
   // data phase
   logic        data_valid_q;
@@ -140,7 +141,7 @@ module rpu_config
 
   // registers
   logic enable_q;
-  logic pose_err_q, axi_err_q;
+  logic pose_err_q, axi_err_q, h_sat_q;
   logic [15:0] frames_q;
   frame_cfg_t cfg_q;
   logic [31:0] read_value;
@@ -181,10 +182,12 @@ module rpu_config
     if (hrst) begin
       pose_err_q <= 1'b0;
       axi_err_q <= 1'b0;
+      h_sat_q <= 1'b0;
       frames_q <= '0;
     end else begin
       pose_err_q <= (pose_err_q && !(clear_status && hwdata[0])) || pose_err_event;
       axi_err_q <= (axi_err_q && !(clear_status && hwdata[1])) || axi_err_event;
+      h_sat_q <= (h_sat_q && !(clear_status && hwdata[3])) || h_sat_event;
       if (frame_done_event) frames_q <= frames_q + 16'd1;
     end
   end
@@ -194,7 +197,7 @@ module rpu_config
     case (index)
       REG_ID: read_value = ID_VALUE;
       REG_CTRL: read_value = {31'd0, enable_q};
-      REG_STATUS: read_value = {29'd0, busy_seen, axi_err_q, pose_err_q};
+      REG_STATUS: read_value = {28'd0, h_sat_q, busy_seen, axi_err_q, pose_err_q};
       REG_GRID: read_value = {8'd0, cfg_q.warp.tiles_y_m1, 8'd0, cfg_q.warp.tiles_x_m1};
       REG_SEAM: read_value = {29'd0, cfg_q.warp.seam};
       REG_FX: read_value = {8'd0, cfg_q.fx};
@@ -241,6 +244,7 @@ module rpu_config
     .fabric_rst_seen(fabric_rst_seen),
     .pose_err(pose_err),
     .axi_err(axi_err),
+    .h_sat(h_sat),
     .frame_done(frame_done),
     .frame_start(snap_req),
     .busy(busy),
@@ -251,6 +255,7 @@ module rpu_config
     .enable(enable_q),
     .pose_err_event(pose_err_event),
     .axi_err_event(axi_err_event),
+    .h_sat_event(h_sat_event),
     .frame_done_event(frame_done_event),
     .busy_seen(busy_seen)
   );

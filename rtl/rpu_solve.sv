@@ -3,7 +3,8 @@
 // reciprocal unit around a 32-entry register file, with two tiles or more in
 // flight, and a row setup program forms the pose terms before each tile row.
 // A tile whose slope reaches the limit, or whose slope numerators saturate, is
-// marked, and its slope terms are skipped as for a singular tile.
+// marked, and its slope terms are skipped as for a singular tile. A homography
+// entry that saturates as it is captured raises h_sat for STATUS.H_SAT.
 module rpu_solve
   import rpu_pkg::*;
   import rpu_solve_ucode_pkg::*;
@@ -36,6 +37,7 @@ module rpu_solve
   output tile_h_t     th,
 
   output logic        pose_err,
+  output logic        h_sat,
   output logic        pose_wake,
   output logic        pose_busy,
   output logic        active
@@ -171,6 +173,22 @@ module rpu_solve
       mark_q <= (mark_q & ~word.lim_clr) | (|(word.lim_en & over_limit))
               | (|(word.sat_en & saturated));
     end
+  end
+
+  // Homography saturation
+  // These registers run on the free-running clock, as the spare flops that
+  // take them do. While the engine's gate is shut its registers hold, so they
+  // see the same values then. A pipe's overflow is registered beside its
+  // result, and a capture from that pipe passes it on. The reciprocal (source
+  // 3) never saturates. h_sat needs no reset: the reset clears the word.
+  logic [2:0] result_saturated_q;
+  logic [3:0] source_saturated;
+
+  assign source_saturated = {1'b0, result_saturated_q};
+
+  always_ff @(posedge free_clk) begin
+    result_saturated_q <= saturated;
+    h_sat <= word.out_en && stage_valid[word.out_stage] && source_saturated[word.out_src[1:0]];
   end
 
   // Reciprocal

@@ -1,16 +1,18 @@
 // Status events and levels between core_clk and hclk. Each event channel is
 // a four-phase handshake that carries one pending event at a time, so events
-// that come close together merge into one flag update. Frames use the same
-// channel with a count of frames not yet sent, and that channel is reset by
-// the fabric reset alone, so a core reset never loses or repeats a frame. The
-// busy level goes to hclk through a synchronizer, and the live ENABLE bit
-// comes back as frame_enable.
+// that come close together merge into one flag update. The flag channels are
+// POSE_ERR, AXI_ERR and H_SAT. Frames use the same kind of channel with a
+// count of frames not yet sent, and that channel is reset by the fabric reset
+// alone, so a core reset never loses or repeats a frame. The busy level goes
+// to hclk through a synchronizer, and the live ENABLE bit comes back as
+// frame_enable.
 module rpu_status_cdc (
   input  logic clk,
   input  logic rst,
   input  logic fabric_rst_seen,
   input  logic pose_err,
   input  logic axi_err,
+  input  logic h_sat,
   input  logic frame_done,
   input  logic frame_start,
   input  logic busy,
@@ -22,12 +24,14 @@ module rpu_status_cdc (
   input  logic enable,
   output logic pose_err_event,
   output logic axi_err_event,
+  output logic h_sat_event,
   output logic frame_done_event,
   output logic busy_seen
 );
 
-  localparam int EVENTS = 3;
+  localparam int EVENTS = 4;
   localparam int FRAME = 2;
+  localparam int H_SAT = 3;
 
   logic [EVENTS-1:0] request_q, ack_q;
   logic [EVENTS-1:0] request_seen, ack_seen;
@@ -38,11 +42,12 @@ module rpu_status_cdc (
   // its pulse for more than one cycle. Frames are counted rather than merged.
   logic [EVENTS-1:0] event_in, event_last_q, raised, waiting, start;
   logic [1:0] flag_pending_q;
+  logic h_sat_pending_q;
   logic [2:0] frames_unsent_q;
 
-  assign event_in = {frame_done, axi_err, pose_err};
+  assign event_in = {h_sat, frame_done, axi_err, pose_err};
   assign raised = event_in & ~event_last_q;
-  assign waiting = {frames_unsent_q != 3'd0, flag_pending_q};
+  assign waiting = {h_sat_pending_q, frames_unsent_q != 3'd0, flag_pending_q};
   assign start = waiting & ~request_q & ~ack_seen;
 
   for (genvar e = 0; e < EVENTS; e++) begin : g_core
@@ -58,10 +63,17 @@ module rpu_status_cdc (
       event_last_q[1:0] <= '0;
       flag_pending_q <= '0;
       request_q[1:0] <= '0;
+      event_last_q[H_SAT] <= 1'b0;
+      h_sat_pending_q <= 1'b0;
+      request_q[H_SAT] <= 1'b0;
     end else begin
       event_last_q[1:0] <= event_in[1:0];
       flag_pending_q <= (flag_pending_q & ~start[1:0]) | raised[1:0];
       request_q[1:0] <= (request_q[1:0] | start[1:0]) & ~(request_q[1:0] & ack_seen[1:0]);
+      event_last_q[H_SAT] <= event_in[H_SAT];
+      h_sat_pending_q <= (h_sat_pending_q & ~start[H_SAT]) | raised[H_SAT];
+      request_q[H_SAT] <= (request_q[H_SAT] | start[H_SAT])
+                        & ~(request_q[H_SAT] & ack_seen[H_SAT]);
     end
 
     // The frame channel runs through a core reset. The pixel port reports the
@@ -129,9 +141,11 @@ module rpu_status_cdc (
 
   assign event_out[1:0] = quiet ? '0 : request_seen[1:0] & ~ack_q[1:0];
   assign event_out[FRAME] = !hrst && request_seen[FRAME] && !ack_q[FRAME];
+  assign event_out[H_SAT] = !quiet && request_seen[H_SAT] && !ack_q[H_SAT];
   assign pose_err_event = event_out[0];
   assign axi_err_event = event_out[1];
   assign frame_done_event = event_out[FRAME];
+  assign h_sat_event = event_out[H_SAT];
 
   rpu_sync_bit u_sync_busy (
     .clk(hclk),

@@ -1,5 +1,7 @@
 include = ["signoff/rpu.limits.toml", "signoff/rpu_common.toml"]
-design = "design.json"
+# The bench runs read the locked bench and cases with the H_SAT checks, on a copy
+# that make builds (tb/h_sat.mk); the RTL is the project's.
+design = "build/bench/design.json"
 
 # the 1.0625 GHz grade, at the specification's core_clk period
 

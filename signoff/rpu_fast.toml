@@ -1,5 +1,7 @@
 include = ["signoff/rpu.limits.toml", "signoff/rpu_common.toml"]
-design = "design.json"
+# The bench runs read the locked bench and cases with the H_SAT checks, on a copy
+# that make builds (tb/h_sat.mk); the RTL is the project's.
+design = "build/bench/design.json"
 
 # The 1.25 GHz speed grade: the same RTL, outline and pins as rpu, its own layout,
 # and core_clk at 800 ps (Release 3.0: the 1.25 GHz speed grade)

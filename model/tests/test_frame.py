@@ -4,9 +4,11 @@ import contextlib
 import os
 import random
 import re
+import shutil
+import tempfile
 import unittest
 
-from model import cases, frame, oplist, solve, warp
+from model import cases, frame, oplist, reference, solve, warp
 from model.frame import FrameModel, TexelMemory
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -345,7 +347,8 @@ class CaseFileTest(unittest.TestCase):
 
     A source point may be off by 1/16 of the tile's own scale, so a tile that the warp
     spreads over four times its size may be off by a quarter texel. Tiles beyond the
-    working depth range, and their neighbours, are only checked bit for bit. Every pixel
+    working depth range, tiles whose homography saturates anywhere in its entries'
+    sums, and the neighbours of both, are only checked bit for bit. Every pixel
     is sampled again, in floating point, at the model's source point. A tile that the
     slope limit marks is mapped through its flat plane and left out of the count of
     points that round to the same 1/32 texel, because that plane's rounding is not the
@@ -358,10 +361,13 @@ class CaseFileTest(unittest.TestCase):
         self.assertEqual(len(meta), 3 + meta[2])
         memory = TexelMemory(meta[1], read_hex(os.path.join(directory, "texels.hex")), meta[3:])
         model = FrameModel(memory)
+        saturated = read_hex(os.path.join(directory, "h_sat.hex"))
+        self.assertEqual(len(saturated), meta[0])
         for k in range(meta[0]):
             frame_input = load_frame(directory, k)
             result = model.run(frame_input)
             config = result["config"]
+            self.assertEqual(len(result["saturated_tiles"]), saturated[k], f"{name} frame {k}")
             expected = read_hex(os.path.join(directory, f"pixels_f{k}.hex"))
             self.assertEqual(len(expected), 64 * config["tiles_x"] * config["tiles_y"])
             self.assertEqual(sum(p >> 33 for p in expected), 1)
@@ -372,6 +378,9 @@ class CaseFileTest(unittest.TestCase):
             marked = {(tx, ty) for ty, row in enumerate(cases.frame_kinds(frame_input, result))
                       for tx, (kind, _) in enumerate(row) if kind == "marked"}
             points, extreme = float_points(directory, k, result["poses"], marked)
+            saturated_tiles = set(result["saturated_tiles"]) | {
+                (tx, ty) for ty, row in enumerate(result["homographies"])
+                for tx in range(len(row)) if cases.clipped_inside(frame_input, result, tx, ty)}
             same_point = 0
             counted = 0
             index = 0
@@ -387,18 +396,20 @@ class CaseFileTest(unittest.TestCase):
                             xb, yb = warp.source_point(tile, c, r)
                             x, y = points[index]
                             worst = max(worst, abs(xb / 32 - x), abs(yb / 32 - y))
-                            if (tx, ty) not in marked:
+                            if (tx, ty) not in marked | saturated_tiles:
                                 same_point += (round(x * 32), round(y * 32)) == (xb, yb)
                                 counted += 1
                             pixel = float_pixel((xb / 32, yb / 32), config, memory.words,
                                                 memory.base, memory.error_rows)
                             self.assertEqual(pixel, result["pixels"][index][2])
                             index += 1
-                    if not extreme & {(tx + i, ty) for i in (-1, 0, 1)}:
+                    if not (extreme | saturated_tiles) & {(tx + i, ty) for i in (-1, 0, 1)}:
                         self.assertLess(worst, max(1.0, scale) / 16,
                                         f"{name} frame {k} tile ({tx}, {ty})")
-            # Most points round to the same 1/32 texel; the rest are one step off.
-            self.assertGreater(same_point, counted // 3, f"{name} frame {k}")
+            # Most points round to the same 1/32 texel; the rest are one step off. A
+            # frame whose tiles all saturate has no such points.
+            if counted:
+                self.assertGreater(same_point, counted // 3, f"{name} frame {k}")
 
     def test_basic(self):
         self.check_case("basic")
@@ -472,6 +483,92 @@ class CaseFileTest(unittest.TestCase):
 
     def test_frames(self):
         self.check_case("frames/basic")
+
+    def test_h_sat(self):
+        self.check_case("h_sat")
+
+
+class HomographySaturationTest(unittest.TestCase):
+    """STATUS.H_SAT in the frame model: which tiles set it, and what clears it."""
+
+    def setUp(self):
+        directory = os.path.join(CASES, "h_sat")
+        meta = read_hex(os.path.join(directory, "meta.hex"))
+        self.memory = TexelMemory(meta[1], read_hex(os.path.join(directory, "texels.hex")))
+        self.frames = [load_frame(directory, k) for k in range(meta[0])]
+
+    def test_review_tile_saturates_its_entries(self):
+        record = frame.moments(cases.plane_tile(4.0, cases.E5_SLOPES))
+        words = [w for _, _, w in cases.packet((0, 0, 0), cases.E5_TRANSLATION, True)]
+        centre = [round(c * 256) for c in cases.E5_CENTRE]
+        row = solve.row_values(words, [frame.RESET[frame.FX], frame.RESET[frame.FY]] + centre)
+        entries = []
+        solve.solve_tile(record, 0, 0, row, saturated=entries)
+        self.assertEqual(sorted(entries), [0, 2, 4, 5])
+        flat = solve.row_values([w for _, _, w in cases.packet((0, 0, 0), (0, 0, 0), True)],
+                                [frame.RESET[frame.FX], frame.RESET[frame.FY]] + centre)
+        entries = []
+        solve.solve_tile(record, 0, 0, flat, saturated=entries)
+        self.assertEqual(entries, [])
+
+    def test_interface_example(self):
+        """The example of the interface document (section Status flags), as written: the
+        engine clips h0, h2, h4 and h5 in their last multiply-adds, though the exact
+        homography leaves the 24-bit range in all eight entries. The bench sends that
+        pose as frame 2 of case h_sat."""
+        self.assertEqual(cases.E5_SLOPES, (-0.0399, -0.0399))
+        self.assertEqual(cases.E5_TRANSLATION, (-0.00467, -0.00467, -0.00535))
+        self.assertEqual(cases.E5_CENTRE, (1024.0, 1024.0))
+        identity = [1 << 30, 0, 0, 0, 1 << 30, 0, 0, 0, 1 << 30]
+        translation = [round(v * 2 ** 24) & 0xFFFFFFFF for v in (-0.00467, -0.00467, -0.00535)]
+        self.assertEqual([data for _, _, data in cases.packet((0, 0, 0), cases.E5_TRANSLATION,
+                                                              True)], identity + translation)
+        self.assertEqual(len(self.frames[2]["pose"]), 12)
+        self.assertEqual([data for _, _, data in self.frames[2]["pose"]], identity + translation)
+
+        intrinsics = [1500 * 256, 1500 * 256, 1024 * 256, 1024 * 256]
+        row = solve.row_values(identity + translation, intrinsics)
+        widths = [solve.TILE.frac(f"h{index}").const for index in range(8)]
+        for slope, clipped in ((-0.0399, [0, 2, 4, 5]), (0.0399, [])):
+            record = frame.moments(cases.plane_tile(4.0, (slope, slope)))
+            entries = []
+            solve.solve_tile(record, 0, 0, row, saturated=entries)
+            self.assertEqual(sorted(entries), clipped, f"slopes {slope}")
+        record = frame.moments(cases.plane_tile(4.0, (-0.0399, -0.0399)))
+        exact = reference.homography(record, 0, 0, identity + translation, intrinsics)
+        outside = [index for index in range(8)
+                   if abs(exact[index // 3][index % 3]) * 2 ** widths[index] >= 2 ** 23]
+        self.assertEqual(outside, list(range(8)))
+
+    def test_flag_is_sticky_until_cleared(self):
+        model = FrameModel(self.memory)
+        seen = []
+        for f in self.frames:
+            result = model.run(f)
+            seen.append((len(result["saturated_tiles"]), result["h_sat"]))
+        self.assertEqual(seen, [(2, True), (0, True), (1, True), (0, True), (1, True)])
+        model.write_status(0x7)
+        self.assertTrue(model.h_sat)
+        model.write_status(0x8)
+        self.assertFalse(model.h_sat)
+        self.assertFalse(model.run(self.frames[1])["h_sat"])
+
+    def test_case_check_sees_a_wrong_count(self):
+        with tempfile.TemporaryDirectory() as folder:
+            copy = os.path.join(folder, "h_sat")
+            shutil.copytree(os.path.join(CASES, "h_sat"), copy)
+            with open(os.path.join(copy, "h_sat.hex"), "w") as handle:
+                handle.write("00000005\n00000002\n00000000\n00000000\n00000000\n00000001\n")
+            with self.assertRaisesRegex(AssertionError, "h_sat frame 2"):
+                CaseFileTest("test_h_sat").check_case(copy)
+
+    def test_resets(self):
+        model = FrameModel(self.memory)
+        model.run(self.frames[2])
+        model.core_reset()
+        self.assertTrue(model.h_sat)
+        model.fabric_reset()
+        self.assertFalse(model.h_sat)
 
 
 def written_values(root, address, skip=None):
