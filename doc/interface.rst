@@ -148,17 +148,18 @@ image, and a source must send the number of tiles that they state.
 
 A beat with ``depth_tuser`` is accepted only when ``CTRL.ENABLE`` is 1 and the
 previous frame's configuration snapshot has been taken by the solve engine.
-Until then ``depth_tready`` stays low on that beat. After a core reset every
-beat is accepted and dropped until one with ``depth_tuser`` arrives.
+If the port is open when that beat comes, it takes it and at most one more
+beat and holds them until the frame may start. Otherwise ``depth_tready``
+stays low on it. After a core reset every beat is accepted and dropped until
+one with ``depth_tuser`` arrives.
 
 At a frame start ``depth_tready`` can be low for three reasons. The first beat
-waits for ``ENABLE`` and the previous snapshot as above, and the port may take
-one more beat before it falls. While the frame's own snapshot is being taken,
-the accumulator does not know the frame's grid yet and can't tell whether a
-tile ends the frame, so it closes the port at the end of every tile until the
-snapshot is complete. Because ``depth_tready`` comes from a register, it falls
-once a tile's 15th beat has been accepted, unless the 16th follows in the next
-cycle.
+waits for ``ENABLE`` and the previous snapshot as above. While the frame's own
+snapshot is being taken, the accumulator does not know the frame's grid yet and
+can't tell whether a tile ends the frame, so it closes the port at the end of
+every tile until the snapshot is complete. Because ``depth_tready`` comes from
+a register, it falls once a tile's 15th beat has been accepted, unless the
+16th follows in the next cycle.
 The snapshot is complete at most 32 core cycles after the first beat is
 accepted: the request takes up to 3 ``hclk`` cycles to arrive, the
 acknowledge up to 2 more and then 3 core cycles to return, and the loaded
@@ -251,8 +252,9 @@ are ignored, and BUSY transfers are treated as IDLE.
      - 0 ``POSE_ERR`` W1C, 1 ``AXI_ERR`` W1C, 2 ``BUSY`` RO, 3 ``H_SAT``
        W1C
      - 0
-     - sticky flags (section Status flags); a frame or texel read in
-       progress
+     - sticky flags (section Status flags). ``BUSY`` is 1 while a frame or
+       texel read is in progress, and it may also read 1 while depth beats or
+       pose words are dropped after a core reset.
    * - 0x00C
      - ``GRID``
      - 7:0 ``TILES_X_M1``, 23:16 ``TILES_Y_M1``
@@ -262,17 +264,18 @@ are ignored, and BUSY transfers are treated as IDLE.
      - ``SEAM``
      - 2:0 ``WIDTH``
      - 2
-     - seam band in pixels; a write above 4 stores 4
+     - seam band in pixels. ``WIDTH`` is bits 2:0 of the write, and 5 to 7
+       store 4.
    * - 0x014
      - ``FX``
      - 23:0
      - 0x05DC00
-     - focal length in x, pixels times 256 (1,500)
+     - focal length in x, pixels times 256 (1,500), below 0x800000
    * - 0x018
      - ``FY``
      - 23:0
      - 0x05DC00
-     - focal length in y
+     - focal length in y, below 0x800000
    * - 0x01C
      - ``CX``
      - 23:0 signed
@@ -335,8 +338,8 @@ after the frame. The events of all its tiles have then reached the flag.
    * - Flag
      - Set when
    * - ``POSE_ERR``
-     - a pose packet is dropped, or a row reuses the row before's pose
-       (specification, section Pose port)
+     - a pose packet is dropped at a frame's row 0, or a row reuses the row
+       before's pose (specification, section Pose port)
    * - ``AXI_ERR``
      - a texel beat returns SLVERR or DECERR
    * - ``H_SAT``
@@ -382,7 +385,11 @@ in the snapshot; earlier writes always are. Reads are not stalled. A write to
 ``CTRL.ENABLE`` reaches the core 2 to 3 core cycles after the write completes,
 so a frame's first depth beat accepted within that window still starts the
 frame. If a fabric reset abandons the snapshot of a frame, the frame uses the
-previous frame's snapshot.
+previous frame's snapshot. If that snapshot's grid differs from the one the
+source sends, the frame's pixels are undefined, and so are what becomes of any
+beats beyond that grid and how far ``FRAMES`` advances for them. Frames are
+correct again from the next one whose first depth beat is accepted after
+``ENABLE`` is written.
 
 Resets
 ------
@@ -405,7 +412,10 @@ domains and every handshake between them.
        ``depth_tuser`` and the pose input realigns as the specification says. A
        snapshot handshake in progress is abandoned on both sides. Registers and
        flags keep their values. A flag event still crossing may be lost, and
-       the reset sets no flag.
+       the reset itself sets no flag. The pose source is not reset with the
+       core and finishes a packet that the reset cut. That rest is dropped.
+       It sets ``POSE_ERR`` if its first word comes after the next frame has
+       started, and nothing otherwise (specification, section Pose port).
    * - ``hresetn`` alone
      - Returns the registers to their reset values, which clears ``ENABLE``
        and every flag, so the core finishes its frame and waits. A snapshot

@@ -103,7 +103,7 @@ range of an ``n``-bit signed integer. ``rne(x, 0) = x``.
      - 32 signed
      - ``w / 2^24`` metres
    * - Focal length ``fx``, ``fy`` (register)
-     - 24 unsigned
+     - 24 unsigned, below 0x800000
      - ``f / 2^8`` pixels
    * - Principal point ``cx``, ``cy`` (register)
      - 24 signed
@@ -231,10 +231,11 @@ the reciprocal of zero and a predicate on a guard reciprocal of the
 determinant, bit-exact, with no path of their own.
 
 A third case takes the same flat plane: a tile whose fitted slope reaches the
-slope limit is marked. Each slope is one multiply-add, and the pipe checks its
-quotient before rounding. The tile is marked when either quotient lies outside
-``[-49152, 49152)`` LSB of ``m``, which is ``2^-20`` per metre per pixel, so
-the limit is 3/64 per metre per pixel. A marked tile skips every slope term,
+slope limit is marked. Each slope is one multiply-add ``rne(a b, k')``, and the
+pipe checks the quotient ``a b / 2^k'`` rounded down, not the rounded slope.
+The tile is marked when either quotient lies outside ``[-49152, 49152)`` LSB
+of ``m``, which is ``2^-20`` per metre per pixel, so the limit is 3/64 per
+metre per pixel. A marked tile skips every slope term,
 exactly as a singular tile does, and maps within 0.036 texel of a
 double-precision evaluation of that flat plane. The limit lies above every
 slope of the accuracy envelope (0.04 per metre per pixel at most), and below it
@@ -273,8 +274,8 @@ where ``s`` is +1 or -1, ``k' = max(0, k - e)`` for the static shift ``k``
 the reciprocal results, and ``e = 0`` otherwise. A predicate can suppress the
 product, so that ``r = c``.
 
-In cycle ``t + 4`` the pipe also checks the quotient of its product, before
-rounding, against the slope limit. The engine's tile mark takes these checks
+In cycle ``t + 4`` the pipe also checks the quotient ``a b / 2^k'``, rounded
+down, against the slope limit. The engine's tile mark takes these checks
 where the microcode asks, and while the mark is set a predicate of 1
 suppresses the product too. The mark is reset with the engine, and the
 schedule clears it at a tile's first check. No other tile's predicated
@@ -440,9 +441,17 @@ the next row's packet, and the last row reuse its predecessor's, with
 ``POSE_ERR`` set. An extra packet is dropped at the next row 0.
 
 After a core reset the accumulator drops depth until ``depth_tuser``. While it
-does, pose packets are accepted and dropped. Once ``depth_tuser`` has been
-accepted, the rule for row 0 applies. A frame after a reset therefore never
-takes a pose packet that was sent before its first depth beat.
+does, pose packets are accepted and dropped, and set no flag. Once
+``depth_tuser`` has been accepted, the rule for row 0 applies. A frame after a
+reset therefore never takes a pose packet that was sent before its first depth
+beat.
+
+The pose source is not reset with the core, so it finishes a packet that a
+core reset cut, and the rest can come before or after the next frame's first
+depth beat. If its first word comes while depth is still dropped, the whole
+rest is dropped in the same way. If it comes once ``depth_tuser`` has been
+accepted, the rest is held as a packet without ``pose_user``, and row 0 drops
+it and sets ``POSE_ERR``.
 
 The port's pin registers (``ready_q``, ``pin_valid_q``, ``valid_q`` and the
 word behind ``u_cg_pin``) run on ``core_clk`` itself, not on the engine's gated

@@ -34,8 +34,8 @@ The rule
 The slopes ``m0`` and ``m1`` are each one multiply-add, ``qb x ydet`` and
 ``qg x ydet`` shifted right, with 8 fraction bits in the sample unit ``d``
 (``2^-12`` per metre), so one LSB is ``2^-20`` per metre per pixel. The pipe
-checks the quotient of these two products before rounding, as its fourth
-stage register holds it (26 bits, with the flag for a quotient that does not
+checks the quotient of these two products rounded down, as its fourth stage
+register holds it (26 bits, with the flag for a quotient that does not
 fit). A tile is marked when either quotient lies outside
 ``[-49152, 49152)`` or does not fit 26 bits. 49,152 LSB is 3/64 =
 0.046875 per metre per pixel. The test is on the quotient, not on the rounded
