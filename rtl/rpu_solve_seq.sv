@@ -134,7 +134,7 @@ module rpu_solve_seq
   assign packet_use = pose_ready && room && packet_valid && (packet_user == row_first);
   assign packet_drop = pose_ready && packet_valid && row_first && !packet_user;
   assign pose_reuse = pose_ready && room && !row_first
-                   && ((packet_valid && packet_user) || pose_wait_q == 16'hffff);
+                   && (packet_valid ? packet_user : pose_wait_q == 16'hffff);
   assign setup_go = packet_use || pose_reuse;
   assign setup_end = state_q == SETUP && 32'(position_q) == SETUP_LEN - 1;
 
