@@ -134,7 +134,9 @@ module rpu_axi_read #(
     rerr_q  <= tex_rresp[1];
   end
 
-  assign tex_rready  = rready_q;
+  // The core reset takes tex_rready low from the edge where it asserts,
+  // because rready_q clears only one edge later.
+  assign tex_rready  = rready_q & ~rst;
   assign beat_valid  = rvalid_q;
   assign beat_second = second_q;
   assign beat_data   = rerr_q ? '0 : rdata_q;

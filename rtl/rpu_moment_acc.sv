@@ -87,7 +87,9 @@ module rpu_moment_acc
   // depth_tvalid never reaches the root gate's enable.
   logic valid_q;
 
-  assign depth_tready = ready_q && clk_enable;
+  // The core reset closes the port from the edge where it asserts, because
+  // ready_q clears only one edge later.
+  assign depth_tready = ready_q && clk_enable && !rst;
   assign depth_wake = valid_q;
 
   always_ff @(posedge free_clk) begin

@@ -42,7 +42,9 @@ module rpu_pose_port (
   // the gate is closed opens it through valid_q, a cycle later.
   logic valid_q;
 
-  assign pose_ready = ready_q && clk_enable;
+  // The core reset closes the port from the edge where it asserts, because
+  // ready_q clears only one edge later.
+  assign pose_ready = ready_q && clk_enable && !rst;
   assign accept = pose_valid && pose_ready;
 
   rpu_clock_gate u_cg_pin (
