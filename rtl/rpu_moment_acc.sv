@@ -281,13 +281,16 @@ module rpu_moment_acc
 
   assign head_index = head.user ? 4'd0 : beat_index_q;
 
+  // The wait after a reset ends once the first depth_tuser beat is at the
+  // pins, where every beat ahead of it has already been dropped. The pose
+  // port then keeps the frame's packets while that beat waits for ENABLE.
   always_ff @(posedge clk) begin
     if (rst) begin
       depth_wait_q <= 1'b1;
       snap_req_q <= 1'b0;
       beat_index_q <= '0;
     end else begin
-      if (take && head.user) depth_wait_q <= 1'b0;
+      if (pin_valid_q && pin_q.user) depth_wait_q <= 1'b0;
       snap_req_q <= take && head.user;
       if (keep) beat_index_q <= head_index + 4'd1;
     end
