@@ -77,6 +77,7 @@ module rpu_moment_acc
 
   logic allowed;
   logic snap_req_q;
+  logic snap_start;
   logic depth_wait_q;
   logic ready_q;
   logic active_q;
@@ -97,7 +98,7 @@ module rpu_moment_acc
     else valid_q <= depth_tvalid;
   end
 
-  assign snap_req = snap_req_q;
+  assign snap_req = snap_start;
   assign depth_wait = depth_wait_q;
   assign active = active_q;
 
@@ -141,7 +142,8 @@ module rpu_moment_acc
 
   entry_t head_entry;
   beat_t head;
-  logic head_valid, head_blocked, head_keep;
+  logic head_valid, head_allowed, head_blocked, head_keep;
+  logic requested_q;
   logic take, keep;
   logic beat_free;
 
@@ -149,8 +151,13 @@ module rpu_moment_acc
   assign head_entry = skid_count_q != 2'd0 ? skid[skid_read_q] : pin_entry;
   assign head = head_entry.beat;
   // A first beat taken at the pins while frame_enable was still 1 starts its
-  // frame even if ENABLE has been cleared since.
-  assign head_blocked = head.user && !((frame_enable || head_entry.enabled) && !snap_busy && !snap_req_q);
+  // frame even if ENABLE has been cleared since. Its snapshot request goes out
+  // as soon as the beat is at the head and the frame may start, without
+  // waiting for the beat stage, so a full moment FIFO can't delay the
+  // snapshot. The beat moves on once its request is out.
+  assign head_allowed = (frame_enable || head_entry.enabled) && !snap_busy && !snap_req_q;
+  assign head_blocked = head.user && !requested_q && !head_allowed;
+  assign snap_start = head_valid && head.user && !requested_q && head_allowed;
   assign head_keep = !depth_wait_q || head.user;
 
   // Beats before the first depth_tuser after reset are dropped at once.
@@ -288,10 +295,13 @@ module rpu_moment_acc
     if (rst) begin
       depth_wait_q <= 1'b1;
       snap_req_q <= 1'b0;
+      requested_q <= 1'b0;
       beat_index_q <= '0;
     end else begin
       if (pin_valid_q && pin_q.user) depth_wait_q <= 1'b0;
-      snap_req_q <= take && head.user;
+      snap_req_q <= snap_start;
+      if (take && head.user) requested_q <= 1'b0;
+      else if (snap_start) requested_q <= 1'b1;
       if (keep) beat_index_q <= head_index + 4'd1;
     end
   end

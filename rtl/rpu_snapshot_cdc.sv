@@ -79,8 +79,10 @@ module rpu_snapshot_cdc
       loaded_q <= 1'b0;
       snap_valid_q <= 1'b1;
     end else begin
+      // A request goes out at once, and waits in wanted_q only while the
+      // acknowledge of the one before is still seen.
       if (snap_req) wanted_q <= 1'b1;
-      if (wanted_q && !ack_seen) begin
+      if ((snap_req || wanted_q) && !ack_seen) begin
         wanted_q <= 1'b0;
         request_q <= 1'b1;
       end
