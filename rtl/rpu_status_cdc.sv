@@ -91,7 +91,14 @@ module rpu_status_cdc (
   end
 
   // frames open and busy level
-  logic [1:0] frames_open_q;
+  //
+  // At most nine frames are inside the block at once: one whose snapshot the
+  // engine has not taken, one in the engine (it takes a snapshot only with its
+  // queue empty), one in each row buffer, one on each of the four pin slots
+  // (held until the warp issues a tile's last texel request) and one with only
+  // pixels left, since the pixel port holds 14, fewer than a tile. Four bits
+  // cover them.
+  logic [3:0] frames_open_q;
   logic busy_q;
 
   always_ff @(posedge clk) begin
@@ -99,11 +106,11 @@ module rpu_status_cdc (
       frames_open_q <= '0;
       busy_q <= 1'b0;
     end else begin
-      if (frame_start && !raised[FRAME] && frames_open_q != 2'd3)
-        frames_open_q <= frames_open_q + 2'd1;
-      else if (raised[FRAME] && !frame_start && frames_open_q != 2'd0)
-        frames_open_q <= frames_open_q - 2'd1;
-      busy_q <= busy || frames_open_q != 2'd0;
+      if (frame_start && !raised[FRAME] && frames_open_q != 4'd15)
+        frames_open_q <= frames_open_q + 4'd1;
+      else if (raised[FRAME] && !frame_start && frames_open_q != 4'd0)
+        frames_open_q <= frames_open_q - 4'd1;
+      busy_q <= busy || frames_open_q != 4'd0;
     end
   end
 
