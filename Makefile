@@ -428,3 +428,9 @@ moment-acc:
 	$(MAKE) -C tb moment-acc moment-acc-cases
 .PHONY: moment-acc
 TEST_STEPS += moment-acc
+
+# five rules at the block's ports, each a run on the whole block
+ports-bench:
+	$(MAKE) -C tb ports-bench
+.PHONY: ports-bench
+TEST_STEPS += ports-bench

@@ -93,3 +93,36 @@ moment-acc-cases:
 	$(call acc_case,enable_late,^FAIL [1-9][0-9]* of [0-9]+ first beats waiting for ENABLE were not taken within 4 cycles)
 	$(call acc_case,fifo_overrun,^FAIL record [0-9]+: got)
 	@echo "all seven wrong accumulators fail the moment accumulator bench, each with its own message, as they must"
+
+# Five rules at the block's ports, one run each of tb/ports/rpu_ports_tb.sv on the
+# whole block. PORTS_RTL takes another list of RTL files (paths from the repository
+# root), so that a wrong copy can be run as a case that must fail. PORTS_DIR keeps
+# its logs apart, and PORTS_RUNS picks runs.
+PORTS_DIR ?= $(BUILD)/ports
+PORTS_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+PORTS_RUNS ?= late_enable snapshot_write pose_timeout busy_four_frames reset_entry
+PORTS_BENCH := tb/models/fakeram_256x64.v tb/models/kit_cells.sv tb/rpu_tb_ahb_master.sv \
+	tb/rpu_tb_axi_mem.sv tb/rpu_tb_depth_driver.sv tb/rpu_tb_pixel_checker.sv \
+	tb/rpu_tb_pose_driver.sv tb/ports/rpu_ports_tb.sv
+PORTS_RUN_SECONDS ?= 600
+
+.PHONY: ports-bench
+
+ports-bench:
+	@test -n "$(PORTS_RTL)" || { echo "ports bench: no RTL files"; exit 1; }
+	@mkdir -p $(PORTS_DIR)
+	@printf '%s\n' $(PORTS_RTL) $(PORTS_BENCH) > $(PORTS_DIR)/files.f
+	@failed=0; for run in $(PORTS_RUNS); do \
+	  start=$$(date +%s); \
+	  ( cd $(ROOT) && timeout $(PORTS_RUN_SECONDS) $(call sim_bench,rpu_ports_tb) $(PORTS_DIR)/files.f +test=$$run ) \
+	    < /dev/null > $(PORTS_DIR)/$$run.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(PORTS_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "ports $$run: PASS in $$seconds s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ports $$run: FAIL in $$seconds s (exit $$status, log $(PORTS_DIR)/$$run.log)"; \
+	    grep -E '^BENCH FAIL' $(PORTS_DIR)/$$run.log || tail -5 $(PORTS_DIR)/$$run.log; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
