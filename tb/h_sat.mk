@@ -11,15 +11,19 @@ BENCH_TRACKED := $(shell git ls-files tb tests/cases design.json 2>/dev/null)
 # The copy is made again whenever the patch or a tracked file of the bench changes.
 $(BENCH_COPY_DIR)/src.key: $(BENCH_PATCH) scripts/bench_copy.py $(BENCH_TRACKED) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(BENCH_PATCH) scripts/bench_copy.py $(BENCH_TRACKED) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(BENCH_PATCH) scripts/bench_copy.py $(BENCH_TRACKED) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
+# Both grades read the one copy, so a make of each side by side takes a lock, and the
+# second finds the copy made.
 $(BENCH_COPY_DIR)/design.json: $(BENCH_COPY_DIR)/src.key
-	rm -rf $(BENCH_COPY) && mkdir -p $(BENCH_COPY)/tests
-	cp -r tb $(BENCH_COPY)/ && cp -r tests/cases $(BENCH_COPY)/tests/
-	patch -d $(BENCH_COPY) -p1 -s --no-backup-if-mismatch < $(BENCH_PATCH)
-	python3 scripts/bench_copy.py design.json $(BENCH_COPY) > $@.new
-	@mv $@.new $@
+	flock $(BENCH_COPY_DIR)/lock sh -c '\
+	  test $@ -nt $< && exit 0; \
+	  rm -rf $(BENCH_COPY) && mkdir -p $(BENCH_COPY)/tests && \
+	  cp -r tb $(BENCH_COPY)/ && cp -r tests/cases $(BENCH_COPY)/tests/ && \
+	  patch -d $(BENCH_COPY) -p1 -s --no-backup-if-mismatch < $(BENCH_PATCH) && \
+	  python3 scripts/bench_copy.py design.json $(BENCH_COPY) > $@.new && mv $@.new $@'
+	@touch $@
 
 bench-copy: $(BENCH_COPY_DIR)/design.json
 
