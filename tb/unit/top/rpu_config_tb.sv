@@ -44,6 +44,7 @@ module rpu_config_tb;
   logic        axi_err = 1'b0;
   logic        frame_done = 1'b0;
   logic        busy = 1'b0;
+  logic        h_sat = 1'b0;
 
   rpu_config dut (
     .hclk(hclk),
@@ -72,7 +73,8 @@ module rpu_config_tb;
     .pose_err(pose_err),
     .axi_err(axi_err),
     .frame_done(frame_done),
-    .busy(busy)
+    .busy(busy),
+    .h_sat(h_sat)
   );
 
   int errors = 0;
