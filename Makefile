@@ -431,6 +431,6 @@ TEST_STEPS += moment-acc
 
 # five rules at the block's ports, each a run on the whole block
 ports-bench:
-	$(MAKE) -C tb ports-bench
+	$(MAKE) -C tb ports-bench ports-bench-cases
 .PHONY: ports-bench
 TEST_STEPS += ports-bench

@@ -126,3 +126,28 @@ ports-bench:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Each rule's run on a copy of the RTL with its cause put back, which must fail with
+# the run's own message
+PORTS_CASE_DIR := $(BUILD)/ports_cases
+PORTS_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+
+.PHONY: ports-bench-cases
+
+define ports_case
+	@echo "ports case $(1): tests/cases/ports/$(1).patch"
+	@rm -rf $(PORTS_CASE_DIR)/$(1) && mkdir -p $(PORTS_CASE_DIR)/$(1)
+	@cp -r $(ROOT)/rtl $(PORTS_CASE_DIR)/$(1)/
+	@patch -d $(PORTS_CASE_DIR)/$(1) -p1 -s --no-backup-if-mismatch < $(ROOT)/tests/cases/ports/$(1).patch
+	@! $(MAKE) --no-print-directory ports-bench PORTS_RUNS=$(1) PORTS_DIR=$(PORTS_CASE_DIR)/$(1)/logs \
+	  PORTS_RTL="$(addprefix $(PORTS_CASE_DIR)/$(1)/,$(PORTS_DESIGN_FILES))" > $(PORTS_CASE_DIR)/$(1)/run.log 2>&1
+	@grep -E '$(2)' $(PORTS_CASE_DIR)/$(1)/run.log
+endef
+
+ports-bench-cases:
+	$(call ports_case,late_enable,^BENCH FAIL.* 0 of [0-9]+ pixels of frame 0 left within)
+	$(call ports_case,snapshot_write,^BENCH FAIL.*frame B read [1-9][0-9]* texel block rows from the SRC_BASE)
+	$(call ports_case,pose_timeout,^BENCH FAIL.*row 1 used its own late packet.*POSE_ERR reads 1)
+	$(call ports_case,busy_four_frames,^BENCH FAIL.*STATUS.BUSY read 0 on [1-9][0-9]* of)
+	$(call ports_case,reset_entry,^BENCH FAIL.*tex_rready 1 between the second and third edges)
+	@echo "each rule's run fails on the RTL with its cause put back, as it must"
