@@ -828,3 +828,69 @@ fixed in the count, and its netlist checks wait for that stage too.
        and the groups of ``u_solve`` and ``u_cfg`` are those of the 3.1
        layouts' ``spares.txt``, 15 each.
      - The model test ``test_most_events_of_a_tile``; the documents.
+
+Faults at the ports in release 3.2's RTL
+----------------------------------------
+
+Five faults were shown in simulation at the block's ports, on the RTL with
+release 3.2's function, with two and three pipes at 941 and 800 ps. None
+depends on ``H_SAT``, so release 3.1 has them too. Each is mended in the RTL
+and laid out in both grades (run record "Release 3.2: new layouts with the
+port mends"). Each has a run of the port rules bench (``make ports-bench``,
+Top-level testbench, section Port rules) that passes on the RTL and fails,
+with its own message, on a copy with the cause put back
+(``tests/cases/ports``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - After a core reset with ``ENABLE`` 0, the port takes a frame's first
+       beat and one more, and row 0's packet, sent after that beat was
+       taken, is dropped without ``POSE_ERR``. Once ``ENABLE`` is written the
+       engine waits for row 0's packet for ever.
+     - high
+     - The wait after a core reset ends as soon as the ``depth_tuser`` beat is
+       in the pin register, while the beats ahead of it are still dropped, so
+       the pose port keeps the frame's packets.
+     - ``+test=late_enable``, after power-up and after a core reset alone.
+   * - J2
+     - The snapshot request was raised only when the first beat left for the
+       beat stage, which waits behind a full moment FIFO, so a write made
+       after a frame's first beat was taken went into that frame.
+     - high
+     - The request is raised as soon as the beat is at the head of the pin
+       register and skid buffer and the frame may start, and the beat moves
+       on once its request is out. The snapshot crossing sends it at once.
+     - ``+test=snapshot_write``: two 8 x 2 frames back to back and a write of
+       ``SRC_BASE`` 6 ``hclk`` cycles after the second frame's first beat.
+   * - J3
+     - A pose packet that became valid in the cycle of the row time-out was
+       used, and ``POSE_ERR`` was set as for a reuse.
+     - medium
+     - The time-out counts only while no packet is valid.
+     - ``+test=pose_timeout``: the packet's offset found by bisection and
+       swept in single cycles around the last offset that uses it.
+   * - J4
+     - ``STATUS.BUSY`` read 0 during a frame that followed three frames
+       still inside the block, since the count of open frames stopped at 3.
+     - medium
+     - The count has four bits, and at most nine frames are inside at once.
+     - ``+test=busy_four_frames``: 200 back-to-back reads while the fourth
+       frame is open.
+   * - J5
+     - ``depth_tready``, ``pose_ready`` and ``tex_rready`` were still 1
+       between the second and third core edges after ``core_rst_n`` fell,
+       with the reset asserted inside, so the third edge completed transfers
+       whose data the reset cleared.
+     - medium
+     - Each ready is gated by the synchronized core reset, so all three are 0
+       from the second edge.
+     - ``+test=reset_entry``, with ``core_rst_n`` falling at several phases
+       of ``core_clk`` and all three streams active.

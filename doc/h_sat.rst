@@ -1,8 +1,8 @@
 Release 3.2: the homography saturation flag
 ===========================================
 
-Release 3.2 is release 3.1 with one functional change, made in metal on the
-spare cells of the routed 3.1 layouts of both grades. ``STATUS`` bit 3,
+Release 3.2 adds one function to release 3.1, in the RTL and in new layouts
+of both grades. ``STATUS`` bit 3,
 ``H_SAT``, is a sticky flag that the solve engine sets when it saturates an
 entry of a tile's homography. It answers review row E5, where a tile inside
 the accuracy envelope saturates its homography and nothing tells software
@@ -41,9 +41,9 @@ A tile can also saturate only inside the sums that lead to its entries
 (``sy``, ``by0`` to ``by2`` and the partial sums ``h0.0`` and so on) and end
 with every entry inside 24 bits. Its homography is clipped too, but the flag
 stays clear. To report such a tile the engine would need a new microcode field
-for those operations, and a change of the ROM is not a change in metal. The
+for those operations, and release 3.2 keeps the ROM of 3.1. The
 model's sweep gives how often this happens next to the condition of row E5
-(``python3 -m model.h_sat_sweep 20000``, on the patched copy). It draws full
+(``python3 -m model.h_sat_sweep 20000``). It draws full
 tiles at 4 per metre with slopes of up to 0.04 per metre per pixel anywhere in
 a 256 x 256 frame, under up to 3 degrees, with a translation of up to 10 mm
 that puts ``1 - m.b`` within 0.02 of 0.
@@ -107,128 +107,43 @@ the wiring in ``rpu`` change.
 The fix in metal
 ----------------
 
-No tool computes a functional patch, so the ECO stage (``eco/eco2.mk``, run by
-``make GRADE=rpu_eco2 final`` and ``GRADE=rpu_fast_eco2``) finds it. Synthesis
-builds the patched copy with the grade's script and constraints
-(``build/<grade>_eco2/1_synth.v``), and ``eco/find_patch.py`` compares that
-netlist with the routed 3.1 one. Registers keep their names in both, so each
-register's next state is compared on 4,096 random states, and one whose cone
-reads an added register is taken as changed too. A SAT miter (ABC) settles
-every candidate, so a register whose function only looks changed is dropped.
-Both grades give the same points: the 12 added registers, and
-``u_cfg.rdata_q[3]``, whose ``D`` gains the ``STATUS`` term of bit 3 (review
-row I2). No port differs.
+The same change was first made in metal alone, on the spare cells of the
+routed 3.1 layouts, and both such layouts gave SIGNOFF PASS (run record
+"Release 3.2: the H_SAT fix in metal"). Its ECO stage, which finds the changed
+registers and their logic, maps them onto the spare masters, places them on
+free spares and routes the touched nets on M2 to M4 with every other net held,
+stays in the tree outside the build and CI: ``eco/``, ``flow/eco*.tcl``,
+``signoff/*_eco2*.toml`` and ``eco/eco2.patch``, the change as a patch on the
+3.1 tree. They run at commit ``c812ca3``, where ``make GRADE=rpu_eco2 final``
+and ``GRADE=rpu_fast_eco2`` build the two ECO layouts. The layouts of this
+release are made from the RTL instead, with the port mends of the run record
+"Release 3.2: new layouts with the port mends", which a fix in metal could
+not all take.
 
-For each point the stage walks the new netlist back from ``D`` and stops at a
-net that the routed layout already has, with the same function or its
-complement over the same registers and ports, again proved by a miter. Nets
-routed above M4 are passed over where the logic behind them can be rebuilt,
-because a branch would change a mask above M4. The cones that remain are
-small:
+The bench copy
+--------------
 
-.. list-table::
-   :header-rows: 1
+The RTL, model and own cases carry the change. ``h_sat.hex`` in every case
+gives each frame's count of tiles with a saturated entry, and the case
+``h_sat`` has five frames: the E5 tile at (0, 0) and (0, 3), the same depth
+without saturation, the E5 tile alone, a tile that clips only inside its
+entries' sums, and a tile that clips ``h4`` and ``h0`` alone, all from
+``python3 -m model.cases``.
 
-   * - Grade
-     - Gates of the new netlist
-     - Nets of the layout read
-     - Spare gates
-     - Spare flops
-   * - ``rpu``
-     - 26
-     - 41
-     - 49 (``NAND2xp5`` 16, ``INVx1`` 10, ``NOR2xp33`` 9, ``OAI21xp5`` 5,
-       ``AOI21xp5`` 4, ``OAI22xp5`` 3, ``HB1xp67`` 2)
-     - 12 (8 on ``core_clk``, 4 on ``hclk``)
-   * - ``rpu_fast``
-     - 24
-     - 40
-     - 47 (``INVx1`` 13, ``NOR2xp33`` 12, ``NAND2xp5`` 10, ``OAI21xp5`` 6,
-       ``AOI21xp5`` 3, ``OAI22xp5`` 2, ``AOI22xp5`` 1)
-     - 12 (8 on ``core_clk``, 4 on ``hclk``)
-
-Synthesis maps the cones onto the spare masters alone (``tools/``), timed by
-an SDC in which each input arrives when its layout net does
-(``eco/patch_sdc.py``), so the late inputs, such as a pipe's overflow and the
-capture condition, stand next to the outputs. ``eco/assign_spares.py`` then
-puts each gate on the nearest free spare of its master: beside its latest
-input when that arrives late, beside an input with less than 80 ps of setup
-slack, else among its inputs, so that a chain stays in one place. Each added
-register takes a spare flop of its clock in its own unit, next to what drives
-its ``D`` when that is late. Of the equal nets of the layout, a gate reads the
-nearest with slack enough, and a net with less than 40 ps of slack is read
-through a spare delay cell beside its driver when the first reader is further
-than 3 um away: ``HB1xp67`` has the smallest input of the spares (0.30 fF
-against 0.51 fF for ``BUFx2``), which took rpu's worst setup at SS from -0.7
-to +0.7 ps in the layout's own timing, and ``BUFx2`` serves where the net is
-late for the fix as well. Spare flops have only ``QN`` and no reset, so the mapping
-keeps each register's polarity through its ``QN`` and the resets stay in
-``D``, as synthesis wrote them. The old net into ``rdata_q[3]`` is cut, and
-its driver stays in place without a load.
-
-``flow/eco.tcl`` makes the connections on the routed 3.1 database and strips
-the wires of the nets that lost a pin (tie nets of used spares, the cut net).
-The router moves neighbours and clock trunks on its own, so
-``flow/eco_route.tcl`` routes the 125 touched nets (``rpu``; 123 in
-``rpu_fast``) in a scratch design read from DEF, in which every other net is
-a special net with its wires as fixed shapes, on M2 to M4 alone.
-``eco/route_splice.py`` puts their routes into the edited DEF, and
-``flow/eco_finish.tcl`` reads it, gives the spares their ``dont_touch`` again
-and writes the final views. ``eco/layer_diff.py`` compares the result with the
-base layer by layer: only M1 to M4 and V1 to V3 change, on about 120 nets
-(M1 for the pin access), and V4 to M9 are as they were. A fix in metal needs
-only those seven masks.
-
-The spares used and the ones left are in ``build/<grade>_eco2/spares_used.txt``
-and ``make spares-report`` (by unit and type), and the run record gives them.
-The sign-off command's crossing list names registers, and a spare flop keeps
-its own name, so the two crossings that start on spare flops (the request and
-the acknowledge of channel 3) have an entry of their own, which the stage
-writes and compares with ``signoff/<grade>_eco2_crossings.toml``.
-
-The patched copy
-----------------
-
-Main's RTL, model, bench and cases stay those of 3.1, so ``make final``
-rebuilds the 3.1 databases. The change is ``eco/eco2.patch``, one patch for
-both grades, and ``make eco2-src`` applies it to a copy of ``rtl``,
-``model``, ``tb``, ``tests`` and ``design.json`` in ``build/eco2/src``. It
-writes the copy's description, ``build/eco2/design.json``, with its files
-inside the copy and every bench run's case root moved there. Besides the RTL
-the patch holds:
-
-- the model: the saturated entries of a tile in ``oplist.py`` and
-  ``solve.py``, the tiles of a frame and the sticky flag in ``frame.py``, the
-  engine's capture flag in ``isim.py``, the sweep above, and their tests;
-- the cases: ``h_sat.hex`` in every case, with each frame's count of tiles
-  with a saturated entry, and the case ``h_sat`` of five frames (the E5 tile
-  at (0, 0) and (0, 3), the same depth without saturation, the E5 tile alone,
-  a tile that clips only inside its entries' sums, and a tile that clips
-  ``h4`` and ``h0`` alone), all from ``python3 -m model.cases``;
-- the bench: ``H_SAT`` in every flag check, and the ``h_sat`` checks in the
-  ``+test=axi_err`` run, so that the bench keeps its twelve runs
-  (Top-level testbench, section Runs).
-
-``make rpu_eco2-signoff-bench``, which CI runs, gives the sign-off command's
-lock, design and bench checks on the copy, with ``signoff/rpu_eco2.toml``.
-``make rpu_eco2-signoff-mutants`` runs its coverage and mutant checks, and
-``make eco2-mutants`` the directed mutants of the changed lines
-(``eco/mutants``) on the copy's bench, with ``make eco2-mutants-case`` to
-show that their report fails on a mutant that changes only a comment and on
-a copy whose runs find no case files.
-
-Sign-off configurations
------------------------
-
-``signoff/rpu_eco2.toml`` and ``signoff/rpu_fast_eco2.toml`` take the locked
-limits, the common file and their crossing entry, the copy's description, their
-grade's modes, and goals of their own: placed cells and cell area equal to the
-3.1 layout's (68,615 cells and 9,621.9 um2 for ``rpu``, 69,418 and 9,643.4 um2
-for ``rpu_fast``), with the power and die goals of 3.1. Their ``[frozen]``
-table starts from the grade's routed 3.1 DEF and keeps its base layers, pins and
-outline, and every layer from V4 to M9. No entry under ``except`` is needed: the
-used spare flops were clock sinks of the base already, and no cell is added,
-removed or moved.
+The bench's ``H_SAT`` checks are changes to the locked bench and to the
+notes of the locked cases, so they are kept as ``tb/h_sat_checks.patch``.
+``make bench-copy`` (``tb/h_sat.mk``) applies it to a copy of ``tb`` and
+``tests/cases`` in ``build/bench/src`` and writes the copy's description,
+``build/bench/design.json``, with the bench files and every run's case root
+inside the copy and the RTL in place. Both grades' sign-off configurations
+read that description, so the sign-off command's bench, coverage, mutant and
+gate-level runs check ``H_SAT`` in every flag check, and the ``h_sat`` checks
+in the ``+test=axi_err`` run, while the bench keeps its twelve runs
+(Top-level testbench, section Runs). ``make h-sat-mutants`` runs the
+directed mutants of the flag's lines (``tests/cases/h_sat_mutants``) on the
+copy's bench, and ``make h-sat-mutants-case`` shows that their report fails
+on a mutant that changes only a comment and on a copy whose runs find no
+case files.
 
 Open
 ----
@@ -236,6 +151,6 @@ Open
 - A tile that clips only inside the sums of its entries does not set the
   flag (the table above).
 - The flag says that some tile since the last clear saturated, not which.
-- The patch is found by random simulation and SAT proofs of the nets it
-  reads. The sign-off command's equivalence check of the ECO layout with the
-  patched copy's synthesis is what proves the whole.
+- The directed mutant ``channel_without_core_reset`` survives: an event at a
+  core reset may be lost or kept by the interface's rules, so no run can fail
+  on its loss.

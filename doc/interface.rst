@@ -129,11 +129,14 @@ Ports
      - chain 15 is on ``hclk``, chains 0 to 14 on ``core_clk``
 
 Every input but the clocks and resets is captured by a register at the pin, and
-every output is driven by a register, ``ready`` included, but for
-``pose_ready`` and ``depth_tready``. Each is the AND of its register and the
-enable of its unit's clock gate (the solve engine's, the moment
-accumulator's), an OR of registers and the core reset, so no input reaches it
-in the same cycle; its output delay is its stream's. The depth and pixel
+every output is driven by a register, but for ``pose_ready``,
+``depth_tready`` and ``tex_rready``. ``pose_ready`` and ``depth_tready`` are
+each the AND of its register, the enable of its unit's clock gate (the solve
+engine's, the moment accumulator's) and the inverted core reset, and
+``tex_rready`` is the AND of its register and the inverted core reset. The
+gate enables are ORs of registers and the core reset, and the core reset is
+the output of its synchronizer, so no input reaches a ready in the same cycle;
+its output delay is its stream's. The depth and pixel
 streams have skid buffers. The pose port has none: it takes a word only into a
 free place of the packet that it holds ahead.
 
@@ -161,9 +164,11 @@ every tile until the snapshot is complete. Because ``depth_tready`` comes from
 a register, it falls once a tile's 15th beat has been accepted, unless the
 16th follows in the next cycle.
 The snapshot is complete at most 32 core cycles after the first beat is
-accepted: the request takes up to 3 ``hclk`` cycles to arrive, the
-acknowledge up to 2 more and then 3 core cycles to return, and the loaded
-snapshot settles for 8 core cycles before it is committed. Last, the port is
+accepted: the request leaves the core one core cycle after the beat, or once
+the previous frame's handshake has returned to idle, takes up to 3 ``hclk``
+cycles to arrive, the acknowledge up to 2 more and then 3 core cycles to
+return, and the loaded snapshot settles for 8 core cycles before it is
+committed. Last, the port is
 low while the moment FIFO is full and a finished tile waits behind it, so with
 no tile taken by the engine it falls after 50 beats.
 
@@ -374,8 +379,11 @@ Writes that meet
 ~~~~~~~~~~~~~~~~
 
 The core takes a snapshot of every register but ``STATUS`` and ``FRAMES`` when
-it accepts a frame's first depth beat. The request reaches the ``hclk`` domain
-2 to 3 ``hclk`` cycles later. From then until the snapshot is complete the
+it accepts a frame's first depth beat. The request leaves the core at the
+first core edge after the one that accepts the beat, and reaches the ``hclk``
+domain 2 to 3 ``hclk`` cycles after that; if the previous frame's handshake
+has not yet returned to idle, as behind a frame of one tile, it leaves once
+that handshake has. A full moment FIFO does not delay it. From then until the snapshot is complete the
 registers are held: a write that arrives then is stalled (``hreadyout`` low),
 so the snapshot has the old value and the register the new one. A write that
 completes between the depth beat and the request's arrival may or may not be
@@ -406,9 +414,13 @@ domains and every handshake between them.
    * - ``core_rst_n`` alone
      - Ends the frame. The moment FIFO, the solve engine, both row buffers,
        the cache tags and the warp are cleared; pixels in flight are lost.
-       ``depth_tready``, ``pose_ready``, ``pix_tvalid``, ``tex_arvalid`` and
-       ``tex_rready`` are 0 from the first edge after the synchronizer sees the
-       reset until it releases. The depth input then drops beats until
+       ``depth_tready``, ``pose_ready`` and ``tex_rready`` are 0 from the
+       second core edge after ``core_rst_n`` falls, the edge at which the
+       synchronizer asserts the reset inside, so none of them completes a
+       transfer at the third edge or later. ``pix_tvalid`` and
+       ``tex_arvalid`` are 0 from the third edge, so a pixel or a read address
+       on its port at that edge may still transfer. All five stay 0 until the
+       synchronizer releases the reset. The depth input then drops beats until
        ``depth_tuser`` and the pose input realigns as the specification says. A
        snapshot handshake in progress is abandoned on both sides. Registers and
        flags keep their values. A flag event still crossing may be lost, and

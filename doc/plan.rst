@@ -181,8 +181,9 @@ full and a finished tile waits behind it.
 ``depth_tvalid`` comes too late in the cycle for the enable of a gate at the
 root of the clock tree, so the accumulator's gate opens on ``depth_tvalid``
 registered on the free-running ``core_clk`` (``valid_q``, the output
-``depth_wake``), never on the port itself. ``depth_tready`` is ``ready_q`` and
-the gate's enable, so a beat is taken only at an edge that clocks the unit. A
+``depth_wake``), never on the port itself. ``depth_tready`` is ``ready_q``,
+the gate's enable and the inverted core reset, so a beat is taken only at an
+edge that clocks the unit and never while the unit is in reset. A
 beat offered to an idle accumulator is taken one cycle later. The gate then
 stays open until the frame's last beat has been taken, gaps in the stream
 included, because the port must stay open through a frame's first tiles
@@ -462,8 +463,9 @@ the root of the tree, sees its clock 231 ps before they do in the first
 period that path missed by 40 ps after routing, and no placement can win back
 the tree's insertion delay.
 
-So ``pose_ready`` is ``ready_q`` and the root gate's enable, and a word is
-taken only at an edge that also clocks the engine. A word offered while the
+So ``pose_ready`` is ``ready_q``, the root gate's enable and the inverted
+core reset, and a word is taken only at an edge that also clocks the engine
+and never while it is in reset. A word offered while the
 gate is closed is registered in ``valid_q``, whose ``pose_wake`` opens the
 gate for the next cycle, and is taken then: a word to an idle engine waits one
 cycle. A word taken at one edge is held in the pin register, and its
@@ -477,15 +479,18 @@ cycle after the first word is offered. The engine's ``active`` sees a word
 only at the edge that stores it, so the top adds ``pin_valid_q``
 (``pose_busy``) to the busy level. Section Release 3.0, RTL changes lists
 the cycle that a word to an idle engine waits. ``pose_ready`` is then no
-longer a register's output: it is ``ready_q`` and an OR of registers and the
-core reset, which no input reaches, and sign-off times it with the pose
-stream's output delay.
+longer a register's output: it is ``ready_q``, an OR of registers and the
+core reset, and the inverted core reset, which no input reaches, and sign-off
+times it with the pose stream's output delay.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
 The configuration unit takes a snapshot when the accumulator accepts a beat
-with ``depth_tuser``, and commits it only if no fabric reset is seen within 8
+with ``depth_tuser``. The accumulator raises the request as soon as that beat
+is at the head of its pin register and skid buffer and the frame may start,
+and lets the beat on to the beat stage once the request is out, so a full
+moment FIFO never delays the snapshot. The unit commits the snapshot only if no fabric reset is seen within 8
 core cycles after loading. The snapshot is held as pending. If the handshake
 is abandoned or the snapshot is not committed because of a fabric reset, the
 previous committed snapshot is committed again for this frame (after a core
@@ -768,7 +773,10 @@ stages, so reset enters and leaves the domain on a clock edge, and every port
 handshake changes only after an edge. Its output resets the domain's other
 registers synchronously (the frame count's core side aside), because ASAP7's
 scan flops have no reset pin. It forces every clock gate of the domain open,
-so that a unit whose gate was closed sees its reset. Each reset is also synchronized into the other domain,
+so that a unit whose gate was closed sees its reset. The readies of the
+core's inputs, ``depth_tready``, ``pose_ready`` and ``tex_rready``, are
+gated by the same output, so no port accepts a transfer in a cycle in which
+the logic behind it is in reset. Each reset is also synchronized into the other domain,
 so a handshake between the domains is abandoned on both sides when either side
 resets. The minimum reset length and what each reset alone does are in the
 interface document.
@@ -1642,16 +1650,16 @@ Spares used by a fix
 
 A metal fix rewires some spares, and the tie and open rules above no longer
 hold for those. The ECO stage therefore lists the spares that it used in
-``spares_used.txt`` in the ECO grade's folder (``build/rpu_eco2`` and
-``build/rpu_fast_eco2``). Each line gives the instance, its master and its
+``spares_used.txt`` in the ECO grade's folder (at commit ``c812ca3``,
+``build/rpu_eco2`` and ``build/rpu_fast_eco2``). Each line gives the instance, its master and its
 use, which is the RTL register that a flop holds or ``logic`` for a gate, and
 a line that starts with ``#`` is a comment::
 
     spare_u_cfg_status_0_NAND2xp5_1 NAND2xp5_ASAP7_75t_R logic
     spare_u_cfg_status_0_SDFHx1_1   SDFHx1_ASAP7_75t_R   ack_both_q
 
-For a ``GRADE`` that ends in ``_eco2``, ``make check-spares`` reads that list
-together with the table and the routed database of the base grade. Every
+Given that list, ``make check-spares`` reads it together with the table and
+the routed database of the base grade. Every
 spare that is not listed is held to the rules above, and one that is wired
 anyway also fails as missing from the list. A listed spare must have the
 master of the table, must really be wired (an input off its tie net, an
