@@ -44,6 +44,7 @@ max = 10536.86
 figure = "placed_cells"
 max = 75770
 
-# power on the workload with the bench's core clock at the grade's period
+# power on the workload with the bench's core clock at the grade's period, on the
+# bench copy's cases
 [power]
-workload = "test=workload +period_ns=0.8"
+workload = "+test=workload +cases=build/bench/src/tests/cases +period_ns=0.8"
