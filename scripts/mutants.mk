@@ -55,13 +55,20 @@ $(MUTANT_DIR)/%/obj/Vrpu_tb: tests/cases/slope_mutants/%.patch $(MUTANT_TRACKED)
 define mutant_runs
 	@rm -rf $(@D)/runs $@ && mkdir -p $(@D)/runs
 	@python3 -c "import json; runs = json.load(open('design.json'))['bench']['plusargs']; \
-	  print('\n'.join(sorted(runs, key=lambda r: '+test=holes' not in r.split())))" > $(@D)/runs/list.txt
+	  print('\n'.join(sorted(runs, key=lambda r: '+test=holes' not in r.split())))" \
+	  | sed 's|$$| +cases=$(2)|' > $(@D)/runs/list.txt
 	@grep -q '+test=holes' $(@D)/runs/list.txt
+	$(call mutant_list_runs,$(1),$(MUTANT_RUN_SECONDS))
+endef
+
+# The runs of $(@D)/runs/list.txt, one line of plusargs each, with the bench and a
+# time-out in seconds for each run
+define mutant_list_runs
 	@result=pass; detail="$$(wc -l < $(@D)/runs/list.txt) runs pass"; \
 	while read -r plusargs; do \
 	  run=$$(echo "$$plusargs" | sed -nE 's/.*\+test=([a-z_0-9]+).*/\1/p'); \
 	  log=$(@D)/runs/$$run.log; \
-	  timeout $(MUTANT_RUN_SECONDS) $(1) $$plusargs +cases=$(2) < /dev/null > $$log 2>&1; \
+	  timeout $(2) $(1) $$plusargs < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ $$status -eq 124 ] || [ $$status -gt 128 ]; then \

@@ -73,21 +73,7 @@ define hsat_mutant_runs
 	  print('\n'.join(sorted(runs, key=lambda r: '+test=axi_err' not in r.split())))" \
 	  | sed 's|+cases=$(BENCH_COPY)/tests/cases|+cases=$(2)|' > $(@D)/runs/list.txt
 	@grep -q '+test=axi_err' $(@D)/runs/list.txt
-	@result=pass; detail="$$(wc -l < $(@D)/runs/list.txt) runs pass"; \
-	while read -r plusargs; do \
-	  run=$$(echo "$$plusargs" | sed -nE 's/.*\+test=([a-z_0-9]+).*/\1/p'); \
-	  log=$(@D)/runs/$$run.log; \
-	  timeout $(HSAT_MUTANT_RUN_SECONDS) $(1) $$plusargs < /dev/null > $$log 2>&1; \
-	  status=$$?; \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ $$status -eq 124 ] || [ $$status -gt 128 ]; then \
-	    result=undecided; detail="$$run: exit status $$status, last line: $$last"; break; \
-	  elif [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
-	    first=$$(grep -m1 -E '^(MISMATCH|ERROR|BENCH FAIL|%Error|%Fatal)' $$log); \
-	    result=fail; detail="$$run: $${first:-$$last}"; break; \
-	  fi; \
-	done < $(@D)/runs/list.txt; \
-	echo "$$result|$$detail" > $@
+	$(call mutant_list_runs,$(1),$(HSAT_MUTANT_RUN_SECONDS))
 endef
 
 $(HSAT_MUTANT_DIR)/unmutated/result: $(HSAT_MUTANT_DIR)/unmutated/obj/Vrpu_tb
