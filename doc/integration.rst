@@ -11,25 +11,34 @@ or from the make target that each table names, run on the same layout, so
 they can be renewed with the same commands. The views of release 1.1 and 1.0
 are built from their tags, ``v1.1`` and ``v1.0``.
 
-Release 3.2: the H_SAT fix in metal
------------------------------------
+Release 3.2: H_SAT and the port mends
+-------------------------------------
 
-Release 3.2 is release 3.1 of each grade with one fix made on its spare cells in
-metal alone (specification, Release 3.2). What the top sees change:
+Release 3.2 is made from the RTL as new layouts of both grades, with the same
+floorplan, pins and port budgets as 3.1 (specification, Release 3.2; run
+record "Release 3.2: new layouts with the port mends"). What the top sees
+change:
 
 - ``STATUS`` bit 3, ``H_SAT``, is a sticky write-one-to-clear flag that the
   solve engine sets when it saturates an entry of a tile's homography
   (interface document, section Status flags). Software that read bit 3 as 0
   in 3.1 sees it set only after such a tile.
-- The outline, the pins and every port are those of 3.1: each grade's ECO
-  abstract equals its 3.1 abstract pin for pin (``make eco-handoff-pins``).
-- Only the M1 to M4 and V1 to V3 masks change; every cell, the power mesh and
-  all layers from V4 to M9 are those of 3.1 (sign-off's frozen check, and the
-  ECO stage's layer report).
-- The timing views are rewritten from the ECO layouts. The fix adds loads on
-  about 40 nets of each layout, so port arcs move by a picosecond or two at
-  most; hold at FF and setup at SS are in the run record "Release 3.2: the
-  H_SAT fix in metal".
+- ``depth_tready``, ``pose_ready`` and ``tex_rready`` are 0 from the second
+  core edge after ``core_rst_n`` falls, one edge earlier than in 3.1, so no
+  transfer completes once the core reset is asserted inside. ``tex_rready``
+  is therefore no longer a register's output; its output delay is the texel
+  read channel's, as before.
+- The snapshot request leaves the core one core cycle after a frame's first
+  beat is taken, also when the moment FIFO is full, so registers may be
+  written for the next frame from 2 to 3 ``hclk`` cycles and one core cycle
+  after that frame's first beat is taken (interface, Writes that meet).
+- A frame offered after a core reset while ``ENABLE`` is 0 completes with
+  the pose packet sent after its first beat; a packet that arrives in the
+  cycle of the row time-out is used without ``POSE_ERR``; ``STATUS.BUSY``
+  stays 1 during a frame that follows three others inside the block.
+- Each grade's cells, their places and every mask are new, and the timing
+  views are those of the new layouts. The abstracts keep 3.1's outline and
+  pins (run record, section Abstracts).
 
 Release 3.1: spare cells
 ------------------------

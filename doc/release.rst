@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 is made on main and signed off, but not yet released: no release
+run from a clean checkout has been made and no tag is set. It adds one
+function and five mends to 3.1, in the RTL, and lays both grades out anew
+with the 3.1 floorplan, pins, spares and flow (``runs/release_3_2.rst``):
+
+- ``STATUS`` bit 3, ``H_SAT``, a sticky flag that the solve engine sets when
+  it saturates an entry of a tile's homography (``doc/h_sat.rst``).
+- ``depth_tready``, ``pose_ready`` and ``tex_rready`` are 0 from the second
+  core edge after ``core_rst_n`` falls, so no port accepts a transfer while
+  the logic behind it is in reset.
+- The snapshot request leaves the core one core cycle after a frame's first
+  beat, also behind a full moment FIFO, so a write made after that reaches
+  the next frame only.
+- A frame offered after a core reset with ``ENABLE`` 0 completes with the
+  pose packet sent after its first beat; a packet in the cycle of the row
+  time-out is used without ``POSE_ERR``; ``STATUS.BUSY`` covers every frame
+  inside the block.
+
+Results are bit-exact against the model and the rate stays at 999.3 pixels
+per 1,000 cycles. Both grades gave SIGNOFF PASS with 28 checks on main's
+layouts (``--record``), with every own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.2 ``rpu``
+     - 3.2 ``rpu_fast``
+   * - Setup at SS, hold at FF
+     - +25.0 ps, +2.8 ps
+     - +22.1 ps, +8.3 ps
+   * - Placed cells
+     - 69,319
+     - 71,845
+   * - Standard-cell area
+     - 9,645.4 um2
+     - 9,810.9 um2
+   * - Power on the workload
+     - 64.70 mW
+     - 72.08 mW
+   * - Idle ratio at SS, TT
+     - 8.11%, 5.87%
+     - 10.30%, 5.57%
+   * - DEF md5
+     - ``83498e18``
+     - ``cd9f4046``
+
+Each 3.2 abstract equals the 3.1 abstract pin for pin. The metal-only form of
+``H_SAT`` on the 3.1 layouts runs at ``c812ca3`` (``runs/eco2.rst``). Left
+open: ``rpu``'s hold margin at FF is +2.8 ps, the smallest of any release.
+
 Release 3.1
 -----------
 

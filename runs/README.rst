@@ -322,3 +322,15 @@ SRAM has a typical view only, so every slack here is an estimate.
      - clean
      - 28,845 core; 9,621.9 and 9,643.4 cells; 68,615 and 69,418 placed,
        as 3.1
+   * - `Release 3.2: new layouts with the port mends <release_3_2.rst>`_,
+       both grades laid out anew from the RTL with ``H_SAT`` and the five port
+       mends, sign-off and own checks
+     - ``24cddf8``
+     - GDS, whole sign-off of ``rpu`` and ``rpu_fast`` with ``--record``,
+       own checks, the pin comparison with each other and with 3.1
+     - ``rpu`` 25.0, ``rpu_fast`` 22.1
+     - 0
+     - 2.8, 8.3
+     - not judged
+     - clean
+     - 28,845 core; 9,645.4 and 9,810.9 cells; 69,319 and 71,845 placed
