@@ -4,8 +4,7 @@ Release notes
 Release 3.2
 -----------
 
-Release 3.2 is made on main and signed off, but not yet released: no release
-run from a clean checkout has been made and no tag is set. It adds one
+Release 3.2 is commit ``f1c7c96``, tagged ``v3.2``. It adds one
 function and five mends to 3.1, in the RTL, and lays both grades out anew
 with the 3.1 floorplan, pins, spares and flow (``runs/release_3_2.rst``):
 
@@ -23,8 +22,10 @@ with the 3.1 floorplan, pins, spares and flow (``runs/release_3_2.rst``):
   inside the block.
 
 Results are bit-exact against the model and the rate stays at 999.3 pixels
-per 1,000 cycles. Both grades gave SIGNOFF PASS with 28 checks on main's
-layouts (``--record``), with every own check:
+per 1,000 cycles. The release run from a clean checkout of the release
+commit rebuilt both layouts to the DEFs below and gave SIGNOFF PASS with 29
+checks each, the record among them, with every own check and the pin
+comparison (``runs/release_3_2.rst``):
 
 .. list-table::
    :header-rows: 1

@@ -334,3 +334,15 @@ SRAM has a typical view only, so every slack here is an estimate.
      - not judged
      - clean
      - 28,845 core; 9,645.4 and 9,810.9 cells; 69,319 and 71,845 placed
+   * - `Release 3.2 <release_3_2.rst>`_, release run of both grades side by
+       side from a clean checkout of the release commit, SIGNOFF PASS and
+       every own check
+     - ``f1c7c96``
+     - GDS, whole sign-off of ``rpu`` and ``rpu_fast`` with ``--release``,
+       own checks and the pin comparison
+     - ``rpu`` 25.0, ``rpu_fast`` 22.1
+     - 0
+     - 2.8, 8.3
+     - not judged
+     - clean
+     - 28,845 core; 9,645.4 and 9,810.9 cells; 69,319 and 71,845 placed

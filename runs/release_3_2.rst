@@ -5,7 +5,8 @@ Release 3.2 carries ``STATUS.H_SAT`` (Release 3.2: the homography saturation
 flag) and five mends at the block's ports (review rows J1 to J5) in the RTL,
 and both grades are laid out anew from it with the 3.1 floorplan, pins, spare
 cells and flow. This record holds the RTL checks, the layouts and their
-sign-off. The layouts were built and ``rpu`` signed off at commit
+sign-off, and the release run from a clean checkout of ``f1c7c96``
+(``v3.2``). The layouts were built and ``rpu`` signed off at commit
 ``24cddf8``; ``rpu_fast``'s second sign-off ran with the configuration fix
 of ``473cb67``. No later commit changes an input of a
 layout stage.
@@ -273,11 +274,36 @@ DEF, md5 ``2a6f8fa9``::
    lef pins: 453 and 453 pins, SIZE 212.976 BY 142.56, 0 differences, antenna figures differ on 0 pins
    pass  the two abstracts have the same outline and the same pins
 
+Release run
+-----------
+
+The release commit is ``f1c7c96``, tagged ``v3.2``. A clean clone of it,
+with an empty build folder, ran both grades side by side. Each ran
+``make -k GRADE=<grade> BUILD_DIR=build/<grade> signoff-grade
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=6 PNR_THREADS=4``, after one
+``make bench-copy``, and then ``make handoff-pins handoff-pins-case``. Both
+layouts were rebuilt to the DEFs above (``83498e18`` and ``cd9f4046``), and
+the sign-off command matched every recorded figure::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpu_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two make calls took 61 and 62 minutes and ended with exit 0. Every own
+check of both grades passed again with the figures of the tables above, each
+with its bad cases, and the pin comparison read::
+
+   lef pins: 453 and 453 pins, SIZE 212.976 BY 142.56, 0 differences, antenna figures differ on 0 pins
+   pass  the two abstracts have the same outline and the same pins
+
+with its moved-pin case turned down as it must be.
+
+CI (``.ci/run`` with an empty HOME) passed its 20 steps on a clean clone of
+``f1c7c96`` in 8.3 minutes, before the release run.
+
 What was not run or is open
 ---------------------------
 
-- No release run from a clean checkout was made. The figures above come
-  from ``--record`` runs on the build folders of main.
 - ``rpu``'s hold margin at FF is +2.8 ps.
 - ``channel_without_core_reset`` survives the H_SAT directed mutants: an
   event at a core reset may be lost or kept by the interface's rules.
