@@ -99,7 +99,6 @@ module rpu_moment_acc
   end
 
   assign snap_req = snap_start;
-  assign depth_wait = depth_wait_q;
   assign active = active_q;
 
   // pin registers
@@ -111,6 +110,11 @@ module rpu_moment_acc
     if (rst) pin_valid_q <= 1'b0;
     else pin_valid_q <= depth_tvalid && depth_tready;
   end
+
+  // The pose port decides on a word in the cycle after the edge that took it,
+  // so the wait ends for it already while the pin register holds the first
+  // depth_tuser beat: a pose word taken at the same edge counts as after it.
+  assign depth_wait = depth_wait_q && !(pin_valid_q && pin_q.user);
 
   // depth sums
   //
@@ -288,9 +292,10 @@ module rpu_moment_acc
 
   assign head_index = head.user ? 4'd0 : beat_index_q;
 
-  // The wait after a reset ends once the first depth_tuser beat is at the
-  // pins, where every beat ahead of it has already been dropped. The pose
-  // port then keeps the frame's packets while that beat waits for ENABLE.
+  // depth_wait_q ends the wait after a reset at the edge after the first
+  // depth_tuser beat reaches the pins, where every beat ahead of it has
+  // already been dropped. The pose port then keeps the frame's packets while
+  // that beat waits for ENABLE.
   always_ff @(posedge clk) begin
     if (rst) begin
       depth_wait_q <= 1'b1;
