@@ -863,7 +863,7 @@ with its own message, on a copy with the cause put back
    * - J2
      - The snapshot request was raised only when the first beat left for the
        beat stage, which waits behind a full moment FIFO, so a write made
-       after a frame's first beat was taken went into that frame.
+       after a frame's first beat was accepted went into that frame.
      - high
      - The request is raised as soon as the beat is at the head of the pin
        register and skid buffer and the frame may start, and the beat moves

@@ -29,9 +29,10 @@ change:
   is therefore no longer a register's output; its output delay is the texel
   read channel's, as before.
 - The snapshot request leaves the core one core cycle after a frame's first
-  beat is taken, also when the moment FIFO is full, so registers may be
-  written for the next frame from 2 to 3 ``hclk`` cycles and one core cycle
-  after that frame's first beat is taken (interface, Writes that meet).
+  beat is accepted (interface, Writes that meet), also when the moment FIFO
+  is full, so registers may be written for the next frame from 2 to 3
+  ``hclk`` cycles and one core cycle after that frame's first beat is
+  accepted.
 - A frame offered after a core reset while ``ENABLE`` is 0 completes with
   the pose packet sent after its first beat; a packet that arrives in the
   cycle of the row time-out is used without ``POSE_ERR``; ``STATUS.BUSY``

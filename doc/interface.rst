@@ -426,8 +426,10 @@ domains and every handshake between them.
        flags keep their values. A flag event still crossing may be lost, and
        the reset itself sets no flag. The pose source is not reset with the
        core and finishes a packet that the reset cut. That rest is dropped.
-       It sets ``POSE_ERR`` if its first word comes after the next frame has
-       started, and nothing otherwise (specification, section Pose port).
+       It sets ``POSE_ERR`` if its first word comes once the port has taken
+       the next frame's first depth beat, also one that waits for ``ENABLE``,
+       where a word taken at the same edge counts as after it, and nothing
+       otherwise (specification, section Pose port).
    * - ``hresetn`` alone
      - Returns the registers to their reset values, which clears ``ENABLE``
        and every flag, so the core finishes its frame and waits. A snapshot

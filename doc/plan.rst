@@ -442,17 +442,18 @@ the next row's packet, and the last row reuse its predecessor's, with
 ``POSE_ERR`` set. An extra packet is dropped at the next row 0.
 
 After a core reset the accumulator drops depth until ``depth_tuser``. While it
-does, pose packets are accepted and dropped, and set no flag. Once
-``depth_tuser`` has been accepted, the rule for row 0 applies. A frame after a
-reset therefore never takes a pose packet that was sent before its first depth
-beat.
+does, pose packets are accepted and dropped, and set no flag. Once the port
+has taken a ``depth_tuser`` beat, also one that waits for ``ENABLE``, the rule
+for row 0 applies, and a pose word taken at the same edge counts as after it.
+A frame after a reset therefore never takes a pose packet that was sent before
+its first depth beat, and keeps one sent with it.
 
 The pose source is not reset with the core, so it finishes a packet that a
 core reset cut, and the rest can come before or after the next frame's first
 depth beat. If its first word comes while depth is still dropped, the whole
-rest is dropped in the same way. If it comes once ``depth_tuser`` has been
-accepted, the rest is held as a packet without ``pose_user``, and row 0 drops
-it and sets ``POSE_ERR``.
+rest is dropped in the same way. If its first word comes once the port has
+taken the next frame's first depth beat, the rest is held as a packet without
+``pose_user``, and row 0 drops it and sets ``POSE_ERR``.
 
 The port's pin registers (``ready_q``, ``pin_valid_q``, ``valid_q`` and the
 word behind ``u_cg_pin``) run on ``core_clk`` itself, not on the engine's gated

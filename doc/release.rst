@@ -14,8 +14,8 @@ with the 3.1 floorplan, pins, spares and flow (``runs/release_3_2.rst``):
   core edge after ``core_rst_n`` falls, so no port accepts a transfer while
   the logic behind it is in reset.
 - The snapshot request leaves the core one core cycle after a frame's first
-  beat, also behind a full moment FIFO, so a write made after that reaches
-  the next frame only.
+  beat is accepted (interface, Writes that meet), also behind a full moment
+  FIFO, so a write made after that reaches the next frame only.
 - A frame offered after a core reset with ``ENABLE`` 0 completes with the
   pose packet sent after its first beat; a packet in the cycle of the row
   time-out is used without ``POSE_ERR``; ``STATUS.BUSY`` covers every frame
