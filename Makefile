@@ -429,7 +429,7 @@ moment-acc:
 .PHONY: moment-acc
 TEST_STEPS += moment-acc
 
-# five rules at the block's ports, each a run on the whole block
+# six rules at the block's ports, each a run on the whole block
 ports-bench:
 	$(MAKE) -C tb ports-bench ports-bench-cases
 .PHONY: ports-bench

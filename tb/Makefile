@@ -94,13 +94,15 @@ moment-acc-cases:
 	$(call acc_case,fifo_overrun,^FAIL record [0-9]+: got)
 	@echo "all seven wrong accumulators fail the moment accumulator bench, each with its own message, as they must"
 
-# Five rules at the block's ports, one run each of tb/ports/rpu_ports_tb.sv on the
-# whole block. PORTS_RTL takes another list of RTL files (paths from the repository
-# root), so that a wrong copy can be run as a case that must fail. PORTS_DIR keeps
-# its logs apart, and PORTS_RUNS picks runs.
+# Six rules at the block's ports, one run each of tb/ports/rpu_ports_tb.sv on the
+# whole block. A run named TEST_three_pipes runs TEST on a solve engine with three
+# pipes at 800 ps. PORTS_RTL takes another list of RTL files (paths from the
+# repository root), so that a wrong copy can be run as a case that must fail.
+# PORTS_DIR keeps its logs apart, and PORTS_RUNS picks runs.
 PORTS_DIR ?= $(BUILD)/ports
 PORTS_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
-PORTS_RUNS ?= late_enable snapshot_write pose_timeout busy_four_frames reset_entry
+PORTS_RUNS ?= late_enable snapshot_write pose_timeout busy_four_frames reset_entry \
+	reset_same_edge reset_same_edge_three_pipes
 PORTS_BENCH := tb/models/fakeram_256x64.v tb/models/kit_cells.sv tb/rpu_tb_ahb_master.sv \
 	tb/rpu_tb_axi_mem.sv tb/rpu_tb_depth_driver.sv tb/rpu_tb_pixel_checker.sv \
 	tb/rpu_tb_pose_driver.sv tb/ports/rpu_ports_tb.sv
@@ -114,7 +116,9 @@ ports-bench:
 	@printf '%s\n' $(PORTS_RTL) $(PORTS_BENCH) > $(PORTS_DIR)/files.f
 	@failed=0; for run in $(PORTS_RUNS); do \
 	  start=$$(date +%s); \
-	  ( cd $(ROOT) && timeout $(PORTS_RUN_SECONDS) $(call sim_bench,rpu_ports_tb) $(PORTS_DIR)/files.f +test=$$run ) \
+	  test=$${run%_three_pipes}; top=rpu_ports_tb; options=; \
+	  if [ $$test != $$run ]; then top=rpu_ports_tb_three_pipes; options=+period_ns=0.8; fi; \
+	  ( cd $(ROOT) && timeout $(PORTS_RUN_SECONDS) $(call sim_bench,$$top) $(PORTS_DIR)/files.f +test=$$test $$options ) \
 	    < /dev/null > $(PORTS_DIR)/$$run.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(PORTS_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
@@ -127,8 +131,8 @@ ports-bench:
 	done; \
 	test $$failed -eq 0
 
-# Each rule's run on a copy of the RTL with its cause put back, which must fail with
-# the run's own message
+# Each rule's runs on a copy of the RTL with its cause put back, each of which must
+# fail with the rule's own message (case, message, more runs than the case's own)
 PORTS_CASE_DIR := $(BUILD)/ports_cases
 PORTS_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
 
@@ -139,9 +143,11 @@ define ports_case
 	@rm -rf $(PORTS_CASE_DIR)/$(1) && mkdir -p $(PORTS_CASE_DIR)/$(1)
 	@cp -r $(ROOT)/rtl $(PORTS_CASE_DIR)/$(1)/
 	@patch -d $(PORTS_CASE_DIR)/$(1) -p1 -s --no-backup-if-mismatch < $(ROOT)/tests/cases/ports/$(1).patch
-	@! $(MAKE) --no-print-directory ports-bench PORTS_RUNS=$(1) PORTS_DIR=$(PORTS_CASE_DIR)/$(1)/logs \
+	@! $(MAKE) --no-print-directory ports-bench PORTS_RUNS="$(1) $(3)" PORTS_DIR=$(PORTS_CASE_DIR)/$(1)/logs \
 	  PORTS_RTL="$(addprefix $(PORTS_CASE_DIR)/$(1)/,$(PORTS_DESIGN_FILES))" > $(PORTS_CASE_DIR)/$(1)/run.log 2>&1
 	@grep -E '$(2)' $(PORTS_CASE_DIR)/$(1)/run.log
+	@test $$(grep -c -E '$(2)' $(PORTS_CASE_DIR)/$(1)/run.log) -eq $(words $(1) $(3)) \
+	  || { echo "ports case $(1): not every run failed with the rule's message"; exit 1; }
 endef
 
 ports-bench-cases:
@@ -150,4 +156,5 @@ ports-bench-cases:
 	$(call ports_case,pose_timeout,^BENCH FAIL.*row 1 used its own late packet.*POSE_ERR reads 1)
 	$(call ports_case,busy_four_frames,^BENCH FAIL.*STATUS.BUSY read 0 on [1-9][0-9]* of)
 	$(call ports_case,reset_entry,^BENCH FAIL.*tex_rready 1 between the second and third edges)
-	@echo "each rule's run fails on the RTL with its cause put back, as it must"
+	$(call ports_case,reset_same_edge,^BENCH FAIL: ENABLE 1 at the reset.*: frame 0 incomplete. 0 of [0-9]+ pixels out.*POSE_ERR 0. first beat.*taken at the same edge,reset_same_edge_three_pipes)
+	@echo "each rule's runs fail on the RTL with its cause put back, as they must"

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 // Top-level bench of single rules at the block's ports, one rule a run (+test=)
-module rpu_ports_tb;
+module rpu_ports_tb #(
+  parameter int PIPE_COUNT = 2
+);
 
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -67,7 +69,9 @@ module rpu_ports_tb;
   logic         hresp;
   logic [15:0]  scan_out;
 
-  rpu dut (
+  rpu #(
+    .PIPE_COUNT(PIPE_COUNT)
+  ) dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .depth_tvalid(depth_tvalid),
@@ -310,16 +314,26 @@ module rpu_ports_tb;
     while (core_cycle % align_cycles != 0) core_wait(1);
   endtask
 
-  // first depth beats taken at the port
+  // first depth beats and row-0 pose words taken at the port
+  //
+  // Both are counted in one process, so that a beat and a word taken at the
+  // same edge read the same core_cycle whatever order the edge's processes
+  // run in.
   int     first_beats = 0;
   longint first_beat_cycle = -1;
   event   first_beat_taken;
+  int     row_0_words = 0;
+  longint row_0_word_cycle = -1;
 
   always @(posedge core_clk) begin
     if (depth_tvalid === 1'b1 && depth_tready === 1'b1 && depth_tuser === 1'b1) begin
       first_beats++;
       first_beat_cycle = core_cycle;
       ->first_beat_taken;
+    end
+    if (pose_valid === 1'b1 && pose_ready === 1'b1 && pose_user === 1'b1) begin
+      row_0_words++;
+      row_0_word_cycle = core_cycle;
     end
   end
 
@@ -532,6 +546,8 @@ module rpu_ports_tb;
   endtask
 
   // core reset, the pin falling phase_ns after a core edge
+  longint release_cycle = -1;
+
   task automatic core_reset(real phase_ns);
     @(posedge core_clk);
     #(phase_ns);
@@ -545,6 +561,7 @@ module rpu_ports_tb;
     @(posedge core_clk);
     #(0.3 * period);
     core_rst_n = 1'b1;
+    release_cycle = core_cycle;
     core_wait(4);
     frames_queued = u_depth.frames_started + ((u_depth.present && u_depth.current[65]) ? 1 : 0);
   endtask
@@ -1200,6 +1217,104 @@ module rpu_ports_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // row 0's packet taken at the edge of the first beat after a reset
+  //
+  // Some cycles after a core reset alone, frame 0's first beat and the first
+  // word of row 0's packet are offered in the same cycle to the idle ports,
+  // so one edge takes both. The packet is then not sent before the frame's
+  // first beat, so row 0 must use it. The run fails if the two were taken at
+  // different edges, because the trial then no longer tests that edge.
+  localparam int SAME_EDGE_DELAY = 40;
+  localparam int SAME_EDGE_ENABLE = 300;
+  localparam int SAME_EDGE_BOUND = 10000;
+
+  task automatic same_edge_trial(string what, frame_t frame, bit enable);
+    logic [31:0] status;
+    int closed_before;
+    int passed_before;
+    int pixels_before;
+    int beats_before;
+    int words_before;
+    int pixels;
+    int wait_cycles;
+    bit same_edge;
+    bit closed;
+    longint start;
+    string edges;
+    string problem;
+
+    write_registers(frame, {31'h0, enable});
+    reg_write(REG_STATUS, 32'h0000_000B);
+    core_reset(0.3 * period);
+    while (core_cycle < release_cycle + SAME_EDGE_DELAY) core_wait(1);
+    if (!u_depth.idle() || !u_pose.idle()) begin
+      abort($sformatf("%s: a port was still busy %0d cycles after the release", what, SAME_EDGE_DELAY));
+    end
+
+    // row 0's packet goes with the first beat, the later rows after their own
+    closed_before = frames_closed();
+    passed_before = u_check.frames_passed;
+    pixels_before = u_check.pixels_total;
+    beats_before = first_beats;
+    words_before = row_0_words;
+    frames_queued++;
+    add_beats(frame, 0, frame.beats.size());
+    add_packets(frame, -1, 0, 1);
+    add_packets(frame, frames_queued, 1, frame.rows - 1);
+    u_check.push(frame.number, 1);
+
+    for (wait_cycles = 0; wait_cycles < 200 && (first_beats == beats_before || row_0_words == words_before); wait_cycles++) begin
+      core_wait(1);
+    end
+    if (first_beats == beats_before || row_0_words == words_before) begin
+      abort($sformatf("%s: %0d first beats and %0d row-0 pose words taken within 200 cycles of the offer",
+                      what, first_beats - beats_before, row_0_words - words_before));
+    end
+    same_edge = (first_beat_cycle == row_0_word_cycle);
+    edges = same_edge ? "taken at the same edge"
+                      : $sformatf("taken at edges %0d and %0d", first_beat_cycle - release_cycle, row_0_word_cycle - release_cycle);
+
+    start = first_beat_cycle;
+    if (!enable) begin
+      while (core_cycle < first_beat_cycle + SAME_EDGE_ENABLE) core_wait(1);
+      reg_write(REG_CTRL, 32'h1);
+      start = core_cycle;
+    end
+    while (frames_closed() == closed_before && core_cycle < start + SAME_EDGE_BOUND) core_wait(16);
+    closed = (frames_closed() > closed_before);
+    pixels = u_check.pixels_total - pixels_before;
+    if (closed) begin
+      read_status_idle(what, status);
+    end else begin
+      reg_read(REG_STATUS, status);
+    end
+    $display("%s: first beat and row 0's first pose word %s, %0d cycles after the release; %0d of %0d pixels out, POSE_ERR %0d",
+             what, edges, first_beat_cycle - release_cycle, pixels, 64 * frame.columns * frame.rows, status[0]);
+
+    if (!same_edge) problem = "the first transfers were not taken together";
+    else if (!closed) problem = $sformatf("frame %0d incomplete", frame.number);
+    else if (u_check.frames_passed == passed_before) problem = $sformatf("frame %0d not exact", frame.number);
+    else if (status[0] !== 1'b0) problem = "POSE_ERR set";
+    else problem = "";
+    if (problem != "") begin
+      fail($sformatf("%s: %s, %0d of %0d pixels out within %0d cycles of %s, POSE_ERR %0d, first beat and row 0's first pose word %s",
+                     what, problem, pixels, 64 * frame.columns * frame.rows, SAME_EDGE_BOUND,
+                     enable ? "the first beat" : "ENABLE", status[0], edges));
+    end
+  endtask
+
+  task automatic test_reset_same_edge();
+    frame_t frame;
+    string grade;
+    open_case();
+    load_frame(0, frame);
+    power_up();
+    grade = $sformatf("%0d pipes at %0.3f ns", PIPE_COUNT, period);
+    same_edge_trial({"ENABLE 1 at the reset, ", grade}, frame, 1);
+    same_edge_trial({"ENABLE 0 at the reset, ", grade}, frame, 0);
+  endtask
+
+  // ---------------------------------------------------------------------
   // run selection
 
   initial begin
@@ -1222,7 +1337,7 @@ module rpu_ports_tb;
     u_pose.drive_delay = 0.2 * period;
     u_check.drive_delay = 0.2 * period;
     u_ahb.drive_delay = 0.2 * hperiod;
-    $display("run %s, core_clk %0.3f ns, hclk %0.3f ns, case %s", test, period, hperiod, case_dir);
+    $display("run %s, %0d pipes, core_clk %0.3f ns, hclk %0.3f ns, case %s", test, PIPE_COUNT, period, hperiod, case_dir);
     clocks_on = 1;
 
     case (test)
@@ -1231,9 +1346,17 @@ module rpu_ports_tb;
       "pose_timeout": test_pose_timeout();
       "busy_four_frames": test_busy_four_frames();
       "reset_entry": test_reset_entry();
+      "reset_same_edge": test_reset_same_edge();
       default: abort({"unknown test ", test});
     endcase
     finish_run();
   end
 
+endmodule
+
+// the bench on a solve engine with three pipes
+module rpu_ports_tb_three_pipes;
+  rpu_ports_tb #(
+    .PIPE_COUNT(3)
+  ) bench ();
 endmodule
