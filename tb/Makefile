@@ -95,14 +95,14 @@ moment-acc-cases:
 	@echo "all seven wrong accumulators fail the moment accumulator bench, each with its own message, as they must"
 
 # Six rules at the block's ports, one run each of tb/ports/rpu_ports_tb.sv on the
-# whole block. A run named TEST_three_pipes runs TEST on a solve engine with three
-# pipes at 800 ps. PORTS_RTL takes another list of RTL files (paths from the
-# repository root), so that a wrong copy can be run as a case that must fail.
-# PORTS_DIR keeps its logs apart, and PORTS_RUNS picks runs.
+# whole block. A run named TEST_800 runs TEST at 800 ps, and TEST_three_pipes runs it
+# on a solve engine with three pipes at 800 ps. PORTS_RTL takes another list of RTL
+# files (paths from the repository root), so that a wrong copy can be run as a case
+# that must fail. PORTS_DIR keeps its logs apart, and PORTS_RUNS picks runs.
 PORTS_DIR ?= $(BUILD)/ports
 PORTS_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
 PORTS_RUNS ?= late_enable snapshot_write pose_timeout busy_four_frames reset_entry \
-	reset_same_edge reset_same_edge_three_pipes
+	reset_same_edge reset_same_edge_800 reset_same_edge_three_pipes
 PORTS_BENCH := tb/models/fakeram_256x64.v tb/models/kit_cells.sv tb/rpu_tb_ahb_master.sv \
 	tb/rpu_tb_axi_mem.sv tb/rpu_tb_depth_driver.sv tb/rpu_tb_pixel_checker.sv \
 	tb/rpu_tb_pose_driver.sv tb/ports/rpu_ports_tb.sv
@@ -116,8 +116,11 @@ ports-bench:
 	@printf '%s\n' $(PORTS_RTL) $(PORTS_BENCH) > $(PORTS_DIR)/files.f
 	@failed=0; for run in $(PORTS_RUNS); do \
 	  start=$$(date +%s); \
-	  test=$${run%_three_pipes}; top=rpu_ports_tb; options=; \
-	  if [ $$test != $$run ]; then top=rpu_ports_tb_three_pipes; options=+period_ns=0.8; fi; \
+	  test=$$run; top=rpu_ports_tb; options=; \
+	  case $$run in \
+	    *_800) test=$${run%_800}; options=+period_ns=0.8;; \
+	    *_three_pipes) test=$${run%_three_pipes}; top=rpu_ports_tb_three_pipes; options=+period_ns=0.8;; \
+	  esac; \
 	  ( cd $(ROOT) && timeout $(PORTS_RUN_SECONDS) $(call sim_bench,$$top) $(PORTS_DIR)/files.f +test=$$test $$options ) \
 	    < /dev/null > $(PORTS_DIR)/$$run.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
@@ -131,8 +134,9 @@ ports-bench:
 	done; \
 	test $$failed -eq 0
 
-# Each rule's runs on a copy of the RTL with its cause put back, each of which must
-# fail with the rule's own message (case, message, more runs than the case's own)
+# Each rule's runs on a copy of the RTL with its cause put back, or with the rule
+# broken another way, each of which must fail with the case's own message (case,
+# message, and the runs where they are not the one run of the case's name)
 PORTS_CASE_DIR := $(BUILD)/ports_cases
 PORTS_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
 
@@ -143,11 +147,11 @@ define ports_case
 	@rm -rf $(PORTS_CASE_DIR)/$(1) && mkdir -p $(PORTS_CASE_DIR)/$(1)
 	@cp -r $(ROOT)/rtl $(PORTS_CASE_DIR)/$(1)/
 	@patch -d $(PORTS_CASE_DIR)/$(1) -p1 -s --no-backup-if-mismatch < $(ROOT)/tests/cases/ports/$(1).patch
-	@! $(MAKE) --no-print-directory ports-bench PORTS_RUNS="$(1) $(3)" PORTS_DIR=$(PORTS_CASE_DIR)/$(1)/logs \
+	@! $(MAKE) --no-print-directory ports-bench PORTS_RUNS="$(or $(3),$(1))" PORTS_DIR=$(PORTS_CASE_DIR)/$(1)/logs \
 	  PORTS_RTL="$(addprefix $(PORTS_CASE_DIR)/$(1)/,$(PORTS_DESIGN_FILES))" > $(PORTS_CASE_DIR)/$(1)/run.log 2>&1
 	@grep -E '$(2)' $(PORTS_CASE_DIR)/$(1)/run.log
-	@test $$(grep -c -E '$(2)' $(PORTS_CASE_DIR)/$(1)/run.log) -eq $(words $(1) $(3)) \
-	  || { echo "ports case $(1): not every run failed with the rule's message"; exit 1; }
+	@test $$(grep -c -E '$(2)' $(PORTS_CASE_DIR)/$(1)/run.log) -eq $(words $(or $(3),$(1))) \
+	  || { echo "ports case $(1): not every run failed with the case's message"; exit 1; }
 endef
 
 ports-bench-cases:
@@ -156,5 +160,6 @@ ports-bench-cases:
 	$(call ports_case,pose_timeout,^BENCH FAIL.*row 1 used its own late packet.*POSE_ERR reads 1)
 	$(call ports_case,busy_four_frames,^BENCH FAIL.*STATUS.BUSY read 0 on [1-9][0-9]* of)
 	$(call ports_case,reset_entry,^BENCH FAIL.*tex_rready 1 between the second and third edges)
-	$(call ports_case,reset_same_edge,^BENCH FAIL: ENABLE 1 at the reset.*: frame 0 incomplete. 0 of [0-9]+ pixels out.*POSE_ERR 0. first beat.*taken at the same edge,reset_same_edge_three_pipes)
-	@echo "each rule's runs fail on the RTL with its cause put back, as they must"
+	$(call ports_case,reset_same_edge,^BENCH FAIL: ENABLE 1 at the reset.*: frame 0 incomplete. 0 of [0-9]+ pixels out.*POSE_ERR 0. first beat.*taken at the same edge,reset_same_edge reset_same_edge_800 reset_same_edge_three_pipes)
+	$(call ports_case,reset_same_edge_early,^BENCH FAIL: decoy one edge before the first beat.*: frame 0 not exact .[1-9][0-9]* mismatching pixels.*POSE_ERR 1. decoy.s first word taken one edge before the first beat,reset_same_edge reset_same_edge_800 reset_same_edge_three_pipes)
+	@echo "each rule's runs fail on every wrong copy of the RTL, each with its case's message, as they must"

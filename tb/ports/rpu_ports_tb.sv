@@ -324,6 +324,7 @@ module rpu_ports_tb #(
   event   first_beat_taken;
   int     row_0_words = 0;
   longint row_0_word_cycle = -1;
+  longint row_0_cycles [$];
 
   always @(posedge core_clk) begin
     if (depth_tvalid === 1'b1 && depth_tready === 1'b1 && depth_tuser === 1'b1) begin
@@ -334,6 +335,7 @@ module rpu_ports_tb #(
     if (pose_valid === 1'b1 && pose_ready === 1'b1 && pose_user === 1'b1) begin
       row_0_words++;
       row_0_word_cycle = core_cycle;
+      row_0_cycles.push_back(core_cycle);
     end
   end
 
@@ -1303,6 +1305,103 @@ module rpu_ports_tb #(
     end
   endtask
 
+  // A decoy row-0 packet taken one edge before the first beat
+  //
+  // The decoy's first word is offered one cycle ahead of the frame's first
+  // beat, so it is taken one edge before that beat and the packet must be
+  // dropped whole, although its later words are taken after the beat. Its
+  // translation is 1/64 m off row 0's in x and y, which moves every pixel of
+  // the row. The real packet follows once the decoy has gone.
+  localparam logic [31:0] DECOY_SHIFT = 32'h0004_0000;
+
+  function automatic string edges_apart(longint lead);
+    if (lead == 0) return "at the same edge as";
+    if (lead == 1) return "one edge before";
+    if (lead == -1) return "one edge after";
+    if (lead > 0) return $sformatf("%0d edges before", lead);
+    return $sformatf("%0d edges after", -lead);
+  endfunction
+
+  task automatic decoy_trial(string what, frame_t frame);
+    logic [31:0] status;
+    int closed_before;
+    int passed_before;
+    int pixels_before;
+    int beats_before;
+    int words_before;
+    int pixels;
+    int wait_cycles;
+    bit closed;
+    longint decoy_cycle;
+    string decoy_edge;
+    string real_edge;
+    string problem;
+
+    write_registers(frame, 32'h1);
+    reg_write(REG_STATUS, 32'h0000_000B);
+    core_reset(0.3 * period);
+    while (core_cycle < release_cycle + SAME_EDGE_DELAY) core_wait(1);
+    if (!u_depth.idle() || !u_pose.idle()) begin
+      abort($sformatf("%s: a port was still busy %0d cycles after the release", what, SAME_EDGE_DELAY));
+    end
+    closed_before = frames_closed();
+    passed_before = u_check.frames_passed;
+    pixels_before = u_check.pixels_total;
+    beats_before = first_beats;
+    words_before = row_0_words;
+
+    // decoy, then a cycle later the frame with its own packets
+    for (int i = 0; i < 12; i++) begin
+      logic [33:0] word;
+      word = frame.words[i];
+      if (i == 9 || i == 10) word[31:0] += DECOY_SHIFT;
+      u_pose.add(word, -1, 0);
+    end
+    core_wait(1);
+    frames_queued++;
+    add_beats(frame, 0, frame.beats.size());
+    add_packets(frame, frames_queued, 0, frame.rows);
+    u_check.push(frame.number, 1);
+
+    for (wait_cycles = 0; wait_cycles < 200 && (first_beats == beats_before || row_0_words == words_before); wait_cycles++) begin
+      core_wait(1);
+    end
+    if (first_beats == beats_before || row_0_words == words_before) begin
+      abort($sformatf("%s: %0d first beats and %0d row-0 pose words taken within 200 cycles of the offer",
+                      what, first_beats - beats_before, row_0_words - words_before));
+    end
+    decoy_cycle = row_0_cycles[words_before];
+    decoy_edge = {"decoy's first word taken ", edges_apart(first_beat_cycle - decoy_cycle), " the first beat"};
+
+    while (frames_closed() == closed_before && core_cycle < first_beat_cycle + SAME_EDGE_BOUND) core_wait(16);
+    closed = (frames_closed() > closed_before);
+    pixels = u_check.pixels_total - pixels_before;
+    if (closed) begin
+      read_status_idle(what, status);
+    end else begin
+      reg_read(REG_STATUS, status);
+    end
+    if (row_0_words > words_before + 1) begin
+      real_edge = $sformatf("real row-0 packet taken from %0d edges after it", row_0_cycles[words_before + 1] - first_beat_cycle);
+    end else begin
+      real_edge = "real row-0 packet never taken";
+    end
+    $display("%s: %s, %0d cycles after the release, %s; %0d of %0d pixels out, %0d mismatching, POSE_ERR %0d",
+             what, decoy_edge, first_beat_cycle - release_cycle, real_edge,
+             pixels, 64 * frame.columns * frame.rows, closed ? u_check.frame_errors : 0, status[0]);
+
+    if (first_beat_cycle - decoy_cycle != 1) problem = "the decoy's first word was not taken one edge before the first beat";
+    else if (!closed) problem = $sformatf("frame %0d incomplete", frame.number);
+    else if (u_check.frames_passed == passed_before) problem = $sformatf("frame %0d not exact (%0d mismatching pixels)", frame.number, u_check.frame_errors);
+    else if (status[0] !== 1'b0) problem = "POSE_ERR set";
+    else problem = "";
+    if (problem != "") begin
+      fail($sformatf("%s: %s, %0d of %0d pixels out within %0d cycles of the first beat, POSE_ERR %0d, %s, %s",
+                     what, problem, pixels, 64 * frame.columns * frame.rows, SAME_EDGE_BOUND, status[0],
+                     decoy_edge, real_edge));
+    end
+  endtask
+
   task automatic test_reset_same_edge();
     frame_t frame;
     string grade;
@@ -1312,6 +1411,7 @@ module rpu_ports_tb #(
     grade = $sformatf("%0d pipes at %0.3f ns", PIPE_COUNT, period);
     same_edge_trial({"ENABLE 1 at the reset, ", grade}, frame, 1);
     same_edge_trial({"ENABLE 0 at the reset, ", grade}, frame, 0);
+    decoy_trial({"decoy one edge before the first beat, ", grade}, frame);
   endtask
 
   // ---------------------------------------------------------------------
