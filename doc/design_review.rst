@@ -894,3 +894,38 @@ with its own message, on a copy with the cause put back
        from the second edge.
      - ``+test=reset_entry``, with ``core_rst_n`` falling at several phases
        of ``core_clk`` and all three streams active.
+
+A fault at the ports in release 3.2
+-----------------------------------
+
+The mend of J1 ended the post-reset pose drop one edge too late. It was shown
+in simulation at the block's ports on release 3.2's RTL, with two and three
+pipes at 941 and 800 ps, with ``ENABLE`` 1 and with ``ENABLE`` 0 written to 1
+later. The mend is laid out in both grades (run record "Release 3.3: the
+same-edge pose mend"), and the port rules bench has a run that fails on the
+RTL without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J6
+     - After a core reset, a row-0 pose packet whose first word was taken at
+       the same edge as the frame's first depth beat was dropped without
+       ``POSE_ERR``, and the engine waited at row 0 for ever, because the
+       pose port decides on a word in the cycle after the edge that took it
+       and the wait ended only at the edge after the beat.
+     - high
+     - The wait also ends while the depth pin register holds the
+       ``depth_tuser`` beat, so a pose word taken at that edge counts as
+       after it.
+     - ``+test=reset_same_edge``: the first beat and row 0's first word
+       taken at one edge, with ``ENABLE`` 1 and with ``ENABLE`` written
+       later, and a decoy packet whose first word is taken one edge before
+       the beat, which must be dropped. It runs at both grades and with
+       three pipes at 800 ps.
