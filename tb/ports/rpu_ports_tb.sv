@@ -1230,6 +1230,41 @@ module rpu_ports_tb #(
   localparam int SAME_EDGE_ENABLE = 300;
   localparam int SAME_EDGE_BOUND = 10000;
 
+  // registers written with CTRL, flags cleared, a core reset alone, and both
+  // ports idle SAME_EDGE_DELAY cycles after its release
+  task automatic same_edge_reset(string what, frame_t frame, logic [31:0] ctrl);
+    write_registers(frame, ctrl);
+    reg_write(REG_STATUS, 32'h0000_000B);
+    core_reset(0.3 * period);
+    while (core_cycle < release_cycle + SAME_EDGE_DELAY) core_wait(1);
+    if (!u_depth.idle() || !u_pose.idle()) begin
+      abort($sformatf("%s: a port was still busy %0d cycles after the release", what, SAME_EDGE_DELAY));
+    end
+  endtask
+
+  // the first beat and a row-0 pose word taken within 200 cycles of the offer
+  task automatic same_edge_offer_taken(string what, int beats_before, int words_before);
+    for (int cycle = 0; cycle < 200 && (first_beats == beats_before || row_0_words == words_before); cycle++) begin
+      core_wait(1);
+    end
+    if (first_beats == beats_before || row_0_words == words_before) begin
+      abort($sformatf("%s: %0d first beats and %0d row-0 pose words taken within 200 cycles of the offer",
+                      what, first_beats - beats_before, row_0_words - words_before));
+    end
+  endtask
+
+  // the frame closed within SAME_EDGE_BOUND cycles of start, and STATUS then
+  task automatic same_edge_close(string what, int closed_before, longint start,
+                                 output bit closed, output logic [31:0] status);
+    while (frames_closed() == closed_before && core_cycle < start + SAME_EDGE_BOUND) core_wait(16);
+    closed = (frames_closed() > closed_before);
+    if (closed) begin
+      read_status_idle(what, status);
+    end else begin
+      reg_read(REG_STATUS, status);
+    end
+  endtask
+
   task automatic same_edge_trial(string what, frame_t frame, bit enable);
     logic [31:0] status;
     int closed_before;
@@ -1238,20 +1273,13 @@ module rpu_ports_tb #(
     int beats_before;
     int words_before;
     int pixels;
-    int wait_cycles;
     bit same_edge;
     bit closed;
     longint start;
     string edges;
     string problem;
 
-    write_registers(frame, {31'h0, enable});
-    reg_write(REG_STATUS, 32'h0000_000B);
-    core_reset(0.3 * period);
-    while (core_cycle < release_cycle + SAME_EDGE_DELAY) core_wait(1);
-    if (!u_depth.idle() || !u_pose.idle()) begin
-      abort($sformatf("%s: a port was still busy %0d cycles after the release", what, SAME_EDGE_DELAY));
-    end
+    same_edge_reset(what, frame, {31'h0, enable});
 
     // row 0's packet goes with the first beat, the later rows after their own
     closed_before = frames_closed();
@@ -1265,13 +1293,7 @@ module rpu_ports_tb #(
     add_packets(frame, frames_queued, 1, frame.rows - 1);
     u_check.push(frame.number, 1);
 
-    for (wait_cycles = 0; wait_cycles < 200 && (first_beats == beats_before || row_0_words == words_before); wait_cycles++) begin
-      core_wait(1);
-    end
-    if (first_beats == beats_before || row_0_words == words_before) begin
-      abort($sformatf("%s: %0d first beats and %0d row-0 pose words taken within 200 cycles of the offer",
-                      what, first_beats - beats_before, row_0_words - words_before));
-    end
+    same_edge_offer_taken(what, beats_before, words_before);
     same_edge = (first_beat_cycle == row_0_word_cycle);
     edges = same_edge ? "taken at the same edge"
                       : $sformatf("taken at edges %0d and %0d", first_beat_cycle - release_cycle, row_0_word_cycle - release_cycle);
@@ -1282,14 +1304,8 @@ module rpu_ports_tb #(
       reg_write(REG_CTRL, 32'h1);
       start = core_cycle;
     end
-    while (frames_closed() == closed_before && core_cycle < start + SAME_EDGE_BOUND) core_wait(16);
-    closed = (frames_closed() > closed_before);
+    same_edge_close(what, closed_before, start, closed, status);
     pixels = u_check.pixels_total - pixels_before;
-    if (closed) begin
-      read_status_idle(what, status);
-    end else begin
-      reg_read(REG_STATUS, status);
-    end
     $display("%s: first beat and row 0's first pose word %s, %0d cycles after the release; %0d of %0d pixels out, POSE_ERR %0d",
              what, edges, first_beat_cycle - release_cycle, pixels, 64 * frame.columns * frame.rows, status[0]);
 
@@ -1330,20 +1346,13 @@ module rpu_ports_tb #(
     int beats_before;
     int words_before;
     int pixels;
-    int wait_cycles;
     bit closed;
     longint decoy_cycle;
     string decoy_edge;
     string real_edge;
     string problem;
 
-    write_registers(frame, 32'h1);
-    reg_write(REG_STATUS, 32'h0000_000B);
-    core_reset(0.3 * period);
-    while (core_cycle < release_cycle + SAME_EDGE_DELAY) core_wait(1);
-    if (!u_depth.idle() || !u_pose.idle()) begin
-      abort($sformatf("%s: a port was still busy %0d cycles after the release", what, SAME_EDGE_DELAY));
-    end
+    same_edge_reset(what, frame, 32'h1);
     closed_before = frames_closed();
     passed_before = u_check.frames_passed;
     pixels_before = u_check.pixels_total;
@@ -1363,24 +1372,12 @@ module rpu_ports_tb #(
     add_packets(frame, frames_queued, 0, frame.rows);
     u_check.push(frame.number, 1);
 
-    for (wait_cycles = 0; wait_cycles < 200 && (first_beats == beats_before || row_0_words == words_before); wait_cycles++) begin
-      core_wait(1);
-    end
-    if (first_beats == beats_before || row_0_words == words_before) begin
-      abort($sformatf("%s: %0d first beats and %0d row-0 pose words taken within 200 cycles of the offer",
-                      what, first_beats - beats_before, row_0_words - words_before));
-    end
+    same_edge_offer_taken(what, beats_before, words_before);
     decoy_cycle = row_0_cycles[words_before];
     decoy_edge = {"decoy's first word taken ", edges_apart(first_beat_cycle - decoy_cycle), " the first beat"};
 
-    while (frames_closed() == closed_before && core_cycle < first_beat_cycle + SAME_EDGE_BOUND) core_wait(16);
-    closed = (frames_closed() > closed_before);
+    same_edge_close(what, closed_before, first_beat_cycle, closed, status);
     pixels = u_check.pixels_total - pixels_before;
-    if (closed) begin
-      read_status_idle(what, status);
-    end else begin
-      reg_read(REG_STATUS, status);
-    end
     if (row_0_words > words_before + 1) begin
       real_edge = $sformatf("real row-0 packet taken from %0d edges after it", row_0_cycles[words_before + 1] - first_beat_cycle);
     end else begin
