@@ -1,4 +1,4 @@
-# Port hold at FF as sign-off times it, an ECO on the routed layout
+# Port and spare hold at FF as sign-off times it, an ECO on the routed layout
 #
 # The port budgets count from the register nearest the mean clock arrival. With both
 # corners loaded, as in the stages before, that register is the one nearest the mean
@@ -9,6 +9,11 @@
 # behind an input port with less than the margin of hold. The margin is 10 ps, because
 # on the same layout the tool read 4.5 ps on the worst such path where sign-off, with
 # its derates, its own extraction and no negative hold time, read 0.5 ps.
+#
+# The spare flops are dont_touch from the tree on, so the repairs leave their paths into
+# the scan input of the next flop on the chain as placement made them, and sign-off read
+# the worst hold of both grades on such paths. Their scan inputs get a delay cell here by
+# the same margin.
 
 source flow/platform.tcl
 source flow/settings.tcl
@@ -33,17 +38,30 @@ read_spef $build/5_4_port_hold_before.spef
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# register inputs behind input ports under the margin, with their worst slack
+# register inputs behind input ports or spare flops under the margin, with their worst
+# slack and its start
+proc hold_end_add {ends_name margin args} {
+  upvar $ends_name ends
+  set from [lindex $args 1]
+  foreach path [find_timing_paths {*}$args -path_delay min -slack_max $margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 0]} {
+      dict set ends $name [list $slack [get_full_name $from]]
+    }
+  }
+}
+
 proc port_hold_ends {margin} {
   set ends [dict create]
   foreach port [all_inputs -no_clocks] {
-    foreach path [find_timing_paths -from $port -path_delay min -slack_max $margin \
-                    -group_path_count 1000 -endpoint_path_count 1] {
-      set name [get_full_name [get_property $path endpoint]]
-      set slack [get_property $path slack]
-      if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 0]} {
-        dict set ends $name [list $slack [get_full_name $port]]
-      }
+    hold_end_add ends $margin -from $port
+  }
+  set data_pins [all_registers -data_pins]
+  foreach cell [all_registers -cells] {
+    if {[is_spare [get_full_name $cell]]} {
+      hold_end_add ends $margin -from $cell -to $data_pins
     }
   }
   return $ends
@@ -67,7 +85,7 @@ foreach net [$block getNets] {
 }
 
 set ends [port_hold_ends $margin]
-puts "port hold: [dict size $ends] register inputs behind input ports under $margin ps at FF"
+puts "port hold: [dict size $ends] register inputs behind input ports or spare flops under $margin ps at FF"
 dict for {name item} $ends {
   puts [format "port hold:   %-60s %7.2f ps from %s" $name {*}$item]
 }
@@ -78,14 +96,18 @@ if {[dict size $ends]} {
   foreach name [dict keys $ends] {
     set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    # A spare flop at the head of a chain takes its delay cell like any other. Its
-    # dont_touch forbids every new connection, so it is lifted for the insertion alone.
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
+    # A spare flop at the head of a chain, or driving the scan input, takes its delay
+    # cell like any other. Its dont_touch forbids every new connection, so it is lifted
+    # for the insertion alone.
+    set touched [list $inst]
+    set start [$block findInst [lindex [dict get $ends $name] 1]]
+    if {$start ne "NULL"} { lappend touched $start }
+    set held [lmap cell $touched { $cell isDoNotTouch }]
+    foreach cell $touched { $cell setDoNotTouch 0 }
     insert_buffer -buffer_cell $hold_cell -load_pins $pin \
       -location [lmap value [$inst getLocation] { expr {$value / 1000.0} }] \
       -buffer_name port_hold -net_name port_hold
-    $inst setDoNotTouch $held
+    foreach cell $touched flag $held { $cell setDoNotTouch $flag }
   }
 
   # Only the new cells may move: every cell that was placed is locked around the
@@ -133,10 +155,10 @@ if {[dict size $ends]} {
   read_spef $build/5_4_port_hold.spef
 }
 
-# No port end may be left under hold at FF. Setup at SS is judged by the final stage.
+# No port or spare end may be left under hold at FF. Setup at SS is judged by the final stage.
 set left [port_hold_ends 0.0]
 if {[dict size $left]} {
-  error "port hold: [dict size $left] register inputs behind input ports still miss hold at FF, such as [lindex [dict keys $left] 0]"
+  error "port hold: [dict size $left] register inputs behind input ports or spare flops still miss hold at FF, such as [lindex [dict keys $left] 0]"
 }
 puts [format "port hold: hold at fast, worst %.1f ps, total %.1f ps" [worst_slack -min] [total_negative_slack -min]]
 
