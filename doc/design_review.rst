@@ -901,9 +901,9 @@ A fault at the ports in release 3.2
 The mend of J1 ended the post-reset pose drop one edge too late. It was shown
 in simulation at the block's ports on release 3.2's RTL, with two and three
 pipes at 941 and 800 ps, with ``ENABLE`` 1 and with ``ENABLE`` 0 written to 1
-later. The mend is laid out in both grades (run record "Release 3.3: the
-same-edge pose mend"), and the port rules bench has a run that fails on the
-RTL without it.
+later. The mend is laid out in both grades (run record "The same-edge pose
+mend: new layouts of both grades"), and the port rules bench has a run that
+fails on the RTL without it.
 
 .. list-table::
    :header-rows: 1

@@ -346,3 +346,28 @@ SRAM has a typical view only, so every slack here is an estimate.
      - not judged
      - clean
      - 28,845 core; 9,645.4 and 9,810.9 cells; 69,319 and 71,845 placed
+   * - `The same-edge pose mend <same_edge_pose.rst>`_, first layouts of
+       the mended RTL, sign-off of both grades
+     - ``58916b1``
+     - GDS, whole sign-off of ``rpu`` and ``rpu_fast`` with ``--record``,
+       ``rpu`` failing hold at FF on a spare flop's scan path; own checks
+       stopped
+     - ``rpu`` 24.7, ``rpu_fast`` 21.2
+     - 0
+     - -0.14, 2.9
+     - not judged
+     - clean
+     - 28,845 core; 9,666.3 and 9,652.0 cells
+   * - `The same-edge pose mend <same_edge_pose.rst>`_, the scan inputs
+       behind spare flops padded in the port hold stage, sign-off and own
+       checks of both grades
+     - ``9f1e8cf``
+     - GDS, whole sign-off of ``rpu`` and ``rpu_fast`` with ``--record``,
+       own checks (the hand-off model comparison fails on ``pose_valid``
+       hold), the pin comparison
+     - ``rpu`` 24.7, ``rpu_fast`` 21.2
+     - 0
+     - 5.4, 10.1
+     - not judged
+     - clean
+     - 28,845 core; 9,667.3 and 9,653.2 cells; 69,166 and 69,692 placed
