@@ -1265,13 +1265,28 @@ module rpu_ports_tb #(
     end
   endtask
 
+  // counts at the start of a trial
+  typedef struct {
+    int closed;
+    int passed;
+    int pixels;
+    int beats;
+    int words;
+  } marks_t;
+
+  function automatic marks_t take_marks();
+    marks_t marks;
+    marks.closed = frames_closed();
+    marks.passed = u_check.frames_passed;
+    marks.pixels = u_check.pixels_total;
+    marks.beats = first_beats;
+    marks.words = row_0_words;
+    return marks;
+  endfunction
+
   task automatic same_edge_trial(string what, frame_t frame, bit enable);
     logic [31:0] status;
-    int closed_before;
-    int passed_before;
-    int pixels_before;
-    int beats_before;
-    int words_before;
+    marks_t at_start;
     int pixels;
     bit same_edge;
     bit closed;
@@ -1282,18 +1297,14 @@ module rpu_ports_tb #(
     same_edge_reset(what, frame, {31'h0, enable});
 
     // row 0's packet goes with the first beat, the later rows after their own
-    closed_before = frames_closed();
-    passed_before = u_check.frames_passed;
-    pixels_before = u_check.pixels_total;
-    beats_before = first_beats;
-    words_before = row_0_words;
+    at_start = take_marks();
     frames_queued++;
     add_beats(frame, 0, frame.beats.size());
     add_packets(frame, -1, 0, 1);
     add_packets(frame, frames_queued, 1, frame.rows - 1);
     u_check.push(frame.number, 1);
 
-    same_edge_offer_taken(what, beats_before, words_before);
+    same_edge_offer_taken(what, at_start.beats, at_start.words);
     same_edge = (first_beat_cycle == row_0_word_cycle);
     edges = same_edge ? "taken at the same edge"
                       : $sformatf("taken at edges %0d and %0d", first_beat_cycle - release_cycle, row_0_word_cycle - release_cycle);
@@ -1304,14 +1315,14 @@ module rpu_ports_tb #(
       reg_write(REG_CTRL, 32'h1);
       start = core_cycle;
     end
-    same_edge_close(what, closed_before, start, closed, status);
-    pixels = u_check.pixels_total - pixels_before;
+    same_edge_close(what, at_start.closed, start, closed, status);
+    pixels = u_check.pixels_total - at_start.pixels;
     $display("%s: first beat and row 0's first pose word %s, %0d cycles after the release; %0d of %0d pixels out, POSE_ERR %0d",
              what, edges, first_beat_cycle - release_cycle, pixels, 64 * frame.columns * frame.rows, status[0]);
 
     if (!same_edge) problem = "the first transfers were not taken together";
     else if (!closed) problem = $sformatf("frame %0d incomplete", frame.number);
-    else if (u_check.frames_passed == passed_before) problem = $sformatf("frame %0d not exact", frame.number);
+    else if (u_check.frames_passed == at_start.passed) problem = $sformatf("frame %0d not exact", frame.number);
     else if (status[0] !== 1'b0) problem = "POSE_ERR set";
     else problem = "";
     if (problem != "") begin
@@ -1340,11 +1351,7 @@ module rpu_ports_tb #(
 
   task automatic decoy_trial(string what, frame_t frame);
     logic [31:0] status;
-    int closed_before;
-    int passed_before;
-    int pixels_before;
-    int beats_before;
-    int words_before;
+    marks_t at_start;
     int pixels;
     bit closed;
     longint decoy_cycle;
@@ -1353,11 +1360,7 @@ module rpu_ports_tb #(
     string problem;
 
     same_edge_reset(what, frame, 32'h1);
-    closed_before = frames_closed();
-    passed_before = u_check.frames_passed;
-    pixels_before = u_check.pixels_total;
-    beats_before = first_beats;
-    words_before = row_0_words;
+    at_start = take_marks();
 
     // decoy, then a cycle later the frame with its own packets
     for (int i = 0; i < 12; i++) begin
@@ -1372,14 +1375,14 @@ module rpu_ports_tb #(
     add_packets(frame, frames_queued, 0, frame.rows);
     u_check.push(frame.number, 1);
 
-    same_edge_offer_taken(what, beats_before, words_before);
-    decoy_cycle = row_0_cycles[words_before];
+    same_edge_offer_taken(what, at_start.beats, at_start.words);
+    decoy_cycle = row_0_cycles[at_start.words];
     decoy_edge = {"decoy's first word taken ", edges_apart(first_beat_cycle - decoy_cycle), " the first beat"};
 
-    same_edge_close(what, closed_before, first_beat_cycle, closed, status);
-    pixels = u_check.pixels_total - pixels_before;
-    if (row_0_words > words_before + 1) begin
-      real_edge = $sformatf("real row-0 packet taken from %0d edges after it", row_0_cycles[words_before + 1] - first_beat_cycle);
+    same_edge_close(what, at_start.closed, first_beat_cycle, closed, status);
+    pixels = u_check.pixels_total - at_start.pixels;
+    if (row_0_words > at_start.words + 1) begin
+      real_edge = $sformatf("real row-0 packet taken from %0d edges after it", row_0_cycles[at_start.words + 1] - first_beat_cycle);
     end else begin
       real_edge = "real row-0 packet never taken";
     end
@@ -1389,7 +1392,7 @@ module rpu_ports_tb #(
 
     if (first_beat_cycle - decoy_cycle != 1) problem = "the decoy's first word was not taken one edge before the first beat";
     else if (!closed) problem = $sformatf("frame %0d incomplete", frame.number);
-    else if (u_check.frames_passed == passed_before) problem = $sformatf("frame %0d not exact (%0d mismatching pixels)", frame.number, u_check.frame_errors);
+    else if (u_check.frames_passed == at_start.passed) problem = $sformatf("frame %0d not exact (%0d mismatching pixels)", frame.number, u_check.frame_errors);
     else if (status[0] !== 1'b0) problem = "POSE_ERR set";
     else problem = "";
     if (problem != "") begin
