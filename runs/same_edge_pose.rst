@@ -245,6 +245,9 @@ from the release run's build, whose ``rpu`` DEF was the recorded
    lef pins: 453 and 453 pins, SIZE 212.976 BY 142.56, 0 differences, antenna figures differ on 0 pins
    pass  the two abstracts have the same outline and the same pins
 
+CI (``.ci/run`` with an empty HOME) passed its 20 steps on a clean clone of
+``4f6c00d`` in 9.7 minutes, with ``make ports-bench`` among them.
+
 What was not run or is open
 ---------------------------
 
