@@ -203,11 +203,16 @@ the pose port's registers about 100 um away, with 10.0 ps of wire delay at SS,
 where every other compared input has under 3 ps. In ``rpu_fast`` its port net
 carries 2.0 fF against 0.4 to 0.6 fF on the others, and 5.2 ps of wire follows
 the input buffer. In ``rpu`` at an input slew of 10 ps the block needs 225.5 ps
-of hold and the model's table gives 230.3. The model asks for more hold than
-the block needs, so a top that meets it meets the block's. That the wire is
-the cause is an inference from these paths; we did not find it inside the
-model writer, and did not change the layout to hide it. The check stays as it
-is and fails.
+of hold and the model's table gives 230.3. As a trial, not kept, we wrote an
+SDF from the same session and a model from a session that read it: that model
+and the block's timing on the SDF both give 228.85 ps, 3.6 ps above the
+block's timing on the parasitics. On the parasitics the wire's slew grows from
+63.7 ps at the buffer to 69.8 ps at the OR gate. So the arc depends on how the
+wire reaches the gate, and the model writer's reading of the parasitics gives
+more than the block's timing. The model asks for more hold than the block
+needs, so a top that meets it meets the block's. That the wire is the cause
+is an inference from these paths; we did not change the layout to hide it.
+The check stays as it is and fails.
 
 .. list-table::
    :header-rows: 1
