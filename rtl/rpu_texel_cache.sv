@@ -4,7 +4,8 @@
 // A warp request stalls after a registered tag check until every block of
 // its footprint is valid, and a missing block is fetched at once into its
 // entry, pinned or not. Prefetches pin their entries for the requesting tile
-// and never replace a pinned entry. Fill words wait in per-bank queues for
+// and never replace a pinned entry, and a prefetch still waiting when its
+// tile's slot is unpinned is dropped. Fill words wait in per-bank queues for
 // cycles the warp leaves free.
 module rpu_texel_cache
   import rpu_pkg::*;
@@ -271,6 +272,7 @@ module rpu_texel_cache
   logic                 pf_match;
   logic                 pf_assign;
   logic                 pf_done;
+  logic                 pf_drop;
   logic                 job_full;
 
   assign pf_ready = ~pf_valid_q;
@@ -303,12 +305,17 @@ module rpu_texel_cache
     end
   end
 
+  // The footprint stage hands a tile to the warp once its last request is
+  // taken, so the tile can leave while that request waits. The request then
+  // goes without a pin, which nothing would clear.
+  assign pf_drop = pf_valid_q & unpin_valid & (unpin_slot == pf_slot_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pf_valid_q <= 1'b0;
     end else if (pf_ready) begin
       pf_valid_q <= pf_valid;
-    end else if (pf_done) begin
+    end else if (pf_done || pf_drop) begin
       pf_valid_q <= 1'b0;
     end
     if (pf_ready) begin
@@ -510,7 +517,7 @@ module rpu_texel_cache
       if (unpin_valid) begin
         pin_q[unpin_slot] <= '0;
       end
-      if (pf_done) begin
+      if (pf_done && !pf_drop) begin
         pin_q[pf_slot_q][pf_entry] <= 1'b1;
       end
 
