@@ -429,6 +429,12 @@ moment-acc:
 .PHONY: moment-acc
 TEST_STEPS += moment-acc
 
+# the texel cache's prefetch pins unit bench, and the wrong caches that it must fail
+texel-cache-pins:
+	$(MAKE) -C tb texel-cache-pins texel-cache-pins-cases
+.PHONY: texel-cache-pins
+TEST_STEPS += texel-cache-pins
+
 # six rules at the block's ports, each a run on the whole block
 ports-bench:
 	$(MAKE) -C tb ports-bench ports-bench-cases

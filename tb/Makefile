@@ -94,6 +94,28 @@ moment-acc-cases:
 	$(call acc_case,fifo_overrun,^FAIL record [0-9]+: got)
 	@echo "all seven wrong accumulators fail the moment accumulator bench, each with its own message, as they must"
 
+# Texel cache unit bench of the prefetch pins, with the texel memory stalled and
+# released around a tile's unpin, on the RTL and on three wrong caches: the cache
+# before the stale pin mend, which must fail the full queue and pinned entry trials,
+# a drop that still sets its pin, which must fail the same-cycle trial, and
+# prefetches that set no pin, which must fail the trial of a pin that still holds.
+PINS_DIR := $(BUILD)/texel_cache_pins
+
+.PHONY: texel-cache-pins texel-cache-pins-cases
+
+texel-cache-pins:
+	$(call unit_bench,$(PINS_DIR),rpu_texel_cache_pins_tb,tb/unit/cache/pins.f)
+
+pins_case = $(call unit_case,$(PINS_DIR),rpu_texel_cache_pins_tb,tb/unit/cache/pins.f,rtl/rpu_texel_cache.sv,tests/cases/texel_cache,$(1),$(2))
+PINS_STUCK := the first request of the later tile was not done within [0-9]+ cycles
+
+texel-cache-pins-cases:
+	$(call pins_case,stale_pin,^FAIL queue_stalled: $(PINS_STUCK))
+	grep -E '^FAIL pinned_entry: $(PINS_STUCK)' $(PINS_DIR)/stale_pin.log
+	$(call pins_case,pin_on_drop,^FAIL queue_same: $(PINS_STUCK))
+	$(call pins_case,no_pins,^FAIL pin_protects: the request for another block of the pinned entry was not held)
+	@echo "the three wrong texel caches fail the prefetch pins bench, each in its own trial, as they must"
+
 # Six rules at the block's ports, one run each of tb/ports/rpu_ports_tb.sv on the
 # whole block. A run named TEST_800 runs TEST at 800 ps, and TEST_three_pipes runs it
 # on a solve engine with three pipes at 800 ps. PORTS_RTL takes another list of RTL
