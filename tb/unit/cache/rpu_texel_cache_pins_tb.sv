@@ -344,6 +344,20 @@ module rpu_texel_cache_pins_tb
     end
   endtask
 
+  // A later tile asks for block (bx, by) and then (bx + 1, by). The second
+  // request is taken only once the first has left the cache's register.
+  task automatic later_tile(input int bx, input int by, input int slot, input longint deadline,
+                            output longint first_taken, output longint second_taken,
+                            output longint first_burst);
+    request(bx, by, slot, deadline, first_taken);
+    second_taken = -1;
+    if (first_taken >= 0) begin
+      request(bx + 1, by, slot, deadline, second_taken);
+    end
+    wait_first_burst(bx, by, deadline);
+    first_burst = first_issue_of(bx, by);
+  endtask
+
   //--------------------------------------------------------------------------
   // full job queue
   //--------------------------------------------------------------------------
@@ -439,13 +453,7 @@ module rpu_texel_cache_pins_tb
     end
     wait_until(offer);
     deadline = release_edge + SERVE_LIMIT;
-    request(9, 0, 1, deadline, later_taken);
-    second_taken = -1;
-    if (later_taken >= 0) begin
-      request(10, 0, 1, deadline, second_taken);
-    end
-    wait_first_burst(9, 0, deadline);
-    first = first_issue_of(9, 0);
+    later_tile(9, 0, 1, deadline, later_taken, second_taken, first);
     if (second_taken < 0 || first < 0) begin
       fail($sformatf("the first request of the later tile was not done within %0d cycles of the release (block (9, 0) %s, %0d bursts of it)",
                      SERVE_LIMIT, later_taken < 0 ? "not taken" : {"taken at release ", signed_text(later_taken - release_edge)},
@@ -478,19 +486,24 @@ module rpu_texel_cache_pins_tb
   // pinned entry, released by back-to-back unpins
   //--------------------------------------------------------------------------
 
+  // Slot 0 pins entry 1 with block (9, 4), fetched whole, and slot 1 then
+  // asks for block (9, 0) of the same entry.
+  task automatic pin_and_ask(output longint waiting_taken);
+    longint taken, done;
+    request(9, 4, 0, cycle + 8, taken);
+    wait_free(cycle + 8, done);
+    wait_returned(9, 4, cycle + SERVE_LIMIT);
+    request(9, 0, 1, cycle + 8, waiting_taken);
+  endtask
+
   task automatic pinned_entry();
-    longint taken, waiting_taken, unpin_edge, later_taken, second_taken, first, deadline;
-    longint done, waiting_done;
+    longint waiting_taken, unpin_edge, later_taken, second_taken, first, deadline;
+    longint waiting_done;
     logic   waiting_at_unpin;
     int     right_count;
 
     start_trial("pinned_entry");
-    request(9, 4, 0, cycle + 8, taken);
-    wait_free(cycle + 8, done);
-    wait_returned(9, 4, cycle + SERVE_LIMIT);
-
-    // slot 1 waits on the pin of slot 0
-    request(9, 0, 1, cycle + 8, waiting_taken);
+    pin_and_ask(waiting_taken);
     waiting_done = -1;
     repeat (HOLD_CYCLES / 2) begin
       if (pf_ready && waiting_done < 0) begin
@@ -518,13 +531,7 @@ module rpu_texel_cache_pins_tb
     // later tile, slot 2: block (9, 8) of the same entry, then (10, 8)
     deadline = unpin_edge + 1 + SERVE_LIMIT;
     wait_until(unpin_edge + 3);
-    request(9, 8, 2, deadline, later_taken);
-    second_taken = -1;
-    if (later_taken >= 0) begin
-      request(10, 8, 2, deadline, second_taken);
-    end
-    wait_first_burst(9, 8, deadline);
-    first = first_issue_of(9, 8);
+    later_tile(9, 8, 2, deadline, later_taken, second_taken, first);
     if (second_taken < 0 || first < 0) begin
       fail($sformatf("the first request of the later tile was not done within %0d cycles of the unpins (block (9, 8) %s, %0d bursts of it)",
                      SERVE_LIMIT, later_taken < 0 ? "not taken" : {"taken at unpin ", signed_text(later_taken - unpin_edge - 1)},
@@ -550,18 +557,13 @@ module rpu_texel_cache_pins_tb
   //--------------------------------------------------------------------------
 
   task automatic pin_protects();
-    longint taken, waiting_taken, released_at, unpin_edge, done, first;
+    longint waiting_taken, released_at, unpin_edge, done, first;
     int     bursts_in_hold;
     int     right_count;
     int     older_right;
 
     start_trial("pin_protects");
-    request(9, 4, 0, cycle + 8, taken);
-    wait_free(cycle + 8, done);
-    wait_returned(9, 4, cycle + SERVE_LIMIT);
-
-    // slot 1 asks for (9, 0) while slot 0 still pins entry 1
-    request(9, 0, 1, cycle + 8, waiting_taken);
+    pin_and_ask(waiting_taken);
     released_at = -1;
     fork
       begin
