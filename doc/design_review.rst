@@ -929,3 +929,38 @@ fails on the RTL without it.
        later, and a decoy packet whose first word is taken one edge before
        the beat, which must be dropped. It runs at both grades and with
        three pipes at 800 ps.
+
+A fault in the texel cache in release 3.2
+-----------------------------------------
+
+A frame could hang in the middle with a slow texel memory. It was seen in
+simulation at the block's ports, with two and three pipes, on traffic with no
+reset. The project's benches show it in the cache's unit bench, not at the
+ports. The mend is laid out in both grades (run record "The stale prefetch
+pin: new layouts of both grades"), and that bench fails on the RTL without
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The footprint stage hands a tile to the warp once the cache has taken
+       its last prefetch. When that request waited for a full fetch job queue
+       or a pinned entry and the tile left the warp meanwhile, the request
+       pinned its entry for the tile that had left when it completed, and
+       nothing cleared the pin until the slot's next tile. A later tile's
+       prefetch of another block of that entry then waited for ever.
+     - high
+     - A prefetch that still waits when its slot is unpinned is dropped, and
+       a prefetch that completes in the cycle of its slot's unpin sets no
+       pin.
+     - ``make texel-cache-pins`` (Texel cache unit bench, Prefetch pins
+       bench): the unpin before, in and after the completion of a request
+       held by a full job queue, back-to-back unpins that end a wait on a
+       pin, and a pin that must still hold a later tile off.

@@ -11,22 +11,26 @@ or from the make target that each table names, run on the same layout, so
 they can be renewed with the same commands. The views of release 1.1 and 1.0
 are built from their tags, ``v1.1`` and ``v1.0``.
 
-Main after release 3.2: the same-edge pose mend
------------------------------------------------
+Main after release 3.2: two mends
+---------------------------------
 
-Main's layouts of both grades are new layouts of an RTL with one more mend,
+Main's layouts of both grades are new layouts of an RTL with two more mends,
 with the floorplan, pins and port budgets of 3.2, and carry no release tag
-(run record "The same-edge pose mend: new layouts of both grades"). What the
+(run record "The stale prefetch pin: new layouts of both grades"). What the
 top sees change:
 
 - After a core reset, a row-0 pose packet whose first word is taken at the
   same core edge as the frame's first depth beat is kept (specification, Pose
   port). In 3.2 it was dropped and the frame waited at row 0 for ever.
+- With a slow texel memory, a frame no longer stops in the middle. In 3.2 a
+  prefetch that completed after its tile had left the warp pinned its cache
+  entry for good, and a later tile could wait on it for ever (specification,
+  Prefetch and pins). The texel read traffic of a frame can differ from 3.2's
+  in such cases, and the pixels do not.
 - Each grade's cells, their places and every mask are new, and the timing
-  views are those of the new layouts. The abstracts equal 3.2's pin for pin.
-- The timing models give ``pose_valid`` a hold arc 4.6 to 4.7 ps above the
-  block's own timing at SS, and 2.6 to 2.8 ps at FF. A top that meets the
-  model meets the block with that much to spare.
+  views are those of the new layouts. The abstracts equal 3.2's pin for pin,
+  and the timing models agree with the block's own timing within 0.85 ps on
+  every port arc.
 
 Release 3.2: H_SAT and the port mends
 -------------------------------------

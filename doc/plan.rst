@@ -649,7 +649,9 @@ edge, the warp's demand path fetches the block. Four tiles ahead can hold pins.
 A block requested for a tile is pinned until that tile leaves the warp. The
 footprint stage never replaces a block that an older tile has pinned and
 never waits for a pin of its own tile: such a block is skipped, and the warp
-fetches it on demand.
+fetches it on demand. The warp may take a tile as soon as the cache has
+accepted the tile's last request, so a request that still waits when its tile
+leaves the warp is dropped and pins nothing.
 
 The warp's own request is the authority. When any of the blocks of its 2 x 2
 footprint is missing, the warp stalls, and the cache fetches the missing

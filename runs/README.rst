@@ -371,3 +371,14 @@ SRAM has a typical view only, so every slack here is an estimate.
      - not judged
      - clean
      - 28,845 core; 9,667.3 and 9,653.2 cells; 69,166 and 69,692 placed
+   * - `The stale prefetch pin <stale_pin.rst>`_, both grades laid out anew
+       from the RTL with the texel cache's pin mend, sign-off and own checks
+     - ``f83d784``
+     - GDS, whole sign-off of ``rpu`` and ``rpu_fast`` with ``--record``,
+       own checks, the pin comparison with each other and with 3.2
+     - ``rpu`` 31.9, ``rpu_fast`` 20.5
+     - 0
+     - 7.4, 10.1
+     - not judged
+     - clean
+     - 28,845 core; 9,646.8 and 9,825.6 cells; 69,083 and 71,911 placed

@@ -3,19 +3,19 @@ rpu,bench_cycles,29225
 rpu,bench_idle_end_ns,27500
 rpu,bench_idle_start_ns,25300
 rpu,bench_pixels_per_kcycle,999.3
-rpu,cell_area_um2,9667.34
+rpu,cell_area_um2,9646.81
 rpu,core_area_um2,28844.6
 rpu,die_area_um2,30361.9
 rpu,excepted_endpoints,3834
 rpu,exceptions,16
-rpu,hold_slack_ns,0.005394
+rpu,hold_slack_ns,0.007408
 rpu,max_delays_ns,10.941
 rpu,period_ns,0.941
-rpu,power_mw,64.0268
-rpu,setup_slack_ns,0.024747
-rpu,synth_cells,58133
+rpu,power_mw,64.1384
+rpu,setup_slack_ns,0.031851
+rpu,synth_cells,58387
 rpu,timed_endpoints,47850
-rpu,wire_length_um,422663
+rpu,wire_length_um,432124
 rpu_eco1,bench_cycles,30247
 rpu_eco1,bench_idle_end_ns,28463
 rpu_eco1,bench_idle_start_ns,26263
@@ -54,7 +54,7 @@ rpu_fast,bench_cycles,29225
 rpu_fast,bench_idle_end_ns,27500
 rpu_fast,bench_idle_start_ns,25300
 rpu_fast,bench_pixels_per_kcycle,999.3
-rpu_fast,cell_area_um2,9653.18
+rpu_fast,cell_area_um2,9825.58
 rpu_fast,core_area_um2,28844.6
 rpu_fast,die_area_um2,30361.9
 rpu_fast,excepted_endpoints,3834
@@ -62,11 +62,11 @@ rpu_fast,exceptions,16
 rpu_fast,hold_slack_ns,0.010148
 rpu_fast,max_delays_ns,10.8
 rpu_fast,period_ns,0.8
-rpu_fast,power_mw,71.7532
-rpu_fast,setup_slack_ns,0.02117
-rpu_fast,synth_cells,59690
+rpu_fast,power_mw,71.8809
+rpu_fast,setup_slack_ns,0.020513
+rpu_fast,synth_cells,61863
 rpu_fast,timed_endpoints,47850
-rpu_fast,wire_length_um,430323
+rpu_fast,wire_length_um,447483
 rpu_fast_eco2,bench_cycles,29227
 rpu_fast_eco2,bench_idle_end_ns,27503
 rpu_fast_eco2,bench_idle_start_ns,25303
