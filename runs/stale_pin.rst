@@ -239,6 +239,8 @@ from the release run's build::
    lef pins: 453 and 453 pins, SIZE 212.976 BY 142.56, 0 differences, antenna figures differ on 0 pins
    pass  the two abstracts have the same outline and the same pins
 
+CI (``.ci/run`` with an empty HOME) passed its 21 steps on a clean clone of
+``f7a821d`` in 11.2 minutes, with ``make texel-cache-pins`` among them.
 
 What was not run or is open
 ---------------------------
